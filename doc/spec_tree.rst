@@ -1,0 +1,412 @@
+Price-level tree
+================
+
+Each side of a core has one price-level tree (``mce_price_tree``, instances
+``u_bid_tree`` and ``u_ask_tree``). It is a B+ tree of fan-out 4 over 21-bit
+keys ``{book[4:0], price'[15:0]}``, where the core writes ``price' = price``
+for asks and ``price' = ~price`` for bids. The best level of every book is
+therefore its smallest key on both sides, and the tree compares keys as
+unsigned numbers only. Every key in the tree owns one level record, and the
+index of that record (0 to 255) is the level index that the rest of the core
+uses. A level index stays with its key from the INSERT that creates it to the
+DELETE that removes it, whatever splits, borrows and merges happen in
+between.
+
+The unit owns three SRAMs and serves one request at a time.
+
+============  ======================  ======================================
+Instance      Macro                   Contents
+============  ======================  ======================================
+``u_keys``    ``mce_sram_256x128``    node key words, indexed by node
+``u_links``   ``mce_sram_256x64``     node link words, indexed by node
+``u_levels``  ``mce_sram_256x64``     level records, indexed by level
+============  ======================  ======================================
+
+A node occupies the same index in ``u_keys`` and ``u_links``, so one address
+reads or writes a whole node in one cycle.
+
+Tree shape
+----------
+
+A leaf holds 2 to 4 keys, each with its level index. An internal node holds 2
+to 4 children. Child 0 holds the keys below separator 1, child *i* holds the
+keys from separator *i* up to separator *i* + 1, and the last child holds the
+keys from its separator up. The root may hold fewer entries: a root leaf holds
+1 to 4 keys, and the tree is empty (no root) when the last key is deleted. A
+root internal node holds 2 to 4 children. All leaves are at the same depth,
+and the leaves are linked in key order in both directions.
+
+Both node kinds keep their entries in the same slots. Slot *i* has a key and
+an 8-bit pointer. In a leaf the pointer is a level index. In an internal node
+it is a child node and the key is separator *i*, so the key of slot 0 of an
+internal node is unused and may hold any value. The walk never reads it.
+
+Separators are only bounds. A DELETE does not rewrite a separator that equals
+the deleted key, so a separator need not be a key of the tree.
+
+With 256 keys there are at most 128 leaves and at most 127 internal nodes, so
+255 node words always suffice. An INSERT only adds nodes and ends in a legal
+tree, and a DELETE only frees nodes, so no intermediate step needs more. The
+height (nodes on a path from the root to a leaf) is at most 8, because the
+root has at least 2 children and every other internal node too. The
+descending fill of the unit testbench reaches height 7 with 247 nodes.
+
+Word layouts
+------------
+
+Key word (``u_keys``, 128 bits):
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[20:0]     key of slot 0
+[41:21]    key of slot 1
+[62:42]    key of slot 2
+[83:63]    key of slot 3
+[86:84]    entry count (keys of a leaf, children of an internal node)
+[87]       leaf flag
+[127:88]   zero
+=========  ==========================================================
+
+Link word (``u_links``, 64 bits):
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[7:0]      pointer of slot 0 (level index in a leaf, child in a node)
+[15:8]     pointer of slot 1
+[23:16]    pointer of slot 2
+[31:24]    pointer of slot 3
+[39:32]    next leaf
+[47:40]    previous leaf
+[48]       next leaf valid
+[49]       previous leaf valid
+[63:50]    zero
+=========  ==========================================================
+
+Internal nodes have both valid bits clear, and their link fields are
+ignored. Slots at or above the entry count hold stale values and are ignored
+too.
+
+Level record (``u_levels``, 64 bits):
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+[9:0]      head order slot
+[19:10]    tail order slot
+[45:20]    aggregate open quantity
+[53:46]    leaf that holds the level's key
+[63:54]    zero
+=========  ==========================================================
+
+The leaf field is written by the tree alone. The tree rewrites it, by a read
+and a write of the record, whenever a split, borrow or merge moves the key to
+another leaf.
+
+Free lists
+----------
+
+Nodes and level records are allocated in the same way. A 9-bit high-water
+mark counts the words handed out since reset. While it is below 256 the next
+word is the one at the mark, and the mark is incremented. Once it reaches 256,
+words come from a free list threaded through the free words: the head is held
+in a register, and bits [7:0] of a free word (the link word of a free node,
+the record of a free level) hold the next free index. A freed word is written
+as the new head, with zeros in bits [63:8]. The list holds exactly the mark
+less the words in use, so it needs no empty flag, and nothing has to be built
+after reset. A node taken from the list costs one read of ``u_links``. The
+level free word is read in the cycle the INSERT is taken, while ``u_levels``
+is otherwise idle, and is used from the held read data when the new level is
+written.
+
+Interface
+---------
+
+=================  ===  =====================================================
+Port               Dir  Use
+=================  ===  =====================================================
+``clk``            in   clock
+``rst_n``          in   synchronous reset, active low, empties the tree
+``req_valid``      in   request, taken when ``req_valid`` and ``req_ready``
+``req_ready``      out  high when the unit is idle
+``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL
+``req_key``        in   key of FIND and INSERT
+``req_level``      in   level of DELETE, READ_LEVEL and WRITE_LEVEL
+``req_record``     in   record of INSERT and WRITE_LEVEL, leaf field ignored
+``rsp_valid``      out  one-cycle pulse, exactly one per request taken
+``rsp_ok``         out  result flag, see the operations
+``rsp_key``        out  successor key of DELETE
+``rsp_level``      out  level of FIND and INSERT, successor level of DELETE
+``rsp_record``     out  record of FIND, READ_LEVEL and WRITE_LEVEL
+``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends
+=================  ===  =====================================================
+
+The response outputs are registers. They hold their values until the next
+response. ``req_ready`` is high in the response cycle, so the next request can
+be taken in the cycle of the response. Any other opcode is answered with
+``rsp_ok`` = 0 in the cycle after it is taken.
+
+Operations
+----------
+
+Cycle counts below run from the cycle in which a request is taken (cycle 0)
+to the cycle in which ``rsp_valid`` is high. *h* is the height of the tree
+when the request is taken.
+
+Walk
+~~~~
+
+The walk reads one node per cycle. The root address is a register, so the
+root read is issued in the cycle the request is taken. In each following
+cycle the node's key and link words arrive from the SRAMs, the search key is
+compared with separators 1 to 3 (each compare masked by the entry count), and
+the chosen child index goes straight to the address pins of ``u_keys`` and
+``u_links``. No register sits between the read data and the next address.
+The node index and the chosen slot of every level are kept in an 8-entry path
+register for the rebalancing that follows. The walk stops at the node whose
+leaf flag is set, after *h* read cycles.
+
+FIND
+~~~~
+
+In the cycle the leaf arrives, the search key is compared for equality with
+the leaf's valid keys. On a hit the level index goes to the address pins of
+``u_levels`` in the same cycle, and the record is returned in the next.
+``rsp_ok`` = 1, ``rsp_level`` is the level and ``rsp_record`` its record. On a
+miss, or with an empty tree, ``rsp_ok`` = 0.
+
+==========  ==================================  ==========
+Case        SRAM accesses                       Cycles
+==========  ==================================  ==========
+hit         *h* node reads, 1 record read       *h* + 2
+miss        *h* node reads                      *h* + 1
+empty tree  none                                1
+==========  ==================================  ==========
+
+INSERT
+~~~~~~
+
+The caller guarantees that the key is absent. With 256 levels in use the
+INSERT is answered with ``rsp_ok`` = 0 in one cycle, and nothing changes.
+Otherwise the unit walks to the leaf, allocates a level, writes ``req_record``
+with the leaf field set to that leaf, and inserts the key and level index in
+key order. If the leaf then holds 5 entries it is split: the first 3 stay, the
+last 2 go to a new node on the right. The smallest key of the new node, with
+its index, is then inserted into the parent after the slot that the walk took,
+and a parent that reaches 5 children is split in the same way, 3 children left
+and 2 right. The key of slot 3 of the overfull node moves up as the separator,
+and it stays as the unused slot-0 key of the new right node. When the root splits, a new internal
+root with the two halves as children is allocated. The response carries
+``rsp_ok`` = 1 and the new level in ``rsp_level``. An empty tree gets a new
+root leaf with one key.
+
+The SRAM accesses of each step are listed below. The links and levels updates
+of a leaf split run side by side in two-cycle read and write pairs.
+
+==================  =========================================================  ======
+Step                SRAM accesses                                              Cycles
+==================  =========================================================  ======
+take request        level free word read (only when allocating from the list)  1
+walk                *h* node reads                                             *h*
+leaf insert         level record write                                         1
+no split            leaf write                                                 1
+node allocation     link word read of the free-list head (list only)           1 (+1)
+split write         left node write, then right node write                     2
+leaf fix            next leaf link read and write, and 2 records read and      4
+                    written with the new leaf field
+parent read         parent node read, insert into it                           2
+root split          new root write (after its allocation)                      2 (+1)
+==================  =========================================================  ======
+
+An INSERT taken right after a FIND of the same key, with no request in
+between, starts from the leaf that the FIND reached. The path registers still
+hold that walk, and no request other than INSERT and DELETE changes the tree,
+so the unit reads the leaf alone in the cycle the INSERT is taken. Any other
+request drops the kept path.
+
+This gives the following counts, each node taken from the free list adding one
+cycle.
+
+====================================================  ====================
+Case                                                  Cycles
+====================================================  ====================
+no split                                              *h* + 3
+leaf split                                            *h* + 13
+leaf split and *s* further splits (root included)     *h* + 13 + 6 *s*
+right after a FIND of the key                         as above with *h* = 1
+256 levels in use                                     1
+empty tree                                            3
+====================================================  ====================
+
+DELETE
+~~~~~~
+
+DELETE takes a level index. Its record gives the leaf, and the leaf gives the
+key (the slot whose level index matches). The level record is freed in the
+cycle the key is found. The unit then walks from the root with that key to collect the
+path, and removes the key from the leaf.
+
+The successor is found before any rebalancing. If the removed slot was not the
+last of the leaf, the successor is the next slot. Otherwise it is slot 0 of the
+next leaf, read through the next-leaf link, and without a next leaf there is
+no successor. The response carries ``rsp_ok`` = successor present,
+``rsp_key`` and ``rsp_level`` of the successor. The core compares the book of
+``rsp_key`` with the book of the deleted key to find the next best level of
+the book. Rebalancing moves keys between leaves, but it never changes a key
+or its level index, so the successor stays valid.
+
+A node left with one entry below the root is rebalanced with a sibling under
+the same parent: the left sibling if there is one, else the right one.
+
+- Borrow, when the sibling holds 3 or 4 entries. The nearest entry of the
+  sibling moves into the node, and the parent separator between them becomes
+  the key of the moved entry (from the left) or of the sibling's new first
+  entry (from the right). In an internal node an entry that crosses the
+  separator takes the separator as its key. The node, the sibling and the
+  parent are written, and a moved level gets its leaf field rewritten.
+  Borrowing ends the DELETE.
+- Merge, when the sibling holds 2 entries. The right one of the pair is
+  appended to the left one (3 entries), and in an internal node the parent
+  separator becomes the key of the first appended entry. Merged leaves take
+  over the next-leaf link of the right leaf, and the leaf after it gets its
+  previous-leaf link rewritten. Every moved level gets its leaf field
+  rewritten. The right node is freed and its slot removed from the parent.
+  The parent is then checked in the same way.
+
+A root leaf left with no key is freed and the tree becomes empty. A root
+internal node left with one child is freed and the child becomes the root.
+
+==================  =========================================================  ======
+Step                SRAM accesses                                              Cycles
+==================  =========================================================  ======
+take request        record read                                                1
+key lookup          leaf read, then free word write of the record              2
+walk                *h* node reads                                             *h*
+leaf removal        none, next leaf read when the successor lies there         1 (+1)
+no rebalance        node write                                                 2
+rebalance step      parent read, sibling read, entry moves in registers        4
+borrow              node, sibling and parent writes                            3
+merge               survivor write, free word write of the freed node          3
+leaf fix            link read and write of the following leaf, and 1 record    2 or 4
+                    (merge into the left, borrow) or 2 records (merge from
+                    the right) read and written
+root collapse       free word write of the old root                            1
+==================  =========================================================  ======
+
+=====================================================  =========================
+Case                                                   Cycles
+=====================================================  =========================
+no rebalance                                           *h* + 6
+leaf borrow                                            *h* + 14
+leaf merge, parent not rebalanced                      *h* + 15 or *h* + 17
+each further merge level                               + 7
+a borrow in place of the last merge                    + 6
+successor in the next leaf                             + 1
+=====================================================  =========================
+
+READ_LEVEL and WRITE_LEVEL
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+READ_LEVEL reads the record and returns it with ``rsp_ok`` = 1, in 2 cycles.
+WRITE_LEVEL reads the record and writes head, tail and aggregate quantity from
+``req_record`` with the stored leaf field, in 2 cycles, and returns the
+written record. The read costs one cycle, where holding the leaf
+fields of 256 levels in the unit would cost 2,048 flip-flops. The read also
+keeps the leaf field right when the core writes back a record that it read
+before a split or merge moved the key.
+
+Measured cycle counts
+~~~~~~~~~~~~~~~~~~~~~
+
+The unit testbench prints the cycle counts seen by height and by the number
+of nodes that the operation added (INSERT) or freed (DELETE). An extract of
+seed 1 follows. Ranges within a row come from nodes taken from the free list,
+from successors found in the next leaf, from borrows, and from merges with a
+sibling on either side.
+
+======  ======  =============  ==============
+Op      Height  Nodes changed  Cycles
+======  ======  =============  ==============
+FIND    3       hit            5
+FIND    5       hit            7
+FIND    7       hit            9
+INSERT  3       0              6
+INSERT  3       1              16 to 17
+INSERT  3       2              22 to 24
+INSERT  5       0              8
+INSERT  5       1              18 to 19
+INSERT  7       6              56
+INSERT  5       0, after FIND  4
+INSERT  5       1, after FIND  15
+DELETE  3       0              9 to 18
+DELETE  3       1              18 to 27
+DELETE  5       0              11 to 20
+DELETE  5       3              34 to 43
+DELETE  7       7              59
+======  ======  =============  ==============
+
+Walk timing
+-----------
+
+The walk cycle is the critical path of the unit: SRAM clock-to-output, the
+three 21-bit compares, the child select, the address mux and the SRAM address
+setup. With 218 ps for the read in the typical-only Liberty (about 240 ps with
+the 10% derate), 50 ps of address setup and 25 ps of setup uncertainty, the
+logic has about 536 ps of the 851 ps cycle.
+
+The logic on that path is kept to the following.
+
+- Each compare is a prefix tree over 21 bits (greater and equal pairs merged
+  in five stages), and its result is gated by the entry count.
+- Because the separators are in order, the compares give a one-hot select
+  directly, and the child index is an AND-OR of the four 8-bit pointers.
+- The child index enters the address at the last 2:1 mux stage, whose select
+  is decoded from the state register.
+
+Synthesis at the slow corner, with the SRAMs' typical view derated by 10%,
+gives the following for this path, before placement and after the tool's
+area recovery.
+
+======================================  ==========
+Point                                   Time (ps)
+======================================  ==========
+``u_keys`` read data valid              240
+child index at the address pins         747
+required (851 less 50 setup and 25)     776
+slack                                   29
+======================================  ==========
+
+The logic is 11 cell stages (compare, select and address mux), the last one
+driving the address pins of both node SRAMs. The FIND equality compare into
+the ``u_levels`` address arrives at the same time. The sibling pointer after
+the parent read of a DELETE and the leaf field of a record into the node
+address are shallower.
+
+Hazards
+-------
+
+The unit takes no new request until the current one has answered, so requests
+never overlap inside it. The following points still need care.
+
+- Read data of a macro holds while its chip enable is low. The level free word
+  read when an INSERT is taken is used up to *h* + 1 cycles later, so no other
+  ``u_levels`` access may come in between. None does in the INSERT sequence.
+- In a write cycle the read port shows the old word of the written address.
+  Every field update is therefore a read followed by a write of the next cycle,
+  and no step uses read data in the cycle after a write.
+- The keys and links of one node are always written in the same cycle, and a
+  node is read after its last write, never in the same cycle.
+- The caller must not INSERT a key that is present, nor DELETE a level that is
+  free. A free level's record holds the free-list link, so its leaf field is
+  meaningless. A DELETE whose leaf does not hold the level is answered with
+  ``rsp_ok`` = 0 and changes nothing, but a free level that happens to match
+  is not caught.
+- A split or merge changes nodes that a younger search on the same side may
+  read. Because the unit answers one request at a time, a search sent after
+  the response sees the finished tree. The core's own copies of leaf fields go
+  stale after any INSERT or DELETE, which is why WRITE_LEVEL keeps the stored
+  one.
+- A reset empties the tree at once by clearing the root, the counts and the
+  high-water marks. The SRAM contents are not cleared, and nothing reads a
+  word before it has been written.

@@ -1,0 +1,1143 @@
+module mce_price_tree (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [2:0]  req_op,
+  input  logic [20:0] req_key,
+  input  logic [7:0]  req_level,
+  input  logic [63:0] req_record,
+  output logic        rsp_valid,
+  output logic        rsp_ok,
+  output logic [20:0] rsp_key,
+  output logic [7:0]  rsp_level,
+  output logic [63:0] rsp_record,
+  output logic [8:0]  level_count
+);
+
+  localparam logic [2:0] OP_FIND = 3'd1;
+  localparam logic [2:0] OP_INSERT = 3'd2;
+  localparam logic [2:0] OP_DELETE = 3'd3;
+  localparam logic [2:0] OP_READ = 3'd4;
+  localparam logic [2:0] OP_WRITE = 3'd5;
+
+  typedef enum logic [4:0] {
+    S_IDLE,
+    S_WALK,
+    S_FIND_RECORD,
+    S_READ_RECORD,
+    S_WRITE_RECORD,
+    S_INSERT_EMPTY,
+    S_INSERT_LEAF,
+    S_INSERT_NODE,
+    S_SPLIT_LEFT,
+    S_SPLIT_RIGHT,
+    S_INSERT_UP,
+    S_INSERT_PARENT,
+    S_INSERT_ROOT,
+    S_ALLOC,
+    S_ALLOC_POP,
+    S_FIX_READ,
+    S_FIX_WRITE,
+    S_DELETE_RECORD,
+    S_DELETE_KEY,
+    S_DELETE_LEAF,
+    S_DELETE_NEXT,
+    S_DELETE_NODE,
+    S_DELETE_PARENT,
+    S_DELETE_SIBLING,
+    S_DELETE_FIX,
+    S_WRITE_A,
+    S_WRITE_B,
+    S_WRITE_P,
+    S_FREE_NODE,
+    S_DELETE_UP,
+    S_DELETE_DONE
+  } state_t;
+
+  state_t state;
+  state_t alloc_return;
+  state_t fix_return;
+
+  // request
+  logic [2:0]  op;
+  logic [20:0] walk_key;
+  logic [7:0]  level;
+  logic [45:0] record;
+
+  // tree and free lists
+  logic        root_valid;
+  logic [7:0]  root;
+  logic [8:0]  node_mark;
+  logic [7:0]  node_head;
+  logic [8:0]  level_mark;
+  logic [7:0]  level_head;
+
+  // walk path, kept after a FIND for an INSERT of the same key
+  logic        path_valid;
+  logic        reuse_path;
+  logic [2:0]  depth;
+  logic [7:0]  path_node [0:7];
+  logic [1:0]  path_pos [0:7];
+
+  // node under change, five entries to hold an overflow
+  logic [7:0]  a_index;
+  logic [20:0] a_key [0:4];
+  logic [7:0]  a_ptr [0:4];
+  logic [2:0]  a_count;
+  logic        a_leaf;
+  logic [7:0]  a_next;
+  logic [7:0]  a_prev;
+  logic        a_next_valid;
+  logic        a_prev_valid;
+
+  // sibling
+  logic [7:0]  b_index;
+  logic [20:0] b_key [0:3];
+  logic [7:0]  b_ptr [0:3];
+  logic [2:0]  b_count;
+  logic [7:0]  b_next;
+  logic [7:0]  b_prev;
+  logic        b_next_valid;
+  logic        b_prev_valid;
+  logic        sibling_left;
+  logic        borrowing;
+
+  // parent
+  logic [7:0]  p_index;
+  logic [20:0] p_key [0:3];
+  logic [7:0]  p_ptr [0:3];
+  logic [2:0]  p_count;
+
+  // insert and delete working values
+  logic [20:0] insert_key;
+  logic [7:0]  insert_ptr;
+  logic [2:0]  insert_pos;
+  logic [7:0]  new_level;
+  logic [7:0]  new_node;
+  logic [7:0]  right_index;
+  logic [7:0]  free_index;
+  logic        successor_ok;
+  logic [20:0] successor_key;
+  logic [7:0]  successor_level;
+
+  // pending read-modify-writes
+  logic        link_pending;
+  logic [7:0]  link_address;
+  logic [7:0]  link_prev;
+  logic [1:0]  fix_count;
+  logic [7:0]  fix_level [0:1];
+  logic [7:0]  fix_leaf;
+
+  // sram ports
+  logic         keys_ce;
+  logic         keys_we;
+  logic [7:0]   keys_addr;
+  logic [127:0] keys_wdata;
+  logic [127:0] keys_rdata;
+  logic         links_ce;
+  logic         links_we;
+  logic [7:0]   links_addr;
+  logic [63:0]  links_wdata;
+  logic [63:0]  links_rdata;
+  logic         levels_ce;
+  logic         levels_we;
+  logic [7:0]   levels_addr;
+  logic [63:0]  levels_wdata;
+  logic [63:0]  levels_rdata;
+
+  mce_sram_256x128 u_keys (
+    .clk   (clk),
+    .ce    (keys_ce),
+    .we    (keys_we),
+    .addr  (keys_addr),
+    .wdata (keys_wdata),
+    .rdata (keys_rdata)
+  );
+
+  mce_sram_256x64 u_links (
+    .clk   (clk),
+    .ce    (links_ce),
+    .we    (links_we),
+    .addr  (links_addr),
+    .wdata (links_wdata),
+    .rdata (links_rdata)
+  );
+
+  mce_sram_256x64 u_levels (
+    .clk   (clk),
+    .ce    (levels_ce),
+    .we    (levels_we),
+    .addr  (levels_addr),
+    .wdata (levels_wdata),
+    .rdata (levels_rdata)
+  );
+
+  // node word fields as read
+  logic [20:0] read_key [0:3];
+  logic [7:0]  read_ptr [0:3];
+  logic [2:0]  read_count;
+  logic        read_leaf;
+  logic [7:0]  read_next;
+  logic [7:0]  read_prev;
+  logic        read_next_valid;
+  logic        read_prev_valid;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      read_key[i] = keys_rdata[21*i +: 21];
+      read_ptr[i] = links_rdata[8*i +: 8];
+    end
+    read_count = keys_rdata[86:84];
+    read_leaf = keys_rdata[87];
+    read_next = links_rdata[39:32];
+    read_prev = links_rdata[47:40];
+    read_next_valid = links_rdata[48];
+    read_prev_valid = links_rdata[49];
+  end
+
+  // unsigned key compare as a prefix tree, to hold the walk step to a few gate levels
+  function automatic logic key_at_least(logic [20:0] a, logic [20:0] b);
+    logic [31:0] greater;
+    logic [31:0] equal;
+    greater = 32'd0;
+    equal = {32{1'b1}};
+    for (int i = 0; i < 21; i++) begin
+      greater[i] = a[i] & !b[i];
+      equal[i] = a[i] ~^ b[i];
+    end
+    for (int stage = 0; stage < 5; stage++) begin
+      for (int j = 0; j < 32; j += (2 << stage)) begin
+        greater[j] = greater[j + (1 << stage)] | (equal[j + (1 << stage)] & greater[j]);
+        equal[j] = equal[j + (1 << stage)] & equal[j];
+      end
+    end
+    return greater[0] | equal[0];
+  endfunction
+
+  // walk step, kept to compare, child select and address mux
+  logic [1:0] walk_pos;
+  logic [7:0] walk_child;
+
+  always_comb begin
+    logic above1;
+    logic above2;
+    logic above3;
+    logic [3:0] take;
+    above1 = key_at_least(walk_key, read_key[1]) && (read_count >= 3'd2);
+    above2 = key_at_least(walk_key, read_key[2]) && (read_count >= 3'd3);
+    above3 = key_at_least(walk_key, read_key[3]) && (read_count[2]);
+    take[0] = !above1;
+    take[1] = above1 && !above2;
+    take[2] = above2 && !above3;
+    take[3] = above3;
+    walk_pos = {above2, above1 ^ above2 ^ above3};
+    walk_child = 8'd0;
+    for (int i = 0; i < 4; i++)
+      walk_child = walk_child | ({8{take[i]}} & read_ptr[i]);
+  end
+
+  // leaf lookup for a find
+  logic       find_hit;
+  logic [7:0] find_level;
+
+  always_comb begin
+    find_hit = 1'b0;
+    find_level = read_ptr[0];
+    for (int i = 0; i < 4; i++) begin
+      if ((read_key[i] == walk_key) && (read_count > 3'(i))) begin
+        find_hit = 1'b1;
+        find_level = read_ptr[i];
+      end
+    end
+  end
+
+  // level index lookup in a leaf as read
+  logic        read_match;
+  logic [20:0] read_match_key;
+
+  always_comb begin
+    read_match = 1'b0;
+    read_match_key = read_key[0];
+    for (int i = 0; i < 4; i++) begin
+      if ((read_ptr[i] == level) && (read_count > 3'(i))) begin
+        read_match = 1'b1;
+        read_match_key = read_key[i];
+      end
+    end
+  end
+
+  // level index lookup in the registered leaf
+  logic [2:0] a_match_pos;
+
+  always_comb begin
+    a_match_pos = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      if ((a_ptr[i] == level) && (a_count > 3'(i)))
+        a_match_pos = 3'(i);
+    end
+  end
+
+  // insert position in the registered leaf
+  logic [2:0] leaf_pos;
+
+  always_comb begin
+    leaf_pos = 3'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (!key_at_least(a_key[i], walk_key) && (a_count > 3'(i)))
+        leaf_pos = 3'(i + 1);
+    end
+  end
+
+  // level allocation, from the mark until it reaches 256, then from the free list
+  logic [7:0] alloc_level;
+  logic       level_from_list;
+
+  assign level_from_list = level_mark[8];
+  assign alloc_level = level_from_list ? level_head : level_mark[7:0];
+
+  // entry insert, from the registered leaf or from a parent as read
+  logic [20:0] source_key [0:3];
+  logic [7:0]  source_ptr [0:3];
+  logic [2:0]  shift_pos;
+  logic [20:0] shift_key;
+  logic [7:0]  shift_ptr;
+  logic [20:0] grown_key [0:4];
+  logic [7:0]  grown_ptr [0:4];
+
+  always_comb begin
+    if (state == S_INSERT_LEAF) begin
+      for (int i = 0; i < 4; i++) begin
+        source_key[i] = a_key[i];
+        source_ptr[i] = a_ptr[i];
+      end
+      shift_pos = leaf_pos;
+      shift_key = walk_key;
+      shift_ptr = alloc_level;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        source_key[i] = read_key[i];
+        source_ptr[i] = read_ptr[i];
+      end
+      shift_pos = insert_pos;
+      shift_key = insert_key;
+      shift_ptr = insert_ptr;
+    end
+    for (int i = 0; i < 5; i++) begin
+      if (3'(i) < shift_pos) begin
+        grown_key[i] = source_key[i];
+        grown_ptr[i] = source_ptr[i];
+      end else if (3'(i) == shift_pos) begin
+        grown_key[i] = shift_key;
+        grown_ptr[i] = shift_ptr;
+      end else begin
+        grown_key[i] = source_key[i - 1];
+        grown_ptr[i] = source_ptr[i - 1];
+      end
+    end
+  end
+
+  // entry removal from the registered leaf
+  logic [20:0] shrunk_key [0:3];
+  logic [7:0]  shrunk_ptr [0:3];
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < a_match_pos) begin
+        shrunk_key[i] = a_key[i];
+        shrunk_ptr[i] = a_ptr[i];
+      end else begin
+        shrunk_key[i] = a_key[i + 1];
+        shrunk_ptr[i] = a_ptr[i + 1];
+      end
+    end
+  end
+
+  // rebalance of an underfull node with its sibling
+  logic [1:0]  parent_pos;
+  logic [20:0] left_separator;
+  logic [20:0] right_separator;
+  logic        borrow;
+  logic [20:0] moved_key;
+  logic [7:0]  moved_ptr;
+
+  assign parent_pos = path_pos[depth - 3'd1];
+  assign left_separator = p_key[parent_pos];
+  assign right_separator = p_key[parent_pos + 2'd1];
+  assign borrow = b_count >= 3'd3;
+  assign moved_key = sibling_left ? b_key[b_count[1:0] - 2'd1] : b_key[0];
+  assign moved_ptr = sibling_left ? b_ptr[b_count[1:0] - 2'd1] : b_ptr[0];
+
+  // node word to write
+  logic [20:0] write_key [0:3];
+  logic [7:0]  write_ptr [0:3];
+  logic [2:0]  write_count;
+  logic        write_leaf;
+  logic [7:0]  write_next;
+  logic [7:0]  write_prev;
+  logic        write_next_valid;
+  logic        write_prev_valid;
+  logic [127:0] node_keys_word;
+  logic [63:0]  node_links_word;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      write_key[i] = a_key[i];
+      write_ptr[i] = a_ptr[i];
+    end
+    write_count = a_count;
+    write_leaf = a_leaf;
+    write_next = a_next;
+    write_prev = a_prev;
+    write_next_valid = a_next_valid;
+    write_prev_valid = a_prev_valid;
+    case (state)
+      S_SPLIT_LEFT: begin
+        write_count = 3'd3;
+        write_next = new_node;
+        write_next_valid = a_leaf;
+      end
+      S_SPLIT_RIGHT: begin
+        write_key[0] = a_key[3];
+        write_ptr[0] = a_ptr[3];
+        write_key[1] = a_key[4];
+        write_ptr[1] = a_ptr[4];
+        write_count = 3'd2;
+        write_prev = a_index;
+        write_prev_valid = a_leaf;
+      end
+      S_INSERT_ROOT: begin
+        write_key[0] = a_key[0];
+        write_ptr[0] = a_index;
+        write_key[1] = a_key[3];
+        write_ptr[1] = right_index;
+        write_count = 3'd2;
+        write_leaf = 1'b0;
+        write_next = 8'd0;
+        write_prev = 8'd0;
+        write_next_valid = 1'b0;
+        write_prev_valid = 1'b0;
+      end
+      S_INSERT_EMPTY: begin
+        write_key[0] = walk_key;
+        write_ptr[0] = alloc_level;
+        write_count = 3'd1;
+        write_leaf = 1'b1;
+        write_next = 8'd0;
+        write_prev = 8'd0;
+        write_next_valid = 1'b0;
+        write_prev_valid = 1'b0;
+      end
+      S_WRITE_B: begin
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = b_key[i];
+          write_ptr[i] = b_ptr[i];
+        end
+        write_count = b_count;
+        write_next = b_next;
+        write_prev = b_prev;
+        write_next_valid = b_next_valid;
+        write_prev_valid = b_prev_valid;
+      end
+      S_WRITE_P: begin
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = p_key[i];
+          write_ptr[i] = p_ptr[i];
+        end
+        write_count = p_count;
+        write_leaf = 1'b0;
+        write_next = 8'd0;
+        write_prev = 8'd0;
+        write_next_valid = 1'b0;
+        write_prev_valid = 1'b0;
+      end
+      default: begin
+      end
+    endcase
+    node_keys_word = {40'd0, write_leaf, write_count, write_key[3], write_key[2], write_key[1], write_key[0]};
+    node_links_word = {14'd0, write_prev_valid, write_next_valid, write_prev, write_next, write_ptr[3], write_ptr[2], write_ptr[1], write_ptr[0]};
+  end
+
+  // free node word
+  logic [63:0] free_links_word;
+
+  assign free_links_word = {56'd0, node_head};
+
+  // sram port control
+  logic start;
+
+  assign req_ready = state == S_IDLE;
+  assign start = req_valid && req_ready;
+  assign reuse_path = path_valid && (req_key == walk_key);
+
+  // the walk child enters at the last address mux stage
+  logic [7:0] node_addr;
+
+  assign keys_addr = (state == S_WALK) ? walk_child : node_addr;
+  assign links_addr = (state == S_WALK) ? walk_child : node_addr;
+
+  always_comb begin
+    keys_ce = 1'b0;
+    keys_we = 1'b0;
+    node_addr = root;
+    keys_wdata = node_keys_word;
+    links_ce = 1'b0;
+    links_we = 1'b0;
+    links_wdata = node_links_word;
+    levels_ce = 1'b0;
+    levels_we = 1'b0;
+    levels_addr = req_level;
+    levels_wdata = {10'd0, a_index, record[45:0]};
+    case (state)
+      S_IDLE: begin
+        if (start) begin
+          case (req_op)
+            OP_FIND: begin
+              keys_ce = root_valid;
+              links_ce = root_valid;
+            end
+            OP_INSERT: begin
+              keys_ce = root_valid;
+              links_ce = root_valid;
+              if (reuse_path)
+                node_addr = path_node[depth];
+              levels_ce = level_from_list;
+              levels_addr = level_head;
+            end
+            OP_DELETE,
+            OP_READ,
+            OP_WRITE: begin
+              levels_ce = 1'b1;
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+      S_WALK: begin
+        keys_ce = !read_leaf;
+        links_ce = !read_leaf;
+        levels_addr = find_level;
+        levels_ce = read_leaf && find_hit && (op == OP_FIND);
+      end
+      S_WRITE_RECORD: begin
+        levels_ce = 1'b1;
+        levels_we = 1'b1;
+        levels_addr = level;
+        levels_wdata = {10'd0, levels_rdata[53:46], record[45:0]};
+      end
+      S_INSERT_EMPTY: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = new_node;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+        levels_ce = 1'b1;
+        levels_we = 1'b1;
+        levels_addr = alloc_level;
+        levels_wdata = {10'd0, new_node, record[45:0]};
+      end
+      S_INSERT_LEAF: begin
+        levels_ce = 1'b1;
+        levels_we = 1'b1;
+        levels_addr = alloc_level;
+      end
+      S_INSERT_NODE: begin
+        node_addr = a_index;
+        keys_ce = a_count <= 3'd4;
+        keys_we = a_count <= 3'd4;
+        links_ce = a_count <= 3'd4;
+        links_we = a_count <= 3'd4;
+      end
+      S_ALLOC: begin
+        node_addr = node_head;
+        links_ce = node_mark[8];
+      end
+      S_SPLIT_LEFT: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = a_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_SPLIT_RIGHT: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = right_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_INSERT_UP: begin
+        keys_ce = depth != 3'd0;
+        links_ce = depth != 3'd0;
+        node_addr = path_node[depth - 3'd1];
+      end
+      S_INSERT_ROOT: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = new_node;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_FIX_READ: begin
+        links_ce = link_pending;
+        node_addr = link_address;
+        levels_ce = fix_count != 2'd0;
+        levels_addr = fix_level[0];
+      end
+      S_FIX_WRITE: begin
+        links_ce = link_pending;
+        links_we = link_pending;
+        node_addr = link_address;
+        links_wdata = {links_rdata[63:50], 1'b1, links_rdata[48], link_prev, links_rdata[39:0]};
+        levels_ce = fix_count != 2'd0;
+        levels_we = fix_count != 2'd0;
+        levels_addr = fix_level[0];
+        levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
+      end
+      S_DELETE_RECORD: begin
+        keys_ce = 1'b1;
+        links_ce = 1'b1;
+        node_addr = levels_rdata[53:46];
+      end
+      S_DELETE_KEY: begin
+        keys_ce = read_match;
+        links_ce = read_match;
+        levels_ce = read_match;
+        levels_we = read_match;
+        levels_addr = level;
+        levels_wdata = {56'd0, level_head};
+      end
+      S_DELETE_LEAF: begin
+        node_addr = a_next;
+        keys_ce = (a_match_pos + 3'd1 >= a_count) && a_next_valid;
+        links_ce = (a_match_pos + 3'd1 >= a_count) && a_next_valid;
+      end
+      S_DELETE_NODE: begin
+        node_addr = a_index;
+        if (depth == 3'd0) begin
+          if (a_leaf ? (a_count == 3'd0) : (a_count == 3'd1)) begin
+            links_ce = 1'b1;
+            links_we = 1'b1;
+            links_wdata = free_links_word;
+          end else begin
+            keys_ce = 1'b1;
+            keys_we = 1'b1;
+            links_ce = 1'b1;
+            links_we = 1'b1;
+          end
+        end else if (a_count >= 3'd2) begin
+          keys_ce = 1'b1;
+          keys_we = 1'b1;
+          links_ce = 1'b1;
+          links_we = 1'b1;
+        end else begin
+          keys_ce = 1'b1;
+          links_ce = 1'b1;
+          node_addr = path_node[depth - 3'd1];
+        end
+      end
+      S_DELETE_PARENT: begin
+        keys_ce = 1'b1;
+        links_ce = 1'b1;
+        node_addr = (parent_pos != 2'd0) ? read_ptr[parent_pos - 2'd1] : read_ptr[1];
+      end
+      S_WRITE_A: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = a_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_WRITE_B: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = b_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_WRITE_P: begin
+        keys_ce = 1'b1;
+        keys_we = 1'b1;
+        node_addr = p_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+      end
+      S_FREE_NODE: begin
+        links_ce = 1'b1;
+        links_we = 1'b1;
+        node_addr = free_index;
+        links_wdata = free_links_word;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // control
+  always_ff @(posedge clk) begin
+    rsp_valid <= 1'b0;
+    if (!rst_n) begin
+      state <= S_IDLE;
+      alloc_return <= S_IDLE;
+      fix_return <= S_IDLE;
+      root_valid <= 1'b0;
+      path_valid <= 1'b0;
+      root <= 8'd0;
+      node_mark <= 9'd0;
+      node_head <= 8'd0;
+      level_mark <= 9'd0;
+      level_head <= 8'd0;
+      level_count <= 9'd0;
+      link_pending <= 1'b0;
+      fix_count <= 2'd0;
+      rsp_ok <= 1'b0;
+      rsp_key <= 21'd0;
+      rsp_level <= 8'd0;
+      rsp_record <= 64'd0;
+    end else begin
+      case (state)
+
+        S_IDLE: begin
+          if (start) begin
+            op <= req_op;
+            walk_key <= req_key;
+            level <= req_level;
+            record <= req_record[45:0];
+            path_valid <= 1'b0;
+            if (!(req_op == OP_INSERT && reuse_path)) begin
+              depth <= 3'd0;
+              path_node[0] <= root;
+            end
+            rsp_ok <= 1'b0;
+            rsp_key <= req_key;
+            rsp_level <= req_level;
+            rsp_record <= 64'd0;
+            case (req_op)
+              OP_FIND: begin
+                if (root_valid) begin
+                  state <= S_WALK;
+                end else begin
+                  rsp_valid <= 1'b1;
+                end
+              end
+              OP_INSERT: begin
+                if (level_count[8]) begin
+                  rsp_valid <= 1'b1;
+                end else if (root_valid) begin
+                  state <= S_WALK;
+                end else begin
+                  alloc_return <= S_INSERT_EMPTY;
+                  state <= S_ALLOC;
+                end
+              end
+              OP_DELETE: begin
+                state <= S_DELETE_RECORD;
+              end
+              OP_READ: begin
+                state <= S_READ_RECORD;
+              end
+              OP_WRITE: begin
+                state <= S_WRITE_RECORD;
+              end
+              default: begin
+                rsp_valid <= 1'b1;
+              end
+            endcase
+          end
+        end
+
+        S_WALK: begin
+          if (!read_leaf) begin
+            path_pos[depth] <= walk_pos;
+            path_node[depth + 3'd1] <= walk_child;
+            depth <= depth + 3'd1;
+          end else if (op == OP_FIND) begin
+            path_valid <= 1'b1;
+            rsp_level <= find_level;
+            if (find_hit) begin
+              state <= S_FIND_RECORD;
+            end else begin
+              rsp_valid <= 1'b1;
+              state <= S_IDLE;
+            end
+          end else begin
+            a_index <= path_node[depth];
+            for (int i = 0; i < 4; i++) begin
+              a_key[i] <= read_key[i];
+              a_ptr[i] <= read_ptr[i];
+            end
+            a_count <= read_count;
+            a_leaf <= 1'b1;
+            a_next <= read_next;
+            a_prev <= read_prev;
+            a_next_valid <= read_next_valid;
+            a_prev_valid <= read_prev_valid;
+            state <= (op == OP_INSERT) ? S_INSERT_LEAF : S_DELETE_LEAF;
+          end
+        end
+
+        S_FIND_RECORD: begin
+          rsp_ok <= 1'b1;
+          rsp_record <= levels_rdata;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        S_READ_RECORD: begin
+          rsp_ok <= 1'b1;
+          rsp_record <= levels_rdata;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        S_WRITE_RECORD: begin
+          rsp_ok <= 1'b1;
+          rsp_record <= {10'd0, levels_rdata[53:46], record[45:0]};
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        // first level of an empty tree
+        S_INSERT_EMPTY: begin
+          if (level_from_list)
+            level_head <= levels_rdata[7:0];
+          else
+            level_mark <= level_mark + 9'd1;
+          root <= new_node;
+          root_valid <= 1'b1;
+          level_count <= level_count + 9'd1;
+          rsp_ok <= 1'b1;
+          rsp_level <= alloc_level;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        // the level free word was read when the request was taken and still sits on the read port
+        S_INSERT_LEAF: begin
+          if (level_from_list)
+            level_head <= levels_rdata[7:0];
+          else
+            level_mark <= level_mark + 9'd1;
+          new_level <= alloc_level;
+          for (int i = 0; i < 5; i++) begin
+            a_key[i] <= grown_key[i];
+            a_ptr[i] <= grown_ptr[i];
+          end
+          a_count <= a_count + 3'd1;
+          state <= S_INSERT_NODE;
+        end
+
+        S_INSERT_NODE: begin
+          if (a_count <= 3'd4) begin
+            level_count <= level_count + 9'd1;
+            rsp_ok <= 1'b1;
+            rsp_level <= new_level;
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
+          end else begin
+            alloc_return <= S_SPLIT_LEFT;
+            state <= S_ALLOC;
+          end
+        end
+
+        S_ALLOC: begin
+          if (node_mark[8]) begin
+            state <= S_ALLOC_POP;
+          end else begin
+            new_node <= node_mark[7:0];
+            node_mark <= node_mark + 9'd1;
+            state <= alloc_return;
+          end
+        end
+
+        S_ALLOC_POP: begin
+          new_node <= node_head;
+          node_head <= links_rdata[7:0];
+          state <= alloc_return;
+        end
+
+        S_SPLIT_LEFT: begin
+          right_index <= new_node;
+          state <= S_SPLIT_RIGHT;
+        end
+
+        S_SPLIT_RIGHT: begin
+          if (a_leaf) begin
+            link_pending <= a_next_valid;
+            link_address <= a_next;
+            link_prev <= right_index;
+            fix_count <= 2'd2;
+            fix_level[0] <= a_ptr[3];
+            fix_level[1] <= a_ptr[4];
+            fix_leaf <= right_index;
+            fix_return <= S_INSERT_UP;
+            state <= S_FIX_READ;
+          end else begin
+            state <= S_INSERT_UP;
+          end
+        end
+
+        S_INSERT_UP: begin
+          if (depth == 3'd0) begin
+            alloc_return <= S_INSERT_ROOT;
+            state <= S_ALLOC;
+          end else begin
+            insert_key <= a_key[3];
+            insert_ptr <= right_index;
+            insert_pos <= {1'b0, path_pos[depth - 3'd1]} + 3'd1;
+            depth <= depth - 3'd1;
+            state <= S_INSERT_PARENT;
+          end
+        end
+
+        S_INSERT_PARENT: begin
+          a_index <= path_node[depth];
+          for (int i = 0; i < 5; i++) begin
+            a_key[i] <= grown_key[i];
+            a_ptr[i] <= grown_ptr[i];
+          end
+          a_count <= read_count + 3'd1;
+          a_leaf <= 1'b0;
+          a_next <= 8'd0;
+          a_prev <= 8'd0;
+          a_next_valid <= 1'b0;
+          a_prev_valid <= 1'b0;
+          state <= S_INSERT_NODE;
+        end
+
+        S_INSERT_ROOT: begin
+          root <= new_node;
+          level_count <= level_count + 9'd1;
+          rsp_ok <= 1'b1;
+          rsp_level <= new_level;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        // leaf field and previous leaf updates, links and levels side by side
+        S_FIX_READ: begin
+          state <= S_FIX_WRITE;
+        end
+
+        S_FIX_WRITE: begin
+          link_pending <= 1'b0;
+          if (fix_count != 2'd0) begin
+            fix_level[0] <= fix_level[1];
+            fix_count <= fix_count - 2'd1;
+          end
+          if (fix_count > 2'd1)
+            state <= S_FIX_READ;
+          else
+            state <= fix_return;
+        end
+
+        S_DELETE_RECORD: begin
+          state <= S_DELETE_KEY;
+        end
+
+        S_DELETE_KEY: begin
+          walk_key <= read_match_key;
+          if (read_match) begin
+            level_head <= level;
+            state <= S_WALK;
+          end else begin
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
+          end
+        end
+
+        S_DELETE_LEAF: begin
+          for (int i = 0; i < 4; i++) begin
+            a_key[i] <= shrunk_key[i];
+            a_ptr[i] <= shrunk_ptr[i];
+          end
+          a_count <= a_count - 3'd1;
+          successor_key <= a_key[a_match_pos + 3'd1];
+          successor_level <= a_ptr[a_match_pos + 3'd1];
+          if (a_match_pos + 3'd1 < a_count) begin
+            successor_ok <= 1'b1;
+            state <= S_DELETE_NODE;
+          end else if (a_next_valid) begin
+            state <= S_DELETE_NEXT;
+          end else begin
+            successor_ok <= 1'b0;
+            state <= S_DELETE_NODE;
+          end
+        end
+
+        S_DELETE_NEXT: begin
+          successor_ok <= 1'b1;
+          successor_key <= read_key[0];
+          successor_level <= read_ptr[0];
+          state <= S_DELETE_NODE;
+        end
+
+        S_DELETE_NODE: begin
+          if (depth == 3'd0) begin
+            if (a_leaf ? (a_count == 3'd0) : (a_count == 3'd1)) begin
+              node_head <= a_index;
+              root <= a_ptr[0];
+              root_valid <= !a_leaf;
+            end
+            state <= S_DELETE_DONE;
+          end else if (a_count >= 3'd2) begin
+            state <= S_DELETE_DONE;
+          end else begin
+            state <= S_DELETE_PARENT;
+          end
+        end
+
+        S_DELETE_PARENT: begin
+          p_index <= path_node[depth - 3'd1];
+          for (int i = 0; i < 4; i++) begin
+            p_key[i] <= read_key[i];
+            p_ptr[i] <= read_ptr[i];
+          end
+          p_count <= read_count;
+          sibling_left <= parent_pos != 2'd0;
+          b_index <= (parent_pos != 2'd0) ? read_ptr[parent_pos - 2'd1] : read_ptr[1];
+          state <= S_DELETE_SIBLING;
+        end
+
+        S_DELETE_SIBLING: begin
+          for (int i = 0; i < 4; i++) begin
+            b_key[i] <= read_key[i];
+            b_ptr[i] <= read_ptr[i];
+          end
+          b_count <= read_count;
+          b_next <= read_next;
+          b_prev <= read_prev;
+          b_next_valid <= read_next_valid;
+          b_prev_valid <= read_prev_valid;
+          state <= S_DELETE_FIX;
+        end
+
+        // internal nodes take the parent separator as the key of a moved first entry
+        S_DELETE_FIX: begin
+          fix_leaf <= a_index;
+          fix_level[0] <= moved_ptr;
+          fix_level[1] <= b_ptr[1];
+          link_pending <= 1'b0;
+          borrowing <= borrow;
+          if (borrow) begin
+            fix_count <= {1'b0, a_leaf};
+            fix_return <= S_DELETE_DONE;
+            b_count <= b_count - 3'd1;
+            a_count <= 3'd2;
+            if (sibling_left) begin
+              a_key[0] <= moved_key;
+              a_ptr[0] <= moved_ptr;
+              a_key[1] <= a_leaf ? a_key[0] : left_separator;
+              a_ptr[1] <= a_ptr[0];
+              p_key[parent_pos] <= moved_key;
+            end else begin
+              a_key[1] <= a_leaf ? moved_key : right_separator;
+              a_ptr[1] <= moved_ptr;
+              for (int i = 0; i < 3; i++) begin
+                b_key[i] <= b_key[i + 1];
+                b_ptr[i] <= b_ptr[i + 1];
+              end
+              p_key[parent_pos + 2'd1] <= b_key[1];
+            end
+          end else begin
+            fix_return <= S_DELETE_UP;
+            a_count <= 3'd3;
+            if (sibling_left) begin
+              fix_count <= {1'b0, a_leaf};
+              fix_level[0] <= a_ptr[0];
+              fix_leaf <= b_index;
+              link_pending <= a_leaf && a_next_valid;
+              link_address <= a_next;
+              link_prev <= b_index;
+              a_index <= b_index;
+              free_index <= a_index;
+              a_key[0] <= b_key[0];
+              a_ptr[0] <= b_ptr[0];
+              a_key[1] <= b_key[1];
+              a_ptr[1] <= b_ptr[1];
+              a_key[2] <= a_leaf ? a_key[0] : left_separator;
+              a_ptr[2] <= a_ptr[0];
+              a_prev <= b_prev;
+              a_prev_valid <= b_prev_valid;
+              for (int i = 0; i < 4; i++) begin
+                if (i >= parent_pos) begin
+                  p_key[i] <= (i < 3) ? p_key[(i + 1) % 4] : p_key[3];
+                  p_ptr[i] <= (i < 3) ? p_ptr[(i + 1) % 4] : p_ptr[3];
+                end
+              end
+            end else begin
+              fix_count <= {a_leaf, 1'b0};
+              fix_level[0] <= b_ptr[0];
+              link_pending <= a_leaf && b_next_valid;
+              link_address <= b_next;
+              link_prev <= a_index;
+              free_index <= b_index;
+              a_key[1] <= a_leaf ? b_key[0] : right_separator;
+              a_ptr[1] <= b_ptr[0];
+              a_key[2] <= b_key[1];
+              a_ptr[2] <= b_ptr[1];
+              a_next <= b_next;
+              a_next_valid <= b_next_valid;
+              for (int i = 0; i < 4; i++) begin
+                if (i > parent_pos) begin
+                  p_key[i] <= (i < 3) ? p_key[(i + 1) % 4] : p_key[3];
+                  p_ptr[i] <= (i < 3) ? p_ptr[(i + 1) % 4] : p_ptr[3];
+                end
+              end
+            end
+            p_count <= p_count - 3'd1;
+          end
+          state <= S_WRITE_A;
+        end
+
+        S_WRITE_A: begin
+          state <= borrowing ? S_WRITE_B : S_FREE_NODE;
+        end
+
+        S_WRITE_B: begin
+          state <= S_WRITE_P;
+        end
+
+        S_WRITE_P: begin
+          state <= a_leaf ? S_FIX_READ : S_DELETE_DONE;
+        end
+
+        S_FREE_NODE: begin
+          node_head <= free_index;
+          state <= (a_leaf && (link_pending || fix_count != 2'd0)) ? S_FIX_READ : S_DELETE_UP;
+        end
+
+        S_DELETE_UP: begin
+          a_index <= p_index;
+          for (int i = 0; i < 4; i++) begin
+            a_key[i] <= p_key[i];
+            a_ptr[i] <= p_ptr[i];
+          end
+          a_count <= p_count;
+          a_leaf <= 1'b0;
+          a_next <= 8'd0;
+          a_prev <= 8'd0;
+          a_next_valid <= 1'b0;
+          a_prev_valid <= 1'b0;
+          depth <= depth - 3'd1;
+          state <= S_DELETE_NODE;
+        end
+
+        S_DELETE_DONE: begin
+          level_count <= level_count - 9'd1;
+          rsp_ok <= successor_ok;
+          rsp_key <= successor_key;
+          rsp_level <= successor_level;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,780 @@
+module mce_price_tree_tb;
+
+  localparam logic [2:0] OP_FIND = 3'd1;
+  localparam logic [2:0] OP_INSERT = 3'd2;
+  localparam logic [2:0] OP_DELETE = 3'd3;
+  localparam logic [2:0] OP_READ = 3'd4;
+  localparam logic [2:0] OP_WRITE = 3'd5;
+  localparam int OP_TIMEOUT = 400;
+
+  logic        clk;
+  logic        rst_n;
+  logic        req_valid;
+  logic        req_ready;
+  logic [2:0]  req_op;
+  logic [20:0] req_key;
+  logic [7:0]  req_level;
+  logic [63:0] req_record;
+  logic        rsp_valid;
+  logic        rsp_ok;
+  logic [20:0] rsp_key;
+  logic [7:0]  rsp_level;
+  logic [63:0] rsp_record;
+  logic [8:0]  level_count;
+
+  mce_price_tree dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .req_valid   (req_valid),
+    .req_ready   (req_ready),
+    .req_op      (req_op),
+    .req_key     (req_key),
+    .req_level   (req_level),
+    .req_record  (req_record),
+    .rsp_valid   (rsp_valid),
+    .rsp_ok      (rsp_ok),
+    .rsp_key     (rsp_key),
+    .rsp_level   (rsp_level),
+    .rsp_record  (rsp_record),
+    .level_count (level_count)
+  );
+
+  initial clk = 1'b0;
+  always #5 clk = !clk;
+
+  // golden model: key to level, level to key and record
+  int          model_level [int];
+  int          model_key [int];
+  logic [45:0] model_record [int];
+
+  int errors = 0;
+  int accepted = 0;
+  int responses = 0;
+  longint cycle = 0;
+  longint op_total = 0;
+  int op_counts [8] = '{default: 0};
+  logic [2:0]  last_op = 3'd0;
+  logic [20:0] last_key = 21'd0;
+
+  // cycle table, indexed by op, height and node change
+  int stat_count [int];
+  int stat_min [int];
+  int stat_max [int];
+
+  // response of the last request
+  logic        got_ok;
+  logic [20:0] got_key;
+  logic [7:0]  got_level;
+  logic [63:0] got_record;
+  int          got_cycles;
+
+  // tree shape from the last check
+  int tree_height;
+  int tree_nodes;
+  int split_events = 0;
+  int root_splits = 0;
+  int borrow_events = 0;
+  int merge_events = 0;
+  int collapse_events = 0;
+  int rejects = 0;
+
+  logic [63:0] rng_state;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  always @(negedge clk) begin
+    if (rst_n && req_valid && req_ready)
+      accepted++;
+    if (rst_n && rsp_valid)
+      responses++;
+  end
+
+  // rebalance events seen inside the unit
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if (dut.state == dut.S_SPLIT_LEFT)
+        split_events++;
+      if (dut.state == dut.S_INSERT_ROOT)
+        root_splits++;
+      if (dut.state == dut.S_DELETE_FIX && dut.borrow)
+        borrow_events++;
+      if (dut.state == dut.S_DELETE_FIX && !dut.borrow)
+        merge_events++;
+      if (dut.state == dut.S_DELETE_NODE && dut.depth == 3'd0 && !dut.a_leaf && dut.a_count == 3'd1)
+        collapse_events++;
+    end
+  end
+
+  // watchdog
+  initial begin
+    #200000000;
+    $display("FAIL: watchdog expired at cycle %0d", cycle);
+    $fatal(1, "watchdog");
+  end
+
+  function automatic logic [63:0] next_random();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state;
+  endfunction
+
+  function automatic int pick(int limit);
+    logic [63:0] value;
+    value = next_random();
+    return int'(value[62:32] % 31'(limit));
+  endfunction
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR at cycle %0d: %s", cycle, text);
+    if (errors > 20)
+      $fatal(1, "too many errors");
+  endfunction
+
+  // one request and its response
+  task automatic request(input logic [2:0] op, input logic [20:0] key, input logic [7:0] level, input logic [63:0] record);
+    int pulses_before;
+    pulses_before = responses;
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_op = op;
+    req_key = key;
+    req_level = level;
+    req_record = record;
+    while (!req_ready)
+      @(negedge clk);
+    @(negedge clk);
+    req_valid = 1'b0;
+    req_op = 3'd0;
+    req_key = 21'h0;
+    got_cycles = 1;
+    while (!rsp_valid) begin
+      @(negedge clk);
+      got_cycles++;
+      if (got_cycles > OP_TIMEOUT) begin
+        $display("FAIL: no response to op %0d after %0d cycles", op, got_cycles);
+        $fatal(1, "response timeout");
+      end
+    end
+    got_ok = rsp_ok;
+    got_key = rsp_key;
+    got_level = rsp_level;
+    got_record = rsp_record;
+    #1;
+    if (responses != pulses_before + 1)
+      fail($sformatf("op %0d gave %0d response pulses", op, responses - pulses_before));
+    op_total++;
+    op_counts[op]++;
+    last_op = op;
+    last_key = key;
+  endtask
+
+  function automatic logic [127:0] keys_word(int index);
+    return dut.u_keys.u_macro.mem[index];
+  endfunction
+
+  function automatic logic [63:0] links_word(int index);
+    return dut.u_links.u_macro.mem[index];
+  endfunction
+
+  function automatic logic [63:0] levels_word(int index);
+    return dut.u_levels.u_macro.mem[index];
+  endfunction
+
+  // structure check from the SRAM contents
+  int leaf_order [$];
+  bit node_seen [256];
+  int leaf_depth;
+
+  function automatic void check_node(int index, int depth, int low, int high, bit is_root);
+    logic [127:0] kw;
+    logic [63:0] lw;
+    int count;
+    int key [4];
+    int ptr [4];
+    kw = keys_word(index);
+    lw = links_word(index);
+    if (node_seen[index]) begin
+      fail($sformatf("node %0d reached twice", index));
+      return;
+    end
+    node_seen[index] = 1'b1;
+    tree_nodes++;
+    count = int'(kw[86:84]);
+    for (int i = 0; i < 4; i++) begin
+      key[i] = int'(kw[21*i +: 21]);
+      ptr[i] = int'(lw[8*i +: 8]);
+    end
+    if (depth > 7)
+      fail($sformatf("node %0d at depth %0d", index, depth));
+    if (kw[87]) begin
+      if (count > 4 || count < (is_root ? 1 : 2))
+        fail($sformatf("leaf %0d holds %0d keys", index, count));
+      if (leaf_depth < 0)
+        leaf_depth = depth;
+      else if (leaf_depth != depth)
+        fail($sformatf("leaf %0d at depth %0d, others at %0d", index, depth, leaf_depth));
+      for (int i = 0; i < count; i++) begin
+        if (key[i] < low || key[i] >= high)
+          fail($sformatf("leaf %0d key %h outside [%h, %h)", index, key[i], low, high));
+        if (i > 0 && key[i] <= key[i-1])
+          fail($sformatf("leaf %0d keys out of order", index));
+        if (int'(levels_word(ptr[i]) >> 46) != index)
+          fail($sformatf("level %0d leaf field %0d, held in leaf %0d", ptr[i], int'(levels_word(ptr[i]) >> 46), index));
+      end
+      leaf_order.push_back(index);
+    end else begin
+      if (count > 4 || count < 2)
+        fail($sformatf("internal node %0d has %0d children", index, count));
+      if (count > 4)
+        return;
+      for (int i = 1; i < count; i++) begin
+        if (key[i] <= low || key[i] >= high)
+          fail($sformatf("node %0d separator %h outside (%h, %h)", index, key[i], low, high));
+        if (i > 1 && key[i] <= key[i-1])
+          fail($sformatf("node %0d separators out of order", index));
+      end
+      for (int i = 0; i < count; i++)
+        check_node(ptr[i], depth + 1, (i == 0) ? low : key[i], (i == count - 1) ? high : key[i+1], 1'b0);
+    end
+  endfunction
+
+  function automatic void check_tree();
+    int expected_keys [$];
+    int position;
+    int free_nodes;
+    int free_levels;
+    int walk;
+    bit level_seen [256];
+    leaf_order.delete();
+    tree_nodes = 0;
+    leaf_depth = -1;
+    for (int i = 0; i < 256; i++) begin
+      node_seen[i] = 1'b0;
+      level_seen[i] = 1'b0;
+    end
+    if (int'(level_count) != model_level.size())
+      fail($sformatf("level_count %0d, model %0d", level_count, model_level.size()));
+    if (dut.root_valid)
+      check_node(int'(dut.root), 0, 0, 32'h200000, 1'b1);
+    else if (model_level.size() != 0)
+      fail("tree empty but model holds levels");
+    tree_height = leaf_depth + 1;
+
+    // leaf chain against the model order
+    foreach (model_level[k])
+      expected_keys.push_back(k);
+    position = 0;
+    for (int n = 0; n < leaf_order.size(); n++) begin
+      logic [127:0] kw;
+      logic [63:0] lw;
+      kw = keys_word(leaf_order[n]);
+      lw = links_word(leaf_order[n]);
+      if (lw[48] != (n < leaf_order.size() - 1) || (lw[48] && int'(lw[39:32]) != leaf_order[n+1]))
+        fail($sformatf("leaf %0d next link wrong", leaf_order[n]));
+      if (lw[49] != (n > 0) || (lw[49] && int'(lw[47:40]) != leaf_order[n-1]))
+        fail($sformatf("leaf %0d previous link wrong", leaf_order[n]));
+      for (int i = 0; i < int'(kw[86:84]); i++) begin
+        int key;
+        int level;
+        key = int'(kw[21*i +: 21]);
+        level = int'(lw[8*i +: 8]);
+        if (position >= expected_keys.size() || expected_keys[position] != key)
+          fail($sformatf("leaf key %h at position %0d not in model order", key, position));
+        else if (model_level[key] != level)
+          fail($sformatf("key %h on level %0d, model %0d", key, level, model_level[key]));
+        if (level_seen[level])
+          fail($sformatf("level %0d in two leaves", level));
+        level_seen[level] = 1'b1;
+        position++;
+      end
+    end
+    if (position != expected_keys.size())
+      fail($sformatf("tree holds %0d keys, model %0d", position, expected_keys.size()));
+
+    // node free list
+    free_nodes = int'(dut.node_mark) - tree_nodes;
+    if (free_nodes < 0)
+      fail("more nodes in the tree than allocated");
+    walk = int'(dut.node_head);
+    for (int i = 0; i < free_nodes; i++) begin
+      if (node_seen[walk]) begin
+        fail($sformatf("free node %0d also in use", walk));
+        break;
+      end
+      node_seen[walk] = 1'b1;
+      walk = int'(links_word(walk) & 64'hff);
+    end
+
+    // level free list
+    free_levels = int'(dut.level_mark) - model_level.size();
+    walk = int'(dut.level_head);
+    for (int i = 0; i < free_levels; i++) begin
+      if (level_seen[walk]) begin
+        fail($sformatf("free level %0d also in use", walk));
+        break;
+      end
+      level_seen[walk] = 1'b1;
+      walk = int'(levels_word(walk) & 64'hff);
+    end
+  endfunction
+
+  function automatic void note_cycles(int op, int height, int change, int cycles);
+    int index;
+    index = op * 10000 + height * 100 + change + 50;
+    if (!stat_count.exists(index)) begin
+      stat_count[index] = 0;
+      stat_min[index] = cycles;
+      stat_max[index] = cycles;
+    end
+    stat_count[index]++;
+    if (cycles < stat_min[index])
+      stat_min[index] = cycles;
+    if (cycles > stat_max[index])
+      stat_max[index] = cycles;
+  endfunction
+
+  // checked operations
+  int checks_every = 1;
+  int ops_since_check = 0;
+
+  task automatic maybe_check();
+    ops_since_check++;
+    if (ops_since_check >= checks_every) begin
+      ops_since_check = 0;
+      check_tree();
+    end
+  endtask
+
+  task automatic tree_find(int key);
+    int height;
+    height = tree_height;
+    request(OP_FIND, 21'(key), 8'd0, 64'd0);
+    if (model_level.exists(key)) begin
+      if (!got_ok)
+        fail($sformatf("find %h missed", key));
+      else if (int'(got_level) != model_level[key])
+        fail($sformatf("find %h level %0d, model %0d", key, got_level, model_level[key]));
+      else if (got_record[45:0] != model_record[model_level[key]] || got_record[63:54] != 10'd0)
+        fail($sformatf("find %h record %h", key, got_record));
+      else if (!(keys_word(int'(got_record[53:46]))[87]))
+        fail($sformatf("find %h leaf field %0d is no leaf", key, got_record[53:46]));
+      note_cycles(1, height, 0, got_cycles);
+    end else begin
+      if (got_ok)
+        fail($sformatf("find %h hit an absent key", key));
+      note_cycles(1, height, 1, got_cycles);
+    end
+  endtask
+
+  task automatic tree_insert(int key);
+    int height;
+    int nodes;
+    bit after_find;
+    logic [63:0] record;
+    after_find = (last_op == OP_FIND) && (int'(last_key) == key);
+    height = tree_height;
+    nodes = tree_nodes;
+    record = next_random();
+    request(OP_INSERT, 21'(key), 8'd0, record);
+    if (model_level.size() == 256) begin
+      rejects++;
+      if (got_ok)
+        fail($sformatf("insert %h accepted with 256 levels", key));
+    end else if (!got_ok) begin
+      fail($sformatf("insert %h refused with %0d levels", key, model_level.size()));
+    end else if (model_key.exists(int'(got_level))) begin
+      fail($sformatf("insert %h gave level %0d in use", key, got_level));
+    end else begin
+      model_level[key] = int'(got_level);
+      model_key[int'(got_level)] = key;
+      model_record[int'(got_level)] = record[45:0];
+    end
+    maybe_check();
+    note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
+  endtask
+
+  task automatic tree_delete(int level);
+    int height;
+    int nodes;
+    int key;
+    int successor;
+    height = tree_height;
+    nodes = tree_nodes;
+    key = model_key[level];
+    request(OP_DELETE, 21'd0, 8'(level), 64'd0);
+    successor = key;
+    if (model_level.next(successor)) begin
+      if (!got_ok || int'(got_key) != successor || int'(got_level) != model_level[successor])
+        fail($sformatf("delete %h successor %0d %h %0d, model %h %0d", key, got_ok, got_key, got_level, successor, model_level[successor]));
+    end else if (got_ok) begin
+      fail($sformatf("delete %h gave a successor past the last key", key));
+    end
+    model_level.delete(key);
+    model_key.delete(level);
+    model_record.delete(level);
+    maybe_check();
+    note_cycles(3, height, nodes - tree_nodes, got_cycles);
+  endtask
+
+  task automatic tree_read(int level);
+    logic [63:0] lw;
+    request(OP_READ, 21'd0, 8'(level), 64'd0);
+    if (!got_ok || got_record[45:0] != model_record[level] || got_record[63:54] != 10'd0)
+      fail($sformatf("read level %0d gave %0d %h", level, got_ok, got_record));
+    lw = links_word(int'(got_record[53:46]));
+    begin
+      logic [127:0] kw;
+      bit held;
+      kw = keys_word(int'(got_record[53:46]));
+      held = 1'b0;
+      for (int i = 0; i < int'(kw[86:84]); i++)
+        if (int'(lw[8*i +: 8]) == level && int'(kw[21*i +: 21]) == model_key[level])
+          held = 1'b1;
+      if (!kw[87] || !held)
+        fail($sformatf("level %0d leaf field %0d does not hold it", level, got_record[53:46]));
+    end
+    note_cycles(4, 0, 0, got_cycles);
+  endtask
+
+  task automatic tree_write(int level);
+    logic [63:0] record;
+    record = next_random();
+    request(OP_WRITE, 21'd0, 8'(level), record);
+    if (!got_ok)
+      fail($sformatf("write level %0d refused", level));
+    model_record[level] = record[45:0];
+    note_cycles(5, 0, 0, got_cycles);
+  endtask
+
+  // key helpers
+  function automatic int make_key(int book, int price);
+    return (book << 16) | (price & 16'hffff);
+  endfunction
+
+  function automatic int fresh_key(int spread);
+    int key;
+    int book;
+    int price;
+    do begin
+      if (pick(8) == 0) begin
+        key = pick(32'h200000);
+      end else begin
+        book = pick(32);
+        price = 16'h8000 + pick(spread);
+        key = make_key(book, price);
+      end
+    end while (model_level.exists(key));
+    return key;
+  endfunction
+
+  function automatic int live_level(int choice);
+    int n;
+    n = 0;
+    foreach (model_key[l]) begin
+      if (n == choice)
+        return l;
+      n++;
+    end
+    return -1;
+  endfunction
+
+  task automatic delete_all_ordered(bit descending);
+    int key;
+    while (model_level.size() != 0) begin
+      if (descending)
+        void'(model_level.last(key));
+      else
+        void'(model_level.first(key));
+      tree_delete(model_level[key]);
+    end
+  endtask
+
+  task automatic find_all();
+    foreach (model_level[k])
+      tree_find(k);
+  endtask
+
+  task automatic read_all();
+    foreach (model_key[l])
+      tree_read(l);
+  endtask
+
+  task automatic reset_unit();
+    rst_n = 1'b0;
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    model_level.delete();
+    model_key.delete();
+    model_record.delete();
+    check_tree();
+  endtask
+
+  // adversarial deletion: every other key in key order, then the rest
+  task automatic delete_alternate(int keep_phase);
+    int keys [$];
+    int n;
+    foreach (model_level[k])
+      keys.push_back(k);
+    n = 0;
+    foreach (keys[i]) begin
+      if ((i % 2) != keep_phase)
+        tree_delete(model_level[keys[i]]);
+    end
+  endtask
+
+  task automatic delete_one_per_leaf();
+    int keys [$];
+    foreach (model_level[k])
+      keys.push_back(k);
+    foreach (keys[i])
+      if ((i % 3) == 1)
+        tree_delete(model_level[keys[i]]);
+  endtask
+
+  task automatic fill_to_full(int spread);
+    while (model_level.size() < 256)
+      tree_insert(fresh_key(spread));
+    tree_insert(fresh_key(spread));
+    if (got_ok)
+      fail("insert past 256 levels accepted");
+    if (level_count != 9'd256)
+      fail($sformatf("level_count %0d after fill", level_count));
+  endtask
+
+  task automatic random_run(int count, int insert_share);
+    int choice;
+    int key;
+    for (int n = 0; n < count; n++) begin
+      choice = pick(100);
+      if (choice < insert_share) begin
+        if (model_level.size() < 256 || pick(4) == 0) begin
+          key = fresh_key((pick(2) == 0) ? 64 : 4096);
+          if (pick(2) == 0)
+            tree_find(key);
+          tree_insert(key);
+        end else
+          tree_delete(live_level(pick(model_level.size())));
+      end else if (choice < 58) begin
+        if (model_level.size() != 0)
+          tree_delete(live_level(pick(model_level.size())));
+      end else if (choice < 80) begin
+        if (model_level.size() != 0 && pick(3) != 0) begin
+          key = model_key[live_level(pick(model_level.size()))];
+          tree_find(key);
+          if (pick(2) == 0)
+            tree_find(key + 1);
+        end else begin
+          tree_find(fresh_key(64));
+        end
+      end else if (choice < 90) begin
+        if (model_level.size() != 0)
+          tree_read(live_level(pick(model_level.size())));
+      end else begin
+        if (model_level.size() != 0)
+          tree_write(live_level(pick(model_level.size())));
+      end
+      if ((n % 500) == 499) begin
+        check_tree();
+        find_all();
+      end
+    end
+  endtask
+
+  int seed;
+  int random_ops;
+  int before_ops;
+  int ops_before;
+
+  initial begin
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("ops=%d", random_ops))
+      random_ops = 4000;
+    rng_state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
+    void'(next_random());
+    req_valid = 1'b0;
+    req_op = 3'd0;
+    req_key = 21'd0;
+    req_level = 8'd0;
+    req_record = 64'd0;
+    rst_n = 1'b0;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    check_tree();
+
+    // empty tree
+    tree_find(make_key(3, 100));
+    if (got_ok)
+      fail("find in an empty tree hit");
+
+    // directed splits to the root, one leaf at a time
+    for (int i = 0; i < 20; i++) begin
+      tree_insert(make_key(5, 1000 + 10 * i));
+      if (i == 4 && (tree_height != 2 || root_splits != 1))
+        fail($sformatf("fifth insert left height %0d", tree_height));
+    end
+    for (int i = 0; i < 20; i++)
+      tree_insert(make_key(5, 1005 + 10 * i));
+    $display("directed: 40 keys, height %0d, %0d splits, %0d root splits", tree_height, split_events, root_splits);
+    if (tree_height < 3)
+      fail("directed inserts did not split to a third level");
+    find_all();
+    read_all();
+
+    // insert right after a find of the same key, and after a find of another key
+    tree_find(make_key(5, 1001));
+    tree_insert(make_key(5, 1001));
+    if (got_cycles != 4)
+      fail($sformatf("insert after its find took %0d cycles", got_cycles));
+    tree_find(make_key(5, 1002));
+    tree_insert(make_key(5, 1003));
+    if (got_cycles != tree_height + 3 && got_cycles < 13)
+      fail($sformatf("insert after another find took %0d cycles", got_cycles));
+    tree_find(make_key(5, 1004));
+    tree_read(model_level[make_key(5, 1001)]);
+    tree_insert(make_key(5, 1004));
+
+    // deletes that borrow, merge and collapse the root
+    delete_one_per_leaf();
+    delete_alternate(0);
+    delete_all_ordered(1'b0);
+    $display("directed: deletes %0d borrows, %0d merges, %0d root collapses", borrow_events, merge_events, collapse_events);
+    if (borrow_events == 0 || merge_events == 0 || collapse_events == 0)
+      fail("directed deletes missed a borrow, merge or collapse");
+    if (dut.root_valid)
+      fail("tree not empty after deleting every key");
+
+    // 256 ascending, then descending deletes
+    for (int i = 0; i < 256; i++)
+      tree_insert(make_key(i % 32, 2 * i));
+    tree_insert(make_key(31, 16'hffff));
+    if (got_ok)
+      fail("insert 257 accepted");
+    $display("ascending: 256 keys, height %0d, %0d nodes", tree_height, tree_nodes);
+    find_all();
+    delete_all_ordered(1'b1);
+
+    // 256 descending, then ascending deletes
+    for (int i = 255; i >= 0; i--)
+      tree_insert(i * 8191);
+    $display("descending: 256 keys, height %0d, %0d nodes", tree_height, tree_nodes);
+    find_all();
+    delete_all_ordered(1'b0);
+
+    // fill, adversarial deletes, refill
+    for (int i = 0; i < 256; i++)
+      tree_insert(make_key(i / 8, 300 + i));
+    delete_alternate(0);
+    $display("adversarial: 128 left after every other key, %0d nodes", tree_nodes);
+    fill_to_full(256);
+    read_all();
+    delete_one_per_leaf();
+    fill_to_full(64);
+    delete_alternate(1);
+    delete_alternate(0);
+    $display("adversarial: %0d left after the rest, %0d nodes", model_level.size(), tree_nodes);
+    fill_to_full(4096);
+    find_all();
+    read_all();
+    $display("adversarial: refilled to 256, height %0d, %0d nodes, node mark %0d", tree_height, tree_nodes, dut.node_mark);
+    while (model_level.size() > 0)
+      tree_delete(live_level(pick(model_level.size())));
+
+    // random mixed traffic
+    before_ops = int'(op_total);
+    random_run(random_ops, 30);
+    check_tree();
+    find_all();
+    read_all();
+    $display("random: seed %0d, %0d operations, %0d levels at the end", seed, int'(op_total) - before_ops, model_level.size());
+    before_ops = int'(op_total);
+    rejects = 0;
+    random_run(random_ops, 50);
+    check_tree();
+    find_all();
+    read_all();
+    $display("random near full: seed %0d, %0d operations, %0d inserts refused, %0d levels at the end", seed, int'(op_total) - before_ops, rejects, model_level.size());
+
+    // reset during an insert, with a request in the first cycle after it
+    repeat (20)
+      tree_delete(live_level(pick(model_level.size())));
+    @(negedge clk);
+    req_valid = 1'b1;
+    req_op = OP_INSERT;
+    req_key = 21'(fresh_key(64));
+    req_record = 64'd0;
+    while (!req_ready)
+      @(negedge clk);
+    @(negedge clk);
+    req_valid = 1'b0;
+    ops_before = responses;
+    repeat (6) @(negedge clk);
+    if (responses != ops_before)
+      fail("insert answered before the reset, pick a later reset cycle");
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    accepted--;
+    model_level.delete();
+    model_key.delete();
+    model_record.delete();
+    req_valid = 1'b1;
+    req_op = OP_FIND;
+    req_key = 21'(make_key(1, 1));
+    if (!req_ready)
+      fail("not ready in the first cycle after reset");
+    @(negedge clk);
+    req_valid = 1'b0;
+    #1;
+    if (!rsp_valid || rsp_ok)
+      fail("find in the first cycle after reset did not miss at once");
+    check_tree();
+    for (int i = 0; i < 40; i++)
+      tree_insert(fresh_key(64));
+    find_all();
+    delete_all_ordered(1'b0);
+
+    // reset in the middle of a full tree, then reuse
+    reset_unit();
+    tree_find(make_key(1, 1));
+    if (got_ok)
+      fail("find after reset hit");
+    for (int i = 0; i < 40; i++)
+      tree_insert(fresh_key(64));
+    check_tree();
+    find_all();
+
+    // cycle table
+    $display("cycles from the request cycle to the response cycle");
+    $display("  op     height  nodes  count  min  max");
+    foreach (stat_count[index]) begin
+      string name;
+      int op;
+      op = index / 10000;
+      case (op)
+        1: name = "FIND  ";
+        2: name = "INSERT";
+        3: name = "DELETE";
+        4: name = "READ  ";
+        5: name = "WRITE ";
+        default: name = "INS+F ";
+      endcase
+      $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
+    end
+    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key");
+    $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
+
+    if (accepted != responses)
+      fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
+    if (errors != 0) begin
+      $display("FAIL: mce_price_tree_tb seed %0d, %0d errors", seed, errors);
+      $fatal(1, "mismatch");
+    end
+    $display("requests: %0d FIND, %0d INSERT, %0d DELETE, %0d READ_LEVEL, %0d WRITE_LEVEL", op_counts[1], op_counts[2], op_counts[3], op_counts[4], op_counts[5]);
+    $display("PASS: mce_price_tree_tb seed %0d, %0d operations", seed, op_total);
+    $finish;
+  end
+
+endmodule
