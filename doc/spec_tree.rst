@@ -115,10 +115,11 @@ in a register, and bits [7:0] of a free word (the link word of a free node,
 the record of a free level) hold the next free index. A freed word is written
 as the new head, with zeros in bits [63:8]. The list holds exactly the mark
 less the words in use, so it needs no empty flag, and nothing has to be built
-after reset. A node taken from the list costs one read of ``u_links``. The
-level free word is read in the cycle the INSERT is taken, while ``u_levels``
-is otherwise idle, and is used from the held read data when the new level is
-written.
+after reset. A node taken from the list costs one read of ``u_links``, issued
+in the cycle that finds the node full, and one more cycle to take the index.
+A node taken at the mark costs nothing. The level free word is read in the
+cycle the INSERT is taken, while ``u_levels`` is otherwise idle, and is used
+from the held read data when the new level is written.
 
 Interface
 ---------
@@ -165,7 +166,10 @@ the chosen child index goes straight to the address pins of ``u_keys`` and
 ``u_links``. No register sits between the read data and the next address.
 The node index and the chosen slot of every level are kept in an 8-entry path
 register for the rebalancing that follows. The walk stops at the node whose
-leaf flag is set, after *h* read cycles.
+leaf flag is set, after *h* read cycles. A DELETE walk stops one node earlier,
+at the parent of the leaf, which it recognizes by depth. The depth of the
+leaves is held in a register for this, changed only by a root split and a
+root collapse.
 
 FIND
 ~~~~
@@ -201,22 +205,34 @@ root with the two halves as children is allocated. The response carries
 ``rsp_ok`` = 1 and the new level in ``rsp_level``. An empty tree gets a new
 root leaf with one key.
 
-The SRAM accesses of each step are listed below. The links and levels updates
-of a leaf split run side by side in two-cycle read and write pairs.
+The leaf and the new level record are in different macros, so both are
+written in the cycle after the leaf arrives. The response follows at once
+when the leaf had room. For a full leaf that cycle allocates the new node
+instead, and the link word of the following leaf is read in it (or, with a
+node from the free list, in the cycle that takes the node) and kept in a
+register, because the split writes replace the read data. The split writes
+the left half, then the right half. The leaf field of the first level that
+moved to the right half is read and written beside these two node writes, and
+that of the second in the two cycles after them. The following leaf then gets
+its previous-leaf link written from the kept word. The parent is read, and
+written in the cycle its words arrive, from the read data with the new entry
+inserted.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
 ==================  =========================================================  ======
 take request        level free word read (only when allocating from the list)  1
 walk                *h* node reads                                             *h*
-leaf insert         level record write                                         1
-no split            leaf write                                                 1
-node allocation     link word read of the free-list head (list only)           1 (+1)
-split write         left node write, then right node write                     2
-leaf fix            next leaf link read and write, and 2 records read and      4
-                    written with the new leaf field
-parent read         parent node read, insert into it                           2
-root split          new root write (after its allocation)                      2 (+1)
+leaf insert         level record write and leaf write, or for a split the      1
+                    node allocation and the link read of the following leaf
+split write         left node write, then right node write, and 1 record       2
+                    read and written beside them
+link write          previous-leaf link write of the following leaf (none       0 or 1
+                    after the last leaf)
+parent read         parent node read                                           1
+parent insert       parent write, or the node allocation for its split         1
+root split          node allocation, then new root write                       2
+node from the list  link word read of the free-list head                       +1
 ==================  =========================================================  ======
 
 An INSERT taken right after a FIND of the same key, with no request in
@@ -231,30 +247,43 @@ cycle.
 ====================================================  ====================
 Case                                                  Cycles
 ====================================================  ====================
-no split                                              *h* + 3
-leaf split                                            *h* + 13
-leaf split and *s* further splits (root included)     *h* + 13 + 6 *s*
+no split                                              *h* + 2
+leaf split, last leaf                                 *h* + 6
+leaf split, another leaf after it                     *h* + 7
+each further split (root included)                    + 4
 right after a FIND of the key                         as above with *h* = 1
 256 levels in use                                     1
-empty tree                                            3
+empty tree                                            2
 ====================================================  ====================
 
 DELETE
 ~~~~~~
 
 DELETE takes a level index. Its record gives the leaf, and the leaf gives the
-key (the slot whose level index matches). The level record is freed in the
-cycle the key is found. The unit then walks from the root with that key to collect the
-path, and removes the key from the leaf.
-
-The successor is found before any rebalancing. If the removed slot was not the
-last of the leaf, the successor is the next slot. Otherwise it is slot 0 of the
-next leaf, read through the next-leaf link, and without a next leaf there is
-no successor. The response carries ``rsp_ok`` = successor present,
+key (the slot whose level index matches). In the cycle the leaf arrives, the
+level record is freed and the leaf is taken into registers with the key
+removed. The successor is found in the same cycle. If the removed slot was not
+the last of the leaf, the successor is the next slot. Otherwise it is slot 0 of
+the next leaf, read through the next-leaf link, and without a next leaf there
+is no successor. The response carries ``rsp_ok`` = successor present,
 ``rsp_key`` and ``rsp_level`` of the successor. The core compares the book of
 ``rsp_key`` with the book of the deleted key to find the next best level of
 the book. Rebalancing moves keys between leaves, but it never changes a key
 or its level index, so the successor stays valid.
+
+A leaf that keeps 2 keys or more, and the root leaf, need no rebalancing, so no
+path is collected. The next leaf is read in the cycle the leaf arrives when
+the successor lies there, the shortened leaf is written in the next cycle, and
+the response follows. A root leaf left with no key is freed instead of
+written, and the tree becomes empty. The height of the tree does not enter
+this case.
+
+A leaf below the root left with one key is rebalanced, and this needs the
+path. The unit walks from the root with the deleted key and stops at the
+parent of the leaf, whose words are kept for the rebalance. The sibling read
+follows at once. When the successor lies in the next leaf, that leaf is read
+in the cycle after the sibling read, which is otherwise idle on the node
+macros.
 
 A node left with one entry below the root is rebalanced with a sibling under
 the same parent: the left sibling if there is one, else the right one.
@@ -264,45 +293,55 @@ the same parent: the left sibling if there is one, else the right one.
   the key of the moved entry (from the left) or of the sibling's new first
   entry (from the right). In an internal node an entry that crosses the
   separator takes the separator as its key. The node, the sibling and the
-  parent are written, and a moved level gets its leaf field rewritten.
-  Borrowing ends the DELETE.
+  parent are written, and a moved level gets its leaf field rewritten beside
+  the first two writes. Borrowing ends the DELETE.
 - Merge, when the sibling holds 2 entries. The right one of the pair is
   appended to the left one (3 entries), and in an internal node the parent
   separator becomes the key of the first appended entry. Merged leaves take
-  over the next-leaf link of the right leaf, and the leaf after it gets its
-  previous-leaf link rewritten. Every moved level gets its leaf field
-  rewritten. The right node is freed and its slot removed from the parent.
-  The parent is then checked in the same way.
+  over the next-leaf link of the right leaf. The leaf after them gets its
+  previous-leaf link rewritten: its link word is read in the cycle that moves
+  the entries, kept in a register because the node writes that follow
+  replace the read data, and written in the cycle that moves up to the
+  parent. Every moved level gets its leaf field rewritten, the first one
+  beside the survivor write and the freeing of the other node, the second
+  beside the move up and the parent check. The right node is freed and its
+  slot removed from the parent. The parent is then checked in the same way,
+  after a read of its words.
 
-A root leaf left with no key is freed and the tree becomes empty. A root
-internal node left with one child is freed and the child becomes the root.
+A root internal node left with one child is freed and the child becomes the
+root.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
 ==================  =========================================================  ======
 take request        record read                                                1
-key lookup          leaf read, then free word write of the record              2
-walk                *h* node reads                                             *h*
-leaf removal        none, next leaf read when the successor lies there         1 (+1)
-no rebalance        node write                                                 2
-rebalance step      parent read, sibling read, entry moves in registers        4
-borrow              node, sibling and parent writes                            3
-merge               survivor write, free word write of the freed node          3
-leaf fix            link read and write of the following leaf, and 1 record    2 or 4
-                    (merge into the left, borrow) or 2 records (merge from
-                    the right) read and written
-root collapse       free word write of the old root                            1
+key lookup          leaf read, then free word write of the record, and the     2
+                    next leaf read when the successor lies there
+no rebalance        leaf write (free word write of an emptied root leaf)       1
+walk to the parent  *h* - 1 node reads                                         *h* - 1
+leaf rebalance      sibling read, next leaf read when the successor lies       3
+                    there, entry moves in registers, and the link read of
+                    the leaf after a merged pair
+upper rebalance     sibling read, entry moves in registers                     3
+borrow              node, sibling and parent writes, 1 record read and         3
+                    written beside them (leaf level)
+merge               survivor write, free word write of the freed node, 1       2
+                    record read and written beside them (leaf level)
+move up             link write of the leaf after a merged pair, and a second   1
+                    record read (merge from the right)
+parent check        parent write, free word write of a collapsed root, or the  1
+                    parent read of an upper rebalance, and the second record
+                    write
 ==================  =========================================================  ======
 
 =====================================================  =========================
 Case                                                   Cycles
 =====================================================  =========================
-no rebalance                                           *h* + 6
-leaf borrow                                            *h* + 14
-leaf merge, parent not rebalanced                      *h* + 15 or *h* + 17
+leaf keeps 2 keys or more, or root leaf                4
+leaf borrow                                            *h* + 8
+leaf merge, parent not rebalanced                      *h* + 9
 each further merge level                               + 7
 a borrow in place of the last merge                    + 6
-successor in the next leaf                             + 1
 =====================================================  =========================
 
 READ_LEVEL and WRITE_LEVEL
@@ -320,31 +359,35 @@ Measured cycle counts
 ~~~~~~~~~~~~~~~~~~~~~
 
 The unit testbench prints the cycle counts seen by height and by the number
-of nodes that the operation added (INSERT) or freed (DELETE). An extract of
-seed 1 follows. Ranges within a row come from nodes taken from the free list,
-from successors found in the next leaf, from borrows, and from merges with a
-sibling on either side.
+of nodes that the operation added (INSERT) or freed (DELETE), with the
+DELETEs that needed no walk in rows of their own. An extract of seed 1
+follows. Ranges within a row come from nodes taken from the free list, from
+borrows, and from merges with a sibling on either side.
 
-======  ======  =============  ==============
-Op      Height  Nodes changed  Cycles
-======  ======  =============  ==============
-FIND    3       hit            5
-FIND    5       hit            7
-FIND    7       hit            9
-INSERT  3       0              6
-INSERT  3       1              16 to 17
-INSERT  3       2              22 to 24
-INSERT  5       0              8
-INSERT  5       1              18 to 19
-INSERT  7       6              56
-INSERT  5       0, after FIND  4
-INSERT  5       1, after FIND  15
-DELETE  3       0              9 to 18
-DELETE  3       1              18 to 27
-DELETE  5       0              11 to 20
-DELETE  5       3              34 to 43
-DELETE  7       7              59
-======  ======  =============  ==============
+======  ======  ===============  ==============
+Op      Height  Nodes changed    Cycles
+======  ======  ===============  ==============
+FIND    3       hit              5
+FIND    5       hit              7
+FIND    7       hit              9
+INSERT  3       0                5
+INSERT  3       1                9 to 11
+INSERT  3       2                13 to 16
+INSERT  5       0                7
+INSERT  5       1                11 to 13
+INSERT  7       6                40
+INSERT  5       0, after FIND    3
+INSERT  5       1, after FIND    8 to 9
+DELETE  1 to 7  0, no walk       4
+DELETE  3       0                11
+DELETE  3       1                12 to 18
+DELETE  5       0                13
+DELETE  5       3                28 to 34
+DELETE  7       7                51
+======  ======  ===============  ==============
+
+In the random traffic of seeds 1 to 8, 1,893 to 1,997 DELETEs a seed (56% to
+60%) needed no walk.
 
 Walk timing
 -----------
@@ -372,16 +415,21 @@ area recovery.
 Point                                   Time (ps)
 ======================================  ==========
 ``u_keys`` read data valid              240
-child index at the address pins         747
+child index at the address pins         753
 required (851 less 50 setup and 25)     776
-slack                                   29
+slack                                   23
 ======================================  ==========
 
-The logic is 11 cell stages (compare, select and address mux), the last one
-driving the address pins of both node SRAMs. The FIND equality compare into
-the ``u_levels`` address arrives at the same time. The sibling pointer after
-the parent read of a DELETE and the leaf field of a record into the node
-address are shallower.
+The logic is 12 cell stages (compare, select and address mux), the last one
+driving the address pins of both node SRAMs. Area recovery reshapes the
+address mux from one build to the next, so this slack can change by some tens
+of picoseconds with edits elsewhere in the unit. The FIND equality compare into the
+``u_levels`` address has 69 ps of slack. Other read data reaches the node
+address only before the last mux stage and through shallower logic: the leaf
+field of a record, the next-leaf link and the entry count that choose between
+the next leaf and the root in the key lookup of a DELETE, the sibling pointer
+after a parent read, and the entry count that starts a node allocation when a
+parent is full.
 
 Hazards
 -------
@@ -393,8 +441,11 @@ never overlap inside it. The following points still need care.
   read when an INSERT is taken is used up to *h* + 1 cycles later, so no other
   ``u_levels`` access may come in between. None does in the INSERT sequence.
 - In a write cycle the read port shows the old word of the written address.
-  Every field update is therefore a read followed by a write of the next cycle,
-  and no step uses read data in the cycle after a write.
+  Every field update is therefore a read followed by a write, and no step uses
+  read data in the cycle after a write. A link word that is read before node
+  writes and written after them (the leaf after a split or after a merged
+  pair) is kept in a register. The node it belongs to is never one of the
+  nodes written in between.
 - The keys and links of one node are always written in the same cycle, and a
   node is read after its last write, never in the same cycle.
 - The caller must not INSERT a key that is present, nor DELETE a level that is

@@ -29,20 +29,16 @@ module mce_price_tree (
     S_WRITE_RECORD,
     S_INSERT_EMPTY,
     S_INSERT_LEAF,
-    S_INSERT_NODE,
     S_SPLIT_LEFT,
     S_SPLIT_RIGHT,
     S_INSERT_UP,
     S_INSERT_PARENT,
     S_INSERT_ROOT,
-    S_ALLOC,
     S_ALLOC_POP,
-    S_FIX_READ,
-    S_FIX_WRITE,
+    S_LINK_WRITE,
     S_DELETE_RECORD,
     S_DELETE_KEY,
     S_DELETE_LEAF,
-    S_DELETE_NEXT,
     S_DELETE_NODE,
     S_DELETE_PARENT,
     S_DELETE_SIBLING,
@@ -51,13 +47,11 @@ module mce_price_tree (
     S_WRITE_B,
     S_WRITE_P,
     S_FREE_NODE,
-    S_DELETE_UP,
-    S_DELETE_DONE
+    S_DELETE_UP
   } state_t;
 
   state_t state;
   state_t alloc_return;
-  state_t fix_return;
 
   // request
   logic [2:0]  op;
@@ -68,6 +62,7 @@ module mce_price_tree (
   // tree and free lists
   logic        root_valid;
   logic [7:0]  root;
+  logic [2:0]  leaf_depth;
   logic [8:0]  node_mark;
   logic [7:0]  node_head;
   logic [8:0]  level_mark;
@@ -117,7 +112,9 @@ module mce_price_tree (
   logic [7:0]  new_node;
   logic [7:0]  right_index;
   logic [7:0]  free_index;
+  logic        leaf_is_root;
   logic        successor_ok;
+  logic        successor_next;
   logic [20:0] successor_key;
   logic [7:0]  successor_level;
 
@@ -125,6 +122,8 @@ module mce_price_tree (
   logic        link_pending;
   logic [7:0]  link_address;
   logic [7:0]  link_prev;
+  logic [40:0] link_keep;
+  logic [1:0]  moved_step;
   logic [1:0]  fix_count;
   logic [7:0]  fix_level [0:1];
   logic [7:0]  fix_leaf;
@@ -254,29 +253,32 @@ module mce_price_tree (
 
   // level index lookup in a leaf as read
   logic        read_match;
+  logic [1:0]  read_match_pos;
   logic [20:0] read_match_key;
+  logic        read_match_last;
+  logic [20:0] read_after_key;
+  logic [7:0]  read_after_ptr;
 
   always_comb begin
     read_match = 1'b0;
+    read_match_pos = 2'd0;
     read_match_key = read_key[0];
     for (int i = 0; i < 4; i++) begin
       if ((read_ptr[i] == level) && (read_count > 3'(i))) begin
         read_match = 1'b1;
+        read_match_pos = 2'(i);
         read_match_key = read_key[i];
       end
     end
+    read_match_last = {1'b0, read_match_pos} + 3'd1 >= read_count;
+    read_after_key = read_key[read_match_pos + 2'd1];
+    read_after_ptr = read_ptr[read_match_pos + 2'd1];
   end
 
-  // level index lookup in the registered leaf
-  logic [2:0] a_match_pos;
+  // a delete that leaves a non-root leaf with one key needs the path
+  logic delete_walk;
 
-  always_comb begin
-    a_match_pos = 3'd0;
-    for (int i = 0; i < 4; i++) begin
-      if ((a_ptr[i] == level) && (a_count > 3'(i)))
-        a_match_pos = 3'(i);
-    end
-  end
+  assign delete_walk = (read_count < 3'd3) && !leaf_is_root;
 
   // insert position in the registered leaf
   logic [2:0] leaf_pos;
@@ -337,18 +339,18 @@ module mce_price_tree (
     end
   end
 
-  // entry removal from the registered leaf
+  // entry removal from a leaf as read
   logic [20:0] shrunk_key [0:3];
   logic [7:0]  shrunk_ptr [0:3];
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (3'(i) < a_match_pos) begin
-        shrunk_key[i] = a_key[i];
-        shrunk_ptr[i] = a_ptr[i];
+      if (2'(i) < read_match_pos || i == 3) begin
+        shrunk_key[i] = read_key[i];
+        shrunk_ptr[i] = read_ptr[i];
       end else begin
-        shrunk_key[i] = a_key[i + 1];
-        shrunk_ptr[i] = a_ptr[i + 1];
+        shrunk_key[i] = read_key[(i + 1) % 4];
+        shrunk_ptr[i] = read_ptr[(i + 1) % 4];
       end
     end
   end
@@ -392,6 +394,25 @@ module mce_price_tree (
     write_next_valid = a_next_valid;
     write_prev_valid = a_prev_valid;
     case (state)
+      S_INSERT_LEAF: begin
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = grown_key[i];
+          write_ptr[i] = grown_ptr[i];
+        end
+        write_count = a_count + 3'd1;
+      end
+      S_INSERT_PARENT: begin
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = grown_key[i];
+          write_ptr[i] = grown_ptr[i];
+        end
+        write_count = read_count + 3'd1;
+        write_leaf = 1'b0;
+        write_next = 8'd0;
+        write_prev = 8'd0;
+        write_next_valid = 1'b0;
+        write_prev_valid = 1'b0;
+      end
       S_SPLIT_LEFT: begin
         write_count = 3'd3;
         write_next = new_node;
@@ -470,6 +491,78 @@ module mce_price_tree (
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
 
+  // node allocation, done in the state that needs the node
+  logic   alloc_now;
+  state_t alloc_next;
+
+  always_comb begin
+    alloc_now = 1'b0;
+    alloc_next = S_SPLIT_LEFT;
+    case (state)
+      S_IDLE: begin
+        alloc_now = start && (req_op == OP_INSERT) && !level_count[8] && !root_valid;
+        alloc_next = S_INSERT_EMPTY;
+      end
+      S_INSERT_LEAF: begin
+        alloc_now = a_count[2];
+      end
+      S_INSERT_PARENT: begin
+        alloc_now = read_count[2];
+      end
+      S_INSERT_UP: begin
+        alloc_now = depth == 3'd0;
+        alloc_next = S_INSERT_ROOT;
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // delete response
+  logic        delete_done;
+  logic [20:0] done_key;
+  logic [7:0]  done_level;
+
+  assign done_key = successor_next ? read_key[0] : successor_key;
+  assign done_level = successor_next ? read_ptr[0] : successor_level;
+
+  always_comb begin
+    case (state)
+      S_DELETE_LEAF: begin
+        delete_done = 1'b1;
+      end
+      S_DELETE_NODE: begin
+        delete_done = (depth == 3'd0) || (a_count >= 3'd2);
+      end
+      S_WRITE_P: begin
+        delete_done = 1'b1;
+      end
+      default: begin
+        delete_done = 1'b0;
+      end
+    endcase
+  end
+
+  // a delete walk ends at the parent of the leaf
+  logic walk_stop;
+
+  assign walk_stop = (op == OP_DELETE) && (depth + 3'd1 == leaf_depth);
+
+  // leaf field rewrite beside the node writes of a rebalance
+  logic fix_now;
+
+  assign fix_now = a_leaf && (fix_count != 2'd0);
+
+  // a leaf merge rewrites the previous-leaf link of the leaf after the pair
+  logic merge_link;
+
+  assign merge_link = a_leaf && !borrow && (sibling_left ? a_next_valid : b_next_valid);
+
+  // sibling of a leaf, from the parent kept during the walk
+  logic [7:0] held_sibling;
+
+  assign held_sibling = (parent_pos != 2'd0) ? p_ptr[parent_pos - 2'd1] : p_ptr[1];
+
   // the walk child enters at the last address mux stage
   logic [7:0] node_addr;
 
@@ -498,8 +591,10 @@ module mce_price_tree (
             end
             OP_INSERT: begin
               keys_ce = root_valid;
-              links_ce = root_valid;
-              if (reuse_path)
+              links_ce = root_valid || node_mark[8];
+              if (!root_valid)
+                node_addr = node_head;
+              else if (reuse_path)
                 node_addr = path_node[depth];
               levels_ce = level_from_list;
               levels_addr = level_head;
@@ -515,8 +610,8 @@ module mce_price_tree (
         end
       end
       S_WALK: begin
-        keys_ce = !read_leaf;
-        links_ce = !read_leaf;
+        keys_ce = !read_leaf && !walk_stop;
+        links_ce = !read_leaf && !walk_stop;
         levels_addr = find_level;
         levels_ce = read_leaf && find_hit && (op == OP_FIND);
       end
@@ -537,28 +632,51 @@ module mce_price_tree (
         levels_addr = alloc_level;
         levels_wdata = {10'd0, new_node, record[45:0]};
       end
+
+      // level record and leaf written side by side, or for a split the link word of the next leaf read
       S_INSERT_LEAF: begin
         levels_ce = 1'b1;
         levels_we = 1'b1;
         levels_addr = alloc_level;
+        if (a_count[2] && node_mark[8]) begin
+          links_ce = 1'b1;
+          node_addr = node_head;
+        end else if (a_count[2]) begin
+          links_ce = a_next_valid;
+          node_addr = a_next;
+        end else begin
+          keys_ce = 1'b1;
+          keys_we = 1'b1;
+          links_ce = 1'b1;
+          links_we = 1'b1;
+          node_addr = a_index;
+        end
       end
-      S_INSERT_NODE: begin
-        node_addr = a_index;
-        keys_ce = a_count <= 3'd4;
-        keys_we = a_count <= 3'd4;
-        links_ce = a_count <= 3'd4;
-        links_we = a_count <= 3'd4;
+      S_ALLOC_POP: begin
+        links_ce = (alloc_return == S_SPLIT_LEFT) && a_leaf && a_next_valid;
+        node_addr = a_next;
       end
-      S_ALLOC: begin
-        node_addr = node_head;
-        links_ce = node_mark[8];
+      S_INSERT_PARENT: begin
+        if (read_count[2]) begin
+          links_ce = node_mark[8];
+          node_addr = node_head;
+        end else begin
+          keys_ce = 1'b1;
+          keys_we = 1'b1;
+          links_ce = 1'b1;
+          links_we = 1'b1;
+          node_addr = path_node[depth];
+        end
       end
+      // the leaf field of the first moved level is rewritten during the split writes
       S_SPLIT_LEFT: begin
         keys_ce = 1'b1;
         keys_we = 1'b1;
         node_addr = a_index;
         links_ce = 1'b1;
         links_we = 1'b1;
+        levels_ce = a_leaf;
+        levels_addr = a_ptr[3];
       end
       S_SPLIT_RIGHT: begin
         keys_ce = 1'b1;
@@ -566,11 +684,20 @@ module mce_price_tree (
         node_addr = right_index;
         links_ce = 1'b1;
         links_we = 1'b1;
+        levels_ce = a_leaf;
+        levels_we = a_leaf;
+        levels_addr = a_ptr[3];
+        levels_wdata = {levels_rdata[63:54], right_index, levels_rdata[45:0]};
       end
       S_INSERT_UP: begin
-        keys_ce = depth != 3'd0;
-        links_ce = depth != 3'd0;
-        node_addr = path_node[depth - 3'd1];
+        if (depth == 3'd0) begin
+          links_ce = node_mark[8];
+          node_addr = node_head;
+        end else begin
+          keys_ce = 1'b1;
+          links_ce = 1'b1;
+          node_addr = path_node[depth - 3'd1];
+        end
       end
       S_INSERT_ROOT: begin
         keys_ce = 1'b1;
@@ -579,44 +706,52 @@ module mce_price_tree (
         links_ce = 1'b1;
         links_we = 1'b1;
       end
-      S_FIX_READ: begin
-        links_ce = link_pending;
+      S_LINK_WRITE: begin
+        links_ce = 1'b1;
+        links_we = 1'b1;
         node_addr = link_address;
-        levels_ce = fix_count != 2'd0;
-        levels_addr = fix_level[0];
-      end
-      S_FIX_WRITE: begin
-        links_ce = link_pending;
-        links_we = link_pending;
-        node_addr = link_address;
-        links_wdata = {links_rdata[63:50], 1'b1, links_rdata[48], link_prev, links_rdata[39:0]};
-        levels_ce = fix_count != 2'd0;
-        levels_we = fix_count != 2'd0;
-        levels_addr = fix_level[0];
-        levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
+        links_wdata = {14'd0, 1'b1, link_keep[40], link_prev, link_keep[39:0]};
       end
       S_DELETE_RECORD: begin
         keys_ce = 1'b1;
         links_ce = 1'b1;
         node_addr = levels_rdata[53:46];
       end
+
+      // the root for a walk, else the next leaf when the successor lies there
       S_DELETE_KEY: begin
-        keys_ce = read_match;
-        links_ce = read_match;
         levels_ce = read_match;
         levels_we = read_match;
         levels_addr = level;
         levels_wdata = {56'd0, level_head};
+        if (delete_walk) begin
+          keys_ce = read_match;
+          links_ce = read_match;
+        end else begin
+          keys_ce = read_match && read_match_last && read_next_valid;
+          links_ce = read_match && read_match_last && read_next_valid;
+          node_addr = read_next;
+        end
       end
       S_DELETE_LEAF: begin
-        node_addr = a_next;
-        keys_ce = (a_match_pos + 3'd1 >= a_count) && a_next_valid;
-        links_ce = (a_match_pos + 3'd1 >= a_count) && a_next_valid;
+        node_addr = a_index;
+        links_ce = 1'b1;
+        links_we = 1'b1;
+        if (a_count == 3'd0) begin
+          links_wdata = free_links_word;
+        end else begin
+          keys_ce = 1'b1;
+          keys_we = 1'b1;
+        end
       end
       S_DELETE_NODE: begin
+        levels_ce = fix_count != 2'd0;
+        levels_we = fix_count != 2'd0;
+        levels_addr = fix_level[0];
+        levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
         node_addr = a_index;
         if (depth == 3'd0) begin
-          if (a_leaf ? (a_count == 3'd0) : (a_count == 3'd1)) begin
+          if (a_count == 3'd1) begin
             links_ce = 1'b1;
             links_we = 1'b1;
             links_wdata = free_links_word;
@@ -631,6 +766,10 @@ module mce_price_tree (
           keys_we = 1'b1;
           links_ce = 1'b1;
           links_we = 1'b1;
+        end else if (a_leaf) begin
+          keys_ce = 1'b1;
+          links_ce = 1'b1;
+          node_addr = held_sibling;
         end else begin
           keys_ce = 1'b1;
           links_ce = 1'b1;
@@ -642,12 +781,26 @@ module mce_price_tree (
         links_ce = 1'b1;
         node_addr = (parent_pos != 2'd0) ? read_ptr[parent_pos - 2'd1] : read_ptr[1];
       end
+      S_DELETE_SIBLING: begin
+        keys_ce = successor_next;
+        links_ce = successor_next;
+        node_addr = a_next;
+      end
+
+      // the link word of the leaf after a merged pair is read here and kept, because the node writes that follow replace the read data
+      S_DELETE_FIX: begin
+        links_ce = merge_link;
+        node_addr = sibling_left ? a_next : b_next;
+      end
+      // the leaf field of the first moved level is rewritten during the node writes
       S_WRITE_A: begin
         keys_ce = 1'b1;
         keys_we = 1'b1;
         node_addr = a_index;
         links_ce = 1'b1;
         links_we = 1'b1;
+        levels_ce = fix_now;
+        levels_addr = fix_level[0];
       end
       S_WRITE_B: begin
         keys_ce = 1'b1;
@@ -655,6 +808,10 @@ module mce_price_tree (
         node_addr = b_index;
         links_ce = 1'b1;
         links_we = 1'b1;
+        levels_ce = fix_now;
+        levels_we = fix_now;
+        levels_addr = fix_level[0];
+        levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
       end
       S_WRITE_P: begin
         keys_ce = 1'b1;
@@ -668,22 +825,47 @@ module mce_price_tree (
         links_we = 1'b1;
         node_addr = free_index;
         links_wdata = free_links_word;
+        levels_ce = fix_now;
+        levels_we = fix_now;
+        levels_addr = fix_level[0];
+        levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
+      end
+      S_DELETE_UP: begin
+        links_ce = link_pending;
+        links_we = link_pending;
+        node_addr = link_address;
+        links_wdata = {14'd0, 1'b1, link_keep[40], link_prev, link_keep[39:0]};
+        levels_ce = fix_count != 2'd0;
+        levels_addr = fix_level[0];
       end
       default: begin
       end
     endcase
+
+    // second level moved by a leaf split, read and written in the two cycles after the split writes
+    if (moved_step[0]) begin
+      levels_ce = 1'b1;
+      levels_addr = fix_level[0];
+    end
+    if (moved_step[1]) begin
+      levels_ce = 1'b1;
+      levels_we = 1'b1;
+      levels_addr = fix_level[0];
+      levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
+    end
   end
 
   // control
   always_ff @(posedge clk) begin
     rsp_valid <= 1'b0;
+    moved_step <= {moved_step[0], 1'b0};
     if (!rst_n) begin
       state <= S_IDLE;
       alloc_return <= S_IDLE;
-      fix_return <= S_IDLE;
       root_valid <= 1'b0;
       path_valid <= 1'b0;
       root <= 8'd0;
+      leaf_depth <= 3'd0;
       node_mark <= 9'd0;
       node_head <= 8'd0;
       level_mark <= 9'd0;
@@ -691,6 +873,8 @@ module mce_price_tree (
       level_count <= 9'd0;
       link_pending <= 1'b0;
       fix_count <= 2'd0;
+      successor_next <= 1'b0;
+      moved_step <= 2'd0;
       rsp_ok <= 1'b0;
       rsp_key <= 21'd0;
       rsp_level <= 8'd0;
@@ -722,14 +906,10 @@ module mce_price_tree (
                 end
               end
               OP_INSERT: begin
-                if (level_count[8]) begin
+                if (level_count[8])
                   rsp_valid <= 1'b1;
-                end else if (root_valid) begin
+                else if (root_valid)
                   state <= S_WALK;
-                end else begin
-                  alloc_return <= S_INSERT_EMPTY;
-                  state <= S_ALLOC;
-                end
               end
               OP_DELETE: begin
                 state <= S_DELETE_RECORD;
@@ -752,6 +932,15 @@ module mce_price_tree (
             path_pos[depth] <= walk_pos;
             path_node[depth + 3'd1] <= walk_child;
             depth <= depth + 3'd1;
+            if (walk_stop) begin
+              p_index <= path_node[depth];
+              for (int i = 0; i < 4; i++) begin
+                p_key[i] <= read_key[i];
+                p_ptr[i] <= read_ptr[i];
+              end
+              p_count <= read_count;
+              state <= S_DELETE_NODE;
+            end
           end else if (op == OP_FIND) begin
             path_valid <= 1'b1;
             rsp_level <= find_level;
@@ -773,7 +962,7 @@ module mce_price_tree (
             a_prev <= read_prev;
             a_next_valid <= read_next_valid;
             a_prev_valid <= read_prev_valid;
-            state <= (op == OP_INSERT) ? S_INSERT_LEAF : S_DELETE_LEAF;
+            state <= S_INSERT_LEAF;
           end
         end
 
@@ -806,6 +995,7 @@ module mce_price_tree (
             level_mark <= level_mark + 9'd1;
           root <= new_node;
           root_valid <= 1'b1;
+          leaf_depth <= 3'd0;
           level_count <= level_count + 9'd1;
           rsp_ok <= 1'b1;
           rsp_level <= alloc_level;
@@ -820,34 +1010,18 @@ module mce_price_tree (
           else
             level_mark <= level_mark + 9'd1;
           new_level <= alloc_level;
-          for (int i = 0; i < 5; i++) begin
-            a_key[i] <= grown_key[i];
-            a_ptr[i] <= grown_ptr[i];
-          end
-          a_count <= a_count + 3'd1;
-          state <= S_INSERT_NODE;
-        end
-
-        S_INSERT_NODE: begin
-          if (a_count <= 3'd4) begin
+          if (a_count[2]) begin
+            for (int i = 0; i < 5; i++) begin
+              a_key[i] <= grown_key[i];
+              a_ptr[i] <= grown_ptr[i];
+            end
+            a_count <= 3'd5;
+          end else begin
             level_count <= level_count + 9'd1;
             rsp_ok <= 1'b1;
-            rsp_level <= new_level;
+            rsp_level <= alloc_level;
             rsp_valid <= 1'b1;
             state <= S_IDLE;
-          end else begin
-            alloc_return <= S_SPLIT_LEFT;
-            state <= S_ALLOC;
-          end
-        end
-
-        S_ALLOC: begin
-          if (node_mark[8]) begin
-            state <= S_ALLOC_POP;
-          end else begin
-            new_node <= node_mark[7:0];
-            node_mark <= node_mark + 9'd1;
-            state <= alloc_return;
           end
         end
 
@@ -858,31 +1032,22 @@ module mce_price_tree (
         end
 
         S_SPLIT_LEFT: begin
+          link_keep <= {links_rdata[48], links_rdata[39:0]};
           right_index <= new_node;
           state <= S_SPLIT_RIGHT;
         end
 
         S_SPLIT_RIGHT: begin
-          if (a_leaf) begin
-            link_pending <= a_next_valid;
-            link_address <= a_next;
-            link_prev <= right_index;
-            fix_count <= 2'd2;
-            fix_level[0] <= a_ptr[3];
-            fix_level[1] <= a_ptr[4];
-            fix_leaf <= right_index;
-            fix_return <= S_INSERT_UP;
-            state <= S_FIX_READ;
-          end else begin
-            state <= S_INSERT_UP;
-          end
+          link_address <= a_next;
+          link_prev <= right_index;
+          fix_level[0] <= a_ptr[4];
+          fix_leaf <= right_index;
+          moved_step <= {1'b0, a_leaf};
+          state <= (a_leaf && a_next_valid) ? S_LINK_WRITE : S_INSERT_UP;
         end
 
         S_INSERT_UP: begin
-          if (depth == 3'd0) begin
-            alloc_return <= S_INSERT_ROOT;
-            state <= S_ALLOC;
-          end else begin
+          if (depth != 3'd0) begin
             insert_key <= a_key[3];
             insert_ptr <= right_index;
             insert_pos <= {1'b0, path_pos[depth - 3'd1]} + 3'd1;
@@ -892,22 +1057,30 @@ module mce_price_tree (
         end
 
         S_INSERT_PARENT: begin
-          a_index <= path_node[depth];
-          for (int i = 0; i < 5; i++) begin
-            a_key[i] <= grown_key[i];
-            a_ptr[i] <= grown_ptr[i];
+          if (read_count[2]) begin
+            a_index <= path_node[depth];
+            for (int i = 0; i < 5; i++) begin
+              a_key[i] <= grown_key[i];
+              a_ptr[i] <= grown_ptr[i];
+            end
+            a_count <= 3'd5;
+            a_leaf <= 1'b0;
+            a_next <= 8'd0;
+            a_prev <= 8'd0;
+            a_next_valid <= 1'b0;
+            a_prev_valid <= 1'b0;
+          end else begin
+            level_count <= level_count + 9'd1;
+            rsp_ok <= 1'b1;
+            rsp_level <= new_level;
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
           end
-          a_count <= read_count + 3'd1;
-          a_leaf <= 1'b0;
-          a_next <= 8'd0;
-          a_prev <= 8'd0;
-          a_next_valid <= 1'b0;
-          a_prev_valid <= 1'b0;
-          state <= S_INSERT_NODE;
         end
 
         S_INSERT_ROOT: begin
           root <= new_node;
+          leaf_depth <= leaf_depth + 3'd1;
           level_count <= level_count + 9'd1;
           rsp_ok <= 1'b1;
           rsp_level <= new_level;
@@ -915,32 +1088,37 @@ module mce_price_tree (
           state <= S_IDLE;
         end
 
-        // leaf field and previous leaf updates, links and levels side by side
-        S_FIX_READ: begin
-          state <= S_FIX_WRITE;
-        end
-
-        S_FIX_WRITE: begin
-          link_pending <= 1'b0;
-          if (fix_count != 2'd0) begin
-            fix_level[0] <= fix_level[1];
-            fix_count <= fix_count - 2'd1;
-          end
-          if (fix_count > 2'd1)
-            state <= S_FIX_READ;
-          else
-            state <= fix_return;
+        S_LINK_WRITE: begin
+          state <= S_INSERT_UP;
         end
 
         S_DELETE_RECORD: begin
+          a_index <= levels_rdata[53:46];
+          leaf_is_root <= levels_rdata[53:46] == root;
           state <= S_DELETE_KEY;
         end
 
+        // the leaf is kept with the key removed, so a walk only collects the path
         S_DELETE_KEY: begin
           walk_key <= read_match_key;
+          fix_count <= 2'd0;
           if (read_match) begin
             level_head <= level;
-            state <= S_WALK;
+            for (int i = 0; i < 4; i++) begin
+              a_key[i] <= shrunk_key[i];
+              a_ptr[i] <= shrunk_ptr[i];
+            end
+            a_count <= read_count - 3'd1;
+            a_leaf <= 1'b1;
+            a_next <= read_next;
+            a_prev <= read_prev;
+            a_next_valid <= read_next_valid;
+            a_prev_valid <= read_prev_valid;
+            successor_ok <= !read_match_last || read_next_valid;
+            successor_next <= read_match_last && read_next_valid;
+            successor_key <= read_after_key;
+            successor_level <= read_after_ptr;
+            state <= delete_walk ? S_WALK : S_DELETE_LEAF;
           end else begin
             rsp_valid <= 1'b1;
             state <= S_IDLE;
@@ -948,41 +1126,28 @@ module mce_price_tree (
         end
 
         S_DELETE_LEAF: begin
-          for (int i = 0; i < 4; i++) begin
-            a_key[i] <= shrunk_key[i];
-            a_ptr[i] <= shrunk_ptr[i];
+          if (a_count == 3'd0) begin
+            node_head <= a_index;
+            root_valid <= 1'b0;
           end
-          a_count <= a_count - 3'd1;
-          successor_key <= a_key[a_match_pos + 3'd1];
-          successor_level <= a_ptr[a_match_pos + 3'd1];
-          if (a_match_pos + 3'd1 < a_count) begin
-            successor_ok <= 1'b1;
-            state <= S_DELETE_NODE;
-          end else if (a_next_valid) begin
-            state <= S_DELETE_NEXT;
-          end else begin
-            successor_ok <= 1'b0;
-            state <= S_DELETE_NODE;
-          end
-        end
-
-        S_DELETE_NEXT: begin
-          successor_ok <= 1'b1;
-          successor_key <= read_key[0];
-          successor_level <= read_ptr[0];
-          state <= S_DELETE_NODE;
+          state <= S_IDLE;
         end
 
         S_DELETE_NODE: begin
+          fix_count <= 2'd0;
           if (depth == 3'd0) begin
-            if (a_leaf ? (a_count == 3'd0) : (a_count == 3'd1)) begin
+            if (a_count == 3'd1) begin
               node_head <= a_index;
               root <= a_ptr[0];
-              root_valid <= !a_leaf;
+              leaf_depth <= leaf_depth - 3'd1;
             end
-            state <= S_DELETE_DONE;
+            state <= S_IDLE;
           end else if (a_count >= 3'd2) begin
-            state <= S_DELETE_DONE;
+            state <= S_IDLE;
+          end else if (a_leaf) begin
+            sibling_left <= parent_pos != 2'd0;
+            b_index <= held_sibling;
+            state <= S_DELETE_SIBLING;
           end else begin
             state <= S_DELETE_PARENT;
           end
@@ -1015,6 +1180,11 @@ module mce_price_tree (
 
         // internal nodes take the parent separator as the key of a moved first entry
         S_DELETE_FIX: begin
+          if (successor_next) begin
+            successor_key <= read_key[0];
+            successor_level <= read_ptr[0];
+            successor_next <= 1'b0;
+          end
           fix_leaf <= a_index;
           fix_level[0] <= moved_ptr;
           fix_level[1] <= b_ptr[1];
@@ -1022,7 +1192,6 @@ module mce_price_tree (
           borrowing <= borrow;
           if (borrow) begin
             fix_count <= {1'b0, a_leaf};
-            fix_return <= S_DELETE_DONE;
             b_count <= b_count - 3'd1;
             a_count <= 3'd2;
             if (sibling_left) begin
@@ -1041,7 +1210,6 @@ module mce_price_tree (
               p_key[parent_pos + 2'd1] <= b_key[1];
             end
           end else begin
-            fix_return <= S_DELETE_UP;
             a_count <= 3'd3;
             if (sibling_left) begin
               fix_count <= {1'b0, a_leaf};
@@ -1092,23 +1260,33 @@ module mce_price_tree (
         end
 
         S_WRITE_A: begin
+          link_keep <= {links_rdata[48], links_rdata[39:0]};
           state <= borrowing ? S_WRITE_B : S_FREE_NODE;
         end
 
         S_WRITE_B: begin
+          if (fix_now) begin
+            fix_level[0] <= fix_level[1];
+            fix_count <= fix_count - 2'd1;
+          end
           state <= S_WRITE_P;
         end
 
         S_WRITE_P: begin
-          state <= a_leaf ? S_FIX_READ : S_DELETE_DONE;
+          state <= S_IDLE;
         end
 
         S_FREE_NODE: begin
           node_head <= free_index;
-          state <= (a_leaf && (link_pending || fix_count != 2'd0)) ? S_FIX_READ : S_DELETE_UP;
+          if (fix_now) begin
+            fix_level[0] <= fix_level[1];
+            fix_count <= fix_count - 2'd1;
+          end
+          state <= S_DELETE_UP;
         end
 
         S_DELETE_UP: begin
+          link_pending <= 1'b0;
           a_index <= p_index;
           for (int i = 0; i < 4; i++) begin
             a_key[i] <= p_key[i];
@@ -1124,19 +1302,30 @@ module mce_price_tree (
           state <= S_DELETE_NODE;
         end
 
-        S_DELETE_DONE: begin
-          level_count <= level_count - 9'd1;
-          rsp_ok <= successor_ok;
-          rsp_key <= successor_key;
-          rsp_level <= successor_level;
-          rsp_valid <= 1'b1;
-          state <= S_IDLE;
-        end
-
         default: begin
           state <= S_IDLE;
         end
       endcase
+
+      // a node from the free list costs a read of its link word first
+      if (alloc_now) begin
+        if (node_mark[8]) begin
+          alloc_return <= alloc_next;
+          state <= S_ALLOC_POP;
+        end else begin
+          new_node <= node_mark[7:0];
+          node_mark <= node_mark + 9'd1;
+          state <= alloc_next;
+        end
+      end
+
+      if (delete_done) begin
+        level_count <= level_count - 9'd1;
+        rsp_ok <= successor_ok;
+        rsp_key <= done_key;
+        rsp_level <= done_level;
+        rsp_valid <= 1'b1;
+      end
     end
   end
 

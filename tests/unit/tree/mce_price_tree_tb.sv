@@ -77,6 +77,12 @@ module mce_price_tree_tb;
   int merge_events = 0;
   int collapse_events = 0;
   int rejects = 0;
+  int fast_deletes = 0;
+  int fast_next = 0;
+  int fast_last = 0;
+  int fast_root = 0;
+  int walk_deletes = 0;
+  int walk_next = 0;
 
   logic [63:0] rng_state;
 
@@ -261,6 +267,8 @@ module mce_price_tree_tb;
     else if (model_level.size() != 0)
       fail("tree empty but model holds levels");
     tree_height = leaf_depth + 1;
+    if (dut.root_valid && int'(dut.leaf_depth) != leaf_depth)
+      fail($sformatf("leaf depth register %0d, tree %0d", dut.leaf_depth, leaf_depth));
 
     // leaf chain against the model order
     foreach (model_level[k])
@@ -347,6 +355,28 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // leaf of a level as stored: entry count, slot of the level, next leaf, root
+  int info_count;
+  int info_slot;
+  bit info_next;
+  bit info_root;
+
+  function automatic void leaf_info(int level);
+    int leaf;
+    logic [127:0] kw;
+    logic [63:0] lw;
+    leaf = int'(levels_word(level)[53:46]);
+    kw = keys_word(leaf);
+    lw = links_word(leaf);
+    info_count = int'(kw[86:84]);
+    info_slot = -1;
+    for (int i = 0; i < info_count; i++)
+      if (int'(lw[8*i +: 8]) == level)
+        info_slot = i;
+    info_next = lw[48];
+    info_root = dut.root_valid && int'(dut.root) == leaf;
+  endfunction
+
   task automatic tree_find(int key);
     int height;
     height = tree_height;
@@ -372,11 +402,13 @@ module mce_price_tree_tb;
     int height;
     int nodes;
     bit after_find;
+    bit full;
     logic [63:0] record;
     after_find = (last_op == OP_FIND) && (int'(last_key) == key);
     height = tree_height;
     nodes = tree_nodes;
     record = next_random();
+    full = model_level.size() == 256;
     request(OP_INSERT, 21'(key), 8'd0, record);
     if (model_level.size() == 256) begin
       rejects++;
@@ -392,6 +424,8 @@ module mce_price_tree_tb;
       model_record[int'(got_level)] = record[45:0];
     end
     maybe_check();
+    if (!full && height != 0 && tree_nodes == nodes && got_cycles != (after_find ? 3 : height + 2))
+      fail($sformatf("insert %h without a split took %0d cycles at height %0d", key, got_cycles, height));
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
   endtask
 
@@ -400,10 +434,32 @@ module mce_price_tree_tb;
     int nodes;
     int key;
     int successor;
+    bit fast;
+    bit last_slot;
     height = tree_height;
     nodes = tree_nodes;
     key = model_key[level];
+    leaf_info(level);
+    fast = info_root || info_count >= 3;
+    last_slot = info_slot == info_count - 1;
     request(OP_DELETE, 21'd0, 8'(level), 64'd0);
+    if (fast) begin
+      fast_deletes++;
+      if (last_slot && info_next)
+        fast_next++;
+      if (last_slot && !info_next)
+        fast_last++;
+      if (info_root)
+        fast_root++;
+      if (got_cycles != 4)
+        fail($sformatf("delete %h from a leaf of %0d keys (root %0d) took %0d cycles", key, info_count, info_root, got_cycles));
+    end else begin
+      walk_deletes++;
+      if (last_slot && info_next)
+        walk_next++;
+      if (got_cycles < height + 8)
+        fail($sformatf("delete %h with a rebalance took %0d cycles at height %0d", key, got_cycles, height));
+    end
     successor = key;
     if (model_level.next(successor)) begin
       if (!got_ok || int'(got_key) != successor || int'(got_level) != model_level[successor])
@@ -415,7 +471,7 @@ module mce_price_tree_tb;
     model_key.delete(level);
     model_record.delete(level);
     maybe_check();
-    note_cycles(3, height, nodes - tree_nodes, got_cycles);
+    note_cycles(fast ? 7 : 3, height, nodes - tree_nodes, got_cycles);
   endtask
 
   task automatic tree_read(int level);
@@ -582,9 +638,88 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // deletes from a root leaf: successor in the leaf, last key, then the emptied tree
+  task automatic root_leaf_deletes();
+    int keys [3];
+    int before_root;
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = make_key(2, 500 + i);
+      tree_insert(keys[i]);
+    end
+    before_root = fast_root;
+    tree_delete(model_level[keys[1]]);
+    if (!got_ok || int'(got_key) != keys[2])
+      fail("root leaf delete lost the successor in the leaf");
+    tree_delete(model_level[keys[2]]);
+    if (got_ok)
+      fail("root leaf delete of the last key gave a successor");
+    tree_delete(model_level[keys[0]]);
+    if (got_ok || dut.root_valid)
+      fail("deleting the only key left a tree");
+    if (fast_root != before_root + 3)
+      fail($sformatf("%0d of 3 root leaf deletes went without a walk", fast_root - before_root));
+    $display("directed: root leaf deletes, %0d cycles each", got_cycles);
+  endtask
+
+  // a level outside the root leaf by its leaf: entry count (0 for 3 or more), last slot, next leaf (-1 any)
+  function automatic int pick_level(int count, bit last, int with_next);
+    foreach (model_key[l]) begin
+      leaf_info(l);
+      if (!info_root && ((count == 0) ? (info_count >= 3) : (info_count == count))
+          && ((info_slot == info_count - 1) == last) && (with_next < 0 || int'(info_next) == with_next))
+        return l;
+    end
+    return -1;
+  endfunction
+
+  task automatic directed_delete(string name, int level, bit expect_fast);
+    int before_fast;
+    if (level < 0) begin
+      fail($sformatf("no leaf in the tree for the case %s", name));
+      return;
+    end
+    before_fast = fast_deletes;
+    tree_delete(level);
+    if ((fast_deletes != before_fast) != expect_fast)
+      fail($sformatf("case %s: delete %s a walk", name, expect_fast ? "took" : "went without"));
+    $display("directed: %s, successor %0d, %0d cycles", name, got_ok, got_cycles);
+  endtask
+
+  function automatic int largest_level();
+    int key;
+    void'(model_level.last(key));
+    return model_level[key];
+  endfunction
+
+  // the fast cases and their boundary at two keys, then the last leaf of the tree
+  task automatic leaf_deletes();
+    int key;
+    directed_delete("3 or more keys, inner slot", pick_level(0, 1'b0, -1), 1'b1);
+    directed_delete("3 or more keys, last slot, successor in the next leaf", pick_level(0, 1'b1, 1), 1'b1);
+    directed_delete("2 keys, first slot", pick_level(2, 1'b0, -1), 1'b0);
+    directed_delete("2 keys, last slot, successor in the next leaf", pick_level(2, 1'b1, 1), 1'b0);
+    leaf_info(largest_level());
+    void'(model_level.last(key));
+    while (info_count < 3) begin
+      key++;
+      tree_insert(key);
+      leaf_info(largest_level());
+    end
+    directed_delete("last key of the last leaf, 3 or more keys", largest_level(), 1'b1);
+    leaf_info(largest_level());
+    while (info_count > 2) begin
+      directed_delete("last key of the last leaf, 3 or more keys", largest_level(), 1'b1);
+      leaf_info(largest_level());
+    end
+    directed_delete("last key of the last leaf, 2 keys", largest_level(), 1'b0);
+    if (got_ok)
+      fail("delete of the largest key gave a successor");
+  endtask
+
   int seed;
   int random_ops;
   int before_ops;
+  int before_height;
   int ops_before;
 
   initial begin
@@ -608,6 +743,7 @@ module mce_price_tree_tb;
     tree_find(make_key(3, 100));
     if (got_ok)
       fail("find in an empty tree hit");
+    root_leaf_deletes();
 
     // directed splits to the root, one leaf at a time
     for (int i = 0; i < 20; i++) begin
@@ -626,15 +762,18 @@ module mce_price_tree_tb;
     // insert right after a find of the same key, and after a find of another key
     tree_find(make_key(5, 1001));
     tree_insert(make_key(5, 1001));
-    if (got_cycles != 4)
+    if (got_cycles != 3)
       fail($sformatf("insert after its find took %0d cycles", got_cycles));
     tree_find(make_key(5, 1002));
+    before_height = tree_height;
     tree_insert(make_key(5, 1003));
-    if (got_cycles != tree_height + 3 && got_cycles < 13)
+    if (got_cycles != before_height + 2 && got_cycles < before_height + 6)
       fail($sformatf("insert after another find took %0d cycles", got_cycles));
     tree_find(make_key(5, 1004));
     tree_read(model_level[make_key(5, 1001)]);
     tree_insert(make_key(5, 1004));
+
+    leaf_deletes();
 
     // deletes that borrow, merge and collapse the root
     delete_one_per_leaf();
@@ -759,11 +898,13 @@ module mce_price_tree_tb;
         3: name = "DELETE";
         4: name = "READ  ";
         5: name = "WRITE ";
-        default: name = "INS+F ";
+        6: name = "INS+F ";
+        default: name = "DEL-F ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
-    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key");
+    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk");
+    $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
 
     if (accepted != responses)
