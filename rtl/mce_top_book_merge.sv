@@ -1,0 +1,144 @@
+module mce_top_book_merge #(
+  parameter int NUM_PAIRS = 4
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+
+  // pair update links
+  input  logic [NUM_PAIRS-1:0]       link_valid,
+  input  logic [NUM_PAIRS-1:0][95:0] link_data,
+  output logic [NUM_PAIRS-1:0]       link_credit,
+
+  // publisher
+  output logic                       book_valid,
+  output logic [95:0]                book_data,
+  input  logic                       book_credit,
+
+  output logic                       credit_overflow
+);
+
+  import mce_pkg::*;
+
+  // pair buffers, each as deep as its link's round trip
+  logic [NUM_PAIRS-1:0]       head_valid;
+  logic [NUM_PAIRS-1:0][95:0] head_data;
+  logic [NUM_PAIRS-1:0]       pop;
+
+  for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
+    mce_top_fifo #(
+      .WIDTH        (96),
+      .DEPTH        (2 * (NUM_PAIRS - 1 - p) + 2),
+      .FALL_THROUGH (1'b1)
+    ) u_buffer (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (link_valid[p]),
+      .push_data  (link_data[p]),
+      .pop        (pop[p]),
+      .head_valid (head_valid[p]),
+      .head_data  (head_data[p]),
+      .full       ()
+    );
+  end
+
+  // publisher credits
+  logic       credit_q;
+  logic [3:0] credits;
+  logic [3:0] credits_next;
+  logic       credit_ready;
+  logic       send;
+
+  always_ff @(posedge clk) begin
+    credit_q <= book_credit;
+  end
+
+  assign credits_next = credits + 4'(credit_q) - 4'(send);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 4'(BOOK_CREDITS);
+      credit_ready <= 1'b1;
+      credit_overflow <= 1'b0;
+    end else begin
+      if (credits_next > 4'(BOOK_CREDITS))
+        credits <= 4'(BOOK_CREDITS);
+      else
+        credits <= credits_next;
+      credit_ready <= (credits_next != '0);
+      credit_overflow <= (credits_next > 4'(BOOK_CREDITS));
+    end
+  end
+
+  // round robin: the lowest pair at or above the pointer, else the lowest pair
+  localparam int PAIR_BITS = (NUM_PAIRS > 1) ? $clog2(NUM_PAIRS) : 1;
+
+  logic [PAIR_BITS-1:0] pointer;
+  logic [PAIR_BITS-1:0] pick;
+  logic                 found;
+  logic                 upper_found;
+  logic [PAIR_BITS-1:0] upper_pick;
+  logic [PAIR_BITS-1:0] lower_pick;
+
+  always_comb begin
+    found = 1'b0;
+    upper_found = 1'b0;
+    upper_pick = '0;
+    lower_pick = '0;
+    for (int p = NUM_PAIRS - 1; p >= 0; p--) begin
+      if (head_valid[p]) begin
+        found = 1'b1;
+        lower_pick = PAIR_BITS'(p);
+      end
+      if (head_valid[p] & (PAIR_BITS'(p) >= pointer)) begin
+        upper_found = 1'b1;
+        upper_pick = PAIR_BITS'(p);
+      end
+    end
+    pick = upper_found ? upper_pick : lower_pick;
+  end
+
+  assign send = found & credit_ready;
+
+  always_comb begin
+    for (int p = 0; p < NUM_PAIRS; p++)
+      pop[p] = send & (pick == PAIR_BITS'(p));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      book_valid <= 1'b0;
+      link_credit <= '0;
+    end else begin
+      if (send)
+        pointer <= (pick == PAIR_BITS'(NUM_PAIRS - 1)) ? '0 : pick + 1'b1;
+      book_valid <= send;
+      link_credit <= pop;
+    end
+  end
+
+  // publisher port register
+  logic        data_clk;
+  logic [95:0] pick_data;
+
+  mce_clock_gate u_gate (
+    .clk     (clk),
+    .enable  (send),
+    .scan_en (scan_en),
+    .gclk    (data_clk)
+  );
+
+  always_comb begin
+    pick_data = '0;
+    for (int p = 0; p < NUM_PAIRS; p++)
+      if (pick == PAIR_BITS'(p))
+        pick_data = head_data[p];
+  end
+
+  always_ff @(posedge data_clk) begin
+    book_data <= pick_data;
+  end
+
+endmodule
