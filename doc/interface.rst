@@ -366,7 +366,10 @@ part of the interface. For an order ID with bytes B0 (bits 7:0) to B3, and
    * - 3
      - B0 ^ rotl(B1, 5) ^ rotl(B2, 2) ^ rotl(B3, 7)
 
-Each bucket holds two entries, so an ID has eight candidates. A new entry goes
+An entry holds a 22-bit tag, bits 31:10 of the ID (a tag of zero is stored
+as one, because an all-zero entry is empty), and the order's slot. A tag match
+is confirmed against the full ID in the order store. Each bucket holds two
+entries, so an ID has eight candidates. A new entry goes
 to the bank whose candidate bucket holds the fewest entries, the lowest bank
 on a tie. An entry leaves when its order leaves the book. A modify that moves
 an order keeps its entry.
@@ -445,8 +448,9 @@ starting at 0 after reset. The dispatch table maps its instrument to a core
 and book. A new, modify or invalid command for a disabled instrument, or one
 mapped to an absent core, is answered by the cluster itself with status 9. A
 cancel for a disabled instrument is passed on, so that its book can be
-emptied. ``ord_ready`` is low from the first cycle of a reset and rises only
-after every present core has returned its credits.
+emptied. ``ord_ready`` is low in every cycle in which the main domain is in
+reset (see Resets) and rises only after every present core has returned its
+credits.
 
 **Reports.** Lane 0 and lane 1 each carry at most one report a cycle. The two
 lanes never hold reports of the same core at once, and a report of a core is
@@ -565,10 +569,14 @@ Resets
 ------
 
 ``rst_n`` resets the whole main domain: books, dispatch table, counters,
-credits and the sequence number. Inside, the reset is held for at least 16
-cycles after ``rst_n`` rises, longer than the path to the farthest core and
-back, so that no credit or report from before the reset reaches the restarted
-top. Transfers that are in flight when it starts are lost.
+credits and the sequence number. It is asynchronous and passes a two-stage
+synchronizer, so the domain enters reset at most 3 ``clk`` cycles after
+``rst_n`` falls, and ``ord_ready`` is low from that cycle on. An order taken in
+the cycles between is lost with the rest of the traffic in flight. Inside, the
+reset is held for at least 16 cycles after the synchronized ``rst_n`` rises,
+longer than the path to the farthest core and back, so that no credit or
+report from before the reset reaches the restarted top. Each reset input must
+stay low for at least two cycles of its own clock.
 
 ``mgmt_rst_n`` resets only the control port's front end and its
 synchronizers. The books, the dispatch table and the counters keep their
