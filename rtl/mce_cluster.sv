@@ -444,7 +444,7 @@ module mce_cluster #(
     .cfg_wdata  (core_cfg_wdata[0]),
     .cfg_rvalid (core_cfg_rvalid[0]),
     .cfg_rdata  (core_cfg_rdata[0]),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (8'd0),
     .scan_out   ()
   );
@@ -467,7 +467,7 @@ module mce_cluster #(
     .cfg_wdata  (core_cfg_wdata[1]),
     .cfg_rvalid (core_cfg_rvalid[1]),
     .cfg_rdata  (core_cfg_rdata[1]),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (8'd0),
     .scan_out   ()
   );
@@ -490,7 +490,7 @@ module mce_cluster #(
     .cfg_wdata  (core_cfg_wdata[2]),
     .cfg_rvalid (core_cfg_rvalid[2]),
     .cfg_rdata  (core_cfg_rdata[2]),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (8'd0),
     .scan_out   ()
   );
@@ -513,7 +513,7 @@ module mce_cluster #(
     .cfg_wdata  (core_cfg_wdata[3]),
     .cfg_rvalid (core_cfg_rvalid[3]),
     .cfg_rdata  (core_cfg_rdata[3]),
-    .scan_en    (1'b0),
+    .scan_en    (scan_en),
     .scan_in    (8'd0),
     .scan_out   ()
   );
@@ -537,7 +537,7 @@ module mce_cluster #(
       .cfg_wdata  (core_cfg_wdata[4]),
       .cfg_rvalid (core_cfg_rvalid[4]),
       .cfg_rdata  (core_cfg_rdata[4]),
-      .scan_en    (1'b0),
+      .scan_en    (scan_en),
       .scan_in    (8'd0),
       .scan_out   ()
     );
@@ -560,7 +560,7 @@ module mce_cluster #(
       .cfg_wdata  (core_cfg_wdata[5]),
       .cfg_rvalid (core_cfg_rvalid[5]),
       .cfg_rdata  (core_cfg_rdata[5]),
-      .scan_en    (1'b0),
+      .scan_en    (scan_en),
       .scan_in    (8'd0),
       .scan_out   ()
     );
@@ -585,7 +585,7 @@ module mce_cluster #(
       .cfg_wdata  (core_cfg_wdata[6]),
       .cfg_rvalid (core_cfg_rvalid[6]),
       .cfg_rdata  (core_cfg_rdata[6]),
-      .scan_en    (1'b0),
+      .scan_en    (scan_en),
       .scan_in    (8'd0),
       .scan_out   ()
     );
@@ -608,7 +608,7 @@ module mce_cluster #(
       .cfg_wdata  (core_cfg_wdata[7]),
       .cfg_rvalid (core_cfg_rvalid[7]),
       .cfg_rdata  (core_cfg_rdata[7]),
-      .scan_en    (1'b0),
+      .scan_en    (scan_en),
       .scan_in    (8'd0),
       .scan_out   ()
     );
