@@ -302,8 +302,10 @@ acknowledge, in the order in which they happened. A command that leaves a
 different best price or best quantity on either side of its book produces one
 top-of-book update after it completes; a reject produces none.
 
-A command is checked in this order, and the first failing check gives the
-reject:
+A command for a disabled instrument, or for one mapped to an absent core, is
+answered by the cluster with status 9 before it reaches a core (see Cluster
+behaviour). In a core, a command is checked in this order, and the first
+failing check gives the reject:
 
 1. opcode is new, cancel or modify (else 8);
 2. quantity is not zero, for new and modify (else 15);
@@ -467,8 +469,11 @@ A lane's valid stays high with its data unchanged until the report is taken.
 **Updates.** ``book_valid`` is high for one cycle for each update. The cluster
 holds 8 publisher credits after reset, sends only with a credit and gets one
 back for each ``book_credit`` pulse. The publisher's link logic must be reset
-together with the cluster and must return no credit for updates that it held
-before that reset. Updates of one core keep their order.
+together with the cluster, and never without it, and must return no credit for
+updates that it held before that reset. One update a cycle is carried only if
+the publisher returns each credit within 5 cycles of the update, since the
+cluster's own part of the credit loop takes 3. Updates of one core keep their
+order.
 
 **Latency.** From the ingress register to a core's input register an order
 takes at most 6 cycles. From a core's output register to an egress register a

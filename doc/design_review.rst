@@ -1,0 +1,252 @@
+=============
+Design review
+=============
+
+The plan of Albite-MCE was reviewed against the requirements before any design
+work, by reviewers who had no part in it. They worked concrete cases through
+the plan and reported only faults that they could show. Findings R1 to R12
+come from that review and were fixed in the plan. Findings R13 to R18 were
+found afterwards by working cases through the fixed plan. Four of them are
+settled in Interface. Two stay open: R13 is ruled out by the core design but
+its covering runs do not pass yet, and R14 is not met by the core design.
+
+The covering runs are named as the runs of the core and cluster testbenches
+(``test=NAME``), and their results are recorded in Verification and Cluster
+testbench, sections "Results". Checks marked planned do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 12 30 7 27 6 14
+
+   * - no.
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - outcome
+     - covering test or run
+   * - R1
+     - cycle budget overrun
+     - A rest behind the best level of a full side walks 4 to 8 nodes at two
+       cycles a node, then reads and writes the level record and the tail
+       order, 9 to 12 cycles in all. A fill that empties the best level has
+       no way to find the next one. The average is about 9.5 cycles, or 0.84
+       orders a cycle for the cluster.
+     - serious
+     - The walk drives the SRAM address from the compare, one node a cycle.
+       Each level record holds its leaf. The plan overlapped lookup, search
+       and execute. The core design instead posts level writes, inserts and
+       deletes to the tree and goes on with the next command (Matching core).
+       The target is 7 cycles on average with 8 credits per core.
+     - fixed
+     - core ``test=workload`` (``core_cycles_per_order``); placed timing of
+       the walk path (planned)
+   * - R2
+     - stale hash read between books
+     - A new order X of book 3 writes bucket 40 of bank 1. A new order Y of
+       book 9, looked up one stage earlier, sees the bucket empty and
+       overwrites X. A cancel of X is then rejected as unknown and its slot
+       leaks.
+     - serious
+     - The plan added a scoreboard of pending writes. The core design instead
+       keeps one command between dequeue and acknowledge, and a hash lookup
+       starts only after the older command's hash deletes are written
+       (Matching core, "Hazards and ordering rules").
+     - fixed
+     - core ``test=hash`` (colliding buckets of different books, back to
+       back), ``test=books`` (duplicate IDs across books) and ``test=random``
+   * - R3
+     - instrument lost on the order bus
+     - With only the book index on the bus, instruments 5 and 37 (book 5 of
+       cores 0 and 1) give reports and updates that cannot be told apart,
+       and the table can be rewritten.
+     - serious
+     - The core's ``ord_data`` keeps the whole command with its instrument.
+       Every report and update carries the instrument.
+     - fixed
+     - cluster ``test=remap`` (instrument field of every report and update
+       through a rewritten table), core ``test=directed``
+   * - R4
+     - report order across two lanes
+     - Core 5 sends an acknowledge and then an execution. They go to lanes 0
+       and 1, and with ``rpt0_ready`` low for three cycles the execution
+       leaves first.
+     - serious
+     - Lane 0 carries the older report of a cycle. No report of a core goes
+       to a lane while an older one of that core waits on the other.
+     - fixed
+     - cluster ``test=lanes`` (independent random ready on both lanes)
+   * - R5
+     - registered ready halves the report rate
+     - A ready captured in a flop tells the egress one cycle late that a
+       report was taken, so a lane must repeat, drop or skip a cycle.
+     - serious
+     - ``rpt0_ready`` and ``rpt1_ready`` drive the egress load enables
+       directly, within 526 ps. ``ord_ready`` stays a flop with a skid
+       buffer.
+     - fixed
+     - cluster ``test=workload`` (``cluster_reports_per_cycle``); port timing
+       of the ready inputs at SS (planned)
+   * - R6
+     - ``ord_ready`` in reset and after it
+     - A ready flop with a synchronous reset still shows 1 in the first cycle
+       of reset, and an order is taken and lost.
+     - serious
+     - The ready flop is cleared one synchronizer stage before the ingress
+       logic, and rises only when every present core has returned its
+       credits.
+     - fixed
+     - cluster ``test=reset`` (``rst_n`` in mid-traffic, an order in the
+       first cycle after reset) and ``test=reset_access``, core
+       ``test=reset``
+   * - R7
+     - credit waits break the ingress latency
+     - An order stamped in the ingress register and then held for credits
+       after reset waits about 271 cycles. Five orders in a row for one far
+       book wait 15 cycles, against 6.
+     - serious
+     - Orders wait in the skid FIFO. The ingress register takes an order only
+       when its core has a credit.
+     - fixed
+     - cluster ``test=reset``; latency measurement under load and after
+       reset (planned)
+   * - R8
+     - tree runs out of nodes
+     - 256 ascending inserts use 255 nodes. Deleting one level per leaf with
+       no merge leaves 255 nodes for 128 levels, and a split at about 130
+       levels finds no node.
+     - serious
+     - A delete borrows from or merges with a sibling up to the root. Nodes
+       and level records come from free lists.
+     - fixed
+     - core ``test=levels`` (fill 256 levels a side, delete in adversarial
+       order, refill) and ``test=full``
+   * - R9
+     - clock trunk skews the port registers
+     - A trunk tapped down the spine puts the foot about 200 ps after the head
+       at SS, and the publisher registers about 160 ps from the mean, against
+       42.5 ps.
+     - serious
+     - The trunk goes to the midpoint of the spine and splits into equal
+       branches. Every tap is padded to one target latency.
+     - fixed
+     - sign-off clock checks of both levels (planned)
+   * - R10
+     - scan ports one short
+     - Sixteen port pairs carry main-clock chains, and the ``mgmt_clk`` flops
+       need a chain of their own.
+     - minor
+     - ``scan_in[16:0]`` and ``scan_out[16:0]``, with chain 16 for
+       ``mgmt_clk``.
+     - fixed
+     - scan shift simulation through every chain (planned)
+   * - R11
+     - core pins off the top's tracks
+     - Pairs at y = 160 and 320 um put the M4 pins 16 and 32 nm off the 48 nm
+       grid.
+     - minor
+     - Every partition dimension and origin is a multiple of 0.576 um.
+     - fixed
+     - floorplan target script (pins on tracks in both orientations)
+   * - R12
+     - zero tag read as empty
+     - An ID whose tag computes to zero is stored as an empty entry.
+     - minor
+     - A zero tag is stored as one, and every hit is confirmed by the full ID.
+     - fixed
+     - core ``test=hash`` (an ID whose tag is zero) and ``test=directed``
+   * - R13
+     - a finished search goes stale when an older command merges or splits
+       its leaf
+     - Leaf L holds ask levels 100 (book 1) and 50 (book 2). Buy A of book 1
+       starts to execute. Sell B of book 2 at 55 ends its walk at L. A then
+       empties level 100, deletes the key, merges L into its sibling and
+       frees L. No write to L was pending when B read it, and the hold stops
+       only later searches. B inserts 55 into the freed node, its order is
+       acknowledged but cannot be reached, and the node free list is
+       damaged. A hash bucket has the same hazard, because the bucket of a
+       filled order is known only once its ID is read.
+     - serious
+     - The core design issues a search only when every older request of its
+       side has been answered and uses it at once, and writes a filled
+       order's bucket before the next lookup (Matching core, "Hazards and
+       ordering rules", rules 2 and 4). The case stays open until its
+       covering runs pass.
+     - open
+     - core ``test=levels`` (fills that empty a level back to back with
+       inserts nearby) and ``test=hash`` (a fill or cancel that frees the
+       entry needed by the next command)
+   * - R14
+     - price modifies need more than 8 cycles an order
+     - With two entries a node, 128 ask levels make a tree seven nodes deep.
+       A stream of modifies that move orders, each alone at its price, needs
+       seven key reads for the walk, a read and a write to delete the old
+       key and a write for the new one, 10 cycles before any merge or split.
+       For one book each command also waits for the one before. The core
+       workload offers only new orders over 32 books and passes.
+     - serious
+     - None yet. A moved modify takes about 35 cycles in the core design
+       (Matching core, "Cycle counts"). The throughput requirement covers
+       new orders, and the modify stream is measured for information.
+       Proposed: budget the stream cycle by cycle, keep the upper tree levels
+       in flops and forward results between commands of one book.
+     - open
+     - core ``test=modify`` (price modifies, one book and spread) and
+       ``test=workload``
+   * - R15
+     - outcome undefined when an order must rest at a new price and all 256
+       levels are used
+     - 256 bid levels are in use. A buy for 100 at an unused price trades 40
+       and needs a 257th level for the other 60. Neither accepted nor
+       rejected is true. A modify that moves an order to an unused price
+       would cancel it first and then fail to rest it.
+     - serious
+     - The level is checked on the state before the command. A modify is
+       then rejected with code 13 and the old order intact. A new order
+       trades, and its acknowledge gives status 4 with the quantity filled
+       and code 13, after its executions (Interface, "Matching rules").
+     - fixed
+     - core ``test=full`` (new orders and modifies on full sides) and
+       ``test=random +seed=2``
+   * - R16
+     - publisher credits without a start value or reset rule
+     - If the counter starts at zero, a reset of the cluster alone leaves it
+       at zero and the cores stall for good. If it starts at the depth N, a
+       reset while the publisher holds k updates brings the count to N + k
+       and the publisher's buffer overflows. A bench that resets both sides
+       together passes either way.
+     - serious
+     - The cluster holds 8 credits after reset. The publisher's link logic is
+       reset with the cluster and returns no credit for updates held before
+       the reset (Interface, "Cluster behaviour").
+     - fixed
+     - cluster ``test=publisher`` (credits withheld, credit overflow flag)
+       and ``test=reset`` (reset while the publisher holds updates)
+   * - R17
+     - a short main reset leaves old credits and reports
+     - ``rst_n`` is low for three cycles in mid-traffic. The dispatch leaves
+       reset at cycle 3, but the reset reaches the far pair at about cycle 5.
+       A far core that dequeues in cycle 4 sends a credit that is counted,
+       then returns its 8 credits after its hash clear. The dispatch holds 9
+       for a queue of 8, and the ninth order is lost.
+     - serious
+     - The top holds its reset for at least 16 cycles after ``rst_n`` rises,
+       longer than the path to the farthest core and back (Interface,
+       "Resets").
+     - fixed
+     - cluster ``test=reset`` (a three-cycle ``rst_n`` in mid-traffic), core
+       ``test=reset``
+   * - R18
+     - rewriting the dispatch table can match orders of two instruments
+     - Instrument 5 rests sells in book 5 of core 0. The host disables it and
+       maps instrument 40 to the same book. A buy of instrument 40 trades
+       against a sell of instrument 5. The host cannot empty the book first,
+       because every command of a disabled instrument is rejected.
+     - serious
+     - A book belongs to the instrument of its last accepted command, and a
+       command for a book that holds orders of another instrument is
+       rejected with code 6. Cancels of a disabled instrument are passed on
+       (Interface, "Matching rules" and "Cluster behaviour").
+     - fixed
+     - cluster ``test=remap`` (remap onto a book in use, cancels of a
+       disabled instrument), core ``test=books``

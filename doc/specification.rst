@@ -1,0 +1,764 @@
+========================
+Albite-MCE specification
+========================
+
+Albite-MCE is the matching cluster of the exchange matching chip, built in
+ASAP7 for a main clock of 1.175 GHz (851 ps). It contains eight price-time
+matching cores (``mce_core``), each hardened as a partition, under the top
+``mce_cluster``. The cores stand in four mirrored pairs on a north-south
+spine, and the top logic sits in a band at the north end of the spine, beside
+a notch that holds the order gateway.
+
+The cluster takes one 128-bit order command a cycle from the order gateway.
+The dispatch sends each command to the core that holds the book of its
+instrument, and the core matches it against that book by price and time. The
+cluster returns up to two 128-bit reports a cycle to the gateway and one
+96-bit top-of-book update a cycle to the market-data publisher. Each core
+sustains one order every 8 cycles when each order fills at most one resting
+order, and eight cores together take one order a cycle across instruments.
+
+The ports, formats, matching rules and registers that verification checks
+are given in Interface.
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+     - cells (estimate)
+   * - partition
+     - ``mce_core``
+     - ``NUM_CORES`` (4, 6 or 8, in mirrored pairs; 8 by default)
+     - one matching core with 14 SRAMs
+     - 34,000
+   * - top
+     - ``mce_cluster``
+     - 1
+     - ingress, dispatch, spine stations, pair merges, report arbiter,
+       egress, book merge, control port
+     - 31,000 in the plan, 64,956 in a first synthesis of the top alone
+       (Cluster top, section "Size")
+
+Each level has its own sign-off configuration under the name of its module.
+The cluster holds 112 SRAMs in all.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - logic clocked
+   * - main
+     - ``clk``
+     - 851 ps
+     - the cores and all top logic except the control port front end
+   * - management
+     - ``mgmt_clk``
+     - 10 ns, asynchronous to ``clk``
+     - the control port handshake and its synchronizers
+
+The resets ``rst_n`` and ``mgmt_rst_n`` are asynchronous inputs, active low.
+Each is synchronized into its own domain at the top through ``mce_sync``.
+Every flip-flop has a synchronous reset or none, because no ASAP7 scan flop
+has an asynchronous reset. A core receives ``rst_n`` as a synchronous input
+from the register of its spine station, and the reset reaches each pair one
+station later than the pair north of it.
+
+Only the control port's request and acknowledge are synchronized between the
+two domains, through ``mce_sync``. Its address, write data and read data are
+held stable by the four-phase handshake while the other domain samples them.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - use
+   * - ``func``
+     - ``clk`` at 851 ps, ``mgmt_clk`` at 10 ns
+     - low
+     - normal operation
+   * - ``shift``
+     - both at 10 ns (100 MHz)
+     - high
+     - scan shift through every chain
+
+Ports
+=====
+
+The fields and handshakes of the ports are given in Interface, sections
+"Cluster ports" and "Core ports". The table below adds the place of each top
+interface and its timing budget in mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - place
+     - budget
+   * - gateway orders
+     - ``ord_valid``, ``ord_ready``, ``ord_data[127:0]``
+     - notch south face, next to the inner corner of the notch
+     - 300 ps input, 340 ps output
+   * - gateway reports
+     - ``rpt0_*``, ``rpt1_*`` (valid, ready, 128-bit data)
+     - notch west face
+     - 300 ps input, 340 ps output
+   * - publisher
+     - ``book_valid``, ``book_data[95:0]``, ``book_credit``
+     - south edge, at the foot of the spine
+     - 380 ps output, 380 ps input
+   * - control
+     - ``mgmt_clk``, ``mgmt_rst_n``, ``ctl_*``
+     - north edge, west of the notch
+     - 5 ns input and output on ``mgmt_clk``
+   * - clock and reset
+     - ``clk``, ``rst_n``
+     - north edge, at the head of the spine
+     -
+   * - scan
+     - ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - north edge, west part
+     - mode ``shift``
+
+Each gateway and publisher output is driven by a flip-flop placed next to its
+pin, and each such input is captured by one, with no logic between. The
+exceptions are ``rpt0_ready`` and ``rpt1_ready``, which drive the load enables
+of their egress registers in the cycle in which they arrive. A registered ready
+would tell the egress one cycle late that a report was taken, and a lane could
+then carry a report only in alternate cycles. ``ord_ready`` is driven by a
+flip-flop, and the ingress skid buffer takes the orders that arrive in the
+cycle after it falls.
+
+Each core port is registered inside the core. The links between the top and
+a core are credit based, and no ready signal crosses the spine
+combinationally. All core pins lie on the edge of the core that faces the
+spine (east in orientation R0), on M4 and M6.
+
+Core function and memories
+==========================
+
+A core holds the books of 32 instruments, each book with a bid and an ask
+side, and up to 1,024 resting orders in all. Each side of a core holds up to
+256 price levels, used by all its 32 books. The core takes new, cancel and
+modify commands from its command queue and answers each with one acknowledge
+report, one execution report for each fill, and a top-of-book update when the
+best price or quantity of the book changes. The outcome of each command, the
+order of the checks and the reject codes are given in Interface, section
+"Matching rules".
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - storage
+     - job
+   * - command queue
+     - flops
+     - input FIFO of 8 commands, one ``ord_credit`` pulse for each dequeue
+   * - order-ID hash
+     - 4 SRAMs
+     - finds the order-store slot of an order ID
+   * - order store and free list
+     - 4 SRAMs
+     - one word for each resting order, slots from a free list
+   * - price-level tree, bid and ask
+     - 3 SRAMs for each side
+     - B+ tree of fan-out 4 keyed by book index and price, with level records
+   * - book state
+     - flops
+     - best bid and best ask of each of the 32 books, with the index of each
+       level record, and the instrument that owns each book
+   * - match unit
+     -
+     - crosses against the best opposite level and walks its FIFO from the
+       head
+   * - report formatter
+     - flops
+     - acknowledge and execution reports, top-of-book updates, output queues
+       and their credit counters
+   * - core registers
+     - flops
+     - halt mask, counters, status and sticky error flags behind the
+       ``cfg_`` port
+
+Memories
+--------
+
+Each core contains 14 single-port SRAMs of 256 words, 8 of type
+``fakeram_256x64`` and 6 of type ``fakeram_256x128``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - words
+     - a word holds
+   * - order-ID hash, banks 0 to 3
+     - 4 x ``fakeram_256x64``
+     - 4 x 256 buckets
+     - two entries, each a 22-bit tag and a 10-bit slot
+   * - order store
+     - 4 x ``fakeram_256x128``
+     - 1,024, one for each slot
+     - order ID, open quantity, participant, sequence number, next and
+       previous slot, level record index, side and instrument
+   * - bid node keys
+     - 1 x ``fakeram_256x128``
+     - 256 nodes
+     - the 21-bit keys of one tree node
+   * - bid node links
+     - 1 x ``fakeram_256x64``
+     - 256 nodes
+     - the links of one tree node
+   * - bid level records
+     - 1 x ``fakeram_256x64``
+     - 256 levels
+     - FIFO head and tail slot, aggregate quantity and the index of the leaf
+       that holds the level's key
+   * - ask node keys, node links, level records
+     - as for the bid side
+     - as for the bid side
+     - as for the bid side
+
+The hash therefore holds 2,048 entries for 1,024 orders. Its bucket functions
+and its choice of bank are part of the contract and are given in Interface,
+section "Order-ID hash". An all-zero tag marks an empty entry, so a computed
+tag of zero is stored as one. A tag hit is always confirmed against the full
+order ID in the order store.
+
+A tree key is the 5-bit book index in its upper bits and the 16-bit price in
+its lower bits, with the bid price inverted. The best level of each book is
+then its leftmost key on either side. The order store, the tree nodes and the
+level records each allocate from a free list threaded through their free words
+and from a high-water mark. Words above the mark are free without being listed,
+and no list has to be built after reset.
+
+The SRAMs are reached only through ``mce_sram_256x64`` and
+``mce_sram_256x128``. Read data is valid in the cycle after a read and holds
+while the macro is not selected. A write cycle shows the old word. The macros
+have no write mask, so every field update is a read followed by a write. The
+kit's simulation model ORs a write into the old word, and the simulations use
+the project's models of both macros instead.
+
+Price-level tree
+================
+
+The price-level tree is specified in Price-level tree.
+
+.. include:: spec_tree.rst
+
+Core pipeline
+=============
+
+The order in which the core executes commands, its hazard rules and its cycle
+counts per command class are specified in Matching core.
+
+.. include:: spec_core.rst
+
+Top units
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - place
+     - job
+   * - ingress
+     - head of the spine, at the inner corner of the notch
+     - port capture register, skid FIFO, and the ingress register, which
+       takes the head of the FIFO with its 32-bit sequence number only when
+       the dispatch holds a credit for its core
+   * - dispatch
+     - band, next to the head of the spine
+     - 256-entry instrument table (core, book, enable), one credit counter
+       for each core, rejects with status 9 (cancels of a disabled instrument
+       pass)
+   * - reset
+     - band
+     - reset synchronizers and the stretch counter of each domain
+   * - order stations
+     - spine, one at each pair
+     - pipelined broadcast of the order bus and the core reset, collection of
+       order credits
+   * - pair merges
+     - spine, beside each pair
+     - the reports of two cores onto one pair link, and their updates onto
+       another
+   * - spine hops
+     - spine, at each station that a pair link passes
+     - one register stage of a pair link and of its credit
+   * - report arbiter
+     - band, next to the head of the spine
+     - four pair links and the dispatch's rejects onto two egress lanes,
+       round robin, keeping the report order of each core as Interface,
+       section "Cluster behaviour", requires
+   * - egress
+     - band, at the west face of the notch
+     - two output registers, each loaded when its lane's ready is high or it
+       is empty
+   * - book merge
+     - foot of the spine
+     - four pair update links onto the publisher port, publisher credit
+       counter
+   * - control port
+     - band, west part
+     - ``ctl_`` handshake on ``mgmt_clk``, synchronizers, cluster registers
+       and the ``cfg_`` chain down the spine
+
+An order that has no credit for its core waits in the skid FIFO, ahead of the
+ingress register, and the latency bound from the ingress register then holds
+for all orders. Because the FIFO is in order, an order whose core has no
+credit also holds up the orders behind it for other cores.
+
+Top units and the spine
+=======================
+
+The top units, the stations and the buses of the spine are specified in
+Cluster top.
+
+.. include:: spec_top.rst
+
+Floorplan
+=========
+
+Grid
+----
+
+Every partition dimension and origin is a multiple of 0.576 um. This is the
+least common multiple of the routing pitches of M2 and M3 (36 nm), M4 and M5
+(48 nm), and M6 and M7 (64 nm). A core pin placed on a track of the
+partition then lands on a track of the top in both orientations, R0 and MY,
+at each pair. Pairs placed at 160 and 320 um, for example, would put the M4
+pins 16 and 32 nm off the 48 nm grid of the top.
+
+Outline
+-------
+
+Coordinates are in um from the southwest corner of the cluster. They are the
+first cut, with the partition figures rounded to the grid. The partition
+outline is derived again from the first synthesis at 62% utilization, and the
+cluster outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x
+     - y
+   * - west column, pairs 3, 2, 1, 0 from the south, cores in R0
+     - 0 to 205.632
+     - 0 to 628.416
+   * - spine
+     - 205.632 to 235.584
+     - 0 to 638.208
+   * - east column, cores in MY
+     - 235.584 to 441.216
+     - 0 to 628.416
+   * - channel under the band and the notch
+     - 0 to 441.216
+     - 628.416 to 638.208
+   * - top band
+     - 0 to 235.584
+     - 638.208 to 678.208
+   * - notch (order gateway, outside the cluster)
+     - 235.584 to 441.216
+     - 638.208 to 678.208
+
+A partition is 205.632 x 149.76 um (357 x 260 grid steps). Pairs 3, 2, 1 and
+0 stand at a pitch of 159.552 um, with origins at y = 0, 159.552, 319.104 and
+478.656. The plain channel between pairs is then 9.792 um, within the limit of
+10 um, where 18 grid steps would exceed it. The spine is 29.952 um wide. The
+notch is as wide as one partition and as deep as the band.
+
+The west core of a pair is placed R0 and the east core MY, and both share one
+set of pin locations mirrored about the spine. No feedthrough is planned. If
+one becomes necessary, it belongs to the one ``mce_core`` design and serves
+the R0 and MY instances alike.
+
+Inside a core
+-------------
+
+The 14 SRAMs stand in columns against the outer edge of the core and along its
+north and south edges, with their pin edges facing channels of standard
+cells. The logic that reads each SRAM is placed in front of its pins. The
+hash banks and the order store sit nearest the command queue and the match
+unit, and the tree SRAMs are grouped by side. The boundary registers lie along
+the edge that faces the spine, and the clock pin is at the middle of that
+edge.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - power
+   * - partition
+     - M1 to M6
+     - M6 straps, fed from M7
+   * - top
+     - M1 to M7, and only M7 over the partitions
+     - M8 and M9 mesh
+
+Clock structure
+===============
+
+The clock trunk runs from ``clk`` at the head of the spine down to the
+midpoint of the spine, near y = 319 um between pairs 1 and 2. There it splits
+into a north branch and a south branch of equal length. Each tap (the band,
+each pair and the foot) is padded to the latency of the farthest tap, and all
+top registers see one target latency. Each core's ``clk`` pin is fed that
+target less the core's own insertion delay, which its timing view gives.
+
+The sign-off window for registers on port paths is 5% of the period (42.5 ps)
+about their mean latency. With one target latency, the gateway registers at the
+head and the publisher registers at the foot stay inside it. A trunk tapped
+along the spine instead would put the foot about 200 ps after the head at SS,
+and the publisher registers about 160 ps from the mean. The core port budgets
+allow only 30 ps for the placement of the station and core clocks, which leaves
+part of the window as margin.
+
+Inside a core, the SRAM clock pins hang on the register tree, with no separate
+macro tree. ``mgmt_clk`` drives a small tree in the west part of the band.
+Clock gates are ``mce_clock_gate`` cells, whose enable is forced by
+``scan_en``.
+
+Scan
+====
+
+Scan flops and chains are inserted after synthesis. The RTL carries the scan
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - contents
+   * - core
+     - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
+     - at most 1,000 flops each
+   * - top, chains 0 to 15
+     - 16
+     - top ``clk`` flops and four whole core chains each
+   * - top, chain 16
+     - 1
+     - the ``mgmt_clk`` flops
+
+A core therefore holds at most 8,000 flops. The 64 core chains of the cluster
+are spread four to each of chains 0 to 15. A lockup latch is placed wherever a
+chain passes between the tree of the top and the tree of a core. No chain ends
+on the first stage of a synchronizer. ``scan_en`` has its own buffer tree.
+
+Power grid
+==========
+
+The top grid is a mesh on M8 and M9, fed from bumps on a 40 um pitch for each
+rail. It lands on the M6 straps of each core through M7. The design has one
+supply and one ground.
+
+The static IR drop is at most 3% on each rail. The drops of the two levels add,
+so the limit is split as 2.0% for the top grid and 1.0% inside a core. At the
+SS supply of 0.63 V these are 12.6 mV and 6.3 mV.
+
+For IR analysis each ``fakeram_256x64`` draws 2.0 mW and each
+``fakeram_256x128`` 3.5 mW. A core's SRAMs then draw 37 mW and the cluster's
+296 mW. Cell power comes from the activity of the cluster workload.
+
+Vt mix
+======
+
+SLVT cells make up at most 25% of the cells of each level. LVT cells are not
+restricted.
+
+Reset and mode behaviour
+========================
+
+The outcome of each reset is given in Interface, section "Resets".
+
+A reset of the main domain alone (``rst_n``) clears the books, the dispatch
+table, the counters, the credits and the sequence number. The top holds its
+reset for at least 16 cycles after ``rst_n`` rises, which is longer than the
+path to the farthest core and back, so no credit or report from before the
+reset reaches the restarted top. The reset reaches the ingress three cycles
+after ``rst_n`` falls, through the two-stage synchronizer. ``ord_ready`` is low
+from that first cycle of the internal reset, because its flop is cleared one
+stage before the ingress logic. An order taken in the cycles before it is lost
+with the other transfers in flight. After the reset each core clears its four
+hash banks in 256 cycles and only then returns its 8 order credits.
+``ord_ready`` rises when every present core has returned its credits. The
+publisher's link logic must be reset with the cluster.
+
+A reset of the management domain alone (``mgmt_rst_n``) clears the control
+port's front end and its synchronizers. The books, the dispatch table and the
+counters keep their state. A control access made while the main domain is in
+reset waits and completes after that reset ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+Sizes and margins
+=================
+
+Figures that rest on the typical-only SRAM Liberty, or on cell counts before
+the first synthesis, are marked as estimates.
+
+Core area
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um²)
+   * - 8 x ``fakeram_256x64`` (16.72 x 42 um)
+     - 5,618
+   * - 6 x ``fakeram_256x128`` (16.72 x 84 um)
+     - 8,427
+   * - SRAMs
+     - 14,045
+   * - standard cells, 34,000 cells (estimate)
+     - 4,800
+   * - total placed area (estimate)
+     - 18,845
+   * - outline needed at 62% (estimate)
+     - 30,395
+   * - first-cut outline, 205.632 x 149.76 um
+     - 30,795
+
+The cell area assumes about 7,000 scan flops at 0.36 um² (an LVT scan flop) and
+27,000 other cells at about 0.085 um². The first-cut outline then gives 61%
+utilization. The SRAMs alone fill 46% of it.
+
+Cluster
+-------
+
+The cluster's bounding box is 441.216 x 678.208 um (0.299 mm²), of which the
+notch takes 205.632 x 40 um. The eight partitions cover 0.246 mm².
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - face
+     - length (um)
+     - pins
+     - layer and pitch (um)
+     - length used (um)
+   * - core, edge facing the spine, inputs and ``clk``
+     - 149.76
+     - 219
+     - M4, 0.576
+     - 126.1
+   * - core, edge facing the spine, outputs
+     - 149.76
+     - 268
+     - M6, 0.512
+     - 137.2
+   * - notch west face (reports)
+     - 40
+     - 260
+     - M4 and M6 in turn, 0.144
+     - 37.4
+   * - notch south face (orders)
+     - 205.632
+     - 130
+     - M5, 0.192
+     - 25.0
+   * - south edge, foot of the spine (publisher)
+     - 29.952
+     - 98
+     - M5, 0.192
+     - 18.8
+   * - north edge, west of the notch (control, clock, reset, scan)
+     - 235.584
+     - 118
+     - M5, 0.288
+     - 42
+
+Every pin sits on a track of its layer, and the pins of the R0 and MY cores
+land on the same tracks of the top. The core's 487 pins are 167 for orders
+and their credit, 130 for reports, 98 for updates, 73 for the ``cfg_`` port, 17
+for scan, and ``clk`` and ``rst_n``. The core's outputs use 93% of the edge
+that is left after 1 um at each end, and the reports use 94% of the notch's
+west face. Both faces are full, and a wider port would need a second layer or
+a longer edge.
+
+The widest cross-section of the spine, between pairs 0 and 1, carries about
+770 signals (estimate). They are the order bus (166), the report links of
+pairs 1 to 3 (387), the update link of pair 0 (97), the ``cfg_`` chain (73),
+and scan, reset and credits. M5 and M7 give 624 and 468 tracks across the
+29.952 um of the spine. The buses would take 70% of them, and the bus plan can
+move part of them to M7 over the columns.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - bound (cycles)
+     - plan for the far pair
+   * - ingress register to a core's input register
+     - 6
+     - ingress register 0, stations at pairs 0 to 3 at 1 to 4, core input
+       register 5
+   * - core output register to an egress register, no contention
+     - 7
+     - pair merge 1, stations at pairs 2 to 0 at 2 to 4, arbiter 5, egress
+       register 6
+
+The far pair lies about 0.6 mm from the head of the spine, and each station
+hop is about 160 um, which takes well under a cycle on M7 with repeaters. Each
+path keeps one spare cycle for the turn at the notch.
+
+Walk path
+---------
+
+The tree walk reads one node a cycle. The next node's address goes from the
+key compare straight to the SRAM address pins, with no register between.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 851
+   * - SRAM clock to read data, typical Liberty
+     - 218
+   * - the same with the 10% derate of a typical-only view (estimate)
+     - 240
+   * - SRAM address setup
+     - 50
+   * - setup uncertainty
+     - 25
+   * - left for the three-key compare, the link select and the wires
+       (estimate)
+     - 536
+
+The plan put the whole path at about 600 ps with uncertainty. Synthesis of
+the tree at the slow corner, before placement, brings the next address to the
+SRAM pins at 747 ps against the 776 ps required, a slack of 29 ps (estimate,
+see Price-level tree, section "Walk timing"). Little margin is left for the
+wires of the placed design. The hash lookup has the same SRAM read
+followed by the eight 22-bit tag compares, and ends in a register instead of
+at the address pins of an SRAM.
+
+Port paths
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (ps)
+   * - ``rpt0_ready``, ``rpt1_ready`` to the egress load enables
+     - 851 - 300 - 25 = 526
+   * - gateway input pin to its capture register
+     - 851 - 300 - 25 = 526
+   * - gateway output register to its pin
+     - 851 - 340 - 25 = 486
+   * - publisher register to its pin, and ``book_credit`` to its register
+     - 851 - 380 - 25 = 446
+
+The 526 ps of the ready path cover the wire from the pin, the fan-out tree to
+the 129 flops of each egress register and the arbiter state that depends on
+the take, and the setup of those flops.
+
+Credits
+-------
+
+A link sustains its rate when its credits cover the round trip of a credit at
+that rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - link
+     - credits
+     - rate
+     - round trip (cycles)
+     - credits in flight at that rate
+   * - orders, dispatch to the far core
+     - 8
+     - one order every 8 cycles
+     - about 12
+     - 1.5
+   * - reports, core to its pair merge
+     - 8
+     - two reports every 8 cycles
+     - 3
+     - 0.75
+   * - updates, core to its pair merge
+     - 8
+     - one update every 8 cycles
+     - 3
+     - 0.4
+   * - publisher, cluster to the publisher
+     - 8
+     - one update a cycle
+     - 3 plus the publisher's own
+     - 8 when the publisher takes 5
+
+The order loop of the far core is 5 cycles to its input register, one to
+dequeue and register the credit, about 5 back through the stations and one in
+the dispatch's credit flag. The 8 credits match the depth of the command
+queue. A burst of 8 commands for one core is then taken at one a cycle while
+the core works through them at its rate of one every 8 cycles.
+
+The report and update loops end in buffers of 8 entries for each core in its
+pair merge, 3 cycles away. Their 8 credits are far above what the rate needs.
+They let a core go on working while its pair link, the lanes or the publisher
+are held up, and they let the burst of reports from an order that fills
+several resting orders leave at one a cycle. The pair links to the band and to
+the foot have credits of their own, sized by their number of hops, which are
+given in Cluster top, section "Credit loops".
+
+The cluster emits at most one update for each order, and one for each order of
+the cluster workload, which fills at the best price. The publisher link then
+runs at one update a cycle. The cluster spends one cycle from its counter to
+``book_valid`` and two from ``book_credit`` back to its counter, so 8 credits
+hold the full rate only if the publisher returns each credit within 5 cycles
+of taking the update. A slower publisher lowers the rate and loses nothing.
+
+Core port budgets
+=================
+
+The port budgets of the core are specified in Core port budgets.
+
+.. include:: budgets.rst
+
+Verification
+============
+
+The testbenches, the reference model and the sign-off runs are specified in
+Verification and Cluster testbench.
+
+.. include:: verification.rst
+
+.. include:: verification_cluster.rst
