@@ -1,0 +1,1243 @@
+module mce_core_match (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear_done,
+  input  logic [31:0]  halt,
+
+  // command queue
+  input  logic         cmd_valid,
+  input  logic [164:0] cmd_data,
+  output logic         cmd_pop,
+
+  // order-ID hash
+  output logic         look_valid,
+  output logic [31:0]  look_id,
+  input  logic [7:0]   look_hit,
+  input  logic [79:0]  look_slot,
+  input  logic         look_full,
+  output logic         del_valid,
+  output logic [31:0]  del_id,
+  output logic [9:0]   del_slot,
+  input  logic         del_busy,
+  output logic         ins_valid,
+  output logic [9:0]   ins_slot,
+
+  // order store
+  output logic         rd_valid,
+  output logic [9:0]   rd_slot,
+  input  logic [127:0] rd_word,
+  output logic         wr_valid,
+  output logic [9:0]   wr_slot,
+  output logic [127:0] wr_word,
+  input  logic         alloc_ready,
+  input  logic [9:0]   alloc_slot,
+  output logic         alloc_take,
+  output logic         free_valid,
+  output logic [9:0]   free_slot,
+  input  logic [10:0]  order_count,
+
+  // best prices and owners of the command's book
+  output logic [4:0]   book,
+  input  logic [1:0]   best_valid,
+  input  logic [31:0]  best_price,
+  input  logic [51:0]  best_quantity,
+  input  logic [15:0]  best_level,
+  input  logic [19:0]  best_head,
+  input  logic [19:0]  best_tail,
+  input  logic [7:0]   owner,
+  output logic         best_write,
+  output logic [4:0]   best_book,
+  output logic         best_side,
+  output logic         best_write_valid,
+  output logic [15:0]  best_write_price,
+  output logic [25:0]  best_write_quantity,
+  output logic [7:0]   best_write_level,
+  output logic [9:0]   best_write_head,
+  output logic [9:0]   best_write_tail,
+  output logic [4:0]   peek_book,
+  output logic         peek_side,
+  input  logic         peek_valid,
+  input  logic [9:0]   peek_head,
+  output logic         owner_write,
+  output logic [7:0]   owner_instrument,
+
+  // price-level trees, index 0 bid and 1 ask
+  output logic [1:0]   tree_req_valid,
+  input  logic [1:0]   tree_req_ready,
+  output logic [2:0]   tree_req_op [2],
+  output logic [20:0]  tree_req_key [2],
+  output logic [7:0]   tree_req_level [2],
+  output logic [63:0]  tree_req_record [2],
+  input  logic [1:0]   tree_rsp_valid,
+  input  logic [1:0]   tree_rsp_ok,
+  input  logic [20:0]  tree_rsp_key [2],
+  input  logic [7:0]   tree_rsp_level [2],
+  input  logic [63:0]  tree_rsp_record [2],
+  input  logic [8:0]   level_count [2],
+
+  // reports
+  output logic         rpt_push,
+  output logic [127:0] rpt_word,
+  input  logic         rpt_space,
+  output logic         upd_push,
+  output logic [95:0]  upd_word,
+  input  logic         upd_space,
+  output logic         upd_reserve,
+  input  logic [1:0]   upd_reserve_index,
+  output logic         upd_fill,
+  output logic [1:0]   upd_fill_index,
+  output logic [95:0]  upd_fill_word,
+  output logic         upd_fill_keep,
+
+  output logic         command_done,
+  output logic         command_rejected
+);
+
+  import mce_pkg::*;
+
+  localparam logic [2:0] TREE_FIND = 3'd1;
+  localparam logic [2:0] TREE_INSERT = 3'd2;
+  localparam logic [2:0] TREE_DELETE = 3'd3;
+  localparam logic [2:0] TREE_READ = 3'd4;
+  localparam logic [2:0] TREE_WRITE = 3'd5;
+
+  // order word fields
+  function automatic logic [31:0] w_id(input logic [127:0] w);
+    w_id = w[31:0];
+  endfunction
+  function automatic logic [15:0] w_qty(input logic [127:0] w);
+    w_qty = w[47:32];
+  endfunction
+  function automatic logic [9:0] w_next(input logic [127:0] w);
+    w_next = w[101:92];
+  endfunction
+  function automatic logic [9:0] w_prev(input logic [127:0] w);
+    w_prev = w[111:102];
+  endfunction
+  function automatic logic [7:0] w_level(input logic [127:0] w);
+    w_level = w[119:112];
+  endfunction
+  function automatic logic w_side(input logic [127:0] w);
+    w_side = w[120];
+  endfunction
+  function automatic logic [4:0] w_book(input logic [127:0] w);
+    w_book = w[125:121];
+  endfunction
+
+  // level record fields
+  function automatic logic [9:0] l_head(input logic [63:0] r);
+    l_head = r[9:0];
+  endfunction
+  function automatic logic [9:0] l_tail(input logic [63:0] r);
+    l_tail = r[19:10];
+  endfunction
+  function automatic logic [25:0] l_agg(input logic [63:0] r);
+    l_agg = r[45:20];
+  endfunction
+  function automatic logic [63:0] l_make(input logic [9:0] head, input logic [9:0] tail, input logic [25:0] agg);
+    l_make = {18'd0, agg, tail, head};
+  endfunction
+
+  // asks keep the price, bids invert it, so the best is the smallest key
+  function automatic logic [15:0] key_price(input logic side, input logic [15:0] price);
+    key_price = side ? price : ~price;
+  endfunction
+
+  typedef enum logic [5:0] {
+    IDLE,
+    LOOK,
+    CHECK,
+    CONF_CMP,
+    DECIDE,
+    M_HEAD,
+    M_ORDER,
+    M_TRADE,
+    M_DEL_WAIT,
+    M_SUCC,
+    M_NEXT,
+    AFTER_MATCH,
+    REST,
+    R_READ_WAIT,
+    R_APPEND,
+    R_TAIL_WR,
+    R_NEW_WR,
+    U_LEVEL,
+    U_APPLY,
+    U_PREV,
+    U_PREV_WR,
+    U_NEXT,
+    U_NEXT_WR,
+    U_DEL_WAIT,
+    U_SUCC,
+    U_END,
+    I_LEVEL,
+    I_APPLY,
+    ACK
+  } state_t;
+
+  state_t state;
+
+  // command
+  logic [2:0]  cmd_op;
+  logic        cmd_side;
+  logic [7:0]  cmd_instr;
+  logic [31:0] cmd_id;
+  logic [15:0] cmd_price;
+  logic [15:0] cmd_qty;
+  logic [11:0] cmd_part;
+  logic [4:0]  cmd_book;
+  logic [31:0] cmd_seq;
+  logic        own;
+  logic        opp;
+
+  assign own = cmd_side;
+  assign opp = !cmd_side;
+  assign book = cmd_book;
+
+  // working state
+  logic [3:0]   early_reject;
+  logic [7:0]   hits;
+  logic         found;
+  logic [9:0]   found_slot;
+  logic [127:0] found_word;
+  logic         find_ok;
+  logic [7:0]   find_level;
+  logic [63:0]  find_record;
+  logic         moved;
+  logic         old_deleted;
+  logic [15:0]  remaining;
+  logic [15:0]  filled;
+  logic         hash_full;
+  logic         store_full;
+  logic         find_pending;
+  logic         find_done;
+  logic [127:0] rest_word;
+  logic [63:0]  work_record;
+  logic [9:0]   rest_slot;
+  logic         unlink_head;
+  logic         unlink_tail;
+  logic [20:0]  succ_key;
+  logic [7:0]   succ_level;
+  logic [3:0]   status;
+  logic [15:0]  ack_quantity;
+  logic [3:0]   ack_reason;
+  logic [83:0]  snapshot;
+
+  // tree request and response registers
+  logic [1:0]  tq_valid;
+  logic [2:0]  tq_op [2];
+  logic [20:0] tq_key [2];
+  logic [7:0]  tq_level [2];
+  logic [63:0] tq_record [2];
+  logic [1:0]  tr_done;
+  logic [1:0]  tr_ok;
+  logic [20:0] tr_key [2];
+  logic [7:0]  tr_level [2];
+  logic [63:0] tr_record [2];
+  logic [1:0]  tree_idle;
+
+  assign tree_req_valid = tq_valid;
+  assign tree_req_op = tq_op;
+  assign tree_req_key = tq_key;
+  assign tree_req_level = tq_level;
+  assign tree_req_record = tq_record;
+  assign tree_idle = tr_done & ~tq_valid;
+
+  // one posted insert or level delete per side completes here while later
+  // commands of other books go on; a command of a pending book waits
+  logic [1:0]   pend;
+  logic [1:0]   pend_delete;
+  logic [4:0]   pend_book [2];
+  logic [1:0]   pend_best;
+  logic [1:0]   pend_stage;
+  logic [9:0]   pend_slot [2];
+  logic [127:0] pend_word [2];
+  logic [15:0]  pend_price [2];
+  logic [25:0]  pend_quantity [2];
+  logic [7:0]   pend_instr [2];
+  logic [83:0]  pend_snapshot [2];
+  logic [83:0]  pend_top [2];
+  logic [20:0]  pend_key [2];
+  logic [7:0]   pend_level [2];
+  logic [1:0]   pend_ready;
+  logic [1:0]   pend_succ;
+  logic [1:0]   pend_reserved;
+  logic [1:0]   pend_update_index [2];
+  logic [1:0]   act_want;
+  logic         fs;
+  logic [41:0]  pend_side_top;
+  logic [83:0]  pend_top_new;
+  logic         deferred;
+  logic         deferred_side;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      pend_ready[i] = pend[i] && tr_done[i] && !tq_valid[i];
+      pend_succ[i] = tr_ok[i] && (tr_key[i][20:16] == pend_book[i]);
+      act_want[i] = pend_ready[i]
+                  && (!pend_delete[i] || (pend_best[i] && pend_reserved[i] && (pend_stage[i] || !pend_succ[i])));
+    end
+  end
+
+  assign fs = !act_want[0];
+  logic [1:0]   tree_free;
+  logic         main_safe;
+  logic         fin_act;
+
+  logic [1:0]  wb_valid;
+  logic [7:0]  wb_level [2];
+  logic [63:0] wb_record [2];
+  logic [1:0]  wb_drain;
+
+  assign wb_drain = wb_valid & tree_idle & ~pend;
+  assign tree_free = tree_idle & ~pend & ~wb_valid;
+  assign pend_side_top = pend_stage[fs] ? {key_price(fs, pend_key[fs][15:0]), l_agg(tr_record[fs])} : 42'd0;
+  assign pend_top_new = fs ? {pend_top[fs][83:42], pend_side_top} : {pend_side_top, pend_top[fs][41:0]};
+
+  // best of the command's book
+  logic [15:0] own_price;
+  logic [15:0] opp_price;
+  logic [25:0] own_quantity;
+  logic [25:0] opp_quantity;
+  logic [7:0]  own_level;
+  logic [7:0]  opp_level;
+  logic [9:0]  own_head;
+  logic [9:0]  opp_head;
+  logic [9:0]  own_tail;
+  logic [9:0]  opp_tail;
+  logic        own_valid;
+  logic        opp_valid;
+  logic        crosses;
+
+  assign own_price = best_price[16*own +: 16];
+  assign opp_price = best_price[16*opp +: 16];
+  assign own_quantity = best_quantity[26*own +: 26];
+  assign opp_quantity = best_quantity[26*opp +: 26];
+  assign own_level = best_level[8*own +: 8];
+  assign opp_level = best_level[8*opp +: 8];
+  assign own_head = best_head[10*own +: 10];
+  assign opp_head = best_head[10*opp +: 10];
+  assign own_tail = best_tail[10*own +: 10];
+  assign opp_tail = best_tail[10*opp +: 10];
+  assign own_valid = best_valid[own];
+  assign opp_valid = best_valid[opp];
+  assign crosses = opp_valid && (cmd_side ? (opp_price >= cmd_price) : (opp_price <= cmd_price));
+
+  // top of book as reported
+  logic [83:0] top_now;
+
+  assign top_now = {best_valid[0] ? best_price[15:0] : 16'd0,
+                    best_valid[0] ? best_quantity[25:0] : 26'd0,
+                    best_valid[1] ? best_price[31:16] : 16'd0,
+                    best_valid[1] ? best_quantity[51:26] : 26'd0};
+
+  // side of the order being unlinked
+  logic        unlink_side;
+  logic [15:0] unlink_best_price;
+  logic [25:0] unlink_best_quantity;
+  logic [7:0]  unlink_best_level;
+  logic [9:0]  unlink_best_head;
+  logic [9:0]  unlink_best_tail;
+  logic        unlink_best_valid;
+
+  assign unlink_side = w_side(found_word);
+  assign unlink_best_price = best_price[16*unlink_side +: 16];
+  assign unlink_best_quantity = best_quantity[26*unlink_side +: 26];
+  assign unlink_best_level = best_level[8*unlink_side +: 8];
+  assign unlink_best_head = best_head[10*unlink_side +: 10];
+  assign unlink_best_tail = best_tail[10*unlink_side +: 10];
+  assign unlink_best_valid = best_valid[unlink_side] && (unlink_best_level == w_level(found_word));
+
+  logic is_head;
+  logic is_tail;
+
+  assign is_head = found_slot == l_head(tr_record[unlink_side]);
+  assign is_tail = found_slot == l_tail(tr_record[unlink_side]);
+
+  // lowest pending hash hit
+  logic [7:0] hit_pending;
+  logic [2:0] hit_index;
+
+  assign hit_pending = (state == CHECK) ? look_hit : hits;
+
+  always_comb begin
+    hit_index = 3'd0;
+    for (int e = 7; e >= 0; e--) begin
+      if (hit_pending[e]) begin
+        hit_index = 3'(e);
+      end
+    end
+  end
+
+  // trade against the head order
+  logic [15:0] trade;
+  logic        head_leaves;
+
+  assign head_leaves = w_qty(rest_word) <= remaining;
+  assign trade = head_leaves ? w_qty(rest_word) : remaining;
+
+  logic level_exists;
+
+  // a new order better than its own best needs a new level, one at the best
+  // price joins the best level from the flops, so only the rest search the tree
+  logic        new_better;
+  logic        new_at_best;
+  logic        level_known;
+  logic        level_found;
+  logic [7:0]  level_index;
+  logic [63:0] level_record;
+
+  assign new_better = !own_valid || (key_price(own, cmd_price) < key_price(own, own_price));
+  assign new_at_best = own_valid && (cmd_price == own_price);
+  assign level_known = new_at_best || (!find_pending && tree_free[own])
+                     || (new_better && (level_count[own] < 9'd255));
+  assign level_found = new_at_best || (!new_better && tr_ok[own]);
+  assign level_index = new_at_best ? own_level : tr_level[own];
+  assign level_record = new_at_best ? l_make(own_head, own_tail, own_quantity) : tr_record[own];
+  logic can_pop;
+
+  assign can_pop = cmd_valid && clear_done && !del_busy
+                 && !(pend[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[0]))
+                 && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]));
+
+  // the completion takes the store and best ports while the main sequence
+  // holds, but never in a state that uses read data of the previous cycle
+  assign main_safe = (state != LOOK) && (state != CONF_CMP) && (state != M_ORDER)
+                   && (state != R_TAIL_WR) && (state != U_PREV_WR) && (state != U_NEXT_WR);
+  assign fin_act = main_safe && (act_want != 2'b00);
+
+  logic [127:0] new_word;
+  logic         post_delete;
+  logic         ack_update;
+
+  assign new_word = {2'd0, cmd_book, cmd_side, find_level, l_tail(find_record), 10'd0,
+                     cmd_seq, cmd_part, remaining, cmd_id};
+  assign post_delete = head_leaves && (opp_head == opp_tail) && (trade == remaining) && !pend[opp];
+
+  logic trade_go;
+
+  assign trade_go = rpt_space && !del_busy
+                  && ((head_leaves && (opp_head == opp_tail)) ? tree_free[opp] : !wb_valid[opp]);
+  assign ack_update = (status < REJ_HALTED) && !deferred && (top_now != snapshot);
+
+  assign find_done = !find_pending && tree_free[own];
+  assign peek_book = cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
+  assign peek_side = !cmd_data[CMD_SIDE];
+
+  assign level_exists = find_ok && !(old_deleted && (find_level == w_level(found_word)));
+
+  // reports
+  logic [127:0] exec_word;
+  logic [127:0] ack_word;
+
+  assign exec_word = {RPT_EXEC, cmd_side, cmd_instr, cmd_id, w_id(rest_word), opp_price,
+                      trade, w_qty(rest_word) - trade, 4'd0};
+  assign ack_word = {RPT_ACK, cmd_side, cmd_instr, cmd_id, status, ack_quantity, filled,
+                     cmd_seq, cmd_part, ack_reason};
+
+  always_comb begin
+    cmd_pop = 1'b0;
+    look_valid = 1'b0;
+    look_id = cmd_data[CMD_ID_HI:CMD_ID_LO];
+    del_valid = 1'b0;
+    del_id = cmd_id;
+    del_slot = found_slot;
+    ins_valid = 1'b0;
+    ins_slot = alloc_slot;
+    rd_valid = 1'b0;
+    rd_slot = look_slot[10*hit_index +: 10];
+    wr_valid = 1'b0;
+    wr_slot = rest_slot;
+    wr_word = rest_word;
+    alloc_take = 1'b0;
+    free_valid = 1'b0;
+    free_slot = found_slot;
+    best_write = 1'b0;
+    best_side = opp;
+    best_write_valid = 1'b1;
+    best_write_price = opp_price;
+    best_write_quantity = opp_quantity;
+    best_write_level = opp_level;
+    best_write_head = opp_head;
+    best_write_tail = opp_tail;
+    owner_write = 1'b0;
+    owner_instrument = cmd_instr;
+    rpt_push = 1'b0;
+    rpt_word = ack_word;
+    upd_push = 1'b0;
+    upd_word = {cmd_instr, top_now, 4'd0};
+    upd_reserve = 1'b0;
+    upd_fill = 1'b0;
+    upd_fill_index = pend_update_index[fs];
+    upd_fill_word = {pend_instr[fs], pend_top_new, 4'd0};
+    upd_fill_keep = pend_top_new != pend_snapshot[fs];
+    best_book = cmd_book;
+    command_done = 1'b0;
+    command_rejected = 1'b0;
+
+    case (state)
+      IDLE: begin
+        if (can_pop) begin
+          cmd_pop = 1'b1;
+          look_valid = 1'b1;
+          rd_valid = peek_valid;
+          rd_slot = peek_head;
+        end
+      end
+
+      CHECK: begin
+        if ((early_reject == 4'd0) && (look_hit != 8'd0)) begin
+          rd_valid = 1'b1;
+        end
+      end
+
+      CONF_CMP: begin
+        if ((w_id(rd_word) != cmd_id) && (hits != 8'd0)) begin
+          rd_valid = 1'b1;
+        end
+      end
+
+      M_HEAD: begin
+        rd_valid = 1'b1;
+        rd_slot = opp_head;
+      end
+
+      M_TRADE: begin
+        if (trade_go) begin
+          rpt_push = 1'b1;
+          rpt_word = exec_word;
+          best_write = 1'b1;
+          best_write_quantity = opp_quantity - 26'(trade);
+          if (head_leaves) begin
+            free_valid = 1'b1;
+            free_slot = opp_head;
+            del_valid = 1'b1;
+            del_id = w_id(rest_word);
+            del_slot = opp_head;
+            best_write_head = w_next(rest_word);
+            if (opp_head == opp_tail) begin
+              best_write = post_delete;
+              best_write_valid = 1'b0;
+            end
+          end else begin
+            wr_valid = 1'b1;
+            wr_slot = opp_head;
+            wr_word = {rest_word[127:48], w_qty(rest_word) - trade, rest_word[31:0]};
+          end
+        end
+      end
+
+      M_DEL_WAIT: begin
+        if (tree_idle[opp]) begin
+          if (!(tr_ok[opp] && (tr_key[opp][20:16] == cmd_book))) begin
+            best_write = 1'b1;
+            best_write_valid = 1'b0;
+          end
+        end
+      end
+
+      M_SUCC: begin
+        if (tree_idle[opp]) begin
+          best_write = 1'b1;
+          best_write_price = key_price(opp, succ_key[15:0]);
+          best_write_quantity = l_agg(tr_record[opp]);
+          best_write_level = succ_level;
+          best_write_head = l_head(tr_record[opp]);
+          best_write_tail = l_tail(tr_record[opp]);
+        end
+      end
+
+      AFTER_MATCH: begin
+        if (!del_busy && (remaining == 16'd0) && moved) begin
+          free_valid = 1'b1;
+          del_valid = 1'b1;
+        end
+      end
+
+      REST: begin
+        if (!del_busy && (alloc_ready || moved) && tree_free[own] && (level_exists || !pend[own])) begin
+          if (!moved) begin
+            alloc_take = 1'b1;
+            ins_valid = 1'b1;
+          end
+          if (!level_exists) begin
+            wr_valid = 1'b1;
+            wr_slot = moved ? found_slot : alloc_slot;
+            wr_word = new_word;
+            best_side = own;
+            best_write_price = cmd_price;
+            best_write_quantity = 26'(remaining);
+            best_write_level = 8'd0;
+            best_write_head = moved ? found_slot : alloc_slot;
+            best_write_tail = moved ? found_slot : alloc_slot;
+            best_write = new_better;
+          end
+        end
+      end
+
+      R_APPEND: begin
+        rd_valid = 1'b1;
+        rd_slot = l_tail(work_record);
+      end
+
+      R_TAIL_WR: begin
+        wr_valid = 1'b1;
+        wr_slot = l_tail(work_record);
+        wr_word = {rd_word[127:102], rest_slot, rd_word[91:0]};
+        best_side = own;
+        best_write_price = own_price;
+        best_write_quantity = own_quantity + 26'(remaining);
+        best_write_level = own_level;
+        best_write_head = own_head;
+        best_write_tail = rest_slot;
+        best_write = own_valid && (own_level == find_level);
+      end
+
+      R_NEW_WR: begin
+        wr_valid = 1'b1;
+      end
+
+      U_APPLY: begin
+        if (tree_idle[unlink_side] && is_head && is_tail && !moved && !pend[unlink_side]) begin
+          best_side = unlink_side;
+          best_write = unlink_best_valid;
+          best_write_valid = 1'b0;
+        end
+        if (tree_idle[unlink_side] && !(is_head && is_tail)) begin
+          best_side = unlink_side;
+          best_write_price = unlink_best_price;
+          best_write_quantity = unlink_best_quantity - 26'(w_qty(found_word));
+          best_write_level = unlink_best_level;
+          best_write_head = is_head ? w_next(found_word) : unlink_best_head;
+          best_write_tail = is_tail ? w_prev(found_word) : unlink_best_tail;
+          best_write = unlink_best_valid;
+        end
+      end
+
+      U_PREV: begin
+        if (!unlink_head) begin
+          rd_valid = 1'b1;
+          rd_slot = w_prev(found_word);
+        end
+      end
+
+      U_PREV_WR: begin
+        wr_valid = 1'b1;
+        wr_slot = w_prev(found_word);
+        wr_word = {rd_word[127:102], w_next(found_word), rd_word[91:0]};
+      end
+
+      U_NEXT: begin
+        if (!unlink_tail) begin
+          rd_valid = 1'b1;
+          rd_slot = w_next(found_word);
+        end
+      end
+
+      U_NEXT_WR: begin
+        wr_valid = 1'b1;
+        wr_slot = w_next(found_word);
+        wr_word = {rd_word[127:112], w_prev(found_word), rd_word[101:0]};
+      end
+
+      U_DEL_WAIT: begin
+        if (tree_idle[unlink_side] && unlink_best_valid) begin
+          if (!(tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book))) begin
+            best_side = unlink_side;
+            best_write = 1'b1;
+            best_write_valid = 1'b0;
+          end
+        end
+      end
+
+      U_SUCC: begin
+        if (tree_idle[unlink_side]) begin
+          best_side = unlink_side;
+          best_write = 1'b1;
+          best_write_price = key_price(unlink_side, succ_key[15:0]);
+          best_write_quantity = l_agg(tr_record[unlink_side]);
+          best_write_level = succ_level;
+          best_write_head = l_head(tr_record[unlink_side]);
+          best_write_tail = l_tail(tr_record[unlink_side]);
+        end
+      end
+
+      U_END: begin
+        if (!del_busy && !moved) begin
+          free_valid = 1'b1;
+          del_valid = 1'b1;
+        end
+      end
+
+      I_LEVEL: begin
+        wr_valid = 1'b1;
+        wr_slot = found_slot;
+        wr_word = {found_word[127:48], cmd_qty, found_word[31:0]};
+      end
+
+      I_APPLY: begin
+        if (tree_idle[own]) begin
+          best_side = own;
+          best_write_price = own_price;
+          best_write_quantity = own_quantity - 26'(w_qty(found_word) - cmd_qty);
+          best_write_level = own_level;
+          best_write_head = own_head;
+          best_write_tail = own_tail;
+          best_write = own_valid && (own_level == w_level(found_word));
+        end
+      end
+
+      ACK: begin
+        if (rpt_space && upd_space) begin
+          rpt_push = 1'b1;
+          command_done = 1'b1;
+          if (status >= REJ_HALTED) begin
+            command_rejected = 1'b1;
+          end else begin
+            owner_write = 1'b1;
+            upd_push = ack_update;
+            upd_reserve = deferred;
+          end
+          if (can_pop) begin
+            cmd_pop = 1'b1;
+            look_valid = 1'b1;
+            rd_valid = peek_valid;
+            rd_slot = peek_head;
+          end
+        end
+      end
+
+      default: begin
+      end
+    endcase
+
+    // completion of the posted request
+    if (fin_act) begin
+      cmd_pop = 1'b0;
+      look_valid = 1'b0;
+      del_valid = 1'b0;
+      ins_valid = 1'b0;
+      rd_valid = 1'b0;
+      alloc_take = 1'b0;
+      free_valid = 1'b0;
+      owner_write = 1'b0;
+      rpt_push = 1'b0;
+      command_done = 1'b0;
+      command_rejected = 1'b0;
+      wr_valid = !pend_delete[fs];
+      wr_slot = pend_slot[fs];
+      wr_word = {pend_word[fs][127:120], tr_level[fs], pend_word[fs][111:0]};
+      best_book = pend_book[fs];
+      best_side = fs;
+      best_write = pend_delete[fs] || pend_best[fs];
+      best_write_valid = !pend_delete[fs] || pend_stage[fs];
+      best_write_price = pend_delete[fs] ? key_price(fs, pend_key[fs][15:0]) : pend_price[fs];
+      best_write_quantity = pend_delete[fs] ? l_agg(tr_record[fs]) : pend_quantity[fs];
+      best_write_level = pend_delete[fs] ? pend_level[fs] : tr_level[fs];
+      best_write_head = pend_delete[fs] ? l_head(tr_record[fs]) : pend_slot[fs];
+      best_write_tail = pend_delete[fs] ? l_tail(tr_record[fs]) : pend_slot[fs];
+      upd_push = 1'b0;
+      upd_reserve = 1'b0;
+      upd_fill = pend_delete[fs];
+    end
+  end
+
+  // tree requests
+  task automatic tree_issue(input logic side, input logic [2:0] op, input logic [20:0] key,
+                            input logic [7:0] level, input logic [63:0] record);
+    tq_valid[side] <= 1'b1;
+    tq_op[side] <= op;
+    tq_key[side] <= key;
+    tq_level[side] <= level;
+    tq_record[side] <= record;
+    tr_done[side] <= 1'b0;
+  endtask
+
+  // level writes need no answer, so they wait in a one-entry buffer per side
+  task automatic post_write(input logic side, input logic [7:0] level, input logic [63:0] record);
+    wb_valid[side] <= 1'b1;
+    wb_level[side] <= level;
+    wb_record[side] <= record;
+  endtask
+
+  task automatic take_command();
+    cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
+    cmd_side <= cmd_data[CMD_SIDE];
+    cmd_instr <= cmd_data[CMD_INSTR_HI:CMD_INSTR_LO];
+    cmd_id <= cmd_data[CMD_ID_HI:CMD_ID_LO];
+    cmd_price <= cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
+    cmd_qty <= cmd_data[CMD_QTY_HI:CMD_QTY_LO];
+    cmd_part <= cmd_data[CMD_PART_HI:CMD_PART_LO];
+    cmd_book <= cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
+    cmd_seq <= cmd_data[ORD_SEQ_HI:ORD_SEQ_LO];
+  endtask
+
+  task automatic copy_find();
+    find_ok <= tr_ok[own];
+    find_level <= tr_level[own];
+    find_record <= tr_record[own];
+  endtask
+
+  task automatic copy_level();
+    find_ok <= level_found;
+    find_level <= level_index;
+    find_record <= level_record;
+  endtask
+
+  // resources for resting are judged here, before anything changes
+  task automatic decide();
+    hash_full <= look_full;
+    store_full <= order_count[10];
+    if (cmd_op == OP_NEW) begin
+      if (found) begin
+        status <= REJ_DUPLICATE_ID;
+        state <= ACK;
+      end else if (crosses) begin
+        state <= M_TRADE;
+      end else if (level_known) begin
+        copy_level();
+        if (look_full) begin
+          status <= REJ_HASH_FULL;
+          state <= ACK;
+        end else if (order_count[10]) begin
+          status <= REJ_STORE_FULL;
+          state <= ACK;
+        end else if (!level_found && level_count[own][8]) begin
+          status <= REJ_NO_LEVEL;
+          state <= ACK;
+        end else begin
+          state <= REST;
+        end
+      end
+    end else if (!found) begin
+      status <= REJ_UNKNOWN_ID;
+      state <= ACK;
+    end else if (cmd_op == OP_CANCEL) begin
+      status <= ST_CANCELLED;
+      ack_quantity <= w_qty(found_word);
+      state <= U_LEVEL;
+    end else if (w_side(found_word) != cmd_side) begin
+      status <= REJ_BAD_FIELD;
+      state <= ACK;
+    end else if (find_done) begin
+      copy_find();
+      if (tr_ok[own] && (tr_level[own] == w_level(found_word)) && (cmd_qty <= w_qty(found_word))) begin
+        status <= ST_MODIFIED;
+        ack_quantity <= cmd_qty;
+        state <= I_LEVEL;
+      end else if (!tr_ok[own] && level_count[own][8]) begin
+        status <= REJ_NO_LEVEL;
+        state <= ACK;
+      end else begin
+        moved <= 1'b1;
+        state <= U_LEVEL;
+      end
+    end
+  endtask
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      tq_valid <= 2'b00;
+      tr_done <= 2'b11;
+      wb_valid <= 2'b00;
+      find_pending <= 1'b0;
+      pend <= 2'b00;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (tq_valid[s] && tree_req_ready[s]) begin
+          tq_valid[s] <= 1'b0;
+        end
+        if (tree_rsp_valid[s]) begin
+          tr_done[s] <= 1'b1;
+          tr_ok[s] <= tree_rsp_ok[s];
+          tr_key[s] <= tree_rsp_key[s];
+          tr_level[s] <= tree_rsp_level[s];
+          tr_record[s] <= tree_rsp_record[s];
+        end
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (wb_drain[s]) begin
+          wb_valid[s] <= 1'b0;
+          tree_issue(1'(s), TREE_WRITE, 21'd0, wb_level[s], wb_record[s]);
+        end
+      end
+
+      // the level search waits for the tree to finish older posted requests
+      if (find_pending && tree_free[own]) begin
+        find_pending <= 1'b0;
+        tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0, 64'd0);
+      end
+
+      // completion of the posted request
+      for (int i = 0; i < 2; i++) begin
+        if (pend_ready[i]) begin
+          if (!pend_delete[i]) begin
+            if (fin_act && (fs == 1'(i))) begin
+              pend[i] <= 1'b0;
+            end
+          end else if (!pend_stage[i] && pend_best[i] && pend_succ[i]) begin
+            pend_key[i] <= tr_key[i];
+            pend_level[i] <= tr_level[i];
+            pend_stage[i] <= 1'b1;
+            tree_issue(1'(i), TREE_READ, 21'd0, tr_level[i], 64'd0);
+          end else if (!pend_best[i] || (fin_act && (fs == 1'(i)))) begin
+            pend[i] <= 1'b0;
+          end
+        end
+      end
+
+      if (!fin_act) case (state)
+        IDLE: begin
+          if (cmd_pop) begin
+            take_command();
+            state <= LOOK;
+          end
+        end
+
+        // reject checks 1 to 4 beside the hash read and the head order read
+        LOOK: begin
+          snapshot <= top_now;
+          rest_word <= rd_word;
+          found <= 1'b0;
+          moved <= 1'b0;
+          old_deleted <= 1'b0;
+          filled <= 16'd0;
+          deferred <= 1'b0;
+          ack_quantity <= 16'd0;
+          ack_reason <= 4'd0;
+          remaining <= cmd_qty;
+          if ((cmd_op != OP_NEW) && (cmd_op != OP_CANCEL) && (cmd_op != OP_MODIFY)) begin
+            early_reject <= REJ_OPCODE;
+          end else if ((cmd_op != OP_CANCEL) && (cmd_qty == 16'd0)) begin
+            early_reject <= REJ_BAD_FIELD;
+          end else if ((cmd_op != OP_CANCEL) && halt[cmd_book]) begin
+            early_reject <= REJ_HALTED;
+          end else if ((best_valid != 2'b00) && (owner != cmd_instr)) begin
+            early_reject <= REJ_BOOK_IN_USE;
+          end else begin
+            early_reject <= 4'd0;
+          end
+          if ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best)) begin
+            find_pending <= 1'b1;
+          end
+          state <= CHECK;
+        end
+
+        CHECK: begin
+          hits <= look_hit;
+          if (early_reject != 4'd0) begin
+            status <= early_reject;
+            state <= ACK;
+          end else if (look_hit != 8'd0) begin
+            hits[hit_index] <= 1'b0;
+            found_slot <= rd_slot;
+            state <= CONF_CMP;
+          end else begin
+            decide();
+          end
+        end
+
+        // confirm each tag hit against the full ID
+        CONF_CMP: begin
+          found_word <= rd_word;
+          if (w_id(rd_word) == cmd_id) begin
+            found <= (cmd_op == OP_NEW) || (w_book(rd_word) == cmd_book);
+            state <= DECIDE;
+          end else if (hits != 8'd0) begin
+            hits[hit_index] <= 1'b0;
+            found_slot <= rd_slot;
+            state <= CONF_CMP;
+          end else begin
+            state <= DECIDE;
+            decide();
+          end
+        end
+
+        DECIDE: begin
+          decide();
+        end
+
+        // match against the best opposite level, whose record is in flops
+        M_HEAD: begin
+          state <= M_ORDER;
+        end
+
+        M_ORDER: begin
+          rest_word <= rd_word;
+          state <= M_TRADE;
+        end
+
+        M_TRADE: begin
+          if (trade_go) begin
+            filled <= filled + trade;
+            remaining <= remaining - trade;
+            if (!head_leaves) begin
+              post_write(opp, opp_level,
+                         l_make(opp_head, opp_tail, opp_quantity - 26'(trade)));
+              state <= AFTER_MATCH;
+              if (!moved) begin
+                status <= ST_FILLED;
+                state <= ACK;
+              end
+            end else if (post_delete) begin
+              tree_issue(opp, TREE_DELETE, 21'd0, opp_level, 64'd0);
+              pend[opp] <= 1'b1;
+              pend_delete[opp] <= 1'b1;
+              pend_stage[opp] <= 1'b0;
+              pend_book[opp] <= cmd_book;
+              pend_best[opp] <= 1'b1;
+              pend_reserved[opp] <= 1'b0;
+              pend_instr[opp] <= cmd_instr;
+              pend_snapshot[opp] <= snapshot;
+              pend_top[opp] <= top_now;
+              deferred <= 1'b1;
+              deferred_side <= opp;
+              state <= AFTER_MATCH;
+              if (!moved) begin
+                status <= ST_FILLED;
+                state <= ACK;
+              end
+            end else if (opp_head == opp_tail) begin
+              tree_issue(opp, TREE_DELETE, 21'd0, opp_level, 64'd0);
+              state <= M_DEL_WAIT;
+            end else begin
+              post_write(opp, opp_level,
+                         l_make(w_next(rest_word), opp_tail, opp_quantity - 26'(trade)));
+              state <= M_NEXT;
+              if (!moved && (trade == remaining)) begin
+                status <= ST_FILLED;
+                state <= ACK;
+              end
+            end
+          end
+        end
+
+        M_DEL_WAIT: begin
+          if (tree_idle[opp]) begin
+            if (tr_ok[opp] && (tr_key[opp][20:16] == cmd_book)) begin
+              succ_key <= tr_key[opp];
+              succ_level <= tr_level[opp];
+              tree_issue(opp, TREE_READ, 21'd0, tr_level[opp], 64'd0);
+              state <= M_SUCC;
+            end else begin
+              state <= M_NEXT;
+            end
+          end
+        end
+
+        M_SUCC: begin
+          if (tree_idle[opp]) begin
+            state <= M_NEXT;
+          end
+        end
+
+        M_NEXT: begin
+          if ((remaining != 16'd0) && crosses) begin
+            state <= M_HEAD;
+          end else begin
+            state <= AFTER_MATCH;
+          end
+        end
+
+        AFTER_MATCH: begin
+          if (remaining == 16'd0) begin
+            if (!moved || !del_busy) begin
+              status <= ST_FILLED;
+              ack_quantity <= 16'd0;
+              state <= ACK;
+            end
+          end else if (moved) begin
+            state <= REST;
+          end else if (level_known) begin
+            copy_level();
+            if (hash_full || store_full || (!level_found && level_count[own][8])) begin
+              status <= ST_REMAINDER_DROPPED;
+              ack_reason <= hash_full ? REJ_HASH_FULL : store_full ? REJ_STORE_FULL : REJ_NO_LEVEL;
+              state <= ACK;
+            end else begin
+              state <= REST;
+            end
+          end
+        end
+
+        // rest the remainder at the tail of its level
+        REST: begin
+          if (!del_busy && (alloc_ready || moved) && tree_free[own] && (level_exists || !pend[own])) begin
+            rest_slot <= moved ? found_slot : alloc_slot;
+            rest_word <= new_word;
+            status <= moved ? ST_MODIFIED : ST_RESTING;
+            ack_quantity <= remaining;
+            if (!level_exists) begin
+              tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0,
+                         l_make(moved ? found_slot : alloc_slot, moved ? found_slot : alloc_slot, 26'(remaining)));
+              pend[own] <= 1'b1;
+              pend_delete[own] <= 1'b0;
+              pend_book[own] <= cmd_book;
+              pend_best[own] <= new_better;
+              pend_slot[own] <= moved ? found_slot : alloc_slot;
+              pend_word[own] <= new_word;
+              pend_price[own] <= cmd_price;
+              pend_quantity[own] <= 26'(remaining);
+              state <= ACK;
+            end else if (moved) begin
+              tree_issue(own, TREE_READ, 21'd0, find_level, 64'd0);
+              state <= R_READ_WAIT;
+            end else begin
+              work_record <= find_record;
+              state <= R_APPEND;
+            end
+          end
+        end
+
+        R_READ_WAIT: begin
+          if (tree_idle[own]) begin
+            work_record <= tr_record[own];
+            rest_word[111:102] <= l_tail(tr_record[own]);
+            state <= R_APPEND;
+          end
+        end
+
+        R_APPEND: begin
+          state <= R_TAIL_WR;
+        end
+
+        R_TAIL_WR: begin
+          post_write(own, find_level,
+                     l_make(l_head(work_record), rest_slot, l_agg(work_record) + 26'(remaining)));
+          state <= R_NEW_WR;
+        end
+
+        R_NEW_WR: begin
+          state <= ACK;
+        end
+
+        // take the found order out of its level
+        U_LEVEL: begin
+          if (tree_free[unlink_side]) begin
+            tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word), 64'd0);
+            state <= U_APPLY;
+          end
+        end
+
+        U_APPLY: begin
+          if (tree_idle[unlink_side]) begin
+            unlink_head <= is_head;
+            unlink_tail <= is_tail;
+            if (is_head && is_tail && !moved && !pend[unlink_side]) begin
+              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word), 64'd0);
+              pend[unlink_side] <= 1'b1;
+              pend_delete[unlink_side] <= 1'b1;
+              pend_stage[unlink_side] <= 1'b0;
+              pend_book[unlink_side] <= cmd_book;
+              pend_best[unlink_side] <= unlink_best_valid;
+              pend_reserved[unlink_side] <= 1'b0;
+              pend_instr[unlink_side] <= cmd_instr;
+              pend_snapshot[unlink_side] <= snapshot;
+              pend_top[unlink_side] <= top_now;
+              deferred <= unlink_best_valid;
+              deferred_side <= unlink_side;
+              state <= U_END;
+            end else if (is_head && is_tail) begin
+              old_deleted <= 1'b1;
+              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word), 64'd0);
+              state <= U_DEL_WAIT;
+            end else begin
+              post_write(unlink_side, w_level(found_word),
+                         l_make(is_head ? w_next(found_word) : l_head(tr_record[unlink_side]),
+                                is_tail ? w_prev(found_word) : l_tail(tr_record[unlink_side]),
+                                l_agg(tr_record[unlink_side]) - 26'(w_qty(found_word))));
+              state <= U_PREV;
+            end
+          end
+        end
+
+        U_PREV: begin
+          state <= unlink_head ? U_NEXT : U_PREV_WR;
+        end
+
+        U_PREV_WR: begin
+          state <= U_NEXT;
+        end
+
+        U_NEXT: begin
+          state <= unlink_tail ? U_END : U_NEXT_WR;
+        end
+
+        U_NEXT_WR: begin
+          state <= U_END;
+        end
+
+        U_DEL_WAIT: begin
+          if (tree_idle[unlink_side]) begin
+            if (unlink_best_valid && tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book)) begin
+              succ_key <= tr_key[unlink_side];
+              succ_level <= tr_level[unlink_side];
+              tree_issue(unlink_side, TREE_READ, 21'd0, tr_level[unlink_side], 64'd0);
+              state <= U_SUCC;
+            end else begin
+              state <= U_END;
+            end
+          end
+        end
+
+        U_SUCC: begin
+          if (tree_idle[unlink_side]) begin
+            state <= U_END;
+          end
+        end
+
+        U_END: begin
+          if (!del_busy) begin
+            if (!moved) begin
+              state <= ACK;
+            end else if (crosses) begin
+              state <= M_TRADE;
+            end else begin
+              state <= AFTER_MATCH;
+            end
+          end
+        end
+
+        // lower the quantity in place
+        I_LEVEL: begin
+          if (tree_free[own]) begin
+            tree_issue(own, TREE_READ, 21'd0, w_level(found_word), 64'd0);
+            state <= I_APPLY;
+          end
+        end
+
+        I_APPLY: begin
+          if (tree_idle[own]) begin
+            post_write(own, w_level(found_word),
+                       l_make(l_head(tr_record[own]), l_tail(tr_record[own]),
+                              l_agg(tr_record[own]) - 26'(w_qty(found_word) - cmd_qty)));
+            state <= ACK;
+          end
+        end
+
+        ACK: begin
+          if (rpt_space && upd_space) begin
+            if (deferred) begin
+              pend_reserved[deferred_side] <= 1'b1;
+              pend_update_index[deferred_side] <= upd_reserve_index;
+            end
+            find_pending <= 1'b0;
+            if (cmd_pop) begin
+              take_command();
+              state <= LOOK;
+            end else begin
+              state <= IDLE;
+            end
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule
