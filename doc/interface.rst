@@ -372,8 +372,10 @@ An entry holds a 22-bit tag, bits 31:10 of the ID (a tag of zero is stored
 as one, because an all-zero entry is empty), and the order's slot. A tag match
 is confirmed against the full ID in the order store. Each bucket holds two
 entries, so an ID has eight candidates. A new entry goes
-to the bank whose candidate bucket holds the fewest entries, the lowest bank
-on a tie. An entry leaves when its order leaves the book. A modify that moves
+to the bank whose candidate bucket holds the fewest entries when the entry is
+written, after the command's own executions, the lowest bank on a tie. Whether
+a free candidate exists at all is decided on the state before the command, as
+for the other resources. An entry leaves when its order leaves the book. A modify that moves
 an order keeps its entry.
 
 Core ports

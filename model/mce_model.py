@@ -398,7 +398,8 @@ class Core:
                               book_index, instrument)
                 self.orders[order_id] = order
                 self.append(order)
-                self.hash_insert(order, bank)
+                # the bank is chosen at insert time, after this command's own fills
+                self.hash_insert(order, self.hash_bank(order_id))
                 ack(ST_RESTING, remaining, executed)
             elif executed == 0:
                 return reject(missing)
