@@ -250,3 +250,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - fixed
      - cluster ``test=remap`` (remap onto a book in use, cancels of a
        disabled instrument), core ``test=books``
+   * - R19
+     - core scan chains too short for the core's flops
+     - The first synthesis of the core holds 11,516 flops. Eight chains of
+       at most 1,000 flops hold 8,000, so each chain would carry 1,440.
+     - minor
+     - The core has 12 chains (``scan_in[11:0]``), at most 1,000 flops each.
+       Top chains 0 to 15 each thread six whole core chains.
+     - fixed in the plan
+     - scan shift simulation through every chain (chain lengths checked)

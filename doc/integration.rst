@@ -200,7 +200,7 @@ Scan
 ====
 
 The cluster has 17 scan chains. Chains 0 to 15 run on ``clk`` and each
-threads top flops and four whole core chains. Chain 16 holds the
+threads top flops and six whole core chains. Chain 16 holds the
 ``mgmt_clk`` flops. Shift runs at 100 MHz with ``scan_en`` high. The chip's
 test controller drives ``scan_en`` low in mode ``func``.
 

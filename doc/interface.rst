@@ -428,7 +428,7 @@ Every core input and output is registered inside the core.
      - one response to each access, in order; read data, 0 for a write
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - in, in, out
-     - 1, 8, 8
+     - 1, 12, 12
      - scan
 
 The links are credit based. The sender of orders holds 8 credits (the

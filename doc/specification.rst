@@ -458,17 +458,19 @@ ports.
      - chains
      - contents
    * - core
-     - 8 (``scan_in[7:0]``, ``scan_out[7:0]``)
+     - 12 (``scan_in[11:0]``, ``scan_out[11:0]``)
      - at most 1,000 flops each
    * - top, chains 0 to 15
      - 16
-     - top ``clk`` flops and four whole core chains each
+     - top ``clk`` flops and six whole core chains each
    * - top, chain 16
      - 1
      - the ``mgmt_clk`` flops
 
-A core therefore holds at most 8,000 flops. The 64 core chains of the cluster
-are spread four to each of chains 0 to 15. A lockup latch is placed wherever a
+A core holds about 11,500 flops in its first synthesis, so it needs 12 chains
+to stay within 1,000 flops each (the plan's 8 chains assumed fewer flops; see
+Design review). The 96 core chains of the cluster are spread six to each of
+chains 0 to 15. A lockup latch is placed wherever a
 chain passes between the tree of the top and the tree of a core. No chain ends
 on the first stage of a synchronizer. ``scan_en`` has its own buffer tree.
 

@@ -445,7 +445,7 @@ module mce_cluster #(
     .cfg_rvalid (core_cfg_rvalid[0]),
     .cfg_rdata  (core_cfg_rdata[0]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
+    .scan_in    (12'd0),
     .scan_out   ()
   );
 
@@ -468,7 +468,7 @@ module mce_cluster #(
     .cfg_rvalid (core_cfg_rvalid[1]),
     .cfg_rdata  (core_cfg_rdata[1]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
+    .scan_in    (12'd0),
     .scan_out   ()
   );
 
@@ -491,7 +491,7 @@ module mce_cluster #(
     .cfg_rvalid (core_cfg_rvalid[2]),
     .cfg_rdata  (core_cfg_rdata[2]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
+    .scan_in    (12'd0),
     .scan_out   ()
   );
 
@@ -514,7 +514,7 @@ module mce_cluster #(
     .cfg_rvalid (core_cfg_rvalid[3]),
     .cfg_rdata  (core_cfg_rdata[3]),
     .scan_en    (scan_en),
-    .scan_in    (8'd0),
+    .scan_in    (12'd0),
     .scan_out   ()
   );
 
@@ -538,7 +538,7 @@ module mce_cluster #(
       .cfg_rvalid (core_cfg_rvalid[4]),
       .cfg_rdata  (core_cfg_rdata[4]),
       .scan_en    (scan_en),
-      .scan_in    (8'd0),
+      .scan_in    (12'd0),
       .scan_out   ()
     );
 
@@ -561,7 +561,7 @@ module mce_cluster #(
       .cfg_rvalid (core_cfg_rvalid[5]),
       .cfg_rdata  (core_cfg_rdata[5]),
       .scan_en    (scan_en),
-      .scan_in    (8'd0),
+      .scan_in    (12'd0),
       .scan_out   ()
     );
   end
@@ -586,7 +586,7 @@ module mce_cluster #(
       .cfg_rvalid (core_cfg_rvalid[6]),
       .cfg_rdata  (core_cfg_rdata[6]),
       .scan_en    (scan_en),
-      .scan_in    (8'd0),
+      .scan_in    (12'd0),
       .scan_out   ()
     );
 
@@ -609,7 +609,7 @@ module mce_cluster #(
       .cfg_rvalid (core_cfg_rvalid[7]),
       .cfg_rdata  (core_cfg_rdata[7]),
       .scan_en    (scan_en),
-      .scan_in    (8'd0),
+      .scan_in    (12'd0),
       .scan_out   ()
     );
   end

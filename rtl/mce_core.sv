@@ -22,12 +22,12 @@ module mce_core (
   output logic [31:0]  cfg_rdata,
 
   input  logic         scan_en,
-  input  logic [7:0]   scan_in,
-  output logic [7:0]   scan_out
+  input  logic [11:0]  scan_in,
+  output logic [11:0]  scan_out
 );
 
   // scan chains are stitched by the flow
-  assign scan_out = 8'd0;
+  assign scan_out = 12'd0;
 
   // input registers
   logic         ord_valid_q;

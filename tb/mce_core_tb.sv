@@ -38,8 +38,8 @@ module mce_core_tb;
   logic cfg_rvalid;
   logic [31:0] cfg_rdata;
   logic scan_en;
-  logic [7:0] scan_in;
-  logic [7:0] scan_out;
+  logic [11:0] scan_in;
+  logic [11:0] scan_out;
 
   mce_core dut (
     .clk        (clk),

@@ -1,0 +1,138 @@
+Core port budgets
+=================
+
+Every port of ``mce_core`` is registered at the core's boundary, and the top
+drives and captures each core pin from a station register on the spine. A path
+across the core's edge therefore holds one register at each end and no logic
+but buffers. The top's share of such a path is the station's clock-to-output
+and the spine wire for an input, and the spine wire and the station's setup for
+an output. The core's SDC gives the top's share as the port delay, counted
+from the mean clock arrival at the core's registers (``at_mean_arrival``), so
+the core is left the rest of the 851 ps period less the 25 ps setup
+uncertainty.
+
+The figures below are at the slow corner (SS, 0.63 V, 100 C) with the 5%
+derate, for a ``DFFHQNx2`` station register in LVT driving about 10 fF.
+
+.. list-table:: Parts of a crossing
+   :header-rows: 1
+
+   * - part
+     - late (ps)
+     - early (ps)
+     - basis
+   * - station clock-to-output
+     - 80
+     - 35
+     - Liberty tables of the flop, 76 ps at SS and 34 ps at FF, with 5% derate
+   * - spine wire to the core pin
+     - 60
+     - 5
+     - up to 30 um across the spine and 75 um along the core's edge, one
+       repeater
+   * - station setup or hold
+     - 30
+     - 10
+     - Liberty tables of the flop
+   * - clock placement between the station and the core's registers
+     - 30
+     - 30
+     - the sign-off window for port registers on ASAP7
+
+The window of the last row is taken once in each direction. The top pads each
+core's clock to the same target latency as its stations, so the window covers
+what that padding leaves.
+
+Inputs
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - max (ps)
+     - min (ps)
+   * - orders
+     - ``ord_valid``, ``ord_data[164:0]``
+     - 200
+     - 10
+   * - credits
+     - ``rpt_credit``, ``upd_credit``
+     - 200
+     - 10
+   * - configuration
+     - ``cfg_valid``, ``cfg_we``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - 200
+     - 10
+   * - reset
+     - ``rst_n``
+     - 200
+     - 10
+   * - scan
+     - ``scan_en``, ``scan_in[11:0]``
+     - 200
+     - 10
+
+The late input delay is the station's clock-to-output, the spine wire and the
+clock window (80 + 60 + 30 = 170 ps), rounded up to 200 ps. The core keeps
+626 ps for its pin-to-register path, which needs one port buffer. The early
+delay is the fastest clock-to-output and wire less the clock window (35 + 5 -
+30 = 10 ps), and it sets the hold that the core's input registers must meet.
+
+``rst_n`` is a synchronous input driven from a station register, so it gets
+the same budget as the order bus. ``scan_en`` and ``scan_in`` come from the
+top's scan segment of the same station and are timed alike in both modes.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - max (ps)
+     - min (ps)
+   * - order credit
+     - ``ord_credit``
+     - 150
+     - -20
+   * - reports
+     - ``rpt_valid``, ``rpt_data[127:0]``
+     - 150
+     - -20
+   * - updates
+     - ``upd_valid``, ``upd_data[95:0]``
+     - 150
+     - -20
+   * - configuration
+     - ``cfg_rvalid``, ``cfg_rdata[31:0]``
+     - 150
+     - -20
+   * - scan
+     - ``scan_out[7:0]``
+     - 150
+     - -20
+
+The late output delay is the spine wire, the station's setup and the clock
+window (60 + 30 + 30 = 120 ps), rounded up to 150 ps. The core keeps 676 ps
+from its output register to the pin. The early delay is the shortest wire less
+the station's hold and the clock window (5 - 10 - 30 = -35 ps), rounded to
+-20 ps, so the core must hold each output at least 20 ps after the edge. Its
+output registers do so with their own clock-to-output.
+
+Drivers and loads
+-----------------
+
+Every input is driven by ``BUFx2_ASAP7_75t_L`` and every output carries 4 fF,
+as sign-off requires. The views written for the top leave the driving cell
+out, because the timing model would otherwise count it into every arc of the
+clock pin.
+
+Shift mode
+----------
+
+In mode ``shift`` every clock runs at 10 ns with ``scan_en`` held at 1. The
+port delays keep the same values in picoseconds, since the station registers
+and wires are the same and the longer period only adds room.
