@@ -64,7 +64,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=remap",
+      "+test=lanes",
+      "+test=lanes +seed=2",
+      "+test=publisher",
+      "+test=reset",
+      "+test=reset_access",
+      "+test=mgmt_reset",
+      "+test=workload",
+      "+test=workload_random"
     ]
   },
   "spec": "doc/specification.rst",

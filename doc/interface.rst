@@ -470,7 +470,8 @@ A lane's valid stays high with its data unchanged until the report is taken.
 
 **Updates.** ``book_valid`` is high for one cycle for each update. The cluster
 holds 8 publisher credits after reset, sends only with a credit and gets one
-back for each ``book_credit`` pulse. The publisher's link logic must be reset
+back for each ``book_credit`` pulse. A pulse that would take the count above 8
+is not counted and sets error bit 0. The publisher's link logic must be reset
 together with the cluster, and never without it, and must return no credit for
 updates that it held before that reset. One update a cycle is carried only if
 the publisher returns each credit within 5 cycles of the update, since the
@@ -582,12 +583,16 @@ synchronizer, so the domain enters reset at most 3 ``clk`` cycles after
 the cycles between is lost with the rest of the traffic in flight. Inside, the
 reset is held for at least 16 cycles after the synchronized ``rst_n`` rises,
 longer than the path to the farthest core and back, so that no credit or
-report from before the reset reaches the restarted top. Each reset input must
-stay low for at least two cycles of its own clock.
+report from before the reset reaches the restarted top. Reports and updates of
+the traffic before the reset can still leave in the first 5 cycles after
+``rst_n`` falls, and none leaves after that until new commands are taken. Each
+reset input must stay low for at least two cycles of its own clock.
 
 ``mgmt_rst_n`` resets only the control port's front end and its
 synchronizers. The books, the dispatch table and the counters keep their
-state. An access in progress is abandoned, and the host must wait for
-``ctl_ack`` to be low before it starts the next one.
+state. An access in progress is abandoned: a write that has already crossed
+into the main domain still takes effect, so its outcome is not defined, and
+no acknowledge is given. The host must wait for ``ctl_ack`` to be low before
+it starts the next access.
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -1,0 +1,545 @@
+#!/usr/bin/env python3
+"""Write the cluster testbench cases, tests/cases/cluster_NAME.hex.
+
+Each file holds one run of tb/mce_cluster_tb.sv as a list of 168-bit records
+(42 hex digits), executed in order. Bits 167:160 give the kind, 159:152 its
+argument, 151:128 an auxiliary field and 127:0 the data.
+
+====  ========  ==========================================================
+kind  record    fields and bench action
+====  ========  ==========================================================
+0     end       wait for every expected report and update, then pass
+1     command   127:0 the order command, queued for the gateway
+2     report    argument: core 0 to 7, or 8 for the cluster's own rejects;
+                127:0 the next expected report of that stream
+3     update    argument: core; 95:0 the next expected update of that core
+4     drain     wait until every queued command is taken and every
+                expected report and update has arrived
+5     write     139:128 control address, 31:0 data
+6     read      139:128 control address, 63:32 mask, 31:0 expected data
+7     event     argument: the event below
+====  ========  ==========================================================
+
+=====  ===============  ===================================================
+event  name             fields
+=====  ===============  ===================================================
+1      main reset       151:128 orders to be taken first, 15:0 cycles low
+2      mgmt reset       151:128 orders to be taken first, 15:0 mgmt cycles
+3      reset access     139:128 address read in reset, 31:0 its value
+                        after the reset, 79:64 cycles low
+4      credit hold      31:0 cycles for which credits are withheld
+5      extra credit     one book_credit pulse while the cluster holds 8
+6      measure          151:128 figure names (0 rotation, 1 random),
+                        31:0 warm-up cycles, 63:32 window cycles
+=====  ===============  ===================================================
+
+Commands and expectations are queued at once. Writes, reads and events are
+made in turn, while queued traffic goes on, and a drain is placed before every
+write because a table or halt change must not overtake a command.
+
+A report is expected on the stream of the core that its instrument maps to
+in the table as last written, or on the reject stream for status 9. After a
+main reset the bench drops whatever of the earlier expectations has not
+arrived, so the records after it start from a cluster in its reset state.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import mce_model as model  # noqa: E402
+
+REC_END = 0
+REC_COMMAND = 1
+REC_REPORT = 2
+REC_UPDATE = 3
+REC_DRAIN = 4
+REC_WRITE = 5
+REC_READ = 6
+REC_EVENT = 7
+
+EV_MAIN_RESET = 1
+EV_MGMT_RESET = 2
+EV_RESET_ACCESS = 3
+EV_CREDIT_HOLD = 4
+EV_EXTRA_CREDIT = 5
+EV_MEASURE = 6
+
+REJECT_STREAM = 8
+CORES = 8
+FULL_MASK = 0xFFFFFFFF
+
+
+def core_register(core, register):
+    return 0x800 | (core << 6) | register
+
+
+def table_entry(core, book, enabled=True):
+    return core | (book << 3) | (int(enabled) << 8)
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.cluster = model.Cluster(CORES)
+        self.records = []
+        self.next_id = 0x1000 + seed * 0x10000
+        self.live = {}
+
+    def record(self, kind, argument=0, auxiliary=0, data=0):
+        self.records.append((kind << 160) | (argument << 152) | (auxiliary << 128) | data)
+
+    # traffic
+
+    def order(self, command):
+        dispatch = self.cluster.order(command)
+        self.record(REC_COMMAND, data=command)
+        stream = REJECT_STREAM if dispatch.core is None else dispatch.core
+        for report in dispatch.reports:
+            self.record(REC_REPORT, stream, data=report)
+        for update in dispatch.updates:
+            self.cluster.book_sent()
+            self.cluster.book_credit()
+            self.record(REC_UPDATE, dispatch.core, data=update)
+        self.track(command, dispatch)
+        return dispatch
+
+    def track(self, command, dispatch):
+        fields = model.decode_command(command)
+        if dispatch.core is None:
+            return
+        core = self.cluster.cores[dispatch.core]
+        for order_id in list(self.live):
+            if order_id not in core.orders and self.live[order_id][0] == dispatch.core:
+                del self.live[order_id]
+        order_id = fields["order_id"]
+        if order_id in core.orders:
+            self.live[order_id] = (dispatch.core, fields["instrument"], core.orders[order_id].side)
+
+    def new_id(self):
+        self.next_id += 1 + self.random.randrange(3)
+        return self.next_id & FULL_MASK
+
+    def command(self, opcode, side, instrument, order_id, price, quantity, participant=None):
+        if participant is None:
+            participant = self.random.randrange(1 << 12)
+        return self.order(model.encode_command(opcode, side, instrument, order_id, price, quantity,
+                                               participant))
+
+    def new(self, side, instrument, price, quantity, order_id=None):
+        if order_id is None:
+            order_id = self.new_id()
+        self.command(model.OP_NEW, side, instrument, order_id, price, quantity)
+        return order_id
+
+    def cancel(self, side, instrument, order_id):
+        return self.command(model.OP_CANCEL, side, instrument, order_id, 0, 0)
+
+    def modify(self, side, instrument, order_id, price, quantity):
+        return self.command(model.OP_MODIFY, side, instrument, order_id, price, quantity)
+
+    def random_traffic(self, count, instruments, base_price=1000, spread=8):
+        for _ in range(count):
+            instrument = self.random.choice(instruments)
+            live = [order_id for order_id, entry in self.live.items() if entry[1] == instrument]
+            choice = self.random.randrange(100)
+            side = self.random.randrange(2)
+            price = base_price + self.random.randrange(-spread, spread + 1)
+            quantity = 1 + self.random.randrange(40)
+            if choice < 55 or not live:
+                order_id = self.new_id()
+                if live and self.random.randrange(40) == 0:
+                    order_id = self.random.choice(live)
+                self.new(side, instrument, price, quantity, order_id)
+            elif choice < 75:
+                order_id = self.random.choice(live)
+                if self.random.randrange(20) == 0:
+                    order_id = self.new_id()
+                self.cancel(self.live.get(order_id, (0, 0, side))[2], instrument, order_id)
+            elif choice < 92:
+                order_id = self.random.choice(live)
+                order_side = self.live[order_id][2]
+                if self.random.randrange(20) == 0:
+                    order_side = 1 - order_side
+                self.modify(order_side, instrument, order_id, price, quantity)
+            elif choice < 96:
+                self.command(self.random.choice([0, 4, 5, 6, 7]), side, instrument, self.new_id(), price,
+                             quantity)
+            else:
+                self.new(side, instrument, price, 0)
+
+    # control and events
+
+    def drain(self):
+        self.record(REC_DRAIN)
+
+    def write(self, address, data):
+        self.drain()
+        self.cluster.ctl_write(address, data)
+        self.record(REC_WRITE, auxiliary=address, data=data)
+
+    def read(self, address, mask=FULL_MASK):
+        value = self.cluster.ctl_read(address) & mask
+        self.record(REC_READ, auxiliary=address, data=(mask << 32) | value)
+
+    def read_counters(self):
+        self.drain()
+        for address in (model.TREG_INFO, model.TREG_SEQUENCE, model.TREG_REJECTS, model.TREG_STATUS,
+                        model.TREG_ERROR):
+            self.read(address)
+        for core in range(CORES):
+            for register in (model.CREG_STATUS, model.CREG_COMMANDS, model.CREG_FILLS, model.CREG_REJECTS,
+                             model.CREG_ERROR):
+                self.read(core_register(core, register))
+
+    def event(self, number, auxiliary=0, data=0):
+        self.record(REC_EVENT, number, auxiliary, data)
+
+    def main_reset(self, after, low_cycles):
+        self.event(EV_MAIN_RESET, after, low_cycles)
+        self.cluster.reset()
+        self.live = {}
+
+    def end(self):
+        self.drain()
+        self.record(REC_END)
+
+    def write_file(self, folder, command_line):
+        path = os.path.join(folder, "cluster_%s.hex" % self.name)
+        with open(path, "w") as output:
+            output.write("// generated by %s, do not edit\n" % command_line)
+            for word in self.records:
+                output.write("%042x\n" % word)
+        return path
+
+
+def all_instruments():
+    return list(range(256))
+
+
+def spread_instruments(random_source, per_core):
+    chosen = []
+    for core in range(CORES):
+        chosen += [core * 32 + book for book in random_source.sample(range(32), per_core)]
+    return chosen
+
+
+# runs
+
+def case_directed(seed):
+    case = Case("directed", seed)
+    base = 100
+
+    # one book per core, all cores interleaved
+    instruments = [core * 32 + (core * 5 + 3) % 32 for core in range(CORES)]
+    ids = {}
+    for instrument in instruments:
+        ids[instrument] = [case.new(model.SELL, instrument, base, 10), case.new(model.SELL, instrument, base + 1, 5)]
+    for instrument in instruments:
+        case.new(model.BUY, instrument, base, 4)
+    for instrument in instruments:
+        ids[instrument].append(case.new(model.BUY, instrument, base + 2, 20))
+    for instrument in instruments:
+        order_id = ids[instrument][2]
+        case.modify(model.BUY, instrument, order_id, base + 2, 5)
+        case.modify(model.BUY, instrument, order_id, base - 1, 5)
+        case.modify(model.BUY, instrument, order_id, base - 1, 7)
+        case.modify(model.SELL, instrument, order_id, base - 1, 3)
+        case.cancel(model.BUY, instrument, order_id)
+        case.cancel(model.BUY, instrument, order_id)
+    for instrument in instruments:
+        case.new(model.SELL, instrument, base, 0)
+        case.command(0, model.SELL, instrument, case.new_id(), base, 1)
+        case.command(5, model.BUY, instrument, case.new_id(), base, 1)
+        resting = case.new(model.SELL, instrument, base + 9, 3)
+        case.new(model.BUY, instrument, base - 9, 3, resting)
+        case.new(model.SELL, instrument + 1 if instrument % 32 != 31 else instrument - 1, base, 2, resting)
+        ids[instrument].append(resting)
+
+    # halted books
+    for core, instrument in enumerate(instruments):
+        case.write(core_register(core, model.CREG_HALT), 1 << (instrument % 32))
+    for core in (0, 7):
+        case.read(core_register(core, model.CREG_HALT))
+    for instrument in instruments:
+        resting = ids[instrument][3]
+        case.new(model.BUY, instrument, base + 9, 1)
+        case.modify(model.SELL, instrument, resting, base + 9, 1)
+        case.cancel(model.SELL, instrument, resting)
+    for core in range(CORES):
+        case.write(core_register(core, model.CREG_HALT), 0)
+
+    # the cluster's own rejects
+    disabled = [core * 32 + 20 for core in range(CORES)]
+    for instrument in disabled:
+        case.write(instrument, table_entry(instrument // 32, instrument % 32, False))
+    for instrument in disabled[::4]:
+        case.read(instrument)
+    for instrument in disabled:
+        case.new(model.BUY, instrument, base, 5)
+        case.modify(model.BUY, instrument, case.new_id(), base, 5)
+        case.command(7, model.SELL, instrument, case.new_id(), base, 5)
+        case.cancel(model.BUY, instrument, case.new_id())
+    for instrument in disabled:
+        case.write(instrument, table_entry(instrument // 32, instrument % 32))
+    for instrument in disabled:
+        case.new(model.BUY, instrument, base, 5)
+
+    # book information
+    for core, instrument in list(enumerate(instruments))[::2]:
+        case.write(core_register(core, model.CREG_BOOK_SELECT), instrument % 32)
+        case.read(core_register(core, model.CREG_BOOK_SELECT))
+        case.read(core_register(core, model.CREG_BOOK_INFO))
+    case.read_counters()
+
+    # read-only and unused addresses ignore writes
+    for address in (model.TREG_INFO, model.TREG_SEQUENCE, model.TREG_REJECTS, model.TREG_STATUS, 0x105, 0x7FF,
+                    0xA00, 0xFFF, core_register(4, model.CREG_STATUS), core_register(4, model.CREG_COMMANDS),
+                    core_register(5, 0x3F)):
+        case.write(address, FULL_MASK)
+    case.write(model.TREG_ERROR, FULL_MASK)
+    case.write(core_register(6, model.CREG_ERROR), FULL_MASK)
+    case.write(core_register(6, model.CREG_BOOK_SELECT), FULL_MASK)
+    case.read(core_register(6, model.CREG_BOOK_SELECT))
+    case.read(core_register(6, model.CREG_BOOK_INFO))
+    for address in (0x105, 0x1FF, 0x7FF, 0xA00, 0xFFF, core_register(3, 0x3F), model.TREG_INFO,
+                    model.TREG_SEQUENCE, model.TREG_REJECTS, model.TREG_STATUS, model.TREG_ERROR,
+                    core_register(4, model.CREG_STATUS), core_register(4, model.CREG_COMMANDS),
+                    core_register(6, model.CREG_ERROR)):
+        case.read(address)
+    case.end()
+    return case
+
+
+def case_random(seed, name="random", count=1500):
+    case = Case(name, seed)
+    instruments = spread_instruments(case.random, 3)
+    disabled = case.random.sample(instruments, 3)
+    for instrument in disabled:
+        case.write(instrument, table_entry(instrument // 32, instrument % 32, False))
+    case.random_traffic(count, instruments)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_remap(seed):
+    case = Case("remap", seed)
+    old = 5
+    moved = 40
+
+    # instrument 5 rests sells in core 0 book 5, instrument 40 in core 1 book 8
+    old_ids = [case.new(model.SELL, old, 200 + step, 10) for step in range(4)]
+    moved_ids = [case.new(model.SELL, moved, 300 + step, 10) for step in range(2)]
+    case.drain()
+
+    # disabled instrument: new orders are rejected, cancels still reach the book
+    case.write(old, table_entry(0, 5, False))
+    case.new(model.BUY, old, 250, 5)
+    case.modify(model.SELL, old, old_ids[0], 190, 5)
+    case.cancel(model.SELL, old, old_ids[0])
+
+    # instrument 40 onto the book that instrument 5 still holds
+    case.write(moved, table_entry(0, 5))
+    case.new(model.BUY, moved, 250, 5)
+    case.cancel(model.SELL, moved, moved_ids[0])
+    for order_id in old_ids[1:]:
+        case.cancel(model.SELL, old, order_id)
+    case.new(model.BUY, moved, 250, 5)
+    case.new(model.SELL, moved, 240, 2)
+    case.cancel(model.SELL, old, case.new_id())
+    case.write(core_register(0, model.CREG_BOOK_SELECT), 5)
+    case.read(core_register(0, model.CREG_BOOK_INFO))
+
+    # instrument 40's old book keeps its orders, and nothing reaches it now
+    case.write(core_register(1, model.CREG_BOOK_SELECT), 8)
+    case.read(core_register(1, model.CREG_BOOK_INFO))
+    case.write(old, table_entry(1, 8))
+    case.new(model.BUY, old, 400, 5)
+    case.write(73, table_entry(1, 8))
+    case.cancel(model.SELL, 73, moved_ids[1])
+
+    # half of core 2's instruments swap books with half of core 5's
+    for instrument in range(64, 80):
+        case.write(instrument, table_entry(5, instrument % 32))
+        case.write(instrument + 96, table_entry(2, instrument % 32))
+    for instrument in range(64, 80, 5):
+        case.read(instrument)
+        case.read(instrument + 96)
+    instruments = [64 + step * 2 for step in range(8)] + [160 + step * 2 for step in range(8)] + [moved, 73, 100, 230]
+    case.random_traffic(600, instruments, base_price=500)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_lanes(seed):
+    case = Case("lanes", seed)
+    instruments = spread_instruments(case.random, 2)
+
+    # deep books so that most orders sweep several levels
+    for instrument in instruments:
+        for step in range(4):
+            case.new(model.SELL, instrument, 1000 + step, 3 + step)
+            case.new(model.BUY, instrument, 990 - step, 3 + step)
+    for _ in range(500):
+        instrument = case.random.choice(instruments)
+        side = case.random.randrange(2)
+        price = 1010 if side == model.BUY else 980
+        case.new(side, instrument, price, 1 + case.random.randrange(12))
+        refill = case.random.choice(instruments)
+        case.new(model.SELL, refill, 1000 + case.random.randrange(4), 1 + case.random.randrange(6))
+        case.new(model.BUY, refill, 987 + case.random.randrange(4), 1 + case.random.randrange(6))
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_publisher(seed):
+    case = Case("publisher", seed)
+    instruments = spread_instruments(case.random, 4)
+    for _ in range(200):
+        case.new(case.random.randrange(2), case.random.choice(instruments), 1000 + case.random.randrange(-20, 21),
+                 1 + case.random.randrange(20))
+    case.event(EV_CREDIT_HOLD, data=600)
+    case.random_traffic(400, instruments)
+    case.event(EV_CREDIT_HOLD, data=300)
+    case.random_traffic(200, instruments)
+    case.drain()
+    case.event(EV_EXTRA_CREDIT)
+    case.cluster.book_credit()
+    case.read(model.TREG_ERROR)
+    case.write(model.TREG_ERROR, 1)
+    case.read(model.TREG_ERROR)
+
+    # the extra credit must not raise the count above 8
+    case.random_traffic(150, instruments)
+    case.event(EV_CREDIT_HOLD, data=400)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_reset(seed):
+    case = Case("reset", seed)
+    instruments = spread_instruments(case.random, 3)
+    case.write(7, table_entry(0, 7, False))
+    case.write(100, table_entry(6, 1))
+    case.random_traffic(700, instruments + [7, 100])
+    case.main_reset(350, 3)
+
+    # an order and a read in the first cycle after the reset
+    case.new(model.BUY, instruments[0], 1000, 10)
+    case.read(7)
+    case.read(100)
+
+    # the restarted cluster holds exactly 8 publisher credits
+    case.random_traffic(500, instruments)
+    case.event(EV_CREDIT_HOLD, data=900)
+    case.main_reset(250, 24)
+    case.new(model.SELL, instruments[1], 1000, 10)
+    case.read(model.TREG_INFO)
+    case.random_traffic(300, instruments)
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_reset_access(seed):
+    case = Case("reset_access", seed)
+    instruments = spread_instruments(case.random, 3)
+    case.write(12, table_entry(3, 30))
+    case.random_traffic(300, instruments)
+    case.drain()
+    case.cluster.reset()
+    case.live = {}
+    case.event(EV_RESET_ACCESS, 12, (200 << 64) | case.cluster.ctl_read(12))
+    case.random_traffic(300, instruments + [12])
+    case.read_counters()
+    case.end()
+    return case
+
+
+def case_mgmt_reset(seed):
+    case = Case("mgmt_reset", seed)
+    instruments = spread_instruments(case.random, 3)
+    case.write(9, table_entry(0, 9, False))
+    case.write(core_register(2, model.CREG_HALT), 1 << 17)
+    case.random_traffic(400, instruments + [9, 81])
+    case.event(EV_MGMT_RESET, 150, 3)
+
+    # an access right after the reset ends
+    case.read(9)
+    case.random_traffic(400, instruments + [9, 81])
+    case.event(EV_MGMT_RESET, 200, 40)
+    case.read(core_register(2, model.CREG_HALT))
+    case.write(9, table_entry(0, 9))
+    case.read(9)
+    case.random_traffic(100, instruments + [9])
+    case.read_counters()
+    case.end()
+    return case
+
+
+def rest_large_orders(case, price_of):
+    for instrument in all_instruments():
+        case.new(model.SELL, instrument, price_of(instrument), 60000)
+    case.drain()
+
+
+def case_workload(seed, rotation=True):
+    case = Case("workload" if rotation else "workload_random", seed)
+
+    def price_of(instrument):
+        return 2000 + instrument % 13
+
+    rest_large_orders(case, price_of)
+    for index in range(2800):
+        if rotation:
+            instrument = (index % CORES) * 32 + case.random.randrange(32)
+        else:
+            instrument = case.random.randrange(256)
+        case.new(model.BUY, instrument, price_of(instrument), 1 + case.random.randrange(16))
+    case.event(EV_MEASURE, 0 if rotation else 1, (2000 << 32) | 400)
+    case.drain()
+    for address in (model.TREG_SEQUENCE, model.TREG_REJECTS, model.TREG_STATUS, model.TREG_ERROR):
+        case.read(address)
+    for core in range(CORES):
+        case.read(core_register(core, model.CREG_FILLS))
+    case.end()
+    return case
+
+
+def build(seed):
+    return [
+        case_directed(seed),
+        case_random(seed + 1),
+        case_remap(seed + 2),
+        case_lanes(seed + 3),
+        case_publisher(seed + 4),
+        case_reset(seed + 5),
+        case_reset_access(seed + 6),
+        case_mgmt_reset(seed + 7),
+        case_workload(seed + 8, True),
+        case_workload(seed + 9, False),
+    ]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the cluster testbench cases")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
+                                                      "cases"))
+    parser.add_argument("--seed", type=int, default=1)
+    arguments = parser.parse_args()
+    command_line = "python3 model/gen_cluster_cases.py --seed %d" % arguments.seed
+    for case in build(arguments.seed):
+        path = case.write_file(arguments.out, command_line)
+        print("%s: %d records" % (os.path.normpath(path), len(case.records)))
+
+
+if __name__ == "__main__":
+    main()
