@@ -11,8 +11,9 @@ from the mean clock arrival at the core's registers (``at_mean_arrival``), so
 the core is left the rest of the 851 ps period less the 25 ps setup
 uncertainty.
 
-The figures below are at the slow corner (SS, 0.63 V, 100 C) with the 5%
-derate, for a ``DFFHQNx2`` station register in LVT driving about 10 fF.
+Late figures are at the slow corner (SS, 0.63 V, 100 C) and early ones at the
+fast corner (FF), each with its 5% derate, for a ``DFFHQNx2`` station register
+in LVT that drives one repeater and a short wire (3 to 6 fF).
 
 .. list-table:: Parts of a crossing
    :header-rows: 1
@@ -24,7 +25,8 @@ derate, for a ``DFFHQNx2`` station register in LVT driving about 10 fF.
    * - station clock-to-output
      - 80
      - 35
-     - Liberty tables of the flop, 76 ps at SS and 34 ps at FF, with 5% derate
+     - Liberty tables of the flop: 76 ps at SS into 5.8 fF, 36 ps at FF into
+       2.9 fF
    * - spine wire to the core pin
      - 60
      - 5

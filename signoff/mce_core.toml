@@ -26,3 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL has the scan ports with outputs tied low"
+
+# the core's port budgets, derived in Core port budgets from the spine stations
+[[timing.port]]
+name = "*"
+input_ns = [0.01, 0.2]
+output_ns = [-0.02, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -1,0 +1,187 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all FORCE synth synth-core synth-cluster floorplan place abstract pictures ir early early-core check-floorplan check-floorplan-bad clean-core
+
+CORE := $(BUILD)/mce_core
+CORE_FLOW := flow/core
+
+# the whole RTL, package first
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/mce_pkg.sv $(filter-out $(RTL_DIR)/mce_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+SDC_CORE_FUNC := constraints/mce_core_func.sdc
+
+# a stage reruns only when the content of its inputs changes: each keeps a hash of them, rewritten only on a change
+define hash
+	@mkdir -p $(@D)
+	@{ cat $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: synth place abstract pictures
+
+-include flow/cluster/cluster.mk
+-include flow/core/route.mk
+include tests/checks.mk
+
+all: check-floorplan
+
+# synthesis of the core
+
+synth: synth-core synth-cluster
+synth-core: $(CORE)/synth.v
+
+$(CORE)/.synth.hash: FORCE
+	$(call hash,$(RTL_FILES) $(SDC_CORE_FUNC) $(SYNTH_SCRIPT) tools/tools.mk,$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+
+$(CORE)/synth.v: $(CORE)/.synth.hash
+	@mkdir -p $(CORE)/logs
+	cp $(SDC_CORE_FUNC) $(CORE)/synth.sdc
+	SYNTH_TOP=mce_core SYNTH_OUT=$@ SYNTH_INCLUDE=$(RTL_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_CORE_FUNC) \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS)" \
+	SYNTH_TIE_HIGH=$(TIE_HIGH) SYNTH_TIE_LOW=$(TIE_LOW) THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(CORE)/logs/synth.log 2>&1 || { tail -20 $(CORE)/logs/synth.log; exit 1; }
+
+# synthesis of the cluster: the whole RTL, each core a hardened block timed by its placed slow view
+
+CLUSTER_SYNTH := $(BUILD)/mce_cluster
+SDC_CLUSTER_FUNC := constraints/mce_cluster_func.sdc
+CORE_VIEW_LIB := $(CORE)/abstract/mce_core_slow.lib
+CORE_VIEW_LEF := $(CORE)/abstract/mce_core.lef
+
+synth-cluster: $(CLUSTER_SYNTH)/synth.v
+
+$(CLUSTER_SYNTH)/.synth.hash: FORCE | $(CORE_VIEW_LIB) $(CORE_VIEW_LEF)
+	$(call hash,$(RTL_FILES) $(SDC_CLUSTER_FUNC) $(SYNTH_SCRIPT) tools/tools.mk $(CORE_VIEW_LIB) $(CORE_VIEW_LEF),$(RTL_FILES) $(SLOW_LIBS) $(SYNTH_DONT_USE))
+
+$(CLUSTER_SYNTH)/synth.v: $(CLUSTER_SYNTH)/.synth.hash
+	@mkdir -p $(CLUSTER_SYNTH)/logs
+	cp $(SDC_CLUSTER_FUNC) $(CLUSTER_SYNTH)/synth.sdc
+	SYNTH_TOP=mce_cluster SYNTH_OUT=$@ SYNTH_INCLUDE=$(RTL_DIR) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_CLUSTER_FUNC) \
+	SYNTH_LIBS="$(SLOW_LIBS) $(CORE_VIEW_LIB)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(CORE_VIEW_LEF)" SYNTH_BLACKBOX=mce_core \
+	SYNTH_TIE_HIGH=$(TIE_HIGH) SYNTH_TIE_LOW=$(TIE_LOW) THREADS=$(THREADS) \
+	$(SYNTH_RUN) > $(CLUSTER_SYNTH)/logs/synth.log 2>&1 || { tail -20 $(CLUSTER_SYNTH)/logs/synth.log; exit 1; }
+
+# layout stages of the core
+
+export BUILD_DIR = $(CORE)
+export THREADS TECH_LEF CELL_LEFS SRAM_LEFS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL TRACKS_TCL PNR_DONT_USE TAP_CELL PYTHON
+export DESIGN = mce_core
+export NETLIST = $(CORE)/synth.v
+export SDC_FUNC = $(SDC_CORE_FUNC)
+export ROUTER_HOOKS
+
+CORE_COMMON := $(CORE_FLOW)/common.tcl $(CORE_FLOW)/settings.tcl $(SDC_CORE_FUNC) tools/tools.mk
+
+# $(call core_stage,NAME,PREVIOUS,EXTRA_INPUTS)
+define core_stage
+$(CORE)/.$(1).hash: FORCE | $(CORE)/$(2) $(3)
+	$$(call hash,$(if $(filter synth.v,$(2)),$(CORE)/synth.v,$(CORE)/.$(basename $(2)).hash) $(CORE_FLOW)/$(1).tcl $(CORE_COMMON) $(3),$(THREADS))
+
+$(CORE)/$(1).odb: $(CORE)/.$(1).hash
+	@mkdir -p $(CORE)/logs
+	@echo "$(1)"
+	@start=$$$$(date +%s); \
+	$(ROUTER_RUN) $(CORE_FLOW)/$(1).tcl > $(CORE)/logs/$(1).log 2>&1 || { tail -30 $(CORE)/logs/$(1).log; exit 1; }; \
+	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" >> $(CORE)/logs/times.txt
+endef
+
+$(eval $(call core_stage,1_0_netlist,synth.v))
+$(eval $(call core_stage,1_1_floorplan,1_0_netlist.odb,$(CORE)/floorplan.tcl))
+$(eval $(call core_stage,1_2_pins,1_1_floorplan.odb,$(CORE)/pins.tcl))
+$(eval $(call core_stage,1_3_taps,1_2_pins.odb))
+$(eval $(call core_stage,1_4_pdn,1_3_taps.odb))
+$(eval $(call core_stage,1_5_scan,1_4_pdn.odb))
+$(eval $(call core_stage,2_1_global_place,1_5_scan.odb))
+$(eval $(call core_stage,2_2_stitch,2_1_global_place.odb,$(CORE_FLOW)/stitch.py))
+$(eval $(call core_stage,2_3_detail_place,2_2_stitch.odb))
+$(eval $(call core_stage,2_4_repair,2_3_detail_place.odb))
+
+$(CORE)/floorplan.tcl $(CORE)/floorplan.json: $(CORE)/1_0_netlist.odb $(CORE_FLOW)/floorplan.py $(CORE_FLOW)/flowsettings.py $(CORE_FLOW)/settings.tcl
+	$(PYTHON) $(CORE_FLOW)/floorplan.py --figures $(CORE)/1_0_figures.json --settings $(CORE_FLOW)/settings.tcl \
+	  --tcl $(CORE)/floorplan.tcl --json $(CORE)/floorplan.json
+
+$(CORE)/pins.tcl $(CORE)/pins.json: $(CORE)/floorplan.json $(CORE_FLOW)/pins.py
+	$(PYTHON) $(CORE_FLOW)/pins.py --figures $(CORE)/1_0_figures.json --floorplan $(CORE)/floorplan.json \
+	  --settings $(CORE_FLOW)/settings.tcl --tcl $(CORE)/pins.tcl --json $(CORE)/pins.json
+
+floorplan: $(CORE)/1_5_scan.odb
+place: $(CORE)/2_4_repair.odb
+
+# abstract views of the placed core for the top, one session a corner, from an SDC without drivers
+CORNERS := slow fast typical
+abstract: $(CORE)/abstract/mce_core.lef $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib)
+
+$(CORE)/abstract/views.sdc: $(SDC_CORE_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(CORE)/abstract/mce_core.lef: $(CORE)/2_4_repair.odb $(CORE_FLOW)/abstract.tcl $(CORE)/abstract/views.sdc
+	VIEW_CORNER=lef VIEW_SDC=$(CORE)/abstract/views.sdc $(ROUTER_RUN) $(CORE_FLOW)/abstract.tcl > $(CORE)/logs/abstract_lef.log 2>&1
+
+$(CORE)/abstract/mce_core_%.lib: $(CORE)/2_4_repair.odb $(CORE_FLOW)/abstract.tcl $(CORE)/abstract/views.sdc
+	VIEW_CORNER=$* VIEW_SDC=$(CORE)/abstract/views.sdc $(ROUTER_RUN) $(CORE_FLOW)/abstract.tcl > $(CORE)/logs/abstract_$*.log 2>&1
+
+# pictures, drawn from the DEF by the open tool
+pictures: $(CORE)/pictures/floorplan.png $(CORE)/pictures/place.png
+
+$(CORE)/pictures/floorplan.png: $(CORE)/1_5_scan.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(CORE)/1_floorplan.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(CORE)/logs/picture_floorplan.log 2>&1
+
+$(CORE)/pictures/place.png: $(CORE)/2_4_repair.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(CORE)/2_place.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(CORE)/logs/picture_place.log 2>&1
+
+# static drop estimate of the placed core
+ir: $(CORE)/2_4_repair.odb $(CORE_FLOW)/ir.tcl
+	$(ROUTER_RUN) $(CORE_FLOW)/ir.tcl > $(CORE)/logs/ir.log 2>&1
+	grep -E 'Net |Worstcase IR|Percentage' $(CORE)/logs/ir.log
+
+# sign-off's early checks on each level's placed layout, each in its own folder
+early: early-core cluster_early
+early-core: $(CORE)/2_4_repair.odb
+	$(SIGNOFF_EARLY) signoff/mce_core.toml --early $(CORE)/2_place.def --out $(CORE)/early
+
+# floorplan and scan targets
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) $(SRAM_LEFS) $(CELL_LEFS)
+check-floorplan: $(CORE)/2_4_repair.odb
+	$(CHECK_FLOORPLAN) --def $(CORE)/2_place.def --settings $(CORE_FLOW)/settings.tcl
+
+# the check must fail on a layout that breaks the targets
+check-floorplan-bad: $(CORE)/2_4_repair.odb
+	@mkdir -p $(CORE)/bad
+	$(PYTHON) tests/cases/floorplan_bad/make_bad.py $(CORE)/2_place.def $(CORE)/bad/2_place.def
+	@if $(CHECK_FLOORPLAN) --def $(CORE)/bad/2_place.def --settings tests/cases/floorplan_bad/settings.tcl \
+	    > $(CORE)/bad/check.log 2>&1; then \
+	  echo "check-floorplan-bad: the bad layout passed"; exit 1; \
+	else \
+	  cat $(CORE)/bad/check.log; echo "check-floorplan-bad: failure detected, as it must be"; \
+	fi
+
+clean-core:
+	rm -rf $(CORE)
+
+FORCE:
+
+# unit bench of the price-level tree, in the two-state simulator
+.PHONY: unit-tree test
+unit-tree:
+	@mkdir -p $(BUILD)/unit/tree
+	$(SIM_TWO_STATE) $(SIM_TWO_STATE_TOP) mce_price_tree_tb $(call sim_two_state_out,$(BUILD)/unit/tree/obj) \
+	  -f tests/unit/tree/files.f > $(BUILD)/unit/tree/build.log 2>&1 || { tail -20 $(BUILD)/unit/tree/build.log; exit 1; }
+	@for seed in 1 2 3 4; do \
+	  $(BUILD)/unit/tree/obj/tb +seed=$$seed > $(BUILD)/unit/tree/seed$$seed.log 2>&1 || { tail -20 $(BUILD)/unit/tree/seed$$seed.log; exit 1; }; \
+	  grep -q '^PASS' $(BUILD)/unit/tree/seed$$seed.log || { echo "unit-tree: seed $$seed gave no PASS line"; exit 1; }; \
+	  grep '^PASS' $(BUILD)/unit/tree/seed$$seed.log; \
+	done
+
+# the integration test that continuous integration runs
+test:
+	$(PYTHON) scripts/ci.py

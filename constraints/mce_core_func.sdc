@@ -1,0 +1,50 @@
+# mce_core, mode func; times in ps, loads in fF
+
+# clock
+create_clock -name clk -period 851 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAMs have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# scan is off in this mode; the flow sets scan_free to leave scan_en free, so that shift paths get hold repair
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# orders, credits, configuration and reset, launched by a station register on the spine
+set station_inputs [get_ports {rst_n ord_valid ord_data[*] rpt_credit upd_credit cfg_valid cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 200 $station_inputs
+set_input_delay {*}$outside -min 10 $station_inputs
+
+# order credit, reports, updates and register reads, captured by a station register
+set station_outputs [get_ports {ord_credit rpt_valid rpt_data[*] upd_valid upd_data[*] cfg_rvalid cfg_rdata[*]}]
+set_output_delay {*}$outside -max 150 $station_outputs
+set_output_delay {*}$outside -min -20 $station_outputs
+
+# scan ports, threaded through the station's chain segment
+set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 10 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]

@@ -1,0 +1,61 @@
+# set-up of the stages after placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+# clock tree
+set clock_wire_layer M5
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_sink_slew 45
+
+# hold repair at both corners; the margin covers the spread between the block alone and the cluster
+set repair_corners {slow fast}
+set hold_margin 10
+
+# routing
+set min_layer M1
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+proc read_corners {corners} {
+  define_corners {*}$corners
+  foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
+    read_lef $lef
+  }
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# every stage after the tree reads the constraints with propagated clocks, so port budgets follow the tree
+proc read_routed_stage {name} {
+  read_corners $::repair_corners
+  read_db $::build/$name.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
+}
+
+proc report_corners {name {parasitics placement}} {
+  set dir $::build/reports
+  file mkdir $dir
+  if {$parasitics ne "none"} {
+    estimate_parasitics -$parasitics
+  }
+  set fh [open $dir/$name.summary.txt w]
+  foreach corner $::repair_corners {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/$name.$corner.setup.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/$name.$corner.hold.rpt
+    foreach {key kind} {setup max hold min} {
+      set scene [sta::find_scene $corner]
+      puts $fh "${corner}_${key}_wns_ps [sta::format_time [sta::worst_slack_scene $scene $kind] 1]"
+      puts $fh "${corner}_${key}_tns_ps [sta::format_time [sta::total_negative_slack_scene_cmd $scene $kind] 1]"
+    }
+  }
+  puts $fh "cells [llength [[ord::get_db_block] getInsts]]"
+  puts $fh "design_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
+  close $fh
+  report_clock_skew > $dir/$name.skew.rpt
+}

@@ -1,0 +1,47 @@
+import re
+import sys
+
+import pya
+
+# variables given with -rd: def_file, out, platform, lefs
+platform_dir = platform
+lef_files = lefs.split()
+
+technology = pya.Technology()
+technology.load(platform_dir + "/KLayout/asap7.lyt")
+options = technology.load_layout_options
+config = options.lefdef_config
+
+# the LEF paths of the .lyt count from the DEF's folder: name them in full, or the vias are lost
+config.lef_files = lef_files
+config.read_lef_with_def = True
+
+# cells come from their GDS, so the DEF gives only empty cells to fill
+config.macro_resolution_mode = 2
+
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+print("read %s: top cell %s, %d cells" % (def_file, top.name, layout.cells()))
+
+cell_gds = [platform_dir + "/gds/asap7sc7p5t_28_%s_220121a.gds" % vt for vt in ("L", "R", "SL")]
+for path in cell_gds:
+    layout.read(path)
+
+# cells of the libraries that the design does not use
+for cell in list(layout.top_cells()):
+    if cell.cell_index() != top.cell_index():
+        cell.prune_cell()
+
+# only the SRAMs may stay empty: the platform has no layout for them
+empty = []
+for index in top.called_cells():
+    cell = layout.cell(index)
+    if cell.is_empty() and not re.match(r"fakeram.*", cell.name):
+        empty.append(cell.name)
+if empty:
+    print("cells without a layout: " + " ".join(sorted(empty)))
+    sys.exit(1)
+
+layout.write(out)
+print("wrote %s: %d cells" % (out, layout.cells()))

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# one corner a session: with several loaded, the fast view takes the slow clock-to-output
+set corner $::env(VIEW_CORNER)
+if {$corner eq "lef"} {
+  read_views slow
+} else {
+  read_views $corner
+}
+read_db $build/5_1_finish.odb
+
+# propagated clocks, and scan_en free so that the shift paths stay in the model
+set ::clock_tree_built 1
+set ::scan_free 1
+read_sdc $::env(VIEW_SDC)
+source $::env(RC_TCL)
+
+if {$corner eq "lef"} {
+  write_abstract_lef -bloat_occupied_layers $build/abstract/mce_core.lef
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $build/final_$corner.spef
+  write_timing_model -library_name mce_core_$corner $build/abstract/mce_core_$corner.lib
+}
