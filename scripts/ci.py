@@ -24,7 +24,7 @@ FLOW = [
     ("flow_core", "make place abstract", None),
     ("flow_cluster", "make cluster_place", None),
     ("early_core", "make early-core", None),
-    ("early_cluster", "make early-cluster", None),
+    ("early_cluster", "make cluster_early", None),
     ("floorplan_targets", "make check-floorplan", "floorplan_targets"),
     ("floorplan_check_fails_on_bad_input", "make check-floorplan-bad", None),
 ]
