@@ -1,14 +1,14 @@
 Matching core
 =============
 
-The matching core ``mce_core`` holds 32 books and executes one command at a
-time in a short sequence of lookup, decision and execution steps. The slow
-part of most commands is the price-level tree, so the core does not wait for
-tree requests whose answer it does not need. Level record writes, inserts of
-new levels and deletes of empty levels are posted to the tree, and a later
-command of another book starts while they complete. The two trees
-(``u_bid_tree`` and ``u_ask_tree``) are described in the section
-"Price-level tree".
+The matching core ``mce_core`` holds 32 books. Commands are acknowledged in
+order, and one command at a time executes, but the work around it overlaps:
+the queue head is examined and its level search started while the command
+before it still executes, tree requests whose answer is not needed are
+posted, and a search can wait in the tree behind an older request instead of
+behind its completion. The slow part of most commands is the price-level
+tree, one per side (``u_bid_tree`` and ``u_ask_tree``), described in the
+section "Price-level tree".
 
 Units
 -----
@@ -23,7 +23,7 @@ Units
    * - command queue
      - ``mce_core_cmdq``
      - flops
-     - 8 commands, one ``ord_credit`` pulse per dequeue, the first 8 credits after the hash clear
+     - 8 commands, a head register with its book decoded one-hot, one ``ord_credit`` pulse per dequeue, the first 8 credits after the hash clear
    * - order-ID hash
      - ``mce_core_hash``
      - ``u_hash_bank0`` to ``u_hash_bank3`` (256x64)
@@ -31,19 +31,19 @@ Units
    * - order store
      - ``mce_core_store``
      - ``u_store_bank0`` to ``u_store_bank3`` (256x128)
-     - one word per resting order, slot allocator
+     - one word per resting order, slot allocator, ID compare of the word read
    * - book state
      - ``mce_core_book``
      - flops
-     - best bid and best ask of each book, owner instrument of each book
+     - best bid and best ask of each book, owner instrument of each book, held write
    * - match unit
      - ``mce_core_match``
      - flops
-     - command sequence, matching, tree requests, completion of posted requests
+     - command sequence, working copy of the command's book, matching, tree requests, completion of posted requests
    * - report formatter
      - ``mce_core_report``
      - flops
-     - report queue (4 entries) and update queue (4 entries) with credit counters; the match unit assembles the words
+     - report output register and update queue (4 entries) with credit counters; the match unit assembles the words
    * - core registers
      - ``mce_core_regs``
      - flops
@@ -52,6 +52,12 @@ Units
 Every input port is registered before use and every output port is driven
 by a flop. ``scan_in`` is unused and ``scan_out`` is zero in RTL, because the
 scan chains are stitched by the flow.
+
+A report is written straight into the output register when a report credit
+is left, otherwise the match unit holds. The top buffers the reports of each
+core behind the credits, so a queue in the core would only duplicate that
+buffer. Updates keep a 4-entry queue, because an entry can be reserved for a
+posted level delete and filled later.
 
 Word layouts
 ------------
@@ -134,60 +140,110 @@ slot, tail slot, aggregate quantity and leaf index).
 
 The head and tail slots copy the best level's record, so that a fill or a
 rest at the best price needs no level record read. Every change to the best
-level writes the record and the flops in the same step.
+level writes the record and the flops in the same step. A write reaches the
+64 entries a cycle after the match unit issues it, through one held write
+register, which is passed on to a reader of the same book in that cycle.
 
-Command sequence
-----------------
+Pipeline
+--------
 
-A command is dequeued when the queue is not empty, the hash is clear, no hash
-delete is in flight and no posted request of its book is pending. In the
-dequeue cycle the hash banks are read at the four bucket indices of the
-command's ID, and the order store reads the head order of the opposite best
-level, whose slot is held in the best flops. The next cycle (lookup)
-registers the tag compare and the head order, and evaluates reject checks 1
-to 4. The cycle after that (check) either rejects, or starts the
-confirmation of tag hits, or makes the decision.
+.. list-table:: Stages of a command
+   :header-rows: 1
 
-Each tag hit is confirmed by reading its slot and comparing the full ID
-(and, for cancel and modify, the book), one hit a cycle, lowest entry first.
+   * - stage
+     - cycle
+     - work
+   * - head
+     - before the dequeue
+     - The queue head sits in a register. Every cycle the best entries and the owner of its book are read into the ahead registers, the four hash bucket indices of its ID are computed, and whether it needs a level search is computed from the ahead registers a cycle later.
+   * - dequeue
+     - D (``IDLE`` or ``ACK``)
+     - The hash banks are read, the order store reads the head order of the opposite best level, the working copy of the book is loaded from the ahead registers, and the level search starts if the side can take it.
+   * - lookup
+     - D+1 (``LOOK``)
+     - The head order is registered, reject checks 1 to 4 run, the top of book is taken for the update, and crossing, better and equal to the own best are registered. A search that did not start at the dequeue starts here or waits for its side.
+   * - check
+     - D+2 (``CHECK``)
+     - Rejects go to the acknowledge. Tag hits are confirmed one a cycle (``CONF_CMP``). Otherwise the command is decided, and waits in ``DECIDE`` when it needs a search result that has not come.
+   * - execute
+     - from D+2
+     - Fill, rest, cancel or modify, below.
+   * - acknowledge
+     - last (``ACK``)
+     - The acknowledge and the update are queued and the next command is dequeued in the same cycle.
 
-The decision uses the state before the command. For a new order that does
-not cross, the level at its price is known without a tree search in two
-cases: a price better than the own best needs a new level, and a price equal
-to the own best joins the best level, whose record is in the flops. Only a
-price behind the best searches the tree (FIND). A modify always searches the
-tree at its new price.
+The match unit works on a copy of both sides of the command's book, own side
+first, held in its own flops (working copy). The copy is loaded from the ahead
+registers at the dequeue and follows every best write to its book, so that
+neither a 32-way read nor a side select sits in front of the match logic. The
+ahead registers are used only when the head and its book did not change in
+the cycle before; otherwise the dequeue waits a cycle. The search decision at
+the dequeue is itself registered, so it needs two such cycles; without them
+the lookup cycle starts the search. A search made ahead decides from the
+ahead registers directly.
 
-The match unit then runs one of the following:
+The execution steps are:
 
 - fill: trade against the prefetched head order, write the order or its free
-  link, post the level write, update the best flops, send the execution
-  report, and repeat with the next head order while the order crosses;
-- rest at an existing level: read and rewrite the old tail order, write the
-  new order, post the level write;
-- rest at a new level: write the new order and post the INSERT;
-- cancel: read the order's level record, rewrite the previous and next
-  orders, post the level write or the level DELETE, delete the hash entry,
-  free the slot;
+  link, post the level write or the level DELETE, update the best entry, send
+  the execution report, and repeat with the next head order while the order
+  crosses;
+- rest at an existing level: in the decision cycle read the old tail order
+  and, when the new order's slot lies in another bank, write the new order;
+  the next cycle rewrites the old tail and posts the level write; a new order
+  in the same bank as the old tail is written a cycle later;
+- rest at a new level: in the decision cycle write the new order and post
+  the INSERT;
+- cancel: read the order's level record, register it, rewrite the previous
+  and next orders, post the level write or the level DELETE, delete the hash
+  entry, free the slot;
 - modify in place: write the order, read the level record and post its write;
 - modify moved: unlink as for a cancel but keep the slot and the hash entry,
   then fill and rest as a new order with the same slot.
 
-The acknowledge is queued in the last cycle, and the next command is
-dequeued in that same cycle when it may go.
+Level searches
+--------------
+
+A new order that does not cross needs a search (FIND) only when its price is
+behind its own best: a better price makes a new level, and the best price is
+in the working copy. A modify always searches at its new price. A search
+starts at the earliest of these points:
+
+1. ahead: while the command before it executes, on a tree that this command
+   does not use. A resting order of another book leaves the opposite tree
+   alone. A fill that has no search of its own leaves its own tree alone
+   until a remainder rests. The head must be of another book.
+2. dequeue: when the side can take a search.
+3. lookup cycle, or the first later cycle in which the side can take it.
+
+A side can take a search when its request register and its write buffer
+are empty and either nothing is outstanding, or a level write is executing,
+or a posted INSERT or DELETE is outstanding that needs no further tree
+request (an INSERT, or a DELETE that does not look up the next best level or
+has done so). The tree answers in order, so the search sees the result of
+the request ahead of it. The posted request keeps its answer in registers of
+its own, so the search answer does not overwrite it.
+
+A search result is used once nothing is outstanding on its side and its
+request register is empty, so it is the last answer of the side. A search
+made ahead is used only when no other request entered that tree after it,
+the write buffer is empty, and a posted request on that side, if any, needs
+no further tree request. Otherwise the head searches again in its lookup
+cycle.
 
 Posted requests
 ---------------
 
 Level writes need no answer. Each side has a one-entry level write buffer,
 which is passed to the tree as soon as the tree is idle and the side has no
-pending request.
+posted request. A request that writes the buffer first waits until it is
+empty.
 
-Each side can also hold one pending request of the following kinds, with its
+Each side can also hold one posted request of the following kinds, with its
 book:
 
 - an INSERT of a new level for a resting order. The order word is written at
-  once with the level index left open, and the best flops get the new price
+  once with the level index left open, and the best entry gets the new price
   and quantity at once if the price is better. When the tree answers, the
   completion rewrites the order word with the level index and, if the level
   became the best, the best level index;
@@ -199,132 +255,214 @@ book:
   level behind the best leaves the best entry as it is, and its completion
   only frees the side.
 
-The acknowledge of a command whose update depends on a pending DELETE
-reserves an entry in the update queue in command order. The completion fills
-the entry with the update, or drops it when the top of book is unchanged.
-The update queue sends entries in order and waits at a reserved entry, so
-updates keep the order of their commands.
+The answer of the posted request (found flag, key, level index and record) is
+registered for the completion when it arrives. The acknowledge of a command
+whose update depends on a posted DELETE reserves an entry in the update queue
+in command order. The completion fills the entry with the update, or drops it
+when the top of book is unchanged. The update queue sends entries in order
+and waits at a reserved entry, so updates keep the order of their commands.
 
 A fill that empties a level while the order still has quantity, a modify
 that empties its old level, and a second request on a side that already has
-one pending are not posted. The match unit waits for those answers itself.
+one posted are not posted. The match unit waits for those answers itself.
 
 Hazards and ordering rules
 --------------------------
 
 Only one command is between its dequeue and its acknowledge at a time, and
-all its store and hash accesses are issued in that interval. The core
-therefore keeps no scoreboard of read words. The overlap is limited to the
-posted requests of older commands, and the following rules cover it.
+all its store and hash accesses are issued in that interval. The overlap is
+limited to the posted requests of older commands and to the search of the
+queue head, and the following rules cover it.
 
-1. A command whose book has a pending request is not dequeued until the
-   request has completed. Commands of other books never read the pending
-   book's best flops, its orders or its levels.
-2. A tree request of the match unit is issued only when the side has no
-   pending request, its level write buffer is empty and the tree is idle.
-   The tree serves requests in order, so a FIND sees every change of an older
-   command, and no older split, merge, borrow or free can follow a younger
-   search. A search is used at once and never kept across another request
-   on that side.
-3. The completion of a pending request takes the store write port and the
-   best-flop write port for one cycle. It does so only in a cycle where the
-   match unit does not use SRAM read data of the previous cycle (lookup,
-   confirmation compare, head order capture, and the three read-then-write
-   steps of appends and unlinks). The match unit holds in that cycle.
+1. A command whose book has a posted request is not dequeued until the
+   request has completed. Commands of other books never read the posted
+   book's best entries, its orders or its levels.
+2. A tree request of the match unit other than a search (READ_LEVEL, INSERT,
+   DELETE) is issued only when its side has nothing outstanding, no posted
+   request and an empty write buffer.
+3. A search enters the tree only when at most a level write or a posted
+   request that needs no further tree request is ahead of it (see Level
+   searches), so it sees every older change of its tree, and its result is
+   used only as the last answer of its side. A search made ahead is
+   discarded when any request enters its tree after it. A split, merge,
+   borrow or free by an older command is therefore either seen by the
+   search or makes it stale, and a stale search is never used.
 4. The hash lookup of a command starts only after the older command's hash
-   deletes have written their buckets. The hash unit keeps the four candidate
-   buckets read by the lookup and applies the command's own deletes to them,
-   so the insert of a remainder after fills places the entry in the bucket as
-   it is then.
-5. The level count for reject 13 is taken when the side has no posted
-   request, or when fewer than 255 levels are in use. A pending INSERT adds
-   at most one level, and a pending DELETE can only lower the count.
-6. The order word of a pending INSERT is written with its ID before the
+   deletes have read their buckets. A lookup may read in the cycle between
+   a delete's read and its write. The entry that the delete clears is then
+   masked out of the hits, and the write updates the held copy of the
+   bucket. The hash unit keeps the four candidate buckets read by the lookup
+   and applies the command's own deletes to them, so the insert of a
+   remainder after fills places the entry in the bucket as it is then.
+5. The completion of a posted request takes the store write port and the
+   best write port for one cycle. It does so only in a cycle where the match
+   unit does not use SRAM read data of the previous cycle (lookup,
+   confirmation compare, head order capture, and the read-then-write steps
+   of appends and unlinks). The match unit holds in that cycle.
+6. The ahead registers, the bucket indices and the head order slot are used
+   at the dequeue only when the head and its book did not change in the cycle
+   before. The owner written by an acknowledge is passed on to a dequeue of
+   the same book in the same cycle.
+7. The level count for reject 13 is taken when the side has no posted
+   request, or when fewer than 255 levels are in use. A posted INSERT adds
+   at most one level, and a posted DELETE can only lower the count.
+8. The order word of a posted INSERT is written with its ID before the
    acknowledge, so a later new order with the same ID is rejected with code
    10. Every other reader of that word is a command of the same book.
 
 Two cases were raised against this pipeline in review. In the first, a
 younger command finishes its tree search at a leaf, an older command then
 merges or frees that leaf, and the younger command inserts into a freed
-node. Rule 2 excludes it: a search is issued only after every older request
-on the side has been answered, and it is used before any other request on
-that side. The hash form of the same case (a filled order's bucket, known
-only once its ID has been read) is excluded by rule 4, because that bucket is
-written before the next lookup starts. In the second case a stream of
-modifies, each moving a lone order to a new price, needs more than 8 cycles
-a command. This design does not meet 8 cycles for that stream. The cycle
-counts below give the figures.
+node. Rule 3 excludes it: the only searches that run while an older command
+can still change the tree are searches made ahead, and any request entering
+that tree after such a search discards it. A search of the executing command
+is placed behind every older request of its side, and nothing enters the
+side before the command uses the result. The hash form of the same case (a
+filled order's bucket, known only once its ID has been read) is excluded by
+rule 4, because the lookup either reads after the delete's write or masks the
+entry the delete clears. In the second case a stream of modifies, each moving
+a lone order to a new price, needs more than 8 cycles a command. This design
+does not meet 8 cycles for that stream; its budget is given below.
 
 Cycle counts
 ------------
 
 The counts are the issue interval, from the dequeue of a command to the
-dequeue of the next, when no older request is pending, the report and update
-credits do not run out, and a cancel or modify finds its order at its first
-tag hit. Tree latencies are counted from the cycle in
-which the tree takes the request to its response pulse (F for FIND, I for
-INSERT, D for DELETE, 2 for READ_LEVEL and WRITE_LEVEL). A tree round trip in
-the match unit costs the latency plus 2 cycles. With the tree of this
-release, F averaged 5.8, I 6.3 and D 7.1 in the workload run below.
+dequeue of the next. The minimum holds when no older request is pending, the
+credits do not run out, the ahead registers are settled, a new order meets no
+tag hit, and a cancel or modify finds its order at its first tag hit. Each
+further tag hit examined adds 1 cycle. F is the tree's search latency
+from the cycle in which the tree takes the request to its answer (*h* + 2 for
+a hit, *h* + 1 for a miss, with *h* the height of the tree). The means were
+measured over the 1,800 commands of the window of the core testbench's
+workload run, which gives 7.48 cycles per command in all.
 
 .. list-table::
    :header-rows: 1
 
    * - command class
-     - cycles
+     - minimum
+     - workload mean
      - tree requests
    * - reject 5, 6, 8 or 15 (checks 1 to 4)
      - 3
-     - none (a FIND may have been started)
+     -
+     - none (a search may have been started)
    * - reject 14 (no order of that ID in the book)
      - 3, and 1 more per tag hit examined
      -
-   * - reject 10 at the first tag hit
-     - 5
      -
-   * - new, fills part of the head order
+   * - new, fills the head order or part of it, the level keeps orders
      - 4
-     - WRITE_LEVEL, posted
-   * - new, fills the head order, the level keeps orders
-     - 6
+     - 5.09
      - WRITE_LEVEL, posted
    * - new, fills the head order and empties the level
-     - 6
-     - DELETE and READ_LEVEL, completed in the background (the side is busy for D + 7 cycles)
-   * - new, rests at a new level better than the best
      - 4
-     - INSERT, completed in the background (the side is busy for I + 3 cycles)
-   * - new, rests at the best price
-     - 7
+     - 6.67
+     - DELETE posted, READ_LEVEL by the completion (the side is busy for D + 7 cycles)
+   * - new, rests at an existing level at the best price
+     - 4, or 5 when the new order and the old tail share a bank
+     - 6.29
      - WRITE_LEVEL, posted
    * - new, rests at an existing level behind the best
-     - 9 + F
+     - 4 with a finished search made ahead, F + 4 with a search started at the dequeue, and 1 more for a shared bank
+     - 12.17
      - FIND, WRITE_LEVEL
+   * - new, rests at a new level better than the best
+     - 3
+     - 6.81
+     - INSERT, completed in the background (the side is busy for I + 3 cycles)
    * - new, rests at a new level behind the best
-     - 6 + F
+     - 3 with a finished search made ahead, F + 3 otherwise
+     - 9.73
      - FIND, INSERT in the background
    * - cancel that empties its level
-     - 13
+     - 12
+     -
      - READ_LEVEL, DELETE in the background (and READ_LEVEL if the level was best)
    * - cancel that leaves orders in its level
-     - 16 (head or tail order) or 17 (order in the middle)
+     - 15 (head or tail order) or 16 (order in the middle)
+     -
      - READ_LEVEL, WRITE_LEVEL
    * - modify in place
-     - 10 + F
+     - F + 8
+     -
      - FIND, READ_LEVEL, WRITE_LEVEL
    * - modify moved
      - cancel part, then the fill and rest parts
+     -
      - FIND, READ_LEVEL, DELETE or WRITE_LEVEL, then as a new order
 
-Splits and merges do not change these counts: they add to I and D, which the
-match unit does not wait for when the request is posted. A command that must
-use a side with a pending request waits for its completion, so a run of
-commands on one side is bounded by that side's tree. A fill that moves on to
-a second level, and a modify that empties its old level, wait for the DELETE
-(D + 2) and, for the next best level, READ_LEVEL (4 more cycles).
+The means lie above the minimum mainly because a search waits for the
+posted INSERT or DELETE of an older command on its side, or for its level
+write. Splits and merges do not change the minimum: they add to I and D,
+which the match unit does not wait for when the request is posted. A fill
+that moves on to a second level, and a modify that empties its old level,
+wait for the DELETE and, for the next best level, READ_LEVEL.
 
-A moved modify costs about 35 cycles with the tree of this release, and a
-stream of them stays far above 8 cycles per command.
+Modify stream
+~~~~~~~~~~~~~
+
+A stream of modifies, each moving an order that is alone at its price to a
+new price of the same side and filling nothing, takes 30.6 cycles a command
+in the core testbench when the books alternate, and 34.5 when all are for one
+book. The budget of one command of the first stream, as traced in that run,
+is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - step
+     - tree of the side
+   * - 0
+     - dequeue, search placed in the request register
+     - FIND taken in cycle 1
+   * - 1
+     - lookup, reject checks
+     - FIND
+   * - 2
+     - tag hit, order word read
+     - FIND
+   * - 3
+     - ID confirmed
+     - FIND
+   * - 4 to 9
+     - wait for the search, decision in cycle 9
+     - FIND answered in cycle 8
+   * - 10
+     - READ_LEVEL of the old level issued
+     -
+   * - 11 to 14
+     - wait for the record, registered in cycle 14
+     - READ_LEVEL answered in cycle 13
+   * - 15
+     - old level found empty, DELETE issued
+     -
+   * - 16 to 21
+     - wait for the DELETE and its successor
+     - DELETE answered in cycle 21
+   * - 22
+     - unlink done
+     -
+   * - 23
+     - remainder decided
+     -
+   * - 24
+     - INSERT posted, order word written
+     -
+   * - 25
+     - acknowledge, next dequeue
+     - INSERT
+
+The side's tree works on this command in 17 of the 25 cycles (FIND,
+READ_LEVEL and DELETE), and its INSERT runs on into the next command, so
+overlapping the match unit's steps alone cannot bring the stream near 8
+cycles. The
+traced command takes 25 cycles; a command whose search must wait for an
+INSERT of its own side takes longer, which gives the mean of 30.6. In the one-book stream
+every command also waits for the INSERT of the command before it, because
+the book has a posted request.
 
 SRAM accesses
 -------------
@@ -338,7 +476,7 @@ SRAM accesses
      - level records and tree
    * - every command
      - 1 read of all 4 banks
-     - 1 read of the opposite head order, when one exists; 1 read per tag hit examined
+     - 1 read of the opposite head order, when one exists; 1 read per tag hit examined, the next hit read before the compare of the last is known
      -
    * - each trade, head order keeps quantity
      -
@@ -354,7 +492,7 @@ SRAM accesses
      -
    * - rest at an existing level
      - 1 write of one bank
-     - 1 read and 1 write (old tail), 1 write (new order)
+     - 1 read and 1 write (old tail), 1 write (new order), the read and the new order's write in one cycle when their banks differ
      - FIND unless at the best price, 1 write
    * - rest at a new level
      - 1 write of one bank
@@ -380,15 +518,17 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The figures come from a smoke workload of the core with the tree of this
-release. In it each command is a new order in a random book of the 32: 40% a
-buy at the best ask price for at most the head order's quantity, 40% a sell
-at the best bid price likewise, and the rest (and any order whose opposite
-side is empty) a limit order 1 to 5 ticks short of the opposite best, which
-rests at an existing or a new level. IDs are consecutive, so tag hits are
-common. Reports and updates are taken at once unless stated. In the run with
-seed 11, 4,197 of the 6,000 orders were filled completely, each against part
-or all of one resting order, and 1,803 rested.
+The core testbench's workload run (each order fills at most one resting
+order, or rests, over 32 books) gives 7.48 cycles per order. Its modify
+runs give 30.6 cycles per modify over alternating books and 34.5 in one book.
+
+The smoke bench of the core gives the figures below. In its workload each
+command is a new order in a random book of the 32: 40% a buy at the best ask
+price for at most the head order's quantity, 40% a sell at the best bid price
+likewise, and the rest (and any order whose opposite side is empty) a limit
+order 1 to 5 ticks short of the opposite best, which rests at an existing or
+a new level. IDs are consecutive, so tag hits are common. Reports and updates
+are taken at once unless stated.
 
 .. list-table::
    :header-rows: 1
@@ -398,13 +538,13 @@ or all of one resting order, and 1,803 rested.
      - cycles per command
    * - new orders, each filling at most one resting order (above), seeds 11, 21 and 22
      - 6,000 each
-     - 6.93 to 7.07
+     - 6.17 to 6.29
    * - the same, each credit returned with a probability of 1/4 a cycle
      - 6,000 each
-     - 7.31 to 7.44
-   * - mixed: 55% new, 20% cancel, 25% modify, with rejects, 6 runs
+     - 7.15 to 7.19
+   * - mixed: 55% new, 20% cancel, 25% modify, with rejects, seeds 1 to 6
      - 6,000 each
-     - 10.2 to 10.7
+     - 8.89 to 9.39
 
 The mixed figure is for information. The throughput requirement is for new
 orders.
@@ -416,7 +556,11 @@ Reset
 queues are empty, the best entries and owners are cleared (owner instrument
 0), the slot allocator and the level free lists start empty at their
 high-water mark of 0, the report and update credits are 8, and the registers
-and counters are 0. After ``rst_n`` rises the hash unit writes zero to
+and counters are 0. The match unit and the two trees take the reset from a
+register, a cycle after the other units, because the reset port arrives late
+in the cycle. Both are idle until the hash is clear, and a store or hash
+write they make in the first reset cycle is either overwritten by the hash
+clear or never read. After ``rst_n`` rises the hash unit writes zero to
 address 0 to 255 of all four banks, one address a cycle, and the status
 register shows ready. The command queue then sends 8 ``ord_credit`` pulses
 in consecutive cycles. The order store and the level records are not

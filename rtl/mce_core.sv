@@ -77,6 +77,7 @@ module mce_core (
     .overflow   (queue_overflow),
     .head_valid (cmd_valid),
     .head_data  (queue_head),
+    .head_book  (load_select),
     .pop        (cmd_pop),
     .credit     (ord_credit)
   );
@@ -93,6 +94,7 @@ module mce_core (
   logic [31:0] del_id;
   logic [9:0]  del_slot;
   logic        del_busy;
+  logic        look_block;
   logic        ins_valid;
   logic [9:0]  ins_slot;
 
@@ -102,6 +104,7 @@ module mce_core (
     .clear_done (clear_done),
     .look_valid (look_valid),
     .look_id    (look_id),
+    .ahead_id   (cmd_data[mce_pkg::CMD_ID_HI:mce_pkg::CMD_ID_LO]),
     .look_hit   (look_hit),
     .look_slot  (look_slot),
     .look_full  (look_full),
@@ -109,6 +112,7 @@ module mce_core (
     .del_id     (del_id),
     .del_slot   (del_slot),
     .del_busy   (del_busy),
+    .look_block (look_block),
     .ins_valid  (ins_valid),
     .ins_slot   (ins_slot)
   );
@@ -117,6 +121,8 @@ module mce_core (
   logic         rd_valid;
   logic [9:0]   rd_slot;
   logic [127:0] rd_word;
+  logic [31:0]  match_id;
+  logic         rd_match;
   logic         wr_valid;
   logic [9:0]   wr_slot;
   logic [127:0] wr_word;
@@ -133,6 +139,8 @@ module mce_core (
     .rd_valid    (rd_valid),
     .rd_slot     (rd_slot),
     .rd_word     (rd_word),
+    .match_id    (match_id),
+    .rd_match    (rd_match),
     .wr_valid    (wr_valid),
     .wr_slot     (wr_slot),
     .wr_word     (wr_word),
@@ -145,20 +153,17 @@ module mce_core (
   );
 
   // best prices and book owners
-  logic [4:0]  book;
-  logic [1:0]  best_valid;
-  logic [31:0] best_price;
-  logic [51:0] best_quantity;
-  logic [15:0] best_level;
-  logic [19:0] best_head;
-  logic [19:0] best_tail;
+  logic [4:0]  load_book;
+  logic [31:0] load_select;
+  logic [1:0]  load_valid;
+  logic [31:0] load_price;
+  logic [51:0] load_quantity;
+  logic [15:0] load_level;
+  logic [19:0] load_head;
+  logic [19:0] load_tail;
+  logic [7:0]  load_owner;
   logic [9:0]  best_write_head;
   logic [9:0]  best_write_tail;
-  logic [4:0]  peek_book;
-  logic        peek_side;
-  logic        peek_valid;
-  logic [9:0]  peek_head;
-  logic [7:0]  owner;
   logic        best_write;
   logic        best_side;
   logic [4:0]  best_book;
@@ -167,6 +172,7 @@ module mce_core (
   logic [25:0] best_write_quantity;
   logic [7:0]  best_write_level;
   logic        owner_write;
+  logic [4:0]  owner_book;
   logic [7:0]  owner_instrument;
   logic [4:0]  book_select;
   logic [9:0]  book_info;
@@ -174,14 +180,15 @@ module mce_core (
   mce_core_book u_book (
     .clk              (clk),
     .rst_n            (rst_n),
-    .book             (book),
-    .best_valid       (best_valid),
-    .best_price       (best_price),
-    .best_quantity    (best_quantity),
-    .best_level       (best_level),
-    .best_head        (best_head),
-    .best_tail        (best_tail),
-    .owner            (owner),
+    .load_book        (load_book),
+    .load_select      (load_select),
+    .load_valid       (load_valid),
+    .load_price       (load_price),
+    .load_quantity    (load_quantity),
+    .load_level       (load_level),
+    .load_head        (load_head),
+    .load_tail        (load_tail),
+    .load_owner       (load_owner),
     .write_valid      (best_write),
     .write_book       (best_book),
     .write_side       (best_side),
@@ -191,15 +198,21 @@ module mce_core (
     .write_level      (best_write_level),
     .write_head       (best_write_head),
     .write_tail       (best_write_tail),
-    .peek_book        (peek_book),
-    .peek_side        (peek_side),
-    .peek_valid       (peek_valid),
-    .peek_head        (peek_head),
     .owner_valid      (owner_write),
+    .owner_book       (owner_book),
     .owner_instrument (owner_instrument),
     .select           (book_select),
     .select_info      (book_info)
   );
+
+  // the match unit and the trees are reset from a register, because the
+  // reset port arrives late; both are idle until the hash is clear, and a
+  // stray write in the first reset cycle is overwritten or never read
+  logic late_rst_n;
+
+  always_ff @(posedge clk) begin
+    late_rst_n <= rst_n;
+  end
 
   // price-level trees
   logic [1:0]  tree_req_valid;
@@ -217,7 +230,7 @@ module mce_core (
 
   mce_price_tree u_bid_tree (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (late_rst_n),
     .req_valid   (tree_req_valid[0]),
     .req_ready   (tree_req_ready[0]),
     .req_op      (tree_req_op[0]),
@@ -234,7 +247,7 @@ module mce_core (
 
   mce_price_tree u_ask_tree (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (late_rst_n),
     .req_valid   (tree_req_valid[1]),
     .req_ready   (tree_req_ready[1]),
     .req_op      (tree_req_op[1]),
@@ -299,7 +312,7 @@ module mce_core (
 
   mce_core_match u_match (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (late_rst_n),
     .clear_done          (clear_done),
     .halt                (halt),
     .cmd_valid           (cmd_valid),
@@ -314,11 +327,14 @@ module mce_core (
     .del_id              (del_id),
     .del_slot            (del_slot),
     .del_busy            (del_busy),
+    .look_block          (look_block),
     .ins_valid           (ins_valid),
     .ins_slot            (ins_slot),
     .rd_valid            (rd_valid),
     .rd_slot             (rd_slot),
     .rd_word             (rd_word),
+    .match_id            (match_id),
+    .rd_match            (rd_match),
     .wr_valid            (wr_valid),
     .wr_slot             (wr_slot),
     .wr_word             (wr_word),
@@ -328,14 +344,14 @@ module mce_core (
     .free_valid          (free_valid),
     .free_slot           (free_slot),
     .order_count         (order_count),
-    .book                (book),
-    .best_valid          (best_valid),
-    .best_price          (best_price),
-    .best_quantity       (best_quantity),
-    .best_level          (best_level),
-    .best_head           (best_head),
-    .best_tail           (best_tail),
-    .owner               (owner),
+    .load_book           (load_book),
+    .load_valid          (load_valid),
+    .load_price          (load_price),
+    .load_quantity       (load_quantity),
+    .load_level          (load_level),
+    .load_head           (load_head),
+    .load_tail           (load_tail),
+    .load_owner          (load_owner),
     .best_write          (best_write),
     .best_book           (best_book),
     .best_side           (best_side),
@@ -345,11 +361,8 @@ module mce_core (
     .best_write_level    (best_write_level),
     .best_write_head     (best_write_head),
     .best_write_tail     (best_write_tail),
-    .peek_book           (peek_book),
-    .peek_side           (peek_side),
-    .peek_valid          (peek_valid),
-    .peek_head           (peek_head),
     .owner_write         (owner_write),
+    .owner_book          (owner_book),
     .owner_instrument    (owner_instrument),
     .tree_req_valid      (tree_req_valid),
     .tree_req_ready      (tree_req_ready),

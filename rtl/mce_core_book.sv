@@ -2,17 +2,18 @@ module mce_core_book (
   input  logic        clk,
   input  logic        rst_n,
 
-  // both sides of one book
-  input  logic [4:0]  book,
-  output logic [1:0]  best_valid,
-  output logic [31:0] best_price,
-  output logic [51:0] best_quantity,
-  output logic [15:0] best_level,
-  output logic [19:0] best_head,
-  output logic [19:0] best_tail,
-  output logic [7:0]  owner,
+  // both sides of the next command's book
+  input  logic [4:0]  load_book,
+  input  logic [31:0] load_select,
+  output logic [1:0]  load_valid,
+  output logic [31:0] load_price,
+  output logic [51:0] load_quantity,
+  output logic [15:0] load_level,
+  output logic [19:0] load_head,
+  output logic [19:0] load_tail,
+  output logic [7:0]  load_owner,
 
-  // best of one side
+  // best of one side, written a cycle later
   input  logic        write_valid,
   input  logic [4:0]  write_book,
   input  logic        write_side,
@@ -23,13 +24,9 @@ module mce_core_book (
   input  logic [9:0]  write_head,
   input  logic [9:0]  write_tail,
 
-  // head order of one side of the next book
-  input  logic [4:0]  peek_book,
-  input  logic        peek_side,
-  output logic        peek_valid,
-  output logic [9:0]  peek_head,
-
+  // owner of the acknowledged command's book
   input  logic        owner_valid,
+  input  logic [4:0]  owner_book,
   input  logic [7:0]  owner_instrument,
 
   // register view
@@ -45,22 +42,54 @@ module mce_core_book (
   logic [9:0]  tail [2][32];
   logic [7:0]  instrument [32];
 
+  // write register
+  logic        held;
+  logic [4:0]  held_book;
+  logic        held_side;
+  logic        held_best_valid;
+  logic [15:0] held_price;
+  logic [25:0] held_quantity;
+  logic [7:0]  held_level;
+  logic [9:0]  held_head;
+  logic [9:0]  held_tail;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid_flag[0] <= 32'd0;
-      valid_flag[1] <= 32'd0;
-    end else if (write_valid) begin
-      valid_flag[write_side][write_book] <= write_best_valid;
+      held <= 1'b0;
+    end else begin
+      held <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (write_valid) begin
-      price[write_side][write_book] <= write_price;
-      quantity[write_side][write_book] <= write_quantity;
-      level[write_side][write_book] <= write_level;
-      head[write_side][write_book] <= write_head;
-      tail[write_side][write_book] <= write_tail;
+      held_book <= write_book;
+      held_side <= write_side;
+      held_best_valid <= write_best_valid;
+      held_price <= write_price;
+      held_quantity <= write_quantity;
+      held_level <= write_level;
+      held_head <= write_head;
+      held_tail <= write_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_flag[0] <= 32'd0;
+      valid_flag[1] <= 32'd0;
+    end else if (held) begin
+      valid_flag[held_side][held_book] <= held_best_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (held) begin
+      price[held_side][held_book] <= held_price;
+      quantity[held_side][held_book] <= held_quantity;
+      level[held_side][held_book] <= held_level;
+      head[held_side][held_book] <= held_head;
+      tail[held_side][held_book] <= held_tail;
     end
   end
 
@@ -70,24 +99,45 @@ module mce_core_book (
         instrument[b] <= 8'd0;
       end
     end else if (owner_valid) begin
-      instrument[book] <= owner_instrument;
+      instrument[owner_book] <= owner_instrument;
+    end
+  end
+
+  // the held write is passed on to a reader of its book
+  logic [1:0] bypass;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      bypass[s] = held && (held_book == load_book) && (held_side == 1'(s));
+      load_valid[s] = bypass[s] ? held_best_valid : |(valid_flag[s] & load_select);
+      load_price[16*s +: 16] = bypass[s] ? held_price : 16'd0;
+      load_quantity[26*s +: 26] = bypass[s] ? held_quantity : 26'd0;
+      load_level[8*s +: 8] = bypass[s] ? held_level : 8'd0;
+      load_head[10*s +: 10] = bypass[s] ? held_head : 10'd0;
+      load_tail[10*s +: 10] = bypass[s] ? held_tail : 10'd0;
+      for (int b = 0; b < 32; b++) begin
+        if (!bypass[s] && load_select[b]) begin
+          load_price[16*s +: 16] = load_price[16*s +: 16] | price[s][b];
+          load_quantity[26*s +: 26] = load_quantity[26*s +: 26] | quantity[s][b];
+          load_level[8*s +: 8] = load_level[8*s +: 8] | level[s][b];
+          load_head[10*s +: 10] = load_head[10*s +: 10] | head[s][b];
+          load_tail[10*s +: 10] = load_tail[10*s +: 10] | tail[s][b];
+        end
+      end
     end
   end
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      best_valid[s] = valid_flag[s][book];
-      best_price[16*s +: 16] = price[s][book];
-      best_quantity[26*s +: 26] = quantity[s][book];
-      best_level[8*s +: 8] = level[s][book];
-      best_head[10*s +: 10] = head[s][book];
-      best_tail[10*s +: 10] = tail[s][book];
+    load_owner = 8'd0;
+    for (int b = 0; b < 32; b++) begin
+      if (load_select[b]) begin
+        load_owner = load_owner | instrument[b];
+      end
+    end
+    if (owner_valid && (owner_book == load_book)) begin
+      load_owner = owner_instrument;
     end
   end
-
-  assign owner = instrument[book];
-  assign peek_valid = valid_flag[peek_side][peek_book];
-  assign peek_head = head[peek_side][peek_book];
   assign select_info = {valid_flag[1][select], valid_flag[0][select], instrument[select]};
 
 endmodule

@@ -7,6 +7,7 @@ module mce_core_cmdq (
   output logic         overflow,
   output logic         head_valid,
   output logic [124:0] head_data,
+  output logic [31:0]  head_book,
   input  logic         pop,
   output logic         credit
 );
@@ -19,8 +20,34 @@ module mce_core_cmdq (
   logic         started;
 
   assign head_valid = used != 4'd0;
-  assign head_data = entry[rd_ptr];
   assign overflow = push_valid && (used == 4'd8) && !pop;
+
+  // the head is a register of its own, so that the dequeue logic starts at a
+  // flop; both candidates are ready before the late pop
+  logic         push_taken;
+  logic [124:0] head_stay;
+  logic [124:0] head_next;
+
+  assign push_taken = push_valid && !overflow;
+  assign head_stay = (push_taken && (wr_ptr == rd_ptr)) ? push_data : entry[rd_ptr];
+  assign head_next = (push_taken && (wr_ptr == rd_ptr + 3'd1)) ? push_data : entry[rd_ptr + 3'd1];
+
+  always_ff @(posedge clk) begin
+    head_data <= pop ? head_next : head_stay;
+  end
+
+  // the head's book, decoded one-hot for the 32-way reads of the book flops
+  localparam int BOOK_LO = mce_pkg::ORD_BOOK_LO - 40;
+
+  logic [4:0] book_stay;
+  logic [4:0] book_next;
+
+  assign book_stay = head_stay[BOOK_LO +: 5];
+  assign book_next = head_next[BOOK_LO +: 5];
+
+  always_ff @(posedge clk) begin
+    head_book <= 32'd1 << (pop ? book_next : book_stay);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,7 @@ module mce_core_hash (
   // lookup, results two cycles after the request
   input  logic        look_valid,
   input  logic [31:0] look_id,
+  input  logic [31:0] ahead_id,
   output logic [7:0]  look_hit,
   output logic [79:0] look_slot,
   output logic        look_full,
@@ -15,6 +16,7 @@ module mce_core_hash (
   input  logic [31:0] del_id,
   input  logic [9:0]  del_slot,
   output logic        del_busy,
+  output logic        look_block,
 
   // insert into the least loaded candidate bucket of the last lookup
   input  logic        ins_valid,
@@ -61,7 +63,11 @@ module mce_core_hash (
   logic [31:0] look_index;
   logic [31:0] del_index;
 
-  assign look_index = bucket_index(look_id);
+  // the bucket indices are computed a cycle ahead from the queue head, whose
+  // ID is the lookup's ID in the next cycle
+  always_ff @(posedge clk) begin
+    look_index <= bucket_index(ahead_id);
+  end
   assign del_index = bucket_index(del_id);
 
   logic [3:0]  bank_ce;
@@ -186,13 +192,25 @@ module mce_core_hash (
     .rdata (bank_rdata[3])
   );
 
+  // a lookup may read a bucket in the cycle before a delete writes it, so
+  // the entry that the delete clears is masked out of the hits
+  logic [7:0] gone;
+
+  always_comb begin
+    for (int e = 0; e < 8; e++) begin
+      gone[e] = del_write && (del_bank == 2'(e / 2))
+              && (held_index[8 * (e / 2) +: 8] == del_index_q[8 * (e / 2) +: 8])
+              && (del_word[32 * (e % 2) +: 32] == 32'd0);
+    end
+  end
+
   // tag compare, registered after the read
   logic [7:0] tag_match;
   logic [7:0] slot_match;
 
   always_comb begin
     for (int e = 0; e < 8; e++) begin
-      tag_match[e] = bank_rdata[e / 2][32 * (e % 2) + 10 +: 22] == look_tag;
+      tag_match[e] = (bank_rdata[e / 2][32 * (e % 2) + 10 +: 22] == look_tag) && !gone[e];
       slot_match[e] = (bank_rdata[e / 2][32 * (e % 2) +: 32] != 32'd0)
                     && (bank_rdata[e / 2][32 * (e % 2) +: 32] == {del_tag, del_slot_q});
     end
@@ -266,5 +284,6 @@ module mce_core_hash (
 
   assign look_full = (entries[0] == 2'd2) && (entries[1] == 2'd2) && (entries[2] == 2'd2) && (entries[3] == 2'd2);
   assign del_busy = del_read || del_write;
+  assign look_block = del_write;
 
 endmodule

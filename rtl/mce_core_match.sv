@@ -19,6 +19,7 @@ module mce_core_match (
   output logic [31:0]  del_id,
   output logic [9:0]   del_slot,
   input  logic         del_busy,
+  input  logic         look_block,
   output logic         ins_valid,
   output logic [9:0]   ins_slot,
 
@@ -26,6 +27,8 @@ module mce_core_match (
   output logic         rd_valid,
   output logic [9:0]   rd_slot,
   input  logic [127:0] rd_word,
+  output logic [31:0]  match_id,
+  input  logic         rd_match,
   output logic         wr_valid,
   output logic [9:0]   wr_slot,
   output logic [127:0] wr_word,
@@ -36,15 +39,15 @@ module mce_core_match (
   output logic [9:0]   free_slot,
   input  logic [10:0]  order_count,
 
-  // best prices and owners of the command's book
-  output logic [4:0]   book,
-  input  logic [1:0]   best_valid,
-  input  logic [31:0]  best_price,
-  input  logic [51:0]  best_quantity,
-  input  logic [15:0]  best_level,
-  input  logic [19:0]  best_head,
-  input  logic [19:0]  best_tail,
-  input  logic [7:0]   owner,
+  // best prices and owner of the next command's book
+  output logic [4:0]   load_book,
+  input  logic [1:0]   load_valid,
+  input  logic [31:0]  load_price,
+  input  logic [51:0]  load_quantity,
+  input  logic [15:0]  load_level,
+  input  logic [19:0]  load_head,
+  input  logic [19:0]  load_tail,
+  input  logic [7:0]   load_owner,
   output logic         best_write,
   output logic [4:0]   best_book,
   output logic         best_side,
@@ -54,11 +57,8 @@ module mce_core_match (
   output logic [7:0]   best_write_level,
   output logic [9:0]   best_write_head,
   output logic [9:0]   best_write_tail,
-  output logic [4:0]   peek_book,
-  output logic         peek_side,
-  input  logic         peek_valid,
-  input  logic [9:0]   peek_head,
   output logic         owner_write,
+  output logic [4:0]   owner_book,
   output logic [7:0]   owner_instrument,
 
   // price-level trees, index 0 bid and 1 ask
@@ -163,6 +163,7 @@ module mce_core_match (
     R_NEW_WR,
     U_LEVEL,
     U_APPLY,
+    U_GOT,
     U_PREV,
     U_PREV_WR,
     U_NEXT,
@@ -191,8 +192,34 @@ module mce_core_match (
   logic        opp;
 
   assign own = cmd_side;
+  assign match_id = cmd_id;
   assign opp = !cmd_side;
-  assign book = cmd_book;
+  assign load_book = cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
+  assign owner_book = cmd_book;
+
+  // both sides of the command's book, own side first, loaded at the dequeue
+  // and kept up to date here, so that no 32-way read or side select sits in
+  // front of the match logic
+  logic [1:0]  near_valid;
+  logic [15:0] near_price [2];
+  logic [25:0] near_quantity [2];
+  logic [7:0]  near_level [2];
+  logic [9:0]  near_head [2];
+  logic [9:0]  near_tail [2];
+  logic [7:0]  owner;
+
+  // the same by side, bid first
+  logic [1:0]  best_valid;
+  logic [31:0] best_price;
+  logic [51:0] best_quantity;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      best_valid[s] = near_valid[1'(s) != cmd_side];
+      best_price[16*s +: 16] = near_price[1'(s) != cmd_side];
+      best_quantity[26*s +: 26] = near_quantity[1'(s) != cmd_side];
+    end
+  end
 
   // working state
   logic [3:0]   early_reject;
@@ -210,6 +237,8 @@ module mce_core_match (
   logic         hash_full;
   logic         store_full;
   logic         find_pending;
+  logic         find_started;
+  logic         new_written;
   logic         find_done;
   logic [127:0] rest_word;
   logic [63:0]  work_record;
@@ -229,7 +258,8 @@ module mce_core_match (
   logic [20:0] tq_key [2];
   logic [7:0]  tq_level [2];
   logic [63:0] tq_record [2];
-  logic [1:0]  tr_done;
+  logic [1:0]  busy;
+  logic [1:0]  busy_write;
   logic [1:0]  tr_ok;
   logic [20:0] tr_key [2];
   logic [7:0]  tr_level [2];
@@ -241,7 +271,22 @@ module mce_core_match (
   assign tree_req_key = tq_key;
   assign tree_req_level = tq_level;
   assign tree_req_record = tq_record;
-  assign tree_idle = tr_done & ~tq_valid;
+
+  // the record matters for INSERT and WRITE_LEVEL only, so it follows its
+  // candidate while the request register is empty and no late select
+  // reaches it
+  logic [9:0] insert_slot;
+
+  assign insert_slot = moved ? found_slot : alloc_slot;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!tq_valid[s]) begin
+        tq_record[s] <= wb_drain[s] ? wb_record[s] : l_make(insert_slot, insert_slot, 26'(remaining));
+      end
+    end
+  end
+  assign tree_idle = ~busy & ~tq_valid;
 
   // one posted insert or level delete per side completes here while later
   // commands of other books go on; a command of a pending book waits
@@ -257,8 +302,13 @@ module mce_core_match (
   logic [7:0]   pend_instr [2];
   logic [83:0]  pend_snapshot [2];
   logic [83:0]  pend_top [2];
-  logic [20:0]  pend_key [2];
-  logic [7:0]   pend_level [2];
+  logic [1:0]   pend_wait;
+  logic [1:0]   pend_rsp_ok;
+  logic [20:0]  pend_rsp_key [2];
+  logic [7:0]   pend_rsp_level [2];
+  logic [45:0]  pend_rsp_record [2];
+  logic [1:0]   pend_tail_only;
+  logic [1:0]   find_free;
   logic [1:0]   pend_ready;
   logic [1:0]   pend_succ;
   logic [1:0]   pend_reserved;
@@ -272,8 +322,9 @@ module mce_core_match (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      pend_ready[i] = pend[i] && tr_done[i] && !tq_valid[i];
-      pend_succ[i] = tr_ok[i] && (tr_key[i][20:16] == pend_book[i]);
+      pend_ready[i] = pend[i] && !pend_wait[i];
+      pend_succ[i] = pend_rsp_ok[i] && (pend_rsp_key[i][20:16] == pend_book[i]);
+      pend_tail_only[i] = !pend_delete[i] || pend_stage[i] || !pend_best[i];
       act_want[i] = pend_ready[i]
                   && (!pend_delete[i] || (pend_best[i] && pend_reserved[i] && (pend_stage[i] || !pend_succ[i])));
     end
@@ -291,7 +342,18 @@ module mce_core_match (
 
   assign wb_drain = wb_valid & tree_idle & ~pend;
   assign tree_free = tree_idle & ~pend & ~wb_valid;
-  assign pend_side_top = pend_stage[fs] ? {key_price(fs, pend_key[fs][15:0]), l_agg(tr_record[fs])} : 42'd0;
+  assign pend_side_top = pend_stage[fs] ? {key_price(fs, pend_rsp_key[fs][15:0]), l_agg(64'(pend_rsp_record[fs]))} : 42'd0;
+
+  // a search may queue behind a level write or behind a posted request that
+  // needs no further tree request, because the tree answers in order and the
+  // posted request keeps its own copy of the answer
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      find_free[i] = !tq_valid[i] && !wb_valid[i]
+                   && (pend[i] ? (pend_tail_only[i] && (!busy[i] || pend_wait[i]))
+                               : (!busy[i] || busy_write[i]));
+    end
+  end
   assign pend_top_new = fs ? {pend_top[fs][83:42], pend_side_top} : {pend_side_top, pend_top[fs][41:0]};
 
   // best of the command's book
@@ -309,18 +371,18 @@ module mce_core_match (
   logic        opp_valid;
   logic        crosses;
 
-  assign own_price = best_price[16*own +: 16];
-  assign opp_price = best_price[16*opp +: 16];
-  assign own_quantity = best_quantity[26*own +: 26];
-  assign opp_quantity = best_quantity[26*opp +: 26];
-  assign own_level = best_level[8*own +: 8];
-  assign opp_level = best_level[8*opp +: 8];
-  assign own_head = best_head[10*own +: 10];
-  assign opp_head = best_head[10*opp +: 10];
-  assign own_tail = best_tail[10*own +: 10];
-  assign opp_tail = best_tail[10*opp +: 10];
-  assign own_valid = best_valid[own];
-  assign opp_valid = best_valid[opp];
+  assign own_price = near_price[0];
+  assign opp_price = near_price[1];
+  assign own_quantity = near_quantity[0];
+  assign opp_quantity = near_quantity[1];
+  assign own_level = near_level[0];
+  assign opp_level = near_level[1];
+  assign own_head = near_head[0];
+  assign opp_head = near_head[1];
+  assign own_tail = near_tail[0];
+  assign opp_tail = near_tail[1];
+  assign own_valid = near_valid[0];
+  assign opp_valid = near_valid[1];
   assign crosses = opp_valid && (cmd_side ? (opp_price >= cmd_price) : (opp_price <= cmd_price));
 
   // top of book as reported
@@ -340,19 +402,22 @@ module mce_core_match (
   logic [9:0]  unlink_best_tail;
   logic        unlink_best_valid;
 
+  // side of the found order relative to the command
+  logic found_near;
+
   assign unlink_side = w_side(found_word);
-  assign unlink_best_price = best_price[16*unlink_side +: 16];
-  assign unlink_best_quantity = best_quantity[26*unlink_side +: 26];
-  assign unlink_best_level = best_level[8*unlink_side +: 8];
-  assign unlink_best_head = best_head[10*unlink_side +: 10];
-  assign unlink_best_tail = best_tail[10*unlink_side +: 10];
-  assign unlink_best_valid = best_valid[unlink_side] && (unlink_best_level == w_level(found_word));
+  assign unlink_best_price = near_price[found_near];
+  assign unlink_best_quantity = near_quantity[found_near];
+  assign unlink_best_level = near_level[found_near];
+  assign unlink_best_head = near_head[found_near];
+  assign unlink_best_tail = near_tail[found_near];
+  assign unlink_best_valid = near_valid[found_near] && (unlink_best_level == w_level(found_word));
 
   logic is_head;
   logic is_tail;
 
-  assign is_head = found_slot == l_head(tr_record[unlink_side]);
-  assign is_tail = found_slot == l_tail(tr_record[unlink_side]);
+  assign is_head = found_slot == l_head(work_record);
+  assign is_tail = found_slot == l_tail(work_record);
 
   // lowest pending hash hit
   logic [7:0] hit_pending;
@@ -389,14 +454,51 @@ module mce_core_match (
 
   assign new_better = !own_valid || (key_price(own, cmd_price) < key_price(own, own_price));
   assign new_at_best = own_valid && (cmd_price == own_price);
-  assign level_known = new_at_best || (!find_pending && tree_free[own])
+  assign level_known = new_at_best || (!find_pending && tree_idle[own])
                      || (new_better && (level_count[own] < 9'd255));
   assign level_found = new_at_best || (!new_better && tr_ok[own]);
   assign level_index = new_at_best ? own_level : tr_level[own];
   assign level_record = new_at_best ? l_make(own_head, own_tail, own_quantity) : tr_record[own];
+
+  // the same from flags of the lookup cycle, for the decision of a new
+  // order, before which the own best cannot change
+  logic        first_crosses;
+  logic        first_better;
+  logic        first_at_best;
+  logic        first_known;
+  logic        first_found;
+  logic [7:0]  first_index;
+  logic [63:0] first_record;
+
+  // own side status, selected by a second side flop of opposite polarity
+  // to take load off cmd_side
+  logic        own_bid;
+  logic        mine_idle;
+  logic        mine_free;
+  logic        mine_written;
+  logic        mine_pend;
+  logic [8:0]  mine_levels;
+  logic        mine_ok;
+  logic [7:0]  mine_level;
+  logic [63:0] mine_record;
+
+  assign mine_idle = own_bid ? tree_idle[0] : tree_idle[1];
+  assign mine_free = own_bid ? tree_free[0] : tree_free[1];
+  assign mine_written = own_bid ? wb_valid[0] : wb_valid[1];
+  assign mine_pend = own_bid ? pend[0] : pend[1];
+  assign mine_levels = own_bid ? level_count[0] : level_count[1];
+  assign mine_ok = own_bid ? tr_ok[0] : tr_ok[1];
+  assign mine_level = own_bid ? tr_level[0] : tr_level[1];
+  assign mine_record = own_bid ? tr_record[0] : tr_record[1];
+
+  assign first_known = first_at_best || (!find_pending && mine_idle)
+                     || (first_better && (mine_levels < 9'd255));
+  assign first_found = first_at_best || (!first_better && mine_ok);
+  assign first_index = first_at_best ? own_level : mine_level;
+  assign first_record = first_at_best ? l_make(own_head, own_tail, own_quantity) : mine_record;
   logic can_pop;
 
-  assign can_pop = cmd_valid && clear_done && !del_busy
+  assign can_pop = cmd_valid && ahead_fresh && clear_done && !look_block
                  && !(pend[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[0]))
                  && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]));
 
@@ -415,14 +517,136 @@ module mce_core_match (
   assign post_delete = head_leaves && (opp_head == opp_tail) && (trade == remaining) && !pend[opp];
 
   logic trade_go;
+  logic best_near;
+  logic rest_go;
+  logic rest_now;
+  logic [127:0] rest_now_word;
+
+  // rest in the decision cycle
+  assign rest_now = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
+                  && (cmd_op == OP_NEW) && !found && !first_crosses && first_known
+                  && !look_full && !order_count[10] && !(!first_found && mine_levels[8])
+                  && !del_busy && alloc_ready
+                  && (first_found ? !mine_written : (mine_free && !mine_pend));
+  assign rest_now_word = {2'd0, cmd_book, cmd_side, first_index, l_tail(first_record), 10'd0,
+                          cmd_seq, cmd_part, remaining, cmd_id};
+
+  // an append only posts a level write, so a posted request of another book
+  // on the side does not hold it
+  assign rest_go = !del_busy && (alloc_ready || moved)
+                 && ((level_exists && !moved) ? !wb_valid[own] : (tree_free[own] && (level_exists || !pend[own])));
 
   assign trade_go = rpt_space && !del_busy
                   && ((head_leaves && (opp_head == opp_tail)) ? tree_free[opp] : !wb_valid[opp]);
   assign ack_update = (status < REJ_HALTED) && !deferred && (top_now != snapshot);
 
-  assign find_done = !find_pending && tree_free[own];
-  assign peek_book = cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
-  assign peek_side = !cmd_data[CMD_SIDE];
+  assign find_done = !find_pending && tree_idle[own];
+  // head order and level search of the next command
+  logic        next_side;
+  logic [15:0] next_price;
+  logic [15:0] next_own_price;
+  logic        next_better;
+  logic        next_at_best;
+  logic        next_find;
+  logic        ahead_find;
+  logic        next_find_go;
+  logic        peek_valid;
+  logic [9:0]  peek_head;
+
+  // the own best of the queue head's book is registered a cycle ahead, and is
+  // used at the dequeue only if the head and that book did not change meanwhile
+  logic [1:0]  ahead_valid;
+  logic [31:0] ahead_price;
+  logic [51:0] ahead_quantity;
+  logic [15:0] ahead_level;
+  logic [19:0] ahead_head;
+  logic [19:0] ahead_tail;
+  logic [7:0]  ahead_owner;
+  logic        ahead_fresh;
+
+  always_ff @(posedge clk) begin
+    ahead_valid <= load_valid;
+    ahead_price <= load_price;
+    ahead_quantity <= load_quantity;
+    ahead_level <= load_level;
+    ahead_head <= load_head;
+    ahead_tail <= load_tail;
+    ahead_owner <= load_owner;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_fresh <= 1'b0;
+    end else begin
+      ahead_fresh <= cmd_valid && !cmd_pop && !(best_write && (best_book == load_book))
+                   && !(owner_write && (owner_book == load_book));
+    end
+  end
+
+  assign next_side = cmd_data[CMD_SIDE];
+  assign next_price = cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
+  assign next_own_price = ahead_price[16*next_side +: 16];
+  assign next_better = !ahead_valid[next_side]
+                     || (key_price(next_side, next_price) < key_price(next_side, next_own_price));
+  assign next_at_best = ahead_valid[next_side] && (next_price == next_own_price);
+
+  // the need for a search is known a cycle later still, so it holds only
+  // when the head and its book stayed unchanged for two cycles; otherwise
+  // the lookup cycle starts the search
+  logic ahead_settled;
+
+  always_ff @(posedge clk) begin
+    ahead_find <= (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY)
+                || ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_NEW) && !next_better && !next_at_best);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_settled <= 1'b0;
+    end else begin
+      ahead_settled <= ahead_fresh;
+    end
+  end
+
+  assign next_find = ahead_find && ahead_fresh && ahead_settled;
+
+  // a search ahead decides from the ahead registers directly, a cycle
+  // earlier than the dequeue can
+  logic early_need;
+
+  assign early_need = (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY)
+                    || ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_NEW) && !next_better && !next_at_best);
+  assign next_find_go = next_find && find_free[next_side] && !early_usable;
+
+  // search ahead: while a resting order of another book works on its own
+  // tree, the queue head's search starts on the other tree. Any later request
+  // on that tree makes the result stale, and the head then searches again.
+  logic early_go;
+  logic early_valid;
+  logic early_taken;
+  logic early_stale;
+  logic early_side;
+  logic early_held;
+  logic early_usable;
+  logic early_state;
+
+  // a resting order leaves the opposite tree alone, a fill without a
+  // search leaves its own tree alone until a remainder rests
+  assign early_state = first_crosses ? ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == M_TRADE)
+                                  || (state == M_HEAD) || (state == M_ORDER) || (state == M_NEXT)
+                                  || (state == M_DEL_WAIT) || (state == M_SUCC))
+                               : ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == REST)
+                                  || (state == R_TAIL_WR) || (state == R_NEW_WR));
+  assign early_side = first_crosses ? own : opp;
+  assign early_go = early_state && !fin_act && !early_valid && (cmd_op == OP_NEW)
+                  && (!first_crosses || (!find_started && !find_pending))
+                  && cmd_valid && ahead_fresh && early_need && (next_side == early_side) && find_free[early_side]
+                  && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book);
+  assign early_usable = early_valid && !early_stale && (early_held == next_side)
+                      && !wb_valid[early_held] && (!pend[early_held] || pend_tail_only[early_held])
+                      && !(early_taken && tq_valid[early_held]);
+  assign peek_valid = ahead_valid[!next_side];
+  assign peek_head = ahead_head[10*!next_side +: 10];
 
   assign level_exists = find_ok && !(old_deleted && (find_level == w_level(found_word)));
 
@@ -454,6 +678,7 @@ module mce_core_match (
     free_slot = found_slot;
     best_write = 1'b0;
     best_side = opp;
+    best_near = 1'b1;
     best_write_valid = 1'b1;
     best_write_price = opp_price;
     best_write_quantity = opp_quantity;
@@ -489,10 +714,20 @@ module mce_core_match (
         if ((early_reject == 4'd0) && (look_hit != 8'd0)) begin
           rd_valid = 1'b1;
         end
+        if (rest_now) begin
+          rest_ports();
+        end
       end
 
+      DECIDE: begin
+        if (rest_now) begin
+          rest_ports();
+        end
+      end
+
+      // the next hit is read before the compare is known
       CONF_CMP: begin
-        if ((w_id(rd_word) != cmd_id) && (hits != 8'd0)) begin
+        if (hits != 8'd0) begin
           rd_valid = 1'b1;
         end
       end
@@ -507,7 +742,7 @@ module mce_core_match (
           rpt_push = 1'b1;
           rpt_word = exec_word;
           best_write = 1'b1;
-          best_write_quantity = opp_quantity - 26'(trade);
+          best_write_quantity = head_leaves ? (opp_quantity - 26'(w_qty(rest_word))) : (opp_quantity - 26'(remaining));
           if (head_leaves) begin
             free_valid = 1'b1;
             free_slot = opp_head;
@@ -555,16 +790,22 @@ module mce_core_match (
       end
 
       REST: begin
-        if (!del_busy && (alloc_ready || moved) && tree_free[own] && (level_exists || !pend[own])) begin
+        if (rest_go) begin
           if (!moved) begin
             alloc_take = 1'b1;
             ins_valid = 1'b1;
+          end
+          // old tail
+          if (level_exists && !moved) begin
+            rd_valid = 1'b1;
+            rd_slot = l_tail(find_record);
           end
           if (!level_exists) begin
             wr_valid = 1'b1;
             wr_slot = moved ? found_slot : alloc_slot;
             wr_word = new_word;
             best_side = own;
+            best_near = 1'b0;
             best_write_price = cmd_price;
             best_write_quantity = 26'(remaining);
             best_write_level = 8'd0;
@@ -585,6 +826,7 @@ module mce_core_match (
         wr_slot = l_tail(work_record);
         wr_word = {rd_word[127:102], rest_slot, rd_word[91:0]};
         best_side = own;
+        best_near = 1'b0;
         best_write_price = own_price;
         best_write_quantity = own_quantity + 26'(remaining);
         best_write_level = own_level;
@@ -597,14 +839,16 @@ module mce_core_match (
         wr_valid = 1'b1;
       end
 
-      U_APPLY: begin
+      U_GOT: begin
         if (tree_idle[unlink_side] && is_head && is_tail && !moved && !pend[unlink_side]) begin
           best_side = unlink_side;
+          best_near = found_near;
           best_write = unlink_best_valid;
           best_write_valid = 1'b0;
         end
         if (tree_idle[unlink_side] && !(is_head && is_tail)) begin
           best_side = unlink_side;
+          best_near = found_near;
           best_write_price = unlink_best_price;
           best_write_quantity = unlink_best_quantity - 26'(w_qty(found_word));
           best_write_level = unlink_best_level;
@@ -644,6 +888,7 @@ module mce_core_match (
         if (tree_idle[unlink_side] && unlink_best_valid) begin
           if (!(tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book))) begin
             best_side = unlink_side;
+            best_near = found_near;
             best_write = 1'b1;
             best_write_valid = 1'b0;
           end
@@ -653,6 +898,7 @@ module mce_core_match (
       U_SUCC: begin
         if (tree_idle[unlink_side]) begin
           best_side = unlink_side;
+          best_near = found_near;
           best_write = 1'b1;
           best_write_price = key_price(unlink_side, succ_key[15:0]);
           best_write_quantity = l_agg(tr_record[unlink_side]);
@@ -678,6 +924,7 @@ module mce_core_match (
       I_APPLY: begin
         if (tree_idle[own]) begin
           best_side = own;
+          best_near = 1'b0;
           best_write_price = own_price;
           best_write_quantity = own_quantity - 26'(w_qty(found_word) - cmd_qty);
           best_write_level = own_level;
@@ -726,16 +973,17 @@ module mce_core_match (
       command_rejected = 1'b0;
       wr_valid = !pend_delete[fs];
       wr_slot = pend_slot[fs];
-      wr_word = {pend_word[fs][127:120], tr_level[fs], pend_word[fs][111:0]};
+      wr_word = {pend_word[fs][127:120], pend_rsp_level[fs], pend_word[fs][111:0]};
       best_book = pend_book[fs];
       best_side = fs;
+      best_near = fs != cmd_side;
       best_write = pend_delete[fs] || pend_best[fs];
       best_write_valid = !pend_delete[fs] || pend_stage[fs];
-      best_write_price = pend_delete[fs] ? key_price(fs, pend_key[fs][15:0]) : pend_price[fs];
-      best_write_quantity = pend_delete[fs] ? l_agg(tr_record[fs]) : pend_quantity[fs];
-      best_write_level = pend_delete[fs] ? pend_level[fs] : tr_level[fs];
-      best_write_head = pend_delete[fs] ? l_head(tr_record[fs]) : pend_slot[fs];
-      best_write_tail = pend_delete[fs] ? l_tail(tr_record[fs]) : pend_slot[fs];
+      best_write_price = pend_delete[fs] ? key_price(fs, pend_rsp_key[fs][15:0]) : pend_price[fs];
+      best_write_quantity = pend_delete[fs] ? l_agg(64'(pend_rsp_record[fs])) : pend_quantity[fs];
+      best_write_level = pend_rsp_level[fs];
+      best_write_head = pend_delete[fs] ? l_head(64'(pend_rsp_record[fs])) : pend_slot[fs];
+      best_write_tail = pend_delete[fs] ? l_tail(64'(pend_rsp_record[fs])) : pend_slot[fs];
       upd_push = 1'b0;
       upd_reserve = 1'b0;
       upd_fill = pend_delete[fs];
@@ -744,13 +992,11 @@ module mce_core_match (
 
   // tree requests
   task automatic tree_issue(input logic side, input logic [2:0] op, input logic [20:0] key,
-                            input logic [7:0] level, input logic [63:0] record);
+                            input logic [7:0] level);
     tq_valid[side] <= 1'b1;
     tq_op[side] <= op;
     tq_key[side] <= key;
     tq_level[side] <= level;
-    tq_record[side] <= record;
-    tr_done[side] <= 1'b0;
   endtask
 
   // level writes need no answer, so they wait in a one-entry buffer per side
@@ -761,6 +1007,26 @@ module mce_core_match (
   endtask
 
   task automatic take_command();
+    own_bid <= !next_side;
+    near_valid[0] <= ahead_valid[next_side];
+    near_valid[1] <= ahead_valid[!next_side];
+    near_price[0] <= ahead_price[16*next_side +: 16];
+    near_price[1] <= ahead_price[16*!next_side +: 16];
+    near_quantity[0] <= ahead_quantity[26*next_side +: 26];
+    near_quantity[1] <= ahead_quantity[26*!next_side +: 26];
+    near_level[0] <= ahead_level[8*next_side +: 8];
+    near_level[1] <= ahead_level[8*!next_side +: 8];
+    near_head[0] <= ahead_head[10*next_side +: 10];
+    near_head[1] <= ahead_head[10*!next_side +: 10];
+    near_tail[0] <= ahead_tail[10*next_side +: 10];
+    near_tail[1] <= ahead_tail[10*!next_side +: 10];
+    owner <= (owner_write && (owner_book == load_book)) ? owner_instrument : ahead_owner;
+    find_started <= next_find_go || early_usable;
+    early_valid <= 1'b0;
+    if (next_find_go) begin
+      tree_issue(next_side, TREE_FIND,
+                 {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(next_side, next_price)}, 8'd0);
+    end
     cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
     cmd_side <= cmd_data[CMD_SIDE];
     cmd_instr <= cmd_data[CMD_INSTR_HI:CMD_INSTR_LO];
@@ -776,6 +1042,62 @@ module mce_core_match (
     find_ok <= tr_ok[own];
     find_level <= tr_level[own];
     find_record <= tr_record[own];
+  endtask
+
+  // ports of rest_at_once
+  task automatic rest_ports();
+    alloc_take = 1'b1;
+    ins_valid = 1'b1;
+    if (first_found) begin
+      rd_valid = 1'b1;
+      rd_slot = l_tail(first_record);
+      if (alloc_slot[1:0] != rd_slot[1:0]) begin
+        wr_valid = 1'b1;
+        wr_slot = alloc_slot;
+        wr_word = rest_now_word;
+      end
+    end else begin
+      wr_valid = 1'b1;
+      wr_slot = alloc_slot;
+      wr_word = rest_now_word;
+      best_side = own;
+      best_near = 1'b0;
+      best_write_price = cmd_price;
+      best_write_quantity = 26'(remaining);
+      best_write_level = 8'd0;
+      best_write_head = alloc_slot;
+      best_write_tail = alloc_slot;
+      best_write = first_better;
+    end
+  endtask
+
+  task automatic rest_at_once();
+    find_ok <= first_found;
+    find_level <= first_index;
+    find_record <= first_record;
+    hash_full <= look_full;
+    store_full <= order_count[10];
+    rest_slot <= alloc_slot;
+    rest_word <= rest_now_word;
+    status <= ST_RESTING;
+    ack_quantity <= remaining;
+    if (!first_found) begin
+      tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0);
+      pend[own] <= 1'b1;
+      pend_wait[own] <= 1'b1;
+      pend_delete[own] <= 1'b0;
+      pend_book[own] <= cmd_book;
+      pend_best[own] <= first_better;
+      pend_slot[own] <= alloc_slot;
+      pend_word[own] <= rest_now_word;
+      pend_price[own] <= cmd_price;
+      pend_quantity[own] <= 26'(remaining);
+      state <= ACK;
+    end else begin
+      work_record <= first_record;
+      new_written <= alloc_slot[1:0] != l_tail(first_record)[1:0];
+      state <= R_TAIL_WR;
+    end
   endtask
 
   task automatic copy_level();
@@ -839,17 +1161,31 @@ module mce_core_match (
     if (!rst_n) begin
       state <= IDLE;
       tq_valid <= 2'b00;
-      tr_done <= 2'b11;
+      busy <= 2'b00;
+      pend_wait <= 2'b00;
       wb_valid <= 2'b00;
       find_pending <= 1'b0;
       pend <= 2'b00;
+      early_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (tq_valid[s] && tree_req_ready[s]) begin
           tq_valid[s] <= 1'b0;
+          busy[s] <= 1'b1;
+          busy_write[s] <= tq_op[s] == TREE_WRITE;
+        end else if (tree_rsp_valid[s]) begin
+          busy[s] <= 1'b0;
+        end
+        if (tree_rsp_valid[s] && pend_wait[s]) begin
+          pend_wait[s] <= 1'b0;
+          pend_rsp_record[s] <= tree_rsp_record[s][45:0];
+          if (!(pend_delete[s] && pend_stage[s])) begin
+            pend_rsp_ok[s] <= tree_rsp_ok[s];
+            pend_rsp_key[s] <= tree_rsp_key[s];
+            pend_rsp_level[s] <= tree_rsp_level[s];
+          end
         end
         if (tree_rsp_valid[s]) begin
-          tr_done[s] <= 1'b1;
           tr_ok[s] <= tree_rsp_ok[s];
           tr_key[s] <= tree_rsp_key[s];
           tr_level[s] <= tree_rsp_level[s];
@@ -860,14 +1196,29 @@ module mce_core_match (
       for (int s = 0; s < 2; s++) begin
         if (wb_drain[s]) begin
           wb_valid[s] <= 1'b0;
-          tree_issue(1'(s), TREE_WRITE, 21'd0, wb_level[s], wb_record[s]);
+          tree_issue(1'(s), TREE_WRITE, 21'd0, wb_level[s]);
         end
       end
 
+      // search ahead for the queue head
+      if (early_valid && tq_valid[early_held] && tree_req_ready[early_held]) begin
+        early_taken <= 1'b1;
+      end
+      if (early_valid && early_taken && tq_valid[early_held]) begin
+        early_stale <= 1'b1;
+      end
+      if (early_go) begin
+        early_valid <= 1'b1;
+        early_taken <= 1'b0;
+        early_stale <= 1'b0;
+        early_held <= early_side;
+        tree_issue(early_side, TREE_FIND, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_side, next_price)}, 8'd0);
+      end
+
       // the level search waits for the tree to finish older posted requests
-      if (find_pending && tree_free[own]) begin
+      if (find_pending && find_free[own] && (state != ACK)) begin
         find_pending <= 1'b0;
-        tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0, 64'd0);
+        tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0);
       end
 
       // completion of the posted request
@@ -878,14 +1229,25 @@ module mce_core_match (
               pend[i] <= 1'b0;
             end
           end else if (!pend_stage[i] && pend_best[i] && pend_succ[i]) begin
-            pend_key[i] <= tr_key[i];
-            pend_level[i] <= tr_level[i];
-            pend_stage[i] <= 1'b1;
-            tree_issue(1'(i), TREE_READ, 21'd0, tr_level[i], 64'd0);
+            if (tree_idle[i]) begin
+              pend_stage[i] <= 1'b1;
+              pend_wait[i] <= 1'b1;
+              tree_issue(1'(i), TREE_READ, 21'd0, pend_rsp_level[i]);
+            end
           end else if (!pend_best[i] || (fin_act && (fs == 1'(i)))) begin
             pend[i] <= 1'b0;
           end
         end
+      end
+
+      // the working copy follows every write of its book
+      if (best_write && (best_book == cmd_book)) begin
+        near_valid[best_near] <= best_write_valid;
+        near_price[best_near] <= best_write_price;
+        near_quantity[best_near] <= best_write_quantity;
+        near_level[best_near] <= best_write_level;
+        near_head[best_near] <= best_write_head;
+        near_tail[best_near] <= best_write_tail;
       end
 
       if (!fin_act) case (state)
@@ -908,6 +1270,17 @@ module mce_core_match (
           ack_quantity <= 16'd0;
           ack_reason <= 4'd0;
           remaining <= cmd_qty;
+          new_written <= 1'b0;
+          first_crosses <= crosses;
+          first_better <= new_better;
+          first_at_best <= new_at_best;
+          if (!find_started && ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best))) begin
+            if (find_free[own]) begin
+              tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0);
+            end else begin
+              find_pending <= 1'b1;
+            end
+          end
           if ((cmd_op != OP_NEW) && (cmd_op != OP_CANCEL) && (cmd_op != OP_MODIFY)) begin
             early_reject <= REJ_OPCODE;
           end else if ((cmd_op != OP_CANCEL) && (cmd_qty == 16'd0)) begin
@@ -918,9 +1291,6 @@ module mce_core_match (
             early_reject <= REJ_BOOK_IN_USE;
           end else begin
             early_reject <= 4'd0;
-          end
-          if ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best)) begin
-            find_pending <= 1'b1;
           end
           state <= CHECK;
         end
@@ -934,6 +1304,8 @@ module mce_core_match (
             hits[hit_index] <= 1'b0;
             found_slot <= rd_slot;
             state <= CONF_CMP;
+          end else if (rest_now) begin
+            rest_at_once();
           end else begin
             decide();
           end
@@ -942,7 +1314,8 @@ module mce_core_match (
         // confirm each tag hit against the full ID
         CONF_CMP: begin
           found_word <= rd_word;
-          if (w_id(rd_word) == cmd_id) begin
+          found_near <= w_side(rd_word) != cmd_side;
+          if (rd_match) begin
             found <= (cmd_op == OP_NEW) || (w_book(rd_word) == cmd_book);
             state <= DECIDE;
           end else if (hits != 8'd0) begin
@@ -956,7 +1329,11 @@ module mce_core_match (
         end
 
         DECIDE: begin
-          decide();
+          if (rest_now) begin
+            rest_at_once();
+          end else begin
+            decide();
+          end
         end
 
         // match against the best opposite level, whose record is in flops
@@ -982,8 +1359,9 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (post_delete) begin
-              tree_issue(opp, TREE_DELETE, 21'd0, opp_level, 64'd0);
+              tree_issue(opp, TREE_DELETE, 21'd0, opp_level);
               pend[opp] <= 1'b1;
+              pend_wait[opp] <= 1'b1;
               pend_delete[opp] <= 1'b1;
               pend_stage[opp] <= 1'b0;
               pend_book[opp] <= cmd_book;
@@ -1000,7 +1378,7 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (opp_head == opp_tail) begin
-              tree_issue(opp, TREE_DELETE, 21'd0, opp_level, 64'd0);
+              tree_issue(opp, TREE_DELETE, 21'd0, opp_level);
               state <= M_DEL_WAIT;
             end else begin
               post_write(opp, opp_level,
@@ -1019,7 +1397,7 @@ module mce_core_match (
             if (tr_ok[opp] && (tr_key[opp][20:16] == cmd_book)) begin
               succ_key <= tr_key[opp];
               succ_level <= tr_level[opp];
-              tree_issue(opp, TREE_READ, 21'd0, tr_level[opp], 64'd0);
+              tree_issue(opp, TREE_READ, 21'd0, tr_level[opp]);
               state <= M_SUCC;
             end else begin
               state <= M_NEXT;
@@ -1064,15 +1442,15 @@ module mce_core_match (
 
         // rest the remainder at the tail of its level
         REST: begin
-          if (!del_busy && (alloc_ready || moved) && tree_free[own] && (level_exists || !pend[own])) begin
+          if (rest_go) begin
             rest_slot <= moved ? found_slot : alloc_slot;
             rest_word <= new_word;
             status <= moved ? ST_MODIFIED : ST_RESTING;
             ack_quantity <= remaining;
             if (!level_exists) begin
-              tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0,
-                         l_make(moved ? found_slot : alloc_slot, moved ? found_slot : alloc_slot, 26'(remaining)));
+              tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0);
               pend[own] <= 1'b1;
+              pend_wait[own] <= 1'b1;
               pend_delete[own] <= 1'b0;
               pend_book[own] <= cmd_book;
               pend_best[own] <= new_better;
@@ -1082,11 +1460,11 @@ module mce_core_match (
               pend_quantity[own] <= 26'(remaining);
               state <= ACK;
             end else if (moved) begin
-              tree_issue(own, TREE_READ, 21'd0, find_level, 64'd0);
+              tree_issue(own, TREE_READ, 21'd0, find_level);
               state <= R_READ_WAIT;
             end else begin
               work_record <= find_record;
-              state <= R_APPEND;
+              state <= R_TAIL_WR;
             end
           end
         end
@@ -1106,7 +1484,7 @@ module mce_core_match (
         R_TAIL_WR: begin
           post_write(own, find_level,
                      l_make(l_head(work_record), rest_slot, l_agg(work_record) + 26'(remaining)));
-          state <= R_NEW_WR;
+          state <= new_written ? ACK : R_NEW_WR;
         end
 
         R_NEW_WR: begin
@@ -1116,18 +1494,28 @@ module mce_core_match (
         // take the found order out of its level
         U_LEVEL: begin
           if (tree_free[unlink_side]) begin
-            tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word), 64'd0);
+            tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word));
             state <= U_APPLY;
           end
         end
 
         U_APPLY: begin
           if (tree_idle[unlink_side]) begin
+            work_record <= tr_record[unlink_side];
+            state <= U_GOT;
+          end
+        end
+
+        // the level record is registered first, to keep the side select out
+        // of the arithmetic
+        U_GOT: begin
+          if (tree_idle[unlink_side]) begin
             unlink_head <= is_head;
             unlink_tail <= is_tail;
             if (is_head && is_tail && !moved && !pend[unlink_side]) begin
-              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word), 64'd0);
+              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word));
               pend[unlink_side] <= 1'b1;
+              pend_wait[unlink_side] <= 1'b1;
               pend_delete[unlink_side] <= 1'b1;
               pend_stage[unlink_side] <= 1'b0;
               pend_book[unlink_side] <= cmd_book;
@@ -1141,13 +1529,13 @@ module mce_core_match (
               state <= U_END;
             end else if (is_head && is_tail) begin
               old_deleted <= 1'b1;
-              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word), 64'd0);
+              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word));
               state <= U_DEL_WAIT;
             end else begin
               post_write(unlink_side, w_level(found_word),
-                         l_make(is_head ? w_next(found_word) : l_head(tr_record[unlink_side]),
-                                is_tail ? w_prev(found_word) : l_tail(tr_record[unlink_side]),
-                                l_agg(tr_record[unlink_side]) - 26'(w_qty(found_word))));
+                         l_make(is_head ? w_next(found_word) : l_head(work_record),
+                                is_tail ? w_prev(found_word) : l_tail(work_record),
+                                l_agg(work_record) - 26'(w_qty(found_word))));
               state <= U_PREV;
             end
           end
@@ -1174,7 +1562,7 @@ module mce_core_match (
             if (unlink_best_valid && tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book)) begin
               succ_key <= tr_key[unlink_side];
               succ_level <= tr_level[unlink_side];
-              tree_issue(unlink_side, TREE_READ, 21'd0, tr_level[unlink_side], 64'd0);
+              tree_issue(unlink_side, TREE_READ, 21'd0, tr_level[unlink_side]);
               state <= U_SUCC;
             end else begin
               state <= U_END;
@@ -1203,7 +1591,7 @@ module mce_core_match (
         // lower the quantity in place
         I_LEVEL: begin
           if (tree_free[own]) begin
-            tree_issue(own, TREE_READ, 21'd0, w_level(found_word), 64'd0);
+            tree_issue(own, TREE_READ, 21'd0, w_level(found_word));
             state <= I_APPLY;
           end
         end

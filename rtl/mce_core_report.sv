@@ -27,53 +27,28 @@ module mce_core_report (
   output logic         upd_credit_overflow
 );
 
-  // report queue
-  logic [127:0] rpt_entry [4];
-  logic [1:0]   rpt_rd;
-  logic [1:0]   rpt_wr;
-  logic [2:0]   rpt_used;
-  logic [3:0]   rpt_credits;
-  logic         rpt_send;
+  // reports go straight to the output register while a credit is left; the
+  // top buffers them behind the credits, so the match unit holds otherwise
+  logic [3:0] rpt_credits;
 
-  assign rpt_space = rpt_used != 3'd4;
-  assign rpt_send = (rpt_used != 3'd0) && (rpt_credits != 4'd0);
-  assign rpt_credit_overflow = rpt_credit && (rpt_credits == 4'd8) && !rpt_send;
+  assign rpt_space = rpt_credits != 4'd0;
+  assign rpt_credit_overflow = rpt_credit && (rpt_credits == 4'd8) && !rpt_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rpt_rd <= 2'd0;
-      rpt_wr <= 2'd0;
-      rpt_used <= 3'd0;
       rpt_credits <= 4'd8;
       rpt_valid <= 1'b0;
       exec_sent <= 1'b0;
-    end else begin
-      if (rpt_push) begin
-        rpt_wr <= rpt_wr + 2'd1;
-      end
-      if (rpt_send) begin
-        rpt_rd <= rpt_rd + 2'd1;
-      end
-      rpt_used <= rpt_used + {2'd0, rpt_push} - {2'd0, rpt_send};
-      if (!rpt_credit_overflow) begin
-        rpt_credits <= rpt_credits + {3'd0, rpt_credit} - {3'd0, rpt_send};
-      end
-      rpt_valid <= rpt_send;
-      exec_sent <= rpt_send && (rpt_entry[rpt_rd][127:125] == mce_pkg::RPT_EXEC);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rpt_push) begin
-      rpt_entry[rpt_wr] <= rpt_word;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
       rpt_data <= 128'd0;
-    end else if (rpt_send) begin
-      rpt_data <= rpt_entry[rpt_rd];
+    end else begin
+      if (!rpt_credit_overflow) begin
+        rpt_credits <= rpt_credits + {3'd0, rpt_credit} - {3'd0, rpt_push};
+      end
+      rpt_valid <= rpt_push;
+      exec_sent <= rpt_push && (rpt_word[127:125] == mce_pkg::RPT_EXEC);
+      if (rpt_push) begin
+        rpt_data <= rpt_word;
+      end
     end
   end
 

@@ -6,6 +6,8 @@ module mce_core_store (
   input  logic         rd_valid,
   input  logic [9:0]   rd_slot,
   output logic [127:0] rd_word,
+  input  logic [31:0]  match_id,
+  output logic         rd_match,
   input  logic         wr_valid,
   input  logic [9:0]   wr_slot,
   input  logic [127:0] wr_word,
@@ -109,7 +111,24 @@ module mce_core_store (
 
   assign rd_word = bank_rdata[rd_bank];
 
+  // ID compare ahead of the bank select
+  logic [3:0] bank_match;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      bank_match[b] = bank_rdata[b][31:0] == match_id;
+    end
+  end
+
+  assign rd_match = bank_match[rd_bank];
+
   // allocator
+  logic [10:0] count_up;
+  logic [10:0] count_down;
+
+  assign count_up = count + 11'd1;
+  assign count_down = count - 11'd1;
+
   assign alloc_ready = free_head_valid ? free_next_known : !high_water[10];
   assign alloc_slot = free_head_valid ? free_head : high_water[9:0];
 
@@ -143,7 +162,11 @@ module mce_core_store (
         free_next_valid <= free_head_valid;
         free_next_known <= 1'b1;
       end
-      count <= count + {10'd0, alloc_take} - {10'd0, free_valid};
+      if (alloc_take && !free_valid) begin
+        count <= count_up;
+      end else if (free_valid && !alloc_take) begin
+        count <= count_down;
+      end
     end
   end
 
