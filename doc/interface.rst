@@ -368,7 +368,7 @@ part of the interface. For an order ID with bytes B0 (bits 7:0) to B3, and
    * - 3
      - B0 ^ rotl(B1, 5) ^ rotl(B2, 2) ^ rotl(B3, 7)
 
-An entry holds a 22-bit tag, bits 31:10 of the ID (a tag of zero is stored
+An entry holds a 22-bit tag, bits 21:0 of the ID (a tag of zero is stored
 as one, because an all-zero entry is empty), and the order's slot. A tag match
 is confirmed against the full ID in the order store. Each bucket holds two
 entries, so an ID has eight candidates. A new entry goes

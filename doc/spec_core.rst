@@ -108,7 +108,7 @@ idle.
    * - bits
      - field
    * - 31:10
-     - entry 0 tag, ``ID[31:10]``, a computed zero stored as one
+     - entry 0 tag, ``ID[21:0]``, a computed zero stored as one
    * - 9:0
      - entry 0 slot
    * - 63:42
@@ -567,3 +567,9 @@ in consecutive cycles. The order store and the level records are not
 cleared, because no word is read before it is written. A register access is
 answered 2 cycles after it reaches the core's pins, also during the hash
 clear.
+
+The tag is taken from the low bits of the ID. Gateways number their orders
+in sequence, and with the high bits as the tag nearly every occupied candidate
+entry matched the tag of a new ID, so each new order paid a store read to
+reject a false hit (about 0.57 cycles a command on the core workload). With
+the low bits, the workload run went from 7.48 to 7.12 cycles per order.

@@ -43,7 +43,7 @@ module mce_core_hash (
   endfunction
 
   function automatic logic [21:0] make_tag(input logic [31:0] id);
-    make_tag = (id[31:10] == 22'd0) ? 22'd1 : id[31:10];
+    make_tag = (id[21:0] == 22'd0) ? 22'd1 : id[21:0];
   endfunction
 
   // clear after reset
