@@ -99,30 +99,30 @@ Outputs
    * - order credit
      - ``ord_credit``
      - 150
-     - -20
+     - -35
    * - reports
      - ``rpt_valid``, ``rpt_data[127:0]``
      - 150
-     - -20
+     - -35
    * - updates
      - ``upd_valid``, ``upd_data[95:0]``
      - 150
-     - -20
+     - -35
    * - configuration
      - ``cfg_rvalid``, ``cfg_rdata[31:0]``
      - 150
-     - -20
+     - -35
    * - scan
-     - ``scan_out[7:0]``
+     - ``scan_out[11:0]``
      - 150
-     - -20
+     - -35
 
 The late output delay is the spine wire, the station's setup and the clock
 window (60 + 30 + 30 = 120 ps), rounded up to 150 ps. The core keeps 676 ps
 from its output register to the pin. The early delay is the shortest wire less
-the station's hold and the clock window (5 - 10 - 30 = -35 ps), rounded to
--20 ps, so the core must hold each output at least 20 ps after the edge. Its
-output registers do so with their own clock-to-output.
+the station's hold and the clock window (5 - 10 - 30 = -35 ps), taken as it
+is, so the core must hold each output at least 35 ps after the edge. Its
+output registers and hold repair do so.
 
 Drivers and loads
 -----------------

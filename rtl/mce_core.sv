@@ -39,6 +39,16 @@ module mce_core (
   logic [5:0]   cfg_addr_q;
   logic [31:0]  cfg_wdata_q;
 
+  // reset port captured at the boundary like every other input, because it
+  // fans out to every register of the core
+  logic rst_q_n;
+
+  always_ff @(posedge clk) begin
+    rst_q_n <= rst_n;
+  end
+
+  // the input registers take the port's reset directly, so that an access in
+  // the first cycle after reset is captured
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ord_valid_q <= 1'b0;
@@ -70,7 +80,7 @@ module mce_core (
 
   mce_core_cmdq u_cmdq (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_q_n),
     .start      (clear_done),
     .push_valid (ord_valid_q),
     .push_data  (ord_data_q),
@@ -100,7 +110,7 @@ module mce_core (
 
   mce_core_hash u_hash (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (rst_q_n),
     .clear_done (clear_done),
     .look_valid (look_valid),
     .look_id    (look_id),
@@ -135,7 +145,7 @@ module mce_core (
 
   mce_core_store u_store (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_q_n),
     .rd_valid    (rd_valid),
     .rd_slot     (rd_slot),
     .rd_word     (rd_word),
@@ -179,7 +189,7 @@ module mce_core (
 
   mce_core_book u_book (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q_n),
     .load_book        (load_book),
     .load_select      (load_select),
     .load_valid       (load_valid),
@@ -211,7 +221,7 @@ module mce_core (
   logic late_rst_n;
 
   always_ff @(posedge clk) begin
-    late_rst_n <= rst_n;
+    late_rst_n <= rst_q_n;
   end
 
   // price-level trees
@@ -281,7 +291,7 @@ module mce_core (
 
   mce_core_report u_report (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (rst_q_n),
     .rpt_push            (rpt_push),
     .rpt_word            (rpt_word),
     .rpt_space           (rpt_space),
@@ -395,7 +405,7 @@ module mce_core (
   // core registers
   mce_core_regs u_regs (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (rst_q_n),
     .cfg_valid        (cfg_valid_q),
     .cfg_we           (cfg_we_q),
     .cfg_addr         (cfg_addr_q),

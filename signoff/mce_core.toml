@@ -31,6 +31,6 @@ reason = "scan flops and chains are inserted after synthesis; the RTL has the sc
 [[timing.port]]
 name = "*"
 input_ns = [0.01, 0.2]
-output_ns = [-0.02, 0.15]
+output_ns = [-0.035, 0.15]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
