@@ -259,3 +259,85 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        Top chains 0 to 15 each thread six whole core chains.
      - fixed in the plan
      - scan shift simulation through every chain (chain lengths checked)
+   * - R20
+     - same-side streams exceed 8 cycles an order
+     - Each side has one posted-request slot and one tree. Sells in rotating
+       books, each filling the lone order at its book's best bid, empty a
+       level each and wait for the DELETE before them: 11 cycles at best,
+       about 15 on average. Buys resting at each book's second-best bid take
+       h + 6 cycles. Buys improving each best bid by one tick take h + 5.
+     - serious
+     - None yet. The fix needs a queue of posted requests per side and the
+       second-best level in the book state (Matching core).
+     - open
+     - planned: same-side streams measured in the core bench against 8 cycles
+   * - R21
+     - core reset not registered at the core boundary
+     - ``rst_n`` drove the resets of six core units straight from the pin,
+       against a budget that gives it 626 ps inside the core. After the
+       cluster's clock tree the cores' ``rst_n`` pins missed setup by 94.5 ps.
+     - serious
+     - The core captures ``rst_n`` in a boundary register and drives its
+       units from it. A station reset register for each core is still to
+       come.
+     - partly fixed
+     - core ``test=reset``; placed timing of the cores' ``rst_n`` pins
+   * - R22
+     - a main reset after an acknowledge replays the control access
+     - A write completes and ``ctl_ack`` rises. The host puts the next
+       access's fields on the port while ``ctl_req`` is still high, and
+       ``rst_n`` pulses. After the reset the main domain takes the request
+       again with the new fields and acknowledges it a second time.
+     - serious
+     - None yet. The management side must block a request that was already
+       acknowledged and hold ``ctl_ack`` until ``ctl_req`` falls.
+     - open
+     - planned: cluster test with ``rst_n`` between ``ctl_ack`` and the fall
+       of ``ctl_req``
+   * - R23
+     - documents give the outline of the first-cut 206 um core
+     - The synthesized core needs 249.408 x 149.76 um at 62% utilization, so
+       the cluster is about 100 um wider than the specification states, and
+       so is the gateway's notch.
+     - serious
+     - The outline and notch are restated from the floorplan script before
+       RTL freeze (Specification, "Floorplan").
+     - open
+     - floorplan target script on the placed cluster
+   * - R24
+     - the core's early output budget was rounded the unsafe way
+     - The derivation gives -35 ps, and -20 ps holds each output only 20 ps
+       after the edge.
+     - minor
+     - The budget and the core's constraints use -35 ps (Core port budgets).
+     - fixed
+     - sign-off hold timing at the core's outputs
+   * - R25
+     - the 40 reserved command bits travel to every core
+     - Bits 39:0 of ``ord_data`` pass through 440 flops and 40 spine wires to
+       40 pins on each core, which drops them.
+     - minor
+     - None yet: drop them at the port capture register and tie the core
+       pins to zero.
+     - open
+     - cluster bench (reserved bits are ignored)
+   * - R26
+     - the fix of R13 named other pipeline rules than the design has
+     - The table cited searches that wait for every older request, while the
+       core queues a search behind posted requests, discards a stale search
+       made ahead, and masks the entry of a lookup made between a delete's
+       read and write.
+     - minor
+     - R13 is read against Matching core, rules 3 and 4, which describe
+       these mechanisms.
+     - fixed
+     - core ``test=random`` and ``test=levels``
+   * - R27
+     - figures contradict each other between documents
+     - Scan widths, pin counts, walk-path slack, top cell count, cycles per
+       order and the port-register window differ between documents.
+     - minor
+     - Each figure is given once, from the latest run, and the other
+       documents refer to it.
+     - open
+     - reading of the documents before release
