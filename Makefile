@@ -185,3 +185,14 @@ unit-tree:
 # the integration test that continuous integration runs
 test:
 	$(PYTHON) scripts/ci.py
+
+# threshold-voltage mix of each level's latest placed layout, and its check on a bad input
+.PHONY: vt-mix vt-mix-bad
+vt-mix: $(CORE)/2_4_repair.odb $(BUILD)/mce_cluster/2_place.odb
+	$(PYTHON) scripts/vt_mix.py $(CORE)/2_place.def
+	$(PYTHON) scripts/vt_mix.py $(BUILD)/mce_cluster/2_place.def
+
+vt-mix-bad:
+	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_bad/netlist.v; then \
+	  echo "vt-mix-bad: the bad netlist passed"; exit 1; \
+	else echo "vt-mix-bad: failure detected, as it must be"; fi

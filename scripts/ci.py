@@ -27,6 +27,8 @@ FLOW = [
     ("early_cluster", "make cluster_early", None),
     ("floorplan_targets", "make check-floorplan", "floorplan_targets"),
     ("floorplan_check_fails_on_bad_input", "make check-floorplan-bad", None),
+    ("vt_mix", "make vt-mix", "vt_mix"),
+    ("vt_mix_fails_on_bad_input", "make vt-mix-bad", None),
 ]
 CHECKS = [
     ("latency", "make latency", "latency"),
