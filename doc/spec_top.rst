@@ -74,11 +74,19 @@ The buffers of the merges and the arbiter are instances of ``mce_top_fifo``.
 It keeps its oldest word in a head register and the others in a ring of
 entries, so no read multiplexer lies between its registers and its head. A
 fall-through buffer presents an arriving word at its head in the cycle in
-which it arrives, and a reader can take it in that cycle. An arriving word is
-always written into the free ring entry, whether it stays there or not, so
+which it arrives, and a reader can take it in that cycle. A buffer with a
+registered head presents a word from the cycle after it arrives, and it also
+tells whether its head will hold a word in the next cycle. An arriving word
+is always written into the free ring entry, whether it stays there or not, so
 that the entry enables do not depend on the reader's decision. Empty, full
 and the occupancy are registers, and their next values are prepared for each
 combination of push and pop, which only select among them.
+
+The ring's read pointer is kept one-hot, and the word can be split into
+slices (parameter ``SLICES``). Each slice has its own copy of the read
+pointer, of the flag that the head loads from the ring and, for a
+fall-through buffer, of the empty flag, so that no select net spans the whole
+word. The book merge's buffers use four slices, every other buffer one.
 
 Order path
 ----------
@@ -94,8 +102,10 @@ slot.
 Behind the skid buffer lies the dispatch stage, a register for one command
 and its table entry. The table is read in the cycle in which the command moves
 from the skid buffer into the stage, and the entry is stored with it. The read
-address is itself a register, loaded one cycle ahead with the instrument that
-will be at the skid buffer's head, so the table read starts from a register.
+address is held in registers, loaded one cycle ahead with the instrument that
+will be at the skid buffer's head, so the table read starts from registers.
+It is kept decoded, as one of 16 groups of entries and one of 16 entries in
+each group, so the read is an AND-OR tree without an address decoder.
 From the stored entry the stage knows whether the command passes on to a
 core. A command passes on when its entry maps to a present core and is
 enabled, or when it is a cancel of an instrument that maps to a present core.
@@ -114,8 +124,9 @@ was offered at the port (capture register, skid buffer, dispatch stage).
 A table write can change the entry of the command that waits in the stage.
 The stage is then marked stale, takes nothing, and reads its entry again in
 the next cycle. A control read of the table uses the same read port. Its
-address is loaded into the address register, and the stage takes no new
-command in the cycle of the read.
+address is loaded into the address registers, the stage takes no new
+command in the cycle of the read, and the entry read is stored in a register
+of the dispatch for the control port.
 
 ``ord_ready`` is a flip-flop. For the next cycle it is set when every present
 core has returned its credits after reset and when
@@ -124,6 +135,8 @@ core has returned its credits after reset and when
 
 where *count* is the skid buffer's occupancy for the next cycle. The term
 ``ord_ready`` accounts for the transfer that may be in the capture register.
+Both outcomes, with and without a move into the dispatch stage, are formed
+from registers, and the move only selects one of them.
 At one command a cycle the buffer holds one command, so the condition holds
 and the port stays ready.
 
@@ -177,12 +190,16 @@ which leaves one cycle for the turn at the notch.
 Report path
 -----------
 
-Each core's reports enter a buffer of 8 entries in its pair merge, one entry
-for each report credit that the core holds. The merge returns one
-``rpt_credit`` pulse, from a register, for each report that leaves the buffer.
-The two buffers present their heads with fall-through, and the merge moves one
-report a cycle, alternating between the cores when both have one, into the
-pair link register. A core bit travels with the report.
+Each core's reports are captured in a register of its pair merge and pass
+from there into a fall-through buffer of 7 entries. The core's output pins lie
+far from the merge across the spine, so they drive only the capture register
+and its clock gate. The capture register and the buffer hold one report for
+each of the core's 8 report credits. A captured report waits while the buffer
+is full, and no report can arrive then because the core has no credit left.
+The merge returns one ``rpt_credit`` pulse, from a register, for each report
+that leaves the buffer. It moves one report a cycle, alternating between the
+cores when both have one, into the pair link register. A core bit travels
+with the report.
 
 The pair link of pair *p* passes one spine hop at each station from *p* - 1
 to 0 and ends in a buffer of the report arbiter. The arbiter's five sources
@@ -204,39 +221,46 @@ from its lane buffer.
      - 0
      - 0
      - 0
+   * - capture register (merge)
+     - 1
+     - 1
+     - 1
+     - 1
    * - pair link register (merge)
-     - 1
-     - 1
-     - 1
-     - 1
+     - 2
+     - 2
+     - 2
+     - 2
    * - hop at station 2
      -
      -
      -
-     - 2
+     - 3
    * - hop at station 1
      -
      -
-     - 2
-     - 3
-   * - hop at station 0
-     -
-     - 2
      - 3
      - 4
-   * - lane buffer
-     - 2
+   * - hop at station 0
+     -
      - 3
      - 4
      - 5
-   * - egress register
+   * - lane buffer
      - 3
      - 4
      - 5
      - 6
+   * - egress register
+     - 4
+     - 5
+     - 6
+     - 7
 
 The bound from a core's output register to an egress register is 7 cycles,
-which leaves one cycle for the turn at the notch.
+which pair 3 reaches exactly. The capture of the core's report in the merge
+takes the cycle that was kept for the turn at the notch, so a floorplan that
+needs that turn must take the cycle back elsewhere on the path.
 
 Arbiter rules
 ~~~~~~~~~~~~~
@@ -260,6 +284,14 @@ into the lane and falls when the gateway takes it.
    lane is granted that lane.
 5. The pointer moves to the source after the last one granted.
 
+The rules are evaluated without a chain from the first grant to the second.
+Lane 0 goes to the first source from the pointer that can go to lane 0. Lane
+1 goes to the first source from the pointer that can go to lane 1, or to the
+second such source when the first one is also lane 0's. The pointer is kept
+as a mask of the sources at or after it, and for each lane and tag a flag
+that the lane has room and the other lane holds nothing of the tag is formed
+from registers.
+
 All inputs to these rules are registered, so the gateway's ready signals do
 not reach the arbiter's decision. A core's reports are therefore in one lane
 at a time, in the order in which its pair link delivered them, and the
@@ -281,12 +313,19 @@ the 25 ps uncertainty leave in the 851 ps cycle.
 Update path
 -----------
 
-Each core's updates enter a buffer of 8 entries in its pair merge, one for
-each update credit, and the merge moves one update a cycle into the pair
+Each core's updates are captured and buffered in its pair merge in the same
+way as its reports, and the merge moves one update a cycle into the pair
 update link. The link of pair *p* runs south through one hop at each station
 from *p* + 1 to the last and ends in a buffer of the book merge. The book
 merge takes one update a cycle, round robin over the pairs, into the
 ``book_valid`` and ``book_data`` registers when it holds a publisher credit.
+
+The book merge's buffers have registered heads, and the pair that sends is
+chosen one cycle ahead from the heads and the credit count of the next cycle.
+The choice is registered, with one copy for each quarter of ``book_data``, so
+the output register loads from the head registers through an AND-OR of four
+words with a registered select. An update therefore waits one cycle longer at
+the foot than it would with fall-through buffers.
 
 The publisher credit counter is 8 after reset. ``book_credit`` is captured in
 a register and adds one credit. A pulse that would raise the count above 8 is
@@ -310,12 +349,12 @@ Credit loops
      - set by the core
    * - core to its pair merge, reports
      - 8
-     - 8 entries
-     - 3 and the core's own registers
+     - capture register and 7 entries
+     - 4 and the core's own registers
    * - core to its pair merge, updates
      - 8
-     - 8 entries
-     - 3 and the core's own registers
+     - capture register and 7 entries
+     - 4 and the core's own registers
    * - pair *p* report link to the arbiter
      - 2 *p* + 2
      - 2 *p* + 2 entries
@@ -323,7 +362,7 @@ Credit loops
    * - pair *p* update link to the book merge
      - 2 *h* + 2
      - 2 *h* + 2 entries
-     - 2 *h* + 3
+     - 2 *h* + 4
    * - dispatch to the reject buffer
      - 4
      - 4 entries
@@ -341,7 +380,11 @@ register, *p* hops back, and the registered credit flag. A link with *n*
 credits and a round trip of *n* + 1 cycles carries *n* / (*n* + 1) of a report
 a cycle, at least 2/3 for pair 0. The workload needs 1/2 for each pair (two
 cores, two reports each per 8 cycles), and the buffer sizes are chosen to
-cover this with margin while staying close to the round trip.
+cover this with margin while staying close to the round trip. An update link
+takes one cycle more, because the book merge's buffer has a registered head.
+With *n* credits and a round trip of *n* + 2 it carries *n* / (*n* + 2) of
+an update a cycle, 4/5 for pair 0 and 1/2 for pair 3, which meets the
+workload's need without margin.
 
 The sender of every loop counts a credit down in the cycle it sends and up in
 the cycle the returned pulse reaches it. The receiver returns one pulse for
@@ -403,10 +446,10 @@ later, after the synchronizer. The bundled paths must each arrive within one
 The state machine waits for the synchronized request, copies the fields,
 makes the access, raises done, and lowers done when the request has fallen.
 A table read shares the table's read port with the dispatch and returns its
-data one cycle after the read strobe, because the read address is a
-register. The read and write strobes of the table are registers set from the
-copied fields. A core access is sent down the register chain and
-completes when the response returns. Core accesses wait until 16 cycles
+data two cycles after the read strobe, because both the read address and
+the data read are registers. The read and write strobes of the table are
+registers set from the copied fields. A core access is sent down the
+register chain and completes when the response returns. Core accesses wait until 16 cycles
 after the main reset ends, so that every core has left its reset, which
 trails the band by the station pipeline. If the request falls before the
 access completes, the access is finished inside the main domain but done is
@@ -502,14 +545,15 @@ Size
    * - item
      - count
    * - flip-flops
-     - 27,405
+     - 27,840
    * - clock gates
      - 469
    * - all cells, cores excluded
-     - 60,049
+     - 58,307
 
-The figures come from a generic synthesis mapped to the ASAP7 LVT cells
-without placement or buffering, so they are estimates. Storage accounts for
-most of the flip-flops: 8 report and 8 update entries for each core (14,336),
+The figures come from the flow's synthesis, with the cores as hardened
+blocks, before placement and buffering. Storage accounts for most of the
+flip-flops: a capture register and 7 entries for the reports and the same for
+the updates of each core (14,336),
 the arbiter's pair, reject and lane buffers (3,620), the book merge's buffers
 (1,920) and the instrument table (2,304).

@@ -20,8 +20,11 @@ module mce_top_book_merge #(
 
   import mce_pkg::*;
 
-  // pair buffers, each as deep as its link's round trip
-  logic [NUM_PAIRS-1:0]       head_valid;
+  localparam int SLICES = 4;
+  localparam int SLICE_BITS = 96 / SLICES;
+
+  // pair buffers with registered heads, each as deep as its link's credits
+  logic [NUM_PAIRS-1:0]       next_valid;
   logic [NUM_PAIRS-1:0][95:0] head_data;
   logic [NUM_PAIRS-1:0]       pop;
 
@@ -29,7 +32,8 @@ module mce_top_book_merge #(
     mce_top_fifo #(
       .WIDTH        (96),
       .DEPTH        (2 * (NUM_PAIRS - 1 - p) + 2),
-      .FALL_THROUGH (1'b1)
+      .FALL_THROUGH (1'b0),
+      .SLICES       (SLICES)
     ) u_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
@@ -37,8 +41,9 @@ module mce_top_book_merge #(
       .push       (link_valid[p]),
       .push_data  (link_data[p]),
       .pop        (pop[p]),
-      .head_valid (head_valid[p]),
+      .head_valid (),
       .head_data  (head_data[p]),
+      .next_valid (next_valid[p]),
       .full       ()
     );
   end
@@ -47,7 +52,6 @@ module mce_top_book_merge #(
   logic       credit_q;
   logic [3:0] credits;
   logic [3:0] credits_next;
-  logic       credit_ready;
   logic       send;
 
   always_ff @(posedge clk) begin
@@ -59,19 +63,19 @@ module mce_top_book_merge #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(BOOK_CREDITS);
-      credit_ready <= 1'b1;
       credit_overflow <= 1'b0;
     end else begin
       if (credits_next > 4'(BOOK_CREDITS))
         credits <= 4'(BOOK_CREDITS);
       else
         credits <= credits_next;
-      credit_ready <= (credits_next != '0);
       credit_overflow <= (credits_next > 4'(BOOK_CREDITS));
     end
   end
 
-  // round robin: the lowest pair at or above the pointer, else the lowest pair
+  // the pair that sends is chosen a cycle ahead, from the heads and credits
+  // of the next cycle, so that the output register loads from the heads
+  // through a registered select
   localparam int PAIR_BITS = (NUM_PAIRS > 1) ? $clog2(NUM_PAIRS) : 1;
 
   logic [PAIR_BITS-1:0] pointer;
@@ -80,6 +84,8 @@ module mce_top_book_merge #(
   logic                 upper_found;
   logic [PAIR_BITS-1:0] upper_pick;
   logic [PAIR_BITS-1:0] lower_pick;
+  logic                 send_next;
+  logic [NUM_PAIRS-1:0] choice;
 
   always_comb begin
     found = 1'b0;
@@ -87,11 +93,11 @@ module mce_top_book_merge #(
     upper_pick = '0;
     lower_pick = '0;
     for (int p = NUM_PAIRS - 1; p >= 0; p--) begin
-      if (head_valid[p]) begin
+      if (next_valid[p]) begin
         found = 1'b1;
         lower_pick = PAIR_BITS'(p);
       end
-      if (head_valid[p] & (PAIR_BITS'(p) >= pointer)) begin
+      if (next_valid[p] & (PAIR_BITS'(p) >= pointer)) begin
         upper_found = 1'b1;
         upper_pick = PAIR_BITS'(p);
       end
@@ -99,29 +105,33 @@ module mce_top_book_merge #(
     pick = upper_found ? upper_pick : lower_pick;
   end
 
-  assign send = found & credit_ready;
+  assign send_next = found & (credits_next != '0);
 
   always_comb begin
     for (int p = 0; p < NUM_PAIRS; p++)
-      pop[p] = send & (pick == PAIR_BITS'(p));
+      choice[p] = send_next & (pick == PAIR_BITS'(p));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
+      pop <= '0;
+      send <= 1'b0;
       book_valid <= 1'b0;
       link_credit <= '0;
     end else begin
-      if (send)
+      if (send_next)
         pointer <= (pick == PAIR_BITS'(NUM_PAIRS - 1)) ? '0 : pick + 1'b1;
+      pop <= choice;
+      send <= send_next;
       book_valid <= send;
       link_credit <= pop;
     end
   end
 
-  // publisher port register
-  logic        data_clk;
-  logic [95:0] pick_data;
+  // publisher port register; each slice has its own copy of the choice to
+  // keep the select fan-out low
+  logic data_clk;
 
   mce_clock_gate u_gate (
     .clk     (clk),
@@ -130,15 +140,26 @@ module mce_top_book_merge #(
     .gclk    (data_clk)
   );
 
-  always_comb begin
-    pick_data = '0;
-    for (int p = 0; p < NUM_PAIRS; p++)
-      if (pick == PAIR_BITS'(p))
-        pick_data = head_data[p];
-  end
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic [NUM_PAIRS-1:0]  select;
+    logic [SLICE_BITS-1:0] word;
 
-  always_ff @(posedge data_clk) begin
-    book_data <= pick_data;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        select <= '0;
+      else
+        select <= choice;
+    end
+
+    always_comb begin
+      word = '0;
+      for (int p = 0; p < NUM_PAIRS; p++)
+        word = word | ({SLICE_BITS{select[p]}} & head_data[p][s*SLICE_BITS+:SLICE_BITS]);
+    end
+
+    always_ff @(posedge data_clk) begin
+      book_data[s*SLICE_BITS+:SLICE_BITS] <= word;
+    end
   end
 
 endmodule

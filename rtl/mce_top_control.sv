@@ -86,6 +86,7 @@ module mce_top_control #(
     LATCH,
     EXECUTE,
     WAIT_TABLE,
+    READ_TABLE,
     WAIT_CORE,
     DONE
   } state_t;
@@ -114,7 +115,8 @@ module mce_top_control #(
   end
 
   // table strobes come from registers; they are high in the one cycle that a
-  // table access spends in EXECUTE, and read data follows a cycle later
+  // table access spends in EXECUTE, and the registered read data follows two
+  // cycles later
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_read <= 1'b0;
@@ -141,7 +143,7 @@ module mce_top_control #(
     finish = 1'b0;
     case (state)
       EXECUTE: finish = !(is_table & !access_we) & (!is_core | !core_present);
-      WAIT_TABLE: finish = 1'b1;
+      READ_TABLE: finish = 1'b1;
       WAIT_CORE: finish = cfg_rvalid;
       default: finish = 1'b0;
     endcase
@@ -185,6 +187,9 @@ module mce_top_control #(
                 cfg_valid[c] <= (access_core == 3'(c));
               state <= WAIT_CORE;
             end
+          end
+          WAIT_TABLE: begin
+            state <= READ_TABLE;
           end
           DONE: begin
             if (!req_sync) begin
@@ -231,7 +236,7 @@ module mce_top_control #(
           default: response <= '0;
         endcase
       end
-    end else if (state == WAIT_TABLE)
+    end else if (state == READ_TABLE)
       response <= {23'd0, table_rdata};
     else if ((state == WAIT_CORE) & finish)
       response <= cfg_rdata;

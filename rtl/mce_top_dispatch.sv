@@ -36,8 +36,15 @@ module mce_top_dispatch #(
 
   localparam int REJECT_DEPTH = 4;
 
-  // instrument table
-  logic [8:0] entry [NUM_INSTRUMENTS];
+  // instrument table; each group of 16 entries has its own copy of the reset,
+  // so that no reset net reaches all 2,304 table flops; the table leaves reset
+  // one cycle after the dispatch, before any table write can arrive
+  logic [8:0]  entry [NUM_INSTRUMENTS];
+  logic [15:0] table_rst_n;
+
+  always_ff @(posedge clk) begin
+    table_rst_n <= {16{rst_n}};
+  end
 
   for (genvar i = 0; i < NUM_INSTRUMENTS; i++) begin : g_table
     localparam logic [2:0] RESET_CORE = 3'(i / NUM_BOOKS);
@@ -49,13 +56,13 @@ module mce_top_dispatch #(
 
     mce_clock_gate u_gate (
       .clk     (clk),
-      .enable  (!rst_n | (table_write & (table_addr == 8'(i)))),
+      .enable  (!table_rst_n[i/16] | (table_write & (table_addr == 8'(i)))),
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      if (!rst_n)
+      if (!table_rst_n[i/16])
         word <= {RESET_ENABLE, RESET_BOOK, RESET_CORE};
       else
         word <= table_wdata;
@@ -73,18 +80,37 @@ module mce_top_dispatch #(
     READ_CONTROL
   } read_mode_t;
 
-  read_mode_t read_mode;
-  logic [7:0] read_addr;
-  logic [8:0] read_entry;
-  logic       read_present;
-  logic       read_cancel;
-  logic       stale;
-  logic       stale_next;
-  logic       refresh;
-  logic [7:0] stage_instr_next;
+  read_mode_t  read_mode;
+  logic [7:0]  read_addr_next;
+  logic [15:0] read_high;
+  logic [15:0] read_low;
+  logic [8:0]  read_entry;
+  logic        read_present;
+  logic        read_cancel;
+  logic        stale;
+  logic        stale_next;
+  logic        refresh;
+  logic [7:0]  stage_instr_next;
 
-  assign read_entry = entry[read_addr];
-  assign table_rdata = read_entry;
+  // the address is held decoded, as one of 16 groups and one of 16 entries in
+  // each, so that the read is an and-or tree from registers
+  logic [15:0][8:0] group_entry;
+
+  always_comb begin
+    read_entry = '0;
+    for (int g = 0; g < 16; g++) begin
+      group_entry[g] = '0;
+      for (int i = 0; i < 16; i++)
+        group_entry[g] = group_entry[g] | ({9{read_low[i]}} & entry[16*g+i]);
+      read_entry = read_entry | ({9{read_high[g]}} & group_entry[g]);
+    end
+  end
+
+  // control reads are registered here and taken by the control port a cycle later
+  always_ff @(posedge clk) begin
+    if (read_mode == READ_CONTROL)
+      table_rdata <= read_entry;
+  end
 
   if (NUM_CORES == 8) begin : g_all_present
     assign read_present = 1'b1;
@@ -116,13 +142,18 @@ module mce_top_dispatch #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (table_read)
-      read_addr <= table_addr;
+      read_addr_next = table_addr;
     else if (stale_next)
-      read_addr <= stage_instr_next;
+      read_addr_next = stage_instr_next;
     else
-      read_addr <= skid_instr_next;
+      read_addr_next = skid_instr_next;
+  end
+
+  always_ff @(posedge clk) begin
+    read_high <= 16'd1 << read_addr_next[7:4];
+    read_low <= 16'd1 << read_addr_next[3:0];
   end
 
   // dispatch stage mapping; a command passes on to its core when the core is

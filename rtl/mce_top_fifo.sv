@@ -1,7 +1,8 @@
 module mce_top_fifo #(
   parameter int WIDTH = 128,
   parameter int DEPTH = 8,
-  parameter bit FALL_THROUGH = 1'b1
+  parameter bit FALL_THROUGH = 1'b1,
+  parameter int SLICES = 1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,7 @@ module mce_top_fifo #(
   input  logic             pop,
   output logic             head_valid,
   output logic [WIDTH-1:0] head_data,
+  output logic             next_valid,
   output logic             full
 );
 
@@ -19,25 +21,20 @@ module mce_top_fifo #(
   localparam int RING = (DEPTH > 1) ? DEPTH - 1 : 1;
   localparam int PTR_BITS = (RING > 1) ? $clog2(RING) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLICE_BITS = (WIDTH + SLICES - 1) / SLICES;
 
   logic [COUNT_BITS-1:0] count;
   logic                  empty;
   logic                  single;
   logic [WIDTH-1:0]      head;
 
-  if (FALL_THROUGH) begin : g_fall_through
-    assign head_valid = !empty | push;
-    assign head_data = empty ? push_data : head;
-  end else begin : g_registered
-    assign head_valid = !empty;
-    assign head_data = head;
-  end
-
   // occupancy; the outcomes are prepared from the registers so that push and
   // pop, which come late from the arbiters, only select among them
   logic [COUNT_BITS-1:0] count_up;
   logic [COUNT_BITS-1:0] count_down;
   logic [COUNT_BITS-1:0] count_next;
+  logic                  empty_next;
+  logic                  single_next;
 
   assign count_up = count + 1'b1;
   assign count_down = empty ? count : count - 1'b1;
@@ -50,6 +47,13 @@ module mce_top_fifo #(
     endcase
   end
 
+  assign empty_next = (push == pop) ? empty : (!push & (count_down == '0));
+  assign single_next = (push == pop) ? single : (push ? empty : (count_down == COUNT_BITS'(1)));
+
+  // a registered head holds a word in the next cycle exactly when the buffer
+  // is not empty then
+  assign next_valid = !empty_next;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -58,8 +62,8 @@ module mce_top_fifo #(
       full <= 1'b0;
     end else begin
       count <= count_next;
-      empty <= (push == pop) ? empty : (!push & (count_down == '0));
-      single <= (push == pop) ? single : (push ? empty : (count_down == COUNT_BITS'(1)));
+      empty <= empty_next;
+      single <= single_next;
       full <= (push == pop) ? full : (push & (count_up == COUNT_BITS'(DEPTH)));
     end
   end
@@ -67,12 +71,13 @@ module mce_top_fifo #(
   // head register: loaded from the ring when it holds a word, else from the
   // arriving one
   logic             ring_used;
-  logic [WIDTH-1:0] ring_oldest;
   logic             head_load;
   logic             head_clk;
+  logic             read_step;
 
   assign ring_used = !empty & !single;
   assign head_load = pop ? (ring_used | (single & push)) : (empty & push);
+  assign read_step = pop & ring_used;
 
   mce_clock_gate u_head_gate (
     .clk     (clk),
@@ -81,42 +86,81 @@ module mce_top_fifo #(
     .gclk    (head_clk)
   );
 
-  always_ff @(posedge head_clk) begin
-    head <= ring_used ? ring_oldest : push_data;
+  // each slice of the word has its own registered copies of the selects in
+  // front of the head and at the output, so that no select net spans the
+  // whole width
+  logic [WIDTH-1:0] entry [RING];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int LOW = s * SLICE_BITS;
+    localparam int HIGH = (LOW + SLICE_BITS < WIDTH) ? LOW + SLICE_BITS - 1 : WIDTH - 1;
+
+    logic                ring_used_copy;
+    logic [RING-1:0]     read_select;
+    logic [HIGH-LOW:0]   oldest;
+    logic [HIGH-LOW:0]   head_slice;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ring_used_copy <= 1'b0;
+        read_select <= RING'(1);
+      end else begin
+        ring_used_copy <= !empty_next & !single_next;
+        if (read_step)
+          read_select <= (read_select << 1) | (read_select >> (RING - 1));
+      end
+    end
+
+    always_comb begin
+      oldest = '0;
+      for (int i = 0; i < RING; i++)
+        oldest = oldest | ({(HIGH-LOW+1){read_select[i]}} & entry[i][HIGH:LOW]);
+    end
+
+    always_ff @(posedge head_clk) begin
+      head_slice <= ring_used_copy ? oldest : push_data[HIGH:LOW];
+    end
+
+    assign head[HIGH:LOW] = head_slice;
+
+    if (FALL_THROUGH) begin : g_fall_through
+      logic empty_copy;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          empty_copy <= 1'b1;
+        else
+          empty_copy <= empty_next;
+      end
+
+      assign head_data[HIGH:LOW] = empty_copy ? push_data[HIGH:LOW] : head_slice;
+    end else begin : g_registered
+      assign head_data[HIGH:LOW] = head_slice;
+    end
+  end
+
+  if (FALL_THROUGH) begin : g_valid_fall_through
+    assign head_valid = !empty | push;
+  end else begin : g_valid_registered
+    assign head_valid = !empty;
   end
 
   // ring
   if (DEPTH > 1) begin : g_ring
-    logic [PTR_BITS-1:0] read_ptr;
     logic [PTR_BITS-1:0] write_ptr;
-    logic [PTR_BITS-1:0] read_ptr_step;
     logic [PTR_BITS-1:0] write_ptr_step;
     logic                ring_write;
-    logic [WIDTH-1:0]    entry [RING];
 
-    assign read_ptr_step = (read_ptr == PTR_BITS'(RING - 1)) ? '0 : read_ptr + 1'b1;
     assign write_ptr_step = (write_ptr == PTR_BITS'(RING - 1)) ? '0 : write_ptr + 1'b1;
 
     // a word goes to the ring when the head stays taken after this cycle
     assign ring_write = push & (pop ? ring_used : !empty);
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        read_ptr <= '0;
+      if (!rst_n)
         write_ptr <= '0;
-      end else begin
-        if (pop & ring_used)
-          read_ptr <= read_ptr_step;
-        if (ring_write)
-          write_ptr <= write_ptr_step;
-      end
-    end
-
-    always_comb begin
-      ring_oldest = '0;
-      for (int i = 0; i < RING; i++)
-        if (read_ptr == PTR_BITS'(i))
-          ring_oldest = entry[i];
+      else if (ring_write)
+        write_ptr <= write_ptr_step;
     end
 
     // an arriving word is written into the free entry whether or not it
@@ -139,7 +183,7 @@ module mce_top_fifo #(
       assign entry[i] = word;
     end
   end else begin : g_no_ring
-    assign ring_oldest = '0;
+    assign entry[0] = '0;
   end
 
 endmodule

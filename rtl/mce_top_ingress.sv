@@ -141,12 +141,21 @@ module mce_top_ingress #(
   end
 
   // ready flop, cleared by the synchronizer stage ahead of the ingress reset
-  // so that it is already low in the first cycle of a reset
+  // so that it is already low in the first cycle of a reset; the outcomes with
+  // and without a pop are prepared from registers, and the late pop picks one
+  logic [2:0] skid_demand;
+  logic       room_if_pop;
+  logic       room_if_hold;
+
+  assign skid_demand = skid_count + 3'(push) + 3'(ord_ready);
+  assign room_if_pop = (skid_demand < 3'(SKID_DEPTH + 1));
+  assign room_if_hold = (skid_demand < 3'(SKID_DEPTH));
+
   always_ff @(posedge clk) begin
     if (!early_rst_n)
       ord_ready <= 1'b0;
     else
-      ord_ready <= rst_n & cores_ready & ((skid_count_next + 3'(ord_ready)) < 3'(SKID_DEPTH));
+      ord_ready <= rst_n & cores_ready & (pop ? room_if_pop : room_if_hold);
   end
 
   // sequence stamp

@@ -27,7 +27,9 @@ module mce_top_pair_merge #(
 
   import mce_pkg::*;
 
-  // core buffers, one entry per core credit
+  // each core's outputs go straight into a capture register, because the
+  // core's pins lie far across the spine; the capture register and a
+  // fall-through buffer one entry shorter hold one word per core credit
   logic [1:0]        rpt_head_valid;
   logic [1:0][127:0] rpt_head_data;
   logic [1:0]        rpt_pop;
@@ -36,36 +38,86 @@ module mce_top_pair_merge #(
   logic [1:0]        upd_pop;
 
   for (genvar k = 0; k < 2; k++) begin : g_core
+    logic         rpt_captured;
+    logic [127:0] rpt_capture;
+    logic         rpt_capture_clk;
+    logic         rpt_full;
+    logic         rpt_push;
+    logic         upd_captured;
+    logic [95:0]  upd_capture;
+    logic         upd_capture_clk;
+    logic         upd_full;
+    logic         upd_push;
+
+    // a captured word waits while the buffer is full; no new word can arrive
+    // then, since the core has no credit left
+    assign rpt_push = rpt_captured & !rpt_full;
+    assign upd_push = upd_captured & !upd_full;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rpt_captured <= 1'b0;
+        upd_captured <= 1'b0;
+      end else begin
+        rpt_captured <= rpt_valid[k] | (rpt_captured & rpt_full);
+        upd_captured <= upd_valid[k] | (upd_captured & upd_full);
+      end
+    end
+
+    mce_clock_gate u_rpt_capture_gate (
+      .clk     (clk),
+      .enable  (rpt_valid[k]),
+      .scan_en (scan_en),
+      .gclk    (rpt_capture_clk)
+    );
+
+    always_ff @(posedge rpt_capture_clk) begin
+      rpt_capture <= rpt_data[k];
+    end
+
+    mce_clock_gate u_upd_capture_gate (
+      .clk     (clk),
+      .enable  (upd_valid[k]),
+      .scan_en (scan_en),
+      .gclk    (upd_capture_clk)
+    );
+
+    always_ff @(posedge upd_capture_clk) begin
+      upd_capture <= upd_data[k];
+    end
+
     mce_top_fifo #(
       .WIDTH        (128),
-      .DEPTH        (RPT_CREDITS),
+      .DEPTH        (RPT_CREDITS - 1),
       .FALL_THROUGH (1'b1)
     ) u_report_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push       (rpt_valid[k]),
-      .push_data  (rpt_data[k]),
+      .push       (rpt_push),
+      .push_data  (rpt_capture),
       .pop        (rpt_pop[k]),
       .head_valid (rpt_head_valid[k]),
       .head_data  (rpt_head_data[k]),
-      .full       ()
+      .next_valid (),
+      .full       (rpt_full)
     );
 
     mce_top_fifo #(
       .WIDTH        (96),
-      .DEPTH        (UPD_CREDITS),
+      .DEPTH        (UPD_CREDITS - 1),
       .FALL_THROUGH (1'b1)
     ) u_update_buffer (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),
-      .push       (upd_valid[k]),
-      .push_data  (upd_data[k]),
+      .push       (upd_push),
+      .push_data  (upd_capture),
       .pop        (upd_pop[k]),
       .head_valid (upd_head_valid[k]),
       .head_data  (upd_head_data[k]),
-      .full       ()
+      .next_valid (),
+      .full       (upd_full)
     );
   end
 

@@ -29,7 +29,6 @@ module mce_top_report_arbiter #(
   localparam logic [3:0] REJECT_TAG = 4'(2 * NUM_PAIRS);
   localparam int REJECT_DEPTH = 4;
   localparam int LANE_DEPTH = 2;
-  localparam int SOURCE_BITS = $clog2(SOURCES);
 
   // reports held per lane and core, in the lane buffer or the egress register
   localparam int TAGS = 2 * NUM_PAIRS + 1;
@@ -41,6 +40,7 @@ module mce_top_report_arbiter #(
   logic [1:0][SOURCES-1:0]   lane_grant;
   logic [1:0][3:0]           lane_tag_in;
   logic [1:0][127:0]         lane_data_in;
+  logic [1:0][TAGS-1:0]      lane_enter;
 
   for (genvar l = 0; l < 2; l++) begin : g_held
     for (genvar t = 0; t < TAGS; t++) begin : g_tag
@@ -48,7 +48,7 @@ module mce_top_report_arbiter #(
       logic       leave;
       logic [1:0] count_next;
 
-      assign enter = lane_push[l] & (lane_tag_in[l] == 4'(t));
+      assign enter = lane_enter[l][t];
       assign leave = taken[l] & (taken_tag[l] == 4'(t));
       assign count_next = held_count[l][t] + 2'(enter) - 2'(leave);
 
@@ -69,7 +69,7 @@ module mce_top_report_arbiter #(
   logic [SOURCES-1:0][127:0] head_data;
   logic [SOURCES-1:0][3:0]   head_tag;
   logic [SOURCES-1:0]        source_pop;
-  logic [1:0][SOURCES-1:0]   source_held;
+  logic [NUM_PAIRS-1:0]      head_core;
 
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
     logic [128:0] head;
@@ -87,13 +87,13 @@ module mce_top_report_arbiter #(
       .pop        (source_pop[p]),
       .head_valid (head_valid[p]),
       .head_data  (head),
+      .next_valid (),
       .full       ()
     );
 
     assign head_data[p] = head[127:0];
     assign head_tag[p] = {1'b0, 2'(p), head[128]};
-    assign source_held[0][p] = head[128] ? held[0][2*p+1] : held[0][2*p];
-    assign source_held[1][p] = head[128] ? held[1][2*p+1] : held[1][2*p];
+    assign head_core[p] = head[128];
   end
 
   mce_top_fifo #(
@@ -109,77 +109,142 @@ module mce_top_report_arbiter #(
     .pop        (source_pop[REJECT]),
     .head_valid (head_valid[REJECT]),
     .head_data  (head_data[REJECT]),
+    .next_valid (),
     .full       ()
   );
 
   assign head_tag[REJECT] = REJECT_TAG;
-  assign source_held[0][REJECT] = held[0][TAGS-1];
-  assign source_held[1][REJECT] = held[1][TAGS-1];
 
-  // a head may take a lane with room when the other lane holds nothing of its core
+  // per-core eligibility for each lane, from registers: the lane has room
+  // and the other lane holds nothing of the core
+  logic [1:0][TAGS-1:0]    tag_ok;
   logic [1:0][SOURCES-1:0] eligible;
 
-  assign eligible[0] = head_valid & {SOURCES{!lane_full[0]}} & ~source_held[1];
-  assign eligible[1] = head_valid & {SOURCES{!lane_full[1]}} & ~source_held[0];
+  assign tag_ok[0] = {TAGS{!lane_full[0]}} & ~held[1];
+  assign tag_ok[1] = {TAGS{!lane_full[1]}} & ~held[0];
 
-  // round robin: the first source at or above the pointer, else the first one
+  for (genvar l = 0; l < 2; l++) begin : g_eligible
+    for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
+      assign eligible[l][p] = head_valid[p] & (head_core[p] ? tag_ok[l][2*p+1] : tag_ok[l][2*p]);
+    end
+
+    assign eligible[l][REJECT] = head_valid[REJECT] & tag_ok[l][TAGS-1];
+  end
+
+  // round robin over a mask of the sources at or above the pointer: the first
+  // request in the mask, else the first request
+  function automatic logic [SOURCES-1:0] first_of(input logic [SOURCES-1:0] request);
+    logic [SOURCES-1:0] result;
+    logic               seen;
+
+    result = '0;
+    seen = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      result[s] = request[s] & !seen;
+      seen = seen | request[s];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [SOURCES-1:0] second_of(input logic [SOURCES-1:0] request);
+    logic [SOURCES-1:0] result;
+    logic               seen;
+    logic               seen_twice;
+
+    result = '0;
+    seen = 1'b0;
+    seen_twice = 1'b0;
+    for (int s = 0; s < SOURCES; s++) begin
+      result[s] = request[s] & seen & !seen_twice;
+      seen_twice = seen_twice | (seen & request[s]);
+      seen = seen | request[s];
+    end
+    return result;
+  endfunction
+
   function automatic logic [SOURCES-1:0] round_robin(
-    input logic [SOURCES-1:0]     request,
-    input logic [SOURCE_BITS-1:0] start
+    input logic [SOURCES-1:0] request,
+    input logic [SOURCES-1:0] mask
+  );
+    return (|(request & mask)) ? first_of(request & mask) : first_of(request);
+  endfunction
+
+  // the second request in the same order, built beside the first rather than
+  // after it
+  function automatic logic [SOURCES-1:0] round_robin_second(
+    input logic [SOURCES-1:0] request,
+    input logic [SOURCES-1:0] mask
   );
     logic [SOURCES-1:0] upper;
     logic [SOURCES-1:0] lower;
-    logic               upper_done;
-    logic               lower_done;
 
-    upper = '0;
-    lower = '0;
-    upper_done = 1'b0;
-    lower_done = 1'b0;
-    for (int s = 0; s < SOURCES; s++) begin
-      if (!upper_done & request[s] & (SOURCE_BITS'(s) >= start)) begin
-        upper[s] = 1'b1;
-        upper_done = 1'b1;
-      end
-      if (!lower_done & request[s]) begin
-        lower[s] = 1'b1;
-        lower_done = 1'b1;
-      end
-    end
-    return upper_done ? upper : lower;
+    upper = request & mask;
+    lower = request & ~mask;
+    if (|second_of(upper))
+      return second_of(upper);
+    else if (|upper)
+      return first_of(lower);
+    else
+      return second_of(lower);
   endfunction
 
-  // the first grant takes lane 0 when it can, the second the other lane
-  logic [SOURCE_BITS-1:0] pointer;
-  logic [SOURCES-1:0]     first_grant;
-  logic                   first_lane;
-  logic [SOURCES-1:0]     second_grant;
-  logic [SOURCES-1:0]     last_grant;
-  logic [SOURCE_BITS-1:0] next_pointer;
+  // the first source that can go to either lane takes lane 0 when it can go
+  // there, and the next one that can go to the remaining lane takes it; this
+  // is the first eligible source of lane 0, and for lane 1 the first eligible
+  // source, or the second when the first already took lane 0
+  logic [SOURCES-1:0] pointer_mask;
+  logic [SOURCES-1:0] lane0_first;
+  logic [SOURCES-1:0] lane1_first;
+  logic [SOURCES-1:0] lane1_second;
+  logic               shared;
+  logic [SOURCES-1:0] any_first;
+  logic               first_on_lane0;
+  logic [SOURCES-1:0] last_grant;
+  logic [SOURCES-1:0] next_mask;
 
-  assign first_grant = round_robin(eligible[0] | eligible[1], pointer);
-  assign first_lane = !(|(first_grant & eligible[0]));
-  assign second_grant = round_robin((first_lane ? eligible[0] : eligible[1]) & ~first_grant, pointer);
+  assign lane0_first = round_robin(eligible[0], pointer_mask);
+  assign lane1_first = round_robin(eligible[1], pointer_mask);
+  assign lane1_second = round_robin_second(eligible[1], pointer_mask);
+  assign shared = |(lane0_first & lane1_first);
 
-  assign lane_grant[0] = first_lane ? second_grant : first_grant;
-  assign lane_grant[1] = first_lane ? first_grant : second_grant;
+  assign lane_grant[0] = lane0_first;
+  assign lane_grant[1] = shared ? lane1_second : lane1_first;
   assign lane_push[0] = |lane_grant[0];
   assign lane_push[1] = |lane_grant[1];
-  assign source_pop = first_grant | second_grant;
-  assign last_grant = (|second_grant) ? second_grant : first_grant;
+  assign source_pop = lane_grant[0] | lane_grant[1];
+
+  // the tag that enters each lane, straight from the grants
+  for (genvar l = 0; l < 2; l++) begin : g_enter
+    for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_pair
+      assign lane_enter[l][2*p] = lane_grant[l][p] & !head_core[p];
+      assign lane_enter[l][2*p+1] = lane_grant[l][p] & head_core[p];
+    end
+
+    assign lane_enter[l][TAGS-1] = lane_grant[l][REJECT];
+  end
+
+  // the pointer moves past the later of the two grants
+  assign any_first = round_robin(eligible[0] | eligible[1], pointer_mask);
+  assign first_on_lane0 = |(any_first & eligible[0]);
 
   always_comb begin
-    next_pointer = pointer;
-    for (int s = 0; s < SOURCES; s++)
-      if (last_grant[s])
-        next_pointer = (s == SOURCES - 1) ? '0 : SOURCE_BITS'(s + 1);
+    if (lane_push[0] & lane_push[1])
+      last_grant = first_on_lane0 ? lane_grant[1] : lane_grant[0];
+    else
+      last_grant = lane_grant[0] | lane_grant[1];
+  end
+
+  always_comb begin
+    next_mask = '0;
+    for (int s = 1; s < SOURCES; s++)
+      next_mask[s] = next_mask[s-1] | last_grant[s-1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      pointer <= '0;
-    else
-      pointer <= next_pointer;
+      pointer_mask <= '1;
+    else if (|last_grant)
+      pointer_mask <= next_mask;
   end
 
   // credits back to the links
@@ -221,6 +286,7 @@ module mce_top_report_arbiter #(
       .pop        (lane_pop[l]),
       .head_valid (lane_valid[l]),
       .head_data  (lane_head),
+      .next_valid (),
       .full       (lane_full[l])
     );
 

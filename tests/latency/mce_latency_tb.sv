@@ -266,6 +266,10 @@ module mce_latency_tb;
     rst_n = 1'b0;
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
+    // the reset reaches the far cores through the stations and the core's
+    // own boundary register, so a core can still send a report of the old
+    // traffic after the pin rises; ord_ready stays low far longer than this
+    repeat (32) @(negedge clk);
     ingress_cycle.delete();
     ingress_core.delete();
     ingress_phase.delete();
