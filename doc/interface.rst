@@ -593,6 +593,15 @@ synchronizers. The books, the dispatch table and the counters keep their
 state. An access in progress is abandoned: a write that has already crossed
 into the main domain still takes effect, so its outcome is not defined, and
 no acknowledge is given. The host must wait for ``ctl_ack`` to be low before
-it starts the next access.
+it starts the next access. A main reset gives an access in progress exactly
+one acknowledge, and its effect depends on how far the access had gone inside
+the cluster. Before the main domain has copied the access's fields, the
+access waits and is made after the reset ends. After the copy and before the
+access is done, the access is made again with the same fields after the
+reset ends, so a write takes effect, possibly twice. After the access is
+done, nothing more happens. ``ctl_ack`` stays high until ``ctl_req`` falls,
+and fields that the host changes after ``ctl_ack`` rises are not taken. A
+write made before the reset to the dispatch table or a core register is then
+overwritten by the reset itself.
 
 No port accepts a transfer while the logic behind it is in reset.

@@ -40,7 +40,8 @@ signal crosses the spine.
    * - station
      - ``mce_top_station``
      - spine, one per pair
-     - order bus, core reset, order credits, register chain, error flag
+     - order bus, reset, a reset register for each core, order credits,
+       register chain, error flag
    * - spine hop
      - ``mce_top_spine_hop``
      - spine, at each station that a pair link passes
@@ -91,9 +92,13 @@ word. The book merge's buffers use four slices, every other buffer one.
 Order path
 ----------
 
-The port capture register samples ``ord_valid`` and ``ord_data`` in every
-cycle, together with a copy of ``ord_ready``. A transfer is the AND of the two
-captured bits, and it is written into the skid buffer in the next cycle. The
+The port capture register samples ``ord_valid`` and bits 127:40 of
+``ord_data`` in every cycle, together with a copy of ``ord_ready``. The
+reserved bits 39:0 are not captured, so the skid buffer, the dispatch stage,
+the ingress register and the stations carry bits 127:40 of the command only,
+and each core's ``ord_data[39:0]`` is tied to zero. A transfer is the AND of
+the two captured bits, and it is written into the skid buffer in the next
+cycle. The
 skid buffer holds four commands and keeps its oldest one in slot 0, so the
 dispatch reads the head straight from a register. When the head moves on,
 every slot moves down by one, and the arriving command goes to the first free
@@ -141,9 +146,9 @@ At one command a cycle the buffer holds one command, so the condition holds
 and the port stays ready.
 
 From the ingress register the order bus runs down the stations. Each station
-registers the 165-bit bus, a valid bit for each core of its own pair and the
-pairs beyond, and the reset. The cores of pair *p* take their inputs from
-station *p*.
+registers bits 164:40 of the bus (125 bits), a valid bit for each core of its
+own pair and the pairs beyond, the reset, and a reset for each core of its own
+pair. The cores of pair *p* take their inputs from station *p*.
 
 .. list-table:: Order path, cycle in which the command is in each register
    :header-rows: 1
@@ -411,6 +416,14 @@ The front end runs on ``mgmt_clk``. It captures ``ctl_req``, ``ctl_we``,
 ``ctl_rdata`` from registers. The access itself is made in the main domain by
 a small state machine.
 
+``ctl_ack`` rises when the synchronized done is high while ``ctl_req`` is
+high. It then stays high until ``ctl_req`` has fallen and the synchronized
+done is low, whatever done does in between. While ``ctl_ack`` is high the
+request register sent to the main domain is held low, so the main domain
+ends the access while the host still holds ``ctl_req``. Fields that the host
+changes after the acknowledge are therefore never copied, and a main reset
+after the acknowledge cannot start a second access.
+
 .. list-table:: Signals that cross between the domains
    :header-rows: 1
 
@@ -429,8 +442,8 @@ a small state machine.
      - ``mce_sync``, two stages
    * - response (32 bits)
      - main, management
-     - bundled with done, loaded into ``ctl_rdata`` in the cycle the
-       synchronized done is first seen
+     - bundled with done, loaded into ``ctl_rdata`` in the cycle in which
+       ``ctl_ack`` rises
 
 The bundled fields are stable when they are sampled. The host holds the
 request fields from the rise of ``ctl_req`` until ``ctl_ack`` rises, and the
@@ -443,18 +456,22 @@ fallen. The management domain samples it at least one ``mgmt_clk`` cycle
 later, after the synchronizer. The bundled paths must each arrive within one
 ``clk`` period, which the timing constraints give as a maximum delay.
 
-The state machine waits for the synchronized request, copies the fields,
-makes the access, raises done, and lowers done when the request has fallen.
-A table read shares the table's read port with the dispatch and returns its
-data two cycles after the read strobe, because both the read address and
-the data read are registers. The read and write strobes of the table are
-registers set from the copied fields. A core access is sent down the
-register chain and completes when the response returns. Core accesses wait until 16 cycles
-after the main reset ends, so that every core has left its reset, which
-trails the band by the station pipeline. If the request falls before the
-access completes, the access is finished inside the main domain but done is
-not raised, and the state machine returns to idle. An access that was
-abandoned after it reached the main domain can still take effect.
+The state machine waits for the synchronized request, copies the fields, makes
+the access, raises done, and lowers done when the request has fallen. Done is
+cleared only by the falling request, not by the main reset, and an access
+starts only while done is low. A main reset that comes after done has risen,
+but before the acknowledge has taken the request away, therefore leaves the
+access finished. A table read shares the table's read port with the dispatch
+and returns its data two cycles after the read strobe, because both the read
+address and the data read are registers. The read and write strobes of the
+table are registers set from the copied fields. A core access is sent down the
+register chain and completes when the response returns. Core accesses wait
+until 16 cycles after the main reset ends, so that every core has left its
+reset, which trails the band by the station pipeline and the core's boundary
+register (5 cycles for the far pair). If the request falls before the access
+completes, the access is finished inside the main domain but done is not
+raised, and the state machine returns to idle. An access that was abandoned
+after it reached the main domain can still take effect.
 
 The cluster registers and their addresses are given in the interface
 specification (section Control port). The error register's bit 0 is set by
@@ -471,19 +488,32 @@ reset has risen. The band's logic uses the main reset register, so
 ``ord_ready`` is already low in the first cycle in which the ingress is in
 reset. Each station registers the reset from the station north of it, so
 station *p* is in reset *p* + 1 cycles after the band and leaves it *p* + 1
-cycles after the band does. A station's reset register drives the cores of
-its pair, its pair merge and the hops at that station, and the last station's
-drives the book merge.
+cycles after the band does. A station's reset register drives the
+station's own registers, its pair merge, the hops at that station and the
+next station, and the last station's drives the book merge. Each core has a
+reset register of its own in its station, loaded from the same input as the
+station's register and placed with that core's order bus registers. The
+core's ``rst_n`` pin then sees the same light driver as its order inputs,
+as the core port budget assumes (Core port budgets). The core captures
+``rst_n`` in a boundary register, so the logic of the cores of pair *p* is
+in reset *p* + 2 cycles after the band and leaves it *p* + 2 cycles after
+the band does.
 
 The reset of every unit lasts at least 17 cycles. A report, update or credit
 moves at most one station a cycle, as does the reset front, so anything in
 flight when the reset starts reaches a unit that is already in reset and is
-lost. The longest path, from the band to the far pair and back, takes about
-12 cycles with four pairs, within the stretched reset. No credit or report from
-before the reset reaches the restarted top, and the credit counters start
-from their reset values (zero order credits, full link and publisher
-credits). After the reset each core clears its hash and returns its 8 order
-credits, and ``ord_ready`` rises when every present core has done so.
+lost. The longest path runs from the band to the far pair and back. With four
+pairs the reset front reaches the far cores' logic after 5 cycles (four
+stations and the core's boundary register). A report that a far core sends in
+its last cycle before that reaches the band's lane buffer 6 cycles later, and
+an order credit reaches the dispatch's credit flags after 5, so the round trip
+takes at most 11 cycles, within the band's reset of at least 17 cycles. Such a
+report or credit is in fact already dropped at the far pair's merge or
+station, which entered reset one cycle before the core's logic. No credit or
+report from before the reset reaches the restarted top, and the credit
+counters start from their reset values (zero order credits, full link and
+publisher credits). After the reset each core clears its hash and returns its
+8 order credits, and ``ord_ready`` rises when every present core has done so.
 
 .. list-table:: Main reset sequence
    :header-rows: 1
@@ -499,13 +529,18 @@ credits, and ``ord_ready`` rises when every present core has done so.
    * - 3
      - band in reset
    * - 3 + *p* + 1
-     - station *p*, its cores, pair merge and hops in reset
+     - station *p*, its pair merge and hops, and the ``rst_n`` pins of its
+       cores in reset
+   * - 3 + *p* + 2
+     - logic of the cores of pair *p* in reset
    * - *r* + 2
      - synchronized reset rises (``rst_n`` rose at cycle *r*)
    * - *r* + 19
      - band leaves reset
    * - *r* + 19 + *p* + 1
      - station *p* leaves reset
+   * - *r* + 19 + *p* + 2
+     - logic of the cores of pair *p* leaves reset
    * - about 256 cycles later
      - cores return their credits, ``ord_ready`` rises
 
@@ -521,8 +556,12 @@ books, the instrument table and the counters keep their state.
 
 **Both.** A control access made while the main domain is in reset stays
 pending, because the state machine is held idle. It completes after the main
-reset ends. A main reset during an access restarts it when the request is
-still high, so a write can be made twice.
+reset ends. A main reset after the fields were copied and before done rose
+cuts the access, and the state machine makes it again with the same fields
+when the reset ends, because the request is still high. Such a write is made
+once or twice and takes effect after the reset. A main reset after done rose
+starts nothing, because done outlasts the reset, and ``ctl_ack`` stays high
+until ``ctl_req`` falls. Either way the host sees one acknowledge.
 
 Scan
 ----
@@ -545,11 +584,11 @@ Size
    * - item
      - count
    * - flip-flops
-     - 27,840
+     - 27,408
    * - clock gates
      - 469
    * - all cells, cores excluded
-     - 58,307
+     - 58,639
 
 The figures come from the flow's synthesis, with the cores as hardened
 blocks, before placement and buffering. Storage accounts for most of the

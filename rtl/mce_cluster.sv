@@ -60,7 +60,7 @@ module mce_cluster #(
   // spine stations
   logic [NUM_PAIRS-1:0]                      station_rst_n;
   logic [NUM_PAIRS-1:0][NUM_CORES-1:0]       station_ord_valid;
-  logic [NUM_PAIRS-1:0][164:0]               station_ord_data;
+  logic [NUM_PAIRS-1:0][164:40]              station_ord_data;
   logic [NUM_PAIRS:0][NUM_CORES-1:0]         station_credit;
   logic [NUM_PAIRS-1:0][NUM_CORES-1:0]       station_cfg_valid;
   logic [NUM_PAIRS-1:0]                      station_cfg_we;
@@ -90,10 +90,10 @@ module mce_cluster #(
 
   // ingress and dispatch
   logic                 skid_valid;
-  logic [127:0]         skid_head;
+  logic [127:40]        skid_head;
   logic [7:0]           skid_instr_next;
   logic                 stage_valid;
-  logic [127:0]         stage_data;
+  logic [127:40]        stage_data;
   logic                 stage_load;
   logic                 take;
   logic                 take_reject;
@@ -103,7 +103,7 @@ module mce_cluster #(
   logic [NUM_CORES-1:0] core_ready;
   logic [NUM_CORES-1:0] ingress_valid;
   logic                 ingress_reject;
-  logic [164:0]         ingress_data;
+  logic [164:40]        ingress_data;
   logic [127:0]         reject_report;
   logic                 reject_credit;
   logic [31:0]          next_sequence;
@@ -122,7 +122,7 @@ module mce_cluster #(
     .early_rst_n     (main_early_rst_n),
     .scan_en         (scan_en),
     .ord_valid       (ord_valid),
-    .ord_data        (ord_data),
+    .ord_data        (ord_data[127:40]),
     .ord_ready       (ord_ready),
     .skid_valid      (skid_valid),
     .skid_head       (skid_head),
@@ -214,7 +214,7 @@ module mce_cluster #(
   for (genvar p = 0; p < NUM_PAIRS; p++) begin : g_station
     logic                 rst_in_n;
     logic [NUM_CORES-1:0] ord_valid_in;
-    logic [164:0]         ord_data_in;
+    logic [164:40]        ord_data_in;
     logic [NUM_CORES-1:0] cfg_valid_in;
     logic                 cfg_we_in;
     logic [5:0]           cfg_addr_in;
@@ -246,6 +246,7 @@ module mce_cluster #(
       .scan_en         (scan_en),
       .rst_in_n        (rst_in_n),
       .rst_n           (station_rst_n[p]),
+      .pair_rst_n      (core_rst_n[2*p+1:2*p]),
       .ord_valid_in    (ord_valid_in),
       .ord_data_in     (ord_data_in),
       .ord_valid_out   (station_ord_valid[p]),
@@ -271,11 +272,11 @@ module mce_cluster #(
       .error_out       (station_error[p])
     );
 
-    // both cores of the pair hang on their station
+    // both cores of the pair hang on their station; the reserved command
+    // bits are not carried, and reach the cores as zero
     for (genvar k = 0; k < 2; k++) begin : g_core_side
-      assign core_rst_n[2*p+k] = station_rst_n[p];
       assign core_ord_valid[2*p+k] = station_ord_valid[p][2*p+k];
-      assign core_ord_data[2*p+k] = station_ord_data[p];
+      assign core_ord_data[2*p+k] = {station_ord_data[p], 40'd0};
       assign core_cfg_valid[2*p+k] = station_cfg_valid[p][2*p+k];
       assign core_cfg_we[2*p+k] = station_cfg_we[p];
       assign core_cfg_addr[2*p+k] = station_cfg_addr[p];

@@ -44,6 +44,7 @@ module mce_top_control #(
   logic [31:0] front_wdata;
   logic        done;
   logic        done_sync;
+  logic        ack_next;
   logic [31:0] response;
 
   always_ff @(posedge mgmt_clk) begin
@@ -52,15 +53,21 @@ module mce_top_control #(
     front_wdata <= ctl_wdata;
   end
 
+  // the acknowledge also marks the access as served: it holds until ctl_req
+  // falls whatever done does, and the request sent to the main domain stays
+  // low meanwhile, so fields that the host changes after the acknowledge are
+  // never taken for a new access
+  assign ack_next = (done_sync & ctl_req) | (ctl_ack & (ctl_req | done_sync));
+
   always_ff @(posedge mgmt_clk) begin
     if (!mgmt_rst_n) begin
       front_req <= 1'b0;
       ctl_ack <= 1'b0;
       ctl_rdata <= '0;
     end else begin
-      front_req <= ctl_req;
-      ctl_ack <= done_sync;
-      if (done_sync & !ctl_ack)
+      front_req <= ctl_req & !ack_next;
+      ctl_ack <= ack_next;
+      if (ack_next & !ctl_ack)
         ctl_rdata <= response;
     end
   end
@@ -156,11 +163,19 @@ module mce_top_control #(
 
   assign abandon = aborted | !req_sync;
 
+  // done is cleared only by the falling request, not by the main reset: a
+  // reset after done must not let the request still high start the access again
+  always_ff @(posedge clk) begin
+    if (!req_sync)
+      done <= 1'b0;
+    else if (rst_n & finish & !abandon)
+      done <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       aborted <= 1'b0;
-      done <= 1'b0;
       cfg_valid <= '0;
     end else begin
       cfg_valid <= '0;
@@ -168,12 +183,11 @@ module mce_top_control #(
         aborted <= 1'b1;
       if (finish) begin
         state <= abandon ? IDLE : DONE;
-        done <= !abandon;
       end else begin
         case (state)
           IDLE: begin
             aborted <= 1'b0;
-            if (req_sync)
+            if (req_sync & !done)
               state <= LATCH;
           end
           LATCH: begin
@@ -192,10 +206,8 @@ module mce_top_control #(
             state <= READ_TABLE;
           end
           DONE: begin
-            if (!req_sync) begin
+            if (!req_sync)
               state <= IDLE;
-              done <= 1'b0;
-            end
           end
           default: begin
           end

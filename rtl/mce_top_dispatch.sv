@@ -7,10 +7,10 @@ module mce_top_dispatch #(
 
   // skid buffer head and the dispatch stage behind it
   input  logic                 skid_valid,
-  input  logic [127:0]         skid_head,
+  input  logic [127:40]        skid_head,
   input  logic [7:0]           skid_instr_next,
   input  logic                 stage_valid,
-  input  logic [127:0]         stage_data,
+  input  logic [127:40]        stage_data,
   output logic                 stage_load,
   output logic                 take,
   output logic                 take_reject,

@@ -8,15 +8,15 @@ module mce_top_ingress #(
 
   // gateway
   input  logic                 ord_valid,
-  input  logic [127:0]         ord_data,
+  input  logic [127:40]        ord_data,
   output logic                 ord_ready,
 
   // dispatch
   output logic                 skid_valid,
-  output logic [127:0]         skid_head,
+  output logic [127:40]        skid_head,
   output logic [7:0]           skid_instr_next,
   output logic                 stage_valid,
-  output logic [127:0]         stage_data,
+  output logic [127:40]        stage_data,
   input  logic                 stage_load,
   input  logic                 take,
   input  logic                 take_reject,
@@ -27,7 +27,7 @@ module mce_top_ingress #(
   // ingress register
   output logic [NUM_CORES-1:0] out_valid,
   output logic                 out_reject,
-  output logic [164:0]         out_data,
+  output logic [164:40]        out_data,
   output logic [127:0]         reject_report,
   output logic [31:0]          next_sequence
 );
@@ -36,11 +36,11 @@ module mce_top_ingress #(
 
   localparam int SKID_DEPTH = 4;
 
-  // port capture
-  logic         capture_valid;
-  logic         capture_ready;
-  logic [127:0] capture_data;
-  logic         push;
+  // port capture; the reserved bits 39:0 stop here, and the cores get zero
+  logic          capture_valid;
+  logic          capture_ready;
+  logic [127:40] capture_data;
+  logic          push;
 
   always_ff @(posedge clk) begin
     capture_valid <= ord_valid;
@@ -51,11 +51,11 @@ module mce_top_ingress #(
   assign push = capture_valid & capture_ready;
 
   // skid fifo, head in entry 0
-  logic [127:0] skid [SKID_DEPTH];
-  logic [2:0]   skid_count;
-  logic [2:0]   skid_count_next;
-  logic [2:0]   write_slot;
-  logic         pop;
+  logic [127:40] skid [SKID_DEPTH];
+  logic [2:0]    skid_count;
+  logic [2:0]    skid_count_next;
+  logic [2:0]    write_slot;
+  logic          pop;
 
   assign pop = stage_load;
   assign write_slot = pop ? skid_count - 3'd1 : skid_count;
@@ -71,10 +71,10 @@ module mce_top_ingress #(
   // an entry moves down on a pop and takes the arriving command when it is
   // the first free one; its data select does not depend on the pop
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
-    logic         shift;
-    logic         load;
-    logic         entry_clk;
-    logic [127:0] word;
+    logic          shift;
+    logic          load;
+    logic          entry_clk;
+    logic [127:40] word;
 
     if (i < SKID_DEPTH - 1) begin : g_shift
       assign shift = pop & (3'(i + 1) < skid_count);

@@ -8,12 +8,13 @@ module mce_top_station #(
   // reset, passed down one station a cycle
   input  logic                 rst_in_n,
   output logic                 rst_n,
+  output logic [1:0]           pair_rst_n,
 
   // order bus
   input  logic [NUM_CORES-1:0] ord_valid_in,
-  input  logic [164:0]         ord_data_in,
+  input  logic [164:40]        ord_data_in,
   output logic [NUM_CORES-1:0] ord_valid_out,
-  output logic [164:0]         ord_data_out,
+  output logic [164:40]        ord_data_out,
 
   // order credits, towards the dispatch
   input  logic [NUM_CORES-1:0] credit_in,
@@ -46,6 +47,16 @@ module mce_top_station #(
   always_ff @(posedge clk) begin
     rst_n <= rst_in_n;
   end
+
+  // each core has its own reset register, placed with its order bus, so that
+  // its rst_n pin sees the same light driver as its order inputs
+  logic [1:0] ord_rst_n;
+
+  always_ff @(posedge clk) begin
+    ord_rst_n <= {2{rst_in_n}};
+  end
+
+  assign pair_rst_n = ord_rst_n;
 
   // order bus, valid kept only for this pair and the pairs beyond it
   logic [NUM_CORES-1:FIRST] ord_valid_q;
