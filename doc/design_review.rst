@@ -278,9 +278,9 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        cluster's clock tree the cores' ``rst_n`` pins missed setup by 94.5 ps.
      - serious
      - The core captures ``rst_n`` in a boundary register and drives its
-       units from it. A station reset register for each core is still to
-       come.
-     - partly fixed
+       units from it, and each core's ``rst_n`` comes from a station register
+       of its own (Cluster top, "Resets").
+     - fixed
      - core ``test=reset``; placed timing of the cores' ``rst_n`` pins
    * - R22
      - a main reset after an acknowledge replays the control access
@@ -289,11 +289,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        ``rst_n`` pulses. After the reset the main domain takes the request
        again with the new fields and acknowledges it a second time.
      - serious
-     - None yet. The management side must block a request that was already
-       acknowledged and hold ``ctl_ack`` until ``ctl_req`` falls.
-     - open
-     - planned: cluster test with ``rst_n`` between ``ctl_ack`` and the fall
-       of ``ctl_req``
+     - The acknowledge holds until ``ctl_req`` falls and gates the request to
+       the main domain, and the main reset no longer clears the finished
+       access (Interface, "Resets").
+     - fixed
+     - directed simulation of the case at five reset offsets and widths;
+       planned: the same case in the cluster bench
    * - R23
      - documents give the outline of the first-cut 206 um core
      - The synthesized core needs 249.408 x 149.76 um at 62% utilization, so
@@ -317,9 +318,9 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - Bits 39:0 of ``ord_data`` pass through 440 flops and 40 spine wires to
        40 pins on each core, which drops them.
      - minor
-     - None yet: drop them at the port capture register and tie the core
-       pins to zero.
-     - open
+     - The port capture register drops them and each core's
+       ``ord_data[39:0]`` is tied to zero.
+     - fixed
      - cluster bench (reserved bits are ignored)
    * - R26
      - the fix of R13 named other pipeline rules than the design has
