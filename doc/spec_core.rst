@@ -212,24 +212,29 @@ starts at the earliest of these points:
 1. ahead: while the command before it executes, on a tree that this command
    does not use. A resting order of another book leaves the opposite tree
    alone. A fill that has no search of its own leaves its own tree alone
-   until a remainder rests. The head must be of another book.
+   until a remainder rests. A rest at an existing level only posts a level
+   write once it has read its old tail, so from then on the search may run on
+   either tree. The head must be of another book.
 2. dequeue: when the side can take a search.
 3. lookup cycle, or the first later cycle in which the side can take it.
 
-A side can take a search when its request register and its write buffer
-are empty and either nothing is outstanding, or a level write is executing,
-or a posted INSERT or DELETE is outstanding that needs no further tree
-request (an INSERT, or a DELETE that does not look up the next best level or
-has done so). The tree answers in order, so the search sees the result of
+A side can take a search when its request register is empty, its write
+buffer is empty or holds a write of another book, and either nothing is
+outstanding, or a level write is executing, or a posted INSERT or DELETE is
+outstanding. The tree answers in order, so the search sees the result of
 the request ahead of it. The posted request keeps its answer in registers of
-its own, so the search answer does not overwrite it.
+its own, so the search answer does not overwrite it. A search passes a
+buffered write of another book, because that write cannot change the level
+that the search finds. The write then stays in the buffer and goes to the
+tree after the search.
 
-A search result is used once nothing is outstanding on its side and its
-request register is empty, so it is the last answer of the side. A search
-made ahead is used only when no other request entered that tree after it,
-the write buffer is empty, and a posted request on that side, if any, needs
-no further tree request. Otherwise the head searches again in its lookup
-cycle.
+Level writes give no answer, and the response registers of a side keep the
+last answer of any other request. A search result is used once no request
+other than a level write is outstanding or waiting on its side, so it is
+that last answer. A search made ahead is used only when no request other
+than a level write entered that tree after it. Such a write belongs to the
+executing command or was passed by the search, so it is of another book.
+Otherwise the head searches again in its lookup cycle.
 
 Posted requests
 ---------------
@@ -249,14 +254,16 @@ book:
   became the best, the best level index;
 - a DELETE of a level that a fill emptied when the order has no quantity
   left, or that a cancel emptied. When the emptied level was the best, the
-  best entry is cleared as the DELETE is posted. When the tree answers with a
-  successor of the same book, the completion reads its level record
-  (READ_LEVEL) and writes the best entry from it. A cancel that empties a
-  level behind the best leaves the best entry as it is, and its completion
-  only frees the side.
+  best entry is cleared as the DELETE is posted. The DELETE of a best level
+  is sent as DELETE_READ, which also returns the successor's record, and
+  when the successor is of the same book the completion writes the best
+  entry from its key, level index and record. A cancel that empties a level
+  behind the best sends a plain DELETE, leaves the best entry as it is, and
+  its completion only frees the side.
 
-The answer of the posted request (found flag, key, level index and record) is
-registered for the completion when it arrives. The acknowledge of a command
+The completion takes the answer of the posted request (found flag, key,
+level index and record) in the cycle in which it arrives, and registers it
+for a later cycle when the completion has to wait. The acknowledge of a command
 whose update depends on a posted DELETE reserves an entry in the update queue
 in command order. The completion fills the entry with the update, or drops it
 when the top of book is unchanged. The update queue sends entries in order
@@ -281,12 +288,14 @@ queue head, and the following rules cover it.
    DELETE) is issued only when its side has nothing outstanding, no posted
    request and an empty write buffer.
 3. A search enters the tree only when at most a level write or a posted
-   request that needs no further tree request is ahead of it (see Level
-   searches), so it sees every older change of its tree, and its result is
-   used only as the last answer of its side. A search made ahead is
-   discarded when any request enters its tree after it. A split, merge,
-   borrow or free by an older command is therefore either seen by the
-   search or makes it stale, and a stale search is never used.
+   request is ahead of it, and it passes only a buffered write of another
+   book (see Level searches). It therefore sees every older change of its
+   tree that can change its answer, and its result is used only as the last
+   answer of its side other than a level write. A search made ahead is
+   discarded when any request other than a level write enters its tree
+   after it. A split, merge, borrow or free by an older command is therefore
+   either seen by the search or makes it stale, and a stale search is never
+   used.
 4. The hash lookup of a command starts only after the older command's hash
    deletes have read their buckets. A lookup may read in the cycle between
    a delete's read and its write. The entry that the delete clears is then
@@ -314,10 +323,12 @@ Two cases were raised against this pipeline in review. In the first, a
 younger command finishes its tree search at a leaf, an older command then
 merges or frees that leaf, and the younger command inserts into a freed
 node. Rule 3 excludes it: the only searches that run while an older command
-can still change the tree are searches made ahead, and any request entering
-that tree after such a search discards it. A search of the executing command
-is placed behind every older request of its side, and nothing enters the
-side before the command uses the result. The hash form of the same case (a
+can still change the tree are searches made ahead, and any request other
+than a level write entering that tree after such a search discards it. A
+level write changes no node. A search of the executing command is placed
+behind every older request of its side except buffered level writes of other
+books, and nothing but level writes enters the side before the command uses
+the result. The hash form of the same case (a
 filled order's bucket, known only once its ID has been read) is excluded by
 rule 4, because the lookup either reads after the delete's write or masks the
 entry the delete clears. In the second case a stream of modifies, each moving
@@ -335,7 +346,7 @@ further tag hit examined adds 1 cycle. F is the tree's search latency
 from the cycle in which the tree takes the request to its answer (*h* + 2 for
 a hit, *h* + 1 for a miss, with *h* the height of the tree). The means were
 measured over the 1,800 commands of the window of the core testbench's
-workload run, which gives 7.48 cycles per command in all.
+workload run, which gives 6.73 cycles per command in all.
 
 .. list-table::
    :header-rows: 1
@@ -354,32 +365,32 @@ workload run, which gives 7.48 cycles per command in all.
      -
    * - new, fills the head order or part of it, the level keeps orders
      - 4
-     - 5.09
+     - 4.44
      - WRITE_LEVEL, posted
    * - new, fills the head order and empties the level
      - 4
-     - 6.67
-     - DELETE posted, READ_LEVEL by the completion (the side is busy for D + 7 cycles)
+     - 5.98
+     - DELETE_READ posted, answered with the successor's record (the side is busy for D + 2 cycles)
    * - new, rests at an existing level at the best price
      - 4, or 5 when the new order and the old tail share a bank
-     - 6.29
+     - 4.98
      - WRITE_LEVEL, posted
    * - new, rests at an existing level behind the best
      - 4 with a finished search made ahead, F + 4 with a search started at the dequeue, and 1 more for a shared bank
-     - 12.17
+     - 11.04
      - FIND, WRITE_LEVEL
    * - new, rests at a new level better than the best
      - 3
-     - 6.81
-     - INSERT, completed in the background (the side is busy for I + 3 cycles)
+     - 5.85
+     - INSERT, completed in the background (the side is busy for I + 2 cycles)
    * - new, rests at a new level behind the best
      - 3 with a finished search made ahead, F + 3 otherwise
-     - 9.73
+     - 10.09
      - FIND, INSERT in the background
    * - cancel that empties its level
      - 12
      -
-     - READ_LEVEL, DELETE in the background (and READ_LEVEL if the level was best)
+     - READ_LEVEL, DELETE in the background (DELETE_READ for a best level)
    * - cancel that leaves orders in its level
      - 15 (head or tail order) or 16 (order in the middle)
      -
@@ -398,14 +409,14 @@ posted INSERT or DELETE of an older command on its side, or for its level
 write. Splits and merges do not change the minimum: they add to I and D,
 which the match unit does not wait for when the request is posted. A fill
 that moves on to a second level, and a modify that empties its old level,
-wait for the DELETE and, for the next best level, READ_LEVEL.
+wait for the DELETE_READ, which returns the next best level's record.
 
 Modify stream
 ~~~~~~~~~~~~~
 
 A stream of modifies, each moving an order that is alone at its price to a
-new price of the same side and filling nothing, takes 30.6 cycles a command
-in the core testbench when the books alternate, and 34.5 when all are for one
+new price of the same side and filling nothing, takes 29.2 cycles a command
+in the core testbench when the books alternate, and 32.8 when all are for one
 book. The budget of one command of the first stream, as traced in that run,
 is:
 
@@ -427,40 +438,40 @@ is:
    * - 3
      - ID confirmed
      - FIND
-   * - 4 to 9
-     - wait for the search, decision in cycle 9
-     - FIND answered in cycle 8
-   * - 10
+   * - 4 to 8
+     - wait for the search, decision in cycle 8
+     - FIND answered in cycle 7
+   * - 9
      - READ_LEVEL of the old level issued
      -
-   * - 11 to 14
-     - wait for the record, registered in cycle 14
-     - READ_LEVEL answered in cycle 13
-   * - 15
+   * - 10 to 13
+     - wait for the record, registered in cycle 13
+     - READ_LEVEL answered in cycle 12
+   * - 14
      - old level found empty, DELETE issued
      -
-   * - 16 to 21
-     - wait for the DELETE and its successor
-     - DELETE answered in cycle 21
-   * - 22
+   * - 15 to 20
+     - wait for the DELETE
+     - DELETE answered in cycle 19
+   * - 21
      - unlink done
      -
-   * - 23
+   * - 22
      - remainder decided
      -
-   * - 24
+   * - 23
      - INSERT posted, order word written
      -
-   * - 25
+   * - 24
      - acknowledge, next dequeue
      - INSERT
 
-The side's tree works on this command in 17 of the 25 cycles (FIND,
+The side's tree works on this command in 15 of the 24 cycles (FIND,
 READ_LEVEL and DELETE), and its INSERT runs on into the next command, so
 overlapping the match unit's steps alone cannot bring the stream near 8
-cycles. The
-traced command takes 25 cycles; a command whose search must wait for an
-INSERT of its own side takes longer, which gives the mean of 30.6. In the one-book stream
+cycles. The traced command takes 24 cycles. Its old level was not the best,
+so a plain DELETE was sent. A command whose search must wait for an
+INSERT of its own side takes longer, which gives the mean of 29.2. In the one-book stream
 every command also waits for the INSERT of the command before it, because
 the book has a posted request.
 
@@ -485,7 +496,7 @@ SRAM accesses
    * - each trade, head order leaves
      - 1 read of all 4 banks, 1 write of one bank
      - 1 write (free link)
-     - 1 write, or DELETE and 1 read
+     - 1 write, or DELETE_READ
    * - each further head order
      -
      - 1 read
@@ -501,7 +512,7 @@ SRAM accesses
    * - cancel
      - 1 read of all 4 banks, 1 write of one bank
      - up to 2 reads and 2 writes (neighbours), 1 write (free link)
-     - 1 read, then 1 write or DELETE (1 read more for a best level)
+     - 1 read, then 1 write, DELETE, or DELETE_READ for a best level
    * - modify in place
      -
      - 1 write
@@ -519,8 +530,39 @@ Measured throughput
 -------------------
 
 The core testbench's workload run (each order fills at most one resting
-order, or rests, over 32 books) gives 7.48 cycles per order. Its modify
-runs give 30.6 cycles per modify over alternating books and 34.5 in one book.
+order, or rests, over 32 books) gives 6.73 cycles per order. Its modify
+runs give 29.2 cycles per modify over alternating books and 32.8 in one book.
+
+Three streams keep one side of every book busy. Each starts from 128 bid
+levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
+each), sends book *n* mod 32 to the *n*-th order, and restores the books
+between measurement windows, outside them. The bid tree has height 4 at 128
+levels in these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream
+     - orders measured
+     - cycles per order
+     - limit
+   * - sells at the best bid for 10, each filling one order and emptying the level
+     - 28 windows of 64
+     - 8.57
+     - the DELETE_READ (5 cycles, *h* + 9 or more when it rebalances) and 2 cycles of completion and issue
+   * - buys resting at the second-best bid
+     - 3 windows of 600
+     - 10.00
+     - FIND (*h* + 2) and WRITE_LEVEL (2) of every order on one tree
+   * - buys improving the best bid by one tick, each a new level
+     - 19 windows of 96
+     - 10.67
+     - the INSERT (*h* + 2, and 4 or more for each split) and 2 cycles of completion and issue
+
+The posted request of a side is a single register, so a posted INSERT or
+DELETE must complete before the next one on its side is issued. A second
+entry would cost about 450 flops for each side, more than the flop budget
+leaves.
 
 The smoke bench of the core gives the figures below. In its workload each
 command is a new order in a random book of the 32: 40% a buy at the best ask
@@ -538,13 +580,13 @@ are taken at once unless stated.
      - cycles per command
    * - new orders, each filling at most one resting order (above), seeds 11, 21 and 22
      - 6,000 each
-     - 6.17 to 6.29
+     - 5.71 to 5.81
    * - the same, each credit returned with a probability of 1/4 a cycle
      - 6,000 each
-     - 7.15 to 7.19
+     - 7.07 to 7.09
    * - mixed: 55% new, 20% cancel, 25% modify, with rejects, seeds 1 to 6
      - 6,000 each
-     - 8.89 to 9.39
+     - 8.56 to 9.02
 
 The mixed figure is for information. The throughput requirement is for new
 orders.

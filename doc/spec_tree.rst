@@ -131,15 +131,15 @@ Port               Dir  Use
 ``rst_n``          in   synchronous reset, active low, empties the tree
 ``req_valid``      in   request, taken when ``req_valid`` and ``req_ready``
 ``req_ready``      out  high when the unit is idle
-``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL
+``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ
 ``req_key``        in   key of FIND and INSERT
-``req_level``      in   level of DELETE, READ_LEVEL and WRITE_LEVEL
+``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL and WRITE_LEVEL
 ``req_record``     in   record of INSERT and WRITE_LEVEL, leaf field ignored
 ``rsp_valid``      out  one-cycle pulse, exactly one per request taken
 ``rsp_ok``         out  result flag, see the operations
-``rsp_key``        out  successor key of DELETE
-``rsp_level``      out  level of FIND and INSERT, successor level of DELETE
-``rsp_record``     out  record of FIND, READ_LEVEL and WRITE_LEVEL
+``rsp_key``        out  successor key of DELETE and DELETE_READ
+``rsp_level``      out  level of FIND and INSERT, successor level of DELETE and DELETE_READ
+``rsp_record``     out  record of FIND, READ_LEVEL and WRITE_LEVEL, successor's record of DELETE_READ
 ``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends
 =================  ===  =====================================================
 
@@ -343,6 +343,22 @@ leaf merge, parent not rebalanced                      *h* + 9
 each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
+
+DELETE_READ
+~~~~~~~~~~~
+
+DELETE_READ is a DELETE that also returns the successor's record in
+``rsp_record``, so that the core can make the successor the best level of its
+book without a READ_LEVEL. The successor's record is read in the cycle in
+which the last step of the DELETE ends, and the response follows a cycle
+later. When that step rewrites the leaf field of a moved level, the read
+waits one more cycle, so every leaf field is returned as stored. Without a
+successor the response is that of a DELETE. A DELETE_READ with a successor
+therefore takes 1 cycle more than the DELETE (5 cycles without a walk), or
+2 more when the last step rewrites a leaf field. The successor's
+level index comes from the leaf read data when the successor lies in the next
+leaf, and goes through a 2:1 select and the address mux to the ``u_levels``
+address.
 
 READ_LEVEL and WRITE_LEVEL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

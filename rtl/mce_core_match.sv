@@ -100,6 +100,7 @@ module mce_core_match (
   localparam logic [2:0] TREE_DELETE = 3'd3;
   localparam logic [2:0] TREE_READ = 3'd4;
   localparam logic [2:0] TREE_WRITE = 3'd5;
+  localparam logic [2:0] TREE_DELETE_READ = 3'd6;
 
   // order word fields
   function automatic logic [31:0] w_id(input logic [127:0] w);
@@ -153,7 +154,6 @@ module mce_core_match (
     M_ORDER,
     M_TRADE,
     M_DEL_WAIT,
-    M_SUCC,
     M_NEXT,
     AFTER_MATCH,
     REST,
@@ -169,7 +169,6 @@ module mce_core_match (
     U_NEXT,
     U_NEXT_WR,
     U_DEL_WAIT,
-    U_SUCC,
     U_END,
     I_LEVEL,
     I_APPLY,
@@ -245,8 +244,6 @@ module mce_core_match (
   logic [9:0]   rest_slot;
   logic         unlink_head;
   logic         unlink_tail;
-  logic [20:0]  succ_key;
-  logic [7:0]   succ_level;
   logic [3:0]   status;
   logic [15:0]  ack_quantity;
   logic [3:0]   ack_reason;
@@ -288,13 +285,22 @@ module mce_core_match (
   end
   assign tree_idle = ~busy & ~tq_valid;
 
+  // level writes give no answer, so the last answer of a side stays in the
+  // response registers while writes of other levels run behind it
+  logic [1:0] settled;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      settled[s] = !(tq_valid[s] && (tq_op[s] != TREE_WRITE)) && !(busy[s] && !busy_write[s]);
+    end
+  end
+
   // one posted insert or level delete per side completes here while later
   // commands of other books go on; a command of a pending book waits
   logic [1:0]   pend;
   logic [1:0]   pend_delete;
   logic [4:0]   pend_book [2];
   logic [1:0]   pend_best;
-  logic [1:0]   pend_stage;
   logic [9:0]   pend_slot [2];
   logic [127:0] pend_word [2];
   logic [15:0]  pend_price [2];
@@ -303,12 +309,16 @@ module mce_core_match (
   logic [83:0]  pend_snapshot [2];
   logic [83:0]  pend_top [2];
   logic [1:0]   pend_wait;
+  logic [1:0]   pend_got_ok;
+  logic [20:0]  pend_got_key [2];
+  logic [7:0]   pend_got_level [2];
+  logic [45:0]  pend_got_record [2];
   logic [1:0]   pend_rsp_ok;
   logic [20:0]  pend_rsp_key [2];
   logic [7:0]   pend_rsp_level [2];
   logic [45:0]  pend_rsp_record [2];
-  logic [1:0]   pend_tail_only;
   logic [1:0]   find_free;
+  logic [1:0]   find_free_next;
   logic [1:0]   pend_ready;
   logic [1:0]   pend_succ;
   logic [1:0]   pend_reserved;
@@ -322,11 +332,15 @@ module mce_core_match (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      pend_ready[i] = pend[i] && !pend_wait[i];
+      // the completion can take the answer in the cycle it arrives
+      pend_ready[i] = pend[i] && (!pend_wait[i] || tree_rsp_valid[i]);
+      pend_rsp_ok[i] = pend_wait[i] ? tree_rsp_ok[i] : pend_got_ok[i];
+      pend_rsp_key[i] = pend_wait[i] ? tree_rsp_key[i] : pend_got_key[i];
+      pend_rsp_level[i] = pend_wait[i] ? tree_rsp_level[i] : pend_got_level[i];
+      pend_rsp_record[i] = pend_wait[i] ? tree_rsp_record[i][45:0] : pend_got_record[i];
       pend_succ[i] = pend_rsp_ok[i] && (pend_rsp_key[i][20:16] == pend_book[i]);
-      pend_tail_only[i] = !pend_delete[i] || pend_stage[i] || !pend_best[i];
       act_want[i] = pend_ready[i]
-                  && (!pend_delete[i] || (pend_best[i] && pend_reserved[i] && (pend_stage[i] || !pend_succ[i])));
+                  && (!pend_delete[i] || (pend_best[i] && pend_reserved[i]));
     end
   end
 
@@ -336,22 +350,27 @@ module mce_core_match (
   logic         fin_act;
 
   logic [1:0]  wb_valid;
+  logic [4:0]  wb_book [2];
   logic [7:0]  wb_level [2];
   logic [63:0] wb_record [2];
   logic [1:0]  wb_drain;
 
   assign wb_drain = wb_valid & tree_idle & ~pend;
   assign tree_free = tree_idle & ~pend & ~wb_valid;
-  assign pend_side_top = pend_stage[fs] ? {key_price(fs, pend_rsp_key[fs][15:0]), l_agg(64'(pend_rsp_record[fs]))} : 42'd0;
+  assign pend_side_top = pend_succ[fs] ? {key_price(fs, pend_rsp_key[fs][15:0]), l_agg(64'(pend_rsp_record[fs]))} : 42'd0;
 
-  // a search may queue behind a level write or behind a posted request that
-  // needs no further tree request, because the tree answers in order and the
-  // posted request keeps its own copy of the answer
+  // a search may queue behind a level write or a posted request, because the
+  // tree answers in order and the posted request keeps its own copy of the
+  // answer. It may also pass a buffered level write of another book, which
+  // cannot change what the search finds.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
-      find_free[i] = !tq_valid[i] && !wb_valid[i]
-                   && (pend[i] ? (pend_tail_only[i] && (!busy[i] || pend_wait[i]))
+      find_free[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_book))
+                   && (pend[i] ? (!busy[i] || pend_wait[i])
                                : (!busy[i] || busy_write[i]));
+      find_free_next[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
+                        && (pend[i] ? (!busy[i] || pend_wait[i])
+                                    : (!busy[i] || busy_write[i]));
     end
   end
   assign pend_top_new = fs ? {pend_top[fs][83:42], pend_side_top} : {pend_side_top, pend_top[fs][41:0]};
@@ -454,7 +473,7 @@ module mce_core_match (
 
   assign new_better = !own_valid || (key_price(own, cmd_price) < key_price(own, own_price));
   assign new_at_best = own_valid && (cmd_price == own_price);
-  assign level_known = new_at_best || (!find_pending && tree_idle[own])
+  assign level_known = new_at_best || (!find_pending && settled[own])
                      || (new_better && (level_count[own] < 9'd255));
   assign level_found = new_at_best || (!new_better && tr_ok[own]);
   assign level_index = new_at_best ? own_level : tr_level[own];
@@ -482,9 +501,9 @@ module mce_core_match (
   logic [7:0]  mine_level;
   logic [63:0] mine_record;
 
-  assign mine_idle = own_bid ? tree_idle[0] : tree_idle[1];
+  assign mine_idle = own_bid ? settled[0] : settled[1];
   assign mine_free = own_bid ? tree_free[0] : tree_free[1];
-  assign mine_written = own_bid ? wb_valid[0] : wb_valid[1];
+  assign mine_written = own_bid ? (wb_valid[0] && !wb_drain[0]) : (wb_valid[1] && !wb_drain[1]);
   assign mine_pend = own_bid ? pend[0] : pend[1];
   assign mine_levels = own_bid ? level_count[0] : level_count[1];
   assign mine_ok = own_bid ? tr_ok[0] : tr_ok[1];
@@ -534,10 +553,10 @@ module mce_core_match (
   // an append only posts a level write, so a posted request of another book
   // on the side does not hold it
   assign rest_go = !del_busy && (alloc_ready || moved)
-                 && ((level_exists && !moved) ? !wb_valid[own] : (tree_free[own] && (level_exists || !pend[own])));
+                 && ((level_exists && !moved) ? (!wb_valid[own] || wb_drain[own]) : (tree_free[own] && (level_exists || !pend[own])));
 
   assign trade_go = rpt_space && !del_busy
-                  && ((head_leaves && (opp_head == opp_tail)) ? tree_free[opp] : !wb_valid[opp]);
+                  && ((head_leaves && (opp_head == opp_tail)) ? tree_free[opp] : (!wb_valid[opp] || wb_drain[opp]));
   assign ack_update = (status < REJ_HALTED) && !deferred && (top_now != snapshot);
 
   assign find_done = !find_pending && tree_idle[own];
@@ -616,11 +635,12 @@ module mce_core_match (
 
   assign early_need = (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY)
                     || ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_NEW) && !next_better && !next_at_best);
-  assign next_find_go = next_find && find_free[next_side] && !early_usable;
+  assign next_find_go = next_find && find_free_next[next_side] && !early_usable;
 
   // search ahead: while a resting order of another book works on its own
   // tree, the queue head's search starts on the other tree. Any later request
-  // on that tree makes the result stale, and the head then searches again.
+  // on that tree other than a level write makes the result stale, and the
+  // head then searches again.
   logic early_go;
   logic early_valid;
   logic early_taken;
@@ -629,22 +649,26 @@ module mce_core_match (
   logic early_held;
   logic early_usable;
   logic early_state;
+  logic early_append;
 
   // a resting order leaves the opposite tree alone, a fill without a
   // search leaves its own tree alone until a remainder rests
   assign early_state = first_crosses ? ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == M_TRADE)
                                   || (state == M_HEAD) || (state == M_ORDER) || (state == M_NEXT)
-                                  || (state == M_DEL_WAIT) || (state == M_SUCC))
+                                  || (state == M_DEL_WAIT))
                                : ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == REST)
                                   || (state == R_TAIL_WR) || (state == R_NEW_WR));
-  assign early_side = first_crosses ? own : opp;
-  assign early_go = early_state && !fin_act && !early_valid && (cmd_op == OP_NEW)
-                  && (!first_crosses || (!find_started && !find_pending))
-                  && cmd_valid && ahead_fresh && early_need && (next_side == early_side) && find_free[early_side]
+  // an append that has its level posts only a level write, which leaves
+  // the search of another book valid, so either tree can take it
+  assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR);
+  assign early_side = early_append ? next_side : first_crosses ? own : opp;
+  assign early_go = (early_state || early_append) && !fin_act && !early_valid
+                  && ((cmd_op == OP_NEW) || early_append)
+                  && (early_append || !first_crosses || (!find_started && !find_pending))
+                  && cmd_valid && ahead_fresh && early_need && (next_side == early_side) && find_free_next[early_side]
                   && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book);
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
-                      && !wb_valid[early_held] && (!pend[early_held] || pend_tail_only[early_held])
-                      && !(early_taken && tq_valid[early_held]);
+                      && !(early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE));
   assign peek_valid = ahead_valid[!next_side];
   assign peek_head = ahead_head[10*!next_side +: 10];
 
@@ -762,21 +786,14 @@ module mce_core_match (
         end
       end
 
+      // the delete answers with the successor and its record
       M_DEL_WAIT: begin
         if (tree_idle[opp]) begin
-          if (!(tr_ok[opp] && (tr_key[opp][20:16] == cmd_book))) begin
-            best_write = 1'b1;
-            best_write_valid = 1'b0;
-          end
-        end
-      end
-
-      M_SUCC: begin
-        if (tree_idle[opp]) begin
           best_write = 1'b1;
-          best_write_price = key_price(opp, succ_key[15:0]);
+          best_write_valid = tr_ok[opp] && (tr_key[opp][20:16] == cmd_book);
+          best_write_price = key_price(opp, tr_key[opp][15:0]);
           best_write_quantity = l_agg(tr_record[opp]);
-          best_write_level = succ_level;
+          best_write_level = tr_level[opp];
           best_write_head = l_head(tr_record[opp]);
           best_write_tail = l_tail(tr_record[opp]);
         end
@@ -886,23 +903,13 @@ module mce_core_match (
 
       U_DEL_WAIT: begin
         if (tree_idle[unlink_side] && unlink_best_valid) begin
-          if (!(tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book))) begin
-            best_side = unlink_side;
-            best_near = found_near;
-            best_write = 1'b1;
-            best_write_valid = 1'b0;
-          end
-        end
-      end
-
-      U_SUCC: begin
-        if (tree_idle[unlink_side]) begin
           best_side = unlink_side;
           best_near = found_near;
           best_write = 1'b1;
-          best_write_price = key_price(unlink_side, succ_key[15:0]);
+          best_write_valid = tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book);
+          best_write_price = key_price(unlink_side, tr_key[unlink_side][15:0]);
           best_write_quantity = l_agg(tr_record[unlink_side]);
-          best_write_level = succ_level;
+          best_write_level = tr_level[unlink_side];
           best_write_head = l_head(tr_record[unlink_side]);
           best_write_tail = l_tail(tr_record[unlink_side]);
         end
@@ -978,7 +985,7 @@ module mce_core_match (
       best_side = fs;
       best_near = fs != cmd_side;
       best_write = pend_delete[fs] || pend_best[fs];
-      best_write_valid = !pend_delete[fs] || pend_stage[fs];
+      best_write_valid = !pend_delete[fs] || pend_succ[fs];
       best_write_price = pend_delete[fs] ? key_price(fs, pend_rsp_key[fs][15:0]) : pend_price[fs];
       best_write_quantity = pend_delete[fs] ? l_agg(64'(pend_rsp_record[fs])) : pend_quantity[fs];
       best_write_level = pend_rsp_level[fs];
@@ -999,9 +1006,19 @@ module mce_core_match (
     tq_level[side] <= level;
   endtask
 
+  // a search goes ahead of a level write that leaves the buffer in the same
+  // cycle, and the write stays buffered
+  task automatic find_issue(input logic side, input logic [20:0] key);
+    tree_issue(side, TREE_FIND, key, 8'd0);
+    if (wb_drain[side]) begin
+      wb_valid[side] <= 1'b1;
+    end
+  endtask
+
   // level writes need no answer, so they wait in a one-entry buffer per side
   task automatic post_write(input logic side, input logic [7:0] level, input logic [63:0] record);
     wb_valid[side] <= 1'b1;
+    wb_book[side] <= cmd_book;
     wb_level[side] <= level;
     wb_record[side] <= record;
   endtask
@@ -1024,8 +1041,7 @@ module mce_core_match (
     find_started <= next_find_go || early_usable;
     early_valid <= 1'b0;
     if (next_find_go) begin
-      tree_issue(next_side, TREE_FIND,
-                 {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(next_side, next_price)}, 8'd0);
+      find_issue(next_side, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(next_side, next_price)});
     end
     cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
     cmd_side <= cmd_data[CMD_SIDE];
@@ -1178,14 +1194,12 @@ module mce_core_match (
         end
         if (tree_rsp_valid[s] && pend_wait[s]) begin
           pend_wait[s] <= 1'b0;
-          pend_rsp_record[s] <= tree_rsp_record[s][45:0];
-          if (!(pend_delete[s] && pend_stage[s])) begin
-            pend_rsp_ok[s] <= tree_rsp_ok[s];
-            pend_rsp_key[s] <= tree_rsp_key[s];
-            pend_rsp_level[s] <= tree_rsp_level[s];
-          end
+          pend_got_record[s] <= tree_rsp_record[s][45:0];
+          pend_got_ok[s] <= tree_rsp_ok[s];
+          pend_got_key[s] <= tree_rsp_key[s];
+          pend_got_level[s] <= tree_rsp_level[s];
         end
-        if (tree_rsp_valid[s]) begin
+        if (tree_rsp_valid[s] && !busy_write[s]) begin
           tr_ok[s] <= tree_rsp_ok[s];
           tr_key[s] <= tree_rsp_key[s];
           tr_level[s] <= tree_rsp_level[s];
@@ -1204,7 +1218,7 @@ module mce_core_match (
       if (early_valid && tq_valid[early_held] && tree_req_ready[early_held]) begin
         early_taken <= 1'b1;
       end
-      if (early_valid && early_taken && tq_valid[early_held]) begin
+      if (early_valid && early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE)) begin
         early_stale <= 1'b1;
       end
       if (early_go) begin
@@ -1212,13 +1226,13 @@ module mce_core_match (
         early_taken <= 1'b0;
         early_stale <= 1'b0;
         early_held <= early_side;
-        tree_issue(early_side, TREE_FIND, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_side, next_price)}, 8'd0);
+        find_issue(early_side, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_side, next_price)});
       end
 
       // the level search waits for the tree to finish older posted requests
       if (find_pending && find_free[own] && (state != ACK)) begin
         find_pending <= 1'b0;
-        tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0);
+        find_issue(own, {cmd_book, key_price(own, cmd_price)});
       end
 
       // completion of the posted request
@@ -1227,12 +1241,6 @@ module mce_core_match (
           if (!pend_delete[i]) begin
             if (fin_act && (fs == 1'(i))) begin
               pend[i] <= 1'b0;
-            end
-          end else if (!pend_stage[i] && pend_best[i] && pend_succ[i]) begin
-            if (tree_idle[i]) begin
-              pend_stage[i] <= 1'b1;
-              pend_wait[i] <= 1'b1;
-              tree_issue(1'(i), TREE_READ, 21'd0, pend_rsp_level[i]);
             end
           end else if (!pend_best[i] || (fin_act && (fs == 1'(i)))) begin
             pend[i] <= 1'b0;
@@ -1276,7 +1284,7 @@ module mce_core_match (
           first_at_best <= new_at_best;
           if (!find_started && ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best))) begin
             if (find_free[own]) begin
-              tree_issue(own, TREE_FIND, {cmd_book, key_price(own, cmd_price)}, 8'd0);
+              find_issue(own, {cmd_book, key_price(own, cmd_price)});
             end else begin
               find_pending <= 1'b1;
             end
@@ -1359,11 +1367,10 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (post_delete) begin
-              tree_issue(opp, TREE_DELETE, 21'd0, opp_level);
+              tree_issue(opp, TREE_DELETE_READ, 21'd0, opp_level);
               pend[opp] <= 1'b1;
               pend_wait[opp] <= 1'b1;
               pend_delete[opp] <= 1'b1;
-              pend_stage[opp] <= 1'b0;
               pend_book[opp] <= cmd_book;
               pend_best[opp] <= 1'b1;
               pend_reserved[opp] <= 1'b0;
@@ -1378,7 +1385,7 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (opp_head == opp_tail) begin
-              tree_issue(opp, TREE_DELETE, 21'd0, opp_level);
+              tree_issue(opp, TREE_DELETE_READ, 21'd0, opp_level);
               state <= M_DEL_WAIT;
             end else begin
               post_write(opp, opp_level,
@@ -1393,19 +1400,6 @@ module mce_core_match (
         end
 
         M_DEL_WAIT: begin
-          if (tree_idle[opp]) begin
-            if (tr_ok[opp] && (tr_key[opp][20:16] == cmd_book)) begin
-              succ_key <= tr_key[opp];
-              succ_level <= tr_level[opp];
-              tree_issue(opp, TREE_READ, 21'd0, tr_level[opp]);
-              state <= M_SUCC;
-            end else begin
-              state <= M_NEXT;
-            end
-          end
-        end
-
-        M_SUCC: begin
           if (tree_idle[opp]) begin
             state <= M_NEXT;
           end
@@ -1513,11 +1507,10 @@ module mce_core_match (
             unlink_head <= is_head;
             unlink_tail <= is_tail;
             if (is_head && is_tail && !moved && !pend[unlink_side]) begin
-              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word));
+              tree_issue(unlink_side, unlink_best_valid ? TREE_DELETE_READ : TREE_DELETE, 21'd0, w_level(found_word));
               pend[unlink_side] <= 1'b1;
               pend_wait[unlink_side] <= 1'b1;
               pend_delete[unlink_side] <= 1'b1;
-              pend_stage[unlink_side] <= 1'b0;
               pend_book[unlink_side] <= cmd_book;
               pend_best[unlink_side] <= unlink_best_valid;
               pend_reserved[unlink_side] <= 1'b0;
@@ -1529,7 +1522,7 @@ module mce_core_match (
               state <= U_END;
             end else if (is_head && is_tail) begin
               old_deleted <= 1'b1;
-              tree_issue(unlink_side, TREE_DELETE, 21'd0, w_level(found_word));
+              tree_issue(unlink_side, unlink_best_valid ? TREE_DELETE_READ : TREE_DELETE, 21'd0, w_level(found_word));
               state <= U_DEL_WAIT;
             end else begin
               post_write(unlink_side, w_level(found_word),
@@ -1558,19 +1551,6 @@ module mce_core_match (
         end
 
         U_DEL_WAIT: begin
-          if (tree_idle[unlink_side]) begin
-            if (unlink_best_valid && tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book)) begin
-              succ_key <= tr_key[unlink_side];
-              succ_level <= tr_level[unlink_side];
-              tree_issue(unlink_side, TREE_READ, 21'd0, tr_level[unlink_side]);
-              state <= U_SUCC;
-            end else begin
-              state <= U_END;
-            end
-          end
-        end
-
-        U_SUCC: begin
           if (tree_idle[unlink_side]) begin
             state <= U_END;
           end

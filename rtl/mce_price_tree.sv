@@ -20,6 +20,7 @@ module mce_price_tree (
   localparam logic [2:0] OP_DELETE = 3'd3;
   localparam logic [2:0] OP_READ = 3'd4;
   localparam logic [2:0] OP_WRITE = 3'd5;
+  localparam logic [2:0] OP_DELETE_READ = 3'd6;
 
   typedef enum logic [4:0] {
     S_IDLE,
@@ -47,7 +48,9 @@ module mce_price_tree (
     S_WRITE_B,
     S_WRITE_P,
     S_FREE_NODE,
-    S_DELETE_UP
+    S_DELETE_UP,
+    S_DELETE_SUCC,
+    S_DELETE_DONE
   } state_t;
 
   state_t state;
@@ -526,6 +529,14 @@ module mce_price_tree (
   assign done_key = successor_next ? read_key[0] : successor_key;
   assign done_level = successor_next ? read_ptr[0] : successor_level;
 
+  // the successor's record is read as the delete ends, or a cycle later
+  // when the last step writes a moved level's leaf field
+  logic succ_read;
+  logic succ_read_now;
+
+  assign succ_read = successor_ok && (op == OP_DELETE_READ);
+  assign succ_read_now = (state != S_DELETE_NODE) || (fix_count == 2'd0);
+
   always_comb begin
     case (state)
       S_DELETE_LEAF: begin
@@ -546,7 +557,7 @@ module mce_price_tree (
   // a delete walk ends at the parent of the leaf
   logic walk_stop;
 
-  assign walk_stop = (op == OP_DELETE) && (depth + 3'd1 == leaf_depth);
+  assign walk_stop = ((op == OP_DELETE) || (op == OP_DELETE_READ)) && (depth + 3'd1 == leaf_depth);
 
   // leaf field rewrite beside the node writes of a rebalance
   logic fix_now;
@@ -600,6 +611,7 @@ module mce_price_tree (
               levels_addr = level_head;
             end
             OP_DELETE,
+            OP_DELETE_READ,
             OP_READ,
             OP_WRITE: begin
               levels_ce = 1'b1;
@@ -842,6 +854,17 @@ module mce_price_tree (
       end
     endcase
 
+    if (delete_done && succ_read && succ_read_now) begin
+      levels_ce = 1'b1;
+      levels_we = 1'b0;
+      levels_addr = done_level;
+    end
+    if (state == S_DELETE_SUCC) begin
+      levels_ce = 1'b1;
+      levels_we = 1'b0;
+      levels_addr = rsp_level;
+    end
+
     // second level moved by a leaf split, read and written in the two cycles after the split writes
     if (moved_step[0]) begin
       levels_ce = 1'b1;
@@ -911,7 +934,8 @@ module mce_price_tree (
                 else if (root_valid)
                   state <= S_WALK;
               end
-              OP_DELETE: begin
+              OP_DELETE,
+              OP_DELETE_READ: begin
                 state <= S_DELETE_RECORD;
               end
               OP_READ: begin
@@ -1285,6 +1309,16 @@ module mce_price_tree (
           state <= S_DELETE_UP;
         end
 
+        S_DELETE_SUCC: begin
+          state <= S_DELETE_DONE;
+        end
+
+        S_DELETE_DONE: begin
+          rsp_record <= levels_rdata;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+
         S_DELETE_UP: begin
           link_pending <= 1'b0;
           a_index <= p_index;
@@ -1324,7 +1358,13 @@ module mce_price_tree (
         rsp_ok <= successor_ok;
         rsp_key <= done_key;
         rsp_level <= done_level;
-        rsp_valid <= 1'b1;
+        if (!succ_read) begin
+          rsp_valid <= 1'b1;
+        end else if (succ_read_now) begin
+          state <= S_DELETE_DONE;
+        end else begin
+          state <= S_DELETE_SUCC;
+        end
       end
     end
   end
