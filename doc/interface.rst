@@ -571,7 +571,10 @@ table holds core *i* / 32 and book *i* mod 32, enabled, for each instrument
      - read
      - 7:0 owning instrument, 8 bids rest, 9 asks rest
 
-Counters wrap at 2^32. Every other address reads 0 and ignores writes.
+Counters wrap at 2^32. Every other address reads 0 and ignores writes. The
+level counts of register 0x01 follow the tree work of a command, which can end
+up to 64 cycles after its acknowledge, so a read that must see them settled
+is made at least 64 cycles after the last acknowledge.
 
 Resets
 ------
