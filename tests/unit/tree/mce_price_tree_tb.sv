@@ -5,6 +5,7 @@ module mce_price_tree_tb;
   localparam logic [2:0] OP_DELETE = 3'd3;
   localparam logic [2:0] OP_READ = 3'd4;
   localparam logic [2:0] OP_WRITE = 3'd5;
+  localparam logic [2:0] OP_DELETE_READ = 3'd6;
   localparam int OP_TIMEOUT = 400;
 
   logic        clk;
@@ -83,6 +84,13 @@ module mce_price_tree_tb;
   int fast_root = 0;
   int walk_deletes = 0;
   int walk_next = 0;
+  int read_fast = 0;
+  int read_walk = 0;
+  int read_none = 0;
+  int read_next = 0;
+  int read_moved = 0;
+  int read_wait = 0;
+  int read_kinds [5] = '{default: 0};
 
   logic [63:0] rng_state;
 
@@ -429,20 +437,139 @@ module mce_price_tree_tb;
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
   endtask
 
+  // delete shape from the SRAMs, with the spec cycle count
+  int dc_kind;
+  int dc_cycles;
+  int dc_extra;
+  int dc_freed;
+  bit dc_succ;
+  bit dc_moved;
+  bit dc_parent_end;
+  bit dc_collapse;
+
+  function automatic int node_count(int index);
+    return int'(keys_word(index)[86:84]);
+  endfunction
+
+  function automatic int node_child(int index, int slot);
+    return int'(links_word(index)[8*slot +: 8]);
+  endfunction
+
+  // kind: 0 no walk, 1 borrow from the left, 2 borrow from the right, 3 merge into the left, 4 merge from the right
+  function automatic void delete_shape(int level);
+    int key;
+    int next_key;
+    int path [$];
+    int slots [$];
+    int node;
+    int depth;
+    int count;
+    int pos;
+    int sibling;
+    logic [127:0] kw;
+    key = model_key[level];
+    next_key = key;
+    dc_succ = model_level.next(next_key);
+    leaf_info(level);
+    dc_cycles = 4;
+    dc_extra = int'(dc_succ);
+    dc_freed = 0;
+    dc_moved = 1'b0;
+    dc_parent_end = 1'b0;
+    dc_collapse = 1'b0;
+    if (info_root || info_count >= 3) begin
+      dc_kind = 0;
+      dc_freed = int'(info_root && info_count == 1);
+      return;
+    end
+    node = int'(dut.root);
+    kw = keys_word(node);
+    while (!kw[87] && path.size() < 8) begin
+      pos = 0;
+      for (int i = 1; i < int'(kw[86:84]); i++)
+        if (key >= int'(kw[21*i +: 21]))
+          pos = i;
+      path.push_back(node);
+      slots.push_back(pos);
+      node = node_child(node, pos);
+      kw = keys_word(node);
+    end
+    path.push_back(node);
+    if (node != int'(levels_word(level)[53:46]))
+      fail($sformatf("walk to %h ends at node %0d, leaf field %0d", key, node, levels_word(level)[53:46]));
+    depth = path.size() - 2;
+    pos = slots[depth];
+    sibling = node_child(path[depth], (pos != 0) ? pos - 1 : 1);
+    if (node_count(sibling) >= 3) begin
+      dc_kind = (pos != 0) ? 1 : 2;
+      dc_cycles = path.size() + 8;
+      dc_moved = dc_kind == 2 && info_slot == 1;
+      return;
+    end
+    dc_kind = (pos != 0) ? 3 : 4;
+    dc_cycles = path.size() + 9;
+    dc_freed = 1;
+    dc_moved = (dc_kind == 3) ? (info_slot == 0) : (info_slot == 1);
+    count = node_count(path[depth]) - 1;
+    dc_parent_end = depth == 0 || count >= 2;
+    if (dc_kind == 4 && dc_parent_end && dc_succ)
+      dc_extra = 2;
+    while (depth != 0 && count < 2) begin
+      pos = slots[depth - 1];
+      sibling = node_child(path[depth - 1], (pos != 0) ? pos - 1 : 1);
+      if (node_count(sibling) >= 3) begin
+        dc_cycles += 6;
+        return;
+      end
+      dc_cycles += 7;
+      dc_freed++;
+      depth--;
+      count = node_count(path[depth]) - 1;
+    end
+    dc_collapse = depth == 0 && count == 1;
+    dc_freed += int'(dc_collapse);
+  endfunction
+
   task automatic tree_delete(int level);
+    tree_delete_op(level, 1'b0);
+  endtask
+
+  task automatic tree_delete_read(int level);
+    tree_delete_op(level, 1'b1);
+  endtask
+
+  task automatic tree_delete_op(int level, bit read);
     int height;
     int nodes;
     int key;
     int successor;
     bit fast;
     bit last_slot;
+    int expect_cycles;
     height = tree_height;
     nodes = tree_nodes;
     key = model_key[level];
+    delete_shape(level);
+    expect_cycles = dc_cycles + (read ? dc_extra : 0);
     leaf_info(level);
     fast = info_root || info_count >= 3;
     last_slot = info_slot == info_count - 1;
-    request(OP_DELETE, 21'd0, 8'(level), 64'd0);
+    request(read ? OP_DELETE_READ : OP_DELETE, 21'd0, 8'(level), 64'd0);
+    if (read) begin
+      read_kinds[dc_kind]++;
+      if (fast)
+        read_fast++;
+      else
+        read_walk++;
+      if (!dc_succ)
+        read_none++;
+      if (dc_succ && last_slot)
+        read_next++;
+      if (dc_succ && dc_moved)
+        read_moved++;
+      if (dc_succ && dc_extra == 2)
+        read_wait++;
+    end
     if (fast) begin
       fast_deletes++;
       if (last_slot && info_next)
@@ -451,15 +578,19 @@ module mce_price_tree_tb;
         fast_last++;
       if (info_root)
         fast_root++;
-      if (got_cycles != 4)
-        fail($sformatf("delete %h from a leaf of %0d keys (root %0d) took %0d cycles", key, info_count, info_root, got_cycles));
+      if (got_cycles != expect_cycles)
+        fail($sformatf("delete %h (op %0d) from a leaf of %0d keys (root %0d) took %0d cycles, not %0d", key, read ? 6 : 3, info_count, info_root, got_cycles, expect_cycles));
     end else begin
       walk_deletes++;
       if (last_slot && info_next)
         walk_next++;
       if (got_cycles < height + 8)
         fail($sformatf("delete %h with a rebalance took %0d cycles at height %0d", key, got_cycles, height));
+      else if (got_cycles != expect_cycles)
+        fail($sformatf("delete %h (op %0d, kind %0d, successor %0d) took %0d cycles at height %0d, not %0d", key, read ? 6 : 3, dc_kind, dc_succ, got_cycles, height, expect_cycles));
     end
+    if ($isunknown(got_ok) || (dc_succ && $isunknown({got_key, got_level})))
+      fail($sformatf("delete %h (op %0d) response %b %h %h unknown", key, read ? 6 : 3, got_ok, got_key, got_level));
     successor = key;
     if (model_level.next(successor)) begin
       if (!got_ok || int'(got_key) != successor || int'(got_level) != model_level[successor])
@@ -471,7 +602,42 @@ module mce_price_tree_tb;
     model_key.delete(level);
     model_record.delete(level);
     maybe_check();
-    note_cycles(fast ? 7 : 3, height, nodes - tree_nodes, got_cycles);
+    if (nodes - tree_nodes != dc_freed)
+      fail($sformatf("delete %h (kind %0d) freed %0d nodes, not %0d", key, dc_kind, nodes - tree_nodes, dc_freed));
+    if (read && dc_succ)
+      check_successor_record(key, successor);
+    note_cycles(read ? (fast ? 9 : 8) : (fast ? 7 : 3), height, nodes - tree_nodes, got_cycles);
+  endtask
+
+  function automatic void check_successor_record(int key, int successor);
+    int level;
+    int leaf;
+    bit held;
+    logic [127:0] kw;
+    logic [63:0] lw;
+    level = model_level[successor];
+    leaf = int'(got_record[53:46]);
+    kw = keys_word(leaf);
+    lw = links_word(leaf);
+    held = 1'b0;
+    for (int i = 0; i < int'(kw[86:84]); i++)
+      if (int'(lw[8*i +: 8]) == level && int'(kw[21*i +: 21]) == successor)
+        held = 1'b1;
+    if ($isunknown(got_record) || got_record != levels_word(level))
+      fail($sformatf("delete read %h successor record %h, stored %h", key, got_record, levels_word(level)));
+    else if (got_record[45:0] != model_record[level] || got_record[63:54] != 10'd0)
+      fail($sformatf("delete read %h successor record %h, model %h", key, got_record, model_record[level]));
+    else if (!kw[87] || !held)
+      fail($sformatf("delete read %h successor leaf field %0d does not hold level %0d", key, leaf, level));
+  endfunction
+
+  task automatic random_delete();
+    int level;
+    level = live_level(pick(model_level.size()));
+    if (pick(2) == 0)
+      tree_delete(level);
+    else
+      tree_delete_read(level);
   endtask
 
   task automatic tree_read(int level);
@@ -536,14 +702,14 @@ module mce_price_tree_tb;
     return -1;
   endfunction
 
-  task automatic delete_all_ordered(bit descending);
+  task automatic delete_all_ordered(bit descending, bit read = 1'b0);
     int key;
     while (model_level.size() != 0) begin
       if (descending)
         void'(model_level.last(key));
       else
         void'(model_level.first(key));
-      tree_delete(model_level[key]);
+      tree_delete_op(model_level[key], read);
     end
   endtask
 
@@ -611,10 +777,10 @@ module mce_price_tree_tb;
             tree_find(key);
           tree_insert(key);
         end else
-          tree_delete(live_level(pick(model_level.size())));
+          random_delete();
       end else if (choice < 58) begin
         if (model_level.size() != 0)
-          tree_delete(live_level(pick(model_level.size())));
+          random_delete();
       end else if (choice < 80) begin
         if (model_level.size() != 0 && pick(3) != 0) begin
           key = model_key[live_level(pick(model_level.size()))];
@@ -714,6 +880,169 @@ module mce_price_tree_tb;
     directed_delete("last key of the last leaf, 2 keys", largest_level(), 1'b0);
     if (got_ok)
       fail("delete of the largest key gave a successor");
+  endtask
+
+  // a level whose delete has the given shape, -1 for any
+  function automatic int find_shape(int kind, int last, int succ, int moved, int parent_end, int collapse);
+    foreach (model_key[l]) begin
+      delete_shape(l);
+      if (((kind < 0) ? (dc_kind != 0) : (dc_kind == kind))
+          && (last < 0 || int'(info_slot == info_count - 1) == last) && (succ < 0 || int'(dc_succ) == succ)
+          && (moved < 0 || int'(dc_moved) == moved) && (parent_end < 0 || int'(dc_parent_end) == parent_end)
+          && (collapse < 0 || int'(dc_collapse) == collapse) && !info_root)
+        return l;
+    end
+    return -1;
+  endfunction
+
+  // a DELETE_READ of the given shape, the tree reshaped until it has one
+  task automatic read_case(string name, int kind, int last, int succ, int moved, int parent_end, int collapse);
+    int level;
+    int tries;
+    int expect_cycles;
+    level = find_shape(kind, last, succ, moved, parent_end, collapse);
+    tries = 0;
+    while (level < 0 && tries < 400) begin
+      if (model_level.size() < 24 || (model_level.size() < 160 && pick(2) == 0))
+        tree_insert(fresh_key(64));
+      else
+        tree_delete(live_level(pick(model_level.size())));
+      level = find_shape(kind, last, succ, moved, parent_end, collapse);
+      tries++;
+    end
+    if (level < 0) begin
+      fail($sformatf("no level in the tree for the delete read case %s", name));
+      return;
+    end
+    delete_shape(level);
+    expect_cycles = dc_cycles + dc_extra;
+    tree_delete_read(level);
+    $display("directed read: %s, successor %0d, %0d cycles (spec %0d), %0d reshaping requests", name, got_ok, got_cycles, expect_cycles, tries);
+  endtask
+
+  // the same delete as DELETE and as DELETE_READ on rebuilt trees
+  int pair_keys [$];
+
+  task automatic build_pair_tree(int variant);
+    reset_unit();
+    for (int i = 0; i < 60; i++)
+      tree_insert(make_key(9, (i * 37 + variant * 101) % 4096));
+    pair_keys.delete();
+    foreach (model_level[k])
+      pair_keys.push_back(k);
+    foreach (pair_keys[i])
+      if ((i % 3) == variant % 3)
+        tree_delete(model_level[pair_keys[i]]);
+  endtask
+
+  task automatic pair_case(string name, int kind, int last, int succ, int parent_end);
+    int level;
+    int key;
+    int variant;
+    logic ok;
+    logic [20:0] rkey;
+    logic [7:0] rlevel;
+    int cycles;
+    level = -1;
+    variant = 0;
+    while (level < 0 && variant < 24) begin
+      build_pair_tree(variant);
+      level = find_shape(kind, last, succ, -1, parent_end, -1);
+      variant++;
+    end
+    if (level < 0) begin
+      fail($sformatf("no pair tree for the case %s", name));
+      return;
+    end
+    key = model_key[level];
+    tree_delete(level);
+    ok = got_ok;
+    rkey = got_key;
+    rlevel = got_level;
+    cycles = got_cycles;
+    build_pair_tree(variant - 1);
+    if (!model_level.exists(key) || model_level[key] != level) begin
+      fail($sformatf("pair case %s: rebuilt tree differs", name));
+      return;
+    end
+    delete_shape(level);
+    tree_delete_read(level);
+    if (got_ok != ok || got_key != rkey || got_level != rlevel)
+      fail($sformatf("pair case %s: delete read gave %0d %h %0d, delete %0d %h %0d", name, got_ok, got_key, got_level, ok, rkey, rlevel));
+    if (got_cycles != cycles + dc_extra)
+      fail($sformatf("pair case %s: delete read took %0d cycles, delete %0d", name, got_cycles, cycles));
+    $display("directed pair: %s, delete %0d cycles, delete read %0d cycles", name, cycles, got_cycles);
+  endtask
+
+  task automatic delete_read_cases();
+    int keys [5];
+    // root leaf
+    reset_unit();
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = make_key(4, 700 + i);
+      tree_insert(keys[i]);
+    end
+    tree_delete_read(model_level[keys[1]]);
+    if (!got_ok || int'(got_key) != keys[2] || got_cycles != 5)
+      fail("root leaf delete read: successor in the leaf");
+    tree_delete_read(model_level[keys[2]]);
+    if (got_ok || got_cycles != 4)
+      fail("root leaf delete read: last key");
+    tree_delete_read(model_level[keys[0]]);
+    if (got_ok || got_cycles != 4 || dut.root_valid)
+      fail("root leaf delete read: only key");
+    $display("directed read: root leaf, successor in the leaf, last key, only key");
+
+    // root collapse after a merge from the right
+    for (int v = 0; v < 2; v++) begin
+      for (int i = 0; i < 5; i++) begin
+        keys[i] = make_key(4, 800 + i);
+        tree_insert(keys[i]);
+      end
+      tree_delete_read(model_level[keys[2]]);
+      read_case(v == 0 ? "root collapse, first slot" : "root collapse, last slot, successor moved", 4, v, 1, v, 1, 1);
+      if (tree_height != 1)
+        fail($sformatf("root collapse left height %0d", tree_height));
+      delete_all_ordered(1'b0, 1'b1);
+    end
+
+    // taller tree
+    for (int i = 0; i < 120; i++)
+      tree_insert(fresh_key(64));
+    read_case("no walk, inner slot", 0, 0, 1, 0, -1, -1);
+    read_case("no walk, last slot, successor in the next leaf", 0, 1, 1, 0, -1, -1);
+    read_case("no walk, last key of the tree", 0, 1, 0, 0, -1, -1);
+    read_case("borrow from the left", 1, -1, 1, -1, -1, -1);
+    read_case("borrow from the right, first slot", 2, 0, 1, 0, -1, -1);
+    read_case("borrow from the right, last slot, successor moved", 2, 1, 1, 1, -1, -1);
+    read_case("merge into the left, first slot, successor moved", 3, 0, 1, 1, -1, -1);
+    read_case("merge into the left, last slot, successor in the next leaf", 3, 1, 1, 0, -1, -1);
+    read_case("merge from the right, first slot, ends at the parent", 4, 0, 1, 0, 1, -1);
+    read_case("merge from the right, last slot, successor moved, ends at the parent", 4, 1, 1, 1, 1, -1);
+    read_case("merge from the right, parent rebalanced", 4, -1, 1, -1, 0, -1);
+    read_case("merge into the left, parent rebalanced", 3, -1, 1, -1, 0, -1);
+    read_case("walk, last key of the tree", -1, 1, 0, 0, -1, -1);
+    check_tree();
+    find_all();
+    read_all();
+
+    // pairs
+    pair_case("no walk, successor in the next leaf", 0, 1, 1, -1);
+    pair_case("borrow from the left", 1, -1, 1, -1);
+    pair_case("borrow from the right", 2, -1, 1, -1);
+    pair_case("merge into the left", 3, -1, 1, -1);
+    pair_case("merge from the right, ends at the parent", 4, -1, 1, 1);
+    pair_case("merge from the right, parent rebalanced", 4, -1, 1, 0);
+    pair_case("walk without a successor", -1, 1, 0, -1);
+
+    // full sweeps, ascending then descending
+    reset_unit();
+    fill_to_full(4096);
+    delete_all_ordered(1'b0, 1'b1);
+    for (int i = 0; i < 256; i++)
+      tree_insert(make_key(i % 32, 3 * i));
+    delete_all_ordered(1'b1, 1'b1);
+    $display("directed read: %0d delete reads, %0d waits for a leaf field write", op_counts[6], read_wait);
   endtask
 
   int seed;
@@ -885,6 +1214,8 @@ module mce_price_tree_tb;
     check_tree();
     find_all();
 
+    delete_read_cases();
+
     // cycle table
     $display("cycles from the request cycle to the response cycle");
     $display("  op     height  nodes  count  min  max");
@@ -899,12 +1230,15 @@ module mce_price_tree_tb;
         4: name = "READ  ";
         5: name = "WRITE ";
         6: name = "INS+F ";
-        default: name = "DEL-F ";
+        7: name = "DEL-F ";
+        8: name = "DREAD ";
+        default: name = "DRD-F ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
-    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk");
+    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk, DREAD = DELETE_READ, DRD-F = DELETE_READ without a walk");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
+    $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
 
     if (accepted != responses)
@@ -913,7 +1247,7 @@ module mce_price_tree_tb;
       $display("FAIL: mce_price_tree_tb seed %0d, %0d errors", seed, errors);
       $fatal(1, "mismatch");
     end
-    $display("requests: %0d FIND, %0d INSERT, %0d DELETE, %0d READ_LEVEL, %0d WRITE_LEVEL", op_counts[1], op_counts[2], op_counts[3], op_counts[4], op_counts[5]);
+    $display("requests: %0d FIND, %0d INSERT, %0d DELETE, %0d READ_LEVEL, %0d WRITE_LEVEL, %0d DELETE_READ", op_counts[1], op_counts[2], op_counts[3], op_counts[4], op_counts[5], op_counts[6]);
     $display("PASS: mce_price_tree_tb seed %0d, %0d operations", seed, op_total);
     $finish;
   end
