@@ -7,6 +7,7 @@ ROUTER ?= laypnr
 VIEWER ?= openroad
 SIGNOFF ?= signoff
 PYTHON ?= python3
+KLAYOUT ?= klayout
 
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTHESIS) $(SYNTH_SCRIPT)
@@ -60,3 +61,6 @@ SCAN_FLOP := SDFHx1_ASAP7_75t_L
 
 TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+
+# extraction rules of the kit, read in place
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
