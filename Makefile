@@ -26,7 +26,6 @@ endef
 all: synth place abstract pictures
 
 -include flow/cluster/cluster.mk
--include flow/core/route.mk
 include tests/checks.mk
 
 all: check-floorplan
@@ -114,19 +113,13 @@ $(CORE)/pins.tcl $(CORE)/pins.json: $(CORE)/floorplan.json $(CORE_FLOW)/pins.py
 floorplan: $(CORE)/1_5_scan.odb
 place: $(CORE)/2_4_repair.odb
 
-# abstract views of the placed core for the top, one session a corner, from an SDC without drivers
+# abstract views of the routed core for the top (flow/core/route.mk), one session a corner, from an SDC without drivers
 CORNERS := slow fast typical
 abstract: $(CORE)/abstract/mce_core.lef $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib)
 
 $(CORE)/abstract/views.sdc: $(SDC_CORE_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
-
-$(CORE)/abstract/mce_core.lef: $(CORE)/2_4_repair.odb $(CORE_FLOW)/abstract.tcl $(CORE)/abstract/views.sdc
-	VIEW_CORNER=lef VIEW_SDC=$(CORE)/abstract/views.sdc $(ROUTER_RUN) $(CORE_FLOW)/abstract.tcl > $(CORE)/logs/abstract_lef.log 2>&1
-
-$(CORE)/abstract/mce_core_%.lib: $(CORE)/2_4_repair.odb $(CORE_FLOW)/abstract.tcl $(CORE)/abstract/views.sdc
-	VIEW_CORNER=$* VIEW_SDC=$(CORE)/abstract/views.sdc $(ROUTER_RUN) $(CORE_FLOW)/abstract.tcl > $(CORE)/logs/abstract_$*.log 2>&1
 
 # pictures, drawn from the DEF by the open tool
 pictures: $(CORE)/pictures/floorplan.png $(CORE)/pictures/place.png
@@ -196,3 +189,29 @@ vt-mix-bad:
 	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_bad/netlist.v; then \
 	  echo "vt-mix-bad: the bad netlist passed"; exit 1; \
 	else echo "vt-mix-bad: failure detected, as it must be"; fi
+
+# the whole sign-off of both levels from a clean checkout, and the project's own checks; outside CI
+.PHONY: signoff signoff-core signoff-cluster own-checks
+signoff:
+	@status=0; \
+	$(MAKE) all || status=1; \
+	$(MAKE) signoff-core || status=1; \
+	$(MAKE) signoff-cluster || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+signoff-core:
+	$(SIGNOFF) run signoff/mce_core.toml -j 8 --out $(BUILD)/signoff/mce_core
+
+signoff-cluster:
+	$(SIGNOFF) run signoff/mce_cluster.toml -j 8 --out $(BUILD)/signoff/mce_cluster
+
+own-checks:
+	@status=0; \
+	for target in checks vt-mix check-floorplan unit-tree; do \
+	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# stages after placement, which use core_stage above
+-include flow/core/route.mk

@@ -9,6 +9,7 @@ def = "build/mce_cluster/2_place.def"
 [[macro]]
 name = "mce_core"
 lef = "build/mce_core/abstract/mce_core.lef"
+gds = "build/mce_core/final.gds"
 lib = { slow = "build/mce_core/abstract/mce_core_slow.lib", typical = "build/mce_core/abstract/mce_core_typical.lib", fast = "build/mce_core/abstract/mce_core_fast.lib" }
 
 [[macro]]

@@ -3,7 +3,8 @@ design = "designs/mce_core.json"
 
 [files]
 synth = "build/mce_core/synth.v"
-def = "build/mce_core/2_place.def"
+def = "build/mce_core/final.def"
+gds = "build/mce_core/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,8 +1,19 @@
 source [file join [file dirname [info script]] route_common.tcl]
 
-read_routed_stage 4_2_detail_route
+read_routed_stage 4_3_route_repair
 
+# the router can leave a ring of wire on a net, which the finish opens
 hook finish
+set rings [finish_route]
+puts "markers left after the finish: $rings"
+
+# each threshold voltage has its own implant, so every flavour has its fillers
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach master {FILLER FILLERxp5 DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
@@ -14,5 +25,5 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_corners 5_1_finish none

@@ -1,5 +1,10 @@
 # core stages after placement: clock tree, routing, final layout and the views handed to the top
 
+# the stages are made by the Makefile's core_stage, so this file must be included after its definition
+ifndef core_stage
+$(warning flow/core/route.mk is included ahead of core_stage: the stages after placement are left out)
+else
+
 .PHONY: cts global-route route final gds spef
 
 KLAYOUT ?= klayout
@@ -12,11 +17,12 @@ $(eval $(call core_stage,3_1_cts,2_4_repair.odb,$(ROUTE_COMMON)))
 $(eval $(call core_stage,3_2_cts_repair,3_1_cts.odb,$(ROUTE_COMMON)))
 $(eval $(call core_stage,4_1_global_route,3_2_cts_repair.odb,$(ROUTE_COMMON)))
 $(eval $(call core_stage,4_2_detail_route,4_1_global_route.odb,$(ROUTE_COMMON)))
-$(eval $(call core_stage,5_1_finish,4_2_detail_route.odb,$(ROUTE_COMMON)))
+$(eval $(call core_stage,4_3_route_repair,4_2_detail_route.odb,$(ROUTE_COMMON)))
+$(eval $(call core_stage,5_1_finish,4_3_route_repair.odb,$(ROUTE_COMMON)))
 
 cts: $(CORE)/3_2_cts_repair.odb
 global-route: $(CORE)/4_1_global_route.odb
-route: $(CORE)/4_2_detail_route.odb
+route: $(CORE)/4_3_route_repair.odb
 final: $(CORE)/5_1_finish.odb
 
 # written by the finish stage beside its database
@@ -56,3 +62,5 @@ $(CORE)/pictures/route.png: $(CORE)/final.def flow/picture.tcl
 	PICTURE_DEF=$(CORE)/final.def PICTURE=$@ $(VIEWER_RUN) flow/picture.tcl > $(CORE)/logs/picture_route.log 2>&1
 
 all: final gds spef
+
+endif

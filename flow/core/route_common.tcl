@@ -12,10 +12,6 @@ set clock_sink_slew 45
 set repair_corners {slow fast}
 set hold_margin 10
 
-# routing
-set min_layer M1
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
-
 proc read_corners {corners} {
   define_corners {*}$corners
   foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(SRAM_LEFS)] {

@@ -20,5 +20,23 @@ if {$corner eq "lef"} {
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $build/final_$corner.spef
+
+  # the timer takes the extraction only from the file, so the model is timed on exactly what the top gets
+  read_spef $build/final_$corner.spef
   write_timing_model -library_name mce_core_$corner $build/abstract/mce_core_$corner.lib
+
+  # clock slew at the register and SRAM clock pins, which sign-off bounds at the typical corner
+  set worst 0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  set fh [open $build/reports/clock_slew_$corner.txt w]
+  puts $fh "worst clock pin slew [format %.1f $worst] ps at $worst_pin"
+  close $fh
+  report_clock_skew -digits 1 > $build/reports/final_$corner.skew.rpt
 }
