@@ -117,8 +117,19 @@ review.
        opcode answered with status 9 by the cluster, a cancel passed to the
        core), book information, all cluster and core registers after a drain,
        and writes to read-only and unused addresses, which must change
-       nothing.
-     -
+       nothing. Every table entry is then written with its own value in
+       ascending order and all 256 are read back, so that a write that also
+       reaches another entry is seen. In every core, eight IDs with equal
+       buckets fill their candidates and a ninth is rejected with 11. Before
+       that, a second order joins the best bid and the best ask of every
+       book and both are swept, and in two books of every core middle
+       orders are cancelled (one with the other side named) before appends
+       and a sweep. Last,
+       every core is filled to 1,024 resting orders on 256 levels a side,
+       interleaved over the cores, and gets status 12, status 4 with reason
+       12, a cancel that empties a level followed at once by a new best bid
+       that needs that level, and status 13 on both sides.
+     - R15
    * - ``+test=random``, ``+test=random +seed=2``
      - 1,500 random commands on 24 instruments, 3 of them disabled, with 70%
        valid, 80% ready on each lane and credit delays of 1 to 6 cycles
@@ -133,31 +144,39 @@ review.
        update is attributed through the rewritten table.
      - R3, R18
    * - ``+test=lanes``, ``+test=lanes +seed=2``
-     - 500 of the 1,628 commands are orders that cross up to several
-       levels (1,102 executions in all). Ready is 35% on lane 0 and 60% on
-       lane 1, each held for runs of 1 to 8 cycles, so one lane often stalls
-       while the other takes.
+     - a burst of 40 orders for a disabled instrument (status 9 from the
+       cluster) against the slow lanes, then 500 of the 1,628 core commands
+       are orders that cross up to several levels. Ready is 35% on lane 0 and
+       60% on lane 1, each held for runs of 1 to 8 cycles, so one lane often
+       stalls while the other takes.
      - R4
    * - ``+test=publisher``
      - the publisher withholds credits for 600 cycles from the start and
        for 300 cycles in mid-traffic, and must then hold exactly 8 updates.
        Credits come back after 1 to 20 cycles otherwise. One credit beyond 8
        sets error bit 0, which is read, cleared and read again. A third hold
-       then shows that the extra credit was not counted.
+       then shows that the extra credit was not counted. Then three pulses
+       are given back to back while the cluster holds 8 credits, the error
+       bit is read, and twelve orders that each change a best bid are sent
+       with credits withheld. Exactly 8 updates may come out.
      - R16
    * - ``+test=reset``
      - ``rst_n`` low for 3 cycles after 350 orders, with slow credits so
        that the publisher holds updates, then an order and a read of a
        rewritten table entry from the first cycle after the reset. A credit
        hold then shows that the restarted cluster holds exactly 8 publisher
-       credits. A second reset of 24 cycles follows after 250 more orders.
-       Nothing from before a reset may arrive after the reset windows
-       given above.
+       credits. One order in each book of core 0 before the first reset, and
+       book information reads after it (all 32 books of core 0, one book of
+       every other core), check that the reset clears the book owners. A
+       second reset of 24 cycles follows after 250 more orders. Nothing from
+       before a reset may arrive after the reset windows given above.
      - R6, R7, R16, R17
    * - ``+test=reset_access``
      - a read of a rewritten table entry started while ``rst_n`` has been
        low for about 40 cycles. It must not complete while ``rst_n`` is low
-       and must return the entry's reset value.
+       and must return the entry's reset value. A second reset does the same
+       with a read of core 3's halt mask, which waits for the cores to leave
+       their reset.
      - R6
    * - ``+test=mgmt_reset``
      - ``mgmt_rst_n`` low for 3 and then 40 ``mgmt_clk`` cycles in
@@ -173,7 +192,8 @@ review.
        high and credits return in the next cycle. Prints
        ``FIGURE cluster_orders_per_cycle`` and
        ``FIGURE cluster_reports_per_cycle`` over 2,000 cycles after 400
-       cycles of warm-up.
+       cycles of warm-up, and fails below 2,000 orders or 4,000 reports in
+       that window.
      - R5
    * - ``+test=workload_random``
      - as the workload, with each buy for a random instrument. Prints
@@ -187,11 +207,13 @@ testbench.
 Results
 -------
 
-All twelve runs pass in Verilator (``--binary --timing``) and in the
-four-state simulator, on the RTL as it stood when this page was written. Both
-simulators gave the same verdict and the same figures for every run. The
-twelve Verilator runs take about 11 seconds together, process
-start included.
+All twelve runs pass in Verilator (``--binary --timing``) and in the four-
+state simulator. The runs below were made on 2026-12-22 at 03:16 UTC, on the
+RTL as committed at 03:04. Both simulators gave the same verdict and the same
+figures for every run. Sign-off measured 22.7 s for the twelve Verilator runs
+together, most of it in the directed run (about 106,000 cycles, of which the
+table sweep takes about 60,000). At 03:36 every run passed again in both
+simulators, with the same figures, on the RTL as committed at 03:26.
 
 .. list-table::
    :header-rows: 1
@@ -204,70 +226,70 @@ start included.
      - Verilator
      - four-state
    * - ``test=directed``
-     - 15,820
-     - 192
-     - 216
-     - 80
+     - 105,914
+     - 10,712
+     - 12,184
+     - 3,032
      - pass
      - pass
    * - ``test=random``
-     - 9,286
+     - 9,216
      - 1,500
      - 1,913
      - 808
      - pass
      - pass
    * - ``test=random,seed=2``
-     - 9,263
+     - 9,192
      - 1,500
      - 1,913
      - 808
      - pass
      - pass
    * - ``test=remap``
-     - 15,326
+     - 15,162
      - 619
      - 792
      - 415
      - pass
      - pass
    * - ``test=lanes``
-     - 10,520
-     - 1,628
-     - 2,730
-     - 1,003
+     - 10,614
+     - 1,668
+     - 2,789
+     - 1,012
      - pass
      - pass
    * - ``test=lanes,seed=2``
-     - 10,638
-     - 1,628
-     - 2,730
-     - 1,003
+     - 10,614
+     - 1,668
+     - 2,789
+     - 1,012
      - pass
      - pass
    * - ``test=publisher``
-     - 9,145
-     - 950
-     - 1,257
-     - 563
+     - 9,803
+     - 962
+     - 1,270
+     - 575
      - pass
      - pass
    * - ``test=reset``
-     - 9,333
-     - 1,083
-     - 1,199
-     - 627
+     - 18,746
+     - 1,112
+     - 1,226
+     - 626
      - pass
      - pass
    * - ``test=reset_access``
-     - 7,735
-     - 600
-     - 723
-     - 401
+     - 8,887
+     - 800
+     - 979
+     - 553
      - pass
      - pass
    * - ``test=mgmt_reset``
-     - 8,229
+     - 8,158
      - 900
      - 1,135
      - 524
@@ -288,10 +310,11 @@ start included.
      - pass
      - pass
 
-The counts cover the whole run, transfers before a reset included. Every run
-also passed in Verilator with seeds 3 to 7, and the reset, publisher and
+The counts cover the whole run, transfers before a reset included. On the
+RTL of 02:56, before the best appends and the workload judgement were added,
+every run also passed in Verilator with seeds 3 to 7, and the reset, publisher and
 management reset runs passed with ready down to 5% on both lanes and credit
-delays of up to 60 cycles.
+delays of up to 60 cycles (with a cycle limit of 400,000).
 
 .. list-table:: Throughput figures
    :header-rows: 1
@@ -310,11 +333,11 @@ delays of up to 60 cycles.
      - 2.0
    * - ``cluster_random_orders_per_cycle``
      - 0.398
-     - 0.996
+     - 0.987
      -
    * - ``cluster_random_reports_per_cycle``
      - 0.776
-     - 1.980
+     - 1.967
      -
 
 The bench offers at most one order a cycle, so 1.0 and 2.0 are the highest
@@ -344,10 +367,133 @@ every transfer after ``rst_n`` rose as traffic of the restarted cluster and
 failed on them. It now allows the windows described under Checks, because
 Interface doesn't say when the outputs stop after ``rst_n`` falls.
 
-All runs together reach 97.0% of the points of Verilator's line coverage
-(lines and branch arms) of the RTL, merged over all instances of a module.
-Every top module reaches at least 95%. This is Verilator's count, not that of
-the sign-off coverage check.
+Mutants and coverage
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's coverage and mutant checks were run four times: on the committed
+RTL and bench as they were at 02:06, on the working tree at 02:33 with the
+new cases but without the level chains, on the working tree at 02:51 (with
+changes to the top modules in progress) with the level chains, and at 03:16
+on the RTL committed at 03:04 with the cases and bench described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - mutants, all
+     - mutants, control
+     - lines
+     - branches
+   * - committed RTL, bench as found
+     - 21 of 30 (fails the bar of 85%)
+     - 14 of 20
+     - 97.7%
+     - 96.0%
+   * - working tree, new cases
+     - 27 of 30
+     - 15 of 20
+     - 98.7%
+     - 97.4%
+   * - working tree at 02:51, level chains
+     - 25 of 30 (fails)
+     - 16 of 20
+     - 98.2%
+     - 96.8%
+   * - committed RTL, final cases
+     - 27 of 30
+     - 14 of 20
+     - 98.2%
+     - 96.8%
+
+The bars are 85% and 70% of the mutants and 90% of lines and branches. The
+third run failed the first bar because the changes to the top modules moved
+the draw, and the best appends and the workload judgement were added for its
+new survivors. The last run passes both bars, the control mutants at exactly
+70%. The RTL was changing during these runs, so each draw holds mutants that
+earlier runs didn't have.
+
+Most survivors lay in the cores, where the cluster runs had no collisions,
+full tables or reset reads. The mutants are drawn per instance, so every
+new case is made once in each core. The survivors and what was done about
+them are listed below. A mutant marked as unobservable was judged so from the
+RTL, not proved.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - survivor
+     - action
+   * - core 2 hash: bank of a new entry inverted in bit 0
+     - killed by the hash groups of the directed run
+   * - core 0 book: owner of one book not reset
+     - killed by the book information reads after the first reset
+   * - report arbiter: credit for the reject buffer inverted
+     - killed by the burst of 40 cluster rejects in the lanes runs
+   * - dispatch: entry 193 written by every table write
+     - killed by the table sweep of the directed run
+   * - core 2 match: ``store_full`` stuck at 0
+     - killed by the full tables (status 4 with reason 12)
+   * - core 4 match: level count compare inverted in ``level_known``
+     - killed by the full tables (a new best right behind a cancel that
+       empties a level at 256 levels)
+   * - core 6 match: ``found_near`` stuck at 1 for the new best tail
+     - killed by the level chains of the directed run
+   * - core 6 book: one side's tail loaded from the other side
+     - killed by the best appends of the directed run
+   * - core 4 command queue: overflow flag stuck at 0
+     - unobservable in the cluster: a core gets a command only with a
+       credit, so its queue never overflows
+   * - book merge: pair 0 left out of the wrap-around pick
+     - unobservable as a fault: it changes only which of several waiting
+       pairs goes first, and the order of updates of different cores is
+       free. A lone pair 0 is still picked, by the default value.
+   * - report FIFO: ring entry 0 loaded while the FIFO is empty
+     - unobservable: the word goes to the head register, and the loaded
+       entry is free and written again before it is read
+   * - core 6 bid tree: ``S_DELETE_KEY`` confused with ``S_LINK_WRITE`` for
+       the levels address
+     - unobservable: in ``S_DELETE_KEY`` the default address, the request
+       level, equals the deleted level, and ``S_LINK_WRITE`` doesn't enable
+       the levels RAM
+   * - core 1 ask tree: ``a_next_valid`` also loaded in ``S_READ_RECORD``
+     - unobservable: every path that reads it loads it first
+   * - core 4 ask tree: reset of ``a_ptr`` lost
+     - unobservable: ``a_ptr`` is loaded before every use
+   * - core 4 match: ``moved`` not set when a modify is decided in
+       ``CHECK``
+     - unobservable: a modify's level search walks a tree that holds the
+       order, so it can't have ended by ``CHECK``
+   * - core 2 bid tree: key compare of ``reuse_path`` stuck at 1, and core 0
+       ask tree: ``path_valid`` stuck at 1
+     - not killed. A trial with 24 levels a side in two books of every core
+       and 900 cancels and new orders at the best and other prices didn't
+       fail them. A kept path is used only by an insert, which the match
+       unit issues right after the search of the same key or for a new
+       best price.
+   * - core 5 match: ``crosses`` inverted for ``find_record``
+     - not killed by the level chains, which rest orders back to back at
+       existing levels
+   * - core 0 bid tree: ``a_prev`` in the write path, core 4 match:
+       ``moved`` in ``CHECK``, report FIFO entry 0 (last run)
+     - unobservable, for the reasons given in Verification for the
+       previous-leaf links and above for ``moved`` and the ring entry
+   * - core 1 ask tree: ``p_ptr`` on insert, core 2 match: reset of
+       ``pend_rsp_key``, core 5 match: ``found`` inverted for
+       ``find_record``, core 5 command queue: ``pop`` stuck at 1 for
+       ``cmd_side``, core 1 match: a compare inverted in ``early_go`` (last
+       run)
+     - drawn only in the last run, on RTL that changed while it ran, and
+       not examined
+   * - report arbiter: lane 1 never takes one source as its second report
+     - not killed. It costs throughput only: the random workload fell from
+       0.987 to 0.984 orders a cycle, which is not judged, and the rotation
+       workload kept its goals, which now are.
+   * - book merge: bit 1 of the wrap-around pick stuck at 1
+     - not killed. It changes the pick only when the lowest waiting pair is
+       0 or 1 and no pair at or above the pointer waits. No run failed, so
+       probably the mutant lies in the term of pair 2 or 3, whose bit 1 is 1
+       already.
 
 Limits
 ------
@@ -360,17 +506,17 @@ not that the cluster never took them.
 Reports of different cores, and cluster rejects against core reports, may
 come in any order, and the bench doesn't check their relative order.
 
-The directed run covers none of the rejects 11, 12 and 13 and no status 4.
-The core testbench covers them, and the cluster only passes them through.
-
-The run lengths stay short for simulation time, so no core holds more than
-83 resting orders in any run, and no side or order store is ever full.
+Full tables are reached only at the end of the directed run, once in each
+core, with one book of each core at the edge. Hash collisions in the cluster
+runs use one group of IDs per core. The deeper cases stay with the core
+testbench.
 
 Only ``NUM_CORES`` = 8 is simulated. Rejects for an absent core, and the
 information register for 4 or 6 cores, are not exercised.
 
-The workload figures are printed, not judged. A cluster that is correct but
-slow passes the bench, and only the sign-off goals catch it.
+Only the rotation workload is judged against the goals. The random
+workload's figures are printed, not judged, and elsewhere a cluster that is
+correct but slow passes the bench.
 
 The access abandoned by a management reset is always a read. Whether a write
 cut short by that reset takes effect is not tested, because Interface leaves

@@ -7,7 +7,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mce_model import (BUY, CREG_BOOK_INFO, CREG_BOOK_SELECT, CREG_COMMANDS, CREG_ERROR,
                        CREG_FILLS, CREG_HALT, CREG_REJECTS, CREG_STATUS, LEVELS_PER_SIDE, MASK32,
                        OP_CANCEL, OP_MODIFY, OP_NEW, ORDER_SLOTS, SELL, Core, decode_report,
-                       encode_command, encode_order, same_buckets)
+                       encode_command, encode_order, hash_buckets, same_buckets)
 
 COMMAND_LINE = "python3 model/gen_cases.py"
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -31,6 +31,7 @@ FIGURE_MODIFY_ONE_BOOK = 3 << 4
 OVERRUN = 1 << 8
 EXTRA_REPORT_CREDIT = 1 << 9
 EXTRA_UPDATE_CREDIT = 1 << 10
+REPEAT = 1 << 11
 
 
 class Run:
@@ -74,6 +75,27 @@ class Run:
 
     def modify(self, side, instrument, order_id, price, quantity, **options):
         return self.command(OP_MODIFY, side, instrument, order_id, price, quantity, **options)
+
+    def repeat(self, count, opcode, side, instrument, order_id, price, quantity, participant=0x5A5,
+               book=None):
+        # a command sent count times, each copy with one report and no update
+        if book is None:
+            book = instrument % 32
+        word = encode_order(encode_command(opcode, side, instrument, order_id, price, quantity,
+                                           participant), book, self.sequence)
+        self.sequence = (self.sequence + 1) & MASK32
+        first = None
+        for _ in range(count):
+            reports, updates = self.core.command(word)
+            if first is None:
+                first = reports
+            if reports != first or len(reports) != 1 or updates:
+                raise AssertionError("a repeated command must give one equal report and no update")
+        self.drain()
+        self.control(REPEAT | (count << 32))
+        self.reports += first
+        self.event(EV_COMMAND, word)
+        return decode_report(first[0])
 
     def write(self, address, data):
         self.core.cfg_write(address, data)
@@ -243,6 +265,25 @@ def directed():
     run.book_info(8)
     run.book_info(9)
 
+    # a new best that rests in its decision cycle, traded at once, and quantities with high bits
+    for index in range(16):
+        book = 17 + index % 8
+        side = index & 1
+        price = 1200 + index if side == BUY else 1300 - index
+        expect(run.new(side, book, 0x0E000000 + index, price, 3000 + 700 * index), 0)
+        expect(run.new(1 - side, book, 0x0E100000 + index, price, 5), 1)
+        expect(run.new(side, book, 0x0E200000 + index, price, 2048 + 513 * index), 0)
+        expect(run.new(side, book, 0x0E300000 + index, price, 1 + index), 0)
+        expect(run.new(side, book, 0x0E400000 + index, price, 65535 - index), 0)
+    for index in range(16):
+        book = 17 + index % 8
+        side = index & 1
+        price = 1200 + index if side == BUY else 1300 - index
+        expect(run.new(1 - side, book, 0x0E500000 + index, price, 2000 + index), 1)
+        for base in (0x0E000000, 0x0E200000, 0x0E300000, 0x0E400000):
+            run.cancel(side, book, base + index)
+    run.registers()
+
     # register file
     run.drain()
     for address in range(0x08, 0x40, 7):
@@ -395,6 +436,10 @@ def reset_run():
     run.read(CREG_ERROR)
     run.drain()
     run.registers()
+
+    # the reset clears every book's owner
+    for book in range(32):
+        run.book_info(book)
     traffic(200, 20000)
     run.drain()
     run.registers()
@@ -768,6 +813,39 @@ def hash_run():
             run.cancel(order.side, order.book, order.order_id)
     run.registers()
 
+    # every entry of a full candidate set deleted and its ID taken again at once
+    group = same_buckets(0x3C3C0F0F, 8)
+    for index, order_id in enumerate(group):
+        expect(run.new(BUY, 24 + index % 8, order_id, 700, 2), 0)
+    for index, order_id in enumerate(group):
+        expect(run.cancel(BUY, 24 + index % 8, order_id), 2)
+        expect(run.new(BUY, 16 + index % 8, order_id, 700, 2), 0)
+    for index, order_id in enumerate(group):
+        expect(run.cancel(BUY, 16 + index % 8, order_id), 2)
+        expect(run.new(SELL, 16 + index % 8, order_id, 701, 2), 0)
+        expect(run.cancel(SELL, 16 + index % 8, order_id), 2)
+    run.registers()
+
+    # the bank is chosen after the command's own fills
+    group = same_buckets(0x2468ACE0, 5)
+    for index, order_id in enumerate(group[1:]):
+        expect(run.new(SELL, 12 + index, order_id, 1500 + index, 4), 0)
+    expect(run.new(BUY, 14, group[0], 1502, 6), 0)
+    run.book_info(14)
+
+    # an ID that shares only the bank 0 bucket sees one free entry there
+    buckets = hash_buckets(group[0])
+    probe = 0x5A3C9100
+    probe ^= hash_buckets(probe)[0] ^ buckets[0]
+    others = hash_buckets(probe)
+    if any(others[bank] == buckets[bank] for bank in (1, 2, 3)):
+        raise AssertionError("probe shares more than the bank 0 bucket")
+    for index, order_id in enumerate(same_buckets(probe, 8)):
+        expect(run.new(SELL, 20 + index % 4, order_id, 1600, 1), 11 if index == 7 else 0)
+    for order in list(run.core.orders.values()):
+        run.cancel(order.side, order.book, order.order_id)
+    run.registers()
+
     run.save()
 
 
@@ -812,6 +890,9 @@ def credits():
             run.idle(rng.randrange(1, 40))
             run.control(0)
     run.control(0)
+
+    # command and reject counters past 16 bits
+    expect(run.repeat(33000, OP_CANCEL, BUY, 9, 0x7E57C0DE, 0, 0), 14)
     run.save()
 
 

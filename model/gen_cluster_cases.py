@@ -28,7 +28,8 @@ event  name             fields
 3      reset access     139:128 address read in reset, 31:0 its value
                         after the reset, 79:64 cycles low
 4      credit hold      31:0 cycles for which credits are withheld
-5      extra credit     one book_credit pulse while the cluster holds 8
+5      extra credit     7:0 book_credit pulses (0 gives one), back to back,
+                        while the cluster holds 8
 6      measure          151:128 figure names (0 rotation, 1 random),
                         31:0 warm-up cycles, 63:32 window cycles
 =====  ===============  ===================================================
@@ -311,8 +312,121 @@ def case_directed(seed):
                     core_register(4, model.CREG_STATUS), core_register(4, model.CREG_COMMANDS),
                     core_register(6, model.CREG_ERROR)):
         case.read(address)
+
+    # every table entry rewritten with its value in ascending order, then all read back
+    for instrument in all_instruments():
+        case.write(instrument, case.cluster.ctl_read(instrument))
+    for instrument in all_instruments():
+        case.read(instrument)
+    case.write(254, case.cluster.ctl_read(254))
+    case.read(255)
+
+    for core in range(CORES):
+        level_chains(case, core)
+    best_appends(case)
+    for core in range(CORES):
+        hash_full(case, core)
+    full_tables(case)
+    case.read_counters()
     case.end()
     return case
+
+
+def best_appends(case):
+    # a second order at the best bid and ask of every book, then both swept, so that each side's tail is used
+    for book in range(32):
+        for core in range(CORES):
+            instrument = core * 32 + book
+            case.new(model.BUY, instrument, 1050, 2)
+            case.new(model.SELL, instrument, 1060, 2)
+            case.new(model.BUY, instrument, 1050, 3)
+            case.new(model.SELL, instrument, 1060, 3)
+    for book in range(32):
+        for core in range(CORES):
+            instrument = core * 32 + book
+            case.new(model.SELL, instrument, 1050, 5)
+            case.new(model.BUY, instrument, 1060, 5)
+
+
+def level_chains(case, core):
+    # cancels of middle orders, one with the other side named, appends to the best and a lower level, then a sweep
+    for book in (10, 11):
+        instrument = core * 32 + book
+        for side in (model.BUY, model.SELL):
+            step = -1 if side == model.BUY else 1
+            price = 1000 if side == model.BUY else 1100
+            ids = [case.new(side, instrument, price, 2 + index) for index in range(4)]
+            case.new(side, instrument, price + step, 3)
+            case.cancel(side, instrument, ids[1])
+            case.new(side, instrument, price, 7)
+            case.cancel(1 - side, instrument, ids[2])
+            for quantity in (9, 4, 6, 8):
+                case.new(side, instrument, price, quantity)
+            for quantity in (4, 5, 6, 8):
+                case.new(side, instrument, price + 2 * step, quantity)
+            case.new(1 - side, instrument, price + 3 * step, 90)
+
+
+def hash_full(case, core):
+    # eight IDs with equal buckets fill their candidates, the ninth is rejected with 11
+    group = model.same_buckets(0x2468ACE0 + core * 0x01010101, 10)
+    for index, order_id in enumerate(group[:8]):
+        case.command(model.OP_NEW, model.SELL, core * 32 + index, order_id, 900, 5)
+    case.command(model.OP_NEW, model.SELL, core * 32 + 8, group[8], 901, 5)
+    case.command(model.OP_NEW, model.BUY, core * 32 + 8, group[8], 900, 5)
+    case.command(model.OP_CANCEL, model.SELL, core * 32 + 3, group[3], 0, 0)
+    case.command(model.OP_NEW, model.BUY, core * 32 + 9, group[9], 800, 5)
+    case.command(model.OP_NEW, model.SELL, core * 32 + 9, group[8], 900, 5)
+    for index, order_id in enumerate(group[:8]):
+        if index != 3:
+            case.command(model.OP_CANCEL, model.SELL, core * 32 + index, order_id, 0, 0)
+    case.command(model.OP_CANCEL, model.BUY, core * 32 + 9, group[9], 0, 0)
+
+
+def full_tables(case):
+    # 1,024 resting orders on 256 levels a side in every core, then the rejects and a level freed next to a new best
+    serial = [0x51000000]
+
+    def free_id(core):
+        engine = case.cluster.cores[core]
+        while True:
+            serial[0] = (serial[0] + 0x10003) & FULL_MASK
+            if engine.hash_bank(serial[0]) is not None and serial[0] not in engine.orders:
+                return serial[0]
+
+    def order(core, opcode, side, book, price, quantity, order_id=None):
+        if order_id is None:
+            order_id = free_id(core)
+        case.command(opcode, side, core * 32 + book, order_id, price, quantity)
+
+    for core in range(CORES):
+        for resting in list(case.cluster.cores[core].orders.values()):
+            case.command(model.OP_CANCEL, resting.side, resting.instrument, resting.order_id, 0, 0)
+    for book in range(32):
+        for level in range(8):
+            for side, price in ((model.BUY, 1000 - level), (model.SELL, 2000 + level)):
+                for _ in range(2):
+                    for core in range(CORES):
+                        order(core, model.OP_NEW, side, book, price, 3)
+    case.drain()
+    for core in range(CORES):
+        case.read(core_register(core, model.CREG_STATUS))
+    for core in range(CORES):
+        book = (core * 5) % 32
+        order(core, model.OP_NEW, model.BUY, book, 1500, 5)
+        order(core, model.OP_NEW, model.SELL, book, 1000, 8)
+        order(core, model.OP_NEW, model.BUY, book, 1000, 4)
+    for core in range(CORES):
+        book = (core * 5) % 32
+        for resting in list(case.cluster.cores[core].books[book].sides[model.BUY][999]):
+            order(core, model.OP_CANCEL, model.BUY, book, 0, 0, resting.order_id)
+        order(core, model.OP_NEW, model.BUY, (book + 1) % 32, 1001, 4)
+        order(core, model.OP_NEW, model.BUY, (book + 2) % 32, 1001, 4)
+        order(core, model.OP_NEW, model.BUY, book, 2000, 2)
+        order(core, model.OP_NEW, model.SELL, book, 1900, 4)
+    case.drain()
+    for core in range(CORES):
+        case.read(core_register(core, model.CREG_STATUS))
 
 
 def case_random(seed, name="random", count=1500):
@@ -381,6 +495,12 @@ def case_lanes(seed):
     case = Case("lanes", seed)
     instruments = spread_instruments(case.random, 2)
 
+    # a burst of cluster rejects against the slow lanes
+    case.write(instruments[0], table_entry(instruments[0] // 32, instruments[0] % 32, False))
+    for _ in range(40):
+        case.new(model.BUY, instruments[0], 1000, 5)
+    case.write(instruments[0], table_entry(instruments[0] // 32, instruments[0] % 32))
+
     # deep books so that most orders sweep several levels
     for instrument in instruments:
         for step in range(4):
@@ -419,6 +539,23 @@ def case_publisher(seed):
     # the extra credit must not raise the count above 8
     case.random_traffic(150, instruments)
     case.event(EV_CREDIT_HOLD, data=400)
+
+    # three pulses beyond 8, then twelve updates with credits withheld: exactly 8 go out
+    case.drain()
+    case.event(EV_EXTRA_CREDIT, data=3)
+    for _ in range(3):
+        case.cluster.book_credit()
+    case.read(model.TREG_ERROR)
+    updates = 0
+    for index in range(12):
+        instrument = (index % CORES) * 32 + 24 + index // CORES
+        updates += len(case.order(model.encode_command(model.OP_NEW, model.BUY, instrument, case.new_id(),
+                                                       3000 + index, 5, 0x123)).updates)
+    if updates != 12:
+        raise AssertionError("expected 12 updates, got %d" % updates)
+    case.event(EV_CREDIT_HOLD, data=300)
+    case.write(model.TREG_ERROR, 1)
+    case.read(model.TREG_ERROR)
     case.read_counters()
     case.end()
     return case
@@ -429,6 +566,8 @@ def case_reset(seed):
     instruments = spread_instruments(case.random, 3)
     case.write(7, table_entry(0, 7, False))
     case.write(100, table_entry(6, 1))
+    for book in range(32):
+        case.new(model.BUY, book, 900, 1)
     case.random_traffic(700, instruments + [7, 100])
     case.main_reset(350, 3)
 
@@ -436,6 +575,14 @@ def case_reset(seed):
     case.new(model.BUY, instruments[0], 1000, 10)
     case.read(7)
     case.read(100)
+
+    # the reset clears the owner of every book that had traffic
+    for core in range(1, CORES):
+        case.write(core_register(core, model.CREG_BOOK_SELECT), instruments[3 * core + 1] % 32)
+        case.read(core_register(core, model.CREG_BOOK_INFO))
+    for book in range(32):
+        case.write(core_register(0, model.CREG_BOOK_SELECT), book)
+        case.read(core_register(0, model.CREG_BOOK_INFO))
 
     # the restarted cluster holds exactly 8 publisher credits
     case.random_traffic(500, instruments)
@@ -459,6 +606,17 @@ def case_reset_access(seed):
     case.live = {}
     case.event(EV_RESET_ACCESS, 12, (200 << 64) | case.cluster.ctl_read(12))
     case.random_traffic(300, instruments + [12])
+
+    # a core register read in reset waits until the cores have left it
+    halt = core_register(3, model.CREG_HALT)
+    case.write(halt, 0x00F000F0)
+    case.read(halt)
+    case.random_traffic(100, instruments)
+    case.drain()
+    case.cluster.reset()
+    case.live = {}
+    case.event(EV_RESET_ACCESS, halt, (200 << 64) | case.cluster.ctl_read(halt))
+    case.random_traffic(100, instruments)
     case.read_counters()
     case.end()
     return case

@@ -153,7 +153,7 @@ module mce_cluster_tb;
   longint credit_due [CREDIT_SLOTS];
   int credit_count = 0;
   bit credit_hold = 1'b0;
-  bit extra_credit = 1'b0;
+  int extra_credits = 0;
 
   // reset windows
   longint report_stale_until = -1;
@@ -482,8 +482,8 @@ module mce_cluster_tb;
       publisher_held = 0;
       credit_count = 0;
     end
-    else if (extra_credit) begin
-      extra_credit = 1'b0;
+    else if (extra_credits > 0) begin
+      extra_credits = extra_credits - 1;
       send = 1'b1;
     end
     else if (!credit_hold && credit_count > 0) begin
@@ -662,13 +662,14 @@ module mce_cluster_tb;
     $display("cycle %0d: publisher returns its credits", cycle);
   endtask
 
-  task automatic event_extra_credit();
+  task automatic event_extra_credit(logic [RECORD_BITS-1:0] record);
+    int pulses = record[7:0] == 0 ? 1 : int'(record[7:0]);
     drain();
     repeat (64) @(negedge clk);
     if (publisher_held != 0)
       fail($sformatf("publisher still holds %0d updates", publisher_held));
-    extra_credit = 1'b1;
-    repeat (4) @(negedge clk);
+    extra_credits = pulses;
+    repeat (pulses + 4) @(negedge clk);
   endtask
 
   task automatic event_measure(logic [RECORD_BITS-1:0] record);
@@ -696,6 +697,11 @@ module mce_cluster_tb;
     updates_rate = real'(updates_taken - updates_start) / window;
     $display("FIGURE %s_orders_per_cycle %0.3f", prefix, orders_rate);
     $display("FIGURE %s_reports_per_cycle %0.3f", prefix, reports_rate);
+
+    // the rotation workload must reach the goals of one order and two reports a cycle
+    if (record[151:128] == 0 && (orders_taken - orders_start < window || reports_taken - reports_start < 2 * window))
+      fail($sformatf("workload below its goals: %0d orders and %0d reports in %0d cycles",
+                     orders_taken - orders_start, reports_taken - reports_start, window));
     $display("cycle %0d: window of %0d cycles: %0d orders, %0d reports, %0d updates (%0.3f a cycle), %0d refused",
              cycle, window, orders_taken - orders_start, reports_taken - reports_start, updates_taken - updates_start,
              updates_rate, orders_refused - refused_start);
@@ -703,6 +709,9 @@ module mce_cluster_tb;
 
   task automatic set_defaults();
     case (test_name)
+      "directed": begin
+        max_cycles = 150000;
+      end
       "random": begin
         order_percent = 70;
         ready_percent = '{80, 80};
@@ -826,7 +835,7 @@ module mce_cluster_tb;
             EV_MGMT_RESET: event_mgmt_reset(record);
             EV_RESET_ACCESS: event_reset_access(record);
             EV_CREDIT_HOLD: event_credit_hold(record);
-            EV_EXTRA_CREDIT: event_extra_credit();
+            EV_EXTRA_CREDIT: event_extra_credit(record);
             EV_MEASURE: event_measure(record);
             default: fail($sformatf("unknown event %0d in record %0d", record[159:152], index - 1));
           endcase

@@ -107,6 +107,8 @@ module mce_core_tb;
   bit extra_upd;
   bit overrun;
   int overrun_wait;
+  int repeat_left;
+  int rpt_repeat;
   bit cfg_pending;
   int cfg_wait;
   logic [31:0] cfg_expected;
@@ -175,8 +177,13 @@ module mce_core_tb;
   task automatic send_command(input logic [167:0] word);
     ord_valid_next <= 1'b1;
     ord_data_next <= word[164:0];
-    ip++;
     stall = 0;
+    if (repeat_left > 1) begin
+      repeat_left--;
+      return;
+    end
+    repeat_left = 0;
+    ip++;
     if (stim[ip][167:165] == EV_WRITE || stim[ip][167:165] == EV_READ) begin
       start_access(stim[ip]);
       ip++;
@@ -227,6 +234,8 @@ module mce_core_tb;
     extra_upd = 1'b0;
     overrun = 1'b0;
     overrun_wait = 0;
+    repeat_left = 0;
+    rpt_repeat = 0;
     cfg_pending = 1'b0;
     cfg_wait = 0;
     cfg_expected = '0;
@@ -320,7 +329,10 @@ module mce_core_tb;
           fail($sformatf("report %0d: expected %h (%s), got %h (%s)", rpt_index,
                          rpt_expected[rpt_index], describe_report(rpt_expected[rpt_index]),
                          rpt_data, describe_report(rpt_data)));
-        rpt_index++;
+        if (rpt_repeat > 0)
+          rpt_repeat--;
+        else
+          rpt_index++;
       end
 
       if (upd_valid === 1'b1) begin
@@ -442,6 +454,8 @@ module mce_core_tb;
               rst_count = 1;
             rpt_index = int'(event_word[63:32]);
             upd_index = int'(event_word[95:64]);
+            repeat_left = 0;
+            rpt_repeat = 0;
             find_segment_end(ip + 1);
             ord_credits = 0;
             rpt_outstanding = 0;
@@ -486,6 +500,11 @@ module mce_core_tb;
               extra_rpt = 1'b1;
             if (event_word[10])
               extra_upd = 1'b1;
+            // the next command goes out that many times, each copy expecting the same single report
+            if (event_word[11]) begin
+              repeat_left = int'(event_word[63:32]);
+              rpt_repeat = repeat_left - 1;
+            end
             ip++;
             stall = 0;
           end
