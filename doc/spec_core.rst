@@ -212,9 +212,12 @@ starts at the earliest of these points:
 1. ahead: while the command before it executes, on a tree that this command
    does not use. A resting order of another book leaves the opposite tree
    alone. A fill that has no search of its own leaves its own tree alone
-   until a remainder rests. A rest at an existing level only posts a level
-   write once it has read its old tail, so from then on the search may run on
-   either tree. The head must be of another book.
+   until a remainder rests. A new order that has found its level and rests
+   there (or drops its remainder) only posts a level write from its decision
+   cycle on, so from then on the search may run on either tree. In the
+   decision cycle its own write buffer must be empty, because a search that
+   goes ahead of a draining write keeps that write buffered. The head must be
+   of another book.
 2. dequeue: when the side can take a search.
 3. lookup cycle, or the first later cycle in which the side can take it.
 
@@ -240,9 +243,11 @@ Posted requests
 ---------------
 
 Level writes need no answer. Each side has a one-entry level write buffer,
-which is passed to the tree as soon as the tree is idle and the side has no
-posted request. A request that writes the buffer first waits until it is
-empty.
+which moves to the side's request register when that register is empty, the
+side has no posted request, and the tree is idle or working on a search. The
+tree takes a write queued behind a search in the cycle in which the search
+answers, so a search and a level write of one order occupy the tree back to
+back. A request that writes the buffer first waits until it is empty.
 
 Each side can also hold one posted request of the following kinds, with its
 book:
@@ -346,7 +351,7 @@ further tag hit examined adds 1 cycle. F is the tree's search latency
 from the cycle in which the tree takes the request to its answer (*h* + 2 for
 a hit, *h* + 1 for a miss, with *h* the height of the tree). The means were
 measured over the 1,800 commands of the window of the core testbench's
-workload run, which gives 6.73 cycles per command in all.
+workload run, which gives 6.58 cycles per command in all.
 
 .. list-table::
    :header-rows: 1
@@ -369,23 +374,23 @@ workload run, which gives 6.73 cycles per command in all.
      - WRITE_LEVEL, posted
    * - new, fills the head order and empties the level
      - 4
-     - 5.98
+     - 5.89
      - DELETE_READ posted, answered with the successor's record (the side is busy for D + 2 cycles)
    * - new, rests at an existing level at the best price
      - 4, or 5 when the new order and the old tail share a bank
-     - 4.98
+     - 4.97
      - WRITE_LEVEL, posted
    * - new, rests at an existing level behind the best
      - 4 with a finished search made ahead, F + 4 with a search started at the dequeue, and 1 more for a shared bank
-     - 11.04
+     - 10.87
      - FIND, WRITE_LEVEL
    * - new, rests at a new level better than the best
      - 3
-     - 5.85
+     - 5.74
      - INSERT, completed in the background (the side is busy for I + 2 cycles)
    * - new, rests at a new level behind the best
      - 3 with a finished search made ahead, F + 3 otherwise
-     - 10.09
+     - 9.26
      - FIND, INSERT in the background
    * - cancel that empties its level
      - 12
@@ -530,7 +535,7 @@ Measured throughput
 -------------------
 
 The core testbench's workload run (each order fills at most one resting
-order, or rests, over 32 books) gives 6.73 cycles per order. Its modify
+order, or rests, over 32 books) gives 6.58 cycles per order. Its modify
 runs give 29.2 cycles per modify over alternating books and 32.8 in one book.
 
 Three streams keep one side of every book busy. Each starts from 128 bid
@@ -552,8 +557,8 @@ levels in these runs.
      - the DELETE_READ (5 cycles, *h* + 9 or more when it rebalances) and 2 cycles of completion and issue
    * - buys resting at the second-best bid
      - 3 windows of 600
-     - 10.00
-     - FIND (*h* + 2) and WRITE_LEVEL (2) of every order on one tree
+     - 8.01
+     - FIND (*h* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
    * - buys improving the best bid by one tick, each a new level
      - 19 windows of 96
      - 10.67
@@ -580,13 +585,13 @@ are taken at once unless stated.
      - cycles per command
    * - new orders, each filling at most one resting order (above), seeds 11, 21 and 22
      - 6,000 each
-     - 5.71 to 5.81
+     - 5.67 to 5.77
    * - the same, each credit returned with a probability of 1/4 a cycle
      - 6,000 each
-     - 7.07 to 7.09
+     - 7.03 to 7.13
    * - mixed: 55% new, 20% cancel, 25% modify, with rejects, seeds 1 to 6
      - 6,000 each
-     - 8.56 to 9.02
+     - 8.46 to 8.92
 
 The mixed figure is for information. The throughput requirement is for new
 orders.

@@ -257,6 +257,7 @@ module mce_core_match (
   logic [63:0] tq_record [2];
   logic [1:0]  busy;
   logic [1:0]  busy_write;
+  logic [1:0]  busy_find;
   logic [1:0]  tr_ok;
   logic [20:0] tr_key [2];
   logic [7:0]  tr_level [2];
@@ -355,7 +356,9 @@ module mce_core_match (
   logic [63:0] wb_record [2];
   logic [1:0]  wb_drain;
 
-  assign wb_drain = wb_valid & tree_idle & ~pend;
+  // a buffered write queues behind a search, so the tree takes it in the
+  // cycle the search answers
+  assign wb_drain = wb_valid & ~tq_valid & ~pend & (~busy | busy_find);
   assign tree_free = tree_idle & ~pend & ~wb_valid;
   assign pend_side_top = pend_succ[fs] ? {key_price(fs, pend_rsp_key[fs][15:0]), l_agg(64'(pend_rsp_record[fs]))} : 42'd0;
 
@@ -495,6 +498,7 @@ module mce_core_match (
   logic        mine_idle;
   logic        mine_free;
   logic        mine_written;
+  logic        mine_buffered;
   logic        mine_pend;
   logic [8:0]  mine_levels;
   logic        mine_ok;
@@ -504,6 +508,7 @@ module mce_core_match (
   assign mine_idle = own_bid ? settled[0] : settled[1];
   assign mine_free = own_bid ? tree_free[0] : tree_free[1];
   assign mine_written = own_bid ? (wb_valid[0] && !wb_drain[0]) : (wb_valid[1] && !wb_drain[1]);
+  assign mine_buffered = own_bid ? wb_valid[0] : wb_valid[1];
   assign mine_pend = own_bid ? pend[0] : pend[1];
   assign mine_levels = own_bid ? level_count[0] : level_count[1];
   assign mine_ok = own_bid ? tr_ok[0] : tr_ok[1];
@@ -658,9 +663,19 @@ module mce_core_match (
                                   || (state == M_DEL_WAIT))
                                : ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == REST)
                                   || (state == R_TAIL_WR) || (state == R_NEW_WR));
+  // a new order that has its level and rests there or drops its remainder
+  // copies the search result in its decision cycle and sends nothing but a
+  // level write afterwards. Its buffer must be empty, because a search that
+  // goes ahead of a draining write keeps it buffered.
+  logic early_rest;
+
+  assign early_rest = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
+                    && (cmd_op == OP_NEW) && !found && !crosses && !first_crosses && !mine_buffered
+                    && (new_at_best || (!new_better && mine_ok && !find_pending && mine_idle));
+
   // an append that has its level posts only a level write, which leaves
   // the search of another book valid, so either tree can take it
-  assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR);
+  assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR) || early_rest;
   assign early_side = early_append ? next_side : first_crosses ? own : opp;
   assign early_go = (early_state || early_append) && !fin_act && !early_valid
                   && ((cmd_op == OP_NEW) || early_append)
@@ -679,7 +694,7 @@ module mce_core_match (
   logic [127:0] ack_word;
 
   assign exec_word = {RPT_EXEC, cmd_side, cmd_instr, cmd_id, w_id(rest_word), opp_price,
-                      trade, w_qty(rest_word) - trade, 4'd0};
+                      trade, head_leaves ? 16'd0 : (w_qty(rest_word) - remaining), 4'd0};
   assign ack_word = {RPT_ACK, cmd_side, cmd_instr, cmd_id, status, ack_quantity, filled,
                      cmd_seq, cmd_part, ack_reason};
 
@@ -781,7 +796,7 @@ module mce_core_match (
           end else begin
             wr_valid = 1'b1;
             wr_slot = opp_head;
-            wr_word = {rest_word[127:48], w_qty(rest_word) - trade, rest_word[31:0]};
+            wr_word = {rest_word[127:48], w_qty(rest_word) - remaining, rest_word[31:0]};
           end
         end
       end
@@ -1189,6 +1204,7 @@ module mce_core_match (
           tq_valid[s] <= 1'b0;
           busy[s] <= 1'b1;
           busy_write[s] <= tq_op[s] == TREE_WRITE;
+          busy_find[s] <= tq_op[s] == TREE_FIND;
         end else if (tree_rsp_valid[s]) begin
           busy[s] <= 1'b0;
         end
@@ -1360,7 +1376,7 @@ module mce_core_match (
             remaining <= remaining - trade;
             if (!head_leaves) begin
               post_write(opp, opp_level,
-                         l_make(opp_head, opp_tail, opp_quantity - 26'(trade)));
+                         l_make(opp_head, opp_tail, opp_quantity - 26'(remaining)));
               state <= AFTER_MATCH;
               if (!moved) begin
                 status <= ST_FILLED;
@@ -1389,7 +1405,7 @@ module mce_core_match (
               state <= M_DEL_WAIT;
             end else begin
               post_write(opp, opp_level,
-                         l_make(w_next(rest_word), opp_tail, opp_quantity - 26'(trade)));
+                         l_make(w_next(rest_word), opp_tail, opp_quantity - 26'(w_qty(rest_word))));
               state <= M_NEXT;
               if (!moved && (trade == remaining)) begin
                 status <= ST_FILLED;
