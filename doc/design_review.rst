@@ -267,10 +267,16 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        about 15 on average. Buys resting at each book's second-best bid take
        h + 6 cycles. Buys improving each best bid by one tick take h + 5.
      - serious
-     - None yet. The fix needs a queue of posted requests per side and the
-       second-best level in the book state (Matching core).
-     - open
-     - planned: same-side streams measured in the core bench against 8 cycles
+     - Three attempts cut the streams from 12.4, 12.0 and 11.7 cycles to
+       8.57 (fills emptying the best bid), 8.01 (rests at the second-best bid)
+       and 10.67 (rests improving the best bid): a delete that returns the
+       next record, requests finished in the tree's answer cycle, and searches
+       that overlap level writes (Matching core). Below 8 needs a second
+       posted request per side, which does not fit the 12,000-flop scan
+       budget without other savings.
+     - open, listed in signoff/pending
+     - same-side stream cases run on the core bench (Matching core, section
+       "Same-side streams"); not yet among the bench's twelve runs
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,
