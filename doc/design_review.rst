@@ -275,8 +275,8 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        posted request per side, which does not fit the 12,000-flop scan
        budget without other savings.
      - open, listed in signoff/pending
-     - same-side stream cases run on the core bench (Matching core, section
-       "Same-side streams"); not yet among the bench's twelve runs
+     - ``make same-side``: the three streams on the core bench, each judged
+       against 8 cycles an order (``tests/throughput/``)
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,

@@ -34,6 +34,7 @@ CHECKS = [
     ("latency", "make latency", "latency"),
     ("reset_x", "make xcheck", "reset_x"),
     ("scan_shift", "make scan-shift", "scan_shift"),
+    ("same_side_throughput", "make same-side", "same_side_throughput"),
     ("own_checks_fail_on_bad_input", "make checks-bad", None),
 ]
 

@@ -130,3 +130,25 @@ scan-shift-bad:
 	$(call scan_run,$(SCAN_BAD),--level core --netlist $(SCAN_BAD)/mce_core.v --top mce_core \
 	  --chains $(SCAN_CORE_CHAINS) --max-length $(SCAN_CORE_CHAIN_MAX))
 	$(call expect_failure,scan-shift-bad,$(SCAN_BAD)/check.log,^(ERROR chain|SHIFT FAIL))
+
+# same-side streams of the core against one order every 8 cycles, on the core testbench
+CORE_BENCH_FILES = $(CHECK_MODELS) $(RTL_FILES) tb/mce_core_tb.sv
+
+.PHONY: same-side same-side-bad
+same-side:
+	@mkdir -p $(CHECKS)/same_side
+	@$(SIM_TWO_STATE) $(SIM_TWO_STATE_TOP) mce_core_tb $(call sim_two_state_out,$(CHECKS)/same_side/obj) \
+	  $(CORE_BENCH_FILES) > $(CHECKS)/same_side/build.log 2>&1 || { tail -20 $(CHECKS)/same_side/build.log; exit 1; }
+	$(PYTHON) tests/throughput/same_side.py $(CHECKS)/same_side/obj/tb --log $(CHECKS)/same_side/runs.log
+
+# with the limit cut to 6 cycles, the check must fail
+same-side-bad: same-side-build-only
+	@if $(PYTHON) tests/throughput/same_side.py $(CHECKS)/same_side/obj/tb --limit 6 --log $(CHECKS)/same_side/bad.log; then \
+	  echo "same-side-bad: the cut limit passed"; exit 1; \
+	else echo "same-side-bad: failure detected, as it must be"; fi
+
+.PHONY: same-side-build-only
+same-side-build-only:
+	@mkdir -p $(CHECKS)/same_side
+	@$(SIM_TWO_STATE) $(SIM_TWO_STATE_TOP) mce_core_tb $(call sim_two_state_out,$(CHECKS)/same_side/obj) \
+	  $(CORE_BENCH_FILES) > $(CHECKS)/same_side/build.log 2>&1 || { tail -20 $(CHECKS)/same_side/build.log; exit 1; }
