@@ -26,6 +26,7 @@ endef
 all: synth place abstract pictures
 
 -include flow/cluster/cluster.mk
+-include flow/flat.mk
 include tests/checks.mk
 
 all: check-floorplan
