@@ -28,10 +28,10 @@ in LVT that drives one repeater and a short wire (3 to 6 fF).
      - Liberty tables of the flop: 76 ps at SS into 5.8 fF, 36 ps at FF into
        2.9 fF
    * - spine wire to the core pin
-     - 60
+     - 70
      - 5
-     - up to 30 um across the spine and 75 um along the core's edge, one
-       repeater
+     - up to 42 um across the spine and 75 um along the core's edge, one
+       repeater (estimate, below)
    * - station setup or hold
      - 30
      - 10
@@ -39,7 +39,15 @@ in LVT that drives one repeater and a short wire (3 to 6 fF).
    * - clock placement between the station and the core's registers
      - 30
      - 30
-     - the sign-off window for port registers on ASAP7
+     - part of the 42.5 ps that sign-off allows a port register from the
+       mean latency (Albite-MCE specification, section "Clock structure")
+
+The late wire figure was 60 ps for the first-cut spine of 30 um, a path of
+up to 105 um. The 42.048 um spine lengthens it to 117 um. On M5 (19.3 ohm and
+0.172 fF a micron) the wire's own delay (0.5 RC) grows from 18 ps to 23 ps,
+and the repeater drives 2 fF more, about 3 ps. The row therefore takes 68 ps,
+rounded up to 70 ps. The early figure belongs to the station next to the pin
+and does not change.
 
 The window of the last row is taken once in each direction. The top pads each
 core's clock to the same target latency as its stations, so the window covers
@@ -77,14 +85,17 @@ Inputs
      - 10
 
 The late input delay is the station's clock-to-output, the spine wire and the
-clock window (80 + 60 + 30 = 170 ps), rounded up to 200 ps. The core keeps
+clock window (80 + 70 + 30 = 180 ps), rounded up to 200 ps. The core keeps
 626 ps for its pin-to-register path, which needs one port buffer. The early
 delay is the fastest clock-to-output and wire less the clock window (35 + 5 -
 30 = 10 ps), and it sets the hold that the core's input registers must meet.
 
 ``rst_n`` is a synchronous input driven from a station register, so it gets
-the same budget as the order bus. ``scan_en`` and ``scan_in`` come from the
-top's scan segment of the same station and are timed alike in both modes.
+the same budget as the order bus. ``scan_in`` comes from the lockup latch that
+ends the top's part of its chain, next to the core. ``scan_en`` is not
+registered on the way. It comes from the top's ``scan_en`` port through its own
+buffer tree, and it is given the same budget so that both modes time the core
+alike.
 
 Outputs
 -------
@@ -118,7 +129,7 @@ Outputs
      - -35
 
 The late output delay is the spine wire, the station's setup and the clock
-window (60 + 30 + 30 = 120 ps), rounded up to 150 ps. The core keeps 676 ps
+window (70 + 30 + 30 = 130 ps), rounded up to 150 ps. The core keeps 676 ps
 from its output register to the pin. The early delay is the shortest wire less
 the station's hold and the clock window (5 - 10 - 30 = -35 ps), taken as it
 is, so the core must hold each output at least 35 ps after the edge. Its

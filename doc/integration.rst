@@ -3,9 +3,12 @@ Integration notes
 =================
 
 The matching cluster ``mce_cluster`` is handed to chip integration as one hard
-block. Its bounding box is 441.216 x 678.208 um. The northeast corner of the
-box, 205.632 um wide and 40 um deep, is a notch that is not part of the
-cluster and holds the order gateway. The cluster contains eight hardened
+block. Its bounding box is 537.408 x 678.208 um. The northeast corner of the
+box, 247.68 um wide and 40 um deep, is a notch that is not part of the
+cluster and holds the order gateway. The cluster without the notch covers
+0.3546 mm². These figures follow the current core, and the derivation of the
+outline and the size of the cluster as last routed are given in Albite-MCE
+specification, section "Sizes and margins". The cluster contains eight hardened
 cores ``mce_core`` and 112 SRAMs, and uses M1 to M7 for signals and M8 and M9
 for its power grid. The chip routes no signal over the cluster.
 
@@ -28,20 +31,20 @@ Ports and faces
    * - gateway orders
      - ``ord_valid``, ``ord_data[127:0]`` in, ``ord_ready`` out
      - 130
-     - notch south face, next to the inner corner
+     - notch south face, from 1 um east of the inner corner, M5
      - ``clk``
      - 300 ps input delay, 340 ps output delay
    * - gateway reports
      - ``rpt0_valid``, ``rpt0_data[127:0]``, ``rpt1_valid``,
        ``rpt1_data[127:0]`` out, ``rpt0_ready``, ``rpt1_ready`` in
      - 260
-     - notch west face
+     - notch west face, from about 1.2 um above its foot, M4 and M6
      - ``clk``
      - 300 ps input delay, 340 ps output delay
    * - publisher
      - ``book_valid``, ``book_data[95:0]`` out, ``book_credit`` in
      - 98
-     - south edge, at the foot of the spine
+     - south edge, centred on the foot of the spine, M5
      - ``clk``
      - 380 ps output delay, 380 ps input delay
    * - control
@@ -49,21 +52,25 @@ Ports and faces
        ``ctl_addr[11:0]``, ``ctl_wdata[31:0]`` in, ``ctl_ack``,
        ``ctl_rdata[31:0]`` out
      - 81
-     - north edge, west of the notch
+     - north edge, west part, east of the scan pins, M5
      - ``mgmt_clk``
      - 5 ns input and output delay
    * - clock and reset
      - ``clk``, ``rst_n``
      - 2
-     - north edge, at the head of the spine
+     - north edge, at the head of the spine, M5
      -
      -
    * - scan
      - ``scan_en``, ``scan_in[16:0]`` in, ``scan_out[16:0]`` out
      - 35
-     - north edge, west part
+     - north edge, from 4 um east of the west corner, M5
      - mode ``shift``
      -
+
+The pins of the two notch faces stand 0.096 um back from the notch. The
+place, layer and pitch of each group, and the length of face it takes, are
+given in Albite-MCE specification, section "Sizes and margins".
 
 Every gateway and publisher output leaves a flip-flop next to its pin, and
 every such input goes straight into one, except ``rpt0_ready`` and
@@ -186,7 +193,7 @@ Power and bumps
 
 The cluster has one supply (VDD) and one ground (VSS). Its grid is an M8 and
 M9 mesh that must be fed from bumps on a 40 um pitch for each rail, over the
-whole area of the cluster outside the notch, which is about 180 bumps for each
+whole area of the cluster outside the notch, which is about 220 bumps for each
 rail (estimate).
 
 The static IR drop inside the cluster is at most 3% of the supply on each
@@ -200,8 +207,8 @@ Scan
 ====
 
 The cluster has 17 scan chains. Chains 0 to 15 run on ``clk`` and each
-threads top flops and six whole core chains. Chain 16 holds the
-``mgmt_clk`` flops. Shift runs at 100 MHz with ``scan_en`` high. The chip's
+threads top flops and six whole chains of one core. Chain 16 holds the
+``mgmt_clk`` flops. ``scan_en`` also drives the scan enable of every core. Shift runs at 100 MHz with ``scan_en`` high. The chip's
 test controller drives ``scan_en`` low in mode ``func``.
 
 Hand-off views
@@ -243,5 +250,8 @@ delays with a 10% derate, and every figure that rests on them is an estimate.
 Status
 ======
 
-The hand-off views are not yet built. The ``make handoff`` target is still to
-be provided, and no figure in these notes has been measured on a layout.
+The hand-off views are not yet built, and the ``make handoff`` target is still
+to be provided. The cluster has been placed and routed once with the real core
+views (record "Cluster routing"), but with an earlier core view that was
+1.728 um wider, so its layout is 540.864 um wide. The outline in these notes
+is the one that the floorplan gives for the current core.

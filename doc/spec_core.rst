@@ -351,7 +351,7 @@ further tag hit examined adds 1 cycle. F is the tree's search latency
 from the cycle in which the tree takes the request to its answer (*h* + 2 for
 a hit, *h* + 1 for a miss, with *h* the height of the tree). The means were
 measured over the 1,800 commands of the window of the core testbench's
-workload run, which gives 6.58 cycles per command in all.
+workload run, whose overall figure is given in "Measured throughput".
 
 .. list-table::
    :header-rows: 1

@@ -567,8 +567,9 @@ Scan
 ----
 
 The flow inserts scan. In the RTL, ``scan_in`` is unused and ``scan_out`` is
-zero, and each core's ``scan_en`` and ``scan_in`` are tied to zero. The top's
-``scan_en`` drives the SE input of every clock gate.
+zero. Each core's ``scan_in`` is tied to zero, and its ``scan_en`` is driven
+from the top's ``scan_en`` port, which also drives the SE input of every clock
+gate of the top.
 
 Cores 0 to 3 are instances ``u_core0`` to ``u_core3`` of the top. Cores 4 and
 5 are built only when ``NUM_CORES`` is 6 or 8 and lie in the generate block

@@ -13,9 +13,12 @@ The cluster takes one 128-bit order command a cycle from the order gateway.
 The dispatch sends each command to the core that holds the book of its
 instrument, and the core matches it against that book by price and time. The
 cluster returns up to two 128-bit reports a cycle to the gateway and one
-96-bit top-of-book update a cycle to the market-data publisher. Each core
-sustains one order every 8 cycles when each order fills at most one resting
-order, and eight cores together take one order a cycle across instruments.
+96-bit top-of-book update a cycle to the market-data publisher. Each core is
+designed for one order every 8 cycles when each order fills at most one
+resting order, so that eight cores together take one order a cycle across
+instruments. The measured rates are given in Matching core, section
+"Measured throughput". Streams that keep one side of every book busy still
+take more than 8 cycles an order.
 
 The ports, formats, matching rules and registers that verification checks
 are given in Interface.
@@ -30,19 +33,18 @@ Levels and names
      - module
      - instances
      - contents
-     - cells (estimate)
+     - size after synthesis
    * - partition
      - ``mce_core``
      - ``NUM_CORES`` (4, 6 or 8, in mirrored pairs; 8 by default)
      - one matching core with 14 SRAMs
-     - 34,000
+     - section "Sizes and margins" below
    * - top
      - ``mce_cluster``
      - 1
      - ingress, dispatch, spine stations, pair merges, report arbiter,
        egress, book merge, control port
-     - 31,000 in the plan, 64,956 in a first synthesis of the top alone
-       (Cluster top, section "Size")
+     - Cluster top, section "Size"
 
 Each level has its own sign-off configuration under the name of its module.
 The cluster holds 112 SRAMs in all.
@@ -269,6 +271,27 @@ The price-level tree is specified in Price-level tree.
 Core pipeline
 =============
 
+The core executes one command at a time and acknowledges commands in order.
+Three kinds of work overlap the executing command. The queue head is examined
+ahead of its dequeue (book entries, owner and hash bucket indices), its level
+search starts early when it runs on a tree that the executing command leaves
+alone, and the tree requests whose answer no command waits for are posted.
+Level writes are posted through a one-entry buffer on each side, and each
+side holds one posted INSERT or DELETE, which completes when the tree
+answers.
+
+The plan had three overlapped stages instead, with the lookup, the tree
+search and the execution of three commands in flight together. It was
+changed for two reasons. A rest walked the tree at two cycles a node and a
+fill that emptied the best level could not find the next one, which came to
+about 9.5 cycles an order. A search that ended while an older command was
+still executing could also land in a leaf that the older command then merged
+or split, and a hash bucket had the same hazard (Design review, R1 and R13).
+The walk now reads one node a cycle, each level record holds its leaf, the
+delete of a best level returns the record of the next level, and a search
+made ahead is used only when no request other than a level write entered its
+tree after it.
+
 The order in which the core executes commands, its hazard rules and its cycle
 counts per command class are specified in Matching core.
 
@@ -354,10 +377,9 @@ pins 16 and 32 nm off the 48 nm grid of the top.
 Outline
 -------
 
-Coordinates are in um from the southwest corner of the cluster. They are the
-first cut, with the partition figures rounded to the grid. The partition
-outline is derived again from the first synthesis at 62% utilization, and the
-cluster outline is fixed at RTL freeze.
+Coordinates are in um from the southwest corner of the cluster. The core's
+outline follows its latest synthesis, and the cluster's follows the core's
+(the derivation is in section "Sizes and margins").
 
 .. list-table::
    :header-rows: 1
@@ -366,29 +388,34 @@ cluster outline is fixed at RTL freeze.
      - x
      - y
    * - west column, pairs 3, 2, 1, 0 from the south, cores in R0
-     - 0 to 205.632
+     - 0 to 247.680
      - 0 to 628.416
    * - spine
-     - 205.632 to 235.584
+     - 247.680 to 289.728
      - 0 to 638.208
    * - east column, cores in MY
-     - 235.584 to 441.216
+     - 289.728 to 537.408
      - 0 to 628.416
    * - channel under the band and the notch
-     - 0 to 441.216
+     - 0 to 537.408
      - 628.416 to 638.208
    * - top band
-     - 0 to 235.584
+     - 0 to 289.728
      - 638.208 to 678.208
    * - notch (order gateway, outside the cluster)
-     - 235.584 to 441.216
+     - 289.728 to 537.408
      - 638.208 to 678.208
 
-A partition is 205.632 x 149.76 um (357 x 260 grid steps). Pairs 3, 2, 1 and
-0 stand at a pitch of 159.552 um, with origins at y = 0, 159.552, 319.104 and
+A core is 247.68 x 149.76 um (430 x 260 grid steps). Pairs 3, 2, 1 and 0
+stand at a pitch of 159.552 um, with origins at y = 0, 159.552, 319.104 and
 478.656. The plain channel between pairs is then 9.792 um, within the limit of
-10 um, where 18 grid steps would exceed it. The spine is 29.952 um wide. The
-notch is as wide as one partition and as deep as the band.
+10 um, where 18 grid steps would exceed it. The spine is 42.048 um wide (73
+grid steps). The notch is as wide as one core and as deep as the band.
+
+Standard-cell rows are placed only in the spine, in the band and in the
+channel under the band west of the notch. The channels between pairs and
+the channel under the notch carry wires alone, so no top cell can be placed
+far from the spine.
 
 The west core of a pair is placed R0 and the east core MY, and both share one
 set of pin locations mirrored about the spine. No feedthrough is planned. If
@@ -398,13 +425,15 @@ the R0 and MY instances alike.
 Inside a core
 -------------
 
-The 14 SRAMs stand in columns against the outer edge of the core and along its
-north and south edges, with their pin edges facing channels of standard
-cells. The logic that reads each SRAM is placed in front of its pins. The
-hash banks and the order store sit nearest the command queue and the match
-unit, and the tree SRAMs are grouped by side. The boundary registers lie along
-the edge that faces the spine, and the clock pin is at the middle of that
-edge.
+The 14 SRAMs stand in seven columns from the outer edge of the core, one SRAM
+at the south edge and one at the north edge of each column. Six columns face
+each other in pairs across three channels of standard cells (24.624 um wide in
+the latest floorplan), and the seventh faces the region along the spine edge
+(56.768 um wide). Every SRAM's pin edge therefore faces cells, and the logic
+that reads it is placed in front of its pins. The tree SRAMs take the three
+outer columns, bid at the south and ask at the north, and the hash banks and
+the order store the four columns nearest the spine. The boundary registers lie
+along the spine edge, and the clock pin is at the middle of that edge.
 
 Layers
 ------
@@ -425,20 +454,25 @@ Layers
 Clock structure
 ===============
 
-The clock trunk runs from ``clk`` at the head of the spine down to the
-midpoint of the spine, near y = 319 um between pairs 1 and 2. There it splits
+The clock trunk runs from ``clk`` at the head of the spine down the middle of
+the spine to a split point halfway between the band's tap (y = 658 um) and
+the foot's tap (y = 15 um), near y = 336 um beside pair 1. There it splits
 into a north branch and a south branch of equal length. Each tap (the band,
 each pair and the foot) is padded to the latency of the farthest tap, and all
 top registers see one target latency. Each core's ``clk`` pin is fed that
 target less the core's own insertion delay, which its timing view gives.
 
-The sign-off window for registers on port paths is 5% of the period (42.5 ps)
-about their mean latency. With one target latency, the gateway registers at the
-head and the publisher registers at the foot stay inside it. A trunk tapped
-along the spine instead would put the foot about 200 ps after the head at SS,
-and the publisher registers about 160 ps from the mean. The core port budgets
-allow only 30 ps for the placement of the station and core clocks, which leaves
-part of the window as margin.
+At sign-off, every register on a port path must see its clock within 42.5 ps
+of the mean latency of all registers of that clock, at every corner. For ASAP7
+the limit is the larger of 5% of the period and 30 ps, so at 851 ps it is the
+5% figure, and the 30 ps floor would bind only below a period of 600 ps. On
+``mgmt_clk`` and in mode ``shift`` (10 ns) the limit is 500 ps. With one target
+latency, the gateway registers at the head and the publisher registers at the
+foot stay inside it. A trunk tapped along the spine instead would put the
+foot about 200 ps after the head at SS, and the publisher registers about
+160 ps from the mean. The port budgets of the core take 30 ps for the
+placement of the station and core clocks (Core port budgets), which leaves the
+rest of the 42.5 ps as margin.
 
 Inside a core, the SRAM clock pins hang on the register tree, with no separate
 macro tree. ``mgmt_clk`` drives a small tree in the west part of the band.
@@ -462,17 +496,22 @@ ports.
      - at most 1,000 flops each
    * - top, chains 0 to 15
      - 16
-     - top ``clk`` flops and six whole core chains each
+     - top ``clk`` flops and six whole chains of one core each
    * - top, chain 16
      - 1
      - the ``mgmt_clk`` flops
 
-A core holds about 11,500 flops in its first synthesis, so it needs 12 chains
-to stay within 1,000 flops each (the plan's 8 chains assumed fewer flops; see
-Design review). The 96 core chains of the cluster are spread six to each of
-chains 0 to 15. A lockup latch is placed wherever a
-chain passes between the tree of the top and the tree of a core. No chain ends
-on the first stage of a synchronizer. ``scan_en`` has its own buffer tree.
+The core's flops (section "Sizes and margins") need 12 chains to stay within
+1,000 flops each. The plan's 8 chains assumed fewer flops. Top chains 2\ *c*
+and 2\ *c* + 1 thread chains 0 to 5 and 6 to 11 of core *c*, so the 96 core
+chains of the cluster are spread six to each of chains 0 to 15. A lockup latch
+is placed wherever a chain passes between the tree of the top and the tree of
+a core. No chain ends on the first stage of a synchronizer.
+
+Each core's ``scan_en`` is driven from the top's ``scan_en`` port, which has
+its own buffer tree and also forces the enable of every clock gate. The cores'
+``scan_in`` pins are tied to zero in the RTL and are connected when the flow
+stitches the chains.
 
 Power grid
 ==========
@@ -523,44 +562,86 @@ No port accepts a transfer while the logic behind it is in reset.
 Sizes and margins
 =================
 
-Figures that rest on the typical-only SRAM Liberty, or on cell counts before
-the first synthesis, are marked as estimates.
+Figures that rest on the typical-only SRAM Liberty are marked as estimates.
 
 Core area
 ---------
+
+The core's outline is derived by the floorplan step of its flow from the
+synthesized netlist. The height is fixed at 149.76 um, and the width is the
+placed area at 62% utilization divided by that height, rounded up to the
+0.576 um grid. The flop area counts each flop at the area of the scan flop
+that replaces it.
+
+.. list-table:: Core outline from the latest synthesis
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - standard cells, of which flops
+     - 54,070 cells, 11,674 flops
+   * - standard-cell area
+     - 8,501 um²
+   * - 8 x ``fakeram_256x64`` (16.72 x 42 um) and 6 x ``fakeram_256x128``
+       (16.72 x 84 um)
+     - 14,045 um²
+   * - tap cells
+     - 419 um²
+   * - total placed area
+     - 22,964 um²
+   * - width at 62%
+     - 22,964 / 0.62 / 149.76 = 247.32 um, rounded up to 247.68 um
+   * - outline
+     - 247.68 x 149.76 um (37,093 um²), 61.9% utilized
+
+The SRAMs alone fill 38% of the outline.
+
+Cluster
+-------
+
+The spine takes the larger of the width that its widest cut needs on M5 and
+M7 (40.8 um) and the width that its cells need (34.4 um), as the Bus plan
+derives them in section "Spine width". Added to the core's width, it is rounded
+up to the grid (71 steps, 40.896 um) and then by whole grid steps until the
+die is a whole number of 0.054 um placement sites wide, which it is at 73
+steps. The spine is therefore 42.048 um wide.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - area (um²)
-   * - 8 x ``fakeram_256x64`` (16.72 x 42 um)
-     - 5,618
-   * - 6 x ``fakeram_256x128`` (16.72 x 84 um)
-     - 8,427
-   * - SRAMs
-     - 14,045
-   * - standard cells, 34,000 cells (estimate)
-     - 4,800
-   * - total placed area (estimate)
-     - 18,845
-   * - outline needed at 62% (estimate)
-     - 30,395
-   * - first-cut outline, 205.632 x 149.76 um
-     - 30,795
+     - figure
+   * - width
+     - 2 x 247.68 + 42.048 = 537.408 um
+   * - height
+     - 4 x 149.76 + 3 x 9.792 + 9.792 + 40 = 678.208 um
+   * - bounding box
+     - 537.408 x 678.208 um, 0.3645 mm²
+   * - notch
+     - 247.68 x 40 um, 0.0099 mm²
+   * - cluster without the notch
+     - 0.3546 mm²
+   * - eight cores
+     - 0.2967 mm²
 
-The cell area assumes about 7,000 scan flops at 0.36 um² (an LVT scan flop) and
-27,000 other cells at about 0.085 um². The first-cut outline then gives 61%
-utilization. The SRAMs alone fill 46% of it.
-
-Cluster
--------
-
-The cluster's bounding box is 441.216 x 678.208 um (0.299 mm²), of which the
-notch takes 205.632 x 40 um. The eight partitions cover 0.246 mm².
+The placed and routed cluster of the run records (Cluster routing) was built
+with an earlier core view of 249.408 x 149.76 um. The same derivation gives a
+spine of 42.048 um for it, and a cluster of 540.864 x 678.208 um with a notch
+of 249.408 x 40 um. The cluster takes the current width when its flow is run
+again on the current core view.
 
 Pins
 ----
+
+The core's 495 pins are 167 for orders and their credit, 130 for reports, 98
+for updates, 73 for the ``cfg_`` port, 25 for scan, and ``clk`` and
+``rst_n``. The inputs and ``clk`` lie on M4 and the outputs on M6, all on the
+edge that faces the spine, and no pin comes within 1 um of either end of that
+edge, which leaves 147.76 um. The cluster's pins (606) sit on the M5 tracks of
+their faces, or on M4 and M6 on the notch's west face. Pins on M5 and M6 skip
+the tracks under the supply straps, and the pins on the two faces of the notch
+stand 0.096 um back from it, because the router takes the notch for wide
+metal.
 
 .. list-table::
    :header-rows: 1
@@ -572,49 +653,45 @@ Pins
      - length used (um)
    * - core, edge facing the spine, inputs and ``clk``
      - 149.76
-     - 219
+     - 223
      - M4, 0.576
-     - 126.1
+     - 127.9
    * - core, edge facing the spine, outputs
      - 149.76
-     - 268
+     - 272
      - M6, 0.512
-     - 137.2
+     - 138.8
    * - notch west face (reports)
      - 40
      - 260
-     - M4 and M6 in turn, 0.144
-     - 37.4
+     - M4 and M6 in turn, 0.112
+     - 28.8
    * - notch south face (orders)
-     - 205.632
+     - 247.68
      - 130
      - M5, 0.192
-     - 25.0
+     - 26.9
    * - south edge, foot of the spine (publisher)
-     - 29.952
+     - 42.048
      - 98
      - M5, 0.192
-     - 18.8
-   * - north edge, west of the notch (control, clock, reset, scan)
-     - 235.584
-     - 118
+     - 19.9
+   * - north edge, west of the notch (scan and control)
+     - 289.728
+     - 116
      - M5, 0.288
-     - 42
+     - 43.9
+   * - north edge, head of the spine (``clk``, ``rst_n``)
+     - 289.728
+     - 2
+     - M5, 1.92 apart
+     - 1.9
 
-Every pin sits on a track of its layer, and the pins of the R0 and MY cores
-land on the same tracks of the top. The core's 487 pins are 167 for orders
-and their credit, 130 for reports, 98 for updates, 73 for the ``cfg_`` port, 17
-for scan, and ``clk`` and ``rst_n``. The core's outputs use 93% of the edge
-that is left after 1 um at each end, and the reports use 94% of the notch's
-west face. Both faces are full, and a wider port would need a second layer or
-a longer edge.
-
-The widest cross-section of the spine, between pairs 0 and 1, carries about
-770 signals (estimate). They are the order bus (166), the report links of
-pairs 1 to 3 (387), the update link of pair 0 (97), the ``cfg_`` chain (73),
-and scan, reset and credits. M5 and M7 give 624 and 468 tracks across the
-29.952 um of the spine. The buses would take 70% of them, and the bus plan can
-move part of them to M7 over the columns.
+The lengths used of the cluster's faces were measured on the pin places of
+the routed cluster and include the steps over the straps. The core's outputs
+use 94% of the 147.76 um, so the edge is nearly full, and a wider port would
+need a second layer or a longer edge. The report pins use 72% of the notch's
+west face.
 
 Latency
 -------
@@ -642,34 +719,18 @@ Walk path
 ---------
 
 The tree walk reads one node a cycle. The next node's address goes from the
-key compare straight to the SRAM address pins, with no register between.
+key compare straight to the SRAM address pins, with no register between. The
+plan put the whole path at about 600 ps with uncertainty. Its budget and its
+slack after synthesis are given in Price-level tree, section "Walk timing".
+Both rest on the typical-only SRAM Liberty and are estimates.
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - ps
-   * - clock period
-     - 851
-   * - SRAM clock to read data, typical Liberty
-     - 218
-   * - the same with the 10% derate of a typical-only view (estimate)
-     - 240
-   * - SRAM address setup
-     - 50
-   * - setup uncertainty
-     - 25
-   * - left for the three-key compare, the link select and the wires
-       (estimate)
-     - 536
-
-The plan put the whole path at about 600 ps with uncertainty. Synthesis of
-the tree at the slow corner, before placement, brings the next address to the
-SRAM pins at 747 ps against the 776 ps required, a slack of 29 ps (estimate,
-see Price-level tree, section "Walk timing"). Little margin is left for the
-wires of the placed design. The hash lookup has the same SRAM read
-followed by the eight 22-bit tag compares, and ends in a register instead of
-at the address pins of an SRAM.
+After placement the path has less margin. In the first placement of the full
+core it stood at -27 ps to -55 ps at the slow corner (estimate, record "Core
+placement", run C1), behind other paths that were fixed afterwards. The later
+placed and routed runs do not report it apart from the worst paths, which lie
+elsewhere. The hash lookup has the same SRAM read followed by the eight 22-bit
+tag compares, and ends in a register instead of at the address pins of an
+SRAM.
 
 Port paths
 ----------
