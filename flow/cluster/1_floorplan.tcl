@@ -24,6 +24,42 @@ foreach core $cluster_cores {
   $inst setPlacementStatus FIRM
 }
 
+# rows only where the top's cells belong; the channels between pairs and the one under the notch
+# carry wires alone, since cells there end up far from the spine
+set dbu [$block getDbUnitsPerMicron]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set low [expr {[$box yMin] / double($dbu)}]
+  set keep {}
+  foreach area $cluster_rows {
+    lassign $area y0 y1 x0 x1
+    if {$low >= $y0 - 0.001 && $low < $y1 - 0.001} {
+      set keep [list [expr {round($x0 * $dbu)}] [expr {round($x1 * $dbu)}]]
+    }
+  }
+  if {$keep eq ""} {
+    odb::dbRow_destroy $row
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set from [expr {$row_x0 + int(ceil(max(0, [lindex $keep 0] - $row_x0) / double($step))) * $step}]
+  set to [expr {min($row_x1, [lindex $keep 1])}]
+  set sites [expr {($to - $from) / $step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  if {$from == $row_x0 && $to == $row_x1} {
+    continue
+  }
+  odb::dbRow_destroy $row
+  if {$sites > 10} {
+    odb::dbRow_create $block $name $site $from $y $orient HORIZONTAL $sites $step
+  }
+}
+
 # notch, closed on every layer; held 0.5 um off its faces, where the gateway's pins sit
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]

@@ -7,31 +7,10 @@ source $::env(CLUSTER_FLOORPLAN_TCL)
 set_dont_use $dont_use
 set_effort $::env(CLUSTER_PLACE_EFFORT)
 set_routing_layers -signal M2-M7 -clock M4-M7
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# spine units near their pins and pairs; other cells may share the area
-foreach entry $cluster_regions {
-  lassign $entry unit pattern boxes
-  set region [odb::dbRegion_create $block $unit]
-  $region setRegionType INCLUSIVE
-  foreach box $boxes {
-    lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
-    odb::dbBox_create $region $x0 $y0 $x1 $y1
-  }
-  set group [odb::dbGroup_create $region $unit]
-  set members 0
-  foreach inst [$block getInsts] {
-    if {[$inst isBlock] || [$inst getGroup] ne "NULL"} {
-      continue
-    }
-    if {[regexp "^$pattern\$" [string map {\\ {}} [$inst getName]]]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  puts "region $unit: $members cells"
-}
+# the tree will feed each core's clock pin early by the core's own insertion delay, so that its
+# registers see the same latency as the top's; with ideal clocks that is a negative latency at the pin
+set_clock_latency [expr {-[core_insertion]}] [core_clock_pins]
 
 # global placement, then chains by location
 global_placement -timing_driven -density $::env(CLUSTER_PLACE_DENSITY)

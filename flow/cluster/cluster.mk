@@ -10,23 +10,37 @@ CLUSTER_SDC_SHIFT := constraints/mce_cluster_shift.sdc
 CLUSTER_ABSTRACT ?= $(BUILD)/mce_core/abstract
 CLUSTER_CORE_LEF := $(CLUSTER_ABSTRACT)/mce_core.lef
 CLUSTER_CORE_LIB ?= $(firstword $(wildcard $(CLUSTER_ABSTRACT)/mce_core_SS.lib) $(CLUSTER_ABSTRACT)/mce_core_slow.lib)
+# hold is repaired at the fast corner too; an empty name leaves the slow corner alone
+CLUSTER_CORE_LIB_FAST ?= $(firstword $(wildcard $(CLUSTER_ABSTRACT)/mce_core_FF.lib) $(CLUSTER_ABSTRACT)/mce_core_fast.lib)
 
 CLUSTER_PLACE_DENSITY ?= 0.6
 CLUSTER_PLACE_EFFORT ?= high
 
 CLUSTER_COMMON := $(CLUSTER_FLOW)/common.tcl $(CLUSTER_FLOW)/scan.tcl tools/tools.mk
+CLUSTER_REPORTS := $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/bus_report.tcl
 
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_ABSTRACT=$(CLUSTER_ABSTRACT) CLUSTER_CORE_LIB=$(CLUSTER_CORE_LIB) \
+  CLUSTER_CORE_LIB_FAST=$(CLUSTER_CORE_LIB_FAST) \
   CLUSTER_OUT=$(CLUSTER) CLUSTER_NETLIST=$(CLUSTER_NETLIST) CLUSTER_SDC=$(CLUSTER_SDC_FUNC) \
   CLUSTER_FLOORPLAN_TCL=$(CLUSTER)/floorplan.tcl CLUSTER_PINS_TCL=$(CLUSTER)/pins.tcl \
   CLUSTER_PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) CLUSTER_PLACE_EFFORT=$(CLUSTER_PLACE_EFFORT)
 
-.PHONY: cluster_all cluster_floorplan cluster_place cluster_pictures cluster_early cluster_clean cluster_force
+.PHONY: cluster_all cluster_floorplan cluster_place cluster_cts cluster_global_route cluster_route cluster_final \
+  cluster_gds cluster_pictures cluster_early cluster_clean cluster_force
+
+# the core's routed stream, merged into the cluster's
+CLUSTER_CORE_GDS ?= $(BUILD)/mce_core/final.gds
+KLAYOUT ?= klayout
 
 all: cluster_all
-cluster_all: cluster_place cluster_pictures
+cluster_all: cluster_final cluster_gds cluster_pictures
 cluster_floorplan: $(CLUSTER)/1_floorplan.odb
 cluster_place: $(CLUSTER)/2_place.odb
+cluster_cts: $(CLUSTER)/3_cts.odb
+cluster_global_route: $(CLUSTER)/4_global_route.odb
+cluster_route: $(CLUSTER)/5_detail_route.odb
+cluster_final: $(CLUSTER)/6_final.odb $(CLUSTER)/reports/6_final_bus_layers.txt
+cluster_gds: $(CLUSTER)/final.gds
 
 # a stage reruns when the content of its inputs changes; the hash file is rewritten only then
 define cluster_hash
@@ -53,8 +67,8 @@ $(CLUSTER)/floorplan.tcl: $(CLUSTER)/.plan.hash
 	$(PYTHON) $(CLUSTER_FLOW)/floorplan.py --lef $(CLUSTER_CORE_LEF) --netlist $(CLUSTER_NETLIST) \
 	  --out $@ --pins $(CLUSTER)/pins.tcl --summary $(CLUSTER)/floorplan.txt
 
-$(CLUSTER)/.1_floorplan.hash: cluster_force $(CLUSTER_CORE_LIB) | $(CLUSTER)/floorplan.tcl
-	$(call cluster_hash,$(CLUSTER)/.plan.hash $(CLUSTER_CORE_LIB) $(CLUSTER_SDC_FUNC) $(CLUSTER_COMMON) \
+$(CLUSTER)/.1_floorplan.hash: cluster_force $(CLUSTER_CORE_LIB) $(CLUSTER_CORE_LIB_FAST) | $(CLUSTER)/floorplan.tcl
+	$(call cluster_hash,$(CLUSTER)/.plan.hash $(CLUSTER_CORE_LIB) $(CLUSTER_CORE_LIB_FAST) $(CLUSTER_SDC_FUNC) $(CLUSTER_COMMON) \
 	  $(CLUSTER_FLOW)/1_floorplan.tcl $(CLUSTER_FLOW)/pdn.tcl,$(PLATFORM_DIR) $(THREADS))
 
 $(CLUSTER)/1_floorplan.odb: $(CLUSTER)/.1_floorplan.hash
@@ -66,8 +80,43 @@ $(CLUSTER)/.2_place.hash: cluster_force | $(CLUSTER)/1_floorplan.odb
 $(CLUSTER)/2_place.odb: $(CLUSTER)/.2_place.hash
 	$(call cluster_run,2_place)
 
+# $(call cluster_stage,STAGE,PREVIOUS)
+define cluster_stage
+$(CLUSTER)/.$(1).hash: cluster_force | $(CLUSTER)/$(2).odb
+	$$(call cluster_hash,$(CLUSTER)/.$(2).hash $(CLUSTER_COMMON) $(CLUSTER_REPORTS) $(CLUSTER_FLOW)/$(1).tcl,$(THREADS))
+
+$(CLUSTER)/$(1).odb: $(CLUSTER)/.$(1).hash
+	$$(call cluster_run,$(1))
+endef
+
+$(eval $(call cluster_stage,3_cts,2_place))
+$(eval $(call cluster_stage,4_global_route,3_cts))
+$(eval $(call cluster_stage,5_detail_route,4_global_route))
+$(eval $(call cluster_stage,6_final,5_detail_route))
+
+$(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.odb: $(CLUSTER)/6_final.odb
+	@test -f $@
+
+# wire of each spine bus by layer, from the routed DEF
+$(CLUSTER)/reports/6_final_bus_layers.txt: $(CLUSTER)/6_final.odb $(CLUSTER_FLOW)/bus_layers.py
+	$(PYTHON) $(CLUSTER_FLOW)/bus_layers.py --def $(CLUSTER)/final.def --out $@
+
+# the stream, merged with the core's by the open tool
+$(CLUSTER)/.gds.hash: cluster_force $(CLUSTER_CORE_GDS) | $(CLUSTER)/6_final.odb
+	$(call cluster_hash,$(CLUSTER)/.6_final.hash $(CLUSTER_CORE_GDS) $(CLUSTER_CORE_LEF) $(CLUSTER_FLOW)/stream.py,$(PLATFORM_DIR))
+
+$(CLUSTER)/final.gds: $(CLUSTER)/.gds.hash
+	$(KLAYOUT) -zz -rd def_file=$(CLUSTER)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd core_gds=$(CLUSTER_CORE_GDS) \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_CORE_LEF)" -r $(CLUSTER_FLOW)/stream.py > $(CLUSTER)/logs/stream.log 2>&1 \
+	  || { tail -20 $(CLUSTER)/logs/stream.log; exit 1; }
+
 # pictures, drawn from the DEF by the open tool
-cluster_pictures: $(CLUSTER)/pictures/floorplan.png $(CLUSTER)/pictures/place.png
+cluster_pictures: $(CLUSTER)/pictures/floorplan.png $(CLUSTER)/pictures/place.png $(CLUSTER)/pictures/route.png
+
+$(CLUSTER)/pictures/route.png: $(CLUSTER)/6_final.odb $(CLUSTER_FLOW)/picture.tcl
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_ABSTRACT=$(CLUSTER_ABSTRACT) CLUSTER_PICTURE_DEF=$(CLUSTER)/final.def \
+	  CLUSTER_PICTURE=$(abspath $@) $(VIEWER_RUN) $(CLUSTER_FLOW)/picture.tcl > $(CLUSTER)/logs/picture_route.log 2>&1
 
 $(CLUSTER)/pictures/floorplan.png: $(CLUSTER)/1_floorplan.odb $(CLUSTER_FLOW)/picture.tcl
 	@mkdir -p $(@D)
@@ -84,7 +133,7 @@ cluster_early: $(CLUSTER)/2_place.odb
 	$(SIGNOFF_EARLY) signoff/mce_cluster.toml --early $(CLUSTER)/2_place.def
 
 cluster_clean:
-	rm -rf $(CLUSTER)/1_* $(CLUSTER)/2_* $(CLUSTER)/.plan.hash $(CLUSTER)/.1_* $(CLUSTER)/.2_* \
+	rm -rf $(CLUSTER)/[1-6]_* $(CLUSTER)/final.* $(CLUSTER)/.plan.hash $(CLUSTER)/.[1-6]_* $(CLUSTER)/.gds.hash \
 	  $(CLUSTER)/floorplan.* $(CLUSTER)/pins.tcl $(CLUSTER)/logs $(CLUSTER)/reports $(CLUSTER)/pictures
 
 cluster_force:

@@ -3,31 +3,48 @@ set abstract $::env(CLUSTER_ABSTRACT)
 set out $::env(CLUSTER_OUT)
 set_thread_count 4
 
-# libraries at the slow corner
+# libraries: the slow corner, and the fast one for hold once the core has a fast view
 set vts {L R SL}
 set lib_dir $platform/lib/NLDM
-proc slow_libs {dir vt} {
+set corners slow
+if {[info exists ::env(CLUSTER_CORE_LIB_FAST)] && $::env(CLUSTER_CORE_LIB_FAST) ne ""} {
+  set corners {slow fast}
+}
+# by release, since the kit holds two releases of some libraries (SIMPLE RVT FF), whose arcs differ
+proc corner_libs {dir vt corner} {
+  set tag [dict get {slow SS fast FF} $corner]
   set names {}
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend names {*}[glob $dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend names $dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$release.lib.gz
   }
-  lappend names {*}[glob $dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
+  lappend names $dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
   return $names
 }
 
 proc read_cluster_libraries {} {
-  global platform abstract vts lib_dir
+  global platform abstract vts lib_dir corners
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt $vts {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
   }
   read_lef $abstract/mce_core.lef
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [slow_libs $lib_dir $vt] {
-      read_liberty $lib
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set libs {}
+    foreach vt {LVT RVT SLVT} {
+      lappend libs {*}[corner_libs $lib_dir $vt $corner]
+    }
+    lappend libs $::env([dict get {slow CLUSTER_CORE_LIB fast CLUSTER_CORE_LIB_FAST} $corner])
+    foreach lib $libs {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $lib
+      } else {
+        read_liberty $lib
+      }
     }
   }
-  read_liberty $::env(CLUSTER_CORE_LIB)
 }
 
 proc read_cluster_sdc {} {
@@ -41,3 +58,27 @@ proc read_cluster_sdc {} {
 }
 
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
+
+# the core's own insertion delay, from the max_clock_tree_path arc of its clock pin in the slow view
+proc core_insertion {} {
+  set file [open $::env(CLUSTER_CORE_LIB)]
+  set text [read $file]
+  close $file
+  set at [string first {pin("clk")} $text]
+  set arc [string first max_clock_tree_path $text $at]
+  if {$at < 0 || $arc < 0} {
+    return 0.0
+  }
+  regexp {values\("([-\d.]+)} [string range $text $arc [expr {$arc + 400}]] -> value
+  return $value
+}
+
+proc core_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "mce_core"} {
+      lappend pins [sta::db_to_sta_pin [$inst findITerm clk]]
+    }
+  }
+  return $pins
+}

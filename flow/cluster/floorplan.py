@@ -9,22 +9,33 @@ import sys
 GRID = 0.576
 SITE = 0.054
 CHANNEL_MAX = 10.0
-SPINE_MIN = 29.9
 PIN_LENGTH = 0.192
 BAND = 40.0
 PAIRS = 4
 
-# spine units by register name in the netlist (rtl/mce_cluster.sv); a pair's stations, merge and hops
-UNITS = [
-    ("ingress", r"u_ingress\..*"),
-    ("dispatch", r"u_dispatch\..*"),
-    ("arbiter", r"u_arbiter\..*"),
-    ("egress", r"u_egress\..*"),
-    ("book_merge", r"u_book_merge\..*"),
-    ("control", r"u_control\..*"),
-]
-PAIR_UNIT = r"(g_station\[{p}\]\..*|g_pair\[{p}\]\.u_merge\..*|g_pair\[\d+\]\.g_(report|update)_hop\[{p}\]\..*)"
-FOOT = 60.0
+# pin tracks (pitch, offset) and the supply straps of pdn.tcl that pins keep clear of
+# (offset, width, spacing, pitch; a VDD and a VSS strap each pitch)
+TRACKS = {"M4": (0.048, 0.012), "M5": (0.048, 0.012), "M6": (0.064, 0.016)}
+STRAPS = {"M5": (0.300, 0.120, 0.072, 5.4), "M6": (0.513, 0.288, 0.096, 5.4)}
+STRAP_CLEARANCE = 0.1
+# the router takes the notch for wide metal, which wants 0.072 um from a pin
+NOTCH_INSET = 0.096
+
+# spine width: the widest cut (head of the spine, bus plan) on the vertical layers M5 and M7, less their
+# straps and held to 60% of what is left, against the spine units' placed area at a routable density
+SPINE_SIGNALS = 820
+SPINE_TRACKS = (1 / 0.048) * 0.94 + (1 / 0.064) * 0.89
+SPINE_TRACK_USE = 0.6
+SPINE_CELL_AREA = 10800.0
+SPINE_DENSITY = 0.5
+
+
+def clear_of_straps(layer, value):
+    if layer not in STRAPS:
+        return True
+    offset, width, spacing, pitch = STRAPS[layer]
+    phase = value % pitch
+    return not (offset - STRAP_CLEARANCE <= phase <= offset + 2 * width + spacing + STRAP_CLEARANCE)
 
 
 def snap_up(value):
@@ -77,13 +88,15 @@ def main():
     # columns, spine and pairs
     pitch = snap_down(height + CHANNEL_MAX)
     channel = pitch - height
+    column_top = (PAIRS - 1) * pitch + height
+    spine_for_tracks = SPINE_SIGNALS / (SPINE_TRACKS * SPINE_TRACK_USE)
+    spine_for_cells = SPINE_CELL_AREA / (SPINE_DENSITY * column_top)
     # the rows must reach the east edge, where the east column sits flush, so the die is whole sites wide
-    east = snap_up(width + SPINE_MIN)
+    east = snap_up(width + max(spine_for_tracks, spine_for_cells))
     while abs((east + width) / SITE - round((east + width) / SITE)) > 1e-6:
         east += GRID
     spine = east - width
     die_x = east + width
-    column_top = (PAIRS - 1) * pitch + height
     band_low = column_top + channel
     die_y = band_low + BAND
     spine_mid = width + spine / 2
@@ -106,32 +119,13 @@ def main():
     missing = sorted({f"M{i}" for i in range(1, 7)} - obs_layers)
     lines.append(f"set cluster_core_open_layers {{{' '.join(missing)}}}")
     lines.append(f"set cluster_core_size {{{width:.3f} {height:.3f}}}")
+    lines.append(f"set cluster_spine {{{width:.3f} {east:.3f}}}")
+    lines.append(f"set cluster_band {{{band_low:.3f} {die_y:.3f}}}")
+    lines.append(f"set cluster_column_top {column_top:.3f}")
+    # rows: the spine beside the columns, the band and the channel under it west of the notch
+    lines.append(f"set cluster_rows {{{{0.000 {column_top:.3f} {width:.3f} {east:.3f}}} "
+                 f"{{{column_top:.3f} {die_y:.3f} 0.000 {east:.3f}}}}}")
 
-    # unit regions
-    head_low = column_top - 20.0
-    # the control port reads and writes the dispatch table, so the two stand side by side
-    regions = {
-        "ingress": [(width, head_low, east, band_low), (east, column_top, east + 24.0, band_low)],
-        "egress": [(width, band_low, east, die_y)],
-        "arbiter": [(width - 86.0, band_low, width, die_y)],
-        "dispatch": [(width - 166.0, band_low, width - 86.0, die_y)],
-        "control": [(0.0, band_low, width - 166.0, die_y)],
-        "book_merge": [(width, 0.0, east, FOOT)],
-    }
-    lines.append("set cluster_regions {")
-    for unit, pattern in UNITS:
-        boxes = " ".join("{" + " ".join(f"{v:.3f}" for v in box) + "}" for box in regions[unit])
-        lines.append(f"  {{{unit} {{{pattern}}} {{{boxes}}}}}")
-    for pair in range(PAIRS):
-        low = (PAIRS - 1 - pair) * pitch
-        high = low + height
-        if pair == PAIRS - 1:
-            low = FOOT
-        if pair == 0:
-            high = head_low
-        box = f"{{{width:.3f} {low:.3f} {east:.3f} {high:.3f}}}"
-        lines.append(f"  {{pair{pair} {{{PAIR_UNIT.format(p=pair)}}} {{{box}}}}}")
-    lines.append("}")
     open(args.out, "w").write("\n".join(lines) + "\n")
 
     # pins
@@ -140,23 +134,38 @@ def main():
         groups[name] = bits
     placed = []
 
+    # each pin goes to the next track from the last one's that keeps clear of the supply straps
+    def advance(layer, value, step):
+        pitch, offset = TRACKS[layer]
+        value = round((value - offset) / pitch) * pitch + offset
+        while not clear_of_straps(layer, value):
+            value += pitch if step > 0 else -pitch
+        return value
+
     def row(names, x0, y, step, layer):
         bits = [b for n in names for b in groups.pop(n)]
-        for k, bit in enumerate(bits):
-            placed.append((bit, layer, x0 + k * step, y))
-        return x0 + len(bits) * step
+        x = x0
+        for bit in bits:
+            x = advance(layer, x, step)
+            placed.append((bit, layer, x, y))
+            x += step
+        return x
 
     def column(names, x, y0, step, layers):
         bits = [b for n in names for b in groups.pop(n)]
+        y = y0
         for k, bit in enumerate(bits):
-            placed.append((bit, layers[k % len(layers)], x, y0 + k * step))
-        return y0 + len(bits) * step
+            layer = layers[k % len(layers)]
+            y = advance(layer, y, step)
+            placed.append((bit, layer, x, y))
+            y += step
+        return y
 
     # orders on the notch's south face, from its inner corner eastwards
     row(["ord_valid", "ord_ready", "ord_data"], east + 1.008, band_low, 0.192, "M5")
-    # reports on the notch's west face, both lanes interleaved over M4 and M6
+    # reports on the notch's west face, both lanes interleaved over M4 and M6; the M6 pins skip the straps
     column(["rpt0_valid", "rpt0_ready", "rpt0_data", "rpt1_valid", "rpt1_ready", "rpt1_data"],
-           east, band_low + 1.152, 0.144, ["M4", "M6"])
+           east, band_low + 1.152, 0.112, ["M4", "M6"])
     # publisher at the spine's foot
     book = len(groups["book_valid"]) + len(groups["book_data"]) + len(groups["book_credit"])
     row(["book_valid", "book_credit", "book_data"], spine_mid - book * 0.192 / 2, 0.0, 0.192, "M5")
@@ -173,26 +182,24 @@ def main():
     pin_lines = []
     half = PIN_LENGTH / 2
     for bit, layer, x, y in placed:
-        # on the layer's tracks (M4 and M5 0.048, M6 0.064), with the platform's offsets, and inside the die
+        # pins on the notch's faces stand back from it
         if layer == "M5":
-            x = round((x - 0.012) / 0.048) * 0.048 + 0.012
-            y = y + half if y == 0.0 else y - half
+            if y == 0.0:
+                y = half
+            else:
+                y = y - half - (NOTCH_INSET if x > east else 0.0)
             size = f"0.024 {PIN_LENGTH}"
         else:
-            if layer == "M4":
-                y = round((y - 0.012) / 0.048) * 0.048 + 0.012
-                size = f"{PIN_LENGTH} 0.024"
-            else:
-                y = round((y - 0.016) / 0.064) * 0.064 + 0.016
-                size = f"{PIN_LENGTH} 0.032"
-            x = x - half
+            size = f"{PIN_LENGTH} 0.024" if layer == "M4" else f"{PIN_LENGTH} 0.032"
+            x = x - half - NOTCH_INSET
         pin_lines.append(f"place_pin -pin_name {{{bit}}} -layer {layer} -location {{{x:.3f} {y:.3f}}} -pin_size {{{size}}}")
     open(args.pins, "w").write("\n".join(pin_lines) + "\n")
 
     with open(args.summary, "w") as out:
         out.write(f"core {width:.3f} x {height:.3f} um\n")
         out.write(f"pair pitch {pitch:.3f} um, channel {channel:.3f} um\n")
-        out.write(f"spine x {width:.3f} to {east:.3f} ({spine:.3f} um)\n")
+        out.write(f"spine x {width:.3f} to {east:.3f} ({spine:.3f} um; {spine_for_tracks:.1f} um for tracks, "
+                  f"{spine_for_cells:.1f} um for cells)\n")
         out.write(f"band y {band_low:.3f} to {die_y:.3f}, notch x {east:.3f} to {die_x:.3f}\n")
         out.write(f"die {die_x:.3f} x {die_y:.3f} um, notched\n")
         out.write(f"core layers the abstract leaves open: {' '.join(missing) or 'none'}\n")

@@ -180,7 +180,7 @@ proc route_order {flops} {
   lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }
 }
 
-# chains 0 to 15: top flops, then four whole chains of core c/2 between lockups, then more top flops
+# chains 0 to 15: top flops, then half of the chains of core c/2 between lockups, then more top flops
 proc stitch_scan_chains {report} {
   set block [ord::get_db_block]
   set main {}
@@ -200,6 +200,10 @@ proc stitch_scan_chains {report} {
 
   set clock_net [port_net clk]
   set loose {}
+  # each core's chains are split between its two top chains
+  set core_inputs [llength [lsearch -all -regexp [lmap iterm [[core_instance u_core0] getITerms] {
+    [$iterm getMTerm] getName }] {^scan_in\[}]]
+  set per_chain [expr {$core_inputs / 2}]
   set file [open $report w]
   set chains 16
 
@@ -238,8 +242,8 @@ proc stitch_scan_chains {report} {
     set core [core_instance u_core[expr {$chain / 2}]]
     set net [thread $head [port_net scan_in\[$chain\]]]
     set core_chains {}
-    for {set k 0} {$k < 4} {incr k} {
-      lappend core_chains [expr {4 * ($chain % 2) + $k}]
+    for {set k 0} {$k < $per_chain} {incr k} {
+      lappend core_chains [expr {$per_chain * ($chain % 2) + $k}]
     }
     set entry [$core findITerm "scan_in\[[lindex $core_chains 0]\]"]
     set net [lockup scan_lockup_in_$chain $net $clock_net $entry]
