@@ -33,7 +33,10 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# inner stages beside the netlist guide the equivalence check, and leave the netlist as it is
+set stages [file join [file dirname $out] stages]
+file delete -force $stages
+synthesize -effort medium -stages $stages
 write_netlist -flat $out
 
 report_design_area
