@@ -209,10 +209,11 @@ signoff-cluster:
 
 own-checks:
 	@status=0; \
-	for target in checks vt-mix check-floorplan unit-tree; do \
+	for target in checks vt-mix check-floorplan unit-tree same-side flat-timing equiv equiv-bad; do \
 	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
 # stages after placement, which use core_stage above
 -include flow/core/route.mk
+include tools/equiv.mk

@@ -45,20 +45,21 @@ set_input_delay {*}$management -min 0 $control_in
 set_output_delay {*}$management -max 5000 $control_out
 set_output_delay {*}$management -min 0 $control_out
 
-# scan ports carry no data in this mode, so their delays are nil; chain 16 is on mgmt_clk
+# scan ports carry no data in this mode; they keep the gateway's budget (the control port's
+# for chain 16, which is on mgmt_clk) so that no pin is left without a bound
 set main_scan_in {}
 set main_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
   lappend main_scan_in scan_in\[$chain\]
   lappend main_scan_out scan_out\[$chain\]
 }
-set_input_delay {*}$main -max 0 [get_ports $main_scan_in]
+set_input_delay {*}$main -max 300 [get_ports $main_scan_in]
 set_input_delay {*}$main -min 0 [get_ports $main_scan_in]
-set_output_delay {*}$main -max 0 [get_ports $main_scan_out]
+set_output_delay {*}$main -max 340 [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
-set_input_delay {*}$management -max 0 [get_ports {scan_in[16]}]
+set_input_delay {*}$management -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$management -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$management -max 0 [get_ports {scan_out[16]}]
+set_output_delay {*}$management -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$management -min 0 [get_ports {scan_out[16]}]
 
 # resets

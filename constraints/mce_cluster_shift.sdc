@@ -31,10 +31,13 @@ set_output_delay {*}$main -max 2000 [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0 [get_ports $main_scan_out]
 set_input_delay {*}$management -max 2000 -add_delay [get_ports scan_en]
 set_input_delay {*}$management -min 0 -add_delay [get_ports scan_en]
-# each clock's registers take scan_en by that clock's own delay; the two clocks are asynchronous, and a
-# delay on one against the other's tree (750 ps against 130 ps) only shows a hold miss that cannot occur
-set_false_path -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+# each clock's registers take scan_en by that clock's own delay; the two clocks are asynchronous, so
+# the cross terms keep only a bound of one shift period: a delay on one clock against the other's tree
+# (750 ps against 130 ps) would show a hold miss that cannot occur, since scan_en settles between shifts
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks mgmt_clk] -through [get_ports scan_en] -to [get_clocks clk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
+set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks mgmt_clk]
 set_input_delay {*}$management -max 2000 [get_ports {scan_in[16]}]
 set_input_delay {*}$management -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$management -max 2000 [get_ports {scan_out[16]}]

@@ -39,10 +39,10 @@ set_input_delay {*}$outside -min 10 $station_inputs
 # order credit, reports, updates and register reads, captured by a station register
 set station_outputs [get_ports {ord_credit rpt_valid rpt_data[*] upd_valid upd_data[*] cfg_rvalid cfg_rdata[*]}]
 set_output_delay {*}$outside -max 150 $station_outputs
-set_output_delay {*}$outside -min -20 $station_outputs
+set_output_delay {*}$outside -min -35 $station_outputs
 
 # scan ports, threaded through the station's chain segment
 set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -20 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -35 [get_ports {scan_out[*]}]

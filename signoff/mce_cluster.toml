@@ -33,3 +33,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are inserted after synthesis; the RTL has the scan ports with outputs tied low"
+
+# scan ports in the functional mode keep the gateway's budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# the clock and reset pins, with the gateway's and publisher's drivers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# shift mode runs every clock at 10 ns; the functional budgets still hold
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.34]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0

@@ -94,7 +94,7 @@ xcheck-bad:
 
 SCAN_CORE_NETLIST ?= $(BUILD)/mce_core/2_place.v
 SCAN_CLUSTER_NETLIST ?= $(BUILD)/mce_cluster/2_place.v
-SCAN_CORE_CHAINS := 8
+SCAN_CORE_CHAINS := 12
 SCAN_CORE_CHAIN_MAX := 1000
 SCAN_CLUSTER_CHAINS := 17
 
