@@ -64,7 +64,9 @@ The following port rules are checked in every cycle of every run.
      - low from the fourth ``clk`` edge at which ``rst_n`` is low
    * - ``ord_ready`` after reset
      - rises no earlier than 272 cycles after ``rst_n`` rises (16 cycles of
-       stretched reset and 256 of hash clearing)
+       stretched reset and 256 of hash clearing); after a reset shorter than
+       three cycles, ``ord_ready`` may still be high until the fourth edge
+       after ``rst_n`` fell, as the domain may enter reset only then
    * - reports after reset
      - a report taken later than the fourth edge after ``rst_n`` falls must
        come from the restarted cluster
@@ -90,6 +92,11 @@ cycles after ``rst_n`` rises. Updates that arrive until then must match the
 updates expected from before the reset, and they are discarded and earn no
 credit. Whatever was expected from before the reset and has not arrived by
 the end of these windows is dropped.
+
+A drain record can also give a number of ``clk`` cycles to wait once
+everything has arrived. Every read of a core's status register (0x01) that
+checks the level counts comes at least 64 cycles after the last
+acknowledge, as Interface requires, through such a drain.
 
 A first mismatch prints the expected and the received word with their decoded
 fields, then ``BENCH FAIL``, and stops the run with ``$error``. A run passes
@@ -176,8 +183,18 @@ review.
        low for about 40 cycles. It must not complete while ``rst_n`` is low
        and must return the entry's reset value. A second reset does the same
        with a read of core 3's halt mask, which waits for the cores to leave
-       their reset.
-     - R6
+       their reset. Then, four times, a main reset after an acknowledge:
+       after 400 idle cycles the host writes 0x1A8 to table entry 5 and, on
+       the falling ``mgmt_clk`` edge after ``ctl_ack`` rises, puts a write of
+       1 to 0x800 (core 0's halt mask) on the port with ``ctl_req`` still
+       high. After *d* more falling edges ``rst_n`` falls at the next falling
+       ``clk`` edge for *L* cycles, with (*d*, *L*) = (0, 2), (1, 2), (3, 10)
+       and (10, 4). ``ctl_ack`` must read 1 at every rising edge from its
+       rise until ``ctl_req`` falls 40 cycles after the reset, fall within 8
+       cycles after that and rise once in all. Reads then give 0 for 0x800
+       and the reset value 0x128 for entry 5, so the access was not made
+       again. 30 orders follow each.
+     - R6, R22
    * - ``+test=mgmt_reset``
      - ``mgmt_rst_n`` low for 3 and then 40 ``mgmt_clk`` cycles in
        mid-traffic while a read is in progress. The next access starts in
@@ -208,12 +225,15 @@ Results
 -------
 
 All twelve runs pass in Verilator (``--binary --timing``) and in the four-
-state simulator. The runs below were made on 2026-12-22 at 03:16 UTC, on the
-RTL as committed at 03:04. Both simulators gave the same verdict and the same
-figures for every run. Sign-off measured 22.7 s for the twelve Verilator runs
-together, most of it in the directed run (about 106,000 cycles, of which the
-table sweep takes about 60,000). At 03:36 every run passed again in both
-simulators, with the same figures, on the RTL as committed at 03:26.
+state simulator. The runs below were made on 2026-12-22, on the RTL as
+committed at 03:48 (the control port as committed at 03:18), with the
+acknowledge-reset cases and the 64-cycle settle before level count reads: in
+Verilator through sign-off's design, bench and mutant checks from 04:25 UTC,
+and in the four-state simulator at 04:11. Both simulators gave the same
+verdict and the same figures for every run. Sign-off's twelve Verilator runs
+took 17.5 s together, 8.4 s of it in the directed run. Earlier, at 03:16 and
+03:36, every run had passed in both simulators on the RTL as committed at
+03:04 and 03:26.
 
 .. list-table::
    :header-rows: 1
@@ -226,89 +246,98 @@ simulators, with the same figures, on the RTL as committed at 03:26.
      - Verilator
      - four-state
    * - ``test=directed``
-     - 105,914
+     - 88,840
      - 10,712
      - 12,184
      - 3,032
      - pass
      - pass
    * - ``test=random``
-     - 9,216
+     - 7,970
      - 1,500
      - 1,913
      - 808
      - pass
      - pass
    * - ``test=random,seed=2``
-     - 9,192
+     - 7,947
      - 1,500
      - 1,913
      - 808
      - pass
      - pass
    * - ``test=remap``
-     - 15,162
+     - 12,882
      - 619
      - 792
      - 415
      - pass
      - pass
    * - ``test=lanes``
-     - 10,614
+     - 9,263
      - 1,668
      - 2,789
      - 1,012
      - pass
      - pass
    * - ``test=lanes,seed=2``
-     - 10,614
+     - 9,345
      - 1,668
      - 2,789
      - 1,012
      - pass
      - pass
    * - ``test=publisher``
-     - 9,803
+     - 8,558
      - 962
      - 1,270
      - 575
      - pass
      - pass
    * - ``test=reset``
-     - 18,746
+     - 15,843
      - 1,112
-     - 1,226
-     - 626
+     - 1,228
+     - 633
      - pass
      - pass
    * - ``test=reset_access``
-     - 8,887
-     - 800
-     - 979
-     - 553
+     - 13,634
+     - 920
+     - 1,104
+     - 660
      - pass
      - pass
    * - ``test=mgmt_reset``
-     - 8,158
+     - 7,030
      - 900
      - 1,135
      - 524
      - pass
      - pass
    * - ``test=workload``
-     - 6,419
+     - 5,949
      - 3,056
      - 5,856
      - 3,056
      - pass
      - pass
    * - ``test=workload_random``
-     - 6,466
+     - 5,996
      - 3,056
      - 5,856
      - 3,056
      - pass
      - pass
+
+In the four acknowledge-reset cases of ``test=reset_access``, ``ctl_ack``
+held through each reset, rose once and fell after ``ctl_req``, and the reads
+gave 0 for 0x800 and 0x128 for entry 5. The same cases fail on the control
+port as it was before the fix of R22 (each (*d*, *L*) alone, with ``ctl_ack``
+low after the reset while ``ctl_req`` is high), and on a copy that sends the
+request on while ``ctl_ack`` is high and clears the done flag in the main
+reset (the halt read gives 1): both trials in the four-state simulator, on
+copies outside the repository.
 
 The counts cover the whole run, transfers before a reset included. On the
 RTL of 02:56, before the best appends and the workload judgement were added,
@@ -358,8 +387,13 @@ removed the hang.
 
 In the reset runs the cluster took an order at each of the first three edges
 at which ``rst_n`` was low, and ``ord_ready`` rose 296 cycles after each reset
-ended. At the 3-cycle reset the publisher held 8 updates. The read made
-during the long reset completed 119 cycles after ``rst_n`` rose. With an
+ended (297 in the runs of 04:25, also after the 2-cycle resets). At the
+3-cycle reset the publisher held 8 updates. The read made during the long
+reset completed 119 cycles after ``rst_n`` rose (99 and 122 for the two reads
+at 04:25). After a 2-cycle reset ``ord_ready`` was still high at the first
+edge after ``rst_n`` rose, which Interface allows, since the domain enters
+reset up to 3 cycles after ``rst_n`` falls. The bench first failed on it and
+now judges ``ord_ready`` only from the fourth edge after the fall. With an
 earlier RTL, one report arrived at the fourth edge after ``rst_n`` fell and one
 update at the fifth, after a 3-cycle ``rst_n`` had risen again. Both were the
 expected reports of the traffic before the reset. The bench first treated
@@ -404,12 +438,23 @@ on the RTL committed at 03:04 with the cases and bench described above.
      - 14 of 20
      - 98.2%
      - 96.8%
+   * - RTL of 03:48, acknowledge resets and settle (04:25)
+     - 27 of 30
+     - 16 of 20
+     - not run
+     - not run
 
 The bars are 85% and 70% of the mutants and 90% of lines and branches. The
 third run failed the first bar because the changes to the top modules moved
 the draw, and the best appends and the workload judgement were added for its
-new survivors. The last run passes both bars, the control mutants at exactly
-70%. The RTL was changing during these runs, so each draw holds mutants that
+new survivors. The fourth run passes both bars, the control mutants at exactly
+70%. The run of 04:25 (design, bench and mutant checks only) passes them at
+90% and 80%. Its seven survivors are all of kinds listed below: the
+``S_DELETE_KEY`` levels address in core 6, the book merge's bit 1 of the
+wrap-around pick, ``a_next_valid`` in core 1, ``crosses`` for
+``find_record`` in core 5, ring entry 0 of a report FIFO, the reset of
+``a_ptr`` and ``moved`` in ``CHECK`` in core 4. None lies in the control
+port, so the new cases were given no further test. The RTL was changing during these runs, so each draw holds mutants that
 earlier runs didn't have.
 
 Most survivors lay in the cores, where the cluster runs had no collisions,
@@ -521,6 +566,13 @@ correct but slow passes the bench.
 The access abandoned by a management reset is always a read. Whether a write
 cut short by that reset takes effect is not tested, because Interface leaves
 it open.
+
+The main reset after an acknowledge is made at four offsets and widths, for
+one table write followed by one change of fields to a core register write.
+A reset after the copy and before the access is done (made again, possibly
+twice) is not aimed at, as the bench can't see when the copy happens.
+Level counts are read 64 cycles after the last report, so counts that
+settle late but within that time pass.
 
 The order of a core's reports against its updates is not checked, because
 they leave on different ports.

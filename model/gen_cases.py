@@ -33,6 +33,9 @@ EXTRA_REPORT_CREDIT = 1 << 9
 EXTRA_UPDATE_CREDIT = 1 << 10
 REPEAT = 1 << 11
 
+LEVEL_SETTLE = 64
+LEVEL_COUNT_MASK = 0x1FFFF800
+
 
 class Run:
     def __init__(self, name):
@@ -42,12 +45,14 @@ class Run:
         self.reports = []
         self.updates = []
         self.sequence = 0
+        self.settled = True
 
     def event(self, kind, value=0):
         self.events.append((kind << 165) | value)
 
     def reset(self, cycles=8):
         self.core.reset()
+        self.settled = True
         self.event(EV_RESET, (len(self.updates) << 64) | (len(self.reports) << 32) | cycles)
 
     def command(self, opcode, side, instrument, order_id, price, quantity, participant=0x5A5,
@@ -63,6 +68,7 @@ class Run:
         self.reports += reports
         self.updates += updates
         self.event(EV_COMMAND, word)
+        self.settled = False
         return decode_report(reports[-1])
 
     def new(self, side, instrument, order_id, price, quantity, **options):
@@ -95,6 +101,7 @@ class Run:
         self.control(REPEAT | (count << 32))
         self.reports += first
         self.event(EV_COMMAND, word)
+        self.settled = False
         return decode_report(first[0])
 
     def write(self, address, data):
@@ -102,6 +109,9 @@ class Run:
         self.event(EV_WRITE, (address << 96) | (data & MASK32))
 
     def read(self, address, mask=MASK32, expected=None):
+        # level counts settle within 64 cycles of the last acknowledge
+        if address == CREG_STATUS and mask & LEVEL_COUNT_MASK and not self.settled:
+            self.settle()
         if expected is None:
             expected = self.core.cfg_read(address)
         self.event(EV_READ, (address << 96) | (mask << 32) | (expected & mask))
@@ -114,6 +124,17 @@ class Run:
 
     def drain(self, settle=8):
         self.event(EV_DRAIN, (len(self.updates) << 64) | (len(self.reports) << 32) | settle)
+        if settle >= LEVEL_SETTLE:
+            self.settled = True
+
+    def settle(self):
+        last = self.events[-1]
+        if last >> 165 == EV_DRAIN:
+            if last & MASK32 < LEVEL_SETTLE:
+                self.events[-1] = last & ~MASK32 | LEVEL_SETTLE
+        else:
+            self.drain(LEVEL_SETTLE)
+        self.settled = True
 
     def clear(self):
         for order in list(self.core.orders.values()):

@@ -14,7 +14,7 @@ kind  record    fields and bench action
                 127:0 the next expected report of that stream
 3     update    argument: core; 95:0 the next expected update of that core
 4     drain     wait until every queued command is taken and every
-                expected report and update has arrived
+                expected report and update has arrived, then 31:0 cycles
 5     write     139:128 control address, 31:0 data
 6     read      139:128 control address, 63:32 mask, 31:0 expected data
 7     event     argument: the event below
@@ -32,6 +32,10 @@ event  name             fields
                         while the cluster holds 8
 6      measure          151:128 figure names (0 rotation, 1 random),
                         31:0 warm-up cycles, 63:32 window cycles
+7      ack reset        139:128 address written, 31:0 its data, 75:64
+                        address and 63:32 data put on after the
+                        acknowledge, 87:80 mgmt_clk falling edges before
+                        the reset, 111:96 cycles low
 =====  ===============  ===================================================
 
 Commands and expectations are queued at once. Writes, reads and events are
@@ -68,6 +72,10 @@ EV_RESET_ACCESS = 3
 EV_CREDIT_HOLD = 4
 EV_EXTRA_CREDIT = 5
 EV_MEASURE = 6
+EV_ACK_RESET = 7
+
+LEVEL_SETTLE = 64
+LEVEL_COUNT_MASK = 0x1FFFF800
 
 REJECT_STREAM = 8
 CORES = 8
@@ -90,6 +98,7 @@ class Case:
         self.records = []
         self.next_id = 0x1000 + seed * 0x10000
         self.live = {}
+        self.settled = True
 
     def record(self, kind, argument=0, auxiliary=0, data=0):
         self.records.append((kind << 160) | (argument << 152) | (auxiliary << 128) | data)
@@ -99,6 +108,7 @@ class Case:
     def order(self, command):
         dispatch = self.cluster.order(command)
         self.record(REC_COMMAND, data=command)
+        self.settled = False
         stream = REJECT_STREAM if dispatch.core is None else dispatch.core
         for report in dispatch.reports:
             self.record(REC_REPORT, stream, data=report)
@@ -175,8 +185,20 @@ class Case:
 
     # control and events
 
-    def drain(self):
-        self.record(REC_DRAIN)
+    def drain(self, settle=0):
+        self.record(REC_DRAIN, data=settle)
+        if settle >= LEVEL_SETTLE:
+            self.settled = True
+
+    def settle(self):
+        # level counts settle within 64 cycles of the last acknowledge
+        last = self.records[-1]
+        if last >> 160 == REC_DRAIN:
+            if last & FULL_MASK < LEVEL_SETTLE:
+                self.records[-1] = last & ~FULL_MASK | LEVEL_SETTLE
+        else:
+            self.drain(LEVEL_SETTLE)
+        self.settled = True
 
     def write(self, address, data):
         self.drain()
@@ -184,11 +206,14 @@ class Case:
         self.record(REC_WRITE, auxiliary=address, data=data)
 
     def read(self, address, mask=FULL_MASK):
+        if (address & 0xE3F) == core_register(0, model.CREG_STATUS) and mask & LEVEL_COUNT_MASK and \
+                not self.settled:
+            self.settle()
         value = self.cluster.ctl_read(address) & mask
         self.record(REC_READ, auxiliary=address, data=(mask << 32) | value)
 
     def read_counters(self):
-        self.drain()
+        self.drain(LEVEL_SETTLE)
         for address in (model.TREG_INFO, model.TREG_SEQUENCE, model.TREG_REJECTS, model.TREG_STATUS,
                         model.TREG_ERROR):
             self.read(address)
@@ -204,6 +229,19 @@ class Case:
         self.event(EV_MAIN_RESET, after, low_cycles)
         self.cluster.reset()
         self.live = {}
+        self.settled = True
+
+    def ack_reset(self, edges, low_cycles, address=5, data=0x1A8, next_address=0x800, next_data=1):
+        # a main reset after the acknowledge must not replay the access (review R22)
+        self.drain()
+        self.cluster.ctl_write(address, data)
+        self.cluster.reset()
+        self.live = {}
+        self.settled = True
+        self.event(EV_ACK_RESET, address, (low_cycles << 96) | (edges << 80) | (next_address << 64) |
+                   (next_data << 32) | data)
+        self.read(next_address)
+        self.read(address)
 
     def end(self):
         self.drain()
@@ -617,6 +655,13 @@ def case_reset_access(seed):
     case.live = {}
     case.event(EV_RESET_ACCESS, halt, (200 << 64) | case.cluster.ctl_read(halt))
     case.random_traffic(100, instruments)
+
+    # fields changed after the acknowledge, then a main reset
+    for edges, low_cycles in ((0, 2), (1, 2), (3, 10), (10, 4)):
+        case.ack_reset(edges, low_cycles)
+        if case.cluster.ctl_read(0x800) != 0 or case.cluster.ctl_read(5) != table_entry(0, 5):
+            raise AssertionError("model keeps the access across the reset")
+        case.random_traffic(30, instruments + [5])
     case.read_counters()
     case.end()
     return case

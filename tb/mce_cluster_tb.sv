@@ -45,6 +45,10 @@ module mce_cluster_tb;
   localparam logic [7:0] EV_CREDIT_HOLD = 8'h04;
   localparam logic [7:0] EV_EXTRA_CREDIT = 8'h05;
   localparam logic [7:0] EV_MEASURE = 8'h06;
+  localparam logic [7:0] EV_ACK_RESET = 8'h07;
+
+  // idle cycles before an acknowledge followed by a main reset
+  localparam int ACK_RESET_IDLE = 400;
 
   // ports
   logic clk = 1'b0;
@@ -145,6 +149,7 @@ module mce_cluster_tb;
   longint reports_per_stream [STREAMS];
   int reset_low_edges = 0;
   longint reset_release_cycle = -1;
+  longint reset_fall_cycle = -1;
   bit ready_seen_after_reset = 1'b0;
   int reset_takes = 0;
 
@@ -252,6 +257,7 @@ module mce_cluster_tb;
 
   // traffic from before a reset
   function automatic void mark_reset();
+    reset_fall_cycle = cycle;
     report_stale_until = cycle + RESET_OUTPUT_EDGES - 1;
     publisher_reset = 1'b1;
     update_stale_until = -1;
@@ -356,7 +362,9 @@ module mce_cluster_tb;
     if (!rst_n && reset_low_edges > RESET_TAKE_ALLOWANCE && ord_ready)
       fail($sformatf("ord_ready high in reset cycle %0d", reset_low_edges));
 
-    if (rst_n && reset_release_cycle >= 0 && !ready_seen_after_reset && ord_ready) begin
+    // after a short reset ord_ready may still be high until the domain has entered reset
+    if (rst_n && reset_release_cycle >= 0 && !ready_seen_after_reset && ord_ready
+        && cycle - reset_fall_cycle >= RESET_TAKE_ALLOWANCE) begin
       ready_seen_after_reset = 1'b1;
       $display("cycle %0d: ord_ready rose %0d cycles after the reset ended", cycle, cycle - reset_release_cycle);
       if (cycle - reset_release_cycle < MIN_READY_CYCLES)
@@ -650,6 +658,82 @@ module mce_cluster_tb;
       fail($sformatf("read of %03h made in reset: expected %08h, got %08h", address, expected, value));
   endtask
 
+  // acknowledge watch: ctl_ack must hold from its rise until ctl_req falls
+  bit ack_watch = 1'b0;
+  bit ack_hold = 1'b0;
+  int ack_rises = 0;
+  logic ack_last = 1'b0;
+
+  always @(posedge mgmt_clk) begin
+    if (ack_watch) begin
+      if (ctl_ack === 1'b1 && ack_last !== 1'b1)
+        ack_rises = ack_rises + 1;
+      if (ack_hold && ctl_ack !== 1'b1)
+        fail($sformatf("ctl_ack is %b while ctl_req is high after the acknowledge", ctl_ack));
+    end
+    ack_last = ctl_ack;
+  end
+
+  task automatic event_ack_reset(logic [RECORD_BITS-1:0] record);
+    logic [11:0] address = record[139:128];
+    logic [31:0] data = record[31:0];
+    logic [11:0] next_address = record[75:64];
+    logic [31:0] next_data = record[63:32];
+    int edges = int'(record[87:80]);
+    int low_cycles = int'(record[111:96]);
+    int waited;
+    drain();
+    repeat (ACK_RESET_IDLE) @(negedge clk);
+    @(negedge mgmt_clk);
+    if (ctl_ack !== 1'b0)
+      fail($sformatf("ctl_ack is %b before the access to %03h", ctl_ack, address));
+    ack_rises = 0;
+    ack_watch = 1'b1;
+    ctl_we = 1'b1;
+    ctl_addr = address;
+    ctl_wdata = data;
+    ctl_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge mgmt_clk);
+      waited++;
+      if (waited > 4000)
+        fail($sformatf("control access to %03h not acknowledged", address));
+    end while (ctl_ack !== 1'b1);
+    ack_hold = 1'b1;
+    @(negedge mgmt_clk);
+    ctl_we = 1'b1;
+    ctl_addr = next_address;
+    ctl_wdata = next_data;
+    repeat (edges) @(negedge mgmt_clk);
+    @(negedge clk);
+    $display("cycle %0d: main reset for %0d cycles, %0d mgmt_clk edges after the acknowledge of a write to %03h",
+             cycle, low_cycles, edges, address);
+    rst_n = 1'b0;
+    mark_reset();
+    repeat (low_cycles) @(negedge clk);
+    command_head = command_tail;
+    ready_seen_after_reset = 1'b0;
+    reset_release_cycle = cycle;
+    mark_release();
+    rst_n = 1'b1;
+    repeat (40) @(posedge mgmt_clk);
+    @(negedge mgmt_clk);
+    ack_hold = 1'b0;
+    ctl_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge mgmt_clk);
+      waited++;
+      if (waited > 8)
+        fail($sformatf("ctl_ack stays high %0d cycles after ctl_req fell", waited));
+    end while (ctl_ack !== 1'b0);
+    repeat (16) @(posedge mgmt_clk);
+    ack_watch = 1'b0;
+    if (ack_rises != 1)
+      fail($sformatf("ctl_ack rose %0d times for one access across a main reset", ack_rises));
+  endtask
+
   task automatic event_credit_hold(logic [RECORD_BITS-1:0] record);
     int hold_cycles = int'(record[31:0]);
     credit_hold = 1'b1;
@@ -822,6 +906,7 @@ module mce_cluster_tb;
         end
         REC_DRAIN: begin
           drain();
+          repeat (int'(record[31:0])) @(negedge clk);
         end
         REC_WRITE: begin
           control_access(1'b1, record[139:128], record[31:0], value);
@@ -837,6 +922,7 @@ module mce_cluster_tb;
             EV_CREDIT_HOLD: event_credit_hold(record);
             EV_EXTRA_CREDIT: event_extra_credit(record);
             EV_MEASURE: event_measure(record);
+            EV_ACK_RESET: event_ack_reset(record);
             default: fail($sformatf("unknown event %0d in record %0d", record[159:152], index - 1));
           endcase
         end
