@@ -299,8 +299,8 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        the main domain, and the main reset no longer clears the finished
        access (Interface, "Resets").
      - fixed
-     - directed simulation of the case at five reset offsets and widths;
-       planned: the same case in the cluster bench
+     - cluster ``test=reset_access`` (the case at four reset offsets and
+       widths)
    * - R23
      - documents give the outline of the first-cut 206 um core
      - The synthesized core needs 249.408 x 149.76 um at 62% utilization, so
