@@ -427,6 +427,10 @@ set report [open $out/reports/3_cts_latency.txt w]
 foreach tap $taps {
   set pins [clock_registers [[$tap_buffer($tap) findITerm Y] getNet]]
   set times [lmap pin $pins { arrival $pin }]
+  if {[llength $times] == 0} {
+    puts $report [format "tap %-5s registers     0" $tap]
+    continue
+  }
   puts $report [format "tap %-5s registers %5d mean %.1f min %.1f max %.1f ps" $tap [llength $pins] \
     [mean_arrival $pins] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
