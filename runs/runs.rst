@@ -1,0 +1,112 @@
+Runs
+====
+
+Each row is one run of a level's flow at full size, at the slow corner (SS,
+0.63 V, 100 C, 5% derates, 25 ps setup uncertainty) unless the row says
+otherwise. Slack is the flow's own figure unless marked sign-off. Areas are
+standard-cell areas without the SRAMs. A row's record, where there is one,
+gives the paths, the diagnosis and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, RTL
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - C1
+     - core, first full RTL
+     - placement
+     - -442.7
+     - -2,016.9
+     - +1.5
+     - none (trial)
+     - not routed
+     - 23,594
+     - Core placement
+   * - C2
+     - core, staged book entries
+     - placement
+     - -8.4
+     - -0.02
+     - +1.6
+     - not run
+     - not routed
+     - 23,369
+     - Core placement
+   * - C3
+     - core, low-bit hash tag and boundary reset register
+     - routed, GDS
+     - -140.9 (sign-off -130.4)
+     - -54.0 (sign-off -43.4)
+     - +22.6 SS, +9.6 FF (sign-off)
+     - 0
+     - 0
+     - 
+     - Core routing
+   * - C4
+     - core, delete with next record
+     - placement
+     - -41.2
+     - -1.19
+     - +1.6
+     - not run
+     - not routed
+     - 
+     - Core placement
+   * - C5
+     - core, as at the last RTL change (a52a017)
+     - routed, GDS, views
+     - -0.7 (sign-off: slack met at SS, TT, FF)
+     - -0.0014
+     - +25.4 SS, +10.2 FF
+     - 0
+     - 0
+     - 23,763
+     - Core routing
+   * - T1
+     - cluster, stand-in core, 30 um spine
+     - placement
+     - -28.4
+     - -1.42
+     - not repaired
+     - 26% of the die
+     - not routed
+     -
+     - Cluster placement with the real core views
+   * - T2
+     - cluster, placed core views, 30 um spine
+     - placement
+     - -1266.3
+     - -374.6
+     - not repaired
+     - 25% of the die
+     - not routed
+     -
+     - Cluster placement with the real core views
+   * - T3
+     - cluster, 42 um spine, core views with their tree
+     - routed, GDS
+     - -97.2 (core ``rst_n`` pins only)
+     -
+     - +19.9 SS, +2.1 FF
+     - 0
+     - 0
+     -
+     - Cluster routing
+   * - T4
+     - cluster, as at the last RTL change, routed core views
+     - routed, GDS
+     - +10.8
+     - 0
+     - +21.4 SS, +7.5 FF
+     - 0
+     - 0
+     -
+     - Cluster routing

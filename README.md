@@ -1,0 +1,76 @@
+# Albite-MCE
+
+Albite-MCE is the matching cluster of an exchange matching chip. Eight
+price-time matching cores (`mce_core`), each a hardened partition with 14
+SRAMs, stand in four mirrored pairs on a north-south spine under the top
+`mce_cluster`. The cluster takes one 128-bit order command a cycle from the
+order gateway, dispatches it by instrument to the core that holds its book,
+and returns two 128-bit reports a cycle to the gateway and one 96-bit
+top-of-book update a cycle to the market-data publisher. It is built in ASAP7
+for a 1.175 GHz main clock (851 ps).
+
+![routed cluster](runs/pictures/mce_cluster_route.png)
+
+**Status: not signed off.** The open items stand in `signoff/pending`, with
+their figures.
+
+## Targets and results
+
+The figures come from the runs named, at commit `0955619` unless the
+row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
+(every timing figure) are estimates.
+
+| target | requirement | measured | run |
+| --- | --- | --- | --- |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | setup and hold met at SS, TT and FF (sign-off slack 36 of 36 items); flow: setup -0.7 ps, hold +25.4 ps SS, +10.2 ps FF | `routed_core` sign-off subset; runs table C5 |
+| main clock, cluster, routed | as above | flow: setup +10.8 ps SS, hold +21.4 ps SS, +7.5 ps FF | runs table T4 |
+| flat timing across both levels | met | setup -140.9 ps, hold +1.7 ps on an earlier routed pair (before the last core and top changes) | `make flat-timing`, Bus plan at flat timing |
+| core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
+| same-side streams | as above | 8.57, 8.01 and 10.67 cycles an order: **missed** | `make same-side` (review R20) |
+| cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
+| ingress register to core input register | at most 6 cycles | 5 | `make latency` |
+| core output register to egress register | at most 7 cycles | 7 | `make latency` |
+| partition utilization | 62% with SRAMs | 61.9% (247.68 x 149.76 um) | core floorplan, `make check-floorplan` |
+| SLVT share | at most 25% of cells | core 5.5%, cluster top 0.8% | `make vt-mix` |
+| gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; early sign-off sdc check passes at both levels | `make early` |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | not measured by sign-off yet; the core's own estimate was 1.68% on VDD | `make ir` (estimate) |
+| port-register window | 5% of the period (42.5 ps) | cluster 34.7 ps | cluster final clock report |
+| scan | full scan, chains of at most 1,000 flops | core 12 chains of at most 973 flops, shift simulated; cluster 17 chains | `make scan-shift` |
+| equivalence | netlists equal to the RTL | core routed netlist and cluster placed netlist proved | `make equiv` |
+| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 8 x 54,070 + 58,639 = 491,199 synthesized cells (estimate 300,000) | synthesis of each level |
+| testbench mutants and coverage | sign-off bars | core 29/30 and 14/20, cluster 27/30 and 16/20; lines and branches above 96% | function checks |
+
+
+## Using the repository
+
+| command | what it does |
+| --- | --- |
+| `make test` | the integration test that CI runs (`scripts/ci.py`): the sign-off command's lock, design, bench and mutant checks at both levels, the flow at full size at both levels, the early sign-off checks, the floorplan and scan targets, the Vt mix, the latency, reset and scan-shift simulations, and the tree unit bench |
+| `make` | rebuilds every result from the committed files under `build/` |
+| `make signoff` | the whole sign-off of both levels and the project's own checks, outside CI |
+| `make early` | the sign-off command's early checks on each placed level |
+| `make checks` | latency, four-state reset and scan-shift simulations |
+
+The flow and its stages are described in `flow/README.rst`. The tools and
+their versions, and which tool runs each step, are in `tools/README.rst`.
+
+## Tools needed
+
+- `signoff`, the sign-off command installed on the machine, version 1.6d. It
+  is the project's sign-off, and only its SIGNOFF PASS is signed off.
+- The synthesis tool, the router, the simulator and the equivalence checker
+  named in `tools/README.rst`.
+- OpenROAD (pictures), KLayout (GDS), Verilator, Yosys, and Python 3 with the
+  standard library and docutils.
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan, clocking,
+  power and the derived sizes and margins.
+- `doc/interface.rst`: ports, formats, matching rules and registers.
+- `doc/integration.rst`: notes for chip integration.
+- `doc/design_review.rst`: the review table.
+- `doc/verification.rst` and `doc/verification_cluster.rst`: the testbenches
+  and their results.
+- `doc/budgets.rst`: the core's port budgets.
+- `runs/`: the table of runs and a record of each run that decided something.
