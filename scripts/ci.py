@@ -14,17 +14,23 @@ import time
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
+# the checks of a routed layout that CI holds the flow to: legal placement, macros, supplies,
+# router DRC and opens, and slack (the constraints are judged by the early checks)
+ROUTED = "placement,macros,grid,routing,slack"
+
 # name, command, pending key for an own check (None: the step must pass)
 FUNCTION = [
-    ("function_core", "signoff run signoff/mce_core.toml --only lock,design,bench,mutants --out build/signoff/ci_function_core", None),
-    ("function_cluster", "signoff run signoff/mce_cluster.toml --only lock,design,bench,mutants --out build/signoff/ci_function_cluster", None),
+    ("function_core", "signoff run signoff/mce_core.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_core", None),
+    ("function_cluster", "signoff run signoff/mce_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_cluster", None),
     ("unit_tree", "make unit-tree", None),
 ]
 FLOW = [
-    ("flow_core", "make place abstract", None),
-    ("flow_cluster", "make cluster_place", None),
+    ("flow_core", "make final gds spef abstract pictures", None),
+    ("flow_cluster", "make cluster_all", None),
     ("early_core", "make early-core", None),
     ("early_cluster", "make cluster_early", None),
+    ("routed_core", "signoff run signoff/mce_core.toml --only " + ROUTED + " --out build/signoff/ci_routed_core", None),
+    ("routed_cluster", "signoff run signoff/mce_cluster.toml --only " + ROUTED + " --out build/signoff/ci_routed_cluster", None),
     ("floorplan_targets", "make check-floorplan", "floorplan_targets"),
     ("floorplan_check_fails_on_bad_input", "make check-floorplan-bad", None),
     ("vt_mix", "make vt-mix", "vt_mix"),

@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/mce_cluster/synth.v"
-def = "build/mce_cluster/2_place.def"
+def = "build/mce_cluster/final.def"
+gds = "build/mce_cluster/final.gds"
 
 [[macro]]
 name = "mce_core"

@@ -14,6 +14,13 @@ model = ["tb/models/fakeram_256x64.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the command's reserved bits 39:0 are ignored (Interface, "Order commands"); the cluster
+# ties them to zero at every core
+[[allow]]
+what = "unread_input"
+names = ["ord_data[0]", "ord_data[1]", "ord_data[2]", "ord_data[3]", "ord_data[4]", "ord_data[5]", "ord_data[6]", "ord_data[7]", "ord_data[8]", "ord_data[9]", "ord_data[10]", "ord_data[11]", "ord_data[12]", "ord_data[13]", "ord_data[14]", "ord_data[15]", "ord_data[16]", "ord_data[17]", "ord_data[18]", "ord_data[19]", "ord_data[20]", "ord_data[21]", "ord_data[22]", "ord_data[23]", "ord_data[24]", "ord_data[25]", "ord_data[26]", "ord_data[27]", "ord_data[28]", "ord_data[29]", "ord_data[30]", "ord_data[31]", "ord_data[32]", "ord_data[33]", "ord_data[34]", "ord_data[35]", "ord_data[36]", "ord_data[37]", "ord_data[38]", "ord_data[39]"]
+reason = "reserved command bits, ignored by the core and tied to zero by the cluster"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mce_core_func.sdc"]
