@@ -217,3 +217,15 @@ own-checks:
 # stages after placement, which use core_stage above
 -include flow/core/route.mk
 include tools/equiv.mk
+
+# hand-off views of both levels, gathered from the routed layouts
+HANDOFF := $(BUILD)/handoff
+.PHONY: handoff
+handoff: final gds spef abstract cluster_all
+	@mkdir -p $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
+	cp $(CORE)/final.gds $(CORE)/final.v $(CORE)/abstract/mce_core.lef $(HANDOFF)/mce_core/
+	cp $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib $(CORE)/final_$(c).spef) $(HANDOFF)/mce_core/
+	cp $(SDC_CORE_FUNC) constraints/mce_core_shift.sdc $(HANDOFF)/mce_core/
+	cp $(BUILD)/mce_cluster/final.gds $(BUILD)/mce_cluster/final.v $(BUILD)/mce_cluster/final.spef $(HANDOFF)/mce_cluster/
+	cp constraints/mce_cluster_func.sdc constraints/mce_cluster_shift.sdc $(HANDOFF)/mce_cluster/
+	@ls -l $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
