@@ -7,8 +7,9 @@ work, by reviewers who had no part in it. They worked concrete cases through
 the plan and reported only faults that they could show. Findings R1 to R12
 come from that review and were fixed in the plan. Findings R13 to R18 were
 found afterwards by working cases through the fixed plan. Four of them are
-settled in Interface. Two stay open: R13 is ruled out by the core design but
-its covering runs do not pass yet, and R14 is not met by the core design.
+settled in Interface. R13 is handled by the core's pipeline rules, and R14
+stays open. Findings R19 to R27 come from the review of the changed
+architecture.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -167,12 +168,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        damaged. A hash bucket has the same hazard, because the bucket of a
        filled order is known only once its ID is read.
      - serious
-     - The core design issues a search only when every older request of its
-       side has been answered and uses it at once, and writes a filled
-       order's bucket before the next lookup (Matching core, "Hazards and
-       ordering rules", rules 2 and 4). The case stays open until its
-       covering runs pass.
-     - open
+     - A search queues in the tree behind any posted insert or delete, a
+       search made ahead is thrown away when a later request other than a
+       level write enters its tree, and a lookup made between an older
+       delete's read and write masks the entry being cleared (Matching core,
+       "Hazards and ordering rules", rules 3 and 4).
+     - fixed
      - core ``test=levels`` (fills that empty a level back to back with
        inserts nearby) and ``test=hash`` (a fill or cancel that frees the
        entry needed by the next command)
@@ -185,12 +186,11 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        For one book each command also waits for the one before. The core
        workload offers only new orders over 32 books and passes.
      - serious
-     - None yet. A moved modify takes about 35 cycles in the core design
-       (Matching core, "Cycle counts"). The throughput requirement covers
-       new orders, and the modify stream is measured for information.
-       Proposed: budget the stream cycle by cycle, keep the upper tree levels
-       in flops and forward results between commands of one book.
-     - open
+     - The stream is budgeted cycle by cycle (Matching core, "Modify
+       stream"): 29.2 cycles a modify over alternating books and 32.8 in one
+       book, most of it in the tree. Keeping the upper tree levels in flops
+       and forwarding between commands of one book are not built.
+     - open, listed in signoff/pending
      - core ``test=modify`` (price modifies, one book and spread) and
        ``test=workload``
    * - R15
