@@ -22,9 +22,9 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | setup and hold met at SS, TT and FF (sign-off slack 36 of 36 items); flow: setup -0.7 ps, hold +25.4 ps SS, +10.2 ps FF | `routed_core` sign-off subset; runs table C5 |
-| main clock, cluster, routed | as above | flow: setup +10.8 ps SS, hold +21.4 ps SS, +7.5 ps FF | runs table T4 |
-| flat timing across both levels | met | setup -140.9 ps, hold +1.7 ps on an earlier routed pair (before the last core and top changes) | `make flat-timing`, Bus plan at flat timing |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | core sign-off run; runs table C5 |
+| main clock, cluster, routed | as above | setup met (flow +10.8 ps at SS); hold **missed** by sign-off on scan hops between pairs (-26.7 ps at FF, -18.8 ps at SS), and the cores' clock pins miss their minimum period by 0.7 ps | cluster sign-off subset; runs table T4 |
+| flat timing across both levels | met | setup -5.8 ps (inside a core; the core alone meets it with +3.0 ps), hold +6.4 ps, over SS, TT and FF in both modes; boundary paths +24.2 ps into the cores and +11.7 ps out of them | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
 | same-side streams | as above | 8.57, 8.01 and 10.67 cycles an order: **missed** | `make same-side` (review R20) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
