@@ -67,3 +67,44 @@ placement stage). Setup was not closed here: the RTL changed again after this
 run (C4 places at -41 ps), and the next routed run starts from it. Not run on
 this layout: drc, lvs, power, ir, equivalence and the function checks on the
 final netlist.
+
+C5: the core at the last RTL change
+-----------------------------------
+
+The same stages on the RTL of the last core change (level writes queued behind
+a running search, the next search started in the decision cycle, and the trade
+arithmetic on one operand) closed setup without any change to the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS (ps)
+     - slow TNS (ps)
+     - slow hold (ps)
+     - fast hold (ps)
+   * - after the tree and repair
+     - -4.7
+     - -8.0
+     - +21.7
+     - +9.1
+   * - final
+     - -0.7
+     - -1.4
+     - +25.4
+     - +10.2
+
+Sign-off on the routed core (``signoff run signoff/mce_core.toml``, the whole
+run, 4 cores):
+
+.. code-block:: text
+
+   PASS  placement, grid, macros, routing (no violation), electrical, parasitics, corners
+   PASS  slack        36 of 36 items: setup +3.0 ps, hold +10.1 ps over SS, TT and FF in func and shift
+   PASS  clocks, sdc, constrained, exceptions
+   PASS  design, bench, coverage, equiv, crossings, lvs, size, power
+   FAIL  structure    40 unread inputs: ord_data[39:0], the reserved command bits
+
+The reserved bits are now listed under ``[[allow]]`` with their reason. The
+checks still running when this record was written are given in the pending
+list with their state.
