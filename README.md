@@ -41,6 +41,14 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 | testbench mutants and coverage | sign-off bars | core 29/30 and 14/20, cluster 27/30 and 16/20; lines and branches above 96% | function checks |
 
 
+## RTL freeze
+
+The RTL is frozen at commit `a52a017`, the last change to `rtl/`. Later RTL
+changes need a reason from a report, a review or a failing test. At 62%
+utilization with its SRAMs the core's outline is 247.680 x 149.760 um, and
+the cluster's is 537.408 x 678.208 um, notched at the northeast corner for
+the order gateway (x 289.728 to 537.408 um, y 638.208 to 678.208 um).
+
 ## Using the repository
 
 | command | what it does |
