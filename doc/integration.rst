@@ -250,8 +250,12 @@ delays with a 10% derate, and every figure that rests on them is an estimate.
 Status
 ======
 
-The hand-off views are not yet built, and the ``make handoff`` target is still
-to be provided. The cluster has been placed and routed once with the real core
-views (record "Cluster routing"), but with an earlier core view that was
-1.728 um wider, so its layout is 540.864 um wide. The outline in these notes
-is the one that the floorplan gives for the current core.
+The design is not signed off. ``make handoff`` gathers the views of both
+levels into ``build/handoff/``: each level's GDS (the cluster's with the core
+merged in), routed netlist, parasitics and constraints, and the core's LEF
+and Liberty views per corner. The cluster's own LEF and Liberty views for the
+chip are not built yet. Both levels have been routed with the current RTL and
+core views, and the cluster's layout has the outline given above. The open
+items, with their figures, stand in ``signoff/pending``: among them the
+cluster's hold misses on scan hops between pairs, which need an ECO on the
+routed cluster.
