@@ -22,7 +22,7 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | core sign-off run; runs table C5 |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | whole sign-off run of the core: 27 checks pass, structure (reserved inputs, since listed) and record fail; runs table C5 |
 | main clock, cluster, routed | as above | setup met (flow +10.8 ps at SS); hold **missed** by sign-off on scan hops between pairs (-26.7 ps at FF, -18.8 ps at SS), and the cores' clock pins miss their minimum period by 0.7 ps | cluster sign-off subset; runs table T4 |
 | flat timing across both levels | met | setup -5.8 ps (inside a core; the core alone meets it with +3.0 ps), hold +6.4 ps, over SS, TT and FF in both modes; boundary paths +24.2 ps into the cores and +11.7 ps out of them | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
@@ -33,7 +33,7 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 | partition utilization | 62% with SRAMs | 61.9% (247.68 x 149.76 um) | core floorplan, `make check-floorplan` |
 | SLVT share | at most 25% of cells | core 5.5%, cluster top 0.8% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; early sign-off sdc check passes at both levels | `make early` |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | not measured by sign-off yet; the core's own estimate was 1.68% on VDD | `make ir` (estimate) |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core: within its 1.0% (sign-off ir passes); cluster: not run yet | core sign-off run |
 | port-register window | 5% of the period (42.5 ps) | cluster 34.7 ps | cluster final clock report |
 | scan | full scan, chains of at most 1,000 flops | core 12 chains of at most 973 flops, shift simulated; cluster 17 chains | `make scan-shift` |
 | equivalence | netlists equal to the RTL | core routed netlist and cluster placed netlist proved | `make equiv` |
