@@ -52,6 +52,13 @@ their reason. The record check failed because ``runs/signoff.csv`` has no row
 yet. Slack: setup +3.0 ps and hold +10.1 ps, the worst over SS, TT and FF in
 both modes. Power on the workload: 110.2 mW.
 
+A second whole run with ``--record``, after the reserved inputs were listed,
+passed 28 checks: structure passed, and the record check failed only because
+the pending row for the record no longer matched a failure (``nothing fails
+under the pending row mce_core:record: remove the row``). The row is removed,
+and ``runs/signoff.csv`` holds the figures of that run (setup +3.0 ps, hold
++10.1 ps, 6.583 cycles an order, 110.2 mW).
+
 Layout and timing checks of the routed cluster
 ----------------------------------------------
 

@@ -22,7 +22,7 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | whole sign-off run of the core: 27 checks pass, structure (reserved inputs, since listed) and record fail; runs table C5 |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | whole sign-off run of the core with its figures recorded: 28 checks pass, and record failed only on a pending row that no longer matched (since removed), so the core awaits one clean rerun for SIGNOFF PASS; runs table C5 |
 | main clock, cluster, routed | as above | setup met (flow +10.8 ps at SS); hold **missed** by sign-off on scan hops between pairs (-26.7 ps at FF, -18.8 ps at SS), and the cores' clock pins miss their minimum period by 0.7 ps | cluster sign-off subset; runs table T4 |
 | flat timing across both levels | met | setup -5.8 ps (inside a core; the core alone meets it with +3.0 ps), hold +6.4 ps, over SS, TT and FF in both modes; boundary paths +24.2 ps into the cores and +11.7 ps out of them | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
