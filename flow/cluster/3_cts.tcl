@@ -38,8 +38,10 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
+# a net never takes its driver's name: the sign-off timer then reads the SPEF's node names as pins
+# of that instance, and the net's wire is lost
 proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -253,7 +255,7 @@ proc pad {inst count} {
   set pin "[$inst getName]/A"
   lassign [$inst getLocation] x y
   for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -buffer_name clock_pad -net_name clock_pad \
+    insert_buffer -buffer_cell $pad_cell -load_pins [list $pin] -buffer_name clock_pad -net_name clock_pad_net \
       -location [list [expr {$x / 1000.0 - 2.0}] [expr {$y / 1000.0}]]
   }
 }
@@ -365,7 +367,7 @@ foreach entry $pad_plan {
   lassign $entry iterms count
   set pins [lmap iterm $iterms { sta::db_to_sta_pin $iterm }]
   for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+    insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name clock_leaf_pad -net_name clock_leaf_pad_net
     incr leaf_pads
   }
 }
@@ -382,7 +384,7 @@ set extra 0
 foreach leaf $leaves count $counts {
   set pins [lmap iterm $leaf { sta::db_to_sta_pin $iterm }]
   for {set k 0} {$k < $count} {incr k} {
-    insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name clock_leaf_pad -net_name clock_leaf_pad
+    insert_buffer -buffer_cell $pad_cell -load_pins $pins -buffer_name clock_leaf_pad -net_name clock_leaf_pad_net
     incr extra
   }
 }

@@ -1,11 +1,10 @@
 source [file join [file dirname [info script]] route_common.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 read_routed_stage 4_3_route_repair
 
-# the router can leave a ring of wire on a net, which the finish opens
+# the router can leave a ring of wire on a net, which its own finish opens
 hook finish
-set rings [finish_route]
-puts "markers left after the finish: $rings"
 
 # each threshold voltage has its own implant, so every flavour has its fillers
 set fill_cells {}
@@ -25,5 +24,5 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+read_extraction 5_1_finish
 report_corners 5_1_finish none
