@@ -250,12 +250,13 @@ delays with a 10% derate, and every figure that rests on them is an estimate.
 Status
 ======
 
-The design is not signed off. ``make handoff`` gathers the views of both
+The core is signed off (SIGNOFF PASS, run C6 of the runs table). The cluster
+is not. ``make handoff`` gathers the views of both
 levels into ``build/handoff/``: each level's GDS (the cluster's with the core
 merged in), routed netlist, parasitics and constraints, and the core's LEF
 and Liberty views per corner. The cluster's own LEF and Liberty views for the
 chip are not built yet. Both levels have been routed with the current RTL and
 core views, and the cluster's layout has the outline given above. The open
-items, with their figures, stand in ``signoff/pending``: among them the
-cluster's hold misses on scan hops between pairs, which need an ECO on the
-routed cluster.
+items, with their figures, stand in ``signoff/pending``: among them one
+hold miss of the cluster at a scan input (3.4 ps at FF), which needs an ECO
+on the routed cluster.

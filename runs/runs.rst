@@ -70,6 +70,16 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 23,763
      - Core routing
+   * - C6
+     - core, as C5, routed repair aiming at 15 ps of setup slack
+     - routed, GDS, views
+     - +15.7 (sign-off +15.5)
+     - 0
+     - +25.4 SS, +10.2 FF (sign-off +10.1)
+     - 0
+     - 0
+     - 23,774
+     - Sign-off runs
    * - T1
      - cluster, stand-in core, 30 um spine
      - placement
@@ -110,3 +120,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Cluster routing
+   * - T5
+     - cluster, as T4, on the C6 views, clock nets renamed
+     - routed, GDS
+     - +3.7 (sign-off +5.5)
+     - 0
+     - +14.3 SS, +5.0 FF (sign-off -3.4 FF, one port endpoint)
+     - 0
+     - 0
+     -
+     - Sign-off runs

@@ -84,3 +84,53 @@ buffers into pair 3's link registers (-26.7 ps at FF, 576 endpoints; -18.8 ps
 at SS) in both modes, and the minimum period at the eight cores' clock pins
 (-0.7 ps at SS). Both are listed in ``signoff/pending``. The whole run of the
 cluster (function, logic, power, drop, DRC and LVS) was not made.
+
+Whole run of the core after the repair with a setup margin
+----------------------------------------------------------
+
+The core's view gave its clock pin a minimum period of 851.7 ps, because the
+router's timer read the routed core 0.7 ps short of the period, and flat timing
+of the cluster read paths inside a core 5.8 ps short. The repair on routed
+wires now aims at 15 ps of setup slack (run C6). The view's minimum period is
+835.3 ps. ``signoff run signoff/mce_core.toml -j 8`` on run C6:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 223 s
+   PASS  drc          3 of 3 items passed, 829 s
+   PASS  mutants      2 of 2 items passed, 1040 s
+   PASS  rtl          7 of 7 items passed, 1293 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=110.27 period_ns=0.851 setup_slack_ns=0.015479 hold_slack_ns=0.010087 timed_endpoints=49864
+   SIGNOFF PASS mce_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run of the C5 core made the same day also gave SIGNOFF PASS (setup
++3.0 ps). ``runs/signoff.csv`` still holds the C5 figures, within the record
+check's 2%.
+
+Cluster clock nets and sign-off timing
+--------------------------------------
+
+The hold misses of run T4 (-26.7 ps at FF, 576 endpoints) came from the
+clock trunk, not from the data paths. The trunk's buffers and nets had the
+same names (``clock_trunk_1`` and so on). The sign-off timer then read the
+SPEF's nodes of such a net (``clock_trunk_3:9``) as pins of the instance,
+warned ``pin clock_trunk_3:9 not found``, and timed the trunk, the branches,
+the taps and the cores' clock drivers, 29 nets in all, with pin loads only.
+Each trunk stage took 10.5 ps there against 20 to 24 ps in the router's
+timer, so the band's tap, eleven stages down the trunk, arrived about 40 ps
+early against a pair's tap, seven stages down. The tree had been padded by the
+router's figures. Every new clock net now takes a ``_net`` suffix.
+``signoff run signoff/mce_cluster.toml --only slack -j 8`` on run T5:
+
+.. code-block:: text
+
+   FAIL  slack        34 of 37 items passed, 243 s
+        fail hold/func/FF: -0.003371 ns (at least 0), scan_in[2] to u_dispatch.g_table[154].word[7]$_DFF_P_/SI; 1 of 56632 endpoints miss
+        fail hold/shift/FF: -0.003371 ns (at least 0), scan_in[2] to u_dispatch.g_table[154].word[7]$_DFF_P_/SI; 1 of 84517 endpoints miss
+   figures: period_ns=0.851 setup_slack_ns=0.005509 hold_slack_ns=-0.003371
+
+The cores' minimum period now passes, and its pending row is removed. One
+hold miss is left, on a scan input port, listed in ``signoff/pending``. The
+third failed item was that stale pending row. The other checks of the
+cluster were not rerun on T5, and its whole run has not been made.

@@ -11,8 +11,10 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: not signed off.** The open items stand in `signoff/pending`, with
-their figures.
+**Status: not signed off.** The core has SIGNOFF PASS from its whole run
+(runs table C6). The cluster is not signed off: its slack check misses hold on
+one endpoint by 3.4 ps, and its whole run has not been made. The open items
+stand in `signoff/pending`, with their figures.
 
 ## Targets and results
 
@@ -22,8 +24,8 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +3.0 ps, hold +10.1 ps | whole sign-off run of the core with its figures recorded: 28 checks pass, and record failed only on a pending row that no longer matched (since removed), so the core awaits one clean rerun for SIGNOFF PASS; runs table C5 |
-| main clock, cluster, routed | as above | setup met (flow +10.8 ps at SS); hold **missed** by sign-off on scan hops between pairs (-26.7 ps at FF, -18.8 ps at SS), and the cores' clock pins miss their minimum period by 0.7 ps | cluster sign-off subset; runs table T4 |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.5 ps, hold +10.1 ps | whole sign-off run of the core: **SIGNOFF PASS** (29 checks); runs table C6 |
+| main clock, cluster, routed | as above | sign-off setup +5.5 ps; hold **missed** by 3.4 ps at FF on one endpoint (`scan_in[2]` into a dispatch-table SI pin), all others met; the cores' clock pins meet their minimum period | cluster sign-off slack check; runs table T5 |
 | flat timing across both levels | met | setup -5.8 ps (inside a core; the core alone meets it with +3.0 ps), hold +6.4 ps, over SS, TT and FF in both modes; boundary paths +24.2 ps into the cores and +11.7 ps out of them | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
 | same-side streams | as above | 8.57, 8.01 and 10.67 cycles an order: **missed** | `make same-side` (review R20) |
