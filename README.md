@@ -26,7 +26,7 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 | --- | --- | --- | --- |
 | main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.5 ps, hold +10.1 ps | whole sign-off run of the core: **SIGNOFF PASS** (29 checks); runs table C6 |
 | main clock, cluster, routed | as above | sign-off setup +5.5 ps; hold **missed** by 3.4 ps at FF on one endpoint (`scan_in[2]` into a dispatch-table SI pin), all others met; the cores' clock pins meet their minimum period | cluster sign-off slack check; runs table T5 |
-| flat timing across both levels | met | setup -5.8 ps (inside a core; the core alone meets it with +3.0 ps), hold +6.4 ps, over SS, TT and FF in both modes; boundary paths +24.2 ps into the cores and +11.7 ps out of them | `make flat-timing` |
+| flat timing across both levels | met | setup **-3.8 ps** (inside a core; the core alone meets it with +15.5 ps at sign-off), hold +5.0 ps, over SS, TT and FF in both modes; boundary paths +3.6 ps into the cores and +90.3 ps out of them (runs C6 and T5) | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
 | same-side streams | as above | 8.57, 8.01 and 10.67 cycles an order: **missed** | `make same-side` (review R20) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
