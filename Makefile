@@ -221,11 +221,12 @@ include tools/equiv.mk
 # hand-off views of both levels, gathered from the routed layouts
 HANDOFF := $(BUILD)/handoff
 .PHONY: handoff
-handoff: final gds spef abstract cluster_all
+handoff: final gds spef abstract cluster_all cluster_views
 	@mkdir -p $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
 	cp $(CORE)/final.gds $(CORE)/final.v $(CORE)/abstract/mce_core.lef $(HANDOFF)/mce_core/
 	cp $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib $(CORE)/final_$(c).spef) $(HANDOFF)/mce_core/
 	cp $(SDC_CORE_FUNC) constraints/mce_core_shift.sdc $(HANDOFF)/mce_core/
 	cp $(BUILD)/mce_cluster/final.gds $(BUILD)/mce_cluster/final.v $(BUILD)/mce_cluster/final.spef $(HANDOFF)/mce_cluster/
+	cp $(BUILD)/mce_cluster/abstract/mce_cluster.lef $(foreach c,$(CORNERS),$(BUILD)/mce_cluster/abstract/mce_cluster_$(c).lib) $(HANDOFF)/mce_cluster/
 	cp constraints/mce_cluster_func.sdc constraints/mce_cluster_shift.sdc $(HANDOFF)/mce_cluster/
 	@ls -l $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 read_cluster_libraries
-read_db $out/5_detail_route.odb
+read_db $out/5_eco.odb
 set ::clock_tree_built 1
 read_cluster_sdc
 set_propagated_clock [all_clocks]

@@ -25,20 +25,21 @@ CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_ABSTRACT=$(CLUSTER_ABSTRACT) 
   CLUSTER_FLOORPLAN_TCL=$(CLUSTER)/floorplan.tcl CLUSTER_PINS_TCL=$(CLUSTER)/pins.tcl \
   CLUSTER_PLACE_DENSITY=$(CLUSTER_PLACE_DENSITY) CLUSTER_PLACE_EFFORT=$(CLUSTER_PLACE_EFFORT)
 
-.PHONY: cluster_all cluster_floorplan cluster_place cluster_cts cluster_global_route cluster_route cluster_final \
+.PHONY: cluster_all cluster_floorplan cluster_place cluster_cts cluster_global_route cluster_route cluster_eco cluster_final cluster_views \
   cluster_gds cluster_pictures cluster_early cluster_clean cluster_force
 
 # the core's routed stream, merged into the cluster's
 CLUSTER_CORE_GDS ?= $(BUILD)/mce_core/final.gds
 KLAYOUT ?= klayout
 
-all: cluster_all
+all: cluster_all cluster_views
 cluster_all: cluster_final cluster_gds cluster_pictures
 cluster_floorplan: $(CLUSTER)/1_floorplan.odb
 cluster_place: $(CLUSTER)/2_place.odb
 cluster_cts: $(CLUSTER)/3_cts.odb
 cluster_global_route: $(CLUSTER)/4_global_route.odb
 cluster_route: $(CLUSTER)/5_detail_route.odb
+cluster_eco: $(CLUSTER)/5_eco.odb
 cluster_final: $(CLUSTER)/6_final.odb $(CLUSTER)/reports/6_final_bus_layers.txt
 cluster_gds: $(CLUSTER)/final.gds
 
@@ -92,7 +93,8 @@ endef
 $(eval $(call cluster_stage,3_cts,2_place))
 $(eval $(call cluster_stage,4_global_route,3_cts))
 $(eval $(call cluster_stage,5_detail_route,4_global_route))
-$(eval $(call cluster_stage,6_final,5_detail_route))
+$(eval $(call cluster_stage,5_eco,5_detail_route))
+$(eval $(call cluster_stage,6_final,5_eco))
 
 $(CLUSTER)/final.def $(CLUSTER)/final.v $(CLUSTER)/final.odb: $(CLUSTER)/6_final.odb
 	@test -f $@
@@ -109,6 +111,26 @@ $(CLUSTER)/final.gds: $(CLUSTER)/.gds.hash
 	$(KLAYOUT) -zz -rd def_file=$(CLUSTER)/final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) -rd core_gds=$(CLUSTER_CORE_GDS) \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(CLUSTER_CORE_LEF)" -r $(CLUSTER_FLOW)/stream.py > $(CLUSTER)/logs/stream.log 2>&1 \
 	  || { tail -20 $(CLUSTER)/logs/stream.log; exit 1; }
+
+# views of the routed cluster for the chip, one session a corner, from an SDC without drivers
+CLUSTER_VIEWS := $(CLUSTER)/abstract/mce_cluster.lef $(foreach c,slow fast typical,$(CLUSTER)/abstract/mce_cluster_$(c).lib)
+cluster_views: $(CLUSTER_VIEWS)
+
+$(CLUSTER)/abstract/views.sdc: $(CLUSTER_SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(CLUSTER)/.views.hash: cluster_force | $(CLUSTER)/6_final.odb $(CLUSTER)/abstract/views.sdc
+	$(call cluster_hash,$(CLUSTER)/.6_final.hash $(CLUSTER)/abstract/views.sdc $(CLUSTER_COMMON) $(CLUSTER_FLOW)/views.tcl \
+	  $(CLUSTER_CORE_LEF) $(foreach c,slow fast typical,$(CLUSTER_ABSTRACT)/mce_core_$(c).lib),$(PLATFORM_DIR))
+
+$(CLUSTER)/abstract/mce_cluster.lef: $(CLUSTER)/.views.hash
+	CLUSTER_VIEW=lef CLUSTER_VIEW_SDC=$(CLUSTER)/abstract/views.sdc $(CLUSTER_ENV) $(ROUTER_RUN) $(CLUSTER_FLOW)/views.tcl \
+	  > $(CLUSTER)/logs/views_lef.log 2>&1 || { tail -20 $(CLUSTER)/logs/views_lef.log; exit 1; }
+
+$(CLUSTER)/abstract/mce_cluster_%.lib: $(CLUSTER)/.views.hash
+	CLUSTER_VIEW=$* CLUSTER_VIEW_SDC=$(CLUSTER)/abstract/views.sdc $(CLUSTER_ENV) $(ROUTER_RUN) $(CLUSTER_FLOW)/views.tcl \
+	  > $(CLUSTER)/logs/views_$*.log 2>&1 || { tail -20 $(CLUSTER)/logs/views_$*.log; exit 1; }
 
 # pictures, drawn from the DEF by the open tool
 cluster_pictures: $(CLUSTER)/pictures/floorplan.png $(CLUSTER)/pictures/place.png $(CLUSTER)/pictures/route.png
