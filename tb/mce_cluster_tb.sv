@@ -24,6 +24,11 @@ module mce_cluster_tb;
   // first four edges after rst_n falls belong to the traffic before the reset, even when rst_n has risen again.
   localparam int RESET_OUTPUT_EDGES = 4;
 
+  // At power-up the gateway and the publisher are in reset with the cluster, and the output registers hold
+  // whatever state they started in until the reset reaches them (the book merge at the spine's foot last), so
+  // nothing is taken before the power-on reset ends.
+  bit power_up = 1'b1;
+
   // The publisher's link logic is reset with the cluster, which holds its reset for 16 cycles after rst_n rises.
   // Updates that arrive until then are discarded and earn no credit.
   localparam int PUBLISHER_RESET_CYCLES = 16;
@@ -344,6 +349,8 @@ module mce_cluster_tb;
       reset_low_edges = reset_low_edges + 1;
     else
       reset_low_edges = 0;
+    if (rst_n)
+      power_up = 1'b0;
 
     if (ord_valid && !ord_ready)
       orders_refused = orders_refused + 1;
@@ -440,9 +447,9 @@ module mce_cluster_tb;
       fail($sformatf("lane 1 changed before its report was taken\n  held %s\n  now  valid %b %s",
                      describe_report(lane_word[1]), rpt1_valid, describe_report(rpt1_data)));
 
-    if (rpt0_valid && rpt0_ready)
+    if (rpt0_valid && rpt0_ready && !power_up)
       take_report(0, rpt0_data);
-    if (rpt1_valid && rpt1_ready)
+    if (rpt1_valid && rpt1_ready && !power_up)
       take_report(1, rpt1_data);
 
     // a report still waiting when the reset reaches the egress is lost
@@ -463,7 +470,7 @@ module mce_cluster_tb;
 
     retire_reset();
 
-    if (book_valid) begin
+    if (book_valid && !power_up) begin
       if ($isunknown(book_data))
         fail($sformatf("update with unknown bits %024h", book_data));
       core = int'(table_core[book_data[UPD_INSTR_HI:UPD_INSTR_LO]]);
