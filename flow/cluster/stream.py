@@ -31,6 +31,33 @@ merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 layout.read(core_gds, merge)
 
+# the DEF reader placed each core as an empty cell, so a flipped core (FN) is mirrored about its origin and not
+# about its outline: move each copy so that its outline starts at the DEF's location, as the LEF's size gives it
+sizes = {}
+for lef in lef_files:
+    name = None
+    with open(lef) as stream:
+        for line in stream:
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and name == "mce_core":
+                sizes[name] = (float(words[1]), float(words[3]))
+for name, (width, height) in sizes.items():
+    outline = pya.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu)))
+    for inst in list(top.each_inst()):
+        if inst.cell.name != name:
+            continue
+        trans = inst.trans
+        placed = outline.transformed(trans)
+        shift = pya.Vector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
+        if shift.x or shift.y:
+            inst.trans = pya.Trans(shift) * trans
+            print("moved %s copy by %.3f, %.3f um" % (name, shift.x * layout.dbu, shift.y * layout.dbu))
+if "mce_core" not in sizes:
+    print("no size for mce_core in the LEF files")
+    sys.exit(1)
+
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
         cell.prune_cell()
