@@ -22,6 +22,18 @@ FLAT_CLUSTER_NETLIST := $(FLAT_CLUSTER)/2_place.v
 flat_cluster_spef = $(FLAT)/cluster_estimate.spef
 endif
 
+# FLAT_PARASITICS=signoff times both levels on the extraction of their last whole sign-off runs, which must
+# be of the same layouts
+FLAT_PARASITICS ?= flow
+FLAT_SIGNOFF := $(BUILD)/signoff
+flat_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+ifeq ($(FLAT_PARASITICS),signoff)
+flat_cluster_spef = $(FLAT_SIGNOFF)/mce_cluster/parasitics/$(call flat_tag,$(1)).spef
+flat_core_spef = $(FLAT_SIGNOFF)/mce_core/parasitics/$(call flat_tag,$(1)).spef
+else
+flat_core_spef = $(FLAT_CORE)/final_$(1).spef
+endif
+
 FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(FLAT) FLAT_LEFS="$(FLAT_LEFS)" FLAT_CORE_COUNT=$(FLAT_CORE_COUNT) \
@@ -44,7 +56,7 @@ $(FLAT)/$(1)_$(2).txt: flat-force $(if $(filter 1,$(FLAT_ESTIMATED)),$(FLAT)/clu
 	@echo "flat timing $(1) $(2)"
 	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/mce_cluster_$(2).sdc FLAT_CORE_SDC=constraints/mce_core_$(2).sdc FLAT_LIBS="$$(call flat_libs,$(1))" \
 	  FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$$(call flat_cluster_spef,$(1)) \
-	  FLAT_CORE_NETLIST=$(FLAT_CORE)/final.v FLAT_CORE_SPEF=$(FLAT_CORE)/final_$(1).spef $(FLAT_ENV) \
+	  FLAT_CORE_NETLIST=$(FLAT_CORE)/final.v FLAT_CORE_SPEF=$$(call flat_core_spef,$(1)) $(FLAT_ENV) \
 	  $(ROUTER_RUN) $(FLAT_SCRIPT) > $(FLAT)/logs/$(1)_$(2).log 2>&1 \
 	  || { grep '^FAIL' $(FLAT)/logs/$(1)_$(2).log || tail -20 $(FLAT)/logs/$(1)_$(2).log; exit 1; }
 	@test -s $$@ || { echo "FAIL flat timing $(1) $(2): no results written"; exit 1; }

@@ -159,3 +159,8 @@ cluster_clean:
 	  $(CLUSTER)/floorplan.* $(CLUSTER)/pins.tcl $(CLUSTER)/logs $(CLUSTER)/reports $(CLUSTER)/pictures
 
 cluster_force:
+
+# the bumps of the routed cluster's mesh, as sign-off's feed points for the static drop
+.PHONY: bump-sources
+bump-sources: $(CLUSTER)/6_final.odb scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py --def $(CLUSTER)/final.def --out signoff/mce_cluster.power.toml
