@@ -135,6 +135,50 @@ the station's hold and the clock window (5 - 10 - 30 = -35 ps), taken as it
 is, so the core must hold each output at least 35 ps after the edge. Its
 output registers and hold repair do so.
 
+Rebudget after flat timing
+--------------------------
+
+Flat timing of the routed cluster with the routed core in every copy (runs C6
+and T6, both on their sign-off extraction) measures what each side of a
+crossing really uses. The budgets above leave every boundary class with
+positive slack at every corner, in both modes:
+
+.. list-table:: Boundary slack in flat timing, func mode (ps)
+   :header-rows: 1
+
+   * - class
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - setup TT
+     - hold TT
+   * - top register to core input register
+     - 7.1
+     - 91.6
+     - 215.3
+     - 24.1
+     - 143.3
+     - 49.3
+   * - core output register to top register
+     - 77.5
+     - 73.5
+     - 241.6
+     - 28.2
+     - 200.9
+     - 48.5
+
+The order, configuration and reset inputs keep 110.7 ps of setup or more at
+the cores' ports at the slow corner, and the scan inputs, which start at a
+lockup latch on the falling edge, keep 7.1 ps. The late input budget of
+200 ps is therefore kept for the scan inputs, and the functional inputs could
+give up to 100 ps of it to the core. The output side keeps 77.5 ps at its
+worst (a report link), which would allow the late output delay to fall from
+150 ps to 100 ps. The routed core meets every budget with 15.5 ps of setup at
+sign-off, so no budget is moved for this revision, and the measured margins
+stay with the spine. The early budgets (10 ps in, -35 ps out) hold with 24.1
+and 28.2 ps at the fast corner and are kept.
+
 Drivers and loads
 -----------------
 

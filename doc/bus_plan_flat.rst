@@ -11,8 +11,9 @@ tree and runs on through the core's own tree to its registers. Only the
 cluster's constraints apply, and of the core's own only the derate of the
 SRAM cells.
 
-The figures below come from the routed cluster and the routed core of this
-revision, in func and shift mode, each at three corners.
+The figures below come from the routed core of run C6 and the routed cluster
+of run T6, each timed on the extraction of its whole sign-off run, in func and
+shift mode, each at three corners.
 
 Running it
 ----------
@@ -43,20 +44,26 @@ took 5 min 8 s in all. The results go to ``build/flat``:
 
    * - corner
      - cells
-     - core parasitics
-     - cluster parasitics
+     - parasitics, with both levels' sign-off runs of the same layouts
+     - parasitics otherwise
    * - slow
      - SS
-     - ``final_slow.spef``
-     - ``final_slow.spef`` if present, else ``final.spef``
+     - ``SS.spef`` of each level's sign-off run
+     - the core's ``final_slow.spef``, the cluster's ``final.spef``
    * - fast
      - FF
-     - ``final_fast.spef``
-     - ``final_fast.spef`` if present, else ``final.spef``
+     - ``FF.spef`` of each level's sign-off run
+     - the core's ``final_fast.spef``, the cluster's ``final.spef``
    * - typical
      - TT
-     - ``final_typical.spef``
-     - ``final_typical.spef`` if present, else ``final.spef``
+     - ``TT.spef`` of each level's sign-off run
+     - the core's ``final_typical.spef``, the cluster's ``final.spef``
+
+The sign-off runs' extraction is used when each run's copy of the routed DEF
+equals the flow's (``FLAT_PARASITICS=flow`` or ``signoff`` forces one). It sets
+the via resistances of the kit's layer values before it extracts, and the
+flow's own extraction does not. On runs C6 and T6 the flow's extraction read
+the worst path inside a core 9.2 ps slower (-3.8 ps against +5.4 ps).
 
 The SRAMs have a typical view only, which serves at every corner.
 
@@ -95,64 +102,50 @@ since every core port is registered.
      - setup typical
      - hold typical
    * - top to top
-     - -29.8
-     - 19.6
-     - 173.5
-     - 1.7
-     - 120.6
-     - 12.4
+     - 5.0
+     - 23.4
+     - 206.7
+     - 7.5
+     - 148.8
+     - 15.4
    * - top to core input register
-     - -88.8
-     - 120.6
-     - 219.1
-     - 45.2
-     - 139.7
-     - 74.3
+     - 7.1
+     - 91.6
+     - 215.3
+     - 24.1
+     - 143.3
+     - 49.3
    * - core output register to top
-     - -41.8
-     - 50.6
-     - 278.1
-     - 21.7
-     - 197.7
-     - 29.9
+     - 77.5
+     - 73.5
+     - 241.6
+     - 28.2
+     - 200.9
+     - 48.5
    * - inside a core
-     - -140.9
-     - 22.8
-     - 228.5
-     - 9.8
-     - 119.8
-     - 14.8
+     - 5.4
+     - 25.0
+     - 220.8
+     - 10.1
+     - 151.8
+     - 14.9
 
-Inside the cores the flat figures equal those of the core timed alone with
-its own constraints, at the slow corner (-140.9 ps setup, 22.8 ps hold) and
-at the fast one (228.5 ps and 9.8 ps). The SRAMs keep the wider derate that
-the core's constraints give them, because they have a typical view only.
+Every class meets setup and hold at every corner. The worst setup path inside
+a core runs in ``u_core1`` from ``u_match.cmd_qty[0]`` to
+``u_match.near_quantity[1][25]`` (+5.4 ps at the slow corner). The same path
+keeps +29.5 ps in the core's own sign-off run, and from +15.3 to +34.8 ps in
+the other seven cores of the flat run. The clock arrivals at both registers are
+the same in every copy. Three ``MAJx2`` stages of the path take 10 ps more each
+in ``u_core1`` than in ``u_core4``, with the same load and slew, so the timer
+chose other arcs of those cells there. The cause is not settled.
 
-The two boundary classes are where the levels meet, and both miss setup at
-the slow corner:
+The worst path into a core starts at the lockup latch ``scan_lockup_in_4``
+and ends at a scan input of ``u_core2`` (+7.1 ps), and the worst out of a core
+keeps 77.5 ps. The worst hold path is the top's own (+7.5 ps at the fast
+corner). In shift mode (10 ns clock) the boundary and core classes keep more
+than 4.5 ns of setup, and the worst hold slack of each class is the same as in
+func mode.
 
-* Top to core. The ``cfg_`` write data from station 0 to ``u_core1``
-  (``cfg_wdata_q[9]``) arrives 88.8 ps late. The station register is clocked
-  at 766 ps and the core's input register at 666 ps, so the path loses
-  100 ps to skew before its wire and five of the core's hold buffers. Its
-  first gate is an INVx1 that drives 22.8 fF with a 360 ps slew, and the same
-  register's path to station 1 misses by 29.8 ps. Three more bits of this
-  bus into ``u_core1`` miss by 12 to 24 ps.
-* Core to top. ``rpt_valid`` of ``u_core6`` into the link register of the pair
-  merge of pair 3 (``link_rpt_data[13]``) misses by 41.8 ps, through eight
-  repair buffers and five hold buffers at the top. The core's output
-  register is clocked at 755 ps and the merge register at 732 ps.
-
-The worst hold path out of a core is from the register on the scan output
-of ``u_core3`` into the top's lockup latch of that chain (21.7 ps at the fast
-corner), and into a core it is the reset from station 2 to ``u_core4``
-(45.2 ps).
-
-In shift mode (10 ns clock) the boundary and core classes keep more than
-4.5 ns of setup. The top's worst setup path in that mode is the 851 ps bound
-from ``rst_n`` to the reset synchronizer (34.2 ps at the slow corner). The
-worst hold slack of each class in shift mode is the same as in func mode at
-every corner.
 
 Buses
 -----
@@ -195,172 +188,169 @@ gives the worse of the two in func mode.
      - hold typical
    * - order
      - 0
-     - 46.9
-     - 41.8
-     - 450.6
-     - 14.5
-     - 316.4
-     - 22.6
-   * - order
-     - 1
-     - 6.9
-     - 38.0
-     - 428.7
-     - 11.7
-     - 277.6
-     - 24.3
-   * - order
-     - 2
-     - 18.9
-     - 45.6
-     - 428.7
-     - 9.8
-     - 282.4
-     - 24.4
-   * - order
-     - 3
-     - 10.0
-     - 49.5
-     - 467.2
-     - 15.2
-     - 303.3
-     - 27.0
-   * - report link
-     - 0
-     - 55.5
-     - 48.1
-     - 398.2
-     - 13.4
-     - 282.1
-     - 27.4
-   * - report link
-     - 1
-     - -19.0
-     - 31.0
-     - 369.0
-     - 12.7
-     - 240.9
-     - 19.6
-   * - report link
-     - 2
-     - 26.3
-     - 23.7
-     - 382.8
-     - 12.0
-     - 258.3
-     - 23.4
-   * - report link
-     - 3
-     - -41.8
-     - 26.9
-     - 336.7
-     - 7.2
-     - 208.3
-     - 19.2
-   * - update link
-     - 0
+     - 111.3
+     - 38.6
+     - 472.5
      - 11.1
-     - 40.2
-     - 294.4
-     - 12.2
-     - 197.7
-     - 23.5
-   * - update link
+     - 347.3
+     - 25.2
+   * - order
      - 1
-     - 80.9
-     - 42.3
-     - 428.6
-     - 14.0
-     - 304.7
-     - 23.5
-   * - update link
-     - 2
-     - 105.5
-     - 49.0
-     - 445.1
-     - 14.3
-     - 324.2
-     - 28.4
-   * - update link
-     - 3
-     - 110.1
-     - 46.3
-     - 428.3
+     - 121.2
+     - 45.2
+     - 455.3
      - 15.8
-     - 314.8
-     - 27.5
-   * - ``cfg_`` chain
-     - 0
-     - -88.8
-     - 34.1
-     - 359.3
-     - 8.6
-     - 205.1
-     - 19.7
-   * - ``cfg_`` chain
-     - 1
-     - -29.8
-     - 50.9
-     - 385.6
-     - 15.8
-     - 239.4
-     - 28.4
-   * - ``cfg_`` chain
+     - 344.1
+     - 30.2
+   * - order
      - 2
-     - 150.9
-     - 45.4
-     - 486.0
-     - 14.0
-     - 365.7
-     - 26.7
-   * - ``cfg_`` chain
+     - 121.2
+     - 29.8
+     - 455.3
+     - 14.6
+     - 344.1
+     - 20.6
+   * - order
      - 3
-     - 94.0
-     - 50.4
-     - 246.4
-     - 14.7
-     - 194.2
-     - 29.1
-   * - reset
-     - 0
-     - 113.6
-     - 92.5
-     - 408.1
-     - 31.9
-     - 318.8
-     - 56.2
-   * - reset
-     - 1
-     - 139.6
-     - 56.6
-     - 472.4
-     - 17.7
-     - 360.8
-     - 32.5
-   * - reset
-     - 2
-     - 167.3
-     - 19.6
-     - 470.0
-     - 9.1
-     - 368.1
+     - 124.6
+     - 45.2
+     - 459.8
      - 13.0
+     - 355.0
+     - 25.8
+   * - report link
+     - 0
+     - 55.2
+     - 47.9
+     - 409.6
+     - 16.7
+     - 283.2
+     - 29.9
+   * - report link
+     - 1
+     - 41.5
+     - 36.1
+     - 385.5
+     - 14.5
+     - 263.2
+     - 23.1
+   * - report link
+     - 2
+     - 87.6
+     - 25.5
+     - 426.3
+     - 13.0
+     - 306.1
+     - 19.2
+   * - report link
+     - 3
+     - 49.7
+     - 31.2
+     - 399.7
+     - 10.5
+     - 274.6
+     - 19.1
+   * - update link
+     - 0
+     - 100.9
+     - 39.4
+     - 444.7
+     - 11.7
+     - 322.2
+     - 24.6
+   * - update link
+     - 1
+     - 188.2
+     - 38.7
+     - 496.2
+     - 13.1
+     - 390.8
+     - 21.2
+   * - update link
+     - 2
+     - 181.9
+     - 51.0
+     - 498.7
+     - 16.0
+     - 386.9
+     - 30.1
+   * - update link
+     - 3
+     - 169.9
+     - 50.9
+     - 490.8
+     - 16.1
+     - 379.1
+     - 30.2
+   * - ``cfg_`` chain
+     - 0
+     - 110.7
+     - 32.3
+     - 449.5
+     - 14.9
+     - 332.6
+     - 24.1
+   * - ``cfg_`` chain
+     - 1
+     - 109.4
+     - 25.5
+     - 441.4
+     - 12.3
+     - 324.9
+     - 19.2
+   * - ``cfg_`` chain
+     - 2
+     - 62.4
+     - 38.9
+     - 206.7
+     - 10.3
+     - 157.0
+     - 20.3
+   * - ``cfg_`` chain
+     - 3
+     - 127.6
+     - 51.1
+     - 266.8
+     - 14.9
+     - 219.0
+     - 29.4
+   * - reset
+     - 0
+     - 135.8
+     - 61.8
+     - 447.6
+     - 33.1
+     - 344.7
+     - 42.0
+   * - reset
+     - 1
+     - 114.9
+     - 70.0
+     - 460.3
+     - 24.9
+     - 341.7
+     - 42.2
+   * - reset
+     - 2
+     - 152.5
+     - 74.7
+     - 463.3
+     - 24.1
+     - 358.4
+     - 43.5
    * - reset
      - 3
-     - 112.2
-     - 122.8
-     - 253.3
-     - 57.3
-     - 204.5
-     - 83.8
+     - 144.9
+     - 39.4
+     - 474.2
+     - 15.4
+     - 365.3
+     - 25.8
 
-Every bus holds at every corner, with 7.2 ps or more. At the slow corner
-two buses miss setup. The ``cfg_`` chain misses into pair 0 (-88.8 ps, at the
-core's port) and from station 0 to station 1 (-29.8 ps, in the spine, from
-the same register). The report links of pairs 1 and 3 miss from the cores'
-output registers into the pair merge (-19.0 and -41.8 ps). The order bus keeps 6.9 ps at its worst
-(pair 1, at the core's port). At the slow corner the reset reaches every
-core's ``rst_n`` input register with more than 450 ps to spare.
+Every bus meets setup and hold at every corner, with 10.3 ps of hold or more
+at the fast corner. The tightest setup is on the report link of pair 1
+(+41.5 ps at the slow corner) and the ``cfg_`` chain of pair 2 (+62.4 ps).
+
 
 Limits
 ------
@@ -369,9 +359,5 @@ Limits
   slow and fast corners differ in their cells, not in their wires. An
   extraction at maximum and minimum RC can lower both the slow setup and
   the fast hold figures.
-* The cluster layout timed here was built against an earlier timing view of
-  the core than the routed core. The top's own report gave its worst path
-  on the cores' ``rst_n`` inputs (-96 ps). The flat timing, with the routed
-  core's netlist, gives those inputs more than 450 ps.
 * The placed-cluster estimate times every clock as ideal, so it says nothing
   about skew across the boundary.

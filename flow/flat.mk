@@ -22,10 +22,11 @@ FLAT_CLUSTER_NETLIST := $(FLAT_CLUSTER)/2_place.v
 flat_cluster_spef = $(FLAT)/cluster_estimate.spef
 endif
 
-# FLAT_PARASITICS=signoff times both levels on the extraction of their last whole sign-off runs, which must
-# be of the same layouts
-FLAT_PARASITICS ?= flow
+# both levels are timed on the extraction of their whole sign-off runs when those runs read the same routed
+# DEFs as the flow's, else on the flow's own extraction (FLAT_PARASITICS=flow or signoff forces one)
 FLAT_SIGNOFF := $(BUILD)/signoff
+flat_same = $(shell cmp -s $(FLAT_SIGNOFF)/$(1)/layout/final.def $(2) && echo same)
+FLAT_PARASITICS ?= $(if $(and $(call flat_same,mce_core,$(FLAT_CORE)/final.def),$(call flat_same,mce_cluster,$(FLAT_CLUSTER)/final.def)),signoff,flow)
 flat_tag = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 ifeq ($(FLAT_PARASITICS),signoff)
 flat_cluster_spef = $(FLAT_SIGNOFF)/mce_cluster/parasitics/$(call flat_tag,$(1)).spef
@@ -41,8 +42,10 @@ FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(FLAT) FLAT_LEFS="$(FLAT_LEFS)
 
 .PHONY: flat-timing flat-force
 
+# fails on any negative or missing figure
 flat-timing: $(FLAT)/report.txt
 	@cat $(FLAT)/summary.txt
+	@awk '$$1 == "FIGURE" && ($$3 == "none" || $$3 + 0 < 0) { bad = 1; print "flat timing misses: " $$2 " " $$3 } END { exit bad }' $(FLAT)/summary.txt
 
 $(FLAT)/report.txt: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt) $(FLAT_SCRIPT)
 	@FLAT_STEP=summary $(FLAT_ENV) $(ROUTER_RUN) $(FLAT_SCRIPT) > $(FLAT)/logs/summary.log 2>&1 \
