@@ -191,6 +191,19 @@ vt-mix-bad:
 	  echo "vt-mix-bad: the bad netlist passed"; exit 1; \
 	else echo "vt-mix-bad: failure detected, as it must be"; fi
 
+# the drop of the cluster's own cells in the sign-off run's drop analysis, which draws each core's power at
+# one node inside its outline; the cores are judged in their own run
+.PHONY: ir-top ir-top-bad
+IR_TOP = $(PYTHON) scripts/ir_top.py --limit-pct 2.0 \
+  $$(awk '$$1 == "-" && $$3 == "mce_core" { print "--block " $$2 }' $(BUILD)/mce_cluster/final.def)
+ir-top:
+	$(IR_TOP) --ir $(BUILD)/signoff/mce_cluster/ir
+
+ir-top-bad:
+	@if $(IR_TOP) --ir tests/cases/ir_bad; then \
+	  echo "ir-top-bad: the bad drop passed"; exit 1; \
+	else echo "ir-top-bad: failure detected, as it must be"; fi
+
 # the whole sign-off of both levels from a clean checkout, and the project's own checks; outside CI
 .PHONY: signoff signoff-core signoff-cluster own-checks
 signoff:
@@ -209,7 +222,7 @@ signoff-cluster:
 
 own-checks:
 	@status=0; \
-	for target in checks vt-mix check-floorplan unit-tree same-side flat-timing equiv equiv-bad; do \
+	for target in checks vt-mix check-floorplan unit-tree same-side flat-timing ir-top ir-top-bad equiv equiv-bad; do \
 	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
