@@ -130,3 +130,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Sign-off runs
+   * - T6
+     - cluster, as T5, with the hold ECO stage on the routed database
+     - routed, GDS, views
+     - +3.7 (sign-off +5.7)
+     - 0
+     - +14.3 SS, +5.0 FF (sign-off +7.4)
+     - 0
+     - 0
+     -
+     - Sign-off runs

@@ -134,3 +134,107 @@ The cores' minimum period now passes, and its pending row is removed. One
 hold miss is left, on a scan input port, listed in ``signoff/pending``. The
 third failed item was that stale pending row. The other checks of the
 cluster were not rerun on T5, and its whole run has not been made.
+
+Core of run C6, rebuilt and recorded
+------------------------------------
+
+The core was rebuilt from the committed files with 4 threads and gave the
+figures of run C6 again at every stage (+15.7 ps setup and +10.2 ps hold at
+FF in the flow's last report). ``signoff run signoff/mce_core.toml -j 8
+--record`` on it gave SIGNOFF PASS with 28 checks in 47 minutes (setup
++15.5 ps, hold +10.1 ps, 110.27 mW), and ``runs/signoff.csv`` now holds these
+figures.
+
+Hold ECO on the routed cluster
+------------------------------
+
+The one hold miss of run T5 (``scan_in[2]`` into a dispatch-table SI pin,
+-3.4 ps at FF) did not show in the flow, whose last stage reported +14.5 ps on
+that path. The flow times both corners in one session, and with the slow
+corner loaded the reference arrival of the port budgets at the fast corner
+moved by about 14 ps. Timed with the fast corner alone, as sign-off times it,
+the four scan inputs into the dispatch table had +0.6 to +4.6 ps. The ECO stage
+``5_eco`` now loads the fast corner alone, extracts the routed wires, and puts a
+``BUFx2_ASAP7_75t_R`` in front of each input-port endpoint under 12 ps and of
+any endpoint under zero, then routes only the touched nets again.
+
+.. code-block:: text
+
+   round 0: 6 hold endpoints under the margin
+     u_dispatch.g_table[153].word[7]$_DFF_P_/SI hold -1.4 ps, setup 369.4 ps: buffered
+     u_dispatch.g_table[154].word[7]$_DFF_P_/SI hold 0.2 ps, setup 367.4 ps: buffered
+   round 1: 1 hold endpoints under the margin
+   round 2: 0 hold endpoints under the margin
+   hold ECO: 6 endpoints buffered, 0 left for setup
+
+Seven buffers were added, and the router left no violation. ``signoff run
+signoff/mce_cluster.toml --only slack`` on the result (run T6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T5
+     - T6
+   * - setup slack, worst of SS, TT and FF, both modes
+     - +5.5 ps
+     - +5.7 ps
+   * - hold slack
+     - -3.4 ps (one endpoint)
+     - +7.4 ps
+
+First whole run of the cluster
+------------------------------
+
+``signoff run signoff/mce_cluster.toml -j 8 --record`` on run T6 failed in
+structure, crossings, gatesim, equiv, rtl, lvs and ir. Slack, clocks,
+electrical, sdc, constrained, exceptions, routing, macros, grid, placement,
+bench, coverage, mutants and power passed. The run was stopped in drc once
+the GDS had been found wrong.
+
+.. code-block:: text
+
+   FAIL  structure    4 of 6 items passed, 126 s
+         fail latch: 32 latches not listed under [[allow]] what = "latch": scan_lockup_in_0, ...
+         fail unread_input: 40 unread inputs not listed under [[allow]] what = "unread_input": ord_data[0], ...
+   FAIL  crossings    2 of 4 items passed, 513 s
+         fail unlisted/func: 91 crossings with no [[crossing]] entry: mgmt_rst_n (asynchronous) to u_reset.u_mgmt_sync.stage[0] (mgmt_clk), ...
+   FAIL  lvs          1 of 3 items passed, 1421 s
+         fail gds/cells: 8 cells differ between the GDS and the database: g_pair2_cores.u_core5 (mce_core) is not at its place in the GDS, ...
+   FAIL  gatesim      0 of 24 items passed, 1455 s
+         fail synth/test=directed: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: cycle 0: unexpected update for core 4: ...
+   FAIL  equiv        5 of 6 items passed, 1953 s
+         fail macros: 96 of 1784 macro inputs differ from the synthesised netlist: u_core3/scan_in[1], ...
+   FAIL  ir           0 of 2 items passed, 2284 s
+         fail drop/VDD: 28.075 % (at most 2), 197 mV at u_core3 (483.833, 401.043)
+   FAIL  rtl          4 of 6 items passed, 2613 s
+         error registers: 1 of 27408 registers' next states are undecided, with differences elsewhere: u_arbiter.pointer_mask[2]
+
+The causes and fixes:
+
+* The lockup latches and the reserved command bits (``ord_data[39:0]``) were
+  not listed. They are now, each with its reason.
+* The control port's crossings and both resets had no ``[[crossing]]``
+  entries. The request and acknowledge are listed as synchronizers, the held
+  command and the read data as qualified by them, and each reset as a reset.
+* The stream mirrored each flipped core about its origin rather than its
+  outline, since the DEF reader placed it as an empty cell, so the four east
+  cores lay over the west column. ``flow/cluster/stream.py`` now moves each
+  copy onto its outline, by the core's LEF size.
+* The bench took the book merge's power-up state as an update at cycle 0, in
+  the gate-level runs that start from random and all-ones states. Nothing is
+  now taken from the gateway or the publisher port before the power-on reset
+  ends, which the interface allows, since both are in reset with the cluster.
+  ``--only bench,gatesim`` then passed 16 and 24 items.
+* The cores' scan inputs are driven by the chains after layout and tied low in
+  the synthesized netlist. They are now held at 0 with ``scan_en`` for the
+  comparison, and ``--only equiv`` passed 6 items.
+* The drop was fed over the die's edge pins alone. The mesh's bumps, where each
+  rail's M8 and M9 straps cross on the 40 um pitch, are now the feed points
+  (``scripts/bump_sources.py``). ``--only ir`` then gave VDD 7.98% and VSS
+  4.92%, and every worst node is one of the eight cores' supply terminals,
+  where the analysis draws a core's whole 110.3 mW at one node inside its
+  outline. The top's own cells see VDD 0.80% and VSS 1.17% (``make ir-top``).
+  This stays in ``signoff/pending`` as a fault of the command.
+* The undecided register of the rtl check was reported together with the
+  macro-input differences above, and is judged again in the next whole run.
