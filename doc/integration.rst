@@ -194,7 +194,10 @@ Power and bumps
 The cluster has one supply (VDD) and one ground (VSS). Its grid is an M8 and
 M9 mesh that must be fed from bumps on a 40 um pitch for each rail, over the
 whole area of the cluster outside the notch, which is about 220 bumps for each
-rail (estimate).
+rail (estimate). The routed mesh has 215 bump sites for VDD and 231 for VSS
+where each rail's M8 and M9 straps cross, and the drop analysis feeds the grid
+at exactly those points (``signoff/mce_cluster.power.toml``, written by
+``make bump-sources``).
 
 The static IR drop inside the cluster is at most 3% of the supply on each
 rail, split as 2.0% in the top grid and 1.0% inside each core. The figure is
@@ -215,34 +218,40 @@ Hand-off views
 ==============
 
 The Makefile target ``make handoff`` builds every view from a clean checkout
-into ``build/handoff/``.
+and gathers them into ``build/handoff/mce_cluster/`` and
+``build/handoff/mce_core/``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - files
+     - files in ``mce_cluster/``
      - contents
    * - layout
-     - ``mce_cluster.gds``
-     - the cluster with its cores and SRAMs merged
+     - ``final.gds``
+     - the cluster with its eight cores merged; the SRAMs are empty cells
    * - abstract
      - ``mce_cluster.lef``
-     - outline, pins and routing obstructions; the notch carries no
-       obstruction
+     - outline, pins and routing obstructions
    * - timing
-     - ``mce_cluster_SS.lib``, ``mce_cluster_TT.lib``, ``mce_cluster_FF.lib``
+     - ``mce_cluster_slow.lib``, ``mce_cluster_typical.lib``,
+       ``mce_cluster_fast.lib``
      - one Liberty view for each corner, SS at 0.63 V and 100 C for setup,
-       FF for hold
+       FF for hold, each written with only its own corner loaded and from the
+       functional SDC without its driving cells
    * - netlist
-     - ``mce_cluster.v``, ``mce_core.v``
-     - the routed netlists of both levels
+     - ``final.v``
+     - the routed netlist, each core an instance of ``mce_core``
    * - parasitics
-     - ``mce_cluster.spef``, ``mce_core.spef``
-     - extracted parasitics of both levels, for flat timing
+     - ``final.spef``
+     - extracted parasitics of the cluster's own nets
    * - constraints
      - ``mce_cluster_func.sdc``, ``mce_cluster_shift.sdc``
      - one SDC for each mode
+
+``mce_core/`` holds the same kinds of view for the core (``final.gds``,
+``final.v``, ``mce_core.lef``, ``mce_core_CORNER.lib``, ``final_CORNER.spef``
+and its SDC files), which flat timing across both levels needs.
 
 The SRAMs have a typical-only Liberty view, so the timing views take their
 delays with a 10% derate, and every figure that rests on them is an estimate.
@@ -251,12 +260,6 @@ Status
 ======
 
 The core is signed off (SIGNOFF PASS, run C6 of the runs table). The cluster
-is not. ``make handoff`` gathers the views of both
-levels into ``build/handoff/``: each level's GDS (the cluster's with the core
-merged in), routed netlist, parasitics and constraints, and the core's LEF
-and Liberty views per corner. The cluster's own LEF and Liberty views for the
-chip are not built yet. Both levels have been routed with the current RTL and
-core views, and the cluster's layout has the outline given above. The open
-items, with their figures, stand in ``signoff/pending``: among them one
-hold miss of the cluster at a scan input (3.4 ps at FF), which needs an ECO
-on the routed cluster.
+is not signed off. Its open items, with their figures, stand in
+``signoff/pending``. Flat timing across both levels meets setup and hold at
+every corner and mode on the sign-off extraction of runs C6 and T6.
