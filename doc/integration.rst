@@ -260,6 +260,7 @@ Status
 ======
 
 The core is signed off (SIGNOFF PASS, run C6 of the runs table). The cluster
-is not signed off. Its open items, with their figures, stand in
-``signoff/pending``. Flat timing across both levels meets setup and hold at
+is not signed off: its whole run (T6) failed on three DRC markers of one rule
+in the top's cells, and its drop check is open. Its open items, with their
+figures, stand in ``signoff/pending``. Flat timing across both levels meets setup and hold at
 every corner and mode on the sign-off extraction of runs C6 and T6.

@@ -1,4 +1,21 @@
 name,figure,value
+mce_cluster,bench_cluster_orders_per_cycle,1
+mce_cluster,bench_cluster_random_orders_per_cycle,0.987
+mce_cluster,bench_cluster_random_reports_per_cycle,1.967
+mce_cluster,bench_cluster_reports_per_cycle,2
+mce_cluster,cell_area_um2,17496.4
+mce_cluster,core_area_um2,196415
+mce_cluster,die_area_um2,364474
+mce_cluster,excepted_endpoints,56102
+mce_cluster,exceptions,17
+mce_cluster,hold_slack_ns,0.007437
+mce_cluster,max_delays_ns,10.851
+mce_cluster,period_ns,0.851
+mce_cluster,power_mw,900.634
+mce_cluster,setup_slack_ns,0.005734
+mce_cluster,synth_cells,58001
+mce_cluster,timed_endpoints,141969
+mce_cluster,wire_length_um,1.12165e+06
 mce_core,bench_core_cycles_per_modify,29.215
 mce_core,bench_core_cycles_per_modify_one_book,32.775
 mce_core,bench_core_cycles_per_order,6.583

@@ -238,3 +238,34 @@ The causes and fixes:
   This stays in ``signoff/pending`` as a fault of the command.
 * The undecided register of the rtl check was reported together with the
   macro-input differences above, and is judged again in the next whole run.
+
+Whole run of the cluster after the fixes
+----------------------------------------
+
+``signoff run signoff/mce_cluster.toml -j 8 --record`` on run T6, with the
+fixes above, took 117 minutes, most of it in drc:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 533 s
+   PASS  equiv        6 of 6 items passed, 847 s
+   PASS  rtl          6 of 6 items passed, 930 s
+   PASS  lvs          7 of 7 items passed, 1494 s
+   PASS  gatesim      24 of 24 items passed, 1543 s
+   OPEN  ir           0 of 2 items passed, 2135 s
+   PASS  mutants      2 of 2 items passed, 3155 s
+   FAIL  drc          3 of 4 items passed, 7020 s
+         fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (256.40, 602.50) in mce_cluster, (280.88, 557.14) in mce_cluster, (258.20, 279.59) in mce_cluster; stock blocks have none
+         note: the deck ran on 735 of the die's 3672 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL mce_cluster (not signed off): 27 passed; failed: drc; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +5.7 ps and hold +7.4 ps over SS, TT and FF in both modes, the
+workload draws 900.6 mW, and the mutant bars are met with 26 of 30 and 16 of
+20 caught. The three DRC markers lie in the spine, among the top's cells, away
+from the seven ECO buffers in the band. They were not traced to a cell or a
+wire in this run, and the deck ran on a fifth of the die's windows, so more may
+stand in the others. ``make ir-top`` on this run's voltages: VDD 0.80%, VSS
+1.17%. ``make flat-timing`` on this run's extraction and the core's: setup
++5.0 ps, hold +7.5 ps.

@@ -12,21 +12,23 @@ for a 1.175 GHz main clock (851 ps).
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
 **Status: not signed off.** The core has SIGNOFF PASS from its whole run
-(runs table C6). The cluster is not signed off: its slack check misses hold on
-one endpoint by 3.4 ps, and its whole run has not been made. The open items
-stand in `signoff/pending`, with their figures.
+(runs table C6). The cluster's whole run (T6) passed 27 checks, timing at
+every corner and mode among them, and gave SIGNOFF FAIL on three DRC markers
+of one rule in the top's cells, with its drop check open on a fault of the
+command. Flat timing across both levels meets. The open items stand in
+`signoff/pending`, with their figures.
 
 ## Targets and results
 
-The figures come from the runs named, at commit `0955619` unless the
+The figures come from the runs named, built at commit `afe906c` unless the
 row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 (every timing figure) are estimates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
 | main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.5 ps, hold +10.1 ps | whole sign-off run of the core: **SIGNOFF PASS** (29 checks); runs table C6 |
-| main clock, cluster, routed | as above | sign-off setup +5.5 ps; hold **missed** by 3.4 ps at FF on one endpoint (`scan_in[2]` into a dispatch-table SI pin), all others met; the cores' clock pins meet their minimum period | cluster sign-off slack check; runs table T5 |
-| flat timing across both levels | met | setup **-3.8 ps** (inside a core; the core alone meets it with +15.5 ps at sign-off), hold +5.0 ps, over SS, TT and FF in both modes; boundary paths +3.6 ps into the cores and +90.3 ps out of them (runs C6 and T5) | `make flat-timing` |
+| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +5.7 ps, hold +7.4 ps, after the hold ECO stage; the cores' clock pins meet their minimum period | whole sign-off run of the cluster; runs table T6 |
+| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +5.0 ps, hold +7.5 ps; +5.4 ps inside a core, +7.1 ps into the cores and +77.5 ps out of them (runs C6 and T6); the flow's own extraction reads -3.8 ps inside a core | `make flat-timing` |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 6.58 cycles an order on the core workload | core bench `test=workload` |
 | same-side streams | as above | 8.57, 8.01 and 10.67 cycles an order: **missed** | `make same-side` (review R20) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
@@ -35,12 +37,13 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 | partition utilization | 62% with SRAMs | 61.9% (247.68 x 149.76 um) | core floorplan, `make check-floorplan` |
 | SLVT share | at most 25% of cells | core 5.5%, cluster top 0.8% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; early sign-off sdc check passes at both levels | `make early` |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | core: within its 1.0% (sign-off ir passes); cluster: not run yet | core sign-off run |
-| port-register window | 5% of the period (42.5 ps) | cluster 34.7 ps | cluster final clock report |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core: within its 1.0% (sign-off ir passes); cluster's own cells, fed at the bumps: VDD 0.80%, VSS 1.17%; sign-off's analysis reads VDD 7.98% and VSS 4.92% at the nodes where it draws each core's whole power (**open**, a fault of the command) | core sign-off run; cluster `make ir-top` on run T6 |
+| port-register window | 5% of the period (42.5 ps) | cluster 38.0 ps; sign-off clocks check passes | cluster final clock report, run T6 |
 | scan | full scan, chains of at most 1,000 flops | core 12 chains of at most 973 flops, shift simulated; cluster 17 chains | `make scan-shift` |
-| equivalence | netlists equal to the RTL | core routed netlist and cluster placed netlist proved | `make equiv` |
+| equivalence | netlists equal to the RTL | routed netlists of both levels proved, and sign-off's equiv and rtl checks pass at both levels | `make equiv`, whole sign-off runs |
 | size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 8 x 54,070 + 58,639 = 491,199 synthesized cells (estimate 300,000) | synthesis of each level |
-| testbench mutants and coverage | sign-off bars | core 29/30 and 14/20, cluster 27/30 and 16/20; lines and branches above 96% | function checks |
+| testbench mutants and coverage | sign-off bars | core 29/30 and 14/20, cluster 26/30 and 16/20; lines and branches above 96% at both levels | whole sign-off runs C6 and T6 |
+| DRC | no class of error beyond a stock block's | core: passes; cluster: 3 markers of V0.M1.AUX.3 in the top's cells (**open**) | whole sign-off runs C6 and T6 |
 
 
 ## RTL freeze
