@@ -66,3 +66,7 @@ min = 1.0
 [[goal]]
 figure = "bench_cluster_reports_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 364480

@@ -28,3 +28,19 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_core_cycles_per_order"
 max = 8.0
+
+[[goal]]
+figure = "bench_core_cycles_per_modify"
+max = 8.0
+
+[[goal]]
+figure = "bench_core_cycles_per_modify_one_book"
+max = 8.0
+
+[[goal]]
+figure = "bench_core_cycles_per_order_same_side"
+max = 8.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 37100
