@@ -41,9 +41,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=random +seed=1",
+      "+test=random +seed=1,3",
       "+test=random +seed=2",
-      "+test=random +seed=3",
       "+test=reset",
       "+test=full",
       "+test=levels",
@@ -51,7 +50,8 @@
       "+test=books",
       "+test=credits",
       "+test=workload",
-      "+test=modify"
+      "+test=modify",
+      "+test=same_side"
     ]
   },
   "spec": "doc/specification.rst",

@@ -28,6 +28,9 @@ WINDOW_END = 1 << 3
 FIGURE_ORDER = 1 << 4
 FIGURE_MODIFY = 2 << 4
 FIGURE_MODIFY_ONE_BOOK = 3 << 4
+FIGURE_SAME_FILL = 4 << 4
+FIGURE_SAME_REST = 5 << 4
+FIGURE_SAME_BETTER = 6 << 4
 OVERRUN = 1 << 8
 EXTRA_REPORT_CREDIT = 1 << 9
 EXTRA_UPDATE_CREDIT = 1 << 10
@@ -917,7 +920,12 @@ def credits():
     run.save()
 
 
-# workload: new orders that each fill at most one resting order
+# workload: new orders that each fill at most one resting order, with price modifies
+# and stretches of commands on one side
+
+MODIFY_SHARE = 0.1
+ONE_SIDE_PERIOD = 4
+
 
 def workload():
     rng = random.Random(1)
@@ -935,46 +943,67 @@ def workload():
             run.new(BUY, book, next_id(), 1000 - index, 1000)
     run.drain()
 
-    def order(book):
-        core = run.core
-        side = rng.randrange(2)
-        levels = core.books[book].sides[1 - side]
-        own = core.books[book].sides[side]
-        choice = rng.random()
-        if core.resting > 900:
-            choice = 0.0
-        if choice < 0.5 and levels:
-            best = core.books[book].best(1 - side)
-            head = levels[best][0]
-            quantity = head.quantity if rng.random() < 0.6 else rng.randrange(1, head.quantity + 1)
-            report = run.new(side, book, next_id(), best, quantity)
-            assert report["status"] == 1
-            return
-        if choice < 0.75 and own:
-            price = rng.choice(list(own))
-            report = run.new(side, book, next_id(), price, rng.randrange(1, 500))
-            assert report["status"] == 0
-            return
-        opposite = core.books[book].best(1 - side)
-        mine = core.books[book].best(side)
+    # prices of one side that cross nothing
+    def prices(book, side):
+        opposite = run.core.books[book].best(1 - side)
         if side == BUY:
             top = (opposite - 1) if opposite is not None else 1020
-            low = 990
-            price = rng.randrange(min(low, top), top + 1)
+            return range(min(990, top), top + 1)
+        bottom = (opposite + 1) if opposite is not None else 990
+        return range(bottom, max(bottom, 1020) + 1)
+
+    # a new order that works on the levels of one side: a fill of at most one order, or a rest
+    def order(book, side):
+        core = run.core
+        levels = core.books[book].sides[side]
+        choice = 0.0 if core.resting > 900 else rng.random()
+        if choice < 0.5 and levels:
+            best = core.books[book].best(side)
+            head = levels[best][0]
+            quantity = head.quantity if rng.random() < 0.6 else rng.randrange(1, head.quantity + 1)
+            expect(run.new(1 - side, book, next_id(), best, quantity), 1)
+            return
+        if choice < 0.75 and levels:
+            price = rng.choice(list(levels))
         else:
-            bottom = (opposite + 1) if opposite is not None else 990
-            price = rng.randrange(bottom, max(bottom, 1020) + 1)
-        if not core.level_free(book, side, price):
-            price = mine if mine is not None else price
-        report = run.new(side, book, next_id(), price, rng.randrange(1, 500))
-        assert report["status"] in (0,), report
+            price = rng.choice(prices(book, side))
+            if not core.level_free(book, side, price):
+                price = core.books[book].best(side)
+        expect(run.new(side, book, next_id(), price, rng.randrange(1, 500)), 0)
+
+    # a resting order moved to another price of its side, trading nothing
+    def modify(book, side):
+        core = run.core
+        resting = [entry for level in core.books[book].sides[side].values() for entry in level]
+        if not resting:
+            order(book, side)
+            return
+        moved = rng.choice(resting)
+        targets = [price for price in prices(book, side)
+                   if price != moved.price and core.level_free(book, side, price)]
+        if not targets:
+            order(book, side)
+            return
+        expect(run.modify(side, book, moved.order_id, rng.choice(targets), moved.quantity), 3)
 
     for step in range(2400):
         if step == 400:
             run.control(WINDOW_START)
         if step == 2200:
             run.control(WINDOW_END | FIGURE_ORDER)
-        order(step % 32 if rng.random() < 0.5 else rng.randrange(32))
+
+        # one block of 32 commands in four works on one side, over the books in turn
+        block = step // 32
+        if block % ONE_SIDE_PERIOD == ONE_SIDE_PERIOD - 1:
+            book = step % 32
+            side = BUY if block // ONE_SIDE_PERIOD % 2 == 0 else SELL
+        else:
+            book = step % 32 if rng.random() < 0.5 else rng.randrange(32)
+            side = rng.randrange(2)
+        if rng.random() < MODIFY_SHARE:
+            modify(book, side)
+        else:
+            order(book, side)
     run.save()
 
 

@@ -1,14 +1,10 @@
 #!/usr/bin/env python3
-"""Same-side streams for the core testbench: runs same_fill, same_rest and same_better.
+"""Same-side streams for the core testbench, played one after the other as run same_side.
 
-same_fill    sells at the best bid of book n mod 32, each filling the one order of
-             that level and emptying it (bid levels 100 to 97 in every book)
-same_rest    buys resting at the existing second-best bid of their book
-same_better  buys improving their book's best bid by one tick (a new level each)
-
-Each run builds 128 bid levels (4 a book) first, then measures the stream in
-windows, restoring the book between windows outside the window.  Usage:
-gen_same_side.py [CASES_DIR]  (default: tests/cases of the repository)
+Each stream starts from a reset, builds 128 bid levels (4 a book) and is then
+measured in windows of equal length, with the book restored outside the
+window.  Usage: gen_same_side.py [CASES_DIR]  (default: tests/cases of the
+repository)
 """
 import os
 import sys
@@ -16,7 +12,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from gen_cases import FIGURE_ORDER, WINDOW_END, WINDOW_START, Run, expect
+from gen_cases import (FIGURE_SAME_BETTER, FIGURE_SAME_FILL, FIGURE_SAME_REST, WINDOW_END,
+                       WINDOW_START, Run, expect)
 from mce_model import BUY, SELL
 
 BOOKS = 32
@@ -42,17 +39,17 @@ def build(run, serial, owned):
     run.drain()
 
 
-def window(run, orders, step):
+def window(run, orders, step, figure):
     run.control(WINDOW_START)
     for index in range(orders):
         step(index)
-    run.control(WINDOW_END | FIGURE_ORDER)
+    run.control(WINDOW_END | figure)
     run.drain()
 
 
-def same_fill(windows=28, rounds=2):
-    run = Run("same_fill")
-    run.reset()
+# sells at the best bid of book n mod 32, each filling and emptying its level
+
+def same_fill(run, windows=28, rounds=2):
     serial = Serial(0x31000000)
     owned = {}
     build(run, serial, owned)
@@ -64,7 +61,7 @@ def same_fill(windows=28, rounds=2):
         del owned[book][best]
 
     for _ in range(windows):
-        window(run, rounds * BOOKS, sell)
+        window(run, rounds * BOOKS, sell, FIGURE_SAME_FILL)
         # refill the emptied levels outside the window
         for book in range(BOOKS):
             for price in PRICES:
@@ -73,12 +70,11 @@ def same_fill(windows=28, rounds=2):
                     expect(run.new(BUY, book, order_id, price, 10), 0)
                     owned[book][price] = order_id
         run.drain()
-    run.save()
 
 
-def same_rest(windows=3, orders=600):
-    run = Run("same_rest")
-    run.reset()
+# buys resting at the second-best bid of their book
+
+def same_rest(run, windows=3, orders=600):
     serial = Serial(0x32000000)
     owned = {}
     build(run, serial, owned)
@@ -92,17 +88,16 @@ def same_rest(windows=3, orders=600):
         added.append((book, order_id))
 
     for _ in range(windows):
-        window(run, orders, buy)
+        window(run, orders, buy, FIGURE_SAME_REST)
         for book, order_id in added:
             expect(run.cancel(BUY, book, order_id), 2)
         added.clear()
         run.drain()
-    run.save()
 
 
-def same_better(windows=19, rounds=3):
-    run = Run("same_better")
-    run.reset()
+# buys improving their book's best bid by one tick, a new level each
+
+def same_better(run, windows=19, rounds=3):
     serial = Serial(0x33000000)
     owned = {}
     build(run, serial, owned)
@@ -116,12 +111,11 @@ def same_better(windows=19, rounds=3):
         added.append((book, order_id))
 
     for _ in range(windows):
-        window(run, rounds * BOOKS, buy)
+        window(run, rounds * BOOKS, buy, FIGURE_SAME_BETTER)
         for book, order_id in reversed(added):
             expect(run.cancel(BUY, book, order_id), 2)
         added.clear()
         run.drain()
-    run.save()
 
 
 def main():
@@ -130,9 +124,12 @@ def main():
     os.makedirs(cases, exist_ok=True)
     gen_cases.CASES = cases
     gen_cases.COMMAND_LINE = "python3 model/gen_same_side.py"
-    same_fill()
-    same_rest()
-    same_better()
+    run = Run("same_side")
+    for stream in (same_fill, same_rest, same_better):
+        run.reset()
+        stream(run)
+        run.registers()
+    run.save()
 
 
 if __name__ == "__main__":

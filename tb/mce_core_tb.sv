@@ -10,6 +10,7 @@ module mce_core_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 2000000;
   localparam int FAIL_LIMIT = 5;
+  localparam int FIGURES = 6;
 
   localparam logic [2:0] EV_END = 3'd0;
   localparam logic [2:0] EV_COMMAND = 3'd1;
@@ -79,6 +80,8 @@ module mce_core_tb;
   logic [95:0] upd_expected [0:UPD_DEPTH-1];
 
   string run_name;
+  string parts [$];
+  int part;
   real period_ns;
 
   // bench state
@@ -117,6 +120,9 @@ module mce_core_tb;
   bit window_open;
   int window_start;
   int window_pulses;
+  real figure_sum [1:FIGURES];
+  int figure_windows [1:FIGURES];
+  int figure_code;
   logic [167:0] event_word;
 
   task automatic fail(input string message);
@@ -190,13 +196,63 @@ module mce_core_tb;
     end
   endtask
 
+  function automatic string figure_name(input int code);
+    case (code)
+      1: return "core_cycles_per_order";
+      2: return "core_cycles_per_modify";
+      3: return "core_cycles_per_modify_one_book";
+      4: return "core_cycles_per_order_same_fill";
+      5: return "core_cycles_per_order_same_rest";
+      default: return "core_cycles_per_order_same_better";
+    endcase
+  endfunction
+
+  // the same-side figure is the slowest of the three streams
+  task automatic print_figures();
+    real mean;
+    real slowest;
+    bit same_side;
+    slowest = 0.0;
+    same_side = 1'b0;
+    for (int code = 1; code <= FIGURES; code++) begin
+      if (figure_windows[code] > 0) begin
+        mean = figure_sum[code] / real'(figure_windows[code]);
+        $display("FIGURE %s %0.3f", figure_name(code), mean);
+        if (code >= 4) begin
+          same_side = 1'b1;
+          if (mean > slowest)
+            slowest = mean;
+        end
+      end
+    end
+    if (same_side)
+      $display("FIGURE core_cycles_per_order_same_side %0.3f", slowest);
+  endtask
+
+  task automatic load_part(input int index);
+    run_name = parts[index];
+    for (int word = 0; word < STIM_DEPTH; word++)
+      stim[word] = '0;
+    $readmemh({"tests/cases/core_", run_name, ".stim"}, stim);
+    $readmemh({"tests/cases/core_", run_name, ".rpt"}, rpt_expected);
+    $readmemh({"tests/cases/core_", run_name, ".upd"}, upd_expected);
+    if (stim[0][167:165] !== EV_RESET) begin
+      $display("BENCH FAIL %s: no stimulus in tests/cases/core_%s.stim", run_name, run_name);
+      $error("no stimulus");
+      $finish;
+    end
+    $display("run %s period %0.3f ns", run_name, period_ns);
+  endtask
+
   function automatic bit drained(input logic [167:0] word);
     return rpt_index >= int'(word[63:32]) && upd_index >= int'(word[95:64]) &&
            ord_credits == CREDITS && !cfg_pending;
   endfunction
 
   initial begin
-    int seed;
+    string test_name;
+    string seeds;
+    string seed;
     clk = 1'b0;
     rst_n = 1'b0;
     ord_valid = 1'b0;
@@ -244,6 +300,7 @@ module mce_core_tb;
     window_open = 1'b0;
     window_start = 0;
     window_pulses = 0;
+    figure_code = 0;
     event_word = '0;
 
     rst_n_next = rst_n;
@@ -256,24 +313,30 @@ module mce_core_tb;
     cfg_addr_next = cfg_addr;
     cfg_wdata_next = cfg_wdata;
 
+    for (int code = 1; code <= FIGURES; code++) begin
+      figure_sum[code] = 0.0;
+      figure_windows[code] = 0;
+    end
+
     period_ns = 0.851;
     void'($value$plusargs("period_ns=%f", period_ns));
-    if (!$value$plusargs("test=%s", run_name))
-      run_name = "directed";
-    if ($value$plusargs("seed=%d", seed))
-      run_name = $sformatf("%s_%0d", run_name, seed);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
 
-    for (int index = 0; index < STIM_DEPTH; index++)
-      stim[index] = '0;
-    $readmemh({"tests/cases/core_", run_name, ".stim"}, stim);
-    $readmemh({"tests/cases/core_", run_name, ".rpt"}, rpt_expected);
-    $readmemh({"tests/cases/core_", run_name, ".upd"}, upd_expected);
-    if (stim[0][167:165] !== EV_RESET) begin
-      $display("BENCH FAIL %s: no stimulus in tests/cases/core_%s.stim", run_name, run_name);
-      $error("no stimulus");
-      $finish;
-    end
-    $display("run %s period %0.3f ns", run_name, period_ns);
+    // +seed=1,3 plays the case files of both seeds back to back
+    if ($value$plusargs("seed=%s", seeds)) begin
+      seed = "";
+      for (int index = 0; index <= seeds.len(); index++) begin
+        if (index == seeds.len() || seeds[index] == ",") begin
+          parts.push_back({test_name, "_", seed});
+          seed = "";
+        end else
+          seed = {seed, seeds.substr(index, index)};
+      end
+    end else
+      parts.push_back(test_name);
+    part = 0;
+    load_part(part);
 
     forever #(period_ns * 0.5) clk = ~clk;
   end
@@ -415,13 +478,29 @@ module mce_core_tb;
           if (rpt_index != rpt_end || upd_index != upd_end)
             fail($sformatf("streams incomplete: reports %0d of %0d, updates %0d of %0d", rpt_index,
                            rpt_end, upd_index, upd_end));
-          if (failures == 0)
-            $display("BENCH PASS");
-          else begin
-            $display("BENCH FAIL %s: %0d mismatches", run_name, failures);
-            $error("mismatch");
+
+          // next seed's files, which start with their own reset event
+          if (failures == 0 && part + 1 < parts.size()) begin
+            $display("run %s done at cycle %0d", run_name, cycle);
+            part++;
+            load_part(part);
+            ip = 0;
+            finished = 1'b0;
+            hold_rpt = 1'b0;
+            hold_upd = 1'b0;
+            overrun = 1'b0;
+            overrun_wait = 0;
+            window_open = 1'b0;
+          end else begin
+            if (failures == 0) begin
+              print_figures();
+              $display("BENCH PASS");
+            end else begin
+              $display("BENCH FAIL %s: %0d mismatches", run_name, failures);
+              $error("mismatch");
+            end
+            $finish;
           end
-          $finish;
         end
       end else if (!cfg_pending && !finished) begin
         event_word = stim[ip];
@@ -482,15 +561,15 @@ module mce_core_tb;
             end
             if (event_word[3]) begin
               window_open = 1'b0;
+              figure_code = int'(event_word[7:4]);
               if (window_pulses == 0)
                 fail("measurement window saw no completed command");
-              else if (event_word[7:4] == 4'd1)
-                $display("FIGURE core_cycles_per_order %0.3f", real'(cycle - window_start) / real'(window_pulses));
-              else if (event_word[7:4] == 4'd2)
-                $display("FIGURE core_cycles_per_modify %0.3f", real'(cycle - window_start) / real'(window_pulses));
-              else
-                $display("FIGURE core_cycles_per_modify_one_book %0.3f",
-                         real'(cycle - window_start) / real'(window_pulses));
+              else if (figure_code < 1 || figure_code > FIGURES)
+                fail($sformatf("unknown figure code %0d", figure_code));
+              else begin
+                figure_sum[figure_code] += real'(cycle - window_start) / real'(window_pulses);
+                figure_windows[figure_code]++;
+              end
             end
             if (event_word[8]) begin
               overrun = 1'b1;
