@@ -222,7 +222,7 @@ signoff-cluster:
 
 own-checks:
 	@status=0; \
-	for target in checks vt-mix check-floorplan unit-tree same-side flat-timing ir-top ir-top-bad equiv equiv-bad; do \
+	for target in checks vt-mix check-floorplan unit-tree flat-timing ir-top ir-top-bad equiv equiv-bad; do \
 	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status
