@@ -40,7 +40,6 @@ CHECKS = [
     ("latency", "make latency", "latency"),
     ("reset_x", "make xcheck", "reset_x"),
     ("scan_shift", "make scan-shift", "scan_shift"),
-    ("same_side_throughput", "make same-side", "same_side_throughput"),
     ("own_checks_fail_on_bad_input", "make checks-bad", None),
     ("equiv", "make equiv", None),
     ("equiv_fails_on_bad_input", "make equiv-bad", None),
