@@ -20,9 +20,9 @@ Running it
 
 ``make flat-timing`` runs six sessions of the router, one for each corner and
 mode, since two corners loaded in one session mix their clock latencies. Each
-session took 126 to 168 s for the 1.64 million instances (fill and tap
+session took 176 to 283 s for the 1.66 million instances (fill and tap
 cells included), with three running side by side (``-j3``), and the six
-took 5 min 8 s in all. The results go to ``build/flat``:
+took 7 min 54 s in all. The results go to ``build/flat``:
 
 .. list-table:: Results of the flat timing
    :header-rows: 1
@@ -32,8 +32,9 @@ took 5 min 8 s in all. The results go to ``build/flat``:
    * - ``summary.txt``
      - ``FIGURE`` lines, worst over all corners and modes
    * - ``report.txt``
-     - for each corner and mode: slack by path class and by bus, and the
-       worst setup and hold path of each boundary class
+     - for each corner and mode: slack by path class and by bus, the worst
+       setup and hold path inside a core in each copy, and the worst setup
+       and hold path of each boundary class
    * - ``CORNER_MODE_setup.rpt``, ``CORNER_MODE_hold.rpt``
      - the ten worst paths of each path group
    * - ``CORNER_MODE_unannotated.txt``
@@ -62,17 +63,39 @@ took 5 min 8 s in all. The results go to ``build/flat``:
 The sign-off runs' extraction is used when each run's copy of the routed DEF
 equals the flow's (``FLAT_PARASITICS=flow`` or ``signoff`` forces one). It sets
 the via resistances of the kit's layer values before it extracts, and the
-flow's own extraction does not. On runs C6 and T6 the flow's extraction read
-the worst path inside a core 9.2 ps slower (-3.8 ps against +5.4 ps).
+flow's own extraction does not. On runs C6 and T6, at the slow corner in func
+mode, the flow's extraction read the worst path inside a core at +15.9 ps
+(against +15.5 ps), the worst path into a core at +3.6 ps (against +7.1 ps)
+and the worst hold at +14.3 ps (against +23.4 ps).
 
 The SRAMs have a typical view only, which serves at every corner.
 
 A session fails, and says why, when a netlist or parasitics file is missing,
-when the link finds other than eight cores, or when more than 100 drivers
-that have loads are left without parasitics. Drivers without a load (the
+when the link finds other than eight cores, when more than 100 drivers
+that have loads are left without parasitics, or when the worst path inside a
+core differs by more than 1 ps between the copies. Drivers without a load (the
 unused carry outputs of the full adders, the SRAM read bits that are not used
-and a few dangling buffers, 1,352 in all) and tie cells need no wire and are
+and a few dangling buffers, 1,434 in all) and tie cells need no wire and are
 not counted. On this revision every loaded driver was annotated.
+
+The eight copies share one netlist and one parasitics file, and both ends of
+a path inside a core take their clock from the same core pin. Such a path
+must therefore read alike in every copy. Each session times its worst setup
+and hold path inside a core once more in each copy, and the summary gives the
+largest spread (``flat_core_internal_setup_copy_spread_ps`` and
+``flat_core_internal_hold_copy_spread_ps``). It was 0.0 ps in every session.
+
+The router's timer by default takes the inputs of some gates as switching
+together, and adds about 10 ps to each of their arcs. It picks those gates by
+the instance's name. The core alone under the name ``u_core1`` read the path
+from ``u_match.cmd_qty[0]`` to ``u_match.near_quantity[1][25]`` at +5.4 ps at
+the slow corner, and under the name ``g_pair2_cores.u_core4`` at +34.8 ps, on
+the same netlist, parasitics and constraints. In the flat run the same path
+read from +5.4 to +34.8 ps over the eight copies, because three ``MAJx2``
+stages took the extra 10 ps in some copies and not in others. The sign-off
+timer has no such term. The flat sessions therefore time the inputs of a gate
+one by one (``tools/flat_hooks.tcl``), and the path then reads +35.6 ps in
+every copy, against +35.8 ps for the core alone in OpenROAD's timer.
 
 When the cluster has no routed netlist yet, its placed netlist is timed with
 wires estimated from the placement (one file for all corners), and every
@@ -123,21 +146,18 @@ since every core port is registered.
      - 200.9
      - 48.5
    * - inside a core
-     - 5.4
+     - 15.5
      - 25.0
-     - 220.8
+     - 220.9
      - 10.1
      - 151.8
      - 14.9
 
 Every class meets setup and hold at every corner. The worst setup path inside
-a core runs in ``u_core1`` from ``u_match.cmd_qty[0]`` to
-``u_match.near_quantity[1][25]`` (+5.4 ps at the slow corner). The same path
-keeps +29.5 ps in the core's own sign-off run, and from +15.3 to +34.8 ps in
-the other seven cores of the flat run. The clock arrivals at both registers are
-the same in every copy. Three ``MAJx2`` stages of the path take 10 ps more each
-in ``u_core1`` than in ``u_core4``, with the same load and slew, so the timer
-chose other arcs of those cells there. The cause is not settled.
+a core runs from the read data of the SRAM ``u_store.u_store_bank2`` to
+``u_match.find_record[33]`` (+15.5 ps at the slow corner), the same figure as
+the core's own sign-off run. The worst path inside a core reads the same in
+all eight copies at every corner and in both modes.
 
 The worst path into a core starts at the lockup latch ``scan_lockup_in_4``
 and ends at a scan input of ``u_core2`` (+7.1 ps), and the worst out of a core
@@ -188,11 +208,11 @@ gives the worse of the two in func mode.
      - hold typical
    * - order
      - 0
-     - 111.3
+     - 111.8
      - 38.6
      - 472.5
      - 11.1
-     - 347.3
+     - 347.6
      - 25.2
    * - order
      - 1
@@ -220,35 +240,35 @@ gives the worse of the two in func mode.
      - 25.8
    * - report link
      - 0
-     - 55.2
+     - 61.4
      - 47.9
-     - 409.6
+     - 414.4
      - 16.7
-     - 283.2
+     - 292.4
      - 29.9
    * - report link
      - 1
-     - 41.5
+     - 41.8
      - 36.1
-     - 385.5
+     - 385.7
      - 14.5
-     - 263.2
+     - 263.5
      - 23.1
    * - report link
      - 2
-     - 87.6
+     - 88.4
      - 25.5
-     - 426.3
+     - 426.8
      - 13.0
-     - 306.1
+     - 306.8
      - 19.2
    * - report link
      - 3
-     - 49.7
+     - 50.2
      - 31.2
-     - 399.7
+     - 400.0
      - 10.5
-     - 274.6
+     - 275.0
      - 19.1
    * - update link
      - 0
@@ -260,7 +280,7 @@ gives the worse of the two in func mode.
      - 24.6
    * - update link
      - 1
-     - 188.2
+     - 188.3
      - 38.7
      - 496.2
      - 13.1
@@ -268,11 +288,11 @@ gives the worse of the two in func mode.
      - 21.2
    * - update link
      - 2
-     - 181.9
+     - 182.0
      - 51.0
      - 498.7
      - 16.0
-     - 386.9
+     - 387.0
      - 30.1
    * - update link
      - 3
@@ -286,7 +306,7 @@ gives the worse of the two in func mode.
      - 0
      - 110.7
      - 32.3
-     - 449.5
+     - 449.8
      - 14.9
      - 332.6
      - 24.1
@@ -318,38 +338,38 @@ gives the worse of the two in func mode.
      - 0
      - 135.8
      - 61.8
-     - 447.6
+     - 447.7
      - 33.1
      - 344.7
      - 42.0
    * - reset
      - 1
-     - 114.9
+     - 125.1
      - 70.0
-     - 460.3
+     - 468.9
      - 24.9
-     - 341.7
+     - 348.5
      - 42.2
    * - reset
      - 2
-     - 152.5
+     - 163.8
      - 74.7
-     - 463.3
+     - 472.5
      - 24.1
-     - 358.4
+     - 365.9
      - 43.5
    * - reset
      - 3
-     - 144.9
+     - 152.6
      - 39.4
-     - 474.2
+     - 480.1
      - 15.4
-     - 365.3
+     - 372.6
      - 25.8
 
 Every bus meets setup and hold at every corner, with 10.3 ps of hold or more
 at the fast corner. The tightest setup is on the report link of pair 1
-(+41.5 ps at the slow corner) and the ``cfg_`` chain of pair 2 (+62.4 ps).
+(+41.8 ps at the slow corner) and the ``cfg_`` chain of pair 2 (+62.4 ps).
 
 
 Limits

@@ -10,6 +10,10 @@ FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$
 FLAT_CORE_COUNT ?= 8
 # loaded drivers that may lack parasitics before a session fails
 FLAT_MAX_UNANNOTATED ?= 100
+# most that the worst path inside a core may differ between the copies, in ps
+FLAT_MAX_COPY_SPREAD ?= 1
+# the router's own settings for this timing, kept with the tool's files
+FLAT_HOOKS ?= tools/flat_hooks.tcl
 
 # the routed cluster when it exists, else the placed one with wires estimated from its placement
 ifneq ($(wildcard $(FLAT_CLUSTER)/final.v),)
@@ -38,7 +42,8 @@ endif
 FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)
 flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 FLAT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) FLAT_OUT=$(FLAT) FLAT_LEFS="$(FLAT_LEFS)" FLAT_CORE_COUNT=$(FLAT_CORE_COUNT) \
-  FLAT_MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED) FLAT_ESTIMATED=$(FLAT_ESTIMATED)
+  FLAT_MAX_UNANNOTATED=$(FLAT_MAX_UNANNOTATED) FLAT_MAX_COPY_SPREAD=$(FLAT_MAX_COPY_SPREAD) FLAT_ESTIMATED=$(FLAT_ESTIMATED) \
+  ROUTER_HOOKS=$(FLAT_HOOKS)
 
 .PHONY: flat-timing flat-force
 
@@ -47,7 +52,7 @@ flat-timing: $(FLAT)/report.txt
 	@cat $(FLAT)/summary.txt
 	@awk '$$1 == "FIGURE" && ($$3 == "none" || $$3 + 0 < 0) { bad = 1; print "flat timing misses: " $$2 " " $$3 } END { exit bad }' $(FLAT)/summary.txt
 
-$(FLAT)/report.txt: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt) $(FLAT_SCRIPT)
+$(FLAT)/report.txt: $(foreach session,$(FLAT_SESSIONS),$(FLAT)/$(session).txt) $(FLAT_SCRIPT) $(FLAT_HOOKS)
 	@FLAT_STEP=summary $(FLAT_ENV) $(ROUTER_RUN) $(FLAT_SCRIPT) > $(FLAT)/logs/summary.log 2>&1 \
 	  || { tail -5 $(FLAT)/logs/summary.log; exit 1; }
 

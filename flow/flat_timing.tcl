@@ -63,7 +63,16 @@ if {$step eq "summary"} {
       if {$key eq "estimated" && $value} {
         set estimated 1
       }
-      if {![string match slack.* $key] || $value eq "none"} {
+      if {$value eq "none"} {
+        continue
+      }
+      if {[string match spread.* $key]} {
+        if {![dict exists $worst $key] || $value > [dict get $worst $key]} {
+          dict set worst $key $value
+        }
+        continue
+      }
+      if {![string match slack.* $key]} {
         continue
       }
       if {![dict exists $worst $key] || $value < [dict get $worst $key]} {
@@ -96,6 +105,8 @@ if {$step eq "summary"} {
     slack.core_to_top.min flat_core_to_top_hold_slack_ps
     slack.core_internal.max flat_core_internal_setup_slack_ps
     slack.core_internal.min flat_core_internal_hold_slack_ps
+    spread.core_internal.max flat_core_internal_setup_copy_spread_ps
+    spread.core_internal.min flat_core_internal_hold_copy_spread_ps
   }
   foreach bus {order report update config reset} {
     foreach side {max min} {
@@ -208,13 +219,16 @@ if {[llength $unannotated] > $::env(FLAT_MAX_UNANNOTATED)} {
 }
 set unannotated [llength $unannotated]
 
-proc in_core {name} {
+proc core_of {name} {
   foreach core $::cores {
     if {[string first $core/ $name] == 0} {
-      return 1
+      return $core
     }
   }
-  return 0
+  return ""
+}
+proc in_core {name} {
+  expr {[core_of $name] ne ""}
 }
 
 # constraints of the cluster alone: the cores' own do not apply, and the clock runs on through each core's tree
@@ -255,6 +269,14 @@ if {!$derates} {
 }
 if {!$estimated} {
   set_propagated_clock [all_clocks]
+}
+
+# timer settings of the router
+if {[info exists ::env(ROUTER_HOOKS)] && $::env(ROUTER_HOOKS) ne ""} {
+  source $::env(ROUTER_HOOKS)
+  if {[info commands hook_flat_timing] ne ""} {
+    hook_flat_timing
+  }
 }
 
 # path classes
@@ -311,6 +333,7 @@ puts $section [format "%-22s %10s %10s" class setup_ps hold_ps]
 set classes {all {} top_to_top {-path_group top_to_top} top_to_core {-path_group top_to_core}
   core_to_top {-path_group core_to_top} core_internal {-path_group core_internal}}
 set boundary_paths {}
+set core_paths {}
 foreach {class options} $classes {
   set row {}
   foreach side {max min} {
@@ -320,8 +343,40 @@ foreach {class options} $classes {
     if {$class in {top_to_core core_to_top} && $path ne ""} {
       lappend boundary_paths $class $side $options
     }
+    if {$class eq "core_internal" && $path ne ""} {
+      lappend core_paths $side $path
+    }
   }
   puts $section [format "%-22s %10s %10s" $class {*}$row]
+}
+
+# the worst path inside a core, timed in every copy: the copies share netlist and parasitics, and
+# both ends take the clock from the same core pin, so they should read alike
+proc inside {name} {
+  string range $name [string length [core_of $name]/] end
+}
+puts $section ""
+puts $section [format "%-6s %10s %10s %10s   %s" side worst best spread "path, in each copy"]
+set copy_spread 0
+foreach {side path} $core_paths {
+  set start [inside [get_full_name [get_property $path startpoint]]]
+  set end [inside [get_full_name [get_property $path endpoint]]]
+  set slacks {}
+  foreach copy $cores {
+    set from [get_pins [string map {[ \\[ ] \\]} $copy/$start]]
+    set to [get_pins [string map {[ \\[ ] \\]} $copy/$end]]
+    set copy_path [find_timing_paths -path_delay $side -from $from -to $to]
+    if {![llength $copy_path]} {
+      fail "no $side path from $start to $end in $copy"
+    }
+    lappend slacks [get_property $copy_path slack]
+  }
+  set slacks [lsort -real $slacks]
+  set spread [expr {[lindex $slacks end] - [lindex $slacks 0]}]
+  set copy_spread [expr {max($copy_spread, $spread)}]
+  puts $results "spread.core_internal.$side [format_slack $spread]"
+  puts $section [format "%-6s %10s %10s %10s   %s" [dict get {max setup min hold} $side] \
+    [format_slack [lindex $slacks 0]] [format_slack [lindex $slacks end]] [format_slack $spread] "$start to $end"]
 }
 
 # by bus: the cores' ports of each pair and the top's registers of that bus
@@ -407,3 +462,7 @@ puts $section "Timed in $seconds s."
 puts $section ""
 close $results
 close $section
+
+if {$copy_spread > $::env(FLAT_MAX_COPY_SPREAD)} {
+  fail "the worst path inside a core differs by [format_slack $copy_spread] ps between the copies (limit $::env(FLAT_MAX_COPY_SPREAD))"
+}
