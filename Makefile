@@ -191,18 +191,41 @@ vt-mix-bad:
 	  echo "vt-mix-bad: the bad netlist passed"; exit 1; \
 	else echo "vt-mix-bad: failure detected, as it must be"; fi
 
-# the drop of the cluster's own cells in the sign-off run's drop analysis, which draws each core's power at
-# one node inside its outline; the cores are judged in their own run
+# the cluster's drop against the top's share of the limit. The sign-off run draws each core's power at one
+# node inside its outline, so its voltages judge the top's own cells alone; the landings on the cores' M6
+# straps are judged in a run of the router's drop analysis with each core's power spread over them, and
+# the core's own drop from its run is added
 .PHONY: ir-top ir-top-bad
-IR_TOP = $(PYTHON) scripts/ir_top.py --limit-pct 2.0 \
-  $$(awk '$$1 == "-" && $$3 == "mce_core" { print "--block " $$2 }' $(BUILD)/mce_cluster/final.def)
+IR_SUPPLY := 0.7
+IR_RUN ?= $(BUILD)/signoff/mce_cluster
+IR_CORE_REPORT ?= $(BUILD)/signoff/mce_core/report.json
+IR_LANDINGS := $(BUILD)/mce_cluster/ir_landings
+IR_TOP = $(PYTHON) scripts/ir_top.py --supply $(IR_SUPPLY) --limit-pct 2.0
+IR_TOTAL := --total-pct 3.0
+IR_BLOCKS = $$(awk '$$1 == "-" && $$3 == "mce_core" { print "--block " $$2 }' $(BUILD)/mce_cluster/final.def)
 ir-top:
-	$(IR_TOP) --ir $(BUILD)/signoff/mce_cluster/ir
+	@status=0; \
+	$(IR_TOP) cells --ir $(IR_RUN)/ir $(IR_BLOCKS) || status=1; \
+	rm -rf $(IR_LANDINGS); mkdir -p $(IR_LANDINGS); \
+	IR_OUT=$(IR_LANDINGS) IR_DB=$(BUILD)/mce_cluster/final.odb IR_CELL_POWER=$(IR_RUN)/power/instances.tsv \
+	  IR_CORE_REPORT=$(IR_CORE_REPORT) IR_SOURCES=signoff/mce_cluster.power.toml IR_SUPPLY=$(IR_SUPPLY) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(ROUTER_RUN) flow/cluster/ir_landings.tcl > $(IR_LANDINGS)/run.log 2>&1 \
+	  || { tail -5 $(IR_LANDINGS)/run.log; status=1; }; \
+	$(IR_TOP) landings --landings $(IR_LANDINGS) --core-report $(IR_CORE_REPORT) $(IR_TOTAL) || status=1; \
+	exit $$status
 
+# each bad case must fail: a cell over the share, a landing over the share on VDD and over the whole
+# limit with the core's drop on VSS, a core report without its VSS drop, and a run without its landings
+IR_BAD := tests/cases/ir_bad
 ir-top-bad:
-	@if $(IR_TOP) --ir tests/cases/ir_bad; then \
-	  echo "ir-top-bad: the bad drop passed"; exit 1; \
-	else echo "ir-top-bad: failure detected, as it must be"; fi
+	@if $(IR_TOP) cells --ir $(IR_BAD) --block u_core0; then echo "ir-top-bad: the bad cells passed"; exit 1; fi
+	@fails=$$($(IR_TOP) landings --landings $(IR_BAD)/landings --core-report $(IR_BAD)/landings/core_report.json $(IR_TOTAL) | tee /dev/stderr | grep -c '^FAIL'); \
+	if [ "$$fails" != 2 ]; then echo "ir-top-bad: $$fails of the 2 bad rails failed"; exit 1; fi
+	@if $(IR_TOP) landings --landings $(IR_BAD)/landings --core-report $(IR_BAD)/core_report_no_drop.json $(IR_TOTAL); then \
+	  echo "ir-top-bad: passed without the core's drop"; exit 1; fi
+	@if $(IR_TOP) landings --landings $(IR_BAD) --core-report $(IR_BAD)/landings/core_report.json $(IR_TOTAL); then \
+	  echo "ir-top-bad: passed without the list of landings"; exit 1; fi
+	@echo "ir-top-bad: every bad case failed, as it must"
 
 # the whole sign-off of both levels from a clean checkout, and the project's own checks; outside CI
 .PHONY: signoff signoff-core signoff-cluster own-checks

@@ -140,3 +140,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Sign-off runs
+   * - T7
+     - cluster, as T6, on the core's abstract with its supply pins on M6 alone
+     - routed, GDS
+     - +3.7
+     - 0
+     - +14.3 SS, +5.0 FF
+     - 0
+     - 0
+     -
+     - Cluster static drop at the cores

@@ -44,6 +44,7 @@ CHECKS = [
     ("own_checks_fail_on_bad_input", "make checks-bad", None),
     ("equiv", "make equiv", None),
     ("equiv_fails_on_bad_input", "make equiv-bad", None),
+    ("ir_top_fails_on_bad_input", "make ir-top-bad", None),
 ]
 
 

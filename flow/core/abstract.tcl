@@ -13,6 +13,7 @@ read_sdc $::env(VIEW_SDC)
 source $::env(RC_TCL)
 
 if {$corner eq "lef"} {
+  source [file join [file dirname [info script]] supply_pins.tcl]
   write_abstract_lef -bloat_occupied_layers $dir/mce_core.lef
 } else {
   estimate_parasitics -placement

@@ -46,7 +46,7 @@ gds: $(CORE)/final.gds
 
 # views of the routed core for the top, one session a corner, each with its own extraction
 $(CORE)/.views.hash: FORCE | $(CORE)/5_1_finish.odb $(CORE)/abstract/views.sdc
-	$(call hash,$(CORE)/.5_1_finish.hash $(CORE)/abstract/views.sdc $(CORE_FLOW)/views.tcl $(CORE_FLOW)/common.tcl,$(RCX_RULES))
+	$(call hash,$(CORE)/.5_1_finish.hash $(CORE)/abstract/views.sdc $(CORE_FLOW)/views.tcl $(CORE_FLOW)/supply_pins.tcl $(CORE_FLOW)/common.tcl,$(RCX_RULES))
 
 $(CORE)/abstract/mce_core.lef: $(CORE)/.views.hash
 	VIEW_CORNER=lef VIEW_SDC=$(CORE)/abstract/views.sdc $(ROUTER_RUN) $(CORE_FLOW)/views.tcl > $(CORE)/logs/views_lef.log 2>&1 \

@@ -16,6 +16,7 @@ read_sdc $::env(VIEW_SDC)
 source $::env(RC_TCL)
 
 if {$corner eq "lef"} {
+  source [file join [file dirname [info script]] supply_pins.tcl]
   write_abstract_lef -bloat_occupied_layers $build/abstract/mce_core.lef
 } else {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -37,7 +37,7 @@ row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
 | partition utilization | 62% with SRAMs | 61.9% (247.68 x 149.76 um) | core floorplan, `make check-floorplan` |
 | SLVT share | at most 25% of cells | core 5.5%, cluster top 0.8% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; early sign-off sdc check passes at both levels | `make early` |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | core: within its 1.0% (sign-off ir passes); cluster's own cells, fed at the bumps: VDD 0.80%, VSS 1.17%; sign-off's analysis reads VDD 7.98% and VSS 4.92% at the nodes where it draws each core's whole power (**open**, a fault of the command) | core sign-off run; cluster `make ir-top` on run T6 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core: within its 1.0% (sign-off ir passes); cluster's own cells, fed at the bumps: VDD 0.80%, VSS 1.17%; the top's grid where it lands on the cores, with each core's power spread over its landings: VDD 5.35% (**missed**, the M8 straps feed the upper edge of four cores from one end) and VSS 1.83%, 2.16% with the core's own; sign-off's analysis reads VDD 7.98% and VSS 4.92% at the one node where it draws each core's whole power (**open**, a fault of the command) | core sign-off run; cluster `make ir-top` on run T7 |
 | port-register window | 5% of the period (42.5 ps) | cluster 38.0 ps; sign-off clocks check passes | cluster final clock report, run T6 |
 | scan | full scan, chains of at most 1,000 flops | core 12 chains of at most 973 flops, shift simulated; cluster 17 chains | `make scan-shift` |
 | equivalence | netlists equal to the RTL | routed netlists of both levels proved, and sign-off's equiv and rtl checks pass at both levels | `make equiv`, whole sign-off runs |
