@@ -231,15 +231,84 @@ own-checks:
 -include flow/core/route.mk
 include tools/equiv.mk
 
-# hand-off views of both levels, gathered from the routed layouts
+# each side of every core port group in flat timing, split at the core's port buffers
+FLAT_GROUPS := $(BUILD)/flat_groups
+FLAT_GROUP_SESSIONS := slow_func fast_func slow_shift fast_shift
+.PHONY: flat-groups
+flat-groups: $(foreach session,$(FLAT_GROUP_SESSIONS),$(FLAT_GROUPS)/$(session)_groups.txt)
+
+# $(call flat_group_session,CORNER,MODE)
+define flat_group_session
+$(FLAT_GROUPS)/$(1)_$(2)_groups.txt: flat-force flow/flat_groups.tcl $(FLAT_SCRIPT)
+	@mkdir -p $(FLAT_GROUPS)/logs
+	@echo "flat groups $(1) $(2)"
+	@FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_SDC=constraints/mce_cluster_$(2).sdc FLAT_CORE_SDC=constraints/mce_core_$(2).sdc FLAT_LIBS="$$(call flat_libs,$(1))" \
+	  FLAT_CLUSTER_NETLIST=$(FLAT_CLUSTER_NETLIST) FLAT_CLUSTER_SPEF=$$(call flat_cluster_spef,$(1)) \
+	  FLAT_CORE_NETLIST=$(FLAT_CORE)/final.v FLAT_CORE_SPEF=$$(call flat_core_spef,$(1)) $(FLAT_ENV) FLAT_OUT=$(FLAT_GROUPS) \
+	  $(ROUTER_RUN) flow/flat_groups.tcl > $(FLAT_GROUPS)/logs/$(1)_$(2).log 2>&1 \
+	  || { grep '^FAIL' $(FLAT_GROUPS)/logs/$(1)_$(2).log || tail -20 $(FLAT_GROUPS)/logs/$(1)_$(2).log; exit 1; }
+	@test -s $$@ || { echo "FAIL flat groups $(1) $(2): no results written"; exit 1; }
+endef
+$(foreach corner,slow fast,$(foreach mode,func shift,$(eval $(call flat_group_session,$(corner),$(mode)))))
+
+# hand-off views of both levels, gathered from the routed layouts. The parasitics are sign-off's extraction at
+# each corner, taken from the whole sign-off run when it read the same routed DEF, else extracted here alone.
 HANDOFF := $(BUILD)/handoff
-.PHONY: handoff
+HANDOFF_LEVELS := mce_core mce_cluster
+CORE_RUN ?=
+CLUSTER_RUN ?=
+.PHONY: handoff handoff-gather
 handoff: final gds spef abstract cluster_all cluster_views
+	@$(MAKE) --no-print-directory handoff-gather
+
+handoff-gather:
+	@rm -rf $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
 	@mkdir -p $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
 	cp $(CORE)/final.gds $(CORE)/final.v $(CORE)/abstract/mce_core.lef $(HANDOFF)/mce_core/
-	cp $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib $(CORE)/final_$(c).spef) $(HANDOFF)/mce_core/
+	cp $(foreach c,$(CORNERS),$(CORE)/abstract/mce_core_$(c).lib) $(HANDOFF)/mce_core/
 	cp $(SDC_CORE_FUNC) constraints/mce_core_shift.sdc $(HANDOFF)/mce_core/
-	cp $(BUILD)/mce_cluster/final.gds $(BUILD)/mce_cluster/final.v $(BUILD)/mce_cluster/final.spef $(HANDOFF)/mce_cluster/
-	cp $(BUILD)/mce_cluster/abstract/mce_cluster.lef $(foreach c,$(CORNERS),$(BUILD)/mce_cluster/abstract/mce_cluster_$(c).lib) $(HANDOFF)/mce_cluster/
+	cp $(BUILD)/mce_cluster/final.gds $(BUILD)/mce_cluster/final.v $(BUILD)/mce_cluster/abstract/mce_cluster.lef $(HANDOFF)/mce_cluster/
+	cp $(foreach c,$(CORNERS),$(BUILD)/mce_cluster/abstract/mce_cluster_$(c).lib) $(HANDOFF)/mce_cluster/
 	cp constraints/mce_cluster_func.sdc constraints/mce_cluster_shift.sdc $(HANDOFF)/mce_cluster/
-	@ls -l $(HANDOFF)/mce_core $(HANDOFF)/mce_cluster
+	@sources=""; \
+	for level in $(HANDOFF_LEVELS); do \
+	  extraction=$(BUILD)/signoff/$$level; \
+	  if ! cmp -s $$extraction/layout/final.def $(BUILD)/$$level/final.def; then \
+	    extraction=$(HANDOFF)/extraction/$$level; \
+	    echo "sign-off extraction of $$level"; \
+	    $(SIGNOFF) run signoff/$$level.toml --only parasitics --out $$extraction > $(HANDOFF)/extraction_$$level.log 2>&1 \
+	      || { tail -20 $(HANDOFF)/extraction_$$level.log; exit 1; }; \
+	    cmp -s $$extraction/layout/final.def $(BUILD)/$$level/final.def || { echo "$$level: extraction of another layout"; exit 1; }; \
+	  fi; \
+	  for pair in slow:SS fast:FF typical:TT; do \
+	    cp $$extraction/parasitics/$${pair#*:}.spef $(HANDOFF)/$$level/final_$${pair%%:*}.spef || exit 1; \
+	  done; \
+	  sources="$$sources --spef-source $$level=$$extraction/parasitics"; \
+	done; \
+	$(PYTHON) scripts/manifest.py --handoff $(HANDOFF) --build $(BUILD) --core-run "$(CORE_RUN)" --cluster-run "$(CLUSTER_RUN)" \
+	  $$sources --out $(HANDOFF)/MANIFEST.csv
+	@column -s, -t $(HANDOFF)/MANIFEST.csv | cut -c1-160
+
+# tables of the documents, written from the builds of other targets, which these never start
+.PHONY: doc-tables bus-query
+BUS_PLAN := $(BUILD)/bus_plan
+bus-query:
+	@test -f $(BUILD)/mce_cluster/final.odb || { echo "bus-query: no routed cluster; run make cluster_final"; exit 1; }
+	@mkdir -p $(BUS_PLAN)
+	BUS_DB=$(BUILD)/mce_cluster/final.odb BUS_OUT=$(BUS_PLAN)/query.tsv $(ROUTER_RUN) scripts/bus_query.tcl > $(BUS_PLAN)/query.log 2>&1 \
+	  || { tail -20 $(BUS_PLAN)/query.log; exit 1; }
+
+doc-tables: bus-query
+	@test -n "$(CORE_RUN)" -a -n "$(CLUSTER_RUN)" || { echo "doc-tables: name the runs, as in make doc-tables CORE_RUN=C6 CLUSTER_RUN=T6"; exit 1; }
+	@test -s $(FLAT)/summary.txt || { echo "doc-tables: no flat timing in $(FLAT); run make flat-timing"; exit 1; }
+	@test -s $(FLAT_GROUPS)/slow_func_groups.txt || { echo "doc-tables: no port groups in $(FLAT_GROUPS); run make flat-groups"; exit 1; }
+	$(PYTHON) scripts/budget_table.py --groups $(FLAT_GROUPS) --sdc $(SDC_CORE_FUNC) --shift-sdc constraints/mce_core_shift.sdc \
+	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/budgets.rst
+	$(PYTHON) scripts/bus_table.py --query $(BUS_PLAN)/query.tsv --def $(BUILD)/mce_cluster/final.def --db $(BUILD)/mce_cluster/final.odb \
+	  --flat $(FLAT) --groups $(FLAT_GROUPS) --run $(CLUSTER_RUN) --flat-run "$(CORE_RUN) and $(CLUSTER_RUN)" \
+	  --plan doc/bus_plan.rst --flat-doc doc/bus_plan_flat.rst
+	$(PYTHON) scripts/integration_tables.py --query $(BUS_PLAN)/query.tsv --groups $(FLAT_GROUPS) --build $(BUILD) \
+	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/integration.rst
+	$(PYTHON) scripts/unit_cells.py --netlist mce_core=$(CORE)/synth.v --netlist mce_cluster=$(BUILD)/mce_cluster/synth.v \
+	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/specification.rst
+	$(PYTHON) scripts/review_figures.py --build $(BUILD) --core-run $(CORE_RUN) --cluster-run $(CLUSTER_RUN) --doc doc/design_review.rst

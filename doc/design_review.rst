@@ -2,14 +2,17 @@
 Design review
 =============
 
-The plan of Albite-MCE was reviewed against the requirements before any design
-work, by reviewers who had no part in it. They worked concrete cases through
-the plan and reported only faults that they could show. Findings R1 to R12
-come from that review and were fixed in the plan. Findings R13 to R18 were
-found afterwards by working cases through the fixed plan. Four of them are
-settled in Interface. R13 is handled by the core's pipeline rules, and R14
-stays open. Findings R19 to R27 come from the review of the changed
-architecture.
+Before any design work the plan of Albite-MCE was checked against the
+requirements by working concrete cases through it: area and pin counts
+against the floorplan, timing budgets across the boundaries and the corners,
+the clock and power plans, and the design's own hazards. Only faults shown by
+a failing case were kept. Findings R1 to R12 come from that check and were
+fixed in the plan. Findings R13 to R18 were found afterwards by working cases
+through the fixed plan. Four of them are settled in Interface, R13 is handled
+by the core's pipeline rules, and R14 stays open. Findings R19 to R27 come
+from the same check of the changed architecture. R23 and R27 were closed at
+the hand-off, and the figures that close them are written from the builds
+(``make doc-tables``).
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -307,10 +310,14 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        the cluster is about 100 um wider than the specification states, and
        so is the gateway's notch.
      - serious
-     - The outline and notch are restated from the floorplan script before
-       RTL freeze (Specification, "Floorplan").
-     - open
-     - floorplan target script on the placed cluster
+     - The floorplan scripts derive the core's outline from its synthesis and
+       the cluster's from the core's, and the specification gives both with
+       their derivation (Specification, "Sizes and margins"). The routed core
+       is |core_outline|, and the routed cluster is |cluster_outline| with a
+       notch of |notch|, as the specification gives.
+     - fixed
+     - floorplan target script on the placed layouts (``make
+       check-floorplan``); the die figures of both sign-off runs
    * - R24
      - the core's early output budget was rounded the unsafe way
      - The derivation gives -35 ps, and -20 ps holds each output only 20 ps
@@ -344,7 +351,30 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - Scan widths, pin counts, walk-path slack, top cell count, cycles per
        order and the port-register window differ between documents.
      - minor
-     - Each figure is given once, from the latest run, and the other
-       documents refer to it.
-     - open
-     - reading of the documents before release
+     - Each figure is given once and the other documents refer to it: scan
+       widths in Specification, "Scan", pin counts in Specification, "Pins"
+       (|pins|), walk-path slack in Price-level tree, "Walk timing", cell
+       counts by unit in Specification, "Size by unit" (core |core_cells|,
+       top |top_cells|), cycles per order in Matching core, "Measured
+       throughput" (|cycles_per_order|), and the port-register window in
+       Integration notes, "Clocks" (|port_window|). Figures that come from a
+       run are written into the documents by ``make doc-tables`` from the
+       builds, so a new run replaces them.
+     - fixed
+     - ``make doc-tables`` after the final runs, and a reading of the
+       documents before release
+
+.. generated block figures
+
+.. |core_outline| replace:: 247.68 x 149.76 um (run C6)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T6)
+.. |notch| replace:: 247.68 x 40 um
+.. |core_cells| replace:: 54,070 cells (run C6)
+.. |top_cells| replace:: 58,001 cells (run T6)
+.. |cycles_per_order| replace:: 6.58 cycles an order (run C6)
+.. |port_window| replace:: 30.2 ps (run T6)
+.. |pins| replace:: 495 core pins and 606 cluster pins
+
+.. written by scripts/review_figures.py
+
+.. end of generated block figures

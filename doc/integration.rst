@@ -24,58 +24,197 @@ Ports and faces
 
    * - interface
      - ports
-     - pins
-     - face
      - clock
      - budget outside the cluster
    * - gateway orders
      - ``ord_valid``, ``ord_data[127:0]`` in, ``ord_ready`` out
-     - 130
-     - notch south face, from 1 um east of the inner corner, M5
      - ``clk``
      - 300 ps input delay, 340 ps output delay
    * - gateway reports
      - ``rpt0_valid``, ``rpt0_data[127:0]``, ``rpt1_valid``,
        ``rpt1_data[127:0]`` out, ``rpt0_ready``, ``rpt1_ready`` in
-     - 260
-     - notch west face, from about 1.2 um above its foot, M4 and M6
      - ``clk``
      - 300 ps input delay, 340 ps output delay
    * - publisher
      - ``book_valid``, ``book_data[95:0]`` out, ``book_credit`` in
-     - 98
-     - south edge, centred on the foot of the spine, M5
      - ``clk``
      - 380 ps output delay, 380 ps input delay
    * - control
      - ``mgmt_clk``, ``mgmt_rst_n``, ``ctl_req``, ``ctl_we``,
        ``ctl_addr[11:0]``, ``ctl_wdata[31:0]`` in, ``ctl_ack``,
        ``ctl_rdata[31:0]`` out
-     - 81
-     - north edge, west part, east of the scan pins, M5
      - ``mgmt_clk``
      - 5 ns input and output delay
    * - clock and reset
      - ``clk``, ``rst_n``
-     - 2
-     - north edge, at the head of the spine, M5
      -
      -
    * - scan
      - ``scan_en``, ``scan_in[16:0]`` in, ``scan_out[16:0]`` out
-     - 35
-     - north edge, from 4 um east of the west corner, M5
      - mode ``shift``
      -
 
-The pins of the two notch faces stand 0.096 um back from the notch. The
-place, layer and pitch of each group, and the length of face it takes, are
-given in Albite-MCE specification, section "Sizes and margins".
+The orders come in on the south face of the notch and the reports leave by
+its west face, so both reach the gateway that sits in the notch. The
+publisher's pins are centred on the foot of the spine at the south edge, and
+the control, scan, clock and reset pins lie on the north edge west of the
+notch. The table below is read from the routed database (``make bus-query``).
+The pins of the two notch faces stand 0.096 um back from the notch, because
+the router takes the notch for wide metal.
+
+.. generated block pins
+
+.. list-table:: Cluster pins by face
+   :header-rows: 1
+
+   * - face
+     - interface
+     - pins
+     - layers (pins)
+     - extent (um)
+   * - north edge
+     - scan
+     - 35
+     - M5 (35)
+     - x 4.044 to 14.700
+   * - north edge
+     - control
+     - 81
+     - M5 (81)
+     - x 23.052 to 47.964
+   * - north edge
+     - clock and reset
+     - 2
+     - M5 (2)
+     - x 267.756 to 269.676
+   * - notch south face (y = 638.016)
+     - gateway orders
+     - 130
+     - M5 (130)
+     - x 290.748 to 317.580
+   * - notch west face (x = 289.536)
+     - gateway reports
+     - 260
+     - M4 (130), M6 (130)
+     - y 639.372 to 668.176
+   * - south edge
+     - publisher
+     - 98
+     - M5 (98)
+     - x 259.308 to 279.612
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block pins
 
 Every gateway and publisher output leaves a flip-flop next to its pin, and
 every such input goes straight into one, except ``rpt0_ready`` and
 ``rpt1_ready``. These two are used in the cycle in which they arrive, so the
 gateway must drive them from its own flops within the 300 ps input delay.
+
+Port timing
+-----------
+
+The table gives the worst slack at the cluster's ports in flat timing, where
+both levels are timed together on their sign-off extraction with the budgets
+above outside the ports (``make flat-groups``). For an output it also gives
+when the data is valid at the pin, after the mean clock arrival at the top's
+registers of ``clk``: the latest at the slow corner and the earliest at the
+fast corner. The gateway and the publisher see the same clock edge at their
+port registers (section "Clocks"), so their own timing counts an output's
+valid time from that edge. The control port runs on ``mgmt_clk`` and has its
+slack only.
+
+.. generated block port_timing
+
+.. list-table:: Port timing in flat timing, mode func (ps)
+   :header-rows: 1
+
+   * - interface
+     - direction
+     - pins
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - output valid, latest at SS
+     - output valid, earliest at FF
+   * - control
+     - input
+     - 48
+     - 522.7
+     - 41.2
+     - 695.0
+     - 14.9
+     -  
+     -  
+   * - control
+     - output
+     - 33
+     - 4564.5
+     - 230.0
+     - 4786.6
+     - 114.3
+     -  
+     -  
+   * - gateway orders
+     - input
+     - 129
+     - 101.5
+     - 84.8
+     - 320.1
+     - 13.0
+     -  
+     -  
+   * - gateway orders
+     - output
+     - 1
+     - 142.5
+     - 144.2
+     - 305.3
+     - 75.7
+     - 269.2
+     - 123.8
+   * - gateway reports
+     - input
+     - 2
+     - 35.4
+     - 58.7
+     - 275.9
+     - 12.0
+     -  
+     -  
+   * - gateway reports
+     - output
+     - 258
+     - 148.1
+     - 61.5
+     - 315.6
+     - 27.1
+     - 263.6
+     - 75.2
+   * - publisher
+     - input
+     - 1
+     - 83.9
+     - 86.3
+     - 255.1
+     - 34.8
+     -  
+     -  
+   * - publisher
+     - output
+     - 97
+     - 90.5
+     - 80.7
+     - 256.3
+     - 39.3
+     - 276.0
+     - 90.7
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block port_timing
 
 Clocks
 ======
@@ -101,7 +240,49 @@ In mode ``shift`` both clocks run at 10 ns. Every top register of the cluster
 sees one target clock latency, which the cluster's Liberty views give. The
 chip's clock tree must deliver ``clk`` to the gateway's and the publisher's
 port registers at that latency, because the budgets above assume that both
-sides of each port share one clock edge.
+sides of each port share one clock edge. The clock pin, the latency at the
+registers and the window of the port registers are:
+
+.. generated block clock
+
+.. list-table:: Clock at the ports
+   :header-rows: 1
+
+   * - item
+     - figure
+     - source
+   * - mean clock arrival at the registers of ``clk``, SS
+     - 745.3 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, TT
+     - 564.1 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, FF
+     - 459.9 ps
+     - sign-off
+   * - arrival window of the port registers (sign-off's port skew), SS
+     - 30.2 ps
+     - sign-off
+   * - skew of ``clk`` over all registers, SS
+     - 92.2 ps
+     - sign-off
+   * - worst clock slew
+     - 47.7 ps
+     - sign-off
+   * - pin ``clk``
+     - M5 at (267.756, 678.112) um
+     - routed database
+   * - pin ``mgmt_clk``
+     - M5 at (23.052, 678.112) um
+     - routed database
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block clock
+
+The gateway's port registers stand at the head of the spine and the
+publisher's at its foot, about 640 um apart, and the trunk and its two equal
+branches keep both inside the window above.
 
 Resets
 ======
@@ -183,6 +364,16 @@ The host drives ``ctl_we``, ``ctl_addr`` and ``ctl_wdata``, raises
 while ``ctl_ack`` is high. The host then lowers ``ctl_req``, and the cluster
 lowers ``ctl_ack``. Only one access is in progress at a time.
 
+The request and the acknowledge cross between ``mgmt_clk`` and ``clk``
+through two-stage synchronizers, and nothing else is synchronized. The held
+command and the read data are sampled by the other domain only after the
+synchronized request or acknowledge is seen, so the host must keep
+``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` stable from the rise of
+``ctl_req`` until ``ctl_ack`` rises. Inside the cluster every path between
+the two domains is bounded to one ``clk`` period (851 ps) for setup and has
+no hold check, so the held bits settle before the synchronized request is
+seen.
+
 An access made while the main domain is in reset completes after that reset
 ends. After ``mgmt_rst_n``, the host must wait until ``ctl_ack`` is low before
 it starts the next access. The register map is given in Interface, section
@@ -193,33 +384,180 @@ Power and bumps
 
 The cluster has one supply (VDD) and one ground (VSS). Its grid is an M8 and
 M9 mesh that must be fed from bumps on a 40 um pitch for each rail, over the
-whole area of the cluster outside the notch, which is about 220 bumps for each
-rail (estimate). The routed mesh has 215 bump sites for VDD and 231 for VSS
-where each rail's M8 and M9 straps cross, and the drop analysis feeds the grid
-at exactly those points (``signoff/mce_cluster.power.toml``, written by
-``make bump-sources``).
+whole area of the cluster outside the notch. A bump site is a place where a
+rail's M8 and M9 straps cross on that pitch. ``make bump-sources`` lists them
+from the routed mesh in ``signoff/mce_cluster.power.toml``, and the drop
+analysis feeds the grid at exactly those points.
 
 The static IR drop inside the cluster is at most 3% of the supply on each
 rail, split as 2.0% in the top grid and 1.0% inside each core. The figure is
 taken from the bumps, and the drop in the package and the bumps must be
-budgeted by the chip. The IR analysis takes 2.0 mW for each
-``fakeram_256x64`` and 3.5 mW for each ``fakeram_256x128``, 296 mW for the 112
-SRAMs, and the power of the cells from the activity of the cluster workload.
+budgeted by the chip. The analysis takes 2.0 mW for each ``fakeram_256x64``
+and 3.5 mW for each ``fakeram_256x128``, and the power of the cells from the
+activity of the cluster workload.
+
+.. generated block power
+
+.. list-table:: Power at the bumps
+   :header-rows: 1
+
+   * - rail
+     - bump sites
+     - current (workload power at the supply)
+     - sign-off drop, every node
+     - drop of the top's own cells (make ir-top)
+   * - VDD
+     - 215
+     - 1287 mA
+     - 7.9841 % (at most 2), 55.9 mV at u_core1 (483.833, 560.595) (fail)
+     - 0.802% (pass)
+   * - VSS
+     - 231
+     - 1287 mA
+     - 4.9151 % (at most 2), 34.4 mV at g_pair3_cores.u_core7 (482.11, 81.532) (fail)
+     - 1.173% (pass)
+
+The workload power is 900.6 mW, of which the SRAMs draw 882.2 mW, at a supply of 0.700 V.
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block power
+
+Sign-off's drop analysis of the cluster draws each core's whole power at one
+node inside the core's outline, where the top has no wire, so the worst node
+of that run is always such a node and not a point of the real grid. That
+check stays open as a fault of the command (the ``tool:`` row in section
+"Known misses and limits"). It leaves open the drop of the top grid under the
+cores, where each core's current really enters through its M6 straps. The
+figure that stands in is the drop of the top's own cells, and each core meets
+its own 1.0% in its own run. The sum of the two, at a core's worst strap, is
+not measured by either run.
 
 Scan
 ====
 
 The cluster has 17 scan chains. Chains 0 to 15 run on ``clk`` and each
 threads top flops and six whole chains of one core. Chain 16 holds the
-``mgmt_clk`` flops. ``scan_en`` also drives the scan enable of every core. Shift runs at 100 MHz with ``scan_en`` high. The chip's
-test controller drives ``scan_en`` low in mode ``func``.
+``mgmt_clk`` flops. A lockup latch, open while the clock is low, stands at
+each end of every core's part of a chain. It holds the bit for half a period
+where the clock skew between the top and a core is largest. ``scan_en`` drives
+the scan enable of every core and forces the enable of every clock gate. The
+chip's test controller holds ``scan_en`` high to shift and low in mode
+``func``.
+
+.. generated block scan
+
+.. list-table:: Scan chains of the cluster
+   :header-rows: 1
+
+   * - ports
+     - top flops
+     - lockup latches
+     - core chains
+     - flops in the chain
+   * - ``scan_in[0]`` to ``scan_out[0]``
+     - 742
+     - 2
+     - u_core0 chains 0 to 5
+     - 6580
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - 734
+     - 2
+     - u_core0 chains 6 to 11
+     - 6570
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - 733
+     - 2
+     - u_core1 chains 0 to 5
+     - 6571
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - 732
+     - 2
+     - u_core1 chains 6 to 11
+     - 6568
+   * - ``scan_in[4]`` to ``scan_out[4]``
+     - 1292
+     - 2
+     - u_core2 chains 0 to 5
+     - 7130
+   * - ``scan_in[5]`` to ``scan_out[5]``
+     - 1292
+     - 2
+     - u_core2 chains 6 to 11
+     - 7128
+   * - ``scan_in[6]`` to ``scan_out[6]``
+     - 1290
+     - 2
+     - u_core3 chains 0 to 5
+     - 7128
+   * - ``scan_in[7]`` to ``scan_out[7]``
+     - 1287
+     - 2
+     - u_core3 chains 6 to 11
+     - 7123
+   * - ``scan_in[8]`` to ``scan_out[8]``
+     - 2138
+     - 2
+     - u_core4 chains 0 to 5
+     - 7976
+   * - ``scan_in[9]`` to ``scan_out[9]``
+     - 2132
+     - 2
+     - u_core4 chains 6 to 11
+     - 7968
+   * - ``scan_in[10]`` to ``scan_out[10]``
+     - 2129
+     - 2
+     - u_core5 chains 0 to 5
+     - 7967
+   * - ``scan_in[11]`` to ``scan_out[11]``
+     - 2129
+     - 2
+     - u_core5 chains 6 to 11
+     - 7965
+   * - ``scan_in[12]`` to ``scan_out[12]``
+     - 2673
+     - 2
+     - u_core6 chains 0 to 5
+     - 8511
+   * - ``scan_in[13]`` to ``scan_out[13]``
+     - 2673
+     - 2
+     - u_core6 chains 6 to 11
+     - 8509
+   * - ``scan_in[14]`` to ``scan_out[14]``
+     - 2673
+     - 2
+     - u_core7 chains 0 to 5
+     - 8511
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - 2673
+     - 2
+     - u_core7 chains 6 to 11
+     - 8509
+   * - ``scan_in[16]`` to ``scan_out[16]``
+     - 86
+     - 0
+     - none
+     - 86
+
+Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block scan
 
 Hand-off views
 ==============
 
-The Makefile target ``make handoff`` builds every view from a clean checkout
-and gathers them into ``build/handoff/mce_cluster/`` and
-``build/handoff/mce_core/``.
+``make handoff`` builds every view from the checkout, gathers them into
+``build/handoff/mce_cluster/`` and ``build/handoff/mce_core/`` and writes
+``build/handoff/MANIFEST.csv``. The manifest names each file with its view,
+the make target and script that wrote it, the run label (``CORE_RUN`` and
+``CLUSTER_RUN`` on the make command line), the commit, the hash of the routed
+database it came from and the file's own hash. It also gives the verdict of
+each level's sign-off run when that run read the routed DEF that is handed
+off.
 
 .. list-table::
    :header-rows: 1
@@ -243,24 +581,77 @@ and gathers them into ``build/handoff/mce_cluster/`` and
      - ``final.v``
      - the routed netlist, each core an instance of ``mce_core``
    * - parasitics
-     - ``final.spef``
-     - extracted parasitics of the cluster's own nets
+     - ``final_slow.spef``, ``final_typical.spef``, ``final_fast.spef``
+     - extracted parasitics of the cluster's own nets at each corner
    * - constraints
      - ``mce_cluster_func.sdc``, ``mce_cluster_shift.sdc``
      - one SDC for each mode
 
 ``mce_core/`` holds the same kinds of view for the core (``final.gds``,
-``final.v``, ``mce_core.lef``, ``mce_core_CORNER.lib``, ``final_CORNER.spef``
-and its SDC files), which flat timing across both levels needs.
+``final.v``, ``mce_core.lef``, ``mce_core_CORNER.lib``,
+``final_CORNER.spef`` and its SDC files), which flat timing across both
+levels needs.
+
+The routed flow extracts the cluster once, into ``final.spef``. The
+parasitics handed off are instead those of sign-off's extraction at SS, TT
+and FF, which the flat timing and the sign-off timing read. They are taken
+from the whole sign-off run of each level when that run read the same routed
+DEF, and otherwise ``make handoff`` runs sign-off's extraction alone
+(``signoff run ... --only parasitics``) into ``build/handoff/extraction/``.
+The kit has one rule file, so the three corners carry the same wires and
+differ only in their names.
 
 The SRAMs have a typical-only Liberty view, so the timing views take their
 delays with a 10% derate, and every figure that rests on them is an estimate.
 
-Status
-======
+Known misses and limits
+=======================
 
-The core is signed off (SIGNOFF PASS, run C6 of the runs table). The cluster
-is not signed off: its whole run (T6) failed on three DRC markers of one rule
-in the top's cells, and its drop check is open. Its open items, with their
-figures, stand in ``signoff/pending``. Flat timing across both levels meets setup and hold at
-every corner and mode on the sign-off extraction of runs C6 and T6.
+The core is signed off. The cluster is not, and its misses stand below with
+their figures, from the sign-off runs of both levels and the project's list
+of open items.
+
+.. generated block misses
+
+.. list-table:: Sign-off checks that do not pass
+   :header-rows: 1
+
+   * - level
+     - check
+     - status
+     - figure
+   * - mce_cluster
+     - ir/drop/VDD
+     - open
+     - 7.9841 % (at most 2), 55.9 mV at u_core1 (483.833, 560.595)
+   * - mce_cluster
+     - ir/drop/VSS
+     - open
+     - 4.9151 % (at most 2), 34.4 mV at g_pair3_cores.u_core7 (482.11, 81.532)
+   * - mce_cluster
+     - drc/rule/V0.M1.AUX.3
+     - fail
+     - 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (256.40, 602.50) in mce_cluster, (280.88, 557.14) in mce_cluster, (258.20, 279.59) in mce_cluster; stock blocks have none
+
+.. list-table:: Open items of signoff/pending
+   :header-rows: 1
+
+   * - key
+     - figure and cause
+   * - ``same_side_throughput``
+     - 8.57, 8.01 and 10.67 cycles an order against 8 for same-side streams (fills emptying each best bid, rests at each second-best bid, rests improving each best bid; review R20); three attempts took them from 12.4, 12.0 and 11.7; below 8 needs a second posted tree request per side, which does not fit the 12,000-flop scan budget without other savings (make same-side)
+   * - ``modify_stream``
+     - 29.2 cycles a price modify over alternating books and 32.8 in one book (core bench test=modify, figure core_cycles_per_modify; review R14); the stream is tree-bound, and the upper tree levels in flops with forwarding between commands of one book are not built
+   * - ``mce_cluster:ir:drop/*``
+     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline (layer M1, 53.574 um from the core's west edge, where the top has no wire), and those eight nodes read VDD 7.98% and VSS 4.92% against the top's 2.0%; fed at the 215 and 231 bumps of the M8 and M9 mesh, the top's own cells see VDD 0.80% and VSS 1.17% (make ir-top, which stands in), and each core's own run meets its 1.0% over its M6 straps
+   * - ``mce_cluster:drc:rule/V0.M1.AUX.3``
+     - 3 markers of V0.M1.AUX.3 (V0 not as wide as M1 across it) in the top's cells at (256.40, 602.50), (280.88, 557.14) and (258.20, 279.59) um, in the 735 of 3,672 windows that the deck ran (run T6); stock blocks have none; not yet traced to a cell or a wire, and an ECO on the routed database is the next step
+
+Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+
+.. end of generated block misses
+
+Flat timing across both levels covers setup and hold at every corner and mode
+on the sign-off extraction (Bus plan: flat timing). The hand-off views give
+the top's timing with each core as a timing view, so a change inside a core
+needs new views before the chip's timing can see it.

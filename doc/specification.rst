@@ -44,7 +44,7 @@ Levels and names
      - 1
      - ingress, dispatch, spine stations, pair merges, report arbiter,
        egress, book merge, control port
-     - Cluster top, section "Size"
+     - section "Sizes and margins" below
 
 Each level has its own sign-off configuration under the name of its module.
 The cluster holds 112 SRAMs in all.
@@ -595,6 +595,176 @@ that replaces it.
      - 247.68 x 149.76 um (37,093 um²), 61.9% utilized
 
 The SRAMs alone fill 38% of the outline.
+
+Size by unit
+------------
+
+The plan estimated about 34,000 cells for a core and 31,000 for the top, with
+no split by unit. Synthesis gives the counts below, which the sign-off runs
+report as ``synth_cells``. The synthesized netlists are flat, so each unit's
+count is taken by instance name: registers and named cells carry their unit's
+path, and every other cell is counted with the nearest register that it
+feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
+
+.. generated block units_mce_core
+
+.. list-table:: Cells of ``mce_core`` after synthesis by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - share
+   * - ``u_book``
+     - 15,245
+     - 4,878
+     - 28.2%
+   * - ``u_match``
+     - 13,300
+     - 2,208
+     - 24.6%
+   * - ``u_ask_tree``
+     - 6,478
+     - 935
+     - 12.0%
+   * - ``u_bid_tree``
+     - 6,112
+     - 935
+     - 11.3%
+   * - ``u_hash``
+     - 3,948
+     - 514
+     - 7.3%
+   * - ``u_report``
+     - 3,039
+     - 634
+     - 5.6%
+   * - ``u_cmdq``
+     - 2,997
+     - 1,173
+     - 5.5%
+   * - ``u_store``
+     - 1,752
+     - 58
+     - 3.2%
+   * - ``u_regs``
+     - 1,012
+     - 169
+     - 1.9%
+   * - ``boundary registers``
+     - 175
+     - 170
+     - 0.3%
+   * - ``unattributed``
+     - 12
+     - 0
+     - 0.0%
+   * - all
+     - 54,070
+     - 11,674
+     - 100%
+
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C6 and T6). SRAMs are not counted.
+
+.. end of generated block units_mce_core
+
+.. generated block units_mce_cluster
+
+.. list-table:: Cells of ``mce_cluster`` after synthesis by unit
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - share
+   * - ``g_pair[*].u_merge``
+     - 30,543
+     - 15,588
+     - 52.7%
+   * - ``u_arbiter``
+     - 9,700
+     - 3,765
+     - 16.7%
+   * - ``u_dispatch``
+     - 4,958
+     - 2,458
+     - 8.5%
+   * - ``u_book_merge``
+     - 4,751
+     - 2,159
+     - 8.2%
+   * - ``g_station[*].u_station``
+     - 2,045
+     - 864
+     - 3.5%
+   * - ``u_ingress``
+     - 1,729
+     - 701
+     - 3.0%
+   * - ``g_pair[*].g_report_hop[*].u_hop``
+     - 1,584
+     - 786
+     - 2.7%
+   * - ``g_pair[*].g_update_hop[*].u_hop``
+     - 1,188
+     - 588
+     - 2.0%
+   * - ``u_egress``
+     - 798
+     - 266
+     - 1.4%
+   * - ``u_control``
+     - 651
+     - 220
+     - 1.1%
+   * - ``u_reset``
+     - 37
+     - 13
+     - 0.1%
+   * - ``unattributed``
+     - 17
+     - 0
+     - 0.0%
+   * - all
+     - 58,001
+     - 27,408
+     - 100%
+
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C6 and T6). SRAMs are not counted.
+
+.. end of generated block units_mce_cluster
+
+The plan's figures were taken before the units were designed, and the
+difference lies mostly in storage that the design added and in the logic that
+reads it:
+
+* The book unit (``u_book``) keeps, for each side of each of the 32 books,
+  the best level's price, aggregate quantity, level number, FIFO head and
+  tail, and the book's owner, so that a fill starts without a level read.
+  That is about 4,800 flops and two 32-way read multiplexers of 140 bits, where
+  the plan counted only the best prices.
+* The match unit (``u_match``) holds the lookahead of the next command and
+  the write-back buffers of the posted level writes, which came with the
+  pipeline of review finding R1, and the quantity arithmetic of a fill.
+* Each tree (``u_bid_tree``, ``u_ask_tree``) holds the node being walked, the
+  three-key compare, and the split, borrow and merge logic up to the root that
+  finding R8 required.
+* The hash (``u_hash``) holds the two-entry buckets of a lookup, the eight
+  22-bit tag compares and the masking of an entry being deleted (finding
+  R13). The command queue (``u_cmdq``) is 8 entries of the command without its
+  40 reserved bits.
+* In the top, the pair merges hold a capture register and 7 entries for the
+  reports and for the updates of each core, about 14,300 flops, because each
+  core's report and update loops run on 8 credits (section "Credits"). The
+  arbiter's pair, reject and lane buffers, the book merge's buffers and the
+  256-entry instrument table of the dispatch (2,304 flops) make up most of
+  the rest.
+* Synthesis keeps registers that are constant or equal to others, so that the
+  sign-off check of the RTL can follow them. This adds cells at both levels,
+  and its share was not measured apart.
+
+No unit was cut to reach the estimate. The core's outline above and the
+cluster's below follow the measured counts.
 
 Cluster
 -------
