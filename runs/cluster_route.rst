@@ -4,6 +4,8 @@ Cluster routing
 The cluster routes on M1 to M7, with M8 and M9 left to the supply mesh. Global
 routing runs on M2 to M7 (clocks on M4 to M7), repairs on the routes' wires
 and routes the moved cells again; the detailed router then takes M1 to M7.
+From run T8 on it takes M2 to M7, since its M1 wires across the cells' pin
+stubs broke V0.M1.AUX.3 ("Cluster V0 width at the router's M1").
 
 Global route
 ------------

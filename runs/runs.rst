@@ -140,3 +140,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Sign-off runs
+   * - T8
+     - cluster, as T6, detailed routing from M2 up
+     - routed, GDS
+     - +3.2 (sign-off +11.1)
+     - 0
+     - +17.6 SS, +5.6 FF (sign-off +6.9)
+     - 0
+     - 0
+     -
+     - Cluster V0 width at the router's M1

@@ -122,7 +122,7 @@ if {[llength $new_insts]} {
     }
   }
   global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
-  detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $out/reports/5_eco_drc.rpt -verbose 1
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $out/reports/5_eco_drc.rpt -verbose 1
 } else {
   global_route -end_incremental
 }
