@@ -194,9 +194,11 @@ The execution steps are:
   in the same bank as the old tail is written a cycle later;
 - rest at a new level: in the decision cycle write the new order and post
   the INSERT;
-- cancel: read the order's level record, register it, rewrite the previous
-  and next orders, post the level write or the level DELETE, delete the hash
-  entry, free the slot;
+- cancel: take the order's level record from the best entry when the order
+  rests at the best level, else read it from the tree in the decision cycle
+  and register it in the cycle it arrives, rewrite the previous and next
+  orders, post the level write or the level DELETE, delete the hash entry,
+  free the slot;
 - modify in place: write the order, read the level record and post its write;
 - modify moved: unlink as for a cancel but keep the slot and the hash entry,
   then fill and rest as a new order with the same slot.
@@ -223,10 +225,11 @@ starts at the earliest of these points:
 
 A side can take a search when its request register is empty, its write
 buffer is empty or holds a write of another book, and either nothing is
-outstanding, or a level write is executing, or a posted INSERT or DELETE is
-outstanding. The tree answers in order, so the search sees the result of
-the request ahead of it. The posted request keeps its answer in registers of
-its own, so the search answer does not overwrite it. A search passes a
+outstanding, or a level write is executing, or one or two posted INSERTs or
+DELETEs are outstanding and nothing else. The tree answers in order, so the
+search sees the result of the request ahead of it. Each posted request keeps
+its answer in registers of its own, so the search answer does not overwrite
+it. A search passes a
 buffered write of another book, because that write cannot change the level
 that the search finds. The write then stays in the buffer and goes to the
 tree after the search.
@@ -249,8 +252,14 @@ tree takes a write queued behind a search in the cycle in which the search
 answers, so a search and a level write of one order occupy the tree back to
 back. A request that writes the buffer first waits until it is empty.
 
-Each side can also hold one posted request of the following kinds, with its
-book:
+Each side can also hold two posted requests of the following kinds, each
+with its book. The two entries are used in turn. A head bit marks the entry
+of the older request, and moves to the other entry when that request
+completes. A request is posted into the head entry of a side that has none,
+and otherwise into the other entry, but only while the tree of the side works
+on nothing but the older request, so that the two requests enter the tree
+back to back. A command posts at most one request per side, except a modify
+(see below).
 
 - an INSERT of a new level for a resting order. The order word is written at
   once with the level index left open, and the best entry gets the new price
@@ -266,17 +275,31 @@ book:
   behind the best sends a plain DELETE, leaves the best entry as it is, and
   its completion only frees the side.
 
-The completion takes the answer of the posted request (found flag, key,
-level index and record) in the cycle in which it arrives, and registers it
-for a later cycle when the completion has to wait. The acknowledge of a command
-whose update depends on a posted DELETE reserves an entry in the update queue
-in command order. The completion fills the entry with the update, or drops it
-when the top of book is unchanged. The update queue sends entries in order
-and waits at a reserved entry, so updates keep the order of their commands.
+The completion takes the answer of the head entry (found flag, key, level
+index and record) in the cycle in which it arrives, and registers it for a
+later cycle when the completion has to wait. The other entry registers its
+answer when it arrives before the older request has completed. The
+acknowledge of a command whose update depends on a posted DELETE reserves an
+entry in the update queue in command order. The completion fills the entry
+with the update, or drops it when the top of book is unchanged. The update
+queue sends entries in order and waits at a reserved entry, so updates keep
+the order of their commands.
 
-A fill that empties a level while the order still has quantity, a modify
-that empties its old level, and a second request on a side that already has
-one posted are not posted. The match unit waits for those answers itself.
+A modify that moves its order out of a level where it was alone, and that
+level is not the best, posts a plain DELETE of the old level and then the
+INSERT of its new level, which queues behind it in the other entry. A fill
+that empties a level while the order still has quantity, a modify that
+empties the best level or a level that it rests in again, a fill that
+empties a level of a side whose two entries are in use, and a cancel that
+empties a level of a side with a posted request are not posted. The match
+unit waits for those answers itself. A rest at a new level on such a
+side waits until an entry is free.
+
+A cancel or a modify that unlinks its order from a level behind the best
+sends its READ_LEVEL like a search. It may queue behind posted requests of
+other books, which cannot change the head, tail or quantity of its level,
+and the match unit takes the first answer that belongs to no posted
+request.
 
 Hazards and ordering rules
 --------------------------
@@ -286,21 +309,25 @@ all its store and hash accesses are issued in that interval. The overlap is
 limited to the posted requests of older commands and to the search of the
 queue head, and the following rules cover it.
 
-1. A command whose book has a posted request is not dequeued until the
-   request has completed. Commands of other books never read the posted
-   book's best entries, its orders or its levels.
-2. A tree request of the match unit other than a search (READ_LEVEL, INSERT,
-   DELETE) is issued only when its side has nothing outstanding, no posted
-   request and an empty write buffer.
-3. A search enters the tree only when at most a level write or a posted
-   request is ahead of it, and it passes only a buffered write of another
-   book (see Level searches). It therefore sees every older change of its
-   tree that can change its answer, and its result is used only as the last
-   answer of its side other than a level write. A search made ahead is
-   discarded when any request other than a level write enters its tree
-   after it. A split, merge, borrow or free by an older command is therefore
-   either seen by the search or makes it stale, and a stale search is never
-   used.
+1. A command whose book has a posted request in either entry is not
+   dequeued until the request has completed. Commands of other books never
+   read the posted book's best entries, its orders or its levels.
+2. A tree request of the match unit other than a search is issued only when
+   its side has nothing outstanding, no posted request and an empty write
+   buffer, with three exceptions. A posted INSERT or DELETE may take the
+   other entry while the tree works only on the older request. The
+   READ_LEVEL of an unlink may queue behind posted requests, as a search
+   does, with an empty write buffer. A modify's INSERT may queue behind the
+   DELETE it posted.
+3. A search enters the tree only when at most a level write or the posted
+   requests of its side are ahead of it, and it passes only a buffered write
+   of another book (see Level searches). It therefore sees every older
+   change of its tree that can change its answer, and its result is used
+   only as the last answer of its side other than a level write. A search
+   made ahead is discarded when any request other than a level write enters
+   its tree after it. A split, merge, borrow or free by an older command is
+   therefore either seen by the search or makes it stale, and a stale search
+   is never used.
 4. The hash lookup of a command starts only after the older command's hash
    deletes have read their buckets. A lookup may read in the cycle between
    a delete's read and its write. The entry that the delete clears is then
@@ -318,8 +345,9 @@ queue head, and the following rules cover it.
    before. The owner written by an acknowledge is passed on to a dequeue of
    the same book in the same cycle.
 7. The level count for reject 13 is taken when the side has no posted
-   request, or when fewer than 255 levels are in use. A posted INSERT adds
-   at most one level, and a posted DELETE can only lower the count.
+   request, or when fewer than 255 levels are in use with one entry in use
+   (fewer than 254 with two). Each posted INSERT adds at most one level, and
+   a posted DELETE can only lower the count.
 8. The order word of a posted INSERT is written with its ID before the
    acknowledge, so a later new order with the same ID is rejected with code
    10. Every other reader of that word is a command of the same book.
@@ -347,82 +375,70 @@ The counts are the issue interval, from the dequeue of a command to the
 dequeue of the next. The minimum holds when no older request is pending, the
 credits do not run out, the ahead registers are settled, a new order meets no
 tag hit, and a cancel or modify finds its order at its first tag hit. Each
-further tag hit examined adds 1 cycle. F is the tree's search latency
-from the cycle in which the tree takes the request to its answer (*h* + 2 for
-a hit, *h* + 1 for a miss, with *h* the height of the tree). The means were
-measured over the 1,800 commands of the window of the core testbench's
-workload run, whose overall figure is given in "Measured throughput".
+further tag hit examined adds 1 cycle. F is the tree's search latency from
+the cycle in which the tree takes the request to its answer (*w* + 2 for a
+hit, *w* + 1 for a miss, with *w* the nodes that the walk reads, one less
+than the height of the tree when the root is internal; see Price-level
+tree).
 
 .. list-table::
    :header-rows: 1
 
    * - command class
      - minimum
-     - workload mean
      - tree requests
    * - reject 5, 6, 8 or 15 (checks 1 to 4)
      - 3
-     -
      - none (a search may have been started)
    * - reject 14 (no order of that ID in the book)
      - 3, and 1 more per tag hit examined
      -
-     -
    * - new, fills the head order or part of it, the level keeps orders
      - 4
-     - 4.44
      - WRITE_LEVEL, posted
    * - new, fills the head order and empties the level
      - 4
-     - 5.89
      - DELETE_READ posted, answered with the successor's record (the side is busy for D + 2 cycles)
    * - new, rests at an existing level at the best price
      - 4, or 5 when the new order and the old tail share a bank
-     - 4.97
      - WRITE_LEVEL, posted
    * - new, rests at an existing level behind the best
      - 4 with a finished search made ahead, F + 4 with a search started at the dequeue, and 1 more for a shared bank
-     - 10.87
      - FIND, WRITE_LEVEL
    * - new, rests at a new level better than the best
      - 3
-     - 5.74
      - INSERT, completed in the background (the side is busy for I + 2 cycles)
    * - new, rests at a new level behind the best
      - 3 with a finished search made ahead, F + 3 otherwise
-     - 9.26
      - FIND, INSERT in the background
    * - cancel that empties its level
-     - 12
-     -
-     - READ_LEVEL, DELETE in the background (DELETE_READ for a best level)
+     - 7 at the best level, 10 behind it
+     - READ_LEVEL behind the best, DELETE in the background (DELETE_READ for a best level)
    * - cancel that leaves orders in its level
-     - 15 (head or tail order) or 16 (order in the middle)
-     -
-     - READ_LEVEL, WRITE_LEVEL
+     - at the best level 10 (head or tail order) or 11 (order in the middle), behind it 13 or 14
+     - READ_LEVEL behind the best, WRITE_LEVEL
    * - modify in place
      - F + 8
-     -
      - FIND, READ_LEVEL, WRITE_LEVEL
    * - modify moved
      - cancel part, then the fill and rest parts
-     -
-     - FIND, READ_LEVEL, DELETE or WRITE_LEVEL, then as a new order
+     - FIND, READ_LEVEL behind the best, DELETE or WRITE_LEVEL, then as a new order
 
-The means lie above the minimum mainly because a search waits for the
+Commands take longer than the minimum mainly because a search waits for the
 posted INSERT or DELETE of an older command on its side, or for its level
 write. Splits and merges do not change the minimum: they add to I and D,
 which the match unit does not wait for when the request is posted. A fill
-that moves on to a second level, and a modify that empties its old level,
+that moves on to a second level, and a modify that empties the best level,
 wait for the DELETE_READ, which returns the next best level's record.
 
 Modify stream
 ~~~~~~~~~~~~~
 
 A stream of modifies, each moving an order that is alone at its price to a
-new price of the same side and filling nothing, takes 29.2 cycles a command
-in the core testbench when the books alternate, and 32.8 when all are for one
-book. The budget of one command of the first stream, as traced in that run,
+new price of the same side and filling nothing, takes 20.2 cycles a command
+in the core testbench when the books are mixed, and 24.0 when all are for
+one book. The budget of one command of the first stream, a modify of a bid
+whose command before it was an ask of another book, as traced in that run,
 is:
 
 .. list-table::
@@ -433,52 +449,47 @@ is:
      - tree of the side
    * - 0
      - dequeue, search placed in the request register
-     - FIND taken in cycle 1
+     -
    * - 1
      - lookup, reject checks
-     - FIND
+     - FIND taken
    * - 2
      - tag hit, order word read
      - FIND
    * - 3
      - ID confirmed
      - FIND
-   * - 4 to 8
-     - wait for the search, decision in cycle 8
-     - FIND answered in cycle 7
-   * - 9
-     - READ_LEVEL of the old level issued
+   * - 4 to 7
+     - wait for the search, decision in cycle 7 with the READ_LEVEL of the old level placed in the request register
+     - FIND answered in cycle 6
+   * - 8 to 10
+     - wait for the record, registered in cycle 10 as it arrives
+     - READ_LEVEL taken in cycle 8, answered in cycle 10
+   * - 11
+     - old level found empty, DELETE posted
      -
-   * - 10 to 13
-     - wait for the record, registered in cycle 13
-     - READ_LEVEL answered in cycle 12
-   * - 14
-     - old level found empty, DELETE issued
-     -
-   * - 15 to 20
-     - wait for the DELETE
-     - DELETE answered in cycle 19
-   * - 21
+   * - 12
      - unlink done
-     -
-   * - 22
-     - remainder decided
-     -
-   * - 23
-     - INSERT posted, order word written
-     -
-   * - 24
+     - DELETE taken
+   * - 13
+     - INSERT of the new level queued behind the DELETE, order word written
+     - DELETE
+   * - 14
      - acknowledge, next dequeue
-     - INSERT
+     - DELETE
 
-The side's tree works on this command in 15 of the 24 cycles (FIND,
-READ_LEVEL and DELETE), and its INSERT runs on into the next command, so
-overlapping the match unit's steps alone cannot bring the stream near 8
-cycles. The traced command takes 24 cycles. Its old level was not the best,
-so a plain DELETE was sent. A command whose search must wait for an
-INSERT of its own side takes longer, which gives the mean of 29.2. In the one-book stream
-every command also waits for the INSERT of the command before it, because
-the book has a posted request.
+The side's tree works on each such command for about 16 cycles (FIND 5,
+READ_LEVEL 2, DELETE 4 and INSERT *w* + 2 or more), so a stream that keeps
+one side busy cannot come near 8 cycles by overlapping the match unit's
+steps alone. The traced command takes 14 cycles. The mean is 20.2 because
+half of the stream's commands follow a command of the same book, which
+waits for the posted DELETE and INSERT of the one before (rule 1, about 8
+cycles), and a command of another book on the same side has its search wait
+behind them. In the one-book stream every command waits in this way. Below
+8 cycles would need the old level's DELETE and the new level's INSERT done
+in one tree pass where they share a leaf, and the best entry of a posted
+request passed on to the next command of its book, so that rule 1 no longer
+holds it.
 
 SRAM accesses
 -------------
@@ -535,14 +546,14 @@ Measured throughput
 -------------------
 
 The core testbench's workload run (each order fills at most one resting
-order, or rests, over 32 books) gives 6.58 cycles per order. Its modify
-runs give 29.2 cycles per modify over alternating books and 32.8 in one book.
+order, or rests, over 32 books) gives 6.12 cycles per order. Its modify
+runs give 20.2 cycles per modify over mixed books and 24.0 in one book.
 
 Three streams keep one side of every book busy. Each starts from 128 bid
 levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
 each), sends book *n* mod 32 to the *n*-th order, and restores the books
 between measurement windows, outside them. The bid tree has height 4 at 128
-levels in these runs.
+levels in these runs, and its walks read 3 nodes from the SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -553,21 +564,21 @@ levels in these runs.
      - limit
    * - sells at the best bid for 10, each filling one order and emptying the level
      - 28 windows of 64
-     - 8.57
-     - the DELETE_READ (5 cycles, *h* + 9 or more when it rebalances) and 2 cycles of completion and issue
+     - 6.59
+     - the DELETE_READs back to back on one tree (5 cycles, *h* + 9 or more when one rebalances), each posted while the one before runs
    * - buys resting at the second-best bid
      - 3 windows of 600
-     - 8.01
-     - FIND (*h* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
+     - 7.01
+     - FIND (*w* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
    * - buys improving the best bid by one tick, each a new level
      - 19 windows of 96
-     - 10.67
-     - the INSERT (*h* + 2, and 4 or more for each split) and 2 cycles of completion and issue
+     - 7.41
+     - the INSERTs back to back on one tree (*w* + 2, 4 more for each split and 1 more for a node from the free list), each posted while the one before runs
 
-The posted request of a side is a single register, so a posted INSERT or
-DELETE must complete before the next one on its side is issued. A second
-entry would cost about 450 flops for each side, more than the flop budget
-leaves.
+Without the second posted entry of a side, a posted INSERT or DELETE had to
+complete before the next one on its side was issued, and the fills and the
+improving buys took 8.57 and 10.67 cycles an order. Each entry holds 444
+bits.
 
 The smoke bench of the core gives the figures below. In its workload each
 command is a new order in a random book of the 32: 40% a buy at the best ask
@@ -585,13 +596,13 @@ are taken at once unless stated.
      - cycles per command
    * - new orders, each filling at most one resting order (above), seeds 11, 21 and 22
      - 6,000 each
-     - 5.67 to 5.77
+     - 5.27 to 5.36
    * - the same, each credit returned with a probability of 1/4 a cycle
      - 6,000 each
-     - 7.03 to 7.13
+     - 6.87 to 6.94
    * - mixed: 55% new, 20% cancel, 25% modify, with rejects, seeds 1 to 6
      - 6,000 each
-     - 8.46 to 8.92
+     - 7.74 to 8.24
 
 The mixed figure is for information. The throughput requirement is for new
 orders.

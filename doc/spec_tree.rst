@@ -34,7 +34,8 @@ keys from separator *i* up to separator *i* + 1, and the last child holds the
 keys from its separator up. The root may hold fewer entries: a root leaf holds
 1 to 4 keys, and the tree is empty (no root) when the last key is deleted. A
 root internal node holds 2 to 4 children. All leaves are at the same depth,
-and the leaves are linked in key order in both directions.
+and each leaf links to the next leaf in key order. The links run one way
+only, because no operation walks the leaves backwards.
 
 Both node kinds keep their entries in the same slots. Slot *i* has a key and
 an 8-bit pointer. In a leaf the pointer is a level index. In an internal node
@@ -78,13 +79,12 @@ Bits       Field
 [23:16]    pointer of slot 2
 [31:24]    pointer of slot 3
 [39:32]    next leaf
-[47:40]    previous leaf
+[47:40]    zero
 [48]       next leaf valid
-[49]       previous leaf valid
-[63:50]    zero
+[63:49]    zero
 =========  ==========================================================
 
-Internal nodes have both valid bits clear, and their link fields are
+Internal nodes have the valid bit clear, and their link field is
 ignored. Slots at or above the entry count hold stale values and are ignored
 too.
 
@@ -153,7 +153,9 @@ Operations
 
 Cycle counts below run from the cycle in which a request is taken (cycle 0)
 to the cycle in which ``rsp_valid`` is high. *h* is the height of the tree
-when the request is taken.
+when the request is taken, and *w* is the number of nodes that a FIND or an
+INSERT reads on its walk: *h* - 1 when it starts from the root copy (see
+Walk), else *h*.
 
 Walk
 ~~~~
@@ -171,6 +173,15 @@ at the parent of the leaf, which it recognizes by depth. The depth of the
 leaves is held in a register for this, changed only by a root split and a
 root collapse.
 
+An internal root is also held in flops (the root copy: separators 1 to 3,
+the four child pointers and the entry count). A FIND or an INSERT compares
+its key with the copy in the cycle it is taken and sends the chosen child
+to the address pins at once, so its walk reads *h* - 1 nodes. Every write of
+the root node also writes the copy, and a walk that reads the root from the
+SRAM loads it. The copy is invalid after reset, after a root collapse, and
+while the root is a leaf. The walk of a DELETE that rebalances still reads
+the root from the SRAM.
+
 FIND
 ~~~~
 
@@ -183,8 +194,8 @@ miss, or with an empty tree, ``rsp_ok`` = 0.
 ==========  ==================================  ==========
 Case        SRAM accesses                       Cycles
 ==========  ==================================  ==========
-hit         *h* node reads, 1 record read       *h* + 2
-miss        *h* node reads                      *h* + 1
+hit         *w* node reads, 1 record read       *w* + 2
+miss        *w* node reads                      *w* + 1
 empty tree  none                                1
 ==========  ==================================  ==========
 
@@ -208,27 +219,22 @@ root leaf with one key.
 The leaf and the new level record are in different macros, so both are
 written in the cycle after the leaf arrives. The response follows at once
 when the leaf had room. For a full leaf that cycle allocates the new node
-instead, and the link word of the following leaf is read in it (or, with a
-node from the free list, in the cycle that takes the node) and kept in a
-register, because the split writes replace the read data. The split writes
-the left half, then the right half. The leaf field of the first level that
-moved to the right half is read and written beside these two node writes, and
-that of the second in the two cycles after them. The following leaf then gets
-its previous-leaf link written from the kept word. The parent is read, and
-written in the cycle its words arrive, from the read data with the new entry
-inserted.
+instead. The split writes the left half, whose next-leaf link becomes the
+new node, then the right half, which takes over the old next-leaf link. The
+leaf field of the first level that moved to the right half is read and
+written beside these two node writes, and that of the second in the two
+cycles after them. The parent is read, and written in the cycle its words
+arrive, from the read data with the new entry inserted.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
 ==================  =========================================================  ======
 take request        level free word read (only when allocating from the list)  1
-walk                *h* node reads                                             *h*
+walk                *w* node reads                                             *w*
 leaf insert         level record write and leaf write, or for a split the      1
-                    node allocation and the link read of the following leaf
+                    node allocation
 split write         left node write, then right node write, and 1 record       2
                     read and written beside them
-link write          previous-leaf link write of the following leaf (none       0 or 1
-                    after the last leaf)
 parent read         parent node read                                           1
 parent insert       parent write, or the node allocation for its split         1
 root split          node allocation, then new root write                       2
@@ -247,11 +253,10 @@ cycle.
 ====================================================  ====================
 Case                                                  Cycles
 ====================================================  ====================
-no split                                              *h* + 2
-leaf split, last leaf                                 *h* + 6
-leaf split, another leaf after it                     *h* + 7
+no split                                              *w* + 2
+leaf split                                            *w* + 6
 each further split (root included)                    + 4
-right after a FIND of the key                         as above with *h* = 1
+right after a FIND of the key                         as above with *w* = 1
 256 levels in use                                     1
 empty tree                                            2
 ====================================================  ====================
@@ -298,11 +303,8 @@ the same parent: the left sibling if there is one, else the right one.
 - Merge, when the sibling holds 2 entries. The right one of the pair is
   appended to the left one (3 entries), and in an internal node the parent
   separator becomes the key of the first appended entry. Merged leaves take
-  over the next-leaf link of the right leaf. The leaf after them gets its
-  previous-leaf link rewritten: its link word is read in the cycle that moves
-  the entries, kept in a register because the node writes that follow
-  replace the read data, and written in the cycle that moves up to the
-  parent. Every moved level gets its leaf field rewritten, the first one
+  over the next-leaf link of the right leaf, so the leaf after them needs no
+  write. Every moved level gets its leaf field rewritten, the first one
   beside the survivor write and the freeing of the other node, the second
   beside the move up and the parent check. The right node is freed and its
   slot removed from the parent. The parent is then checked in the same way,
@@ -320,15 +322,13 @@ key lookup          leaf read, then free word write of the record, and the     2
 no rebalance        leaf write (free word write of an emptied root leaf)       1
 walk to the parent  *h* - 1 node reads                                         *h* - 1
 leaf rebalance      sibling read, next leaf read when the successor lies       3
-                    there, entry moves in registers, and the link read of
-                    the leaf after a merged pair
+                    there, entry moves in registers
 upper rebalance     sibling read, entry moves in registers                     3
 borrow              node, sibling and parent writes, 1 record read and         3
                     written beside them (leaf level)
 merge               survivor write, free word write of the freed node, 1       2
                     record read and written beside them (leaf level)
-move up             link write of the leaf after a merged pair, and a second   1
-                    record read (merge from the right)
+move up             a second record read (merge from the right)                1
 parent check        parent write, free word write of a collapsed root, or the  1
                     parent read of an upper rebalance, and the second record
                     write
@@ -378,22 +378,23 @@ The unit testbench prints the cycle counts seen by height and by the number
 of nodes that the operation added (INSERT) or freed (DELETE), with the
 DELETEs that needed no walk in rows of their own. An extract of seed 1
 follows. Ranges within a row come from nodes taken from the free list, from
-borrows, and from merges with a sibling on either side.
+borrows, from merges with a sibling on either side, and from a root copy that
+a root collapse left invalid.
 
 ======  ======  ===============  ==============
 Op      Height  Nodes changed    Cycles
 ======  ======  ===============  ==============
-FIND    3       hit              5
-FIND    5       hit              7
-FIND    7       hit              9
-INSERT  3       0                5
-INSERT  3       1                9 to 11
-INSERT  3       2                13 to 16
-INSERT  5       0                7
-INSERT  5       1                11 to 13
-INSERT  7       6                40
+FIND    3       hit              4
+FIND    5       hit              6
+FIND    7       hit              8
+INSERT  3       0                4 to 5
+INSERT  3       1                8 to 9
+INSERT  3       2                12 to 14
+INSERT  5       0                6
+INSERT  5       1                10 to 11
+INSERT  7       6                38
 INSERT  5       0, after FIND    3
-INSERT  5       1, after FIND    8 to 9
+INSERT  5       1, after FIND    8
 DELETE  1 to 7  0, no walk       4
 DELETE  3       0                11
 DELETE  3       1                12 to 18
@@ -447,6 +448,11 @@ the next leaf and the root in the key lookup of a DELETE, the sibling pointer
 after a parent read, and the entry count that starts a node allocation when a
 parent is full.
 
+The first step from the root copy starts at flops: the request key in the
+core's request register and the copy. Its compare, select and address mux
+have the same depth as the walk step, but the 240 ps of the SRAM read are
+not in front of them.
+
 Hazards
 -------
 
@@ -458,10 +464,7 @@ never overlap inside it. The following points still need care.
   ``u_levels`` access may come in between. None does in the INSERT sequence.
 - In a write cycle the read port shows the old word of the written address.
   Every field update is therefore a read followed by a write, and no step uses
-  read data in the cycle after a write. A link word that is read before node
-  writes and written after them (the leaf after a split or after a merged
-  pair) is kept in a register. The node it belongs to is never one of the
-  nodes written in between.
+  read data in the cycle after a write.
 - The keys and links of one node are always written in the same cycle, and a
   node is read after its last write, never in the same cycle.
 - The caller must not INSERT a key that is present, nor DELETE a level that is
@@ -474,6 +477,10 @@ never overlap inside it. The following points still need care.
   the response sees the finished tree. The core's own copies of leaf fields go
   stale after any INSERT or DELETE, which is why WRITE_LEVEL keeps the stored
   one.
+- The root copy must equal the root node whenever it is marked valid. Every
+  node write whose address is the root (or, for a new root, the node that
+  becomes the root in that cycle) also loads the copy, and a root collapse,
+  a freed root leaf and the first leaf of an empty tree clear its valid bit.
 - A reset empties the tree at once by clearing the root, the counts and the
   high-water marks. The SRAM contents are not cleared, and nothing reads a
   word before it has been written.

@@ -17,8 +17,8 @@ cluster returns up to two 128-bit reports a cycle to the gateway and one
 designed for one order every 8 cycles when each order fills at most one
 resting order, so that eight cores together take one order a cycle across
 instruments. The measured rates are given in Matching core, section
-"Measured throughput". Streams that keep one side of every book busy still
-take more than 8 cycles an order.
+"Measured throughput". Streams that keep one side of every book busy also
+meet 8 cycles an order, while a stream of price modifies does not.
 
 The ports, formats, matching rules and registers that verification checks
 are given in Interface.
@@ -277,8 +277,8 @@ ahead of its dequeue (book entries, owner and hash bucket indices), its level
 search starts early when it runs on a tree that the executing command leaves
 alone, and the tree requests whose answer no command waits for are posted.
 Level writes are posted through a one-entry buffer on each side, and each
-side holds one posted INSERT or DELETE, which completes when the tree
-answers.
+side holds two posted INSERTs or DELETEs, which enter the tree back to back
+and complete in order as the tree answers.
 
 The plan had three overlapped stages instead, with the lookup, the tree
 search and the execution of three commands in flight together. It was

@@ -296,8 +296,29 @@ module mce_core_match (
     end
   end
 
-  // one posted insert or level delete per side completes here while later
-  // commands of other books go on; a command of a pending book waits
+  // two posted inserts or level deletes per side complete here while later
+  // commands of other books go on; a command of a pending book waits. The
+  // entries are used in turn, the head entry of a side holds the older
+  // request, and the names below show the head entry.
+  logic [1:0]   entry_valid [2];
+  logic [1:0]   entry_wait [2];
+  logic [1:0]   entry_delete [2];
+  logic [4:0]   entry_book [2][2];
+  logic [1:0]   entry_best [2];
+  logic [9:0]   entry_slot [2][2];
+  logic [127:0] entry_word [2][2];
+  logic [15:0]  entry_price [2][2];
+  logic [25:0]  entry_quantity [2][2];
+  logic [7:0]   entry_instr [2][2];
+  logic [83:0]  entry_snapshot [2][2];
+  logic [83:0]  entry_top [2][2];
+  logic [1:0]   entry_got_ok [2];
+  logic [20:0]  entry_got_key [2][2];
+  logic [7:0]   entry_got_level [2][2];
+  logic [45:0]  entry_got_record [2][2];
+  logic [1:0]   entry_reserved [2];
+  logic [1:0]   entry_update_index [2][2];
+  logic [1:0]   head;
   logic [1:0]   pend;
   logic [1:0]   pend_delete;
   logic [4:0]   pend_book [2];
@@ -325,7 +346,16 @@ module mce_core_match (
   logic [1:0]   pend_reserved;
   logic [1:0]   pend_update_index [2];
   logic [1:0]   act_want;
+  logic [1:0]   pend_retire;
   logic         fs;
+
+  // the other entry, queued behind the head entry in the tree
+  logic [1:0]   queued;
+  logic [1:0]   queued_wait;
+  logic [1:0]   queued_answer;
+  logic [4:0]   queued_book [2];
+  logic [1:0]   post_free;
+  logic [1:0]   level_room;
   logic [41:0]  pend_side_top;
   logic [83:0]  pend_top_new;
   logic         deferred;
@@ -333,6 +363,28 @@ module mce_core_match (
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
+      pend[i] = entry_valid[i][head[i]];
+      pend_wait[i] = entry_wait[i][head[i]];
+      pend_delete[i] = entry_delete[i][head[i]];
+      pend_book[i] = entry_book[i][head[i]];
+      pend_best[i] = entry_best[i][head[i]];
+      pend_slot[i] = entry_slot[i][head[i]];
+      pend_word[i] = entry_word[i][head[i]];
+      pend_price[i] = entry_price[i][head[i]];
+      pend_quantity[i] = entry_quantity[i][head[i]];
+      pend_instr[i] = entry_instr[i][head[i]];
+      pend_snapshot[i] = entry_snapshot[i][head[i]];
+      pend_top[i] = entry_top[i][head[i]];
+      pend_got_ok[i] = entry_got_ok[i][head[i]];
+      pend_got_key[i] = entry_got_key[i][head[i]];
+      pend_got_level[i] = entry_got_level[i][head[i]];
+      pend_got_record[i] = entry_got_record[i][head[i]];
+      pend_reserved[i] = entry_reserved[i][head[i]];
+      pend_update_index[i] = entry_update_index[i][head[i]];
+      queued[i] = entry_valid[i][!head[i]];
+      queued_wait[i] = entry_wait[i][!head[i]];
+      queued_book[i] = entry_book[i][!head[i]];
+
       // the completion can take the answer in the cycle it arrives
       pend_ready[i] = pend[i] && (!pend_wait[i] || tree_rsp_valid[i]);
       pend_rsp_ok[i] = pend_wait[i] ? tree_rsp_ok[i] : pend_got_ok[i];
@@ -342,6 +394,8 @@ module mce_core_match (
       pend_succ[i] = pend_rsp_ok[i] && (pend_rsp_key[i][20:16] == pend_book[i]);
       act_want[i] = pend_ready[i]
                   && (!pend_delete[i] || (pend_best[i] && pend_reserved[i]));
+      pend_retire[i] = pend_ready[i] && ((pend_delete[i] && !pend_best[i]) || (fin_act && (fs == 1'(i))));
+      queued_answer[i] = tree_rsp_valid[i] && !pend_wait[i] && queued_wait[i];
     end
   end
 
@@ -369,11 +423,22 @@ module mce_core_match (
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       find_free[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_book))
-                   && (pend[i] ? (!busy[i] || pend_wait[i])
+                   && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
                                : (!busy[i] || busy_write[i]));
       find_free_next[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
-                        && (pend[i] ? (!busy[i] || pend_wait[i])
+                        && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
                                     : (!busy[i] || busy_write[i]));
+    end
+  end
+
+  // a request is posted on a free side, or queued behind the one posted
+  // request while the tree works on nothing else; a queued insert may add a
+  // second level before the decision sees it in the count
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      post_free[i] = tree_free[i]
+                   || (pend[i] && !queued[i] && !tq_valid[i] && !wb_valid[i] && (!busy[i] || pend_wait[i]));
+      level_room[i] = level_count[i] < (queued[i] ? 9'd254 : 9'd255);
     end
   end
   assign pend_top_new = fs ? {pend_top[fs][83:42], pend_side_top} : {pend_side_top, pend_top[fs][41:0]};
@@ -435,6 +500,15 @@ module mce_core_match (
   assign unlink_best_tail = near_tail[found_near];
   assign unlink_best_valid = near_valid[found_near] && (unlink_best_level == w_level(found_word));
 
+  // the best quantity less the unlinked order, registered every cycle: the
+  // order word and the best entry of the book are unchanged from the ID
+  // compare until the unlink writes them
+  logic [25:0] unlink_left;
+
+  always_ff @(posedge clk) begin
+    unlink_left <= unlink_best_quantity - 26'(w_qty(found_word));
+  end
+
   logic is_head;
   logic is_tail;
 
@@ -456,11 +530,13 @@ module mce_core_match (
     end
   end
 
-  // trade against the head order
+  // trade against the head order. Both compares of its quantity are
+  // registered as the order is read, because the trade arithmetic and the
+  // best write follow them in the same cycle.
   logic [15:0] trade;
   logic        head_leaves;
+  logic        head_equal;
 
-  assign head_leaves = w_qty(rest_word) <= remaining;
   assign trade = head_leaves ? w_qty(rest_word) : remaining;
 
   logic level_exists;
@@ -476,11 +552,6 @@ module mce_core_match (
 
   assign new_better = !own_valid || (key_price(own, cmd_price) < key_price(own, own_price));
   assign new_at_best = own_valid && (cmd_price == own_price);
-  assign level_known = new_at_best || (!find_pending && settled[own])
-                     || (new_better && (level_count[own] < 9'd255));
-  assign level_found = new_at_best || (!new_better && tr_ok[own]);
-  assign level_index = new_at_best ? own_level : tr_level[own];
-  assign level_record = new_at_best ? l_make(own_head, own_tail, own_quantity) : tr_record[own];
 
   // the same from flags of the lookup cycle, for the decision of a new
   // order, before which the own best cannot change
@@ -496,27 +567,32 @@ module mce_core_match (
   // to take load off cmd_side
   logic        own_bid;
   logic        mine_idle;
-  logic        mine_free;
   logic        mine_written;
   logic        mine_buffered;
-  logic        mine_pend;
+  logic        mine_post;
+  logic        mine_room;
   logic [8:0]  mine_levels;
   logic        mine_ok;
   logic [7:0]  mine_level;
   logic [63:0] mine_record;
 
   assign mine_idle = own_bid ? settled[0] : settled[1];
-  assign mine_free = own_bid ? tree_free[0] : tree_free[1];
   assign mine_written = own_bid ? (wb_valid[0] && !wb_drain[0]) : (wb_valid[1] && !wb_drain[1]);
   assign mine_buffered = own_bid ? wb_valid[0] : wb_valid[1];
-  assign mine_pend = own_bid ? pend[0] : pend[1];
+  assign mine_post = own_bid ? post_free[0] : post_free[1];
+  assign mine_room = own_bid ? level_room[0] : level_room[1];
   assign mine_levels = own_bid ? level_count[0] : level_count[1];
   assign mine_ok = own_bid ? tr_ok[0] : tr_ok[1];
   assign mine_level = own_bid ? tr_level[0] : tr_level[1];
   assign mine_record = own_bid ? tr_record[0] : tr_record[1];
 
+  assign level_known = new_at_best || (!find_pending && mine_idle) || (new_better && mine_room);
+  assign level_found = new_at_best || (!new_better && mine_ok);
+  assign level_index = new_at_best ? own_level : mine_level;
+  assign level_record = new_at_best ? l_make(own_head, own_tail, own_quantity) : mine_record;
+
   assign first_known = first_at_best || (!find_pending && mine_idle)
-                     || (first_better && (mine_levels < 9'd255));
+                     || (first_better && mine_room);
   assign first_found = first_at_best || (!first_better && mine_ok);
   assign first_index = first_at_best ? own_level : mine_level;
   assign first_record = first_at_best ? l_make(own_head, own_tail, own_quantity) : mine_record;
@@ -524,7 +600,9 @@ module mce_core_match (
 
   assign can_pop = cmd_valid && ahead_fresh && clear_done && !look_block
                  && !(pend[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[0]))
-                 && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]));
+                 && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]))
+                 && !(queued[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == queued_book[0]))
+                 && !(queued[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == queued_book[1]));
 
   // the completion takes the store and best ports while the main sequence
   // holds, but never in a state that uses read data of the previous cycle
@@ -538,7 +616,7 @@ module mce_core_match (
 
   assign new_word = {2'd0, cmd_book, cmd_side, find_level, l_tail(find_record), 10'd0,
                      cmd_seq, cmd_part, remaining, cmd_id};
-  assign post_delete = head_leaves && (opp_head == opp_tail) && (trade == remaining) && !pend[opp];
+  assign post_delete = head_equal && (opp_head == opp_tail) && !queued[opp];
 
   logic trade_go;
   logic best_near;
@@ -551,17 +629,19 @@ module mce_core_match (
                   && (cmd_op == OP_NEW) && !found && !first_crosses && first_known
                   && !look_full && !order_count[10] && !(!first_found && mine_levels[8])
                   && !del_busy && alloc_ready
-                  && (first_found ? !mine_written : (mine_free && !mine_pend));
+                  && (first_found ? !mine_written : mine_post);
   assign rest_now_word = {2'd0, cmd_book, cmd_side, first_index, l_tail(first_record), 10'd0,
                           cmd_seq, cmd_part, remaining, cmd_id};
 
   // an append only posts a level write, so a posted request of another book
   // on the side does not hold it
   assign rest_go = !del_busy && (alloc_ready || moved)
-                 && ((level_exists && !moved) ? (!wb_valid[own] || wb_drain[own]) : (tree_free[own] && (level_exists || !pend[own])));
+                 && ((level_exists && !moved) ? (!wb_valid[own] || wb_drain[own])
+                    : !level_exists ? post_free[own] : tree_free[own]);
 
   assign trade_go = rpt_space && !del_busy
-                  && ((head_leaves && (opp_head == opp_tail)) ? tree_free[opp] : (!wb_valid[opp] || wb_drain[opp]));
+                  && ((head_leaves && (opp_head == opp_tail)) ? (post_delete ? post_free[opp] : tree_free[opp])
+                                                              : (!wb_valid[opp] || wb_drain[opp]));
   assign ack_update = (status < REJ_HALTED) && !deferred && (top_now != snapshot);
 
   assign find_done = !find_pending && tree_idle[own];
@@ -882,7 +962,7 @@ module mce_core_match (
           best_side = unlink_side;
           best_near = found_near;
           best_write_price = unlink_best_price;
-          best_write_quantity = unlink_best_quantity - 26'(w_qty(found_word));
+          best_write_quantity = unlink_left;
           best_write_level = unlink_best_level;
           best_write_head = is_head ? w_next(found_word) : unlink_best_head;
           best_write_tail = is_tail ? w_prev(found_word) : unlink_best_tail;
@@ -1038,6 +1118,38 @@ module mce_core_match (
     wb_record[side] <= record;
   endtask
 
+  // a posted request takes the head entry of a free side, else the other one
+  task automatic post_insert(input logic side, input logic best, input logic [9:0] slot,
+                             input logic [127:0] word);
+    logic e;
+    e = pend[side] ? !head[side] : head[side];
+    tree_issue(side, TREE_INSERT, {cmd_book, key_price(side, cmd_price)}, 8'd0);
+    entry_valid[side][e] <= 1'b1;
+    entry_wait[side][e] <= 1'b1;
+    entry_delete[side][e] <= 1'b0;
+    entry_book[side][e] <= cmd_book;
+    entry_best[side][e] <= best;
+    entry_slot[side][e] <= slot;
+    entry_word[side][e] <= word;
+    entry_price[side][e] <= cmd_price;
+    entry_quantity[side][e] <= 26'(remaining);
+  endtask
+
+  task automatic post_level_delete(input logic side, input logic best, input logic read, input logic [7:0] level);
+    logic e;
+    e = pend[side] ? !head[side] : head[side];
+    tree_issue(side, read ? TREE_DELETE_READ : TREE_DELETE, 21'd0, level);
+    entry_valid[side][e] <= 1'b1;
+    entry_wait[side][e] <= 1'b1;
+    entry_delete[side][e] <= 1'b1;
+    entry_book[side][e] <= cmd_book;
+    entry_best[side][e] <= best;
+    entry_reserved[side][e] <= 1'b0;
+    entry_instr[side][e] <= cmd_instr;
+    entry_snapshot[side][e] <= snapshot;
+    entry_top[side][e] <= top_now;
+  endtask
+
   task automatic take_command();
     own_bid <= !next_side;
     near_valid[0] <= ahead_valid[next_side];
@@ -1070,9 +1182,9 @@ module mce_core_match (
   endtask
 
   task automatic copy_find();
-    find_ok <= tr_ok[own];
-    find_level <= tr_level[own];
-    find_record <= tr_record[own];
+    find_ok <= mine_ok;
+    find_level <= mine_level;
+    find_record <= mine_record;
   endtask
 
   // ports of rest_at_once
@@ -1113,21 +1225,27 @@ module mce_core_match (
     status <= ST_RESTING;
     ack_quantity <= remaining;
     if (!first_found) begin
-      tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0);
-      pend[own] <= 1'b1;
-      pend_wait[own] <= 1'b1;
-      pend_delete[own] <= 1'b0;
-      pend_book[own] <= cmd_book;
-      pend_best[own] <= first_better;
-      pend_slot[own] <= alloc_slot;
-      pend_word[own] <= rest_now_word;
-      pend_price[own] <= cmd_price;
-      pend_quantity[own] <= 26'(remaining);
+      post_insert(own, first_better, alloc_slot, rest_now_word);
       state <= ACK;
     end else begin
       work_record <= first_record;
       new_written <= alloc_slot[1:0] != l_tail(first_record)[1:0];
       state <= R_TAIL_WR;
+    end
+  endtask
+
+  // the level of the order to unlink, from the flops for the best level,
+  // else read like a search, behind posted requests of other books, which
+  // cannot change it
+  task automatic unlink_level();
+    if (unlink_best_valid) begin
+      work_record <= l_make(unlink_best_head, unlink_best_tail, unlink_best_quantity);
+      state <= U_GOT;
+    end else if (find_free[unlink_side] && !wb_valid[unlink_side]) begin
+      tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word));
+      state <= U_APPLY;
+    end else begin
+      state <= U_LEVEL;
     end
   endtask
 
@@ -1168,22 +1286,22 @@ module mce_core_match (
     end else if (cmd_op == OP_CANCEL) begin
       status <= ST_CANCELLED;
       ack_quantity <= w_qty(found_word);
-      state <= U_LEVEL;
+      unlink_level();
     end else if (w_side(found_word) != cmd_side) begin
       status <= REJ_BAD_FIELD;
       state <= ACK;
     end else if (find_done) begin
       copy_find();
-      if (tr_ok[own] && (tr_level[own] == w_level(found_word)) && (cmd_qty <= w_qty(found_word))) begin
+      if (mine_ok && (mine_level == w_level(found_word)) && (cmd_qty <= w_qty(found_word))) begin
         status <= ST_MODIFIED;
         ack_quantity <= cmd_qty;
         state <= I_LEVEL;
-      end else if (!tr_ok[own] && level_count[own][8]) begin
+      end else if (!mine_ok && mine_levels[8]) begin
         status <= REJ_NO_LEVEL;
         state <= ACK;
       end else begin
         moved <= 1'b1;
-        state <= U_LEVEL;
+        unlink_level();
       end
     end
   endtask
@@ -1193,10 +1311,13 @@ module mce_core_match (
       state <= IDLE;
       tq_valid <= 2'b00;
       busy <= 2'b00;
-      pend_wait <= 2'b00;
       wb_valid <= 2'b00;
       find_pending <= 1'b0;
-      pend <= 2'b00;
+      for (int i = 0; i < 2; i++) begin
+        entry_valid[i] <= 2'b00;
+        entry_wait[i] <= 2'b00;
+      end
+      head <= 2'b00;
       early_valid <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
@@ -1208,12 +1329,13 @@ module mce_core_match (
         end else if (tree_rsp_valid[s]) begin
           busy[s] <= 1'b0;
         end
-        if (tree_rsp_valid[s] && pend_wait[s]) begin
-          pend_wait[s] <= 1'b0;
-          pend_got_record[s] <= tree_rsp_record[s][45:0];
-          pend_got_ok[s] <= tree_rsp_ok[s];
-          pend_got_key[s] <= tree_rsp_key[s];
-          pend_got_level[s] <= tree_rsp_level[s];
+        // the answer belongs to the older entry that waits for one
+        if (tree_rsp_valid[s] && (pend_wait[s] || queued_answer[s])) begin
+          entry_wait[s][head[s] ^ queued_answer[s]] <= 1'b0;
+          entry_got_record[s][head[s] ^ queued_answer[s]] <= tree_rsp_record[s][45:0];
+          entry_got_ok[s][head[s] ^ queued_answer[s]] <= tree_rsp_ok[s];
+          entry_got_key[s][head[s] ^ queued_answer[s]] <= tree_rsp_key[s];
+          entry_got_level[s][head[s] ^ queued_answer[s]] <= tree_rsp_level[s];
         end
         if (tree_rsp_valid[s] && !busy_write[s]) begin
           tr_ok[s] <= tree_rsp_ok[s];
@@ -1253,14 +1375,9 @@ module mce_core_match (
 
       // completion of the posted request
       for (int i = 0; i < 2; i++) begin
-        if (pend_ready[i]) begin
-          if (!pend_delete[i]) begin
-            if (fin_act && (fs == 1'(i))) begin
-              pend[i] <= 1'b0;
-            end
-          end else if (!pend_best[i] || (fin_act && (fs == 1'(i)))) begin
-            pend[i] <= 1'b0;
-          end
+        if (pend_retire[i]) begin
+          entry_valid[i][head[i]] <= 1'b0;
+          head[i] <= !head[i];
         end
       end
 
@@ -1286,6 +1403,8 @@ module mce_core_match (
         LOOK: begin
           snapshot <= top_now;
           rest_word <= rd_word;
+          head_leaves <= w_qty(rd_word) <= cmd_qty;
+          head_equal <= w_qty(rd_word) == cmd_qty;
           found <= 1'b0;
           moved <= 1'b0;
           old_deleted <= 1'b0;
@@ -1367,13 +1486,15 @@ module mce_core_match (
 
         M_ORDER: begin
           rest_word <= rd_word;
+          head_leaves <= w_qty(rd_word) <= remaining;
+          head_equal <= w_qty(rd_word) == remaining;
           state <= M_TRADE;
         end
 
         M_TRADE: begin
           if (trade_go) begin
-            filled <= filled + trade;
-            remaining <= remaining - trade;
+            filled <= head_leaves ? (filled + w_qty(rest_word)) : (filled + remaining);
+            remaining <= head_leaves ? (remaining - w_qty(rest_word)) : 16'd0;
             if (!head_leaves) begin
               post_write(opp, opp_level,
                          l_make(opp_head, opp_tail, opp_quantity - 26'(remaining)));
@@ -1383,16 +1504,7 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (post_delete) begin
-              tree_issue(opp, TREE_DELETE_READ, 21'd0, opp_level);
-              pend[opp] <= 1'b1;
-              pend_wait[opp] <= 1'b1;
-              pend_delete[opp] <= 1'b1;
-              pend_book[opp] <= cmd_book;
-              pend_best[opp] <= 1'b1;
-              pend_reserved[opp] <= 1'b0;
-              pend_instr[opp] <= cmd_instr;
-              pend_snapshot[opp] <= snapshot;
-              pend_top[opp] <= top_now;
+              post_level_delete(opp, 1'b1, 1'b1, opp_level);
               deferred <= 1'b1;
               deferred_side <= opp;
               state <= AFTER_MATCH;
@@ -1458,16 +1570,7 @@ module mce_core_match (
             status <= moved ? ST_MODIFIED : ST_RESTING;
             ack_quantity <= remaining;
             if (!level_exists) begin
-              tree_issue(own, TREE_INSERT, {cmd_book, key_price(own, cmd_price)}, 8'd0);
-              pend[own] <= 1'b1;
-              pend_wait[own] <= 1'b1;
-              pend_delete[own] <= 1'b0;
-              pend_book[own] <= cmd_book;
-              pend_best[own] <= new_better;
-              pend_slot[own] <= moved ? found_slot : alloc_slot;
-              pend_word[own] <= new_word;
-              pend_price[own] <= cmd_price;
-              pend_quantity[own] <= 26'(remaining);
+              post_insert(own, new_better, moved ? found_slot : alloc_slot, new_word);
               state <= ACK;
             end else if (moved) begin
               tree_issue(own, TREE_READ, 21'd0, find_level);
@@ -1481,8 +1584,8 @@ module mce_core_match (
 
         R_READ_WAIT: begin
           if (tree_idle[own]) begin
-            work_record <= tr_record[own];
-            rest_word[111:102] <= l_tail(tr_record[own]);
+            work_record <= mine_record;
+            rest_word[111:102] <= l_tail(mine_record);
             state <= R_APPEND;
           end
         end
@@ -1503,14 +1606,18 @@ module mce_core_match (
 
         // take the found order out of its level
         U_LEVEL: begin
-          if (tree_free[unlink_side]) begin
-            tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word));
-            state <= U_APPLY;
-          end
+          unlink_level();
         end
 
+        // the read is the first answer that belongs to no posted request. An
+        // answer that arrives while a completion holds this state is taken
+        // from the response registers once the tree is idle.
         U_APPLY: begin
-          if (tree_idle[unlink_side]) begin
+          if (tree_rsp_valid[unlink_side] && !busy_write[unlink_side] && !pend_wait[unlink_side]
+              && !queued_wait[unlink_side]) begin
+            work_record <= tree_rsp_record[unlink_side];
+            state <= U_GOT;
+          end else if (tree_idle[unlink_side]) begin
             work_record <= tr_record[unlink_side];
             state <= U_GOT;
           end
@@ -1523,18 +1630,16 @@ module mce_core_match (
             unlink_head <= is_head;
             unlink_tail <= is_tail;
             if (is_head && is_tail && !moved && !pend[unlink_side]) begin
-              tree_issue(unlink_side, unlink_best_valid ? TREE_DELETE_READ : TREE_DELETE, 21'd0, w_level(found_word));
-              pend[unlink_side] <= 1'b1;
-              pend_wait[unlink_side] <= 1'b1;
-              pend_delete[unlink_side] <= 1'b1;
-              pend_book[unlink_side] <= cmd_book;
-              pend_best[unlink_side] <= unlink_best_valid;
-              pend_reserved[unlink_side] <= 1'b0;
-              pend_instr[unlink_side] <= cmd_instr;
-              pend_snapshot[unlink_side] <= snapshot;
-              pend_top[unlink_side] <= top_now;
+              post_level_delete(unlink_side, unlink_best_valid, unlink_best_valid, w_level(found_word));
               deferred <= unlink_best_valid;
               deferred_side <= unlink_side;
+              state <= U_END;
+            end else if (is_head && is_tail && moved && !unlink_best_valid && post_free[unlink_side]
+                         && !(find_ok && (find_level == w_level(found_word)))) begin
+              // a modify that empties a level behind the best posts its
+              // delete and queues the insert of its new level behind it
+              old_deleted <= 1'b1;
+              post_level_delete(unlink_side, 1'b0, 1'b0, w_level(found_word));
               state <= U_END;
             end else if (is_head && is_tail) begin
               old_deleted <= 1'b1;
@@ -1579,7 +1684,7 @@ module mce_core_match (
             end else if (crosses) begin
               state <= M_TRADE;
             end else begin
-              state <= AFTER_MATCH;
+              state <= REST;
             end
           end
         end
@@ -1595,17 +1700,18 @@ module mce_core_match (
         I_APPLY: begin
           if (tree_idle[own]) begin
             post_write(own, w_level(found_word),
-                       l_make(l_head(tr_record[own]), l_tail(tr_record[own]),
-                              l_agg(tr_record[own]) - 26'(w_qty(found_word) - cmd_qty)));
+                       l_make(l_head(mine_record), l_tail(mine_record),
+                              l_agg(mine_record) - 26'(w_qty(found_word) - cmd_qty)));
             state <= ACK;
           end
         end
 
         ACK: begin
           if (rpt_space && upd_space) begin
+            // the reserving command's entry is the younger one of its side
             if (deferred) begin
-              pend_reserved[deferred_side] <= 1'b1;
-              pend_update_index[deferred_side] <= upd_reserve_index;
+              entry_reserved[deferred_side][head[deferred_side] ^ queued[deferred_side]] <= 1'b1;
+              entry_update_index[deferred_side][head[deferred_side] ^ queued[deferred_side]] <= upd_reserve_index;
             end
             find_pending <= 1'b0;
             if (cmd_pop) begin

@@ -36,7 +36,6 @@ module mce_price_tree (
     S_INSERT_PARENT,
     S_INSERT_ROOT,
     S_ALLOC_POP,
-    S_LINK_WRITE,
     S_DELETE_RECORD,
     S_DELETE_KEY,
     S_DELETE_LEAF,
@@ -85,9 +84,7 @@ module mce_price_tree (
   logic [2:0]  a_count;
   logic        a_leaf;
   logic [7:0]  a_next;
-  logic [7:0]  a_prev;
   logic        a_next_valid;
-  logic        a_prev_valid;
 
   // sibling
   logic [7:0]  b_index;
@@ -95,9 +92,7 @@ module mce_price_tree (
   logic [7:0]  b_ptr [0:3];
   logic [2:0]  b_count;
   logic [7:0]  b_next;
-  logic [7:0]  b_prev;
   logic        b_next_valid;
-  logic        b_prev_valid;
   logic        sibling_left;
   logic        borrowing;
 
@@ -122,10 +117,6 @@ module mce_price_tree (
   logic [7:0]  successor_level;
 
   // pending read-modify-writes
-  logic        link_pending;
-  logic [7:0]  link_address;
-  logic [7:0]  link_prev;
-  logic [40:0] link_keep;
   logic [1:0]  moved_step;
   logic [1:0]  fix_count;
   logic [7:0]  fix_level [0:1];
@@ -181,9 +172,7 @@ module mce_price_tree (
   logic [2:0]  read_count;
   logic        read_leaf;
   logic [7:0]  read_next;
-  logic [7:0]  read_prev;
   logic        read_next_valid;
-  logic        read_prev_valid;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -193,9 +182,7 @@ module mce_price_tree (
     read_count = keys_rdata[86:84];
     read_leaf = keys_rdata[87];
     read_next = links_rdata[39:32];
-    read_prev = links_rdata[47:40];
     read_next_valid = links_rdata[48];
-    read_prev_valid = links_rdata[49];
   end
 
   // unsigned key compare as a prefix tree, to hold the walk step to a few gate levels
@@ -238,6 +225,38 @@ module mce_price_tree (
     for (int i = 0; i < 4; i++)
       walk_child = walk_child | ({8{take[i]}} & read_ptr[i]);
   end
+
+  // an internal root is kept in flops as well, so that a search or an
+  // insert compares it in the cycle the request is taken and reads the
+  // second level first
+  logic        root_copy_valid;
+  logic [20:0] root_copy_key [1:3];
+  logic [7:0]  root_copy_ptr [0:3];
+  logic [2:0]  root_copy_count;
+  logic [1:0]  root_copy_pos;
+  logic [7:0]  root_copy_child;
+  logic        root_step;
+
+  always_comb begin
+    logic above1;
+    logic above2;
+    logic above3;
+    logic [3:0] take;
+    above1 = key_at_least(req_key, root_copy_key[1]) && (root_copy_count >= 3'd2);
+    above2 = key_at_least(req_key, root_copy_key[2]) && (root_copy_count >= 3'd3);
+    above3 = key_at_least(req_key, root_copy_key[3]) && (root_copy_count[2]);
+    take[0] = !above1;
+    take[1] = above1 && !above2;
+    take[2] = above2 && !above3;
+    take[3] = above3;
+    root_copy_pos = {above2, above1 ^ above2 ^ above3};
+    root_copy_child = 8'd0;
+    for (int i = 0; i < 4; i++)
+      root_copy_child = root_copy_child | ({8{take[i]}} & root_copy_ptr[i]);
+  end
+
+  assign root_step = root_copy_valid && root_valid
+                   && ((req_op == OP_FIND) || ((req_op == OP_INSERT) && !reuse_path && !level_count[8]));
 
   // leaf lookup for a find
   logic       find_hit;
@@ -379,9 +398,7 @@ module mce_price_tree (
   logic [2:0]  write_count;
   logic        write_leaf;
   logic [7:0]  write_next;
-  logic [7:0]  write_prev;
   logic        write_next_valid;
-  logic        write_prev_valid;
   logic [127:0] node_keys_word;
   logic [63:0]  node_links_word;
 
@@ -393,9 +410,7 @@ module mce_price_tree (
     write_count = a_count;
     write_leaf = a_leaf;
     write_next = a_next;
-    write_prev = a_prev;
     write_next_valid = a_next_valid;
-    write_prev_valid = a_prev_valid;
     case (state)
       S_INSERT_LEAF: begin
         for (int i = 0; i < 4; i++) begin
@@ -412,9 +427,7 @@ module mce_price_tree (
         write_count = read_count + 3'd1;
         write_leaf = 1'b0;
         write_next = 8'd0;
-        write_prev = 8'd0;
         write_next_valid = 1'b0;
-        write_prev_valid = 1'b0;
       end
       S_SPLIT_LEFT: begin
         write_count = 3'd3;
@@ -427,8 +440,6 @@ module mce_price_tree (
         write_key[1] = a_key[4];
         write_ptr[1] = a_ptr[4];
         write_count = 3'd2;
-        write_prev = a_index;
-        write_prev_valid = a_leaf;
       end
       S_INSERT_ROOT: begin
         write_key[0] = a_key[0];
@@ -438,9 +449,7 @@ module mce_price_tree (
         write_count = 3'd2;
         write_leaf = 1'b0;
         write_next = 8'd0;
-        write_prev = 8'd0;
         write_next_valid = 1'b0;
-        write_prev_valid = 1'b0;
       end
       S_INSERT_EMPTY: begin
         write_key[0] = walk_key;
@@ -448,9 +457,7 @@ module mce_price_tree (
         write_count = 3'd1;
         write_leaf = 1'b1;
         write_next = 8'd0;
-        write_prev = 8'd0;
         write_next_valid = 1'b0;
-        write_prev_valid = 1'b0;
       end
       S_WRITE_B: begin
         for (int i = 0; i < 4; i++) begin
@@ -459,9 +466,7 @@ module mce_price_tree (
         end
         write_count = b_count;
         write_next = b_next;
-        write_prev = b_prev;
         write_next_valid = b_next_valid;
-        write_prev_valid = b_prev_valid;
       end
       S_WRITE_P: begin
         for (int i = 0; i < 4; i++) begin
@@ -471,15 +476,13 @@ module mce_price_tree (
         write_count = p_count;
         write_leaf = 1'b0;
         write_next = 8'd0;
-        write_prev = 8'd0;
         write_next_valid = 1'b0;
-        write_prev_valid = 1'b0;
       end
       default: begin
       end
     endcase
     node_keys_word = {40'd0, write_leaf, write_count, write_key[3], write_key[2], write_key[1], write_key[0]};
-    node_links_word = {14'd0, write_prev_valid, write_next_valid, write_prev, write_next, write_ptr[3], write_ptr[2], write_ptr[1], write_ptr[0]};
+    node_links_word = {15'd0, write_next_valid, 8'd0, write_next, write_ptr[3], write_ptr[2], write_ptr[1], write_ptr[0]};
   end
 
   // free node word
@@ -564,11 +567,6 @@ module mce_price_tree (
 
   assign fix_now = a_leaf && (fix_count != 2'd0);
 
-  // a leaf merge rewrites the previous-leaf link of the leaf after the pair
-  logic merge_link;
-
-  assign merge_link = a_leaf && !borrow && (sibling_left ? a_next_valid : b_next_valid);
-
   // sibling of a leaf, from the parent kept during the walk
   logic [7:0] held_sibling;
 
@@ -599,6 +597,8 @@ module mce_price_tree (
             OP_FIND: begin
               keys_ce = root_valid;
               links_ce = root_valid;
+              if (root_step)
+                node_addr = root_copy_child;
             end
             OP_INSERT: begin
               keys_ce = root_valid;
@@ -607,6 +607,8 @@ module mce_price_tree (
                 node_addr = node_head;
               else if (reuse_path)
                 node_addr = path_node[depth];
+              else if (root_step)
+                node_addr = root_copy_child;
               levels_ce = level_from_list;
               levels_addr = level_head;
             end
@@ -645,17 +647,14 @@ module mce_price_tree (
         levels_wdata = {10'd0, new_node, record[45:0]};
       end
 
-      // level record and leaf written side by side, or for a split the link word of the next leaf read
+      // level record and leaf written side by side, or for a split the node allocated
       S_INSERT_LEAF: begin
         levels_ce = 1'b1;
         levels_we = 1'b1;
         levels_addr = alloc_level;
-        if (a_count[2] && node_mark[8]) begin
-          links_ce = 1'b1;
+        if (a_count[2]) begin
+          links_ce = node_mark[8];
           node_addr = node_head;
-        end else if (a_count[2]) begin
-          links_ce = a_next_valid;
-          node_addr = a_next;
         end else begin
           keys_ce = 1'b1;
           keys_we = 1'b1;
@@ -663,10 +662,6 @@ module mce_price_tree (
           links_we = 1'b1;
           node_addr = a_index;
         end
-      end
-      S_ALLOC_POP: begin
-        links_ce = (alloc_return == S_SPLIT_LEFT) && a_leaf && a_next_valid;
-        node_addr = a_next;
       end
       S_INSERT_PARENT: begin
         if (read_count[2]) begin
@@ -717,12 +712,6 @@ module mce_price_tree (
         node_addr = new_node;
         links_ce = 1'b1;
         links_we = 1'b1;
-      end
-      S_LINK_WRITE: begin
-        links_ce = 1'b1;
-        links_we = 1'b1;
-        node_addr = link_address;
-        links_wdata = {14'd0, 1'b1, link_keep[40], link_prev, link_keep[39:0]};
       end
       S_DELETE_RECORD: begin
         keys_ce = 1'b1;
@@ -799,11 +788,6 @@ module mce_price_tree (
         node_addr = a_next;
       end
 
-      // the link word of the leaf after a merged pair is read here and kept, because the node writes that follow replace the read data
-      S_DELETE_FIX: begin
-        links_ce = merge_link;
-        node_addr = sibling_left ? a_next : b_next;
-      end
       // the leaf field of the first moved level is rewritten during the node writes
       S_WRITE_A: begin
         keys_ce = 1'b1;
@@ -843,10 +827,6 @@ module mce_price_tree (
         levels_wdata = {levels_rdata[63:54], fix_leaf, levels_rdata[45:0]};
       end
       S_DELETE_UP: begin
-        links_ce = link_pending;
-        links_we = link_pending;
-        node_addr = link_address;
-        links_wdata = {14'd0, 1'b1, link_keep[40], link_prev, link_keep[39:0]};
         levels_ce = fix_count != 2'd0;
         levels_addr = fix_level[0];
       end
@@ -894,7 +874,6 @@ module mce_price_tree (
       level_mark <= 9'd0;
       level_head <= 8'd0;
       level_count <= 9'd0;
-      link_pending <= 1'b0;
       fix_count <= 2'd0;
       successor_next <= 1'b0;
       moved_step <= 2'd0;
@@ -915,6 +894,11 @@ module mce_price_tree (
             if (!(req_op == OP_INSERT && reuse_path)) begin
               depth <= 3'd0;
               path_node[0] <= root;
+            end
+            if (root_step) begin
+              depth <= 3'd1;
+              path_pos[0] <= root_copy_pos;
+              path_node[1] <= root_copy_child;
             end
             rsp_ok <= 1'b0;
             rsp_key <= req_key;
@@ -983,9 +967,7 @@ module mce_price_tree (
             a_count <= read_count;
             a_leaf <= 1'b1;
             a_next <= read_next;
-            a_prev <= read_prev;
             a_next_valid <= read_next_valid;
-            a_prev_valid <= read_prev_valid;
             state <= S_INSERT_LEAF;
           end
         end
@@ -1056,18 +1038,15 @@ module mce_price_tree (
         end
 
         S_SPLIT_LEFT: begin
-          link_keep <= {links_rdata[48], links_rdata[39:0]};
           right_index <= new_node;
           state <= S_SPLIT_RIGHT;
         end
 
         S_SPLIT_RIGHT: begin
-          link_address <= a_next;
-          link_prev <= right_index;
           fix_level[0] <= a_ptr[4];
           fix_leaf <= right_index;
           moved_step <= {1'b0, a_leaf};
-          state <= (a_leaf && a_next_valid) ? S_LINK_WRITE : S_INSERT_UP;
+          state <= S_INSERT_UP;
         end
 
         S_INSERT_UP: begin
@@ -1090,9 +1069,7 @@ module mce_price_tree (
             a_count <= 3'd5;
             a_leaf <= 1'b0;
             a_next <= 8'd0;
-            a_prev <= 8'd0;
             a_next_valid <= 1'b0;
-            a_prev_valid <= 1'b0;
           end else begin
             level_count <= level_count + 9'd1;
             rsp_ok <= 1'b1;
@@ -1110,10 +1087,6 @@ module mce_price_tree (
           rsp_level <= new_level;
           rsp_valid <= 1'b1;
           state <= S_IDLE;
-        end
-
-        S_LINK_WRITE: begin
-          state <= S_INSERT_UP;
         end
 
         S_DELETE_RECORD: begin
@@ -1135,9 +1108,7 @@ module mce_price_tree (
             a_count <= read_count - 3'd1;
             a_leaf <= 1'b1;
             a_next <= read_next;
-            a_prev <= read_prev;
             a_next_valid <= read_next_valid;
-            a_prev_valid <= read_prev_valid;
             successor_ok <= !read_match_last || read_next_valid;
             successor_next <= read_match_last && read_next_valid;
             successor_key <= read_after_key;
@@ -1196,9 +1167,7 @@ module mce_price_tree (
           end
           b_count <= read_count;
           b_next <= read_next;
-          b_prev <= read_prev;
           b_next_valid <= read_next_valid;
-          b_prev_valid <= read_prev_valid;
           state <= S_DELETE_FIX;
         end
 
@@ -1212,7 +1181,6 @@ module mce_price_tree (
           fix_leaf <= a_index;
           fix_level[0] <= moved_ptr;
           fix_level[1] <= b_ptr[1];
-          link_pending <= 1'b0;
           borrowing <= borrow;
           if (borrow) begin
             fix_count <= {1'b0, a_leaf};
@@ -1239,9 +1207,6 @@ module mce_price_tree (
               fix_count <= {1'b0, a_leaf};
               fix_level[0] <= a_ptr[0];
               fix_leaf <= b_index;
-              link_pending <= a_leaf && a_next_valid;
-              link_address <= a_next;
-              link_prev <= b_index;
               a_index <= b_index;
               free_index <= a_index;
               a_key[0] <= b_key[0];
@@ -1250,8 +1215,6 @@ module mce_price_tree (
               a_ptr[1] <= b_ptr[1];
               a_key[2] <= a_leaf ? a_key[0] : left_separator;
               a_ptr[2] <= a_ptr[0];
-              a_prev <= b_prev;
-              a_prev_valid <= b_prev_valid;
               for (int i = 0; i < 4; i++) begin
                 if (i >= parent_pos) begin
                   p_key[i] <= (i < 3) ? p_key[(i + 1) % 4] : p_key[3];
@@ -1261,9 +1224,6 @@ module mce_price_tree (
             end else begin
               fix_count <= {a_leaf, 1'b0};
               fix_level[0] <= b_ptr[0];
-              link_pending <= a_leaf && b_next_valid;
-              link_address <= b_next;
-              link_prev <= a_index;
               free_index <= b_index;
               a_key[1] <= a_leaf ? b_key[0] : right_separator;
               a_ptr[1] <= b_ptr[0];
@@ -1284,7 +1244,6 @@ module mce_price_tree (
         end
 
         S_WRITE_A: begin
-          link_keep <= {links_rdata[48], links_rdata[39:0]};
           state <= borrowing ? S_WRITE_B : S_FREE_NODE;
         end
 
@@ -1320,7 +1279,6 @@ module mce_price_tree (
         end
 
         S_DELETE_UP: begin
-          link_pending <= 1'b0;
           a_index <= p_index;
           for (int i = 0; i < 4; i++) begin
             a_key[i] <= p_key[i];
@@ -1329,9 +1287,7 @@ module mce_price_tree (
           a_count <= p_count;
           a_leaf <= 1'b0;
           a_next <= 8'd0;
-          a_prev <= 8'd0;
           a_next_valid <= 1'b0;
-          a_prev_valid <= 1'b0;
           depth <= depth - 3'd1;
           state <= S_DELETE_NODE;
         end
@@ -1365,6 +1321,38 @@ module mce_price_tree (
         end else begin
           state <= S_DELETE_SUCC;
         end
+      end
+    end
+  end
+
+  // root copy, from every write of the root and from a walk that reads it
+  logic root_write;
+  logic root_read;
+  logic root_lost;
+
+  assign root_write = keys_we && (node_addr == ((state == S_INSERT_ROOT) ? new_node : root));
+  assign root_read = (state == S_WALK) && (depth == 3'd0);
+  assign root_lost = (state == S_INSERT_EMPTY) || ((state == S_DELETE_LEAF) && (a_count == 3'd0))
+                   || ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || root_lost) begin
+      root_copy_valid <= 1'b0;
+    end else if (root_write) begin
+      root_copy_valid <= !write_leaf;
+      root_copy_count <= write_count;
+      for (int i = 0; i < 4; i++) begin
+        root_copy_ptr[i] <= write_ptr[i];
+        if (i > 0)
+          root_copy_key[i] <= write_key[i];
+      end
+    end else if (root_read) begin
+      root_copy_valid <= !read_leaf;
+      root_copy_count <= read_count;
+      for (int i = 0; i < 4; i++) begin
+        root_copy_ptr[i] <= read_ptr[i];
+        if (i > 0)
+          root_copy_key[i] <= read_key[i];
       end
     end
   end

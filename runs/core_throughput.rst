@@ -1,0 +1,228 @@
+Core throughput
+===============
+
+Each step below was measured with the core testbench (``signoff run
+signoff/mce_core.toml --only bench`` and ``make same-side``), synthesized and
+placed at the slow corner with ``make place THREADS=4``. The cells are those
+of synthesis, and the WNS is the placement report's figure after timing
+repair. The starting RTL is the branch head before these steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - same_fill
+     - same_rest
+     - same_better
+     - workload
+     - modify, mixed and one book
+     - cells
+     - flops
+     - WNS (ps)
+     - mutants, all and control (%)
+   * - starting RTL
+     - 8.57
+     - 8.01
+     - 10.67
+     - 6.58
+     - 29.2, 32.8
+     - 54,084
+     - 11,674
+     - -19.0
+     - 93.3, 70.0
+   * - previous-leaf links removed
+     - 8.57
+     - 8.01
+     - 10.39
+     - 6.58
+     - 29.2, 32.8
+     - 52,702
+     - 11,522
+     - -43.2
+     - not run
+   * - root copy in flops
+     - 8.57
+     - 7.01
+     - 9.41
+     - 6.25
+     - 27.6, 30.8
+     - not built
+     -
+     -
+     - not run
+   * - second posted request per side
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 27.6, 30.8
+     - 58,167
+     - 12,508
+     - -29.6
+     - stopped before the end
+   * - modify: old level's delete posted, new level queued behind it
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 20.9, 24.3
+     - 57,691
+     - 12,508
+     - -72.5
+     - not run
+   * - the same, trade arithmetic beside the compare
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 20.9, 24.3
+     - 57,828
+     - 12,509
+     - -15.5
+     - 90.0, 65.0
+   * - modify decided from the search answer as it arrives
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 19.2, 23.0
+     - 57,769
+     - 12,509
+     - -35.4
+     - not run
+   * - the step before without that decision
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 20.2, 24.0
+     - 57,393
+     - 12,509
+     - -36.5
+     - 90.0, 65.0
+   * - posted entries used in turn
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 20.2, 24.0
+     - 57,993
+     - 12,511
+     - -58.3
+     - 96.7, 75.0
+   * - head order compares registered, own-side selects off ``cmd_side``
+     - 6.59
+     - 7.01
+     - 7.41
+     - 6.12
+     - 20.2, 24.0
+     - 58,931
+     - 12,538
+     - -18.4
+     - 93.3, 75.0
+
+The starting RTL's mutant figures are those of the project's last run. A
+mutant run takes about eleven minutes, so it was made only for the steps
+that were candidates to keep.
+
+Previous-leaf links
+-------------------
+
+The tree wrote a previous-leaf link into every leaf and never read it. The
+links are no longer written. A leaf split no longer reads the link word of
+the following leaf and no longer writes it back, which saves a cycle on
+every split that has a leaf after it, and a merge no longer reads and
+rewrites the leaf after the merged pair. The improving buys went from 10.67
+to 10.39 cycles an order. The placed WNS of -43.2 ps, against -19.0 ps for
+the starting RTL, is on a path of the match unit (``found_near`` to
+``near_quantity``) that this step does not touch, and shows how much two
+placements of nearly the same netlist differ.
+
+Root copy
+---------
+
+An internal root is held in flops, and a FIND or an INSERT compares its key
+with it in the cycle the request is taken, so its walk reads one node fewer
+from the SRAM. Every write of the root node loads the copy, and a root
+collapse clears it until a walk reads the new root. The rests at the
+second-best bid, bound by a FIND and a level write back to back on one tree,
+went from 8.01 to 7.01 cycles an order. The tree's unit testbench checks
+the previous-leaf links and three of the old counts exactly (an INSERT
+without a split in *h* + 2 cycles, an INSERT after a FIND of another key in
+*h* + 2 or at least *h* + 6, and a reset 6 cycles into an INSERT that must
+find it still running). With those four checks changed to the new design it
+passes seeds 1 to 12.
+
+Second posted request
+---------------------
+
+Each side holds a second posted INSERT or DELETE, which enters the tree in
+the cycle the first one answers and, in this step, moves up into the first
+entry when that completes. A rest at a new level that finds both entries
+taken waits in its rest step and posts as soon as one frees. The fills that empty the
+best bid went from 8.57 to 6.59 cycles an order and the improving buys from
+9.41 to 7.41, both now bound by the tree. The root copies and the second
+entries add 986 flops to the 11,522 of the first step.
+
+Modify stream
+-------------
+
+A modify that moves its order out of a level behind the best, where it was
+alone, posts a plain DELETE of the old level and queues the INSERT of its new
+level behind it. The READ_LEVEL of an unlink is sent in the decision cycle
+and may queue behind posted requests of other books, its answer is taken in
+the cycle it arrives, and an order at the best level takes its level record
+from the best entry without a read. A moved modify that crosses nothing goes
+from the unlink straight to its rest. The mixed modify stream went from 27.6
+to 20.2 cycles a command and the one-book stream from 30.8 to 24.0.
+
+The first placement of this step missed by 72.5 ps, on the trade of a fill:
+the compare of the head order's quantity chose the operand of the 16-bit
+subtract into ``remaining`` and ``filled``. The subtract and the add now run
+on both operands beside the compare, and the test for a fill that exactly
+empties the head order is registered when the head order is read. The
+placement then gave -15.5 ps.
+
+Deciding a modify from the search answer in the cycle it arrives gained one
+more cycle (19.2 and 23.0), but put the tree's response flop in front of the
+match unit's state and request registers, at -35.4 ps. It was left out to
+keep the margin.
+
+Posted entries used in turn
+---------------------------
+
+The mutant run of the step with a second entry that moves up into the first
+failed both bars (90.0% against 93.3% and 65.0% against 70.0%). Seven of the
+nine survivors sat in the second entry's registers, which the bench runs
+reach only when two requests of a side are posted back to back. The two
+entries are now used in turn, with a head bit per side that marks the older
+one, so every posted request exercises the same registers and the move-up
+copy is gone. The mutant run then gave 96.7% and 75.0%, but the placement
+fell to -58.3 ps, spread over four groups of match-unit paths: the own-side
+record select into a level write record, the unlinked order's best quantity
+into the best write, the head order compare into the trade, and the queue
+head into the request register.
+
+Three of them were cut without changing a cycle. Both compares of the head
+order's quantity are registered as the order is read, the own side's tree
+response is selected by the second side flop (``own_bid``) instead of
+``cmd_side``, and the best quantity less the unlinked order is registered
+every cycle, because the order word and its best entry do not change between
+the ID compare and the unlink. The placement gave -18.4 ps, with 58,931
+cells after synthesis, and the mutant run 93.3% and 75.0%. This is the
+design as it stands. All 15 bench items, the three same-side streams, the
+core smoke bench (mixed seeds 1 to 8, new orders seeds 11, 21 and 22 with
+and without slow credits, the level and store limits), the unit testbench
+of the tree with the four checks changed (see Root copy), the X checks, the
+latency check and the cluster bench pass on it.
+
+Still open
+----------
+
+A price modify needs about 16 cycles of its side's tree (FIND, READ_LEVEL,
+DELETE and INSERT), and a command of the same book waits for the posted
+DELETE and INSERT of the one before. The modify streams stay far above 8
+cycles a command. The placed WNS moved between -15.5 and -72.5 ps over
+netlists that differ in a few gates, so the match unit keeps several path
+groups within about 60 ps of the period. The 12,538 flops make the flow's 12
+scan chains 1,043 to 1,045 flops long, above the plan's 1,000 a chain.
