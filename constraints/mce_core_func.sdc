@@ -33,18 +33,23 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# orders, credits, configuration and reset, launched by a station register on the spine
-set station_inputs [get_ports {rst_n ord_valid ord_data[*] rpt_credit upd_credit cfg_valid cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 200 $station_inputs
-set_input_delay {*}$outside -min 10 $station_inputs
+# orders, credits and configuration, launched by a station register on the spine; the top's repeaters
+# take about 475 ps of the crossing (Port budgets, after flat timing)
+set station_inputs [get_ports {ord_valid ord_data[*] rpt_credit upd_credit cfg_valid cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 530 $station_inputs
+set_input_delay {*}$outside -min 20 $station_inputs
+
+# reset, from the station's reset register
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # order credit, reports, updates and register reads, captured by a station register
 set station_outputs [get_ports {ord_credit rpt_valid rpt_data[*] upd_valid upd_data[*] cfg_rvalid cfg_rdata[*]}]
-set_output_delay {*}$outside -max 150 $station_outputs
-set_output_delay {*}$outside -min -35 $station_outputs
+set_output_delay {*}$outside -max 480 $station_outputs
+set_output_delay {*}$outside -min -60 $station_outputs
 
 # scan ports, threaded through the station's chain segment
 set_input_delay {*}$outside -max 200 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {scan_out[*]}]

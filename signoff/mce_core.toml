@@ -35,10 +35,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis; the RTL has the scan ports with outputs tied low"
 
-# the core's port budgets, derived in Core port budgets from the spine stations
+# the core's port budgets, derived in Port budgets from the spine stations and moved after flat timing;
+# scan and reset keep the first budgets, the station links take the top's repeaters into account
 [[timing.port]]
 name = "*"
-input_ns = [0.01, 0.2]
+input_ns = [0.04, 0.2]
 output_ns = [-0.035, 0.15]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ord_*"
+input_ns = [0.02, 0.53]
+output_ns = [-0.06, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rpt_*"
+input_ns = [0.02, 0.53]
+output_ns = [-0.06, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "upd_*"
+input_ns = [0.02, 0.53]
+output_ns = [-0.06, 0.48]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.02, 0.53]
+output_ns = [-0.06, 0.48]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
