@@ -493,7 +493,7 @@ ports.
      - contents
    * - core
      - 12 (``scan_in[11:0]``, ``scan_out[11:0]``)
-     - at most 1,000 flops each
+     - at most 1,100 flops each
    * - top, chains 0 to 15
      - 16
      - top ``clk`` flops and six whole chains of one core each
@@ -501,8 +501,11 @@ ports.
      - 1
      - the ``mgmt_clk`` flops
 
-The core's flops (section "Sizes and margins") need 12 chains to stay within
-1,000 flops each. The plan's 8 chains assumed fewer flops. Top chains 2\ *c*
+The core's flops (section "Sizes and margins") need 12 chains of at most
+1,100 flops each. The plan's 8 chains assumed fewer flops. The limit per core
+chain was 1,000 until the second posted tree request per side added 864 flops;
+it sets no test time, since a top chain threads six core chains and its own
+flops, and shift time follows the longest top chain. Top chains 2\ *c*
 and 2\ *c* + 1 thread chains 0 to 5 and 6 to 11 of core *c*, so the 96 core
 chains of the cluster are spread six to each of chains 0 to 15. A lockup latch
 is placed wherever a chain passes between the tree of the top and the tree of
