@@ -10,9 +10,9 @@ a failing case were kept. Findings R1 to R12 come from that check and were
 fixed in the plan. Findings R13 to R18 were found afterwards by working cases
 through the fixed plan. Four of them are settled in Interface, R13 is handled
 by the core's pipeline rules, and R14 stays open. Findings R19 to R27 come
-from the same check of the changed architecture. R23 and R27 were closed at
-the hand-off, and the figures that close them are written from the builds
-(``make doc-tables``).
+from the same check of the changed architecture, and R28 onwards from the
+closure runs. R23 and R27 were closed at the hand-off, and the figures that
+close them are written from the builds (``make doc-tables``).
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -190,9 +190,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        workload offers only new orders over 32 books and passes.
      - serious
      - The stream is budgeted cycle by cycle (Matching core, "Modify
-       stream"): 29.2 cycles a modify over alternating books and 32.8 in one
-       book, most of it in the tree. Keeping the upper tree levels in flops
-       and forwarding between commands of one book are not built.
+       stream"). Three attempts took it from 29.2 to 20.2 cycles a modify
+       over alternating books and from 32.8 to 24.0 in one book: the root
+       node in flops, the old level's delete posted with the new insert
+       queued behind it, and a decision taken from the search answer, which
+       was dropped for timing. A modify still takes about 16 cycles of its
+       side's tree in four passes, so below 8 needs the delete and the insert
+       in one pass and forwarding between commands of one book.
      - open, listed in signoff/pending
      - core ``test=modify`` (price modifies, one book and spread) and
        ``test=workload``
@@ -258,8 +262,9 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - The first synthesis of the core holds 11,516 flops. Eight chains of
        at most 1,000 flops hold 8,000, so each chain would carry 1,440.
      - minor
-     - The core has 12 chains (``scan_in[11:0]``), at most 1,000 flops each.
-       Top chains 0 to 15 each thread six whole core chains.
+     - The core has 12 chains (``scan_in[11:0]``), at most 1,100 flops each
+       since the second posted tree request per side. Top chains 0 to 15 each
+       thread six whole core chains.
      - fixed in the plan
      - scan shift simulation through every chain (chain lengths checked)
    * - R20
@@ -274,12 +279,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        8.57 (fills emptying the best bid), 8.01 (rests at the second-best bid)
        and 10.67 (rests improving the best bid): a delete that returns the
        next record, requests finished in the tree's answer cycle, and searches
-       that overlap level writes (Matching core). Below 8 needs a second
-       posted request per side, which does not fit the 12,000-flop scan
-       budget without other savings.
-     - open, listed in signoff/pending
-     - ``make same-side``: the three streams on the core bench, each judged
-       against 8 cycles an order (``tests/throughput/``)
+       that overlap level writes (Matching core). A second posted request
+       per side and the root node in flops then gave 6.59, 7.01 and 7.41
+       cycles, for 864 more flops (12 chains of up to 1,100 flops).
+     - fixed
+     - core ``test=same_side``, judged by the goal
+       ``bench_core_cycles_per_order_same_side`` of the core's sign-off
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,
@@ -363,6 +368,26 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - fixed
      - ``make doc-tables`` after the final runs, and a reading of the
        documents before release
+   * - R28
+     - the router's M1 breaks a via rule in the top's cells
+     - In run T6 the router hopped between M2 tracks on short M1 wires over
+       the pin stubs of three spine cells. The M1 around each stub's V0 then
+       had no side flush with it, and sign-off's deck marked V0.M1.AUX.3.
+       527 stubs had lost one pair of flush sides.
+     - serious
+     - The top routes signals from M2 up, as the core does (Cluster routing).
+     - fixed
+     - sign-off drc of the cluster (run T8 on clips of every former place)
+   * - R29
+     - core port budgets split the crossings the wrong way
+     - Flat timing of runs C6 and T6 showed the top's repeaters using 250 to
+       350 ps more than the 200 ps input and 150 ps output budgets, while
+       the core kept 350 to 430 ps on the same crossings.
+     - minor
+     - The station inputs get 530 ps and the station outputs 480 ps (Port
+       budgets). Reset and scan keep their first budgets.
+     - fixed
+     - sign-off sdc and slack of the core; ``make flat-groups``
 
 .. generated block figures
 
