@@ -92,6 +92,9 @@ module mce_price_tree_tb;
   int read_wait = 0;
   int read_kinds [5] = '{default: 0};
 
+  // root copy of the unit as the requests leave it, valid only over an internal root
+  bit copy_valid = 1'b0;
+
   logic [63:0] rng_state;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -289,8 +292,8 @@ module mce_price_tree_tb;
       lw = links_word(leaf_order[n]);
       if (lw[48] != (n < leaf_order.size() - 1) || (lw[48] && int'(lw[39:32]) != leaf_order[n+1]))
         fail($sformatf("leaf %0d next link wrong", leaf_order[n]));
-      if (lw[49] != (n > 0) || (lw[49] && int'(lw[47:40]) != leaf_order[n-1]))
-        fail($sformatf("leaf %0d previous link wrong", leaf_order[n]));
+      if ({lw[63:49], lw[47:40]} != 23'd0)
+        fail($sformatf("leaf %0d link word %h has bits set above the next-leaf field", leaf_order[n], lw));
       for (int i = 0; i < int'(kw[86:84]); i++) begin
         int key;
         int level;
@@ -385,10 +388,16 @@ module mce_price_tree_tb;
     info_root = dut.root_valid && int'(dut.root) == leaf;
   endfunction
 
+  // nodes a FIND or an INSERT reads on its walk
+  function automatic int walk_nodes();
+    return (copy_valid && tree_height >= 2) ? tree_height - 1 : tree_height;
+  endfunction
+
   task automatic tree_find(int key);
     int height;
     height = tree_height;
     request(OP_FIND, 21'(key), 8'd0, 64'd0);
+    copy_valid = tree_height >= 2;
     if (model_level.exists(key)) begin
       if (!got_ok)
         fail($sformatf("find %h missed", key));
@@ -406,15 +415,23 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // expected count of the last INSERT, and its walk
+  int insert_walk;
+  int insert_expect;
+
   task automatic tree_insert(int key);
     int height;
     int nodes;
+    int mark;
+    int splits;
     bit after_find;
     bit full;
     logic [63:0] record;
     after_find = (last_op == OP_FIND) && (int'(last_key) == key);
     height = tree_height;
     nodes = tree_nodes;
+    mark = int'(dut.node_mark);
+    insert_walk = after_find ? 1 : walk_nodes();
     record = next_random();
     full = model_level.size() == 256;
     request(OP_INSERT, 21'(key), 8'd0, record);
@@ -432,8 +449,14 @@ module mce_price_tree_tb;
       model_record[int'(got_level)] = record[45:0];
     end
     maybe_check();
-    if (!full && height != 0 && tree_nodes == nodes && got_cycles != (after_find ? 3 : height + 2))
-      fail($sformatf("insert %h without a split took %0d cycles at height %0d", key, got_cycles, height));
+    if (!full)
+      copy_valid = tree_height >= 2;
+
+    // a node taken from the free list adds a cycle, and a root split adds two nodes for one split
+    splits = tree_nodes - nodes - int'(tree_height > height);
+    insert_expect = insert_walk + 2 + 4 * splits + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    if (!full && height != 0 && tree_nodes == nodes && got_cycles != insert_expect)
+      fail($sformatf("insert %h without a split took %0d cycles at height %0d, not %0d", key, got_cycles, height, insert_expect));
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
   endtask
 
@@ -602,6 +625,10 @@ module mce_price_tree_tb;
     model_key.delete(level);
     model_record.delete(level);
     maybe_check();
+    if (dc_collapse || tree_height < 2)
+      copy_valid = 1'b0;
+    else if (!fast)
+      copy_valid = 1'b1;
     if (nodes - tree_nodes != dc_freed)
       fail($sformatf("delete %h (kind %0d) freed %0d nodes, not %0d", key, dc_kind, nodes - tree_nodes, dc_freed));
     if (read && dc_succ)
@@ -727,6 +754,7 @@ module mce_price_tree_tb;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
+    copy_valid = 1'b0;
     model_level.delete();
     model_key.delete();
     model_record.delete();
@@ -1050,6 +1078,7 @@ module mce_price_tree_tb;
   int before_ops;
   int before_height;
   int ops_before;
+  int reset_wait;
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1096,8 +1125,8 @@ module mce_price_tree_tb;
     tree_find(make_key(5, 1002));
     before_height = tree_height;
     tree_insert(make_key(5, 1003));
-    if (got_cycles != before_height + 2 && got_cycles < before_height + 6)
-      fail($sformatf("insert after another find took %0d cycles", got_cycles));
+    if (insert_walk != before_height - 1 || got_cycles != insert_expect)
+      fail($sformatf("insert after another find took %0d cycles at height %0d, not %0d", got_cycles, before_height, insert_expect));
     tree_find(make_key(5, 1004));
     tree_read(model_level[make_key(5, 1001)]);
     tree_insert(make_key(5, 1004));
@@ -1168,6 +1197,7 @@ module mce_price_tree_tb;
     // reset during an insert, with a request in the first cycle after it
     repeat (20)
       tree_delete(live_level(pick(model_level.size())));
+    reset_wait = walk_nodes();
     @(negedge clk);
     req_valid = 1'b1;
     req_op = OP_INSERT;
@@ -1178,12 +1208,14 @@ module mce_price_tree_tb;
     @(negedge clk);
     req_valid = 1'b0;
     ops_before = responses;
-    repeat (6) @(negedge clk);
+    repeat (reset_wait - 1) @(negedge clk);
     if (responses != ops_before)
-      fail("insert answered before the reset, pick a later reset cycle");
+      fail($sformatf("insert with a walk of %0d nodes answered before the reset", reset_wait));
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
+    copy_valid = 1'b0;
+    $display("reset: during an insert with a walk of %0d nodes, sampled %0d cycles after the request was taken", reset_wait, reset_wait + 1);
     accepted--;
     model_level.delete();
     model_key.delete();
