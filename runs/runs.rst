@@ -140,3 +140,24 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Sign-off runs
+   * - C7
+     - core, as C6, chains stitched again after the tree, hold margin 1 ps
+     - routed, views
+     - +15.3
+     - 0
+     - +20.1 SS, +6.2 FF
+     - 3 edges at global route
+     - 0
+     - 23,810
+     - Scan order after the clock tree
+   * - T9
+     - cluster, as T6, on the C7 views, chains stitched again in the tree's
+       order, hold margin 3 ps
+     - routed, no GDS or views
+     - +5.9
+     - 0
+     - +19.3 SS, +3.3 FF
+     - 3 edges at global route
+     - 0
+     -
+     - Scan order after the clock tree

@@ -408,6 +408,13 @@ for {set round 0} {$round < 3} {incr round} {
     break
   }
 }
+
+# chains again on the built tree, in its order
+source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/../scan_order.tcl
+estimate_parasitics -placement
+restitch_scan_chains $out/reports/3_cts_scan.txt
+check_scan_chains $out/reports/3_cts_chains.txt
 detailed_placement
 
 # timing with the tree: the SDC again, so the port budgets count from the mean arrival
@@ -415,8 +422,9 @@ set ::clock_tree_built 1
 read_cluster_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

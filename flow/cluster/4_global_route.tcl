@@ -14,7 +14,7 @@ global_route -congestion_report_file $out/reports/4_global_route_congestion.rpt 
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 # the hold buffers take room from setup paths; sizing wins part of it back without undoing them
 repair_timing -setup -sequence "sizeup,swap"
 global_route -start_incremental
@@ -36,3 +36,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/repo
 report_failing_paths -format tsv -file $out/reports/4_global_route_failing.tsv
 source [file dirname [info script]]/bus_report.tcl
 bus_report $out/reports/4_global_route_buses.txt
+source [file dirname [info script]]/../hold_buffers.tcl
+hold_buffer_report $out/reports/4_global_route_hold_buffers.txt

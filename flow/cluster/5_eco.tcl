@@ -31,11 +31,12 @@ proc extract_routed {name} {
   }
 }
 
-# endpoints under the margin on port paths, and under zero anywhere
+# endpoints under the margin on port paths, and under the flow's hold margin anywhere, since the
+# extracted wires read up to 0.5 ps less than the estimate on the new buffers
 proc hold_endpoints {} {
-  global port_margin
+  global port_margin hold_margin
   set pins {}
-  foreach {from margin} [list [all_inputs] $port_margin {} 0.0] {
+  foreach {from margin} [list [all_inputs] $port_margin {} $hold_margin] {
     set from_option [expr {[llength $from] ? [list -from $from] : {}}]
     foreach path [find_timing_paths {*}$from_option -path_delay min -slack_max $margin \
                     -group_path_count 2000 -endpoint_path_count 1] {
@@ -123,6 +124,15 @@ if {[llength $new_insts]} {
   }
   global_route -end_incremental -congestion_report_file $out/reports/5_eco_congestion.rpt
   detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $out/reports/5_eco_drc.rpt -verbose 1
+
+  # the first route after the extraction can end with spacing markers on M1; a second one clears them
+  set file [open $out/reports/5_eco_drc.rpt]
+  set markers [regexp -all {violation type} [read $file]]
+  close $file
+  if {$markers} {
+    puts "ECO route: $markers markers, routed once more"
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $out/reports/5_eco_drc.rpt -verbose 1
+  }
 } else {
   global_route -end_incremental
 }

@@ -64,3 +64,12 @@ port_window $report
 close $report
 source [file dirname [info script]]/bus_report.tcl
 bus_report $out/reports/6_final_buses.txt
+source [file dirname [info script]]/../hold_buffers.tcl
+hold_buffer_report $out/reports/6_final_hold_buffers.txt
+
+# power in operation, with scan_en held low: at its default activity the flops would take their
+# scan inputs half of the time
+set_power_activity -input_ports [get_ports scan_en] -activity 0 -duty 0
+foreach corner $corners {
+  report_power {*}[corner_option $corner] > $out/reports/6_final_power_$corner.rpt
+}

@@ -16,7 +16,7 @@ CLUSTER_CORE_LIB_FAST ?= $(firstword $(wildcard $(CLUSTER_ABSTRACT)/mce_core_FF.
 CLUSTER_PLACE_DENSITY ?= 0.6
 CLUSTER_PLACE_EFFORT ?= high
 
-CLUSTER_COMMON := $(CLUSTER_FLOW)/common.tcl $(CLUSTER_FLOW)/scan.tcl tools/tools.mk
+CLUSTER_COMMON := $(CLUSTER_FLOW)/common.tcl $(CLUSTER_FLOW)/scan.tcl flow/scan_order.tcl flow/hold_buffers.tcl tools/tools.mk
 CLUSTER_REPORTS := $(CLUSTER_FLOW)/clock_report.tcl $(CLUSTER_FLOW)/bus_report.tcl
 
 CLUSTER_ENV = PLATFORM_DIR=$(PLATFORM_DIR) CLUSTER_ABSTRACT=$(CLUSTER_ABSTRACT) CLUSTER_CORE_LIB=$(CLUSTER_CORE_LIB) \

@@ -57,6 +57,14 @@ proc read_cluster_sdc {} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.4e-01
 }
 
+# hold repair margin over the SDC's 8 ps of uncertainty: with 10 ps the flat timing of the routed
+# cluster kept 7.5 ps at its worst top path, so 2.5 ps were used between this flow and it
+set hold_margin 3
+
+# a shift hop longer than this (um) gets a buffer beside its launch flop
+set scan_hop_limit 10.0
+set scan_hop_buffer BUFx2_ASAP7_75t_R
+
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*}
 
 # the core's own insertion delay, from the max_clock_tree_path arc of its clock pin in the slow view

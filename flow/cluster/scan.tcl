@@ -33,10 +33,10 @@ proc net_driver {net} {
   return {}
 }
 
-# the clock port behind a register, through buffers and clock gates
+# the clock port behind a register, through buffers and clock gates, the built tree's pads too
 proc clock_root {inst} {
   set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 256 && $net ne "NULL"} {incr depth} {
     lassign [net_driver $net] kind what
     if {$kind eq "port"} {
       return $what
@@ -401,4 +401,241 @@ proc check_scan_chains {report} {
     error "scan: chain check failed, see $report"
   }
   puts "scan: every chain checked, $total flops"
+}
+
+# the net driven by a cell of the clock tree, or "" for a register
+proc tree_output {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^ICG} $master]} {
+    return [[$inst findITerm GCLK] getNet]
+  }
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    return [[$inst findITerm Y] getNet]
+  }
+  return ""
+}
+
+# leaves below a clock net in the order of a walk down the tree, the branch that arrives later first
+# at every fork; returns {leaves total count}, a leaf being {arrival x y flops}. Consecutive leaves
+# then share as much of the tree as they can. Below the last cell that a hop's two clock paths share,
+# the timer derates them apart, 5% each way, and with the trunk, taps and pads of this tree that
+# outweighs the skew between leaves that the core's order goes by.
+proc tree_leaves {net members} {
+  set own {}
+  set branches {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set next [tree_output $inst]
+    if {$next eq ""} {
+      if {[dict exists $members [$inst getName]]} {
+        lappend own $inst
+      }
+    } elseif {$next ne "NULL"} {
+      set branch [tree_leaves $next $members]
+      if {[lindex $branch 2]} {
+        lappend branches $branch
+      }
+    }
+  }
+  if {[llength $own]} {
+    set leaf [clock_leaves_of $own]
+    lappend branches [list $leaf [expr {[lindex $leaf 0 0] * [llength $own]}] [llength $own]]
+  }
+  set leaves {}
+  set total 0.0
+  set count 0
+  foreach branch [lsort -decreasing -command {apply {{a b} {
+      expr {[lindex $a 1] / [lindex $a 2] < [lindex $b 1] / [lindex $b 2] ? -1 : 1}
+    }}} $branches] {
+    lappend leaves {*}[lindex $branch 0]
+    set total [expr {$total + [lindex $branch 1]}]
+    incr count [lindex $branch 2]
+  }
+  list $leaves $total $count
+}
+
+# a run of leaves between two fixed points: the leaf nearest each point at its end, the rest in
+# tree order
+proc tree_chain_order {leaves start end} {
+  set ends {}
+  if {[llength $leaves] >= 3} {
+    foreach point [list $start $end] {
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach leaf $leaves {
+        set d [distance $point [lrange $leaf 1 2]]
+        if {$d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      lappend ends [lindex $leaves $best]
+      set leaves [lreplace $leaves $best $best]
+    }
+    set leaves [concat [lrange $ends 0 0] $leaves]
+  }
+  set order {}
+  set point $start
+  foreach leaf $leaves {
+    set walk [leaf_walk [lindex $leaf 3] $point]
+    lappend order {*}$walk
+    set point [flop_point [lindex $walk end]]
+  }
+  if {[llength $ends]} {
+    lappend order {*}[lreverse [leaf_walk [lindex $ends 1 3] $end]]
+  }
+  return $order
+}
+
+# chains again once the tree is built, in the order of the tree: the same
+# ports, cores and lockups, each chain a run of the tree's leaves
+proc restitch_scan_chains {report} {
+  set block [ord::get_db_block]
+  set main [dict create]
+  set management [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    switch -- [clock_root $inst] {
+      clk { dict set main [$inst getName] 1 }
+      mgmt_clk { dict set management [$inst getName] 1 }
+      default { error "scan: [$inst getName] is on no known clock" }
+    }
+  }
+  set chains 16
+
+  # the leaves in tree order. The leaf nearest each of a chain's two ports starts or ends it, so
+  # that the port paths stay short where the chain's core lies far south of them.
+  set leaves [lindex [tree_leaves [port_net clk] $main] 0]
+  set taken 0
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    foreach side {in out} {
+      set point [flop_point_of_port $block scan_${side}\[$chain\]]
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach leaf $leaves {
+        set d [distance $point [lrange $leaf 1 2]]
+        if {$d < $best_distance} {
+          set best $index
+          set best_distance $d
+        }
+        incr index
+      }
+      set port_leaf($chain,$side) [lindex $leaves $best]
+      incr taken [llength [lindex $leaves $best 3]]
+      set leaves [lreplace $leaves $best $best]
+    }
+  }
+
+  # the other leaves cut into runs of equal length; a run goes to the chain whose core lies in the
+  # same rank from north to south, so that its hops to the core stay short
+  set size [expr {int(ceil(([dict size $main] - $taken) / double($chains)))}]
+  set runs {}
+  set run {}
+  set filled 0
+  foreach leaf $leaves {
+    lassign $leaf arrival x y members
+    while {[llength $members]} {
+      set take [expr {min($size - $filled, [llength $members])}]
+      lappend run [list $arrival $x $y [lrange $members 0 [expr {$take - 1}]]]
+      set members [lrange $members $take end]
+      incr filled $take
+      if {$filled == $size} {
+        lappend runs $run
+        set run {}
+        set filled 0
+      }
+    }
+  }
+  if {[llength $run]} {
+    lappend runs $run
+  }
+  set ranked_runs [lsort -real -decreasing -index 1 [lmap run $runs { list $run [run_height $run] }]]
+  set ranked_chains {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    lassign [[core_instance u_core[expr {$chain / 2}]] getLocation] x y
+    lappend ranked_chains [list $chain $y]
+  }
+  set ranked_chains [lsort -integer -decreasing -index 1 $ranked_chains]
+  foreach pair $ranked_chains ranked $ranked_runs {
+    set run_of([lindex $pair 0]) [lindex $ranked 0]
+  }
+
+  # each chain's first net is found before any flop leaves its old chain
+  set old_hops [scan_hop_nets]
+  for {set chain 0} {$chain <= $chains} {incr chain} {
+    set entry($chain) [chain_entry [port_net scan_in\[$chain\]]]
+  }
+  set file [open $report w]
+  set totals {0 0 0 0.0}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    # the first half of the run goes from scan_in to the first lockup, the rest from the second lockup
+    # to scan_out; the leaf nearest each of these points is put at that end
+    set run $run_of($chain)
+    set half [expr {[llength $run] / 2}]
+    set lockup_in [$block findInst scan_lockup_in_$chain]
+    set lockup_out [$block findInst scan_lockup_out_$chain]
+    set in_leaf [leaf_walk [lindex $port_leaf($chain,in) 3] [flop_point_of_port $block scan_in\[$chain\]]]
+    set out_leaf [lreverse [leaf_walk [lindex $port_leaf($chain,out) 3] [flop_point_of_port $block scan_out\[$chain\]]]]
+    set head [concat $in_leaf [tree_chain_order [lrange $run 0 [expr {$half - 1}]] [flop_point [lindex $in_leaf end]] [flop_point $lockup_in]]]
+    set tail [settle_end [concat [tree_chain_order [lrange $run $half end] [flop_point $lockup_out] [flop_point [lindex $out_leaf 0]]] $out_leaf]]
+    set order [concat $head $tail]
+    set net [thread_chain $head $entry($chain)]
+    set d [$lockup_in findITerm D]
+    $d disconnect
+    $d connect $net
+    set net [thread_chain $tail [[$lockup_out findITerm Q] getNet]]
+    set exit [chain_finish $block scan_out\[$chain\] $net]
+    set buffered [expr {[buffer_long_hops $head $::scan_hop_limit] + [buffer_long_hops $tail $::scan_hop_limit]}]
+    incr buffered [buffer_far_load [lindex $head end] $d $::scan_hop_limit]
+    incr buffered [buffer_far_load [lindex $tail end] $exit $::scan_hop_limit]
+    set hops [add_hops [hop_counts $head] [hop_counts $tail]]
+    set totals [add_hops $totals $hops]
+    puts $file [format "chain %d: %d top flops in %d leaves, hops within a leaf %d, to an earlier leaf %d, to a later leaf %d (up to %.1f ps), %d long hops buffered" \
+      $chain [llength $order] [expr {[llength $run] + 2}] {*}$hops $buffered]
+  }
+  set mgmt_leaves [lindex [tree_leaves [port_net mgmt_clk] $management] 0]
+  set order [settle_end [tree_chain_order $mgmt_leaves [flop_point_of_port $block scan_in\[16\]] \
+    [flop_point_of_port $block scan_out\[16\]]]]
+  set net [thread_chain $order $entry(16)]
+  set exit [chain_finish $block scan_out\[16\] $net]
+  buffer_long_hops $order $::scan_hop_limit
+  buffer_far_load [lindex $order end] $exit $::scan_hop_limit
+  set hops [hop_counts $order]
+  set totals [add_hops $totals $hops]
+  puts $file [format "chain 16: %d mgmt_clk flops in %d leaves, hops within a leaf %d, to an earlier leaf %d, to a later leaf %d (up to %.1f ps)" \
+    [llength $order] [llength $mgmt_leaves] {*}$hops]
+  puts $file [format "all chains: hops within a leaf %d, to an earlier leaf %d, to a later leaf %d (up to %.1f ps)" {*}$totals]
+  close $file
+  remove_loose_buffers $old_hops
+  puts [format "scan: chains restitched in tree order, hops within a leaf %d, to an earlier leaf %d, to a later leaf %d" {*}[lrange $totals 0 2]]
+}
+
+# mean height of a run of leaves, weighted by their flops
+proc run_height {run} {
+  set sum 0.0
+  set count 0
+  foreach leaf $run {
+    set n [llength [lindex $leaf 3]]
+    set sum [expr {$sum + [lindex $leaf 2] * $n}]
+    incr count $n
+  }
+  expr {$sum / $count}
+}
+
+proc add_hops {a b} {
+  list [expr {[lindex $a 0] + [lindex $b 0]}] [expr {[lindex $a 1] + [lindex $b 1]}] \
+    [expr {[lindex $a 2] + [lindex $b 2]}] [expr {max([lindex $a 3], [lindex $b 3])}]
+}
+
+proc flop_point_of_port {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  list [$box xCenter] [$box yCenter]
 }

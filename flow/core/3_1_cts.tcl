@@ -15,6 +15,66 @@ report_cts -out_file $build/reports/3_1_cts.cts.rpt
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# chains again on the built tree: whole leaves dealt out in bands from south to north as at
+# placement, a leaf split only where a band is full, each chain in clock order (flow/scan_order.tcl)
+source [file join [file dirname [info script]] .. scan_order.tcl]
+set block [ord::get_db_block]
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+set size [expr {int(ceil([llength $flops] / double($scan_chains)))}]
+set chain 0
+set chain_leaves(0) {}
+set filled 0
+foreach leaf [lsort -real -index 2 [clock_leaves_of $flops]] {
+  lassign $leaf arrival x y members
+  set members [lsort -command {apply {{a b} {
+    expr {[lindex [flop_point $a] 1] - [lindex [flop_point $b] 1]}
+  }}} $members]
+  while {[llength $members]} {
+    if {$filled == $size} {
+      incr chain
+      set chain_leaves($chain) {}
+      set filled 0
+    }
+    set take [expr {min($size - $filled, [llength $members])}]
+    lappend chain_leaves($chain) [list $arrival $x $y [lrange $members 0 [expr {$take - 1}]]]
+    set members [lrange $members $take end]
+    incr filled $take
+  }
+}
+
+# each chain's first net is found before any flop leaves its old chain
+set old_hops [scan_hop_nets]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set entry($index) [chain_entry [[$block findBTerm "scan_in\[$index\]"] getNet]]
+}
+set fh [open $build/reports/3_1_cts.scan.txt w]
+set chain_file [open $build/3_1_chains.txt w]
+for {set index 0} {$index < $scan_chains} {incr index} {
+  set ports {}
+  foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+    set box [[$block findBTerm $port] getBBox]
+    lappend ports [list [$box xCenter] [$box yCenter]]
+  }
+  set order [chain_order $chain_leaves($index) {*}$ports $scan_skew_window]
+  set net [thread_chain $order $entry($index)]
+  set exit [chain_finish $block "scan_out\[$index\]" $net]
+  set buffered [buffer_long_hops $order $scan_hop_limit]
+  incr buffered [buffer_far_load [lindex $order end] $exit $scan_hop_limit]
+  puts $fh [format "chain %d: %d flops in %d leaves, hops within a leaf %d, to an earlier leaf %d, to a later leaf %d (up to %.1f ps), %d long hops buffered" \
+    $index [llength $order] [llength $chain_leaves($index)] {*}[hop_counts $order] $buffered]
+  puts $chain_file "chain $index [llength $order] [join [lmap flop $order { $flop getName }] { }]"
+}
+close $chain_file
+close $fh
+remove_loose_buffers $old_hops
+estimate_parasitics -placement
+
 set fh [open $build/reports/3_1_cts.sram_clock.txt w]
 foreach pin [get_pins -hierarchical *u_macro/clk] {
   puts $fh "[get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] [format %.1f [get_property $pin arrival_max_rise]]"

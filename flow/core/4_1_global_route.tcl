@@ -17,4 +17,6 @@ check_placement -verbose
 global_route -end_incremental -congestion_report_file $build/reports/4_1_congestion_incremental.rpt
 
 report_corners 4_1_global_route global_routing
+source [file join [file dirname [info script]] .. hold_buffers.tcl]
+hold_buffer_report $build/reports/4_1_global_route.hold_buffers.txt
 save_stage 4_1_global_route

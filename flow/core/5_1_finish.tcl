@@ -26,3 +26,12 @@ write_verilog $build/final.v
 
 read_extraction 5_1_finish
 report_corners 5_1_finish none
+source [file join [file dirname [info script]] .. hold_buffers.tcl]
+hold_buffer_report $build/reports/5_1_finish.hold_buffers.txt
+
+# power in operation, with scan_en held low: at its default activity the flops would take their
+# scan inputs half of the time
+set_power_activity -input_ports [get_ports scan_en] -activity 0 -duty 0
+foreach corner $repair_corners {
+  report_power -corner $corner > $build/reports/5_1_finish.$corner.power.rpt
+}

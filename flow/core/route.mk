@@ -14,12 +14,12 @@ export RCX_RULES
 ROUTE_COMMON := $(CORE_FLOW)/route_common.tcl
 ROUTE_HOOKS ?= tools/route_hooks.tcl
 
-$(eval $(call core_stage,3_1_cts,2_4_repair.odb,$(ROUTE_COMMON)))
+$(eval $(call core_stage,3_1_cts,2_4_repair.odb,$(ROUTE_COMMON) flow/scan_order.tcl))
 $(eval $(call core_stage,3_2_cts_repair,3_1_cts.odb,$(ROUTE_COMMON)))
-$(eval $(call core_stage,4_1_global_route,3_2_cts_repair.odb,$(ROUTE_COMMON)))
+$(eval $(call core_stage,4_1_global_route,3_2_cts_repair.odb,$(ROUTE_COMMON) flow/hold_buffers.tcl))
 $(eval $(call core_stage,4_2_detail_route,4_1_global_route.odb,$(ROUTE_COMMON)))
 $(eval $(call core_stage,4_3_route_repair,4_2_detail_route.odb,$(ROUTE_COMMON) $(CORE_FLOW)/extract.tcl $(ROUTE_HOOKS)))
-$(eval $(call core_stage,5_1_finish,4_3_route_repair.odb,$(ROUTE_COMMON) $(CORE_FLOW)/extract.tcl $(ROUTE_HOOKS)))
+$(eval $(call core_stage,5_1_finish,4_3_route_repair.odb,$(ROUTE_COMMON) $(CORE_FLOW)/extract.tcl $(ROUTE_HOOKS) flow/hold_buffers.tcl))
 
 # the repair and finish on routed wires use the router's own commands, kept with the tool's files
 $(CORE)/4_3_route_repair.odb $(CORE)/5_1_finish.odb: ROUTER_HOOKS := $(ROUTE_HOOKS)

@@ -8,9 +8,16 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_sink_slew 45
 
-# hold repair at both corners; the margin covers the spread between the block alone and the cluster
+# hold repair at both corners, with a margin over the SDC's 8 ps of uncertainty. With 10 ps the worst
+# hold inside a core in the cluster's flat timing was 10.1 ps, against 10.2 ps for the core alone, so
+# the spread between the two is covered by 1 ps.
 set repair_corners {slow fast}
-set hold_margin 10
+set hold_margin 1
+
+# a shift hop may go to a leaf clocked up to this much later than its own (ps)
+set scan_skew_window 3.0
+set scan_hop_limit 10.0
+set scan_hop_buffer BUFx2_ASAP7_75t_R
 
 proc read_corners {corners} {
   define_corners {*}$corners
