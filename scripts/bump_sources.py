@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Writes the cluster's bump sites as sign-off feed points for the static IR drop.
 
-Each rail's bumps sit on a 40 um pitch where its M8 and M9 straps cross, so every
-M8-to-M9 via of a supply net in the routed DEF is one bump.
+Each rail's bumps sit on a 40 um pitch where the first set of its M8 and M9 straps
+cross (VSS at 10 um, VDD at 30 um in both axes), so every M8-to-M9 via of a supply
+net in the routed DEF on that phase is one bump.
 """
 
 import argparse
@@ -10,6 +11,10 @@ import re
 import sys
 
 VIA_PATTERN = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(via8_9\S*)")
+
+
+# bump phase of each rail in um, the offset of its first M8 and M9 straps
+PHASES = {"VSS": 10.0, "VDD": 30.0}
 
 
 def bump_sites(def_path, nets):
@@ -35,18 +40,14 @@ def bump_sites(def_path, nets):
                     sites[net].add((int(x), int(y)))
     if units is None:
         sys.exit("no UNITS line in %s" % def_path)
-    # the bumps are on the 40 um grid of the full straps; the short straps in the channels add vias off it
+    # the mesh has three straps of each rail in every 40 um period; the bumps stay on the first set
     pitch = int(round(40.0 * units))
     result = {}
     for net, points in sites.items():
-        phases = {}
-        for x, y in points:
-            phase = (x % pitch, y % pitch)
-            phases[phase] = phases.get(phase, 0) + 1
-        if not phases:
+        if not points:
             sys.exit("no M8-to-M9 vias on %s" % net)
-        grid = max(phases, key=phases.get)
-        result[net] = sorted((x / units, y / units) for x, y in points if (x % pitch, y % pitch) == grid)
+        phase = int(round(PHASES[net] * units)) % pitch
+        result[net] = sorted((x / units, y / units) for x, y in points if x % pitch == phase and y % pitch == phase)
     return result
 
 
