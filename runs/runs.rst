@@ -181,3 +181,14 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Scan order after the clock tree
+   * - T10
+     - cluster, as T7, mesh with three straps of each rail a bump period on
+       M8 and M9
+     - routed, GDS
+     - +10.9
+     - 0
+     - +24.7 SS, +4.3 FF
+     - 0
+     - 0
+     -
+     - Cluster static drop at the cores
