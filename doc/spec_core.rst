@@ -545,9 +545,13 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run (each order fills at most one resting
-order, or rests, over 32 books) gives 6.12 cycles per order. Its modify
-runs give 20.2 cycles per modify over mixed books and 24.0 in one book.
+The core testbench's workload run gives 7.74 cycles per order (sign-off
+bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
+books, each filling at most one resting order or resting, with one command
+in ten a price modify and one block of 32 commands in four on one side of
+the books. With new orders alone it gave 6.12. The modify runs give 20.2
+cycles per modify over mixed books and 24.0 in one book, against the goal of
+8 (Modify stream).
 
 Three streams keep one side of every book busy. Each starts from 128 bid
 levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
