@@ -5,7 +5,7 @@ Each step below was measured with the core testbench (``signoff run
 signoff/mce_core.toml --only bench`` and ``make same-side``), synthesized and
 placed at the slow corner with ``make place THREADS=4``. The cells are those
 of synthesis, and the WNS is the placement report's figure after timing
-repair. The starting RTL is the branch head before these steps.
+repair. The starting RTL is that of the freeze (commit ``a52a017``).
 
 .. list-table::
    :header-rows: 1
