@@ -308,6 +308,27 @@ def directed():
             run.cancel(side, book, base + index)
     run.registers()
 
+    # ID pairs sharing a tag and a bank 0 bucket, behind posted inserts
+    for side in (SELL, BUY):
+        price = 700 if side == SELL else 600
+        step = 1 if side == SELL else -1
+        for index in range(6):
+            expect(run.new(side, 27, 0x0E900000 + 8 * side + index, price + (index + 1) * step, 2), 0)
+        for index in range(4):
+            first = 0x0015C0DE + side + 0x100 * index
+            second = first ^ 0x40400000
+            expect(run.new(side, 27, first, price, 5), 0)
+            run.new(side, 28, 0x0E600000 + 8 * side + index, price + (50 + index) * step, 1)
+            run.new(side, 27, second, price + (index + 1) * step, 6)
+            run.new(side, 28, 0x0E700000 + 8 * side + index, price + (60 + index) * step, 1)
+            run.modify(side, 27, second, price + (index + 2) * step, 7)
+        run.new(1 - side, 27, 0x0EA00000 + side, price + 20 * step, 1000)
+        run.cancel(1 - side, 27, 0x0EA00000 + side)
+        for index in range(4):
+            for base in (0x0E600000, 0x0E700000):
+                run.cancel(side, 28, base + 8 * side + index)
+    run.registers()
+
     # register file
     run.drain()
     for address in range(0x08, 0x40, 7):
