@@ -146,17 +146,25 @@ proc chain_entry {net} {
   error "scan: no chain element behind net [$net getName]"
 }
 
-# the buffer next to an output port, or the port itself, whose input the last chain element drives
+# the buffer next to an output port, or the port itself, whose input the last chain element drives.
+# the walk back stops at a buffer whose output also feeds logic: design repair can put one between the
+# last flop and the port's buffer, and moving its input would change a functional net
 proc chain_exit {block port} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set buffer ""
   for {set depth 0} {$depth < 32} {incr depth} {
     set driver ""
+    set loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
       }
+    }
+    if {$loads > ($buffer eq "" ? 0 : 1)} {
+      break
     }
     if {$driver eq "" || ![regexp {^(BUF)} [[$driver getMaster] getName]]} {
       break
