@@ -10,9 +10,11 @@ read_cluster_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# hold paths from the input ports keep a margin, because the sign-off timer read one of them
-# (scan_in[2]) 4.5 ps tighter than this session does; paths between registers agreed
-set port_margin 12.0
+# hold paths from the input ports keep a margin, because sign-off reads them tighter than this session:
+# it took the capture clock of scan_in[11]'s first flop 22 ps later (471 against 449 ps at FF, its 5%
+# late derate over the whole clock path, which a port path shares with nothing) and read -4.9 ps where
+# this session read +13.9 ps; paths between registers agreed
+set port_margin 25.0
 # only the fast corner is loaded, so an endpoint is buffered only where its fast setup slack is wide;
 # the slow corner's setup is judged again in the final stage
 set setup_floor 250.0
