@@ -180,76 +180,76 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - -274.1
-     - 399.1
-     - 161.4
-     - -17.4
-     - 507.4
-     - 501.1
+     - 23.2
+     - -1.6
+     - 109.0
+     - 288.4
+     - 145.4
+     - 465.8
    * - credits
      - input
-     - -259.9
-     - 428.3
-     - 176.4
-     - -7.7
-     - 516.5
-     - 513.6
+     - 134.9
+     - 61.8
+     - 196.7
+     - 355.0
+     - 176.5
+     - 533.1
    * - credits
      - output
-     - -248.4
-     - 364.2
-     - 153.8
-     - -103.1
-     - 545.0
-     - 460.8
+     - 111.4
+     - -3.4
+     - 154.3
+     - 264.1
+     - 192.5
+     - 467.8
    * - reports
      - output
-     - -346.5
-     - 350.3
-     - 77.5
-     - -152.6
-     - 540.3
-     - 411.4
+     - -73.9
+     - -12.1
+     - 17.8
+     - 118.7
+     - 191.5
+     - 353.2
    * - updates
      - output
-     - -244.9
-     - 352.2
-     - 133.0
-     - -96.5
-     - 539.5
-     - 459.2
+     - -1.3
+     - -9.5
+     - 61.5
+     - 174.9
+     - 189.0
+     - 406.3
    * - configuration
      - input
-     - -308.0
-     - 396.9
-     - 115.0
-     - -64.2
-     - 506.6
-     - 457.4
+     - 18.7
+     - 112.1
+     - 147.4
+     - 267.3
+     - 197.9
+     - 478.0
    * - configuration
      - output
-     - -334.8
-     - 387.3
-     - 110.7
-     - -126.8
-     - 548.9
-     - 449.5
+     - 7.1
+     - 8.1
+     - 45.9
+     - 205.5
+     - 194.3
+     - 416.8
    * - reset
      - input
-     - 45.9
-     - 350.0
-     - 399.4
-     - 144.2
-     - 483.4
-     - 628.7
+     - 13.2
+     - 435.0
+     - 455.7
+     - 129.7
+     - 527.1
+     - 659.2
    * - scan
      - input
-     - 77.0
-     - -86.8
-     - 7.1
-     - 164.9
-     - 48.3
-     - 215.3
+     - 61.6
+     - -39.1
+     - 37.6
+     - 156.4
+     - 67.7
+     - 224.4
    * - scan enable
      - input
      - none
@@ -260,14 +260,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 121.2
-     - -16.7
-     - 127.9
-     - 101.3
-     - 125.6
-     - 241.6
+     - 108.4
+     - -38.1
+     - 163.8
+     - 90.1
+     - 107.5
+     - 253.9
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T6).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
 
 .. end of generated block sides_func_setup
 
@@ -286,76 +286,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - flat FF
    * - orders
      - input
-     - 79.9
-     - -6.4
-     - 96.4
-     - 19.8
-     - -6.5
-     - 27.7
+     - 72.0
+     - -11.0
+     - 80.4
+     - 14.2
+     - -6.8
+     - 20.9
    * - credits
      - input
-     - 99.5
-     - 2.2
-     - 108.7
-     - 31.7
-     - -3.2
-     - 30.9
+     - 87.1
+     - 4.4
+     - 109.3
+     - 19.3
+     - -0.8
+     - 27.4
    * - credits
      - output
-     - 48.5
-     - 149.1
-     - 224.4
-     - 40.7
-     - 47.2
-     - 98.9
+     - 91.8
+     - 160.5
+     - 255.1
+     - 79.0
+     - 43.0
+     - 122.6
    * - reports
      - output
-     - -71.1
-     - 112.8
-     - 73.5
-     - -21.8
-     - 32.7
-     - 28.2
+     - -31.3
+     - 126.1
+     - 109.7
+     - 10.7
+     - 27.3
+     - 46.5
    * - updates
      - output
-     - -61.5
-     - 132.2
-     - 78.9
-     - -9.1
-     - 41.3
-     - 38.2
+     - -16.8
+     - 123.8
+     - 114.2
+     - 28.8
+     - 28.5
+     - 59.7
    * - configuration
      - input
-     - 92.4
+     - 64.6
+     - 15.0
+     - 91.3
+     - 11.9
+     - 6.6
      - 25.1
-     - 128.9
-     - 28.2
-     - 6.2
-     - 36.4
    * - configuration
      - output
-     - -18.7
-     - 122.2
-     - 109.0
-     - 15.3
-     - 36.2
-     - 54.9
+     - 27.2
+     - 133.1
+     - 163.8
+     - 49.9
+     - 34.6
+     - 86.2
    * - reset
      - input
-     - 87.3
-     - 2.7
-     - 91.6
-     - 21.8
-     - 1.3
-     - 24.1
+     - 95.4
+     - -5.2
+     - 95.8
+     - 21.9
+     - -0.9
+     - 22.5
    * - scan
      - input
-     - 134.5
-     - -1.5
-     - 249.1
-     - 63.8
-     - 2.5
-     - 112.3
+     - 105.2
+     - 9.1
+     - 166.1
+     - 32.4
+     - 14.0
+     - 67.1
    * - scan enable
      - input
      - none
@@ -366,14 +366,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - none
    * - scan
      - output
-     - -43.7
-     - 82.8
-     - 103.8
-     - 3.7
-     - 12.4
-     - 50.2
+     - -60.0
+     - 101.9
+     - 68.4
+     - -4.3
+     - 21.8
+     - 36.6
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T6).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
 
 .. end of generated block sides_func_hold
 
@@ -392,76 +392,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - flat FF
    * - orders
      - input
-     - -274.1
-     - 9548.1
-     - 9310.4
-     - -17.4
-     - 9656.4
-     - 9650.1
+     - 23.2
+     - 9147.4
+     - 9258.0
+     - 288.4
+     - 9294.4
+     - 9614.8
    * - credits
      - input
-     - -259.9
-     - 9577.3
-     - 9325.4
-     - -7.7
-     - 9665.5
-     - 9662.6
+     - 134.9
+     - 9210.8
+     - 9345.7
+     - 355.0
+     - 9325.5
+     - 9682.1
    * - credits
      - output
-     - -248.4
-     - 9513.2
-     - 9302.8
-     - -103.1
-     - 9694.0
-     - 9609.8
+     - 111.4
+     - 9145.6
+     - 9303.3
+     - 264.1
+     - 9341.5
+     - 9616.8
    * - reports
      - output
-     - -346.5
-     - 9499.3
-     - 9226.5
-     - -152.6
-     - 9689.3
-     - 9560.4
+     - -73.9
+     - 9136.9
+     - 9166.8
+     - 118.7
+     - 9340.5
+     - 9502.2
    * - updates
      - output
-     - -244.9
-     - 9501.2
-     - 9282.0
-     - -96.5
-     - 9688.5
-     - 9608.2
+     - -1.3
+     - 9139.5
+     - 9210.5
+     - 174.9
+     - 9338.0
+     - 9555.3
    * - configuration
      - input
-     - -308.0
-     - 9545.9
-     - 9264.0
-     - -64.2
-     - 9655.6
-     - 9606.4
+     - 18.7
+     - 9261.1
+     - 9296.4
+     - 267.3
+     - 9346.9
+     - 9627.0
    * - configuration
      - output
-     - -334.8
-     - 9536.3
-     - 9259.7
-     - -126.8
-     - 9697.9
-     - 9598.5
+     - 7.1
+     - 9157.1
+     - 9194.9
+     - 205.5
+     - 9343.3
+     - 9565.8
    * - reset
      - input
-     - 45.9
-     - 9499.0
-     - 9548.4
-     - 144.2
-     - 9632.4
-     - 9777.7
+     - 13.2
+     - 9584.0
+     - 9604.7
+     - 129.7
+     - 9676.1
+     - 9808.2
    * - scan
      - input
-     - 77.0
-     - 4487.7
-     - 4581.6
-     - 164.9
-     - 4622.8
-     - 4789.8
+     - 61.6
+     - 4535.4
+     - 4612.1
+     - 156.4
+     - 4642.2
+     - 4798.9
    * - scan enable
      - input
      - none
@@ -472,14 +472,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - none
    * - scan
      - output
-     - 121.2
-     - 4557.8
-     - 4702.4
-     - 101.3
-     - 4700.1
-     - 4816.1
+     - 108.4
+     - 4536.4
+     - 4738.3
+     - 90.1
+     - 4682.0
+     - 4828.4
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T6).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
 
 .. end of generated block sides_shift_setup
 
@@ -498,76 +498,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - flat FF
    * - orders
      - input
-     - 79.9
-     - -6.4
-     - 96.4
-     - 19.8
-     - -6.5
-     - 27.7
+     - 72.0
+     - -11.0
+     - 80.4
+     - 14.2
+     - -6.8
+     - 20.9
    * - credits
      - input
-     - 99.5
-     - 2.2
-     - 108.7
-     - 31.7
-     - -3.2
-     - 30.9
+     - 87.1
+     - 4.4
+     - 109.3
+     - 19.3
+     - -0.8
+     - 27.4
    * - credits
      - output
-     - 48.5
-     - 149.1
-     - 224.4
-     - 40.7
-     - 47.2
-     - 98.9
+     - 91.8
+     - 160.5
+     - 255.1
+     - 79.0
+     - 43.0
+     - 122.6
    * - reports
      - output
-     - -71.1
-     - 112.8
-     - 73.5
-     - -21.8
-     - 32.7
-     - 28.2
+     - -31.3
+     - 126.1
+     - 109.7
+     - 10.7
+     - 27.3
+     - 46.5
    * - updates
      - output
-     - -61.5
-     - 132.2
-     - 78.9
-     - -9.1
-     - 41.3
-     - 38.2
+     - -16.8
+     - 123.8
+     - 114.2
+     - 28.8
+     - 28.5
+     - 59.7
    * - configuration
      - input
-     - 92.4
+     - 64.6
+     - 15.0
+     - 91.3
+     - 11.9
+     - 6.6
      - 25.1
-     - 128.9
-     - 28.2
-     - 6.2
-     - 36.4
    * - configuration
      - output
-     - -18.7
-     - 122.2
-     - 109.0
-     - 15.3
-     - 36.2
-     - 54.9
+     - 27.2
+     - 133.1
+     - 163.8
+     - 49.9
+     - 34.6
+     - 86.2
    * - reset
      - input
-     - 87.3
-     - 2.7
-     - 91.6
-     - 21.8
-     - 1.3
-     - 24.1
+     - 95.4
+     - -5.2
+     - 95.8
+     - 21.9
+     - -0.9
+     - 22.5
    * - scan
      - input
-     - 134.5
-     - -1.5
-     - 249.1
-     - 63.8
-     - 2.5
-     - 112.3
+     - 105.2
+     - 9.1
+     - 166.1
+     - 32.4
+     - 14.0
+     - 67.1
    * - scan enable
      - input
      - none
@@ -578,14 +578,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T
      - none
    * - scan
      - output
-     - -43.7
-     - 82.8
-     - 103.8
-     - 3.7
-     - 12.4
-     - 50.2
+     - -60.0
+     - 101.9
+     - 68.4
+     - -4.3
+     - 21.8
+     - 36.6
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T6).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
 
 .. end of generated block sides_shift_hold
 
@@ -614,88 +614,96 @@ operates. Hold is judged at the fast corner in both modes.
      - move
    * - orders
      - input
-     - 200.0
-     - 10.0
-     - 535.0
+     - 530.0
      - 20.0
-     - setup to the top 335 ps, hold to the core 10 ps
+     - 520.0
+     - 30.0
+     - setup to the core 10 ps, hold to the core 10 ps
    * - credits
      - input
-     - 200.0
-     - 10.0
-     - 540.0
-     - 25.0
-     - setup to the top 340 ps, hold to the core 15 ps
+     - 530.0
+     - 20.0
+     - 530.0
+     - 30.0
+     - hold to the core 10 ps
    * - credits
      - output
-     - 150.0
-     - -35.0
-     - 455.0
-     - -35.0
-     - setup to the top 305 ps
+     - 480.0
+     - -60.0
+     - 425.0
+     - -60.0
+     - setup to the core 55 ps
    * - reports
      - output
-     - 150.0
-     - -35.0
-     - 495.0
+     - 480.0
      - -60.0
-     - setup to the top 345 ps, hold to the top 25 ps
+     - 510.0
+     - -65.0
+     - setup to the top 30 ps, hold to the top 5 ps
    * - updates
      - output
-     - 150.0
-     - -35.0
-     - 445.0
+     - 480.0
      - -60.0
-     - setup to the top 295 ps, hold to the top 25 ps
+     - 480.0
+     - -60.0
+     - kept
    * - configuration
      - input
-     - 200.0
-     - 10.0
-     - 550.0
+     - 530.0
      - 20.0
-     - setup to the top 350 ps, hold to the core 10 ps
+     - 575.0
+     - 20.0
+     - setup to the top 45 ps
    * - configuration
      - output
-     - 150.0
-     - -35.0
-     - 510.0
-     - -45.0
-     - setup to the top 360 ps, hold to the top 10 ps
+     - 480.0
+     - -60.0
+     - 480.0
+     - -60.0
+     - kept
    * - reset
      - input
      - 200.0
-     - 10.0
-     - 200.0
      - 20.0
-     - hold to the core 10 ps
+     - 410.0
+     - 30.0
+     - setup to the top 210 ps, hold to the core 10 ps
    * - scan
      - input
      - 200.0
-     - 10.0
-     - 200.0
      - 40.0
-     - hold to the core 30 ps
+     - 200.0
+     - 45.0
+     - hold to the core 5 ps
    * - scan enable
      - input
      - 200.0
-     - 10.0
+     - 40.0
      - 200.0
-     - 10.0
+     - 40.0
      - kept
    * - scan
      - output
      - 150.0
      - -35.0
      - 150.0
-     - -35.0
-     - kept
+     - -45.0
+     - hold to the top 10 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C6 and T6).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
 
 .. end of generated block budgets_after
 
-The budgets after are proposed, and the constraints still hold the budgets
-before, with which the runs above were built. A move changes the core's
+The budgets before are those of the constraints with which runs C8 and T11
+were built. They were moved once already, after the flat timing of runs C6
+and T6 (review R29): the station inputs from 200 to 530 ps late and from 10
+to 20 ps early, the station outputs from 150 to 480 ps late and from -35 to
+-60 ps early, and the scan inputs from 10 to 40 ps early, with the reset kept
+at 200 ps late. With the first budgets the top's side of most crossings was
+250 to 350 ps short and the core's side kept 350 to 430 ps. The budgets after
+are what the same rule gives on C8 and T11. They are not applied: every whole
+crossing meets in flat timing, the remaining moves are smaller than the first
+one, and each needs the core routed again. A move changes the core's
 constraints only (``constraints/mce_core_func.sdc`` and
 ``mce_core_shift.sdc``, which share the values in picoseconds). They give one
 late and one early value to each list of ports, so where the groups of one

@@ -94,7 +94,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T6
+.. list-table:: Buses on the routed cluster, run T11
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -106,217 +106,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (262, 615); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 427: 166 INVx1_R, 93 BUFx2_R, 53 BUFx3_R
-     - 21 / 85
+     - station 0 (274, 615); core 0 pins (254, 574); core 1 pins (297, 574)
+     - 504: 192 INVx1_R, 129 BUFx2_R, 63 BUFx3_R
+     - 19 / 86
      - none
-     - 111.3 (SS func)
-     - 11.1 (FF func)
+     - 70.8 (SS func)
+     - 19.2 (FF func)
    * - order bundle, pair 1
-     - station 1 (277, 527); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 595: 178 BUFx3_R, 91 INVx1_R, 76 INVx2_R
-     - 37 / 103
+     - station 1 (285, 509); core 2 pins (254, 414); core 3 pins (297, 414)
+     - 613: 208 BUFx3_R, 145 INVx1_R, 66 BUFx2_R
+     - 36 / 105
      - none
-     - 121.2 (SS func)
+     - 84.0 (SS func)
      - 15.8 (FF func)
    * - order bundle, pair 2
-     - station 2 (285, 308); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 677: 241 BUFx3_R, 87 INVx1_R, 69 INVx2_R
-     - 38 / 109
+     - station 2 (292, 292); core 4 pins (254, 255); core 5 pins (297, 255)
+     - 667: 275 BUFx3_R, 131 INVx1_R, 60 INVx2_R
+     - 35 / 110
      - none
-     - 121.2 (SS func)
-     - 14.6 (FF func)
+     - 84.0 (SS func)
+     - 20.9 (FF func)
    * - order bundle, pair 3
-     - station 3 (286, 104); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 531: 136 INVx2_R, 107 BUFx3_R, 66 BUFx2_R
-     - 32 / 116
+     - station 3 (292, 105); core 6 pins (254, 95); core 7 pins (297, 95)
+     - 535: 150 BUFx3_R, 131 INVx2_R, 72 INVx1_R
+     - 30 / 109
      - none
-     - 124.6 (SS func)
-     - 13.0 (FF func)
+     - 130.4 (SS func)
+     - 21.9 (FF func)
    * - order credits, pair 0
-     - station 0 (224, 604)
-     - 5: 3 BUFx3_R, 1 BUFx2_SL, 1 BUFx2_R
-     - 52 / 98
+     - station 0 (248, 572)
+     - 6: 2 BUFx3_R, 2 BUFx2_R, 1 BUFx2_SL
+     - 26 / 65
      - none
-     - 218.8 (SS func)
-     - 136.7 (FF func)
+     - 170.0 (SS func)
+     - 136.5 (FF func)
    * - order credits, pair 1
-     - station 1 (252, 519)
-     - 1: 1 BUFx2_R
-     - 27 / 69
+     - station 1 (259, 496)
+     - 3: 2 BUFx2_R, 1 BUFx2_L
+     - 33 / 64
      - none
-     - 275.9 (SS func)
-     - 98.9 (FF func)
+     - 296.6 (SS func)
+     - 122.6 (FF func)
    * - order credits, pair 2
-     - station 2 (257, 495)
+     - station 2 (262, 422)
      - 2: 1 BUFx3_R, 1 BUFx2_R
-     - 32 / 88
+     - 36 / 88
      - none
-     - 206.4 (SS func)
-     - 183.5 (FF func)
+     - 184.5 (SS func)
+     - 134.4 (FF func)
    * - order credits, pair 3
-     - station 3 (259, 410)
-     - 0
-     - 1 / 1
+     - station 3 (267, 309)
+     - 1: 1 BUFx2_L
+     - 60 / 91
      - none
-     - 153.8 (SS func)
-     - 185.7 (FF func)
+     - 154.3 (SS func)
+     - 195.6 (FF func)
    * - ``cfg_`` chain, pair 0
-     - station 0 (225, 600); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 244: 68 BUFx3_R, 48 BUFx2_R, 47 INVx1_R
-     - 37 / 127
+     - station 0 (243, 594); core 0 pins (254, 501); core 1 pins (297, 501)
+     - 218: 60 INVx1_R, 55 BUFx3_R, 52 BUFx2_R
+     - 36 / 102
      - none
-     - 110.7 (SS func)
-     - 14.9 (FF func)
+     - 45.9 (SS func)
+     - 17.6 (FF func)
    * - ``cfg_`` chain, pair 1
-     - station 1 (250, 464); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 268: 109 BUFx3_R, 41 BUFx3_SL, 26 INVx1_R
-     - 44 / 119
+     - station 1 (256, 460); core 2 pins (254, 341); core 3 pins (297, 341)
+     - 267: 114 BUFx3_R, 59 INVx1_R, 35 BUFx2_R
+     - 41 / 107
      - none
-     - 109.4 (SS func)
-     - 12.3 (FF func)
+     - 115.4 (SS func)
+     - 22.5 (FF func)
    * - ``cfg_`` chain, pair 2
-     - station 2 (250, 229); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 257: 115 BUFx3_R, 43 INVx1_R, 23 INVx1_L
-     - 39 / 115
+     - station 2 (257, 211); core 4 pins (254, 182); core 5 pins (297, 182)
+     - 245: 121 BUFx3_R, 79 INVx1_R, 24 BUFx2_R
+     - 33 / 101
      - none
-     - 62.4 (SS func)
-     - 10.3 (FF func)
+     - 112.5 (SS func)
+     - 22.4 (FF func)
    * - ``cfg_`` chain, pair 3
-     - station 3 (252, 57); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 193: 62 BUFx3_R, 59 INVx1_R, 44 BUFx2_R
-     - 31 / 108
+     - station 3 (259, 61); core 6 pins (254, 22); core 7 pins (297, 22)
+     - 180: 58 BUFx3_R, 47 INVx1_R, 32 BUFx2_R
+     - 34 / 100
      - none
-     - 127.6 (SS func)
-     - 14.9 (FF func)
+     - 115.4 (SS func)
+     - 21.9 (FF func)
    * - report link, pair 0
-     - arbiter (260, 611); pair merge (258, 607); merge input 0 (250, 551); merge input 1 (286, 549)
-     - 624: 263 BUFx2_R, 249 INVx1_R, 101 BUFx4_R
-     - 8 / 58
+     - arbiter (272, 618); pair merge (272, 609); merge input 0 (257, 551); merge input 1 (292, 540)
+     - 579: 260 BUFx2_R, 213 INVx1_R, 61 BUFx4_R
+     - 7 / 51
      - none
-     - 55.2 (SS func)
-     - 16.7 (FF func)
+     - 76.9 (SS func)
+     - 15.3 (FF func)
    * - report link, pair 1
-     - arbiter (255, 585); report hop 0 (255, 562); pair merge (255, 539); merge input 1 (285, 416); merge input 0 (250, 408)
-     - 895: 334 INVx1_R, 231 BUFx2_R, 186 BUFx4_R
-     - 17 / 108
+     - arbiter (270, 584); report hop 0 (271, 566); pair merge (271, 541); merge input 0 (258, 410); merge input 1 (293, 404)
+     - 1221: 617 BUFx2_R, 310 INVx1_R, 144 BUFx4_R
+     - 12 / 110
      - none
-     - 41.5 (SS func)
-     - 14.5 (FF func)
+     - 89.1 (SS func)
+     - 10.3 (FF func)
    * - report link, pair 2
-     - arbiter (264, 588); report hop 0 (264, 560); report hop 1 (264, 542); pair merge (267, 497); merge input 0 (251, 301); merge input 1 (286, 294)
-     - 1678: 470 BUFx2_R, 423 INVx1_R, 367 BUFx4_R
-     - 15 / 119
+     - arbiter (265, 605); report hop 0 (266, 572); report hop 1 (266, 545); pair merge (268, 515); merge input 0 (260, 358); merge input 1 (291, 304)
+     - 1675: 661 BUFx2_R, 445 INVx1_R, 259 BUFx4_R
+     - 19 / 114
      - none
-     - 87.6 (SS func)
-     - 13.0 (FF func)
+     - 70.1 (SS func)
+     - 14.2 (FF func)
    * - report link, pair 3
-     - arbiter (259, 607); report hop 0 (259, 592); report hop 1 (259, 564); report hop 2 (259, 552); pair merge (265, 528); merge input 0 (254, 325); merge input 1 (283, 324)
-     - 2164: 584 INVx1_R, 512 BUFx2_R, 257 BUFx4_R
-     - 22 / 130
+     - arbiter (253, 601); report hop 0 (255, 588); report hop 1 (255, 568); report hop 2 (256, 553); pair merge (264, 497); merge input 1 (291, 312); merge input 0 (258, 288)
+     - 2182: 574 INVx1_R, 551 BUFx2_R, 350 BUFx4_R
+     - 16 / 111
      - none
-     - 49.7 (SS func)
-     - 10.5 (FF func)
-   * - update link, pair 0
-     - merge input 0 (251, 508); merge input 1 (283, 440); pair merge (266, 259); update hop 1 (263, 226); update hop 2 (260, 211); update hop 3 (259, 191); book merge (257, 184)
-     - 986: 414 INVx1_R, 202 BUFx3_R, 181 BUFx2_R
-     - 17 / 113
-     - none
-     - 100.9 (SS func)
-     - 11.7 (FF func)
-   * - update link, pair 1
-     - merge input 1 (281, 372); merge input 0 (250, 353); pair merge (272, 234); update hop 2 (276, 218); update hop 3 (278, 195); book merge (280, 186)
-     - 675: 329 INVx1_R, 156 BUFx2_R, 103 BUFx3_R
-     - 12 / 98
-     - none
-     - 188.2 (SS func)
+     - 17.8 (SS func)
      - 13.1 (FF func)
+   * - update link, pair 0
+     - merge input 1 (291, 447); merge input 0 (262, 386); pair merge (280, 262); update hop 1 (282, 231); update hop 2 (284, 220); update hop 3 (285, 196); book merge (287, 186)
+     - 966: 439 INVx1_R, 186 BUFx2_R, 174 BUFx3_R
+     - 20 / 114
+     - none
+     - 61.5 (SS func)
+     - 17.3 (FF func)
+   * - update link, pair 1
+     - merge input 0 (260, 348); merge input 1 (292, 341); pair merge (266, 249); update hop 2 (266, 220); update hop 3 (266, 202); book merge (266, 191)
+     - 636: 364 INVx1_R, 141 BUFx2_R, 98 BUFx3_R
+     - 17 / 100
+     - none
+     - 113.9 (SS func)
+     - 17.7 (FF func)
    * - update link, pair 2
-     - merge input 1 (285, 264); merge input 0 (250, 260); pair merge (266, 222); update hop 3 (268, 209); book merge (269, 196)
-     - 436: 279 INVx1_R, 87 BUFx2_R, 61 BUFx4_R
-     - 8 / 38
+     - merge input 1 (291, 266); merge input 0 (258, 258); pair merge (271, 230); update hop 3 (272, 212); book merge (273, 200)
+     - 331: 287 INVx1_R, 43 BUFx2_R, 1 INVx1_L
+     - 9 / 36
      - none
-     - 181.9 (SS func)
-     - 16.0 (FF func)
+     - 225.9 (SS func)
+     - 20.0 (FF func)
    * - update link, pair 3
-     - book merge (268, 148); pair merge (267, 137); merge input 0 (250, 113); merge input 1 (285, 113)
-     - 211: 192 INVx1_R, 19 BUFx2_R
-     - 7 / 42
+     - book merge (274, 155); pair merge (274, 127); merge input 1 (291, 113); merge input 0 (257, 113)
+     - 288: 192 INVx1_R, 85 BUFx2_R, 11 BUFx4_R
+     - 7 / 51
      - none
-     - 169.9 (SS func)
-     - 16.1 (FF func)
+     - 167.6 (SS func)
+     - 18.2 (FF func)
    * - reset, pair 0
-     - station 0 (258, 531); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 8: 2 INVx1_R, 2 BUFx3_R, 1 INVx1_SL
-     - 20 / 78
+     - core 0 pins (254, 514); core 1 pins (297, 514); station 0 (268, 511)
+     - 7: 2 INVx1_R, 1 INVx2_R, 1 BUFx12f_R
+     - 27 / 87
      - none
-     - 135.8 (SS func)
-     - 33.1 (FF func)
+     - 145.3 (SS func)
+     - 22.0 (FF func)
    * - reset, pair 1
-     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (263, 348)
-     - 7: 2 INVx1_R, 2 BUFx3_SL, 1 INVx1_SL
-     - 32 / 80
+     - core 2 pins (254, 354); core 3 pins (297, 354); station 1 (274, 338)
+     - 6: 2 INVx1_R, 1 INVx8_R, 1 BUFx5_R
+     - 34 / 95
      - none
-     - 114.9 (SS func)
-     - 24.9 (FF func)
+     - 193.8 (SS func)
+     - 25.2 (FF func)
    * - reset, pair 2
-     - station 2 (264, 221); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 7: 2 INVx1_R, 1 INVx1_SL, 1 BUFx3_SL
-     - 21 / 69
+     - station 2 (268, 233); core 4 pins (254, 195); core 5 pins (297, 195)
+     - 8: 2 INVx1_R, 2 BUFx2_R, 1 INVx8_R
+     - 25 / 83
      - none
-     - 152.5 (SS func)
-     - 24.1 (FF func)
+     - 159.3 (SS func)
+     - 22.5 (FF func)
    * - reset, pair 3
-     - station 3 (257, 110); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 8: 2 BUFx3_SL, 1 INVx1_R, 1 INVx1_L
-     - 30 / 89
+     - station 3 (261, 104); core 6 pins (254, 35); core 7 pins (297, 35)
+     - 8: 3 BUFx6f_R, 2 INVx1_R, 1 INVx2_R
+     - 34 / 101
      - none
-     - 144.9 (SS func)
-     - 15.4 (FF func)
+     - 115.4 (SS func)
+     - 26.5 (FF func)
    * - scan
-     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (266, 375); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 18: 7 BUFx3_R, 5 BUFx2_R, 3 BUFx4_R
-     - 19 / 105
+     - core 0 pins (254, 614); core 1 pins (297, 614); core 2 pins (254, 455); core 3 pins (297, 455); lockup latches (275, 378); core 4 pins (254, 295); core 5 pins (297, 295); core 6 pins (254, 136); core 7 pins (297, 136)
+     - 26: 20 BUFx2_R, 5 BUFx4_R, 1 BUFx6f_R
+     - 8 / 100
      - none
-     - 7.1 (SS func)
-     - 50.2 (FF func)
+     - 37.6 (SS func)
+     - 36.6 (FF func)
    * - clock core drivers
-     - x 287, y 554 to 75
+     - x 294, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 5.0 (SS func)
-     - 7.5 (FF func)
+     - 3.1 (SS func)
+     - 6.9 (FF func)
    * - clock north branch
-     - x 269, y 658 to 394
+     - x 276, y 658 to 394
      - 5: 5 BUFx16f_L
-     - 66 / 81
+     - 67 / 80
      - none
-     - 5.0 (SS func)
-     - 7.5 (FF func)
+     - 3.1 (SS func)
+     - 6.9 (FF func)
    * - clock south branch
-     - x 269, y 286 to 15
+     - x 276, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 5.0 (SS func)
-     - 7.5 (FF func)
+     - 3.1 (SS func)
+     - 6.9 (FF func)
    * - clock taps
-     - x 271, y 658 to 15
+     - x 277, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 5.0 (SS func)
-     - 7.5 (FF func)
+     - 3.1 (SS func)
+     - 6.9 (FF func)
    * - clock trunk
-     - x 269, y 674 to 336
+     - x 276, y 674 to 337
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 5.0 (SS func)
-     - 7.5 (FF func)
+     - 3.1 (SS func)
+     - 6.9 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T6 (``final.odb`` abe451926a36) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T11 (``final.odb`` c7a99e92d702) and its flat timing.
 
 .. end of generated block buses
 
@@ -336,7 +336,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T6 (mm)
+.. list-table:: Wire of each bus by layer, run T11 (mm)
    :header-rows: 1
 
    * - bus
@@ -348,210 +348,210 @@ counts in each.
      - M6
      - M7
    * - order bundle, pair 0
-     - 0.11
-     - 1.10
-     - 5.26
-     - 3.08
-     - 5.41
-     - 4.18
-     - 2.78
+     - 0.00
+     - 0.91
+     - 5.11
+     - 3.22
+     - 6.18
+     - 3.47
+     - 2.49
    * - order bundle, pair 1
-     - 0.20
-     - 1.36
-     - 11.50
-     - 4.94
-     - 12.55
-     - 7.68
-     - 8.53
+     - 0.00
+     - 1.03
+     - 11.66
+     - 4.82
+     - 13.73
+     - 6.64
+     - 7.14
    * - order bundle, pair 2
-     - 0.20
-     - 1.50
-     - 16.35
-     - 4.49
-     - 14.76
-     - 8.71
-     - 11.62
+     - 0.00
+     - 1.14
+     - 16.99
+     - 4.34
+     - 14.64
+     - 7.58
+     - 7.87
    * - order bundle, pair 3
-     - 0.09
-     - 1.30
-     - 10.56
-     - 4.46
-     - 9.28
-     - 6.77
-     - 7.15
+     - 0.00
+     - 1.02
+     - 10.52
+     - 4.48
+     - 8.80
+     - 6.38
+     - 5.19
    * - order credits, pair 0
      - 0.00
-     - 0.05
-     - 0.12
-     - 0.08
-     - 0.25
-     - 0.17
-     - 0.19
+     - 0.03
+     - 0.09
+     - 0.07
+     - 0.16
+     - 0.06
+     - 0.03
    * - order credits, pair 1
      - 0.00
      - 0.00
-     - 0.04
+     - 0.05
      - 0.01
-     - 0.07
-     - 0.00
-     - 0.07
+     - 0.17
+     - 0.02
+     - 0.05
    * - order credits, pair 2
      - 0.00
      - 0.00
      - 0.04
+     - 0.02
+     - 0.16
      - 0.00
-     - 0.10
      - 0.00
-     - 0.04
    * - order credits, pair 3
      - 0.00
      - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-   * - ``cfg_`` chain, pair 0
-     - 0.50
-     - 1.05
-     - 3.59
-     - 2.90
-     - 3.44
-     - 3.25
-     - 2.40
-   * - ``cfg_`` chain, pair 1
-     - 0.53
-     - 0.92
-     - 6.68
-     - 2.53
-     - 6.37
-     - 4.17
-     - 3.71
-   * - ``cfg_`` chain, pair 2
-     - 0.21
-     - 0.45
-     - 6.79
-     - 1.43
-     - 6.14
-     - 2.67
-     - 3.51
-   * - ``cfg_`` chain, pair 3
-     - 0.02
-     - 0.64
-     - 4.14
-     - 1.53
-     - 3.48
-     - 1.55
-     - 1.75
-   * - report link, pair 0
-     - 0.04
-     - 0.81
-     - 4.33
-     - 1.11
-     - 2.75
-     - 0.49
-     - 0.11
-   * - report link, pair 1
-     - 0.19
-     - 1.25
-     - 8.83
-     - 2.62
-     - 10.56
-     - 1.28
-     - 7.22
-   * - report link, pair 2
-     - 0.07
-     - 1.80
-     - 13.06
-     - 2.94
-     - 20.78
-     - 1.20
-     - 15.79
-   * - report link, pair 3
-     - 0.02
-     - 2.52
-     - 19.60
-     - 4.31
-     - 43.92
-     - 1.81
-     - 31.64
-   * - update link, pair 0
-     - 0.25
-     - 1.57
-     - 12.54
-     - 2.05
-     - 15.03
-     - 0.98
-     - 12.12
-   * - update link, pair 1
-     - 0.24
-     - 1.27
-     - 10.60
-     - 1.67
-     - 9.39
-     - 1.17
-     - 2.83
-   * - update link, pair 2
-     - 0.02
-     - 0.66
-     - 4.83
-     - 0.70
-     - 2.09
-     - 0.32
-     - 0.02
-   * - update link, pair 3
-     - 0.00
-     - 0.30
-     - 2.56
-     - 0.28
-     - 0.99
-     - 0.52
-     - 0.05
-   * - reset, pair 0
+     - 0.01
      - 0.00
      - 0.06
-     - 0.12
-     - 0.04
-     - 0.04
-     - 0.04
-     - 0.02
+     - 0.00
+     - 0.11
+   * - ``cfg_`` chain, pair 0
+     - 0.00
+     - 0.64
+     - 4.50
+     - 2.45
+     - 3.74
+     - 3.24
+     - 2.43
+   * - ``cfg_`` chain, pair 1
+     - 0.00
+     - 0.46
+     - 7.27
+     - 1.87
+     - 5.21
+     - 3.48
+     - 4.01
+   * - ``cfg_`` chain, pair 2
+     - 0.00
+     - 0.30
+     - 6.10
+     - 1.30
+     - 4.97
+     - 2.55
+     - 3.08
+   * - ``cfg_`` chain, pair 3
+     - 0.00
+     - 0.42
+     - 3.17
+     - 1.59
+     - 4.46
+     - 1.65
+     - 2.06
+   * - report link, pair 0
+     - 0.00
+     - 0.63
+     - 2.73
+     - 1.02
+     - 3.11
+     - 0.73
+     - 0.24
+   * - report link, pair 1
+     - 0.00
+     - 1.05
+     - 7.38
+     - 1.51
+     - 11.83
+     - 1.02
+     - 4.90
+   * - report link, pair 2
+     - 0.00
+     - 1.57
+     - 14.03
+     - 2.40
+     - 25.41
+     - 1.78
+     - 16.07
+   * - report link, pair 3
+     - 0.00
+     - 2.22
+     - 24.06
+     - 3.82
+     - 37.70
+     - 2.51
+     - 27.38
+   * - update link, pair 0
+     - 0.00
+     - 1.06
+     - 15.66
+     - 1.80
+     - 20.04
+     - 1.15
+     - 11.61
+   * - update link, pair 1
+     - 0.00
+     - 0.71
+     - 8.78
+     - 1.43
+     - 12.16
+     - 0.90
+     - 5.49
+   * - update link, pair 2
+     - 0.00
+     - 0.41
+     - 3.18
+     - 0.57
+     - 3.41
+     - 0.53
+     - 0.13
+   * - update link, pair 3
+     - 0.00
+     - 0.26
+     - 1.46
+     - 0.21
+     - 2.13
+     - 0.55
+     - 0.46
+   * - reset, pair 0
+     - 0.00
+     - 0.03
+     - 0.15
+     - 0.08
+     - 0.03
+     - 0.01
+     - 0.03
    * - reset, pair 1
      - 0.00
      - 0.02
-     - 0.06
-     - 0.04
-     - 0.12
-     - 0.04
+     - 0.08
+     - 0.05
+     - 0.09
+     - 0.01
      - 0.07
    * - reset, pair 2
      - 0.00
-     - 0.01
-     - 0.07
-     - 0.07
-     - 0.10
+     - 0.02
      - 0.03
-     - 0.11
+     - 0.04
+     - 0.04
+     - 0.04
+     - 0.12
    * - reset, pair 3
      - 0.00
-     - 0.04
-     - 0.08
-     - 0.05
-     - 0.15
      - 0.03
-     - 0.06
+     - 0.12
+     - 0.03
+     - 0.10
+     - 0.01
+     - 0.15
    * - scan
      - 0.00
      - 0.05
-     - 0.43
-     - 0.25
-     - 1.31
-     - 0.24
-     - 0.65
+     - 0.13
+     - 0.16
+     - 0.48
+     - 0.20
+     - 0.33
    * - clock core drivers
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.02
      - 0.00
      - 0.00
      - 0.00
@@ -569,16 +569,16 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.07
+     - 0.08
      - 0.27
    * - clock taps
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
-     - 0.05
-     - 0.08
+     - 0.02
      - 0.01
+     - 0.07
+     - 0.04
    * - clock trunk
      - 0.00
      - 0.00
@@ -588,7 +588,7 @@ counts in each.
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T6 (``final.odb`` abe451926a36) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T11 (``final.odb`` c7a99e92d702) and its flat timing.
 
 .. end of generated block layers
 

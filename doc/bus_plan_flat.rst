@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 5.0
-     - 23.4
-     - 206.7
-     - 7.5
-     - 148.8
-     - 15.4
+     - 3.1
+     - 22.5
+     - 217.1
+     - 10.3
+     - 166.9
+     - 16.1
    * - top to core input register
-     - 7.1
-     - 91.6
-     - 215.3
-     - 24.1
-     - 143.3
-     - 49.3
+     - 37.6
+     - 80.4
+     - 224.4
+     - 20.9
+     - 158.5
+     - 42.1
    * - core output register to top
-     - 77.5
-     - 73.5
-     - 241.6
-     - 28.2
-     - 200.9
-     - 48.5
+     - 17.8
+     - 68.4
+     - 253.9
+     - 36.6
+     - 219.1
+     - 45.8
    * - inside a core
-     - 5.4
-     - 25.0
-     - 220.8
-     - 10.1
-     - 151.8
-     - 14.9
+     - 14.5
+     - 20.2
+     - 217.1
+     - 6.9
+     - 153.4
+     - 11.7
    * - all
-     - 5.0
-     - 23.4
-     - 206.7
-     - 7.5
-     - 143.3
-     - 14.9
+     - 3.1
+     - 20.2
+     - 217.1
+     - 6.9
+     - 153.4
+     - 11.7
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 5.0
-     - 23.4
-     - 332.8
-     - 7.5
-     - 213.9
-     - 15.4
+     - 45.9
+     - 22.5
+     - 357.6
+     - 10.3
+     - 245.4
+     - 16.1
    * - top to core input register
-     - 4581.6
-     - 91.6
-     - 4789.8
-     - 24.1
-     - 4717.8
-     - 49.3
+     - 4612.1
+     - 80.4
+     - 4798.9
+     - 20.9
+     - 4733.0
+     - 42.1
    * - core output register to top
-     - 4702.4
-     - 73.5
-     - 4816.1
-     - 28.2
-     - 4775.4
-     - 48.5
+     - 4738.3
+     - 68.4
+     - 4828.4
+     - 36.6
+     - 4793.6
+     - 45.8
    * - inside a core
-     - 9154.4
-     - 25.0
-     - 9369.8
-     - 10.1
-     - 9300.8
-     - 14.9
+     - 9163.5
+     - 20.2
+     - 9366.1
+     - 6.9
+     - 9302.4
+     - 11.7
    * - all
-     - 5.0
-     - 23.4
-     - 332.8
-     - 7.5
-     - 213.9
-     - 14.9
+     - 45.9
+     - 20.2
+     - 357.6
+     - 6.9
+     - 245.4
+     - 11.7
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C6 and T6).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 111.3
-     - 38.6
-     - 472.5
-     - 11.1
-     - 347.3
-     - 25.2
+     - 70.8
+     - 37.6
+     - 451.4
+     - 19.2
+     - 317.8
+     - 25.3
    * - order bundle, pair 1
-     - 121.2
-     - 45.2
-     - 455.3
+     - 84.0
+     - 49.1
+     - 431.2
      - 15.8
-     - 344.1
-     - 30.2
-   * - order bundle, pair 2
-     - 121.2
-     - 29.8
-     - 455.3
-     - 14.6
-     - 344.1
-     - 20.6
-   * - order bundle, pair 3
-     - 124.6
-     - 45.2
-     - 459.8
-     - 13.0
-     - 355.0
-     - 25.8
-   * - report link, pair 0
-     - 55.2
-     - 47.9
-     - 409.6
-     - 16.7
-     - 283.2
-     - 29.9
-   * - report link, pair 1
-     - 41.5
-     - 36.1
-     - 385.5
-     - 14.5
-     - 263.2
-     - 23.1
-   * - report link, pair 2
-     - 87.6
-     - 25.5
-     - 426.3
-     - 13.0
-     - 306.1
-     - 19.2
-   * - report link, pair 3
-     - 49.7
-     - 31.2
-     - 399.7
-     - 10.5
-     - 274.6
-     - 19.1
-   * - update link, pair 0
-     - 100.9
-     - 39.4
-     - 444.7
-     - 11.7
-     - 322.2
-     - 24.6
-   * - update link, pair 1
-     - 188.2
-     - 38.7
-     - 496.2
-     - 13.1
-     - 390.8
-     - 21.2
-   * - update link, pair 2
-     - 181.9
-     - 51.0
-     - 498.7
-     - 16.0
-     - 386.9
-     - 30.1
-   * - update link, pair 3
-     - 169.9
-     - 50.9
-     - 490.8
-     - 16.1
-     - 379.1
-     - 30.2
-   * - ``cfg_`` chain, pair 0
-     - 110.7
-     - 32.3
-     - 449.5
-     - 14.9
-     - 332.6
-     - 24.1
-   * - ``cfg_`` chain, pair 1
-     - 109.4
-     - 25.5
-     - 441.4
-     - 12.3
-     - 324.9
-     - 19.2
-   * - ``cfg_`` chain, pair 2
-     - 62.4
-     - 38.9
-     - 206.7
-     - 10.3
-     - 157.0
-     - 20.3
-   * - ``cfg_`` chain, pair 3
-     - 127.6
-     - 51.1
-     - 266.8
-     - 14.9
-     - 219.0
+     - 305.7
      - 29.4
-   * - reset, pair 0
-     - 135.8
-     - 61.8
-     - 447.6
+   * - order bundle, pair 2
+     - 84.0
+     - 55.9
+     - 282.7
+     - 20.9
+     - 252.1
+     - 35.1
+   * - order bundle, pair 3
+     - 130.4
+     - 62.5
+     - 309.6
+     - 21.9
+     - 274.7
+     - 37.5
+   * - report link, pair 0
+     - 76.9
+     - 35.3
+     - 433.3
+     - 15.3
+     - 317.3
+     - 22.2
+   * - report link, pair 1
+     - 89.1
+     - 22.5
+     - 429.8
+     - 10.3
+     - 313.0
+     - 16.1
+   * - report link, pair 2
+     - 70.1
      - 33.1
-     - 344.7
-     - 42.0
+     - 414.4
+     - 14.2
+     - 291.9
+     - 21.1
+   * - report link, pair 3
+     - 17.8
+     - 39.3
+     - 326.2
+     - 13.1
+     - 237.6
+     - 26.0
+   * - update link, pair 0
+     - 61.5
+     - 48.1
+     - 406.3
+     - 17.3
+     - 298.8
+     - 30.2
+   * - update link, pair 1
+     - 113.9
+     - 47.4
+     - 293.5
+     - 17.7
+     - 253.0
+     - 30.8
+   * - update link, pair 2
+     - 225.9
+     - 54.4
+     - 514.5
+     - 20.0
+     - 414.5
+     - 31.3
+   * - update link, pair 3
+     - 167.6
+     - 45.8
+     - 484.7
+     - 18.2
+     - 373.9
+     - 29.6
+   * - ``cfg_`` chain, pair 0
+     - 45.9
+     - 59.4
+     - 416.8
+     - 17.6
+     - 287.9
+     - 38.1
+   * - ``cfg_`` chain, pair 1
+     - 115.4
+     - 63.1
+     - 255.7
+     - 22.5
+     - 215.7
+     - 38.4
+   * - ``cfg_`` chain, pair 2
+     - 112.5
+     - 59.4
+     - 462.6
+     - 22.4
+     - 340.7
+     - 37.4
+   * - ``cfg_`` chain, pair 3
+     - 115.4
+     - 62.6
+     - 487.9
+     - 21.9
+     - 355.8
+     - 37.5
+   * - reset, pair 0
+     - 145.3
+     - 60.8
+     - 466.5
+     - 22.0
+     - 360.3
+     - 37.1
    * - reset, pair 1
-     - 114.9
-     - 70.0
-     - 460.3
-     - 24.9
-     - 341.7
-     - 42.2
+     - 193.8
+     - 60.7
+     - 461.7
+     - 25.2
+     - 363.8
+     - 38.6
    * - reset, pair 2
-     - 152.5
-     - 74.7
-     - 463.3
-     - 24.1
-     - 358.4
-     - 43.5
+     - 159.3
+     - 75.1
+     - 482.1
+     - 22.5
+     - 367.9
+     - 48.1
    * - reset, pair 3
-     - 144.9
-     - 39.4
-     - 474.2
-     - 15.4
-     - 365.3
-     - 25.8
+     - 115.4
+     - 66.8
+     - 487.8
+     - 26.5
+     - 355.8
+     - 41.9
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C6 and T6).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C6 and T6).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6109.6
-     - 38.6
-     - 7056.2
-     - 11.1
-     - 6726.1
-     - 25.2
+     - 6100.1
+     - 37.6
+     - 7081.6
+     - 19.2
+     - 6737.0
+     - 25.3
    * - order bundle, pair 1
-     - 5884.8
-     - 45.2
-     - 6950.4
+     - 6240.1
+     - 49.1
+     - 7133.8
      - 15.8
-     - 6577.6
-     - 30.2
-   * - order bundle, pair 2
-     - 5352.1
-     - 29.8
-     - 6701.5
-     - 14.6
-     - 6230.4
-     - 20.6
-   * - order bundle, pair 3
-     - 5444.4
-     - 45.2
-     - 6728.7
-     - 13.0
-     - 6282.4
-     - 25.8
-   * - report link, pair 0
-     - 6204.2
-     - 47.9
-     - 7119.7
-     - 16.7
-     - 6799.0
-     - 29.9
-   * - report link, pair 1
-     - 6218.3
-     - 36.1
-     - 7115.3
-     - 14.5
-     - 6803.1
-     - 23.1
-   * - report link, pair 2
-     - 5595.3
-     - 25.5
-     - 6813.3
-     - 13.0
-     - 6389.3
-     - 19.2
-   * - report link, pair 3
-     - 6058.9
-     - 31.2
-     - 7030.6
-     - 10.5
-     - 6693.2
-     - 19.1
-   * - update link, pair 0
-     - 5356.0
-     - 39.4
-     - 6703.4
-     - 11.7
-     - 6232.3
-     - 24.6
-   * - update link, pair 1
-     - 5438.0
-     - 38.7
-     - 6734.3
-     - 13.1
-     - 6281.2
-     - 21.2
-   * - update link, pair 2
-     - 5353.9
-     - 51.0
-     - 6694.4
-     - 16.0
-     - 6224.7
-     - 30.1
-   * - update link, pair 3
-     - 5640.9
-     - 50.9
-     - 6814.9
-     - 16.1
-     - 6408.9
-     - 30.2
-   * - ``cfg_`` chain, pair 0
-     - 6221.2
-     - 32.3
-     - 7103.2
-     - 14.9
-     - 6799.0
-     - 24.1
-   * - ``cfg_`` chain, pair 1
-     - 6006.1
-     - 25.5
-     - 7005.3
-     - 12.3
-     - 6658.9
-     - 19.2
-   * - ``cfg_`` chain, pair 2
-     - 4636.9
-     - 38.9
-     - 4781.2
-     - 10.3
-     - 4731.5
-     - 20.3
-   * - ``cfg_`` chain, pair 3
-     - 4702.1
-     - 51.1
-     - 4841.3
-     - 14.9
-     - 4793.5
+     - 6820.9
      - 29.4
-   * - reset, pair 0
-     - 6800.3
-     - 61.8
-     - 7383.4
+   * - order bundle, pair 2
+     - 4778.7
+     - 55.9
+     - 4857.2
+     - 20.9
+     - 4826.6
+     - 35.1
+   * - order bundle, pair 3
+     - 4778.4
+     - 62.5
+     - 4884.1
+     - 21.9
+     - 4849.2
+     - 37.5
+   * - report link, pair 0
+     - 6298.8
+     - 35.3
+     - 7167.2
+     - 15.3
+     - 6860.9
+     - 22.2
+   * - report link, pair 1
+     - 6282.8
+     - 22.5
+     - 7152.5
+     - 10.3
+     - 6852.3
+     - 16.1
+   * - report link, pair 2
+     - 6118.8
      - 33.1
-     - 7185.6
-     - 42.0
+     - 7045.9
+     - 14.2
+     - 6727.4
+     - 21.1
+   * - report link, pair 3
+     - 4804.6
+     - 39.3
+     - 4900.7
+     - 13.1
+     - 4865.7
+     - 26.0
+   * - update link, pair 0
+     - 5684.6
+     - 48.1
+     - 6836.6
+     - 17.3
+     - 6437.1
+     - 30.2
+   * - update link, pair 1
+     - 4763.2
+     - 47.4
+     - 4868.0
+     - 17.7
+     - 4827.5
+     - 30.8
+   * - update link, pair 2
+     - 5684.4
+     - 54.4
+     - 6831.0
+     - 20.0
+     - 6431.4
+     - 31.3
+   * - update link, pair 3
+     - 5620.1
+     - 45.8
+     - 6809.8
+     - 18.2
+     - 6395.0
+     - 29.6
+   * - ``cfg_`` chain, pair 0
+     - 6324.8
+     - 59.4
+     - 7171.3
+     - 17.6
+     - 6877.5
+     - 38.1
+   * - ``cfg_`` chain, pair 1
+     - 4725.5
+     - 63.1
+     - 4830.2
+     - 22.5
+     - 4790.2
+     - 38.4
+   * - ``cfg_`` chain, pair 2
+     - 5731.5
+     - 59.4
+     - 6859.1
+     - 22.4
+     - 6469.4
+     - 37.4
+   * - ``cfg_`` chain, pair 3
+     - 5835.7
+     - 62.6
+     - 6899.1
+     - 21.9
+     - 6530.9
+     - 37.5
+   * - reset, pair 0
+     - 6519.0
+     - 60.8
+     - 7258.6
+     - 22.0
+     - 6998.1
+     - 37.1
    * - reset, pair 1
-     - 6380.5
-     - 70.0
-     - 7167.0
-     - 24.9
-     - 6896.6
-     - 42.2
+     - 6544.7
+     - 60.7
+     - 7247.1
+     - 25.2
+     - 7003.5
+     - 38.6
    * - reset, pair 2
-     - 5832.9
-     - 74.7
-     - 6913.8
-     - 24.1
-     - 6540.0
-     - 43.5
+     - 6428.5
+     - 75.1
+     - 7192.5
+     - 22.5
+     - 6928.2
+     - 48.1
    * - reset, pair 3
-     - 5636.9
-     - 39.4
-     - 6825.3
-     - 15.4
-     - 6413.0
-     - 25.8
+     - 6443.1
+     - 66.8
+     - 7186.6
+     - 26.5
+     - 6934.4
+     - 41.9
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C6 and T6).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
 
 .. end of generated block buses_shift
 

@@ -391,13 +391,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C6)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T6)
-.. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 54,070 cells (run C6)
-.. |top_cells| replace:: 58,001 cells (run T6)
-.. |cycles_per_order| replace:: 6.58 cycles an order (run C6)
-.. |port_window| replace:: 30.2 ps (run T6)
+.. |core_outline| replace:: not measured
+.. |cluster_outline| replace:: not measured
+.. |notch| replace:: 254.592 x 40 um
+.. |core_cells| replace:: not measured
+.. |top_cells| replace:: not measured
+.. |cycles_per_order| replace:: not measured
+.. |port_window| replace:: not measured
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

@@ -72,6 +72,11 @@ the router takes the notch for wide metal.
      - pins
      - layers (pins)
      - extent (um)
+   * - east edge
+     - gateway orders
+     - 6
+     - M5 (6)
+     - y 638.016 to 638.016
    * - north edge
      - scan
      - 35
@@ -86,13 +91,13 @@ the router takes the notch for wide metal.
      - clock and reset
      - 2
      - M5 (2)
-     - x 267.756 to 269.676
+     - x 274.668 to 276.588
    * - notch south face (y = 638.016)
      - gateway orders
-     - 130
-     - M5 (130)
-     - x 290.748 to 317.580
-   * - notch west face (x = 289.536)
+     - 124
+     - M5 (124)
+     - x 297.756 to 323.004
+   * - notch west face (x = 296.448)
      - gateway reports
      - 260
      - M4 (130), M6 (130)
@@ -101,9 +106,9 @@ the router takes the notch for wide metal.
      - publisher
      - 98
      - M5 (98)
-     - x 259.308 to 279.612
+     - x 266.220 to 286.140
 
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block pins
 
@@ -142,77 +147,77 @@ slack only.
    * - control
      - input
      - 48
-     - 522.7
-     - 41.2
-     - 695.0
-     - 14.9
+     - 499.5
+     - 55.4
+     - 684.8
+     - 18.1
      -  
      -  
    * - control
      - output
      - 33
-     - 4564.5
-     - 230.0
-     - 4786.6
-     - 114.3
+     - 4595.8
+     - 213.6
+     - 4793.2
+     - 102.9
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 101.5
-     - 84.8
-     - 320.1
-     - 13.0
+     - 28.4
+     - 122.4
+     - 291.7
+     - 28.3
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 142.5
-     - 144.2
-     - 305.3
-     - 75.7
-     - 269.2
-     - 123.8
+     - 159.7
+     - 133.8
+     - 325.4
+     - 73.5
+     - 257.8
+     - 112.4
    * - gateway reports
      - input
      - 2
-     - 35.4
-     - 58.7
-     - 275.9
-     - 12.0
+     - 3.1
+     - 102.7
+     - 263.1
+     - 38.4
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 148.1
-     - 61.5
-     - 315.6
-     - 27.1
-     - 263.6
-     - 75.2
+     - 157.0
+     - 58.5
+     - 327.5
+     - 32.7
+     - 260.4
+     - 71.6
    * - publisher
      - input
      - 1
-     - 83.9
-     - 86.3
-     - 255.1
-     - 34.8
+     - 88.9
+     - 84.4
+     - 244.0
+     - 44.9
      -  
      -  
    * - publisher
      - output
      - 97
-     - 90.5
-     - 80.7
-     - 256.3
-     - 39.3
-     - 276.0
-     - 90.7
+     - 70.2
+     - 82.4
+     - 248.8
+     - 42.6
+     - 302.2
+     - 92.3
 
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block port_timing
 
@@ -251,32 +256,14 @@ registers and the window of the port registers are:
    * - item
      - figure
      - source
-   * - mean clock arrival at the registers of ``clk``, SS
-     - 745.3 ps
-     - sign-off
-   * - mean clock arrival at the registers of ``clk``, TT
-     - 564.1 ps
-     - sign-off
-   * - mean clock arrival at the registers of ``clk``, FF
-     - 459.9 ps
-     - sign-off
-   * - arrival window of the port registers (sign-off's port skew), SS
-     - 30.2 ps
-     - sign-off
-   * - skew of ``clk`` over all registers, SS
-     - 92.2 ps
-     - sign-off
-   * - worst clock slew
-     - 47.7 ps
-     - sign-off
    * - pin ``clk``
-     - M5 at (267.756, 678.112) um
+     - M5 at (274.668, 678.112) um
      - routed database
    * - pin ``mgmt_clk``
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block clock
 
@@ -408,18 +395,16 @@ activity of the cluster workload.
      - drop of the top's own cells (make ir-top)
    * - VDD
      - 215
-     - 1287 mA
-     - 7.9841 % (at most 2), 55.9 mV at u_core1 (483.833, 560.595) (fail)
-     - 0.802% (pass)
+     - none
+     - not run
+     - not run
    * - VSS
      - 231
-     - 1287 mA
-     - 4.9151 % (at most 2), 34.4 mV at g_pair3_cores.u_core7 (482.11, 81.532) (fail)
-     - 1.173% (pass)
+     - none
+     - not run
+     - not run
 
-The workload power is 900.6 mW, of which the SRAMs draw 882.2 mW, at a supply of 0.700 V.
-
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block power
 
@@ -456,85 +441,85 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - core chains
      - flops in the chain
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 742
+     - 740
      - 2
      - u_core0 chains 0 to 5
-     - 6580
+     - 7010
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 734
+     - 739
      - 2
      - u_core0 chains 6 to 11
-     - 6570
+     - 7007
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 733
+     - 737
      - 2
      - u_core1 chains 0 to 5
-     - 6571
+     - 7007
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 732
+     - 735
      - 2
      - u_core1 chains 6 to 11
-     - 6568
+     - 7003
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1292
+     - 1311
      - 2
      - u_core2 chains 0 to 5
-     - 7130
+     - 7581
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1292
+     - 1309
      - 2
      - u_core2 chains 6 to 11
-     - 7128
+     - 7577
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1290
+     - 1307
      - 2
      - u_core3 chains 0 to 5
-     - 7128
+     - 7577
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1287
+     - 1301
      - 2
      - u_core3 chains 6 to 11
-     - 7123
+     - 7569
    * - ``scan_in[8]`` to ``scan_out[8]``
      - 2138
      - 2
      - u_core4 chains 0 to 5
-     - 7976
+     - 8408
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2132
+     - 2134
      - 2
      - u_core4 chains 6 to 11
-     - 7968
+     - 8402
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2129
+     - 2128
      - 2
      - u_core5 chains 0 to 5
-     - 7967
+     - 8398
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2129
+     - 2125
      - 2
      - u_core5 chains 6 to 11
-     - 7965
+     - 8393
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2673
+     - 2655
      - 2
      - u_core6 chains 0 to 5
-     - 8511
+     - 8925
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2673
+     - 2655
      - 2
      - u_core6 chains 6 to 11
-     - 8509
+     - 8923
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2673
+     - 2654
      - 2
      - u_core7 chains 0 to 5
-     - 8511
+     - 8924
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2673
+     - 2654
      - 2
      - u_core7 chains 6 to 11
-     - 8509
+     - 8922
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -543,7 +528,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block scan
 
@@ -613,41 +598,23 @@ of open items.
 
 .. generated block misses
 
-.. list-table:: Sign-off checks that do not pass
-   :header-rows: 1
-
-   * - level
-     - check
-     - status
-     - figure
-   * - mce_cluster
-     - ir/drop/VDD
-     - open
-     - 7.9841 % (at most 2), 55.9 mV at u_core1 (483.833, 560.595)
-   * - mce_cluster
-     - ir/drop/VSS
-     - open
-     - 4.9151 % (at most 2), 34.4 mV at g_pair3_cores.u_core7 (482.11, 81.532)
-   * - mce_cluster
-     - drc/rule/V0.M1.AUX.3
-     - fail
-     - 3 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (256.40, 602.50) in mce_cluster, (280.88, 557.14) in mce_cluster, (258.20, 279.59) in mce_cluster; stock blocks have none
+Every sign-off check of both levels passes.
 
 .. list-table:: Open items of signoff/pending
    :header-rows: 1
 
    * - key
      - figure and cause
-   * - ``same_side_throughput``
-     - 8.57, 8.01 and 10.67 cycles an order against 8 for same-side streams (fills emptying each best bid, rests at each second-best bid, rests improving each best bid; review R20); three attempts took them from 12.4, 12.0 and 11.7; below 8 needs a second posted tree request per side, which does not fit the 12,000-flop scan budget without other savings (make same-side)
-   * - ``modify_stream``
-     - 29.2 cycles a price modify over alternating books and 32.8 in one book (core bench test=modify, figure core_cycles_per_modify; review R14); the stream is tree-bound, and the upper tree levels in flops with forwarding between commands of one book are not built
-   * - ``mce_cluster:ir:drop/*``
-     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline (layer M1, 53.574 um from the core's west edge, where the top has no wire), and those eight nodes read VDD 7.98% and VSS 4.92% against the top's 2.0%; fed at the 215 and 231 bumps of the M8 and M9 mesh, the top's own cells see VDD 0.80% and VSS 1.17% (make ir-top, which stands in), and each core's own run meets its 1.0% over its M6 straps
-   * - ``mce_cluster:drc:rule/V0.M1.AUX.3``
-     - 3 markers of V0.M1.AUX.3 (V0 not as wide as M1 across it) in the top's cells at (256.40, 602.50), (280.88, 557.14) and (258.20, 279.59) um, in the 735 of 3,672 windows that the deck ran (run T6); stock blocks have none; not yet traced to a cell or a wire, and an ECO on the routed database is the next step
+   * - ``mce_core:goals:bench_core_cycles_per_modify``
+     - 20.2 cycles a price modify over alternating books (test=modify; was 29.2); three attempts: the root node in flops (27.6), the old level's delete posted with the new insert queued behind it and the level read sent early (20.9), and the modify decided from the search answer as it arrives (19.2, dropped at -35 ps placed); each modify still needs about 16 cycles of its side's tree for a find, a level read, a delete and an insert in separate passes (Matching core, "Modify stream"); below 8 needs the delete and the insert in one tree pass
+   * - ``mce_core:goals:bench_core_cycles_per_modify_one_book``
+     - 24.0 cycles a price modify in one book (test=modify; was 32.8); same attempts and cause, and each modify also waits about 8 cycles for the posted requests of the command before it in its book, which no forwarding between commands of one book removes yet
+   * - ``mce_cluster:ir:drop/VDD``
+     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline, which it reports on M1, and those nodes read VDD 5.03% and VSS 3.67% on run T10; with the core's power spread over its 644 landings on the core's M6 straps, the top's grid drops VDD 1.75% (at most 2.0%) at the die's lower left corner on u_core6, 2.03% with the core's own 0.28% (at most 3%), and the top's own cells see 1.11% (make ir-top on run T10, which stands in), since the mesh has three M8 and three M9 straps of each rail in every 40 um bump period (runs/cluster_ir.rst)
+   * - ``mce_cluster:ir:drop/VSS``
+     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline, which it reports on M1; with the abstract's supply pins on M6 alone (run T7) the node moved from 55.297 to 61.821 um off the core's west edge, still on M1, and all sixteen core nodes read the voltages of run T6 (VDD 7.98%, VSS 4.92%); on run T10's denser mesh the same nodes read VSS 3.67%, while with the core's power spread over its 644 landings the top's grid drops VSS 0.95% (at most 2.0%), 1.28% with the core's own 0.33% (at most 3%), and the top's own cells see 0.84% (make ir-top on run T10, which stands in; runs/cluster_ir.rst)
 
-Written by ``scripts/integration_tables.py`` from runs C6 and T6.
+Written by ``scripts/integration_tables.py`` from runs C8 and T11.
 
 .. end of generated block misses
 

@@ -618,42 +618,42 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - cells
      - flops
      - share
-   * - ``u_book``
-     - 15,245
-     - 4,878
-     - 28.2%
    * - ``u_match``
-     - 13,300
-     - 2,208
-     - 24.6%
+     - 16,221
+     - 3,026
+     - 27.5%
+   * - ``u_book``
+     - 15,334
+     - 4,878
+     - 26.0%
    * - ``u_ask_tree``
-     - 6,478
-     - 935
-     - 12.0%
+     - 6,699
+     - 958
+     - 11.4%
    * - ``u_bid_tree``
-     - 6,112
-     - 935
-     - 11.3%
-   * - ``u_hash``
-     - 3,948
-     - 514
-     - 7.3%
-   * - ``u_report``
-     - 3,039
-     - 634
-     - 5.6%
+     - 6,584
+     - 958
+     - 11.2%
    * - ``u_cmdq``
-     - 2,997
+     - 4,084
      - 1,173
-     - 5.5%
+     - 6.9%
+   * - ``u_hash``
+     - 4,002
+     - 514
+     - 6.8%
+   * - ``u_report``
+     - 2,963
+     - 634
+     - 5.0%
    * - ``u_store``
-     - 1,752
+     - 1,892
      - 58
      - 3.2%
    * - ``u_regs``
-     - 1,012
+     - 1,049
      - 169
-     - 1.9%
+     - 1.8%
    * - ``boundary registers``
      - 175
      - 170
@@ -663,11 +663,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 54,070
-     - 11,674
+     - 59,015
+     - 12,538
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C6 and T6). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C8 and T11). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -681,47 +681,47 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C6 an
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,543
+     - 29,565
      - 15,588
-     - 52.7%
+     - 51.8%
    * - ``u_arbiter``
-     - 9,700
+     - 9,766
      - 3,765
-     - 16.7%
+     - 17.1%
    * - ``u_dispatch``
-     - 4,958
+     - 4,964
      - 2,458
-     - 8.5%
+     - 8.7%
    * - ``u_book_merge``
-     - 4,751
+     - 4,756
      - 2,159
-     - 8.2%
+     - 8.3%
    * - ``g_station[*].u_station``
-     - 2,045
+     - 2,036
      - 864
-     - 3.5%
+     - 3.6%
    * - ``u_ingress``
-     - 1,729
+     - 1,733
      - 701
      - 3.0%
    * - ``g_pair[*].g_report_hop[*].u_hop``
      - 1,584
      - 786
-     - 2.7%
+     - 2.8%
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
-     - 2.0%
+     - 2.1%
    * - ``u_egress``
-     - 798
+     - 797
      - 266
      - 1.4%
    * - ``u_control``
-     - 651
+     - 676
      - 220
-     - 1.1%
+     - 1.2%
    * - ``u_reset``
-     - 37
+     - 38
      - 13
      - 0.1%
    * - ``unattributed``
@@ -729,11 +729,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C6 an
      - 0
      - 0.0%
    * - all
-     - 58,001
+     - 57,120
      - 27,408
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C6 and T6). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C8 and T11). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 

@@ -192,3 +192,25 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Cluster static drop at the cores
+   * - C8
+     - core, second posted tree request per side, port budgets moved, chains
+       stitched after the tree, supply pins on M6 in the abstract
+     - routed, GDS, views
+     - +15.0
+     - 0
+     - +20.1 SS, +6.8 FF
+     - 0
+     - 0
+     - 24,528
+     - Closure rebuild
+   * - T11
+     - cluster on the C8 views, routed from M2, denser mesh, chains stitched
+       after the tree, port hold margin 25 ps
+     - routed, GDS, views
+     - +7.0
+     - 0
+     - +22.4 SS, +10.5 FF
+     - 0
+     - 0
+     -
+     - Closure rebuild

@@ -34,7 +34,11 @@ def read_sdc(path):
     budgets = {}
     for kind, side, value, target in re.findall(r"^set_(input|output)_delay \S+ -(max|min) (\S+) (.*)$", text, re.M):
         found = re.match(r"\$(\w+)", target)
-        patterns = variables[found.group(1)] if found else re.search(r"\{([^}]*)\}", target).group(1).split()
+        if found:
+            patterns = variables[found.group(1)]
+        else:
+            braced = re.search(r"\{([^}]*)\}", target)
+            patterns = braced.group(1).split() if braced else re.search(r"get_ports (\S+?)\]", target).group(1).split()
         for pattern in patterns:
             budgets[(pattern.replace("[*]", ""), side)] = float(value)
     return period, setup, hold, budgets
