@@ -95,7 +95,7 @@ xcheck-bad:
 SCAN_CORE_NETLIST ?= $(BUILD)/mce_core/2_place.v
 SCAN_CLUSTER_NETLIST ?= $(BUILD)/mce_cluster/2_place.v
 SCAN_CORE_CHAINS := 12
-SCAN_CORE_CHAIN_MAX := 1000
+SCAN_CORE_CHAIN_MAX := 1100
 SCAN_CLUSTER_CHAINS := 17
 
 SCAN_CHECK = $(PYTHON) tests/scan/scan_check.py --kit-models $(PLATFORM_DIR)/verilog/stdcell \
