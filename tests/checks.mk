@@ -92,8 +92,9 @@ xcheck-bad:
 
 # scan shift through the stitched netlists
 
-SCAN_CORE_NETLIST ?= $(BUILD)/mce_core/2_place.v
-SCAN_CLUSTER_NETLIST ?= $(BUILD)/mce_cluster/2_place.v
+# the routed netlists where the route was run, since the chains are stitched again after the clock tree
+SCAN_CORE_NETLIST ?= $(firstword $(wildcard $(BUILD)/mce_core/final.v) $(BUILD)/mce_core/2_place.v)
+SCAN_CLUSTER_NETLIST ?= $(firstword $(wildcard $(BUILD)/mce_cluster/final.v) $(BUILD)/mce_cluster/2_place.v)
 SCAN_CORE_CHAINS := 12
 SCAN_CORE_CHAIN_MAX := 1100
 SCAN_CLUSTER_CHAINS := 17
