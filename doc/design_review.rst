@@ -388,6 +388,37 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        budgets). Reset and scan keep their first budgets.
      - fixed
      - sign-off sdc and slack of the core; ``make flat-groups``
+   * - R30
+     - shift hops between clock leaves need hold buffers
+     - The chains were stitched at placement by location, so consecutive
+       flops sat on different clock leaves, and run T6 carried 34,776 hold
+       buffers at the top, 30,090 of them on shift hops.
+     - serious
+     - The chains are stitched again after the clock tree, leaf by leaf and
+       in the tree's order, with lockup latches only between trees (Scan).
+     - fixed
+     - scan shift simulation through every chain; sign-off hold at FF in
+       both modes (runs C8 and T11)
+   * - R31
+     - the top's mesh feeds the cores' upper edges from one end
+     - With M8 and M9 straps at 40 um, three VDD straps crossed each of four
+       cores and the next passed 0.3 um above them, so the top's grid
+       dropped 5.35% at the cores' landings against its 2.0%.
+     - serious
+     - Three strap sets of each rail a bump period on M8 and M9, eleven of
+       each across every core (Power grid).
+     - fixed on the frozen outline (1.75%, run T10)
+     - ``make ir-top``
+   * - R32
+     - the core's outline follows its netlist
+     - The floorplan script sizes the core from the synthesized area at 62%,
+       so 864 more flops widened the core to 254.592 um and the cluster to
+       551.232 um, past the outlines fixed at the freeze.
+     - serious
+     - The frozen width is to be taken from the settings, with the core's
+       utilization rising to about 64%.
+     - open, listed in signoff/pending
+     - sign-off goal ``die_area_um2`` at both levels
 
 .. generated block figures
 
