@@ -377,9 +377,11 @@ pins 16 and 32 nm off the 48 nm grid of the top.
 Outline
 -------
 
-Coordinates are in um from the southwest corner of the cluster. The core's
-outline follows its latest synthesis, and the cluster's follows the core's
-(the derivation is in section "Sizes and margins").
+Coordinates are in um from the southwest corner of the cluster. The outlines
+below were fixed at the RTL freeze (the derivation is in section "Sizes and
+margins"). The floorplan script still derives the core's width from its
+latest synthesis, so the layouts of runs C8 and T11 are 6.912 um wider in
+each column (review R32).
 
 .. list-table::
    :header-rows: 1
@@ -520,8 +522,10 @@ Power grid
 ==========
 
 The top grid is a mesh on M8 and M9, fed from bumps on a 40 um pitch for each
-rail. It lands on the M6 straps of each core through M7. The design has one
-supply and one ground.
+rail. Each layer carries three straps of each rail in every 40 um period,
+13.333 um apart, so that eleven of each rail cross every core, and the first
+set holds the bumps (VSS at 10 um, VDD at 30 um). The mesh lands on the M6
+straps of each core through M7. The design has one supply and one ground.
 
 The static IR drop is at most 3% on each rail. The drops of the two levels add,
 so the limit is split as 2.0% for the top grid and 1.0% inside a core. At the
