@@ -40,6 +40,12 @@ def outline(figures, settings):
     step = settings["grid_step"]
     height = settings["core_height"]
     rows = int(height / figures["row_height"])
+    # the outline frozen with the RTL holds; only its utilization follows the netlist
+    if "core_width" in settings:
+        width = settings["core_width"]
+        taps_per_row = 2 + width / settings["tap_distance"] + 2 * len(COLUMNS)
+        tap_area = rows * taps_per_row * figures["tap_width"] * figures["row_height"]
+        return width, height, tap_area
     width = 200.0
     # taps depend on the width, so settle it in a few rounds
     for _ in range(4):

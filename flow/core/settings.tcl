@@ -4,6 +4,8 @@ set utilization_tolerance 0.03
 set sram_count 14
 set grid_step 0.576
 set core_height 149.760
+# outline frozen with the RTL (247.680 x 149.760 um at 62% of the netlist of the freeze)
+set core_width 247.680
 set macro_halo 2.0
 set row_halo 2.7
 set channel_min 20.0
