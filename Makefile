@@ -237,11 +237,14 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-core:
-	$(SIGNOFF) run signoff/mce_core.toml -j 8 --out $(BUILD)/signoff/mce_core
+	$(SIGNOFF) run signoff/mce_core.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mce_core
 
 signoff-cluster:
-	$(SIGNOFF) run signoff/mce_cluster.toml -j 8 --out $(BUILD)/signoff/mce_cluster
+	$(SIGNOFF) run signoff/mce_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mce_cluster
 
 own-checks:
 	@status=0; \
