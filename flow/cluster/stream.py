@@ -1,10 +1,12 @@
+import os
 import re
 import sys
 
 import pya
 
 # variables given with -rd: def_file, out, platform, lefs, core_gds
-lef_files = lefs.split()
+# full paths, since the reader looks for a relative one from the DEF's folder and drops it without an error
+lef_files = [os.path.abspath(name) for name in lefs.split()]
 
 technology = pya.Technology()
 technology.load(platform + "/KLayout/asap7.lyt")
@@ -31,8 +33,7 @@ merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 layout.read(core_gds, merge)
 
-# the DEF reader placed each core as an empty cell, so a flipped core (FN) is mirrored about its origin and not
-# about its outline: move each copy so that its outline starts at the DEF's location, as the LEF's size gives it
+# each core's outline must start at its DEF location, in either orientation
 sizes = {}
 for lef in lef_files:
     name = None
@@ -43,20 +44,36 @@ for lef in lef_files:
                 name = words[1]
             elif len(words) >= 4 and words[0] == "SIZE" and name == "mce_core":
                 sizes[name] = (float(words[1]), float(words[3]))
-for name, (width, height) in sizes.items():
-    outline = pya.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu)))
-    for inst in list(top.each_inst()):
-        if inst.cell.name != name:
-            continue
-        trans = inst.trans
-        placed = outline.transformed(trans)
-        shift = pya.Vector(trans.disp.x - placed.left, trans.disp.y - placed.bottom)
-        if shift.x or shift.y:
-            inst.trans = pya.Trans(shift) * trans
-            print("moved %s copy by %.3f, %.3f um" % (name, shift.x * layout.dbu, shift.y * layout.dbu))
 if "mce_core" not in sizes:
     print("no size for mce_core in the LEF files")
     sys.exit(1)
+
+units = 1000.0
+places = set()
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if words[:1] == ["UNITS"]:
+            units = float(words[3])
+        if len(words) >= 9 and words[0] == "-" and words[2] == "mce_core":
+            places.add((round(float(words[6]) / units, 3), round(float(words[7]) / units, 3)))
+
+width, height = sizes["mce_core"]
+outline = pya.Box(0, 0, int(round(width / layout.dbu)), int(round(height / layout.dbu)))
+found = set()
+for inst in top.each_inst():
+    if inst.cell.name != "mce_core":
+        continue
+    placed = outline.transformed(inst.trans)
+    corner = (round(placed.left * layout.dbu, 3), round(placed.bottom * layout.dbu, 3))
+    if corner not in places:
+        print("mce_core copy at %.3f, %.3f um is at no DEF location" % corner)
+        sys.exit(1)
+    found.add(corner)
+if found != places:
+    print("mce_core copies missing from the stream at " + " ".join("%.3f,%.3f" % place for place in sorted(places - found)))
+    sys.exit(1)
+print("%d mce_core copies on their DEF locations" % len(found))
 
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
