@@ -315,9 +315,10 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        the cluster is about 100 um wider than the specification states, and
        so is the gateway's notch.
      - serious
-     - The floorplan scripts derive the core's outline from its synthesis and
+     - The core's outline was derived from its synthesis at the freeze and
        the cluster's from the core's, and the specification gives both with
-       their derivation (Specification, "Sizes and margins"). The routed core
+       their derivation (Specification, "Sizes and margins"). The floorplan
+       keeps the frozen width since (R32). The routed core
        is |core_outline|, and the routed cluster is |cluster_outline| with a
        notch of |notch|, as the specification gives.
      - fixed
@@ -415,9 +416,9 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        so 864 more flops widened the core to 254.592 um and the cluster to
        551.232 um, past the outlines fixed at the freeze.
      - serious
-     - The frozen width is to be taken from the settings, with the core's
-       utilization rising to about 64%.
-     - open, listed in signoff/pending
+     - The floorplan takes the frozen width from the flow's settings, and the
+       core's placed utilization rose to 64.7% (run C9).
+     - fixed
      - sign-off goal ``die_area_um2`` at both levels
 
 .. generated block figures

@@ -379,9 +379,8 @@ Outline
 
 Coordinates are in um from the southwest corner of the cluster. The outlines
 below were fixed at the RTL freeze (the derivation is in section "Sizes and
-margins"). The floorplan script still derives the core's width from its
-latest synthesis, so the layouts of runs C8 and T11 are 6.912 um wider in
-each column (review R32).
+margins"). The core's floorplan step takes the frozen width from the flow's
+settings, so a later netlist changes only the core's utilization.
 
 .. list-table::
    :header-rows: 1
@@ -574,13 +573,15 @@ Figures that rest on the typical-only SRAM Liberty are marked as estimates.
 Core area
 ---------
 
-The core's outline is derived by the floorplan step of its flow from the
-synthesized netlist. The height is fixed at 149.76 um, and the width is the
-placed area at 62% utilization divided by that height, rounded up to the
-0.576 um grid. The flop area counts each flop at the area of the scan flop
-that replaces it.
+The core's outline was derived from the synthesized netlist of the RTL
+freeze. The height is fixed at 149.76 um, and the width is the placed area at
+62% utilization divided by that height, rounded up to the 0.576 um grid. The
+flop area counts each flop at the area of the scan flop that replaces it. The
+width is kept in the flow's settings since the freeze, so the larger netlist
+of the closure raised the core's placed utilization to 64.7% in run C9,
+within the 3 points that the floorplan check allows.
 
-.. list-table:: Core outline from the latest synthesis
+.. list-table:: Core outline from the netlist of the freeze
    :header-rows: 1
 
    * - item
