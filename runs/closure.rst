@@ -117,14 +117,156 @@ widened the core from 247.680 to 254.592 um, and the cluster from 537.408 to
 551.232 um with it. The outline must hold instead, with the core's
 utilization rising to about 64%. A trial build with the frozen width taken
 from the settings placed at -32.3 ps and routed at +3.7 ps setup and +3.7 ps
-hold (the flow's own figures, SS and FF), with no sign-off run. That change
-is not in this revision, since the cluster could not be signed off on it in
-the time left, and the miss stands in signoff/pending.
+hold (the flow's own figures, SS and FF), with no sign-off run. The
+floorplan now takes the frozen width from the flow's settings (review R32).
 
-Two whole runs of the cluster were lost before the one below. The first was
-stopped by the kernel's memory limit while flat timing ran beside both
-sign-off runs, and in the second a routing tile of the routing check was
-stopped the same way (``openroad exited with -9``) with the check reading 13
-tools at a time. The run below used 8, with nothing heavy beside it.
+The cluster's whole run on T11 was stopped in its drc check, with 312 of the
+762 windows done, when the machine was restarted. Those windows had shown
+markers of eight rules that stock blocks do not break (GCUT.AUX.1,
+M4.W.5, V1.M2.EN.2, M2.A.1, M5.W.5, M3.A.1, M3.W.1 and M6.W.5), which
+were not traced before the run was lost. Two earlier whole runs of T11 had
+been stopped by the kernel's memory limit, the first while flat timing ran
+beside both sign-off runs, the second in a routing tile of the routing check
+(``openroad exited with -9``) with the check reading 13 tools at a time.
+
+Rebuild on the frozen outline
+-----------------------------
+
+Both levels were rebuilt from a fresh clone into an empty build folder with
+the frozen core width. The core's whole run failed one check:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 245 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: ord_data[125]
+
+Timing-driven global placement had already put a repair buffer
+(``rebuffer1``) on ``ord_data[125]``, so the port-buffering step saw the port
+as buffered and gave it none. Setup repair at ``2_4_repair`` then removed
+that buffer, and the port drove its capture flop directly. The placement
+stage now keeps the buffer behind every functional input from repair
+(``flow/core/2_3_detail_place.tcl``). The scan inputs are left free, since
+the chains are stitched again after the tree. The run was stopped there, and
+the core was rebuilt from placement as run C9, with the cluster on its views
+as run T12.
+
+The cluster's whole run on T12 then failed lvs within 11 minutes:
+
+.. code-block:: text
+
+   FAIL  lvs          1 of 3 items passed, 629 s
+         fail gds/cells: 8 cells differ between the GDS and the database:
+         g_pair2_cores.u_core5 (mce_core) is not at its place in the GDS, ...
+         only the GDS has a mce_core at 785.088 319.104 um and 3 more
+
+The four east cores (MY) stood a core's width east of their places, beyond
+the die's edge. The stream reads the DEF with the LEF files and shifted every
+flipped core by its width, since the reader had mirrored each one about its
+origin. That was so only because the core's LEF, named by a relative path,
+was looked for from the DEF's folder and silently not read, so the reader
+did not know the core's size. The builds of this rebuild lie under an
+absolute path, the reader found the LEF and placed the cores itself, and the
+shift then moved them off. Reading the same DEF with the core's LEF named
+both ways put the origin of ``u_core1`` (MY) at x = 289.728 um with the
+relative path and at 537.408 um with the full one. The stream now gives the reader full paths, drops
+the shift, and stops unless every core's outline starts at its DEF location
+(``flow/cluster/stream.py``). Its check stopped on a trial copy with the old
+shift put back (``mce_core copy at 537.408, 319.104 um is at no DEF
+location``). The run was stopped and started again on the new stream.
+
+The core's whole run on C9 passed every check and failed goals only on the
+pending row of the die area, under which nothing failed any more. The row was
+removed, and the core was run whole again, since the cluster's levels check
+needs a core run that reads PASS or OPEN on the same layout.
+
+The same run of T12 also failed electrical on five pins over the slew limit
+at every corner, on two nets:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 372 s
+         fail slew/func/SS: 5 pins over; worst g_pair[3].g_report_hop[2].u_hop.data_out[112]$_DFF_P_/D
+         0.3753 ns (at most 0.32), _074477_/A 0.3682 ns (at most 0.32)
+
+The flow's final report showed them too (394 to 401 ps). One net runs from
+``rpt_capture[127]`` of pair 0's merge in the spine to three gates of the
+report buffer in the band, the other from a repair buffer to a report hop's
+flop, each about 80 um apart across the corner where the spine meets the
+band. Each carried 38 fF of wire after detailed routing, and the estimate at
+global routing read 140 ps on the same pins, so the router had taken both
+far around that crowded corner. The cluster now extracts its wires after
+detailed routing, repairs slew and capacitance on them with 5% margin,
+legalizes only the new and resized cells and routes their nets again
+(``flow/cluster/5_detail_route.tcl``). In T13 that put 7 buffers on 7 nets
+and resized 5 cells, and the final report has no slew violation. Setup,
+hold and the hold buffer count did not change.
+
+The clips of the T11 markers could not be cut, since that build was lost with
+the restart. Instead, the flow's deck was run in KLayout's batch mode on 79
+windows of 10 um cut from the T13 stream, 37 of them in the spine and the
+band, where the T11 markers had been, and 42 in the cores. Apart from rules
+that stock blocks break too, it marked nothing. The whole drc check of the
+cluster's sign-off run is the verdict.
+
+The first whole run of T13 passed lvs, electrical and routing, and then its
+ir check passed with VDD 0.64% and VSS 0.86%. Its script gave every core
+0 W, and the power check noted that the power of ``mce_core`` was only what
+its Liberty states: the core's run had not yet been copied under the new
+build folder when the cluster's run started, so the cores' power was left
+out of both checks. The run was stopped and started again with the core's
+run in place.
+
+Results
+-------
+
+The core's second whole run on C9 (``make signoff-core
+SIGNOFF_ARGS=--record``) passed every check, with goals open on the two
+modify streams alone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 311 s
+   PASS  slack        36 of 36 items passed, 357 s
+   PASS  drc          3 of 3 items passed, 1101 s
+   PASS  mutants      2 of 2 items passed, 1219 s
+   PASS  rtl          7 of 7 items passed, 1892 s
+   OPEN  goals        3 of 5 items passed, 0 s
+   SIGNOFF OPEN mce_core (not signed off): 27 passed; open: goals
+
+.. list-table:: Core, C8 against C9 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - C8
+     - C9
+   * - setup, worst over corners and modes (ps)
+     - +14.6
+     - +6.6
+   * - hold (ps)
+     - +6.8
+     - +6.2
+   * - power on the workload (mW)
+     - 112.7
+     - 111.6
+   * - static drop, VDD and VSS
+     - 0.32%
+     - 0.35%, 0.32%
+   * - mutants, all and control
+     - 96.7%, 75.0%
+     - 100%, 80.0%
+   * - lines and branches
+     - 99.4%, 98.6%
+     - 99.4%, 98.6%
+   * - die area (um2)
+     - 38,128
+     - 37,093
+   * - placed utilization
+     - 62%
+     - 64.7%
+
+The frozen outline costs the core 8 ps of setup against C8. The worst setup
+path of C9 runs from the read of an order-store SRAM
+(``u_store.u_store_bank0``) to a key register of the match unit
+(``u_match.tq_key``). C8's worst path was not compared.
 
 CLUSTER_RESULTS

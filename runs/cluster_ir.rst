@@ -127,6 +127,10 @@ its items: both rails are fed and no pin or shape of either is cut off.
      - 5.0296%, 35.2 mV at u_core3
      - 3.6747%, 25.7 mV at u_core1
      - as in T7
+   * - T13 (whole run)
+     - 5.0894%, 35.6 mV at u_core3
+     - 3.7184%, 26.0 mV at u_core1
+     - VDD and VSS 61.822 um in from the outer edge, on M1
 
 The node moved with the pin shapes and is still reported on M1, a layer on
 which the abstract of T7 has no pin at all. The voltage of each of the
@@ -176,6 +180,14 @@ whose power differs from the run's, or a landing without a voltage fails.
      - 2.160%, pass
      - 2.027%, pass
      - 1.283%, pass
+
+The final cluster, T13 on the core views of C9 (111.6 mW a core), was
+checked the same way after its whole sign-off run, whose ir check read the
+one-node draws above and stayed open on its 'tool:' rows. ``make ir-top``
+read the top's cells at VDD 1.121% and VSS 0.861%, and the landings at VDD
+1.766% at u_core6 (2.80, 6.30) and VSS 0.960% at u_core0 (228.80, 479.17).
+With the core's own 0.346% and 0.321%, that is 2.112% and 1.282%, and every
+figure passes.
 
 The routed T10 reads at its landings what its floorplan read with the cores'
 power alone, to within 0.004 points, so the top's cells hardly load the

@@ -214,3 +214,35 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Closure rebuild
+   * - C9
+     - core, as C8 on the outline frozen with the RTL (247.68 um wide), the
+       buffer behind each functional input kept from setup repair
+     - routed, GDS, views
+     - +6.8
+     - 0
+     - +20.4 SS, +6.3 FF
+     - 1 edge at global route
+     - 0
+     - 24,287
+     - Closure rebuild
+   * - T12
+     - cluster on the C9 views, on the frozen outline (537.408 um wide)
+     - routed, GDS, views
+     - +38.7
+     - 0
+     - +21.0 SS, +9.8 FF
+     - 2 edges at global route
+     - 0
+     -
+     - Closure rebuild
+   * - T13
+     - cluster, as T12 with slews repaired on the extracted wires after
+       detailed routing (7 buffers, 5 cells resized)
+     - routed, GDS, views
+     - +38.7
+     - 0
+     - +21.0 SS, +9.8 FF
+     - 2 edges at global route
+     - 0
+     -
+     - Closure rebuild

@@ -60,6 +60,18 @@ a port drives it or lies behind it.
      - 610
      - 3,118
      - 3,789
+   * - core, C9 (final)
+     - 0
+     - 14
+     - 1,387
+     - 176
+     - 1,577
+   * - cluster, T13 (final)
+     - 0
+     - 70
+     - 646
+     - 3,917
+     - 4,633
 
 Timing and power
 ----------------
@@ -136,6 +148,12 @@ with ``scan_en`` held low (mW, fast and slow corner).
    * - T9, without the cores
      - 25.8
      - 16.1
+   * - C9
+     - 88.6
+     - 73.1
+   * - T13, without the cores
+     - 27.5
+     - 17.2
 
 Scan shift
 ----------
