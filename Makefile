@@ -219,7 +219,7 @@ ir-top:
 IR_BAD := tests/cases/ir_bad
 ir-top-bad:
 	@if $(IR_TOP) cells --ir $(IR_BAD) --block u_core0; then echo "ir-top-bad: the bad cells passed"; exit 1; fi
-	@fails=$$($(IR_TOP) landings --landings $(IR_BAD)/landings --core-report $(IR_BAD)/landings/core_report.json $(IR_TOTAL) | tee /dev/stderr | grep -c '^FAIL'); \
+	@fails=$$($(IR_TOP) landings --landings $(IR_BAD)/landings --core-report $(IR_BAD)/landings/core_report.json $(IR_TOTAL) | tee -a /dev/stderr | grep -c '^FAIL'); \
 	if [ "$$fails" != 2 ]; then echo "ir-top-bad: $$fails of the 2 bad rails failed"; exit 1; fi
 	@if $(IR_TOP) landings --landings $(IR_BAD)/landings --core-report $(IR_BAD)/core_report_no_drop.json $(IR_TOTAL); then \
 	  echo "ir-top-bad: passed without the core's drop"; exit 1; fi
