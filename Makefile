@@ -246,6 +246,15 @@ signoff-core:
 signoff-cluster:
 	$(SIGNOFF) run signoff/mce_cluster.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/mce_cluster
 
+# the release bars, after the whole runs; kept out of build/signoff, where the cluster's levels check looks
+# for the core's own run
+.PHONY: signoff-release
+signoff-release:
+	@status=0; \
+	$(SIGNOFF) run signoff/mce_core.toml --release -j 8 --out $(BUILD)/release/mce_core || status=1; \
+	$(SIGNOFF) run signoff/mce_cluster.toml --release -j 8 --out $(BUILD)/release/mce_cluster || status=1; \
+	exit $$status
+
 own-checks:
 	@status=0; \
 	for target in checks vt-mix check-floorplan unit-tree flat-timing ir-top ir-top-bad equiv equiv-bad; do \
