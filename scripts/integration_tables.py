@@ -170,7 +170,7 @@ def power_table(report, power_toml, ir_folder, cores, ir_script):
     body = doc_block.list_table("Power at the bumps", ["rail", "bump sites", "current (workload power at the supply)",
                                                       "sign-off drop, every node", "drop of the top's own cells (make ir-top)"], rows)
     if supply and "power_mw" in figures:
-        body += (f"\n\nThe workload power is {figures['power_mw']:.1f} mW, of which the SRAMs draw "
+        body += (f"\n\nThe workload power is {figures['power_mw']:.1f} mW, of which the hardened cores draw "
                  f"{figures.get('macro_power_mw', 0.0):.1f} mW, at a supply of {supply:.3f} V.")
     return body
 
