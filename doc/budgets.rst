@@ -180,76 +180,76 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 23.2
-     - -1.6
-     - 109.0
-     - 288.4
-     - 145.4
-     - 465.8
+     - 19.6
+     - -28.1
+     - 123.0
+     - 291.7
+     - 115.1
+     - 472.9
    * - credits
      - input
-     - 134.9
-     - 61.8
-     - 196.7
-     - 355.0
-     - 176.5
-     - 533.1
+     - 187.2
+     - 57.9
+     - 267.2
+     - 384.5
+     - 170.4
+     - 563.2
    * - credits
      - output
-     - 111.4
-     - -3.4
-     - 154.3
-     - 264.1
-     - 192.5
-     - 467.8
+     - 28.5
+     - 29.3
+     - 91.7
+     - 202.9
+     - 207.7
+     - 431.2
    * - reports
      - output
-     - -73.9
-     - -12.1
-     - 17.8
-     - 118.7
-     - 191.5
-     - 353.2
+     - -20.4
+     - 8.4
+     - 75.5
+     - 183.6
+     - 198.9
+     - 401.3
    * - updates
      - output
-     - -1.3
-     - -9.5
-     - 61.5
-     - 174.9
-     - 189.0
-     - 406.3
+     - -38.5
+     - 4.1
+     - 50.7
+     - 143.4
+     - 197.5
+     - 376.1
    * - configuration
      - input
-     - 18.7
-     - 112.1
-     - 147.4
-     - 267.3
-     - 197.9
-     - 478.0
+     - 53.4
+     - 47.7
+     - 139.5
+     - 267.4
+     - 167.4
+     - 447.9
    * - configuration
      - output
-     - 7.1
-     - 8.1
-     - 45.9
-     - 205.5
-     - 194.3
-     - 416.8
+     - -13.5
+     - 26.6
+     - 69.3
+     - 193.7
+     - 203.6
+     - 430.2
    * - reset
      - input
-     - 13.2
-     - 435.0
-     - 455.7
-     - 129.7
-     - 527.1
-     - 659.2
+     - 35.7
+     - 388.9
+     - 430.9
+     - 139.4
+     - 502.9
+     - 642.3
    * - scan
      - input
-     - 61.6
-     - -39.1
-     - 37.6
-     - 156.4
-     - 67.7
-     - 224.4
+     - 75.1
+     - -55.4
+     - 39.8
+     - 163.1
+     - 69.8
+     - 236.2
    * - scan enable
      - input
      - none
@@ -260,14 +260,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 108.4
-     - -38.1
-     - 163.8
-     - 90.1
-     - 107.5
-     - 253.9
+     - 120.4
+     - -34.0
+     - 106.4
+     - 103.5
+     - 107.0
+     - 232.2
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
 
 .. end of generated block sides_func_setup
 
@@ -286,76 +286,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - flat FF
    * - orders
      - input
-     - 72.0
-     - -11.0
-     - 80.4
-     - 14.2
-     - -6.8
-     - 20.9
+     - 72.7
+     - -14.8
+     - 128.9
+     - 14.3
+     - -1.5
+     - 42.3
    * - credits
      - input
-     - 87.1
-     - 4.4
-     - 109.3
-     - 19.3
-     - -0.8
-     - 27.4
+     - 78.4
+     - 48.3
+     - 126.7
+     - 14.9
+     - 21.9
+     - 37.8
    * - credits
      - output
-     - 91.8
-     - 160.5
-     - 255.1
-     - 79.0
-     - 43.0
-     - 122.6
+     - 97.5
+     - 124.2
+     - 221.8
+     - 76.3
+     - 27.4
+     - 103.7
    * - reports
      - output
-     - -31.3
-     - 126.1
-     - 109.7
-     - 10.7
-     - 27.3
-     - 46.5
+     - -24.9
+     - 114.0
+     - 99.5
+     - 22.5
+     - 21.8
+     - 50.2
    * - updates
      - output
-     - -16.8
-     - 123.8
-     - 114.2
-     - 28.8
-     - 28.5
-     - 59.7
+     - -27.7
+     - 120.5
+     - 96.4
+     - 21.1
+     - 25.9
+     - 49.2
    * - configuration
      - input
-     - 64.6
-     - 15.0
-     - 91.3
-     - 11.9
-     - 6.6
-     - 25.1
+     - 70.1
+     - 50.7
+     - 128.7
+     - 12.9
+     - 21.4
+     - 39.9
    * - configuration
      - output
-     - 27.2
-     - 133.1
-     - 163.8
-     - 49.9
-     - 34.6
-     - 86.2
+     - 0.9
+     - 120.5
+     - 132.8
+     - 37.2
+     - 23.0
+     - 66.3
    * - reset
      - input
-     - 95.4
-     - -5.2
-     - 95.8
-     - 21.9
-     - -0.9
-     - 22.5
+     - 74.1
+     - 53.9
+     - 131.7
+     - 13.9
+     - 27.5
+     - 42.0
    * - scan
      - input
-     - 105.2
-     - 9.1
-     - 166.1
-     - 32.4
-     - 14.0
-     - 67.1
+     - 115.4
+     - 42.2
+     - 222.2
+     - 36.1
+     - 27.2
+     - 98.9
    * - scan enable
      - input
      - none
@@ -366,14 +366,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - none
    * - scan
      - output
-     - -60.0
-     - 101.9
-     - 68.4
-     - -4.3
-     - 21.8
-     - 36.6
+     - -42.9
+     - 108.8
+     - 99.7
+     - 2.5
+     - 25.6
+     - 48.8
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
 
 .. end of generated block sides_func_hold
 
@@ -392,76 +392,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - flat FF
    * - orders
      - input
-     - 23.2
-     - 9147.4
-     - 9258.0
-     - 288.4
-     - 9294.4
-     - 9614.8
+     - 19.6
+     - 9120.9
+     - 9272.0
+     - 291.7
+     - 9264.1
+     - 9621.9
    * - credits
      - input
-     - 134.9
-     - 9210.8
-     - 9345.7
-     - 355.0
-     - 9325.5
-     - 9682.1
+     - 187.2
+     - 9206.9
+     - 9416.2
+     - 384.5
+     - 9319.4
+     - 9712.2
    * - credits
      - output
-     - 111.4
-     - 9145.6
-     - 9303.3
-     - 264.1
-     - 9341.5
-     - 9616.8
+     - 28.5
+     - 9178.3
+     - 9240.7
+     - 202.9
+     - 9356.7
+     - 9580.2
    * - reports
      - output
-     - -73.9
-     - 9136.9
-     - 9166.8
-     - 118.7
-     - 9340.5
-     - 9502.2
+     - -20.4
+     - 9157.4
+     - 9224.5
+     - 183.6
+     - 9347.9
+     - 9550.3
    * - updates
      - output
-     - -1.3
-     - 9139.5
-     - 9210.5
-     - 174.9
-     - 9338.0
-     - 9555.3
+     - -38.5
+     - 9153.1
+     - 9199.7
+     - 143.4
+     - 9346.5
+     - 9525.1
    * - configuration
      - input
-     - 18.7
-     - 9261.1
-     - 9296.4
-     - 267.3
-     - 9346.9
-     - 9627.0
+     - 53.4
+     - 9196.7
+     - 9288.5
+     - 267.4
+     - 9316.4
+     - 9596.9
    * - configuration
      - output
-     - 7.1
-     - 9157.1
-     - 9194.9
-     - 205.5
-     - 9343.3
-     - 9565.8
+     - -13.5
+     - 9175.6
+     - 9218.3
+     - 193.7
+     - 9352.6
+     - 9579.2
    * - reset
      - input
-     - 13.2
-     - 9584.0
-     - 9604.7
-     - 129.7
-     - 9676.1
-     - 9808.2
+     - 35.7
+     - 9537.9
+     - 9579.9
+     - 139.4
+     - 9651.9
+     - 9791.3
    * - scan
      - input
-     - 61.6
-     - 4535.4
-     - 4612.1
-     - 156.4
-     - 4642.2
-     - 4798.9
+     - 75.1
+     - 4519.1
+     - 4614.3
+     - 163.1
+     - 4644.3
+     - 4810.7
    * - scan enable
      - input
      - none
@@ -472,14 +472,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - none
    * - scan
      - output
-     - 108.4
-     - 4536.4
-     - 4738.3
-     - 90.1
-     - 4682.0
-     - 4828.4
+     - 120.4
+     - 4540.5
+     - 4680.9
+     - 103.5
+     - 4681.5
+     - 4806.7
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
 
 .. end of generated block sides_shift_setup
 
@@ -498,76 +498,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - flat FF
    * - orders
      - input
-     - 72.0
-     - -11.0
-     - 80.4
-     - 14.2
-     - -6.8
-     - 20.9
+     - 72.7
+     - -14.8
+     - 128.9
+     - 14.3
+     - -1.5
+     - 42.3
    * - credits
      - input
-     - 87.1
-     - 4.4
-     - 109.3
-     - 19.3
-     - -0.8
-     - 27.4
+     - 78.4
+     - 48.3
+     - 126.7
+     - 14.9
+     - 21.9
+     - 37.8
    * - credits
      - output
-     - 91.8
-     - 160.5
-     - 255.1
-     - 79.0
-     - 43.0
-     - 122.6
+     - 97.5
+     - 124.2
+     - 221.8
+     - 76.3
+     - 27.4
+     - 103.7
    * - reports
      - output
-     - -31.3
-     - 126.1
-     - 109.7
-     - 10.7
-     - 27.3
-     - 46.5
+     - -24.9
+     - 114.0
+     - 99.5
+     - 22.5
+     - 21.8
+     - 50.2
    * - updates
      - output
-     - -16.8
-     - 123.8
-     - 114.2
-     - 28.8
-     - 28.5
-     - 59.7
+     - -27.7
+     - 120.5
+     - 96.4
+     - 21.1
+     - 25.9
+     - 49.2
    * - configuration
      - input
-     - 64.6
-     - 15.0
-     - 91.3
-     - 11.9
-     - 6.6
-     - 25.1
+     - 70.1
+     - 50.7
+     - 128.7
+     - 12.9
+     - 21.4
+     - 39.9
    * - configuration
      - output
-     - 27.2
-     - 133.1
-     - 163.8
-     - 49.9
-     - 34.6
-     - 86.2
+     - 0.9
+     - 120.5
+     - 132.8
+     - 37.2
+     - 23.0
+     - 66.3
    * - reset
      - input
-     - 95.4
-     - -5.2
-     - 95.8
-     - 21.9
-     - -0.9
-     - 22.5
+     - 74.1
+     - 53.9
+     - 131.7
+     - 13.9
+     - 27.5
+     - 42.0
    * - scan
      - input
-     - 105.2
-     - 9.1
-     - 166.1
-     - 32.4
-     - 14.0
-     - 67.1
+     - 115.4
+     - 42.2
+     - 222.2
+     - 36.1
+     - 27.2
+     - 98.9
    * - scan enable
      - input
      - none
@@ -578,14 +578,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T
      - none
    * - scan
      - output
-     - -60.0
-     - 101.9
-     - 68.4
-     - -4.3
-     - 21.8
-     - 36.6
+     - -42.9
+     - 108.8
+     - 99.7
+     - 2.5
+     - 25.6
+     - 48.8
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
 
 .. end of generated block sides_shift_hold
 
@@ -616,65 +616,65 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 520.0
-     - 30.0
-     - setup to the core 10 ps, hold to the core 10 ps
+     - 510.0
+     - 25.0
+     - setup to the core 20 ps, hold to the core 5 ps
    * - credits
      - input
      - 530.0
      - 20.0
      - 530.0
-     - 30.0
-     - hold to the core 10 ps
+     - 20.0
+     - kept
    * - credits
      - output
      - 480.0
      - -60.0
-     - 425.0
+     - 480.0
      - -60.0
-     - setup to the core 55 ps
+     - kept
    * - reports
      - output
      - 480.0
      - -60.0
-     - 510.0
-     - -65.0
-     - setup to the top 30 ps, hold to the top 5 ps
+     - 490.0
+     - -60.0
+     - setup to the top 10 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 480.0
+     - 500.0
      - -60.0
-     - kept
+     - setup to the top 20 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 575.0
+     - 530.0
      - 20.0
-     - setup to the top 45 ps
+     - kept
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 480.0
+     - 500.0
      - -60.0
-     - kept
+     - setup to the top 20 ps
    * - reset
      - input
      - 200.0
      - 20.0
-     - 410.0
-     - 30.0
-     - setup to the top 210 ps, hold to the core 10 ps
+     - 200.0
+     - 15.0
+     - hold to the top 5 ps
    * - scan
      - input
      - 200.0
      - 40.0
      - 200.0
-     - 45.0
-     - hold to the core 5 ps
+     - 40.0
+     - kept
    * - scan enable
      - input
      - 200.0
@@ -690,18 +690,18 @@ operates. Hold is judged at the fast corner in both modes.
      - -45.0
      - hold to the top 10 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C8 and T11).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
 
 .. end of generated block budgets_after
 
-The budgets before are those of the constraints with which runs C8 and T11
+The budgets before are those of the constraints with which runs C9 and T13
 were built. They were moved once already, after the flat timing of runs C6
 and T6 (review R29): the station inputs from 200 to 530 ps late and from 10
 to 20 ps early, the station outputs from 150 to 480 ps late and from -35 to
 -60 ps early, and the scan inputs from 10 to 40 ps early, with the reset kept
 at 200 ps late. With the first budgets the top's side of most crossings was
 250 to 350 ps short and the core's side kept 350 to 430 ps. The budgets after
-are what the same rule gives on C8 and T11. They are not applied: every whole
+are what the same rule gives on C9 and T13. They are not applied: every whole
 crossing meets in flat timing, the remaining moves are smaller than the first
 one, and each needs the core routed again. A move changes the core's
 constraints only (``constraints/mce_core_func.sdc`` and

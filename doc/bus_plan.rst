@@ -94,7 +94,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T11
+.. list-table:: Buses on the routed cluster, run T13
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -106,217 +106,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (274, 615); core 0 pins (254, 574); core 1 pins (297, 574)
-     - 504: 192 INVx1_R, 129 BUFx2_R, 63 BUFx3_R
-     - 19 / 86
+     - station 0 (258, 624); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 445: 180 INVx1_R, 88 BUFx3_R, 47 BUFx4_R
+     - 24 / 98
      - none
-     - 70.8 (SS func)
-     - 19.2 (FF func)
+     - 104.0 (SS func)
+     - 9.2 (FF func)
    * - order bundle, pair 1
-     - station 1 (285, 509); core 2 pins (254, 414); core 3 pins (297, 414)
-     - 613: 208 BUFx3_R, 145 INVx1_R, 66 BUFx2_R
-     - 36 / 105
-     - none
-     - 84.0 (SS func)
-     - 15.8 (FF func)
-   * - order bundle, pair 2
-     - station 2 (292, 292); core 4 pins (254, 255); core 5 pins (297, 255)
-     - 667: 275 BUFx3_R, 131 INVx1_R, 60 INVx2_R
+     - station 1 (280, 496); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 660: 236 BUFx3_R, 159 INVx1_R, 92 BUFx4_R
      - 35 / 110
      - none
-     - 84.0 (SS func)
-     - 20.9 (FF func)
+     - 123.0 (SS func)
+     - 18.3 (FF func)
+   * - order bundle, pair 2
+     - station 2 (285, 294); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 641: 261 BUFx3_R, 131 INVx1_R, 58 BUFx4_R
+     - 35 / 119
+     - none
+     - 91.7 (SS func)
+     - 19.8 (FF func)
    * - order bundle, pair 3
-     - station 3 (292, 105); core 6 pins (254, 95); core 7 pins (297, 95)
-     - 535: 150 BUFx3_R, 131 INVx2_R, 72 INVx1_R
+     - station 3 (286, 103); core 6 pins (247, 95); core 7 pins (290, 95)
+     - 501: 138 INVx2_R, 124 BUFx3_R, 56 INVx1_R
+     - 31 / 119
+     - none
+     - 117.2 (SS func)
+     - 21.6 (FF func)
+   * - order credits, pair 0
+     - station 0 (238, 568)
+     - 4: 4 BUFx2_R
+     - 19 / 87
+     - none
+     - 246.4 (SS func)
+     - 145.3 (FF func)
+   * - order credits, pair 1
+     - station 1 (254, 507)
+     - 3: 2 BUFx3_R, 1 BUFx4_R
+     - 34 / 91
+     - none
+     - 323.6 (SS func)
+     - 103.7 (FF func)
+   * - order credits, pair 2
+     - station 2 (261, 440)
+     - 0
+     - 23 / 52
+     - none
+     - 91.7 (SS func)
+     - 208.0 (FF func)
+   * - order credits, pair 3
+     - station 3 (263, 400)
+     - 0
+     - 22 / 35
+     - none
+     - 117.2 (SS func)
+     - 216.9 (FF func)
+   * - ``cfg_`` chain, pair 0
+     - station 0 (242, 555); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 227: 46 BUFx2_R, 45 INVx1_R, 31 BUFx3_R
+     - 32 / 108
+     - none
+     - 69.3 (SS func)
+     - 21.3 (FF func)
+   * - ``cfg_`` chain, pair 1
+     - station 1 (251, 408); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 217: 55 BUFx3_R, 45 INVx1_R, 29 BUFx2_R
+     - 35 / 107
+     - none
+     - 100.9 (SS func)
+     - 21.7 (FF func)
+   * - ``cfg_`` chain, pair 2
+     - station 2 (250, 216); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 214: 75 BUFx3_R, 56 INVx1_R, 24 BUFx2_R
+     - 32 / 115
+     - none
+     - 85.5 (SS func)
+     - 20.7 (FF func)
+   * - ``cfg_`` chain, pair 3
+     - station 3 (252, 66); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 212: 74 BUFx3_R, 69 INVx1_R, 44 BUFx2_R
      - 30 / 109
      - none
-     - 130.4 (SS func)
-     - 21.9 (FF func)
-   * - order credits, pair 0
-     - station 0 (248, 572)
-     - 6: 2 BUFx3_R, 2 BUFx2_R, 1 BUFx2_SL
-     - 26 / 65
-     - none
-     - 170.0 (SS func)
-     - 136.5 (FF func)
-   * - order credits, pair 1
-     - station 1 (259, 496)
-     - 3: 2 BUFx2_R, 1 BUFx2_L
-     - 33 / 64
-     - none
-     - 296.6 (SS func)
-     - 122.6 (FF func)
-   * - order credits, pair 2
-     - station 2 (262, 422)
-     - 2: 1 BUFx3_R, 1 BUFx2_R
-     - 36 / 88
-     - none
-     - 184.5 (SS func)
-     - 134.4 (FF func)
-   * - order credits, pair 3
-     - station 3 (267, 309)
-     - 1: 1 BUFx2_L
-     - 60 / 91
-     - none
-     - 154.3 (SS func)
-     - 195.6 (FF func)
-   * - ``cfg_`` chain, pair 0
-     - station 0 (243, 594); core 0 pins (254, 501); core 1 pins (297, 501)
-     - 218: 60 INVx1_R, 55 BUFx3_R, 52 BUFx2_R
-     - 36 / 102
-     - none
-     - 45.9 (SS func)
-     - 17.6 (FF func)
-   * - ``cfg_`` chain, pair 1
-     - station 1 (256, 460); core 2 pins (254, 341); core 3 pins (297, 341)
-     - 267: 114 BUFx3_R, 59 INVx1_R, 35 BUFx2_R
-     - 41 / 107
-     - none
-     - 115.4 (SS func)
-     - 22.5 (FF func)
-   * - ``cfg_`` chain, pair 2
-     - station 2 (257, 211); core 4 pins (254, 182); core 5 pins (297, 182)
-     - 245: 121 BUFx3_R, 79 INVx1_R, 24 BUFx2_R
-     - 33 / 101
-     - none
-     - 112.5 (SS func)
-     - 22.4 (FF func)
-   * - ``cfg_`` chain, pair 3
-     - station 3 (259, 61); core 6 pins (254, 22); core 7 pins (297, 22)
-     - 180: 58 BUFx3_R, 47 INVx1_R, 32 BUFx2_R
-     - 34 / 100
-     - none
-     - 115.4 (SS func)
-     - 21.9 (FF func)
+     - 179.5 (SS func)
+     - 21.8 (FF func)
    * - report link, pair 0
-     - arbiter (272, 618); pair merge (272, 609); merge input 0 (257, 551); merge input 1 (292, 540)
-     - 579: 260 BUFx2_R, 213 INVx1_R, 61 BUFx4_R
-     - 7 / 51
+     - arbiter (257, 626); pair merge (256, 617); merge input 0 (251, 539); merge input 1 (286, 538)
+     - 663: 258 BUFx2_R, 257 INVx1_R, 148 BUFx4_R
+     - 5 / 47
      - none
-     - 76.9 (SS func)
-     - 15.3 (FF func)
+     - 88.7 (SS func)
+     - 13.5 (FF func)
    * - report link, pair 1
-     - arbiter (270, 584); report hop 0 (271, 566); pair merge (271, 541); merge input 0 (258, 410); merge input 1 (293, 404)
-     - 1221: 617 BUFx2_R, 310 INVx1_R, 144 BUFx4_R
-     - 12 / 110
+     - arbiter (258, 598); report hop 0 (258, 569); pair merge (260, 540); merge input 1 (285, 411); merge input 0 (250, 394)
+     - 738: 348 INVx1_R, 200 BUFx2_R, 113 BUFx4_R
+     - 17 / 105
      - none
-     - 89.1 (SS func)
-     - 10.3 (FF func)
+     - 69.8 (SS func)
+     - 11.0 (FF func)
    * - report link, pair 2
-     - arbiter (265, 605); report hop 0 (266, 572); report hop 1 (266, 545); pair merge (268, 515); merge input 0 (260, 358); merge input 1 (291, 304)
-     - 1675: 661 BUFx2_R, 445 INVx1_R, 259 BUFx4_R
-     - 19 / 114
+     - arbiter (264, 614); report hop 0 (264, 588); report hop 1 (264, 553); pair merge (267, 513); merge input 0 (254, 381); merge input 1 (285, 296)
+     - 1589: 525 BUFx2_R, 449 INVx1_R, 307 BUFx4_R
+     - 21 / 114
      - none
-     - 70.1 (SS func)
-     - 14.2 (FF func)
+     - 60.6 (SS func)
+     - 13.3 (FF func)
    * - report link, pair 3
-     - arbiter (253, 601); report hop 0 (255, 588); report hop 1 (255, 568); report hop 2 (256, 553); pair merge (264, 497); merge input 1 (291, 312); merge input 0 (258, 288)
-     - 2182: 574 INVx1_R, 551 BUFx2_R, 350 BUFx4_R
-     - 16 / 111
+     - arbiter (242, 599); report hop 0 (245, 585); report hop 1 (247, 566); report hop 2 (249, 549); pair merge (259, 465); merge input 0 (252, 284); merge input 1 (283, 256)
+     - 2593: 834 BUFx2_R, 544 INVx1_R, 512 BUFx4_R
+     - 15 / 120
      - none
-     - 17.8 (SS func)
-     - 13.1 (FF func)
+     - 55.7 (SS func)
+     - 10.7 (FF func)
    * - update link, pair 0
-     - merge input 1 (291, 447); merge input 0 (262, 386); pair merge (280, 262); update hop 1 (282, 231); update hop 2 (284, 220); update hop 3 (285, 196); book merge (287, 186)
-     - 966: 439 INVx1_R, 186 BUFx2_R, 174 BUFx3_R
-     - 20 / 114
+     - merge input 1 (284, 385); merge input 0 (254, 373); pair merge (270, 272); update hop 1 (270, 232); update hop 2 (269, 216); update hop 3 (268, 190); book merge (268, 182)
+     - 1068: 458 INVx1_R, 247 BUFx3_R, 153 BUFx2_R
+     - 22 / 110
      - none
-     - 61.5 (SS func)
+     - 50.7 (SS func)
      - 17.3 (FF func)
    * - update link, pair 1
-     - merge input 0 (260, 348); merge input 1 (292, 341); pair merge (266, 249); update hop 2 (266, 220); update hop 3 (266, 202); book merge (266, 191)
-     - 636: 364 INVx1_R, 141 BUFx2_R, 98 BUFx3_R
-     - 17 / 100
+     - merge input 1 (286, 425); merge input 0 (254, 419); pair merge (262, 262); update hop 2 (263, 229); update hop 3 (263, 208); book merge (263, 195)
+     - 445: 372 INVx1_R, 57 BUFx2_R, 12 INVx2_R
+     - 11 / 87
      - none
-     - 113.9 (SS func)
-     - 17.7 (FF func)
-   * - update link, pair 2
-     - merge input 1 (291, 266); merge input 0 (258, 258); pair merge (271, 230); update hop 3 (272, 212); book merge (273, 200)
-     - 331: 287 INVx1_R, 43 BUFx2_R, 1 INVx1_L
-     - 9 / 36
-     - none
-     - 225.9 (SS func)
-     - 20.0 (FF func)
-   * - update link, pair 3
-     - book merge (274, 155); pair merge (274, 127); merge input 1 (291, 113); merge input 0 (257, 113)
-     - 288: 192 INVx1_R, 85 BUFx2_R, 11 BUFx4_R
-     - 7 / 51
-     - none
-     - 167.6 (SS func)
+     - 110.6 (SS func)
      - 18.2 (FF func)
-   * - reset, pair 0
-     - core 0 pins (254, 514); core 1 pins (297, 514); station 0 (268, 511)
-     - 7: 2 INVx1_R, 1 INVx2_R, 1 BUFx12f_R
-     - 27 / 87
+   * - update link, pair 2
+     - merge input 1 (284, 269); merge input 0 (251, 266); pair merge (271, 231); update hop 3 (272, 210); book merge (273, 194)
+     - 430: 286 INVx1_R, 102 BUFx2_R, 40 BUFx4_R
+     - 7 / 37
      - none
-     - 145.3 (SS func)
+     - 114.0 (SS func)
      - 22.0 (FF func)
+   * - update link, pair 3
+     - book merge (268, 156); pair merge (268, 123); merge input 1 (285, 113); merge input 0 (250, 113)
+     - 192: 192 INVx1_R
+     - 9 / 48
+     - none
+     - 157.2 (SS func)
+     - 19.2 (FF func)
+   * - reset, pair 0
+     - core 0 pins (247, 514); core 1 pins (290, 514); station 0 (263, 506)
+     - 10: 3 BUFx3_R, 2 INVx1_R, 2 BUFx2_R
+     - 26 / 90
+     - none
+     - 151.2 (SS func)
+     - 28.3 (FF func)
    * - reset, pair 1
-     - core 2 pins (254, 354); core 3 pins (297, 354); station 1 (274, 338)
-     - 6: 2 INVx1_R, 1 INVx8_R, 1 BUFx5_R
-     - 34 / 95
+     - station 1 (260, 359); core 2 pins (247, 354); core 3 pins (290, 354)
+     - 9: 5 BUFx3_R, 1 INVx2_R, 1 INVx1_R
+     - 28 / 88
      - none
-     - 193.8 (SS func)
-     - 25.2 (FF func)
-   * - reset, pair 2
-     - station 2 (268, 233); core 4 pins (254, 195); core 5 pins (297, 195)
-     - 8: 2 INVx1_R, 2 BUFx2_R, 1 INVx8_R
-     - 25 / 83
-     - none
-     - 159.3 (SS func)
-     - 22.5 (FF func)
-   * - reset, pair 3
-     - station 3 (261, 104); core 6 pins (254, 35); core 7 pins (297, 35)
-     - 8: 3 BUFx6f_R, 2 INVx1_R, 1 INVx2_R
-     - 34 / 101
-     - none
-     - 115.4 (SS func)
+     - 131.3 (SS func)
      - 26.5 (FF func)
-   * - scan
-     - core 0 pins (254, 614); core 1 pins (297, 614); core 2 pins (254, 455); core 3 pins (297, 455); lockup latches (275, 378); core 4 pins (254, 295); core 5 pins (297, 295); core 6 pins (254, 136); core 7 pins (297, 136)
-     - 26: 20 BUFx2_R, 5 BUFx4_R, 1 BUFx6f_R
-     - 8 / 100
+   * - reset, pair 2
+     - station 2 (265, 221); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 7: 3 INVx1_R, 3 BUFx3_R, 1 BUFx2_R
+     - 20 / 76
      - none
-     - 37.6 (SS func)
-     - 36.6 (FF func)
+     - 134.9 (SS func)
+     - 29.6 (FF func)
+   * - reset, pair 3
+     - station 3 (255, 109); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 8: 3 INVx1_R, 2 BUFx3_R, 2 BUFx4_R
+     - 35 / 94
+     - none
+     - 167.5 (SS func)
+     - 33.1 (FF func)
+   * - scan
+     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
+     - 25: 23 BUFx2_R, 1 BUFx4_R, 1 BUFx3_R
+     - 7 / 86
+     - none
+     - 39.8 (SS func)
+     - 48.8 (FF func)
    * - clock core drivers
-     - x 294, y 554 to 75
+     - x 287, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 3.1 (SS func)
-     - 6.9 (FF func)
+     - 6.6 (SS func)
+     - 6.2 (FF func)
    * - clock north branch
-     - x 276, y 658 to 394
+     - x 269, y 658 to 394
      - 5: 5 BUFx16f_L
-     - 67 / 80
+     - 66 / 81
      - none
-     - 3.1 (SS func)
-     - 6.9 (FF func)
+     - 6.6 (SS func)
+     - 6.2 (FF func)
    * - clock south branch
-     - x 276, y 285 to 15
+     - x 269, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 3.1 (SS func)
-     - 6.9 (FF func)
+     - 6.6 (SS func)
+     - 6.2 (FF func)
    * - clock taps
-     - x 277, y 658 to 15
+     - x 270, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 3.1 (SS func)
-     - 6.9 (FF func)
+     - 6.6 (SS func)
+     - 6.2 (FF func)
    * - clock trunk
-     - x 276, y 674 to 337
+     - x 269, y 674 to 336
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 3.1 (SS func)
-     - 6.9 (FF func)
+     - 6.6 (SS func)
+     - 6.2 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T11 (``final.odb`` c7a99e92d702) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T13 (``final.odb`` 5c29b158fc1d) and its flat timing.
 
 .. end of generated block buses
 
@@ -336,7 +336,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T11 (mm)
+.. list-table:: Wire of each bus by layer, run T13 (mm)
    :header-rows: 1
 
    * - bus
@@ -349,58 +349,58 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 0.91
-     - 5.11
-     - 3.22
-     - 6.18
-     - 3.47
-     - 2.49
+     - 1.14
+     - 5.18
+     - 3.96
+     - 7.70
+     - 3.93
+     - 3.59
    * - order bundle, pair 1
      - 0.00
-     - 1.03
-     - 11.66
-     - 4.82
-     - 13.73
-     - 6.64
-     - 7.14
+     - 1.27
+     - 12.02
+     - 5.36
+     - 13.58
+     - 7.00
+     - 8.46
    * - order bundle, pair 2
      - 0.00
-     - 1.14
-     - 16.99
-     - 4.34
-     - 14.64
-     - 7.58
-     - 7.87
+     - 0.92
+     - 14.69
+     - 4.07
+     - 12.64
+     - 7.42
+     - 9.51
    * - order bundle, pair 3
      - 0.00
-     - 1.02
-     - 10.52
-     - 4.48
-     - 8.80
-     - 6.38
-     - 5.19
+     - 0.85
+     - 9.57
+     - 4.29
+     - 8.63
+     - 6.45
+     - 6.50
    * - order credits, pair 0
      - 0.00
      - 0.03
-     - 0.09
+     - 0.05
+     - 0.04
+     - 0.02
      - 0.07
-     - 0.16
-     - 0.06
-     - 0.03
+     - 0.04
    * - order credits, pair 1
      - 0.00
      - 0.00
-     - 0.05
      - 0.01
-     - 0.17
-     - 0.02
-     - 0.05
+     - 0.01
+     - 0.11
+     - 0.01
+     - 0.16
    * - order credits, pair 2
      - 0.00
      - 0.00
-     - 0.04
      - 0.02
-     - 0.16
+     - 0.01
+     - 0.06
      - 0.00
      - 0.00
    * - order credits, pair 3
@@ -408,150 +408,150 @@ counts in each.
      - 0.00
      - 0.01
      - 0.00
-     - 0.06
+     - 0.03
      - 0.00
-     - 0.11
+     - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.64
-     - 4.50
-     - 2.45
-     - 3.74
-     - 3.24
-     - 2.43
+     - 0.68
+     - 4.42
+     - 2.27
+     - 3.77
+     - 3.47
+     - 2.29
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.46
-     - 7.27
-     - 1.87
-     - 5.21
-     - 3.48
-     - 4.01
+     - 0.40
+     - 5.45
+     - 1.39
+     - 4.80
+     - 2.83
+     - 2.60
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.30
-     - 6.10
-     - 1.30
-     - 4.97
-     - 2.55
-     - 3.08
+     - 0.28
+     - 5.14
+     - 1.22
+     - 4.95
+     - 2.39
+     - 2.00
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.42
-     - 3.17
-     - 1.59
-     - 4.46
-     - 1.65
-     - 2.06
+     - 0.28
+     - 3.36
+     - 1.71
+     - 4.67
+     - 1.67
+     - 1.64
    * - report link, pair 0
      - 0.00
-     - 0.63
-     - 2.73
-     - 1.02
-     - 3.11
-     - 0.73
-     - 0.24
+     - 0.60
+     - 2.36
+     - 0.85
+     - 1.97
+     - 0.54
+     - 0.03
    * - report link, pair 1
      - 0.00
-     - 1.05
-     - 7.38
-     - 1.51
-     - 11.83
-     - 1.02
-     - 4.90
+     - 1.00
+     - 6.51
+     - 1.62
+     - 12.15
+     - 0.95
+     - 4.14
    * - report link, pair 2
      - 0.00
-     - 1.57
-     - 14.03
-     - 2.40
-     - 25.41
-     - 1.78
-     - 16.07
+     - 1.50
+     - 12.88
+     - 2.22
+     - 25.89
+     - 1.65
+     - 17.33
    * - report link, pair 3
      - 0.00
-     - 2.22
-     - 24.06
-     - 3.82
-     - 37.70
-     - 2.51
-     - 27.38
+     - 2.56
+     - 20.60
+     - 3.87
+     - 39.13
+     - 2.50
+     - 23.88
    * - update link, pair 0
      - 0.00
-     - 1.06
-     - 15.66
-     - 1.80
-     - 20.04
-     - 1.15
-     - 11.61
+     - 1.21
+     - 19.51
+     - 2.24
+     - 20.84
+     - 1.17
+     - 13.27
    * - update link, pair 1
      - 0.00
-     - 0.71
-     - 8.78
-     - 1.43
-     - 12.16
-     - 0.90
-     - 5.49
+     - 0.57
+     - 3.85
+     - 0.97
+     - 7.68
+     - 0.55
+     - 1.30
    * - update link, pair 2
      - 0.00
-     - 0.41
-     - 3.18
-     - 0.57
-     - 3.41
-     - 0.53
-     - 0.13
+     - 0.43
+     - 2.83
+     - 0.67
+     - 3.35
+     - 0.43
+     - 0.18
    * - update link, pair 3
      - 0.00
-     - 0.26
-     - 1.46
-     - 0.21
-     - 2.13
-     - 0.55
-     - 0.46
+     - 0.22
+     - 1.11
+     - 0.25
+     - 2.87
+     - 0.54
+     - 0.24
    * - reset, pair 0
      - 0.00
-     - 0.03
-     - 0.15
+     - 0.04
+     - 0.13
+     - 0.07
+     - 0.11
      - 0.08
-     - 0.03
-     - 0.01
-     - 0.03
+     - 0.07
    * - reset, pair 1
      - 0.00
      - 0.02
+     - 0.10
+     - 0.04
+     - 0.14
+     - 0.02
+     - 0.09
+   * - reset, pair 2
+     - 0.00
+     - 0.03
      - 0.08
      - 0.05
      - 0.09
-     - 0.01
-     - 0.07
-   * - reset, pair 2
-     - 0.00
      - 0.02
-     - 0.03
-     - 0.04
-     - 0.04
-     - 0.04
-     - 0.12
+     - 0.07
    * - reset, pair 3
      - 0.00
-     - 0.03
+     - 0.04
      - 0.12
-     - 0.03
+     - 0.04
+     - 0.11
+     - 0.02
      - 0.10
-     - 0.01
-     - 0.15
    * - scan
      - 0.00
-     - 0.05
-     - 0.13
+     - 0.07
      - 0.16
-     - 0.48
+     - 0.17
+     - 0.50
+     - 0.14
      - 0.20
-     - 0.33
    * - clock core drivers
      - 0.00
      - 0.00
      - 0.00
-     - 0.02
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
@@ -559,15 +559,15 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
-     - 0.00
+     - 0.01
+     - 0.01
      - 0.07
      - 0.26
    * - clock south branch
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.00
      - 0.08
      - 0.27
@@ -576,9 +576,9 @@ counts in each.
      - 0.00
      - 0.00
      - 0.02
-     - 0.01
-     - 0.07
-     - 0.04
+     - 0.02
+     - 0.08
+     - 0.03
    * - clock trunk
      - 0.00
      - 0.00
@@ -588,7 +588,7 @@ counts in each.
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T11 (``final.odb`` c7a99e92d702) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T13 (``final.odb`` 5c29b158fc1d) and its flat timing.
 
 .. end of generated block layers
 

@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 3.1
-     - 22.5
-     - 217.1
-     - 10.3
-     - 166.9
-     - 16.1
+     - 46.4
+     - 21.3
+     - 230.5
+     - 9.2
+     - 189.6
+     - 15.1
    * - top to core input register
-     - 37.6
-     - 80.4
-     - 224.4
-     - 20.9
-     - 158.5
-     - 42.1
+     - 39.8
+     - 126.7
+     - 236.2
+     - 37.8
+     - 170.0
+     - 70.2
    * - core output register to top
-     - 17.8
-     - 68.4
-     - 253.9
-     - 36.6
-     - 219.1
-     - 45.8
+     - 50.7
+     - 96.4
+     - 232.2
+     - 48.8
+     - 186.1
+     - 66.1
    * - inside a core
-     - 14.5
-     - 20.2
-     - 217.1
-     - 6.9
-     - 153.4
-     - 11.7
+     - 6.6
+     - 20.3
+     - 226.0
+     - 6.2
+     - 149.4
+     - 12.4
    * - all
-     - 3.1
-     - 20.2
-     - 217.1
-     - 6.9
-     - 153.4
-     - 11.7
+     - 6.6
+     - 20.3
+     - 226.0
+     - 6.2
+     - 149.4
+     - 12.4
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 45.9
-     - 22.5
-     - 357.6
-     - 10.3
-     - 245.4
-     - 16.1
+     - 46.4
+     - 21.3
+     - 358.9
+     - 9.2
+     - 245.0
+     - 15.1
    * - top to core input register
-     - 4612.1
-     - 80.4
-     - 4798.9
-     - 20.9
-     - 4733.0
-     - 42.1
+     - 4614.3
+     - 126.7
+     - 4810.7
+     - 37.8
+     - 4744.5
+     - 70.2
    * - core output register to top
-     - 4738.3
-     - 68.4
-     - 4828.4
-     - 36.6
-     - 4793.6
-     - 45.8
+     - 4680.9
+     - 96.4
+     - 4806.7
+     - 48.8
+     - 4760.6
+     - 66.1
    * - inside a core
-     - 9163.5
-     - 20.2
-     - 9366.1
-     - 6.9
-     - 9302.4
-     - 11.7
+     - 9155.6
+     - 20.3
+     - 9375.0
+     - 6.2
+     - 9298.4
+     - 12.4
    * - all
-     - 45.9
-     - 20.2
-     - 357.6
-     - 6.9
-     - 245.4
-     - 11.7
+     - 46.4
+     - 20.3
+     - 358.9
+     - 6.2
+     - 245.0
+     - 12.4
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 70.8
-     - 37.6
-     - 451.4
-     - 19.2
-     - 317.8
-     - 25.3
-   * - order bundle, pair 1
-     - 84.0
-     - 49.1
-     - 431.2
-     - 15.8
-     - 305.7
-     - 29.4
-   * - order bundle, pair 2
-     - 84.0
-     - 55.9
-     - 282.7
-     - 20.9
-     - 252.1
-     - 35.1
-   * - order bundle, pair 3
-     - 130.4
-     - 62.5
-     - 309.6
-     - 21.9
-     - 274.7
-     - 37.5
-   * - report link, pair 0
-     - 76.9
-     - 35.3
-     - 433.3
-     - 15.3
-     - 317.3
+     - 104.0
+     - 44.7
+     - 295.2
+     - 9.2
+     - 258.1
      - 22.2
+   * - order bundle, pair 1
+     - 123.0
+     - 52.7
+     - 484.3
+     - 18.3
+     - 356.2
+     - 32.2
+   * - order bundle, pair 2
+     - 91.7
+     - 57.7
+     - 285.8
+     - 19.8
+     - 256.1
+     - 34.2
+   * - order bundle, pair 3
+     - 117.2
+     - 61.6
+     - 330.9
+     - 21.6
+     - 310.8
+     - 37.0
+   * - report link, pair 0
+     - 88.7
+     - 26.9
+     - 405.4
+     - 13.5
+     - 309.5
+     - 17.9
    * - report link, pair 1
-     - 89.1
-     - 22.5
-     - 429.8
-     - 10.3
-     - 313.0
-     - 16.1
+     - 69.8
+     - 21.3
+     - 230.5
+     - 11.0
+     - 189.6
+     - 15.1
    * - report link, pair 2
-     - 70.1
-     - 33.1
-     - 414.4
-     - 14.2
-     - 291.9
-     - 21.1
+     - 60.6
+     - 44.4
+     - 395.3
+     - 13.3
+     - 285.7
+     - 25.5
    * - report link, pair 3
-     - 17.8
-     - 39.3
-     - 326.2
-     - 13.1
-     - 237.6
-     - 26.0
+     - 55.7
+     - 31.1
+     - 383.8
+     - 10.7
+     - 275.4
+     - 19.1
    * - update link, pair 0
-     - 61.5
-     - 48.1
-     - 406.3
+     - 50.7
+     - 53.4
+     - 376.1
      - 17.3
-     - 298.8
-     - 30.2
+     - 259.9
+     - 31.6
    * - update link, pair 1
-     - 113.9
-     - 47.4
-     - 293.5
-     - 17.7
-     - 253.0
-     - 30.8
-   * - update link, pair 2
-     - 225.9
-     - 54.4
-     - 514.5
-     - 20.0
-     - 414.5
-     - 31.3
-   * - update link, pair 3
-     - 167.6
-     - 45.8
-     - 484.7
+     - 110.6
+     - 53.3
+     - 385.9
      - 18.2
-     - 373.9
-     - 29.6
-   * - ``cfg_`` chain, pair 0
-     - 45.9
-     - 59.4
-     - 416.8
-     - 17.6
-     - 287.9
-     - 38.1
-   * - ``cfg_`` chain, pair 1
-     - 115.4
-     - 63.1
-     - 255.7
-     - 22.5
-     - 215.7
-     - 38.4
-   * - ``cfg_`` chain, pair 2
-     - 112.5
-     - 59.4
-     - 462.6
-     - 22.4
-     - 340.7
-     - 37.4
-   * - ``cfg_`` chain, pair 3
-     - 115.4
-     - 62.6
-     - 487.9
-     - 21.9
-     - 355.8
-     - 37.5
-   * - reset, pair 0
-     - 145.3
-     - 60.8
-     - 466.5
-     - 22.0
-     - 360.3
-     - 37.1
-   * - reset, pair 1
-     - 193.8
+     - 304.4
+     - 30.7
+   * - update link, pair 2
+     - 114.0
      - 60.7
-     - 461.7
-     - 25.2
-     - 363.8
-     - 38.6
-   * - reset, pair 2
-     - 159.3
-     - 75.1
-     - 482.1
-     - 22.5
-     - 367.9
-     - 48.1
-   * - reset, pair 3
-     - 115.4
-     - 66.8
-     - 487.8
+     - 254.2
+     - 22.0
+     - 206.2
+     - 37.6
+   * - update link, pair 3
+     - 157.2
+     - 43.0
+     - 498.0
+     - 19.2
+     - 379.7
      - 26.5
-     - 355.8
-     - 41.9
+   * - ``cfg_`` chain, pair 0
+     - 69.3
+     - 45.5
+     - 430.2
+     - 21.3
+     - 309.0
+     - 35.2
+   * - ``cfg_`` chain, pair 1
+     - 100.9
+     - 45.5
+     - 451.1
+     - 21.7
+     - 322.2
+     - 35.2
+   * - ``cfg_`` chain, pair 2
+     - 85.5
+     - 60.9
+     - 442.8
+     - 20.7
+     - 316.7
+     - 36.7
+   * - ``cfg_`` chain, pair 3
+     - 179.5
+     - 62.4
+     - 498.9
+     - 21.8
+     - 388.2
+     - 37.7
+   * - reset, pair 0
+     - 151.2
+     - 67.6
+     - 455.7
+     - 28.3
+     - 345.2
+     - 43.6
+   * - reset, pair 1
+     - 131.3
+     - 79.5
+     - 469.1
+     - 26.5
+     - 346.0
+     - 48.1
+   * - reset, pair 2
+     - 134.9
+     - 79.4
+     - 472.2
+     - 29.6
+     - 350.4
+     - 48.4
+   * - reset, pair 3
+     - 167.5
+     - 84.6
+     - 494.5
+     - 33.1
+     - 384.5
+     - 53.4
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6100.1
-     - 37.6
-     - 7081.6
-     - 19.2
-     - 6737.0
-     - 25.3
-   * - order bundle, pair 1
-     - 6240.1
-     - 49.1
-     - 7133.8
-     - 15.8
-     - 6820.9
-     - 29.4
-   * - order bundle, pair 2
-     - 4778.7
-     - 55.9
-     - 4857.2
-     - 20.9
-     - 4826.6
-     - 35.1
-   * - order bundle, pair 3
-     - 4778.4
-     - 62.5
-     - 4884.1
-     - 21.9
-     - 4849.2
-     - 37.5
-   * - report link, pair 0
-     - 6298.8
-     - 35.3
-     - 7167.2
-     - 15.3
-     - 6860.9
+     - 4758.0
+     - 44.7
+     - 4869.7
+     - 9.2
+     - 4832.6
      - 22.2
+   * - order bundle, pair 1
+     - 6170.9
+     - 52.7
+     - 7067.2
+     - 18.3
+     - 6756.0
+     - 32.2
+   * - order bundle, pair 2
+     - 4783.9
+     - 57.7
+     - 4860.3
+     - 19.8
+     - 4830.6
+     - 34.2
+   * - order bundle, pair 3
+     - 4856.6
+     - 61.6
+     - 4905.4
+     - 21.6
+     - 4885.3
+     - 37.0
+   * - report link, pair 0
+     - 6451.5
+     - 26.9
+     - 7235.8
+     - 13.5
+     - 6968.4
+     - 17.9
    * - report link, pair 1
-     - 6282.8
-     - 22.5
-     - 7152.5
-     - 10.3
-     - 6852.3
-     - 16.1
+     - 4700.5
+     - 21.3
+     - 4805.0
+     - 11.0
+     - 4764.1
+     - 15.1
    * - report link, pair 2
-     - 6118.8
-     - 33.1
-     - 7045.9
-     - 14.2
-     - 6727.4
-     - 21.1
+     - 6181.0
+     - 44.4
+     - 7056.7
+     - 13.3
+     - 6754.2
+     - 25.5
    * - report link, pair 3
-     - 4804.6
-     - 39.3
-     - 4900.7
-     - 13.1
-     - 4865.7
-     - 26.0
+     - 5762.6
+     - 31.1
+     - 6861.9
+     - 10.7
+     - 6479.3
+     - 19.1
    * - update link, pair 0
-     - 5684.6
-     - 48.1
-     - 6836.6
+     - 5447.5
+     - 53.4
+     - 6709.1
      - 17.3
-     - 6437.1
-     - 30.2
+     - 6268.8
+     - 31.6
    * - update link, pair 1
-     - 4763.2
-     - 47.4
-     - 4868.0
-     - 17.7
-     - 4827.5
-     - 30.8
-   * - update link, pair 2
-     - 5684.4
-     - 54.4
-     - 6831.0
-     - 20.0
-     - 6431.4
-     - 31.3
-   * - update link, pair 3
-     - 5620.1
-     - 45.8
-     - 6809.8
+     - 5466.8
+     - 53.3
+     - 6730.0
      - 18.2
-     - 6395.0
-     - 29.6
-   * - ``cfg_`` chain, pair 0
-     - 6324.8
-     - 59.4
-     - 7171.3
-     - 17.6
-     - 6877.5
-     - 38.1
-   * - ``cfg_`` chain, pair 1
-     - 4725.5
-     - 63.1
-     - 4830.2
-     - 22.5
-     - 4790.2
-     - 38.4
-   * - ``cfg_`` chain, pair 2
-     - 5731.5
-     - 59.4
-     - 6859.1
-     - 22.4
-     - 6469.4
-     - 37.4
-   * - ``cfg_`` chain, pair 3
-     - 5835.7
-     - 62.6
-     - 6899.1
-     - 21.9
-     - 6530.9
-     - 37.5
-   * - reset, pair 0
-     - 6519.0
-     - 60.8
-     - 7258.6
-     - 22.0
-     - 6998.1
-     - 37.1
-   * - reset, pair 1
-     - 6544.7
+     - 6287.2
+     - 30.7
+   * - update link, pair 2
+     - 4688.5
      - 60.7
-     - 7247.1
-     - 25.2
-     - 7003.5
-     - 38.6
-   * - reset, pair 2
-     - 6428.5
-     - 75.1
-     - 7192.5
-     - 22.5
-     - 6928.2
-     - 48.1
-   * - reset, pair 3
-     - 6443.1
-     - 66.8
-     - 7186.6
+     - 4828.7
+     - 22.0
+     - 4780.7
+     - 37.6
+   * - update link, pair 3
+     - 5228.4
+     - 43.0
+     - 6599.4
+     - 19.2
+     - 6121.8
      - 26.5
-     - 6934.4
-     - 41.9
+   * - ``cfg_`` chain, pair 0
+     - 6297.3
+     - 45.5
+     - 7123.7
+     - 21.3
+     - 6838.3
+     - 35.2
+   * - ``cfg_`` chain, pair 1
+     - 6055.8
+     - 45.5
+     - 6999.7
+     - 21.7
+     - 6672.6
+     - 35.2
+   * - ``cfg_`` chain, pair 2
+     - 5363.8
+     - 60.9
+     - 6682.0
+     - 20.7
+     - 6220.2
+     - 36.7
+   * - ``cfg_`` chain, pair 3
+     - 5289.1
+     - 62.4
+     - 6641.1
+     - 21.8
+     - 6169.3
+     - 37.7
+   * - reset, pair 0
+     - 6386.8
+     - 67.6
+     - 7177.0
+     - 28.3
+     - 6903.8
+     - 43.6
+   * - reset, pair 1
+     - 6212.0
+     - 79.5
+     - 7070.6
+     - 26.5
+     - 6775.6
+     - 48.1
+   * - reset, pair 2
+     - 5986.3
+     - 79.4
+     - 6979.3
+     - 29.6
+     - 6633.2
+     - 48.4
+   * - reset, pair 3
+     - 6077.9
+     - 84.6
+     - 7011.2
+     - 33.1
+     - 6687.6
+     - 53.4
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C8 and T11).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
 
 .. end of generated block buses_shift
 

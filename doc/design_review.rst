@@ -399,7 +399,7 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        in the tree's order, with lockup latches only between trees (Scan).
      - fixed
      - scan shift simulation through every chain; sign-off hold at FF in
-       both modes (runs C8 and T11)
+       both modes (runs C9 and T13)
    * - R31
      - the top's mesh feeds the cores' upper edges from one end
      - With M8 and M9 straps at 40 um, three VDD straps crossed each of four
@@ -423,13 +423,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: not measured
-.. |cluster_outline| replace:: not measured
-.. |notch| replace:: 254.592 x 40 um
-.. |core_cells| replace:: not measured
-.. |top_cells| replace:: not measured
-.. |cycles_per_order| replace:: not measured
-.. |port_window| replace:: not measured
+.. |core_outline| replace:: 247.68 x 149.76 um (run C9)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T13)
+.. |notch| replace:: 247.68 x 40 um
+.. |core_cells| replace:: 59,015 cells (run C9)
+.. |top_cells| replace:: 57,659 cells (run T13)
+.. |cycles_per_order| replace:: 7.74 cycles an order (run C9)
+.. |port_window| replace:: 33.4 ps (run T13)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

@@ -72,11 +72,6 @@ the router takes the notch for wide metal.
      - pins
      - layers (pins)
      - extent (um)
-   * - east edge
-     - gateway orders
-     - 6
-     - M5 (6)
-     - y 638.016 to 638.016
    * - north edge
      - scan
      - 35
@@ -91,13 +86,13 @@ the router takes the notch for wide metal.
      - clock and reset
      - 2
      - M5 (2)
-     - x 274.668 to 276.588
+     - x 267.756 to 269.676
    * - notch south face (y = 638.016)
      - gateway orders
-     - 124
-     - M5 (124)
-     - x 297.756 to 323.004
-   * - notch west face (x = 296.448)
+     - 130
+     - M5 (130)
+     - x 290.748 to 317.580
+   * - notch west face (x = 289.536)
      - gateway reports
      - 260
      - M4 (130), M6 (130)
@@ -106,9 +101,9 @@ the router takes the notch for wide metal.
      - publisher
      - 98
      - M5 (98)
-     - x 266.220 to 286.140
+     - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block pins
 
@@ -147,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 499.5
-     - 55.4
-     - 684.8
-     - 18.1
+     - 493.3
+     - 62.0
+     - 682.6
+     - 21.5
      -  
      -  
    * - control
      - output
      - 33
-     - 4595.8
-     - 213.6
-     - 4793.2
-     - 102.9
+     - 4584.2
+     - 210.6
+     - 4781.3
+     - 94.8
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 28.4
-     - 122.4
-     - 291.7
-     - 28.3
+     - 111.6
+     - 89.0
+     - 318.1
+     - 19.6
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 159.7
-     - 133.8
-     - 325.4
-     - 73.5
-     - 257.8
-     - 112.4
+     - 157.6
+     - 155.6
+     - 319.7
+     - 79.2
+     - 269.7
+     - 118.0
    * - gateway reports
      - input
      - 2
-     - 3.1
-     - 102.7
-     - 263.1
-     - 38.4
+     - 62.5
+     - 65.3
+     - 283.9
+     - 17.3
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 157.0
-     - 58.5
-     - 327.5
-     - 32.7
-     - 260.4
-     - 71.6
+     - 168.6
+     - 77.4
+     - 329.0
+     - 38.0
+     - 258.6
+     - 76.8
    * - publisher
      - input
      - 1
-     - 88.9
-     - 84.4
-     - 244.0
-     - 44.9
+     - 91.0
+     - 92.4
+     - 257.6
+     - 33.1
      -  
      -  
    * - publisher
      - output
      - 97
-     - 70.2
-     - 82.4
-     - 248.8
-     - 42.6
-     - 302.2
-     - 92.3
+     - 83.8
+     - 91.8
+     - 259.1
+     - 38.3
+     - 288.0
+     - 87.7
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block port_timing
 
@@ -256,14 +251,32 @@ registers and the window of the port registers are:
    * - item
      - figure
      - source
+   * - mean clock arrival at the registers of ``clk``, SS
+     - 707.5 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, TT
+     - 535.2 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, FF
+     - 436.2 ps
+     - sign-off
+   * - arrival window of the port registers (sign-off's port skew), SS
+     - 33.4 ps
+     - sign-off
+   * - skew of ``clk`` over all registers, SS
+     - 86.9 ps
+     - sign-off
+   * - worst clock slew
+     - 51.4 ps
+     - sign-off
    * - pin ``clk``
-     - M5 at (274.668, 678.112) um
+     - M5 at (267.756, 678.112) um
      - routed database
    * - pin ``mgmt_clk``
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block clock
 
@@ -395,16 +408,18 @@ activity of the cluster workload.
      - drop of the top's own cells (make ir-top)
    * - VDD
      - 215
-     - none
-     - not run
+     - 1301 mA
+     - 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901) (fail)
      - not run
    * - VSS
      - 231
-     - none
-     - not run
+     - 1301 mA
+     - 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069) (fail)
      - not run
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+The workload power is 911.0 mW, of which the hardened cores draw 892.7 mW, at a supply of 0.700 V.
+
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block power
 
@@ -441,85 +456,85 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - core chains
      - flops in the chain
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 740
+     - 762
      - 2
      - u_core0 chains 0 to 5
-     - 7010
+     - 7032
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 739
+     - 758
      - 2
      - u_core0 chains 6 to 11
-     - 7007
+     - 7026
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 737
+     - 755
      - 2
      - u_core1 chains 0 to 5
-     - 7007
+     - 7025
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 735
+     - 754
      - 2
      - u_core1 chains 6 to 11
-     - 7003
+     - 7022
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1311
+     - 1292
      - 2
      - u_core2 chains 0 to 5
-     - 7581
+     - 7562
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1309
+     - 1290
      - 2
      - u_core2 chains 6 to 11
-     - 7577
+     - 7558
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1307
+     - 1290
      - 2
      - u_core3 chains 0 to 5
-     - 7577
+     - 7560
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1301
+     - 1287
      - 2
      - u_core3 chains 6 to 11
-     - 7569
+     - 7555
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2138
+     - 2141
      - 2
      - u_core4 chains 0 to 5
-     - 8408
+     - 8411
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2134
+     - 2133
      - 2
      - u_core4 chains 6 to 11
-     - 8402
+     - 8401
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2128
+     - 2129
      - 2
      - u_core5 chains 0 to 5
-     - 8398
+     - 8399
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2125
+     - 2129
      - 2
      - u_core5 chains 6 to 11
-     - 8393
+     - 8397
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2655
+     - 2651
      - 2
      - u_core6 chains 0 to 5
-     - 8925
+     - 8921
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2655
+     - 2651
      - 2
      - u_core6 chains 6 to 11
-     - 8923
+     - 8919
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2654
+     - 2650
      - 2
      - u_core7 chains 0 to 5
-     - 8924
+     - 8920
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2654
+     - 2650
      - 2
      - u_core7 chains 6 to 11
-     - 8922
+     - 8918
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -528,7 +543,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block scan
 
@@ -598,7 +613,33 @@ of open items.
 
 .. generated block misses
 
-Every sign-off check of both levels passes.
+.. list-table:: Sign-off checks that do not pass
+   :header-rows: 1
+
+   * - level
+     - check
+     - status
+     - figure
+   * - mce_core
+     - goals/bench_core_cycles_per_modify
+     - open
+     - 20.162 (at most 8)
+   * - mce_core
+     - goals/bench_core_cycles_per_modify_one_book
+     - open
+     - 24.017 (at most 8)
+   * - mce_cluster
+     - ir/drop/VDD
+     - open
+     - 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901)
+   * - mce_cluster
+     - ir/drop/VSS
+     - open
+     - 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069)
+   * - mce_cluster
+     - levels/mce_core
+     - open
+     - build/signoff/mce_core/report.json says OPEN
 
 .. list-table:: Open items of signoff/pending
    :header-rows: 1
@@ -610,11 +651,11 @@ Every sign-off check of both levels passes.
    * - ``mce_core:goals:bench_core_cycles_per_modify_one_book``
      - 24.0 cycles a price modify in one book (test=modify; was 32.8); same attempts and cause, and each modify also waits about 8 cycles for the posted requests of the command before it in its book, which no forwarding between commands of one book removes yet
    * - ``mce_cluster:ir:drop/VDD``
-     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline, which it reports on M1, and those nodes read VDD 5.03% and VSS 3.67% on run T10; with the core's power spread over its 644 landings on the core's M6 straps, the top's grid drops VDD 1.75% (at most 2.0%) at the die's lower left corner on u_core6, 2.03% with the core's own 0.28% (at most 3%), and the top's own cells see 1.11% (make ir-top on run T10, which stands in), since the mesh has three M8 and three M9 straps of each rail in every 40 um bump period (runs/cluster_ir.rst)
+     - tool: the drop analysis draws each core's whole power (111.6 mW, run C9) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 5.09% in run T13; the stand-in spreads each core's power over its 644 landings on the core's M6 straps (make ir-top on T13: VDD 1.77% at the landings, 2.11% with the core's own 0.35%)
    * - ``mce_cluster:ir:drop/VSS``
-     - tool: the drop analysis draws each core's whole 110.3 mW at one node inside the core's outline, which it reports on M1; with the abstract's supply pins on M6 alone (run T7) the node moved from 55.297 to 61.821 um off the core's west edge, still on M1, and all sixteen core nodes read the voltages of run T6 (VDD 7.98%, VSS 4.92%); on run T10's denser mesh the same nodes read VSS 3.67%, while with the core's power spread over its 644 landings the top's grid drops VSS 0.95% (at most 2.0%), 1.28% with the core's own 0.33% (at most 3%), and the top's own cells see 0.84% (make ir-top on run T10, which stands in; runs/cluster_ir.rst)
+     - tool: as drop/VDD, VSS 3.72% at the one-node draw of u_core1 in run T13 (475.586, 552.069 um); spread over the landings the top's grid drops VSS 0.96%, 1.28% with the core's own 0.32% (make ir-top on T13)
 
-Written by ``scripts/integration_tables.py`` from runs C8 and T11.
+Written by ``scripts/integration_tables.py`` from runs C9 and T13.
 
 .. end of generated block misses
 

@@ -672,7 +672,7 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 12,538
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C8 and T11). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C9 and T13). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -686,25 +686,25 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C8 an
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 29,565
+     - 30,074
      - 15,588
-     - 51.8%
+     - 52.2%
    * - ``u_arbiter``
-     - 9,766
+     - 9,794
      - 3,765
-     - 17.1%
+     - 17.0%
    * - ``u_dispatch``
-     - 4,964
+     - 4,953
      - 2,458
-     - 8.7%
+     - 8.6%
    * - ``u_book_merge``
-     - 4,756
+     - 4,770
      - 2,159
      - 8.3%
    * - ``g_station[*].u_station``
-     - 2,036
+     - 2,042
      - 864
-     - 3.6%
+     - 3.5%
    * - ``u_ingress``
      - 1,733
      - 701
@@ -712,17 +712,17 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C8 an
    * - ``g_pair[*].g_report_hop[*].u_hop``
      - 1,584
      - 786
-     - 2.8%
+     - 2.7%
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
      - 2.1%
    * - ``u_egress``
-     - 797
+     - 798
      - 266
      - 1.4%
    * - ``u_control``
-     - 676
+     - 668
      - 220
      - 1.2%
    * - ``u_reset``
@@ -734,11 +734,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C8 an
      - 0
      - 0.0%
    * - all
-     - 57,120
+     - 57,659
      - 27,408
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C8 and T11). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C9 and T13). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 
