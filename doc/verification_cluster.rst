@@ -443,6 +443,11 @@ on the RTL committed at 03:04 with the cases and bench described above.
      - 16 of 20
      - not run
      - not run
+   * - final RTL, whole sign-off of run T13
+     - 27 of 30
+     - 14 of 20
+     - 98.3%
+     - 97.1%
 
 The bars are 85% and 70% of the mutants and 90% of lines and branches. The
 third run failed the first bar because the changes to the top modules moved
@@ -456,6 +461,19 @@ wrap-around pick, ``a_next_valid`` in core 1, ``crosses`` for
 ``a_ptr`` and ``moved`` in ``CHECK`` in core 4. None lies in the control
 port, so the new cases were given no further test. The RTL was changing during these runs, so each draw holds mutants that
 earlier runs didn't have.
+
+The whole run of T13 passes both bars, the control mutants at exactly 70%.
+Six of its nine survivors are of kinds listed below (the ``S_DELETE_KEY``
+levels address in core 6, bit 1 of the book merge's wrap-around pick,
+``a_next_valid`` in core 1, ``crosses`` for ``find_record`` in core 5, ring
+entry 0 of a report FIFO, the reset of ``a_ptr`` in core 4). The early
+reject's branch stuck at 1 for ``moved`` in ``CHECK`` in core 4 is of the
+kind of ``moved`` in ``CHECK`` below. Two are new and have no better test
+yet: ``level_room[1]`` inverted in core 4, which from the RTL changes only
+whether a better ask rests without waiting for its search, except at a full
+ask side, which the cluster runs reach once a core at the end of the
+directed run; and bit 0 of one posted entry's price not written in core 2,
+which was not examined.
 
 Most survivors lay in the cores, where the cluster runs had no collisions,
 full tables or reset reads. The mutants are drawn per instance, so every
