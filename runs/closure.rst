@@ -269,4 +269,70 @@ path of C9 runs from the read of an order-store SRAM
 (``u_store.u_store_bank0``) to a key register of the match unit
 (``u_match.tq_key``). C8's worst path was not compared.
 
-CLUSTER_RESULTS
+The cluster's whole run on T13 (``make signoff-cluster SIGNOFF_ARGS=--record``,
+50 minutes at ``-j 8``) passed every check of the layout, the timing and the
+function, and the deck marked no rule that stock blocks do not break, on 735
+of the die's 3,672 windows. V0.M1.AUX.3, the class of T6's three markers, is
+not among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 438 s
+   PASS  lvs          7 of 7 items passed, 696 s
+   PASS  power        4 of 4 items passed, 708 s
+   PASS  gatesim      24 of 24 items passed, 883 s
+   PASS  clocks       16 of 16 items passed, 942 s
+   OPEN  ir           0 of 2 items passed, 994 s
+         fail drop/VDD: 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901) [open: tool: ...]
+         fail drop/VSS: 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069) [open: tool: ...]
+   PASS  mutants      2 of 2 items passed, 1716 s
+   PASS  drc          3 of 3 items passed, 3004 s
+         note: 536168 markers lie in 14 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed, 0 s
+         fail mce_core: build/signoff/mce_core/report.json says OPEN [open: listed at the block's level]
+   SIGNOFF OPEN mce_cluster (not signed off): 27 passed; open: ir, levels
+
+Its levels check reads the core's own whole run, which is OPEN on the modify
+goals, so the cluster is OPEN on levels too. The run before it on the same
+build read the core's ``--release`` run instead, which had been written
+beside the core's run under ``build/signoff``, and failed levels with the
+other checks as above; ``make signoff-release`` now writes under
+``build/release``. An earlier start was stopped by the kernel's memory limit
+while the core's ``--release`` run shared the machine (the cluster's run alone
+peaked at 39 GB of the 47, in its first 17 minutes).
+
+.. list-table:: Cluster, T6 against T13 (sign-off)
+   :header-rows: 1
+
+   * - figure
+     - T6
+     - T13
+   * - setup, worst over corners and modes (ps)
+     - +5.7
+     - +45.9
+   * - hold (ps)
+     - +7.4
+     - +9.2
+   * - power on the workload, cores included (mW)
+     - 900.6
+     - 911.0
+   * - hold buffers (shift, ports, functional)
+     - 34,776 (30,090, 639, 4,047)
+     - 4,633 (70, 646, 3,917)
+   * - DRC markers beyond a stock block's
+     - 3 of V0.M1.AUX.3
+     - none
+   * - drop at the one-node draw, VDD and VSS (a 'tool:' row)
+     - 7.98%, 4.92%
+     - 5.09%, 3.72%
+   * - drop at the cores' landings with the core's own, VDD and VSS
+     - not measured
+     - 2.11%, 1.28%
+   * - synthesized cells of the top
+     - 58,001
+     - 57,659
+
+The drop check of sign-off 1.6d was tried again on T13 and still draws each
+core's whole 111.6 mW at one node inside its outline, so both rows stay in
+``signoff/pending`` as faults of the command, with ``make ir-top`` standing
+in (runs/cluster_ir.rst).

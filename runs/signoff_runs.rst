@@ -269,3 +269,95 @@ wire in this run, and the deck ran on a fifth of the die's windows, so more may
 stand in the others. ``make ir-top`` on this run's voltages: VDD 0.80%, VSS
 1.17%. ``make flat-timing`` on this run's extraction and the core's: setup
 +5.0 ps, hold +7.5 ps.
+
+Release runs
+------------
+
+``signoff run signoff/mce_core.toml --release -j 4 --out
+build/release/mce_core`` on run C9 took 39 minutes and gave SIGNOFF FAIL:
+every check passed, record among them (21 figures within 2% of the ones
+just recorded), and goals failed, since a row of ``signoff/pending`` does not
+stand in a release. The two bars that the pending rows keep from passing
+are the price-modify goals:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 5 items passed, 0 s
+         fail bench_core_cycles_per_modify: 20.162 (at most 8) [open: ...]
+         fail bench_core_cycles_per_modify_one_book: 24.017 (at most 8) [open: ...]
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL mce_core (not signed off): 28 passed; failed: goals
+
+``signoff run signoff/mce_cluster.toml --release -j 8 --out
+build/release/mce_cluster`` on run T13 took 52 minutes and gave SIGNOFF FAIL.
+Every other check passed, record among them (19 figures), and two failed:
+ir, whose two 'tool:' rows do not stand in a release, and levels, which read
+the core's ``--release`` run beside it and found it failed on the modify
+goals:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 947 s
+         fail drop/VDD: 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901) [open: tool: ...]
+         fail drop/VSS: 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069) [open: tool: ...]
+   FAIL  levels       0 of 1 items passed, 0 s
+         fail mce_core: build/release/mce_core/report.json says FAIL
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mce_cluster (not signed off): 28 passed; failed: ir, levels
+
+So the bars that pending rows keep from passing are the core's two modify
+goals (and through them the cluster's levels check) and the cluster's two
+drop rows, which stand as faults of the command.
+
+Fresh-clone run of make signoff
+-------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` was run on a fresh clone of commit
+``12cb4a9`` with an empty build folder, on 15 processors and 47 GB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - outcome
+   * - ``make all`` (both levels to GDS and views)
+     - 11 min 51 s
+     - C9 and T13 with the flow figures of the first builds (core setup
+       +6.8 ps, hold +20.4 ps SS and +6.3 ps FF, 24,287.4 um2; cluster
+       4,633 hold buffers)
+   * - ``make signoff-core``
+     - 24 min
+     - SIGNOFF OPEN, 27 passed, open on the two modify goals
+   * - ``make signoff-cluster``
+     - stopped
+     - the kernel's memory limit stopped it in its first 17 minutes,
+       while the core's ``--release`` run shared the machine
+   * - ``make own-checks``
+     - 15 min
+     - its log was lost (see below); run again after the cluster
+   * - ``make signoff-cluster``, again
+     - 50 min
+     - SIGNOFF OPEN, 27 passed, open on ir ('tool:' rows) and levels
+   * - ``make own-checks``, again
+     - 15 min 25 s
+     - every target passes: latency (5 and 7 cycles), four-state reset,
+       scan shift through every chain, Vt mix, floorplan targets (3,020),
+       tree unit bench, flat timing (setup +6.6 ps, hold +6.2 ps, copy
+       spread 0.0 ps), ``make ir-top`` (landings VDD 2.11% and VSS 1.28%
+       with the core's own), its bad cases, equivalence of both levels and
+       its bad case
+
+About 1 hour 45 minutes in all without the stopped stage. Every figure of the
+README came out as in the first builds of the same flow. A second cluster run
+between the two above failed its levels check, because the core's
+``--release`` run had been written under ``build/signoff`` beside the core's
+own run and was read in its place; ``make signoff-release`` now writes them
+under ``build/release``. The core's figures in ``runs/signoff.csv`` were recorded
+again by ``signoff run signoff/mce_core.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record``
+on the same build, with the same values as its whole run.
+
+The first log of ``make own-checks`` was emptied by the drop check's bad
+cases, which wrote to ``/dev/stderr`` through ``tee`` and so reopened the
+log file from its start. They now append to it.

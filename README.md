@@ -11,41 +11,65 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: STATUS_LINE** Both levels were rebuilt from the closure's RTL and
-scripts (runs C8 and T11) and run through the whole sign-off. The open items
-stand in `signoff/pending` with their figures: the core's two price-modify
-goals, missed after three attempts, and the cluster's drop analysis, which
-draws each core's power at one node (a fault of the command; an own check of
-the grid at the cores' landings stands in).
+**Status: not signed off.** Both levels were rebuilt from a fresh clone into
+an empty build folder and run through the whole sign-off (runs C9 and T13).
+`mce_core` gives SIGNOFF OPEN: every check passes, and its two price-modify
+goals, missed after three attempts, stand in `signoff/pending`. `mce_cluster`
+gives SIGNOFF OPEN: every check of its layout, timing and function
+passes, its drop check stands open on two 'tool:' rows (the command draws each
+core's power at one node inside the core, and `make ir-top` stands in), and
+its levels check is open because the core's run is.
 
 ## Targets and results
 
-The figures come from runs C8 and T11, built at commit `dcd53ed`, unless
-the row says otherwise. Figures that rest on the SRAMs' typical-only Liberty
-(every timing figure) are estimates.
+The figures come from runs C9 and T13, unless the row says otherwise. Both
+were rebuilt by `make signoff` from a fresh clone of commit `12cb4a9` into an
+empty build folder, and every figure below came out as in the first builds
+of the same flow (commit `9ac8445`). Figures that rest
+on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +14.6 ps, hold +6.8 ps; 112.7 mW on the workload | whole sign-off run of the core: **SIGNOFF FAIL** on goals alone (27 checks pass): the die area and the two modify streams; runs table C8 |
-| main clock, cluster, routed | as above | CLUSTER_TIMING | whole sign-off run of the cluster: **CLUSTER_VERDICT**; runs table T11 |
-| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +3.1 ps (top to top), hold +6.9 ps (inside a core); +37.6 ps into the cores and +17.8 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C8 and T11 |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +6.6 ps, hold +6.2 ps; 111.6 mW on the workload | whole sign-off run of the core: **SIGNOFF OPEN** (27 checks pass, goals open on the two modify streams); runs table C9 |
+| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +45.9 ps, hold +9.2 ps (the cores by their Liberty views); 911.0 mW on the workload, the eight cores included | whole sign-off run of the cluster: **SIGNOFF OPEN** (27 checks pass, open on ir and levels); runs table T13 |
+| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +6.6 ps and hold +6.2 ps (inside a core), top to top +46.4 ps and +9.2 ps, +39.8 ps into the cores and +50.7 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C9 and T13 |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 7.74 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
 | same-side streams | as above | 6.59, 7.01 and 7.41 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it) | sign-off bench `test=same_side` (review R20) |
 | price modifies | as above | 20.2 cycles a modify over alternating books and 24.0 in one book: **missed** after three attempts | sign-off bench `test=modify` (review R14) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
-| partition utilization | 62% with SRAMs | 61.9% (247.68 x 149.76 um) | core floorplan, `make check-floorplan` |
-| SLVT share | at most 25% of cells | core 7.6%, cluster top 1.6% | `make vt-mix` |
+| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 64.7% placed with the closure's RTL | core floorplan, `make check-floorplan` (within 3 points) |
+| SLVT share | at most 25% of cells | core 6.7%, cluster top 1.3% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
-| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); each side of every crossing in doc/budgets.rst | `make flat-groups` on C8 and T11 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | IR_ROW | core sign-off run; cluster `make ir-top` on T11 |
-| port-register window | 5% of the period (42.5 ps) | sign-off clocks check passes at the cluster | whole sign-off run T11 |
-| scan | full scan | core 12 chains of at most 1,045 flops (limit 1,100), cluster 17 chains, stitched after the clock tree; hold buffers 1,622 in the core and 5,575 at the top (34,776 in T6) | `make scan-shift`; runs/scan_order.rst |
+| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); each side of every crossing in doc/budgets.rst | `make flat-groups` on C9 and T13 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.35%, VSS 0.32%; cluster top cells VDD 1.12%, VSS 0.86%; at the cores' landings VDD 1.77% (2.11% with the core's own) and VSS 0.96% (1.28%) | core sign-off run; cluster `make ir-top` on T13, standing in for sign-off's ir check (a 'tool:' row) |
+| port-register window | 5% of the period (42.5 ps) | sign-off clocks check passes at the cluster | whole sign-off run T13 |
+| scan | full scan | core 12 chains of at most 1,045 flops (limit 1,100), cluster 17 chains of 86 to 7,995 flops, stitched after the clock tree; hold buffers 1,577 in the core and 4,633 at the top (34,776 in T6) | `make scan-shift`; runs/scan_order.rst |
 | equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels | whole sign-off runs |
-| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; SIZE_ROW | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | MUTANTS_ROW | whole sign-off runs C8 and T11 |
-| DRC | no class of error beyond a stock block's | DRC_ROW | whole sign-off runs C8 and T11 |
+| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 59,015 cells a core and 57,659 at the top after synthesis, 529,779 in all; the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the measured count by unit and the reason for each difference | synthesis of each level (sign-off synth_cells) |
+| testbench mutants and coverage | sign-off bars | core 30 of 30 mutants and 16 of 20 control mutants caught, 99.4% of lines and 98.6% of branches; cluster 27 of 30 and 14 of 20 (the control bar of 70% met exactly), 98.3% and 97.1%; two new cluster survivors have no better test yet (doc/verification_cluster.rst) | whole sign-off runs C9 and T13 |
+| DRC | no class of error beyond a stock block's | no marker beyond a stock block's: core on 75 of 375 windows, cluster on 735 of 3,672 (sign-off's drc draws a fifth of the windows) | whole sign-off runs C9 and T13 |
+
+## Release 1.0
+
+Release 1.0 hands over the layouts of runs C9 and T13, built from a fresh
+clone of commit `12cb4a9`, with the views, budgets, bus plan and integration notes
+written from them (`make handoff`, `make doc-tables CORE_RUN=C9
+CLUSTER_RUN=T13`). It is not signed off. The commits after `12cb4a9` change
+documents, run records and the Makefile's sign-off targets, and no input of
+a layout.
+
+| item | state |
+| --- | --- |
+| core, whole sign-off | SIGNOFF OPEN: 27 checks pass, goals open on the two modify streams |
+| cluster, whole sign-off | SIGNOFF OPEN: 27 checks pass, open on ir (two 'tool:' rows) and on levels (the core's run is open) |
+| `signoff run --release` | SIGNOFF FAIL at both levels: the core on the two modify goals, the cluster on its two drop rows ('tool:') and on levels, which follows the core; every other check passes, record included (runs/signoff_runs.rst) |
+| flat timing, both latencies, scan shift, four-state reset, equivalence, Vt mix, floorplan targets | pass (`make own-checks` on C9 and T13, 15 minutes) |
+| drop at the cores' landings | passes (`make ir-top`), standing in for the cluster's ir check |
+| price modifies, 8 cycles | open: 20.2 and 24.0 cycles after three attempts (signoff/pending) |
+| cluster drop analysis | open: the command draws each core's power at one node (a 'tool:' row in signoff/pending) |
+| `make signoff` from a fresh clone, build folder empty | run at commit `12cb4a9`: the build took 12 minutes and the core's sign-off 24 (SIGNOFF OPEN); the cluster's stage was stopped by the memory limit while a `--release` run shared the machine, and was run again with `make signoff-cluster` (50 minutes, SIGNOFF OPEN), followed by `make own-checks` (15 minutes, all pass); about 1 hour 45 minutes in all (runs/signoff_runs.rst) |
 
 ## RTL freeze
 
@@ -53,7 +77,8 @@ The RTL was frozen at commit `a52a017`. The core changed after the freeze for
 its throughput goals (Matching core, "Measured throughput"): a second posted
 tree request per side, the root node in flops, a modify's old-level delete
 posted ahead of its insert, and previous-leaf links no longer written. The
-outlines did not change. The core's outline is 247.680 x 149.760 um, and the
+outlines did not change: the core's floorplan keeps the frozen width, and its
+placed utilization rose to 64.7%. The core's outline is 247.680 x 149.760 um, and the
 cluster's is 537.408 x 678.208 um, notched at the northeast corner for the
 order gateway (x 289.728 to 537.408 um, y 638.208 to 678.208 um).
 
@@ -64,6 +89,7 @@ order gateway (x 289.728 to 537.408 um, y 638.208 to 678.208 um).
 | `make test` | the integration test that CI runs (`scripts/ci.py`): the sign-off command's lock, design, bench and mutant checks at both levels, the flow at full size at both levels, the early sign-off checks, the floorplan and scan targets, the Vt mix, the latency, reset and scan-shift simulations, and the tree unit bench |
 | `make` | rebuilds every result from the committed files under `build/` |
 | `make signoff` | the whole sign-off of both levels and the project's own checks, outside CI |
+| `make signoff-release` | the release bars of both levels (`signoff run --release`), under `build/release` |
 | `make early` | the sign-off command's early checks on each placed level |
 | `make checks` | latency, four-state reset and scan-shift simulations |
 | `make ir-top` | the cluster's drop at its own cells and at the cores' landings, against the top's 2.0% and the whole 3% |
