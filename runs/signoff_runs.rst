@@ -361,3 +361,7 @@ on the same build, with the same values as its whole run.
 The first log of ``make own-checks`` was emptied by the drop check's bad
 cases, which wrote to ``/dev/stderr`` through ``tee`` and so reopened the
 log file from its start. They now append to it.
+
+``runs/handoff_manifest.csv`` is a copy of ``build/handoff/MANIFEST.csv``, as
+``scripts/manifest.py`` wrote it in ``make handoff-gather CORE_RUN=C9
+CLUSTER_RUN=T13`` on the same build.
