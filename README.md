@@ -69,6 +69,7 @@ a layout.
 | drop at the cores' landings | passes (`make ir-top`), standing in for the cluster's ir check |
 | price modifies, 8 cycles | open: 20.2 and 24.0 cycles after three attempts (signoff/pending) |
 | cluster drop analysis | open: the command draws each core's power at one node (a 'tool:' row in signoff/pending) |
+| CI (`.ci/run`, which calls `make test`) | passes on a clean clone of commit `ac76451`: 20 steps, 36 minutes |
 | `make signoff` from a fresh clone, build folder empty | run at commit `12cb4a9`: the build took 12 minutes and the core's sign-off 24 (SIGNOFF OPEN); the cluster's stage was stopped by the memory limit while a `--release` run shared the machine, and was run again with `make signoff-cluster` (50 minutes, SIGNOFF OPEN), followed by `make own-checks` (15 minutes, all pass); about 1 hour 45 minutes in all (runs/signoff_runs.rst) |
 
 ## RTL freeze
