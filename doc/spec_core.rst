@@ -491,6 +491,216 @@ in one tree pass where they share a leaf, and the best entry of a posted
 request passed on to the next command of its book, so that rule 1 no longer
 holds it.
 
+Planned modify path
+~~~~~~~~~~~~~~~~~~~
+
+The path below is the plan for release 1.1. The RTL of release 1.0 follows
+the budget above. A modify that moves a lone order to a free price of the
+same side, crossing nothing, is done by one tree request, MOVE, issued
+right after the search of its new price. The MOVE keeps the old level's
+index and record, gives them the new key, and rewrites the leaf once when
+both keys lie in it. The order keeps its slot and its level index, so the
+order word is written once, at the decision, with the new sequence number,
+participant and quantity. The tree side of the MOVE is given in the section
+"Price-level tree" (MOVE).
+
+Mechanisms:
+
+1. MOVE after the search. The modify's FIND leaves the tree holding the leaf
+   that it reached (index and words). The MOVE that follows it, with only
+   level reads and writes in between, takes the old level's record in its
+   first cycle and, when the record shows the order alone and its leaf is the
+   kept leaf, writes the edited leaf and the record in its second cycle. It
+   answers in its third cycle and leaves the tree free in that cycle.
+2. Search ahead for a modify. A modify at the queue head searches its new
+   price while the command before it executes, also when both are of one
+   book, because the need for its search does not depend on the best
+   entries. A modify that executes leaves its own tree to the head's search
+   from the cycle its MOVE is taken. Rule 3 discards the result as before.
+3. Another leaf. When the old level lies in another leaf, the MOVE still
+   answers in its third cycle and the tree finishes alone: the old leaf is
+   read and written without the key, and the kept leaf is written with it,
+   split when full as by an INSERT that takes the old level index.
+4. Deferred rebalance. An old leaf left with one key is rebalanced later,
+   in the first cycle in which no request waits, or before the tree takes a
+   request that changes nodes other than a MOVE within one leaf. A side holds
+   one such leaf at most, which keeps the node bound of 255 words.
+5. Best level. When the old level is its book's best, the MOVE's answer
+   names the new best of the book: the lower of the new key and the old
+   key's successor, with its level and record. The match unit writes the
+   best entry in the answer cycle. Reading the successor's record takes the
+   tree 2 more cycles, only when the successor is below the new key.
+6. Decision at the ID compare. The MOVE is placed in the request register
+   in the cycle in which the order word arrives and its ID compares equal,
+   from the word as read: its level, side and book, and whether the level is
+   the best. The order word is written in the next cycle.
+7. Working copy (only if the bench shows the wait). A command of the same
+   book as the command before it takes the working copy at its dequeue
+   instead of the ahead registers, so that a best write in the answer cycle
+   does not delay the dequeue by a cycle.
+
+A modify whose MOVE is refused (its order shares the level) goes on from
+the answer, which carries the old level's record, as the release 1.0 unlink
+does. A modify to an existing level, one that crosses, and a modify in place
+keep the release 1.0 path.
+
+One-book stream. Commands alternate between the sides of one book. Command
+*k* + 1 modifies an ask while command *k*, a bid, executes. Cycles count from
+the dequeue of *k* + 1, and *k* was dequeued in cycle -7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - match unit
+     - ask tree (node macros)
+     - ask level records
+     - order store
+   * - -4
+     - *k* executes, head's search placed in the request register at -5
+     - FIND taken, root copy compare, first node read
+     -
+     -
+   * - -3 to -1
+     -
+     - node reads
+     -
+     -
+   * - 0
+     - dequeue, hash read
+     - leaf arrives, miss, leaf kept
+     -
+     - head order of the bid side read
+   * - 1
+     - lookup, reject checks
+     - FIND answered
+     -
+     -
+   * - 2
+     - tag hit
+     -
+     -
+     - order word read
+   * - 3
+     - ID confirmed, decision, MOVE placed in the request register
+     -
+     -
+     -
+   * - 4
+     - order word written
+     - MOVE taken
+     - old record read
+     - write
+   * - 5
+     -
+     - edited leaf written
+     - record checked and written
+     -
+   * - 6
+     - answer, best entry written when the best changes
+     - MOVE answered, tree free
+     -
+     -
+   * - 7
+     - acknowledge and update, next dequeue
+     - (bid tree: FIND of *k* + 2 answered)
+     -
+     -
+
+Mixed stream, next command on the same side (37% of the commands). Command
+*k* + 1 is a bid of another book behind command *k*, also a bid. Its search
+enters the bid tree behind the MOVE of *k*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle from the dequeue of *k*
+     - command *k*
+     - command *k* + 1
+     - bid tree
+   * - 4
+     - MOVE taken
+     -
+     - old record read
+   * - 5
+     -
+     -
+     - leaf and record written
+   * - 6
+     - answer
+     - FIND taken
+     - MOVE answered, FIND starts
+   * - 7
+     - acknowledge
+     - dequeue
+     - walk
+   * - 10
+     -
+     - decision, MOVE placed
+     - leaf arrives, miss
+   * - 11
+     -
+     -
+     - FIND answered, MOVE taken in the same cycle
+   * - 13
+     -
+     - answer
+     - MOVE answered
+   * - 14
+     -
+     - acknowledge
+     -
+
+Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
+(5 at the 128 levels a side of these runs), so one side serves a modify in 7
+cycles and the match unit issues one in 7. The budget of the two streams,
+from ``python3 model/modify_budget.py``, which replays the modify run
+through a model of the tree and schedules each modify by the rules above
+(one row for each mechanism added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - mixed books
+     - one book
+   * - release 1.0, same model (bench 20.2 and 24.0)
+     - 18.8
+     - 21.3
+   * - 1 and 2, MOVE writing in its third cycle, another leaf as in release 1.0
+     - 8.70
+     - 7.64
+   * - MOVE writing in its second cycle (1 as stated)
+     - 8.37
+     - 7.64
+   * - and 3
+     - 7.70
+     - 7.10
+   * - and 4
+     - 7.54
+     - 7.10
+
+In the measured windows 91.4% (mixed) and 94.0% (one book) of the modifies
+stay in one leaf, 5.8% and 0.2% leave an old leaf that needs a rebalance,
+26.1% and 24.2% move their book's best level, and 11.4% and 4.2% make the
+old key's successor the best. The model reads the release 1.0 path 7% and
+11% below the bench, because it leaves out the completion cycles that hold
+the match unit, the waits of the ahead registers after a best write and the
+settling of posted requests. The plan removes the posted requests from most
+modifies, so its figures are expected to be closer. A loss of the same 7%
+and 11% would give 8.1 and 7.9. Posting the MOVE of a best level, with the
+successor's record written by a completion, was modelled too and gained
+0.1 and 0.03 cycles, less than rule 1 then costs the next command of the
+book, so it is not planned. Mechanism 7 is not modelled.
+
+Interface and pipeline rules. No port changes. Rule 2 gains a fourth
+exception: a MOVE is issued right behind its side's FIND once the FIND has
+answered, with no level write of its book buffered. Rule 3 holds
+as stated. A MOVE changes nodes, and any search made ahead that it follows
+into the tree is discarded. The search of the next head is placed behind a
+taken MOVE, so it sees the moved key. Rule 7 is unchanged, because a MOVE
+keeps the level count.
+
 SRAM accesses
 -------------
 

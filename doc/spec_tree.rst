@@ -371,6 +371,69 @@ fields of 256 levels in the unit would cost 2,048 flip-flops. The read also
 keeps the leaf field right when the core writes back a record that it read
 before a split or merge moved the key.
 
+MOVE (planned for release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+MOVE (opcode 7) gives an existing level a new key. ``req_key`` is the new
+key, ``req_level`` the level, and ``req_record`` the level's new head, tail
+and quantity, whose head slot is also the slot of the one order that the
+caller expects in the level. Bit 54 of ``req_record`` marks the level as
+the best of its book. The caller issues a MOVE only after a FIND of the new
+key that missed, with nothing but READ_LEVEL and WRITE_LEVEL requests
+between the two, and only for a level of the same book.
+
+The FIND leaves the leaf that it reached in registers (kept leaf: its
+index, its key and link words, and the search key). READ_LEVEL and
+WRITE_LEVEL keep them. Any other request, a deferred rebalance and a reset
+clear them. A MOVE whose key is not the kept search key, or that
+finds no kept leaf, first walks for its key as an INSERT does (*w* more
+cycles).
+
+In the cycle the MOVE is taken the record is read. In the next cycle the
+record arrives and is checked: its head and tail must both equal the given
+slot. If they do not, nothing is written and the MOVE is answered with
+``rsp_ok`` = 0 and the record as read, as a READ_LEVEL would be. Otherwise
+the level keeps its index, and:
+
+- Same leaf (the record's leaf field is the kept leaf). In the cycle of the
+  check the kept leaf is written with the level's slot removed and the new
+  key inserted in key order, with the same level index, and the record is
+  written from ``req_record`` with the leaf field kept. The edited words are
+  computed from the kept words and the request in the cycle the MOVE is
+  taken, so only the write enable depends on the record read.
+- Another leaf. The old leaf is read through the record's leaf field,
+  written without the level, and the kept leaf is written with the new key.
+  A full kept leaf is split as by an INSERT, with the level in place of a
+  new one. The record is written with the new leaf. An old leaf left with one
+  key below the root is recorded for a deferred rebalance.
+
+The answer carries ``rsp_ok`` = 1 and, for a best level, the new best of
+the book in ``rsp_key``, ``rsp_level`` and ``rsp_record``: the new key with
+the moved level and its new record, or the old key's successor with its
+record read after the leaf writes when that successor is below the new key.
+The successor is the next slot of the old leaf, or slot 0 of its next leaf
+when the old key was the leaf's last. The level count does not change.
+
+Deferred rebalance. The unit keeps one leaf index and one key of that leaf.
+The rebalance is the one that a DELETE makes, from the walk to the leaf's
+parent on, with the key that it keeps. It starts in the first cycle in which
+the unit is idle and no request is offered, and before the unit takes a
+request that changes nodes, except a MOVE within a leaf other than the
+recorded one. ``req_ready`` is low while it runs. With at most one leaf of
+one key on a side, 256 levels still fit in 255 node words: at most 128
+leaves and 127 internal nodes.
+
+=====================================================  =========================
+Case                                                   Cycles to the answer
+=====================================================  =========================
+order not alone                                        2
+same leaf                                              2, tree free in cycle 2
+another leaf                                           2, tree busy about 5 more,
+                                                       and 4 for each split
+best level, successor below the new key                4
+without a kept leaf                                    as above plus *w*
+=====================================================  =========================
+
 Measured cycle counts
 ~~~~~~~~~~~~~~~~~~~~~
 
