@@ -101,6 +101,7 @@ module mce_core_match (
   localparam logic [2:0] TREE_READ = 3'd4;
   localparam logic [2:0] TREE_WRITE = 3'd5;
   localparam logic [2:0] TREE_DELETE_READ = 3'd6;
+  localparam logic [2:0] TREE_MOVE = 3'd7;
 
   // order word fields
   function automatic logic [31:0] w_id(input logic [127:0] w);
@@ -172,6 +173,7 @@ module mce_core_match (
     U_END,
     I_LEVEL,
     I_APPLY,
+    V_WAIT,
     ACK
   } state_t;
 
@@ -248,6 +250,12 @@ module mce_core_match (
   logic [15:0]  ack_quantity;
   logic [3:0]   ack_reason;
   logic [83:0]  snapshot;
+  logic         move_best;
+  logic         move_got;
+  logic         move_ok;
+  logic [20:0]  move_key;
+  logic [7:0]   move_level;
+  logic [63:0]  move_record;
 
   // tree request and response registers
   logic [1:0]  tq_valid;
@@ -258,6 +266,7 @@ module mce_core_match (
   logic [1:0]  busy;
   logic [1:0]  busy_write;
   logic [1:0]  busy_find;
+  logic [1:0]  busy_move;
   logic [1:0]  tr_ok;
   logic [20:0] tr_key [2];
   logic [7:0]  tr_level [2];
@@ -274,13 +283,17 @@ module mce_core_match (
   // candidate while the request register is empty and no late select
   // reaches it
   logic [9:0] insert_slot;
+  logic       move_best_now;
 
-  assign insert_slot = moved ? found_slot : alloc_slot;
+  assign insert_slot = (moved || (cmd_op == OP_MODIFY)) ? found_slot : alloc_slot;
 
+  // bit 54 marks the level of a MOVE as its book's best; other requests
+  // ignore it
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!tq_valid[s]) begin
-        tq_record[s] <= wb_drain[s] ? wb_record[s] : l_make(insert_slot, insert_slot, 26'(remaining));
+        tq_record[s] <= wb_drain[s] ? wb_record[s]
+                      : (l_make(insert_slot, insert_slot, 26'(remaining)) | {9'd0, move_best_now, 54'd0});
       end
     end
   end
@@ -424,10 +437,10 @@ module mce_core_match (
     for (int i = 0; i < 2; i++) begin
       find_free[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_book))
                    && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
-                               : (!busy[i] || busy_write[i]));
+                               : (!busy[i] || busy_write[i] || busy_move[i]));
       find_free_next[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
                         && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
-                                    : (!busy[i] || busy_write[i]));
+                                    : (!busy[i] || busy_write[i] || busy_move[i]));
     end
   end
 
@@ -598,7 +611,7 @@ module mce_core_match (
   assign first_record = first_at_best ? l_make(own_head, own_tail, own_quantity) : mine_record;
   logic can_pop;
 
-  assign can_pop = cmd_valid && ahead_fresh && clear_done && !look_block
+  assign can_pop = cmd_valid && (ahead_fresh || same_book_pop) && clear_done && !look_block
                  && !(pend[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[0]))
                  && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]))
                  && !(queued[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == queued_book[0]))
@@ -667,6 +680,9 @@ module mce_core_match (
   logic [19:0] ahead_tail;
   logic [7:0]  ahead_owner;
   logic        ahead_fresh;
+  logic        ahead_base;
+  logic        ahead_best_stale;
+  logic        same_book_pop;
 
   always_ff @(posedge clk) begin
     ahead_valid <= load_valid;
@@ -680,12 +696,23 @@ module mce_core_match (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ahead_fresh <= 1'b0;
+      ahead_base <= 1'b0;
     end else begin
-      ahead_fresh <= cmd_valid && !cmd_pop && !(best_write && (best_book == load_book))
-                   && !(owner_write && (owner_book == load_book));
+      ahead_base <= cmd_valid && !cmd_pop && !(owner_write && (owner_book == load_book));
     end
   end
+
+  always_ff @(posedge clk) begin
+    ahead_best_stale <= best_write && (best_book == load_book);
+  end
+
+  // a modify of the executing command's book may be dequeued right after a
+  // best write of that book, from the working copy, which the write has
+  // already reached
+  assign ahead_fresh = ahead_base && !ahead_best_stale;
+  assign same_book_pop = (state == ACK) && ahead_base && ahead_best_stale
+                       && (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY)
+                       && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == cmd_book);
 
   assign next_side = cmd_data[CMD_SIDE];
   assign next_price = cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
@@ -727,6 +754,10 @@ module mce_core_match (
   // on that tree other than a level write makes the result stale, and the
   // head then searches again.
   logic early_go;
+  logic early_go_order;
+  logic early_go_move;
+  logic early_move;
+  logic early_pick;
   logic early_valid;
   logic early_taken;
   logic early_stale;
@@ -757,17 +788,59 @@ module mce_core_match (
   // the search of another book valid, so either tree can take it
   assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR) || early_rest;
   assign early_side = early_append ? next_side : first_crosses ? own : opp;
-  assign early_go = (early_state || early_append) && !fin_act && !early_valid
+  assign early_go_order = (early_state || early_append) && !fin_act && !early_valid
                   && ((cmd_op == OP_NEW) || early_append)
                   && (early_append || !first_crosses || (!find_started && !find_pending))
                   && cmd_valid && ahead_fresh && early_need && (next_side == early_side) && find_free_next[early_side]
                   && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book);
+
+  // a modify that crosses nothing leaves the opposite tree alone, and its
+  // own tree from the cycle its MOVE is taken. A head of the same book may
+  // search only the opposite tree, where no level write of this command can
+  // make its answer stale.
+  assign early_move = (cmd_op == OP_MODIFY) && !first_crosses
+                    && ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == V_WAIT))
+                    && ((next_side != own)
+                        ? ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY) || (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book))
+                        : ((state == V_WAIT) && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book)));
+  assign early_go_move = early_move && !fin_act && !early_valid && cmd_valid && ahead_fresh && early_need
+                       && find_free_next[next_side];
+  assign early_go = early_go_order || early_go_move;
+  assign early_pick = early_go_move ? next_side : early_side;
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
                       && !(early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE));
-  assign peek_valid = ahead_valid[!next_side];
-  assign peek_head = ahead_head[10*!next_side +: 10];
+  assign peek_valid = same_book_pop ? near_valid[next_side == cmd_side] : ahead_valid[!next_side];
+  assign peek_head = same_book_pop ? near_head[next_side == cmd_side] : ahead_head[10*!next_side +: 10];
 
   assign level_exists = find_ok && !(old_deleted && (find_level == w_level(found_word)));
+
+  // a modify that crosses nothing moves its level with one MOVE, decided
+  // from the order word as it arrives and queued right behind its search.
+  // The tree refuses it when the search hit or the order shares its level,
+  // and the command then goes on from the search answer and the old record.
+  logic move_ready;
+  logic move_fast;
+  logic move_here;
+  logic move_answer_ok;
+  logic [20:0] move_answer_key;
+  logic [7:0]  move_answer_level;
+  logic [63:0] move_answer_record;
+
+  assign move_ready = !find_pending && !tq_valid[own] && (!busy[own] || busy_find[own]) && !(find_done && mine_ok)
+                    && !mine_levels[8] && !first_crosses && !wb_valid[own];
+  assign move_fast = (cmd_op == OP_MODIFY) && (w_book(rd_word) == cmd_book) && (w_side(rd_word) == cmd_side)
+                   && move_ready;
+  assign move_best_now = (state == CONF_CMP) ? (near_valid[0] && (near_level[0] == w_level(rd_word)))
+                                             : unlink_best_valid;
+  // the search answer is the side's last answer until the MOVE's arrives
+  logic find_hit_own;
+
+  assign find_hit_own = (move_got ? find_ok : tr_ok[own]) && ((move_got ? find_level : tr_level[own]) == w_level(found_word));
+  assign move_here = move_got || (tree_rsp_valid[own] && busy_move[own]);
+  assign move_answer_ok = move_got ? move_ok : tree_rsp_ok[own];
+  assign move_answer_key = move_got ? move_key : tree_rsp_key[own];
+  assign move_answer_level = move_got ? move_level : tree_rsp_level[own];
+  assign move_answer_record = move_got ? move_record : tree_rsp_record[own];
 
   // reports
   logic [127:0] exec_word;
@@ -1036,6 +1109,32 @@ module mce_core_match (
         end
       end
 
+      // the order keeps its slot and level
+      V_WAIT: begin
+        if (move_here && move_answer_ok) begin
+          wr_valid = 1'b1;
+          wr_slot = found_slot;
+          wr_word = {found_word[127:92], cmd_seq, cmd_part, cmd_qty, cmd_id};
+          best_side = own;
+          best_near = 1'b0;
+          if (move_best) begin
+            best_write = 1'b1;
+            best_write_price = key_price(own, move_answer_key[15:0]);
+            best_write_quantity = l_agg(move_answer_record);
+            best_write_level = move_answer_level;
+            best_write_head = l_head(move_answer_record);
+            best_write_tail = l_tail(move_answer_record);
+          end else begin
+            best_write = first_better;
+            best_write_price = cmd_price;
+            best_write_quantity = 26'(cmd_qty);
+            best_write_level = w_level(found_word);
+            best_write_head = found_slot;
+            best_write_tail = found_slot;
+          end
+        end
+      end
+
       ACK: begin
         if (rpt_space && upd_space) begin
           rpt_push = 1'b1;
@@ -1152,18 +1251,29 @@ module mce_core_match (
 
   task automatic take_command();
     own_bid <= !next_side;
-    near_valid[0] <= ahead_valid[next_side];
-    near_valid[1] <= ahead_valid[!next_side];
-    near_price[0] <= ahead_price[16*next_side +: 16];
-    near_price[1] <= ahead_price[16*!next_side +: 16];
-    near_quantity[0] <= ahead_quantity[26*next_side +: 26];
-    near_quantity[1] <= ahead_quantity[26*!next_side +: 26];
-    near_level[0] <= ahead_level[8*next_side +: 8];
-    near_level[1] <= ahead_level[8*!next_side +: 8];
-    near_head[0] <= ahead_head[10*next_side +: 10];
-    near_head[1] <= ahead_head[10*!next_side +: 10];
-    near_tail[0] <= ahead_tail[10*next_side +: 10];
-    near_tail[1] <= ahead_tail[10*!next_side +: 10];
+    if (same_book_pop) begin
+      for (int i = 0; i < 2; i++) begin
+        near_valid[i] <= near_valid[(next_side != cmd_side) ^ 1'(i)];
+        near_price[i] <= near_price[(next_side != cmd_side) ^ 1'(i)];
+        near_quantity[i] <= near_quantity[(next_side != cmd_side) ^ 1'(i)];
+        near_level[i] <= near_level[(next_side != cmd_side) ^ 1'(i)];
+        near_head[i] <= near_head[(next_side != cmd_side) ^ 1'(i)];
+        near_tail[i] <= near_tail[(next_side != cmd_side) ^ 1'(i)];
+      end
+    end else begin
+      near_valid[0] <= ahead_valid[next_side];
+      near_valid[1] <= ahead_valid[!next_side];
+      near_price[0] <= ahead_price[16*next_side +: 16];
+      near_price[1] <= ahead_price[16*!next_side +: 16];
+      near_quantity[0] <= ahead_quantity[26*next_side +: 26];
+      near_quantity[1] <= ahead_quantity[26*!next_side +: 26];
+      near_level[0] <= ahead_level[8*next_side +: 8];
+      near_level[1] <= ahead_level[8*!next_side +: 8];
+      near_head[0] <= ahead_head[10*next_side +: 10];
+      near_head[1] <= ahead_head[10*!next_side +: 10];
+      near_tail[0] <= ahead_tail[10*next_side +: 10];
+      near_tail[1] <= ahead_tail[10*!next_side +: 10];
+    end
     owner <= (owner_write && (owner_book == load_book)) ? owner_instrument : ahead_owner;
     find_started <= next_find_go || early_usable;
     early_valid <= 1'b0;
@@ -1249,6 +1359,16 @@ module mce_core_match (
     end
   endtask
 
+  task automatic move_issue(input logic [7:0] level);
+    tree_issue(own, TREE_MOVE, {cmd_book, key_price(own, cmd_price)}, level);
+    moved <= 1'b1;
+    move_best <= move_best_now;
+    move_got <= 1'b0;
+    status <= ST_MODIFIED;
+    ack_quantity <= cmd_qty;
+    state <= V_WAIT;
+  endtask
+
   task automatic copy_level();
     find_ok <= level_found;
     find_level <= level_index;
@@ -1290,6 +1410,8 @@ module mce_core_match (
     end else if (w_side(found_word) != cmd_side) begin
       status <= REJ_BAD_FIELD;
       state <= ACK;
+    end else if (move_ready) begin
+      move_issue(w_level(found_word));
     end else if (find_done) begin
       copy_find();
       if (mine_ok && (mine_level == w_level(found_word)) && (cmd_qty <= w_qty(found_word))) begin
@@ -1326,6 +1448,7 @@ module mce_core_match (
           busy[s] <= 1'b1;
           busy_write[s] <= tq_op[s] == TREE_WRITE;
           busy_find[s] <= tq_op[s] == TREE_FIND;
+          busy_move[s] <= tq_op[s] == TREE_MOVE;
         end else if (tree_rsp_valid[s]) begin
           busy[s] <= 1'b0;
         end
@@ -1363,8 +1486,20 @@ module mce_core_match (
         early_valid <= 1'b1;
         early_taken <= 1'b0;
         early_stale <= 1'b0;
-        early_held <= early_side;
-        find_issue(early_side, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_side, next_price)});
+        early_held <= early_pick;
+        find_issue(early_pick, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_pick, next_price)});
+      end
+
+      // an answer that arrives while a completion holds the sequence
+      if ((state == V_WAIT) && !move_got && tree_rsp_valid[own] && busy_move[own]) begin
+        move_got <= 1'b1;
+        move_ok <= tree_rsp_ok[own];
+        move_key <= tree_rsp_key[own];
+        move_level <= tree_rsp_level[own];
+        move_record <= tree_rsp_record[own];
+        find_ok <= tr_ok[own];
+        find_level <= tr_level[own];
+        find_record <= tr_record[own];
       end
 
       // the level search waits for the tree to finish older posted requests
@@ -1461,6 +1596,9 @@ module mce_core_match (
           if (rd_match) begin
             found <= (cmd_op == OP_NEW) || (w_book(rd_word) == cmd_book);
             state <= DECIDE;
+            if (move_fast) begin
+              move_issue(w_level(rd_word));
+            end
           end else if (hits != 8'd0) begin
             hits[hit_index] <= 1'b0;
             found_slot <= rd_slot;
@@ -1703,6 +1841,23 @@ module mce_core_match (
                        l_make(l_head(mine_record), l_tail(mine_record),
                               l_agg(mine_record) - 26'(w_qty(found_word) - cmd_qty)));
             state <= ACK;
+          end
+        end
+
+        // a refused MOVE carries the old record: a modify in place goes on
+        // as one, any other unlinks the order as a cancel does
+        V_WAIT: begin
+          if (move_here) begin
+            if (move_answer_ok) begin
+              state <= ACK;
+            end else if (find_hit_own && (cmd_qty <= w_qty(found_word))) begin
+              ack_quantity <= cmd_qty;
+              moved <= 1'b0;
+              state <= I_LEVEL;
+            end else begin
+              work_record <= move_answer_record;
+              state <= U_GOT;
+            end
           end
         end
 
