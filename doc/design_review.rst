@@ -12,7 +12,10 @@ through the fixed plan. Four of them are settled in Interface, R13 is handled
 by the core's pipeline rules, and R14 stays open. Findings R19 to R27 come
 from the same check of the changed architecture, and R28 onwards from the
 closure runs. R23 and R27 were closed at the hand-off, and the figures that
-close them are written from the builds (``make doc-tables``).
+close them are written from the builds (``make doc-tables``). R33 to R45 come
+from a check of the planned modify path of release 1.1 (Matching core,
+"Planned modify path", and Price-level tree, "MOVE"), given the requirements
+and the two specification sections alone.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -420,6 +423,97 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        core's placed utilization rose to 64.7% (run C9).
      - fixed
      - sign-off goal ``die_area_um2`` at both levels
+   * - R33
+     - MOVE placed before its search answers
+     - In the same-side table the MOVE of a modify is placed in cycle 10 and its FIND answers in 11. If the new price already has a level, the FIND hits and the MOVE, taken in the same cycle, writes a second level with that key.
+     - serious
+     - The tree refuses a MOVE when its FIND hit or its own walk finds the key, writing nothing, and the command goes on from the FIND's answer (modify in place, or unlink and rest at the existing level).
+     - fixed in the plan
+     - tree unit bench, MOVE after a FIND hit; core runs test=random and test=modify
+   * - R34
+     - same-book search ahead keeps a stale level record
+     - A new bid of book 4 rests at the existing level 98 while the head, a modify of book 4 to 98, has searched ahead. The rest's level write enters behind the search and rule 3 keeps the result, so the modify appends after the old tail and the new order is lost from the level.
+     - serious
+     - A head of the executing command's book searches ahead only on the tree that a non-crossing modify leaves alone (the opposite one), never after a new order of its book.
+     - fixed in the plan
+     - core runs test=random seeds 1 to 3, test=books
+   * - R35
+     - working copy at the dequeue reads a stale head order
+     - A modify makes bid 101 the best in the cycle before the next dequeue of its book. A crossing modify dequeued next takes the head order slot from the ahead registers, still at the old best 100, and trades against the wrong order.
+     - serious
+     - The working copy at the dequeue is dropped from the plan, so the ahead registers' wait after a best write stays.
+     - fixed in the plan (mechanism removed)
+     - none needed
+   * - R36
+     - order word written before the MOVE is checked
+     - With 256 bid levels in use, a modify of an order that shares its level writes the order's new quantity in cycle 4, the MOVE is refused in 5, and the command is then rejected with reason 13, leaving the order with a quantity it was never given.
+     - serious
+     - The order word is written in the cycle of a successful answer. With 256 levels in use a modify to a free price is rejected with 13 before any MOVE, as in release 1.0.
+     - fixed in the plan
+     - new core case at 256 levels with a lone order and a shared level (planned)
+   * - R37
+     - deferred rebalance under an INSERT's kept path
+     - FIND(35) keeps the path to leaf [10, 20, 30]. A recorded one-key leaf [50] then borrows 30 and the separator becomes 30. The INSERT of 35 still starts from the kept path and puts 35 left of 30.
+     - serious
+     - A deferred rebalance and a MOVE drop the INSERT's kept path.
+     - fixed in the plan
+     - tree unit bench, rebalance between a FIND and an INSERT
+   * - R38
+     - same leaf known only after the MOVE is taken
+     - With leaf [50] recorded, a MOVE of 50 to 25 is taken as within a leaf, since its kept leaf is another one; the record then shows leaf [50], which is left empty, or a second one-key leaf appears, past the 255-word bound.
+     - serious
+     - The same-leaf test is made when the MOVE is taken, from the kept leaf's pointers, and the recorded rebalance runs first for every other MOVE.
+     - fixed in the plan
+     - tree unit bench, two deferred rebalances in a row and a full side
+   * - R39
+     - budget arithmetic
+     - The model reads release 1.0 at 18.8 and 21.3 against 20.2 and 24.0 on the bench. Scaled by those factors the plan gives 8.1 and 8.0, not the 8.0 and 7.8 first written.
+     - serious
+     - The figures are corrected and the plan states that it has no margin if that loss remains; the bench decides.
+     - open until measured
+     - core runs test=modify (figures bench_core_cycles_per_modify and _one_book)
+   * - R40
+     - deferred rebalance without the leaf's words
+     - A merge of the recorded leaf [50] into [10, 20] needs its level index and next-leaf link, which the record of an index and a key does not hold.
+     - minor
+     - The rebalance reads the leaf again first.
+     - fixed in the plan
+     - tree unit bench, deferred merges
+   * - R41
+     - best MOVE to another leaf, old key last
+     - The old leaf, its next leaf and the successor's record are read one after another, so the answer comes in cycle 5, not 4.
+     - minor
+     - The cycle table gives 5.
+     - fixed in the plan
+     - tree unit bench cycle table
+   * - R42
+     - interface not updated for MOVE
+     - req_ready is stated high whenever the unit is idle, yet a MOVE to another leaf answers and stays busy; opcode 7, the answer fields and bit 54 of the record are not in the port table.
+     - minor
+     - The port table and the ready rule are given for MOVE, and bit 54 is never stored.
+     - fixed in the plan
+     - tree unit bench
+   * - R43
+     - reset leaves a recorded rebalance
+     - A rebalance recorded before a reset would walk the emptied tree in the first idle cycle after it.
+     - minor
+     - A reset clears the record and the kept leaf.
+     - fixed in the plan
+     - tree unit bench, reset during a deferred rebalance
+   * - R44
+     - working copy not swapped
+     - The copy is held own side first, and the next command of the book is on the other side in the one-book stream.
+     - minor
+     - Mechanism removed with R35.
+     - fixed in the plan (mechanism removed)
+     - none needed
+   * - R45
+     - table details
+     - The FIND of the command after next answers in cycle 8, not 7, and the tree height was given as 4 and 5 at 128 levels.
+     - minor
+     - Tables corrected; the modify run's tree has height 5 in the model, the same-side runs 4.
+     - fixed in the plan
+     - none needed
 
 .. generated block figures
 

@@ -500,8 +500,8 @@ same side, crossing nothing, is done by one tree request, MOVE, issued
 right after the search of its new price. The MOVE keeps the old level's
 index and record, gives them the new key, and rewrites the leaf once when
 both keys lie in it. The order keeps its slot and its level index, so the
-order word is written once, at the decision, with the new sequence number,
-participant and quantity. The tree side of the MOVE is given in the section
+order word is written once, in the cycle of the MOVE's answer, with the new
+sequence number, participant and quantity. The tree side of the MOVE is given in the section
 "Price-level tree" (MOVE).
 
 Mechanisms:
@@ -511,20 +511,27 @@ Mechanisms:
    level reads and writes in between, takes the old level's record in its
    first cycle and, when the record shows the order alone and its leaf is the
    kept leaf, writes the edited leaf and the record in its second cycle. It
-   answers in its third cycle and leaves the tree free in that cycle.
-2. Search ahead for a modify. A modify at the queue head searches its new
-   price while the command before it executes, also when both are of one
-   book, because the need for its search does not depend on the best
-   entries. A modify that executes leaves its own tree to the head's search
-   from the cycle its MOVE is taken. Rule 3 discards the result as before.
+   answers in its third cycle and leaves the tree free in that cycle. The
+   MOVE may be queued behind its FIND before the FIND answers. The tree
+   refuses it, changing nothing, when the FIND hit, so a modify to an
+   existing level or in place goes on from the FIND's answer.
+2. Search ahead during a modify. A modify that crosses nothing leaves the
+   opposite tree alone, so the queue head may search there while it
+   executes, and a head that is itself a modify may do so even when both are
+   of one book. A head of another book may also search the modify's own
+   tree from the cycle in which the MOVE is taken. A head of the same book
+   never searches the tree that the executing command writes, because a
+   level write of that book could leave its answer stale. Rule 3 discards
+   the result as before.
 3. Another leaf. When the old level lies in another leaf, the MOVE still
    answers in its third cycle and the tree finishes alone: the old leaf is
    read and written without the key, and the kept leaf is written with it,
    split when full as by an INSERT that takes the old level index.
 4. Deferred rebalance. An old leaf left with one key is rebalanced later,
-   in the first cycle in which no request waits, or before the tree takes a
-   request that changes nodes other than a MOVE within one leaf. A side holds
-   one such leaf at most, which keeps the node bound of 255 words.
+   in the first cycle in which no request waits, or before the tree takes
+   any request that changes nodes other than a MOVE within a leaf other than
+   the recorded one. A side holds one such leaf at most, which keeps the
+   node bound of 255 words.
 5. Best level. When the old level is its book's best, the MOVE's answer
    names the new best of the book: the lower of the new key and the old
    key's successor, with its level and record. The match unit writes the
@@ -534,15 +541,12 @@ Mechanisms:
    in the cycle in which the order word arrives and its ID compares equal,
    from the word as read: its level, side and book, and whether the level is
    the best. The order word is written in the next cycle.
-7. Working copy (only if the bench shows the wait). A command of the same
-   book as the command before it takes the working copy at its dequeue
-   instead of the ahead registers, so that a best write in the answer cycle
-   does not delay the dequeue by a cycle.
-
-A modify whose MOVE is refused (its order shares the level) goes on from
-the answer, which carries the old level's record, as the release 1.0 unlink
-does. A modify to an existing level, one that crosses, and a modify in place
-keep the release 1.0 path.
+A modify whose MOVE is refused goes on from the answer, which carries the
+old level's record. A modify in place then writes its level as in release
+1.0, and any other unlinks its order as a cancel does and rests it as a new
+order. A modify that crosses keeps the release 1.0 path. With 256 levels in
+use on its side, a modify to a free price is rejected with reason 13 as in
+release 1.0, even when its order is alone, because no MOVE is issued then.
 
 One-book stream. Commands alternate between the sides of one book. Command
 *k* + 1 modifies an ask while command *k*, a bid, executes. Cycles count from
@@ -587,23 +591,23 @@ the dequeue of *k* + 1, and *k* was dequeued in cycle -7.
      -
      -
    * - 4
-     - order word written
+     -
      - MOVE taken
      - old record read
-     - write
+     -
    * - 5
      -
      - edited leaf written
      - record checked and written
      -
    * - 6
-     - answer, best entry written when the best changes
+     - answer, best entry and order word written
      - MOVE answered, tree free
      -
-     -
+     - order word write
    * - 7
      - acknowledge and update, next dequeue
-     - (bid tree: FIND of *k* + 2 answered)
+     - (bid tree: FIND of *k* + 2 taken in 3, answered in 8)
      -
      -
 
@@ -636,7 +640,7 @@ enters the bid tree behind the MOVE of *k*.
      - walk
    * - 10
      -
-     - decision, MOVE placed
+     - decision, MOVE placed behind the FIND
      - leaf arrives, miss
    * - 11
      -
@@ -652,7 +656,8 @@ enters the bid tree behind the MOVE of *k*.
      -
 
 Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
-(5 at the 128 levels a side of these runs), so one side serves a modify in 7
+(5 in the model of the modify run, whose 128 levels a side are inserted
+book by book; the same-side runs have height 4), so one side serves a modify in 7
 cycles and the match unit issues one in 7. The budget of the two streams,
 from ``python3 model/modify_budget.py``, which replays the modify run
 through a model of the tree and schedules each modify by the rules above
@@ -687,15 +692,19 @@ old key's successor the best. The model reads the release 1.0 path 7% and
 11% below the bench, because it leaves out the completion cycles that hold
 the match unit, the waits of the ahead registers after a best write and the
 settling of posted requests. The plan removes the posted requests from most
-modifies, so its figures are expected to be closer. A loss of the same 7%
-and 11% would give 8.1 and 7.9. Posting the MOVE of a best level, with the
+modifies, so its figures are expected to be closer. Scaled by the same factors (1.074 and 1.127) they would give 8.1
+and 8.0, so the plan has no margin unless that loss is removed, and the
+bench decides. Posting the MOVE of a best level, with the
 successor's record written by a completion, was modelled too and gained
 0.1 and 0.03 cycles, less than rule 1 then costs the next command of the
-book, so it is not planned. Mechanism 7 is not modelled.
+book, so it is not planned. Taking the working copy at the dequeue of a
+command of the same book, to save the ahead registers' wait after a best
+write, is not planned either: the head order read at the dequeue would
+still come from the ahead registers.
 
 Interface and pipeline rules. No port changes. Rule 2 gains a fourth
-exception: a MOVE is issued right behind its side's FIND once the FIND has
-answered, with no level write of its book buffered. Rule 3 holds
+exception: a MOVE is issued right behind its own FIND, answered or taken,
+with no level write buffered on its side. Rule 3 holds
 as stated. A MOVE changes nodes, and any search made ahead that it follows
 into the tree is discarded. The search of the next head is placed behind a
 taken MOVE, so it sees the moved key. Rule 7 is unchanged, because a MOVE

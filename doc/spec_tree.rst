@@ -378,24 +378,29 @@ MOVE (opcode 7) gives an existing level a new key. ``req_key`` is the new
 key, ``req_level`` the level, and ``req_record`` the level's new head, tail
 and quantity, whose head slot is also the slot of the one order that the
 caller expects in the level. Bit 54 of ``req_record`` marks the level as
-the best of its book. The caller issues a MOVE only after a FIND of the new
-key that missed, with nothing but READ_LEVEL and WRITE_LEVEL requests
-between the two, and only for a level of the same book.
+the best of its book and is never stored. The caller issues a MOVE right
+after a FIND of the new key, with nothing but READ_LEVEL and WRITE_LEVEL
+requests between the two, possibly before that FIND answers, and only for a
+level of the same book.
 
 The FIND leaves the leaf that it reached in registers (kept leaf: its
-index, its key and link words, and the search key). READ_LEVEL and
-WRITE_LEVEL keep them. Any other request, a deferred rebalance and a reset
-clear them. A MOVE whose key is not the kept search key, or that
-finds no kept leaf, first walks for its key as an INSERT does (*w* more
-cycles).
+index, its key and link words, the search key and whether it hit).
+READ_LEVEL and WRITE_LEVEL keep them. Any other request, a deferred
+rebalance and a reset clear them. A deferred rebalance and a MOVE also drop
+the path that an INSERT right after a FIND would start from. A MOVE whose
+key is not the kept search key, or that finds no kept leaf, first walks for
+its key as an INSERT does (*w* more cycles).
 
-In the cycle the MOVE is taken the record is read. In the next cycle the
-record arrives and is checked: its head and tail must both equal the given
-slot. If they do not, nothing is written and the MOVE is answered with
-``rsp_ok`` = 0 and the record as read, as a READ_LEVEL would be. Otherwise
-the level keeps its index, and:
+In the cycle the MOVE is taken the record is read, and the kept words tell
+whether the level lies in the kept leaf (its index is a pointer of one of
+the leaf's valid slots). In the next cycle the record arrives and is
+checked: its head and tail must both equal the given slot. If they do not,
+or the new key is present (the kept FIND hit, or the MOVE's own walk finds
+it), nothing is written and the MOVE is answered with ``rsp_ok`` = 0 and the
+record as read, as a READ_LEVEL would be. Otherwise the level keeps its
+index, and:
 
-- Same leaf (the record's leaf field is the kept leaf). In the cycle of the
+- Same leaf (the level is a pointer of the kept leaf). In the cycle of the
   check the kept leaf is written with the level's slot removed and the new
   key inserted in key order, with the same level index, and the record is
   written from ``req_record`` with the leaf field kept. The edited words are
@@ -405,7 +410,9 @@ the level keeps its index, and:
   written without the level, and the kept leaf is written with the new key.
   A full kept leaf is split as by an INSERT, with the level in place of a
   new one. The record is written with the new leaf. An old leaf left with one
-  key below the root is recorded for a deferred rebalance.
+  key below the root is recorded for a deferred rebalance. A best level
+  whose old key was the last of its leaf needs that leaf's next leaf and
+  then the successor's record, so its answer comes in cycle 5.
 
 The answer carries ``rsp_ok`` = 1 and, for a best level, the new best of
 the book in ``rsp_key``, ``rsp_level`` and ``rsp_record``: the new key with
@@ -414,12 +421,14 @@ record read after the leaf writes when that successor is below the new key.
 The successor is the next slot of the old leaf, or slot 0 of its next leaf
 when the old key was the leaf's last. The level count does not change.
 
-Deferred rebalance. The unit keeps one leaf index and one key of that leaf.
-The rebalance is the one that a DELETE makes, from the walk to the leaf's
-parent on, with the key that it keeps. It starts in the first cycle in which
-the unit is idle and no request is offered, and before the unit takes a
-request that changes nodes, except a MOVE within a leaf other than the
-recorded one. ``req_ready`` is low while it runs. With at most one leaf of
+Deferred rebalance. The unit keeps one leaf index and the one key of that
+leaf. The rebalance reads the leaf again and is then the one that a DELETE
+makes, from the walk to the leaf's parent on, with the key that it keeps.
+It starts in the first cycle in which the unit is idle and no request is
+offered, and before the unit takes a request that changes nodes (INSERT,
+DELETE, DELETE_READ, and a MOVE other than one within a kept leaf that is
+not the recorded leaf). ``req_ready`` is low while it runs, and while a MOVE
+finishes another leaf. A reset clears the record. With at most one leaf of
 one key on a side, 256 levels still fit in 255 node words: at most 128
 leaves and 127 internal nodes.
 
@@ -430,7 +439,9 @@ order not alone                                        2
 same leaf                                              2, tree free in cycle 2
 another leaf                                           2, tree busy about 5 more,
                                                        and 4 for each split
-best level, successor below the new key                4
+new key present                                        2, nothing changed
+best level, successor below the new key                4, or 5 when it lies in
+                                                       the next leaf
 without a kept leaf                                    as above plus *w*
 =====================================================  =========================
 
