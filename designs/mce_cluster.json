@@ -75,7 +75,8 @@
       "+test=reset_access",
       "+test=mgmt_reset",
       "+test=workload",
-      "+test=workload_random"
+      "+test=workload_random",
+      "+test=posted"
     ]
   },
   "spec": "doc/specification.rst",

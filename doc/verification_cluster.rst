@@ -217,6 +217,18 @@ review.
        ``FIGURE cluster_random_orders_per_cycle`` and
        ``FIGURE cluster_random_reports_per_cycle`` for information.
      -
+   * - ``+test=posted``
+     - posted inserts of a new best level, on both sides of every core and
+       on both posted entries of each side, read back by a one-lot fill at
+       the new price. First from ``CHECK`` and, behind a fill, from
+       ``REST``, with the price changing in bit 0 from one insert to the
+       next. Then every core is filled to 256 levels a side, one order each.
+       At 256 levels a cancel that empties a level is followed at once by a
+       new best of another book whose ID hits a hash tag, so that it rests
+       from ``DECIDE`` once the delete has freed the level. At 255 levels two
+       new bests of different books follow each other, and the second must
+       get status 13.
+     -
 
 Latencies inside the cluster are measured by a separate script, not by this
 testbench.
@@ -329,6 +341,12 @@ took 17.5 s together, 8.4 s of it in the directed run. Earlier, at 03:16 and
      - 3,056
      - pass
      - pass
+
+The posted run was added after these runs, on the final RTL. It takes 16,666
+cycles with 5,424 orders, 5,856 reports and 1,760 updates, and passes in the
+four-state simulator and in sign-off's bench check, where all thirteen runs
+pass and the new one takes about 1.5 s. Sign-off's design check allows twelve
+bench runs at most and was not run with the thirteenth.
 
 In the four acknowledge-reset cases of ``test=reset_access``, ``ctl_ack``
 held through each reset, rose once and fell after ``ctl_req``, and the reads
@@ -468,12 +486,17 @@ levels address in core 6, bit 1 of the book merge's wrap-around pick,
 ``a_next_valid`` in core 1, ``crosses`` for ``find_record`` in core 5, ring
 entry 0 of a report FIFO, the reset of ``a_ptr`` in core 4). The early
 reject's branch stuck at 1 for ``moved`` in ``CHECK`` in core 4 is of the
-kind of ``moved`` in ``CHECK`` below. Two are new and have no better test
-yet: ``level_room[1]`` inverted in core 4, which from the RTL changes only
-whether a better ask rests without waiting for its search, except at a full
-ask side, which the cluster runs reach once a core at the end of the
-directed run; and bit 0 of one posted entry's price not written in core 2,
-which was not examined.
+kind of ``moved`` in ``CHECK`` below. Two were new: ``level_room[1]``
+inverted in core 4, and bit 0 of one posted entry's price not written in core
+2. The run ``test=posted`` was written for them. Copies of the RTL outside
+the repository, each with one mutant made by hand and limited to its instance
+by a compare of the ``%m`` path, fail it in Verilator and in the four-state
+simulator, as listed below. The copies hold the bit at its old value whenever
+the mutated write is made, which is what the stuck select does. In Verilator
+the same run also fails copies with ``level_room[0]`` inverted in core 0 and
+``level_room[1]`` in core 1, and with the write from ``DECIDE`` mutated for
+bid entry 1 in core 7 and ask entry 1 in core 5. The sign-off mutant run has
+not been repeated with the new run.
 
 Most survivors lay in the cores, where the cluster runs had no collisions,
 full tables or reset reads. The mutants are drawn per instance, so every
@@ -500,6 +523,32 @@ RTL, not proved.
    * - core 4 match: level count compare inverted in ``level_known``
      - killed by the full tables (a new best right behind a cancel that
        empties a level at 256 levels)
+   * - core 4 match: ``level_room[1]`` inverted (run T13)
+     - killed by ``test=posted``. Below 255 ask levels (254 with a second
+       request queued) the mutant only makes a new best ask wait until the
+       tree is idle. Above, it lets the ask decide on a level count that a
+       posted request is still changing. A posted delete had already lowered
+       the count when the ask decided, so a new best right behind a cancel
+       at 256 levels rests in both. A posted
+       insert raises the count only as it answers, so at 255 levels a second
+       new best right behind a first one rests in the mutant and must get
+       status 13. The copy fails with ``cycle 9572: update of core 4
+       differs`` (instrument 144 shows an ask of 1950 x 2) and passes the
+       twelve other runs.
+   * - core 2 match: bit 0 of ``entry_price[1][0]`` not written (run T13)
+     - killed by ``test=posted``. As Yosys reads the RTL (``read_slang``),
+       ``entry_price[0][0]`` is bits 63:48, so bit 16 is bit 0 of the ask
+       side's entry 0. The entry's price becomes the book's best price when
+       a posted insert of a new best completes. The insert is posted from
+       ``CHECK``, ``DECIDE`` or ``REST``, each with its own write of the
+       array. From ``DECIDE`` it is posted only by a new best whose ID hits a
+       tag and that waits for the level count at 255 or 256 levels, which
+       none of the twelve earlier runs reached. The copy with the write from
+       ``CHECK`` mutated fails all twelve earlier runs, the one for ``REST``
+       six of them. The copy for ``DECIDE`` passes all twelve and fails the posted run with
+       ``cycle 9302: lane 0: report 669 of core 2 differs`` (a one-lot buy
+       at 1896 finds the ask at 1897 and gets status 13 instead of a fill),
+       so the survivor is taken to be that write.
    * - core 6 match: ``found_near`` stuck at 1 for the new best tail
      - killed by the level chains of the directed run
    * - core 6 book: one side's tail loaded from the other side
@@ -570,9 +619,10 @@ Reports of different cores, and cluster rejects against core reports, may
 come in any order, and the bench doesn't check their relative order.
 
 Full tables are reached only at the end of the directed run, once in each
-core, with one book of each core at the edge. Hash collisions in the cluster
-runs use one group of IDs per core. The deeper cases stay with the core
-testbench.
+core, with one book of each core at the edge. The posted run reaches 256
+levels a side in every core, with one order a level and no full order store.
+Hash collisions in the cluster runs use one group of IDs per core. The
+deeper cases stay with the core testbench.
 
 Only ``NUM_CORES`` = 8 is simulated. Rejects for an absent core, and the
 information register for 4 or 6 cores, are not exercised.

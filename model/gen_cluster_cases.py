@@ -717,6 +717,120 @@ def case_workload(seed, rotation=True):
     return case
 
 
+def tag_twin(case, core, order_id, start):
+    # an unused ID with the hash tag of a resting order and its bucket in that order's bank, so that the
+    # lookup hits and only the full compare rejects it
+    engine = case.cluster.cores[core]
+    bank = engine.orders[order_id].bank
+    bucket = model.hash_buckets(order_id)[bank]
+    for high in range(start, 1 << 10):
+        twin = order_id ^ (high << 22)
+        if model.hash_buckets(twin)[bank] == bucket and twin not in engine.orders and \
+                engine.hash_bank(twin) is not None:
+            return twin
+    raise AssertionError("no tag twin for %08x" % order_id)
+
+
+def better_rounds(case, side, rounds, start, crossing):
+    # a new best a core, read back by a one-lot fill at its price and cancelled; the price alternates in bit 0
+    for number in range(start, start + rounds):
+        price = 1500 - number if side == model.SELL else 1500 + number
+        instruments = [core * 32 + number % 24 for core in range(CORES)]
+        if crossing:
+            for instrument in instruments:
+                case.new(1 - side, instrument, price, 1)
+        ids = [case.new(side, instrument, price, 5) for instrument in instruments]
+        for instrument in instruments:
+            case.new(1 - side, instrument, price, 1)
+        for instrument, order_id in zip(instruments, ids):
+            case.cancel(side, instrument, order_id)
+
+
+def full_side_rounds(case, side, victims, sources, rounds, start):
+    # at a full side, a cancel that empties a level and right behind it a new best of another book whose ID
+    # hits a tag, so that it waits for the level count in DECIDE; a one-lot fill reads its price back
+    for number in range(start, start + rounds):
+        case.drain()
+        price = 1900 - number if side == model.SELL else 1100 + number
+        for core in range(CORES):
+            instrument = core * 32 + number % 24
+            twin = tag_twin(case, core, sources[core], number + 1)
+            case.cancel(side, victims[core][0], victims[core][1])
+            case.new(side, instrument, price, 5, twin)
+            victims[core] = (instrument, twin)
+        for core in range(CORES):
+            case.new(1 - side, core * 32 + number % 24, price, 1)
+
+
+def last_level_rounds(case, side, rounds):
+    # at 255 levels, a new best takes the last level and a second one right behind it must find none
+    for number in range(rounds):
+        case.drain()
+        price = 1950 - number if side == model.SELL else 1050 + number
+        ids = []
+        for core in range(CORES):
+            ids.append(case.new(side, core * 32 + 8 + number, price, 2))
+            case.new(side, core * 32 + 16 + number, price, 2)
+        for core in range(CORES):
+            case.cancel(side, core * 32 + 8 + number, ids[core])
+
+
+def case_posted(seed):
+    case = Case("posted", seed)
+
+    # new best levels posted from CHECK and, behind a fill, from REST; a spare new best between the halves
+    # moves the rounds onto the other posted entry of the side
+    for side in (model.SELL, model.BUY):
+        spare = []
+        for crossing in (False, True):
+            for half in range(2):
+                better_rounds(case, side, 3, 6 * crossing + 3 * half, crossing)
+                case.drain()
+                price = 1400 if side == model.SELL else 1600
+                spare += [case.new(side, core * 32 + 28 + 2 * crossing + half, price, 2) for core in range(CORES)]
+        case.drain()
+        for index, order_id in enumerate(spare):
+            case.cancel(side, (index % CORES) * 32 + 28 + index // CORES, order_id)
+
+    # 256 levels a side in every core, one order each
+    lone = [([], []) for _ in range(CORES)]
+    for book in range(32):
+        for level in range(8):
+            for side, price in ((model.BUY, 1000 - level), (model.SELL, 2000 + level)):
+                for core in range(CORES):
+                    instrument = core * 32 + book
+                    lone[core][side].append((instrument, case.new(side, instrument, price, 3)))
+    case.drain()
+    for core in range(CORES):
+        case.read(core_register(core, model.CREG_STATUS))
+
+    # asks, then bids, at 256 levels
+    for side in (model.SELL, model.BUY):
+        victims = [lone[core][side][-1] for core in range(CORES)]
+        sources = [lone[core][side][-2][1] for core in range(CORES)]
+        full_side_rounds(case, side, victims, sources, 4, 0)
+
+        # the trade deletes a level without posting and the added level is posted, so the next rounds take
+        # the other posted entry, still at 256 levels
+        case.drain()
+        best, added = (2000, 2011) if side == model.SELL else (1000, 989)
+        for core in range(CORES):
+            case.new(1 - side, core * 32 + 31, best, 4)
+        for core in range(CORES):
+            case.new(side, core * 32 + 31, added, 3)
+        full_side_rounds(case, side, victims, sources, 4, 4)
+        case.drain()
+        for core in range(CORES):
+            case.cancel(side, lone[core][side][-3][0], lone[core][side][-3][1])
+        last_level_rounds(case, side, 2)
+        case.drain()
+        for core in range(CORES):
+            case.read(core_register(core, model.CREG_STATUS))
+    case.read_counters()
+    case.end()
+    return case
+
+
 def build(seed):
     return [
         case_directed(seed),
@@ -729,6 +843,7 @@ def build(seed):
         case_mgmt_reset(seed + 7),
         case_workload(seed + 8, True),
         case_workload(seed + 9, False),
+        case_posted(seed + 10),
     ]
 
 
