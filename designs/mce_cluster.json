@@ -75,8 +75,7 @@
       "+test=reset_access",
       "+test=mgmt_reset",
       "+test=workload",
-      "+test=workload_random",
-      "+test=posted"
+      "+test=workload_random"
     ]
   },
   "spec": "doc/specification.rst",

@@ -217,7 +217,7 @@ review.
        ``FIGURE cluster_random_orders_per_cycle`` and
        ``FIGURE cluster_random_reports_per_cycle`` for information.
      -
-   * - ``+test=posted``
+   * - ``+test=posted`` (extra bench)
      - posted inserts of a new best level, on both sides of every core and
        on both posted entries of each side, read back by a one-lot fill at
        the new price. First from ``CHECK`` and, behind a fill, from
@@ -342,11 +342,13 @@ took 17.5 s together, 8.4 s of it in the directed run. Earlier, at 03:16 and
      - pass
      - pass
 
-The posted run was added after these runs, on the final RTL. It takes 16,666
-cycles with 5,424 orders, 5,856 reports and 1,760 updates, and passes in the
-four-state simulator and in sign-off's bench check, where all thirteen runs
-pass and the new one takes about 1.5 s. Sign-off's design check allows twelve
-bench runs at most and was not run with the thirteenth.
+The posted run was added after these runs, on the release 1.0 RTL. It takes
+16,666 cycles with 5,424 orders, 5,856 reports and 1,760 updates, and passes
+in both simulators. The bench of ``designs/mce_cluster.json`` allows twelve
+runs, all of them released cases, so the posted run is an extra bench of
+``signoff/mce_cluster.toml``. Sign-off counts an extra bench for coverage and
+mutants but not at a release, so the release's mutant bars are judged
+without it.
 
 In the four acknowledge-reset cases of ``test=reset_access``, ``ctl_ack``
 held through each reset, rose once and fell after ``ctl_req``, and the reads

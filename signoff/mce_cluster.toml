@@ -7,6 +7,13 @@ synth = "build/mce_cluster/synth.v"
 def = "build/mce_cluster/final.def"
 gds = "build/mce_cluster/final.gds"
 
+# the bench allows twelve runs, all taken by the released cases; the run for
+# the posted-entry survivors of the release 1.0 mutant draw stands here
+[[extra_bench]]
+top = "mce_cluster_tb"
+files = ["tb/mce_cluster_tb.sv"]
+plusargs = ["+test=posted"]
+
 [[macro]]
 name = "mce_core"
 lef = "build/mce_core/abstract/mce_core.lef"
