@@ -33,7 +33,8 @@ to 4 children. Child 0 holds the keys below separator 1, child *i* holds the
 keys from separator *i* up to separator *i* + 1, and the last child holds the
 keys from its separator up. The root may hold fewer entries: a root leaf holds
 1 to 4 keys, and the tree is empty (no root) when the last key is deleted. A
-root internal node holds 2 to 4 children. All leaves are at the same depth,
+root internal node holds 2 to 4 children. One leaf below the root may hold a
+single key while it waits for a deferred rebalance (see MOVE). All leaves are at the same depth,
 and each leaf links to the next leaf in key order. The links run one way
 only, because no operation walks the leaves backwards.
 
@@ -47,7 +48,9 @@ the deleted key, so a separator need not be a key of the tree.
 
 With 256 keys there are at most 128 leaves and at most 127 internal nodes, so
 255 node words always suffice. An INSERT only adds nodes and ends in a legal
-tree, and a DELETE only frees nodes, so no intermediate step needs more. The
+tree, and a DELETE only frees nodes, so no intermediate step needs more. A
+MOVE adds nodes only by splitting its kept leaf, and the bound with a leaf of
+one key is given under MOVE. The
 height (nodes on a path from the root to a leaf) is at most 8, because the
 root has at least 2 children and every other internal node too. The
 descending fill of the unit testbench reaches height 7 with 247 nodes.
@@ -130,31 +133,31 @@ Port               Dir  Use
 ``clk``            in   clock
 ``rst_n``          in   synchronous reset, active low, empties the tree
 ``req_valid``      in   request, taken when ``req_valid`` and ``req_ready``
-``req_ready``      out  high when the unit is idle
-``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ
-``req_key``        in   key of FIND and INSERT
-``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL and WRITE_LEVEL
-``req_record``     in   record of INSERT and WRITE_LEVEL, leaf field ignored
+``req_ready``      out  high when the unit is idle, unless the request waits for a deferred rebalance
+``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ, 7 MOVE
+``req_key``        in   key of FIND and INSERT, new key of MOVE
+``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL, WRITE_LEVEL and MOVE
+``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level (MOVE)
 ``rsp_valid``      out  one-cycle pulse, exactly one per request taken
 ``rsp_ok``         out  result flag, see the operations
-``rsp_key``        out  successor key of DELETE and DELETE_READ
-``rsp_level``      out  level of FIND and INSERT, successor level of DELETE and DELETE_READ
-``rsp_record``     out  record of FIND, READ_LEVEL and WRITE_LEVEL, successor's record of DELETE_READ
+``rsp_key``        out  successor key of DELETE and DELETE_READ, key of MOVE
+``rsp_level``      out  level of FIND and INSERT, successor level of DELETE and DELETE_READ, level of MOVE
+``rsp_record``     out  record of FIND, READ_LEVEL, WRITE_LEVEL and MOVE, successor's record of DELETE_READ
 ``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends
 =================  ===  =====================================================
 
 The response outputs are registers. They hold their values until the next
 response. ``req_ready`` is high in the response cycle, so the next request can
-be taken in the cycle of the response. Any other opcode is answered with
-``rsp_ok`` = 0 in the cycle after it is taken.
+be taken in the cycle of the response, except after a MOVE to another leaf.
+Opcode 0 is answered with ``rsp_ok`` = 0 in the cycle after it is taken.
 
 Operations
 ----------
 
 Cycle counts below run from the cycle in which a request is taken (cycle 0)
 to the cycle in which ``rsp_valid`` is high. *h* is the height of the tree
-when the request is taken, and *w* is the number of nodes that a FIND or an
-INSERT reads on its walk: *h* - 1 when it starts from the root copy (see
+when the request is taken, and *w* is the number of nodes that a FIND, an
+INSERT or a MOVE reads on its walk: *h* - 1 when it starts from the root copy (see
 Walk), else *h*.
 
 Walk
@@ -168,19 +171,21 @@ the chosen child index goes straight to the address pins of ``u_keys`` and
 ``u_links``. No register sits between the read data and the next address.
 The node index and the chosen slot of every level are kept in an 8-entry path
 register for the rebalancing that follows. The walk stops at the node whose
-leaf flag is set, after *h* read cycles. A DELETE walk stops one node earlier,
-at the parent of the leaf, which it recognizes by depth. The depth of the
+leaf flag is set, after *h* read cycles. A DELETE walk, and the walk of a deferred rebalance,
+stops one node earlier, at the parent of the leaf, which it recognizes by
+depth. The depth of the
 leaves is held in a register for this, changed only by a root split and a
 root collapse.
 
 An internal root is also held in flops (the root copy: separators 1 to 3,
-the four child pointers and the entry count). A FIND or an INSERT compares
+the four child pointers and the entry count). A FIND, an INSERT or a MOVE
+that walks compares
 its key with the copy in the cycle it is taken and sends the chosen child
 to the address pins at once, so its walk reads *h* - 1 nodes. Every write of
 the root node also writes the copy, and a walk that reads the root from the
 SRAM loads it. The copy is invalid after reset, after a root collapse, and
-while the root is a leaf. The walk of a DELETE that rebalances still reads
-the root from the SRAM.
+while the root is a leaf. The walk of a DELETE that rebalances, and of a
+deferred rebalance, still reads the root from the SRAM.
 
 FIND
 ~~~~
@@ -189,7 +194,8 @@ In the cycle the leaf arrives, the search key is compared for equality with
 the leaf's valid keys. On a hit the level index goes to the address pins of
 ``u_levels`` in the same cycle, and the record is returned in the next.
 ``rsp_ok`` = 1, ``rsp_level`` is the level and ``rsp_record`` its record. On a
-miss, or with an empty tree, ``rsp_ok`` = 0.
+miss, or with an empty tree, ``rsp_ok`` = 0. Either way the leaf that the
+walk reached is kept for a MOVE.
 
 ==========  ==================================  ==========
 Case        SRAM accesses                       Cycles
@@ -243,9 +249,9 @@ node from the list  link word read of the free-list head                       +
 
 An INSERT taken right after a FIND of the same key, with no request in
 between, starts from the leaf that the FIND reached. The path registers still
-hold that walk, and no request other than INSERT and DELETE changes the tree,
+hold that walk, and only a request or a deferred rebalance changes the tree,
 so the unit reads the leaf alone in the cycle the INSERT is taken. Any other
-request drops the kept path.
+request and a deferred rebalance drop the kept path.
 
 This gives the following counts, each node taken from the free list adding one
 cycle.
@@ -371,68 +377,165 @@ fields of 256 levels in the unit would cost 2,048 flip-flops. The read also
 keeps the leaf field right when the core writes back a record that it read
 before a split or merge moved the key.
 
-MOVE (planned for release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+MOVE
+~~~~
 
 MOVE (opcode 7) gives an existing level a new key. ``req_key`` is the new
 key, ``req_level`` the level, and ``req_record`` the level's new head, tail
 and quantity, whose head slot is also the slot of the one order that the
 caller expects in the level. Bit 54 of ``req_record`` marks the level as
-the best of its book. The caller issues a MOVE only after a FIND of the new
-key that missed, with nothing but READ_LEVEL and WRITE_LEVEL requests
-between the two, and only for a level of the same book.
+the best of its book. It is held for the request and never stored, and the
+leaf field and bits 63:55 are ignored. The caller issues a MOVE only after
+a FIND of the new key that missed, with nothing but READ_LEVEL and
+WRITE_LEVEL requests between the two, and only for a level of the same
+book. The level keeps its index, and ``level_count`` does not change.
 
-The FIND leaves the leaf that it reached in registers (kept leaf: its
-index, its key and link words, and the search key). READ_LEVEL and
-WRITE_LEVEL keep them. Any other request, a deferred rebalance and a reset
-clear them. A MOVE whose key is not the kept search key, or that
-finds no kept leaf, first walks for its key as an INSERT does (*w* more
-cycles).
+Every FIND that reaches a leaf, hit or miss, leaves that leaf in the
+registers of the node under change (kept leaf: its index, keys, pointers,
+entry count and next-leaf link), and its search key stays in the walk key
+register. READ_LEVEL and WRITE_LEVEL keep them. Any other request, a
+deferred rebalance and a reset clear them. A MOVE whose key is not the kept
+search key, or that finds no kept leaf, first walks for its key as an
+INSERT does, from the root copy when it is valid, and the leaf that it
+reaches becomes its kept leaf. A MOVE into an empty tree is answered with
+``rsp_ok`` = 0 in the cycle after it is taken.
 
-In the cycle the MOVE is taken the record is read. In the next cycle the
-record arrives and is checked: its head and tail must both equal the given
-slot. If they do not, nothing is written and the MOVE is answered with
-``rsp_ok`` = 0 and the record as read, as a READ_LEVEL would be. Otherwise
-the level keeps its index, and:
+In the cycle the MOVE is taken, or in the cycle after its walk, the record
+is read, and the kept words give the rest of the request in registers:
+whether the level is a pointer of the kept leaf, whether the new key is
+already there, and the edited leaf (the level's slot removed when it lies
+there, and the new key inserted in key order with the level as its
+pointer, 5 entries at most). When the level lies in the kept leaf, its
+successor is the next slot, or for the last slot slot 0 of the next leaf,
+which is read in the same cycle. In the next cycle the record
+arrives and is checked. The MOVE goes on when the record's head and tail
+both equal the given slot, its leaf field is the kept leaf exactly when the
+kept leaf holds the level, and the new key is absent from the kept leaf.
+Otherwise nothing is written and the MOVE is answered with ``rsp_ok`` = 0
+and the record as read, as a READ_LEVEL would be. Only the write enables of
+the check cycle depend on the record, through compares of the 10-bit head
+and tail and the 8-bit leaf field.
 
-- Same leaf (the record's leaf field is the kept leaf). In the cycle of the
-  check the kept leaf is written with the level's slot removed and the new
-  key inserted in key order, with the same level index, and the record is
-  written from ``req_record`` with the leaf field kept. The edited words are
-  computed from the kept words and the request in the cycle the MOVE is
-  taken, so only the write enable depends on the record read.
-- Another leaf. The old leaf is read through the record's leaf field,
-  written without the level, and the kept leaf is written with the new key.
-  A full kept leaf is split as by an INSERT, with the level in place of a
-  new one. The record is written with the new leaf. An old leaf left with one
-  key below the root is recorded for a deferred rebalance.
+- Same leaf. In the check cycle the edited leaf is written, and the record
+  is written from ``req_record`` with the kept leaf as its leaf field. The
+  MOVE is answered in the next cycle, and ``req_ready`` is high in that
+  cycle.
+- Another leaf. In the check cycle the record is written with the kept
+  leaf as its leaf field, and the edited leaf is written too when it holds
+  4 keys or fewer. The MOVE is answered in the next cycle, and
+  ``req_ready`` stays low while the unit finishes. The old leaf is read
+  through the record's leaf field and written without the level in the
+  cycle its words arrive. An edited leaf of 5 entries is then split as by an
+  INSERT, with the parent inserts, further splits and root split, and the
+  leaf fields of the levels that move to the right half rewritten, but with
+  the moved level in place of a new one and no level allocation. An old
+  leaf left with one key is recorded for a deferred rebalance. It is never
+  the root, because a root leaf is the only leaf.
 
-The answer carries ``rsp_ok`` = 1 and, for a best level, the new best of
-the book in ``rsp_key``, ``rsp_level`` and ``rsp_record``: the new key with
-the moved level and its new record, or the old key's successor with its
-record read after the leaf writes when that successor is below the new key.
-The successor is the next slot of the old leaf, or slot 0 of its next leaf
-when the old key was the leaf's last. The level count does not change.
+The answer carries ``rsp_ok`` = 1, the new key in ``rsp_key``, the level in
+``rsp_level``, and in ``rsp_record`` the new record with the kept leaf as
+its leaf field. That leaf field can be out of date once a split of the
+kept leaf has moved the level, which only a MOVE to another leaf does.
 
-Deferred rebalance. The unit keeps one leaf index and one key of that leaf.
-The rebalance is the one that a DELETE makes, from the walk to the leaf's
-parent on, with the key that it keeps. It starts in the first cycle in which
-the unit is idle and no request is offered, and before the unit takes a
-request that changes nodes, except a MOVE within a leaf other than the
-recorded one. ``req_ready`` is low while it runs. With at most one leaf of
-one key on a side, 256 levels still fit in 255 node words: at most 128
-leaves and 127 internal nodes.
+For a best level the answer carries the new best of the book instead: the
+lower of the new key and the old key's successor, which is the next slot of
+the old leaf, or slot 0 of its next leaf when the old key was the leaf's
+last. A successor below the new key is always of the same book, because
+both keys lie above the old key, so a successor of another book or none
+gives the new key. Within one leaf the choice is made in the check cycle.
+When the successor is lower, ``rsp_key`` and ``rsp_level`` are the
+successor, its record is read in the cycle after the writes, and the answer
+comes 2 cycles later than otherwise. A best MOVE to another leaf is answered
+only after the old leaf and any split are written. The next leaf of the old
+leaf is then read (when the successor lies there), the lower key is chosen,
+and the record of the new best is read, so that its leaf field is the final
+one.
+
+Deferred rebalance. The unit holds one record of a leaf to rebalance: a
+valid flag, the leaf index and the one key left in the leaf. The rebalance
+starts in the first cycle in which the unit is idle and no request is
+offered, and before the unit takes a request that changes nodes: INSERT,
+DELETE, DELETE_READ, and a MOVE other than one whose key is the kept search
+key and whose level is a pointer of a kept leaf that is not the recorded
+leaf. ``req_ready`` is low while such a request is offered and while the
+rebalance runs. FIND, READ_LEVEL and WRITE_LEVEL are taken while a
+rebalance is recorded, because a leaf of one key is a valid search target.
+The rebalance reads the recorded leaf, walks from the root node (not the
+copy) with the recorded key, and from the leaf's parent on is the rebalance
+of a DELETE. It gives no response, leaves the response registers and
+``level_count`` unchanged, and clears the kept leaf and the path that an
+INSERT right after a FIND would start from. A reset clears the record. An
+old leaf is recorded only by a MOVE to another leaf, which never runs while
+a record is held, so with at most one leaf of one key on a side 256 levels
+still fit in 255 node words: at most 128 leaves and 127 internal nodes.
+
+The last column of the case table gives the cycle in which ``req_ready`` is
+high again. Each node taken from the free list adds one cycle to it in a
+split case, and to the answer of a best level.
+
+==================  ==========================================================  ======
+Step                SRAM accesses                                               Cycles
+==================  ==========================================================  ======
+take request        walk start, only without a kept leaf                        1
+walk                *w* node reads, only without a kept leaf                    *w*
+edit                record read, next leaf read when the successor lies there,  1
+                    edited leaf registered
+check               record write and, except for a split, edited leaf write     1
+successor           successor's record read (same leaf, successor lower)        2
+old leaf            old leaf read, then its write without the level             2
+split               node allocation, left and right writes, parent read and     5
+                    insert, as an INSERT (+4 for each further split)
+best answer         next leaf read when the successor lies there, choice,       4
+                    record read of the new best (another leaf)
+==================  ==========================================================  ======
+
+=====================================================  =========  ============
+Case                                                   Answer     Tree free
+=====================================================  =========  ============
+order not alone, or new key in the kept leaf           2          2
+same leaf                                              2          2
+same leaf, best level, successor below the new key     4          4
+another leaf                                           2          4
+another leaf, kept leaf split                          2          9
+another leaf, best level                               8          8
+another leaf, best level, kept leaf split              13         13
+each further split (root included)                     +4         +4
+without a kept leaf                                    + *w* + 1  + *w* + 1
+empty tree                                             1          1
+=====================================================  =========  ============
+
+The deferred rebalance, from the cycle in which it starts to the first idle
+cycle, takes one cycle less than the DELETE rebalance of the same shape,
+because it reads no record.
 
 =====================================================  =========================
-Case                                                   Cycles to the answer
+Case                                                   Cycles
 =====================================================  =========================
-order not alone                                        2
-same leaf                                              2, tree free in cycle 2
-another leaf                                           2, tree busy about 5 more,
-                                                       and 4 for each split
-best level, successor below the new key                4
-without a kept leaf                                    as above plus *w*
+leaf borrow                                            *h* + 7
+leaf merge, parent not rebalanced                      *h* + 8
+each further merge level                               + 7
+a borrow in place of the last merge                    + 6
 =====================================================  =========================
+
+MOVE adds 45 flip-flops. The kept leaf reuses the registers of the node
+under change (136 bits for the index, four keys and pointers, the entry
+count and the next-leaf link) and the walk key register (21 bits), which a
+FIND did not need after its walk, so it adds only its valid flag.
+
+=================================  ====  ===============================================
+Register                           Bits  Use
+=================================  ====  ===============================================
+``kept_valid``                     1     kept leaf valid
+``move_best``                      1     bit 54 of the request
+``move_here``                      1     level is a pointer of the kept leaf
+``move_clash``                     1     new key already in the kept leaf
+``move_node``                      8     old leaf, then the leaf of its successor
+``pending``                        1     deferred rebalance recorded
+``pending_leaf``                   8     leaf to rebalance
+``pending_key``                    21    key left in that leaf
+``rebalance``                      1     deferred rebalance running
+``state``, ``alloc_return``        2     one more bit each for the new states
+=================================  ====  ===============================================
 
 Measured cycle counts
 ~~~~~~~~~~~~~~~~~~~~~
@@ -516,11 +619,24 @@ core's request register and the copy. Its compare, select and address mux
 have the same depth as the walk step, but the 240 ps of the SRAM read are
 not in front of them.
 
+MOVE puts nothing on the walk step. Its edit starts at flops (the request
+register and the kept leaf) and ends at registers. In the check cycle the
+record read data reaches only the write enables of the three macros,
+through the compares of the head, tail and leaf field. The old leaf is
+written from its read data with the level removed, as a parent is written
+with an entry inserted. The successor compare of a best MOVE within one
+leaf uses slot 0 of the next leaf, whose key the walk never compares. The
+take of a MOVE, and ``req_ready`` while a deferred rebalance is recorded,
+depend on the request key against the kept search key and on the level
+against the kept pointers. These compares start at flops and are shallower
+than the first step from the root copy.
+
 Hazards
 -------
 
-The unit takes no new request until the current one has answered, so requests
-never overlap inside it. The following points still need care.
+The unit takes no new request until the current one has answered and its
+writes are done, so requests never overlap inside it. The following points
+still need care.
 
 - Read data of a macro holds while its chip enable is low. The level free word
   read when an INSERT is taken is used up to *h* + 1 cycles later, so no other
@@ -534,12 +650,25 @@ never overlap inside it. The following points still need care.
   free. A free level's record holds the free-list link, so its leaf field is
   meaningless. A DELETE whose leaf does not hold the level is answered with
   ``rsp_ok`` = 0 and changes nothing, but a free level that happens to match
-  is not caught.
+  is not caught. A MOVE to a key that the kept leaf holds is refused in the
+  same way, which covers a MOVE sent after a FIND that hit.
 - A split or merge changes nodes that a younger search on the same side may
   read. Because the unit answers one request at a time, a search sent after
-  the response sees the finished tree. The core's own copies of leaf fields go
-  stale after any INSERT or DELETE, which is why WRITE_LEVEL keeps the stored
-  one.
+  the response sees the finished tree. A MOVE to another leaf answers before
+  it is done, and ``req_ready`` stays low until its last write. The core's
+  own copies of leaf fields go stale after any INSERT, DELETE or MOVE and
+  after a deferred rebalance, which is why WRITE_LEVEL keeps the stored one.
+- A MOVE to another leaf writes the record and the kept leaf before the old
+  leaf, so the level lies in both leaves for 2 cycles. Nothing reads either
+  leaf in between.
+- A recorded rebalance leaves a leaf of one key below the root between
+  requests. Every request that changes nodes waits for the rebalance, so no
+  INSERT, DELETE or MOVE to another leaf meets the short leaf, and no second
+  one is recorded. A MOVE within a kept leaf other than the recorded one
+  changes neither the recorded leaf nor its key and is taken before the
+  rebalance.
+  The rebalance changes nodes that the kept leaf and the path kept for an
+  INSERT may hold, so it clears both.
 - The root copy must equal the root node whenever it is marked valid. Every
   node write whose address is the root (or, for a new root, the node that
   becomes the root in that cycle) also loads the copy, and a root collapse,

@@ -21,8 +21,9 @@ module mce_price_tree (
   localparam logic [2:0] OP_READ = 3'd4;
   localparam logic [2:0] OP_WRITE = 3'd5;
   localparam logic [2:0] OP_DELETE_READ = 3'd6;
+  localparam logic [2:0] OP_MOVE = 3'd7;
 
-  typedef enum logic [4:0] {
+  typedef enum logic [5:0] {
     S_IDLE,
     S_WALK,
     S_FIND_RECORD,
@@ -49,7 +50,15 @@ module mce_price_tree (
     S_FREE_NODE,
     S_DELETE_UP,
     S_DELETE_SUCC,
-    S_DELETE_DONE
+    S_DELETE_DONE,
+    S_MOVE_EDIT,
+    S_MOVE_CHECK,
+    S_MOVE_OLD,
+    S_MOVE_SHRINK,
+    S_MOVE_GROW,
+    S_MOVE_NEXT,
+    S_MOVE_BEST,
+    S_REBALANCE
   } state_t;
 
   state_t state;
@@ -70,14 +79,16 @@ module mce_price_tree (
   logic [8:0]  level_mark;
   logic [7:0]  level_head;
 
-  // walk path, kept after a FIND for an INSERT of the same key
+  // walk path, kept after a FIND for an INSERT of the same key or a move
   logic        path_valid;
   logic        reuse_path;
   logic [2:0]  depth;
   logic [7:0]  path_node [0:7];
   logic [1:0]  path_pos [0:7];
 
-  // node under change, five entries to hold an overflow
+  // node under change, five entries to hold an overflow, which keeps the leaf
+  // that a FIND reached for a move
+  logic        kept_valid;
   logic [7:0]  a_index;
   logic [20:0] a_key [0:4];
   logic [7:0]  a_ptr [0:4];
@@ -115,6 +126,18 @@ module mce_price_tree (
   logic        successor_next;
   logic [20:0] successor_key;
   logic [7:0]  successor_level;
+
+  // move working values
+  logic        move_best;
+  logic        move_here;
+  logic        move_clash;
+  logic [7:0]  move_node;
+
+  // deferred rebalance of a leaf left with one key
+  logic        pending;
+  logic [7:0]  pending_leaf;
+  logic [20:0] pending_key;
+  logic        rebalance;
 
   // pending read-modify-writes
   logic [1:0]  moved_step;
@@ -226,6 +249,35 @@ module mce_price_tree (
       walk_child = walk_child | ({8{take[i]}} & read_ptr[i]);
   end
 
+  // level of a move in the kept leaf
+  logic [7:0] move_level;
+  logic       move_kept;
+  logic       kept_match;
+  logic [1:0] kept_match_pos;
+  logic       kept_match_last;
+  logic       kept_has_key;
+  logic       move_next_read;
+
+  assign move_level = (state == S_IDLE) ? req_level : level;
+  assign move_kept = kept_valid && (req_key == walk_key);
+
+  always_comb begin
+    kept_match = 1'b0;
+    kept_match_pos = 2'd0;
+    kept_has_key = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if ((a_ptr[i] == move_level) && (a_count > 3'(i))) begin
+        kept_match = 1'b1;
+        kept_match_pos = 2'(i);
+      end
+      if ((a_key[i] == walk_key) && (a_count > 3'(i)))
+        kept_has_key = 1'b1;
+    end
+    kept_match_last = {1'b0, kept_match_pos} + 3'd1 >= a_count;
+  end
+
+  assign move_next_read = kept_match && kept_match_last && a_next_valid;
+
   // an internal root is kept in flops as well, so that a search or an
   // insert compares it in the cycle the request is taken and reads the
   // second level first
@@ -256,7 +308,8 @@ module mce_price_tree (
   end
 
   assign root_step = root_copy_valid && root_valid
-                   && ((req_op == OP_FIND) || ((req_op == OP_INSERT) && !reuse_path && !level_count[8]));
+                   && ((req_op == OP_FIND) || ((req_op == OP_INSERT) && !reuse_path && !level_count[8])
+                       || ((req_op == OP_MOVE) && !move_kept));
 
   // leaf lookup for a find
   logic       find_hit;
@@ -320,7 +373,28 @@ module mce_price_tree (
   assign level_from_list = level_mark[8];
   assign alloc_level = level_from_list ? level_head : level_mark[7:0];
 
-  // entry insert, from the registered leaf or from a parent as read
+  // kept leaf without the level of a move, and the new key's place in it
+  logic        editing;
+  logic [20:0] kept_key [0:3];
+  logic [7:0]  kept_ptr [0:3];
+  logic [2:0]  move_pos;
+
+  assign editing = (state == S_IDLE) || (state == S_MOVE_EDIT);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      if (kept_match && (2'(i) >= kept_match_pos)) begin
+        kept_key[i] = a_key[i + 1];
+        kept_ptr[i] = a_ptr[i + 1];
+      end else begin
+        kept_key[i] = a_key[i];
+        kept_ptr[i] = a_ptr[i];
+      end
+    end
+    move_pos = leaf_pos - 3'(kept_match && ({1'b0, kept_match_pos} < leaf_pos));
+  end
+
+  // entry insert, from the registered leaf, from the kept leaf of a move or from a parent as read
   logic [20:0] source_key [0:3];
   logic [7:0]  source_ptr [0:3];
   logic [2:0]  shift_pos;
@@ -338,6 +412,14 @@ module mce_price_tree (
       shift_pos = leaf_pos;
       shift_key = walk_key;
       shift_ptr = alloc_level;
+    end else if (editing) begin
+      for (int i = 0; i < 4; i++) begin
+        source_key[i] = kept_key[i];
+        source_ptr[i] = kept_ptr[i];
+      end
+      shift_pos = move_pos;
+      shift_key = walk_key;
+      shift_ptr = move_level;
     end else begin
       for (int i = 0; i < 4; i++) begin
         source_key[i] = read_key[i];
@@ -478,6 +560,16 @@ module mce_price_tree (
         write_next = 8'd0;
         write_next_valid = 1'b0;
       end
+      S_MOVE_SHRINK: begin
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = shrunk_key[i];
+          write_ptr[i] = shrunk_ptr[i];
+        end
+        write_count = read_count - 3'd1;
+        write_leaf = 1'b1;
+        write_next = read_next;
+        write_next_valid = read_next_valid;
+      end
       default: begin
       end
     endcase
@@ -490,12 +582,48 @@ module mce_price_tree (
 
   assign free_links_word = {56'd0, node_head};
 
-  // sram port control
+  // a recorded rebalance runs before any request that changes nodes,
+  // except a move within a kept leaf other than the recorded one
   logic start;
+  logic changes_nodes;
+  logic keep_path;
 
-  assign req_ready = state == S_IDLE;
+  always_comb begin
+    case (req_op)
+      OP_INSERT,
+      OP_DELETE,
+      OP_DELETE_READ: begin
+        changes_nodes = 1'b1;
+      end
+      OP_MOVE: begin
+        changes_nodes = !(move_kept && kept_match && (a_index != pending_leaf));
+      end
+      default: begin
+        changes_nodes = 1'b0;
+      end
+    endcase
+  end
+
+  assign req_ready = (state == S_IDLE) && !(pending && req_valid && changes_nodes);
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
+  assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
+                   || ((req_op == OP_MOVE) && move_kept);
+
+  // move edit, in the cycle a move with a kept leaf is taken or after its walk
+  logic move_edit;
+
+  assign move_edit = (state == S_MOVE_EDIT) || (start && (req_op == OP_MOVE) && move_kept);
+
+  // move check, from the level record as read
+  logic        move_ok;
+  logic        move_write;
+  logic [63:0] move_record;
+
+  assign move_ok = (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
+                 && ((levels_rdata[53:46] == a_index) == move_here) && !move_clash;
+  assign move_write = move_ok && (a_count != 3'd5);
+  assign move_record = {10'd0, a_index, record[45:0]};
 
   // node allocation, done in the state that needs the node
   logic   alloc_now;
@@ -519,10 +647,18 @@ module mce_price_tree (
         alloc_now = depth == 3'd0;
         alloc_next = S_INSERT_ROOT;
       end
+      S_MOVE_GROW: begin
+        alloc_now = 1'b1;
+      end
       default: begin
       end
     endcase
   end
+
+  // insert end, where a move goes on to its answer or ends
+  logic insert_done;
+
+  assign insert_done = ((state == S_INSERT_PARENT) && !read_count[2]) || (state == S_INSERT_ROOT);
 
   // delete response
   logic        delete_done;
@@ -531,6 +667,11 @@ module mce_price_tree (
 
   assign done_key = successor_next ? read_key[0] : successor_key;
   assign done_level = successor_next ? read_ptr[0] : successor_level;
+
+  // a successor below the new key is of the same book, because both keys are above the old one
+  logic successor_lower;
+
+  assign successor_lower = successor_ok && !key_at_least(done_key, walk_key);
 
   // the successor's record is read as the delete ends, or a cycle later
   // when the last step writes a moved level's leaf field
@@ -560,7 +701,7 @@ module mce_price_tree (
   // a delete walk ends at the parent of the leaf
   logic walk_stop;
 
-  assign walk_stop = ((op == OP_DELETE) || (op == OP_DELETE_READ)) && (depth + 3'd1 == leaf_depth);
+  assign walk_stop = ((op == OP_DELETE) || (op == OP_DELETE_READ) || rebalance) && (depth + 3'd1 == leaf_depth);
 
   // leaf field rewrite beside the node writes of a rebalance
   logic fix_now;
@@ -618,9 +759,26 @@ module mce_price_tree (
             OP_WRITE: begin
               levels_ce = 1'b1;
             end
+            OP_MOVE: begin
+              if (move_kept) begin
+                levels_ce = 1'b1;
+                keys_ce = move_next_read;
+                links_ce = move_next_read;
+                node_addr = a_next;
+              end else begin
+                keys_ce = root_valid;
+                links_ce = root_valid;
+                if (root_step)
+                  node_addr = root_copy_child;
+              end
+            end
             default: begin
             end
           endcase
+        end else if (pending) begin
+          keys_ce = 1'b1;
+          links_ce = 1'b1;
+          node_addr = pending_leaf;
         end
       end
       S_WALK: begin
@@ -830,6 +988,52 @@ module mce_price_tree (
         levels_ce = fix_count != 2'd0;
         levels_addr = fix_level[0];
       end
+
+      // record read, and the next leaf when the successor lies there
+      S_MOVE_EDIT: begin
+        levels_ce = 1'b1;
+        levels_addr = level;
+        keys_ce = move_next_read;
+        links_ce = move_next_read;
+        node_addr = a_next;
+      end
+
+      // only the write enables depend on the record as read
+      S_MOVE_CHECK: begin
+        keys_ce = 1'b1;
+        keys_we = move_write;
+        links_ce = 1'b1;
+        links_we = move_write;
+        node_addr = a_index;
+        levels_ce = 1'b1;
+        levels_we = move_ok;
+        levels_addr = level;
+      end
+      S_MOVE_OLD: begin
+        keys_ce = 1'b1;
+        links_ce = 1'b1;
+        node_addr = move_node;
+      end
+      S_MOVE_SHRINK: begin
+        keys_ce = read_match;
+        keys_we = read_match;
+        links_ce = read_match;
+        links_we = read_match;
+        node_addr = move_node;
+      end
+      S_MOVE_GROW: begin
+        links_ce = node_mark[8];
+        node_addr = node_head;
+      end
+      S_MOVE_NEXT: begin
+        keys_ce = successor_next;
+        links_ce = successor_next;
+        node_addr = move_node;
+      end
+      S_REBALANCE: begin
+        keys_ce = 1'b1;
+        links_ce = 1'b1;
+      end
       default: begin
       end
     endcase
@@ -867,6 +1071,9 @@ module mce_price_tree (
       alloc_return <= S_IDLE;
       root_valid <= 1'b0;
       path_valid <= 1'b0;
+      kept_valid <= 1'b0;
+      pending <= 1'b0;
+      rebalance <= 1'b0;
       root <= 8'd0;
       leaf_depth <= 3'd0;
       node_mark <= 9'd0;
@@ -887,11 +1094,15 @@ module mce_price_tree (
         S_IDLE: begin
           if (start) begin
             op <= req_op;
-            walk_key <= req_key;
             level <= req_level;
             record <= req_record[45:0];
+            move_best <= req_record[54];
             path_valid <= 1'b0;
-            if (!(req_op == OP_INSERT && reuse_path)) begin
+            if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
+              walk_key <= req_key;
+              kept_valid <= 1'b0;
+            end
+            if (!keep_path) begin
               depth <= 3'd0;
               path_node[0] <= root;
             end
@@ -928,10 +1139,33 @@ module mce_price_tree (
               OP_WRITE: begin
                 state <= S_WRITE_RECORD;
               end
+              OP_MOVE: begin
+                if (move_kept)
+                  state <= S_MOVE_CHECK;
+                else if (root_valid)
+                  state <= S_WALK;
+                else
+                  rsp_valid <= 1'b1;
+              end
               default: begin
                 rsp_valid <= 1'b1;
               end
             endcase
+
+          // the recorded leaf is read first, then the walk collects its path as a delete's does
+          end else if (pending) begin
+            pending <= 1'b0;
+            rebalance <= 1'b1;
+            kept_valid <= 1'b0;
+            path_valid <= 1'b0;
+            walk_key <= pending_key;
+            a_index <= pending_leaf;
+            depth <= 3'd0;
+            path_node[0] <= root;
+            successor_ok <= 1'b0;
+            successor_next <= 1'b0;
+            fix_count <= 2'd0;
+            state <= S_REBALANCE;
           end
         end
 
@@ -949,15 +1183,6 @@ module mce_price_tree (
               p_count <= read_count;
               state <= S_DELETE_NODE;
             end
-          end else if (op == OP_FIND) begin
-            path_valid <= 1'b1;
-            rsp_level <= find_level;
-            if (find_hit) begin
-              state <= S_FIND_RECORD;
-            end else begin
-              rsp_valid <= 1'b1;
-              state <= S_IDLE;
-            end
           end else begin
             a_index <= path_node[depth];
             for (int i = 0; i < 4; i++) begin
@@ -968,7 +1193,25 @@ module mce_price_tree (
             a_leaf <= 1'b1;
             a_next <= read_next;
             a_next_valid <= read_next_valid;
-            state <= S_INSERT_LEAF;
+            case (op)
+              OP_FIND: begin
+                path_valid <= 1'b1;
+                kept_valid <= 1'b1;
+                rsp_level <= find_level;
+                if (find_hit) begin
+                  state <= S_FIND_RECORD;
+                end else begin
+                  rsp_valid <= 1'b1;
+                  state <= S_IDLE;
+                end
+              end
+              OP_MOVE: begin
+                state <= S_MOVE_EDIT;
+              end
+              default: begin
+                state <= S_INSERT_LEAF;
+              end
+            endcase
           end
         end
 
@@ -1070,23 +1313,12 @@ module mce_price_tree (
             a_leaf <= 1'b0;
             a_next <= 8'd0;
             a_next_valid <= 1'b0;
-          end else begin
-            level_count <= level_count + 9'd1;
-            rsp_ok <= 1'b1;
-            rsp_level <= new_level;
-            rsp_valid <= 1'b1;
-            state <= S_IDLE;
           end
         end
 
         S_INSERT_ROOT: begin
           root <= new_node;
           leaf_depth <= leaf_depth + 3'd1;
-          level_count <= level_count + 9'd1;
-          rsp_ok <= 1'b1;
-          rsp_level <= new_level;
-          rsp_valid <= 1'b1;
-          state <= S_IDLE;
         end
 
         S_DELETE_RECORD: begin
@@ -1292,6 +1524,79 @@ module mce_price_tree (
           state <= S_DELETE_NODE;
         end
 
+        S_MOVE_EDIT: begin
+          state <= S_MOVE_CHECK;
+        end
+
+        // the order is alone when the record's head and tail are its slot
+        S_MOVE_CHECK: begin
+          rsp_ok <= move_ok;
+          rsp_record <= move_ok ? move_record : levels_rdata;
+          move_node <= levels_rdata[53:46];
+          if (!move_ok) begin
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
+          end else if (!move_here) begin
+            rsp_valid <= !move_best;
+            state <= S_MOVE_OLD;
+          end else if (move_best && successor_lower) begin
+            rsp_key <= done_key;
+            rsp_level <= done_level;
+            state <= S_DELETE_SUCC;
+          end else begin
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
+          end
+        end
+
+        S_MOVE_OLD: begin
+          state <= S_MOVE_SHRINK;
+        end
+
+        // old leaf written without the level; a leaf left with one key is rebalanced later
+        S_MOVE_SHRINK: begin
+          successor_ok <= !read_match_last || read_next_valid;
+          successor_next <= read_match_last && read_next_valid;
+          successor_key <= read_after_key;
+          successor_level <= read_after_ptr;
+          move_node <= read_next;
+          if (read_match && (read_count == 3'd2)) begin
+            pending <= 1'b1;
+            pending_leaf <= move_node;
+            pending_key <= shrunk_key[0];
+          end
+          if (a_count == 3'd5)
+            state <= S_MOVE_GROW;
+          else if (move_best)
+            state <= S_MOVE_NEXT;
+          else
+            state <= S_IDLE;
+        end
+
+        S_MOVE_NEXT: begin
+          state <= S_MOVE_BEST;
+        end
+
+        S_MOVE_BEST: begin
+          if (successor_lower) begin
+            rsp_key <= done_key;
+            rsp_level <= done_level;
+          end
+          state <= S_DELETE_SUCC;
+        end
+
+        S_REBALANCE: begin
+          for (int i = 0; i < 4; i++) begin
+            a_key[i] <= read_key[i];
+            a_ptr[i] <= read_ptr[i];
+          end
+          a_count <= read_count;
+          a_leaf <= 1'b1;
+          a_next <= read_next;
+          a_next_valid <= read_next_valid;
+          state <= S_WALK;
+        end
+
         default: begin
           state <= S_IDLE;
         end
@@ -1309,7 +1614,35 @@ module mce_price_tree (
         end
       end
 
-      if (delete_done) begin
+      if (move_edit) begin
+        for (int i = 0; i < 5; i++) begin
+          a_key[i] <= grown_key[i];
+          a_ptr[i] <= grown_ptr[i];
+        end
+        a_count <= a_count + 3'(!kept_match);
+        move_here <= kept_match;
+        move_clash <= kept_has_key;
+        successor_ok <= !kept_match_last || a_next_valid;
+        successor_next <= kept_match_last && a_next_valid;
+        successor_key <= a_key[kept_match_pos + 2'd1];
+        successor_level <= a_ptr[kept_match_pos + 2'd1];
+      end
+
+      if (insert_done) begin
+        if (op != OP_MOVE) begin
+          level_count <= level_count + 9'd1;
+          rsp_ok <= 1'b1;
+          rsp_level <= new_level;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end else begin
+          state <= move_best ? S_MOVE_NEXT : S_IDLE;
+        end
+      end
+
+      if (delete_done && rebalance) begin
+        rebalance <= 1'b0;
+      end else if (delete_done) begin
         level_count <= level_count - 9'd1;
         rsp_ok <= successor_ok;
         rsp_key <= done_key;
