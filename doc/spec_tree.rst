@@ -394,27 +394,31 @@ Every FIND that reaches a leaf, hit or miss, leaves that leaf in the
 registers of the node under change (kept leaf: its index, keys, pointers,
 entry count and next-leaf link), and its search key stays in the walk key
 register. READ_LEVEL and WRITE_LEVEL keep them. Any other request, a
-deferred rebalance and a reset clear them. A MOVE whose key is not the kept
-search key, or that finds no kept leaf, first walks for its key as an
-INSERT does, from the root copy when it is valid, and the leaf that it
-reaches becomes its kept leaf. A MOVE into an empty tree is answered with
-``rsp_ok`` = 0 in the cycle after it is taken.
+deferred rebalance and a reset clear them.
 
-In the cycle the MOVE is taken, or in the cycle after its walk, the record
-is read, and the kept words give the rest of the request in registers:
-whether the level is a pointer of the kept leaf, whether the new key is
-already there, and the edited leaf (the level's slot removed when it lies
-there, and the new key inserted in key order with the level as its
-pointer, 5 entries at most). When the level lies in the kept leaf, its
-successor is the next slot, or for the last slot slot 0 of the next leaf,
-which is read in the same cycle. In the next cycle the record
-arrives and is checked. The MOVE goes on when the record's head and tail
-both equal the given slot, its leaf field is the kept leaf exactly when the
-kept leaf holds the level, and the new key is absent from the kept leaf.
+In the cycle the MOVE is taken the record is read, and the kept words give
+the rest of the request in registers: whether the level is a pointer of the
+kept leaf, whether the new key is already there, the edited leaf (the
+level's slot removed when it lies there, and the new key inserted in key
+order with the level as its pointer, 5 entries at most), and the old key's
+successor in the next slot. In the next cycle the record arrives and is
+checked. The MOVE goes on when the record's head and tail both equal the
+given slot, its leaf field is the kept leaf exactly when the kept leaf
+holds the level, and the new key is absent from the kept leaf.
 Otherwise nothing is written and the MOVE is answered with ``rsp_ok`` = 0
 and the record as read, as a READ_LEVEL would be. Only the write enables of
 the check cycle depend on the record, through compares of the 10-bit head
 and tail and the 8-bit leaf field.
+
+A MOVE whose key is not the kept search key, or that finds no kept leaf,
+first walks for its key as an INSERT does, from the root copy when it is
+valid. Its record is read in the cycle it is taken and held on the read
+port during the walk. The leaf that the walk reaches is taken into the
+registers, and the next cycle is the check cycle, which writes the edited
+leaf straight from those registers, as an INSERT writes its leaf, and
+registers the edit for the steps that follow. The walk thus adds *w*
+cycles. A MOVE into an empty tree is answered with ``rsp_ok`` = 0 in the
+cycle after it is taken.
 
 - Same leaf. In the check cycle the edited leaf is written, and the record
   is written from ``req_record`` with the kept leaf as its leaf field. The
@@ -442,14 +446,18 @@ lower of the new key and the old key's successor, which is the next slot of
 the old leaf, or slot 0 of its next leaf when the old key was the leaf's
 last. A successor below the new key is always of the same book, because
 both keys lie above the old key, so a successor of another book or none
-gives the new key. Within one leaf the choice is made in the check cycle.
-When the successor is lower, ``rsp_key`` and ``rsp_level`` are the
-successor, its record is read in the cycle after the writes, and the answer
-comes 2 cycles later than otherwise. A best MOVE to another leaf is answered
-only after the old leaf and any split are written. The next leaf of the old
-leaf is then read (when the successor lies there), the lower key is chosen,
-and the record of the new best is read, so that its leaf field is the final
-one.
+gives the new key. Within one leaf the successor can only be below the new
+key when it is the next slot, because the walk for the new key ended in the
+kept leaf, whose bound lies below every key of the next leaf. The choice is
+then made in the check cycle. When the successor is lower, ``rsp_key`` and
+``rsp_level`` are the successor, its record is read in the cycle after the
+writes, and the answer comes 2 cycles later than otherwise.
+
+A best MOVE to another leaf is answered only after the old leaf and any
+split are written, because the old key and its successor are known only
+once the old leaf is read. The next leaf of the old leaf is then read (when
+the successor lies there), the lower key is chosen, and the record of the
+new best is read, so that its leaf field is the final one.
 
 Deferred rebalance. The unit holds one record of a leaf to rebalance: a
 valid flag, the leaf index and the one key left in the leaf. The rebalance
@@ -476,10 +484,8 @@ split case, and to the answer of a best level.
 ==================  ==========================================================  ======
 Step                SRAM accesses                                               Cycles
 ==================  ==========================================================  ======
-take request        walk start, only without a kept leaf                        1
+take request        record read, then the edit registered or the walk started   1
 walk                *w* node reads, only without a kept leaf                    *w*
-edit                record read, next leaf read when the successor lies there,  1
-                    edited leaf registered
 check               record write and, except for a split, edited leaf write     1
 successor           successor's record read (same leaf, successor lower)        2
 old leaf            old leaf read, then its write without the level             2
@@ -500,7 +506,7 @@ another leaf, kept leaf split                          2          9
 another leaf, best level                               8          8
 another leaf, best level, kept leaf split              13         13
 each further split (root included)                     +4         +4
-without a kept leaf                                    + *w* + 1  + *w* + 1
+without a kept leaf                                    + *w*      + *w*
 empty tree                                             1          1
 =====================================================  =========  ============
 
@@ -517,7 +523,7 @@ each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
 
-MOVE adds 45 flip-flops. The kept leaf reuses the registers of the node
+MOVE adds 46 flip-flops. The kept leaf reuses the registers of the node
 under change (136 bits for the index, four keys and pointers, the entry
 count and the next-leaf link) and the walk key register (21 bits), which a
 FIND did not need after its walk, so it adds only its valid flag.
@@ -529,6 +535,7 @@ Register                           Bits  Use
 ``move_best``                      1     bit 54 of the request
 ``move_here``                      1     level is a pointer of the kept leaf
 ``move_clash``                     1     new key already in the kept leaf
+``move_walked``                    1     check cycle after a walk
 ``move_node``                      8     old leaf, then the leaf of its successor
 ``pending``                        1     deferred rebalance recorded
 ``pending_leaf``                   8     leaf to rebalance
@@ -622,11 +629,12 @@ not in front of them.
 MOVE puts nothing on the walk step. Its edit starts at flops (the request
 register and the kept leaf) and ends at registers. In the check cycle the
 record read data reaches only the write enables of the three macros,
-through the compares of the head, tail and leaf field. The old leaf is
+through the compares of the head, tail and leaf field. After a walk the
+check cycle writes the edited leaf from the leaf registers, through the
+insert logic of an INSERT's leaf write with the removal of the level in
+front of it, so this path starts at flops too. The old leaf is
 written from its read data with the level removed, as a parent is written
-with an entry inserted. The successor compare of a best MOVE within one
-leaf uses slot 0 of the next leaf, whose key the walk never compares. The
-take of a MOVE, and ``req_ready`` while a deferred rebalance is recorded,
+with an entry inserted. The take of a MOVE, and ``req_ready`` while a deferred rebalance is recorded,
 depend on the request key against the kept search key and on the level
 against the kept pointers. These compares start at flops and are shallower
 than the first step from the root copy.

@@ -51,7 +51,6 @@ module mce_price_tree (
     S_DELETE_UP,
     S_DELETE_SUCC,
     S_DELETE_DONE,
-    S_MOVE_EDIT,
     S_MOVE_CHECK,
     S_MOVE_OLD,
     S_MOVE_SHRINK,
@@ -131,6 +130,7 @@ module mce_price_tree (
   logic        move_best;
   logic        move_here;
   logic        move_clash;
+  logic        move_walked;
   logic [7:0]  move_node;
 
   // deferred rebalance of a leaf left with one key
@@ -256,7 +256,6 @@ module mce_price_tree (
   logic [1:0] kept_match_pos;
   logic       kept_match_last;
   logic       kept_has_key;
-  logic       move_next_read;
 
   assign move_level = (state == S_IDLE) ? req_level : level;
   assign move_kept = kept_valid && (req_key == walk_key);
@@ -275,8 +274,6 @@ module mce_price_tree (
     end
     kept_match_last = {1'b0, kept_match_pos} + 3'd1 >= a_count;
   end
-
-  assign move_next_read = kept_match && kept_match_last && a_next_valid;
 
   // an internal root is kept in flops as well, so that a search or an
   // insert compares it in the cycle the request is taken and reads the
@@ -379,7 +376,7 @@ module mce_price_tree (
   logic [7:0]  kept_ptr [0:3];
   logic [2:0]  move_pos;
 
-  assign editing = (state == S_IDLE) || (state == S_MOVE_EDIT);
+  assign editing = (state == S_IDLE) || ((state == S_MOVE_CHECK) && move_walked);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -560,6 +557,15 @@ module mce_price_tree (
         write_next = 8'd0;
         write_next_valid = 1'b0;
       end
+      S_MOVE_CHECK: begin
+        if (move_walked) begin
+          for (int i = 0; i < 4; i++) begin
+            write_key[i] = grown_key[i];
+            write_ptr[i] = grown_ptr[i];
+          end
+          write_count = a_count + 3'(!kept_match);
+        end
+      end
       S_MOVE_SHRINK: begin
         for (int i = 0; i < 4; i++) begin
           write_key[i] = shrunk_key[i];
@@ -610,19 +616,27 @@ module mce_price_tree (
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
                    || ((req_op == OP_MOVE) && move_kept);
 
-  // move edit, in the cycle a move with a kept leaf is taken or after its walk
+  // move edit, registered in the cycle a move with a kept leaf is taken. After a
+  // walk the check cycle writes it straight from the leaf registers, as an insert
+  // writes its leaf, and registers it for the steps that follow
   logic move_edit;
 
-  assign move_edit = (state == S_MOVE_EDIT) || (start && (req_op == OP_MOVE) && move_kept);
+  assign move_edit = (start && (req_op == OP_MOVE) && move_kept) || ((state == S_MOVE_CHECK) && move_walked);
 
   // move check, from the level record as read
+  logic        check_here;
+  logic        check_clash;
+  logic        check_split;
   logic        move_ok;
   logic        move_write;
   logic [63:0] move_record;
 
+  assign check_here = move_walked ? kept_match : move_here;
+  assign check_clash = move_walked ? kept_has_key : move_clash;
+  assign check_split = move_walked ? (a_count[2] && !kept_match) : (a_count == 3'd5);
   assign move_ok = (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
-                 && ((levels_rdata[53:46] == a_index) == move_here) && !move_clash;
-  assign move_write = move_ok && (a_count != 3'd5);
+                 && ((levels_rdata[53:46] == a_index) == check_here) && !check_clash;
+  assign move_write = move_ok && !check_split;
   assign move_record = {10'd0, a_index, record[45:0]};
 
   // node allocation, done in the state that needs the node
@@ -668,10 +682,19 @@ module mce_price_tree (
   assign done_key = successor_next ? read_key[0] : successor_key;
   assign done_level = successor_next ? read_ptr[0] : successor_level;
 
-  // a successor below the new key is of the same book, because both keys are above the old one
-  logic successor_lower;
+  // key after the old one, from the walked leaf in its check cycle. A successor
+  // below the new key is of the same book, because both keys are above the old
+  // one, and within one leaf it is never in the next leaf, because the new key
+  // lies below the bound of the kept leaf
+  logic        after_ok;
+  logic [20:0] after_key;
+  logic [7:0]  after_level;
+  logic        successor_lower;
 
-  assign successor_lower = successor_ok && !key_at_least(done_key, walk_key);
+  assign after_ok = move_walked ? !kept_match_last : successor_ok;
+  assign after_key = move_walked ? a_key[kept_match_pos + 2'd1] : done_key;
+  assign after_level = move_walked ? a_ptr[kept_match_pos + 2'd1] : done_level;
+  assign successor_lower = after_ok && !key_at_least(after_key, walk_key);
 
   // the successor's record is read as the delete ends, or a cycle later
   // when the last step writes a moved level's leaf field
@@ -760,17 +783,11 @@ module mce_price_tree (
               levels_ce = 1'b1;
             end
             OP_MOVE: begin
-              if (move_kept) begin
-                levels_ce = 1'b1;
-                keys_ce = move_next_read;
-                links_ce = move_next_read;
-                node_addr = a_next;
-              end else begin
-                keys_ce = root_valid;
-                links_ce = root_valid;
-                if (root_step)
-                  node_addr = root_copy_child;
-              end
+              levels_ce = 1'b1;
+              keys_ce = root_valid && !move_kept;
+              links_ce = root_valid && !move_kept;
+              if (root_step)
+                node_addr = root_copy_child;
             end
             default: begin
             end
@@ -989,15 +1006,6 @@ module mce_price_tree (
         levels_addr = fix_level[0];
       end
 
-      // record read, and the next leaf when the successor lies there
-      S_MOVE_EDIT: begin
-        levels_ce = 1'b1;
-        levels_addr = level;
-        keys_ce = move_next_read;
-        links_ce = move_next_read;
-        node_addr = a_next;
-      end
-
       // only the write enables depend on the record as read
       S_MOVE_CHECK: begin
         keys_ce = 1'b1;
@@ -1206,7 +1214,8 @@ module mce_price_tree (
                 end
               end
               OP_MOVE: begin
-                state <= S_MOVE_EDIT;
+                move_walked <= 1'b1;
+                state <= S_MOVE_CHECK;
               end
               default: begin
                 state <= S_INSERT_LEAF;
@@ -1524,10 +1533,6 @@ module mce_price_tree (
           state <= S_DELETE_NODE;
         end
 
-        S_MOVE_EDIT: begin
-          state <= S_MOVE_CHECK;
-        end
-
         // the order is alone when the record's head and tail are its slot
         S_MOVE_CHECK: begin
           rsp_ok <= move_ok;
@@ -1536,12 +1541,12 @@ module mce_price_tree (
           if (!move_ok) begin
             rsp_valid <= 1'b1;
             state <= S_IDLE;
-          end else if (!move_here) begin
+          end else if (!check_here) begin
             rsp_valid <= !move_best;
             state <= S_MOVE_OLD;
           end else if (move_best && successor_lower) begin
-            rsp_key <= done_key;
-            rsp_level <= done_level;
+            rsp_key <= after_key;
+            rsp_level <= after_level;
             state <= S_DELETE_SUCC;
           end else begin
             rsp_valid <= 1'b1;
@@ -1553,7 +1558,7 @@ module mce_price_tree (
           state <= S_MOVE_SHRINK;
         end
 
-        // old leaf written without the level; a leaf left with one key is rebalanced later
+        // old leaf written without the level, and a leaf left with one key recorded
         S_MOVE_SHRINK: begin
           successor_ok <= !read_match_last || read_next_valid;
           successor_next <= read_match_last && read_next_valid;
@@ -1579,8 +1584,8 @@ module mce_price_tree (
 
         S_MOVE_BEST: begin
           if (successor_lower) begin
-            rsp_key <= done_key;
-            rsp_level <= done_level;
+            rsp_key <= after_key;
+            rsp_level <= after_level;
           end
           state <= S_DELETE_SUCC;
         end
@@ -1622,8 +1627,9 @@ module mce_price_tree (
         a_count <= a_count + 3'(!kept_match);
         move_here <= kept_match;
         move_clash <= kept_has_key;
-        successor_ok <= !kept_match_last || a_next_valid;
-        successor_next <= kept_match_last && a_next_valid;
+        move_walked <= 1'b0;
+        successor_ok <= !kept_match_last;
+        successor_next <= 1'b0;
         successor_key <= a_key[kept_match_pos + 2'd1];
         successor_level <= a_ptr[kept_match_pos + 2'd1];
       end
