@@ -6,6 +6,7 @@ module mce_price_tree_tb;
   localparam logic [2:0] OP_READ = 3'd4;
   localparam logic [2:0] OP_WRITE = 3'd5;
   localparam logic [2:0] OP_DELETE_READ = 3'd6;
+  localparam logic [2:0] OP_MOVE = 3'd7;
   localparam int OP_TIMEOUT = 400;
 
   logic        clk;
@@ -48,7 +49,10 @@ module mce_price_tree_tb;
   int          model_key [int];
   logic [45:0] model_record [int];
 
+  int seed;
   int errors = 0;
+  string phase = "requests of release 1.0";
+  string first_error = "";
   int accepted = 0;
   int responses = 0;
   longint cycle = 0;
@@ -68,6 +72,27 @@ module mce_price_tree_tb;
   logic [7:0]  got_level;
   logic [63:0] got_record;
   int          got_cycles;
+  logic        got_ready = 1'b0;
+  int          got_wait;
+
+  // set to offer the next request in the response cycle of the last one
+  bit chain_next = 1'b0;
+
+  // request offered behind the current one from the cycle after its take
+  bit          queue_valid = 1'b0;
+  logic [2:0]  queue_op;
+  logic [20:0] queue_key;
+  logic [7:0]  queue_level;
+  logic [63:0] queue_record;
+
+  // leaf kept by the last FIND, as the requests leave it
+  bit kept_valid = 1'b0;
+  int kept_key = 0;
+
+  // leaf of one key whose rebalance waits (-1 none), and a MOVE not yet checked
+  int deferred_leaf = -1;
+  bit forced_rebalance = 1'b0;
+  bit mv_due = 1'b0;
 
   // tree shape from the last check
   int tree_height;
@@ -99,11 +124,17 @@ module mce_price_tree_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // requests are driven at the falling edge or 2 units after it, so the take is sampled later
   always @(negedge clk) begin
-    if (rst_n && req_valid && req_ready)
-      accepted++;
+    #1;
     if (rst_n && rsp_valid)
       responses++;
+  end
+
+  always @(negedge clk) begin
+    #4;
+    if (rst_n && req_valid && req_ready)
+      accepted++;
   end
 
   // rebalance events seen inside the unit
@@ -144,27 +175,55 @@ module mce_price_tree_tb;
 
   function automatic void fail(string text);
     errors++;
+    if (errors == 1)
+      first_error = $sformatf("in the %s at cycle %0d: %s", phase, cycle, text);
     $display("ERROR at cycle %0d: %s", cycle, text);
-    if (errors > 20)
+    if (errors > 20) begin
+      $display("FAIL: mce_price_tree_tb seed %0d, more than 20 errors, the first %s", seed, first_error);
       $fatal(1, "too many errors");
+    end
   endfunction
 
   // one request and its response
   task automatic request(input logic [2:0] op, input logic [20:0] key, input logic [7:0] level, input logic [63:0] record);
     int pulses_before;
     pulses_before = responses;
-    @(negedge clk);
+
+    // a rebalance left waiting runs in the idle cycle before this offer
+    if (!chain_next && deferred_leaf >= 0 && got_ready)
+      prepare_forced();
+    if (chain_next)
+      chain_next = 1'b0;
+    else
+      @(negedge clk);
     req_valid = 1'b1;
     req_op = op;
     req_key = key;
     req_level = level;
     req_record = record;
-    while (!req_ready)
+    #1;
+    got_wait = 0;
+    while (!req_ready) begin
       @(negedge clk);
+      got_wait++;
+      if (got_wait > OP_TIMEOUT) begin
+        $display("FAIL: op %0d not taken after %0d cycles", op, got_wait);
+        $fatal(1, "request timeout");
+      end
+    end
     @(negedge clk);
-    req_valid = 1'b0;
-    req_op = 3'd0;
-    req_key = 21'h0;
+    if (queue_valid) begin
+      queue_valid = 1'b0;
+      chain_next = 1'b1;
+      req_op = queue_op;
+      req_key = queue_key;
+      req_level = queue_level;
+      req_record = queue_record;
+    end else begin
+      req_valid = 1'b0;
+      req_op = 3'd0;
+      req_key = 21'h0;
+    end
     got_cycles = 1;
     while (!rsp_valid) begin
       @(negedge clk);
@@ -178,13 +237,20 @@ module mce_price_tree_tb;
     got_key = rsp_key;
     got_level = rsp_level;
     got_record = rsp_record;
-    #1;
+    got_ready = req_ready;
+    #2;
     if (responses != pulses_before + 1)
       fail($sformatf("op %0d gave %0d response pulses", op, responses - pulses_before));
     op_total++;
     op_counts[op]++;
     last_op = op;
     last_key = key;
+    if (op == OP_FIND) begin
+      kept_valid = model_level.size() != 0;
+      kept_key = int'(key);
+    end else if (op != OP_READ && op != OP_WRITE) begin
+      kept_valid = 1'b0;
+    end
   endtask
 
   function automatic logic [127:0] keys_word(int index);
@@ -362,7 +428,7 @@ module mce_price_tree_tb;
     ops_since_check++;
     if (ops_since_check >= checks_every) begin
       ops_since_check = 0;
-      check_tree();
+      settled_check();
     end
   endtask
 
@@ -397,7 +463,7 @@ module mce_price_tree_tb;
     int height;
     height = tree_height;
     request(OP_FIND, 21'(key), 8'd0, 64'd0);
-    copy_valid = tree_height >= 2;
+    copy_valid = current_height() >= 2;
     if (model_level.exists(key)) begin
       if (!got_ok)
         fail($sformatf("find %h missed", key));
@@ -413,6 +479,8 @@ module mce_price_tree_tb;
         fail($sformatf("find %h hit an absent key", key));
       note_cycles(1, height, 1, got_cycles);
     end
+    if (mv_due)
+      check_move_result();
   endtask
 
   // expected count of the last INSERT, and its walk
@@ -427,7 +495,10 @@ module mce_price_tree_tb;
     bit after_find;
     bit full;
     logic [63:0] record;
-    after_find = (last_op == OP_FIND) && (int'(last_key) == key);
+    bit forced;
+    prepare_forced();
+    forced = forced_rebalance;
+    after_find = (last_op == OP_FIND) && (int'(last_key) == key) && !forced;
     height = tree_height;
     nodes = tree_nodes;
     mark = int'(dut.node_mark);
@@ -435,6 +506,8 @@ module mce_price_tree_tb;
     record = next_random();
     full = model_level.size() == 256;
     request(OP_INSERT, 21'(key), 8'd0, record);
+    if (forced && got_wait == 0)
+      fail($sformatf("insert %h taken before the deferred rebalance", key));
     if (model_level.size() == 256) begin
       rejects++;
       if (got_ok)
@@ -569,6 +642,9 @@ module mce_price_tree_tb;
     bit fast;
     bit last_slot;
     int expect_cycles;
+    bit forced;
+    prepare_forced();
+    forced = forced_rebalance;
     height = tree_height;
     nodes = tree_nodes;
     key = model_key[level];
@@ -578,6 +654,8 @@ module mce_price_tree_tb;
     fast = info_root || info_count >= 3;
     last_slot = info_slot == info_count - 1;
     request(read ? OP_DELETE_READ : OP_DELETE, 21'd0, 8'(level), 64'd0);
+    if (forced && got_wait == 0)
+      fail($sformatf("delete %h taken before the deferred rebalance", key));
     if (read) begin
       read_kinds[dc_kind]++;
       if (fast)
@@ -688,8 +766,10 @@ module mce_price_tree_tb;
   endtask
 
   task automatic tree_write(int level);
-    logic [63:0] record;
-    record = next_random();
+    tree_write_value(level, next_random());
+  endtask
+
+  task automatic tree_write_value(int level, logic [63:0] record);
     request(OP_WRITE, 21'd0, 8'(level), record);
     if (!got_ok)
       fail($sformatf("write level %0d refused", level));
@@ -755,6 +835,7 @@ module mce_price_tree_tb;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
     copy_valid = 1'b0;
+    clear_move_state();
     model_level.delete();
     model_key.delete();
     model_record.delete();
@@ -793,38 +874,45 @@ module mce_price_tree_tb;
       fail($sformatf("level_count %0d after fill", level_count));
   endtask
 
-  task automatic random_run(int count, int insert_share);
+  task automatic random_step(int insert_share);
     int choice;
     int key;
-    for (int n = 0; n < count; n++) begin
-      choice = pick(100);
-      if (choice < insert_share) begin
-        if (model_level.size() < 256 || pick(4) == 0) begin
-          key = fresh_key((pick(2) == 0) ? 64 : 4096);
-          if (pick(2) == 0)
-            tree_find(key);
-          tree_insert(key);
-        end else
-          random_delete();
-      end else if (choice < 58) begin
-        if (model_level.size() != 0)
-          random_delete();
-      end else if (choice < 80) begin
-        if (model_level.size() != 0 && pick(3) != 0) begin
-          key = model_key[live_level(pick(model_level.size()))];
+    choice = pick(100);
+    if (choice < insert_share) begin
+      if (model_level.size() < 256 || pick(4) == 0) begin
+        key = fresh_key((pick(2) == 0) ? 64 : 4096);
+        if (pick(2) == 0)
           tree_find(key);
-          if (pick(2) == 0)
-            tree_find(key + 1);
-        end else begin
-          tree_find(fresh_key(64));
-        end
-      end else if (choice < 90) begin
-        if (model_level.size() != 0)
-          tree_read(live_level(pick(model_level.size())));
+        tree_insert(key);
+      end else
+        random_delete();
+    end else if (choice < 58) begin
+      if (model_level.size() != 0)
+        random_delete();
+    end else if (choice < 80) begin
+      if (model_level.size() != 0 && pick(3) != 0) begin
+        key = model_key[live_level(pick(model_level.size()))];
+        tree_find(key);
+        if (pick(2) == 0)
+          tree_find(key + 1);
       end else begin
-        if (model_level.size() != 0)
-          tree_write(live_level(pick(model_level.size())));
+        tree_find(fresh_key(64));
       end
+    end else if (choice < 90) begin
+      if (model_level.size() != 0)
+        tree_read(live_level(pick(model_level.size())));
+    end else begin
+      if (model_level.size() != 0)
+        tree_write(live_level(pick(model_level.size())));
+    end
+  endtask
+
+  task automatic random_run(int count, int insert_share, int move_share = 0);
+    for (int n = 0; n < count; n++) begin
+      if (move_share != 0 && model_level.size() != 0 && pick(100) < move_share)
+        random_move();
+      else
+        random_step(insert_share);
       if ((n % 500) == 499) begin
         check_tree();
         find_all();
@@ -1073,12 +1161,1269 @@ module mce_price_tree_tb;
     $display("directed read: %0d delete reads, %0d waits for a leaf field write", op_counts[6], read_wait);
   endtask
 
-  int seed;
   int random_ops;
   int before_ops;
   int before_height;
   int ops_before;
   int reset_wait;
+
+  // tree views from the SRAMs for the MOVE checks
+  int walk_path [$];
+  int walk_slots [$];
+
+  // nodes from the root to the leaf that a search for the key reaches
+  function automatic int walk_to(int key);
+    int node;
+    int pos;
+    logic [127:0] kw;
+    walk_path.delete();
+    walk_slots.delete();
+    node = int'(dut.root);
+    kw = keys_word(node);
+    while (!kw[87] && walk_path.size() < 8) begin
+      pos = 0;
+      for (int i = 1; i < int'(kw[86:84]); i++)
+        if (key >= int'(kw[21*i +: 21]))
+          pos = i;
+      walk_path.push_back(node);
+      walk_slots.push_back(pos);
+      node = node_child(node, pos);
+      kw = keys_word(node);
+    end
+    walk_path.push_back(node);
+    return node;
+  endfunction
+
+  function automatic int parent_of(int key);
+    void'(walk_to(key));
+    return (walk_path.size() >= 2) ? walk_path[walk_path.size() - 2] : -1;
+  endfunction
+
+  function automatic int current_height();
+    int node;
+    int height;
+    if (!dut.root_valid)
+      return 0;
+    node = int'(dut.root);
+    height = 1;
+    while (!keys_word(node)[87] && height < 9) begin
+      node = node_child(node, 0);
+      height++;
+    end
+    return height;
+  endfunction
+
+  function automatic bit leaf_holds(int leaf, int level, int key);
+    logic [127:0] kw;
+    logic [63:0] lw;
+    kw = keys_word(leaf);
+    lw = links_word(leaf);
+    if (!kw[87])
+      return 1'b0;
+    for (int i = 0; i < int'(kw[86:84]); i++)
+      if (int'(lw[8*i +: 8]) == level && int'(kw[21*i +: 21]) == key)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // nodes in use and leaves of one key below the root
+  int scan_nodes;
+  int scan_singles;
+  int scan_single_leaf;
+
+  function automatic void scan_node(int index, int depth);
+    logic [127:0] kw;
+    int count;
+    if (depth > 8)
+      return;
+    kw = keys_word(index);
+    count = int'(kw[86:84]);
+    scan_nodes++;
+    if (kw[87]) begin
+      if (depth > 0 && count == 1) begin
+        scan_singles++;
+        scan_single_leaf = index;
+      end
+    end else begin
+      for (int i = 0; i < count && i < 4; i++)
+        scan_node(node_child(index, i), depth + 1);
+    end
+  endfunction
+
+  function automatic void scan_tree();
+    scan_nodes = 0;
+    scan_singles = 0;
+    scan_single_leaf = -1;
+    if (dut.root_valid)
+      scan_node(int'(dut.root), 0);
+  endfunction
+
+  // splits that adding the key to its leaf makes, and whether they reach the root
+  int ic_splits;
+  bit ic_root;
+
+  function automatic void insert_chain(int key);
+    void'(walk_to(key));
+    ic_splits = 0;
+    for (int d = walk_path.size() - 1; d >= 0; d--) begin
+      if (node_count(walk_path[d]) != 4)
+        break;
+      ic_splits++;
+    end
+    ic_root = ic_splits == walk_path.size();
+  endfunction
+
+  // the DELETE rebalance of a leaf of one key: nodes freed and root collapse
+  int rs_freed;
+  bit rs_collapse;
+
+  function automatic void rebalance_shape(int key);
+    int depth;
+    int count;
+    int pos;
+    int sibling;
+    void'(walk_to(key));
+    rs_freed = 0;
+    rs_collapse = 1'b0;
+    depth = walk_path.size() - 2;
+    if (depth < 0)
+      return;
+    pos = walk_slots[depth];
+    sibling = node_child(walk_path[depth], (pos != 0) ? pos - 1 : 1);
+    if (node_count(sibling) >= 3)
+      return;
+    rs_freed = 1;
+    count = node_count(walk_path[depth]) - 1;
+    while (depth != 0 && count < 2) begin
+      pos = walk_slots[depth - 1];
+      sibling = node_child(walk_path[depth - 1], (pos != 0) ? pos - 1 : 1);
+      if (node_count(sibling) >= 3)
+        return;
+      rs_freed++;
+      depth--;
+      count = node_count(walk_path[depth]) - 1;
+    end
+    rs_collapse = depth == 0 && count == 1;
+    rs_freed += int'(rs_collapse);
+  endfunction
+
+  int forced_count = 0;
+  int idle_rebalances = 0;
+
+  // the waiting rebalance runs now: the tree as it will be, and the kept leaf cleared
+  function automatic void prepare_forced();
+    forced_rebalance = deferred_leaf >= 0;
+    if (!forced_rebalance)
+      return;
+    scan_tree();
+    if (scan_singles != 1 || scan_single_leaf != deferred_leaf)
+      fail($sformatf("leaf %0d of one key not waiting for its rebalance (%0d such leaves)", deferred_leaf, scan_singles));
+    tree_nodes = scan_nodes;
+    tree_height = current_height();
+    rebalance_shape(int'(keys_word(deferred_leaf)[20:0]));
+    tree_nodes -= rs_freed;
+    tree_height -= int'(rs_collapse);
+    copy_valid = !rs_collapse && tree_height >= 2;
+    kept_valid = 1'b0;
+    deferred_leaf = -1;
+    forced_count++;
+  endfunction
+
+  // last MOVE, checked once its leaf writes are done
+  int           mv_level;
+  int           mv_key;
+  bit           mv_accept;
+  bit           mv_exact;
+  int           mv_single;      // leaf of one key expected after it, -1 none, -2 not followed
+  int           mv_nodes;
+  int           mv_added;
+  int           mv_target;
+  bit           mv_split;
+  bit           mv_answer_moved;
+  bit           mv_snapshot;
+  logic [63:0]  mv_record;
+  logic [63:0]  mv_stored;
+  logic [63:0]  mv_answer;
+  logic [127:0] snap_keys [256];
+  logic [63:0]  snap_links [256];
+  logic [63:0]  snap_levels [256];
+
+  function automatic void check_move_result();
+    logic [63:0] stored;
+    mv_due = 1'b0;
+    scan_tree();
+    if (mv_exact && scan_nodes != mv_nodes + mv_added)
+      fail($sformatf("move of level %0d to %h left %0d nodes, not %0d", mv_level, mv_key, scan_nodes, mv_nodes + mv_added));
+    if (mv_single >= 0 && (scan_singles != 1 || scan_single_leaf != mv_single))
+      fail($sformatf("move of level %0d to %h left %0d leaves of one key (leaf %0d), leaf %0d expected", mv_level, mv_key, scan_singles, scan_single_leaf, mv_single));
+    else if (mv_single == -1 && scan_singles != 0)
+      fail($sformatf("move of level %0d to %h left leaf %0d with one key", mv_level, mv_key, scan_single_leaf));
+    stored = levels_word(mv_level);
+    if (!mv_accept) begin
+      if (stored !== mv_stored)
+        fail($sformatf("refused move of level %0d rewrote its record %h, was %h", mv_level, stored, mv_stored));
+      if (mv_snapshot)
+        for (int i = 0; i < 256; i++)
+          if (keys_word(i) !== snap_keys[i] || links_word(i) !== snap_links[i] || levels_word(i) !== snap_levels[i]) begin
+            fail($sformatf("refused move of level %0d changed word %0d", mv_level, i));
+            break;
+          end
+      return;
+    end
+    if (stored[45:0] !== mv_record[45:0] || stored[63:54] !== 10'd0)
+      fail($sformatf("move of level %0d stored record %h, request %h", mv_level, stored, mv_record));
+    else if (!leaf_holds(int'(stored[53:46]), mv_level, mv_key))
+      fail($sformatf("move of level %0d to %h: leaf field %0d does not hold it", mv_level, mv_key, stored[53:46]));
+
+    // the answer may name the leaf before a split moved the level
+    if (mv_answer_moved && (mv_answer[45:0] !== stored[45:0] || mv_answer[63:54] !== 10'd0
+        || (mv_answer[53:46] !== stored[53:46] && !(mv_split && int'(mv_answer[53:46]) == mv_target))))
+      fail($sformatf("move of best level %0d answered record %h, stored %h", mv_level, mv_answer, stored));
+  endfunction
+
+  // keep req_valid low until req_ready has been high 4 cycles in a row, so that a deferred rebalance has run
+  int settle_tail;
+  int settle_busy;
+  bit settle_ran;
+  int settle_freed;
+  bit settle_collapse;
+  int settle_nodes;
+  int settle_height;
+
+  task automatic settle();
+    int high;
+    bit seen;
+    high = 0;
+    seen = 1'b0;
+    settle_tail = 0;
+    settle_busy = 0;
+    settle_ran = 1'b0;
+    while (high < 4) begin
+      if (!req_ready) begin
+        high = 0;
+        if (seen)
+          settle_busy++;
+        else
+          settle_tail++;
+        if (settle_tail + settle_busy > OP_TIMEOUT) begin
+          $display("FAIL: unit busy for %0d cycles without a request", settle_tail + settle_busy);
+          $fatal(1, "busy timeout");
+        end
+      end else begin
+        if (!seen) begin
+          seen = 1'b1;
+          if (mv_due)
+            check_move_result();
+          scan_tree();
+          if (scan_singles == 1) begin
+            settle_ran = 1'b1;
+            settle_nodes = scan_nodes;
+            settle_height = current_height();
+            rebalance_shape(int'(keys_word(scan_single_leaf)[20:0]));
+            settle_freed = rs_freed;
+            settle_collapse = rs_collapse;
+          end
+        end
+        high++;
+      end
+      @(negedge clk);
+    end
+    deferred_leaf = -1;
+    if (settle_ran) begin
+      kept_valid = 1'b0;
+      idle_rebalances++;
+    end
+  endtask
+
+  task automatic settled_check();
+    settle();
+    check_tree();
+    if (settle_ran) begin
+      if (tree_nodes != settle_nodes - settle_freed)
+        fail($sformatf("deferred rebalance left %0d nodes, not %0d", tree_nodes, settle_nodes - settle_freed));
+      if (tree_height != settle_height - int'(settle_collapse))
+        fail($sformatf("deferred rebalance left height %0d, not %0d", tree_height, settle_height - int'(settle_collapse)));
+      copy_valid = !settle_collapse && tree_height >= 2;
+      note_cycles(19, settle_height, settle_freed, settle_busy);
+    end
+  endtask
+
+  function automatic void clear_move_state();
+    kept_valid = 1'b0;
+    deferred_leaf = -1;
+    mv_due = 1'b0;
+    queue_valid = 1'b0;
+    chain_next = 1'b0;
+  endfunction
+
+  // at most one leaf of one key whenever the unit is ready, and its rebalance starts in the first idle cycle
+  bit rebalance_due = 1'b0;
+  bit rebalance_late = 1'b0;
+
+  always @(negedge clk) begin
+    #4;
+    if (!rst_n || !req_ready) begin
+      rebalance_due = 1'b0;
+    end else begin
+      scan_tree();
+      if (scan_singles > 1)
+        fail($sformatf("%0d leaves of one key in the tree", scan_singles));
+      if (rebalance_due && !rebalance_late) begin
+        rebalance_late = 1'b1;
+        fail($sformatf("rebalance of leaf %0d did not start in the first idle cycle", scan_single_leaf));
+      end
+      rebalance_due = scan_singles != 0 && !req_valid;
+    end
+  end
+
+  function automatic bit is_best(int key);
+    int lower;
+    lower = key;
+    return !model_level.prev(lower) || (lower >> 16) != (key >> 16);
+  endfunction
+
+  // move counts by case: within a leaf, to another leaf, best answered with the successor, refused
+  int move_kinds [4] = '{default: 0};
+  int move_walks = 0;
+  int move_splits = 0;
+  int move_deferred = 0;
+  int move_exempt = 0;
+  int move_present = 0;
+  int move_queued = 0;
+  int move_next_leaf = 0;
+  int move_loose = 0;
+
+  task automatic tree_move(int level, int key, int slot, bit hold = 1'b0, bit queued = 1'b0);
+    int old_key;
+    int successor;
+    int old_leaf;
+    int target_count;
+    int answer_key;
+    int extra;
+    int height;
+    int walk;
+    int kind;
+    int waiting;
+    bit has_successor;
+    bit present;
+    bit best;
+    bit same_leaf;
+    bit kept_match;
+    bit exempt;
+    bit rebalance_first;
+    bit shared;
+    bit defer;
+    bit root_split;
+    bit walked;
+    logic [63:0] record;
+    logic [63:0] value;
+    logic [63:0] successor_record;
+    string name;
+
+    if (!chain_next && deferred_leaf >= 0 && got_ready)
+      prepare_forced();
+    old_key = model_key[level];
+    present = model_level.exists(key);
+    mv_level = level;
+    mv_key = key;
+    mv_stored = levels_word(level);
+    mv_accept = !present && model_record[level][9:0] == 10'(slot) && model_record[level][19:10] == 10'(slot);
+    old_leaf = int'(mv_stored[53:46]);
+    mv_target = walk_to(key);
+    target_count = node_count(mv_target);
+    same_leaf = mv_target == old_leaf;
+    kept_match = queued || (kept_valid && kept_key == key);
+
+    // a rebalance that waits runs before any MOVE but one within a kept leaf other than the waiting one
+    waiting = deferred_leaf;
+    exempt = waiting >= 0 && kept_match && same_leaf && old_leaf != waiting;
+    rebalance_first = waiting >= 0 && !exempt;
+    shared = 1'b0;
+    if (rebalance_first) begin
+      int parent;
+      parent = parent_of(int'(keys_word(waiting)[20:0]));
+      shared = parent_of(old_key) == parent || parent_of(key) == parent;
+    end
+    leaf_info(level);
+    defer = mv_accept && !same_leaf && info_count == 2 && !info_root;
+    mv_added = 0;
+    mv_split = 1'b0;
+    root_split = 1'b0;
+    if (mv_accept && !same_leaf) begin
+      insert_chain(key);
+      mv_added = ic_splits + int'(ic_root);
+      mv_split = ic_splits != 0;
+      root_split = ic_root;
+    end
+    mv_exact = !(rebalance_first && mv_accept && (shared || (!same_leaf && target_count == 4)));
+    if (rebalance_first && shared)
+      mv_single = -2;
+    else if (defer)
+      mv_single = old_leaf;
+    else
+      mv_single = exempt ? waiting : -1;
+
+    best = is_best(old_key);
+    successor = old_key;
+    has_successor = model_level.next(successor);
+    answer_key = (mv_accept && best && has_successor && successor < key) ? successor : key;
+    extra = 0;
+    if (answer_key != key)
+      extra = (!same_leaf && info_slot == info_count - 1) ? 3 : 2;
+
+    value = next_random();
+    record = {9'd0, best, value[53:20], 10'(slot), 10'(slot)};
+    mv_record = record;
+    mv_snapshot = !mv_accept && !rebalance_first;
+    if (mv_snapshot)
+      for (int i = 0; i < 256; i++) begin
+        snap_keys[i] = keys_word(i);
+        snap_links[i] = links_word(i);
+        snap_levels[i] = levels_word(i);
+      end
+    if (!rebalance_first) begin
+      scan_tree();
+      mv_nodes = scan_nodes;
+    end
+
+    // the MOVE offered behind its FIND, before the FIND answers
+    if (queued) begin
+      queue_valid = 1'b1;
+      queue_op = OP_MOVE;
+      queue_key = 21'(key);
+      queue_level = 8'(level);
+      queue_record = record;
+      tree_find(key);
+      move_queued++;
+    end
+    if (rebalance_first) begin
+      prepare_forced();
+      mv_nodes = tree_nodes;
+      height = tree_height;
+    end else begin
+      height = current_height();
+    end
+    walked = !(kept_valid && kept_key == key);
+    walk = walked ? ((copy_valid && height >= 2) ? height - 1 : height) : 0;
+
+    request(OP_MOVE, 21'(key), 8'(level), record);
+    name = !mv_accept ? (present ? "new key present" : "order not alone") : same_leaf ? "same leaf" : "another leaf";
+    if (rebalance_first && got_wait == 0)
+      fail($sformatf("move of level %0d to %h taken before the rebalance of leaf %0d", level, key, waiting));
+    if ($isunknown(got_ok) || got_ok != mv_accept)
+      fail($sformatf("move of level %0d from %h to %h (%s) answered ok %b in %0d cycles, expected %0d in %0d", level, old_key, key, name, got_ok, got_cycles, mv_accept, 2 + extra + walk));
+    else if (mv_exact && got_cycles != 2 + extra + walk)
+      fail($sformatf("move of level %0d from %h to %h (%s, best %0d, walk %0d) took %0d cycles at height %0d, not %0d", level, old_key, key, name, best, walk, got_cycles, height, 2 + extra + walk));
+    if (mv_accept && same_leaf && mv_exact && extra == 0 && !got_ready)
+      fail($sformatf("move of level %0d within leaf %0d left the unit busy in its answer cycle", level, old_leaf));
+    if (!mv_accept && got_record !== mv_stored)
+      fail($sformatf("refused move of level %0d answered record %h, stored %h", level, got_record, mv_stored));
+    mv_answer_moved = 1'b0;
+    if (mv_accept && best) begin
+      if ($isunknown({got_key, got_level}) || int'(got_key) != answer_key || int'(got_level) != model_level[answer_key == key ? old_key : answer_key])
+        fail($sformatf("move of best level %0d to %h answered %h level %0d, new best %h", level, key, got_key, got_level, answer_key));
+      else if (answer_key != key) begin
+        successor_record = levels_word(model_level[successor]);
+        if (got_record !== successor_record || got_record[45:0] != model_record[model_level[successor]])
+          fail($sformatf("move of best level %0d answered successor record %h, stored %h", level, got_record, successor_record));
+      end else begin
+        mv_answer_moved = 1'b1;
+        mv_answer = got_record;
+      end
+    end
+    if (int'(level_count) != model_level.size())
+      fail($sformatf("level_count %0d after a move, model %0d", level_count, model_level.size()));
+
+    if (mv_accept) begin
+      model_level.delete(old_key);
+      model_level[key] = level;
+      model_key[level] = key;
+      model_record[level] = record[45:0];
+    end
+    if (walked || root_split)
+      copy_valid = walked ? (height + int'(root_split) >= 2) : 1'b1;
+    if (defer)
+      deferred_leaf = old_leaf;
+    mv_due = 1'b1;
+
+    kind = !mv_accept ? 3 : (answer_key != key) ? 2 : same_leaf ? 0 : 1;
+    move_kinds[kind]++;
+    move_walks += int'(walked);
+    move_splits += int'(mv_split);
+    move_deferred += int'(defer);
+    move_exempt += int'(exempt);
+    move_present += int'(present);
+    move_next_leaf += int'(extra == 3);
+    move_loose += int'(!mv_exact);
+    note_cycles(mv_exact ? 10 + kind + (walked ? 4 : 0) : 20, height, mv_added, got_cycles);
+    if (!hold) begin
+      settled_check();
+      if (walked && !settle_ran)
+        copy_valid = tree_height >= 2;
+      if (mv_accept && !same_leaf)
+        note_cycles(18, height, mv_added, settle_tail);
+    end
+  endtask
+
+  // a record of one order in the given slot
+  task automatic write_alone(int level, int slot);
+    logic [63:0] record;
+    record = next_random();
+    record[19:0] = {10'(slot), 10'(slot)};
+    tree_write_value(level, record);
+  endtask
+
+  // the caller's sequence: the record made alone, the FIND of the new key, the MOVE; between: 1 WRITE_LEVEL between, 2 READ_LEVEL between, 3 queued
+  task automatic prepared_move(int level, int key, int between = 0, bit hold = 1'b0);
+    logic [63:0] value;
+    int slot;
+    value = next_random();
+    slot = int'(value[9:0]);
+    if (between != 1)
+      write_alone(level, slot);
+    if (between == 3) begin
+      tree_move(level, key, slot, hold, 1'b1);
+      return;
+    end
+    tree_find(key);
+    if (between == 1)
+      write_alone(level, slot);
+    if (between == 2)
+      tree_read(level);
+    tree_move(level, key, slot, hold);
+  endtask
+
+  // a new key of the same book, absent
+  function automatic int move_key(int old_key);
+    int price;
+    int key;
+    do begin
+      case (pick(3))
+        0: price = (old_key & 16'hffff) + pick(17) - 8;
+        1: price = 16'h8000 + pick(4096);
+        default: price = pick(65536);
+      endcase
+      key = (old_key & 21'h1f0000) | (price & 16'hffff);
+    end while (model_level.exists(key));
+    return key;
+  endfunction
+
+  function automatic int book_key(int book);
+    int key;
+    do
+      key = make_key(book, 16'h8000 + pick(512));
+    while (model_level.exists(key));
+    return key;
+  endfunction
+
+  // a level and a new key of its book with the wanted shape (-1 any): same leaf, deferred rebalance,
+  // split nodes, root split, best level, successor (0 none, 1 in the old leaf and below the key,
+  // 2 in the next leaf and below the key, 3 of another book, 4 above the key)
+  int mt_level;
+  int mt_key;
+  int avoid_parent = -1;
+  int avoid_leaf = -1;
+
+  function automatic bit move_fits(int level, int key, int same, int defer, int splits, int root_split, int successor_kind);
+    int old_key;
+    int old_leaf;
+    int target;
+    int successor;
+    int kind;
+    bit is_same;
+    old_key = model_key[level];
+    old_leaf = int'(levels_word(level)[53:46]);
+    target = walk_to(key);
+    is_same = target == old_leaf;
+    if (same >= 0 && int'(is_same) != same)
+      return 1'b0;
+    if (avoid_leaf >= 0 && (old_leaf == avoid_leaf || target == avoid_leaf))
+      return 1'b0;
+    if (avoid_parent >= 0 && (parent_of(key) == avoid_parent || parent_of(old_key) == avoid_parent))
+      return 1'b0;
+    if (defer >= 0 && int'(!is_same && info_count == 2 && !info_root) != defer)
+      return 1'b0;
+    if (splits >= 0 || root_split >= 0) begin
+      if (is_same) begin
+        ic_splits = 0;
+        ic_root = 1'b0;
+      end else
+        insert_chain(key);
+      if ((splits >= 0 && ic_splits != splits) || (root_split >= 0 && int'(ic_root) != root_split))
+        return 1'b0;
+    end
+    if (successor_kind >= 0) begin
+      successor = old_key;
+      if (!model_level.next(successor))
+        kind = 0;
+      else if ((successor >> 16) != (old_key >> 16))
+        kind = 3;
+      else if (successor > key)
+        kind = 4;
+      else
+        kind = (info_slot < info_count - 1) ? 1 : 2;
+      if (kind != successor_kind)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit move_target(int same, int defer, int splits, int root_split, int best, int successor_kind);
+    int found;
+    int old_key;
+    int book;
+    int key;
+    int probe;
+    found = 0;
+    mt_level = -1;
+    foreach (model_key[level]) begin
+      old_key = model_key[level];
+      book = old_key >> 16;
+      if (best >= 0 && int'(is_best(old_key)) != best)
+        continue;
+      leaf_info(level);
+      if (defer == 1 && (info_count != 2 || info_root))
+        continue;
+      probe = (book << 16) - 1;
+      while (model_level.next(probe) && (probe >> 16) == book) begin
+        for (int side = 0; side < 2; side++) begin
+          key = side == 0 ? probe - 1 : probe + 1;
+          if ((key >> 16) != book || model_level.exists(key))
+            continue;
+          if (move_fits(level, key, same, defer, splits, root_split, successor_kind)) begin
+            found++;
+            if (pick(found) == 0) begin
+              mt_level = level;
+              mt_key = key;
+            end
+          end
+        end
+      end
+    end
+    return mt_level >= 0;
+  endfunction
+
+  // a move of the wanted shape, the tree reshaped in the given books until it holds one
+  task automatic find_move_case(string name, int first_book, int books, int same, int defer, int splits, int root_split, int best, int successor_kind);
+    int tries;
+    tries = 0;
+    while (!move_target(same, defer, splits, root_split, best, successor_kind) && tries < 300) begin
+      if (model_level.size() < 24 || (model_level.size() < 120 && pick(2) == 0))
+        tree_insert(book_key(first_book + pick(books)));
+      else
+        tree_delete(live_level(pick(model_level.size())));
+      tries++;
+    end
+    if (mt_level < 0)
+      fail($sformatf("no level in the tree for the move case %s", name));
+  endtask
+
+  task automatic move_case(string name, int between, int first_book, int books, int same, int defer, int splits, int root_split, int best, int successor_kind);
+    find_move_case(name, first_book, books, same, defer, splits, root_split, best, successor_kind);
+    if (mt_level < 0)
+      return;
+    prepared_move(mt_level, mt_key, between);
+    $display("move: %s, ok %0d, %0d cycles, busy %0d more", name, got_ok, got_cycles, settle_tail);
+  endtask
+
+  // the same case without the FIND (0), after a FIND and a request that changes the tree (1), after a FIND of another key (2)
+  task automatic unkept_move(string name, int form, int same);
+    int slot;
+    int other;
+    logic [63:0] value;
+    find_move_case(name, 10, 2, same, 0, 0, -1, -1, -1);
+    if (mt_level < 0)
+      return;
+    value = next_random();
+    slot = int'(value[9:0]);
+    write_alone(mt_level, slot);
+    if (form != 0)
+      tree_find(form == 2 ? book_key(12) : mt_key);
+    if (form == 1) begin
+      do
+        other = book_key(12);
+      while (other == mt_key);
+      tree_insert(other);
+    end
+    tree_move(mt_level, mt_key, slot);
+    $display("move: %s, ok %0d, %0d cycles", name, got_ok, got_cycles);
+  endtask
+
+  task automatic move_leaf_cases();
+    int keys [3];
+    reset_unit();
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = make_key(10, 16'h8000 + 16 * i);
+      tree_insert(keys[i]);
+    end
+    prepared_move(model_level[keys[1]], keys[0] - 3);
+    $display("move: within the root leaf, ok %0d, %0d cycles", got_ok, got_cycles);
+    prepared_move(model_level[keys[2]], keys[0] + 5, 3);
+    $display("move: within the root leaf, queued behind its find, ok %0d, %0d cycles", got_ok, got_cycles);
+
+    for (int i = 0; i < 60; i++)
+      tree_insert(book_key(10 + pick(2)));
+    move_case("same leaf", 0, 10, 2, 1, -1, -1, -1, 0, -1);
+    move_case("same leaf, write between", 1, 10, 2, 1, -1, -1, -1, 0, -1);
+    move_case("same leaf, read between", 2, 10, 2, 1, -1, -1, -1, 0, -1);
+    move_case("same leaf, queued behind its find", 3, 10, 2, 1, -1, -1, -1, 0, -1);
+    move_case("same leaf, best level, successor above the new key", 0, 10, 2, 1, -1, -1, -1, 1, 4);
+    move_case("another leaf", 0, 10, 2, 0, 0, 0, -1, 0, -1);
+    move_case("another leaf, write between", 1, 10, 2, 0, 0, 0, -1, 0, -1);
+    move_case("another leaf, queued behind its find", 3, 10, 2, 0, 0, 0, -1, 0, -1);
+    move_case("into a full leaf", 0, 10, 2, 0, 0, 1, 0, 0, -1);
+    unkept_move("same leaf without a find", 0, 1);
+    unkept_move("same leaf, find and insert of another key between", 1, 1);
+    unkept_move("same leaf after a find of another key", 2, 1);
+    unkept_move("another leaf without a find", 0, 0);
+    unkept_move("another leaf, find and insert of another key between", 1, 0);
+  endtask
+
+  // ascending keys until a move to the right end splits the wanted nodes
+  task automatic split_case(string name, int height, int splits, bit root, bit best);
+    int key;
+    int level;
+    int target;
+    int count;
+    reset_unit();
+    level = -1;
+    count = 0;
+    while (level < 0 && count < 250) begin
+      tree_insert(make_key(6, 100 + 4 * count));
+      count++;
+      void'(model_level.last(key));
+      key++;
+      insert_chain(key);
+      if (tree_height != height || ic_splits != splits || ic_root != root)
+        continue;
+      target = walk_path[walk_path.size() - 1];
+      foreach (model_key[l]) begin
+        leaf_info(l);
+        if (level < 0 && !info_root && info_count >= 3 && int'(levels_word(l)[53:46]) != target && is_best(model_key[l]) == best)
+          level = l;
+      end
+    end
+    if (level < 0) begin
+      fail($sformatf("no tree for the move case %s", name));
+      return;
+    end
+    prepared_move(level, key);
+    if (root && tree_height != height + 1)
+      fail($sformatf("move case %s left height %0d", name, tree_height));
+    $display("move: %s, height %0d, ok %0d, %0d cycles, busy %0d more, %0d nodes added", name, height, got_ok, got_cycles, settle_tail, mv_added);
+  endtask
+
+  // a deferred rebalance tree: leaves of 2 keys from descending inserts, some fuller ones
+  task automatic build_defer_tree();
+    reset_unit();
+    for (int i = 47; i >= 0; i--)
+      tree_insert(make_key(10 + i / 24, 16'h8000 + 8 * (i % 24)));
+    for (int i = 0; i < 12; i++)
+      tree_insert(book_key(10 + pick(2)));
+  endtask
+
+  // a level away from the leaf that waits: a leaf of 3 keys or more under another parent, not its last slot
+  function automatic int far_level(int leaf);
+    int parent;
+    parent = parent_of(int'(keys_word(leaf)[20:0]));
+    foreach (model_key[l]) begin
+      leaf_info(l);
+      if (!info_root && info_count >= 3 && info_slot < info_count - 1 && parent_of(model_key[l]) != parent)
+        return l;
+    end
+    return -1;
+  endfunction
+
+  // a move that leaves its old leaf with one key, held until the following requests
+  int held_leaf;
+
+  task automatic held_move(string name);
+    held_leaf = -1;
+    find_move_case(name, 10, 2, 0, 1, 0, -1, 0, -1);
+    if (mt_level < 0)
+      return;
+    held_leaf = int'(levels_word(mt_level)[53:46]);
+    prepared_move(mt_level, mt_key, 0, 1'b1);
+    chain_next = 1'b1;
+    tree_find(mt_key);
+  endtask
+
+  task automatic still_waiting(string name);
+    scan_tree();
+    if (scan_singles != 1 || scan_single_leaf != held_leaf)
+      fail($sformatf("%s: leaf %0d of one key rebalanced early (%0d such leaves)", name, held_leaf, scan_singles));
+  endtask
+
+  task automatic deferred_cases();
+    int key;
+    int level;
+    int slot;
+    int cycles;
+    logic [63:0] value;
+
+    build_defer_tree();
+    move_case("old leaf left with one key, rebalanced when idle", 0, 10, 2, 0, 1, 0, -1, 0, -1);
+    move_case("old leaf left with one key, into a full leaf", 0, 10, 2, 0, 1, 1, -1, 0, -1);
+
+    // finds keep the rebalance waiting, an insert runs it first and walks
+    held_move("deferred rebalance, finds, insert");
+    if (held_leaf >= 0) begin
+      chain_next = 1'b1;
+      tree_find(int'(keys_word(held_leaf)[20:0]));
+      key = book_key(11);
+      chain_next = 1'b1;
+      tree_find(key);
+      still_waiting("finds after a move");
+      chain_next = 1'b1;
+      tree_insert(key);
+      $display("move: deferred rebalance run by an insert after its find, insert taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+    end
+
+    // a delete runs it first
+    held_move("deferred rebalance, finds, delete");
+    if (held_leaf >= 0) begin
+      chain_next = 1'b1;
+      tree_find(book_key(10));
+      still_waiting("finds after a move");
+      level = far_level(held_leaf);
+      if (level < 0) begin
+        fail("no level away from the leaf that waits");
+        settled_check();
+      end else begin
+        chain_next = 1'b1;
+        tree_delete(level);
+        $display("move: deferred rebalance run by a delete, delete taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+      end
+    end
+
+    // rebalanced in the idle cycle after a find, so the insert after it walks
+    held_move("deferred rebalance, find, idle, insert");
+    if (held_leaf >= 0) begin
+      key = book_key(10);
+      chain_next = 1'b1;
+      tree_find(key);
+      tree_insert(key);
+      $display("move: deferred rebalance in the idle cycle between a find and its insert, insert %0d cycles", got_cycles);
+    end
+
+    // two moves in a row, the second one taken after the first one's rebalance
+    held_move("two moves leaving leaves of one key");
+    if (held_leaf >= 0) begin
+      avoid_parent = parent_of(int'(keys_word(held_leaf)[20:0]));
+      void'(move_target(0, 1, 0, -1, 0, -1));
+      avoid_parent = -1;
+      if (mt_level < 0) begin
+        fail("no second move away from the leaf that waits");
+        settled_check();
+      end else begin
+        value = next_random();
+        slot = int'(value[9:0]);
+        chain_next = 1'b1;
+        tree_find(mt_key);
+        chain_next = 1'b1;
+        write_alone(mt_level, slot);
+        chain_next = 1'b1;
+        tree_move(mt_level, mt_key, slot);
+        $display("move: second move leaving a leaf of one key, taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+      end
+    end
+
+    // the second one queued behind its find
+    held_move("two moves, the second queued");
+    if (held_leaf >= 0) begin
+      avoid_parent = parent_of(int'(keys_word(held_leaf)[20:0]));
+      void'(move_target(0, 1, 0, -1, 0, -1));
+      avoid_parent = -1;
+      if (mt_level < 0) begin
+        fail("no second move away from the leaf that waits");
+        settled_check();
+      end else begin
+        value = next_random();
+        slot = int'(value[9:0]);
+        chain_next = 1'b1;
+        write_alone(mt_level, slot);
+        chain_next = 1'b1;
+        tree_move(mt_level, mt_key, slot, 1'b0, 1'b1);
+        $display("move: second move queued behind its find, taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+      end
+    end
+
+    // the second one within a kept leaf other than the waiting one goes first
+    held_move("a move within another leaf while a rebalance waits");
+    if (held_leaf >= 0) begin
+      avoid_leaf = held_leaf;
+      void'(move_target(1, -1, -1, -1, 0, -1));
+      avoid_leaf = -1;
+      if (mt_level < 0) begin
+        fail("no move within another leaf");
+        settled_check();
+      end else begin
+        value = next_random();
+        slot = int'(value[9:0]);
+        chain_next = 1'b1;
+        tree_find(mt_key);
+        chain_next = 1'b1;
+        write_alone(mt_level, slot);
+        chain_next = 1'b1;
+        tree_move(mt_level, mt_key, slot, 1'b1);
+        cycles = got_cycles;
+        chain_next = 1'b1;
+        tree_find(mt_key);
+        still_waiting("move within another leaf");
+        settled_check();
+        $display("move: within another leaf while a rebalance waits, %0d cycles, rebalance %0d cycles after", cycles, settle_busy);
+      end
+    end
+  endtask
+
+  // a book of one key above the reshaped ones, whose best level has no successor in its book
+  task automatic lone_key(int book);
+    int key;
+    key = (book << 16) - 1;
+    if (!model_level.next(key) || (key >> 16) != book)
+      tree_insert(make_key(book, 16'h8000));
+  endtask
+
+  task automatic best_cases();
+    reset_unit();
+    for (int i = 0; i < 60; i++)
+      tree_insert(book_key(10 + pick(4)));
+    move_case("best level, successor in the old leaf below the new key", 0, 10, 4, -1, 0, -1, -1, 1, 1);
+    move_case("best level, successor in the old leaf below the new key, old leaf left with one key", 0, 10, 4, 0, 1, 0, -1, 1, 1);
+    move_case("best level, successor in the next leaf below the new key", 0, 10, 4, 0, -1, -1, -1, 1, 2);
+    move_case("best level, successor in the next leaf, queued", 3, 10, 4, 0, -1, -1, -1, 1, 2);
+    lone_key(15);
+    lone_key(20);
+    move_case("best level, successor of another book", 0, 10, 4, -1, -1, -1, -1, 1, 3);
+    lone_key(20);
+    move_case("best level, no successor", 0, 10, 4, -1, -1, -1, -1, 1, 0);
+    move_case("best level, successor above the new key, another leaf", 0, 10, 4, 0, -1, -1, -1, 1, 4);
+    find_move_case("best level, successor below, no find", 10, 4, -1, 0, -1, -1, 1, 1);
+    if (mt_level >= 0) begin
+      write_alone(mt_level, 5);
+      tree_move(mt_level, mt_key, 5);
+      $display("move: best level, successor below the new key, no find, %0d cycles", got_cycles);
+    end
+  endtask
+
+  task automatic refused_cases();
+    int level;
+    int key;
+    int other;
+    logic [63:0] record;
+    reset_unit();
+    for (int i = 0; i < 40; i++)
+      tree_insert(book_key(10 + pick(2)));
+
+    // head or tail of the stored record not the given slot
+    level = live_level(pick(model_level.size()));
+    key = move_key(model_key[level]);
+    record = next_random();
+    record[19:0] = {10'd21, 10'd20};
+    tree_write_value(level, record);
+    tree_find(key);
+    tree_move(level, key, 21);
+    $display("move: refused, head %0d and slot 21, %0d cycles", record[9:0], got_cycles);
+    record[19:0] = {10'd22, 10'd21};
+    tree_write_value(level, record);
+    tree_find(key);
+    tree_move(level, key, 21);
+    $display("move: refused, tail %0d and slot 21, %0d cycles", record[19:10], got_cycles);
+    tree_move(level, key, 21);
+    $display("move: refused without a find, %0d cycles", got_cycles);
+
+    // the refusal drops the kept leaf, so the next move walks
+    tree_find(key);
+    tree_move(level, key, 21);
+    chain_next = 1'b1;
+    write_alone(level, 21);
+    tree_move(level, key, 21);
+    $display("move: accepted after a refusal, %0d cycles", got_cycles);
+
+    // the new key present: after a find that hit, queued behind it, without a find, the level's own key
+    other = -1;
+    while (other < 0) begin
+      level = live_level(pick(model_level.size()));
+      foreach (model_level[k])
+        if ((k >> 16) == (model_key[level] >> 16) && k != model_key[level])
+          other = k;
+    end
+    write_alone(level, 9);
+    tree_find(other);
+    tree_move(level, other, 9);
+    $display("move: refused after a find that hit, %0d cycles", got_cycles);
+    tree_move(level, other, 9, 1'b0, 1'b1);
+    $display("move: refused behind a find that hit, %0d cycles", got_cycles);
+    tree_move(level, other, 9);
+    $display("move: refused to a present key without a find, %0d cycles", got_cycles);
+    tree_find(model_key[level]);
+    tree_move(level, model_key[level], 9);
+    $display("move: refused to its own key, %0d cycles", got_cycles);
+
+    // refused best level, answered with its record as read
+    foreach (model_key[l])
+      if (is_best(model_key[l]))
+        level = l;
+    key = move_key(model_key[level]);
+    record = next_random();
+    record[19:0] = {10'd30, 10'd31};
+    tree_write_value(level, record);
+    tree_find(key);
+    tree_move(level, key, 30);
+    $display("move: refused best level, %0d cycles", got_cycles);
+  endtask
+
+  // full side: settled moves, and pairs whose second move is taken with a rebalance waiting
+  int most_nodes = 0;
+
+  task automatic full_moves(int count);
+    int level;
+    int key;
+    int slot;
+    logic [63:0] value;
+    for (int n = 0; n < count; n++) begin
+      level = live_level(pick(model_level.size()));
+      key = move_key(model_key[level]);
+      if (pick(2) == 0) begin
+        prepared_move(level, key, pick(4));
+      end else begin
+        prepared_move(level, key, 0, 1'b1);
+        chain_next = 1'b1;
+        tree_find(key);
+        level = live_level(pick(model_level.size()));
+        key = move_key(model_key[level]);
+        value = next_random();
+        slot = int'(value[9:0]);
+        chain_next = 1'b1;
+        tree_find(key);
+        chain_next = 1'b1;
+        write_alone(level, slot);
+        chain_next = 1'b1;
+        tree_move(level, key, slot);
+      end
+      if (tree_nodes > most_nodes)
+        most_nodes = tree_nodes;
+      if (tree_nodes > 255 || level_count != 9'd256)
+        fail($sformatf("full side holds %0d nodes and %0d levels", tree_nodes, level_count));
+    end
+  endtask
+
+  task automatic full_side_moves();
+    int moves;
+    reset_unit();
+    for (int i = 255; i >= 0; i--)
+      tree_insert(i * 8191);
+    moves = op_counts[7];
+    full_moves(40);
+    $display("move: 256 levels from descending inserts, %0d moves, height %0d, %0d nodes", op_counts[7] - moves, tree_height, tree_nodes);
+    delete_alternate(0);
+    fill_to_full(64);
+    full_moves(40);
+    $display("move: 256 levels after a refill, height %0d, %0d nodes, at most %0d nodes", tree_height, tree_nodes, most_nodes);
+  endtask
+
+  // after a reset: a request in its first cycle, then normal use with moves
+  task automatic after_reset(string name);
+    rst_n = 1'b0;
+    @(negedge clk);
+    rst_n = 1'b1;
+    copy_valid = 1'b0;
+    clear_move_state();
+    model_level.delete();
+    model_key.delete();
+    model_record.delete();
+    req_valid = 1'b1;
+    req_op = OP_FIND;
+    req_key = 21'(make_key(10, 1));
+    if (!req_ready)
+      fail($sformatf("reset %s: not ready in the first cycle after it", name));
+    @(negedge clk);
+    req_valid = 1'b0;
+    #2;
+    if (!rsp_valid || rsp_ok)
+      fail($sformatf("reset %s: find in the first cycle after it did not miss at once", name));
+    check_tree();
+    for (int i = 0; i < 40; i++)
+      tree_insert(book_key(10 + pick(2)));
+    move_case("same leaf after a reset", 0, 10, 2, 1, -1, -1, -1, -1, -1);
+    move_case("another leaf after a reset", 0, 10, 2, 0, 1, -1, -1, -1, -1);
+    find_all();
+    delete_all_ordered(1'b0);
+    $display("move: reset %s, then reuse", name);
+  endtask
+
+  task automatic reset_cases();
+    int slot;
+    int cycles;
+    int height;
+    bit seen;
+    logic [63:0] value;
+
+    // in the tail of a move to another leaf
+    reset_unit();
+    for (int i = 0; i < 40; i++)
+      tree_insert(book_key(10 + pick(2)));
+    find_move_case("reset during a move to another leaf", 10, 2, 0, -1, -1, -1, 0, -1);
+    if (mt_level >= 0) begin
+      value = next_random();
+      slot = int'(value[9:0]);
+      write_alone(mt_level, slot);
+      tree_find(mt_key);
+      @(negedge clk);
+      req_valid = 1'b1;
+      req_op = OP_MOVE;
+      req_key = 21'(mt_key);
+      req_level = 8'(mt_level);
+      req_record = {34'd0, 10'(slot), 10'(slot)};
+      #1;
+      if (!req_ready)
+        fail("move before a reset not taken at once");
+      @(negedge clk);
+      req_valid = 1'b0;
+      req_op = 3'd0;
+      cycles = 1;
+      while (!rsp_valid && cycles < OP_TIMEOUT) begin
+        @(negedge clk);
+        cycles++;
+      end
+      if (!rsp_ok || cycles != 2)
+        fail($sformatf("move before a reset answered ok %0d in %0d cycles", rsp_ok, cycles));
+      op_counts[7]++;
+      op_total++;
+      @(negedge clk);
+      #2;
+      if (req_ready)
+        fail("move to another leaf left the unit idle after its answer");
+    end
+    after_reset("during a move to another leaf");
+
+    // during a deferred rebalance, some cycles after its start
+    reset_unit();
+    for (int i = 0; i < 40; i++)
+      tree_insert(book_key(10 + pick(2)));
+    find_move_case("reset during a deferred rebalance", 10, 2, 0, 1, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      height = current_height();
+      prepared_move(mt_level, mt_key, 0, 1'b1);
+      seen = 1'b0;
+      cycles = 0;
+      while (cycles < OP_TIMEOUT && !(seen && !req_ready)) begin
+        if (req_ready && !seen) begin
+          seen = 1'b1;
+          if (mv_due)
+            check_move_result();
+        end
+        @(negedge clk);
+        cycles++;
+      end
+      if (!seen || req_ready)
+        fail("deferred rebalance before a reset did not start");
+      repeat (height) begin
+        @(negedge clk);
+        if (req_ready)
+          fail("deferred rebalance ended before the reset");
+      end
+      #2;
+    end
+    after_reset("during a deferred rebalance");
+  endtask
+
+  // random MOVE of the caller: the record made alone or not, and forms of the FIND before it
+  task automatic random_move();
+    int level;
+    int key;
+    int other;
+    int slot;
+    int form;
+    bit refuse;
+    logic [63:0] value;
+    level = live_level(pick(model_level.size()));
+    key = move_key(model_key[level]);
+    if (pick(12) == 0) begin
+      foreach (model_level[k])
+        if ((k >> 16) == (model_key[level] >> 16))
+          key = k;
+    end
+    refuse = pick(6) == 0;
+    value = next_random();
+    slot = refuse ? int'(model_record[level][19:10]) : int'(value[9:0]);
+    form = pick(10);
+    if (!refuse && form != 1)
+      write_alone(level, slot);
+    case (form)
+      0: ;
+      3: begin
+        tree_move(level, key, slot, 1'b0, 1'b1);
+        return;
+      end
+      7: begin
+        tree_find(key);
+        if (model_level.size() < 256 && pick(2) == 0) begin
+          do
+            other = fresh_key(64);
+          while (other == key);
+          tree_insert(other);
+        end else if (model_level.size() > 1) begin
+          do
+            other = live_level(pick(model_level.size()));
+          while (other == level);
+          tree_delete(other);
+        end
+      end
+      8: begin
+        do
+          other = fresh_key(64);
+        while (other == key);
+        tree_find(other);
+      end
+      default: begin
+        tree_find(key);
+        if (form == 1 && !refuse)
+          write_alone(level, slot);
+        if (form == 2)
+          tree_read(live_level(pick(model_level.size())));
+      end
+    endcase
+    tree_move(level, key, slot);
+  endtask
+
+  task automatic move_phases();
+    $display("move: requests of release 1.0 done with %0d errors, MOVE phases follow", errors);
+    phase = "MOVE within a leaf and to another leaf";
+    move_leaf_cases();
+    phase = "MOVE into full leaves";
+    split_case("leaf split", 2, 1, 1'b0, 1'b0);
+    split_case("leaf and parent split", 3, 2, 1'b0, 1'b0);
+    split_case("splits to the root", 2, 2, 1'b1, 1'b0);
+    split_case("splits to the root", 3, 3, 1'b1, 1'b0);
+    split_case("splits to the root, best level", 3, 3, 1'b1, 1'b1);
+    phase = "MOVE with a deferred rebalance";
+    deferred_cases();
+    phase = "MOVE of a best level";
+    best_cases();
+    phase = "refused MOVE";
+    refused_cases();
+    phase = "MOVE on a full side";
+    full_side_moves();
+    phase = "reset during a MOVE";
+    reset_cases();
+
+    phase = "random traffic with MOVE";
+    reset_unit();
+    before_ops = int'(op_total);
+    random_run(random_ops / 2, 30, 20);
+    settled_check();
+    find_all();
+    read_all();
+    $display("random with moves: seed %0d, %0d operations, %0d levels at the end", seed, int'(op_total) - before_ops, model_level.size());
+    before_ops = int'(op_total);
+    random_run(random_ops / 2, 50, 20);
+    settled_check();
+    find_all();
+    read_all();
+    $display("random with moves near full: seed %0d, %0d operations, %0d levels at the end", seed, int'(op_total) - before_ops, model_level.size());
+  endtask
+
 
   initial begin
     if (!$value$plusargs("seed=%d", seed))
@@ -1209,12 +2554,14 @@ module mce_price_tree_tb;
     req_valid = 1'b0;
     ops_before = responses;
     repeat (reset_wait - 1) @(negedge clk);
+    #2;
     if (responses != ops_before)
       fail($sformatf("insert with a walk of %0d nodes answered before the reset", reset_wait));
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
     copy_valid = 1'b0;
+    clear_move_state();
     $display("reset: during an insert with a walk of %0d nodes, sampled %0d cycles after the request was taken", reset_wait, reset_wait + 1);
     accepted--;
     model_level.delete();
@@ -1227,7 +2574,7 @@ module mce_price_tree_tb;
       fail("not ready in the first cycle after reset");
     @(negedge clk);
     req_valid = 1'b0;
-    #1;
+    #2;
     if (!rsp_valid || rsp_ok)
       fail("find in the first cycle after reset did not miss at once");
     check_tree();
@@ -1248,6 +2595,8 @@ module mce_price_tree_tb;
 
     delete_read_cases();
 
+    move_phases();
+
     // cycle table
     $display("cycles from the request cycle to the response cycle");
     $display("  op     height  nodes  count  min  max");
@@ -1264,22 +2613,35 @@ module mce_price_tree_tb;
         6: name = "INS+F ";
         7: name = "DEL-F ";
         8: name = "DREAD ";
-        default: name = "DRD-F ";
+        9: name = "DRD-F ";
+        10: name = "MV-SL ";
+        11: name = "MV-OL ";
+        12: name = "MV-BS ";
+        13: name = "MV-NO ";
+        14: name = "MVW-SL";
+        15: name = "MVW-OL";
+        16: name = "MVW-BS";
+        17: name = "MVW-NO";
+        18: name = "MV-TL ";
+        19: name = "MV-RB ";
+        default: name = "MV-X  ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
     $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk, DREAD = DELETE_READ, DRD-F = DELETE_READ without a walk");
+    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
+    $display("moves: %0d within a leaf, %0d to another leaf, %0d answered with the successor (%0d from the next leaf), %0d refused (%0d with the key present), %0d queued behind their find, %0d walked, %0d splits, %0d left a leaf of one key, %0d rebalances run when idle, %0d before a request, %0d moves within another leaf while one waited, %0d not followed exactly", move_kinds[0], move_kinds[1], move_kinds[2], move_next_leaf, move_kinds[3], move_present, move_queued, move_walks, move_splits, move_deferred, idle_rebalances, forced_count, move_exempt, move_loose);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
     if (errors != 0) begin
-      $display("FAIL: mce_price_tree_tb seed %0d, %0d errors", seed, errors);
+      $display("FAIL: mce_price_tree_tb seed %0d, %0d errors, the first %s", seed, errors, first_error);
       $fatal(1, "mismatch");
     end
-    $display("requests: %0d FIND, %0d INSERT, %0d DELETE, %0d READ_LEVEL, %0d WRITE_LEVEL, %0d DELETE_READ", op_counts[1], op_counts[2], op_counts[3], op_counts[4], op_counts[5], op_counts[6]);
+    $display("requests: %0d FIND, %0d INSERT, %0d DELETE, %0d READ_LEVEL, %0d WRITE_LEVEL, %0d DELETE_READ, %0d MOVE", op_counts[1], op_counts[2], op_counts[3], op_counts[4], op_counts[5], op_counts[6], op_counts[7]);
     $display("PASS: mce_price_tree_tb seed %0d, %0d operations", seed, op_total);
     $finish;
   end
