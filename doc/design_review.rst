@@ -429,14 +429,14 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - serious
      - The tree refuses a MOVE when its FIND hit or its own walk finds the key, writing nothing, and the command goes on from the FIND's answer (modify in place, or unlink and rest at the existing level).
      - fixed in the plan
-     - tree unit bench, MOVE after a FIND hit; core runs test=random and test=modify
+     - tree unit bench, MOVE after a FIND hit; core runs test=random, test=modify and test=move
    * - R34
      - same-book search ahead keeps a stale level record
      - A new bid of book 4 rests at the existing level 98 while the head, a modify of book 4 to 98, has searched ahead. The rest's level write enters behind the search and rule 3 keeps the result, so the modify appends after the old tail and the new order is lost from the level.
      - serious
      - A head of the executing command's book searches ahead only on the tree that a non-crossing modify leaves alone (the opposite one), never after a new order of its book.
      - fixed in the plan
-     - core runs test=random seeds 1 to 3, test=books
+     - core runs test=random seeds 1 to 3, test=books, test=move
    * - R35
      - working copy at the dequeue reads a stale head order
      - A modify makes bid 101 the best in the cycle before the next dequeue of its book. A crossing modify dequeued next takes the head order slot from the ahead registers, still at the old best 100, and trades against the wrong order.
@@ -450,21 +450,21 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - serious
      - The order word is written in the cycle of a successful answer. With 256 levels in use a modify to a free price is rejected with 13 before any MOVE, as in release 1.0.
      - fixed in the plan
-     - new core case at 256 levels with a lone order and a shared level (planned)
+     - core run test=move_full (256 levels a side, lone orders and each order of a FIFO of three)
    * - R37
      - deferred rebalance under an INSERT's kept path
      - FIND(35) keeps the path to leaf [10, 20, 30]. A recorded one-key leaf [50] then borrows 30 and the separator becomes 30. The INSERT of 35 still starts from the kept path and puts 35 left of 30.
      - serious
      - A deferred rebalance and a MOVE drop the INSERT's kept path.
      - fixed in the plan
-     - tree unit bench, rebalance between a FIND and an INSERT
+     - tree unit bench, rebalance between a FIND and an INSERT; core run test=move_full
    * - R38
      - same leaf known only after the MOVE is taken
      - With leaf [50] recorded, a MOVE of 50 to 25 is taken as within a leaf, since its kept leaf is another one; the record then shows leaf [50], which is left empty, or a second one-key leaf appears, past the 255-word bound.
      - serious
      - The same-leaf test is made when the MOVE is taken, from the kept leaf's pointers, and the recorded rebalance runs first for every other MOVE.
      - fixed in the plan
-     - tree unit bench, two deferred rebalances in a row and a full side
+     - tree unit bench, two deferred rebalances in a row and a full side; core run test=move_full
    * - R39
      - budget arithmetic
      - The model reads release 1.0 at 18.8 and 21.3 against 20.2 and 24.0 on the bench. Scaled by those factors the plan gives 8.1 and 8.0, not the 8.0 and 7.8 first written.

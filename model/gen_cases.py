@@ -8,6 +8,7 @@ from mce_model import (BUY, CREG_BOOK_INFO, CREG_BOOK_SELECT, CREG_COMMANDS, CRE
                        CREG_FILLS, CREG_HALT, CREG_REJECTS, CREG_STATUS, LEVELS_PER_SIDE, MASK32,
                        OP_CANCEL, OP_MODIFY, OP_NEW, ORDER_SLOTS, SELL, Core, decode_report,
                        encode_command, encode_order, hash_buckets, same_buckets)
+from modify_budget import Tree, tree_key
 
 COMMAND_LINE = "python3 model/gen_cases.py"
 CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
@@ -1153,6 +1154,840 @@ def books():
     run.save()
 
 
+# modifies aimed at the hazards of the planned modify path, on a model of the tree
+
+MOVE_SERIAL = 0x4D000000
+MOVE_FULL_SERIAL = 0x4E000000
+
+
+def tree_leaves(tree):
+    leaves = []
+    stack = [tree.root] if tree.root is not None else []
+    while stack:
+        node = stack.pop()
+        if node.leaf:
+            leaves.append(node)
+        else:
+            stack.extend(reversed(node.children))
+    return leaves
+
+
+# the leaves are not visible at the ports, so the run keeps both sides in the tree model of
+# model/modify_budget.py to aim its moves. A modify that moves a lone order within its leaf
+# edits the leaf in place, as the planned MOVE does, and every other change is a DELETE or
+# an INSERT.
+class TreeRun(Run):
+    def __init__(self, name, serial):
+        super().__init__(name)
+        self.trees = (Tree(), Tree())
+        self.serial = serial
+        self.counts = {}
+
+    def reset(self, cycles=8):
+        super().reset(cycles)
+        self.trees = (Tree(), Tree())
+
+    def command(self, opcode, side, instrument, order_id, price, quantity, **options):
+        book = options.get("book")
+        if book is None:
+            book = instrument % 32
+        sides = self.core.books[book].sides
+        before = (set(sides[BUY]), set(sides[SELL]))
+        count = len(self.reports)
+        report = super().command(opcode, side, instrument, order_id, price, quantity, **options)
+        traded = len(self.reports) - count > 1
+        for level_side in (BUY, SELL):
+            tree = self.trees[level_side]
+            after = set(sides[level_side])
+            gone = sorted(tree_key(level_side, book, level) for level in before[level_side] - after)
+            added = sorted(tree_key(level_side, book, level) for level in after - before[level_side])
+            if opcode == OP_MODIFY and level_side == side and not traded and len(gone) == len(added) == 1:
+                leaf = tree.leaf_of(gone[0])
+                if leaf is tree.leaf_of(added[0]):
+                    leaf.keys = sorted([key for key in leaf.keys if key != gone[0]] + added)
+                    continue
+            for key in gone:
+                tree.delete(key)
+            for key in added:
+                tree.insert(key)
+        return report
+
+    def next_id(self):
+        self.serial += 1
+        return self.serial
+
+    def rest(self, side, book, price, quantity=10):
+        order_id = self.next_id()
+        expect(self.new(side, book, order_id, price, quantity), 0)
+        return order_id
+
+    def levels(self, book, side):
+        return self.core.books[book].sides[side]
+
+    # prices of a side, best first
+    def prices(self, book, side):
+        return sorted(self.levels(book, side), reverse=side == BUY)
+
+    def best(self, book, side):
+        return self.core.books[book].best(side)
+
+    def open_price(self, book, side, price):
+        if price in self.levels(book, side) or not 0 < price < 0xFFFF:
+            return False
+        opposite = self.best(book, 1 - side)
+        return opposite is None or (price < opposite if side == BUY else price > opposite)
+
+    def leaf(self, side, book, price):
+        return self.trees[side].leaf_of(tree_key(side, book, price))
+
+    def orders(self, book, side, price):
+        return list(self.levels(book, side)[price])
+
+    # one order that takes every order of a side down to a price, so that its executions
+    # give each FIFO in turn
+    def sweep(self, book, side, last=None):
+        prices = self.prices(book, side)
+        if last is not None:
+            prices = prices[:prices.index(last) + 1]
+        if prices:
+            total = sum(order.quantity for price in prices for order in self.levels(book, side)[price])
+            expect(self.new(1 - side, book, self.next_id(), prices[-1], total), 1)
+
+    def build(self, book, side, plan):
+        for price, quantities in plan:
+            for quantity in quantities:
+                self.rest(side, book, price, quantity)
+
+    def move(self, order, price, quantity=None, status=3):
+        if quantity is None:
+            quantity = order.quantity
+        expect(self.modify(order.side, order.book, order.order_id, price, quantity), status)
+
+
+def behind(side, first, second):
+    return first < second if side == BUY else first > second
+
+
+def toward_back(side):
+    return -1 if side == BUY else 1
+
+
+# a book's side: count levels 3 ticks apart from 1000 (bids) or 1100 (asks), the second
+# level a FIFO of three
+def layout(book, side, count, base=None):
+    if base is None:
+        base = 1000 if side == BUY else 1100
+    step = 3 * toward_back(side)
+    plan = []
+    for index in range(count):
+        quantities = (10 + index + book % 5, 7, 4) if index == 1 else (10 + index + book % 5,)
+        plan.append((base + step * index, quantities))
+    return plan
+
+
+MOVE_COUNTS = (1, 8, 5, 8, 3, 8, 6, 8)
+
+
+def move_count(book):
+    return 1 if book == 31 else MOVE_COUNTS[book % 8]
+
+
+def move_base(run):
+    for book in range(32):
+        for side in (BUY, SELL):
+            run.build(book, side, layout(book, side, move_count(book)))
+    run.registers()
+
+
+def restore(run, book, sides=(BUY, SELL)):
+    for side in sides:
+        run.sweep(book, side)
+    for side in sides:
+        run.build(book, side, layout(book, side, run.counts.get(book, move_count(book))))
+
+
+# a side of an eight-level book is used until it lacks a lone best, a FIFO of three or lone
+# levels behind, and is then swept, which checks every FIFO, and built again
+def prepare(run, book, side):
+    levels = run.levels(book, side)
+    prices = run.prices(book, side)
+    if (len(prices) < 6 or len(levels[prices[0]]) != 1 or len(levels[prices[-1]]) != 1
+            or not any(len(levels[price]) >= 3 for price in prices)
+            or len(lone_prices(run, book, side)) < 4):
+        restore(run, book, (side,))
+
+
+def sweep_all(run):
+    for book in range(32):
+        run.sweep(book, BUY)
+        run.sweep(book, SELL)
+    run.registers()
+
+
+# moves of a book's best level, each followed at once by a command of the book
+
+BEST_KINDS = ("better", "keep", "same_leaf", "same_leaf_far", "next_leaf", "alone", "alone_last")
+FOLLOW_UPS = ("other_cross", "other_rest", "same_join", "same_cross", "same_between")
+
+
+def best_target(run, book, side, kind):
+    prices = run.prices(book, side)
+    if not prices or len(run.levels(book, side)[prices[0]]) != 1:
+        return None
+    best = prices[0]
+    tree = run.trees[side]
+    best_key = tree_key(side, book, best)
+    leaf = tree.leaf_of(best_key)
+    leaves = tree_leaves(tree)
+    keys = [key for node in leaves for key in node.keys]
+    following = keys[keys.index(best_key) + 1:]
+    successor = prices[1] if len(prices) > 1 else None
+    step = toward_back(side)
+    backward = [best + step * distance for distance in range(1, 80)]
+    backward = [price for price in backward if run.open_price(book, side, price)]
+    if kind == "better":
+        forward = [best - step * distance for distance in (2, 3, 4)]
+        forward = [price for price in forward if run.open_price(book, side, price)]
+        return forward[0] if forward else None
+    if kind == "keep":
+        if successor is None:
+            return None
+        between = [price for price in backward if behind(side, successor, price)]
+        return between[1] if len(between) > 1 else None
+    if kind in ("same_leaf", "same_leaf_far", "next_leaf"):
+        if successor is None:
+            return None
+        successor_leaf = run.leaf(side, book, successor)
+        if kind == "next_leaf":
+            if leaf.keys[-1] != best_key or leaves.index(successor_leaf) != leaves.index(leaf) + 1:
+                return None
+        elif successor_leaf is not leaf:
+            return None
+        later = [price for price in backward if behind(side, price, successor)]
+        if kind == "same_leaf":
+            later = [price for price in later if run.leaf(side, book, price) is leaf]
+        elif kind == "same_leaf_far":
+            later = [price for price in later if run.leaf(side, book, price) is not leaf]
+        return later[0] if later else None
+    if successor is not None:
+        return None
+    if kind == "alone" and following:
+        return backward[len(backward) // 2]
+    if kind == "alone_last" and not following:
+        return backward[len(backward) // 2]
+    return None
+
+
+def follow_up(run, book, side, follow, old_best):
+    new_best = run.best(book, side)
+    step = toward_back(side)
+    if follow == "other_cross":
+        price = new_best if behind(side, new_best, old_best) else old_best
+        expect(run.new(1 - side, book, run.next_id(), price, 1), 1)
+    elif follow == "other_rest":
+        expect(run.new(1 - side, book, run.next_id(), new_best - step, 6), 0)
+    elif follow == "same_join":
+        expect(run.new(side, book, run.next_id(), new_best, 5), 0)
+    elif follow == "same_cross":
+        opposite = run.best(book, 1 - side)
+        quantity = sum(order.quantity for order in run.orders(book, 1 - side, opposite)) + 3
+        expect(run.new(side, book, run.next_id(), opposite, quantity), 0)
+    else:
+        low, high = sorted((old_best, new_best))
+        between = [price for price in range(low + 1, high) if run.open_price(book, side, price)]
+        if not between:
+            between = [new_best + step]
+        expect(run.new(side, book, run.next_id(), between[0], 8), 0)
+
+
+def best_moves(run, books=range(32), kinds=BEST_KINDS, follows=FOLLOW_UPS):
+    start = 0
+    dirty = set()
+    for side in (BUY, SELL):
+        for kind in kinds:
+            for follow in follows:
+                found = None
+                for _ in range(2):
+                    for offset in range(len(books)):
+                        book = books[(start + offset) % len(books)]
+                        price = best_target(run, book, side, kind)
+                        if price is not None:
+                            found = book, price
+                            break
+                    if found is not None or not dirty:
+                        break
+                    for book in sorted(dirty):
+                        restore(run, book)
+                    dirty.clear()
+                if found is None:
+                    raise AssertionError("no book for a best move %s on side %d" % (kind, side))
+                book, price = found
+                start = books.index(book) + 1
+                old_best = run.best(book, side)
+                run.move(run.orders(book, side, old_best)[0], price)
+                follow_up(run, book, side, follow, old_best)
+                dirty.add(book)
+    for book in sorted(dirty):
+        restore(run, book)
+    run.registers()
+
+
+# a modify to a price with a level right behind another modify on its side (R33)
+
+FIRST_MOVES = ("move", "move_far", "join")
+SECOND_MOVES = ("join_behind", "join_best", "join_shared", "in_place", "in_place_shared", "raise_lone",
+                "raise_shared")
+
+
+def lone_prices(run, book, side):
+    levels = run.levels(book, side)
+    return [price for price in run.prices(book, side)[1:] if len(levels[price]) == 1]
+
+
+def shared_price(run, book, side):
+    levels = run.levels(book, side)
+    return next(price for price in run.prices(book, side) if len(levels[price]) >= 3)
+
+
+def open_target(run, book, side, price, far):
+    best = run.best(book, side)
+    leaf = run.leaf(side, book, price)
+    candidates = sorted((price + distance for distance in range(-150, 151) if distance),
+                        key=lambda candidate: (abs(candidate - price), candidate))
+    candidates = [candidate for candidate in candidates
+                  if run.open_price(book, side, candidate) and behind(side, candidate, best)]
+    if far:
+        chosen = [candidate for candidate in candidates
+                  if abs(candidate - price) >= 12 and run.leaf(side, book, candidate) is not leaf]
+    else:
+        chosen = [candidate for candidate in candidates if run.leaf(side, book, candidate) is leaf]
+    if not chosen:
+        raise AssertionError("no free price for %d in book %d" % (price, book))
+    return chosen[0]
+
+
+def first_move(run, book, side, kind):
+    prices = run.prices(book, side)
+    order = run.orders(book, side, prices[-1])[0]
+    if kind == "join":
+        run.move(order, lone_prices(run, book, side)[0])
+    else:
+        run.move(order, open_target(run, book, side, order.price, kind == "move_far"))
+
+
+def second_move(run, book, side, kind):
+    lone = lone_prices(run, book, side)
+    shared = run.orders(book, side, shared_price(run, book, side))
+    if kind == "join_behind":
+        run.move(run.orders(book, side, lone[-1])[0], lone[0])
+    elif kind == "join_best":
+        run.move(run.orders(book, side, lone[-1])[0], run.best(book, side))
+    elif kind == "join_shared":
+        run.move(shared[1], lone[0])
+    elif kind in ("in_place", "raise_lone"):
+        order = run.orders(book, side, lone[0])[0]
+        run.move(order, order.price, order.quantity + (-1 if kind == "in_place" else 5))
+    else:
+        order = shared[0]
+        run.move(order, order.price, order.quantity + (-1 if kind == "in_place_shared" else 5))
+
+
+MOVE_BOOKS = tuple(book for book in range(31) if MOVE_COUNTS[book % 8] == 8)
+
+
+def searches_in_flight(run):
+    index = 0
+    for side in (BUY, SELL):
+        for first in FIRST_MOVES:
+            for second in SECOND_MOVES:
+                for same_book in (False, True):
+                    if same_book and first == "move_far":
+                        continue
+                    book = MOVE_BOOKS[index % len(MOVE_BOOKS)]
+                    other = book if same_book else MOVE_BOOKS[(index + 5) % len(MOVE_BOOKS)]
+                    index += 1
+                    prepare(run, book, side)
+                    prepare(run, other, side)
+                    first_move(run, book, side, first)
+                    second_move(run, other, side, second)
+    run.registers()
+
+
+# a new order resting at a level, then a modify of its book to that price (R34)
+
+def join_then_modify(run):
+    index = 0
+    for side in (BUY, SELL):
+        for level in ("lone", "shared", "best"):
+            for source in ("best", "lone", "shared", "opposite"):
+                book = MOVE_BOOKS[index % len(MOVE_BOOKS)]
+                index += 1
+                prepare(run, book, side)
+                prepare(run, book, 1 - side)
+                if level == "best":
+                    price = run.best(book, side)
+                elif level == "shared":
+                    price = shared_price(run, book, side)
+                else:
+                    price = lone_prices(run, book, side)[1]
+                expect(run.new(side, book, run.next_id(), price, 9), 0)
+                if source == "opposite":
+                    target = lone_prices(run, book, 1 - side)[1]
+                    run.move(run.orders(book, 1 - side, lone_prices(run, book, 1 - side)[-1])[0], target)
+                    continue
+                if source == "best":
+                    order = run.orders(book, side, run.best(book, side))[0]
+                    if order.price == price:
+                        order = run.orders(book, side, lone_prices(run, book, side)[-1])[0]
+                elif source == "lone":
+                    order = run.orders(book, side, lone_prices(run, book, side)[-1])[0]
+                else:
+                    order = run.orders(book, side, shared_price(run, book, side))[1]
+                    if order.price == price:
+                        order = run.orders(book, side, lone_prices(run, book, side)[-1])[0]
+                run.move(order, price, order.quantity + 2)
+                run.sweep(book, side, price)
+    run.registers()
+
+
+# a level made or removed by the command just ahead, in the same book
+
+SEQUENCES = ("move_then_join", "move_away_then_take", "insert_then_join", "cancel_then_take",
+             "fill_then_take", "move_twice")
+
+
+def same_book_sequences(run):
+    index = 0
+    for side in (BUY, SELL):
+        for sequence in SEQUENCES:
+            for shared in (False, True):
+                book = MOVE_BOOKS[index % len(MOVE_BOOKS)]
+                index += 1
+                prepare(run, book, side)
+                lone = lone_prices(run, book, side)
+                mover = run.orders(book, side, lone[-1])[0]
+                if shared:
+                    taker = run.orders(book, side, shared_price(run, book, side))[1]
+                else:
+                    taker = run.orders(book, side, lone[0])[0]
+                if sequence == "move_then_join":
+                    price = open_target(run, book, side, mover.price, False)
+                    run.move(mover, price)
+                    run.move(taker, price)
+                elif sequence == "move_away_then_take":
+                    price = mover.price
+                    run.move(mover, open_target(run, book, side, price, False))
+                    run.move(taker, price)
+                elif sequence == "insert_then_join":
+                    price = open_target(run, book, side, lone[1], False)
+                    run.rest(side, book, price, 3)
+                    run.move(taker, price)
+                elif sequence == "cancel_then_take":
+                    price = lone[1]
+                    expect(run.cancel(side, book, run.orders(book, side, price)[0].order_id), 2)
+                    run.move(taker, price)
+                elif sequence == "fill_then_take":
+                    price = run.best(book, side)
+                    quantity = run.orders(book, side, price)[0].quantity
+                    expect(run.new(1 - side, book, run.next_id(), price, quantity), 1)
+                    run.move(taker, price)
+                else:
+                    run.move(mover, open_target(run, book, side, mover.price, False))
+                    run.move(mover, open_target(run, book, side, mover.price, True))
+                    run.move(mover, lone[0], mover.quantity + 1)
+    run.registers()
+
+
+# head, middle and tail of a FIFO of three, in three books back to back
+
+FIFO_TARGETS = ("open_behind", "open_ahead", "existing", "in_place", "unchanged", "raise", "cross")
+
+
+# a level of exactly three orders, at the best or behind it, topped up by orders that join it
+def fifo_level(run, book, side, at_best):
+    if len(run.prices(book, 1 - side)) < 2:
+        restore(run, book, (1 - side,))
+    prices = run.prices(book, side)
+    if len(prices) < 5:
+        restore(run, book, (side,))
+        prices = run.prices(book, side)
+    if at_best:
+        price = prices[0]
+    else:
+        price = next(price for price in prices[1:] if len(run.orders(book, side, price)) <= 3)
+    while len(run.orders(book, side, price)) < 3:
+        run.rest(side, book, price, 5 + len(run.orders(book, side, price)))
+    if len(run.orders(book, side, price)) > 3:
+        restore(run, book, (side,))
+        return fifo_level(run, book, side, at_best)
+    return price
+
+
+def fifo_moves(run):
+    index = 0
+    for side in (BUY, SELL):
+        for at_best in (True, False):
+            for target in FIFO_TARGETS:
+                books = [MOVE_BOOKS[(3 * index + offset) % len(MOVE_BOOKS)] for offset in range(3)]
+                index += 1
+                levels = [fifo_level(run, book, side, at_best) for book in books]
+                for position, book in enumerate(books):
+                    price = levels[position]
+                    order = run.orders(book, side, price)[position]
+                    step = toward_back(side)
+                    if target == "open_behind":
+                        run.move(order, open_target(run, book, side, price, False))
+                    elif target == "open_ahead":
+                        run.move(order, run.best(book, side) - step, order.quantity + 1)
+                    elif target == "existing":
+                        lone = [entry for entry in lone_prices(run, book, side) if entry != price]
+                        run.move(order, lone[0])
+                    elif target == "in_place":
+                        run.move(order, price, order.quantity - 2)
+                    elif target == "unchanged":
+                        run.move(order, price)
+                    elif target == "raise":
+                        run.move(order, price, order.quantity + 2)
+                    else:
+                        opposite = run.best(book, 1 - side)
+                        quantity = sum(entry.quantity for entry in run.orders(book, 1 - side, opposite))
+                        run.move(order, opposite, quantity + 2)
+    run.registers()
+
+
+# same-side modifies of different books, and one book's sides in turn, among crossing fills
+
+def modify_streams(run, rng, count=200):
+    for stream in ("same_side", "one_book"):
+        for step in range(count):
+            if stream == "same_side":
+                side = BUY if step // 50 % 2 == 0 else SELL
+                book = rng.randrange(31)
+            else:
+                side = step % 2
+                book = 14
+            prices = run.prices(book, side)
+            if len(prices) < 2:
+                restore(run, book, (side,))
+                prices = run.prices(book, side)
+            choice = rng.random()
+            if choice < 0.2:
+                price = prices[0]
+                total = sum(order.quantity for order in run.orders(book, side, price))
+                run.new(1 - side, book, run.next_id(), price, rng.randrange(1, total + 1))
+                continue
+            orders = [order for price in prices for order in run.orders(book, side, price)]
+            order = rng.choice(orders)
+            if choice < 0.55:
+                target = rng.choice([price for price in prices if price != order.price] or prices)
+            elif choice < 0.65:
+                target = order.price
+            elif choice < 0.7 and run.best(book, 1 - side) is not None:
+                target = run.best(book, 1 - side)
+            else:
+                target = order.price + toward_back(side) * rng.randrange(-6, 25)
+                if not (run.open_price(book, side, target) or target in prices):
+                    target = prices[-1]
+            quantity = max(1, order.quantity + rng.randrange(-3, 4))
+            run.modify(side, book, order.order_id, target, quantity)
+    run.registers()
+
+
+def moves():
+    rng = random.Random(11)
+    run = TreeRun("move", MOVE_SERIAL)
+    run.reset()
+
+    # a root leaf, then a tree of two levels
+    for side in (BUY, SELL):
+        run.build(3, side, layout(3, side, 2))
+    small = ((1, ("better", "alone"), FOLLOW_UPS),
+             (3, ("better", "keep", "same_leaf"), ("other_cross", "same_between")),
+             (6, ("same_leaf_far",), ("other_rest", "same_cross")))
+    for count, kinds, follows in small:
+        run.counts[2] = count
+        for side in (BUY, SELL):
+            run.build(2, side, layout(2, side, count))
+        best_moves(run, [2], kinds, follows)
+        sweep_all(run)
+        for side in (BUY, SELL):
+            run.build(3, side, layout(3, side, 2))
+
+    # about 180 levels a side over 32 books
+    run.counts.clear()
+    move_base(run)
+    best_moves(run)
+    searches_in_flight(run)
+    join_then_modify(run)
+    same_book_sequences(run)
+    fifo_moves(run)
+    modify_streams(run, rng)
+    sweep_all(run)
+    run.save()
+
+
+# moves to another leaf that leave the old leaf with one key, and what follows them
+
+LEAF_FOLLOW_UPS = ("insert_near", "insert_other", "cancel_mate", "cancel_near", "move_mate", "move_into",
+                   "move_again", "fill_best", "other_side")
+DEEP_BOOKS = (6, 12, 19, 25)
+
+
+def deep_plan(side, count=28):
+    base = 1000 if side == BUY else 1100
+    return [(base + 4 * toward_back(side) * index, (6 + index % 5,)) for index in range(count)]
+
+
+# a lone order whose leaf keeps one key after it leaves, and a price in another leaf at
+# least distance ticks away, in a full leaf where one is found
+def leaf_move_target(run, rng, side, books, distance=30, full_leaf=False):
+    tree = run.trees[side]
+    found = []
+    full = []
+    for book in books:
+        prices = run.prices(book, side)
+        if len(prices) < 4:
+            continue
+        low, high = min(prices) - 20, max(prices) + 20
+        for price in prices:
+            leaf = run.leaf(side, book, price)
+            if len(run.levels(book, side)[price]) != 1 or len(leaf.keys) != 2 or leaf is tree.root:
+                continue
+            mate = next(key for key in leaf.keys if key != tree_key(side, book, price))
+            for candidate in range(low, high + 1):
+                if (abs(candidate - price) >= distance and run.open_price(book, side, candidate)
+                        and run.leaf(side, book, candidate) is not leaf):
+                    found.append((book, price, candidate, mate))
+                    if len(run.leaf(side, book, candidate).keys) == 4:
+                        full.append(found[-1])
+    if full_leaf and full:
+        found = full
+    if not found:
+        return None
+    book, price, target, mate = rng.choice(found)
+    run.move(run.orders(book, side, price)[0], target)
+    return book, price, mate
+
+
+def key_level(side, key):
+    book = key >> 16
+    price = key & 0xFFFF if side == SELL else ~key & 0xFFFF
+    return book, price
+
+
+def near_open(run, book, side, price):
+    for distance in (1, -1, 2, -2, 3, -3):
+        if run.open_price(book, side, price + distance):
+            return price + distance
+    return None
+
+
+def leaf_follow_up(run, rng, side, follow, book, mate, books):
+    mate_book, mate_price = key_level(side, mate)
+    mate_orders = run.levels(mate_book, side).get(mate_price, ())
+    if follow == "insert_near":
+        price = near_open(run, mate_book, side, mate_price)
+        if price is not None:
+            run.rest(side, mate_book, price, 4)
+    elif follow == "insert_other":
+        other = rng.choice([entry for entry in range(32) if entry != book])
+        run.rest(side, other, run.prices(other, side)[-1] + 2 * toward_back(side), 4)
+    elif follow == "cancel_mate":
+        for order in list(mate_orders):
+            expect(run.cancel(side, mate_book, order.order_id), 2)
+    elif follow == "cancel_near":
+        leaves = tree_leaves(run.trees[side])
+        leaf = run.trees[side].leaf_of(mate)
+        position = leaves.index(leaf)
+        for neighbour in leaves[max(0, position - 1):position] + leaves[position + 1:position + 2]:
+            key = neighbour.keys[0]
+            near_book, near_price = key_level(side, key)
+            level = run.levels(near_book, side)
+            if near_price in level and len(level[near_price]) == 1:
+                expect(run.cancel(side, near_book, level[near_price][0].order_id), 2)
+                break
+    elif follow == "move_mate":
+        if len(mate_orders) == 1:
+            run.move(mate_orders[0], open_target(run, mate_book, side, mate_price, True))
+    elif follow == "move_into":
+        price = near_open(run, mate_book, side, mate_price)
+        movers = [run.orders(mate_book, side, entry)[0] for entry in lone_prices(run, mate_book, side)
+                  if entry != mate_price]
+        if price is not None and movers:
+            run.move(movers[-1], price)
+    elif follow == "move_again":
+        if leaf_move_target(run, rng, side, books) is None:
+            raise AssertionError("no second move to another leaf on side %d" % side)
+    elif follow == "fill_best":
+        best = run.best(book, side)
+        quantity = sum(order.quantity for order in run.orders(book, side, best))
+        expect(run.new(1 - side, book, run.next_id(), best, quantity), 1)
+    else:
+        run.rest(1 - side, book, run.prices(book, 1 - side)[-1] + 3 * toward_back(1 - side), 4)
+
+
+# the deep books of a side swept and built again, one level in three cancelled, so that most
+# of their leaves hold two keys
+def thin_deep_books(run, side, sweep=True):
+    for book in DEEP_BOOKS:
+        if sweep:
+            run.sweep(book, side)
+            run.build(book, side, deep_plan(side))
+        for price in run.prices(book, side)[1::3]:
+            expect(run.cancel(side, book, run.orders(book, side, price)[0].order_id), 2)
+
+
+def leaf_moves(run, rng, rounds):
+    for _ in range(rounds):
+        for side in (BUY, SELL):
+            for follow in LEAF_FOLLOW_UPS:
+                found = leaf_move_target(run, rng, side, DEEP_BOOKS)
+                if found is None:
+                    thin_deep_books(run, side)
+                    found = leaf_move_target(run, rng, side, DEEP_BOOKS)
+                if found is None:
+                    raise AssertionError("no move to another leaf on side %d" % side)
+                book, _, mate = found
+                leaf_follow_up(run, rng, side, follow, book, mate, DEEP_BOOKS)
+        run.registers()
+
+
+# the side with 256 levels: modifies to a free price are rejected with 13 (R36)
+
+def full_plan(book, side):
+    return layout(book, side, 8, 2000 if side == BUY else 2100)
+
+
+# every order of both sides in a random order, so that the leaves hold two to four keys
+def full_base(run, rng):
+    rests = [(side, book, price, quantity) for book in range(32) for side in (BUY, SELL)
+             for price, quantities in full_plan(book, side) for quantity in quantities]
+    rng.shuffle(rests)
+    for side, book, price, quantity in rests:
+        run.rest(side, book, price, quantity)
+    run.registers()
+
+
+def full_side(run, side, book):
+    step = toward_back(side)
+    levels = run.levels(book, side)
+    prices = run.prices(book, side)
+    shared = shared_price(run, book, side)
+    lone = lone_prices(run, book, side)
+    best = prices[0]
+
+    # rejected, nothing changes
+    run.move(run.orders(book, side, lone[0])[0], lone[0] + step, status=13)
+    run.move(run.orders(book, side, best)[0], best - step, status=13)
+    run.move(run.orders(book, side, lone[-1])[0], lone[-1] + 40 * step, status=13)
+    for order in list(levels[shared]):
+        run.move(order, shared + step, order.quantity + 1, status=13)
+    run.move(levels[shared][1], shared - 100 * step, status=13)
+    expect(run.new(side, book, run.next_id(), best - step, 5), 13)
+    opposite = run.best(book, 1 - side)
+    run.move(levels[shared][2], opposite - step, 50, status=13)
+    crossing = sum(order.quantity for order in run.orders(book, 1 - side, opposite)) + 4
+    report = run.new(side, book, run.next_id(), opposite - step, crossing)
+    expect(report, 4)
+    if report["reason"] != 13:
+        raise AssertionError("expected reason 13, got %r" % report)
+    run.build(book, 1 - side, [(opposite, (9,))])
+    expect(run.cancel(side, book, levels[shared][1].order_id), 2)
+    run.rest(side, book, shared, 6)
+
+    # accepted at 256 levels
+    run.move(levels[shared][0], shared, levels[shared][0].quantity - 1)
+    run.move(levels[shared][1], shared, levels[shared][1].quantity + 3)
+    run.move(run.orders(book, side, lone[1])[0], lone[1], 30)
+    run.move(run.orders(book, side, lone[2])[0], shared)
+
+    # 255 levels: a move keeps the count, a shared order takes the 256th, the next is rejected
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[-1])[0], near_open(run, book, side, lone[-1]))
+    run.move(levels[shared][1], near_open(run, book, side, lone[0]))
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[1])[0], near_open(run, book, side, lone[1]), status=13)
+
+    # a cancel and a fill that empty levels, each followed at once by a move
+    expect(run.cancel(side, book, run.orders(book, side, lone[-1])[0].order_id), 2)
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[0])[0], near_open(run, book, side, lone[0]))
+    run.move(levels[shared][0], near_open(run, book, side, shared))
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[1])[0], near_open(run, book, side, lone[1]), status=13)
+    best = run.best(book, side)
+    quantity = sum(order.quantity for order in run.orders(book, side, best))
+    expect(run.new(1 - side, book, run.next_id(), best, quantity), 1)
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[-1])[0], best)
+    run.rest(side, book, near_open(run, book, side, lone[0]), 3)
+    lone = lone_prices(run, book, side)
+    run.move(run.orders(book, side, lone[1])[0], near_open(run, book, side, lone[1]), status=13)
+
+    run.sweep(book, side)
+    run.build(book, side, full_plan(book, side))
+
+
+def full_sides(run):
+    for side in (BUY, SELL):
+        for book in (3, 17, 30):
+            full_side(run, side, book)
+            run.registers()
+
+
+# 255 levels: moves into full leaves while an old leaf keeps one key, two in a row,
+# then the 256th level and a rejected move
+def full_leaf_moves(run, rng, rounds):
+    for side in (BUY, SELL):
+        victim = run.prices(0, side)[-1]
+        for order in run.orders(0, side, victim):
+            expect(run.cancel(side, 0, order.order_id), 2)
+        books = list(range(1, 32))
+        for _ in range(rounds):
+            for _ in range(2):
+                if leaf_move_target(run, rng, side, books, 6, True) is None:
+                    raise AssertionError("no move to another leaf at 255 levels on side %d" % side)
+            book = rng.choice(books)
+            price = near_open(run, book, side, run.prices(book, side)[-1])
+            run.rest(side, book, price, 2)
+            lone = lone_prices(run, book, side)
+            run.move(run.orders(book, side, lone[0])[0], price + 40 * toward_back(side), status=13)
+            expect(run.cancel(side, book, run.orders(book, side, price)[0].order_id), 2)
+        run.registers()
+
+
+def moves_full():
+    rng = random.Random(12)
+    run = TreeRun("move_full", MOVE_FULL_SERIAL)
+    run.reset()
+
+    # about 200 levels a side, four books with 28 each
+    for book in range(32):
+        for side in (BUY, SELL):
+            if book in DEEP_BOOKS:
+                run.build(book, side, deep_plan(side))
+            else:
+                run.build(book, side, layout(book, side, 3))
+
+    for side in (BUY, SELL):
+        thin_deep_books(run, side, False)
+    run.registers()
+    leaf_moves(run, rng, 4)
+    for book in range(32):
+        run.sweep(book, BUY)
+        run.sweep(book, SELL)
+    run.registers()
+
+    # both sides at 256 levels
+    full_base(run, rng)
+    full_sides(run)
+    full_leaf_moves(run, rng, 12)
+    for book in range(32):
+        run.sweep(book, BUY)
+        run.sweep(book, SELL)
+    run.save()
+
+
 def main():
     directed()
     random_traffic(1)
@@ -1166,6 +2001,8 @@ def main():
     credits()
     workload()
     modifies()
+    moves()
+    moves_full()
 
 
 if __name__ == "__main__":

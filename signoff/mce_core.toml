@@ -6,6 +6,12 @@ synth = "build/mce_core/synth.v"
 def = "build/mce_core/final.def"
 gds = "build/mce_core/final.gds"
 
+# the bench's twelve runs are all released cases, so the runs for the planned modify path stand here
+[[extra_bench]]
+top = "mce_core_tb"
+files = ["tb/mce_core_tb.sv"]
+plusargs = ["+test=move", "+test=move_full"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
