@@ -1567,9 +1567,17 @@ module mce_price_tree_tb;
     successor = old_key;
     has_successor = model_level.next(successor);
     answer_key = (mv_accept && best && has_successor && successor < key) ? successor : key;
+    // a best level moved to another leaf is answered after the old leaf and
+    // any split are written (8 cycles without a split; a split's count
+    // depends on the free list, so it is only recorded)
     extra = 0;
-    if (answer_key != key)
-      extra = (!same_leaf && info_slot == info_count - 1) ? 3 : 2;
+    if (mv_accept && best && !same_leaf) begin
+      extra = 6;
+      if (mv_split)
+        mv_exact = 1'b0;
+    end else if (answer_key != key) begin
+      extra = 2;
+    end
 
     value = next_random();
     record = {9'd0, best, value[53:20], 10'(slot), 10'(slot)};
@@ -1653,7 +1661,7 @@ module mce_price_tree_tb;
     move_deferred += int'(defer);
     move_exempt += int'(exempt);
     move_present += int'(present);
-    move_next_leaf += int'(extra == 3);
+    move_next_leaf += int'(mv_accept && best && !same_leaf && answer_key != key && info_slot == info_count - 1);
     move_loose += int'(!mv_exact);
     note_cycles(mv_exact ? 10 + kind + (walked ? 4 : 0) : 20, height, mv_added, got_cycles);
     if (!hold) begin
