@@ -755,9 +755,8 @@ module mce_core_match (
   // head then searches again.
   logic early_go;
   logic early_go_order;
-  logic early_go_move;
+  logic [1:0] early_go_side;
   logic early_move;
-  logic early_pick;
   logic early_valid;
   logic early_taken;
   logic early_stale;
@@ -803,10 +802,17 @@ module mce_core_match (
                     && ((next_side != own)
                         ? ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY) || (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book))
                         : ((state == V_WAIT) && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book)));
-  assign early_go_move = early_move && !fin_act && !early_valid && cmd_valid && ahead_fresh && early_need
-                       && find_free_next[next_side];
-  assign early_go = early_go_order || early_go_move;
-  assign early_pick = early_go_move ? next_side : early_side;
+  // only a modify at the head searches ahead here, so no compare with the
+  // head's best stands in front of the request registers
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      early_go_side[i] = (early_go_order && (early_side == 1'(i)))
+                       || (early_move && !fin_act && !early_valid && cmd_valid && ahead_fresh
+                           && (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY) && find_free_next[i]
+                           && (next_side == 1'(i)));
+    end
+  end
+  assign early_go = early_go_side != 2'b00;
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
                       && !(early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE));
   assign peek_valid = same_book_pop ? near_valid[next_side == cmd_side] : ahead_valid[!next_side];
@@ -1486,8 +1492,12 @@ module mce_core_match (
         early_valid <= 1'b1;
         early_taken <= 1'b0;
         early_stale <= 1'b0;
-        early_held <= early_pick;
-        find_issue(early_pick, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(early_pick, next_price)});
+        early_held <= early_go_side[1];
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (early_go_side[i]) begin
+          find_issue(1'(i), {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(i), next_price)});
+        end
       end
 
       // an answer that arrives while a completion holds the sequence
