@@ -284,16 +284,17 @@ module mce_core_match (
   // reaches it
   logic [9:0] insert_slot;
   logic       move_best_now;
+  logic       move_alone_now;
 
   assign insert_slot = (moved || (cmd_op == OP_MODIFY)) ? found_slot : alloc_slot;
 
-  // bit 54 marks the level of a MOVE as its book's best; other requests
-  // ignore it
+  // bit 54 marks the level of a MOVE as its book's best, and bit 55 that
+  // the best entry shows its order alone; other requests ignore both
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!tq_valid[s]) begin
         tq_record[s] <= wb_drain[s] ? wb_record[s]
-                      : (l_make(insert_slot, insert_slot, 26'(remaining)) | {9'd0, move_best_now, 54'd0});
+                      : (l_make(insert_slot, insert_slot, 26'(remaining)) | {8'd0, move_alone_now, move_best_now, 54'd0});
       end
     end
   end
@@ -838,6 +839,8 @@ module mce_core_match (
                    && move_ready;
   assign move_best_now = (state == CONF_CMP) ? (near_valid[0] && (near_level[0] == w_level(rd_word)))
                                              : unlink_best_valid;
+  assign move_alone_now = (state == CONF_CMP) ? ((near_head[0] == found_slot) && (near_tail[0] == found_slot))
+                                              : ((unlink_best_head == found_slot) && (unlink_best_tail == found_slot));
   // the search answer is the side's last answer until the MOVE's arrives
   logic find_hit_own;
 

@@ -128,6 +128,8 @@ module mce_price_tree (
 
   // move working values
   logic        move_best;
+  logic        move_alone;
+  logic        move_alone_next;
   logic        move_here;
   logic        move_clash;
   logic        move_walked;
@@ -274,6 +276,15 @@ module mce_price_tree (
     end
     kept_match_last = {1'b0, kept_match_pos} + 3'd1 >= a_count;
   end
+
+  // a best level that the caller knows to hold its one order, moved within
+  // the kept leaf to a key that is not there, has the record of the next
+  // slot read in place of its own, so a successor that becomes the best is
+  // answered as early as the others. A refused move needs its own record,
+  // so a clash keeps the plain read.
+  logic move_known;
+
+  assign move_known = req_record[55] && req_record[54] && move_kept && kept_match && !kept_has_key;
 
   // an internal root is kept in flops as well, so that a search or an
   // insert compares it in the cycle the request is taken and reads the
@@ -634,8 +645,9 @@ module mce_price_tree (
   assign check_here = move_walked ? kept_match : move_here;
   assign check_clash = move_walked ? kept_has_key : move_clash;
   assign check_split = move_walked ? (a_count[2] && !kept_match) : (a_count == 3'd5);
-  assign move_ok = (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
-                 && ((levels_rdata[53:46] == a_index) == check_here) && !check_clash;
+  assign move_ok = move_alone ? !check_clash
+                 : (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
+                   && ((levels_rdata[53:46] == a_index) == check_here) && !check_clash;
   assign move_write = move_ok && !check_split;
   assign move_record = {10'd0, a_index, record[45:0]};
 
@@ -784,6 +796,8 @@ module mce_price_tree (
             end
             OP_MOVE: begin
               levels_ce = 1'b1;
+              if (move_known && !kept_match_last)
+                levels_addr = a_ptr[kept_match_pos + 2'd1];
               keys_ce = root_valid && !move_kept;
               links_ce = root_valid && !move_kept;
               if (root_step)
@@ -1105,6 +1119,9 @@ module mce_price_tree (
             level <= req_level;
             record <= req_record[45:0];
             move_best <= req_record[54];
+            move_alone <= move_known;
+            move_alone_next <= move_known && !kept_match_last
+                             && !key_at_least(a_key[kept_match_pos + 2'd1], req_key);
             path_valid <= 1'b0;
             if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
               walk_key <= req_key;
@@ -1544,7 +1561,13 @@ module mce_price_tree (
           end else if (!check_here) begin
             rsp_valid <= !move_best;
             state <= S_MOVE_OLD;
-          end else if (move_best && successor_lower) begin
+          end else if (move_alone_next) begin
+            rsp_key <= after_key;
+            rsp_level <= after_level;
+            rsp_record <= levels_rdata;
+            rsp_valid <= 1'b1;
+            state <= S_IDLE;
+          end else if (move_best && !move_alone && successor_lower) begin
             rsp_key <= after_key;
             rsp_level <= after_level;
             state <= S_DELETE_SUCC;
