@@ -137,7 +137,7 @@ Port               Dir  Use
 ``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ, 7 MOVE
 ``req_key``        in   key of FIND and INSERT, new key of MOVE
 ``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL, WRITE_LEVEL and MOVE
-``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level (MOVE)
+``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level and bit 55 order known alone (MOVE)
 ``rsp_valid``      out  one-cycle pulse, exactly one per request taken
 ``rsp_ok``         out  result flag, see the operations
 ``rsp_key``        out  successor key of DELETE and DELETE_READ, key of MOVE
@@ -384,8 +384,9 @@ MOVE (opcode 7) gives an existing level a new key. ``req_key`` is the new
 key, ``req_level`` the level, and ``req_record`` the level's new head, tail
 and quantity, whose head slot is also the slot of the one order that the
 caller expects in the level. Bit 54 of ``req_record`` marks the level as
-the best of its book. It is held for the request and never stored, and the
-leaf field and bits 63:55 are ignored. The caller issues a MOVE right after
+the best of its book, and bit 55 that the caller knows the level to hold
+the one order (from its best entry). Both are held for the request and
+never stored, and the leaf field and bits 63:56 are ignored. The caller issues a MOVE right after
 a FIND of the new key, with nothing but READ_LEVEL and WRITE_LEVEL requests
 between the two, and only for a level of the same book. It may queue the
 MOVE before that FIND answers: a FIND that hit leaves the key in the kept
@@ -454,6 +455,14 @@ then made in the check cycle. When the successor is lower, ``rsp_key`` and
 ``rsp_level`` are the successor, its record is read in the cycle after the
 writes, and the answer comes 2 cycles later than otherwise.
 
+When bits 54 and 55 are both set, the level is a pointer of the kept leaf
+and the new key is not in it, the record of the level is not read: the
+record of the next slot of the kept leaf is read in its place in the cycle
+the MOVE is taken, the check accepts the MOVE without a record compare, and
+a successor below the new key is answered in cycle 2 with that record.
+Whether the successor lies below the new key is registered when the MOVE
+is taken, from the kept words.
+
 A best MOVE to another leaf is answered only after the old leaf and any
 split are written, because the old key and its successor are known only
 once the old leaf is read. The next leaf of the old leaf is then read (when
@@ -502,6 +511,7 @@ Case                                                   Answer     Tree free
 order not alone, or new key in the kept leaf           2          2
 same leaf                                              2          2
 same leaf, best level, successor below the new key     4          4
+the same, order known alone (bit 55)                   2          2
 another leaf                                           2          4
 another leaf, kept leaf split                          2          9
 another leaf, best level                               8          8
@@ -524,7 +534,7 @@ each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
 
-MOVE adds 46 flip-flops. The kept leaf reuses the registers of the node
+MOVE adds 48 flip-flops. The kept leaf reuses the registers of the node
 under change (136 bits for the index, four keys and pointers, the entry
 count and the next-leaf link) and the walk key register (21 bits), which a
 FIND did not need after its walk, so it adds only its valid flag.
@@ -534,6 +544,8 @@ Register                           Bits  Use
 =================================  ====  ===============================================
 ``kept_valid``                     1     kept leaf valid
 ``move_best``                      1     bit 54 of the request
+``move_alone``                     1     bit 55 of the request, for a best level in the kept leaf
+``move_alone_next``                1     the same, with the next slot's key below the new key
 ``move_here``                      1     level is a pointer of the kept leaf
 ``move_clash``                     1     new key already in the kept leaf
 ``move_walked``                    1     check cycle after a walk
