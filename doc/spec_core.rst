@@ -420,9 +420,12 @@ tree).
    * - modify in place
      - F + 8
      - FIND, READ_LEVEL, WRITE_LEVEL
-   * - modify moved
+   * - modify of a lone order to a free price, crossing nothing
+     - 7 with a finished search made ahead, and 2 more when its level is the best, another leaf takes its key and the successor becomes the best
+     - FIND, MOVE
+   * - modify moved, any other
      - cancel part, then the fill and rest parts
-     - FIND, READ_LEVEL behind the best, DELETE or WRITE_LEVEL, then as a new order
+     - FIND, MOVE refused (or READ_LEVEL behind the best), DELETE or WRITE_LEVEL, then as a new order
 
 Commands take longer than the minimum mainly because a search waits for the
 posted INSERT or DELETE of an older command on its side, or for its level
@@ -434,70 +437,9 @@ wait for the DELETE_READ, which returns the next best level's record.
 Modify stream
 ~~~~~~~~~~~~~
 
-A stream of modifies, each moving an order that is alone at its price to a
-new price of the same side and filling nothing, takes 20.2 cycles a command
-in the core testbench when the books are mixed, and 24.0 when all are for
-one book. The budget of one command of the first stream, a modify of a bid
-whose command before it was an ask of another book, as traced in that run,
-is:
-
-.. list-table::
-   :header-rows: 1
-
-   * - cycles
-     - step
-     - tree of the side
-   * - 0
-     - dequeue, search placed in the request register
-     -
-   * - 1
-     - lookup, reject checks
-     - FIND taken
-   * - 2
-     - tag hit, order word read
-     - FIND
-   * - 3
-     - ID confirmed
-     - FIND
-   * - 4 to 7
-     - wait for the search, decision in cycle 7 with the READ_LEVEL of the old level placed in the request register
-     - FIND answered in cycle 6
-   * - 8 to 10
-     - wait for the record, registered in cycle 10 as it arrives
-     - READ_LEVEL taken in cycle 8, answered in cycle 10
-   * - 11
-     - old level found empty, DELETE posted
-     -
-   * - 12
-     - unlink done
-     - DELETE taken
-   * - 13
-     - INSERT of the new level queued behind the DELETE, order word written
-     - DELETE
-   * - 14
-     - acknowledge, next dequeue
-     - DELETE
-
-The side's tree works on each such command for about 16 cycles (FIND 5,
-READ_LEVEL 2, DELETE 4 and INSERT *w* + 2 or more), so a stream that keeps
-one side busy cannot come near 8 cycles by overlapping the match unit's
-steps alone. The traced command takes 14 cycles. The mean is 20.2 because
-half of the stream's commands follow a command of the same book, which
-waits for the posted DELETE and INSERT of the one before (rule 1, about 8
-cycles), and a command of another book on the same side has its search wait
-behind them. In the one-book stream every command waits in this way. Below
-8 cycles would need the old level's DELETE and the new level's INSERT done
-in one tree pass where they share a leaf, and the best entry of a posted
-request passed on to the next command of its book, so that rule 1 no longer
-holds it.
-
-Planned modify path
-~~~~~~~~~~~~~~~~~~~
-
-The path below is the plan for release 1.1. The RTL of release 1.0 follows
-the budget above. A modify that moves a lone order to a free price of the
-same side, crossing nothing, is done by one tree request, MOVE, issued
-right after the search of its new price. The MOVE keeps the old level's
+A modify that moves a lone order to a free price of the same side, crossing
+nothing, is done by one tree request, MOVE, issued right after the search
+of its new price. The MOVE keeps the old level's
 index and record, gives them the new key, and rewrites the leaf once when
 both keys lie in it. The order keeps its slot and its level index, so the
 order word is written once, in the cycle of the MOVE's answer, with the new
@@ -535,12 +477,22 @@ Mechanisms:
 5. Best level. When the old level is its book's best, the MOVE's answer
    names the new best of the book: the lower of the new key and the old
    key's successor, with its level and record. The match unit writes the
-   best entry in the answer cycle. Reading the successor's record takes the
-   tree 2 more cycles, only when the successor is below the new key.
+   best entry in the answer cycle. When the best entry shows the order
+   alone, the MOVE says so (bit 55 of its record), and within the kept leaf
+   the tree reads the successor's record in place of the level's own, so
+   the answer still comes in its third cycle. Otherwise a successor below
+   the new key costs the tree 2 more cycles.
 6. Decision at the ID compare. The MOVE is placed in the request register
    in the cycle in which the order word arrives and its ID compares equal,
    from the word as read: its level, side and book, and whether the level is
-   the best. The order word is written in the next cycle.
+   the best. The order word is written in the answer cycle.
+7. Working copy. A modify of the book of the command before it is dequeued
+   in the acknowledge cycle even when that command wrote the book's best in
+   the cycle before, which the ahead registers have not seen yet. It then
+   takes both sides of its working copy, and the head order slot of the
+   dequeue's store read, from the working copy of the command before,
+   exchanged when the sides differ. A new order, whose search decision
+   reads the ahead registers, still waits for them.
 A modify whose MOVE is refused goes on from the answer, which carries the
 old level's record. A modify in place then writes its level as in release
 1.0, and any other unlinks its order as a cancel does and rests it as a new
@@ -659,9 +611,10 @@ Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
 (5 in the model of the modify run, whose 128 levels a side are inserted
 book by book; the same-side runs have height 4), so one side serves a modify in 7
 cycles and the match unit issues one in 7. The budget of the two streams,
-from ``python3 model/modify_budget.py``, which replays the modify run
-through a model of the tree and schedules each modify by the rules above
-(one row for each mechanism added):
+on paper, came from ``python3 model/modify_budget.py``, which replays the
+modify run through a model of the tree and schedules each modify by the
+rules above (one row for each mechanism added), and was written before the
+RTL. The core testbench then measured the last rows:
 
 .. list-table::
    :header-rows: 1
@@ -684,6 +637,12 @@ through a model of the tree and schedules each modify by the rules above
    * - and 4
      - 7.54
      - 7.10
+   * - as built (1 to 6), core testbench
+     - 8.06
+     - 7.23
+   * - and 7 and the successor's record in place (bit 55), core testbench
+     - 7.92
+     - 7.15
 
 In the measured windows 91.4% (mixed) and 94.0% (one book) of the modifies
 stay in one leaf, 5.8% and 0.2% leave an old leaf that needs a rebalance,
@@ -691,21 +650,25 @@ stay in one leaf, 5.8% and 0.2% leave an old leaf that needs a rebalance,
 old key's successor the best. The model reads the release 1.0 path 7% and
 11% below the bench, because it leaves out the completion cycles that hold
 the match unit, the waits of the ahead registers after a best write and the
-settling of posted requests. The plan removes the posted requests from most
-modifies, so its figures are expected to be closer. Scaled by the same factors (1.074 and 1.127) they would give 8.1
-and 8.0, so the plan has no margin unless that loss is removed, and the
-bench decides. Posting the MOVE of a best level, with the
-successor's record written by a completion, was modelled too and gained
-0.1 and 0.03 cycles, less than rule 1 then costs the next command of the
-book, so it is not planned. Taking the working copy at the dequeue of a
-command of the same book, to save the ahead registers' wait after a best
-write, is not planned either: the head order read at the dequeue would
-still come from the ahead registers.
+settling of posted requests. The path as built measured 8.06 and 7.23, 7%
+and 2% above the model. In the mixed stream 76% of the modifies took the
+minimum of 7 cycles, and the rest waited for a successor's record, for a
+MOVE to another leaf or a deferred rebalance on their side, or, behind a
+best write of their book, for the ahead registers. Mechanism 7 and the
+successor's record read in place took those waits out where they are
+known at the decision, for 7.92 and 7.15. Posting the MOVE of a best level,
+with the successor's record written by a completion, was modelled too and
+gained 0.1 and 0.03 cycles, less than rule 1 then costs the next command of
+the book, so it was not built.
 
-Interface and pipeline rules. No port changes. Rule 2 gains a fourth
+Before this path, release 1.0 took 20.2 and 24.0 cycles a modify. Its modify
+found the new price, read the old level, posted a DELETE of it and queued the
+INSERT of the new level behind, about 16 cycles of its side's tree, and a
+command of the same book waited for both under rule 1.
+
+Interface and pipeline rules. No port changes. Rule 2 has a fourth
 exception: a MOVE is issued right behind its own FIND, answered or taken,
-with no level write buffered on its side. Rule 3 holds
-as stated. A MOVE changes nodes, and any search made ahead that it follows
+with no level write buffered on its side. Rule 3 holds as stated. A MOVE changes nodes, and any search made ahead that it follows
 into the tree is discarded. The search of the next head is placed behind a
 taken MOVE, so it sees the moved key. Rule 7 is unchanged, because a MOVE
 keeps the level count.
@@ -752,7 +715,11 @@ SRAM accesses
      -
      - 1 write
      - FIND, 1 read, 1 write
-   * - modify moved
+   * - modify of a lone order to a free price, crossing nothing
+     -
+     - 1 write (the order word, at the MOVE's answer)
+     - FIND, MOVE: 1 record read (the level's, or the successor's), 1 leaf write and 1 record write within a leaf
+   * - modify moved, any other
      - as a cancel if the order fills completely, else none
      - as a cancel without the free link, then as a new order with the same slot
      - as a cancel, then as a new order
@@ -764,12 +731,12 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.74 cycles per order (sign-off
+The core testbench's workload run gives 7.52 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
-the books. With new orders alone it gave 6.12. The modify runs give 20.2
-cycles per modify over mixed books and 24.0 in one book, against the goal of
+the books. With new orders alone it gave 6.12. The modify runs give 7.92
+cycles per modify over mixed books and 7.15 in one book, against the goal of
 8 (Modify stream).
 
 Three streams keep one side of every book busy. Each starts from 128 bid
