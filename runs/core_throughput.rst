@@ -226,3 +226,85 @@ cycles a command. The placed WNS moved between -15.5 and -72.5 ps over
 netlists that differ in a few gates, so the match unit keeps several path
 groups within about 60 ps of the period. The 12,538 flops make the flow's 12
 scan chains 1,043 to 1,045 flops long, above the plan's 1,000 a chain.
+
+Release 1.1: one MOVE a modify
+------------------------------
+
+The modify path was first budgeted on paper (Matching core, "Modify
+stream", and ``python3 model/modify_budget.py``): the budget model replays
+the modify run through a model of the tree, gave 18.8 and 21.3 cycles for the
+release 1.0 path against the bench's 20.2 and 24.0, and 7.54 and 7.10 for
+the planned path. A check of the plan, given the requirements and the two
+specification sections alone, found thirteen faults (Design review, R33 to
+R45), among them a MOVE taken before its search had answered, a search made
+ahead that kept a stale level record, and a deferred rebalance under an
+INSERT's kept path. The plan was fixed before the RTL changed.
+
+Each step below was measured with the core testbench (every run, the runs
+``move`` and ``move_full`` of the extra bench included) and placed at the
+slow corner with ``make place THREADS=4``. The cells and flops are those of
+synthesis, and the WNS is the placement report's figure after repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - modify, mixed and one book
+     - workload
+     - cells
+     - flops
+     - placed WNS (ps)
+   * - release 1.0 (run C9)
+     - 20.2, 24.0
+     - 7.74
+     - 59,015
+     - 12,538
+     - -18.4
+   * - MOVE behind the search, search ahead during a modify, tree finishing another leaf, deferred rebalance
+     - 8.18, 7.82
+     - 7.56
+     - not built
+     -
+     -
+   * - and a modify of the same book dequeued from the working copy
+     - 8.06, 7.23
+     - 7.52
+     - 61,586
+     - 12,710
+     - -119.1
+   * - the same, the head's search ahead issued per side
+     - 8.06, 7.23
+     - 7.52
+     - 61,586
+     - 12,710
+     - -13.6
+   * - and the successor's record read in place for a lone best order
+     - 7.92, 7.15
+     - 7.52
+     - 60,253
+     - 12,716
+     - -100.9
+   * - the same, the successor's order registered as the MOVE is taken
+     - 7.92, 7.15
+     - 7.52
+     - 62,020
+     - 12,718
+     - -22.4
+
+The first placement with the working copy missed by 119 ps, from the
+queue head's side bit through the head's best compare and the new search
+select into the request registers. Only a modify at the head searches
+ahead during a modify, so that compare no longer feeds the select, and the
+request is issued per side. The successor's record read in place first put
+the tree's 21-bit successor compare in front of its response record (-100.9
+ps, with -94 ps there); the compare is now registered in the cycle the MOVE
+is taken, from the kept words.
+
+A trace of the first step (states of the match unit in each cycle, from a
+copy of the testbench with a print added, not committed) showed where the
+cycles went. In the mixed stream 76% of the modifies took the minimum of 7
+cycles, 7.8% waited 2 more for a successor's record, and the rest for a MOVE
+to another leaf, a deferred rebalance on their side or the ahead registers.
+In the one-book stream 22% waited 2 cycles for the ahead registers after a
+best write of their book. The working copy took out the second wait and the
+successor's record read in place most of the first.
