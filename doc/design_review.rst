@@ -268,7 +268,7 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - The core has 12 chains (``scan_in[11:0]``), at most 1,100 flops each
        since the second posted tree request per side. Top chains 0 to 15 each
        thread six whole core chains.
-     - fixed in the plan
+     - fixed
      - scan shift simulation through every chain (chain lengths checked)
    * - R20
      - same-side streams exceed 8 cycles an order
@@ -428,91 +428,91 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - In the same-side table the MOVE of a modify is placed in cycle 10 and its FIND answers in 11. If the new price already has a level, the FIND hits and the MOVE, taken in the same cycle, writes a second level with that key.
      - serious
      - The tree refuses a MOVE when its FIND hit or its own walk finds the key, writing nothing, and the command goes on from the FIND's answer (modify in place, or unlink and rest at the existing level).
-     - fixed in the plan
+     - fixed
      - tree unit bench, MOVE after a FIND hit; core runs test=random, test=modify and test=move
    * - R34
      - same-book search ahead keeps a stale level record
      - A new bid of book 4 rests at the existing level 98 while the head, a modify of book 4 to 98, has searched ahead. The rest's level write enters behind the search and rule 3 keeps the result, so the modify appends after the old tail and the new order is lost from the level.
      - serious
      - A head of the executing command's book searches ahead only on the tree that a non-crossing modify leaves alone (the opposite one), never after a new order of its book.
-     - fixed in the plan
+     - fixed
      - core runs test=random seeds 1 to 3, test=books, test=move
    * - R35
      - working copy at the dequeue reads a stale head order
      - A modify makes bid 101 the best in the cycle before the next dequeue of its book. A crossing modify dequeued next takes the head order slot from the ahead registers, still at the old best 100, and trades against the wrong order.
      - serious
-     - The working copy at the dequeue is dropped from the plan, so the ahead registers' wait after a best write stays.
-     - fixed in the plan (mechanism removed)
-     - none needed
+     - The working copy was first dropped from the plan. It was built later for a modify at the head alone, with the head order slot of the dequeue's read taken from the working copy as well, both sides exchanged when they differ; a new order still waits for the ahead registers, whose search decision it reads.
+     - fixed
+     - test=move (best-level moves followed at once by a crossing command of the book), test=modify
    * - R36
      - order word written before the MOVE is checked
      - With 256 bid levels in use, a modify of an order that shares its level writes the order's new quantity in cycle 4, the MOVE is refused in 5, and the command is then rejected with reason 13, leaving the order with a quantity it was never given.
      - serious
      - The order word is written in the cycle of a successful answer. With 256 levels in use a modify to a free price is rejected with 13 before any MOVE, as in release 1.0.
-     - fixed in the plan
+     - fixed
      - core run test=move_full (256 levels a side, lone orders and each order of a FIFO of three)
    * - R37
      - deferred rebalance under an INSERT's kept path
      - FIND(35) keeps the path to leaf [10, 20, 30]. A recorded one-key leaf [50] then borrows 30 and the separator becomes 30. The INSERT of 35 still starts from the kept path and puts 35 left of 30.
      - serious
      - A deferred rebalance and a MOVE drop the INSERT's kept path.
-     - fixed in the plan
+     - fixed
      - tree unit bench, rebalance between a FIND and an INSERT; core run test=move_full
    * - R38
      - same leaf known only after the MOVE is taken
      - With leaf [50] recorded, a MOVE of 50 to 25 is taken as within a leaf, since its kept leaf is another one; the record then shows leaf [50], which is left empty, or a second one-key leaf appears, past the 255-word bound.
      - serious
      - The same-leaf test is made when the MOVE is taken, from the kept leaf's pointers, and the recorded rebalance runs first for every other MOVE.
-     - fixed in the plan
+     - fixed
      - tree unit bench, two deferred rebalances in a row and a full side; core run test=move_full
    * - R39
      - budget arithmetic
      - The model reads release 1.0 at 18.8 and 21.3 against 20.2 and 24.0 on the bench. Scaled by those factors the plan gives 8.1 and 8.0, not the 8.0 and 7.8 first written.
      - serious
-     - The figures are corrected and the plan states that it has no margin if that loss remains; the bench decides.
-     - open until measured
+     - The figures are corrected and the plan states that it has no margin if that loss remains; the bench decides. The bench measured 8.06 and 7.23 for the plan as built, and 7.92 and 7.15 with the working copy and the successor's record read in place.
+     - closed by the bench
      - core runs test=modify (figures bench_core_cycles_per_modify and _one_book)
    * - R40
      - deferred rebalance without the leaf's words
      - A merge of the recorded leaf [50] into [10, 20] needs its level index and next-leaf link, which the record of an index and a key does not hold.
      - minor
      - The rebalance reads the leaf again first.
-     - fixed in the plan
+     - fixed
      - tree unit bench, deferred merges
    * - R41
      - best MOVE to another leaf, old key last
      - The old leaf, its next leaf and the successor's record are read one after another, so the answer comes in cycle 5, not 4.
      - minor
      - The cycle table gives 5.
-     - fixed in the plan
+     - fixed
      - tree unit bench cycle table
    * - R42
      - interface not updated for MOVE
      - req_ready is stated high whenever the unit is idle, yet a MOVE to another leaf answers and stays busy; opcode 7, the answer fields and bit 54 of the record are not in the port table.
      - minor
      - The port table and the ready rule are given for MOVE, and bit 54 is never stored.
-     - fixed in the plan
+     - fixed
      - tree unit bench
    * - R43
      - reset leaves a recorded rebalance
      - A rebalance recorded before a reset would walk the emptied tree in the first idle cycle after it.
      - minor
      - A reset clears the record and the kept leaf.
-     - fixed in the plan
+     - fixed
      - tree unit bench, reset during a deferred rebalance
    * - R44
      - working copy not swapped
      - The copy is held own side first, and the next command of the book is on the other side in the one-book stream.
      - minor
-     - Mechanism removed with R35.
-     - fixed in the plan (mechanism removed)
-     - none needed
+     - The halves are exchanged at the dequeue when the sides differ (R35).
+     - fixed
+     - test=modify (one-book stream, sides in turn), test=move
    * - R45
      - table details
      - The FIND of the command after next answers in cycle 8, not 7, and the tree height was given as 4 and 5 at 128 levels.
      - minor
      - Tables corrected; the modify run's tree has height 5 in the model, the same-side runs 4.
-     - fixed in the plan
+     - fixed
      - none needed
 
 .. generated block figures
