@@ -757,6 +757,7 @@ module mce_core_match (
   logic early_go;
   logic early_go_order;
   logic [1:0] early_go_side;
+  logic [1:0] head_search;
   logic early_move;
   logic early_valid;
   logic early_taken;
@@ -814,6 +815,24 @@ module mce_core_match (
     end
   end
   assign early_go = early_go_side != 2'b00;
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      head_search[i] = early_go_side[i] || (cmd_pop && next_find_go && (next_side == 1'(i)));
+    end
+  end
+
+  // the key too follows its candidate while the register is empty: the
+  // queue head's for its own search, else the command's, which every other
+  // request with a key carries. No late issue decision reaches it.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!tq_valid[s]) begin
+        tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
+                                    : {cmd_book, key_price(1'(s), cmd_price)};
+      end
+    end
+  end
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
                       && !(early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE));
   assign peek_valid = same_book_pop ? near_valid[next_side == cmd_side] : ahead_valid[!next_side];
@@ -1201,18 +1220,16 @@ module mce_core_match (
   end
 
   // tree requests
-  task automatic tree_issue(input logic side, input logic [2:0] op, input logic [20:0] key,
-                            input logic [7:0] level);
+  task automatic tree_issue(input logic side, input logic [2:0] op, input logic [7:0] level);
     tq_valid[side] <= 1'b1;
     tq_op[side] <= op;
-    tq_key[side] <= key;
     tq_level[side] <= level;
   endtask
 
   // a search goes ahead of a level write that leaves the buffer in the same
   // cycle, and the write stays buffered
-  task automatic find_issue(input logic side, input logic [20:0] key);
-    tree_issue(side, TREE_FIND, key, 8'd0);
+  task automatic find_issue(input logic side);
+    tree_issue(side, TREE_FIND, 8'd0);
     if (wb_drain[side]) begin
       wb_valid[side] <= 1'b1;
     end
@@ -1231,7 +1248,7 @@ module mce_core_match (
                              input logic [127:0] word);
     logic e;
     e = pend[side] ? !head[side] : head[side];
-    tree_issue(side, TREE_INSERT, {cmd_book, key_price(side, cmd_price)}, 8'd0);
+    tree_issue(side, TREE_INSERT, 8'd0);
     entry_valid[side][e] <= 1'b1;
     entry_wait[side][e] <= 1'b1;
     entry_delete[side][e] <= 1'b0;
@@ -1246,7 +1263,7 @@ module mce_core_match (
   task automatic post_level_delete(input logic side, input logic best, input logic read, input logic [7:0] level);
     logic e;
     e = pend[side] ? !head[side] : head[side];
-    tree_issue(side, read ? TREE_DELETE_READ : TREE_DELETE, 21'd0, level);
+    tree_issue(side, read ? TREE_DELETE_READ : TREE_DELETE, level);
     entry_valid[side][e] <= 1'b1;
     entry_wait[side][e] <= 1'b1;
     entry_delete[side][e] <= 1'b1;
@@ -1287,7 +1304,7 @@ module mce_core_match (
     find_started <= next_find_go || early_usable;
     early_valid <= 1'b0;
     if (next_find_go) begin
-      find_issue(next_side, {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(next_side, next_price)});
+      find_issue(next_side);
     end
     cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
     cmd_side <= cmd_data[CMD_SIDE];
@@ -1361,7 +1378,7 @@ module mce_core_match (
       work_record <= l_make(unlink_best_head, unlink_best_tail, unlink_best_quantity);
       state <= U_GOT;
     end else if (find_free[unlink_side] && !wb_valid[unlink_side]) begin
-      tree_issue(unlink_side, TREE_READ, 21'd0, w_level(found_word));
+      tree_issue(unlink_side, TREE_READ, w_level(found_word));
       state <= U_APPLY;
     end else begin
       state <= U_LEVEL;
@@ -1369,7 +1386,7 @@ module mce_core_match (
   endtask
 
   task automatic move_issue(input logic [7:0] level);
-    tree_issue(own, TREE_MOVE, {cmd_book, key_price(own, cmd_price)}, level);
+    tree_issue(own, TREE_MOVE, level);
     moved <= 1'b1;
     move_best <= move_best_now;
     move_got <= 1'b0;
@@ -1480,7 +1497,7 @@ module mce_core_match (
       for (int s = 0; s < 2; s++) begin
         if (wb_drain[s]) begin
           wb_valid[s] <= 1'b0;
-          tree_issue(1'(s), TREE_WRITE, 21'd0, wb_level[s]);
+          tree_issue(1'(s), TREE_WRITE, wb_level[s]);
         end
       end
 
@@ -1499,7 +1516,7 @@ module mce_core_match (
       end
       for (int i = 0; i < 2; i++) begin
         if (early_go_side[i]) begin
-          find_issue(1'(i), {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(i), next_price)});
+          find_issue(1'(i));
         end
       end
 
@@ -1518,7 +1535,7 @@ module mce_core_match (
       // the level search waits for the tree to finish older posted requests
       if (find_pending && find_free[own] && (state != ACK)) begin
         find_pending <= 1'b0;
-        find_issue(own, {cmd_book, key_price(own, cmd_price)});
+        find_issue(own);
       end
 
       // completion of the posted request
@@ -1567,7 +1584,7 @@ module mce_core_match (
           first_at_best <= new_at_best;
           if (!find_started && ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best))) begin
             if (find_free[own]) begin
-              find_issue(own, {cmd_book, key_price(own, cmd_price)});
+              find_issue(own);
             end else begin
               find_pending <= 1'b1;
             end
@@ -1664,7 +1681,7 @@ module mce_core_match (
                 state <= ACK;
               end
             end else if (opp_head == opp_tail) begin
-              tree_issue(opp, TREE_DELETE_READ, 21'd0, opp_level);
+              tree_issue(opp, TREE_DELETE_READ, opp_level);
               state <= M_DEL_WAIT;
             end else begin
               post_write(opp, opp_level,
@@ -1724,7 +1741,7 @@ module mce_core_match (
               post_insert(own, new_better, moved ? found_slot : alloc_slot, new_word);
               state <= ACK;
             end else if (moved) begin
-              tree_issue(own, TREE_READ, 21'd0, find_level);
+              tree_issue(own, TREE_READ, find_level);
               state <= R_READ_WAIT;
             end else begin
               work_record <= find_record;
@@ -1794,7 +1811,7 @@ module mce_core_match (
               state <= U_END;
             end else if (is_head && is_tail) begin
               old_deleted <= 1'b1;
-              tree_issue(unlink_side, unlink_best_valid ? TREE_DELETE_READ : TREE_DELETE, 21'd0, w_level(found_word));
+              tree_issue(unlink_side, unlink_best_valid ? TREE_DELETE_READ : TREE_DELETE, w_level(found_word));
               state <= U_DEL_WAIT;
             end else begin
               post_write(unlink_side, w_level(found_word),
@@ -1843,7 +1860,7 @@ module mce_core_match (
         // lower the quantity in place
         I_LEVEL: begin
           if (tree_free[own]) begin
-            tree_issue(own, TREE_READ, 21'd0, w_level(found_word));
+            tree_issue(own, TREE_READ, w_level(found_word));
             state <= I_APPLY;
           end
         end
