@@ -1378,7 +1378,7 @@ module mce_price_tree_tb;
     // the answer may name the leaf before a split moved the level
     if (mv_answer_moved && (mv_answer[45:0] !== stored[45:0] || mv_answer[63:54] !== 10'd0
         || (mv_answer[53:46] !== stored[53:46] && !(mv_split && int'(mv_answer[53:46]) == mv_target))))
-      fail($sformatf("move of best level %0d answered record %h, stored %h", mv_level, mv_answer, stored));
+      fail($sformatf("move of level %0d answered record %h, stored %h", mv_level, mv_answer, stored));
   endfunction
 
   // keep req_valid low until req_ready has been high 4 cycles in a row, so that a deferred rebalance has run
@@ -1492,8 +1492,15 @@ module mce_price_tree_tb;
   int move_queued = 0;
   int move_next_leaf = 0;
   int move_loose = 0;
+  int move_alone = 0;
+  int move_short = 0;
+  int move_short_next = 0;
 
-  task automatic tree_move(int level, int key, int slot, bit hold = 1'b0, bit queued = 1'b0);
+  // expected count and path of the last MOVE
+  int mv_cycles;
+  bit mv_short;
+
+  task automatic tree_move(int level, int key, int slot, bit hold = 1'b0, bit queued = 1'b0, bit alone = 1'b0);
     int old_key;
     int successor;
     int old_leaf;
@@ -1515,6 +1522,7 @@ module mce_price_tree_tb;
     bit defer;
     bit root_split;
     bit walked;
+    bit short_path;
     logic [63:0] record;
     logic [63:0] value;
     logic [63:0] successor_record;
@@ -1524,6 +1532,8 @@ module mce_price_tree_tb;
       prepare_forced();
     old_key = model_key[level];
     present = model_level.exists(key);
+    if (alone && !holds_alone(level, slot))
+      fail($sformatf("bench error: bit 55 set for level %0d, whose record %h does not hold slot %0d alone", level, model_record[level], slot));
     mv_level = level;
     mv_key = key;
     mv_stored = levels_word(level);
@@ -1580,7 +1590,7 @@ module mce_price_tree_tb;
     end
 
     value = next_random();
-    record = {9'd0, best, value[53:20], 10'(slot), 10'(slot)};
+    record = {8'd0, alone, best, value[53:20], 10'(slot), 10'(slot)};
     mv_record = record;
     mv_snapshot = !mv_accept && !rebalance_first;
     if (mv_snapshot)
@@ -1614,8 +1624,17 @@ module mce_price_tree_tb;
     walked = !(kept_valid && kept_key == key);
     walk = walked ? ((copy_valid && height >= 2) ? height - 1 : height) : 0;
 
+    // bit 55 reads the successor's record at the take, so its answer needs no extra cycles
+    short_path = alone && best && !walked && same_leaf && !present;
+    if (short_path)
+      extra = 0;
+    mv_short = short_path;
+    mv_cycles = 2 + extra + walk;
+
     request(OP_MOVE, 21'(key), 8'(level), record);
     name = !mv_accept ? (present ? "new key present" : "order not alone") : same_leaf ? "same leaf" : "another leaf";
+    if (alone)
+      name = {name, short_path ? ", order known alone" : ", bit 55 without effect"};
     if (rebalance_first && got_wait == 0)
       fail($sformatf("move of level %0d to %h taken before the rebalance of leaf %0d", level, key, waiting));
     if ($isunknown(got_ok) || got_ok != mv_accept)
@@ -1627,13 +1646,13 @@ module mce_price_tree_tb;
     if (!mv_accept && got_record !== mv_stored)
       fail($sformatf("refused move of level %0d answered record %h, stored %h", level, got_record, mv_stored));
     mv_answer_moved = 1'b0;
-    if (mv_accept && best) begin
+    if (mv_accept) begin
       if ($isunknown({got_key, got_level}) || int'(got_key) != answer_key || int'(got_level) != model_level[answer_key == key ? old_key : answer_key])
-        fail($sformatf("move of best level %0d to %h answered %h level %0d, new best %h", level, key, got_key, got_level, answer_key));
+        fail($sformatf("move of level %0d (%s, best %0d) to %h answered %h level %0d, not %h", level, name, best, key, got_key, got_level, answer_key));
       else if (answer_key != key) begin
         successor_record = levels_word(model_level[successor]);
         if (got_record !== successor_record || got_record[45:0] != model_record[model_level[successor]])
-          fail($sformatf("move of best level %0d answered successor record %h, stored %h", level, got_record, successor_record));
+          fail($sformatf("move of best level %0d (%s) answered successor record %h, stored %h", level, name, got_record, successor_record));
       end else begin
         mv_answer_moved = 1'b1;
         mv_answer = got_record;
@@ -1663,7 +1682,10 @@ module mce_price_tree_tb;
     move_present += int'(present);
     move_next_leaf += int'(mv_accept && best && !same_leaf && answer_key != key && info_slot == info_count - 1);
     move_loose += int'(!mv_exact);
-    note_cycles(mv_exact ? 10 + kind + (walked ? 4 : 0) : 20, height, mv_added, got_cycles);
+    move_alone += int'(alone);
+    move_short += int'(short_path);
+    move_short_next += int'(short_path && kind == 2);
+    note_cycles(!mv_exact ? 20 : short_path ? 21 + int'(kind == 2) : 10 + kind + (walked ? 4 : 0), height, mv_added, got_cycles);
     if (!hold) begin
       settled_check();
       if (walked && !settle_ran)
@@ -1672,6 +1694,11 @@ module mce_price_tree_tb;
         note_cycles(18, height, mv_added, settle_tail);
     end
   endtask
+
+  // the level holds the one order of the slot, so bit 55 may be set
+  function automatic bit holds_alone(int level, int slot);
+    return model_record[level][9:0] == 10'(slot) && model_record[level][19:10] == 10'(slot);
+  endfunction
 
   // a record of one order in the given slot
   task automatic write_alone(int level, int slot);
@@ -1682,7 +1709,7 @@ module mce_price_tree_tb;
   endtask
 
   // the caller's sequence: the record made alone, the FIND of the new key, the MOVE; between: 1 WRITE_LEVEL between, 2 READ_LEVEL between, 3 queued
-  task automatic prepared_move(int level, int key, int between = 0, bit hold = 1'b0);
+  task automatic prepared_move(int level, int key, int between = 0, bit hold = 1'b0, bit alone = 1'b0);
     logic [63:0] value;
     int slot;
     value = next_random();
@@ -1690,7 +1717,7 @@ module mce_price_tree_tb;
     if (between != 1)
       write_alone(level, slot);
     if (between == 3) begin
-      tree_move(level, key, slot, hold, 1'b1);
+      tree_move(level, key, slot, hold, 1'b1, alone);
       return;
     end
     tree_find(key);
@@ -1698,7 +1725,7 @@ module mce_price_tree_tb;
       write_alone(level, slot);
     if (between == 2)
       tree_read(level);
-    tree_move(level, key, slot, hold);
+    tree_move(level, key, slot, hold, 1'b0, alone);
   endtask
 
   // a new key of the same book, absent
@@ -1732,6 +1759,9 @@ module mce_price_tree_tb;
   int avoid_parent = -1;
   int avoid_leaf = -1;
 
+  // the level in the last slot of its leaf (1) or not (0), -1 any
+  int want_last = -1;
+
   function automatic bit move_fits(int level, int key, int same, int defer, int splits, int root_split, int successor_kind);
     int old_key;
     int old_leaf;
@@ -1750,6 +1780,8 @@ module mce_price_tree_tb;
     if (avoid_parent >= 0 && (parent_of(key) == avoid_parent || parent_of(old_key) == avoid_parent))
       return 1'b0;
     if (defer >= 0 && int'(!is_same && info_count == 2 && !info_root) != defer)
+      return 1'b0;
+    if (want_last >= 0 && int'(info_slot == info_count - 1) != want_last)
       return 1'b0;
     if (splits >= 0 || root_split >= 0) begin
       if (is_same) begin
@@ -1826,20 +1858,20 @@ module mce_price_tree_tb;
       fail($sformatf("no level in the tree for the move case %s", name));
   endtask
 
-  task automatic move_case(string name, int between, int first_book, int books, int same, int defer, int splits, int root_split, int best, int successor_kind);
+  task automatic move_case(string name, int between, int first_book, int books, int same, int defer, int splits, int root_split, int best, int successor_kind, bit alone = 1'b0);
     find_move_case(name, first_book, books, same, defer, splits, root_split, best, successor_kind);
     if (mt_level < 0)
       return;
-    prepared_move(mt_level, mt_key, between);
+    prepared_move(mt_level, mt_key, between, 1'b0, alone);
     $display("move: %s, ok %0d, %0d cycles, busy %0d more", name, got_ok, got_cycles, settle_tail);
   endtask
 
   // the same case without the FIND (0), after a FIND and a request that changes the tree (1), after a FIND of another key (2)
-  task automatic unkept_move(string name, int form, int same);
+  task automatic unkept_move(string name, int form, int same, int best = -1, int successor_kind = -1, bit alone = 1'b0);
     int slot;
     int other;
     logic [63:0] value;
-    find_move_case(name, 10, 2, same, 0, 0, -1, -1, -1);
+    find_move_case(name, 10, 2, same, 0, 0, -1, best, successor_kind);
     if (mt_level < 0)
       return;
     value = next_random();
@@ -1853,7 +1885,7 @@ module mce_price_tree_tb;
       while (other == mt_key);
       tree_insert(other);
     end
-    tree_move(mt_level, mt_key, slot);
+    tree_move(mt_level, mt_key, slot, 1'b0, 1'b0, alone);
     $display("move: %s, ok %0d, %0d cycles", name, got_ok, got_cycles);
   endtask
 
@@ -2114,6 +2146,137 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // bit 55: the expected path and count of the last MOVE (-1 count as the model gives it)
+  function automatic void alone_verdict(string name, bit ok, bit short_path, int cycles);
+    if (mv_short != short_path)
+      fail($sformatf("bench error: case %s predicted %s the short path", name, mv_short ? "with" : "without"));
+    if (got_ok != ok)
+      fail($sformatf("alone: %s answered ok %0d, not %0d", name, got_ok, ok));
+    if (cycles >= 0 && got_cycles != cycles)
+      fail($sformatf("alone: %s took %0d cycles, not %0d", name, got_cycles, cycles));
+    $display("alone: %s, ok %0d, key %h, %0d cycles (model %0d)", name, got_ok, got_key, got_cycles, mv_cycles);
+  endfunction
+
+  task automatic alone_case(string name, int between, int same, int best, int successor_kind, int last, bit short_path, int cycles);
+    want_last = last;
+    find_move_case(name, 10, 4, same, 0, 0, -1, best, successor_kind);
+    want_last = -1;
+    if (mt_level < 0)
+      return;
+    prepared_move(mt_level, mt_key, between, 1'b0, 1'b1);
+    alone_verdict(name, 1'b1, short_path, cycles);
+  endtask
+
+  task automatic alone_cases();
+    int keys [3];
+    int level;
+    int own;
+    int successor;
+    int slot;
+    int cycles;
+    bit short_path;
+    logic [63:0] value;
+
+    // root leaf, successor below the new key
+    reset_unit();
+    for (int i = 0; i < 3; i++) begin
+      keys[i] = make_key(10, 16'h8000 + 16 * i);
+      tree_insert(keys[i]);
+    end
+    prepared_move(model_level[keys[0]], keys[1] + 3, 0, 1'b0, 1'b1);
+    alone_verdict("root leaf, successor below the new key", 1'b1, 1'b1, 2);
+    if (int'(got_key) != keys[1])
+      fail($sformatf("alone: root leaf move answered key %h, not the successor %h", got_key, keys[1]));
+    prepared_move(model_level[keys[1]], keys[2] + 3, 3, 1'b0, 1'b1);
+    alone_verdict("root leaf, successor below the new key, queued behind its find", 1'b1, 1'b1, 2);
+    if (int'(got_key) != keys[1] + 3)
+      fail($sformatf("alone: queued root leaf move answered key %h, not the successor %h", got_key, keys[1] + 3));
+
+    // best level within its kept leaf
+    reset_unit();
+    for (int i = 0; i < 60; i++)
+      tree_insert(book_key(10 + pick(4)));
+    alone_case("successor below the new key", 0, 1, 1, 1, -1, 1'b1, 2);
+    alone_case("successor below the new key, write between", 1, 1, 1, 1, -1, 1'b1, 2);
+    alone_case("successor below the new key, read between", 2, 1, 1, 1, -1, 1'b1, 2);
+    alone_case("successor below the new key, queued behind its find", 3, 1, 1, 1, -1, 1'b1, 2);
+    alone_case("successor above the new key in the next slot", 0, 1, 1, 4, 0, 1'b1, 2);
+    alone_case("successor above the new key in the next leaf", 0, 1, 1, 4, 1, 1'b1, 2);
+    lone_key(15);
+    lone_key(20);
+    alone_case("successor of another book in the next slot", 0, 1, 1, 3, 0, 1'b1, 2);
+    lone_key(20);
+    alone_case("no successor", 0, 1, 1, 0, -1, 1'b1, 2);
+
+    // the new key in the kept leaf: refused with the level's own record
+    want_last = 0;
+    find_move_case("new key present", 10, 4, 1, 0, 0, -1, 1, 1);
+    want_last = -1;
+    if (mt_level >= 0) begin
+      level = mt_level;
+      own = model_key[level];
+      successor = own;
+      void'(model_level.next(successor));
+      write_alone(level, 7);
+      tree_find(successor);
+      tree_move(level, successor, 7, 1'b0, 1'b0, 1'b1);
+      alone_verdict("new key present, the successor in the next slot", 1'b0, 1'b0, 2);
+      tree_move(level, successor, 7, 1'b0, 1'b1, 1'b1);
+      alone_verdict("new key present, the successor, queued behind its find", 1'b0, 1'b0, 2);
+      tree_find(own);
+      tree_move(level, own, 7, 1'b0, 1'b0, 1'b1);
+      alone_verdict("new key present, the level's own key", 1'b0, 1'b0, 2);
+    end
+
+    // the level in another leaf, or no kept leaf: as without bit 55
+    alone_case("another leaf, successor below the new key", 0, 0, 1, 1, -1, 1'b0, 8);
+    alone_case("another leaf, successor above the new key", 0, 0, 1, 4, -1, 1'b0, 8);
+    unkept_move("bit 55 without a find, successor below the new key", 0, 1, 1, 1, 1'b1);
+    alone_verdict("without a find, successor below the new key", 1'b1, 1'b0, -1);
+    unkept_move("bit 55 after a find of another key, successor below the new key", 2, 1, 1, 1, 1'b1);
+    alone_verdict("after a find of another key, successor below the new key", 1'b1, 1'b0, -1);
+    unkept_move("bit 55 after a find and an insert of another key", 1, 1, 1, -1, 1'b1);
+    alone_verdict("after a find and an insert of another key", 1'b1, 1'b0, -1);
+
+    // bit 54 clear
+    alone_case("not the best, next slot below the new key", 0, 1, 0, 1, -1, 1'b0, 2);
+    alone_case("not the best, next slot above the new key", 0, 1, 0, 4, 0, 1'b0, 2);
+    alone_case("not the best, another leaf", 0, 0, 0, -1, -1, 1'b0, 2);
+
+    // within a kept leaf other than the one whose rebalance waits, taken first
+    build_defer_tree();
+    held_move("bit 55 while a rebalance waits");
+    if (held_leaf >= 0) begin
+      avoid_leaf = held_leaf;
+      void'(move_target(1, -1, -1, -1, 1, 1));
+      avoid_leaf = -1;
+      if (mt_level < 0) begin
+        fail("no best level within another leaf while a rebalance waits");
+        settled_check();
+      end else begin
+        value = next_random();
+        slot = int'(value[9:0]);
+        chain_next = 1'b1;
+        tree_find(mt_key);
+        chain_next = 1'b1;
+        write_alone(mt_level, slot);
+        chain_next = 1'b1;
+        tree_move(mt_level, mt_key, slot, 1'b1, 1'b0, 1'b1);
+        cycles = got_cycles;
+        short_path = mv_short;
+        chain_next = 1'b1;
+        tree_find(mt_key);
+        still_waiting("bit 55 within another leaf");
+        settled_check();
+        if (!short_path)
+          fail("bench error: bit 55 within another leaf while a rebalance waits predicted without the short path");
+        if (cycles != 2)
+          fail($sformatf("alone: within another leaf while a rebalance waits took %0d cycles, not 2", cycles));
+        $display("alone: within another leaf while a rebalance waits, %0d cycles, rebalance %0d cycles after", cycles, settle_busy);
+      end
+    end
+  endtask
+
   task automatic refused_cases();
     int level;
     int key;
@@ -2193,9 +2356,9 @@ module mce_price_tree_tb;
       level = live_level(pick(model_level.size()));
       key = move_key(model_key[level]);
       if (pick(2) == 0) begin
-        prepared_move(level, key, pick(4));
+        prepared_move(level, key, pick(4), 1'b0, pick(2) == 0);
       end else begin
-        prepared_move(level, key, 0, 1'b1);
+        prepared_move(level, key, 0, 1'b1, pick(2) == 0);
         chain_next = 1'b1;
         tree_find(key);
         level = live_level(pick(model_level.size()));
@@ -2207,7 +2370,7 @@ module mce_price_tree_tb;
         chain_next = 1'b1;
         write_alone(level, slot);
         chain_next = 1'b1;
-        tree_move(level, key, slot);
+        tree_move(level, key, slot, 1'b0, 1'b0, pick(2) == 0);
       end
       if (tree_nodes > most_nodes)
         most_nodes = tree_nodes;
@@ -2346,6 +2509,13 @@ module mce_price_tree_tb;
     bit refuse;
     logic [63:0] value;
     level = live_level(pick(model_level.size()));
+
+    // a quarter of them move the best level of the book
+    if (pick(4) == 0) begin
+      key = (model_key[level] & 21'h1f0000) - 1;
+      void'(model_level.next(key));
+      level = model_level[key];
+    end
     key = move_key(model_key[level]);
     if (pick(12) == 0) begin
       foreach (model_level[k])
@@ -2361,7 +2531,7 @@ module mce_price_tree_tb;
     case (form)
       0: ;
       3: begin
-        tree_move(level, key, slot, 1'b0, 1'b1);
+        tree_move(level, key, slot, 1'b0, 1'b1, holds_alone(level, slot) && pick(2) == 0);
         return;
       end
       7: begin
@@ -2392,7 +2562,7 @@ module mce_price_tree_tb;
           tree_read(live_level(pick(model_level.size())));
       end
     endcase
-    tree_move(level, key, slot);
+    tree_move(level, key, slot, 1'b0, 1'b0, holds_alone(level, slot) && pick(2) == 0);
   endtask
 
   task automatic move_phases();
@@ -2409,6 +2579,8 @@ module mce_price_tree_tb;
     deferred_cases();
     phase = "MOVE of a best level";
     best_cases();
+    phase = "MOVE with the order known alone";
+    alone_cases();
     phase = "refused MOVE";
     refused_cases();
     phase = "MOVE on a full side";
@@ -2632,16 +2804,19 @@ module mce_price_tree_tb;
         17: name = "MVW-NO";
         18: name = "MV-TL ";
         19: name = "MV-RB ";
+        21: name = "MVA-SL";
+        22: name = "MVA-BS";
         default: name = "MV-X  ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
     $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk, DREAD = DELETE_READ, DRD-F = DELETE_READ without a walk");
-    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow");
+    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS)");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
     $display("moves: %0d within a leaf, %0d to another leaf, %0d answered with the successor (%0d from the next leaf), %0d refused (%0d with the key present), %0d queued behind their find, %0d walked, %0d splits, %0d left a leaf of one key, %0d rebalances run when idle, %0d before a request, %0d moves within another leaf while one waited, %0d not followed exactly", move_kinds[0], move_kinds[1], move_kinds[2], move_next_leaf, move_kinds[3], move_present, move_queued, move_walks, move_splits, move_deferred, idle_rebalances, forced_count, move_exempt, move_loose);
+    $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor)", move_alone, move_short, move_short_next);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
