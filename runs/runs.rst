@@ -246,3 +246,23 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Closure rebuild
+   * - C10
+     - core, release 1.1 RTL (one MOVE a modify), frozen outline
+     - routed, GDS, views; sign-off SIGNOFF PASS (setup +12.0 ps, hold +6.5 ps)
+     - +9.4
+     - 0
+     - +20.4 SS, +6.6 FF
+     - none left after repair (1,937 at the first incremental pass)
+     - 0
+     - 24,815
+     - Release 1.1 closure
+   * - T14
+     - cluster on the C10 views
+     - routed, GDS, views
+     - -89.5 (lockup latches into the cores' scan inputs)
+     - see record
+     - +23.7 SS, +8.8 FF
+     - 248 at the first incremental pass, none left
+     - 0
+     -
+     - Release 1.1 closure
