@@ -82,6 +82,14 @@ head chosen near its scan port, or the view written so that the top's
 functional timing does not take the shift paths. The flow also reported a
 port-register window of 44.8 ps at T14 (31.1 ps at T13).
 
+The cluster's mutant check on the release 1.1 RTL (``--only mutants``, with
+the extra bench run ``posted``) passes the sign-off bars: 26 of 30 and 15 of
+20 (release 1.0, T13: 27 of 30 and 14 of 20). Its survivors include three in
+the new core logic (the opcode compare of ``same_book_pop`` in core 5, the
+entry count compare of ``kept_match_pos`` in core 2, and ``move_best``'s
+condition in core 7) and the reset of a tree's ``a_ptr`` in core 4; none has
+a better test yet. The clocks check passes (16 of 16).
+
 Not run yet on the release 1.1 RTL: the cluster's whole sign-off, flat
 timing, ``make own-checks``, the release runs and ``make signoff`` from a
 fresh clone.

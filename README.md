@@ -47,7 +47,7 @@ are estimates.
 | scan | full scan | core 12 chains of at most 1,045 flops (limit 1,100), cluster 17 chains of 86 to 7,995 flops, stitched after the clock tree; hold buffers 1,577 in the core and 4,633 at the top (34,776 in T6) | `make scan-shift`; runs/scan_order.rst |
 | equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels | whole sign-off runs |
 | size | about 300,000 cells and 112 SRAMs | 112 SRAMs; release 1.1: 61,383 cells a core after synthesis (C10), ceiling 68,000; release 1.0: 59,015 cells a core and 57,659 at the top after synthesis, 529,779 in all (eight cores and the top, every cell of the two netlists, sign-off synth_cells); sign-off's all_levels_cells reads 527,448 on the same runs, because it counts each level's cells less buffers and ties (logic_cells, 58,726 a core and 57,640 at the top); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the measured count by unit and the reason for each difference | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | core (C10) 30 of 30 mutants and 16 of 20 control mutants caught, 99.5% of lines and 98.95% of branches, two new tree survivors without a better test yet; cluster 27 of 30 and 14 of 20 (the control bar of 70% met exactly), 98.3% and 97.1%; the two cluster survivors of T13 are caught by hand-made copies in the new posted run (doc/verification_cluster.rst) | whole sign-off runs C10 and T13 |
+| testbench mutants and coverage | sign-off bars | core (C10) 30 of 30 mutants and 16 of 20 control mutants caught, 99.5% of lines and 98.95% of branches, two new tree survivors without a better test yet; cluster 27 of 30 and 14 of 20 (the control bar of 70% met exactly), 98.3% and 97.1%; the two cluster survivors of T13 are caught by hand-made copies in the new posted run (doc/verification_cluster.rst); on the release 1.1 RTL the cluster catches 26 of 30 and 15 of 20, one fewer of all than T13 (runs/release_closure.rst) | whole sign-off runs C10 and T13; cluster mutant check on release 1.1 |
 | DRC | no class of error beyond a stock block's | no marker beyond a stock block's: core on 75 of 375 windows, cluster on 735 of 3,672 (sign-off's drc draws a fifth of the windows) | whole sign-off runs C9 and T13 |
 
 ## Release 1.1 (in progress)
