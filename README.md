@@ -62,6 +62,7 @@ RTL (Design review, R33 to R45).
 | cluster on the C10 views (T14) | built; sign-off slack fails setup by 81.7 ps on the lockup paths into the cores' scan inputs (`signoff/pending`, runs/release_closure.rst); the whole run, flat timing and `make own-checks` not yet run |
 | core utilization | 65.8% placed, 0.8 points beyond the floorplan check (`signoff/pending`) |
 | release bars, `make signoff` from a fresh clone | not yet run |
+| CI (`.ci/run`) | passes on a clean clone of commit `2988688`: 19 steps, 1 open item listed (`floorplan_targets`); the cluster slack step stands open on its pending row; the core's routed figures came out as in C10 |
 
 ## Release 1.0
 
