@@ -47,7 +47,14 @@ set_output_delay {*}$outside -max 480 $station_outputs
 set_output_delay {*}$outside -min -60 $station_outputs
 
 # scan ports, threaded through the station's chain segment
-set_input_delay {*}$outside -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 40 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 200 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+set_input_delay {*}$outside -min 40 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
+
+# scan_in[0] and scan_in[6] come from the top's lockup latches, which pass data on the falling edge,
+# so the entry to these two chains has half a period at most and needs no hold delay
+set_input_delay {*}$outside -clock_fall -max 200 [get_ports {scan_in[0] scan_in[6]}]
+set_input_delay {*}$outside -clock_fall -min 20 [get_ports {scan_in[0] scan_in[6]}]
+
+# scan outputs
 set_output_delay {*}$outside -max 150 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -35 [get_ports {scan_out[*]}]

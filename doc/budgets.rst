@@ -80,9 +80,13 @@ Inputs
      - 200
      - 10
    * - scan
-     - ``scan_en``, ``scan_in[11:0]``
+     - ``scan_en``, ``scan_in[5:1]``, ``scan_in[11:7]``
      - 200
      - 10
+   * - scan after a lockup latch
+     - ``scan_in[0]``, ``scan_in[6]``
+     - 200 after the falling edge
+     - 20 after the falling edge
 
 The late input delay is the station's clock-to-output, the spine wire and the
 clock window (80 + 70 + 30 = 180 ps), rounded up to 200 ps. The core keeps
@@ -91,8 +95,14 @@ delay is the fastest clock-to-output and wire less the clock window (35 + 5 -
 30 = 10 ps), and it sets the hold that the core's input registers must meet.
 
 ``rst_n`` is a synchronous input driven from a station register, so it gets
-the same budget as the order bus. ``scan_in`` comes from the lockup latch that
-ends the top's part of its chain, next to the core. ``scan_en`` is not
+the same budget as the order bus. ``scan_in[0]`` and ``scan_in[6]`` start
+the core's part of a top chain, behind a lockup latch of the top next to the
+core. The latch is open while the clock is low, so these two inputs are
+budgeted from the falling edge and keep less than half a period inside the
+core (851 / 2 - 200 - 25 = 200 ps). Their early delay lies half a period after
+the capturing edge, so they need no hold delay. Each of the other scan inputs
+is driven by the core's own ``scan_out`` of the chain before it, through the
+top's wire, and is budgeted like a station input. ``scan_en`` is not
 registered on the way. It comes from the top's ``scan_en`` port through its own
 buffer tree, and it is given the same budget so that both modes time the core
 alike.
