@@ -1988,6 +1988,84 @@ def moves_full():
     run.save()
 
 
+# a best level left alone in its leaf by a move to another leaf, then moved to one tick below
+# its successor: the rebalance that waits for that leaf makes the tree walk again, and the
+# successor is compared in the leaf that the walk reaches
+
+EDGE_SERIAL = 0x4F000000
+
+
+# asks in descending key order, so that every leaf but the first holds two keys
+def edge_base(run):
+    for book in reversed(range(32)):
+        for price, quantities in reversed(layout(book, SELL, 3)):
+            for quantity in quantities:
+                run.rest(SELL, book, price, quantity)
+    run.registers()
+
+
+# leaves of two keys that are first children: the last level of one book, then the lone best
+# of the next, whose successor starts the right sibling with bit 1 of its price set
+def edge_leaves(run):
+    tree = run.trees[SELL]
+    found = []
+    for leaf in tree_leaves(tree):
+        if leaf is tree.root or len(leaf.keys) != 2 or leaf.parent.children[0] is not leaf:
+            continue
+        mover_book, mover_price = key_level(SELL, leaf.keys[0])
+        book, best = key_level(SELL, leaf.keys[1])
+        prices = run.prices(book, SELL)
+        if (book != mover_book and prices[0] == best and len(prices) > 1 and prices[1] & 2
+                and len(run.orders(book, SELL, best)) == 1
+                and len(run.orders(mover_book, SELL, mover_price)) == 1
+                and leaf.parent.children[1].keys[0] == tree_key(SELL, book, prices[1])):
+            found.append((leaf, mover_book, mover_price, book, best, prices[1]))
+    return found
+
+
+def successor_edges(run):
+    moved = 0
+    for _ in range(32):
+        found = edge_leaves(run)
+        if not found:
+            break
+        leaf, mover_book, mover_price, book, best, successor = found[0]
+        away = run.best(mover_book, SELL) - 1
+        if run.leaf(SELL, mover_book, away) is leaf or not run.open_price(book, SELL, successor - 1):
+            raise AssertionError("no edge move in book %d" % book)
+        run.move(run.orders(mover_book, SELL, mover_price)[0], away)
+        run.move(run.orders(book, SELL, best)[0], successor - 1)
+        moved += 1
+    if moved < 4:
+        raise AssertionError("only %d edge moves" % moved)
+    run.registers()
+
+
+# 256 bid levels in descending key order, which leave every leaf but the first with two keys
+# and need 247 of the 255 node words
+def node_supply(run):
+    for book in reversed(range(32)):
+        for price in range(1000, 1008):
+            run.rest(BUY, book, price, 5 + book % 7)
+    run.registers()
+    for book in range(32):
+        run.sweep(book, BUY)
+    run.registers()
+
+
+def move_edges():
+    run = TreeRun("move_edges", EDGE_SERIAL)
+    run.reset()
+    edge_base(run)
+    successor_edges(run)
+    for book in range(32):
+        run.sweep(book, SELL)
+    run.registers()
+    run.reset()
+    node_supply(run)
+    run.save()
+
+
 def main():
     directed()
     random_traffic(1)
@@ -2003,6 +2081,7 @@ def main():
     modifies()
     moves()
     moves_full()
+    move_edges()
 
 
 if __name__ == "__main__":
