@@ -10,7 +10,7 @@ gds = "build/mce_core/final.gds"
 [[extra_bench]]
 top = "mce_core_tb"
 files = ["tb/mce_core_tb.sv"]
-plusargs = ["+test=move", "+test=move_full"]
+plusargs = ["+test=move", "+test=move_full", "+test=move_edges"]
 
 [[macro]]
 name = "fakeram_256x64"
