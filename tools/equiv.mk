@@ -54,7 +54,8 @@ equiv-cluster: EQUIV_EXPECT := 0
 equiv-cluster: $(EQUIV_CLUSTER_DONE) $(EQUIV_JOB) $(EQUIV_PORTS)
 	$(equiv_run)
 
-# the cluster check again on a copy with one AND gate turned into an OR: it must find the difference
+# the cluster check again on a copy whose two report valid outputs take each other's drivers: it must
+# find the difference (a gate deep in the netlist took 44 minutes to find)
 equiv-bad: EQUIV_NAME := bad
 equiv-bad: EQUIV_TOP := mce_cluster
 equiv-bad: EQUIV_NETLIST = $(call netlist_of,$(EQUIV_CLUSTER_DONE))
@@ -67,7 +68,7 @@ equiv-bad: EQUIV_GOLDEN_X := free
 equiv-bad: EQUIV_RESET_CYCLES := 12
 equiv-bad: EQUIV_EXTRA := control_rule: off
 equiv-bad: EQUIV_EXPECT := 1
-equiv-bad: EQUIV_MUTATE := 0,/ AND2x2_ASAP7_75t_R /s// OR2x2_ASAP7_75t_R /
+equiv-bad: EQUIV_MUTATE := s/\.Y(rpt0_valid)/.Y(equiv_swap)/; s/\.Y(rpt1_valid)/.Y(rpt0_valid)/; s/\.Y(equiv_swap)/.Y(rpt1_valid)/
 equiv-bad: $(EQUIV_CLUSTER_DONE) $(EQUIV_JOB) $(EQUIV_PORTS)
 	$(equiv_run)
 
