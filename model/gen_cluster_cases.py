@@ -831,6 +831,123 @@ def case_posted(seed):
     return case
 
 
+def toward_best(side, steps):
+    return steps if side == model.BUY else -steps
+
+
+def ladder_moves(case, side, count, instruments):
+    # each lone order moved a tick either way, behind the worst and ahead of the best, and back. A new
+    # order at the price it left must get a level of its own, which a move that kept the old key fails.
+    base = 1000 if side == model.BUY else 1100
+    prices = [base - toward_best(side, 3 * level) for level in range(count)]
+    ids = [[case.new(side, instrument, price, 4) for instrument in instruments] for price in prices]
+    for level, price in enumerate(prices):
+        targets = (price + toward_best(side, 1), price - toward_best(side, 1), prices[-1] - toward_best(side, 2),
+                   prices[0] + toward_best(side, 2))
+        for target in targets:
+            for instrument, order_id in zip(instruments, ids[level]):
+                case.modify(side, instrument, order_id, target, 4)
+            probes = [case.new(side, instrument, price, 2) for instrument in instruments]
+            for instrument, order_id in zip(instruments, probes):
+                case.cancel(side, instrument, order_id)
+            for instrument, order_id in zip(instruments, ids[level]):
+                case.modify(side, instrument, order_id, price, 4)
+    for level in range(count):
+        for instrument, order_id in zip(instruments, ids[level]):
+            case.cancel(side, instrument, order_id)
+    case.drain()
+
+
+def restock(case, instrument):
+    book = case.cluster.cores[instrument // 32].books[instrument % 32]
+    for side, base in ((model.BUY, 1000), (model.SELL, 1010)):
+        while len(book.sides[side]) < 4:
+            if book.sides[side]:
+                price = min(book.sides[side]) - 1 if side == model.BUY else max(book.sides[side]) + 1
+            else:
+                price = base
+            case.new(side, instrument, price, 5 + case.random.randrange(5))
+    return book
+
+
+def best_order(book, side, position):
+    orders = book.sides[side][book.best(side)]
+    return orders[min(position, len(orders) - 1)]
+
+
+def write_best(case, instrument):
+    # a command that writes the best of one side
+    book = restock(case, instrument)
+    side = case.random.randrange(2)
+    best = book.best(side)
+    room = abs(book.best(1 - side) - best) > 1
+    kind = case.random.choice(("better", "join", "cancel", "modify", "fill", "raise", "empty"))
+    if kind == "better" and room:
+        case.new(side, instrument, best + toward_best(side, 1), 3)
+    elif kind == "join":
+        case.new(side, instrument, best, 2)
+    elif kind == "cancel":
+        case.cancel(side, instrument, best_order(book, side, 1).order_id)
+    elif kind == "modify":
+        order = best_order(book, side, case.random.randrange(2))
+        case.modify(side, instrument, order.order_id, best, max(1, order.quantity - 1))
+    elif kind == "fill":
+        case.new(1 - side, instrument, best, 1 + case.random.randrange(3))
+    elif kind == "raise" and room:
+        order = best_order(book, side, 1)
+        case.modify(side, instrument, order.order_id, best + toward_best(side, 1), order.quantity)
+    else:
+        for order in list(book.sides[side][best]):
+            case.cancel(side, instrument, order.order_id)
+
+
+def follow_up(case, instrument):
+    # the next command of the same book, queued right behind the best write
+    book = restock(case, instrument)
+    side = case.random.randrange(2)
+    best = book.best(side)
+    order = best_order(book, side, case.random.randrange(3))
+    kind = case.random.choice(("lower", "lower", "raise", "move", "join", "behind", "better", "fill", "cancel"))
+    if kind == "lower":
+        case.modify(side, instrument, order.order_id, order.price, max(1, order.quantity - 1))
+    elif kind == "raise":
+        case.modify(side, instrument, order.order_id, order.price, order.quantity + 2)
+    elif kind == "move":
+        price = order.price - toward_best(side, 1 + case.random.randrange(3))
+        case.modify(side, instrument, order.order_id, price, order.quantity)
+    elif kind == "join":
+        case.new(side, instrument, best, 2)
+    elif kind == "behind":
+        case.new(side, instrument, best - toward_best(side, 1 + case.random.randrange(3)), 2)
+    elif kind == "better":
+        case.new(side, instrument, best + toward_best(side, 1), 2)
+    elif kind == "fill":
+        case.new(1 - side, instrument, best, 1 + case.random.randrange(4))
+    else:
+        case.cancel(side, instrument, order.order_id)
+
+
+def case_modify_chains(seed):
+    case = Case("modify_chains", seed)
+
+    # price modifies in a tree of one to six levels, one book a core
+    instruments = [core * 32 + 9 for core in range(CORES)]
+    for side in (model.BUY, model.SELL):
+        for count in range(1, 7):
+            ladder_moves(case, side, count, instruments)
+
+    # pairs of commands of one book, the second queued behind the best write of the first
+    books = [[core * 32 + 12, core * 32 + 21] for core in range(CORES)]
+    for _ in range(160):
+        for core in range(CORES):
+            instrument = case.random.choice(books[core])
+            write_best(case, instrument)
+            follow_up(case, instrument)
+    case.read_counters()
+    case.end()
+    return case
+
+
 def build(seed):
     return [
         case_directed(seed),
@@ -844,6 +961,7 @@ def build(seed):
         case_workload(seed + 8, True),
         case_workload(seed + 9, False),
         case_posted(seed + 10),
+        case_modify_chains(seed + 11),
     ]
 
 
