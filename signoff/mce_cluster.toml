@@ -7,12 +7,12 @@ synth = "build/mce_cluster/synth.v"
 def = "build/mce_cluster/final.def"
 gds = "build/mce_cluster/final.gds"
 
-# the bench allows twelve runs, all taken by the released cases; the run for
-# the posted-entry survivors of the release 1.0 mutant draw stands here
+# the bench allows twelve runs, all taken by the released cases; the runs for
+# the survivors of the release 1.0 and 1.1 mutant draws stand here
 [[extra_bench]]
 top = "mce_cluster_tb"
 files = ["tb/mce_cluster_tb.sv"]
-plusargs = ["+test=posted"]
+plusargs = ["+test=posted", "+test=modify_chains"]
 
 [[macro]]
 name = "mce_core"
