@@ -229,6 +229,19 @@ review.
        new bests of different books follow each other, and the second must
        get status 13.
      -
+   * - ``+test=modify_chains`` (extra bench)
+     - price modifies in one book of every core, on each side with one to
+       six levels of one order each, 3 ticks apart. Each order is moved a
+       tick better, a tick worse, 2 ticks behind the worst level and 2
+       ticks ahead of the best. A new order is then placed at the price it
+       left, which must get a level of its own, and cancelled, and the order
+       is moved back. Then 160 rounds in which every core gets two commands
+       of one of two books, the second queued right behind the best write
+       of the first. The first makes a new best, joins the best, cancels or
+       lowers an order at the best, fills against it, moves an order ahead
+       of it or empties it. The second is a modify of quantity or price, a
+       new order at, behind, ahead of or across the best, or a cancel.
+     -
 
 Latencies inside the cluster are measured by a separate script, not by this
 testbench.
@@ -350,6 +363,14 @@ runs, all of them released cases, so the posted run is an extra bench of
 mutants but not at a release, so the release's mutant bars are judged
 without it.
 
+The run ``modify_chains`` was added for the survivors of the mutant check
+on the release 1.1 RTL and stands in the same extra bench. On that RTL it
+takes 18,041 cycles with 9,067 orders, 9,429 reports and 4,565 updates
+(about 3 s), and passes in the two-state simulator built as sign-off builds
+the bench. The posted run and the twelve runs of the design pass there too.
+None of the runs has been made in the four-state simulator on the release
+1.1 RTL.
+
 In the four acknowledge-reset cases of ``test=reset_access``, ``ctl_ack``
 held through each reset, rose once and fell after ``ctl_req``, and the reads
 gave 0 for 0x800 and 0x128 for entry 5. The same cases fail on the control
@@ -468,6 +489,11 @@ on the RTL committed at 03:04 with the cases and bench described above.
      - 14 of 20
      - 98.3%
      - 97.1%
+   * - release 1.1 RTL, mutant check of run T14 (posted run included)
+     - 26 of 30
+     - 15 of 20
+     - not run
+     - not run
 
 The bars are 85% and 70% of the mutants and 90% of lines and branches. The
 third run failed the first bar because the changes to the top modules moved
@@ -499,6 +525,50 @@ the same run also fails copies with ``level_room[0]`` inverted in core 0 and
 ``level_room[1]`` in core 1, and with the write from ``DECIDE`` mutated for
 bid entry 1 in core 7 and ask entry 1 in core 5. The sign-off mutant run has
 not been repeated with the new run.
+
+The mutant check of T14, on the release 1.1 RTL, passes both bars at 26 of
+30 and 15 of 20 and left nine survivors. Six are of kinds listed below: bit
+1 of the book merge's wrap-around pick, the ``S_DELETE_KEY`` levels address
+in core 6, ``a_next_valid`` in core 1, ring entry 0 of a report FIFO, the
+reset of ``a_ptr`` in core 4 and the early reject's branch for ``moved`` in
+core 4. Three lie in logic new in release 1.1: the opcode compare of
+``same_book_pop`` in core 5, the entry count compare of ``kept_match_pos``
+in the bid tree of core 2, and the cancel branch that feeds ``move_best``
+in core 7. The run ``modify_chains`` was written for them and checked on
+copies of the RTL outside the repository, each with one mutant made by hand
+and limited to its instance by a compare of the ``%m`` path, all in the
+two-state simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - earlier 13 runs
+     - ``modify_chains``
+   * - core 5, bit 126 inverted in the opcode compare of ``same_book_pop``
+     - pass
+     - pass, 18,041 cycles as on the real RTL
+   * - core 2 bid tree, entry count compare of slot 0 (``a_count > 1``)
+     - pass
+     - pass
+   * - the same, slot 1 (``a_count > 0``)
+     - pass
+     - fails with ``cycle 471: update of core 2 differs`` (instrument 73
+       shows no bid where the model has 999 x 4)
+   * - the same, slot 2 (``a_count > 3``)
+     - pass
+     - pass
+   * - the same, slot 3 (``a_count > 2``)
+     - ``test=reset_access`` fails with ``update of core 2 differs``
+     - fails with ``cycle 1128: update of core 2 differs``
+   * - core 7, ``move_best`` loaded by a cancel that finds a MOVE ready
+     - pass
+     - pass
+
+The sign-off mutant run has not been repeated with the new run, so the
+bars of T14 stand at 26 of 30 and 15 of 20. No new test was found for the
+four survivors of all modules, so the count of 27 of 30 that T13 reached
+is not regained.
 
 Most survivors lay in the cores, where the cluster runs had no collisions,
 full tables or reset reads. The mutants are drawn per instance, so every
@@ -608,6 +678,36 @@ RTL, not proved.
        0 or 1 and no pair at or above the pointer waits. No run failed, so
        probably the mutant lies in the term of pair 2 or 3, whose bit 1 is 1
        already.
+   * - core 5 match: bit 126 inverted in the opcode compare of
+       ``same_book_pop`` (T14)
+     - not killed, and taken to change timing only. The compare accepts a
+       new order in place of a modify, so a modify queued right behind a
+       best write of its book waits for the ahead registers, and a new
+       order there is dequeued from the working copy. The working copy
+       follows every best write of its book, so the new order sees the same
+       book as it would a cycle later, and only starts its level search in
+       ``LOOK`` instead of at the dequeue. The earlier runs already reach
+       the case in core 5 (24 such modifies and 192 such new orders over the
+       twelve runs, none in the posted run), and ``modify_chains`` reaches
+       it 122 and 118 times, with the same cycle count as the real RTL. The
+       bench judges no modify throughput, so no run can fail it.
+   * - core 2 bid tree: bit 0 of the constant in the entry count compare
+       of ``kept_match_pos`` (T14)
+     - killed by ``modify_chains`` if the mutant lies in the compare of
+       slot 1, where a stale slot-1 entry of a one-key leaf is taken as
+       the moved level. The slot 3 reading fails ``test=reset_access`` and
+       so is not the survivor. In slots 0 and 2 the mutant misses the match
+       in a leaf of one or three keys, so ``move_ok`` is false, the tree
+       refuses the MOVE and the match unit unlinks and rests the order as
+       for any refused MOVE, with the same reports and updates. Those two
+       readings are unobservable except as cycles.
+   * - core 7 match: ``cmd_op == OP_CANCEL`` stuck at 0 for ``move_best``
+       (T14)
+     - unobservable: a cancel then loads ``move_best`` when a MOVE is
+       ready, but ``move_best`` is read only in ``V_WAIT``, which is entered
+       only through the MOVE issue, which loads it. The copy loads it once
+       in each of ``test=random``, ``test=random,seed=2`` and
+       ``test=reset``, and passes every run.
 
 Limits
 ------
