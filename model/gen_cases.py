@@ -2031,10 +2031,16 @@ def successor_edges(run):
             break
         leaf, mover_book, mover_price, book, best, successor = found[0]
         away = run.best(mover_book, SELL) - 1
-        if run.leaf(SELL, mover_book, away) is leaf or not run.open_price(book, SELL, successor - 1):
+        # every other move goes to a price whose bit 1 is clear under the successor's, so that the
+        # compare is decided at bit 1 of the successor
+        target = successor - 1
+        low = (successor & ~3) | 1
+        if moved % 2 and best < low < successor and run.open_price(book, SELL, low):
+            target = low
+        if run.leaf(SELL, mover_book, away) is leaf or not run.open_price(book, SELL, target):
             raise AssertionError("no edge move in book %d" % book)
         run.move(run.orders(mover_book, SELL, mover_price)[0], away)
-        run.move(run.orders(book, SELL, best)[0], successor - 1)
+        run.move(run.orders(book, SELL, best)[0], target)
         moved += 1
     if moved < 4:
         raise AssertionError("only %d edge moves" % moved)
