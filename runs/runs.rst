@@ -266,3 +266,33 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Release 1.1 closure
+   * - C11
+     - core, release 1.1 RTL, scan_in[0] and scan_in[6] budgeted from the falling edge
+     - routed, GDS, views
+     - +11.3
+     - 0
+     - +9.4 SS, +2.8 FF
+     - none left after repair (1,851 at the first incremental pass)
+     - 0
+     - 24,914
+     - Release 1.1 closure
+   * - T15
+     - cluster on the C11 views
+     - routed, GDS, views; sign-off slack -16.3 ps on one scan hop
+     - -42.1 (a 548 um scan hop after the slew repair on routed wires)
+     - see record
+     - not kept
+     - none left
+     - 0
+     -
+     - Release 1.1 closure
+   * - T16
+     - cluster on the C11 views, setup sizing after the slew repair on routed wires
+     - routed, GDS, views; sign-off slack passes (36 items)
+     - +3.3
+     - 0
+     - +24.2 SS, +3.3 FF
+     - none left (190 at the first incremental pass)
+     - 0
+     -
+     - Release 1.1 closure
