@@ -198,3 +198,37 @@ its scan flops, so the utilization cannot come down by 1.1 points without
 changing the design. The miss stays in ``signoff/pending`` as
 ``floorplan_targets``. ``make all`` no longer runs the floorplan check,
 which had stopped the build there. It runs in ``make own-checks`` and in CI.
+
+Both levels from a fresh clone
+------------------------------
+
+``make signoff`` on a fresh clone of ``b8737b5`` (runs/signoff_runs.rst)
+rebuilt C11 and T16 unchanged and gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core C11
+     - cluster T16
+   * - verdict
+     - SIGNOFF PASS (27 checks)
+     - SIGNOFF OPEN (27 checks pass, ir open on its 'tool:' rows)
+   * - sign-off setup, hold (ps)
+     - +15.7, +2.6
+     - +13.4, +2.9
+   * - power on the workload (mW)
+     - 113.8
+     - 928.6
+   * - mutants, all and control
+     - 30 of 30, 17 of 20
+     - 26 of 30, 15 of 20
+   * - lines, branches
+     - 99.5%, 98.95%
+     - 98.8%, 97.9%
+
+The core's hold margin at FF fell from +6.5 ps (C10) to +2.6 ps, and flat
+timing is where the core's hold inside the cluster is judged. The cluster's
+four survivors of all mutants are discussed in the cluster's verification
+document; one changes only when a command is dequeued, and three are of
+kinds judged before, so the 27 of 30 of release 1.0 is not regained.

@@ -3,19 +3,19 @@ mce_cluster,bench_cluster_orders_per_cycle,1
 mce_cluster,bench_cluster_random_orders_per_cycle,0.987
 mce_cluster,bench_cluster_random_reports_per_cycle,1.967
 mce_cluster,bench_cluster_reports_per_cycle,2
-mce_cluster,cell_area_um2,15168.6
+mce_cluster,cell_area_um2,15090.9
 mce_cluster,core_area_um2,196415
 mce_cluster,die_area_um2,364474
 mce_cluster,excepted_endpoints,56102
 mce_cluster,exceptions,17
-mce_cluster,hold_slack_ns,0.009232
+mce_cluster,hold_slack_ns,0.002939
 mce_cluster,max_delays_ns,10.851
 mce_cluster,period_ns,0.851
-mce_cluster,power_mw,911.017
-mce_cluster,setup_slack_ns,0.045916
-mce_cluster,synth_cells,57659
+mce_cluster,power_mw,928.556
+mce_cluster,setup_slack_ns,0.013445
+mce_cluster,synth_cells,57462
 mce_cluster,timed_endpoints,141969
-mce_cluster,wire_length_um,1.07381e+06
+mce_cluster,wire_length_um,1.06913e+06
 mce_core,bench_core_cycles_per_modify,7.917
 mce_core,bench_core_cycles_per_modify_one_book,7.15
 mce_core,bench_core_cycles_per_order,7.519
@@ -23,15 +23,15 @@ mce_core,bench_core_cycles_per_order_same_better,7.411
 mce_core,bench_core_cycles_per_order_same_fill,6.589
 mce_core,bench_core_cycles_per_order_same_rest,7.008
 mce_core,bench_core_cycles_per_order_same_side,7.411
-mce_core,cell_area_um2,10619.5
+mce_core,cell_area_um2,10718.7
 mce_core,core_area_um2,37042.6
 mce_core,die_area_um2,37092.6
 mce_core,excepted_endpoints,0
 mce_core,exceptions,2
-mce_core,hold_slack_ns,0.006476
+mce_core,hold_slack_ns,0.002628
 mce_core,period_ns,0.851
-mce_core,power_mw,113.46
-mce_core,setup_slack_ns,0.012042
+mce_core,power_mw,113.816
+mce_core,setup_slack_ns,0.015689
 mce_core,synth_cells,61383
 mce_core,timed_endpoints,54004
-mce_core,wire_length_um,700905
+mce_core,wire_length_um,700546

@@ -365,3 +365,51 @@ log file from its start. They now append to it.
 ``runs/handoff_manifest.csv`` is a copy of ``build/handoff/MANIFEST.csv``, as
 ``scripts/manifest.py`` wrote it in ``make handoff-gather CORE_RUN=C9
 CLUSTER_RUN=T13`` on the same build.
+
+Fresh-clone run of release 1.1
+------------------------------
+
+``make -j3 signoff SIGNOFF_ARGS=--record`` was run on a fresh clone of commit
+``b8737b5`` with an empty build folder, on 15 processors and 47 GB. The
+layouts came out byte for byte as those of the working build of the same
+flow (the core's and the cluster's ``final.def`` compared equal), so C11 and
+T16 name both. The clone had no lock folder beside it, so the lock check was
+not applicable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - outcome
+   * - ``make all`` (both levels to GDS and views)
+     - 39 min
+     - C11 (flow setup +11.3 ps, hold +2.8 ps FF) and T16 (flow setup +3.3
+       ps, hold +3.3 ps FF); the machine was shared with a core sign-off run
+       of the working build
+   * - ``make signoff-core``
+     - 76 min
+     - SIGNOFF PASS, 27 checks pass (lock and record not applicable):
+       setup +15.7 ps, hold +2.6 ps, 113.8 mW, mutants 30 of 30 and 17 of
+       20, lines 99.5% and branches 98.95%, drop VDD 0.32% and VSS 0.33%
+   * - ``make signoff-cluster``
+     - 113 min, of which drc 112 min
+     - SIGNOFF OPEN, 27 checks pass, open on ir alone (its two 'tool:'
+       rows: VDD 5.19% and VSS 3.79% at the one-node draw of a core):
+       setup +13.4 ps, hold +2.9 ps, 928.6 mW, port-register window 17.0 ps,
+       mutants 26 of 30 and 15 of 20, lines 98.8% and branches 97.9%
+   * - ``make own-checks``
+     - about 20 min
+     - latency (5 and 7 cycles), four-state reset, scan shift through every
+       chain, Vt mix, tree unit bench, ``make ir-top`` and its bad cases,
+       equivalence of both levels and its bad case pass; the floorplan
+       check fails on utilization (66.1%, listed in ``signoff/pending``);
+       flat timing failed on a missing session file, because a second flat
+       timing run had been started by hand in the same build folder and
+       stopped; it was run again alone (below)
+
+About 4 hours 10 minutes in all. ``runs/signoff.csv`` was written by the two
+``--record`` runs. ``runs/handoff_manifest.csv`` was written by ``make
+handoff-gather CORE_RUN=C11 CLUSTER_RUN=T16`` on the same build folder, with
+the build folder's path shortened to ``build`` and the commit column set to
+the clone's.

@@ -11,58 +11,62 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: not signed off.** The core of release 1.1 (one tree request a
-price modify) gives SIGNOFF PASS in its whole sign-off run C10, with both
-modify goals met. The cluster has been built on it (T14) but not closed: its
-functional setup misses by 81.7 ps on the eight paths from the top's lockup
-latches into the cores' first scan flops, a row in `signoff/pending`. The
-release 1.1 runs were made in the working build folder, not yet from a fresh
-clone, and the release bars have not been run on them. Release 1.0 (below)
-is unchanged.
+**Status: not signed off.** Release 1.1 (one tree request a price modify)
+has been rebuilt from a fresh clone of commit `b8737b5` into an empty build
+folder with `make signoff`. The core (run C11) gives SIGNOFF PASS with both
+modify goals met. The cluster (run T16) is SIGNOFF OPEN on its two drop rows,
+which stand as faults of the sign-off command ('tool:' rows in
+`signoff/pending`), and the project's own drop check at the cores' landings
+stands in for them. The core's placed utilization, 66.1% against 62% with
+3 points allowed, is missed after three attempts (`floorplan_targets` in
+`signoff/pending`). The release bars (`signoff run --release`) have not been
+run on release 1.1. Release 1.0 (below) is unchanged.
 
 ## Targets and results
 
-Core figures come from run C10 (release 1.1 RTL) and cluster figures from
-run T13 (release 1.0, commit `12cb4a9`), unless the row says otherwise.
-Figures that rest on the SRAMs' typical-only Liberty (every timing figure)
-are estimates.
+Figures come from the fresh-clone run of release 1.1 at commit `b8737b5`
+(core run C11, cluster run T16), unless the row says otherwise. Figures that
+rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +12.0 ps, hold +6.5 ps; 113.5 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (27 checks pass); runs table C10 |
-| main clock, cluster, routed | as above | release 1.0 (T13): met at SS, TT and FF in both modes, sign-off setup +45.9 ps, hold +9.2 ps (the cores by their Liberty views), 911.0 mW on the workload; release 1.1 (T14): setup **missed** by 81.7 ps at SS on 8 lockup-to-core scan paths, every other endpoint met | T13 whole sign-off run (**SIGNOFF OPEN**, open on ir and levels); T14 sign-off slack check only (runs/release_closure.rst) |
-| flat timing across both levels | met | release 1.0 (C9 and T13), not yet run on release 1.1: met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +6.6 ps and hold +6.2 ps (inside a core), top to top +46.4 ps and +9.2 ps, +39.8 ps into the cores and +50.7 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C9 and T13 |
-| core throughput | one order every 8 cycles, each filling at most one resting order | 7.52 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` (C10) |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.7 ps, hold +2.6 ps (FF); 113.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (27 checks pass); runs table C11 |
+| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +13.4 ps, hold +2.9 ps (the cores by their Liberty views); 928.6 mW on the workload | whole sign-off run of the cluster: **SIGNOFF OPEN** (27 checks pass, open on ir alone, its two 'tool:' rows); runs table T16 |
+| flat timing across both levels | met | @FLATFIG@ | `make flat-timing` on C11 and T16 |
+| core throughput | one order every 8 cycles, each filling at most one resting order | 7.52 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
 | same-side streams | as above | 6.59, 7.01 and 7.41 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it) | sign-off bench `test=same_side` (review R20) |
-| price modifies | as above | 7.92 cycles a modify over alternating books and 7.15 in one book (release 1.0: 20.2 and 24.0) | sign-off bench `test=modify` (C10; review R14, R33 to R45) |
+| price modifies | as above | 7.92 cycles a modify over alternating books and 7.15 in one book (release 1.0: 20.2 and 24.0) | sign-off bench `test=modify` (review R14, R33 to R45) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
-| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 65.8% placed with the release 1.1 RTL, **missed** by 0.8 points beyond the check's 3 (64.7% in release 1.0) | core floorplan, `make check-floorplan` (within 3 points); `signoff/pending` |
-| SLVT share | at most 25% of cells | core 6.7%, cluster top 1.3% | `make vt-mix` |
+| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 66.1% placed with the release 1.1 RTL, **missed** by 1.1 points beyond the check's 3 after three attempts (64.7% in release 1.0) | core floorplan, `make check-floorplan` (within 3 points); `signoff/pending`; runs/release_closure.rst |
+| SLVT share | at most 25% of cells | core 6.84%, cluster top 0.66% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
-| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); each side of every crossing in doc/budgets.rst | `make flat-groups` on C9 and T13 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | core (C10) VDD 0.29%, VSS 0.35%; cluster top cells VDD 1.12%, VSS 0.86%; at the cores' landings VDD 1.77% (2.11% with the core's own) and VSS 0.96% (1.28%) | core sign-off run; cluster `make ir-top` on T13, standing in for sign-off's ir check (a 'tool:' row) |
-| port-register window | 5% of the period (42.5 ps) | sign-off clocks check passes at the cluster | whole sign-off run T13 |
-| scan | full scan | core 12 chains of at most 1,045 flops (limit 1,100), cluster 17 chains of 86 to 7,995 flops, stitched after the clock tree; hold buffers 1,577 in the core and 4,633 at the top (34,776 in T6) | `make scan-shift`; runs/scan_order.rst |
-| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels | whole sign-off runs |
-| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; release 1.1: 61,383 cells a core after synthesis (C10), ceiling 68,000; release 1.0: 59,015 cells a core and 57,659 at the top after synthesis, 529,779 in all (eight cores and the top, every cell of the two netlists, sign-off synth_cells); sign-off's all_levels_cells reads 527,448 on the same runs, because it counts each level's cells less buffers and ties (logic_cells, 58,726 a core and 57,640 at the top); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the measured count by unit and the reason for each difference | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | core (C10) 30 of 30 mutants and 16 of 20 control mutants caught, 99.5% of lines and 98.95% of branches, two new tree survivors without a better test yet; cluster 27 of 30 and 14 of 20 (the control bar of 70% met exactly), 98.3% and 97.1%; the two cluster survivors of T13 are caught by hand-made copies in the new posted run (doc/verification_cluster.rst); on the release 1.1 RTL the cluster catches 26 of 30 and 15 of 20, one fewer of all than T13 (runs/release_closure.rst) | whole sign-off runs C10 and T13; cluster mutant check on release 1.1 |
-| DRC | no class of error beyond a stock block's | no marker beyond a stock block's: core on 75 of 375 windows, cluster on 735 of 3,672 (sign-off's drc draws a fifth of the windows) | whole sign-off runs C9 and T13 |
+| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` on C11 and T16 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.32%, VSS 0.33%; cluster top cells VDD 1.14%; at the cores' landings VDD 1.80% (2.12% with the core's own) and VSS 0.98% (1.32%); sign-off's one-node draw reads VDD 5.19% and VSS 3.79% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
+| port-register window | 5% of the period (42.5 ps) | sign-off clocks check passes at the cluster | whole sign-off run T16 |
+| scan | full scan | core 12 chains of at most 1,060 flops (limit 1,100), cluster 17 chains, stitched after the clock tree; hold buffers 1,861 in the core and 5,003 at the top | `make scan-shift`; runs/scan_order.rst |
+| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels; `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
+| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 61,383 cells a core and 57,462 at the top after synthesis, 548,526 in all (eight cores and the top, sign-off synth_cells); sign-off's all_levels_cells reads 545,595 on the same runs, because it counts each level's cells less buffers and ties (logic_cells, 61,019 a core and 57,443 at the top); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
+| testbench mutants and coverage | sign-off bars | core 30 of 30 mutants and 17 of 20 control mutants caught, 99.5% of lines and 98.95% of branches; cluster 26 of 30 and 15 of 20, 98.8% of lines and 97.9% of branches (release 1.0: 27 of 30 and 14 of 20); of the four survivors of all mutants, one changes only timing and three are of kinds judged unobservable before (doc/verification_cluster.rst) | whole sign-off runs C11 and T16 |
+| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows) | whole sign-off runs C11 and T16 |
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 changes the core's modify path (Matching core, "Modify stream";
 runs/core_throughput.rst), planned on paper and checked in review before the
-RTL (Design review, R33 to R45).
+RTL (Design review, R33 to R45). Its closure is recorded in
+runs/release_closure.rst.
 
 | item | state |
 | --- | --- |
-| core, whole sign-off (C10) | SIGNOFF PASS: 27 checks pass, both modify goals met |
-| cluster on the C10 views (T14) | built; sign-off slack fails setup by 81.7 ps on the lockup paths into the cores' scan inputs (`signoff/pending`, runs/release_closure.rst); the whole run, flat timing and `make own-checks` not yet run |
-| core utilization | 65.8% placed, 0.8 points beyond the floorplan check (`signoff/pending`) |
-| release bars, `make signoff` from a fresh clone | not yet run |
-| CI (`.ci/run`) | passes on a clean clone of commit `2988688`: 19 steps, 1 open item listed (`floorplan_targets`); the cluster slack step stands open on its pending row; the core's routed figures came out as in C10 |
+| core, whole sign-off (C11) | SIGNOFF PASS: 27 checks pass, both modify goals met |
+| cluster, whole sign-off (T16) | SIGNOFF OPEN: 27 checks pass, open on ir alone (two 'tool:' rows); setup +13.4 ps, hold +2.9 ps |
+| flat timing and the project's own checks | @OWN@ |
+| core utilization | 66.1% placed, 1.1 points beyond the floorplan check after three attempts (`signoff/pending`) |
+| `make signoff` from a fresh clone, build folder empty | @FRESH@ |
+| release bars (`signoff run --release`) | not run on release 1.1 |
+| CI (`.ci/run`) | passed on a clean clone of commit `2988688` (19 steps, 91 minutes, most of it in the equivalence check's bad case, which now takes about 9 minutes) |
 
 ## Release 1.0
 
