@@ -190,76 +190,76 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 19.6
-     - -28.1
-     - 123.0
-     - 291.7
-     - 115.1
-     - 472.9
+     - 83.2
+     - 42.1
+     - 167.0
+     - 324.5
+     - 160.9
+     - 504.9
    * - credits
      - input
-     - 187.2
-     - 57.9
-     - 267.2
-     - 384.5
-     - 170.4
-     - 563.2
+     - 107.7
+     - 71.2
+     - 193.1
+     - 355.4
+     - 178.2
+     - 539.1
    * - credits
      - output
-     - 28.5
-     - 29.3
-     - 91.7
-     - 202.9
-     - 207.7
-     - 431.2
+     - 57.6
+     - 37.8
+     - 95.4
+     - 224.0
+     - 204.9
+     - 429.4
    * - reports
      - output
-     - -20.4
-     - 8.4
-     - 75.5
-     - 183.6
-     - 198.9
-     - 401.3
+     - -34.1
+     - 5.9
+     - 49.1
+     - 149.3
+     - 195.6
+     - 381.1
    * - updates
      - output
-     - -38.5
-     - 4.1
-     - 50.7
-     - 143.4
-     - 197.5
-     - 376.1
+     - -33.9
+     - 9.7
+     - 61.3
+     - 165.9
+     - 198.4
+     - 385.1
    * - configuration
      - input
-     - 53.4
-     - 47.7
-     - 139.5
-     - 267.4
-     - 167.4
-     - 447.9
+     - 70.6
+     - 42.7
+     - 152.6
+     - 250.4
+     - 166.0
+     - 436.8
    * - configuration
      - output
-     - -13.5
-     - 26.6
-     - 69.3
-     - 193.7
-     - 203.6
-     - 430.2
+     - -22.7
+     - 44.1
+     - 46.0
+     - 193.4
+     - 210.8
+     - 414.0
    * - reset
      - input
-     - 35.7
-     - 388.9
-     - 430.9
-     - 139.4
-     - 502.9
-     - 642.3
+     - 29.7
+     - 400.6
+     - 444.5
+     - 129.8
+     - 507.7
+     - 644.7
    * - scan
      - input
-     - 75.1
-     - -55.4
-     - 39.8
-     - 163.1
-     - 69.8
-     - 236.2
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - scan enable
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 120.4
-     - -34.0
-     - 106.4
-     - 103.5
-     - 107.0
-     - 232.2
+     - 99.7
+     - -66.8
+     - 177.1
+     - 87.6
+     - 94.3
+     - 258.8
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
 
 .. end of generated block sides_func_setup
 
@@ -296,76 +296,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - flat FF
    * - orders
      - input
-     - 72.7
-     - -14.8
-     - 128.9
-     - 14.3
-     - -1.5
-     - 42.3
+     - 77.3
+     - 17.1
+     - 119.2
+     - 16.5
+     - 13.4
+     - 43.8
    * - credits
      - input
-     - 78.4
-     - 48.3
-     - 126.7
-     - 14.9
-     - 21.9
-     - 37.8
+     - 75.4
+     - 31.8
+     - 112.1
+     - 15.2
+     - 13.2
+     - 31.3
    * - credits
      - output
-     - 97.5
-     - 124.2
-     - 221.8
-     - 76.3
-     - 27.4
+     - 37.5
+     - 163.8
+     - 226.5
+     - 50.2
+     - 42.6
      - 103.7
    * - reports
      - output
-     - -24.9
-     - 114.0
-     - 99.5
-     - 22.5
-     - 21.8
-     - 50.2
+     - -38.3
+     - 115.6
+     - 91.2
+     - 17.4
+     - 22.7
+     - 48.2
    * - updates
      - output
-     - -27.7
-     - 120.5
-     - 96.4
-     - 21.1
-     - 25.9
-     - 49.2
+     - -24.9
+     - 117.2
+     - 109.3
+     - 24.5
+     - 24.7
+     - 56.5
    * - configuration
      - input
-     - 70.1
-     - 50.7
-     - 128.7
-     - 12.9
-     - 21.4
-     - 39.9
+     - 64.9
+     - 53.0
+     - 142.3
+     - 10.0
+     - 24.0
+     - 43.9
    * - configuration
      - output
-     - 0.9
-     - 120.5
-     - 132.8
-     - 37.2
-     - 23.0
-     - 66.3
+     - 28.8
+     - 115.7
+     - 152.0
+     - 51.4
+     - 23.3
+     - 79.7
    * - reset
      - input
-     - 74.1
-     - 53.9
-     - 131.7
-     - 13.9
-     - 27.5
-     - 42.0
+     - 68.8
+     - 39.4
+     - 109.4
+     - 10.2
+     - 18.3
+     - 29.3
    * - scan
      - input
-     - 115.4
-     - 42.2
-     - 222.2
-     - 36.1
-     - 27.2
-     - 98.9
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - scan enable
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - none
    * - scan
      - output
-     - -42.9
-     - 108.8
-     - 99.7
-     - 2.5
-     - 25.6
-     - 48.8
+     - -35.4
+     - 98.5
+     - 76.4
+     - 5.9
+     - 22.3
+     - 37.7
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
 
 .. end of generated block sides_func_hold
 
@@ -402,76 +402,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - flat FF
    * - orders
      - input
-     - 19.6
-     - 9120.9
-     - 9272.0
-     - 291.7
-     - 9264.1
-     - 9621.9
+     - 83.2
+     - 9191.1
+     - 9316.0
+     - 324.5
+     - 9309.8
+     - 9653.9
    * - credits
      - input
-     - 187.2
-     - 9206.9
-     - 9416.2
-     - 384.5
-     - 9319.4
-     - 9712.2
+     - 107.7
+     - 9220.2
+     - 9342.1
+     - 355.4
+     - 9327.2
+     - 9688.1
    * - credits
      - output
-     - 28.5
-     - 9178.3
-     - 9240.7
-     - 202.9
-     - 9356.7
-     - 9580.2
+     - 57.6
+     - 9186.8
+     - 9244.4
+     - 224.0
+     - 9353.9
+     - 9578.4
    * - reports
      - output
-     - -20.4
-     - 9157.4
-     - 9224.5
-     - 183.6
-     - 9347.9
-     - 9550.3
+     - -34.1
+     - 9154.9
+     - 9198.1
+     - 149.3
+     - 9344.6
+     - 9530.1
    * - updates
      - output
-     - -38.5
-     - 9153.1
-     - 9199.7
-     - 143.4
-     - 9346.5
-     - 9525.1
+     - -33.9
+     - 9158.7
+     - 9210.3
+     - 166.0
+     - 9347.4
+     - 9534.2
    * - configuration
      - input
-     - 53.4
-     - 9196.7
-     - 9288.5
-     - 267.4
-     - 9316.4
-     - 9596.9
+     - 70.6
+     - 9191.7
+     - 9301.6
+     - 250.4
+     - 9315.0
+     - 9585.8
    * - configuration
      - output
-     - -13.5
-     - 9175.6
-     - 9218.3
-     - 193.7
-     - 9352.6
-     - 9579.2
+     - -22.7
+     - 9193.1
+     - 9195.0
+     - 193.4
+     - 9359.8
+     - 9563.0
    * - reset
      - input
-     - 35.7
-     - 9537.9
-     - 9579.9
-     - 139.4
-     - 9651.9
-     - 9791.3
+     - 29.7
+     - 9549.6
+     - 9593.5
+     - 129.8
+     - 9656.7
+     - 9793.7
    * - scan
      - input
-     - 75.1
-     - 4519.1
-     - 4614.3
-     - 163.1
-     - 4644.3
-     - 4810.7
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - scan enable
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - none
    * - scan
      - output
-     - 120.4
-     - 4540.5
-     - 4680.9
-     - 103.5
-     - 4681.5
-     - 4806.7
+     - 99.7
+     - 4507.7
+     - 4751.6
+     - 87.6
+     - 4668.8
+     - 4833.3
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
 
 .. end of generated block sides_shift_setup
 
@@ -508,76 +508,76 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - flat FF
    * - orders
      - input
-     - 72.7
-     - -14.8
-     - 128.9
-     - 14.3
-     - -1.5
-     - 42.3
+     - 77.3
+     - 17.1
+     - 119.2
+     - 16.5
+     - 13.4
+     - 43.8
    * - credits
      - input
-     - 78.4
-     - 48.3
-     - 126.7
-     - 14.9
-     - 21.9
-     - 37.8
+     - 75.4
+     - 31.8
+     - 112.1
+     - 15.2
+     - 13.2
+     - 31.3
    * - credits
      - output
-     - 97.5
-     - 124.2
-     - 221.8
-     - 76.3
-     - 27.4
+     - 37.5
+     - 163.8
+     - 226.5
+     - 50.2
+     - 42.6
      - 103.7
    * - reports
      - output
-     - -24.9
-     - 114.0
-     - 99.5
-     - 22.5
-     - 21.8
-     - 50.2
+     - -38.3
+     - 115.6
+     - 91.2
+     - 17.4
+     - 22.7
+     - 48.2
    * - updates
      - output
-     - -27.7
-     - 120.5
-     - 96.4
-     - 21.1
-     - 25.9
-     - 49.2
+     - -24.9
+     - 117.2
+     - 109.3
+     - 24.5
+     - 24.7
+     - 56.5
    * - configuration
      - input
-     - 70.1
-     - 50.7
-     - 128.7
-     - 12.9
-     - 21.4
-     - 39.9
+     - 64.9
+     - 53.0
+     - 142.3
+     - 10.0
+     - 24.0
+     - 43.9
    * - configuration
      - output
-     - 0.9
-     - 120.5
-     - 132.8
-     - 37.2
-     - 23.0
-     - 66.3
+     - 28.8
+     - 115.7
+     - 152.0
+     - 51.4
+     - 23.3
+     - 79.7
    * - reset
      - input
-     - 74.1
-     - 53.9
-     - 131.7
-     - 13.9
-     - 27.5
-     - 42.0
+     - 68.8
+     - 39.4
+     - 109.4
+     - 10.2
+     - 18.3
+     - 29.3
    * - scan
      - input
-     - 115.4
-     - 42.2
-     - 222.2
-     - 36.1
-     - 27.2
-     - 98.9
+     - none
+     - none
+     - none
+     - none
+     - none
+     - none
    * - scan enable
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T
      - none
    * - scan
      - output
-     - -42.9
-     - 108.8
-     - 99.7
-     - 2.5
-     - 25.6
-     - 48.8
+     - -35.4
+     - 98.5
+     - 76.4
+     - 5.9
+     - 22.3
+     - 37.7
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
 
 .. end of generated block sides_shift_hold
 
@@ -626,9 +626,9 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 510.0
-     - 25.0
-     - setup to the core 20 ps, hold to the core 5 ps
+     - 530.0
+     - 20.0
+     - kept
    * - credits
      - input
      - 530.0
@@ -647,9 +647,9 @@ operates. Hold is judged at the fast corner in both modes.
      - output
      - 480.0
      - -60.0
-     - 490.0
+     - 500.0
      - -60.0
-     - setup to the top 10 ps
+     - setup to the top 20 ps
    * - updates
      - output
      - 480.0
@@ -662,22 +662,22 @@ operates. Hold is judged at the fast corner in both modes.
      - 530.0
      - 20.0
      - 530.0
-     - 20.0
-     - kept
+     - 15.0
+     - hold to the top 5 ps
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 500.0
+     - 510.0
      - -60.0
-     - setup to the top 20 ps
+     - setup to the top 30 ps
    * - reset
      - input
      - 200.0
      - 20.0
      - 200.0
-     - 15.0
-     - hold to the top 5 ps
+     - 20.0
+     - kept
    * - scan
      - input
      - 200.0
@@ -697,10 +697,10 @@ operates. Hold is judged at the fast corner in both modes.
      - 150.0
      - -35.0
      - 150.0
-     - -45.0
-     - hold to the top 10 ps
+     - -40.0
+     - hold to the top 5 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C9 and T13).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
 
 .. end of generated block budgets_after
 

@@ -94,7 +94,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T13
+.. list-table:: Buses on the routed cluster, run T16
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -106,217 +106,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (258, 624); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 445: 180 INVx1_R, 88 BUFx3_R, 47 BUFx4_R
-     - 24 / 98
+     - station 0 (265, 618); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 651: 222 BUFx2_R, 185 INVx1_R, 91 BUFx4_R
+     - 18 / 96
      - none
-     - 104.0 (SS func)
-     - 9.2 (FF func)
+     - 110.5 (SS func)
+     - 17.4 (FF func)
    * - order bundle, pair 1
-     - station 1 (280, 496); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 660: 236 BUFx3_R, 159 INVx1_R, 92 BUFx4_R
-     - 35 / 110
+     - station 1 (276, 498); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 652: 226 BUFx3_R, 148 INVx1_R, 85 INVx2_R
+     - 34 / 108
      - none
-     - 123.0 (SS func)
-     - 18.3 (FF func)
+     - 161.6 (SS func)
+     - 20.7 (FF func)
    * - order bundle, pair 2
      - station 2 (285, 294); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 641: 261 BUFx3_R, 131 INVx1_R, 58 BUFx4_R
-     - 35 / 119
+     - 656: 268 BUFx3_R, 126 INVx1_R, 55 INVx2_R
+     - 35 / 118
      - none
-     - 91.7 (SS func)
-     - 19.8 (FF func)
+     - 112.4 (SS func)
+     - 16.2 (FF func)
    * - order bundle, pair 3
      - station 3 (286, 103); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 501: 138 INVx2_R, 124 BUFx3_R, 56 INVx1_R
-     - 31 / 119
+     - 497: 127 BUFx3_R, 121 INVx2_R, 70 INVx1_R
+     - 31 / 112
      - none
-     - 117.2 (SS func)
-     - 21.6 (FF func)
+     - 95.4 (SS func)
+     - 21.3 (FF func)
    * - order credits, pair 0
-     - station 0 (238, 568)
-     - 4: 4 BUFx2_R
-     - 19 / 87
+     - station 0 (247, 581)
+     - 6: 3 BUFx2_L, 3 BUFx2_R
+     - 28 / 59
      - none
-     - 246.4 (SS func)
-     - 145.3 (FF func)
+     - 235.4 (SS func)
+     - 109.4 (FF func)
    * - order credits, pair 1
-     - station 1 (254, 507)
-     - 3: 2 BUFx3_R, 1 BUFx4_R
-     - 34 / 91
+     - station 1 (252, 505)
+     - 1: 1 BUFx4_R
+     - 12 / 33
      - none
-     - 323.6 (SS func)
+     - 287.9 (SS func)
      - 103.7 (FF func)
    * - order credits, pair 2
-     - station 2 (261, 440)
+     - station 2 (256, 479)
      - 0
-     - 23 / 52
+     - 28 / 48
      - none
-     - 91.7 (SS func)
-     - 208.0 (FF func)
+     - 136.0 (SS func)
+     - 196.9 (FF func)
    * - order credits, pair 3
-     - station 3 (263, 400)
-     - 0
-     - 22 / 35
+     - station 3 (258, 420)
+     - 1: 1 BUFx3_R
+     - 50 / 82
      - none
-     - 117.2 (SS func)
-     - 216.9 (FF func)
+     - 95.4 (SS func)
+     - 210.8 (FF func)
    * - ``cfg_`` chain, pair 0
-     - station 0 (242, 555); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 227: 46 BUFx2_R, 45 INVx1_R, 31 BUFx3_R
-     - 32 / 108
+     - station 0 (245, 554); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 280: 73 BUFx2_R, 56 INVx1_R, 50 BUFx3_R
+     - 30 / 125
      - none
-     - 69.3 (SS func)
-     - 21.3 (FF func)
+     - 46.0 (SS func)
+     - 19.7 (FF func)
    * - ``cfg_`` chain, pair 1
-     - station 1 (251, 408); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 217: 55 BUFx3_R, 45 INVx1_R, 29 BUFx2_R
-     - 35 / 107
-     - none
-     - 100.9 (SS func)
-     - 21.7 (FF func)
-   * - ``cfg_`` chain, pair 2
-     - station 2 (250, 216); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 214: 75 BUFx3_R, 56 INVx1_R, 24 BUFx2_R
+     - station 1 (250, 404); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 209: 79 BUFx3_R, 56 INVx1_R, 20 BUFx2_R
      - 32 / 115
      - none
-     - 85.5 (SS func)
-     - 20.7 (FF func)
+     - 82.3 (SS func)
+     - 14.2 (FF func)
+   * - ``cfg_`` chain, pair 2
+     - station 2 (250, 225); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 220: 88 BUFx3_R, 39 INVx1_R, 28 INVx2_R
+     - 34 / 106
+     - none
+     - 84.1 (SS func)
+     - 21.5 (FF func)
    * - ``cfg_`` chain, pair 3
-     - station 3 (252, 66); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 212: 74 BUFx3_R, 69 INVx1_R, 44 BUFx2_R
-     - 30 / 109
+     - station 3 (252, 37); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 188: 63 BUFx2_R, 52 INVx1_R, 35 BUFx3_R
+     - 26 / 101
      - none
-     - 179.5 (SS func)
-     - 21.8 (FF func)
+     - 166.0 (SS func)
+     - 21.9 (FF func)
    * - report link, pair 0
-     - arbiter (257, 626); pair merge (256, 617); merge input 0 (251, 539); merge input 1 (286, 538)
-     - 663: 258 BUFx2_R, 257 INVx1_R, 148 BUFx4_R
-     - 5 / 47
+     - arbiter (263, 621); pair merge (262, 609); merge input 1 (286, 541); merge input 0 (251, 540)
+     - 765: 363 BUFx2_R, 253 INVx1_R, 140 BUFx4_R
+     - 5 / 58
      - none
-     - 88.7 (SS func)
-     - 13.5 (FF func)
+     - 13.4 (SS func)
+     - 18.3 (FF func)
    * - report link, pair 1
-     - arbiter (258, 598); report hop 0 (258, 569); pair merge (260, 540); merge input 1 (285, 411); merge input 0 (250, 394)
-     - 738: 348 INVx1_R, 200 BUFx2_R, 113 BUFx4_R
-     - 17 / 105
+     - arbiter (264, 585); report hop 0 (264, 559); pair merge (263, 532); merge input 0 (253, 416); merge input 1 (286, 383)
+     - 886: 336 INVx1_R, 287 BUFx2_R, 123 BUFx4_R
+     - 15 / 136
      - none
-     - 69.8 (SS func)
-     - 11.0 (FF func)
+     - 63.8 (SS func)
+     - 13.8 (FF func)
    * - report link, pair 2
-     - arbiter (264, 614); report hop 0 (264, 588); report hop 1 (264, 553); pair merge (267, 513); merge input 0 (254, 381); merge input 1 (285, 296)
-     - 1589: 525 BUFx2_R, 449 INVx1_R, 307 BUFx4_R
-     - 21 / 114
+     - arbiter (255, 614); report hop 0 (257, 585); report hop 1 (257, 558); pair merge (261, 523); merge input 0 (251, 375); merge input 1 (284, 350)
+     - 1832: 578 BUFx2_R, 461 INVx1_R, 366 BUFx4_R
+     - 22 / 120
      - none
-     - 60.6 (SS func)
-     - 13.3 (FF func)
+     - 58.3 (SS func)
+     - 19.1 (FF func)
    * - report link, pair 3
-     - arbiter (242, 599); report hop 0 (245, 585); report hop 1 (247, 566); report hop 2 (249, 549); pair merge (259, 465); merge input 0 (252, 284); merge input 1 (283, 256)
-     - 2593: 834 BUFx2_R, 544 INVx1_R, 512 BUFx4_R
-     - 15 / 120
+     - arbiter (243, 612); report hop 0 (247, 596); report hop 1 (248, 574); report hop 2 (250, 556); pair merge (259, 503); merge input 1 (282, 292); merge input 0 (251, 282)
+     - 2159: 570 INVx1_R, 512 BUFx2_R, 420 BUFx3_R
+     - 21 / 127
      - none
-     - 55.7 (SS func)
-     - 10.7 (FF func)
+     - 49.1 (SS func)
+     - 16.1 (FF func)
    * - update link, pair 0
-     - merge input 1 (284, 385); merge input 0 (254, 373); pair merge (270, 272); update hop 1 (270, 232); update hop 2 (269, 216); update hop 3 (268, 190); book merge (268, 182)
-     - 1068: 458 INVx1_R, 247 BUFx3_R, 153 BUFx2_R
-     - 22 / 110
+     - merge input 1 (283, 429); merge input 0 (254, 382); pair merge (274, 272); update hop 1 (276, 232); update hop 2 (277, 224); update hop 3 (278, 199); book merge (280, 191)
+     - 996: 441 INVx1_R, 224 BUFx2_R, 224 BUFx3_R
+     - 20 / 110
      - none
-     - 50.7 (SS func)
-     - 17.3 (FF func)
+     - 61.3 (SS func)
+     - 16.2 (FF func)
    * - update link, pair 1
-     - merge input 1 (286, 425); merge input 0 (254, 419); pair merge (262, 262); update hop 2 (263, 229); update hop 3 (263, 208); book merge (263, 195)
-     - 445: 372 INVx1_R, 57 BUFx2_R, 12 INVx2_R
-     - 11 / 87
+     - merge input 0 (251, 353); merge input 1 (284, 351); pair merge (260, 266); update hop 2 (258, 226); update hop 3 (258, 206); book merge (256, 195)
+     - 642: 377 INVx1_R, 167 BUFx2_R, 80 BUFx3_R
+     - 16 / 109
      - none
-     - 110.6 (SS func)
-     - 18.2 (FF func)
+     - 107.6 (SS func)
+     - 17.2 (FF func)
    * - update link, pair 2
-     - merge input 1 (284, 269); merge input 0 (251, 266); pair merge (271, 231); update hop 3 (272, 210); book merge (273, 194)
-     - 430: 286 INVx1_R, 102 BUFx2_R, 40 BUFx4_R
-     - 7 / 37
+     - merge input 1 (284, 267); merge input 0 (251, 261); pair merge (265, 234); update hop 3 (266, 212); book merge (267, 198)
+     - 289: 288 INVx1_R, 1 BUFx2_R
+     - 9 / 40
      - none
-     - 114.0 (SS func)
-     - 22.0 (FF func)
+     - 156.6 (SS func)
+     - 21.4 (FF func)
    * - update link, pair 3
-     - book merge (268, 156); pair merge (268, 123); merge input 1 (285, 113); merge input 0 (250, 113)
-     - 192: 192 INVx1_R
-     - 9 / 48
+     - book merge (268, 158); pair merge (267, 122); merge input 0 (251, 113); merge input 1 (285, 113)
+     - 308: 184 INVx1_R, 112 BUFx2_R, 8 INVx2_R
+     - 8 / 53
      - none
-     - 157.2 (SS func)
-     - 19.2 (FF func)
+     - 136.8 (SS func)
+     - 21.4 (FF func)
    * - reset, pair 0
-     - core 0 pins (247, 514); core 1 pins (290, 514); station 0 (263, 506)
-     - 10: 3 BUFx3_R, 2 INVx1_R, 2 BUFx2_R
-     - 26 / 90
+     - station 0 (261, 527); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 9: 3 INVx1_R, 3 BUFx3_R, 1 BUFx4_R
+     - 27 / 97
      - none
-     - 151.2 (SS func)
-     - 28.3 (FF func)
+     - 97.9 (SS func)
+     - 17.4 (FF func)
    * - reset, pair 1
-     - station 1 (260, 359); core 2 pins (247, 354); core 3 pins (290, 354)
-     - 9: 5 BUFx3_R, 1 INVx2_R, 1 INVx1_R
-     - 28 / 88
+     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (264, 344)
+     - 9: 4 BUFx3_SL, 2 INVx1_R, 2 BUFx6f_SL
+     - 27 / 84
      - none
-     - 131.3 (SS func)
-     - 26.5 (FF func)
+     - 86.9 (SS func)
+     - 29.3 (FF func)
    * - reset, pair 2
-     - station 2 (265, 221); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 7: 3 INVx1_R, 3 BUFx3_R, 1 BUFx2_R
-     - 20 / 76
+     - station 2 (262, 212); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 9: 3 BUFx3_SL, 2 INVx1_R, 1 BUFx2_R
+     - 19 / 71
      - none
-     - 134.9 (SS func)
-     - 29.6 (FF func)
+     - 105.0 (SS func)
+     - 18.8 (FF func)
    * - reset, pair 3
-     - station 3 (255, 109); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 8: 3 INVx1_R, 2 BUFx3_R, 2 BUFx4_R
-     - 35 / 94
+     - station 3 (254, 83); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 6: 2 INVx1_R, 1 INVx2_SL, 1 BUFx5_SL
+     - 37 / 88
      - none
-     - 167.5 (SS func)
-     - 33.1 (FF func)
+     - 131.6 (SS func)
+     - 24.1 (FF func)
    * - scan
      - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 25: 23 BUFx2_R, 1 BUFx4_R, 1 BUFx3_R
-     - 7 / 86
+     - 22: 21 BUFx2_R, 1 BUFx4_R
+     - 6 / 74
      - none
-     - 39.8 (SS func)
-     - 48.8 (FF func)
+     - 119.7 (SS func)
+     - 37.7 (FF func)
    * - clock core drivers
-     - x 287, y 554 to 75
+     - x 249, y 554 to 75
      - 8: 8 BUFx24_L
-     - 107 / 198
+     - 101 / 198
      - none
-     - 6.6 (SS func)
-     - 6.2 (FF func)
+     - 13.4 (SS func)
+     - 2.6 (FF func)
    * - clock north branch
      - x 269, y 658 to 394
      - 5: 5 BUFx16f_L
-     - 66 / 81
+     - 66 / 80
      - none
-     - 6.6 (SS func)
-     - 6.2 (FF func)
+     - 13.4 (SS func)
+     - 2.6 (FF func)
    * - clock south branch
-     - x 269, y 285 to 15
+     - x 268, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 6.6 (SS func)
-     - 6.2 (FF func)
+     - 13.4 (SS func)
+     - 2.6 (FF func)
    * - clock taps
-     - x 270, y 658 to 15
+     - x 271, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 6.6 (SS func)
-     - 6.2 (FF func)
+     - 13.4 (SS func)
+     - 2.6 (FF func)
    * - clock trunk
      - x 269, y 674 to 336
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 6.6 (SS func)
-     - 6.2 (FF func)
+     - 13.4 (SS func)
+     - 2.6 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T13 (``final.odb`` 5c29b158fc1d) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T16 (``final.odb`` fcb4c95a6d7e) and its flat timing.
 
 .. end of generated block buses
 
@@ -336,7 +336,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T13 (mm)
+.. list-table:: Wire of each bus by layer, run T16 (mm)
    :header-rows: 1
 
    * - bus
@@ -349,209 +349,209 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 1.14
-     - 5.18
-     - 3.96
-     - 7.70
-     - 3.93
-     - 3.59
+     - 1.15
+     - 5.14
+     - 3.75
+     - 6.10
+     - 3.86
+     - 3.73
    * - order bundle, pair 1
      - 0.00
-     - 1.27
-     - 12.02
-     - 5.36
-     - 13.58
-     - 7.00
-     - 8.46
+     - 1.12
+     - 10.63
+     - 4.98
+     - 12.74
+     - 6.94
+     - 9.83
    * - order bundle, pair 2
      - 0.00
-     - 0.92
-     - 14.69
-     - 4.07
-     - 12.64
-     - 7.42
-     - 9.51
+     - 1.10
+     - 15.51
+     - 4.31
+     - 13.37
+     - 7.69
+     - 9.83
    * - order bundle, pair 3
      - 0.00
-     - 0.85
-     - 9.57
-     - 4.29
-     - 8.63
-     - 6.45
-     - 6.50
+     - 0.97
+     - 8.95
+     - 4.37
+     - 9.35
+     - 6.47
+     - 6.53
    * - order credits, pair 0
      - 0.00
-     - 0.03
-     - 0.05
-     - 0.04
-     - 0.02
+     - 0.01
+     - 0.13
+     - 0.06
+     - 0.22
      - 0.07
      - 0.04
    * - order credits, pair 1
      - 0.00
      - 0.00
+     - 0.02
      - 0.01
+     - 0.04
      - 0.01
-     - 0.11
-     - 0.01
-     - 0.16
+     - 0.00
    * - order credits, pair 2
      - 0.00
      - 0.00
      - 0.02
-     - 0.01
-     - 0.06
+     - 0.00
+     - 0.09
      - 0.00
      - 0.00
    * - order credits, pair 3
      - 0.00
      - 0.00
+     - 0.02
      - 0.01
+     - 0.08
      - 0.00
-     - 0.03
-     - 0.00
-     - 0.00
+     - 0.04
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.68
-     - 4.42
-     - 2.27
-     - 3.77
-     - 3.47
-     - 2.29
+     - 0.62
+     - 3.87
+     - 2.56
+     - 3.88
+     - 4.23
+     - 2.70
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.40
-     - 5.45
-     - 1.39
-     - 4.80
-     - 2.83
-     - 2.60
+     - 0.34
+     - 4.81
+     - 1.41
+     - 4.53
+     - 2.93
+     - 2.24
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.28
-     - 5.14
-     - 1.22
-     - 4.95
-     - 2.39
-     - 2.00
+     - 0.36
+     - 5.60
+     - 1.61
+     - 5.02
+     - 2.98
+     - 3.48
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.28
-     - 3.36
-     - 1.71
-     - 4.67
-     - 1.67
-     - 1.64
+     - 0.61
+     - 2.66
+     - 1.28
+     - 3.27
+     - 1.74
+     - 2.04
    * - report link, pair 0
      - 0.00
-     - 0.60
-     - 2.36
-     - 0.85
-     - 1.97
-     - 0.54
-     - 0.03
+     - 0.65
+     - 2.37
+     - 0.68
+     - 2.61
+     - 0.47
+     - 0.18
    * - report link, pair 1
      - 0.00
-     - 1.00
-     - 6.51
-     - 1.62
-     - 12.15
-     - 0.95
-     - 4.14
+     - 1.01
+     - 6.04
+     - 1.73
+     - 11.88
+     - 1.18
+     - 4.47
    * - report link, pair 2
      - 0.00
-     - 1.50
-     - 12.88
-     - 2.22
-     - 25.89
-     - 1.65
-     - 17.33
+     - 1.88
+     - 18.52
+     - 3.43
+     - 24.95
+     - 2.17
+     - 17.36
    * - report link, pair 3
      - 0.00
-     - 2.56
-     - 20.60
-     - 3.87
-     - 39.13
-     - 2.50
-     - 23.88
+     - 2.23
+     - 22.62
+     - 4.22
+     - 39.43
+     - 2.71
+     - 27.02
    * - update link, pair 0
      - 0.00
-     - 1.21
-     - 19.51
-     - 2.24
-     - 20.84
+     - 1.05
+     - 16.39
+     - 1.89
+     - 21.40
      - 1.17
-     - 13.27
+     - 11.72
    * - update link, pair 1
      - 0.00
-     - 0.57
-     - 3.85
-     - 0.97
-     - 7.68
-     - 0.55
-     - 1.30
+     - 0.75
+     - 8.00
+     - 1.75
+     - 12.13
+     - 0.98
+     - 4.72
    * - update link, pair 2
      - 0.00
-     - 0.43
-     - 2.83
-     - 0.67
-     - 3.35
-     - 0.43
-     - 0.18
+     - 0.41
+     - 3.12
+     - 0.60
+     - 3.48
+     - 0.54
+     - 0.17
    * - update link, pair 3
      - 0.00
-     - 0.22
-     - 1.11
-     - 0.25
-     - 2.87
-     - 0.54
      - 0.24
+     - 1.34
+     - 0.29
+     - 2.12
+     - 0.62
+     - 0.86
    * - reset, pair 0
      - 0.00
-     - 0.04
-     - 0.13
-     - 0.07
-     - 0.11
+     - 0.03
+     - 0.16
+     - 0.14
+     - 0.10
      - 0.08
-     - 0.07
+     - 0.03
    * - reset, pair 1
      - 0.00
-     - 0.02
-     - 0.10
+     - 0.03
+     - 0.06
+     - 0.03
+     - 0.16
      - 0.04
-     - 0.14
-     - 0.02
-     - 0.09
+     - 0.04
    * - reset, pair 2
      - 0.00
      - 0.03
-     - 0.08
-     - 0.05
-     - 0.09
-     - 0.02
+     - 0.06
+     - 0.06
+     - 0.18
+     - 0.04
      - 0.07
    * - reset, pair 3
      - 0.00
-     - 0.04
-     - 0.12
-     - 0.04
-     - 0.11
      - 0.02
-     - 0.10
+     - 0.05
+     - 0.04
+     - 0.08
+     - 0.02
+     - 0.31
    * - scan
      - 0.00
-     - 0.07
-     - 0.16
+     - 0.05
+     - 0.22
      - 0.17
      - 0.50
-     - 0.14
-     - 0.20
+     - 0.08
+     - 0.15
    * - clock core drivers
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.02
      - 0.00
      - 0.00
      - 0.00
@@ -567,28 +567,28 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
      - 0.00
-     - 0.08
+     - 0.00
+     - 0.07
      - 0.27
    * - clock taps
      - 0.00
      - 0.00
      - 0.00
      - 0.02
-     - 0.02
-     - 0.08
-     - 0.03
+     - 0.01
+     - 0.09
+     - 0.07
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T13 (``final.odb`` 5c29b158fc1d) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T16 (``final.odb`` fcb4c95a6d7e) and its flat timing.
 
 .. end of generated block layers
 

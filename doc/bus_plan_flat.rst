@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 46.4
-     - 21.3
-     - 230.5
-     - 9.2
-     - 189.6
-     - 15.1
+     - 13.4
+     - 22.7
+     - 228.5
+     - 2.9
+     - 175.1
+     - 14.3
    * - top to core input register
-     - 39.8
-     - 126.7
-     - 236.2
-     - 37.8
-     - 170.0
-     - 70.2
+     - 119.7
+     - 109.4
+     - 257.7
+     - 29.3
+     - 209.3
+     - 57.8
    * - core output register to top
-     - 50.7
-     - 96.4
-     - 232.2
-     - 48.8
-     - 186.1
-     - 66.1
+     - 46.0
+     - 76.4
+     - 258.8
+     - 37.7
+     - 226.9
+     - 49.1
    * - inside a core
-     - 6.6
-     - 20.3
-     - 226.0
-     - 6.2
-     - 149.4
-     - 12.4
+     - 15.7
+     - 9.2
+     - 229.9
+     - 2.6
+     - 156.6
+     - 5.1
    * - all
-     - 6.6
-     - 20.3
-     - 226.0
-     - 6.2
-     - 149.4
-     - 12.4
+     - 13.4
+     - 9.2
+     - 228.5
+     - 2.6
+     - 156.6
+     - 5.1
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 46.4
-     - 21.3
-     - 358.9
-     - 9.2
-     - 245.0
-     - 15.1
+     - 50.0
+     - 22.7
+     - 361.0
+     - 2.9
+     - 248.5
+     - 14.3
    * - top to core input register
-     - 4614.3
-     - 126.7
-     - 4810.7
-     - 37.8
-     - 4744.5
-     - 70.2
+     - 4694.2
+     - 109.4
+     - 4832.2
+     - 29.3
+     - 4783.8
+     - 57.8
    * - core output register to top
-     - 4680.9
-     - 96.4
-     - 4806.7
-     - 48.8
-     - 4760.6
-     - 66.1
+     - 4751.6
+     - 76.4
+     - 4833.3
+     - 37.7
+     - 4801.4
+     - 49.1
    * - inside a core
-     - 9155.6
-     - 20.3
-     - 9375.0
-     - 6.2
-     - 9298.4
-     - 12.4
+     - 9164.7
+     - 9.2
+     - 9378.9
+     - 2.6
+     - 9305.6
+     - 5.1
    * - all
-     - 46.4
-     - 20.3
-     - 358.9
-     - 6.2
-     - 245.0
-     - 12.4
+     - 50.0
+     - 9.2
+     - 361.0
+     - 2.6
+     - 248.5
+     - 5.1
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 104.0
-     - 44.7
-     - 295.2
-     - 9.2
-     - 258.1
-     - 22.2
+     - 110.5
+     - 36.8
+     - 462.5
+     - 17.4
+     - 336.9
+     - 25.0
    * - order bundle, pair 1
-     - 123.0
-     - 52.7
-     - 484.3
-     - 18.3
-     - 356.2
-     - 32.2
-   * - order bundle, pair 2
-     - 91.7
-     - 57.7
-     - 285.8
-     - 19.8
-     - 256.1
-     - 34.2
-   * - order bundle, pair 3
-     - 117.2
-     - 61.6
-     - 330.9
-     - 21.6
-     - 310.8
-     - 37.0
-   * - report link, pair 0
-     - 88.7
-     - 26.9
-     - 405.4
-     - 13.5
-     - 309.5
-     - 17.9
-   * - report link, pair 1
-     - 69.8
-     - 21.3
-     - 230.5
-     - 11.0
-     - 189.6
-     - 15.1
-   * - report link, pair 2
-     - 60.6
-     - 44.4
-     - 395.3
-     - 13.3
-     - 285.7
-     - 25.5
-   * - report link, pair 3
-     - 55.7
-     - 31.1
-     - 383.8
-     - 10.7
-     - 275.4
-     - 19.1
-   * - update link, pair 0
-     - 50.7
-     - 53.4
-     - 376.1
-     - 17.3
-     - 259.9
-     - 31.6
-   * - update link, pair 1
-     - 110.6
-     - 53.3
-     - 385.9
-     - 18.2
-     - 304.4
-     - 30.7
-   * - update link, pair 2
-     - 114.0
-     - 60.7
-     - 254.2
-     - 22.0
-     - 206.2
-     - 37.6
-   * - update link, pair 3
-     - 157.2
-     - 43.0
-     - 498.0
-     - 19.2
-     - 379.7
-     - 26.5
-   * - ``cfg_`` chain, pair 0
-     - 69.3
-     - 45.5
-     - 430.2
-     - 21.3
-     - 309.0
-     - 35.2
-   * - ``cfg_`` chain, pair 1
-     - 100.9
-     - 45.5
-     - 451.1
-     - 21.7
-     - 322.2
-     - 35.2
-   * - ``cfg_`` chain, pair 2
-     - 85.5
-     - 60.9
-     - 442.8
+     - 161.6
+     - 53.0
+     - 292.8
      - 20.7
-     - 316.7
-     - 36.7
+     - 267.5
+     - 31.4
+   * - order bundle, pair 2
+     - 112.4
+     - 44.1
+     - 459.2
+     - 16.2
+     - 334.8
+     - 27.6
+   * - order bundle, pair 3
+     - 95.4
+     - 61.2
+     - 311.4
+     - 21.3
+     - 277.1
+     - 36.6
+   * - report link, pair 0
+     - 13.4
+     - 38.5
+     - 407.7
+     - 18.3
+     - 284.5
+     - 27.4
+   * - report link, pair 1
+     - 63.8
+     - 34.1
+     - 228.5
+     - 13.8
+     - 194.0
+     - 22.2
+   * - report link, pair 2
+     - 58.3
+     - 49.5
+     - 386.1
+     - 19.1
+     - 278.5
+     - 33.3
+   * - report link, pair 3
+     - 49.1
+     - 44.5
+     - 310.8
+     - 16.1
+     - 271.1
+     - 28.9
+   * - update link, pair 0
+     - 61.3
+     - 53.7
+     - 385.1
+     - 16.2
+     - 280.3
+     - 31.5
+   * - update link, pair 1
+     - 107.6
+     - 54.5
+     - 292.6
+     - 17.2
+     - 253.8
+     - 32.1
+   * - update link, pair 2
+     - 156.6
+     - 60.9
+     - 425.3
+     - 21.4
+     - 327.8
+     - 37.1
+   * - update link, pair 3
+     - 136.8
+     - 49.8
+     - 477.0
+     - 21.4
+     - 359.1
+     - 32.5
+   * - ``cfg_`` chain, pair 0
+     - 46.0
+     - 59.5
+     - 414.0
+     - 19.7
+     - 282.9
+     - 34.0
+   * - ``cfg_`` chain, pair 1
+     - 82.3
+     - 34.0
+     - 321.0
+     - 14.2
+     - 281.2
+     - 23.2
+   * - ``cfg_`` chain, pair 2
+     - 84.1
+     - 61.7
+     - 271.2
+     - 21.5
+     - 230.1
+     - 37.6
    * - ``cfg_`` chain, pair 3
-     - 179.5
-     - 62.4
-     - 498.9
-     - 21.8
-     - 388.2
-     - 37.7
+     - 166.0
+     - 62.7
+     - 470.7
+     - 21.9
+     - 359.9
+     - 37.6
    * - reset, pair 0
-     - 151.2
-     - 67.6
-     - 455.7
-     - 28.3
-     - 345.2
-     - 43.6
+     - 97.9
+     - 36.8
+     - 414.8
+     - 17.4
+     - 314.3
+     - 25.0
    * - reset, pair 1
-     - 131.3
-     - 79.5
-     - 469.1
-     - 26.5
-     - 346.0
-     - 48.1
+     - 86.9
+     - 109.4
+     - 429.5
+     - 29.3
+     - 303.8
+     - 57.8
    * - reset, pair 2
-     - 134.9
-     - 79.4
-     - 472.2
-     - 29.6
-     - 350.4
-     - 48.4
+     - 105.0
+     - 60.3
+     - 425.1
+     - 18.8
+     - 316.0
+     - 34.2
    * - reset, pair 3
-     - 167.5
-     - 84.6
-     - 494.5
-     - 33.1
-     - 384.5
-     - 53.4
+     - 131.6
+     - 67.5
+     - 465.9
+     - 24.1
+     - 355.0
+     - 40.8
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 4758.0
-     - 44.7
-     - 4869.7
-     - 9.2
-     - 4832.6
-     - 22.2
+     - 6127.5
+     - 36.8
+     - 7066.6
+     - 17.4
+     - 6737.7
+     - 25.0
    * - order bundle, pair 1
-     - 6170.9
-     - 52.7
-     - 7067.2
-     - 18.3
-     - 6756.0
-     - 32.2
-   * - order bundle, pair 2
-     - 4783.9
-     - 57.7
-     - 4860.3
-     - 19.8
-     - 4830.6
-     - 34.2
-   * - order bundle, pair 3
-     - 4856.6
-     - 61.6
-     - 4905.4
-     - 21.6
-     - 4885.3
-     - 37.0
-   * - report link, pair 0
-     - 6451.5
-     - 26.9
-     - 7235.8
-     - 13.5
-     - 6968.4
-     - 17.9
-   * - report link, pair 1
-     - 4700.5
-     - 21.3
-     - 4805.0
-     - 11.0
-     - 4764.1
-     - 15.1
-   * - report link, pair 2
-     - 6181.0
-     - 44.4
-     - 7056.7
-     - 13.3
-     - 6754.2
-     - 25.5
-   * - report link, pair 3
-     - 5762.6
-     - 31.1
-     - 6861.9
-     - 10.7
-     - 6479.3
-     - 19.1
-   * - update link, pair 0
-     - 5447.5
-     - 53.4
-     - 6709.1
-     - 17.3
-     - 6268.8
-     - 31.6
-   * - update link, pair 1
-     - 5466.8
-     - 53.3
-     - 6730.0
-     - 18.2
-     - 6287.2
-     - 30.7
-   * - update link, pair 2
-     - 4688.5
-     - 60.7
-     - 4828.7
-     - 22.0
-     - 4780.7
-     - 37.6
-   * - update link, pair 3
-     - 5228.4
-     - 43.0
-     - 6599.4
-     - 19.2
-     - 6121.8
-     - 26.5
-   * - ``cfg_`` chain, pair 0
-     - 6297.3
-     - 45.5
-     - 7123.7
-     - 21.3
-     - 6838.3
-     - 35.2
-   * - ``cfg_`` chain, pair 1
-     - 6055.8
-     - 45.5
-     - 6999.7
-     - 21.7
-     - 6672.6
-     - 35.2
-   * - ``cfg_`` chain, pair 2
-     - 5363.8
-     - 60.9
-     - 6682.0
+     - 4803.2
+     - 53.0
+     - 4867.3
      - 20.7
-     - 6220.2
-     - 36.7
+     - 4842.0
+     - 31.4
+   * - order bundle, pair 2
+     - 5668.1
+     - 44.1
+     - 6836.1
+     - 16.2
+     - 6427.4
+     - 27.6
+   * - order bundle, pair 3
+     - 4784.0
+     - 61.2
+     - 4885.9
+     - 21.3
+     - 4851.6
+     - 36.6
+   * - report link, pair 0
+     - 6482.8
+     - 38.5
+     - 7232.0
+     - 18.3
+     - 6970.3
+     - 27.4
+   * - report link, pair 1
+     - 4713.1
+     - 34.1
+     - 4803.0
+     - 13.8
+     - 4768.5
+     - 22.2
+   * - report link, pair 2
+     - 6078.6
+     - 49.5
+     - 7049.8
+     - 19.1
+     - 6706.8
+     - 33.3
+   * - report link, pair 3
+     - 4764.8
+     - 44.5
+     - 4885.3
+     - 16.1
+     - 4845.6
+     - 28.9
+   * - update link, pair 0
+     - 5659.9
+     - 53.7
+     - 6825.6
+     - 16.2
+     - 6420.4
+     - 31.5
+   * - update link, pair 1
+     - 4767.1
+     - 54.5
+     - 4867.1
+     - 17.2
+     - 4828.3
+     - 32.1
+   * - update link, pair 2
+     - 5658.3
+     - 60.9
+     - 6821.8
+     - 21.4
+     - 6418.5
+     - 37.1
+   * - update link, pair 3
+     - 5623.7
+     - 49.8
+     - 6800.8
+     - 21.4
+     - 6391.6
+     - 32.5
+   * - ``cfg_`` chain, pair 0
+     - 6215.3
+     - 59.5
+     - 7107.8
+     - 19.7
+     - 6794.1
+     - 34.0
+   * - ``cfg_`` chain, pair 1
+     - 4780.7
+     - 34.0
+     - 4895.5
+     - 14.2
+     - 4855.7
+     - 23.2
+   * - ``cfg_`` chain, pair 2
+     - 4727.6
+     - 61.7
+     - 4845.7
+     - 21.5
+     - 4804.6
+     - 37.6
    * - ``cfg_`` chain, pair 3
-     - 5289.1
-     - 62.4
-     - 6641.1
-     - 21.8
-     - 6169.3
-     - 37.7
+     - 5853.1
+     - 62.7
+     - 6907.1
+     - 21.9
+     - 6544.2
+     - 37.6
    * - reset, pair 0
-     - 6386.8
-     - 67.6
-     - 7177.0
-     - 28.3
-     - 6903.8
-     - 43.6
+     - 6419.1
+     - 36.8
+     - 7199.7
+     - 17.4
+     - 6925.2
+     - 25.0
    * - reset, pair 1
-     - 6212.0
-     - 79.5
-     - 7070.6
-     - 26.5
-     - 6775.6
-     - 48.1
+     - 6261.3
+     - 109.4
+     - 7109.6
+     - 29.3
+     - 6817.2
+     - 57.8
    * - reset, pair 2
-     - 5986.3
-     - 79.4
-     - 6979.3
-     - 29.6
-     - 6633.2
-     - 48.4
+     - 6049.0
+     - 60.3
+     - 7013.1
+     - 18.8
+     - 6679.6
+     - 34.2
    * - reset, pair 3
-     - 6077.9
-     - 84.6
-     - 7011.2
-     - 33.1
-     - 6687.6
-     - 53.4
+     - 6126.7
+     - 67.5
+     - 7042.8
+     - 24.1
+     - 6726.1
+     - 40.8
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C9 and T13).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
 
 .. end of generated block buses_shift
 

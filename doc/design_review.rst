@@ -517,13 +517,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C9)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T13)
+.. |core_outline| replace:: 247.68 x 149.76 um (run C11)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T16)
 .. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 59,015 cells (run C9)
-.. |top_cells| replace:: 57,659 cells (run T13)
-.. |cycles_per_order| replace:: 7.74 cycles an order (run C9)
-.. |port_window| replace:: 33.4 ps (run T13)
+.. |core_cells| replace:: 61,383 cells (run C11)
+.. |top_cells| replace:: 57,462 cells (run T16)
+.. |cycles_per_order| replace:: 7.52 cycles an order (run C11)
+.. |port_window| replace:: 79.9 ps (run T16)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

@@ -103,7 +103,7 @@ the router takes the notch for wide metal.
      - M5 (98)
      - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block pins
 
@@ -142,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 493.3
-     - 62.0
-     - 682.6
-     - 21.5
+     - 480.1
+     - 55.2
+     - 676.9
+     - 21.8
      -  
      -  
    * - control
      - output
      - 33
-     - 4584.2
-     - 210.6
-     - 4781.3
-     - 94.8
+     - 4568.9
+     - 222.4
+     - 4779.5
+     - 111.3
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 111.6
-     - 89.0
-     - 318.1
-     - 19.6
+     - 117.6
+     - 77.1
+     - 326.9
+     - 16.6
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 157.6
-     - 155.6
-     - 319.7
-     - 79.2
-     - 269.7
-     - 118.0
+     - 157.7
+     - 159.7
+     - 322.3
+     - 78.1
+     - 270.7
+     - 116.6
    * - gateway reports
      - input
      - 2
-     - 62.5
-     - 65.3
-     - 283.9
-     - 17.3
+     - 59.8
+     - 49.3
+     - 271.5
+     - 13.7
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 168.6
-     - 77.4
-     - 329.0
-     - 38.0
-     - 258.6
-     - 76.8
+     - 132.7
+     - 69.1
+     - 310.0
+     - 32.3
+     - 295.7
+     - 70.9
    * - publisher
      - input
      - 1
-     - 91.0
-     - 92.4
-     - 257.6
-     - 33.1
+     - 159.9
+     - 22.7
+     - 283.7
+     - 12.4
      -  
      -  
    * - publisher
      - output
      - 97
-     - 83.8
-     - 91.8
-     - 259.1
-     - 38.3
-     - 288.0
-     - 87.7
+     - 62.6
+     - 101.2
+     - 237.0
+     - 47.6
+     - 310.0
+     - 96.9
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block port_timing
 
@@ -252,22 +252,22 @@ registers and the window of the port registers are:
      - figure
      - source
    * - mean clock arrival at the registers of ``clk``, SS
-     - 707.5 ps
+     - 701.0 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, TT
-     - 535.2 ps
+     - 530.9 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, FF
-     - 436.2 ps
+     - 433.4 ps
      - sign-off
    * - arrival window of the port registers (sign-off's port skew), SS
-     - 33.4 ps
+     - 79.9 ps
      - sign-off
    * - skew of ``clk`` over all registers, SS
-     - 86.9 ps
+     - 100.8 ps
      - sign-off
    * - worst clock slew
-     - 51.4 ps
+     - 58.8 ps
      - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
@@ -276,7 +276,7 @@ registers and the window of the port registers are:
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block clock
 
@@ -408,18 +408,18 @@ activity of the cluster workload.
      - drop of the top's own cells (make ir-top)
    * - VDD
      - 215
-     - 1301 mA
-     - 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901) (fail)
+     - 1327 mA
+     - 5.1911 % (at most 2), 36.3 mV at u_core3 (475.586, 392.901) (fail)
      - not run
    * - VSS
      - 231
-     - 1301 mA
-     - 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069) (fail)
+     - 1327 mA
+     - 3.7927 % (at most 2), 26.5 mV at u_core1 (475.586, 552.069) (fail)
      - not run
 
-The workload power is 911.0 mW, of which the hardened cores draw 892.7 mW, at a supply of 0.700 V.
+The workload power is 928.6 mW, of which the hardened cores draw 910.5 mW, at a supply of 0.700 V.
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block power
 
@@ -456,85 +456,85 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - core chains
      - flops in the chain
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 762
-     - 2
-     - u_core0 chains 0 to 5
-     - 7032
-   * - ``scan_in[1]`` to ``scan_out[1]``
-     - 758
-     - 2
-     - u_core0 chains 6 to 11
-     - 7026
-   * - ``scan_in[2]`` to ``scan_out[2]``
-     - 755
-     - 2
-     - u_core1 chains 0 to 5
-     - 7025
-   * - ``scan_in[3]`` to ``scan_out[3]``
      - 754
      - 2
+     - u_core0 chains 0 to 5
+     - 7114
+   * - ``scan_in[1]`` to ``scan_out[1]``
+     - 750
+     - 2
+     - u_core0 chains 6 to 11
+     - 7108
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - 748
+     - 2
+     - u_core1 chains 0 to 5
+     - 7108
+   * - ``scan_in[3]`` to ``scan_out[3]``
+     - 747
+     - 2
      - u_core1 chains 6 to 11
-     - 7022
+     - 7105
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1292
+     - 1316
      - 2
      - u_core2 chains 0 to 5
-     - 7562
+     - 7676
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1290
+     - 1313
      - 2
      - u_core2 chains 6 to 11
-     - 7558
+     - 7671
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1290
+     - 1312
      - 2
      - u_core3 chains 0 to 5
-     - 7560
+     - 7672
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1287
+     - 1310
      - 2
      - u_core3 chains 6 to 11
-     - 7555
+     - 7668
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2141
+     - 2132
      - 2
      - u_core4 chains 0 to 5
-     - 8411
+     - 8492
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2133
+     - 2127
      - 2
      - u_core4 chains 6 to 11
-     - 8401
+     - 8485
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2129
+     - 2125
      - 2
      - u_core5 chains 0 to 5
-     - 8399
+     - 8485
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2129
+     - 2123
      - 2
      - u_core5 chains 6 to 11
-     - 8397
+     - 8481
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2651
+     - 2642
      - 2
      - u_core6 chains 0 to 5
-     - 8921
+     - 9002
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2651
+     - 2641
      - 2
      - u_core6 chains 6 to 11
-     - 8919
+     - 8999
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2650
+     - 2641
      - 2
      - u_core7 chains 0 to 5
-     - 8920
+     - 9001
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2650
+     - 2641
      - 2
      - u_core7 chains 6 to 11
-     - 8918
+     - 8999
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -543,7 +543,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block scan
 
@@ -620,42 +620,28 @@ of open items.
      - check
      - status
      - figure
-   * - mce_core
-     - goals/bench_core_cycles_per_modify
-     - open
-     - 20.162 (at most 8)
-   * - mce_core
-     - goals/bench_core_cycles_per_modify_one_book
-     - open
-     - 24.017 (at most 8)
    * - mce_cluster
      - ir/drop/VDD
      - open
-     - 5.0894 % (at most 2), 35.6 mV at u_core3 (475.586, 392.901)
+     - 5.1911 % (at most 2), 36.3 mV at u_core3 (475.586, 392.901)
    * - mce_cluster
      - ir/drop/VSS
      - open
-     - 3.7184 % (at most 2), 26 mV at u_core1 (475.586, 552.069)
-   * - mce_cluster
-     - levels/mce_core
-     - open
-     - build/signoff/mce_core/report.json says OPEN
+     - 3.7927 % (at most 2), 26.5 mV at u_core1 (475.586, 552.069)
 
 .. list-table:: Open items of signoff/pending
    :header-rows: 1
 
    * - key
      - figure and cause
-   * - ``mce_core:goals:bench_core_cycles_per_modify``
-     - 20.2 cycles a price modify over alternating books (test=modify; was 29.2); three attempts: the root node in flops (27.6), the old level's delete posted with the new insert queued behind it and the level read sent early (20.9), and the modify decided from the search answer as it arrives (19.2, dropped at -35 ps placed); each modify still needs about 16 cycles of its side's tree for a find, a level read, a delete and an insert in separate passes (Matching core, "Modify stream"); below 8 needs the delete and the insert in one tree pass
-   * - ``mce_core:goals:bench_core_cycles_per_modify_one_book``
-     - 24.0 cycles a price modify in one book (test=modify; was 32.8); same attempts and cause, and each modify also waits about 8 cycles for the posted requests of the command before it in its book, which no forwarding between commands of one book removes yet
    * - ``mce_cluster:ir:drop/VDD``
-     - tool: the drop analysis draws each core's whole power (111.6 mW, run C9) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 5.09% in run T13; the stand-in spreads each core's power over its 644 landings on the core's M6 straps (make ir-top on T13: VDD 1.77% at the landings, 2.11% with the core's own 0.35%)
+     - tool: the drop analysis draws each core's whole power (113.8 mW, run C11) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 5.19% in run T16 (5.09% in T13; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its 644 landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - tool: as drop/VDD, VSS 3.72% at the one-node draw of u_core1 in run T13 (475.586, 552.069 um); spread over the landings the top's grid drops VSS 0.96%, 1.28% with the core's own 0.32% (make ir-top on T13)
+     - tool: as drop/VDD, VSS 3.79% at the one-node draw of u_core1 in run T16 (475.586, 552.069 um; 3.72% in T13); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
+   * - ``floorplan_targets``
+     - placed utilization of mce_core 66.1% with SRAMs against the specification's 62% (the floorplan check allows 3 points); the outline is frozen at 247.68 x 149.76 um, and the modify path of release 1.1 added about 380 um2 at synthesis (59,015 to 61,397 cells); release 1.0 stood at 64.7%; three attempts on the placed core of commit 0462632 missed: setup repair that gives spare slack for area (66.0%, placed WNS -53.7 ps against -36.5 ps), power and area recovery after the repair (no cell changed), and synthesis for area (the same netlist, 61,397 cells); the repair itself adds 1.0% of cell area, so the rest is the netlist and its scan flops (runs/release_closure.rst)
 
-Written by ``scripts/integration_tables.py`` from runs C9 and T13.
+Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 .. end of generated block misses
 

@@ -624,41 +624,41 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 16,221
-     - 3,026
-     - 27.5%
+     - 16,959
+     - 3,110
+     - 27.6%
    * - ``u_book``
-     - 15,334
+     - 15,480
      - 4,878
-     - 26.0%
+     - 25.2%
    * - ``u_ask_tree``
-     - 6,699
-     - 958
-     - 11.4%
+     - 7,760
+     - 1,006
+     - 12.6%
    * - ``u_bid_tree``
-     - 6,584
-     - 958
-     - 11.2%
-   * - ``u_cmdq``
-     - 4,084
-     - 1,173
-     - 6.9%
+     - 7,690
+     - 1,006
+     - 12.5%
    * - ``u_hash``
-     - 4,002
+     - 3,971
      - 514
-     - 6.8%
+     - 6.5%
+   * - ``u_cmdq``
+     - 3,412
+     - 1,173
+     - 5.6%
    * - ``u_report``
-     - 2,963
+     - 3,052
      - 634
      - 5.0%
    * - ``u_store``
-     - 1,892
+     - 1,900
      - 58
-     - 3.2%
+     - 3.1%
    * - ``u_regs``
-     - 1,049
+     - 972
      - 169
-     - 1.8%
+     - 1.6%
    * - ``boundary registers``
      - 175
      - 170
@@ -668,11 +668,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 59,015
-     - 12,538
+     - 61,383
+     - 12,718
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C9 and T13). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C11 and T16). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -686,47 +686,47 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C9 an
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,074
+     - 29,847
      - 15,588
-     - 52.2%
+     - 51.9%
    * - ``u_arbiter``
-     - 9,794
+     - 9,758
      - 3,765
      - 17.0%
    * - ``u_dispatch``
-     - 4,953
+     - 4,973
      - 2,458
-     - 8.6%
+     - 8.7%
    * - ``u_book_merge``
-     - 4,770
+     - 4,809
      - 2,159
-     - 8.3%
+     - 8.4%
    * - ``g_station[*].u_station``
-     - 2,042
+     - 2,040
      - 864
-     - 3.5%
+     - 3.6%
    * - ``u_ingress``
-     - 1,733
+     - 1,735
      - 701
      - 3.0%
    * - ``g_pair[*].g_report_hop[*].u_hop``
      - 1,584
      - 786
-     - 2.7%
+     - 2.8%
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
      - 2.1%
    * - ``u_egress``
-     - 798
+     - 796
      - 266
      - 1.4%
    * - ``u_control``
-     - 668
+     - 678
      - 220
      - 1.2%
    * - ``u_reset``
-     - 38
+     - 37
      - 13
      - 0.1%
    * - ``unattributed``
@@ -734,11 +734,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C9 an
      - 0
      - 0.0%
    * - all
-     - 57,659
+     - 57,462
      - 27,408
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C9 and T13). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C11 and T16). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 

@@ -408,7 +408,8 @@ not applicable.
        timing run had been started by hand in the same build folder and
        stopped; it was run again alone (below)
 
-About 4 hours 10 minutes in all. ``runs/signoff.csv`` was written by the two
+The whole command took 4 hours 5 minutes (14,682 s) and exited with 2, for
+the floorplan and flat timing checks. ``runs/signoff.csv`` was written by the two
 ``--record`` runs. ``runs/handoff_manifest.csv`` was written by ``make
 handoff-gather CORE_RUN=C11 CLUSTER_RUN=T16`` on the same build folder, with
 the build folder's path shortened to ``build`` and the commit column set to

@@ -32,7 +32,7 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | --- | --- | --- | --- |
 | main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.7 ps, hold +2.6 ps (FF); 113.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (27 checks pass); runs table C11 |
 | main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +13.4 ps, hold +2.9 ps (the cores by their Liberty views); 928.6 mW on the workload | whole sign-off run of the cluster: **SIGNOFF OPEN** (27 checks pass, open on ir alone, its two 'tool:' rows); runs table T16 |
-| flat timing across both levels | met | @FLATFIG@ | `make flat-timing` on C11 and T16 |
+| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +13.4 ps and hold +2.6 ps (inside a core), top to top +13.4 ps and +2.9 ps, +119.7 ps into the cores and +46.0 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C11 and T16 |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 7.52 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
 | same-side streams | as above | 6.59, 7.01 and 7.41 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it) | sign-off bench `test=same_side` (review R20) |
 | price modifies | as above | 7.92 cycles a modify over alternating books and 7.15 in one book (release 1.0: 20.2 and 24.0) | sign-off bench `test=modify` (review R14, R33 to R45) |
@@ -62,9 +62,9 @@ runs/release_closure.rst.
 | --- | --- |
 | core, whole sign-off (C11) | SIGNOFF PASS: 27 checks pass, both modify goals met |
 | cluster, whole sign-off (T16) | SIGNOFF OPEN: 27 checks pass, open on ir alone (two 'tool:' rows); setup +13.4 ps, hold +2.9 ps |
-| flat timing and the project's own checks | @OWN@ |
+| flat timing and the project's own checks | flat timing passes (run alone on the fresh-clone build); latency, four-state reset, scan shift, Vt mix, tree unit bench, `make ir-top` and its bad cases, equivalence of both levels and its bad case pass in `make own-checks`; the floorplan check fails on the listed utilization |
 | core utilization | 66.1% placed, 1.1 points beyond the floorplan check after three attempts (`signoff/pending`) |
-| `make signoff` from a fresh clone, build folder empty | @FRESH@ |
+| `make signoff` from a fresh clone, build folder empty | run at commit `b8737b5`: 4 hours 5 minutes; core SIGNOFF PASS, cluster SIGNOFF OPEN on ir alone; `make own-checks` failed on the listed utilization and on flat timing, whose session file was lost to a second flat run started by hand in the same folder; run again alone, flat timing passes (setup +13.4 ps, hold +2.6 ps) (runs/signoff_runs.rst) |
 | release bars (`signoff run --release`) | not run on release 1.1 |
 | CI (`.ci/run`) | passed on a clean clone of commit `2988688` (19 steps, 91 minutes, most of it in the equivalence check's bad case, which now takes about 9 minutes) |
 
