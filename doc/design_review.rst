@@ -523,7 +523,7 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 .. |core_cells| replace:: 61,383 cells (run C11)
 .. |top_cells| replace:: 57,462 cells (run T16)
 .. |cycles_per_order| replace:: 7.52 cycles an order (run C11)
-.. |port_window| replace:: 79.9 ps (run T16)
+.. |port_window| replace:: 17.0 ps at SS in mode func (run T16)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

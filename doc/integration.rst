@@ -260,7 +260,22 @@ registers and the window of the port registers are:
    * - mean clock arrival at the registers of ``clk``, FF
      - 433.4 ps
      - sign-off
-   * - arrival window of the port registers (sign-off's port skew), SS
+   * - arrival window of the port registers of ``clk``, mode func, SS
+     - 17.0 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, TT
+     - 12.7 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, FF
+     - 14.5 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, SS
+     - 78.7 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, TT
+     - 79.8 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, FF
      - 79.9 ps
      - sign-off
    * - skew of ``clk`` over all registers, SS
@@ -282,7 +297,10 @@ Written by ``scripts/integration_tables.py`` from runs C11 and T16.
 
 The gateway's port registers stand at the head of the spine and the
 publisher's at its foot, about 640 um apart, and the trunk and its two equal
-branches keep both inside the window above.
+branches keep both inside the window above. Sign-off bounds the window at
+42.5 ps in mode func. In mode shift every scan register is a port register,
+so the window spans most of the tree, and its bound is 500 ps (5% of the
+10 ns shift period).
 
 Resets
 ======

@@ -58,3 +58,14 @@ def read_flat(folder, session):
         if len(parts) == 2 and parts[0].startswith("slack."):
             values[parts[0]] = None if parts[1] == "none" else float(parts[1])
     return values
+
+
+def port_windows(report, mode, clock="clk"):
+    # sign-off's port-register window by corner, read from its clocks items; its port_skew figure is the
+    # largest over every mode, and in mode shift the window is bounded far more loosely
+    windows = {}
+    for item in report.get("checks", {}).get("clocks", {}).get("items", []):
+        found = re.fullmatch(rf"port_skew/{mode}/(\w+)/{clock}", item["name"])
+        if found:
+            windows[found.group(1)] = float(item["text"].split()[0]) * 1000.0
+    return windows

@@ -129,10 +129,11 @@ def clock_table(report, ports):
         value = figures.get(f"clock_arrival_clk_func_{corner}_ns")
         if value is not None:
             rows.append([f"mean clock arrival at the registers of ``clk``, {corner}", f"{value * 1000:.1f} ps", "sign-off"])
-    for key, text in (("port_skew_ns", "arrival window of the port registers (sign-off's port skew), SS"),
-                      ("clock_skew_ns", "skew of ``clk`` over all registers, SS")):
-        if key in figures:
-            rows.append([text, f"{figures[key] * 1000:.1f} ps", "sign-off"])
+    for mode in ("func", "shift"):
+        for corner, window in doc_block.port_windows(report, mode).items():
+            rows.append([f"arrival window of the port registers of ``clk``, mode {mode}, {corner}", f"{window:.1f} ps", "sign-off"])
+    if "clock_skew_ns" in figures:
+        rows.append(["skew of ``clk`` over all registers, SS", f"{figures['clock_skew_ns'] * 1000:.1f} ps", "sign-off"])
     if "clock_slew_ps" in figures:
         rows.append(["worst clock slew", f"{figures['clock_slew_ps']:.1f} ps", "sign-off"])
     for name, direction, layer, x, y in ports:

@@ -7,9 +7,9 @@ import re
 import doc_block
 
 
-def figures(build, level):
+def report(build, level):
     path = os.path.join(build, "signoff", level, "report.json")
-    return json.load(open(path)).get("figures", {}) if os.path.exists(path) else {}
+    return json.load(open(path)) if os.path.exists(path) else {}
 
 
 def lef_pins(path):
@@ -31,8 +31,9 @@ def main():
     parser.add_argument("--doc", required=True)
     args = parser.parse_args()
 
-    core = figures(args.build, "mce_core")
-    cluster = figures(args.build, "mce_cluster")
+    core = report(args.build, "mce_core").get("figures", {})
+    cluster_report = report(args.build, "mce_cluster")
+    cluster = cluster_report.get("figures", {})
     values = {}
 
     def outline(found, run):
@@ -53,8 +54,9 @@ def main():
     values["top_cells"] = f"{cluster['synth_cells']:,} cells (run {args.cluster_run})" if "synth_cells" in cluster else "not measured"
     values["cycles_per_order"] = (f"{core['bench_core_cycles_per_order']:.2f} cycles an order (run {args.core_run})"
                                   if "bench_core_cycles_per_order" in core else "not measured")
-    values["port_window"] = (f"{cluster['port_skew_ns'] * 1000:.1f} ps (run {args.cluster_run})"
-                             if "port_skew_ns" in cluster else "not measured")
+    windows = doc_block.port_windows(cluster_report, "func")
+    values["port_window"] = (f"{max(windows.values()):.1f} ps at {max(windows, key=windows.get)} in mode func (run {args.cluster_run})"
+                             if windows else "not measured")
     core_pins = lef_pins(os.path.join(args.build, "mce_core", "abstract", "mce_core.lef"))
     cluster_pins = lef_pins(os.path.join(args.build, "mce_cluster", "abstract", "mce_cluster.lef"))
     values["pins"] = f"{core_pins} core pins and {cluster_pins} cluster pins" if core_pins and cluster_pins else "not measured"
