@@ -414,3 +414,58 @@ the floorplan and flat timing checks. ``runs/signoff.csv`` was written by the tw
 handoff-gather CORE_RUN=C11 CLUSTER_RUN=T16`` on the same build folder, with
 the build folder's path shortened to ``build`` and the commit column set to
 the clone's.
+
+Release runs of release 1.1
+---------------------------
+
+``make signoff-release`` was run on the same fresh-clone build after its
+checkout was moved to commit ``92a36fd``, whose changes since ``b8737b5``
+are documents and run records. The clone's lock folder was present for this
+run, so the lock check compared the project with the lock. The two levels ran
+one after the other, with nothing else on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - verdict
+   * - ``mce_core`` (C11)
+     - 70 min
+     - SIGNOFF PASS, 29 checks pass (levels, faults, frozen, antenna and
+       rebuilt not applicable); record 21 of 21 within 2%; goals 5 of 5
+   * - ``mce_cluster`` (T16)
+     - 109 min, set by drc (6,549 s)
+     - SIGNOFF FAIL on ir alone, 29 checks pass, levels among them (it read
+       the core's release run as PASS); record 19 of 19 within 2%; goals 3
+       of 3
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2103 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mce_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   FAIL  ir           0 of 2 items passed, 2126 s
+         fail drop/VDD: 5.1911 % (at most 2), 36.3 mV at u_core3 (475.586, 392.901) [open: tool: ...]
+         fail drop/VSS: 3.7927 % (at most 2), 26.5 mV at u_core1 (475.586, 552.069) [open: tool: ...]
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL mce_cluster (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The only bars that a pending row keeps from passing are the cluster's two
+drop rows, which stand as faults of the command ('tool:' rows). They were
+tried again in this run, on the same version of the command (1.6d), with the
+same one-node draw and the same figures as T16.
+
+At a release the mutant bars count the design's own bench alone, not the
+extra benches of ``signoff/mce_core.toml`` and ``signoff/mce_cluster.toml``.
+The command allows twelve bench runs, all taken by released cases, so the
+runs added for survivors (``move``, ``move_full`` and ``move_edges`` in the
+core, ``posted`` and ``modify_chains`` in the cluster) stand there. The core
+then catches 30 of 30 and 16 of 20 (survivor 107, the successor compare's
+bit 1, is caught by ``move_edges`` in the whole run), and the cluster 26 of
+30 and 14 of 20 (survivor 100, bit 0 of a posted entry's price, is caught by
+``posted``). Both pass the bars, the cluster's control mutants at exactly
+70%. Coverage at the release reads lines 99.52% and branches 98.95% in the
+core, lines 98.36% and branches 97.39% in the cluster.

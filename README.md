@@ -19,8 +19,9 @@ which stand as faults of the sign-off command ('tool:' rows in
 `signoff/pending`), and the project's own drop check at the cores' landings
 stands in for them. The core's placed utilization, 66.1% against 62% with
 3 points allowed, is missed after three attempts (`floorplan_targets` in
-`signoff/pending`). The release bars (`signoff run --release`) have not been
-run on release 1.1. Release 1.0 (below) is unchanged.
+`signoff/pending`). The release bars (`signoff run --release`) give SIGNOFF
+PASS for the core and fail the cluster on its two drop rows alone. Release
+1.0 (below) is unchanged.
 
 ## Targets and results
 
@@ -65,8 +66,8 @@ runs/release_closure.rst.
 | flat timing and the project's own checks | flat timing passes (run alone on the fresh-clone build); latency, four-state reset, scan shift, Vt mix, tree unit bench, `make ir-top` and its bad cases, equivalence of both levels and its bad case pass in `make own-checks`; the floorplan check fails on the listed utilization |
 | core utilization | 66.1% placed, 1.1 points beyond the floorplan check after three attempts (`signoff/pending`) |
 | `make signoff` from a fresh clone, build folder empty | run at commit `b8737b5`: 4 hours 5 minutes; core SIGNOFF PASS, cluster SIGNOFF OPEN on ir alone; `make own-checks` failed on the listed utilization and on flat timing, whose session file was lost to a second flat run started by hand in the same folder; run again alone, flat timing passes (setup +13.4 ps, hold +2.6 ps) (runs/signoff_runs.rst) |
-| release bars (`signoff run --release`) | not run on release 1.1 |
-| CI (`.ci/run`) | passed on a clean clone of commit `2988688` (19 steps, 91 minutes, most of it in the equivalence check's bad case, which now takes about 9 minutes) |
+| release bars (`signoff run --release`, `make signoff-release`) | run on the fresh-clone build at commit `92a36fd` (documents only since `b8737b5`): core **SIGNOFF PASS** (29 checks, 70 minutes); cluster SIGNOFF FAIL on ir alone, its two 'tool:' rows, which a release does not accept (29 checks pass, levels among them; 109 minutes). At a release only the design's own bench counts for mutants: core 30 of 30 and 16 of 20, cluster 26 of 30 and 14 of 20 (runs/signoff_runs.rst) |
+| CI (`.ci/run`) | passed on landing commit `92a36fd` in 98 minutes; an earlier run on a clean clone of commit `2988688` took 91 minutes (19 steps), most of it then in the equivalence check's bad case, which now takes about 9 minutes |
 
 ## Release 1.0
 
