@@ -674,10 +674,16 @@ RTL, not proved.
        0.987 to 0.984 orders a cycle, which is not judged, and the rotation
        workload kept its goals, which now are.
    * - book merge: bit 1 of the wrap-around pick stuck at 1
-     - not killed. It changes the pick only when the lowest waiting pair is
-       0 or 1 and no pair at or above the pointer waits. No run failed, so
-       probably the mutant lies in the term of pair 2 or 3, whose bit 1 is 1
-       already.
+     - judged equivalent from the mutated netlist of the release run of
+       T16. The mutant forces bit 1 of the value that the stage of pair 1
+       passes on when pair 1 does not wait. That value comes from the
+       stages of pairs 2 and 3 (the stage muxes of pairs 0, 1 and 2 take the
+       constants 0, 1 and 2 on their other inputs), so its bit 1 is 0 only
+       when neither pair waits. With
+       pairs 0 and 1 empty too nothing is sent, and the pick is read only
+       when something is sent. The argument rests on reading the chain's
+       muxes as the RTL's stages. It was not proved, because sign-off's
+       equivalence search for survivors does not run at this size.
    * - core 5 match: bit 126 inverted in the opcode compare of
        ``same_book_pop`` (T14)
      - not killed, and taken to change timing only. The compare accepts a
