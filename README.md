@@ -67,7 +67,7 @@ runs/release_closure.rst.
 | core utilization | 66.1% placed, 1.1 points beyond the floorplan check after three attempts (`signoff/pending`) |
 | `make signoff` from a fresh clone, build folder empty | run at commit `b8737b5`: 4 hours 5 minutes; core SIGNOFF PASS, cluster SIGNOFF OPEN on ir alone; `make own-checks` failed on the listed utilization and on flat timing, whose session file was lost to a second flat run started by hand in the same folder; run again alone, flat timing passes (setup +13.4 ps, hold +2.6 ps) (runs/signoff_runs.rst) |
 | release bars (`signoff run --release`, `make signoff-release`) | run on the fresh-clone build at commit `92a36fd` (documents only since `b8737b5`): core **SIGNOFF PASS** (29 checks, 70 minutes); cluster SIGNOFF FAIL on ir alone, its two 'tool:' rows, which a release does not accept (29 checks pass, levels among them; 109 minutes). At a release only the design's own bench counts for mutants: core 30 of 30 and 16 of 20, cluster 26 of 30 and 14 of 20 (runs/signoff_runs.rst) |
-| CI (`.ci/run`) | passed on landing commit `92a36fd` in 98 minutes; an earlier run on a clean clone of commit `2988688` took 91 minutes (19 steps), most of it then in the equivalence check's bad case, which now takes about 9 minutes |
+| CI (`.ci/run`) | passes on a clean clone of commit `c0b986c` with an empty home folder: 19 steps pass and `floorplan_targets` fails as listed, in 106 minutes, of which the core's flow takes 32, the cluster's 18 and the routed sign-off checks 11 and 22 (the function checks run beside the flow) |
 
 ## Release 1.0
 
