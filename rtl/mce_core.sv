@@ -81,6 +81,7 @@ module mce_core (
   mce_core_cmdq u_cmdq (
     .clk        (clk),
     .rst_n      (rst_q_n),
+    .scan_en    (scan_en),
     .start      (clear_done),
     .push_valid (ord_valid_q),
     .push_data  (ord_data_q),
@@ -111,6 +112,7 @@ module mce_core (
   mce_core_hash u_hash (
     .clk        (clk),
     .rst_n      (rst_q_n),
+    .scan_en    (scan_en),
     .clear_done (clear_done),
     .look_valid (look_valid),
     .look_id    (look_id),
@@ -146,6 +148,7 @@ module mce_core (
   mce_core_store u_store (
     .clk         (clk),
     .rst_n       (rst_q_n),
+    .scan_en     (scan_en),
     .rd_valid    (rd_valid),
     .rd_slot     (rd_slot),
     .rd_word     (rd_word),
@@ -190,6 +193,7 @@ module mce_core (
   mce_core_book u_book (
     .clk              (clk),
     .rst_n            (rst_q_n),
+    .scan_en          (scan_en),
     .load_book        (load_book),
     .load_select      (load_select),
     .load_valid       (load_valid),
@@ -241,6 +245,7 @@ module mce_core (
   mce_price_tree u_bid_tree (
     .clk         (clk),
     .rst_n       (late_rst_n),
+    .scan_en     (scan_en),
     .req_valid   (tree_req_valid[0]),
     .req_ready   (tree_req_ready[0]),
     .req_op      (tree_req_op[0]),
@@ -258,6 +263,7 @@ module mce_core (
   mce_price_tree u_ask_tree (
     .clk         (clk),
     .rst_n       (late_rst_n),
+    .scan_en     (scan_en),
     .req_valid   (tree_req_valid[1]),
     .req_ready   (tree_req_ready[1]),
     .req_op      (tree_req_op[1]),
@@ -292,6 +298,7 @@ module mce_core (
   mce_core_report u_report (
     .clk                 (clk),
     .rst_n               (rst_q_n),
+    .scan_en             (scan_en),
     .rpt_push            (rpt_push),
     .rpt_word            (rpt_word),
     .rpt_space           (rpt_space),
@@ -323,6 +330,7 @@ module mce_core (
   mce_core_match u_match (
     .clk                 (clk),
     .rst_n               (late_rst_n),
+    .scan_en             (scan_en),
     .clear_done          (clear_done),
     .halt                (halt),
     .cmd_valid           (cmd_valid),
@@ -406,6 +414,7 @@ module mce_core (
   mce_core_regs u_regs (
     .clk              (clk),
     .rst_n            (rst_q_n),
+    .scan_en          (scan_en),
     .cfg_valid        (cfg_valid_q),
     .cfg_we           (cfg_we_q),
     .cfg_addr         (cfg_addr_q),

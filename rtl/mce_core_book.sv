@@ -1,6 +1,7 @@
 module mce_core_book (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // both sides of the next command's book
   input  logic [4:0]  load_book,

@@ -1,6 +1,7 @@
 module mce_core_cmdq (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         push_valid,
   input  logic [124:0] push_data,

@@ -1,6 +1,7 @@
 module mce_core_hash (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        clear_done,
 
   // lookup, results two cycles after the request

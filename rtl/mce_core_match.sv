@@ -1,6 +1,7 @@
 module mce_core_match (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_done,
   input  logic [31:0]  halt,
 

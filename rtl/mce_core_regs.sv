@@ -1,6 +1,7 @@
 module mce_core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        cfg_valid,
   input  logic        cfg_we,

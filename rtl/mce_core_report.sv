@@ -1,6 +1,7 @@
 module mce_core_report (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rpt_push,
   input  logic [127:0] rpt_word,

@@ -1,6 +1,7 @@
 module mce_core_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // word access, read data the cycle after the read
   input  logic         rd_valid,

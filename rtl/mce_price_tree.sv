@@ -1,6 +1,7 @@
 module mce_price_tree (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req_valid,
   output logic        req_ready,
   input  logic [2:0]  req_op,

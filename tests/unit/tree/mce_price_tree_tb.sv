@@ -27,6 +27,7 @@ module mce_price_tree_tb;
   mce_price_tree dut (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .req_valid   (req_valid),
     .req_ready   (req_ready),
     .req_op      (req_op),
