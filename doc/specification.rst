@@ -477,8 +477,97 @@ rest of the 42.5 ps as margin.
 
 Inside a core, the SRAM clock pins hang on the register tree, with no separate
 macro tree. ``mgmt_clk`` drives a small tree in the west part of the band.
-Clock gates are ``mce_clock_gate`` cells, whose enable is forced by
-``scan_en``.
+
+Clock gates
+-----------
+
+Registers that load only on an enable are clocked through a clock gate, which
+replaces the feedback gate that would otherwise hold each bit. The gates are
+written by hand in the RTL as ``mce_clock_gate`` cells (an ICG cell), one for
+each group of registers that shares an enable, and synthesis adds none. A
+group is gated when it holds at least 8 bits, because a gate costs about as
+much area as three feedback gates, and when its enable is early: a register,
+or a decode of a few registers. A table written one entry at a time gets one
+gate for each entry, opened by the decode of the entry's index.
+
+The following rules hold for every gate.
+
+- The enable of a group whose registers have a synchronous reset includes the
+  reset (``enable | !rst_n``), so the registers see clock edges while the reset
+  is asserted and load their reset values.
+- After a reset no gated clock is unknown. The gate's latch takes the enable
+  while the clock is low, and every enable is a function of registers that the
+  reset clears, or of the reset itself.
+- ``scan_en`` forces every gate open, so in mode ``shift`` every flop shifts on
+  each clock edge. In capture (``scan_en`` low in mode ``func``) the gates work
+  as in operation.
+- The gate is clocked from the root side of its group's subtree, so its clock
+  arrives earlier than its flops' clock by the subtree's insertion delay. Its
+  enable therefore has less than a period. Groups whose enable follows an SRAM
+  read, a wide compare or a priority search stay ungated.
+- The SRAM clock pins and the boundary registers of the core stay on the
+  register tree, ungated.
+- A gated clock feeds only flops. It passes through no other logic.
+
+The gated groups of the core are listed below by unit. The inventory of
+registers behind a load enable comes from the RTL (12,290 of 13,093 register
+bits before synthesis, 94%), and the figures of the synthesized netlist are
+given in section "Gated share".
+
+.. list-table:: Gated register groups of the core (plan)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - gates
+     - enable, and what launches it
+   * - best prices
+     - price, quantity, level, head and tail of each side and book
+     - 2 x 32 x 70
+     - 64
+     - held write of that side and book (``held``, ``held_side``, ``held_book``)
+   * - best prices
+     - instrument of each book
+     - 32 x 8
+     - 32
+     - reset, or the owner write of that book (the match unit's ACK state,
+       ``owner_book`` from the command register)
+   * - command queue
+     - command entries
+     - 8 x 125
+     - 8
+     - push into that entry (``push_valid`` from the port register, ``wr_ptr``)
+   * - match unit
+     - command record, level entries, write-back and request registers
+     - about 2,700
+     - by enable
+     - state register and decodes of it
+   * - price-level trees
+     - request, walk, insert and successor registers of each side
+     - about 370 each
+     - by enable
+     - state register and decodes of it
+   * - order-ID hash
+     - delete and lookup holds
+     - about 220
+     - by enable
+     - ``del_read``, ``del_valid``, ``look_read``, the queue's pop
+   * - report formatter
+     - report and update words, update queue entries
+     - about 600
+     - by enable and entry
+     - ``rpt_push``, ``upd_send``, queue write pointer
+   * - core registers
+     - halt mask
+     - 32
+     - 1
+     - reset, or a write of the register (``cfg_`` port register)
+
+Groups left ungated are the book's held write (77 bits), whose enable
+``best_write`` is decided late in the match unit's execute state (12.1 ps of
+slack at its flops in run C11, before a gate takes its share), the valid flag
+of each entry (one bit an enable), and registers written in every cycle.
 
 Scan
 ====
@@ -603,6 +692,40 @@ within the 3 points that the floorplan check allows.
      - 247.68 x 149.76 um (37,093 um²), 61.9% utilized
 
 The SRAMs alone fill 38% of the outline.
+
+Clock gate estimate
+-------------------
+
+The estimate below was taken on paper from the synthesized netlist of run C11
+before the gates were written. Of its 12,718 flops, 12,132 have a feedback
+gate within three logic levels of their D pin that reads their own output
+(8,893 of them AO32x1), 1,448 um² in all. The planned groups hold about 9,700
+of those flops, whose feedback gates take about 1,140 um² (best prices 553,
+command queue 140, match unit 250, trees 100, report formatter 60, hash 40).
+About 170 gates (ICGx2, 0.277 um²) and their enable decodes add about 65 um².
+
+.. list-table:: Placed utilization expected from clock gating
+   :header-rows: 1
+
+   * - item
+     - run C11
+     - estimate
+   * - feedback gates of gated flops
+     - 1,140 um²
+     - 0
+   * - clock gates and enable decodes
+     - 0
+     - 65 um²
+   * - placed area (SRAMs, cells and taps)
+     - 24,509 um²
+     - 23,430 um²
+   * - placed utilization in the frozen outline
+     - 66.1%
+     - 63.2%
+
+The estimate leaves out the buffers on the enables' fan-out, which the gates
+remove, and the repair and hold buffers, which follow timing. It meets the
+floorplan check (at most 65%) but not the 62% of the requirements.
 
 Size by unit
 ------------
