@@ -84,23 +84,44 @@ module mce_core_book (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (held) begin
-      price[held_side][held_book] <= held_price;
-      quantity[held_side][held_book] <= held_quantity;
-      level[held_side][held_book] <= held_level;
-      head[held_side][held_book] <= held_head;
-      tail[held_side][held_book] <= held_tail;
+  // one clock gate per entry, opened by the held write's side and book
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    for (genvar b = 0; b < 32; b++) begin : g_entry
+      logic entry_clk;
+
+      mce_clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (held && (held_side == 1'(s)) && (held_book == 5'(b))),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        price[s][b] <= held_price;
+        quantity[s][b] <= held_quantity;
+        level[s][b] <= held_level;
+        head[s][b] <= held_head;
+        tail[s][b] <= held_tail;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < 32; b++) begin
+  // owners; the gate is open through reset so that the reset value is loaded
+  for (genvar b = 0; b < 32; b++) begin : g_owner
+    logic owner_clk;
+
+    mce_clock_gate u_owner_gate (
+      .clk     (clk),
+      .enable  (!rst_n || (owner_valid && (owner_book == 5'(b)))),
+      .scan_en (scan_en),
+      .gclk    (owner_clk)
+    );
+
+    always_ff @(posedge owner_clk) begin
+      if (!rst_n)
         instrument[b] <= 8'd0;
-      end
-    end else if (owner_valid) begin
-      instrument[owner_book] <= owner_instrument;
+      else
+        instrument[b] <= owner_instrument;
     end
   end
 
