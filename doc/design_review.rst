@@ -15,7 +15,9 @@ closure runs. R23 and R27 were closed at the hand-off, and the figures that
 close them are written from the builds (``make doc-tables``). R33 to R45 come
 from a check of the planned modify path of release 1.1 (Matching core,
 "Planned modify path", and Price-level tree, "MOVE"), given the requirements
-and the two specification sections alone.
+and the two specification sections alone. R46 to R50 come from a check of the
+planned clock gates of release 1.2 (Specification, "Clock gates" and "Clock
+gate estimate"), given the requirements and the changed plan alone.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -514,6 +516,41 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - Tables corrected; the modify run's tree has height 5 in the model, the same-side runs 4.
      - fixed
      - none needed
+   * - R46
+     - gating cannot reach 62%
+     - Run C11 places 24,509 um² in the 37,093 um² outline. Less the planned 1,140 um² of feedback gates and plus 65 um² of gates, it is 23,434 um² (63.2%). With every feedback gate removed at no cost it is 23,061 um² (62.2%), still over the 22,998 um² of 62%. The 65% claim rests on a paper figure that leaves out clock, hold and repair buffers.
+     - serious
+     - The estimate states the bound, and the next causes come from the area by cell class (repair buffers 823 um² in run C11). The utilization is taken from placed runs.
+     - open
+     - floorplan check of the placed core; area by cell class in the run records
+   * - R47
+     - output words gated
+     - The report and update words drive the core's 226 report and update pins, so they are boundary registers, yet they were planned behind gates on ``rpt_push`` and ``upd_send``. Their clock would then come through a gate and its subtree, outside the insertion delay of the core's timing view and the 42.5 ps port-register window.
+     - minor
+     - Both words stay ungated, as the rule for boundary registers says.
+     - fixed
+     - sign-off clocks check of the core and cluster runs
+   * - R48
+     - estimate counts
+     - The table's groups add up to about 10,000 bits, the estimate to 9,700, and the owners and halt mask were charged their gates without their feedback gates.
+     - minor
+     - The estimate was redone from the one group list.
+     - fixed
+     - none needed
+   * - R49
+     - scan enable change untimed
+     - ``scan_en`` is held constant in both modes, so its fall before the first capture pulse is timed nowhere, and a gate's clock comes early. A gate whose latch still sees ``scan_en`` high lets its flops capture with their functional enable low.
+     - minor
+     - ``scan_en`` changes only with the clocks stopped, at least one shift period before the next edge (Specification, "Clock gates").
+     - fixed in the plan
+     - none; the test program's timing
+   * - R50
+     - entries without reset
+     - After a reset mid-traffic the best-price entries keep their old data, and a one-sided update might carry the empty side's stale price.
+     - none
+     - No fault: each side of an update is masked by its valid flag, so an empty side is sent as zero. The entries had no reset before the gates either.
+     - no fault
+     - test=reset
 
 .. generated block figures
 

@@ -506,7 +506,12 @@ The following rules hold for every gate.
   enable therefore has less than a period. Groups whose enable follows an SRAM
   read, a wide compare or a priority search stay ungated.
 - The SRAM clock pins and the boundary registers of the core stay on the
-  register tree, ungated.
+  register tree, ungated. The report formatter's report and update words drive
+  the core's output pins, so they are boundary registers and stay ungated.
+- ``scan_en`` changes only while the clocks are stopped, at least one shift
+  period (10 ns) before the next clock edge. Neither mode times a change of
+  ``scan_en``, because each holds it constant, so the test program must keep
+  this distance before the first capture pulse and after the last.
 - A gated clock feeds only flops. It passes through no other logic.
 
 The gated groups of the core are listed below by unit. The inventory of
@@ -554,10 +559,10 @@ given in section "Gated share".
      - by enable
      - ``del_read``, ``del_valid``, ``look_read``, the queue's pop
    * - report formatter
-     - report and update words, update queue entries
-     - about 600
-     - by enable and entry
-     - ``rpt_push``, ``upd_send``, queue write pointer
+     - update queue entries
+     - about 380
+     - by entry
+     - queue write pointer
    * - core registers
      - halt mask
      - 32
@@ -567,7 +572,10 @@ given in section "Gated share".
 Groups left ungated are the book's held write (77 bits), whose enable
 ``best_write`` is decided late in the match unit's execute state (12.1 ps of
 slack at its flops in run C11, before a gate takes its share), the valid flag
-of each entry (one bit an enable), and registers written in every cycle.
+of each entry (one bit an enable), the report and update words at the output
+pins, and registers written in every cycle. A best-price entry has no reset,
+as before, and a top-of-book update masks each side with its valid flag, so
+an empty side is sent as zero.
 
 Scan
 ====
@@ -699,10 +707,12 @@ Clock gate estimate
 The estimate below was taken on paper from the synthesized netlist of run C11
 before the gates were written. Of its 12,718 flops, 12,132 have a feedback
 gate within three logic levels of their D pin that reads their own output
-(8,893 of them AO32x1), 1,448 um² in all. The planned groups hold about 9,700
-of those flops, whose feedback gates take about 1,140 um² (best prices 553,
-command queue 140, match unit 250, trees 100, report formatter 60, hash 40).
-About 170 gates (ICGx2, 0.277 um²) and their enable decodes add about 65 um².
+(8,893 of them AO32x1), 1,448 um² in all. The planned groups (the table
+above) hold about 9,800 flops, whose feedback gates take about 1,150 um²: best
+prices 583 (entries 553, owners 30), command queue 140, match unit 250, trees
+100, update queue 45, hash 30 and halt mask 4. For a group with a synchronous
+reset only the hold part of the gate goes, so this is an upper bound. About
+170 gates (ICGx2, 0.277 um²) and their enable decodes add about 65 um².
 
 .. list-table:: Placed utilization expected from clock gating
    :header-rows: 1
@@ -711,21 +721,26 @@ About 170 gates (ICGx2, 0.277 um²) and their enable decodes add about 65 um².
      - run C11
      - estimate
    * - feedback gates of gated flops
-     - 1,140 um²
+     - 1,150 um²
      - 0
    * - clock gates and enable decodes
      - 0
      - 65 um²
    * - placed area (SRAMs, cells and taps)
      - 24,509 um²
-     - 23,430 um²
+     - 23,420 um²
    * - placed utilization in the frozen outline
      - 66.1%
-     - 63.2%
+     - 63.1%
 
 The estimate leaves out the buffers on the enables' fan-out, which the gates
-remove, and the repair and hold buffers, which follow timing. It meets the
-floorplan check (at most 65%) but not the 62% of the requirements.
+remove, and the clock, repair and hold buffers, which follow the tree and
+timing. Gating alone cannot reach the 62% of the requirements: with every
+feedback gate of run C11 removed at no cost, the placed area is 23,061 um²,
+or 62.2%. The next causes are taken from the area by cell class of the routed
+run C11, in which repair buffers take 823 um² (9,948 cells), hold buffers 152
+um² and the clock tree 128 um² (``scripts/cell_classes.py``). The figure that
+counts is the placed utilization of a run, not this estimate.
 
 Size by unit
 ------------
