@@ -57,6 +57,21 @@ proc report_corners {name {parasitics placement}} {
       puts $fh "${corner}_${key}_tns_ps [sta::format_time [sta::total_negative_slack_scene_cmd $scene $kind] 1]"
     }
   }
+
+  # clock gate enables, whose gate is clocked ahead of its flops
+  set gates [get_pins -quiet *u_icg/ENA]
+  puts $fh "clock_gates [llength $gates]"
+  if {[llength $gates]} {
+    report_checks -corner slow -path_delay max -to $gates -group_path_count 5 -fields {slew cap fanout} -digits 1 > $dir/$name.slow.gates.rpt
+    set worst ""
+    foreach pin $gates {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    puts $fh "clock_gate_enable_wns_ps [format %.1f $worst]"
+  }
   puts $fh "cells [llength [[ord::get_db_block] getInsts]]"
   puts $fh "design_area_um2 [format %.1f [expr {[rsz::design_area] * 1e12}]]"
   close $fh
