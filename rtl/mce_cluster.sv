@@ -189,6 +189,7 @@ module mce_cluster #(
     .ctl_rdata       (ctl_rdata),
     .clk             (clk),
     .rst_n           (main_rst_n),
+    .scan_en         (scan_en),
     .table_read      (table_read),
     .table_write     (table_write),
     .table_addr      (table_addr),

@@ -14,6 +14,7 @@ module mce_top_control #(
   // main domain
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   // dispatch table and cluster registers
   output logic                 table_read,
@@ -216,6 +217,7 @@ module mce_top_control #(
     end
   end
 
+  // the access fields cross from the management domain, so they keep a plain load enable
   always_ff @(posedge clk) begin
     if (state == LATCH) begin
       access_we <= front_we;
@@ -224,18 +226,35 @@ module mce_top_control #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == EXECUTE) & is_core) begin
-      cfg_we <= access_we;
-      cfg_addr <= access_addr[5:0];
-      cfg_wdata <= access_wdata;
-    end
+  // register chain command
+  logic chain_clk;
+
+  mce_clock_gate u_chain_gate (
+    .clk     (clk),
+    .enable  ((state == EXECUTE) & is_core),
+    .scan_en (scan_en),
+    .gclk    (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    cfg_we <= access_we;
+    cfg_addr <= access_addr[5:0];
+    cfg_wdata <= access_wdata;
   end
 
   // response, held from before done rises until the next access; it has no
   // reset, so that a main reset during an acknowledge cannot change it
-  always_ff @(posedge clk) begin
-    if ((state == EXECUTE) & finish) begin
+  logic response_clk;
+
+  mce_clock_gate u_response_gate (
+    .clk     (clk),
+    .enable  (((state == EXECUTE) & finish) | (state == READ_TABLE) | ((state == WAIT_CORE) & finish)),
+    .scan_en (scan_en),
+    .gclk    (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (state == EXECUTE) begin
       if (access_we)
         response <= '0;
       else begin
@@ -250,7 +269,7 @@ module mce_top_control #(
       end
     end else if (state == READ_TABLE)
       response <= {23'd0, table_rdata};
-    else if ((state == WAIT_CORE) & finish)
+    else
       response <= cfg_rdata;
   end
 

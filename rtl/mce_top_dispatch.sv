@@ -107,9 +107,17 @@ module mce_top_dispatch #(
   end
 
   // control reads are registered here and taken by the control port a cycle later
-  always_ff @(posedge clk) begin
-    if (read_mode == READ_CONTROL)
-      table_rdata <= read_entry;
+  logic rdata_clk;
+
+  mce_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (read_mode == READ_CONTROL),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk) begin
+    table_rdata <= read_entry;
   end
 
   if (NUM_CORES == 8) begin : g_all_present
@@ -166,12 +174,19 @@ module mce_top_dispatch #(
 
   assign stage_load = skid_valid & (!stage_valid | take) & !stale & (read_mode == READ_SKID);
 
-  always_ff @(posedge clk) begin
-    if (stage_load | refresh) begin
-      stage_pass <= read_present & (read_entry[8] | read_cancel);
-      stage_core <= read_entry[2:0];
-      stage_book <= read_entry[7:3];
-    end
+  logic stage_clk;
+
+  mce_clock_gate u_stage_gate (
+    .clk     (clk),
+    .enable  (stage_load | refresh),
+    .scan_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_pass <= read_present & (read_entry[8] | read_cancel);
+    stage_core <= read_entry[2:0];
+    stage_book <= read_entry[7:3];
   end
 
   // take decision, from registers only
@@ -229,13 +244,27 @@ module mce_top_dispatch #(
     if (!rst_n) begin
       reject_credits <= 3'(REJECT_DEPTH);
       reject_space <= 1'b1;
-      reject_count <= '0;
     end else begin
       reject_credits <= reject_credits_next;
       reject_space <= (reject_credits_next != '0);
-      if (take & !stage_pass)
-        reject_count <= reject_count + 32'd1;
     end
+  end
+
+  // reject counter
+  logic count_clk;
+
+  mce_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  ((take & !stage_pass) | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!rst_n)
+      reject_count <= '0;
+    else
+      reject_count <= reject_count + 32'd1;
   end
 
 endmodule

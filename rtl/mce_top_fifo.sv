@@ -86,6 +86,24 @@ module mce_top_fifo #(
     .gclk    (head_clk)
   );
 
+  // the read pointer copies of all slices share one gate once they reach 8
+  // bits, which only the book merge's buffers do; the enable carries the pop,
+  // so such a buffer needs a reader that pops from a register
+  localparam bit SELECT_GATED = (RING * SLICES >= 8);
+
+  logic select_clk;
+
+  if (SELECT_GATED) begin : g_select_gate
+    mce_clock_gate u_select_gate (
+      .clk     (clk),
+      .enable  (read_step | !rst_n),
+      .scan_en (scan_en),
+      .gclk    (select_clk)
+    );
+  end else begin : g_select_plain
+    assign select_clk = 1'b0;
+  end
+
   // each slice of the word has its own registered copies of the selects in
   // front of the head and at the output, so that no select net spans the
   // whole width
@@ -101,12 +119,24 @@ module mce_top_fifo #(
     logic [HIGH-LOW:0]   head_slice;
 
     always_ff @(posedge clk) begin
-      if (!rst_n) begin
+      if (!rst_n)
         ring_used_copy <= 1'b0;
-        read_select <= RING'(1);
-      end else begin
+      else
         ring_used_copy <= !empty_next & !single_next;
-        if (read_step)
+    end
+
+    if (SELECT_GATED) begin : g_gated_select
+      always_ff @(posedge select_clk) begin
+        if (!rst_n)
+          read_select <= RING'(1);
+        else
+          read_select <= (read_select << 1) | (read_select >> (RING - 1));
+      end
+    end else begin : g_plain_select
+      always_ff @(posedge clk) begin
+        if (!rst_n)
+          read_select <= RING'(1);
+        else if (read_step)
           read_select <= (read_select << 1) | (read_select >> (RING - 1));
       end
     end

@@ -159,10 +159,19 @@ module mce_top_ingress #(
   end
 
   // sequence stamp
-  always_ff @(posedge clk) begin
+  logic sequence_clk;
+
+  mce_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .enable  (take | !rst_n),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk) begin
     if (!rst_n)
       next_sequence <= '0;
-    else if (take)
+    else
       next_sequence <= next_sequence + 32'd1;
   end
 
