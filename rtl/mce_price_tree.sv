@@ -1097,8 +1097,11 @@ module mce_price_tree (
       kept_valid <= 1'b0;
       pending <= 1'b0;
       rebalance <= 1'b0;
+      root <= 8'd0;
       leaf_depth <= 3'd0;
       node_mark <= 9'd0;
+      node_head <= 8'd0;
+      level_mark <= 9'd0;
       level_head <= 8'd0;
       level_count <= 9'd0;
       fix_count <= 2'd0;
@@ -1107,14 +1110,24 @@ module mce_price_tree (
       rsp_ok <= 1'b0;
       rsp_key <= 21'd0;
       rsp_level <= 8'd0;
+      rsp_record <= 64'd0;
     end else begin
       case (state)
 
         S_IDLE: begin
           if (start) begin
+            op <= req_op;
+            level <= req_level;
+            record <= req_record[45:0];
+            move_best <= req_record[54];
+            move_alone <= move_known;
+            move_alone_next <= move_known && !kept_match_last
+                             && !key_at_least(a_key[kept_match_pos + 2'd1], req_key);
             path_valid <= 1'b0;
-            if ((req_op != OP_READ) && (req_op != OP_WRITE))
+            if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
+              walk_key <= req_key;
               kept_valid <= 1'b0;
+            end
             if (!keep_path) begin
               depth <= 3'd0;
               path_node[0] <= root;
@@ -1127,6 +1140,7 @@ module mce_price_tree (
             rsp_ok <= 1'b0;
             rsp_key <= req_key;
             rsp_level <= req_level;
+            rsp_record <= 64'd0;
             case (req_op)
               OP_FIND: begin
                 if (root_valid) begin
@@ -1170,6 +1184,7 @@ module mce_price_tree (
             rebalance <= 1'b1;
             kept_valid <= 1'b0;
             path_valid <= 1'b0;
+            walk_key <= pending_key;
             a_index <= pending_leaf;
             depth <= 3'd0;
             path_node[0] <= root;
@@ -1229,18 +1244,21 @@ module mce_price_tree (
 
         S_FIND_RECORD: begin
           rsp_ok <= 1'b1;
+          rsp_record <= levels_rdata;
           rsp_valid <= 1'b1;
           state <= S_IDLE;
         end
 
         S_READ_RECORD: begin
           rsp_ok <= 1'b1;
+          rsp_record <= levels_rdata;
           rsp_valid <= 1'b1;
           state <= S_IDLE;
         end
 
         S_WRITE_RECORD: begin
           rsp_ok <= 1'b1;
+          rsp_record <= {10'd0, levels_rdata[53:46], record[45:0]};
           rsp_valid <= 1'b1;
           state <= S_IDLE;
         end
@@ -1249,6 +1267,9 @@ module mce_price_tree (
         S_INSERT_EMPTY: begin
           if (level_from_list)
             level_head <= levels_rdata[7:0];
+          else
+            level_mark <= level_mark + 9'd1;
+          root <= new_node;
           root_valid <= 1'b1;
           leaf_depth <= 3'd0;
           level_count <= level_count + 9'd1;
@@ -1262,6 +1283,9 @@ module mce_price_tree (
         S_INSERT_LEAF: begin
           if (level_from_list)
             level_head <= levels_rdata[7:0];
+          else
+            level_mark <= level_mark + 9'd1;
+          new_level <= alloc_level;
           if (a_count[2]) begin
             for (int i = 0; i < 5; i++) begin
               a_key[i] <= grown_key[i];
@@ -1279,20 +1303,27 @@ module mce_price_tree (
 
         S_ALLOC_POP: begin
           new_node <= node_head;
+          node_head <= links_rdata[7:0];
           state <= alloc_return;
         end
 
         S_SPLIT_LEFT: begin
+          right_index <= new_node;
           state <= S_SPLIT_RIGHT;
         end
 
         S_SPLIT_RIGHT: begin
+          fix_level[0] <= a_ptr[4];
+          fix_leaf <= right_index;
           moved_step <= {1'b0, a_leaf};
           state <= S_INSERT_UP;
         end
 
         S_INSERT_UP: begin
           if (depth != 3'd0) begin
+            insert_key <= a_key[3];
+            insert_ptr <= right_index;
+            insert_pos <= {1'b0, path_pos[depth - 3'd1]} + 3'd1;
             depth <= depth - 3'd1;
             state <= S_INSERT_PARENT;
           end
@@ -1313,6 +1344,7 @@ module mce_price_tree (
         end
 
         S_INSERT_ROOT: begin
+          root <= new_node;
           leaf_depth <= leaf_depth + 3'd1;
         end
 
@@ -1324,6 +1356,7 @@ module mce_price_tree (
 
         // the leaf is kept with the key removed, so a walk only collects the path
         S_DELETE_KEY: begin
+          walk_key <= read_match_key;
           fix_count <= 2'd0;
           if (read_match) begin
             level_head <= level;
@@ -1347,20 +1380,27 @@ module mce_price_tree (
         end
 
         S_DELETE_LEAF: begin
-          if (a_count == 3'd0)
+          if (a_count == 3'd0) begin
+            node_head <= a_index;
             root_valid <= 1'b0;
+          end
           state <= S_IDLE;
         end
 
         S_DELETE_NODE: begin
           fix_count <= 2'd0;
           if (depth == 3'd0) begin
-            if (a_count == 3'd1)
+            if (a_count == 3'd1) begin
+              node_head <= a_index;
+              root <= a_ptr[0];
               leaf_depth <= leaf_depth - 3'd1;
+            end
             state <= S_IDLE;
           end else if (a_count >= 3'd2) begin
             state <= S_IDLE;
           end else if (a_leaf) begin
+            sibling_left <= parent_pos != 2'd0;
+            b_index <= held_sibling;
             state <= S_DELETE_SIBLING;
           end else begin
             state <= S_DELETE_PARENT;
@@ -1374,11 +1414,19 @@ module mce_price_tree (
             p_ptr[i] <= read_ptr[i];
           end
           p_count <= read_count;
+          sibling_left <= parent_pos != 2'd0;
+          b_index <= (parent_pos != 2'd0) ? read_ptr[parent_pos - 2'd1] : read_ptr[1];
           state <= S_DELETE_SIBLING;
         end
 
         S_DELETE_SIBLING: begin
+          for (int i = 0; i < 4; i++) begin
+            b_key[i] <= read_key[i];
+            b_ptr[i] <= read_ptr[i];
+          end
           b_count <= read_count;
+          b_next <= read_next;
+          b_next_valid <= read_next_valid;
           state <= S_DELETE_FIX;
         end
 
@@ -1389,6 +1437,9 @@ module mce_price_tree (
             successor_level <= read_ptr[0];
             successor_next <= 1'b0;
           end
+          fix_leaf <= a_index;
+          fix_level[0] <= moved_ptr;
+          fix_level[1] <= b_ptr[1];
           borrowing <= borrow;
           if (borrow) begin
             fix_count <= {1'b0, a_leaf};
@@ -1403,13 +1454,20 @@ module mce_price_tree (
             end else begin
               a_key[1] <= a_leaf ? moved_key : right_separator;
               a_ptr[1] <= moved_ptr;
+              for (int i = 0; i < 3; i++) begin
+                b_key[i] <= b_key[i + 1];
+                b_ptr[i] <= b_ptr[i + 1];
+              end
               p_key[parent_pos + 2'd1] <= b_key[1];
             end
           end else begin
             a_count <= 3'd3;
             if (sibling_left) begin
               fix_count <= {1'b0, a_leaf};
+              fix_level[0] <= a_ptr[0];
+              fix_leaf <= b_index;
               a_index <= b_index;
+              free_index <= a_index;
               a_key[0] <= b_key[0];
               a_ptr[0] <= b_ptr[0];
               a_key[1] <= b_key[1];
@@ -1424,6 +1482,8 @@ module mce_price_tree (
               end
             end else begin
               fix_count <= {a_leaf, 1'b0};
+              fix_level[0] <= b_ptr[0];
+              free_index <= b_index;
               a_key[1] <= a_leaf ? b_key[0] : right_separator;
               a_ptr[1] <= b_ptr[0];
               a_key[2] <= b_key[1];
@@ -1447,8 +1507,10 @@ module mce_price_tree (
         end
 
         S_WRITE_B: begin
-          if (fix_now)
+          if (fix_now) begin
+            fix_level[0] <= fix_level[1];
             fix_count <= fix_count - 2'd1;
+          end
           state <= S_WRITE_P;
         end
 
@@ -1457,8 +1519,11 @@ module mce_price_tree (
         end
 
         S_FREE_NODE: begin
-          if (fix_now)
+          node_head <= free_index;
+          if (fix_now) begin
+            fix_level[0] <= fix_level[1];
             fix_count <= fix_count - 2'd1;
+          end
           state <= S_DELETE_UP;
         end
 
@@ -1467,6 +1532,7 @@ module mce_price_tree (
         end
 
         S_DELETE_DONE: begin
+          rsp_record <= levels_rdata;
           rsp_valid <= 1'b1;
           state <= S_IDLE;
         end
@@ -1488,6 +1554,8 @@ module mce_price_tree (
         // the order is alone when the record's head and tail are its slot
         S_MOVE_CHECK: begin
           rsp_ok <= move_ok;
+          rsp_record <= move_ok ? move_record : levels_rdata;
+          move_node <= levels_rdata[53:46];
           if (!move_ok) begin
             rsp_valid <= 1'b1;
             state <= S_IDLE;
@@ -1497,6 +1565,7 @@ module mce_price_tree (
           end else if (move_alone_next) begin
             rsp_key <= after_key;
             rsp_level <= after_level;
+            rsp_record <= levels_rdata;
             rsp_valid <= 1'b1;
             state <= S_IDLE;
           end else if (move_best && !move_alone && successor_lower) begin
@@ -1519,6 +1588,7 @@ module mce_price_tree (
           successor_next <= read_match_last && read_next_valid;
           successor_key <= read_after_key;
           successor_level <= read_after_ptr;
+          move_node <= read_next;
           if (read_match && (read_count == 3'd2)) begin
             pending <= 1'b1;
             pending_leaf <= move_node;
@@ -1616,373 +1686,6 @@ module mce_price_tree (
         end
       end
     end
-  end
-
-  // request fields
-  logic request_load;
-  logic request_clk;
-
-  assign request_load = rst_n && start;
-
-  mce_clock_gate u_request_gate (
-    .clk     (clk),
-    .enable  (request_load),
-    .scan_en (scan_en),
-    .gclk    (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    op <= req_op;
-    level <= req_level;
-    record <= req_record[45:0];
-    move_best <= req_record[54];
-    move_alone <= move_known;
-    move_alone_next <= move_known && !kept_match_last
-                     && !key_at_least(a_key[kept_match_pos + 2'd1], req_key);
-  end
-
-  // walk key
-  logic walk_load;
-  logic walk_clk;
-
-  assign walk_load = rst_n && (((state == S_IDLE) && (start ? ((req_op != OP_READ) && (req_op != OP_WRITE)) : pending))
-                               || (state == S_DELETE_KEY));
-
-  mce_clock_gate u_walk_gate (
-    .clk     (clk),
-    .enable  (walk_load),
-    .scan_en (scan_en),
-    .gclk    (walk_clk)
-  );
-
-  always_ff @(posedge walk_clk) begin
-    if (state == S_DELETE_KEY)
-      walk_key <= read_match_key;
-    else if (start)
-      walk_key <= req_key;
-    else
-      walk_key <= pending_key;
-  end
-
-  // response record
-  logic rsp_record_load;
-  logic rsp_record_clk;
-
-  assign rsp_record_load = !rst_n || start || (state == S_FIND_RECORD) || (state == S_READ_RECORD)
-                         || (state == S_WRITE_RECORD) || (state == S_DELETE_DONE) || (state == S_MOVE_CHECK);
-
-  mce_clock_gate u_rsp_record_gate (
-    .clk     (clk),
-    .enable  (rsp_record_load),
-    .scan_en (scan_en),
-    .gclk    (rsp_record_clk)
-  );
-
-  always_ff @(posedge rsp_record_clk) begin
-    if (!rst_n) begin
-      rsp_record <= 64'd0;
-    end else begin
-      case (state)
-        S_IDLE: begin
-          rsp_record <= 64'd0;
-        end
-        S_WRITE_RECORD: begin
-          rsp_record <= {10'd0, levels_rdata[53:46], record[45:0]};
-        end
-        S_MOVE_CHECK: begin
-          rsp_record <= (move_ok && !(check_here && move_alone_next)) ? move_record : levels_rdata;
-        end
-        default: begin
-          rsp_record <= levels_rdata;
-        end
-      endcase
-    end
-  end
-
-  // root and free node head
-  logic root_load;
-  logic root_clk;
-  logic node_head_load;
-  logic node_head_clk;
-  logic root_collapse;
-
-  assign root_collapse = (state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1);
-  assign root_load = !rst_n || (state == S_INSERT_EMPTY) || (state == S_INSERT_ROOT) || root_collapse;
-  assign node_head_load = !rst_n || (state == S_ALLOC_POP) || ((state == S_DELETE_LEAF) && (a_count == 3'd0))
-                        || root_collapse || (state == S_FREE_NODE);
-
-  mce_clock_gate u_root_gate (
-    .clk     (clk),
-    .enable  (root_load),
-    .scan_en (scan_en),
-    .gclk    (root_clk)
-  );
-
-  mce_clock_gate u_node_head_gate (
-    .clk     (clk),
-    .enable  (node_head_load),
-    .scan_en (scan_en),
-    .gclk    (node_head_clk)
-  );
-
-  always_ff @(posedge root_clk) begin
-    if (!rst_n)
-      root <= 8'd0;
-    else if (state == S_DELETE_NODE)
-      root <= a_ptr[0];
-    else
-      root <= new_node;
-  end
-
-  always_ff @(posedge node_head_clk) begin
-    if (!rst_n)
-      node_head <= 8'd0;
-    else if (state == S_ALLOC_POP)
-      node_head <= links_rdata[7:0];
-    else if (state == S_FREE_NODE)
-      node_head <= free_index;
-    else
-      node_head <= a_index;
-  end
-
-  // level mark
-  logic level_mark_load;
-  logic level_mark_clk;
-
-  assign level_mark_load = !rst_n || (((state == S_INSERT_EMPTY) || (state == S_INSERT_LEAF)) && !level_from_list);
-
-  mce_clock_gate u_level_mark_gate (
-    .clk     (clk),
-    .enable  (level_mark_load),
-    .scan_en (scan_en),
-    .gclk    (level_mark_clk)
-  );
-
-  always_ff @(posedge level_mark_clk) begin
-    if (!rst_n)
-      level_mark <= 9'd0;
-    else
-      level_mark <= level_mark + 9'd1;
-  end
-
-  // new level of an insert
-  logic new_level_load;
-  logic new_level_clk;
-
-  assign new_level_load = rst_n && (state == S_INSERT_LEAF);
-
-  mce_clock_gate u_new_level_gate (
-    .clk     (clk),
-    .enable  (new_level_load),
-    .scan_en (scan_en),
-    .gclk    (new_level_clk)
-  );
-
-  always_ff @(posedge new_level_clk) begin
-    new_level <= alloc_level;
-  end
-
-  // right node of a split
-  logic right_load;
-  logic right_clk;
-
-  assign right_load = rst_n && (state == S_SPLIT_LEFT);
-
-  mce_clock_gate u_right_gate (
-    .clk     (clk),
-    .enable  (right_load),
-    .scan_en (scan_en),
-    .gclk    (right_clk)
-  );
-
-  always_ff @(posedge right_clk) begin
-    right_index <= new_node;
-  end
-
-  // separator entry for the parent
-  logic insert_load;
-  logic insert_clk;
-
-  assign insert_load = rst_n && (state == S_INSERT_UP) && (depth != 3'd0);
-
-  mce_clock_gate u_insert_gate (
-    .clk     (clk),
-    .enable  (insert_load),
-    .scan_en (scan_en),
-    .gclk    (insert_clk)
-  );
-
-  always_ff @(posedge insert_clk) begin
-    insert_key <= a_key[3];
-    insert_ptr <= right_index;
-    insert_pos <= {1'b0, path_pos[depth - 3'd1]} + 3'd1;
-  end
-
-  // sibling index and side
-  logic sibling_index_load;
-  logic sibling_index_clk;
-
-  assign sibling_index_load = rst_n && (((state == S_DELETE_NODE) && (depth != 3'd0) && (a_count < 3'd2) && a_leaf)
-                                        || (state == S_DELETE_PARENT));
-
-  mce_clock_gate u_sibling_index_gate (
-    .clk     (clk),
-    .enable  (sibling_index_load),
-    .scan_en (scan_en),
-    .gclk    (sibling_index_clk)
-  );
-
-  always_ff @(posedge sibling_index_clk) begin
-    sibling_left <= parent_pos != 2'd0;
-    if (state == S_DELETE_PARENT)
-      b_index <= (parent_pos != 2'd0) ? read_ptr[parent_pos - 2'd1] : read_ptr[1];
-    else
-      b_index <= held_sibling;
-  end
-
-  // sibling entries, the first three also shifted by a borrow from the right
-  logic sibling_load;
-  logic sibling_clk;
-  logic sibling_last_load;
-  logic sibling_last_clk;
-
-  assign sibling_load = rst_n && ((state == S_DELETE_SIBLING) || ((state == S_DELETE_FIX) && borrow && !sibling_left));
-  assign sibling_last_load = rst_n && (state == S_DELETE_SIBLING);
-
-  mce_clock_gate u_sibling_gate (
-    .clk     (clk),
-    .enable  (sibling_load),
-    .scan_en (scan_en),
-    .gclk    (sibling_clk)
-  );
-
-  mce_clock_gate u_sibling_last_gate (
-    .clk     (clk),
-    .enable  (sibling_last_load),
-    .scan_en (scan_en),
-    .gclk    (sibling_last_clk)
-  );
-
-  for (genvar i = 0; i < 3; i++) begin : g_sibling
-    always_ff @(posedge sibling_clk) begin
-      if (state == S_DELETE_SIBLING) begin
-        b_key[i] <= read_key[i];
-        b_ptr[i] <= read_ptr[i];
-      end else begin
-        b_key[i] <= b_key[i + 1];
-        b_ptr[i] <= b_ptr[i + 1];
-      end
-    end
-  end
-
-  always_ff @(posedge sibling_last_clk) begin
-    b_key[3] <= read_key[3];
-    b_ptr[3] <= read_ptr[3];
-    b_next <= read_next;
-    b_next_valid <= read_next_valid;
-  end
-
-  // node freed by a merge
-  logic free_load;
-  logic free_clk;
-
-  assign free_load = rst_n && (state == S_DELETE_FIX) && !borrow;
-
-  mce_clock_gate u_free_gate (
-    .clk     (clk),
-    .enable  (free_load),
-    .scan_en (scan_en),
-    .gclk    (free_clk)
-  );
-
-  always_ff @(posedge free_clk) begin
-    free_index <= sibling_left ? a_index : b_index;
-  end
-
-  // leaf and levels of the leaf field rewrites
-  logic fix_leaf_load;
-  logic fix_leaf_clk;
-  logic fix_first_load;
-  logic fix_first_clk;
-  logic fix_second_load;
-  logic fix_second_clk;
-
-  assign fix_leaf_load = rst_n && ((state == S_SPLIT_RIGHT) || (state == S_DELETE_FIX));
-  assign fix_first_load = rst_n && ((state == S_SPLIT_RIGHT) || (state == S_DELETE_FIX)
-                                    || (((state == S_WRITE_B) || (state == S_FREE_NODE)) && fix_now));
-  assign fix_second_load = rst_n && (state == S_DELETE_FIX);
-
-  mce_clock_gate u_fix_leaf_gate (
-    .clk     (clk),
-    .enable  (fix_leaf_load),
-    .scan_en (scan_en),
-    .gclk    (fix_leaf_clk)
-  );
-
-  mce_clock_gate u_fix_first_gate (
-    .clk     (clk),
-    .enable  (fix_first_load),
-    .scan_en (scan_en),
-    .gclk    (fix_first_clk)
-  );
-
-  mce_clock_gate u_fix_second_gate (
-    .clk     (clk),
-    .enable  (fix_second_load),
-    .scan_en (scan_en),
-    .gclk    (fix_second_clk)
-  );
-
-  always_ff @(posedge fix_leaf_clk) begin
-    if (state == S_SPLIT_RIGHT)
-      fix_leaf <= right_index;
-    else if (!borrow && sibling_left)
-      fix_leaf <= b_index;
-    else
-      fix_leaf <= a_index;
-  end
-
-  always_ff @(posedge fix_first_clk) begin
-    case (state)
-      S_SPLIT_RIGHT: begin
-        fix_level[0] <= a_ptr[4];
-      end
-      S_DELETE_FIX: begin
-        if (borrow)
-          fix_level[0] <= moved_ptr;
-        else if (sibling_left)
-          fix_level[0] <= a_ptr[0];
-        else
-          fix_level[0] <= b_ptr[0];
-      end
-      default: begin
-        fix_level[0] <= fix_level[1];
-      end
-    endcase
-  end
-
-  always_ff @(posedge fix_second_clk) begin
-    fix_level[1] <= b_ptr[1];
-  end
-
-  // old leaf of a move, then the leaf after it
-  logic move_node_load;
-  logic move_node_clk;
-
-  assign move_node_load = rst_n && ((state == S_MOVE_CHECK) || (state == S_MOVE_SHRINK));
-
-  mce_clock_gate u_move_node_gate (
-    .clk     (clk),
-    .enable  (move_node_load),
-    .scan_en (scan_en),
-    .gclk    (move_node_clk)
-  );
-
-  always_ff @(posedge move_node_clk) begin
-    if (state == S_MOVE_CHECK)
-      move_node <= levels_rdata[53:46];
-    else
-      move_node <= read_next;
   end
 
   // root copy, from every write of the root and from a walk that reads it

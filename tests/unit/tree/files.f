@@ -1,7 +1,5 @@
 tb/models/fakeram_256x64.v
 tb/models/fakeram_256x128.v
-tb/models/ICGx2_ASAP7_75t_L.v
-rtl/mce_clock_gate.sv
 rtl/mce_sram_256x64.sv
 rtl/mce_sram_256x128.sv
 rtl/mce_price_tree.sv
