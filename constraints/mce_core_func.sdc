@@ -24,6 +24,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # scan is off in this mode; the flow sets scan_free to leave scan_en free, so that shift paths get hold repair
 if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only while the clocks are stopped (Clock gates), so it is not timed at speed to
+  # the clock gates' test enables, whose clock comes ahead of their flops'; sign-off holds it constant
+  # in both modes
+  set_false_path -from [get_ports scan_en] -to [get_pins -quiet *u_icg/SE]
 }
 
 # drivers and loads
