@@ -345,4 +345,6 @@ doc-tables: bus-query
 	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/integration.rst
 	$(PYTHON) scripts/unit_cells.py --netlist mce_core=$(CORE)/synth.v --netlist mce_cluster=$(BUILD)/mce_cluster/synth.v \
 	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/specification.rst
+	$(PYTHON) scripts/gated_share.py --netlist mce_core=$(CORE)/synth.v --netlist mce_cluster=$(BUILD)/mce_cluster/synth.v \
+	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/specification.rst
 	$(PYTHON) scripts/review_figures.py --build $(BUILD) --core-run $(CORE_RUN) --cluster-run $(CLUSTER_RUN) --doc doc/design_review.rst
