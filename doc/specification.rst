@@ -519,12 +519,12 @@ registers behind a load enable comes from the RTL (12,290 of 13,093 register
 bits before synthesis, 94%), and the figures of the synthesized netlist are
 given in section "Gated share".
 
-.. list-table:: Gated register groups of the core (plan)
+.. list-table:: Gated register groups of the core
    :header-rows: 1
 
    * - unit
      - registers
-     - bits
+     - flops
      - gates
      - enable, and what launches it
    * - best prices
@@ -537,45 +537,122 @@ given in section "Gated share".
      - 32 x 8
      - 32
      - reset, or the owner write of that book (the match unit's ACK state,
-       ``owner_book`` from the command register)
+       ``owner_book``)
    * - command queue
      - command entries
      - 8 x 125
      - 8
-     - push into that entry (``push_valid`` from the port register, ``wr_ptr``)
+     - push into that entry (the port's valid register, ``used``, ``wr_ptr``)
    * - match unit
-     - command record, level entries, write-back and request registers
-     - about 2,700
-     - by enable
-     - state register and decodes of it
-   * - price-level trees
-     - request, walk, insert and successor registers of each side
-     - about 370 each
-     - by enable
-     - state register and decodes of it
+     - tree request of each side (``tq_key``, ``tq_record``)
+     - 2 x 85
+     - 2
+     - request register of that side empty (``tq_valid``)
+   * - match unit
+     - command record (``cmd_*``, ``owner``, ``own_bid``)
+     - 135
+     - 1
+     - dequeue (``cmd_pop``, a decode of the state, the queue head's book and
+       the pending entries)
+   * - match unit
+     - look and confirm registers (``snapshot``, ``first_*``,
+       ``found_word``, ``found_near``)
+     - 91 and 129
+     - 2
+     - state LOOK, state CONF_CMP
+   * - match unit
+     - MOVE capture and tree answers (``move_*``, ``tr_*`` of each side,
+       ``entry_got_*`` of each level entry)
+     - 94, 2 x 94 and 4 x 76
+     - 7
+     - tree answer valid, decoded with the state and the waiting entry
    * - order-ID hash
-     - delete and lookup holds
-     - about 220
-     - by enable
-     - ``del_read``, ``del_valid``, ``look_read``, the queue's pop
-   * - report formatter
-     - update queue entries
-     - about 380
-     - by entry
-     - queue write pointer
+     - lookup hold, delete word, insert tag, hits and clear count
+     - 159
+     - 5
+     - ``look_valid`` (the dequeue), ``del_read``, ``look_read``, reset with
+       ``look_read`` or the clear count
    * - core registers
      - halt mask
      - 32
      - 1
-     - reset, or a write of the register (``cfg_`` port register)
+     - reset, or a write of the register (``cfg_`` port registers)
 
-Groups left ungated are the book's held write (77 bits), whose enable
-``best_write`` is decided late in the match unit's execute state (12.1 ps of
-slack at its flops in run C11, before a gate takes its share), the valid flag
-of each entry (one bit an enable), the report and update words at the output
-pins, and registers written in every cycle. A best-price entry has no reset,
-as before, and a top-of-book update masks each side with its valid flag, so
-an empty side is sent as zero.
+The gates hold 6,947 of the core's 12,718 flops in the synthesized netlist
+(section "Gated share"). The groups of 8 bits or more
+that stay ungated are listed below with the worst setup slack at their flops
+in run C11, at SS with extracted parasitics. In a placed core a gate's clock
+came about 150 ps ahead of its flops', so an enable needs about that much
+more than the slack of a plain register input, and these enables do not have
+it.
+
+.. list-table:: Register groups of the core left ungated
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - flops
+     - slack in run C11
+     - reason
+   * - best prices
+     - held write (``held_*``)
+     - 77
+     - 12.1 ps
+     - ``best_write`` is decided in the match unit's execute state
+   * - match unit
+     - entry tables (``entry_word``, ``entry_price``, ``entry_quantity``,
+       ``entry_slot``, ``entry_instr``, ``entry_snapshot``, ``entry_top``)
+     - 1,224
+     - 26.7 ps
+     - the rest and trade decisions
+   * - match unit
+     - best-level copies, level found, write-back, rest and work words,
+       fill counts, request levels
+     - 540
+     - 13.6 ps
+     - loaded from several states, and on ``best_write``
+   * - match unit
+     - found slot and hits
+     - 18
+     - 58.9 ps
+     - follow the compare of the order store's read data
+   * - price-level trees
+     - every register
+     - 1,006 a side
+     - 18.6 ps
+     - the walk's registers follow the node read and key compare. The other
+       17 groups a side (392 flops) were gated once, with enables from the
+       state and request registers, and the placed core then missed by
+       121 ps on the key SRAM read to the root copy, against 30 ps without
+       them, so the tree keeps its load enables
+   * - order-ID hash
+     - held bucket words
+     - 256
+     - 46.5 ps
+     - the insert decision and the least-loaded bank search
+   * - order-ID hash
+     - delete tag, slot and index
+     - 64
+     - 104.6 ps
+     - ``del_valid`` follows the trade decision (about 11 cells)
+   * - report formatter
+     - report and update words
+     - 224
+     - 32.7 ps
+     - boundary registers at the output pins
+   * - report formatter
+     - update queue entries and marks
+     - 392
+     - 21.2 ps
+     - ``upd_push`` holds the 84-bit compare of the top of book
+   * - order store
+     - free list count, high-water mark, head, next and fetch slot
+     - 55
+     - 56.3 ps
+     - ``alloc_take`` and ``free_valid`` follow the rest and trade decisions
+
+A best-price entry has no reset, as before, and a top-of-book update masks
+each side with its valid flag, so an empty side is sent as zero.
 
 Scan
 ====
@@ -740,7 +817,27 @@ feedback gate of run C11 removed at no cost, the placed area is 23,061 um²,
 or 62.2%. The next causes are taken from the area by cell class of the routed
 run C11, in which repair buffers take 823 um² (9,948 cells), hold buffers 152
 um² and the clock tree 128 um² (``scripts/cell_classes.py``). The figure that
-counts is the placed utilization of a run, not this estimate.
+counts is the placed utilization of a run, not this estimate. The RTL gates
+6,947 flops, fewer than the plan's 9,800, because the match unit's entry
+tables, the hash's bucket words and the update queue were found to have late
+enables, and the trees keep their load enables (table above).
+
+Gated share
+-----------
+
+The gated share is the number of flops behind a clock gate over all flops of
+a unit, counted in the synthesized netlists before scan flops replace the
+flops. At the top, the FIFOs of the pair merges, the report arbiter and the
+book merge gate each entry, and the stations gate the order and register
+chain buses.
+
+.. generated block gated_mce_core
+
+.. end of generated block gated_mce_core
+
+.. generated block gated_mce_cluster
+
+.. end of generated block gated_mce_cluster
 
 Size by unit
 ------------
