@@ -28,7 +28,10 @@ if {![info exists ::scan_free] || !$::scan_free} {
   # scan_en changes only while the clocks are stopped (Clock gates), so it is not timed at speed to
   # the clock gates' test enables, whose clock comes ahead of their flops'; sign-off holds it constant
   # in both modes
-  set_false_path -from [get_ports scan_en] -to [get_pins -quiet *u_icg/SE]
+  set gate_test_enables [get_pins -quiet *u_icg/SE]
+  if {[llength $gate_test_enables]} {
+    set_false_path -from [get_ports scan_en] -to $gate_test_enables
+  }
 }
 
 # drivers and loads
