@@ -66,19 +66,9 @@ module mce_core_cmdq (
     end
   end
 
-  // one gate per entry
-  for (genvar i = 0; i < 8; i++) begin : g_entry
-    logic entry_clk;
-
-    mce_clock_gate u_entry_gate (
-      .clk     (clk),
-      .enable  (push_taken && (wr_ptr == 3'(i))),
-      .scan_en (scan_en),
-      .gclk    (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry[i] <= push_data;
+  always_ff @(posedge clk) begin
+    if (push_valid && !overflow) begin
+      entry[wr_ptr] <= push_data;
     end
   end
 

@@ -49,19 +49,11 @@ module mce_core_hash (
 
   // clear after reset
   logic [8:0] clear_count;
-  logic       clear_clk;
 
-  mce_clock_gate u_clear_gate (
-    .clk     (clk),
-    .enable  (!clear_count[8] || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (clear_clk)
-  );
-
-  always_ff @(posedge clear_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       clear_count <= 9'd0;
-    end else begin
+    end else if (!clear_count[8]) begin
       clear_count <= clear_count + 9'd1;
     end
   end
@@ -230,6 +222,7 @@ module mce_core_hash (
       look_read <= 1'b0;
       del_read <= 1'b0;
       del_write <= 1'b0;
+      look_hit <= 8'd0;
     end else begin
       look_read <= look_valid && !del_valid && !ins_valid && !del_write && clear_done;
       del_read <= del_valid && !del_write && !ins_valid && clear_done;
@@ -237,93 +230,42 @@ module mce_core_hash (
       if (del_read) begin
         del_write <= slot_match != 8'd0;
       end
-    end
-  end
-
-  // lookup request
-  logic held_clk;
-
-  mce_clock_gate u_held_gate (
-    .clk     (clk),
-    .enable  (look_valid),
-    .scan_en (scan_en),
-    .gclk    (held_clk)
-  );
-
-  always_ff @(posedge held_clk) begin
-    look_tag <= make_tag(look_id);
-    held_index <= look_index;
-  end
-
-  // lookup result
-  logic hit_clk;
-  logic look_clk;
-
-  mce_clock_gate u_hit_gate (
-    .clk     (clk),
-    .enable  (look_read || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (hit_clk)
-  );
-
-  always_ff @(posedge hit_clk) begin
-    if (!rst_n) begin
-      look_hit <= 8'd0;
-    end else begin
-      look_hit <= tag_match;
-    end
-  end
-
-  mce_clock_gate u_look_gate (
-    .clk     (clk),
-    .enable  (look_read),
-    .scan_en (scan_en),
-    .gclk    (look_clk)
-  );
-
-  always_ff @(posedge look_clk) begin
-    ins_tag <= look_tag;
-  end
-
-  // delete word
-  logic del_clk;
-
-  mce_clock_gate u_del_gate (
-    .clk     (clk),
-    .enable  (del_read),
-    .scan_en (scan_en),
-    .gclk    (del_clk)
-  );
-
-  always_ff @(posedge del_clk) begin
-    del_bank <= 2'd0;
-    del_word <= bank_rdata[0];
-    for (int e = 7; e >= 0; e--) begin
-      if (slot_match[e]) begin
-        del_bank <= 2'(e / 2);
-        del_word <= bank_rdata[e / 2];
-        if (e % 2 == 0) begin
-          del_word[31:0] <= 32'd0;
-        end else begin
-          del_word[63:32] <= 32'd0;
-        end
+      if (look_read) begin
+        look_hit <= tag_match;
       end
     end
   end
 
-  // the delete request and the held words have late enables (del_valid
-  // after the trade decision, and the insert's bank search), so they stay
-  // on clk
   always_ff @(posedge clk) begin
+    if (look_valid) begin
+      look_tag <= make_tag(look_id);
+      held_index <= look_index;
+    end
     if (look_read) begin
       for (int b = 0; b < 4; b++) begin
         held_word[b] <= bank_rdata[b];
       end
+      ins_tag <= look_tag;
     end
     if (del_valid) begin
       del_tag <= make_tag(del_id);
       del_slot_q <= del_slot;
       del_index_q <= del_index;
+    end
+    if (del_read) begin
+      del_bank <= 2'd0;
+      del_word <= bank_rdata[0];
+      for (int e = 7; e >= 0; e--) begin
+        if (slot_match[e]) begin
+          del_bank <= 2'(e / 2);
+          del_word <= bank_rdata[e / 2];
+          if (e % 2 == 0) begin
+            del_word[31:0] <= 32'd0;
+          end else begin
+            del_word[63:32] <= 32'd0;
+          end
+        end
+      end
     end
 
     // keep the held buckets equal to the banks

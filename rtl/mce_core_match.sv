@@ -258,23 +258,20 @@ module mce_core_match (
   logic [7:0]   move_level;
   logic [63:0]  move_record;
 
-  // tree request and response registers. Arrays marked split_var have one
-  // gated clock per element, and the simulator keeps the elements apart only
-  // while every index into them is a constant, so they are read through
-  // side selects.
+  // tree request and response registers
   logic [1:0]  tq_valid;
   logic [2:0]  tq_op [2];
-  logic [20:0] tq_key [2] /*verilator split_var*/;
+  logic [20:0] tq_key [2];
   logic [7:0]  tq_level [2];
-  logic [63:0] tq_record [2] /*verilator split_var*/;
+  logic [63:0] tq_record [2];
   logic [1:0]  busy;
   logic [1:0]  busy_write;
   logic [1:0]  busy_find;
   logic [1:0]  busy_move;
-  logic [1:0]  tr_ok /*verilator split_var*/;
-  logic [20:0] tr_key [2] /*verilator split_var*/;
-  logic [7:0]  tr_level [2] /*verilator split_var*/;
-  logic [63:0] tr_record [2] /*verilator split_var*/;
+  logic [1:0]  tr_ok;
+  logic [20:0] tr_key [2];
+  logic [7:0]  tr_level [2];
+  logic [63:0] tr_record [2];
   logic [1:0]  tree_idle;
 
   assign tree_req_valid = tq_valid;
@@ -292,21 +289,14 @@ module mce_core_match (
 
   assign insert_slot = (moved || (cmd_op == OP_MODIFY)) ? found_slot : alloc_slot;
 
-  logic [1:0] request_clk;
-
-  for (genvar s = 0; s < 2; s++) begin : g_request
-    mce_clock_gate u_request_gate (
-      .clk     (clk),
-      .enable  (!tq_valid[s]),
-      .scan_en (scan_en),
-      .gclk    (request_clk[s])
-    );
-
-    // bit 54 marks the level of a MOVE as its book's best, and bit 55 that
-    // the best entry shows its order alone; other requests ignore both
-    always_ff @(posedge request_clk[s]) begin
-      tq_record[s] <= wb_drain[s] ? wb_record[s]
-                    : (l_make(insert_slot, insert_slot, 26'(remaining)) | {8'd0, move_alone_now, move_best_now, 54'd0});
+  // bit 54 marks the level of a MOVE as its book's best, and bit 55 that
+  // the best entry shows its order alone; other requests ignore both
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!tq_valid[s]) begin
+        tq_record[s] <= wb_drain[s] ? wb_record[s]
+                      : (l_make(insert_slot, insert_slot, 26'(remaining)) | {8'd0, move_alone_now, move_best_now, 54'd0});
+      end
     end
   end
   assign tree_idle = ~busy & ~tq_valid;
@@ -337,10 +327,10 @@ module mce_core_match (
   logic [7:0]   entry_instr [2][2];
   logic [83:0]  entry_snapshot [2][2];
   logic [83:0]  entry_top [2][2];
-  logic [1:0]   entry_got_ok [2] /*verilator split_var*/;
-  logic [20:0]  entry_got_key [2][2] /*verilator split_var*/;
-  logic [7:0]   entry_got_level [2][2] /*verilator split_var*/;
-  logic [45:0]  entry_got_record [2][2] /*verilator split_var*/;
+  logic [1:0]   entry_got_ok [2];
+  logic [20:0]  entry_got_key [2][2];
+  logic [7:0]   entry_got_level [2][2];
+  logic [45:0]  entry_got_record [2][2];
   logic [1:0]   entry_reserved [2];
   logic [1:0]   entry_update_index [2][2];
   logic [1:0]   head;
@@ -386,13 +376,6 @@ module mce_core_match (
   logic         deferred;
   logic         deferred_side;
 
-  for (genvar i = 0; i < 2; i++) begin : g_pend_answer
-    assign pend_got_ok[i] = head[i] ? entry_got_ok[i][1] : entry_got_ok[i][0];
-    assign pend_got_key[i] = head[i] ? entry_got_key[i][1] : entry_got_key[i][0];
-    assign pend_got_level[i] = head[i] ? entry_got_level[i][1] : entry_got_level[i][0];
-    assign pend_got_record[i] = head[i] ? entry_got_record[i][1] : entry_got_record[i][0];
-  end
-
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       pend[i] = entry_valid[i][head[i]];
@@ -407,6 +390,10 @@ module mce_core_match (
       pend_instr[i] = entry_instr[i][head[i]];
       pend_snapshot[i] = entry_snapshot[i][head[i]];
       pend_top[i] = entry_top[i][head[i]];
+      pend_got_ok[i] = entry_got_ok[i][head[i]];
+      pend_got_key[i] = entry_got_key[i][head[i]];
+      pend_got_level[i] = entry_got_level[i][head[i]];
+      pend_got_record[i] = entry_got_record[i][head[i]];
       pend_reserved[i] = entry_reserved[i][head[i]];
       pend_update_index[i] = entry_update_index[i][head[i]];
       queued[i] = entry_valid[i][!head[i]];
@@ -839,10 +826,12 @@ module mce_core_match (
   // the key too follows its candidate while the register is empty: the
   // queue head's for its own search, else the command's, which every other
   // request with a key carries. No late issue decision reaches it.
-  for (genvar s = 0; s < 2; s++) begin : g_request_key
-    always_ff @(posedge request_clk[s]) begin
-      tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
-                                  : {cmd_book, key_price(1'(s), cmd_price)};
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (!tq_valid[s]) begin
+        tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
+                                    : {cmd_book, key_price(1'(s), cmd_price)};
+      end
     end
   end
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
@@ -875,8 +864,7 @@ module mce_core_match (
   // the search answer is the side's last answer until the MOVE's arrives
   logic find_hit_own;
 
-  assign find_hit_own = (move_got ? find_ok : (own ? tr_ok[1] : tr_ok[0]))
-                      && ((move_got ? find_level : (own ? tr_level[1] : tr_level[0])) == w_level(found_word));
+  assign find_hit_own = (move_got ? find_ok : tr_ok[own]) && ((move_got ? find_level : tr_level[own]) == w_level(found_word));
   assign move_here = move_got || (tree_rsp_valid[own] && busy_move[own]);
   assign move_answer_ok = move_got ? move_ok : tree_rsp_ok[own];
   assign move_answer_key = move_got ? move_key : tree_rsp_key[own];
@@ -999,12 +987,12 @@ module mce_core_match (
       M_DEL_WAIT: begin
         if (tree_idle[opp]) begin
           best_write = 1'b1;
-          best_write_valid = (opp ? tr_ok[1] : tr_ok[0]) && ((opp ? tr_key[1][20:16] : tr_key[0][20:16]) == cmd_book);
-          best_write_price = key_price(opp, opp ? tr_key[1][15:0] : tr_key[0][15:0]);
-          best_write_quantity = l_agg(opp ? tr_record[1] : tr_record[0]);
-          best_write_level = opp ? tr_level[1] : tr_level[0];
-          best_write_head = l_head(opp ? tr_record[1] : tr_record[0]);
-          best_write_tail = l_tail(opp ? tr_record[1] : tr_record[0]);
+          best_write_valid = tr_ok[opp] && (tr_key[opp][20:16] == cmd_book);
+          best_write_price = key_price(opp, tr_key[opp][15:0]);
+          best_write_quantity = l_agg(tr_record[opp]);
+          best_write_level = tr_level[opp];
+          best_write_head = l_head(tr_record[opp]);
+          best_write_tail = l_tail(tr_record[opp]);
         end
       end
 
@@ -1115,12 +1103,12 @@ module mce_core_match (
           best_side = unlink_side;
           best_near = found_near;
           best_write = 1'b1;
-          best_write_valid = (unlink_side ? tr_ok[1] : tr_ok[0]) && ((unlink_side ? tr_key[1][20:16] : tr_key[0][20:16]) == cmd_book);
-          best_write_price = key_price(unlink_side, unlink_side ? tr_key[1][15:0] : tr_key[0][15:0]);
-          best_write_quantity = l_agg(unlink_side ? tr_record[1] : tr_record[0]);
-          best_write_level = unlink_side ? tr_level[1] : tr_level[0];
-          best_write_head = l_head(unlink_side ? tr_record[1] : tr_record[0]);
-          best_write_tail = l_tail(unlink_side ? tr_record[1] : tr_record[0]);
+          best_write_valid = tr_ok[unlink_side] && (tr_key[unlink_side][20:16] == cmd_book);
+          best_write_price = key_price(unlink_side, tr_key[unlink_side][15:0]);
+          best_write_quantity = l_agg(tr_record[unlink_side]);
+          best_write_level = tr_level[unlink_side];
+          best_write_head = l_head(tr_record[unlink_side]);
+          best_write_tail = l_tail(tr_record[unlink_side]);
         end
       end
 
@@ -1289,6 +1277,7 @@ module mce_core_match (
   endtask
 
   task automatic take_command();
+    own_bid <= !next_side;
     if (same_book_pop) begin
       for (int i = 0; i < 2; i++) begin
         near_valid[i] <= near_valid[(next_side != cmd_side) ^ 1'(i)];
@@ -1312,10 +1301,21 @@ module mce_core_match (
       near_tail[0] <= ahead_tail[10*next_side +: 10];
       near_tail[1] <= ahead_tail[10*!next_side +: 10];
     end
+    owner <= (owner_write && (owner_book == load_book)) ? owner_instrument : ahead_owner;
+    find_started <= next_find_go || early_usable;
     early_valid <= 1'b0;
     if (next_find_go) begin
       find_issue(next_side);
     end
+    cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
+    cmd_side <= cmd_data[CMD_SIDE];
+    cmd_instr <= cmd_data[CMD_INSTR_HI:CMD_INSTR_LO];
+    cmd_id <= cmd_data[CMD_ID_HI:CMD_ID_LO];
+    cmd_price <= cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
+    cmd_qty <= cmd_data[CMD_QTY_HI:CMD_QTY_LO];
+    cmd_part <= cmd_data[CMD_PART_HI:CMD_PART_LO];
+    cmd_book <= cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
+    cmd_seq <= cmd_data[ORD_SEQ_HI:ORD_SEQ_LO];
   endtask
 
   task automatic copy_find();
@@ -1455,134 +1455,6 @@ module mce_core_match (
     end
   endtask
 
-  // command, loaded at the dequeue. cmd_pop is low outside IDLE and ACK and
-  // while a completion runs, so it is the full load condition.
-  logic command_clk;
-
-  mce_clock_gate u_command_gate (
-    .clk     (clk),
-    .enable  (rst_n && cmd_pop),
-    .scan_en (scan_en),
-    .gclk    (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    own_bid <= !next_side;
-    owner <= (owner_write && (owner_book == load_book)) ? owner_instrument : ahead_owner;
-    find_started <= next_find_go || early_usable;
-    cmd_op <= cmd_data[CMD_OP_HI:CMD_OP_LO];
-    cmd_side <= cmd_data[CMD_SIDE];
-    cmd_instr <= cmd_data[CMD_INSTR_HI:CMD_INSTR_LO];
-    cmd_id <= cmd_data[CMD_ID_HI:CMD_ID_LO];
-    cmd_price <= cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
-    cmd_qty <= cmd_data[CMD_QTY_HI:CMD_QTY_LO];
-    cmd_part <= cmd_data[CMD_PART_HI:CMD_PART_LO];
-    cmd_book <= cmd_data[ORD_BOOK_HI:ORD_BOOK_LO];
-    cmd_seq <= cmd_data[ORD_SEQ_HI:ORD_SEQ_LO];
-  end
-
-  // reject checks and flags of the lookup cycle. No completion runs in LOOK
-  // or CONF_CMP, so fin_act is left out of both enables below.
-  logic look_clk;
-
-  mce_clock_gate u_look_gate (
-    .clk     (clk),
-    .enable  (rst_n && (state == LOOK)),
-    .scan_en (scan_en),
-    .gclk    (look_clk)
-  );
-
-  always_ff @(posedge look_clk) begin
-    snapshot <= top_now;
-    first_crosses <= crosses;
-    first_better <= new_better;
-    first_at_best <= new_at_best;
-    if ((cmd_op != OP_NEW) && (cmd_op != OP_CANCEL) && (cmd_op != OP_MODIFY)) begin
-      early_reject <= REJ_OPCODE;
-    end else if ((cmd_op != OP_CANCEL) && (cmd_qty == 16'd0)) begin
-      early_reject <= REJ_BAD_FIELD;
-    end else if ((cmd_op != OP_CANCEL) && halt[cmd_book]) begin
-      early_reject <= REJ_HALTED;
-    end else if ((best_valid != 2'b00) && (owner != cmd_instr)) begin
-      early_reject <= REJ_BOOK_IN_USE;
-    end else begin
-      early_reject <= 4'd0;
-    end
-  end
-
-  // order word under the ID compare
-  logic found_clk;
-
-  mce_clock_gate u_found_gate (
-    .clk     (clk),
-    .enable  (rst_n && (state == CONF_CMP)),
-    .scan_en (scan_en),
-    .gclk    (found_clk)
-  );
-
-  always_ff @(posedge found_clk) begin
-    found_word <= rd_word;
-    found_near <= w_side(rd_word) != cmd_side;
-  end
-
-  // answer to the MOVE
-  logic move_clk;
-
-  mce_clock_gate u_move_gate (
-    .clk     (clk),
-    .enable  (rst_n && (state == V_WAIT) && !move_got && tree_rsp_valid[own] && busy_move[own]),
-    .scan_en (scan_en),
-    .gclk    (move_clk)
-  );
-
-  always_ff @(posedge move_clk) begin
-    move_ok <= tree_rsp_ok[own];
-    move_key <= tree_rsp_key[own];
-    move_level <= tree_rsp_level[own];
-    move_record <= tree_rsp_record[own];
-  end
-
-  // last answer of each side
-  logic [1:0] answer_clk;
-
-  for (genvar s = 0; s < 2; s++) begin : g_answer
-    mce_clock_gate u_answer_gate (
-      .clk     (clk),
-      .enable  (rst_n && tree_rsp_valid[s] && !busy_write[s]),
-      .scan_en (scan_en),
-      .gclk    (answer_clk[s])
-    );
-
-    always_ff @(posedge answer_clk[s]) begin
-      tr_ok[s] <= tree_rsp_ok[s];
-      tr_key[s] <= tree_rsp_key[s];
-      tr_level[s] <= tree_rsp_level[s];
-      tr_record[s] <= tree_rsp_record[s];
-    end
-  end
-
-  // answers kept by the posted entries
-  logic [1:0] entry_answer_clk [2];
-
-  for (genvar s = 0; s < 2; s++) begin : g_entry_side
-    for (genvar e = 0; e < 2; e++) begin : g_entry
-      mce_clock_gate u_entry_answer_gate (
-        .clk     (clk),
-        .enable  (rst_n && tree_rsp_valid[s] && (pend_wait[s] || queued_answer[s])
-                  && ((head[s] ^ queued_answer[s]) == 1'(e))),
-        .scan_en (scan_en),
-        .gclk    (entry_answer_clk[s][e])
-      );
-
-      always_ff @(posedge entry_answer_clk[s][e]) begin
-        entry_got_record[s][e] <= tree_rsp_record[s][45:0];
-        entry_got_ok[s][e] <= tree_rsp_ok[s];
-        entry_got_key[s][e] <= tree_rsp_key[s];
-        entry_got_level[s][e] <= tree_rsp_level[s];
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -1610,6 +1482,16 @@ module mce_core_match (
         // the answer belongs to the older entry that waits for one
         if (tree_rsp_valid[s] && (pend_wait[s] || queued_answer[s])) begin
           entry_wait[s][head[s] ^ queued_answer[s]] <= 1'b0;
+          entry_got_record[s][head[s] ^ queued_answer[s]] <= tree_rsp_record[s][45:0];
+          entry_got_ok[s][head[s] ^ queued_answer[s]] <= tree_rsp_ok[s];
+          entry_got_key[s][head[s] ^ queued_answer[s]] <= tree_rsp_key[s];
+          entry_got_level[s][head[s] ^ queued_answer[s]] <= tree_rsp_level[s];
+        end
+        if (tree_rsp_valid[s] && !busy_write[s]) begin
+          tr_ok[s] <= tree_rsp_ok[s];
+          tr_key[s] <= tree_rsp_key[s];
+          tr_level[s] <= tree_rsp_level[s];
+          tr_record[s] <= tree_rsp_record[s];
         end
       end
 
@@ -1642,9 +1524,13 @@ module mce_core_match (
       // an answer that arrives while a completion holds the sequence
       if ((state == V_WAIT) && !move_got && tree_rsp_valid[own] && busy_move[own]) begin
         move_got <= 1'b1;
-        find_ok <= own ? tr_ok[1] : tr_ok[0];
-        find_level <= own ? tr_level[1] : tr_level[0];
-        find_record <= own ? tr_record[1] : tr_record[0];
+        move_ok <= tree_rsp_ok[own];
+        move_key <= tree_rsp_key[own];
+        move_level <= tree_rsp_level[own];
+        move_record <= tree_rsp_record[own];
+        find_ok <= tr_ok[own];
+        find_level <= tr_level[own];
+        find_record <= tr_record[own];
       end
 
       // the level search waits for the tree to finish older posted requests
@@ -1681,6 +1567,7 @@ module mce_core_match (
 
         // reject checks 1 to 4 beside the hash read and the head order read
         LOOK: begin
+          snapshot <= top_now;
           rest_word <= rd_word;
           head_leaves <= w_qty(rd_word) <= cmd_qty;
           head_equal <= w_qty(rd_word) == cmd_qty;
@@ -1693,12 +1580,26 @@ module mce_core_match (
           ack_reason <= 4'd0;
           remaining <= cmd_qty;
           new_written <= 1'b0;
+          first_crosses <= crosses;
+          first_better <= new_better;
+          first_at_best <= new_at_best;
           if (!find_started && ((cmd_op == OP_MODIFY) || ((cmd_op == OP_NEW) && !new_better && !new_at_best))) begin
             if (find_free[own]) begin
               find_issue(own);
             end else begin
               find_pending <= 1'b1;
             end
+          end
+          if ((cmd_op != OP_NEW) && (cmd_op != OP_CANCEL) && (cmd_op != OP_MODIFY)) begin
+            early_reject <= REJ_OPCODE;
+          end else if ((cmd_op != OP_CANCEL) && (cmd_qty == 16'd0)) begin
+            early_reject <= REJ_BAD_FIELD;
+          end else if ((cmd_op != OP_CANCEL) && halt[cmd_book]) begin
+            early_reject <= REJ_HALTED;
+          end else if ((best_valid != 2'b00) && (owner != cmd_instr)) begin
+            early_reject <= REJ_BOOK_IN_USE;
+          end else begin
+            early_reject <= 4'd0;
           end
           state <= CHECK;
         end
@@ -1721,6 +1622,8 @@ module mce_core_match (
 
         // confirm each tag hit against the full ID
         CONF_CMP: begin
+          found_word <= rd_word;
+          found_near <= w_side(rd_word) != cmd_side;
           if (rd_match) begin
             found <= (cmd_op == OP_NEW) || (w_book(rd_word) == cmd_book);
             state <= DECIDE;
@@ -1884,7 +1787,7 @@ module mce_core_match (
             work_record <= tree_rsp_record[unlink_side];
             state <= U_GOT;
           end else if (tree_idle[unlink_side]) begin
-            work_record <= unlink_side ? tr_record[1] : tr_record[0];
+            work_record <= tr_record[unlink_side];
             state <= U_GOT;
           end
         end

@@ -34,35 +34,18 @@ module mce_core_regs (
 
   assign error_clear = (cfg_valid && cfg_we && (cfg_addr == CREG_ERROR)) ? cfg_wdata[2:0] : 3'd0;
 
-  // halt register
-  logic halt_write;
-  logic halt_clk;
-
-  assign halt_write = cfg_valid && cfg_we && (cfg_addr == CREG_HALT);
-
-  mce_clock_gate u_halt_gate (
-    .clk     (clk),
-    .enable  (halt_write || !rst_n),
-    .scan_en (scan_en),
-    .gclk    (halt_clk)
-  );
-
-  always_ff @(posedge halt_clk) begin
-    if (!rst_n) begin
-      halt <= 32'd0;
-    end else begin
-      halt <= cfg_wdata;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      halt <= 32'd0;
       book_select <= 5'd0;
       commands <= 32'd0;
       fills <= 32'd0;
       rejects <= 32'd0;
       errors <= 3'd0;
     end else begin
+      if (cfg_valid && cfg_we && (cfg_addr == CREG_HALT)) begin
+        halt <= cfg_wdata;
+      end
       if (cfg_valid && cfg_we && (cfg_addr == CREG_BOOK_SELECT)) begin
         book_select <= cfg_wdata[4:0];
       end
