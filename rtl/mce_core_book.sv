@@ -84,23 +84,41 @@ module mce_core_book (
     end
   end
 
-  // one clock gate per entry, opened by the held write's side and book
+  // one clock gate per field of each entry, opened by the held write's side and
+  // book; the read muxes are sliced by field, so each gate's flops lie together
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar b = 0; b < 32; b++) begin : g_entry
-      logic entry_clk;
+      logic       entry_write;
+      logic [4:0] field_clk;
 
-      mce_clock_gate u_entry_gate (
-        .clk     (clk),
-        .enable  (held && (held_side == 1'(s)) && (held_book == 5'(b))),
-        .scan_en (scan_en),
-        .gclk    (entry_clk)
-      );
+      assign entry_write = held && (held_side == 1'(s)) && (held_book == 5'(b));
 
-      always_ff @(posedge entry_clk) begin
+      for (genvar f = 0; f < 5; f++) begin : g_field
+        mce_clock_gate u_field_gate (
+          .clk     (clk),
+          .enable  (entry_write),
+          .scan_en (scan_en),
+          .gclk    (field_clk[f])
+        );
+      end
+
+      always_ff @(posedge field_clk[0]) begin
         price[s][b] <= held_price;
+      end
+
+      always_ff @(posedge field_clk[1]) begin
         quantity[s][b] <= held_quantity;
+      end
+
+      always_ff @(posedge field_clk[2]) begin
         level[s][b] <= held_level;
+      end
+
+      always_ff @(posedge field_clk[3]) begin
         head[s][b] <= held_head;
+      end
+
+      always_ff @(posedge field_clk[4]) begin
         tail[s][b] <= held_tail;
       end
     end
