@@ -530,7 +530,7 @@ given in section "Gated share".
    * - best prices
      - price, quantity, level, head and tail of each side and book
      - 2 x 32 x 70
-     - 64
+     - 320, one for each field of an entry
      - held write of that side and book (``held``, ``held_side``, ``held_book``)
    * - best prices
      - instrument of each book
@@ -538,53 +538,26 @@ given in section "Gated share".
      - 32
      - reset, or the owner write of that book (the match unit's ACK state,
        ``owner_book``)
-   * - command queue
-     - command entries
-     - 8 x 125
-     - 8
-     - push into that entry (the port's valid register, ``used``, ``wr_ptr``)
-   * - match unit
-     - tree request of each side (``tq_key``, ``tq_record``)
-     - 2 x 85
-     - 2
-     - request register of that side empty (``tq_valid``)
-   * - match unit
-     - command record (``cmd_*``, ``owner``, ``own_bid``)
-     - 135
-     - 1
-     - dequeue (``cmd_pop``, a decode of the state, the queue head's book and
-       the pending entries)
-   * - match unit
-     - look and confirm registers (``snapshot``, ``first_*``,
-       ``found_word``, ``found_near``)
-     - 91 and 129
-     - 2
-     - state LOOK, state CONF_CMP
-   * - match unit
-     - MOVE capture and tree answers (``move_*``, ``tr_*`` of each side,
-       ``entry_got_*`` of each level entry)
-     - 94, 2 x 94 and 4 x 76
-     - 7
-     - tree answer valid, decoded with the state and the waiting entry
-   * - order-ID hash
-     - lookup hold, delete word, insert tag, hits and clear count
-     - 159
-     - 5
-     - ``look_valid`` (the dequeue), ``del_read``, ``look_read``, reset with
-       ``look_read`` or the clear count
-   * - core registers
-     - halt mask
-     - 32
-     - 1
-     - reset, or a write of the register (``cfg_`` port registers)
 
-The gates hold 6,947 of the core's 12,718 flops in the synthesized netlist
-(section "Gated share"). The groups of 8 bits or more
-that stay ungated are listed below with the worst setup slack at their flops
-in run C11, at SS with extracted parasitics. In a placed core a gate's clock
-came about 150 ps ahead of its flops', so an enable needs about that much
-more than the slack of a plain register input, and these enables do not have
-it.
+Each entry of the best prices has one gate for each of its five fields, all
+on the entry's enable. The reads select one entry of 32 bit by bit, so the
+placer puts each field's flops of all entries beside that field's read logic.
+With one gate for a whole entry, each gate's flops were spread over the whole
+table, and the core's clock tree took three times the wire of an ungated core
+(run C16). With a gate for each field, each gate's flops lie together
+(run C18, in runs/clock_gating.rst).
+
+The gates hold 4,736 of the core's 12,718 flops in the synthesized netlist
+(section "Gated share"). The match unit, the command queue, the order-ID hash
+and the halt mask were gated as well (2,211 flops behind 26 gates, enables from
+state registers and the dequeue), but with them the clock tree took 70,188
+um of wire and the detailed route did not converge (run C15), so they keep
+their load enables in this release. The groups of 8 bits or more that stay
+ungated for their enables are listed below with the worst setup slack at their
+flops in run C11, at SS with extracted parasitics. In a placed core a gate's
+clock came about 110 to 150 ps ahead of its flops', so an enable needs about
+that much more than the slack of a plain register input, and these enables do
+not have it.
 
 .. list-table:: Register groups of the core left ungated
    :header-rows: 1
@@ -818,9 +791,10 @@ or 62.2%. The next causes are taken from the area by cell class of the routed
 run C11, in which repair buffers take 823 um² (9,948 cells), hold buffers 152
 um² and the clock tree 128 um² (``scripts/cell_classes.py``). The figure that
 counts is the placed utilization of a run, not this estimate. The RTL gates
-6,947 flops, fewer than the plan's 9,800, because the match unit's entry
+4,736 flops, fewer than the plan's 9,800, because the match unit's entry
 tables, the hash's bucket words and the update queue were found to have late
-enables, and the trees keep their load enables (table above).
+enables, and the other early groups keep their load enables in this release
+(section "Clock gates").
 
 Gated share
 -----------
@@ -832,6 +806,72 @@ book merge gate each entry, and the stations gate the order and register
 chain buses.
 
 .. generated block gated_mce_core
+
+.. list-table:: Flops of ``mce_core`` behind a clock gate, by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - gated flops
+     - gates
+     - gated share
+   * - ``u_book``
+     - 4,878
+     - 4,736
+     - 352
+     - 97.1%
+   * - ``u_match``
+     - 3,110
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_cmdq``
+     - 1,173
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_bid_tree``
+     - 1,006
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_ask_tree``
+     - 1,006
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_report``
+     - 634
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_hash``
+     - 514
+     - 0
+     - 0
+     - 0.0%
+   * - ``boundary and other``
+     - 170
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_regs``
+     - 169
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_store``
+     - 58
+     - 0
+     - 0
+     - 0.0%
+   * - all
+     - 12,718
+     - 4,736
+     - 352
+     - 37.2%
+
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (run C18). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 

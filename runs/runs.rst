@@ -296,3 +296,73 @@ gives the paths, the diagnosis and the fix.
      - 0
      -
      - Release 1.1 closure
+   * - C12
+     - core, best prices gated, one gate an entry
+     - clock tree
+     - -28.3
+     - -1.7
+     - +18.7 SS, +7.0 FF
+     - not run
+     - not routed
+     - 10,130
+     - Release 1.2 clock gating
+   * - C13
+     - core, all units gated, trees included
+     - global route, stopped
+     - -165.6
+     - -57.3
+     - +20.4 SS, -2.1 FF
+     - 2,666 at the first incremental pass
+     - not routed
+     - 9,976
+     - Release 1.2 clock gating
+   * - C14
+     - core, all units but the trees gated
+     - global route, stopped
+     - -215.5
+     - -129.4
+     - +5.0 SS, -11.0 FF
+     - 5,797 at the first incremental pass
+     - not routed
+     - 10,629
+     - Release 1.2 clock gating
+   * - C15
+     - as C14, scan_en not timed to the gates' test enables
+     - detailed route, stopped after 43 minutes
+     - -129.5 (global route)
+     - -82.8
+     - +16.5 SS, -21.7 FF
+     - 4,386 at the first incremental pass
+     - 283 at pass 13
+     - 10,247
+     - Release 1.2 clock gating
+   * - C16
+     - core, best prices gated, one gate an entry
+     - routed, views
+     - -43.8
+     - -8.2
+     - +20.8 SS, +6.6 FF
+     - none left
+     - 0
+     - 10,191
+     - Release 1.2 clock gating
+   * - C17
+     - as C15, synthesis at high effort
+     - global route, stopped
+     - -196.9
+     - -105.6
+     - +14.1 SS, -9.0 FF
+     - 5,159 at the first incremental pass
+     - not routed
+     - 10,074
+     - Release 1.2 clock gating
+   * - C18
+     - core, best prices gated, one gate a field of an entry
+     - routed, GDS, views
+     - +15.4
+     - 0
+     - +21.4 SS, +7.7 FF
+     - none left
+     - 0
+     - 10,206
+     - Release 1.2 clock gating
