@@ -17,7 +17,8 @@ from a check of the planned modify path of release 1.1 (Matching core,
 "Planned modify path", and Price-level tree, "MOVE"), given the requirements
 and the two specification sections alone. R46 to R50 come from a check of the
 planned clock gates of release 1.2 (Specification, "Clock gates" and "Clock
-gate estimate"), given the requirements and the changed plan alone.
+gate estimate"), given the requirements and the changed plan alone, and R51
+from the closure runs of those gates.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -520,9 +521,9 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - gating cannot reach 62%
      - Run C11 places 24,509 um² in the 37,093 um² outline. Less the planned 1,140 um² of feedback gates and plus 65 um² of gates, it is 23,434 um² (63.2%). With every feedback gate removed at no cost it is 23,061 um² (62.2%), still over the 22,998 um² of 62%. The 65% claim rests on a paper figure that leaves out clock, hold and repair buffers.
      - serious
-     - The estimate states the bound, and the next causes come from the area by cell class (repair buffers 823 um² in run C11). The utilization is taken from placed runs.
-     - open
-     - floorplan check of the placed core; area by cell class in the run records
+     - The estimate states the bound, and the next causes come from the area by cell class (repair buffers 823 um² in run C11). The utilization is taken from placed runs. Run C18 places the core at 63.8%, inside the floorplan check, and 62% is not reached.
+     - open for 62%
+     - floorplan check of the placed core; area by cell class in Release 1.2 clock gating
    * - R47
      - output words gated
      - The report and update words drive the core's 226 report and update pins, so they are boundary registers, yet they were planned behind gates on ``rpt_push`` and ``upd_send``. Their clock would then come through a gate and its subtree, outside the insertion delay of the core's timing view and the 42.5 ps port-register window.
@@ -551,6 +552,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - No fault: each side of an update is masked by its valid flag, so an empty side is sent as zero. The entries had no reset before the gates either.
      - no fault
      - test=reset
+   * - R51
+     - entry gates over bit-sliced reads
+     - Run C16: the best prices are read one entry of 32 bit by bit, so the placer puts each field's flops of all entries beside that field's read logic. One gate per entry then drives flops spread over the whole table, and the 64 subtrees overlap. The clock tree took 49,279 um of wire against 15,692 in C11, and the routed core missed setup by 43.8 ps.
+     - serious
+     - One gate for each field of an entry, on the entry's enable (320 gates). The tree takes 25,979 um, and run C18 closes at +15.4 ps.
+     - fixed
+     - runs C16 and C18 (Release 1.2 clock gating)
 
 .. generated block figures
 
