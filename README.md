@@ -11,9 +11,13 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: not signed off.** Release 1.1 (one tree request a price modify)
-has been rebuilt from a fresh clone of commit `b8737b5` into an empty build
-folder with `make signoff`. The core (run C11) gives SIGNOFF PASS with both
+**Status: not signed off.** This commit holds work toward release 1.2:
+clock gates on the core's best prices and nine more at the top (below). Its
+core closes in the flow (run C18) and has not been through the sign-off runs
+yet. The figures below are release 1.1's unless a row says otherwise.
+
+Release 1.1 (one tree request a price modify) is rebuilt from a fresh clone
+of commit `b8737b5` into an empty build folder with `make signoff`. The core (run C11) gives SIGNOFF PASS with both
 modify goals met. The cluster (run T16) is SIGNOFF OPEN on its two drop rows,
 which stand as faults of the sign-off command ('tool:' rows in
 `signoff/pending`), and the project's own drop check at the cores' landings
@@ -40,7 +44,7 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
-| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 66.1% placed with the release 1.1 RTL, **missed** by 1.1 points beyond the check's 3 after three attempts (64.7% in release 1.0) | core floorplan, `make check-floorplan` (within 3 points); `signoff/pending`; runs/release_closure.rst |
+| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 63.8% placed with the clock gates of this commit, inside the check's 3 points and short of 62% (66.1% in release 1.1, 64.7% in release 1.0) | `make check-floorplan` on run C18; runs/clock_gating.rst |
 | SLVT share | at most 25% of cells | core 6.84%, cluster top 0.66% | `make vt-mix` |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
 | core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` on C11 and T16 |
@@ -51,6 +55,21 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 61,383 cells a core and 57,462 at the top after synthesis, 548,526 in all (eight cores and the top, sign-off synth_cells); sign-off's all_levels_cells reads 545,595 on the same runs, because it counts each level's cells less buffers and ties (logic_cells, 61,019 a core and 57,443 at the top); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
 | testbench mutants and coverage | sign-off bars | core 30 of 30 mutants and 17 of 20 control mutants caught, 99.5% of lines and 98.95% of branches; cluster 26 of 30 and 15 of 20, 98.8% of lines and 97.9% of branches (release 1.0: 27 of 30 and 14 of 20); of the four survivors of all mutants, one changes only timing and three are of kinds judged unobservable before (doc/verification_cluster.rst) | whole sign-off runs C11 and T16 |
 | DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows) | whole sign-off runs C11 and T16 |
+
+## Release 1.2, in progress
+
+Release 1.2 puts the core's registers behind hand-written clock gates to
+recover area and clock power (Specification, "Clock gates"). The plan and its
+check come first (Design review, R46 to R51), and the closure runs are
+recorded in runs/clock_gating.rst.
+
+| item | state |
+| --- | --- |
+| core gates | best prices: 320 gates, one for each field of an entry, and 32 on the book owners; 4,736 of 12,718 flops (37%). The match unit, queue, hash and halt mask were gated too, but with them the clock tree grew threefold and the route did not converge (C15), so they keep their load enables |
+| top gates | 9 more (control port register chain and response, ingress sequence, dispatch count, table data and stage, book merge read selects); 26,224 of 27,408 flops behind 478 gates. The report arbiter's buffers were already gated entry by entry in their FIFOs |
+| core, routed (C18) | flow figures: setup +15.4 ps (SS), hold +21.4 ps (SS) and +7.7 ps (FF); placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
+| function | core bench 12 runs and cluster bench pass with unchanged figures (7.52 cycles an order, modify 7.92 and 7.15); core mutants 28 of 30 and 15 of 20 (a new draw, survivors judged unobservable in doc/verification.rst); cluster mutants 25 of 30 against 85%, listed in `signoff/pending` |
+| not yet run | whole sign-off runs of both levels, flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
 
 ## Release 1.1
 
