@@ -570,6 +570,35 @@ bars of T14 stand at 26 of 30 and 15 of 20. No new test was found for the
 four survivors of all modules, so the count of 27 of 30 that T13 reached
 is not regained.
 
+With the clock gates of release 1.2 (best prices and top, commit 20d5262)
+the mutant check catches 25 of 30 and 14 of 20 (70.0%, at its bar), with
+98.4% of lines and 97.4% of branches, so the first bar is missed and listed
+in ``signoff/pending``. The draw follows the text of each expression, and the
+gates changed the text of several units. Three survivors of all modules are
+of kinds listed below (17, 26 and 29). Two are new in this draw, and no
+cluster case was found for them.
+
+- Survivor 15, ``req_sync`` stuck at 1 where the control port marks an
+  access as abandoned. The flag matters only when the request falls during
+  an access and rises again before it ends. The bench drops ``ctl_req``
+  before its acknowledge only in its management-reset event, on a read of
+  the sequence register that the main domain finishes in 2 to 3 cycles, and
+  the request then stays low for at least 70 cycles. Coverage shows the
+  abandon branch never reached. A test needs a bench that drops and raises
+  the request within one access, and the bench is locked.
+- Survivor 24, bit 126 inverted in the opcode compare of ``same_book_pop``
+  in core 5, which lets a NEW take the early dequeue meant for a MODIFY
+  after a best write of its book. The NEW then reads the book's working
+  copy, which every best write has reached, so only cycle counts change
+  (cycles per modify 7.92 to 8.03 in the core bench, all runs passing, with
+  the mutant in every core).
+
+A third candidate of an earlier draw of the same release, ``next_find_go``
+stuck at 0 in core 5, sends a second search for a command whose search was
+already issued. All core and cluster runs pass with it in every core, with
+only slower cycle counts (7.52 to 7.98 cycles an order). These were judged
+from the RTL and from copies with the mutant in every core, not proved.
+
 Most survivors lay in the cores, where the cluster runs had no collisions,
 full tables or reset reads. The mutants are drawn per instance, so every
 new case is made once in each core. The survivors and what was done about
