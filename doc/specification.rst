@@ -877,6 +877,77 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (run C18).
 
 .. generated block gated_mce_cluster
 
+.. list-table:: Flops of ``mce_cluster`` behind a clock gate, by unit
+   :header-rows: 1
+
+   * - unit
+     - flops
+     - gated flops
+     - gates
+     - gated share
+   * - ``g_pair[*].u_merge``
+     - 15,588
+     - 15,236
+     - 136
+     - 97.7%
+   * - ``u_arbiter``
+     - 3,765
+     - 3,620
+     - 28
+     - 96.1%
+   * - ``u_dispatch``
+     - 2,458
+     - 2,354
+     - 259
+     - 95.8%
+   * - ``u_book_merge``
+     - 2,159
+     - 2,076
+     - 24
+     - 96.2%
+   * - ``g_station[*].u_station``
+     - 864
+     - 656
+     - 8
+     - 75.9%
+   * - ``g_pair[*].g_report_hop[*].u_hop``
+     - 786
+     - 774
+     - 6
+     - 98.5%
+   * - ``u_ingress``
+     - 701
+     - 597
+     - 7
+     - 85.2%
+   * - ``g_pair[*].g_update_hop[*].u_hop``
+     - 588
+     - 576
+     - 6
+     - 98.0%
+   * - ``u_egress``
+     - 266
+     - 264
+     - 2
+     - 99.2%
+   * - ``u_control``
+     - 220
+     - 71
+     - 2
+     - 32.3%
+   * - ``u_reset``
+     - 13
+     - 0
+     - 0
+     - 0.0%
+   * - all
+     - 27,408
+     - 26,224
+     - 478
+     - 95.7%
+
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (run T17). A flop is gated when its clock pin is driven by a clock gate.
+
 .. end of generated block gated_mce_cluster
 
 Size by unit

@@ -292,9 +292,40 @@ Port hold buffers are the largest class. The station inputs' early budget
 (20 ps) is below their arrival in flat timing, so rebudgeting it is the next
 step on area (not done in this release).
 
+Cluster
+-------
+
+The cluster was built on the C18 views, with the top's nine new gates, by
+the CI trial of commit 5ad81ad on a clean clone (run T17). Its routed flow
+figures are setup +15.5 ps and hold +11.5 ps at FF (T16: +3.3 ps and
++3.3 ps). Its hold buffers, counted after the final stage:
+
+.. list-table:: Hold buffers of the top by class
+   :header-rows: 1
+
+   * - class
+     - T16
+     - T17
+   * - shift hop to another leaf
+     - 81
+     - 86
+   * - port
+     - 1,065
+     - 624
+   * - functional
+     - 3,857
+     - 4,175
+   * - all
+     - 5,003
+     - 4,885
+
+Sign-off slack, clocks and electrical checks were run on C18 alone (``signoff
+run --only slack,clocks,electrical``): all pass, setup +13.1 ps and hold
++7.5 ps.
+
 Not run
 -------
 
-Power on the workload (sign-off ``power_mw``), the core's whole sign-off run
-and the cluster's, flat timing and the hand-off views were not run on C18 in
-this release's first closure. The release's status is in the README.
+Power on the workload (sign-off ``power_mw``), the whole sign-off runs of
+C18 and T17, flat timing and the hand-off views were not run in this
+release's first closure. The release's status is in the README.

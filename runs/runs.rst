@@ -366,3 +366,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 10,206
      - Release 1.2 clock gating
+   * - T17
+     - cluster on the C18 views, nine more top gates
+     - routed, GDS, views (CI trial of commit 5ad81ad)
+     - +15.5
+     - 0
+     - +11.5 FF
+     - none left
+     - 0
+     -  
+     - Release 1.2 clock gating
