@@ -67,9 +67,10 @@ recorded in runs/clock_gating.rst.
 | --- | --- |
 | core gates | best prices: 320 gates, one for each field of an entry, and 32 on the book owners; 4,736 of 12,718 flops (37%). The match unit, queue, hash and halt mask were gated too, but with them the clock tree grew threefold and the route did not converge (C15), so they keep their load enables |
 | top gates | 9 more (control port register chain and response, ingress sequence, dispatch count, table data and stage, book merge read selects); 26,224 of 27,408 flops behind 478 gates. The report arbiter's buffers were already gated entry by entry in their FIFOs |
-| core, routed (C18) | flow figures: setup +15.4 ps (SS), hold +21.4 ps (SS) and +7.7 ps (FF); placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
+| core, routed (C18) | flow figures: setup +15.4 ps (SS), hold +21.4 ps (SS) and +7.7 ps (FF); sign-off slack, clocks and electrical checks pass (setup +13.1 ps, hold +7.5 ps); placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
+| cluster, routed (T17, on the C18 views) | flow figures: setup +15.5 ps, hold +11.5 ps (FF) |
 | function | core bench 12 runs and cluster bench pass with unchanged figures (7.52 cycles an order, modify 7.92 and 7.15); core mutants 28 of 30 and 15 of 20 (a new draw, survivors judged unobservable in doc/verification.rst); cluster mutants 25 of 30 against 85%, listed in `signoff/pending` |
-| not yet run | whole sign-off runs of both levels, flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
+| not yet run | whole sign-off runs of both levels (the core's slack, clocks and electrical checks alone were run), flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
 
 ## Release 1.1
 
