@@ -319,13 +319,58 @@ figures are setup +15.5 ps and hold +11.5 ps at FF (T16: +3.3 ps and
      - 5,003
      - 4,885
 
-Sign-off slack, clocks and electrical checks were run on C18 alone (``signoff
-run --only slack,clocks,electrical``): all pass, setup +13.1 ps and hold
-+7.5 ps.
+Whole sign-off run of C18
+-------------------------
+
+``signoff run signoff/mce_core.toml`` on C18 (the CI trial's build of commit
+5ad81ad gives the same layout) passes 27 checks, among them slack (setup
++13.1 ps, hold +7.5 ps at FF, against +15.7 and +2.6 ps in C11), clocks,
+equiv, gatesim, crossings, drc, lvs, ir, power and goals. It fails two:
+
+- rtl: the check's reader stops on the best prices' tables. It leaves them
+  as memories, because each entry's fields are written under their own
+  gated clock ("write clock is incompatible with other clocks"), and so no
+  register is compared. The tables are to be declared as registers inside
+  each entry's generate block.
+- record: the figures that the gates change differ from those recorded for
+  C11, until a whole run is made with ``--record``.
+
+Both stand in ``signoff/pending``.
+
+.. list-table:: Core power on the workload, sign-off power check (mW)
+   :header-rows: 1
+
+   * - part
+     - C11
+     - C18
+   * - all
+     - 113.82
+     - 105.35
+   * - clock network
+     - 9.24
+     - 7.38
+   * - sequential cells
+     - 18.28
+     - 11.62
+   * - combinational cells
+     - 3.13
+     - 3.17
+   * - SRAMs
+     - 83.18
+     - 83.18
+   * - leakage
+     - 1.91
+     - 1.93
+
+Power falls by 8.5 mW a core, mostly in the flops of the best prices, which
+no longer toggle their clock pins in every cycle. The SRAMs take 79% of the
+core's power. The clock latency is 235 ps (225 ps in C11) and the skew 25 ps
+(19 ps).
 
 Not run
 -------
 
-Power on the workload (sign-off ``power_mw``), the whole sign-off runs of
-C18 and T17, flat timing and the hand-off views were not run in this
-release's first closure. The release's status is in the README.
+The cluster's whole sign-off run on T17 (so its power on the workload), flat
+timing, ``make own-checks``, ``make ir-top`` on the new core power, the
+hand-off views and the release bars were not run in this release's first
+closure. The release's status is in the README.

@@ -13,8 +13,9 @@ for a 1.175 GHz main clock (851 ps).
 
 **Status: not signed off.** This commit holds work toward release 1.2:
 clock gates on the core's best prices and nine more at the top (below). Its
-core closes in the flow (run C18) and has not been through the sign-off runs
-yet. The figures below are release 1.1's unless a row says otherwise.
+core (run C18) passes 27 sign-off checks and fails rtl and record, and the
+cluster (run T17) misses sign-off setup by 0.26 ps on its reset input, all
+listed in `signoff/pending`. The figures below are release 1.1's unless a row says otherwise.
 
 Release 1.1 (one tree request a price modify) is rebuilt from a fresh clone
 of commit `b8737b5` into an empty build folder with `make signoff`. The core (run C11) gives SIGNOFF PASS with both
@@ -67,10 +68,10 @@ recorded in runs/clock_gating.rst.
 | --- | --- |
 | core gates | best prices: 320 gates, one for each field of an entry, and 32 on the book owners; 4,736 of 12,718 flops (37%). The match unit, queue, hash and halt mask were gated too, but with them the clock tree grew threefold and the route did not converge (C15), so they keep their load enables |
 | top gates | 9 more (control port register chain and response, ingress sequence, dispatch count, table data and stage, book merge read selects); 26,224 of 27,408 flops behind 478 gates. The report arbiter's buffers were already gated entry by entry in their FIFOs |
-| core, routed (C18) | flow figures: setup +15.4 ps (SS), hold +21.4 ps (SS) and +7.7 ps (FF); sign-off slack, clocks and electrical checks pass (setup +13.1 ps, hold +7.5 ps); placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
-| cluster, routed (T17, on the C18 views) | flow figures: setup +15.5 ps, hold +11.5 ps (FF) |
+| core, whole sign-off (C18) | SIGNOFF FAIL: 27 checks pass (setup +13.1 ps, hold +7.5 ps at FF; 105.35 mW on the workload against 113.82 mW in C11), and rtl and record fail, both listed (the rtl check's reader leaves the gated tables as memories; the recorded figures are C11's). Placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
+| cluster, routed (T17, on the C18 views) | flow figures: setup +15.5 ps, hold +11.5 ps (FF); sign-off setup -0.26 ps on `rst_n` into its synchronizer, because the reset budget counts the mean register's clock latency at its start alone (listed in `signoff/pending`) |
 | function | core bench 12 runs and cluster bench pass with unchanged figures (7.52 cycles an order, modify 7.92 and 7.15); core mutants 28 of 30 and 15 of 20 (a new draw, survivors judged unobservable in doc/verification.rst); cluster mutants 25 of 30 against 85%, listed in `signoff/pending` |
-| not yet run | whole sign-off runs of both levels (the core's slack, clocks and electrical checks alone were run), flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
+| not yet run | the cluster's whole sign-off run, flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
 
 ## Release 1.1
 
