@@ -71,6 +71,7 @@ recorded in runs/clock_gating.rst.
 | core, whole sign-off (C18) | SIGNOFF FAIL: 27 checks pass (setup +13.1 ps, hold +7.5 ps at FF; 105.35 mW on the workload against 113.82 mW in C11), and rtl and record fail, both listed (the rtl check's reader leaves the gated tables as memories; the recorded figures are C11's). Placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
 | cluster, routed (T17, on the C18 views) | flow figures: setup +15.5 ps, hold +11.5 ps (FF); sign-off setup -0.26 ps on `rst_n` into its synchronizer, because the reset budget counts the mean register's clock latency at its start alone (listed in `signoff/pending`) |
 | function | core bench 12 runs and cluster bench pass with unchanged figures (7.52 cycles an order, modify 7.92 and 7.15); core mutants 28 of 30 and 15 of 20 (a new draw, survivors judged unobservable in doc/verification.rst); cluster mutants 25 of 30 against 85%, listed in `signoff/pending` |
+| CI (`.ci/run`) | on a clean clone of commit `5ad81ad` with an empty home folder, 104 minutes: 19 of 20 steps pass (core flow 20 minutes, cluster flow 16); `routed_cluster` failed on the cluster's 0.26 ps setup miss, which was then listed, and `signoff run --only slack` with the listed rows gives PARTIAL, exit 0. The whole `.ci/run` was not repeated on the final commit, whose later changes are documents, a picture and `signoff/pending` |
 | not yet run | the cluster's whole sign-off run, flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
 
 ## Release 1.1
