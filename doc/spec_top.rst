@@ -587,12 +587,14 @@ Size
    * - flip-flops
      - 27,408
    * - clock gates
-     - 469
+     - 478
    * - all cells, cores excluded
      - 58,639
 
 The figures come from the flow's synthesis, with the cores as hardened
-blocks, before placement and buffering. Storage accounts for most of the
+blocks, before placement and buffering. The count of clock gates is that of
+run T17, with the nine gates of release 1.2 (469 before), and the other
+counts are of the earlier synthesis; T17's synthesis reports 57,695 cells. Storage accounts for most of the
 flip-flops: a capture register and 7 entries for the reports and the same for
 the updates of each core (14,336),
 the arbiter's pair, reject and lane buffers (3,620), the book merge's buffers
