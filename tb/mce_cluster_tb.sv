@@ -33,6 +33,10 @@ module mce_cluster_tb;
   // Updates that arrive until then are discarded and earn no credit.
   localparam int PUBLISHER_RESET_CYCLES = 16;
 
+  // Updates of the traffic before a reset may leave at the first five edges after rst_n falls, and none after
+  // that until new commands are taken (Interface, "Resets").
+  localparam int RESET_UPDATE_EDGES = 5;
+
   // case record kinds, bits 167:160
   localparam logic [7:0] REC_END = 8'h00;
   localparam logic [7:0] REC_COMMAND = 8'h01;
@@ -473,6 +477,9 @@ module mce_cluster_tb;
     if (book_valid && !power_up) begin
       if ($isunknown(book_data))
         fail($sformatf("update with unknown bits %024h", book_data));
+      if (publisher_reset && cycle - reset_fall_cycle >= RESET_UPDATE_EDGES)
+        fail($sformatf("update at edge %0d after rst_n fell, none may leave after edge %0d: %s",
+                       cycle - reset_fall_cycle + 1, RESET_UPDATE_EDGES, describe_update(book_data)));
       core = int'(table_core[book_data[UPD_INSTR_HI:UPD_INSTR_LO]]);
       updates_taken = updates_taken + 1;
       last_progress = cycle;
