@@ -63,9 +63,11 @@ set_output_delay {*}$management -max 5000 [get_ports {scan_out[16]}]
 set_output_delay {*}$management -min 0 [get_ports {scan_out[16]}]
 
 # resets
-set_input_delay {*}$main 0 [get_ports rst_n]
-set_input_delay {*}$management 0 [get_ports mgmt_rst_n]
-# both resets are asynchronous and enter through a synchronizer, so only their delay to the first stage is bounded
+# both resets are asynchronous and enter through a synchronizer, so only their delay to the first stage is bounded.
+# Their input delay is on the ideal clock, because the bound ignores clock latency at the capture end and must
+# not count the mean register's latency at the launch end either.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock mgmt_clk 0 [get_ports mgmt_rst_n]
 set_max_delay 851 -ignore_clock_latency -from [get_ports {rst_n mgmt_rst_n}]
 set_false_path -hold -from [get_ports {rst_n mgmt_rst_n}]
 
