@@ -494,6 +494,7 @@ Mechanisms:
    dequeue's store read, from the working copy of the command before,
    exchanged when the sides differ. A new order, whose search decision
    reads the ahead registers, still waits for them.
+
 A modify whose MOVE is refused goes on from the answer, which carries the
 old level's record. A modify in place then writes its level as in release
 1.0, and any other unlinks its order as a cancel does and rests it as a new
