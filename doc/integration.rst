@@ -236,6 +236,9 @@ Clocks
      - 10 ns
      - asynchronous to ``clk``; no phase relation is needed
 
+``mgmt_clk`` may stop while no access is in progress, that is while
+``ctl_req`` and ``ctl_ack`` are both low.
+
 In mode ``shift`` both clocks run at 10 ns. Every top register of the cluster
 sees one target clock latency, which the cluster's Liberty views give. The
 chip's clock tree must deliver ``clk`` to the gateway's and the publisher's
@@ -336,6 +339,11 @@ later. Orders taken in those cycles are lost with the other transfers in
 flight and get no acknowledge. A pulse of ``rst_n`` shorter than one ``clk``
 period can be missed by the synchronizer, so ``rst_n`` must be held low for at
 least two ``clk`` cycles, and ``mgmt_rst_n`` for two ``mgmt_clk`` cycles.
+
+At power-up, ``mgmt_rst_n`` must be low for at least five rising edges of
+``mgmt_clk`` before ``rst_n`` rises. Until then the control port's front end
+holds its power-up state, which the main domain can take as an access once
+it leaves reset.
 
 The publisher's link logic must be reset with the cluster, whenever ``rst_n``
 is asserted and at no other time. It must discard the updates that it holds

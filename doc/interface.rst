@@ -447,14 +447,15 @@ Cluster behaviour
 -----------------
 
 **Ingress.** An order is taken when ``ord_valid`` and ``ord_ready`` are high.
-Each order that leaves the ingress skid buffer gets the next sequence number,
-starting at 0 after reset. The dispatch table maps its instrument to a core
-and book. A new, modify or invalid command for a disabled instrument, or one
-mapped to an absent core, is answered by the cluster itself with status 9. A
-cancel for a disabled instrument is passed on, so that its book can be
-emptied. ``ord_ready`` is low in every cycle in which the main domain is in
-reset (see Resets) and rises only after every present core has returned its
-credits.
+The gateway may lower ``ord_valid`` or change ``ord_data`` in a cycle in which
+``ord_ready`` is low. Each order that leaves the ingress skid buffer gets the
+next sequence number, starting at 0 after reset. The dispatch table maps its
+instrument to a core and book. A new, modify or invalid command for a disabled
+instrument, or one mapped to an absent core, is answered by the cluster itself
+with status 9. A cancel for a disabled instrument is passed on, so that its
+book can be emptied. ``ord_ready`` is low in every cycle in which the main
+domain is in reset (see Resets) and rises only after every present core has
+returned its credits.
 
 **Reports.** Lane 0 and lane 1 each carry at most one report a cycle. The two
 lanes never hold reports of the same core at once, and a report of a core is
@@ -527,9 +528,11 @@ domain is in reset completes after that reset ends.
      - as below
      - bits 8:6 core, 5:0 register; 0 for an absent core
 
-Every other address reads 0 and ignores writes. After reset the dispatch
-table holds core *i* / 32 and book *i* mod 32, enabled, for each instrument
-*i* of a present core, and disabled entries for the rest.
+Every other address reads 0 and ignores writes. Bits that a register's row
+does not list, in this table and in the core registers below, read 0 and are
+ignored on write. After reset the dispatch table holds core *i* / 32 and book
+*i* mod 32, enabled, for each instrument *i* of a present core, and disabled
+entries for the rest.
 
 .. list-table:: Core registers
    :header-rows: 1
@@ -571,10 +574,11 @@ table holds core *i* / 32 and book *i* mod 32, enabled, for each instrument
      - read
      - 7:0 owning instrument, 8 bids rest, 9 asks rest
 
-Counters wrap at 2^32. Every other address reads 0 and ignores writes. The
-level counts of register 0x01 follow the tree work of a command, which can end
-up to 64 cycles after its acknowledge, so a read that must see them settled
-is made at least 64 cycles after the last acknowledge.
+Counters wrap at 2^32. A read made after a command's acknowledge has been
+taken counts that command and its executions. Every other address reads 0 and
+ignores writes. The level counts of register 0x01 follow the tree work of a
+command, which can end up to 64 cycles after its acknowledge, so a read that
+must see them settled is made at least 64 cycles after the last acknowledge.
 
 Resets
 ------
@@ -582,29 +586,39 @@ Resets
 ``rst_n`` resets the whole main domain: books, dispatch table, counters,
 credits and the sequence number. It is asynchronous and passes a two-stage
 synchronizer, so the domain enters reset at most 3 ``clk`` cycles after
-``rst_n`` falls, and ``ord_ready`` is low from that cycle on. An order taken in
-the cycles between is lost with the rest of the traffic in flight. Inside, the
-reset is held for at least 16 cycles after the synchronized ``rst_n`` rises,
-longer than the path to the farthest core and back, so that no credit or
-report from before the reset reaches the restarted top. Reports and updates of
-the traffic before the reset can still leave in the first 5 cycles after
-``rst_n`` falls, and none leaves after that until new commands are taken. Each
-reset input must stay low for at least two cycles of its own clock.
+``rst_n`` falls, and ``ord_ready`` is low from that cycle on. An order taken
+in the cycles between is lost with the rest of the traffic in flight. Inside,
+the reset is held for at least 16 cycles after the synchronized ``rst_n``
+rises, longer than the path to the farthest core and back, so that no credit
+or report from before the reset reaches the restarted top. Reports and updates
+of the traffic before the reset can still leave at the first five rising edges
+of ``clk`` after ``rst_n`` falls, and none leaves after that until new
+commands are taken. Each reset input must stay low for at least two cycles of
+its own clock.
 
 ``mgmt_rst_n`` resets only the control port's front end and its
 synchronizers. The books, the dispatch table and the counters keep their
-state. An access in progress is abandoned: a write that has already crossed
-into the main domain still takes effect, so its outcome is not defined, and
-no acknowledge is given. The host must wait for ``ctl_ack`` to be low before
-it starts the next access. A main reset gives an access in progress exactly
-one acknowledge, and its effect depends on how far the access had gone inside
-the cluster. Before the main domain has copied the access's fields, the
-access waits and is made after the reset ends. After the copy and before the
-access is done, the access is made again with the same fields after the
-reset ends, so a write takes effect, possibly twice. After the access is
-done, nothing more happens. ``ctl_ack`` stays high until ``ctl_req`` falls,
-and fields that the host changes after ``ctl_ack`` rises are not taken. A
-write made before the reset to the dispatch table or a core register is then
-overwritten by the reset itself.
+state. By the fifth rising edge of ``mgmt_clk`` after ``mgmt_rst_n`` falls,
+``ctl_ack`` and ``ctl_rdata`` are 0. The host must hold ``ctl_req`` low while
+``mgmt_rst_n`` is low. An access in progress is abandoned: a write that has
+already crossed into the main domain still takes effect, so its outcome is
+not defined, and no acknowledge is given. The host must wait for ``ctl_ack``
+to be low before it starts the next access.
+
+A main reset gives an access in progress exactly one acknowledge, and its
+effect depends on how far the access had gone inside the cluster. Before the
+main domain has copied the access's fields, the access waits and is made after
+the reset ends. After the copy and before the access is done, the access is
+made again with the same fields after the reset ends, so a write takes effect,
+possibly twice. After the access is done, nothing more happens. ``ctl_ack``
+stays high until ``ctl_req`` falls, and fields that the host changes after
+``ctl_ack`` rises are not taken. A write made before the reset to the dispatch
+table or a core register is then overwritten by the reset itself.
+
+At power-up, ``mgmt_rst_n`` must be low for at least five rising edges of
+``mgmt_clk`` before ``rst_n`` rises. The front end's reset is synchronous,
+and until it has acted the main domain can take the front end's power-up
+state as an access, such as a write of random data to the dispatch table or
+a halt mask.
 
 No port accepts a transfer while the logic behind it is in reset.
