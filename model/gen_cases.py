@@ -1081,6 +1081,40 @@ def modifies():
     run.save()
 
 
+# price modifies on a deep ask tree: 128 levels of one book entered from the top leave about two
+# keys a node, and 8 lone asks are moved to the free odd price above and back
+
+def modifies_deep():
+    run = Run("regress_modify_deep")
+    run.reset()
+    deep, second = 5, 6
+    for price in range(2254, 1999, -2):
+        expect(run.new(SELL, deep, 0x5D000000 + price, price, 5), 0)
+    for index in range(4):
+        expect(run.new(SELL, second, 0x5E000000 + index, 3000 + 30 * index, 5), 0)
+    run.drain()
+    run.registers()
+
+    def stream(orders, count, warm_up, figure):
+        for step in range(count):
+            if step == warm_up:
+                run.control(WINDOW_START)
+            book, order_id, home = orders[step % len(orders)]
+            price = home + 1 if run.core.orders[order_id].price == home else home
+            expect(run.modify(SELL, book, order_id, price, 5), 3)
+        run.control(WINDOW_END | figure)
+        run.drain()
+
+    one_book = [(deep, 0x5D000000 + price, price) for price in range(2016, 2227, 30)]
+    stream(one_book, 400, 16, FIGURE_MODIFY_ONE_BOOK)
+    alternating = []
+    for index in range(4):
+        alternating.append(one_book[2 * index])
+        alternating.append((second, 0x5E000000 + index, 3000 + 30 * index))
+    stream(alternating, 400, 16, FIGURE_MODIFY)
+    run.save()
+
+
 def books():
     run = Run("books")
     run.reset()
@@ -2085,6 +2119,7 @@ def main():
     credits()
     workload()
     modifies()
+    modifies_deep()
     moves()
     moves_full()
     move_edges()
