@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Same-side streams for the core testbench, played one after the other as run same_side.
+"""Same-side streams for the core testbench, three played one after the other as run same_side
+and the buys behind the best as run regress_same_behind.
 
 Each stream starts from a reset, builds 128 bid levels (4 a book) and is then
 measured in windows of equal length, with the book restored outside the
@@ -118,6 +119,28 @@ def same_better(run, windows=19, rounds=3):
         run.drain()
 
 
+# buys resting at new levels behind the best bid, three in each book a window
+
+def same_behind(run, windows=4, rounds=3):
+    serial = Serial(0x34000000)
+    owned = {}
+    build(run, serial, owned)
+    added = []
+
+    def buy(index):
+        book = index % BOOKS
+        order_id = serial()
+        expect(run.new(BUY, book, order_id, 90 - index // BOOKS, 10), 0)
+        added.append((book, order_id))
+
+    for _ in range(windows):
+        window(run, rounds * BOOKS, buy, FIGURE_SAME_REST)
+        for book, order_id in added:
+            expect(run.cancel(BUY, book, order_id), 2)
+        added.clear()
+        run.drain()
+
+
 def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     cases = sys.argv[1] if len(sys.argv) > 1 else os.path.join(root, "tests", "cases")
@@ -129,6 +152,10 @@ def main():
         run.reset()
         stream(run)
         run.registers()
+    run.save()
+    run = Run("regress_same_behind")
+    run.reset()
+    same_behind(run)
     run.save()
 
 

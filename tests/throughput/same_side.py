@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Runs the same-side streams on the core testbench and judges each against 8 cycles an order.
 
-The bench plays the three streams as run same_side and prints each stream's
-mean over its windows, which are all of one length.
+The bench plays three streams as run same_side and the buys behind the best
+as run regress_same_behind, and prints each stream's mean over its windows,
+which are all of one length within a stream.
 """
 
 import argparse
@@ -10,7 +11,11 @@ import re
 import subprocess
 import sys
 
-STREAMS = ("same_fill", "same_rest", "same_better")
+# each run with its streams, named with the figure that measures them
+RUNS = (
+    ("same_side", (("same_fill", "same_fill"), ("same_rest", "same_rest"), ("same_better", "same_better"))),
+    ("regress_same_behind", (("same_behind", "same_rest"),)),
+)
 
 
 def main():
@@ -19,28 +24,30 @@ def main():
     parser.add_argument("--limit", type=float, default=8.0)
     parser.add_argument("--log", required=True)
     args = parser.parse_args()
-    done = subprocess.run([args.program, "+test=same_side", "+period_ns=0.851"],
-                          capture_output=True, text=True)
-    with open(args.log, "w") as log:
-        log.write(done.stdout + done.stderr)
-    lines = done.stdout.splitlines()
-    verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
-    if done.returncode != 0 or not verdicts or verdicts[-1] != "BENCH PASS" or \
-            any(verdict.startswith("BENCH FAIL") for verdict in verdicts):
-        print(f"FAIL same_side: the bench run did not pass, see {args.log}")
-        return 1
-    figures = {match[1]: float(match[2]) for line in lines
-               if (match := re.match(r"FIGURE core_cycles_per_order_(\w+) (\S+)", line))}
     failed = False
-    for stream in STREAMS:
-        if stream not in figures:
-            print(f"FAIL same_side {stream}: no figure, see {args.log}")
-            failed = True
-            continue
-        print(f"FIGURE same_side_{stream}_cycles_per_order {figures[stream]:.3f}")
-        if figures[stream] > args.limit:
-            print(f"FAIL same_side {stream}: {figures[stream]:.3f} cycles an order, limit {args.limit:g}")
-            failed = True
+    with open(args.log, "w") as log:
+        for run, streams in RUNS:
+            done = subprocess.run([args.program, "+test=" + run, "+period_ns=0.851"],
+                                  capture_output=True, text=True)
+            log.write(done.stdout + done.stderr)
+            lines = done.stdout.splitlines()
+            verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
+            if done.returncode != 0 or not verdicts or verdicts[-1] != "BENCH PASS" or \
+                    any(verdict.startswith("BENCH FAIL") for verdict in verdicts):
+                print(f"FAIL {run}: the bench run did not pass, see {args.log}")
+                failed = True
+                continue
+            figures = {match[1]: float(match[2]) for line in lines
+                       if (match := re.match(r"FIGURE core_cycles_per_order_(\w+) (\S+)", line))}
+            for stream, figure in streams:
+                if figure not in figures:
+                    print(f"FAIL same_side {stream}: no figure, see {args.log}")
+                    failed = True
+                    continue
+                print(f"FIGURE same_side_{stream}_cycles_per_order {figures[figure]:.3f}")
+                if figures[figure] > args.limit:
+                    print(f"FAIL same_side {stream}: {figures[figure]:.3f} cycles an order, limit {args.limit:g}")
+                    failed = True
     if failed:
         return 1
     print(f"PASS same_side: every stream within {args.limit:g} cycles an order")
