@@ -688,6 +688,31 @@ def case_mgmt_reset(seed):
     return case
 
 
+def new_bests(case, count, step):
+    # each order a new best bid or ask in one of eight books of every core in turn, so each gives an update
+    for index in range(count):
+        core = index % CORES
+        book = (index // CORES) % 8
+        side = (index // (8 * CORES)) % 2
+        level = step[0] + index // (16 * CORES)
+        price = 1000 + level if side == model.BUY else 2000 - level
+        case.new(side, core * 32 + book, price, 5)
+    step[0] += count // (16 * CORES) + 1
+
+
+def case_reset_updates(seed):
+    # a main reset of 2 and of 20 cycles while updates leave at one a cycle
+    case = Case("reset_updates", seed)
+    step = [0]
+    for low_cycles in (2, 20):
+        new_bests(case, 640, step)
+        case.main_reset(400, low_cycles)
+    new_bests(case, 320, step)
+    case.read_counters()
+    case.end()
+    return case
+
+
 def rest_large_orders(case, price_of):
     for instrument in all_instruments():
         case.new(model.SELL, instrument, price_of(instrument), 60000)
@@ -962,6 +987,7 @@ def build(seed):
         case_workload(seed + 9, False),
         case_posted(seed + 10),
         case_modify_chains(seed + 11),
+        case_reset_updates(seed + 12),
     ]
 
 

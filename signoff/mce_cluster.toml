@@ -8,11 +8,12 @@ def = "build/mce_cluster/final.def"
 gds = "build/mce_cluster/final.gds"
 
 # the bench allows twelve runs, all taken by the released cases; the runs for
-# the survivors of the release 1.0 and 1.1 mutant draws stand here
+# the survivors of the release 1.0 and 1.1 mutant draws and for updates across
+# a main reset stand here
 [[extra_bench]]
 top = "mce_cluster_tb"
 files = ["tb/mce_cluster_tb.sv"]
-plusargs = ["+test=posted", "+test=modify_chains"]
+plusargs = ["+test=posted", "+test=modify_chains", "+test=reset_updates"]
 
 [[macro]]
 name = "mce_core"
