@@ -41,8 +41,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed",
-      "+test=random +seed=1,3",
-      "+test=random +seed=2",
+      "+test=random +seed=1,2,3",
       "+test=reset",
       "+test=full",
       "+test=levels",
@@ -51,7 +50,8 @@
       "+test=credits",
       "+test=workload",
       "+test=modify",
-      "+test=same_side"
+      "+test=same_side",
+      "+test=regress +seed=level_write,level_random,modify_deep,same_behind"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,11 +6,24 @@ synth = "build/mce_core/synth.v"
 def = "build/mce_core/final.def"
 gds = "build/mce_core/final.gds"
 
-# the bench's twelve runs are all released cases, so the runs for the planned modify path stand here
+# the bench's twelve runs are all taken, so the runs for the planned modify path stand here
 [[extra_bench]]
 top = "mce_core_tb"
 files = ["tb/mce_core_tb.sv"]
 plusargs = ["+test=move", "+test=move_full", "+test=move_edges"]
+
+# the limits judge the first run that prints a figure; these hold every run to the same bound
+[[goal]]
+figure = "bench_max_core_cycles_per_modify"
+max = 8.0
+
+[[goal]]
+figure = "bench_max_core_cycles_per_modify_one_book"
+max = 8.0
+
+[[goal]]
+figure = "bench_max_core_cycles_per_order_same_side"
+max = 8.0
 
 [[macro]]
 name = "fakeram_256x64"
