@@ -71,8 +71,9 @@ The following port rules are checked in every cycle of every run.
      - a report taken later than the fourth edge after ``rst_n`` falls must
        come from the restarted cluster
    * - updates after reset
-     - an update taken later than 16 cycles after ``rst_n`` rises must come
-       from the restarted cluster
+     - an update of the traffic before the reset may be taken only at the
+       first five edges after ``rst_n`` falls, and one taken later than 16
+       cycles after ``rst_n`` rises must come from the restarted cluster
    * - known outputs
      - ``ord_ready``, both report valids and ``book_valid`` are never unknown
        once ``ord_ready`` has risen, and no taken report or update has an
@@ -86,12 +87,14 @@ Because ``rst_n`` is asynchronous and synchronized inside, the cluster can't
 react to it at once. The bench lets the cluster take orders at the first three
 edges at which ``rst_n`` is low, and treats them as lost. Reports taken at the
 first four edges after ``rst_n`` falls must match the expected reports from
-before the reset, even when ``rst_n`` has risen again after a short pulse. The
-publisher's link logic is modelled as reset with the cluster, that is until 16
-cycles after ``rst_n`` rises. Updates that arrive until then must match the
-updates expected from before the reset, and they are discarded and earn no
-credit. Whatever was expected from before the reset and has not arrived by
-the end of these windows is dropped.
+before the reset, even when ``rst_n`` has risen again after a short pulse.
+Updates of the traffic before the reset may leave at the first five edges
+after ``rst_n`` falls (Interface, "Resets"). They must match the updates
+expected from before the reset, and they are discarded and earn no credit,
+because the publisher's link logic is modelled as reset with the cluster until
+16 cycles after ``rst_n`` rises. An update at any later edge of that window
+fails the run. Whatever was expected from before the reset and has not arrived
+by the end of these windows is dropped.
 
 A drain record can also give a number of ``clk`` cycles to wait once
 everything has arrived. Every read of a core's status register (0x01) that
@@ -242,6 +245,15 @@ review.
        of it or empties it. The second is a modify of quantity or price, a
        new order at, behind, ahead of or across the best, or a cancel.
      -
+   * - ``+test=reset_updates`` (extra bench)
+     - 640 orders, each a new best bid or ask in one of eight books of every
+       core in turn, so that updates leave at one a cycle. Both readys are
+       high and each publisher credit comes back in the next cycle.
+       ``rst_n`` falls after 400 orders have been taken, for 2 cycles, and
+       the same traffic then runs into a 20-cycle reset, before 320 more
+       orders. No update may leave after the fifth edge after ``rst_n``
+       falls.
+     - R17
 
 Latencies inside the cluster are measured by a separate script, not by this
 testbench.
