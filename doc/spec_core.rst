@@ -461,11 +461,11 @@ Mechanisms:
 2. Search ahead during a modify. A modify that crosses nothing leaves the
    opposite tree alone, so the queue head may search there while it
    executes, and a head that is itself a modify may do so even when both are
-   of one book. A head of another book may also search the modify's own
-   tree from the cycle in which the MOVE is taken. A head of the same book
-   never searches the tree that the executing command writes, because a
-   level write of that book could leave its answer stale. Rule 3 discards
-   the result as before.
+   of one book. The same heads may search the modify's own tree from the
+   cycle in which the MOVE is taken, so the search enters the tree behind
+   the MOVE and sees the moved key. A refused MOVE discards a search made
+   ahead on its tree, because level writes of its book can follow it.
+   Rule 3 discards the result as before.
 3. Another leaf. When the old level lies in another leaf, the MOVE still
    answers in its third cycle and the tree finishes alone: the old leaf is
    read and written without the key, and the kept leaf is written with it,
@@ -612,7 +612,10 @@ enters the bid tree behind the MOVE of *k*.
 Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
 (5 in the model of the modify run, whose 128 levels a side are inserted
 book by book; the same-side runs have height 4), so one side serves a modify in 7
-cycles and the match unit issues one in 7. The budget of the two streams,
+cycles and the match unit issues one in 7. On a deeper tree the side sets
+the rate. With 128 ask levels of one book entered at falling prices the ask
+tree has height 6, and modifies of that book, each searching ahead behind
+the MOVE of the one before, take *h* + 2 = 8 cycles. The budget of the two streams,
 on paper, came from ``python3 model/modify_budget.py``, which replays the
 modify run through a model of the tree and schedules each modify by the
 rules above (one row for each mechanism added), and was written before the
@@ -644,6 +647,9 @@ RTL. The core testbench then measured the last rows:
      - 7.23
    * - and 7 and the successor's record in place (bit 55), core testbench
      - 7.92
+     - 7.15
+   * - and the search of a modify at the head behind the MOVE of its book, core testbench
+     - 7.90
      - 7.15
 
 In the measured windows 91.4% (mixed) and 94.0% (one book) of the modifies
@@ -737,9 +743,11 @@ The core testbench's workload run gives 7.52 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
-the books. With new orders alone it gave 6.12. The modify runs give 7.92
+the books. With new orders alone it gave 6.12. The modify runs give 7.90
 cycles per modify over mixed books and 7.15 in one book, against the goal of
-8 (Modify stream).
+8 (Modify stream). On the deep tree of one book given there, modifies of
+that book take 8.00 cycles, and 8.00 when they alternate with a second
+book.
 
 Each figure is the mean of the cycles per command of a stream's measurement
 windows. The limit of 8 cycles applies to that mean, and a single window can

@@ -797,14 +797,14 @@ module mce_core_match (
                   && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book);
 
   // a modify that crosses nothing leaves the opposite tree alone, and its
-  // own tree from the cycle its MOVE is taken. A head of the same book may
-  // search only the opposite tree, where no level write of this command can
-  // make its answer stale.
+  // own tree from the cycle its MOVE is taken. A head of the same book must
+  // itself be a modify, whose need for a search does not depend on the best
+  // entries that this command may still write. A refused MOVE discards a
+  // search on its tree, because level writes of its book can follow.
   assign early_move = (cmd_op == OP_MODIFY) && !first_crosses
                     && ((state == CHECK) || (state == CONF_CMP) || (state == DECIDE) || (state == V_WAIT))
-                    && ((next_side != own)
-                        ? ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY) || (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book))
-                        : ((state == V_WAIT) && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book)));
+                    && ((next_side == own) ? (state == V_WAIT) : 1'b1)
+                    && ((cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY) || (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] != cmd_book));
   // only a modify at the head searches ahead here, so no compare with the
   // head's best stands in front of the request registers
   always_comb begin
@@ -1507,6 +1507,9 @@ module mce_core_match (
         early_taken <= 1'b1;
       end
       if (early_valid && early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE)) begin
+        early_stale <= 1'b1;
+      end
+      if (early_valid && (early_held == own) && (state == V_WAIT) && move_here && !move_answer_ok) begin
         early_stale <= 1'b1;
       end
       if (early_go) begin
