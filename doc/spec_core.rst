@@ -218,8 +218,11 @@ starts at the earliest of these points:
    there (or drops its remainder) only posts a level write from its decision
    cycle on, so from then on the search may run on either tree. In the
    decision cycle its own write buffer must be empty, because a search that
-   goes ahead of a draining write keeps that write buffered. The head must be
-   of another book.
+   goes ahead of a draining write keeps that write buffered. A new order
+   whose INSERT is taken right behind its search (see Insert behind the
+   search) sends nothing but a level write after it either, so from that
+   cycle on the head may search that tree too. The head must be of another
+   book.
 2. dequeue: when the side can take a search.
 3. lookup cycle, or the first later cycle in which the side can take it.
 
@@ -241,6 +244,31 @@ that last answer. A search made ahead is used only when no request other
 than a level write entered that tree after it. Such a write belongs to the
 executing command or was passed by the search, so it is of another book.
 Otherwise the head searches again in its lookup cycle.
+
+Insert behind the search
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new order that rests behind its own best and whose search is still in the
+tree when the order is decided places the INSERT of its price in the request
+register right behind the search, with bit 56 of the record set. This
+happens only when no reject applies, a slot is free, the side has room for
+a level and holds at least one, and its write buffer is empty. The tree
+takes the INSERT in the cycle in which the search answers and runs it from
+the leaf of the search. When the search hit, the tree refuses the INSERT in
+one cycle and changes nothing, and the order joins the level found. When
+the search missed, the command posts the INSERT in the next cycle as it
+would post a new one, with the order word written and the level index left
+open, so the match unit does not wait for it. The answer of such an INSERT
+does not enter the response registers of the side, which keep the answer
+of the search.
+
+A deferred rebalance starts in the search's answer cycle when one is
+recorded, and drops the leaf of the search. The tree then does not take the
+INSERT, which is withdrawn from the request register in that cycle, and
+the order is decided as without it. When the INSERT answers before it could
+be posted (both entries in use, or the completion of an older request
+holding the match unit), the order word is written with the level index of
+the answer and nothing is posted.
 
 Posted requests
 ---------------
@@ -314,11 +342,12 @@ queue head, and the following rules cover it.
    read the posted book's best entries, its orders or its levels.
 2. A tree request of the match unit other than a search is issued only when
    its side has nothing outstanding, no posted request and an empty write
-   buffer, with three exceptions. A posted INSERT or DELETE may take the
+   buffer, with four exceptions. A posted INSERT or DELETE may take the
    other entry while the tree works only on the older request. The
    READ_LEVEL of an unlink may queue behind posted requests, as a search
    does, with an empty write buffer. A modify's INSERT may queue behind the
-   DELETE it posted.
+   DELETE it posted. A new order's INSERT may queue right behind its own
+   search (Insert behind the search).
 3. A search enters the tree only when at most a level write or the posted
    requests of its side are ahead of it, and it passes only a buffered write
    of another book (see Level searches). It therefore sees every older
@@ -411,7 +440,7 @@ tree).
      - INSERT, completed in the background (the side is busy for I + 2 cycles)
    * - new, rests at a new level behind the best
      - 3 with a finished search made ahead, F + 3 otherwise
-     - FIND, INSERT in the background
+     - FIND, INSERT behind it or in the background (the side is busy for F + I cycles, with I counted after a FIND)
    * - cancel that empties its level
      - 7 at the best level, 10 behind it
      - READ_LEVEL behind the best, DELETE in the background (DELETE_READ for a best level)
@@ -674,7 +703,7 @@ found the new price, read the old level, posted a DELETE of it and queued the
 INSERT of the new level behind, about 16 cycles of its side's tree, and a
 command of the same book waited for both under rule 1.
 
-Interface and pipeline rules. No port changes. Rule 2 has a fourth
+Interface and pipeline rules. No port changes. Rule 2 has a fifth
 exception: a MOVE is issued right behind its own FIND, answered or taken,
 with no level write buffered on its side. Rule 3 holds as stated. A MOVE changes nodes, and any search made ahead that it follows
 into the tree is discarded. The search of the next head is placed behind a
@@ -739,7 +768,7 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.52 cycles per order (sign-off
+The core testbench's workload run gives 7.50 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
@@ -753,7 +782,7 @@ Each figure is the mean of the cycles per command of a stream's measurement
 windows. The limit of 8 cycles applies to that mean, and a single window can
 be slower.
 
-Three streams keep one side of every book busy. Each starts from 128 bid
+Four streams keep one side of every book busy. Each starts from 128 bid
 levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
 each), sends book *n* mod 32 to the *n*-th order, and restores the books
 between measurement windows, outside them. The bid tree has height 4 at 128
@@ -778,6 +807,10 @@ levels in these runs, and its walks read 3 nodes from the SRAM.
      - 19 windows of 96
      - 7.41
      - the INSERTs back to back on one tree (*w* + 2, 4 more for each split and 1 more for a node from the free list), each posted while the one before runs
+   * - buys resting at a new level behind the best bid, the *n*-th at 90 - *n*/32
+     - 8 windows of 96
+     - 9.37
+     - FIND (*w* + 1) and the INSERT behind it (3, 4 more for each split) of every order, back to back on one tree, which reaches height 5 in these windows
 
 Without the second posted entry of a side, a posted INSERT or DELETE had to
 complete before the next one on its side was issued, and the fills and the

@@ -137,7 +137,7 @@ Port               Dir  Use
 ``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ, 7 MOVE
 ``req_key``        in   key of FIND and INSERT, new key of MOVE
 ``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL, WRITE_LEVEL and MOVE
-``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level and bit 55 order known alone (MOVE)
+``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level and bit 55 order known alone (MOVE), bit 56 sent behind its search (INSERT)
 ``rsp_valid``      out  one-cycle pulse, exactly one per request taken
 ``rsp_ok``         out  result flag, see the operations
 ``rsp_key``        out  successor key of DELETE and DELETE_READ, key of MOVE
@@ -252,6 +252,11 @@ between, starts from the leaf that the FIND reached. The path registers still
 hold that walk, and only a request or a deferred rebalance changes the tree,
 so the unit reads the leaf alone in the cycle the INSERT is taken. Any other
 request and a deferred rebalance drop the kept path.
+
+The caller may send an INSERT before the FIND of its key has answered, with
+bit 56 of the record set, so that it is taken in the cycle of the FIND's
+answer. When that FIND hit, the INSERT is answered with ``rsp_ok`` = 0 in one
+cycle, and nothing changes. Otherwise it is an INSERT as above.
 
 This gives the following counts, each node taken from the free list adding one
 cycle.
@@ -667,9 +672,9 @@ still need care.
   read data in the cycle after a write.
 - The keys and links of one node are always written in the same cycle, and a
   node is read after its last write, never in the same cycle.
-- The caller must not INSERT a key that is present, nor DELETE a level that is
-  free. A free level's record holds the free-list link, so its leaf field is
-  meaningless. A DELETE whose leaf does not hold the level is answered with
+- The caller must not INSERT a key that is present, except with bit 56 right
+  after a FIND of that key, nor DELETE a level that is free. A free level's
+  record holds the free-list link, so its leaf field is meaningless. A DELETE whose leaf does not hold the level is answered with
   ``rsp_ok`` = 0 and changes nothing, but a free level that happens to match
   is not caught. A MOVE to a key that the kept leaf holds is refused in the
   same way, which covers a MOVE sent after a FIND that hit.

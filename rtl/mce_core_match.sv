@@ -257,6 +257,14 @@ module mce_core_match (
   logic [20:0]  move_key;
   logic [7:0]   move_level;
   logic [63:0]  move_record;
+  logic         spec_go;
+  logic         spec_sent;
+  logic         spec_done;
+  logic         spec_ok;
+  logic         spec_taken;
+  logic         spec_post;
+  logic         spec_hit;
+  logic         spec_ahead;
 
   // tree request and response registers
   logic [1:0]  tq_valid;
@@ -268,6 +276,7 @@ module mce_core_match (
   logic [1:0]  busy_write;
   logic [1:0]  busy_find;
   logic [1:0]  busy_move;
+  logic [1:0]  busy_spec;
   logic [1:0]  tr_ok;
   logic [20:0] tr_key [2];
   logic [7:0]  tr_level [2];
@@ -295,7 +304,8 @@ module mce_core_match (
     for (int s = 0; s < 2; s++) begin
       if (!tq_valid[s]) begin
         tq_record[s] <= wb_drain[s] ? wb_record[s]
-                      : (l_make(insert_slot, insert_slot, 26'(remaining)) | {8'd0, move_alone_now, move_best_now, 54'd0});
+                      : (l_make(insert_slot, insert_slot, 26'(remaining))
+                         | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0});
       end
     end
   end
@@ -441,8 +451,8 @@ module mce_core_match (
                    && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
                                : (!busy[i] || busy_write[i] || busy_move[i]));
       find_free_next[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
-                        && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
-                                    : (!busy[i] || busy_write[i] || busy_move[i]));
+                        && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i] || busy_spec[i])
+                                    : (!busy[i] || busy_write[i] || busy_move[i] || busy_spec[i]));
     end
   end
 
@@ -641,12 +651,33 @@ module mce_core_match (
 
   // rest in the decision cycle
   assign rest_now = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
-                  && (cmd_op == OP_NEW) && !found && !first_crosses && first_known
+                  && (cmd_op == OP_NEW) && !found && !first_crosses && (first_known || spec_hit)
                   && !look_full && !order_count[10] && !(!first_found && mine_levels[8])
                   && !del_busy && alloc_ready
-                  && (first_found ? !mine_written : mine_post);
+                  && (first_found ? !mine_written : mine_post) && (!spec_sent || spec_hit);
   assign rest_now_word = {2'd0, cmd_book, cmd_side, first_index, l_tail(first_record), 10'd0,
                           cmd_seq, cmd_part, remaining, cmd_id};
+
+  // a rest behind the best whose search is still in the tree queues its
+  // insert right behind the search, and the tree refuses it when the search
+  // hit
+  logic mine_searching;
+
+  assign mine_searching = own_bid ? (busy[0] && busy_find[0] && !tree_rsp_valid[0] && !tq_valid[0] && !wb_valid[0])
+                                  : (busy[1] && busy_find[1] && !tree_rsp_valid[1] && !tq_valid[1] && !wb_valid[1]);
+  assign spec_go = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
+                 && (cmd_op == OP_NEW) && !found && !first_crosses && !first_better && !first_at_best
+                 && !spec_sent && !find_pending && mine_searching && mine_room && (mine_levels != 9'd0)
+                 && !look_full && !order_count[10] && alloc_ready && !fin_act;
+  assign spec_ahead = (state == DECIDE) && spec_taken;
+  assign spec_hit = (state == DECIDE) && spec_taken && !spec_done && mine_ok;
+
+  // the insert is taken in the cycle its search answers or not at all, so
+  // after a miss it is posted as soon as the miss is known, unless its answer
+  // arrives then
+  assign spec_post = (state == DECIDE) && spec_taken && !spec_done && !mine_ok
+                   && !(own_bid ? (queued[0] || tree_rsp_valid[0]) : (queued[1] || tree_rsp_valid[1]))
+                   && !del_busy && alloc_ready;
 
   // an append only posts a level write, so a posted request of another book
   // on the side does not hold it
@@ -788,7 +819,7 @@ module mce_core_match (
 
   // an append that has its level posts only a level write, which leaves
   // the search of another book valid, so either tree can take it
-  assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR) || early_rest;
+  assign early_append = (state == R_TAIL_WR) || (state == R_NEW_WR) || early_rest || spec_ahead;
   assign early_side = early_append ? next_side : first_crosses ? own : opp;
   assign early_go_order = (early_state || early_append) && !fin_act && !early_valid
                   && ((cmd_op == OP_NEW) || early_append)
@@ -943,6 +974,16 @@ module mce_core_match (
       DECIDE: begin
         if (rest_now) begin
           rest_ports();
+        end
+        if (spec_post) begin
+          rest_ports();
+        end
+        if (spec_done && spec_ok && !del_busy && alloc_ready) begin
+          alloc_take = 1'b1;
+          ins_valid = 1'b1;
+          wr_valid = 1'b1;
+          wr_slot = alloc_slot;
+          wr_word = new_word;
         end
       end
 
@@ -1247,9 +1288,14 @@ module mce_core_match (
   // a posted request takes the head entry of a free side, else the other one
   task automatic post_insert(input logic side, input logic best, input logic [9:0] slot,
                              input logic [127:0] word);
+    tree_issue(side, TREE_INSERT, 8'd0);
+    post_entry(side, best, slot, word);
+  endtask
+
+  task automatic post_entry(input logic side, input logic best, input logic [9:0] slot,
+                            input logic [127:0] word);
     logic e;
     e = pend[side] ? !head[side] : head[side];
-    tree_issue(side, TREE_INSERT, 8'd0);
     entry_valid[side][e] <= 1'b1;
     entry_wait[side][e] <= 1'b1;
     entry_delete[side][e] <= 1'b0;
@@ -1386,6 +1432,30 @@ module mce_core_match (
     end
   endtask
 
+  task automatic spec_issue();
+    tree_issue(own, TREE_INSERT, 8'd0);
+    spec_sent <= 1'b1;
+    state <= DECIDE;
+  endtask
+
+  // after the answer of the insert behind the search
+  task automatic spec_rest();
+    if (spec_ok) begin
+      if (!del_busy && alloc_ready) begin
+        rest_slot <= alloc_slot;
+        rest_word <= new_word;
+        status <= ST_RESTING;
+        ack_quantity <= remaining;
+        state <= ACK;
+      end
+    end else if (!find_ok && level_count[own][8]) begin
+      status <= REJ_NO_LEVEL;
+      state <= ACK;
+    end else begin
+      state <= REST;
+    end
+  endtask
+
   task automatic move_issue(input logic [7:0] level);
     tree_issue(own, TREE_MOVE, level);
     moved <= 1'b1;
@@ -1468,6 +1538,10 @@ module mce_core_match (
       end
       head <= 2'b00;
       early_valid <= 1'b0;
+      busy_spec <= 2'b00;
+      spec_sent <= 1'b0;
+      spec_taken <= 1'b0;
+      spec_done <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (tq_valid[s] && tree_req_ready[s]) begin
@@ -1476,6 +1550,7 @@ module mce_core_match (
           busy_write[s] <= tq_op[s] == TREE_WRITE;
           busy_find[s] <= tq_op[s] == TREE_FIND;
           busy_move[s] <= tq_op[s] == TREE_MOVE;
+          busy_spec[s] <= (tq_op[s] == TREE_INSERT) && tq_record[s][56];
         end else if (tree_rsp_valid[s]) begin
           busy[s] <= 1'b0;
         end
@@ -1487,7 +1562,7 @@ module mce_core_match (
           entry_got_key[s][head[s] ^ queued_answer[s]] <= tree_rsp_key[s];
           entry_got_level[s][head[s] ^ queued_answer[s]] <= tree_rsp_level[s];
         end
-        if (tree_rsp_valid[s] && !busy_write[s]) begin
+        if (tree_rsp_valid[s] && !busy_write[s] && !busy_spec[s]) begin
           tr_ok[s] <= tree_rsp_ok[s];
           tr_key[s] <= tree_rsp_key[s];
           tr_level[s] <= tree_rsp_level[s];
@@ -1533,6 +1608,26 @@ module mce_core_match (
         move_record <= tree_rsp_record[own];
         find_ok <= tr_ok[own];
         find_level <= tr_level[own];
+        find_record <= tr_record[own];
+      end
+
+      // a deferred rebalance that starts as the search answers drops the
+      // search's leaf, so the insert behind it is withdrawn and the command
+      // goes on as if it had never been sent
+      if (spec_sent && !spec_taken && tq_valid[own] && tree_rsp_valid[own]) begin
+        if (tree_req_ready[own]) begin
+          spec_taken <= 1'b1;
+        end else begin
+          tq_valid[own] <= 1'b0;
+          spec_sent <= 1'b0;
+        end
+      end
+      // the answer of an insert not yet posted, beside the search answer
+      if ((state == DECIDE) && spec_sent && !spec_done && busy[own] && busy_spec[own] && tree_rsp_valid[own]) begin
+        spec_done <= 1'b1;
+        spec_ok <= tree_rsp_ok[own];
+        find_ok <= tr_ok[own];
+        find_level <= tree_rsp_ok[own] ? tree_rsp_level[own] : tr_level[own];
         find_record <= tr_record[own];
       end
 
@@ -1583,6 +1678,9 @@ module mce_core_match (
           ack_reason <= 4'd0;
           remaining <= cmd_qty;
           new_written <= 1'b0;
+          spec_sent <= 1'b0;
+          spec_taken <= 1'b0;
+          spec_done <= 1'b0;
           first_crosses <= crosses;
           first_better <= new_better;
           first_at_best <= new_at_best;
@@ -1618,6 +1716,8 @@ module mce_core_match (
             state <= CONF_CMP;
           end else if (rest_now) begin
             rest_at_once();
+          end else if (spec_go) begin
+            spec_issue();
           end else begin
             decide();
           end
@@ -1644,9 +1744,23 @@ module mce_core_match (
         end
 
         DECIDE: begin
-          if (rest_now) begin
+          if (spec_done) begin
+            spec_rest();
+          end else if (spec_post) begin
+            find_ok <= 1'b0;
+            find_level <= mine_level;
+            find_record <= mine_record;
+            rest_slot <= alloc_slot;
+            rest_word <= rest_now_word;
+            status <= ST_RESTING;
+            ack_quantity <= remaining;
+            post_entry(own, first_better, alloc_slot, rest_now_word);
+            state <= ACK;
+          end else if (rest_now) begin
             rest_at_once();
-          end else begin
+          end else if (spec_go) begin
+            spec_issue();
+          end else if (!spec_sent) begin
             decide();
           end
         end

@@ -287,6 +287,12 @@ module mce_price_tree (
 
   assign move_known = req_record[55] && req_record[54] && move_kept && kept_match && !kept_has_key;
 
+  // an insert sent before its search has answered (bit 56) is refused,
+  // changing nothing, when that search hit
+  logic insert_refused;
+
+  assign insert_refused = req_record[56] && reuse_path && kept_valid && kept_has_key;
+
   // an internal root is kept in flops as well, so that a search or an
   // insert compares it in the cycle the request is taken and reads the
   // second level first
@@ -661,7 +667,7 @@ module mce_price_tree (
     alloc_next = S_SPLIT_LEFT;
     case (state)
       S_IDLE: begin
-        alloc_now = start && (req_op == OP_INSERT) && !level_count[8] && !root_valid;
+        alloc_now = start && (req_op == OP_INSERT) && !level_count[8] && !insert_refused && !root_valid;
         alloc_next = S_INSERT_EMPTY;
       end
       S_INSERT_LEAF: begin
@@ -1150,7 +1156,7 @@ module mce_price_tree (
                 end
               end
               OP_INSERT: begin
-                if (level_count[8])
+                if (level_count[8] || insert_refused)
                   rsp_valid <= 1'b1;
                 else if (root_valid)
                   state <= S_WALK;
