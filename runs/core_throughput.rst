@@ -308,3 +308,99 @@ to another leaf, a deferred rebalance on their side or the ahead registers.
 In the one-book stream 22% waited 2 cycles for the ahead registers after a
 best write of their book. The working copy took out the second wait and the
 successor's record read in place most of the first.
+
+New levels behind the best, and modifies on a deep tree
+-------------------------------------------------------
+
+Two streams were measured with stimulus generated from the reference model
+into the core testbench and not committed. In the first, buys are offered
+one a cycle from the same-side start state, the *n*-th in book *n* mod 32 at
+price 90 - *n*/32, so each opens a new level behind the best bid (8 windows
+of 96, the books restored between them). In the second, 128 ask levels are
+entered in one book at 2254, 2252 down to 2000 (one order of 5 each) and 4
+in a second book, and 400 modifies move one of the 8 lone asks at 2016,
+2046 up to 2226 to the free odd price above it and back, in one book or
+alternating with the second book.
+
+A trace of the match unit states and tree requests gave the causes. In the
+one-book modify stream the ask tree has height 6, each FIND took 6 cycles
+and each MOVE 2, and the head's FIND was issued only at its dequeue, because
+a head of the same book never searched the tree of the executing modify.
+Each modify took 10 cycles, of which the tree was idle for 2. A modify at the
+head now searches that tree from the cycle the MOVE is taken, behind it, and
+a refused MOVE discards the search, because level writes of its book can
+follow it. The tree then runs FIND and MOVE back to back.
+
+In the stream of new levels behind the best, the bid tree reaches height 5.
+Each order's FIND took 5 cycles and its INSERT, right after it, 3 or, for
+about a third of the INSERTs, 7 to 19 with splits. The INSERT was issued
+only after the decision had seen the FIND answer in the response registers,
+which left the tree idle for 2 cycles an order:
+
+::
+
+  6609 T0 take op=1 key=01ffa5    FIND of the next order, behind the INSERT
+  6614 T0 rsp ok=0                FIND misses
+  6616 T0 take op=2 key=01ffa5    INSERT, after the decision and the acknowledge
+
+The first attempt queued the INSERT behind its own FIND and let the command
+wait for its answer. The stream went to 9.46, but the workload went from 7.52
+to 7.81, because a rest behind the best no longer let the next command go
+on while its INSERT ran. In the kept design the tree refuses such an INSERT
+(bit 56 of its record) when the search hit, and takes it in the cycle in
+which the search answers. After a miss the command posts it in the next
+cycle as before, and after a hit it joins the level found in that cycle.
+Two intermediate versions gave 7.74 and 7.54 on the workload, the first
+because a hit waited for the refusal, the second because an INSERT placed
+in the search's answer cycle was taken a cycle after it and then waited for
+its answer. A deferred rebalance that starts in the search's answer cycle
+drops the search's leaf, so the INSERT is then withdrawn from the request
+register. The bench runs exercise the posting after a miss, the join after
+a hit, the refusal answered before the decision and the withdrawal, but not
+an INSERT that answers before it could be posted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - new levels behind the best
+     - deep tree, one book and alternating
+     - workload
+     - modify, mixed and one book
+     - same_fill, same_rest, same_better
+   * - starting RTL
+     - 11.33
+     - 10.00, 8.00
+     - 7.52
+     - 7.92, 7.15
+     - 6.59, 7.01, 7.41
+   * - modify at the head searching behind the MOVE of its book
+     - 11.33
+     - 8.00, 8.00
+     - 7.52
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - INSERT behind its search, the command waiting for it (not kept)
+     - 9.46
+     - 8.00, 8.00
+     - 7.81
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - INSERT behind its search, posted after a miss
+     - 9.37
+     - 8.00, 8.00
+     - 7.50
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+
+The new levels behind the best stay above 8 cycles. The tree is now busy in
+every cycle of the stream, with 8 cycles an order without a split (FIND 5
+and INSERT 3), and the splits add the rest. Below 8 needs less tree work an
+order, for example an INSERT that writes the leaf kept by its search without
+reading it again, or one taken in the cycle its search's leaf arrives. Each
+saves a cycle an order and changes the tree's INSERT sequence. Neither was
+built.
+
+All 15 items of the core sign-off bench, the cluster bench, the tree's unit
+testbench (seeds 1 to 4) and the X checks pass on the kept design. Synthesis,
+placement, the mutant runs and the timing of the changed paths were not run.
