@@ -179,16 +179,28 @@ unit-tree:
 test:
 	$(PYTHON) scripts/ci.py
 
-# threshold-voltage mix of each level's latest placed layout, and its check on a bad input
+# threshold-voltage mix of each level's routed layout, as handed over. The check builds nothing: a level
+# without its final DEF, or with one older than its placement, fails
 .PHONY: vt-mix vt-mix-bad
-vt-mix: $(CORE)/2_4_repair.odb $(BUILD)/mce_cluster/2_place.odb
-	$(PYTHON) scripts/vt_mix.py $(CORE)/2_place.def
-	$(PYTHON) scripts/vt_mix.py $(BUILD)/mce_cluster/2_place.def
+VT_LEVELS = $(CORE) $(BUILD)/mce_cluster
+vt-mix:
+	@status=0; \
+	for level in $(VT_LEVELS); do \
+	  echo "$$level/final.def"; \
+	  if [ -f $$level/final.def ] && [ $$level/2_place.def -nt $$level/final.def ]; then \
+	    echo "FAIL vt_mix: $$level/final.def is older than the placed layout beside it"; status=1; continue; \
+	  fi; \
+	  $(PYTHON) scripts/vt_mix.py $$level/final.def || status=1; \
+	done; \
+	exit $$status
 
+# a netlist and a DEF over the share, and a missing layout
+VT_BAD := tests/cases/vt_bad
 vt-mix-bad:
-	@if $(PYTHON) scripts/vt_mix.py tests/cases/vt_bad/netlist.v; then \
-	  echo "vt-mix-bad: the bad netlist passed"; exit 1; \
-	else echo "vt-mix-bad: failure detected, as it must be"; fi
+	@for layout in $(VT_BAD)/netlist.v $(VT_BAD)/final.def $(VT_BAD)/missing.def; do \
+	  if $(PYTHON) scripts/vt_mix.py $$layout; then echo "vt-mix-bad: $$layout passed"; exit 1; fi; \
+	done; \
+	echo "vt-mix-bad: every bad input failed, as it must"
 
 # the cluster's drop against the top's share of the limit. The sign-off run draws each core's power at one
 # node inside its outline, so its voltages judge the top's own cells alone; the landings on the cores' M6

@@ -16,7 +16,10 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|FILLERxp5|DECAP)", re.I)
 
 
 def masters(path):
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise SystemExit(f"FAIL vt_mix: cannot read {path} ({error.strerror})")
     if path.endswith(".def"):
         section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
         if not section:

@@ -46,7 +46,7 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
 | partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 63.8% placed with the clock gates of this commit, inside the check's 3 points and short of 62% (66.1% in release 1.1, 64.7% in release 1.0) | `make check-floorplan` on run C18; runs/clock_gating.rst |
-| SLVT share | at most 25% of cells | core 6.84%, cluster top 0.66% | `make vt-mix` |
+| SLVT share | at most 25% of cells | core 6.84%, cluster top 0.66%, on the placed layouts | `make vt-mix`, on each level's routed final DEF |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
 | core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` on C11 and T16 |
 | static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.32%, VSS 0.33%; cluster top cells VDD 1.14%; at the cores' landings VDD 1.80% (2.12% with the core's own) and VSS 0.98% (1.32%); sign-off's one-node draw reads VDD 5.19% and VSS 3.79% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
