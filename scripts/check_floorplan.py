@@ -45,7 +45,10 @@ def read_lefs(paths):
 def read_def(path):
     text = open(path).read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    corners = re.search(r"^DIEAREA((?: \( -?\d+ -?\d+ \))+) ;", text, re.M).group(1)
+    outline = [(int(x) / units, int(y) / units) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", corners)]
+    xs, ys = [x for x, _ in outline], [y for _, y in outline]
+    die = [min(xs), min(ys), max(xs), max(ys)]
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
@@ -71,21 +74,23 @@ def read_def(path):
         direction = re.search(r"DIRECTION (\S+)", item)
         pins[name] = {"special": "+ SPECIAL" in item, "layers": layers,
                       "at": (int(place.group(1)) / units, int(place.group(2)) / units) if place else None,
+                      "orient": place.group(3) if place else None,
                       "direction": direction.group(1) if direction else ""}
 
     nets = {}
+    net_layers = {}
     for item in section("NETS"):
         if not item.startswith("-"):
             continue
         name = item.split()[1]
         nets[name] = re.findall(r"\( (\S+) (\S+) \)", item.split("+")[0])
-        if re.search(r"\b(M7|M8|M9|Pad)\b", item.split("+", 1)[1] if "+" in item else ""):
-            nets[name].append(("__wire_above__", "M7"))
+        wiring = item.split("+", 1)[1] if "+" in item else ""
+        net_layers[name] = set(re.findall(r"(?:ROUTED|FIXED|COVER|NOSHIELD|NEW) (M\d|Pad)\b", wiring))
 
     special_layers = set(re.findall(r"\+ (?:ROUTED|FIXED|SHIELD)? ?(M\d|Pad) ", "\n".join(section("SPECIALNETS"))))
     special_layers |= set(re.findall(r"NEW (M\d|Pad) ", "\n".join(section("SPECIALNETS"))))
-    return {"units": units, "die": die, "components": components, "pins": pins, "nets": nets,
-            "special_layers": special_layers}
+    return {"units": units, "die": die, "outline": outline, "components": components, "pins": pins, "nets": nets,
+            "net_layers": net_layers, "special_layers": special_layers}
 
 
 class Check:
@@ -259,11 +264,10 @@ def check_scan(design, settings, check):
                     drives[net] = ("PIN", pin)
                 else:
                     loads[net].append(("PIN", pin))
-            elif comp != "__wire_above__":
-                if pin in ("Y", "QN", "Q", "GCLK", "H", "L"):
-                    drives[net] = (comp, pin)
-                else:
-                    loads[net].append((comp, pin))
+            elif pin in ("Y", "QN", "Q", "GCLK", "H", "L"):
+                drives[net] = (comp, pin)
+            else:
+                loads[net].append((comp, pin))
     net_of = {}
     for net, terms in design["nets"].items():
         for term in terms:
@@ -352,7 +356,7 @@ def check_layers(design, settings, check):
                  f"routing: supply up to {settings['max_supply_layer']}, above M6")
     above = [layer for layer in design["special_layers"] if LAYER_ORDER.index(layer) > LAYER_ORDER.index("M6")]
     check.expect(not above, f"routing: supply wires on {sorted(above)}")
-    wired = [n for n, terms in design["nets"].items() if ("__wire_above__", "M7") in terms]
+    wired = [n for n, layers in design["net_layers"].items() if any(LAYER_ORDER.index(v) > LAYER_ORDER.index("M6") for v in layers)]
     check.expect(not wired, f"routing: {len(wired)} nets have wires above M6")
     for name, pin in design["pins"].items():
         for layer in pin["layers"]:
