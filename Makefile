@@ -5,7 +5,8 @@ include tools/tools.mk
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all FORCE synth synth-core synth-cluster floorplan place abstract pictures ir early early-core check-floorplan check-floorplan-bad clean-core
+.PHONY: all FORCE synth synth-core synth-cluster floorplan place abstract pictures ir early early-core check-floorplan check-floorplan-bad \
+  check-floorplan-cluster check-floorplan-cluster-bad clean-core
 
 CORE := $(BUILD)/mce_core
 CORE_FLOW := flow/core
@@ -158,6 +159,24 @@ check-floorplan-bad: $(CORE)/2_4_repair.odb
 	  cat $(CORE)/bad/check.log; echo "check-floorplan-bad: failure detected, as it must be"; \
 	fi
 
+# the placed cluster against its floorplan and scan targets, and a broken copy that must fail for each fault put in
+CHECK_FLOORPLAN_CLUSTER = $(PYTHON) scripts/check_floorplan_cluster.py --lef $(TECH_LEF) $(CELL_LEFS) $(CLUSTER_CORE_LEF) \
+  --settings $(CORE_FLOW)/settings.tcl --floorplan $(CLUSTER)/floorplan.tcl
+check-floorplan-cluster: $(CLUSTER)/2_place.odb
+	$(CHECK_FLOORPLAN_CLUSTER) --def $(CLUSTER)/2_place.def
+
+FLOORPLAN_CLUSTER_BAD := tests/cases/floorplan_cluster_bad
+check-floorplan-cluster-bad: $(CLUSTER)/2_place.odb
+	@mkdir -p $(CLUSTER)/bad
+	$(PYTHON) $(FLOORPLAN_CLUSTER_BAD)/make_bad.py $(CLUSTER)/2_place.def $(CLUSTER)/bad/2_place.def
+	@if $(CHECK_FLOORPLAN_CLUSTER) --def $(CLUSTER)/bad/2_place.def > $(CLUSTER)/bad/check.log 2>&1; then \
+	  echo "check-floorplan-cluster-bad: the bad layout passed"; exit 1; \
+	fi
+	@while read -r fault; do \
+	  grep -m 1 -E "^FAIL $$fault" $(CLUSTER)/bad/check.log || { echo "check-floorplan-cluster-bad: not caught: $$fault"; exit 1; }; \
+	done < $(FLOORPLAN_CLUSTER_BAD)/faults.txt
+	@echo "check-floorplan-cluster-bad: every fault detected, as it must be"
+
 clean-core:
 	rm -rf $(CORE)
 
@@ -268,7 +287,7 @@ signoff-release:
 
 own-checks:
 	@status=0; \
-	for target in checks vt-mix check-floorplan unit-tree flat-timing ir-top ir-top-bad equiv equiv-bad; do \
+	for target in checks vt-mix check-floorplan check-floorplan-cluster unit-tree flat-timing ir-top ir-top-bad equiv equiv-bad; do \
 	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

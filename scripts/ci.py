@@ -33,6 +33,8 @@ FLOW = [
     ("routed_cluster", "signoff run signoff/mce_cluster.toml --only " + ROUTED + " --out build/signoff/ci_routed_cluster", None),
     ("floorplan_targets", "make check-floorplan", "floorplan_targets"),
     ("floorplan_check_fails_on_bad_input", "make check-floorplan-bad", None),
+    ("floorplan_targets_cluster", "make check-floorplan-cluster", "floorplan_targets_cluster"),
+    ("floorplan_cluster_check_fails_on_bad_input", "make check-floorplan-cluster-bad", None),
     ("vt_mix", "make vt-mix", "vt_mix"),
     ("vt_mix_fails_on_bad_input", "make vt-mix-bad", None),
 ]
