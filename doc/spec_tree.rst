@@ -122,7 +122,11 @@ after reset. A node taken from the list costs one read of ``u_links``, issued
 in the cycle that finds the node full, and one more cycle to take the index.
 A node taken at the mark costs nothing. The level free word is read in the
 cycle the INSERT is taken, while ``u_levels`` is otherwise idle, and is used
-from the held read data when the new level is written.
+from the held read data when the new level is written. A FIND over a tree
+that is not empty reads it too as it is taken, unless the word is still on
+the read port from such a read, so that an INSERT right after the FIND finds
+it there. A flag (``free_held``) marks the word as held, and any other access
+of ``u_levels`` clears it.
 
 Interface
 ---------
@@ -249,9 +253,13 @@ node from the list  link word read of the free-list head                       +
 
 An INSERT taken right after a FIND of the same key, with no request in
 between, starts from the leaf that the FIND reached. The path registers still
-hold that walk, and only a request or a deferred rebalance changes the tree,
-so the unit reads the leaf alone in the cycle the INSERT is taken. Any other
-request and a deferred rebalance drop the kept path.
+hold that walk, the kept leaf (see MOVE) holds the words of that leaf, and
+only a request or a deferred rebalance changes the tree. The unit therefore
+reads nothing. In the cycle the INSERT is taken it writes the leaf with the
+new key and the new level record, and answers in the next cycle, or for a
+full leaf it allocates the node of the split there. The new level comes from
+the mark, or from the free word that the FIND read. Any other request and a
+deferred rebalance drop the kept path.
 
 The caller may send an INSERT before the FIND of its key has answered, with
 bit 56 of the record set, so that it is taken in the cycle of the FIND's
@@ -267,7 +275,8 @@ Case                                                  Cycles
 no split                                              *w* + 2
 leaf split                                            *w* + 6
 each further split (root included)                    + 4
-right after a FIND of the key                         as above with *w* = 1
+right after a FIND of the key, no split               1
+right after a FIND of the key, leaf split             5
 256 levels in use                                     1
 empty tree                                            2
 ====================================================  ====================
@@ -584,8 +593,8 @@ INSERT  3       2                12 to 14
 INSERT  5       0                6
 INSERT  5       1                10 to 11
 INSERT  7       6                38
-INSERT  5       0, after FIND    3
-INSERT  5       1, after FIND    8
+INSERT  5       0, after FIND    1
+INSERT  5       1, after FIND    5 to 6
 DELETE  1 to 7  0, no walk       4
 DELETE  3       0                11
 DELETE  3       1                12 to 18
@@ -667,6 +676,8 @@ still need care.
 - Read data of a macro holds while its chip enable is low. The level free word
   read when an INSERT is taken is used up to *h* + 1 cycles later, so no other
   ``u_levels`` access may come in between. None does in the INSERT sequence.
+  The word read when a FIND is taken is used only while ``free_held`` shows
+  that nothing has accessed ``u_levels`` since.
 - In a write cycle the read port shows the old word of the written address.
   Every field update is therefore a read followed by a write, and no step uses
   read data in the cycle after a write.

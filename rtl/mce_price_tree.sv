@@ -78,6 +78,7 @@ module mce_price_tree (
   logic [7:0]  node_head;
   logic [8:0]  level_mark;
   logic [7:0]  level_head;
+  logic        free_held;
 
   // walk path, kept after a FIND for an INSERT of the same key or a move
   logic        path_valid;
@@ -419,7 +420,7 @@ module mce_price_tree (
   logic [7:0]  grown_ptr [0:4];
 
   always_comb begin
-    if (state == S_INSERT_LEAF) begin
+    if ((state == S_INSERT_LEAF) || ((state == S_IDLE) && (req_op == OP_INSERT))) begin
       for (int i = 0; i < 4; i++) begin
         source_key[i] = a_key[i];
         source_ptr[i] = a_ptr[i];
@@ -509,6 +510,7 @@ module mce_price_tree (
     write_next = a_next;
     write_next_valid = a_next_valid;
     case (state)
+      S_IDLE,
       S_INSERT_LEAF: begin
         for (int i = 0; i < 4; i++) begin
           write_key[i] = grown_key[i];
@@ -631,6 +633,16 @@ module mce_price_tree (
   assign req_ready = (state == S_IDLE) && !(pending && req_valid && changes_nodes);
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
+
+  // an insert right after the search of its key writes the kept leaf in the
+  // cycle it is taken, when the next free level is known without a read: the
+  // mark is below 256, or the free word was read as the search was taken and
+  // still sits on the read port
+  logic fast_insert;
+
+  assign fast_insert = start && (req_op == OP_INSERT) && reuse_path && kept_valid && !kept_has_key
+                     && !level_count[8] && (!level_from_list || free_held);
+
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
                    || ((req_op == OP_MOVE) && move_kept);
 
@@ -667,8 +679,9 @@ module mce_price_tree (
     alloc_next = S_SPLIT_LEFT;
     case (state)
       S_IDLE: begin
-        alloc_now = start && (req_op == OP_INSERT) && !level_count[8] && !insert_refused && !root_valid;
-        alloc_next = S_INSERT_EMPTY;
+        alloc_now = (start && (req_op == OP_INSERT) && !level_count[8] && !insert_refused && !root_valid)
+                  || (fast_insert && a_count[2]);
+        alloc_next = root_valid ? S_SPLIT_LEFT : S_INSERT_EMPTY;
       end
       S_INSERT_LEAF: begin
         alloc_now = a_count[2];
@@ -757,6 +770,7 @@ module mce_price_tree (
 
   // the walk child enters at the last address mux stage
   logic [7:0] node_addr;
+  logic       free_fetch;
 
   assign keys_addr = (state == S_WALK) ? walk_child : node_addr;
   assign links_addr = (state == S_WALK) ? walk_child : node_addr;
@@ -773,6 +787,7 @@ module mce_price_tree (
     levels_we = 1'b0;
     levels_addr = req_level;
     levels_wdata = {10'd0, a_index, record[45:0]};
+    free_fetch = 1'b0;
     case (state)
       S_IDLE: begin
         if (start) begin
@@ -782,18 +797,38 @@ module mce_price_tree (
               links_ce = root_valid;
               if (root_step)
                 node_addr = root_copy_child;
+              free_fetch = root_valid && level_from_list && !free_held;
+              levels_ce = free_fetch;
+              levels_addr = level_head;
             end
             OP_INSERT: begin
-              keys_ce = root_valid;
-              links_ce = root_valid || node_mark[8];
-              if (!root_valid)
-                node_addr = node_head;
-              else if (reuse_path)
-                node_addr = path_node[depth];
-              else if (root_step)
-                node_addr = root_copy_child;
-              levels_ce = level_from_list;
-              levels_addr = level_head;
+              if (fast_insert) begin
+                levels_ce = 1'b1;
+                levels_we = 1'b1;
+                levels_addr = alloc_level;
+                levels_wdata = {10'd0, a_index, req_record[45:0]};
+                if (a_count[2]) begin
+                  links_ce = node_mark[8];
+                  node_addr = node_head;
+                end else begin
+                  keys_ce = 1'b1;
+                  keys_we = 1'b1;
+                  links_ce = 1'b1;
+                  links_we = 1'b1;
+                  node_addr = a_index;
+                end
+              end else begin
+                keys_ce = root_valid;
+                links_ce = root_valid || node_mark[8];
+                if (!root_valid)
+                  node_addr = node_head;
+                else if (reuse_path)
+                  node_addr = path_node[depth];
+                else if (root_step)
+                  node_addr = root_copy_child;
+                levels_ce = level_from_list;
+                levels_addr = level_head;
+              end
             end
             OP_DELETE,
             OP_DELETE_READ,
@@ -1068,6 +1103,7 @@ module mce_price_tree (
     endcase
 
     if (delete_done && succ_read && succ_read_now) begin
+      free_fetch = 1'b0;
       levels_ce = 1'b1;
       levels_we = 1'b0;
       levels_addr = done_level;
@@ -1080,10 +1116,12 @@ module mce_price_tree (
 
     // second level moved by a leaf split, read and written in the two cycles after the split writes
     if (moved_step[0]) begin
+      free_fetch = 1'b0;
       levels_ce = 1'b1;
       levels_addr = fix_level[0];
     end
     if (moved_step[1]) begin
+      free_fetch = 1'b0;
       levels_ce = 1'b1;
       levels_we = 1'b1;
       levels_addr = fix_level[0];
@@ -1156,7 +1194,25 @@ module mce_price_tree (
                 end
               end
               OP_INSERT: begin
-                if (level_count[8] || insert_refused)
+                if (fast_insert) begin
+                  if (level_from_list)
+                    level_head <= levels_rdata[7:0];
+                  else
+                    level_mark <= level_mark + 9'd1;
+                  new_level <= alloc_level;
+                  if (a_count[2]) begin
+                    for (int i = 0; i < 5; i++) begin
+                      a_key[i] <= grown_key[i];
+                      a_ptr[i] <= grown_ptr[i];
+                    end
+                    a_count <= 3'd5;
+                  end else begin
+                    level_count <= level_count + 9'd1;
+                    rsp_ok <= 1'b1;
+                    rsp_level <= alloc_level;
+                    rsp_valid <= 1'b1;
+                  end
+                end else if (level_count[8] || insert_refused)
                   rsp_valid <= 1'b1;
                 else if (root_valid)
                   state <= S_WALK;
@@ -1694,12 +1750,21 @@ module mce_price_tree (
     end
   end
 
+  // any other access of the level macro replaces the free word on its read port
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      free_held <= 1'b0;
+    else if (levels_ce)
+      free_held <= free_fetch;
+  end
+
   // root copy, from every write of the root and from a walk that reads it
   logic root_write;
   logic root_read;
   logic root_lost;
 
-  assign root_write = keys_we && (node_addr == ((state == S_INSERT_ROOT) ? new_node : root));
+  // an insert written as it is taken writes a leaf, and a root leaf has no copy
+  assign root_write = keys_we && (state != S_IDLE) && (node_addr == ((state == S_INSERT_ROOT) ? new_node : root));
   assign root_read = (state == S_WALK) && (depth == 3'd0);
   assign root_lost = (state == S_INSERT_EMPTY) || ((state == S_DELETE_LEAF) && (a_count == 3'd0))
                    || ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1));

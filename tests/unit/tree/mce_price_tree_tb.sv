@@ -528,7 +528,7 @@ module mce_price_tree_tb;
 
     // a node taken from the free list adds a cycle, and a root split adds two nodes for one split
     splits = tree_nodes - nodes - int'(tree_height > height);
-    insert_expect = insert_walk + 2 + 4 * splits + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
     if (!full && height != 0 && tree_nodes == nodes && got_cycles != insert_expect)
       fail($sformatf("insert %h without a split took %0d cycles at height %0d, not %0d", key, got_cycles, height, insert_expect));
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
@@ -2646,7 +2646,7 @@ module mce_price_tree_tb;
     // insert right after a find of the same key, and after a find of another key
     tree_find(make_key(5, 1001));
     tree_insert(make_key(5, 1001));
-    if (got_cycles != 3)
+    if (got_cycles != 1)
       fail($sformatf("insert after its find took %0d cycles", got_cycles));
     tree_find(make_key(5, 1002));
     before_height = tree_height;
