@@ -287,10 +287,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        next record, requests finished in the tree's answer cycle, and searches
        that overlap level writes (Matching core). A second posted request
        per side and the root node in flops then gave 6.59, 7.01 and 7.41
-       cycles, for 864 more flops (12 chains of up to 1,100 flops).
+       cycles, for 864 more flops (12 chains of up to 1,100 flops). Buys
+       opening new levels behind the best bid take 7.51, with the INSERT
+       queued behind its search and written from the search's leaf.
      - fixed
-     - core ``test=same_side``, judged by the goal
-       ``bench_core_cycles_per_order_same_side`` of the core's sign-off
+     - core ``test=same_side`` and ``test=regress_same_behind``, judged by
+       the same-side goals of the core's sign-off and by ``make same-side``
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,

@@ -253,22 +253,29 @@ tree when the order is decided places the INSERT of its price in the request
 register right behind the search, with bit 56 of the record set. This
 happens only when no reject applies, a slot is free, the side has room for
 a level and holds at least one, and its write buffer is empty. The tree
-takes the INSERT in the cycle in which the search answers and runs it from
-the leaf of the search. When the search hit, the tree refuses the INSERT in
-one cycle and changes nothing, and the order joins the level found. When
-the search missed, the command posts the INSERT in the next cycle as it
-would post a new one, with the order word written and the level index left
-open, so the match unit does not wait for it. The answer of such an INSERT
-does not enter the response registers of the side, which keep the answer
-of the search.
+takes the INSERT in the cycle in which the search answers and writes it into
+the leaf of the search in that cycle. When the search hit, the tree refuses
+the INSERT in one cycle and changes nothing, and the order joins the level
+found. When the search missed and the leaf had room, the INSERT answers in
+the next cycle, in which the command writes the order word with the level
+index of the answer. An INSERT that splits the leaf is posted in that cycle
+instead, as a new one would be, with the order word written and the level
+index left open, so the match unit does not wait for the split. The answer
+of such an INSERT does not enter the response registers of the side, which
+keep the answer of the search. The search of the queue head may enter the
+request register in the cycle in which the tree takes the INSERT, so the
+tree takes it as the INSERT answers.
 
 A deferred rebalance starts in the search's answer cycle when one is
 recorded, and drops the leaf of the search. The tree then does not take the
 INSERT, which is withdrawn from the request register in that cycle, and
-the order is decided as without it. When the INSERT answers before it could
-be posted (both entries in use, or the completion of an older request
-holding the match unit), the order word is written with the level index of
-the answer and nothing is posted.
+the order is decided as without it. A search of the queue head placed in
+that cycle is dropped with it, and the head searches again. When the slot
+allocation or a hash delete holds the command in the cycle of the INSERT's
+answer, or a split INSERT answers before it could be posted (both entries in
+use, or the completion of an older request holding the match unit), the
+order word is written with the level index of the answer once the command
+goes on, and nothing is posted.
 
 Posted requests
 ---------------
@@ -768,7 +775,7 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.50 cycles per order (sign-off
+The core testbench's workload run gives 7.44 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
@@ -808,9 +815,9 @@ levels in these runs, and its walks read 3 nodes from the SRAM.
      - 7.41
      - the INSERTs back to back on one tree (*w* + 2, 4 more for each split and 1 more for a node from the free list), each posted while the one before runs
    * - buys resting at a new level behind the best bid, the *n*-th at 90 - *n*/32
-     - 8 windows of 96
-     - 9.37
-     - FIND (*w* + 1) and the INSERT behind it (3, 4 more for each split) of every order, back to back on one tree, which reaches height 5 in these windows
+     - 4 windows of 96
+     - 7.51
+     - FIND (*w* + 1) and the INSERT behind it (1, 4 more for each split) of every order, back to back on one tree, which reaches height 5 in these windows
 
 Without the second posted entry of a side, a posted INSERT or DELETE had to
 complete before the next one on its side was issued, and the fills and the

@@ -16,10 +16,9 @@ cluster returns up to two 128-bit reports a cycle to the gateway and one
 96-bit top-of-book update a cycle to the market-data publisher. Each core is
 designed for one order every 8 cycles when each order fills at most one
 resting order, so that eight cores together take one order a cycle across
-instruments. The measured rates are given in Matching core, section
-"Measured throughput". Streams of price modifies and streams that keep one side of every book busy also meet 8 cycles an order,
-except buys that each open a new level behind the best bid, which need a
-search and an insert of every order on one tree.
+instruments. Streams of price modifies and streams that keep one side of
+every book busy also meet 8 cycles an order. The measured rates are given in
+Matching core, section "Measured throughput".
 
 The ports, formats, matching rules and registers that verification checks
 are given in Interface.

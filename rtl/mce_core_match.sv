@@ -265,6 +265,9 @@ module mce_core_match (
   logic         spec_post;
   logic         spec_hit;
   logic         spec_ahead;
+  logic [1:0]   spec_pass;
+  logic         spec_quick;
+  logic [127:0] spec_word;
 
   // tree request and response registers
   logic [1:0]  tq_valid;
@@ -302,7 +305,7 @@ module mce_core_match (
   // the best entry shows its order alone; other requests ignore both
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s]) begin
+      if (!tq_valid[s] || spec_pass[s]) begin
         tq_record[s] <= wb_drain[s] ? wb_record[s]
                       : (l_make(insert_slot, insert_slot, 26'(remaining))
                          | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0});
@@ -450,9 +453,10 @@ module mce_core_match (
       find_free[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_book))
                    && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
                                : (!busy[i] || busy_write[i] || busy_move[i]));
-      find_free_next[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
-                        && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i] || busy_spec[i])
-                                    : (!busy[i] || busy_write[i] || busy_move[i] || busy_spec[i]));
+      find_free_next[i] = (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
+                        && ((!tq_valid[i] && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i] || busy_spec[i])
+                                                      : (!busy[i] || busy_write[i] || busy_move[i] || busy_spec[i])))
+                            || spec_pass[i]);
     end
   end
 
@@ -669,7 +673,14 @@ module mce_core_match (
                  && (cmd_op == OP_NEW) && !found && !first_crosses && !first_better && !first_at_best
                  && !spec_sent && !find_pending && mine_searching && mine_room && (mine_levels != 9'd0)
                  && !look_full && !order_count[10] && alloc_ready && !fin_act;
-  assign spec_ahead = (state == DECIDE) && spec_taken;
+  assign spec_ahead = (state == DECIDE) && (spec_taken || (spec_pass != 2'b00));
+
+  // the head's search may take the request register in the cycle the tree
+  // takes the insert from it. Whether the tree takes it is left out of the
+  // issue to keep the ready signal off the request register enables, so a
+  // search placed as the insert is withdrawn is dropped with it.
+  assign spec_pass[0] = (state == DECIDE) && spec_sent && !spec_taken && own_bid && tq_valid[0] && tree_rsp_valid[0];
+  assign spec_pass[1] = (state == DECIDE) && spec_sent && !spec_taken && !own_bid && tq_valid[1] && tree_rsp_valid[1];
   assign spec_hit = (state == DECIDE) && spec_taken && !spec_done && mine_ok;
 
   // the insert is taken in the cycle its search answers or not at all, so
@@ -678,6 +689,14 @@ module mce_core_match (
   assign spec_post = (state == DECIDE) && spec_taken && !spec_done && !mine_ok
                    && !(own_bid ? (queued[0] || tree_rsp_valid[0]) : (queued[1] || tree_rsp_valid[1]))
                    && !del_busy && alloc_ready;
+
+  // an insert that answers in the cycle after its search, without a split,
+  // gives the order word its level at once and is not posted
+  assign spec_quick = (state == DECIDE) && spec_taken && !spec_done && !mine_ok
+                    && (own_bid ? (tree_rsp_valid[0] && busy_spec[0] && tree_rsp_ok[0])
+                                : (tree_rsp_valid[1] && busy_spec[1] && tree_rsp_ok[1]))
+                    && !del_busy && alloc_ready;
+  assign spec_word = {rest_now_word[127:120], own_bid ? tree_rsp_level[0] : tree_rsp_level[1], rest_now_word[111:0]};
 
   // an append only posts a level write, so a posted request of another book
   // on the side does not hold it
@@ -859,7 +878,7 @@ module mce_core_match (
   // request with a key carries. No late issue decision reaches it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s]) begin
+      if (!tq_valid[s] || spec_pass[s]) begin
         tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
                                     : {cmd_book, key_price(1'(s), cmd_price)};
       end
@@ -984,6 +1003,13 @@ module mce_core_match (
           wr_valid = 1'b1;
           wr_slot = alloc_slot;
           wr_word = new_word;
+        end
+        if (spec_quick) begin
+          alloc_take = 1'b1;
+          ins_valid = 1'b1;
+          wr_valid = 1'b1;
+          wr_slot = alloc_slot;
+          wr_word = spec_word;
         end
       end
 
@@ -1620,6 +1646,9 @@ module mce_core_match (
         end else begin
           tq_valid[own] <= 1'b0;
           spec_sent <= 1'b0;
+          if (early_go_side[own]) begin
+            early_valid <= 1'b0;
+          end
         end
       end
       // the answer of an insert not yet posted, beside the search answer
@@ -1746,6 +1775,15 @@ module mce_core_match (
         DECIDE: begin
           if (spec_done) begin
             spec_rest();
+          end else if (spec_quick) begin
+            find_ok <= 1'b0;
+            find_level <= spec_word[119:112];
+            find_record <= mine_record;
+            rest_slot <= alloc_slot;
+            rest_word <= spec_word;
+            status <= ST_RESTING;
+            ack_quantity <= remaining;
+            state <= ACK;
           end else if (spec_post) begin
             find_ok <= 1'b0;
             find_level <= mine_level;

@@ -39,8 +39,8 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.7 ps, hold +2.6 ps (FF); 113.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (27 checks pass); runs table C11 |
 | main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +13.4 ps, hold +2.9 ps (the cores by their Liberty views); 928.6 mW on the workload | whole sign-off run of the cluster: **SIGNOFF OPEN** (27 checks pass, open on ir alone, its two 'tool:' rows); runs table T16 |
 | flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +13.4 ps and hold +2.6 ps (inside a core), top to top +13.4 ps and +2.9 ps, +119.7 ps into the cores and +46.0 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C11 and T16 |
-| core throughput | one order every 8 cycles, each filling at most one resting order | 7.50 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
-| same-side streams | as above | 6.59, 7.01 and 7.41 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it) | sign-off bench `test=same_side` (review R20) |
+| core throughput | one order every 8 cycles, each filling at most one resting order | 7.44 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
+| same-side streams | as above | 6.59, 7.01, 7.41 and 7.51 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it, rests at new levels behind it) | sign-off bench `test=same_side` (review R20) and `test=regress_same_behind` |
 | price modifies | as above | 7.90 cycles a modify over alternating books and 7.15 in one book (release 1.0: 20.2 and 24.0) | sign-off bench `test=modify` (review R14, R33 to R45) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
