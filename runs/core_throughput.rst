@@ -404,3 +404,100 @@ built.
 All 15 items of the core sign-off bench, the cluster bench, the tree's unit
 testbench (seeds 1 to 4) and the X checks pass on the kept design. Synthesis,
 placement, the mutant runs and the timing of the changed paths were not run.
+
+INSERT written from the search's leaf
+-------------------------------------
+
+The committed run of new levels behind the best (4 windows of 96) gave 9.46
+cycles an order on the starting RTL, 10.14 in the first window from freshly
+built books and 9.24 in the others. The 9.37 above came from the longer
+stimulus that was not committed. A trace of the bid tree's requests showed
+the cycle budget. The FIND took 5 cycles, and the INSERT taken in its answer
+cycle took 3 more, because it read the leaf again, wrote it in the cycle
+after the leaf arrived, and only then answered. The next FIND was taken in
+that answer cycle. About one INSERT in three split the leaf, at 4 cycles a
+split.
+
+::
+
+  4007 take op=1 key=0cffa6       FIND
+  4012 take op=2 key=0cffa6       INSERT, as the FIND answers with a miss
+  4015 take op=1 key=0dffa6       next FIND, as the INSERT answers
+
+The FIND already leaves the leaf's words in the kept leaf registers, which a
+MOVE uses. An INSERT right after the FIND of its key now reads nothing. It
+writes the leaf and the new level record in the cycle it is taken and
+answers in the next. A FIND reads the level free word as it is taken, so
+the INSERT finds it on the read port when levels come from the free list.
+The tree alone gave 8.19, because the next FIND entered the request register
+only in the cycle after the INSERT was taken, and the tree idled for a
+cycle. The head's search now takes the request register in the cycle in
+which the tree takes the INSERT, and the tree runs FIND, INSERT and the next
+FIND back to back, 6 cycles an order without a split (kept design):
+
+::
+
+  3261 take op=2 key=00ffa5       INSERT, as the FIND answers with a miss
+  3262 take op=1 key=01ffa5       next FIND, as the INSERT answers
+  3267 take op=2 key=01ffa5       its INSERT
+
+That version gave 7.53, but the command now waited a cycle for the INSERT's
+answer, so a rest whose search started at the dequeue took F + 4 cycles in
+place of F + 3. The order word now takes the level of the answer in the
+answer cycle, which gave 7.51 (8.18 in the first window, 7.28 in the
+others) and 7.44 on the workload.
+
+The first form of the head's search included the tree's ready signal in the
+issue, and so in the enables of the request registers. Synthesis then
+estimated the clock missed by 216 ps, against 83 ps on the starting RTL,
+with the latest path into the match unit's write buffer flag. Without that
+term (a search placed as the INSERT is withdrawn is dropped with it) the
+estimate is 72 ps, at 52,398 cells and an area of 21,671 against 52,453 and
+21,637.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - new levels behind the best
+     - deep tree, one book and alternating
+     - workload
+     - modify, mixed and one book
+     - same_fill, same_rest, same_better
+   * - starting RTL, committed run
+     - 9.46
+     - 8.00, 8.00
+     - 7.50
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - INSERT written from the kept leaf
+     - 8.19
+     - 8.00, 8.00
+     - 7.48
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - head's search placed as the INSERT is taken
+     - 7.53
+     - 8.00, 8.00
+     - 7.46
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - order word written at the INSERT's answer (kept)
+     - 7.51
+     - 8.00, 8.00
+     - 7.44
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+
+The core sign-off bench passes 14 of its 15 items. Its regress run stops in
+the level write seed, which fails at the same events on the starting RTL,
+so the deep tree and the new levels behind the best were run alone and
+together, and both pass. The level write and level random seeds fail at the
+same events as before. The cluster bench, the tree's unit testbench (seeds
+1 to 4), the X checks and the same-side check pass, and with the limit cut
+to 6 the same-side check fails. The unit testbench fails the starting tree
+at the first INSERT after its FIND (3 cycles, not 1), and a copy of the tree
+that kept the free word marked held through other accesses fails seed 1. A
+copy of the match unit that kept a dropped search failed the random seed 2
+and move_full runs. Placement, timing after placement, the mutants and the
+equivalence check were not run.
