@@ -285,7 +285,8 @@ which moves to the side's request register when that register is empty, the
 side has no posted request, and the tree is idle or working on a search. The
 tree takes a write queued behind a search in the cycle in which the search
 answers, so a search and a level write of one order occupy the tree back to
-back. A request that writes the buffer first waits until it is empty.
+back. A request that writes the buffer first waits until it is empty, or
+until its write moves to the request register in that cycle.
 
 Each side can also hold two posted requests of the following kinds, each
 with its book. The two entries are used in turn. A head bit marks the entry
@@ -354,7 +355,12 @@ queue head, and the following rules cover it.
    READ_LEVEL of an unlink may queue behind posted requests, as a search
    does, with an empty write buffer. A modify's INSERT may queue behind the
    DELETE it posted. A new order's INSERT may queue right behind its own
-   search (Insert behind the search).
+   search (Insert behind the search). A buffer whose write moves to the
+   request register is not empty in that cycle, because a request issued
+   then would replace the write. Only a search may be issued in that cycle,
+   and the write then stays buffered. An unlink that has its level record
+   therefore waits for an empty buffer on its side before it issues its
+   DELETE or posts its level write.
 3. A search enters the tree only when at most a level write or the posted
    requests of its side are ahead of it, and it passes only a buffered write
    of another book (see Level searches). It therefore sees every older
@@ -466,8 +472,9 @@ tree).
 
 Commands take longer than the minimum mainly because a search waits for the
 posted INSERT or DELETE of an older command on its side, or for its level
-write. Splits and merges do not change the minimum: they add to I and D,
-which the match unit does not wait for when the request is posted. A fill
+write, and because an unlink waits for the level write of an older command.
+Splits and merges do not change the minimum: they add to I and D, which the
+match unit does not wait for when the request is posted. A fill
 that moves on to a second level, and a modify that empties the best level,
 wait for the DELETE_READ, which returns the next best level's record.
 

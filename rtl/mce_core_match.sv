@@ -529,6 +529,14 @@ module mce_core_match (
   assign unlink_best_tail = near_tail[found_near];
   assign unlink_best_valid = near_valid[found_near] && (unlink_best_level == w_level(found_word));
 
+  // the unlink waits for its side's write buffer to empty. A buffered write
+  // can drain into the request register in the cycle that the unlink issues
+  // its delete, and the delete would replace it, while a level write posted
+  // behind a waiting buffer would overwrite the older one.
+  logic unlink_go;
+
+  assign unlink_go = tree_idle[unlink_side] && !wb_valid[unlink_side];
+
   // the best quantity less the unlinked order, registered every cycle: the
   // order word and the best entry of the book are unchanged from the ID
   // compare until the unlink writes them
@@ -1121,13 +1129,13 @@ module mce_core_match (
       end
 
       U_GOT: begin
-        if (tree_idle[unlink_side] && is_head && is_tail && !moved && !pend[unlink_side]) begin
+        if (unlink_go && is_head && is_tail && !moved && !pend[unlink_side]) begin
           best_side = unlink_side;
           best_near = found_near;
           best_write = unlink_best_valid;
           best_write_valid = 1'b0;
         end
-        if (tree_idle[unlink_side] && !(is_head && is_tail)) begin
+        if (unlink_go && !(is_head && is_tail)) begin
           best_side = unlink_side;
           best_near = found_near;
           best_write_price = unlink_best_price;
@@ -1950,7 +1958,7 @@ module mce_core_match (
         // the level record is registered first, to keep the side select out
         // of the arithmetic
         U_GOT: begin
-          if (tree_idle[unlink_side]) begin
+          if (unlink_go) begin
             unlink_head <= is_head;
             unlink_tail <= is_tail;
             if (is_head && is_tail && !moved && !pend[unlink_side]) begin
