@@ -14,7 +14,8 @@ All top logic runs on ``clk`` except the front end of the control port, which
 runs on ``mgmt_clk``. Every flip-flop has a synchronous reset or none. Long
 links between the band, the stations and the foot are registered once at each
 station, and every link that crosses the spine is credit based, so no ready
-signal crosses the spine.
+signal crosses the spine. The book merge's reset is the one net that runs
+the spine's length unregistered (Resets).
 
 .. list-table:: Units
    :header-rows: 1
@@ -26,7 +27,8 @@ signal crosses the spine.
    * - reset
      - ``mce_top_reset``
      - band
-     - reset synchronizers and the stretch counter of each domain
+     - reset synchronizers, the stretch counter of each domain and the copy
+       of the main reset register for the book merge
    * - ingress
      - ``mce_top_ingress``
      - spine head
@@ -61,7 +63,8 @@ signal crosses the spine.
    * - book merge
      - ``mce_top_book_merge``
      - spine's foot
-     - pair update buffers, publisher credits, ``book_valid`` and ``book_data``
+     - reset register, pair update buffers, publisher credits,
+       ``book_valid`` and ``book_data``
    * - control port
      - ``mce_top_control``
      - band, west part
@@ -490,14 +493,26 @@ reset. Each station registers the reset from the station north of it, so
 station *p* is in reset *p* + 1 cycles after the band and leaves it *p* + 1
 cycles after the band does. A station's reset register drives the
 station's own registers, its pair merge, the hops at that station and the
-next station, and the last station's drives the book merge. Each core has a
-reset register of its own in its station, loaded from the same input as the
-station's register and placed with that core's order bus registers. The
-core's ``rst_n`` pin then sees the same light driver as its order inputs,
-as the core port budget assumes (Core port budgets). The core captures
-``rst_n`` in a boundary register, so the logic of the cores of pair *p* is
-in reset *p* + 2 cycles after the band and leaves it *p* + 2 cycles after
-the band does.
+next station. Each core has a reset register of its own in its station,
+loaded from the same input as the station's register and placed with that
+core's order bus registers. The core's ``rst_n`` pin then sees the same
+light driver as its order inputs, as the core port budget assumes (Core port
+budgets). The core captures ``rst_n`` in a boundary register, so the logic of
+the cores of pair *p* is in reset *p* + 2 cycles after the band and leaves it
+*p* + 2 cycles after the band does.
+
+The book merge has a reset register of its own at the spine's foot. It is
+loaded from a copy of the main reset register, which the band keeps for it
+alone, so the book merge is in reset one cycle after the band and leaves it
+one cycle after the band does, as station 0, for any number of pairs. An
+update in its output register when the reset starts therefore leaves by the
+fifth rising edge of ``clk`` after ``rst_n`` falls, and none leaves later.
+The copy's net runs the length of the spine (about 0.6 mm) in one cycle,
+with repeaters and no station register, and the register at the foot drives
+the book merge's own reset tree. Updates that reach the foot before the
+last station is in reset are dropped by the buffers in reset, and the link
+credits that they took are restored when the pair merges and hops leave
+reset, after the book merge.
 
 The reset of every unit lasts at least 17 cycles. A report, update or credit
 moves at most one station a cycle, as does the reset front, so anything in
@@ -528,6 +543,8 @@ publisher credits). After the reset each core clears its hash and returns its
      - early reset low, ``ord_ready`` low from cycle 3
    * - 3
      - band in reset
+   * - 4
+     - book merge in reset
    * - 3 + *p* + 1
      - station *p*, its pair merge and hops, and the ``rst_n`` pins of its
        cores in reset
@@ -537,6 +554,8 @@ publisher credits). After the reset each core clears its hash and returns its
      - synchronized reset rises (``rst_n`` rose at cycle *r*)
    * - *r* + 19
      - band leaves reset
+   * - *r* + 20
+     - book merge leaves reset
    * - *r* + 19 + *p* + 1
      - station *p* leaves reset
    * - *r* + 19 + *p* + 2

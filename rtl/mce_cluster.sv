@@ -45,6 +45,7 @@ module mce_cluster #(
   // resets
   logic main_early_rst_n;
   logic main_rst_n;
+  logic main_foot_rst_n;
   logic mgmt_domain_rst_n;
 
   mce_top_reset u_reset (
@@ -54,6 +55,7 @@ module mce_cluster #(
     .mgmt_rst_n        (mgmt_rst_n),
     .main_early_rst_n  (main_early_rst_n),
     .main_rst_n        (main_rst_n),
+    .main_foot_rst_n   (main_foot_rst_n),
     .mgmt_domain_rst_n (mgmt_domain_rst_n)
   );
 
@@ -416,7 +418,7 @@ module mce_cluster #(
     .NUM_PAIRS (NUM_PAIRS)
   ) u_book_merge (
     .clk             (clk),
-    .rst_n           (station_rst_n[NUM_PAIRS-1]),
+    .rst_in_n        (main_foot_rst_n),
     .scan_en         (scan_en),
     .link_valid      (foot_valid),
     .link_data       (foot_data),

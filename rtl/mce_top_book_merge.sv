@@ -2,7 +2,7 @@ module mce_top_book_merge #(
   parameter int NUM_PAIRS = 4
 ) (
   input  logic                       clk,
-  input  logic                       rst_n,
+  input  logic                       rst_in_n,
   input  logic                       scan_en,
 
   // pair update links
@@ -22,6 +22,14 @@ module mce_top_book_merge #(
 
   localparam int SLICES = 4;
   localparam int SLICE_BITS = 96 / SLICES;
+
+  // reset register at the foot, one cycle behind the band whatever the
+  // number of pairs, so that no update leaves after the fifth edge
+  logic rst_n;
+
+  always_ff @(posedge clk) begin
+    rst_n <= rst_in_n;
+  end
 
   // pair buffers with registered heads, each as deep as its link's credits
   logic [NUM_PAIRS-1:0]       next_valid;

@@ -5,6 +5,7 @@ module mce_top_reset (
   input  logic mgmt_rst_n,
   output logic main_early_rst_n,
   output logic main_rst_n,
+  output logic main_foot_rst_n,
   output logic mgmt_domain_rst_n
 );
 
@@ -29,6 +30,12 @@ module mce_top_reset (
 
   always_ff @(posedge clk) begin
     main_rst_n <= main_sync_n & main_count[4];
+  end
+
+  // a copy for the book merge at the spine's foot, whose own register there
+  // is its only load, so that the wire south leaves the band's tree alone
+  always_ff @(posedge clk) begin
+    main_foot_rst_n <= main_sync_n & main_count[4];
   end
 
   assign main_early_rst_n = main_sync_n;
