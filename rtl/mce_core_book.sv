@@ -36,12 +36,12 @@ module mce_core_book (
 );
 
   logic [31:0] valid_flag [2];
-  logic [15:0] price [2][32];
-  logic [25:0] quantity [2][32];
-  logic [7:0]  level [2][32];
-  logic [9:0]  head [2][32];
-  logic [9:0]  tail [2][32];
-  logic [7:0]  instrument [32];
+  logic [15:0] best_price [2][32];
+  logic [25:0] best_quantity [2][32];
+  logic [7:0]  best_level [2][32];
+  logic [9:0]  best_head [2][32];
+  logic [9:0]  best_tail [2][32];
+  logic [7:0]  owner [32];
 
   // write register
   logic        held;
@@ -88,8 +88,13 @@ module mce_core_book (
   // book; the read muxes are sliced by field, so each gate's flops lie together
   for (genvar s = 0; s < 2; s++) begin : g_side
     for (genvar b = 0; b < 32; b++) begin : g_entry
-      logic       entry_write;
-      logic [4:0] field_clk;
+      logic        entry_write;
+      logic [4:0]  field_clk;
+      logic [15:0] price;
+      logic [25:0] quantity;
+      logic [7:0]  level;
+      logic [9:0]  head;
+      logic [9:0]  tail;
 
       assign entry_write = held && (held_side == 1'(s)) && (held_book == 5'(b));
 
@@ -102,31 +107,40 @@ module mce_core_book (
         );
       end
 
+      // each field is a register of its entry rather than a word of one array, because some
+      // readers leave an array that is written under several clocks as a memory
       always_ff @(posedge field_clk[0]) begin
-        price[s][b] <= held_price;
+        price <= held_price;
       end
 
       always_ff @(posedge field_clk[1]) begin
-        quantity[s][b] <= held_quantity;
+        quantity <= held_quantity;
       end
 
       always_ff @(posedge field_clk[2]) begin
-        level[s][b] <= held_level;
+        level <= held_level;
       end
 
       always_ff @(posedge field_clk[3]) begin
-        head[s][b] <= held_head;
+        head <= held_head;
       end
 
       always_ff @(posedge field_clk[4]) begin
-        tail[s][b] <= held_tail;
+        tail <= held_tail;
       end
+
+      assign best_price[s][b] = price;
+      assign best_quantity[s][b] = quantity;
+      assign best_level[s][b] = level;
+      assign best_head[s][b] = head;
+      assign best_tail[s][b] = tail;
     end
   end
 
   // owners; the gate is open through reset so that the reset value is loaded
   for (genvar b = 0; b < 32; b++) begin : g_owner
-    logic owner_clk;
+    logic       owner_clk;
+    logic [7:0] instrument;
 
     mce_clock_gate u_owner_gate (
       .clk     (clk),
@@ -137,10 +151,12 @@ module mce_core_book (
 
     always_ff @(posedge owner_clk) begin
       if (!rst_n)
-        instrument[b] <= 8'd0;
+        instrument <= 8'd0;
       else
-        instrument[b] <= owner_instrument;
+        instrument <= owner_instrument;
     end
+
+    assign owner[b] = instrument;
   end
 
   // the held write is passed on to a reader of its book
@@ -157,11 +173,11 @@ module mce_core_book (
       load_tail[10*s +: 10] = bypass[s] ? held_tail : 10'd0;
       for (int b = 0; b < 32; b++) begin
         if (!bypass[s] && load_select[b]) begin
-          load_price[16*s +: 16] = load_price[16*s +: 16] | price[s][b];
-          load_quantity[26*s +: 26] = load_quantity[26*s +: 26] | quantity[s][b];
-          load_level[8*s +: 8] = load_level[8*s +: 8] | level[s][b];
-          load_head[10*s +: 10] = load_head[10*s +: 10] | head[s][b];
-          load_tail[10*s +: 10] = load_tail[10*s +: 10] | tail[s][b];
+          load_price[16*s +: 16] = load_price[16*s +: 16] | best_price[s][b];
+          load_quantity[26*s +: 26] = load_quantity[26*s +: 26] | best_quantity[s][b];
+          load_level[8*s +: 8] = load_level[8*s +: 8] | best_level[s][b];
+          load_head[10*s +: 10] = load_head[10*s +: 10] | best_head[s][b];
+          load_tail[10*s +: 10] = load_tail[10*s +: 10] | best_tail[s][b];
         end
       end
     end
@@ -171,13 +187,13 @@ module mce_core_book (
     load_owner = 8'd0;
     for (int b = 0; b < 32; b++) begin
       if (load_select[b]) begin
-        load_owner = load_owner | instrument[b];
+        load_owner = load_owner | owner[b];
       end
     end
     if (owner_valid && (owner_book == load_book)) begin
       load_owner = owner_instrument;
     end
   end
-  assign select_info = {valid_flag[1][select], valid_flag[0][select], instrument[select]};
+  assign select_info = {valid_flag[1][select], valid_flag[0][select], owner[select]};
 
 endmodule
