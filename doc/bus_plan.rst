@@ -30,37 +30,38 @@ cells need at a routable density.
      - 4 x 131
      - 0
      - 33
-     - 820
+     - 821
    * - pair 0 to pair 1
      - 263
      - 3 x 131
      - 1 x 98
      - 25
-     - 779
+     - 780
    * - pair 1 to pair 2
      - 263
      - 2 x 131
      - 2 x 98
      - 17
-     - 738
+     - 739
    * - pair 2 to pair 3
      - 263
      - 1 x 131
      - 3 x 98
      - 9
-     - 697
+     - 698
 
 The bundle is 8 order valids, 165 bits of order data, 8 order credits, the
 ``cfg_`` request (8 valids, write, 6 address and 32 data bits), its response
-(valid and 32 bits), the reset and the error flag. A report link is 129 data
-bits, a valid and a credit, and an update link 96 data bits, a valid and a
-credit. Scan counts two wires for each chain that turns south of the cut, and
+(valid and 32 bits), the reset and the error flag. The book merge's own
+reset copy runs the whole spine beside the bundle, one more signal at every
+cut. A report link is 129 data bits, a valid and a credit, and an update link
+96 data bits, a valid and a credit. Scan counts two wires for each chain that turns south of the cut, and
 ``scan_en``. The head cut counts the whole bundle, because the ingress
 registers may stand on either side of it.
 
 The through signals use M5 and M7, and M3 is left to the cells. M5 gives
 20.8 tracks a micron and M7 15.6; the supply straps take 6% of M5 and 11% of
-M7. At 60% of what is left, the spine carries 20.1 signals a micron, so 820
+M7. At 60% of what is left, the spine carries 20.1 signals a micron, so 821
 signals need 40.8 um. The spine's cells (stations, hops, merges, book merge,
 their gates and repair buffers) come to about 10,800 um2, which at a density
 of 0.5 over the 628 um of the columns needs 34.4 um. The larger figure,

@@ -23,7 +23,7 @@ NOTCH_INSET = 0.096
 
 # spine width: the widest cut (head of the spine, bus plan) on the vertical layers M5 and M7, less their
 # straps and held to 60% of what is left, against the spine units' placed area at a routable density
-SPINE_SIGNALS = 820
+SPINE_SIGNALS = 821
 SPINE_TRACKS = (1 / 0.048) * 0.94 + (1 / 0.064) * 0.89
 SPINE_TRACK_USE = 0.6
 SPINE_CELL_AREA = 10800.0
