@@ -254,6 +254,7 @@ module mce_price_tree (
   end
 
   // level of a move in the kept leaf
+  logic       idle;
   logic [7:0] move_level;
   logic       move_kept;
   logic       kept_match;
@@ -261,15 +262,26 @@ module mce_price_tree (
   logic       kept_match_last;
   logic       kept_has_key;
 
-  assign move_level = (state == S_IDLE) ? req_level : level;
+  assign idle = state == S_IDLE;
+  assign move_level = idle ? req_level : level;
   assign move_kept = kept_valid && (req_key == walk_key);
 
+  // both levels are compared and the state picks a result, to keep the
+  // state decode out of the compare
   always_comb begin
+    logic [3:0] request_hit;
+    logic [3:0] held_hit;
+    logic [3:0] level_hit;
+    for (int i = 0; i < 4; i++) begin
+      request_hit[i] = (a_ptr[i] == req_level) && (a_count > 3'(i));
+      held_hit[i] = (a_ptr[i] == level) && (a_count > 3'(i));
+    end
+    level_hit = idle ? request_hit : held_hit;
     kept_match = 1'b0;
     kept_match_pos = 2'd0;
     kept_has_key = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if ((a_ptr[i] == move_level) && (a_count > 3'(i))) begin
+      if (level_hit[i]) begin
         kept_match = 1'b1;
         kept_match_pos = 2'(i);
       end
@@ -372,12 +384,16 @@ module mce_price_tree (
   assign delete_walk = (read_count < 3'd3) && !leaf_is_root;
 
   // insert position in the registered leaf
+  logic [3:0] kept_below;
+  logic [3:0] kept_below_request;
   logic [2:0] leaf_pos;
 
   always_comb begin
     leaf_pos = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      if (!key_at_least(a_key[i], walk_key) && (a_count > 3'(i)))
+      kept_below[i] = !key_at_least(a_key[i], walk_key);
+      kept_below_request[i] = !key_at_least(a_key[i], req_key);
+      if (kept_below[i] && (a_count > 3'(i)))
         leaf_pos = 3'(i + 1);
     end
   end
@@ -630,9 +646,14 @@ module mce_price_tree (
     endcase
   end
 
-  assign req_ready = (state == S_IDLE) && !(pending && req_valid && changes_nodes);
+  assign req_ready = idle && !(pending && req_valid && changes_nodes);
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
+
+  // an insert changes nodes and is taken only when no rebalance waits
+  logic take_insert;
+
+  assign take_insert = req_valid && idle && !pending && (req_op == OP_INSERT);
 
   // an insert right after the search of its key writes the kept leaf in the
   // cycle it is taken, when the next free level is known without a read: the
@@ -640,7 +661,7 @@ module mce_price_tree (
   // still sits on the read port
   logic fast_insert;
 
-  assign fast_insert = start && (req_op == OP_INSERT) && reuse_path && kept_valid && !kept_has_key
+  assign fast_insert = take_insert && reuse_path && kept_valid && !kept_has_key
                      && !level_count[8] && (!level_from_list || free_held);
 
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
@@ -679,7 +700,7 @@ module mce_price_tree (
     alloc_next = S_SPLIT_LEFT;
     case (state)
       S_IDLE: begin
-        alloc_now = (start && (req_op == OP_INSERT) && !level_count[8] && !insert_refused && !root_valid)
+        alloc_now = (take_insert && !level_count[8] && !insert_refused && !root_valid)
                   || (fast_insert && a_count[2]);
         alloc_next = root_valid ? S_SPLIT_LEFT : S_INSERT_EMPTY;
       end
@@ -726,7 +747,7 @@ module mce_price_tree (
   assign after_ok = move_walked ? !kept_match_last : successor_ok;
   assign after_key = move_walked ? a_key[kept_match_pos + 2'd1] : done_key;
   assign after_level = move_walked ? a_ptr[kept_match_pos + 2'd1] : done_level;
-  assign successor_lower = after_ok && !key_at_least(after_key, walk_key);
+  assign successor_lower = after_ok && (move_walked ? kept_below[kept_match_pos + 2'd1] : !key_at_least(done_key, walk_key));
 
   // the successor's record is read as the delete ends, or a cycle later
   // when the last step writes a moved level's leaf field
@@ -1165,8 +1186,7 @@ module mce_price_tree (
             record <= req_record[45:0];
             move_best <= req_record[54];
             move_alone <= move_known;
-            move_alone_next <= move_known && !kept_match_last
-                             && !key_at_least(a_key[kept_match_pos + 2'd1], req_key);
+            move_alone_next <= move_known && !kept_match_last && kept_below_request[kept_match_pos + 2'd1];
             path_valid <= 1'b0;
             if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
               walk_key <= req_key;
