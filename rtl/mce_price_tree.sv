@@ -1783,8 +1783,41 @@ module mce_price_tree (
   logic root_read;
   logic root_lost;
 
+  // each address a state can write is compared with the root ahead of the
+  // state select, to keep the address mux out of the compare
+  logic root_at_address;
+
+  always_comb begin
+    case (state)
+      S_INSERT_ROOT: begin
+        root_at_address = 1'b1;
+      end
+      S_INSERT_EMPTY: begin
+        root_at_address = new_node == root;
+      end
+      S_INSERT_PARENT: begin
+        root_at_address = path_node[depth] == root;
+      end
+      S_SPLIT_RIGHT: begin
+        root_at_address = right_index == root;
+      end
+      S_WRITE_B: begin
+        root_at_address = b_index == root;
+      end
+      S_WRITE_P: begin
+        root_at_address = p_index == root;
+      end
+      S_MOVE_SHRINK: begin
+        root_at_address = move_node == root;
+      end
+      default: begin
+        root_at_address = a_index == root;
+      end
+    endcase
+  end
+
   // an insert written as it is taken writes a leaf, and a root leaf has no copy
-  assign root_write = keys_we && (state != S_IDLE) && (node_addr == ((state == S_INSERT_ROOT) ? new_node : root));
+  assign root_write = keys_we && !idle && root_at_address;
   assign root_read = (state == S_WALK) && (depth == 3'd0);
   assign root_lost = (state == S_INSERT_EMPTY) || ((state == S_DELETE_LEAF) && (a_count == 3'd0))
                    || ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1));
