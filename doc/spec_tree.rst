@@ -412,14 +412,17 @@ entry count and next-leaf link), and its search key stays in the walk key
 register. READ_LEVEL and WRITE_LEVEL keep them. Any other request, a
 deferred rebalance and a reset clear them.
 
-In the cycle the MOVE is taken the record is read, and the kept words give
-the rest of the request in registers: whether the level is a pointer of the
-kept leaf, whether the new key is already there, the edited leaf (the
-level's slot removed when it lies there, and the new key inserted in key
-order with the level as its pointer, 5 entries at most), and the old key's
-successor in the next slot. In the next cycle the record arrives and is
-checked. The MOVE goes on when the record's head and tail both equal the
-given slot, its leaf field is the kept leaf exactly when the kept leaf
+In the cycle the MOVE is taken the record is read, and the next cycle is
+the check cycle. There the kept words, still in the registers, give the
+rest of the request: whether the level is a pointer of the kept leaf,
+whether the new key is already there, the edited leaf (the level's slot
+removed when it lies there, and the new key inserted in key order with the
+level as its pointer, 5 entries at most), and the old key's successor in
+the next slot. The edited leaf is written straight from them and
+registered for the steps that follow, as after a walk, and the request's
+level never reaches the leaf word. In the check cycle the record also
+arrives and is checked. The MOVE goes on when the record's head and tail
+both equal the given slot, its leaf field is the kept leaf exactly when the kept leaf
 holds the level, and the new key is absent from the kept leaf.
 Otherwise nothing is written and the MOVE is answered with ``rsp_ok`` = 0
 and the record as read, as a READ_LEVEL would be. Only the write enables of

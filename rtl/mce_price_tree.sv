@@ -132,9 +132,7 @@ module mce_price_tree (
   logic        move_best;
   logic        move_alone;
   logic        move_alone_next;
-  logic        move_here;
-  logic        move_clash;
-  logic        move_walked;
+  logic        move_checking;
   logic [7:0]  move_node;
 
   // deferred rebalance of a leaf left with one key
@@ -253,41 +251,39 @@ module mce_price_tree (
       walk_child = walk_child | ({8{take[i]}} & read_ptr[i]);
   end
 
-  // level of a move in the kept leaf
+  // level of a move in the kept leaf, as requested and as held for the check cycle
   logic       idle;
-  logic [7:0] move_level;
   logic       move_kept;
+  logic       request_match;
+  logic [1:0] request_match_pos;
+  logic       request_match_last;
   logic       kept_match;
   logic [1:0] kept_match_pos;
   logic       kept_match_last;
   logic       kept_has_key;
 
   assign idle = state == S_IDLE;
-  assign move_level = idle ? req_level : level;
   assign move_kept = kept_valid && (req_key == walk_key);
 
-  // both levels are compared and the state picks a result, to keep the
-  // state decode out of the compare
   always_comb begin
-    logic [3:0] request_hit;
-    logic [3:0] held_hit;
-    logic [3:0] level_hit;
-    for (int i = 0; i < 4; i++) begin
-      request_hit[i] = (a_ptr[i] == req_level) && (a_count > 3'(i));
-      held_hit[i] = (a_ptr[i] == level) && (a_count > 3'(i));
-    end
-    level_hit = idle ? request_hit : held_hit;
+    request_match = 1'b0;
+    request_match_pos = 2'd0;
     kept_match = 1'b0;
     kept_match_pos = 2'd0;
     kept_has_key = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      if (level_hit[i]) begin
+      if ((a_ptr[i] == req_level) && (a_count > 3'(i))) begin
+        request_match = 1'b1;
+        request_match_pos = 2'(i);
+      end
+      if ((a_ptr[i] == level) && (a_count > 3'(i))) begin
         kept_match = 1'b1;
         kept_match_pos = 2'(i);
       end
       if ((a_key[i] == walk_key) && (a_count > 3'(i)))
         kept_has_key = 1'b1;
     end
+    request_match_last = {1'b0, request_match_pos} + 3'd1 >= a_count;
     kept_match_last = {1'b0, kept_match_pos} + 3'd1 >= a_count;
   end
 
@@ -298,7 +294,7 @@ module mce_price_tree (
   // so a clash keeps the plain read.
   logic move_known;
 
-  assign move_known = req_record[55] && req_record[54] && move_kept && kept_match && !kept_has_key;
+  assign move_known = req_record[55] && req_record[54] && move_kept && request_match && !kept_has_key;
 
   // an insert sent before its search has answered (bit 56) is refused,
   // changing nothing, when that search hit
@@ -411,7 +407,7 @@ module mce_price_tree (
   logic [7:0]  kept_ptr [0:3];
   logic [2:0]  move_pos;
 
-  assign editing = (state == S_IDLE) || ((state == S_MOVE_CHECK) && move_walked);
+  assign editing = state == S_MOVE_CHECK;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -451,7 +447,7 @@ module mce_price_tree (
       end
       shift_pos = move_pos;
       shift_key = walk_key;
-      shift_ptr = move_level;
+      shift_ptr = level;
     end else begin
       for (int i = 0; i < 4; i++) begin
         source_key[i] = read_key[i];
@@ -594,13 +590,11 @@ module mce_price_tree (
         write_next_valid = 1'b0;
       end
       S_MOVE_CHECK: begin
-        if (move_walked) begin
-          for (int i = 0; i < 4; i++) begin
-            write_key[i] = grown_key[i];
-            write_ptr[i] = grown_ptr[i];
-          end
-          write_count = a_count + 3'(!kept_match);
+        for (int i = 0; i < 4; i++) begin
+          write_key[i] = grown_key[i];
+          write_ptr[i] = grown_ptr[i];
         end
+        write_count = a_count + 3'(!kept_match);
       end
       S_MOVE_SHRINK: begin
         for (int i = 0; i < 4; i++) begin
@@ -638,7 +632,7 @@ module mce_price_tree (
         changes_nodes = 1'b1;
       end
       OP_MOVE: begin
-        changes_nodes = !(move_kept && kept_match && (a_index != pending_leaf));
+        changes_nodes = !(move_kept && request_match && (a_index != pending_leaf));
       end
       default: begin
         changes_nodes = 1'b0;
@@ -667,12 +661,13 @@ module mce_price_tree (
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
                    || ((req_op == OP_MOVE) && move_kept);
 
-  // move edit, registered in the cycle a move with a kept leaf is taken. After a
-  // walk the check cycle writes it straight from the leaf registers, as an insert
-  // writes its leaf, and registers it for the steps that follow
+  // the check cycle writes the moved leaf straight from the leaf registers, as
+  // an insert writes its leaf, and registers it for the steps that follow. A
+  // kept leaf is edited there as a walked one is, so that the request's level
+  // never reaches the leaf word.
   logic move_edit;
 
-  assign move_edit = (start && (req_op == OP_MOVE) && move_kept) || ((state == S_MOVE_CHECK) && move_walked);
+  assign move_edit = state == S_MOVE_CHECK;
 
   // move check, from the level record as read
   logic        check_here;
@@ -682,9 +677,9 @@ module mce_price_tree (
   logic        move_write;
   logic [63:0] move_record;
 
-  assign check_here = move_walked ? kept_match : move_here;
-  assign check_clash = move_walked ? kept_has_key : move_clash;
-  assign check_split = move_walked ? (a_count[2] && !kept_match) : (a_count == 3'd5);
+  assign check_here = kept_match;
+  assign check_clash = kept_has_key;
+  assign check_split = a_count[2] && !kept_match;
   assign move_ok = move_alone ? !check_clash
                  : (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
                    && ((levels_rdata[53:46] == a_index) == check_here) && !check_clash;
@@ -744,10 +739,10 @@ module mce_price_tree (
   logic [7:0]  after_level;
   logic        successor_lower;
 
-  assign after_ok = move_walked ? !kept_match_last : successor_ok;
-  assign after_key = move_walked ? a_key[kept_match_pos + 2'd1] : done_key;
-  assign after_level = move_walked ? a_ptr[kept_match_pos + 2'd1] : done_level;
-  assign successor_lower = after_ok && (move_walked ? kept_below[kept_match_pos + 2'd1] : !key_at_least(done_key, walk_key));
+  assign after_ok = move_checking ? !kept_match_last : successor_ok;
+  assign after_key = move_checking ? a_key[kept_match_pos + 2'd1] : done_key;
+  assign after_level = move_checking ? a_ptr[kept_match_pos + 2'd1] : done_level;
+  assign successor_lower = after_ok && (move_checking ? kept_below[kept_match_pos + 2'd1] : !key_at_least(done_key, walk_key));
 
   // the successor's record is read as the delete ends, or a cycle later
   // when the last step writes a moved level's leaf field
@@ -859,8 +854,8 @@ module mce_price_tree (
             end
             OP_MOVE: begin
               levels_ce = 1'b1;
-              if (move_known && !kept_match_last)
-                levels_addr = a_ptr[kept_match_pos + 2'd1];
+              if (move_known && !request_match_last)
+                levels_addr = a_ptr[request_match_pos + 2'd1];
               keys_ce = root_valid && !move_kept;
               links_ce = root_valid && !move_kept;
               if (root_step)
@@ -1186,7 +1181,7 @@ module mce_price_tree (
             record <= req_record[45:0];
             move_best <= req_record[54];
             move_alone <= move_known;
-            move_alone_next <= move_known && !kept_match_last && kept_below_request[kept_match_pos + 2'd1];
+            move_alone_next <= move_known && !request_match_last && kept_below_request[request_match_pos + 2'd1];
             path_valid <= 1'b0;
             if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
               walk_key <= req_key;
@@ -1248,6 +1243,7 @@ module mce_price_tree (
                 state <= S_WRITE_RECORD;
               end
               OP_MOVE: begin
+                move_checking <= move_kept;
                 if (move_kept)
                   state <= S_MOVE_CHECK;
                 else if (root_valid)
@@ -1314,7 +1310,7 @@ module mce_price_tree (
                 end
               end
               OP_MOVE: begin
-                move_walked <= 1'b1;
+                move_checking <= 1'b1;
                 state <= S_MOVE_CHECK;
               end
               default: begin
@@ -1731,9 +1727,7 @@ module mce_price_tree (
           a_ptr[i] <= grown_ptr[i];
         end
         a_count <= a_count + 3'(!kept_match);
-        move_here <= kept_match;
-        move_clash <= kept_has_key;
-        move_walked <= 1'b0;
+        move_checking <= 1'b0;
         successor_ok <= !kept_match_last;
         successor_next <= 1'b0;
         successor_key <= a_key[kept_match_pos + 2'd1];
