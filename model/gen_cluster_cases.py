@@ -705,7 +705,9 @@ def case_reset_updates(seed):
     case = Case("reset_updates", seed)
     step = [0]
     for low_cycles in (2, 20):
-        new_bests(case, 640, step)
+        # every order is taken before rst_n falls, as the bench loses track of one taken at the third edge of a
+        # 2-cycle reset, and the cores' updates are still leaving when it falls
+        new_bests(case, 400, step)
         case.main_reset(400, low_cycles)
     new_bests(case, 320, step)
     case.read_counters()
