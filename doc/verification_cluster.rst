@@ -246,13 +246,17 @@ review.
        new order at, behind, ahead of or across the best, or a cancel.
      -
    * - ``+test=reset_updates`` (extra bench)
-     - 640 orders, each a new best bid or ask in one of eight books of every
+     - 400 orders, each a new best bid or ask in one of eight books of every
        core in turn, so that updates leave at one a cycle. Both readys are
        high and each publisher credit comes back in the next cycle.
-       ``rst_n`` falls after 400 orders have been taken, for 2 cycles, and
-       the same traffic then runs into a 20-cycle reset, before 320 more
-       orders. No update may leave after the fifth edge after ``rst_n``
-       falls.
+       ``rst_n`` falls for 2 cycles in the cycle after the last order is
+       taken, while the cores' updates still leave at one a cycle. The same
+       traffic then runs into a 20-cycle reset, before 320 more orders. No
+       update may leave after the fifth edge after ``rst_n`` falls. A main
+       reset shorter than three cycles must not fall while orders are being
+       taken, because the bench loses track of an order taken at the third
+       edge after the fall, so no order is offered in the first cycles of
+       either reset.
      - R17
 
 Latencies inside the cluster are measured by a separate script, not by this
