@@ -18,7 +18,11 @@ from a check of the planned modify path of release 1.1 (Matching core,
 and the two specification sections alone. R46 to R50 come from a check of the
 planned clock gates of release 1.2 (Specification, "Clock gates" and "Clock
 gate estimate"), given the requirements and the changed plan alone, and R51
-from the closure runs of those gates.
+from the closure runs of those gates. R52 onwards come from a check of the
+changed core and reset rules (Matching core, "Hazards and ordering rules",
+"Insert behind the search", "Modify stream", "Cycle counts" and "Measured
+throughput", Price-level tree, "INSERT" and "MOVE", and Cluster top,
+"Resets"), given the requirements and those sections alone.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -561,6 +565,105 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - One gate for each field of an entry, on the entry's enable (320 gates). The tree takes 25,979 um, and run C18 closes at +15.4 ps.
      - fixed
      - runs C16 and C18 (Release 1.2 clock gating)
+   * - R52
+     - answers of an INSERT behind its search have no register of their own
+     - Book 5 rests a buy at 96 behind its best bid of 98. Its FIND is still
+       in the bid tree at the decision, so the INSERT goes behind it with bit
+       56. Level 96 exists with tail T and quantity 30. The FIND answers with
+       the hit in cycle t, the tree takes the INSERT in t and refuses it in
+       t + 1, and the head, a buy of book 8, places its search in t, which the
+       tree takes in t + 1. The order must join level 96 with the FIND's
+       record, but a search result is used only once no request other than a
+       level write is outstanding on its side. That is after the head's search
+       has answered, and the response registers then hold the head's answer.
+       The level index of an INSERT that answers in t + 1 is lost in the same
+       way when completions of three posted requests (two on the ask side, one
+       on the bid side) hold the match unit from t + 1 to t + 3, because the
+       head's FIND on a bid tree of height 2 answers in t + 3. The order is
+       then linked with the tail or the level index of another answer.
+     - serious
+     - The match unit takes the search answer and the INSERT answer of this
+       path into registers of its own in the cycles they arrive, and the rule
+       for using a search result names the path as an exception. Placing the
+       head's search only after the command has taken the INSERT's answer
+       would also close it, at a cost of one cycle on the tree.
+     - open
+     - to be covered
+   * - R53
+     - a level write meets a search in the cycle the buffer drains
+     - On the bid side a posted INSERT of book 4 splits its leaf. Book 9 then
+       rests at its existing best bid, and its level write W1 waits in the
+       buffer because the side has a posted request. Book 12 rests at its
+       existing best bid next, finds the buffer full in its decision cycle and
+       holds its level write W2. In a later cycle c the INSERT completes and
+       W1 meets every condition to move, and in c a buy of book 20 reaches the
+       head of the queue and places its search ahead, which Level searches,
+       item 1, allows after the decision cycle of book 12. Rule 2 keeps W1 in
+       the buffer in c, while Posted requests lets W2 be written into a buffer
+       whose write moves in that cycle. If W2 is written, W1 is lost, book 9's
+       level keeps its old tail and quantity, and the next append to it cuts
+       the order of book 9 off the FIFO.
+     - serious
+     - A level write enters the buffer only when the buffer is empty or its
+       write actually leaves for the request register in that cycle, and a
+       search placed in that cycle counts as holding the write. Rule 2 and
+       Posted requests state this in the same terms.
+     - open
+     - to be covered
+   * - R54
+     - split by an INSERT behind its search leaves the new level's record
+       write unplaced
+     - The bid side has used 256 levels once, so the level free list is in
+       use with head 17 and next word 203. Book 3 rests a buy behind its best
+       whose FIND misses in a full leaf, and the INSERT behind it with bit 56
+       adds key 45 to keys 40, 41, 43 and 44. For a full leaf the text gives
+       the take cycle to the node allocation and does not say that the record
+       of level 17 is written there. The split then reads and writes the
+       record of the level of 44 beside the two node writes, which replaces the
+       free word on the read port, and the record of level 17 in the two cycles
+       after, which would return a free word and store it back with a new leaf
+       field. Head 203 and the order's head, tail and quantity are then lost.
+     - minor
+     - The INSERT section states that the take cycle writes the new level
+       record with the kept leaf as its leaf field and loads the next free
+       index for a full leaf too, as the hazard list of the tree already
+       requires. The leaf field rewrite of the split then covers the new level
+       when it moves right.
+     - open
+     - to be covered
+   * - R55
+     - rule 2 lists four exceptions and the MOVE is a fifth
+     - In the mixed stream the MOVE of command *k* + 1 is placed behind its
+       FIND in cycle 10, while the FIND is still in the tree. Rule 2, as
+       listed in Hazards and ordering rules, holds any request other than a
+       search while its side has anything outstanding, so the MOVE would be
+       taken in 12 and answered in 14, one cycle later than the table. The
+       exception that allows it is given only at the end of Modify stream.
+     - minor
+     - Rule 2 lists five exceptions, the MOVE behind its own FIND with no
+       level write buffered on its side being the fifth, and Modify stream
+       refers to it.
+     - open
+     - core ``test=modify`` (mixed stream, 7 cycles a modify)
+   * - R56
+     - updates meet the five-edge rule with no cycle to spare
+     - ``rst_n`` is asynchronous. When it falls inside the setup window of
+       the first rising edge after the fall, the first synchronizer stage can
+       resolve high, and every step of the main reset sequence comes one cycle
+       later. The book merge is then in reset in cycle 5, and an update held
+       in its output register during cycle 5 leaves at the sixth rising edge,
+       against the five edges of Interface, "Resets". Reports, whose egress
+       is cleared with the band, leave by the fourth edge and keep a cycle in
+       hand. The count is the same for 4, 6 and 8 cores, because the book
+       merge is reset as station 0 for any number of pairs.
+     - minor
+     - The foot register also masks the valid of the book merge's output
+       register, so no update leaves from the cycle in which the book merge is
+       in reset and the last one leaves by the fourth edge. Otherwise
+       Interface, "Resets" counts its edges from the first edge at which the
+       synchronizer captures the fall.
+     - open
+     - to be covered
 
 .. generated block figures
 
