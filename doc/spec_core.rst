@@ -350,12 +350,14 @@ queue head, and the following rules cover it.
    read the posted book's best entries, its orders or its levels.
 2. A tree request of the match unit other than a search is issued only when
    its side has nothing outstanding, no posted request and an empty write
-   buffer, with four exceptions. A posted INSERT or DELETE may take the
+   buffer, with five exceptions. A posted INSERT or DELETE may take the
    other entry while the tree works only on the older request. The
    READ_LEVEL of an unlink may queue behind posted requests, as a search
    does, with an empty write buffer. A modify's INSERT may queue behind the
    DELETE it posted. A new order's INSERT may queue right behind its own
-   search (Insert behind the search). A buffer whose write moves to the
+   search (Insert behind the search). A modify's MOVE may be issued right
+   behind its own FIND, answered or still in the tree, when no level write
+   is buffered on its side (Modify stream). A buffer whose write moves to the
    request register is not empty in that cycle, because a request issued
    then would replace the write. Only a search may be issued in that cycle,
    and the write then stays buffered. An unlink that has its level record
@@ -717,9 +719,8 @@ found the new price, read the old level, posted a DELETE of it and queued the
 INSERT of the new level behind, about 16 cycles of its side's tree, and a
 command of the same book waited for both under rule 1.
 
-Interface and pipeline rules. No port changes. Rule 2 has a fifth
-exception: a MOVE is issued right behind its own FIND, answered or taken,
-with no level write buffered on its side. Rule 3 holds as stated. A MOVE changes nodes, and any search made ahead that it follows
+Interface and pipeline rules. No port changes. The MOVE behind its FIND is
+the fifth exception of rule 2. Rule 3 holds as stated. A MOVE changes nodes, and any search made ahead that it follows
 into the tree is discarded. The search of the next head is placed behind a
 taken MOVE, so it sees the moved key. Rule 7 is unchanged, because a MOVE
 keeps the level count.

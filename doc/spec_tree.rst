@@ -227,9 +227,11 @@ root with the two halves as children is allocated. The response carries
 root leaf with one key.
 
 The leaf and the new level record are in different macros, so both are
-written in the cycle after the leaf arrives. The response follows at once
-when the leaf had room. For a full leaf that cycle allocates the new node
-instead. The split writes the left half, whose next-leaf link becomes the
+written in the cycle after the leaf arrives, and the next free level index
+is loaded in the same cycle. The response follows at once when the leaf had
+room. For a full leaf that cycle still writes the new level record, with the
+leaf field set to the old leaf, and allocates the new node in place of the
+leaf write. The split writes the left half, whose next-leaf link becomes the
 new node, then the right half, which takes over the old next-leaf link. The
 leaf field of the first level that moved to the right half is read and
 written beside these two node writes, and that of the second in the two
@@ -241,8 +243,8 @@ Step                SRAM accesses                                              C
 ==================  =========================================================  ======
 take request        level free word read (only when allocating from the list)  1
 walk                *w* node reads                                             *w*
-leaf insert         level record write and leaf write, or for a split the      1
-                    node allocation
+leaf insert         level record write, with the leaf write or for a split     1
+                    the node allocation
 split write         left node write, then right node write, and 1 record       2
                     read and written beside them
 parent read         parent node read                                           1
@@ -255,10 +257,11 @@ An INSERT taken right after a FIND of the same key, with no request in
 between, starts from the leaf that the FIND reached. The path registers still
 hold that walk, the kept leaf (see MOVE) holds the words of that leaf, and
 only a request or a deferred rebalance changes the tree. The unit therefore
-reads nothing. In the cycle the INSERT is taken it writes the leaf with the
-new key and the new level record, and answers in the next cycle, or for a
-full leaf it allocates the node of the split there. The new level comes from
-the mark, or from the free word that the FIND read. Any other request and a
+reads nothing, and the cycle in which the INSERT is taken is its leaf insert
+step, full leaf included. The new level comes from the mark, or from the
+free word that the FIND read. When the new level moves to the right half of
+a split, its leaf field is rewritten like that of any level that moves. Any
+other request and a
 deferred rebalance drop the kept path.
 
 The caller may send an INSERT before the FIND of its key has answered, with
