@@ -582,13 +582,20 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        head's FIND on a bid tree of height 2 answers in t + 3. The order is
        then linked with the tail or the level index of another answer.
      - serious
-     - The match unit takes the search answer and the INSERT answer of this
-       path into registers of its own in the cycles they arrive, and the rule
-       for using a search result names the path as an exception. Placing the
-       head's search only after the command has taken the INSERT's answer
-       would also close it, at a cost of one cycle on the tree.
-     - open
-     - to be covered
+     - No fault in the RTL. In the cycle in which the INSERT answers, the
+       match unit copies the search's found flag, level and record, and the
+       INSERT's level when it was added, into the command's own level
+       registers, whether or not a completion holds it. From then on the
+       command uses only those registers, so the head's answer in t + 3
+       reaches the response registers alone. A probe bound into the match
+       unit compared the level used by every such command with the answers
+       of its search and INSERT over the 15 core runs: 12,253 INSERTs behind
+       their search, 9,412 compared, 52 held by a completion in the answer
+       cycle, no mismatch. No run placed another answer on the side before
+       the command went on, so the case of the finding itself was not
+       reached.
+     - no fault
+     - core ``test=regress seed=rev_*``
    * - R53
      - a level write meets a search in the cycle the buffer drains
      - On the bid side a posted INSERT of book 4 splits its leaf. Book 9 then
@@ -604,12 +611,18 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        level keeps its old tail and quantity, and the next append to it cuts
        the order of book 9 off the FIFO.
      - serious
-     - A level write enters the buffer only when the buffer is empty or its
-       write actually leaves for the request register in that cycle, and a
-       search placed in that cycle counts as holding the write. Rule 2 and
-       Posted requests state this in the same terms.
-     - open
-     - to be covered
+     - No fault in the RTL. An append that finds the buffer full in its
+       decision cycle waits in its rest step, where the head may search only
+       the opposite tree, and it writes W2 in the cycle after the one in
+       which W1 moved. The head may search that tree from the cycle in which
+       W2 is written, and from the decision cycle only when the buffer was
+       empty then. The one write that can enter a draining buffer in the same cycle
+       is that of a fill, on the opposite side, where no search is placed.
+       A probe compared every buffered write with the buffer and the request
+       register of the next cycle over the 15 core runs: 647 writes kept
+       behind a search, 47 writes made as the older one moved, none lost.
+     - no fault
+     - core ``test=regress seed=rev_*``
    * - R54
      - split by an INSERT behind its search leaves the new level's record
        write unplaced
@@ -624,13 +637,15 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        after, which would return a free word and store it back with a new leaf
        field. Head 203 and the order's head, tail and quantity are then lost.
      - minor
-     - The INSERT section states that the take cycle writes the new level
-       record with the kept leaf as its leaf field and loads the next free
-       index for a full leaf too, as the hazard list of the tree already
-       requires. The leaf field rewrite of the split then covers the new level
-       when it moves right.
-     - open
-     - to be covered
+     - No fault in the RTL, which writes the record of level 17 and loads
+       head 203 in the take cycle for a full leaf too. The INSERT section
+       now states it. A probe kept a copy of the level records and checked
+       every level taken from the free list over the 15 core runs: 3,195
+       splits right after a search, 1,851 of them behind their search with a
+       level from the list, no level handed out twice and no head other than
+       the free word's link.
+     - fixed in the specification
+     - core ``test=regress seed=rev_*``
    * - R55
      - rule 2 lists four exceptions and the MOVE is a fifth
      - In the mixed stream the MOVE of command *k* + 1 is placed behind its
@@ -642,8 +657,8 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - minor
      - Rule 2 lists five exceptions, the MOVE behind its own FIND with no
        level write buffered on its side being the fifth, and Modify stream
-       refers to it.
-     - open
+       refers to it. The RTL issues the MOVE only with that buffer empty.
+     - fixed in the specification
      - core ``test=modify`` (mixed stream, 7 cycles a modify)
    * - R56
      - updates meet the five-edge rule with no cycle to spare
@@ -657,13 +672,18 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        hand. The count is the same for 4, 6 and 8 cores, because the book
        merge is reset as station 0 for any number of pairs.
      - minor
-     - The foot register also masks the valid of the book merge's output
-       register, so no update leaves from the cycle in which the book merge is
-       in reset and the last one leaves by the fourth edge. Otherwise
-       Interface, "Resets" counts its edges from the first edge at which the
-       synchronizer captures the fall.
+     - The fault is real. ``rst_n`` has no setup requirement, so a fall
+       inside the setup window of an edge still comes before that edge, and
+       Interface, "Resets" counts from it. With the fall captured at the
+       second edge, the foot register falls at the fifth and the output
+       valid is cleared at the sixth. Clearing the output valid from the
+       foot's input, or masking it with the foot register, would give the
+       last update the fourth edge and the fifth at worst. The first puts a
+       gate on the spine-long reset net and the second one on the update
+       port, and neither has been timed, so the RTL is unchanged for now.
      - open
-     - to be covered
+     - none; the bench changes ``rst_n`` at falling edges of ``clk``, so a
+       late capture is not simulated
 
 .. generated block figures
 
