@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=modify",
       "+test=same_side",
-      "+test=regress +seed=level_write,level_random,modify_deep,same_behind"
+      "+test=regress +seed=level_write,level_random,modify_deep,same_behind,rev_insert_answer,rev_drain,rev_split_record"
     ]
   },
   "spec": "doc/specification.rst",
