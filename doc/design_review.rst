@@ -674,16 +674,17 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - minor
      - The fault is real. ``rst_n`` has no setup requirement, so a fall
        inside the setup window of an edge still comes before that edge, and
-       Interface, "Resets" counts from it. With the fall captured at the
-       second edge, the foot register falls at the fifth and the output
-       valid is cleared at the sixth. Clearing the output valid from the
-       foot's input, or masking it with the foot register, would give the
-       last update the fourth edge and the fifth at worst. The first puts a
-       gate on the spine-long reset net and the second one on the update
-       port, and neither has been timed, so the RTL is unchanged for now.
-     - open
-     - none; the bench changes ``rst_n`` at falling edges of ``clk``, so a
-       late capture is not simulated
+       Interface, "Resets" counts from it. The publisher port's valid register
+       now clears from the reset copy at the foot's input, one cycle ahead of
+       the foot register, so the last update leaves by the fourth edge and by
+       the fifth when the fall is captured late (Cluster top, "Resets"). The
+       port keeps no gate between its register and its pin.
+     - fixed
+     - cluster ``test=reset_updates`` (updates at one a cycle when a 2-cycle
+       and a 20-cycle reset fall) checks the five edges with a capture at the
+       first edge; the bench changes ``rst_n`` at falling edges of ``clk``,
+       so a late capture is not simulated, and the one-edge margin rests on
+       the reset sequence above
 
 .. generated block figures
 

@@ -504,10 +504,12 @@ the cores of pair *p* is in reset *p* + 2 cycles after the band and leaves it
 The book merge has a reset register of its own at the spine's foot. It is
 loaded from a copy of the main reset register, which the band keeps for it
 alone, so the book merge is in reset one cycle after the band and leaves it
-one cycle after the band does, as station 0, for any number of pairs. An
-update in its output register when the reset starts therefore leaves by the
-fifth rising edge of ``clk`` after ``rst_n`` falls, and none leaves later.
-The copy's net runs the length of the spine (about 0.6 mm) in one cycle,
+one cycle after the band does, as station 0, for any number of pairs. The
+publisher port's valid register clears from the copy itself, one cycle ahead
+of the rest of the book merge, so the last update of the traffic before the
+reset leaves by the fourth rising edge of ``clk`` after ``rst_n`` falls, and
+by the fifth when the synchronizer captures the fall one edge late. The copy's
+net runs the length of the spine (about 0.6 mm) in one cycle,
 with repeaters and no station register, and the register at the foot drives
 the book merge's own reset tree. Updates that reach the foot before the
 last station is in reset are dropped by the buffers in reset, and the link
@@ -544,7 +546,7 @@ publisher credits). After the reset each core clears its hash and returns its
    * - 3
      - band in reset
    * - 4
-     - book merge in reset
+     - ``book_valid`` low, book merge in reset
    * - 3 + *p* + 1
      - station *p*, its pair merge and hops, and the ``rst_n`` pins of its
        cores in reset

@@ -125,16 +125,24 @@ module mce_top_book_merge #(
       pointer <= '0;
       pop <= '0;
       send <= 1'b0;
-      book_valid <= 1'b0;
       link_credit <= '0;
     end else begin
       if (send_next)
         pointer <= (pick == PAIR_BITS'(NUM_PAIRS - 1)) ? '0 : pick + 1'b1;
       pop <= choice;
       send <= send_next;
-      book_valid <= send;
       link_credit <= pop;
     end
+  end
+
+  // the port's valid clears from the reset copy itself, one edge ahead of the
+  // foot register, so that a fall of rst_n captured one edge late still ends
+  // the updates by the fifth edge
+  always_ff @(posedge clk) begin
+    if (!rst_in_n)
+      book_valid <= 1'b0;
+    else
+      book_valid <= send;
   end
 
   // publisher port register; each slice has its own copy of the choice to
