@@ -9,9 +9,9 @@ the clock and power plans, and the design's own hazards. Only faults shown by
 a failing case were kept. Findings R1 to R12 come from that check and were
 fixed in the plan. Findings R13 to R18 were found afterwards by working cases
 through the fixed plan. Four of them are settled in Interface, R13 is handled
-by the core's pipeline rules, and R14 stays open. Findings R19 to R27 come
-from the same check of the changed architecture, and R28 onwards from the
-closure runs. R23 and R27 were closed at the hand-off, and the figures that
+by the core's pipeline rules, and R14 was closed by the core's modify path.
+Findings R19 to R27 come from the same check of the changed architecture, and
+R28 onwards from the closure runs. R23 and R27 were closed at the hand-off, and the figures that
 close them are written from the builds (``make doc-tables``). R33 to R45 come
 from a check of the planned modify path of release 1.1 (Matching core,
 "Planned modify path", and Price-level tree, "MOVE"), given the requirements
@@ -206,10 +206,18 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        queued behind it, and a decision taken from the search answer, which
        was dropped for timing. A modify still takes about 16 cycles of its
        side's tree in four passes, so below 8 needs the delete and the insert
-       in one pass and forwarding between commands of one book.
-     - open, listed in signoff/pending
-     - core ``test=modify`` (price modifies, one book and spread) and
-       ``test=workload``
+       in one pass and forwarding between commands of one book. The modify
+       path of release 1.1 does that (Matching core, "Modify stream"): 7.92
+       and 7.15 cycles. On a deep tree of one book (128 ask levels, two keys a
+       node) a modify took 10.00 cycles, because the next modify of the same
+       book did not search ahead; it now searches the executing modify's tree
+       once that modify's MOVE is taken, which gives 8.00 in one book and
+       8.00 alternating with a second book, and 7.90 and 7.15 on the modify
+       run.
+     - fixed
+     - core ``test=modify`` (price modifies, one book and spread), the regress
+       seed ``modify_deep`` (the deep tree), ``test=workload``, and the core
+       sign-off goals on the largest modify figures of any run
    * - R15
      - outcome undefined when an order must rest at a new price and all 256
        levels are used
@@ -295,7 +303,7 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        opening new levels behind the best bid take 7.51, with the INSERT
        queued behind its search and written from the search's leaf.
      - fixed
-     - core ``test=same_side`` and ``test=regress_same_behind``, judged by
+     - core ``test=same_side`` and the regress seed ``same_behind``, judged by
        the same-side goals of the core's sign-off and by ``make same-side``
    * - R21
      - core reset not registered at the core boundary
