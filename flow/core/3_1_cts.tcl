@@ -75,6 +75,29 @@ close $fh
 remove_loose_buffers $old_hops
 estimate_parasitics -placement
 
+# earlier clock for the two store banks whose reads into find_record are the core's worst setup,
+# taken one level up the tree in place of their own leaf buffer (about 17 ps). On the routed core
+# bank0 read at -19.7 ps against +2.1 ps into its inputs (from u_match flops) and bank1 at -2.6 ps
+# against +21.8 ps, with hold into either bank above 20 ps at the fast corner and from its reads
+# above 200 ps. Both banks move together so the writes of one bank from the other's read keep
+# their slack. Banks 2 and 3 stay: their reads pass, and for bank3 the next level up lies 47 um
+# away and arrives later than its own leaf.
+set early_sram_clocks {u_store.u_store_bank0.u_macro u_store.u_store_bank1.u_macro}
+foreach name $early_sram_clocks {
+  set clock_pin [[$block findInst $name] findITerm clk]
+  set leaf_net [$clock_pin getNet]
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set upper_net [[$leaf_buffer findITerm A] getNet]
+  if {[llength [$leaf_net getITerms]] != 2} {
+    error "$name: leaf [$leaf_net getName] has other loads"
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper_net
+  odb::dbInst_destroy $leaf_buffer
+  odb::dbNet_destroy $leaf_net
+}
+estimate_parasitics -placement
+
 set fh [open $build/reports/3_1_cts.sram_clock.txt w]
 foreach pin [get_pins -hierarchical *u_macro/clk] {
   puts $fh "[get_full_name $pin] [get_full_name [get_nets -of_objects $pin]] [format %.1f [get_property $pin arrival_max_rise]]"
