@@ -476,7 +476,11 @@ placement of the station and core clocks (Core port budgets), which leaves the
 rest of the 42.5 ps as margin.
 
 Inside a core, the SRAM clock pins hang on the register tree, with no separate
-macro tree. ``mgmt_clk`` drives a small tree in the west part of the band.
+macro tree. Store banks 0 and 1 take their clock from the net that drives
+their leaf buffer, about 17 ps ahead of a leaf, because their reads into the
+match unit's search-result register are the core's longest paths while the
+paths into their inputs keep about 20 ps more (runs/repair_layout.rst).
+``mgmt_clk`` drives a small tree in the west part of the band.
 
 Clock gates
 -----------
