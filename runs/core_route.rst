@@ -108,3 +108,110 @@ run, 4 cores):
 The reserved bits are now listed under ``[[allow]]`` with their reason. The
 checks still running when this record was written are given in the pending
 list with their state.
+
+Earlier clocks for store banks 0 and 1
+--------------------------------------
+
+On the routed core the last setup miss was -19.7 ps in the flow (-14.4 ps at
+sign-off, 38 endpoints). Every failing path ran from a read of a store bank
+(``u_store.u_store_bankN.u_macro/rd_out``) to ``u_match.find_record``, and the
+bank's clock pin arrived about 40 ps after the capturing flops' (253 ps
+against 214 ps). Each SRAM already had a leaf buffer of its own, so a second
+tap beside it would have arrived no earlier. The clock tree stage now
+connects the clock pins of banks 0 and 1 to the net one level up and removes
+their leaf buffers, which moves them 18 ps earlier on the estimated tree.
+Timing repair then runs as before. On the routed core the two banks' clock
+arrived 30 ps earlier and the capturing flops' 11 ps earlier, so these paths
+lose 20 ps to skew instead of 39 ps.
+
+Both directions were measured on the routed core before the change. An
+earlier SRAM clock gains on the bank's reads and loses on the setup of its
+inputs, while hold into the bank improves and hold from its reads (above
+200 ps at the fast corner) shrinks. Writes of one bank from the other's read
+see no change, because the two banks move together. Banks 2 and 3 were left
+on their leaves, since their reads passed and the level above bank 3 lies
+47 um away.
+
+.. list-table:: SRAM slack on the routed core, slow setup and fast hold (ps)
+   :header-rows: 1
+
+   * - SRAM
+     - clock arrival
+     - read setup
+     - input setup
+     - input hold
+   * - store bank 0
+     - 253.3 to 223.3
+     - -19.7 to +4.7
+     - +2.1 to +6.0
+     - +21.7 to +27.6
+   * - store bank 1
+     - 260.9 to 230.3
+     - -2.6 to +5.2
+     - +21.8 to +23.5
+     - +26.9 to +28.3
+   * - store bank 2
+     - 261.6 to 253.0
+     - +4.0 to +8.7
+     - +8.0 to +5.2
+     - +34.5 to +37.7
+   * - store bank 3
+     - 259.5 to 253.5
+     - +18.2 to +16.2
+     - +3.0 to +5.6
+     - +28.1 to +26.4
+   * - bid tree keys
+     - 255.5 to 248.6
+     - +1.9 to +2.1
+     - +7.1 to +8.6
+     - +19.4 to +18.6
+
+.. list-table:: Timing by stage, before and after the change
+   :header-rows: 1
+
+   * - stage
+     - slow setup WNS (ps)
+     - slow TNS (ns)
+     - slow hold (ps)
+     - fast hold (ps)
+   * - clock tree, before repair
+     - -98.0 to -90.0
+     - -13.55 to -12.31
+     - -24.0 to -26.9
+     - -32.4 to -32.7
+   * - clock tree, after repair
+     - -97.4 to -87.0
+     - -13.25 to -10.46
+     - +9.4 to +13.3
+     - +6.5 to +7.6
+   * - global route, after repair
+     - -131.3 to -120.3
+     - -24.58 to -24.07
+     - +15.4 to +21.9
+     - +8.0 to +7.0
+   * - route repair
+     - -19.3 to -0.1
+     - -0.311 to -0.0001
+     - +12.0 to +14.9
+     - +2.7 to +8.0
+   * - final
+     - -19.7 to -0.1
+     - -0.328 to -0.0001
+     - +14.2 to +15.0
+     - +2.7 to +8.0
+
+Placement is unchanged. The one endpoint left below zero in the flow is an
+output port (``rpt_data[27]`` at -0.1 ps, from a flop clocked at 241.9 ps
+against the 199.7 ps mean that sets the port budget). Its slack had not been
+recorded before the change. Routing ended with no DRC violation or antenna
+fault.
+
+``signoff run signoff/mce_core.toml --only timing`` on this layout:
+
+.. code-block:: text
+
+   PASS  parasitics, electrical, corners, constrained, clocks, sdc
+   PASS  slack        36 of 36 items: setup +6.7 ps (func SS, from a read of the
+                      bid tree's keys), hold +8.0 ps FF, +13.1 ps TT, +19.5 ps SS
+
+The views, the GDS and the other sign-off checks were not run on this layout.
