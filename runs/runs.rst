@@ -376,3 +376,83 @@ gives the paths, the diagnosis and the fix.
      - 0
      -  
      - Release 1.2 clock gating
+   * - C19
+     - core, three throughput changes (INSERT after FIND, search behind the INSERT, modify search ahead)
+     - routed
+     - -39.2
+     - -9.52
+     - +19.8 SS, +6.3 FF
+     - none left
+     - 0
+     - 10,384
+     - Repair layout
+   * - C20
+     - as C19, the trees' INSERT and MOVE logic restructured
+     - routed
+     - -19.0
+     - -0.26
+     - +13.2 SS, +2.4 FF
+     - none left
+     - 0
+     - 10,267
+     - Repair layout
+   * - C21
+     - as C20, the unlink's wait for an empty write buffer
+     - routed, GDS, views
+     - -19.7 (sign-off -14.4)
+     - -0.33
+     - +14.2 SS, +2.7 FF
+     - none left
+     - 0
+     - 10,048
+     - Repair layout
+   * - C22
+     - as C21, search-result loads out of the state machine (not kept)
+     - routed
+     - -36.5
+     - -6.40
+     - +18.0 SS, +6.9 FF
+     - none left
+     - 0
+     - 10,290
+     - Repair layout
+   * - C23
+     - as C21, store banks 0 and 1 clocked one level up the tree
+     - routed, GDS, views
+     - -0.1 (sign-off +6.7)
+     - -0.0001
+     - +15.0 SS, +8.0 FF
+     - none left
+     - 0
+     - 10,064
+     - Repair layout
+   * - T18
+     - cluster on the C21 views, book merge reset at the foot
+     - routed, GDS, views
+     - +4.0
+     - 0
+     - +4.9 FF
+     - none left
+     - 0
+     -  
+     - Repair layout
+   * - T19
+     - as T18, the publisher valid cleared from the reset copy
+     - routed, GDS, views
+     - +7.7
+     - 0
+     - +20.5 SS, +8.5 FF
+     - none left
+     - 0
+     -  
+     - Repair layout
+   * - T20
+     - as T19, on the C23 views
+     - routed, GDS, views
+     - +24.1
+     - 0
+     - +21.4 SS, +7.0 FF
+     - none left
+     - 0
+     -  
+     - Repair layout
