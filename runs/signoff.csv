@@ -16,22 +16,22 @@ mce_cluster,setup_slack_ns,0.013445
 mce_cluster,synth_cells,57462
 mce_cluster,timed_endpoints,141969
 mce_cluster,wire_length_um,1.06913e+06
-mce_core,bench_core_cycles_per_modify,7.917
+mce_core,bench_core_cycles_per_modify,7.895
 mce_core,bench_core_cycles_per_modify_one_book,7.15
-mce_core,bench_core_cycles_per_order,7.519
+mce_core,bench_core_cycles_per_order,7.436
 mce_core,bench_core_cycles_per_order_same_better,7.411
 mce_core,bench_core_cycles_per_order_same_fill,6.589
-mce_core,bench_core_cycles_per_order_same_rest,7.008
+mce_core,bench_core_cycles_per_order_same_rest,7.007
 mce_core,bench_core_cycles_per_order_same_side,7.411
-mce_core,cell_area_um2,10718.7
+mce_core,cell_area_um2,9913.28
 mce_core,core_area_um2,37042.6
 mce_core,die_area_um2,37092.6
 mce_core,excepted_endpoints,0
 mce_core,exceptions,2
-mce_core,hold_slack_ns,0.002628
+mce_core,hold_slack_ns,0.007996
 mce_core,period_ns,0.851
-mce_core,power_mw,113.816
-mce_core,setup_slack_ns,0.015689
-mce_core,synth_cells,61383
-mce_core,timed_endpoints,54004
-mce_core,wire_length_um,700546
+mce_core,power_mw,105.527
+mce_core,setup_slack_ns,0.006749
+mce_core,synth_cells,53091
+mce_core,timed_endpoints,54740
+mce_core,wire_length_um,676417
