@@ -190,68 +190,68 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 83.2
-     - 42.1
-     - 167.0
-     - 324.5
-     - 160.9
-     - 504.9
+     - 40.0
+     - -14.0
+     - 105.6
+     - 288.7
+     - 117.3
+     - 464.8
    * - credits
      - input
-     - 107.7
-     - 71.2
-     - 193.1
-     - 355.4
-     - 178.2
-     - 539.1
+     - 64.2
+     - 101.6
+     - 166.0
+     - 302.5
+     - 193.0
+     - 498.8
    * - credits
      - output
-     - 57.6
-     - 37.8
-     - 95.4
-     - 224.0
-     - 204.9
-     - 429.4
+     - 130.7
+     - 52.6
+     - 190.8
+     - 243.2
+     - 204.0
+     - 448.5
    * - reports
      - output
-     - -34.1
-     - 5.9
-     - 49.1
-     - 149.3
-     - 195.6
-     - 381.1
+     - -18.0
+     - -21.2
+     - 57.5
+     - 156.1
+     - 179.4
+     - 379.5
    * - updates
      - output
-     - -33.9
-     - 9.7
-     - 61.3
-     - 165.9
-     - 198.4
-     - 385.1
+     - 1.3
+     - -13.7
+     - 60.1
+     - 168.1
+     - 186.1
+     - 388.4
    * - configuration
      - input
-     - 70.6
-     - 42.7
-     - 152.6
-     - 250.4
-     - 166.0
-     - 436.8
+     - -45.9
+     - 89.2
+     - 80.2
+     - 217.6
+     - 191.4
+     - 430.2
    * - configuration
      - output
-     - -22.7
-     - 44.1
-     - 46.0
-     - 193.4
-     - 210.8
-     - 414.0
+     - 27.4
+     - 19.5
+     - 98.0
+     - 233.7
+     - 198.5
+     - 452.7
    * - reset
      - input
-     - 29.7
-     - 400.6
-     - 444.5
-     - 129.8
-     - 507.7
-     - 644.7
+     - 32.2
+     - 412.8
+     - 452.0
+     - 133.2
+     - 517.7
+     - 654.7
    * - scan
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 99.7
-     - -66.8
-     - 177.1
-     - 87.6
-     - 94.3
-     - 258.8
+     - 130.7
+     - -61.1
+     - 116.5
+     - 115.5
+     - 90.8
+     - 230.0
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
 .. end of generated block sides_func_setup
 
@@ -296,68 +296,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - flat FF
    * - orders
      - input
-     - 77.3
-     - 17.1
-     - 119.2
-     - 16.5
-     - 13.4
-     - 43.8
+     - 83.8
+     - -24.3
+     - 101.0
+     - 23.2
+     - -5.9
+     - 32.5
    * - credits
      - input
-     - 75.4
-     - 31.8
-     - 112.1
-     - 15.2
-     - 13.2
-     - 31.3
+     - 86.7
+     - 6.4
+     - 94.8
+     - 21.9
+     - 1.8
+     - 24.9
    * - credits
      - output
-     - 37.5
-     - 163.8
-     - 226.5
-     - 50.2
-     - 42.6
-     - 103.7
+     - 14.5
+     - 166.9
+     - 197.8
+     - 32.7
+     - 51.6
+     - 88.5
    * - reports
      - output
-     - -38.3
-     - 115.6
-     - 91.2
-     - 17.4
-     - 22.7
-     - 48.2
+     - -64.4
+     - 126.9
+     - 86.6
+     - -17.2
+     - 27.5
+     - 27.7
    * - updates
      - output
-     - -24.9
-     - 117.2
-     - 109.3
-     - 24.5
-     - 24.7
-     - 56.5
+     - -56.6
+     - 132.4
+     - 86.8
+     - 5.7
+     - 31.6
+     - 40.8
    * - configuration
      - input
-     - 64.9
-     - 53.0
-     - 142.3
-     - 10.0
-     - 24.0
-     - 43.9
+     - 85.7
+     - 11.9
+     - 107.7
+     - 23.4
+     - 4.5
+     - 32.6
    * - configuration
      - output
-     - 28.8
-     - 115.7
-     - 152.0
-     - 51.4
-     - 23.3
-     - 79.7
+     - 15.3
+     - 142.4
+     - 166.1
+     - 42.4
+     - 38.5
+     - 85.0
    * - reset
      - input
-     - 68.8
-     - 39.4
-     - 109.4
-     - 10.2
-     - 18.3
-     - 29.3
+     - 83.3
+     - 6.8
+     - 90.1
+     - 23.0
+     - 5.4
+     - 28.4
    * - scan
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - none
    * - scan
      - output
-     - -35.4
-     - 98.5
-     - 76.4
-     - 5.9
-     - 22.3
-     - 37.7
+     - -46.5
+     - 135.3
+     - 118.8
+     - -3.2
+     - 43.1
+     - 50.3
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
 .. end of generated block sides_func_hold
 
@@ -402,68 +402,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - flat FF
    * - orders
      - input
-     - 83.2
-     - 9191.1
-     - 9316.0
-     - 324.5
-     - 9309.8
-     - 9653.9
+     - 40.0
+     - 9135.0
+     - 9254.6
+     - none
+     - none
+     - none
    * - credits
      - input
-     - 107.7
-     - 9220.2
-     - 9342.1
-     - 355.4
-     - 9327.2
-     - 9688.1
+     - 64.2
+     - 9250.6
+     - 9315.0
+     - none
+     - none
+     - none
    * - credits
      - output
-     - 57.6
-     - 9186.8
-     - 9244.4
-     - 224.0
-     - 9353.9
-     - 9578.4
+     - 130.7
+     - 9201.6
+     - 9339.8
+     - none
+     - none
+     - none
    * - reports
      - output
-     - -34.1
-     - 9154.9
-     - 9198.1
-     - 149.3
-     - 9344.6
-     - 9530.1
+     - -18.0
+     - 9127.8
+     - 9206.5
+     - none
+     - none
+     - none
    * - updates
      - output
-     - -33.9
-     - 9158.7
-     - 9210.3
-     - 166.0
-     - 9347.4
-     - 9534.2
+     - 1.3
+     - 9135.3
+     - 9209.1
+     - none
+     - none
+     - none
    * - configuration
      - input
-     - 70.6
-     - 9191.7
-     - 9301.6
-     - 250.4
-     - 9315.0
-     - 9585.8
+     - -45.9
+     - 9238.2
+     - 9229.2
+     - none
+     - none
+     - none
    * - configuration
      - output
-     - -22.7
-     - 9193.1
-     - 9195.0
-     - 193.4
-     - 9359.8
-     - 9563.0
+     - 27.4
+     - 9168.5
+     - 9247.0
+     - none
+     - none
+     - none
    * - reset
      - input
-     - 29.7
-     - 9549.6
-     - 9593.5
-     - 129.8
-     - 9656.7
-     - 9793.7
+     - 32.2
+     - 9561.8
+     - 9601.0
+     - none
+     - none
+     - none
    * - scan
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - none
    * - scan
      - output
-     - 99.7
-     - 4507.7
-     - 4751.6
-     - 87.6
-     - 4668.8
-     - 4833.3
+     - 130.7
+     - 4513.4
+     - 4691.0
+     - none
+     - none
+     - none
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
 .. end of generated block sides_shift_setup
 
@@ -508,68 +508,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - flat FF
    * - orders
      - input
-     - 77.3
-     - 17.1
-     - 119.2
-     - 16.5
-     - 13.4
-     - 43.8
+     - 83.8
+     - -24.3
+     - 101.0
+     - none
+     - none
+     - none
    * - credits
      - input
-     - 75.4
-     - 31.8
-     - 112.1
-     - 15.2
-     - 13.2
-     - 31.3
+     - 86.7
+     - 6.4
+     - 94.8
+     - none
+     - none
+     - none
    * - credits
      - output
-     - 37.5
-     - 163.8
-     - 226.5
-     - 50.2
-     - 42.6
-     - 103.7
+     - 14.5
+     - 166.9
+     - 197.8
+     - none
+     - none
+     - none
    * - reports
      - output
-     - -38.3
-     - 115.6
-     - 91.2
-     - 17.4
-     - 22.7
-     - 48.2
+     - -64.4
+     - 126.9
+     - 86.6
+     - none
+     - none
+     - none
    * - updates
      - output
-     - -24.9
-     - 117.2
-     - 109.3
-     - 24.5
-     - 24.7
-     - 56.5
+     - -56.6
+     - 132.4
+     - 86.8
+     - none
+     - none
+     - none
    * - configuration
      - input
-     - 64.9
-     - 53.0
-     - 142.3
-     - 10.0
-     - 24.0
-     - 43.9
+     - 85.7
+     - 11.9
+     - 107.7
+     - none
+     - none
+     - none
    * - configuration
      - output
-     - 28.8
-     - 115.7
-     - 152.0
-     - 51.4
-     - 23.3
-     - 79.7
+     - 15.3
+     - 142.4
+     - 166.1
+     - none
+     - none
+     - none
    * - reset
      - input
-     - 68.8
-     - 39.4
-     - 109.4
-     - 10.2
-     - 18.3
-     - 29.3
+     - 83.3
+     - 6.8
+     - 90.1
+     - none
+     - none
+     - none
    * - scan
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and 
      - none
    * - scan
      - output
-     - -35.4
-     - 98.5
-     - 76.4
-     - 5.9
-     - 22.3
-     - 37.7
+     - -46.5
+     - 135.3
+     - 118.8
+     - none
+     - none
+     - none
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
 .. end of generated block sides_shift_hold
 
@@ -626,16 +626,16 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 530.0
-     - 20.0
-     - kept
+     - 505.0
+     - 30.0
+     - setup to the core 25 ps, hold to the core 10 ps
    * - credits
      - input
      - 530.0
      - 20.0
      - 530.0
-     - 20.0
-     - kept
+     - 30.0
+     - hold to the core 10 ps
    * - credits
      - output
      - 480.0
@@ -647,37 +647,37 @@ operates. Hold is judged at the fast corner in both modes.
      - output
      - 480.0
      - -60.0
-     - 500.0
-     - -60.0
-     - setup to the top 20 ps
+     - 480.0
+     - -80.0
+     - hold to the top 20 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 500.0
-     - -60.0
-     - setup to the top 20 ps
+     - 475.0
+     - -70.0
+     - setup to the core 5 ps, hold to the top 10 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 530.0
-     - 15.0
-     - hold to the top 5 ps
+     - 595.0
+     - 25.0
+     - setup to the top 65 ps, hold to the core 5 ps
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 510.0
+     - 480.0
      - -60.0
-     - setup to the top 30 ps
+     - kept
    * - reset
      - input
      - 200.0
      - 20.0
      - 200.0
-     - 20.0
-     - kept
+     - 25.0
+     - hold to the core 5 ps
    * - scan
      - input
      - 200.0
@@ -697,10 +697,10 @@ operates. Hold is judged at the fast corner in both modes.
      - 150.0
      - -35.0
      - 150.0
-     - -40.0
-     - hold to the top 5 ps
+     - -55.0
+     - hold to the top 20 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C11 and T16).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
 .. end of generated block budgets_after
 

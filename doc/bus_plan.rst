@@ -95,7 +95,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T16
+.. list-table:: Buses on the routed cluster, run T20
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -107,217 +107,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (265, 618); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 651: 222 BUFx2_R, 185 INVx1_R, 91 BUFx4_R
-     - 18 / 96
+     - station 0 (265, 612); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 532: 170 INVx1_R, 167 BUFx2_R, 61 INVx2_R
+     - 18 / 92
      - none
-     - 110.5 (SS func)
-     - 17.4 (FF func)
+     - 226.2 (SS func)
+     - 17.6 (FF func)
    * - order bundle, pair 1
-     - station 1 (276, 498); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 652: 226 BUFx3_R, 148 INVx1_R, 85 INVx2_R
-     - 34 / 108
+     - station 1 (277, 503); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 674: 201 BUFx2_R, 124 INVx1_R, 119 BUFx3_R
+     - 33 / 125
      - none
-     - 161.6 (SS func)
-     - 20.7 (FF func)
+     - 63.3 (SS func)
+     - 19.0 (FF func)
    * - order bundle, pair 2
-     - station 2 (285, 294); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 656: 268 BUFx3_R, 126 INVx1_R, 55 INVx2_R
-     - 35 / 118
+     - station 2 (286, 298); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 808: 209 BUFx2_R, 182 BUFx3_R, 150 INVx1_R
+     - 31 / 132
      - none
-     - 112.4 (SS func)
-     - 16.2 (FF func)
+     - 63.3 (SS func)
+     - 20.6 (FF func)
    * - order bundle, pair 3
      - station 3 (286, 103); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 497: 127 BUFx3_R, 121 INVx2_R, 70 INVx1_R
-     - 31 / 112
-     - none
-     - 95.4 (SS func)
-     - 21.3 (FF func)
-   * - order credits, pair 0
-     - station 0 (247, 581)
-     - 6: 3 BUFx2_L, 3 BUFx2_R
-     - 28 / 59
-     - none
-     - 235.4 (SS func)
-     - 109.4 (FF func)
-   * - order credits, pair 1
-     - station 1 (252, 505)
-     - 1: 1 BUFx4_R
-     - 12 / 33
-     - none
-     - 287.9 (SS func)
-     - 103.7 (FF func)
-   * - order credits, pair 2
-     - station 2 (256, 479)
-     - 0
-     - 28 / 48
-     - none
-     - 136.0 (SS func)
-     - 196.9 (FF func)
-   * - order credits, pair 3
-     - station 3 (258, 420)
-     - 1: 1 BUFx3_R
-     - 50 / 82
-     - none
-     - 95.4 (SS func)
-     - 210.8 (FF func)
-   * - ``cfg_`` chain, pair 0
-     - station 0 (245, 554); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 280: 73 BUFx2_R, 56 INVx1_R, 50 BUFx3_R
+     - 576: 151 BUFx3_R, 117 INVx2_R, 109 INVx1_R
      - 30 / 125
      - none
-     - 46.0 (SS func)
-     - 19.7 (FF func)
+     - 88.5 (SS func)
+     - 19.9 (FF func)
+   * - order credits, pair 0
+     - station 0 (253, 543)
+     - 5: 4 BUFx2_R, 1 BUFx4_R
+     - 17 / 56
+     - none
+     - 403.4 (SS func)
+     - 102.8 (FF func)
+   * - order credits, pair 1
+     - station 1 (254, 496)
+     - 4: 3 BUFx2_R, 1 BUFx4_R
+     - 22 / 75
+     - none
+     - 347.4 (SS func)
+     - 88.5 (FF func)
+   * - order credits, pair 2
+     - station 2 (258, 457)
+     - 4: 4 BUFx2_R
+     - 16 / 81
+     - none
+     - 190.8 (SS func)
+     - 190.7 (FF func)
+   * - order credits, pair 3
+     - station 3 (264, 406)
+     - 0
+     - 4 / 4
+     - none
+     - 193.1 (SS func)
+     - 220.9 (FF func)
+   * - ``cfg_`` chain, pair 0
+     - station 0 (234, 575); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 298: 113 BUFx2_R, 56 INVx1_R, 54 BUFx3_R
+     - 29 / 109
+     - none
+     - 24.5 (SS func)
+     - 19.2 (FF func)
    * - ``cfg_`` chain, pair 1
-     - station 1 (250, 404); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 209: 79 BUFx3_R, 56 INVx1_R, 20 BUFx2_R
-     - 32 / 115
+     - station 1 (250, 430); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 357: 85 BUFx2_R, 78 BUFx3_R, 45 INVx1_R
+     - 32 / 123
      - none
-     - 82.3 (SS func)
-     - 14.2 (FF func)
+     - 54.5 (SS func)
+     - 12.9 (FF func)
    * - ``cfg_`` chain, pair 2
-     - station 2 (250, 225); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 220: 88 BUFx3_R, 39 INVx1_R, 28 INVx2_R
-     - 34 / 106
+     - station 2 (250, 209); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 299: 54 BUFx3_R, 53 INVx1_R, 48 BUFx2_R
+     - 28 / 122
      - none
-     - 84.1 (SS func)
-     - 21.5 (FF func)
+     - 54.5 (SS func)
+     - 22.2 (FF func)
    * - ``cfg_`` chain, pair 3
-     - station 3 (252, 37); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 188: 63 BUFx2_R, 52 INVx1_R, 35 BUFx3_R
+     - station 3 (252, 41); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 206: 70 INVx1_R, 67 BUFx2_R, 47 BUFx3_R
+     - 25 / 116
+     - none
+     - 211.0 (SS func)
+     - 21.7 (FF func)
+   * - report link, pair 0
+     - arbiter (261, 622); pair merge (260, 610); merge input 0 (250, 554); merge input 1 (286, 540)
+     - 356: 250 INVx1_R, 93 BUFx2_R, 6 INVx1_L
+     - 10 / 61
+     - none
+     - 71.9 (SS func)
+     - 19.4 (FF func)
+   * - report link, pair 1
+     - arbiter (254, 583); report hop 0 (256, 553); pair merge (260, 532); merge input 0 (253, 411); merge input 1 (285, 380)
+     - 1256: 433 BUFx2_R, 327 INVx1_R, 275 BUFx4_R
+     - 12 / 149
+     - none
+     - 40.8 (SS func)
+     - 17.3 (FF func)
+   * - report link, pair 2
+     - arbiter (264, 606); report hop 0 (264, 587); report hop 1 (264, 562); pair merge (267, 518); merge input 0 (252, 338); merge input 1 (286, 314)
+     - 1854: 649 BUFx2_R, 465 INVx1_R, 361 BUFx4_R
+     - 18 / 145
+     - none
+     - 36.4 (SS func)
+     - 10.9 (FF func)
+   * - report link, pair 3
+     - arbiter (249, 613); report hop 0 (251, 601); report hop 1 (251, 574); report hop 2 (251, 559); pair merge (261, 515); merge input 0 (255, 371); merge input 1 (282, 344)
+     - 2342: 577 INVx1_R, 474 BUFx2_R, 289 BUFx4_R
+     - 25 / 152
+     - none
+     - 56.9 (SS func)
+     - 13.6 (FF func)
+   * - update link, pair 0
+     - merge input 0 (254, 377); merge input 1 (283, 354); pair merge (271, 267); update hop 1 (271, 232); update hop 2 (271, 211); update hop 3 (271, 196); book merge (270, 185)
+     - 1436: 474 INVx1_R, 262 BUFx2_L, 214 BUFx2_SL
+     - 20 / 147
+     - none
+     - 55.8 (SS func)
+     - 17.8 (FF func)
+   * - update link, pair 1
+     - merge input 0 (251, 415); merge input 1 (286, 394); pair merge (261, 280); update hop 2 (260, 225); update hop 3 (261, 207); book merge (260, 197)
+     - 614: 379 INVx1_R, 159 BUFx2_R, 43 BUFx4_R
+     - 12 / 108
+     - none
+     - 115.9 (SS func)
+     - 22.4 (FF func)
+   * - update link, pair 2
+     - merge input 1 (285, 269); merge input 0 (251, 256); pair merge (272, 231); update hop 3 (274, 205); book merge (275, 196)
+     - 406: 288 INVx1_R, 118 BUFx2_R
+     - 8 / 35
+     - none
+     - 129.3 (SS func)
+     - 18.3 (FF func)
+   * - update link, pair 3
+     - book merge (269, 154); pair merge (268, 123); merge input 0 (251, 113); merge input 1 (285, 113)
+     - 412: 192 INVx1_R, 129 BUFx2_R, 91 BUFx4_R
+     - 6 / 48
+     - none
+     - 145.9 (SS func)
+     - 20.0 (FF func)
+   * - reset, pair 0
+     - station 0 (259, 536); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 5: 2 INVx1_R, 1 INVx1_L, 1 BUFx3_L
+     - 30 / 87
+     - none
+     - 185.1 (SS func)
+     - 11.1 (FF func)
+   * - reset, pair 1
+     - station 1 (259, 366); core 2 pins (247, 354); core 3 pins (290, 354)
+     - 7: 2 INVx1_R, 1 INVx3_L, 1 BUFx12f_L
+     - 28 / 112
+     - none
+     - 97.4 (SS func)
+     - 30.7 (FF func)
+   * - reset, pair 2
+     - station 2 (265, 216); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 6: 2 INVx1_R, 1 INVx4_R, 1 BUFx6f_R
+     - 33 / 95
+     - none
+     - 175.9 (SS func)
+     - 34.0 (FF func)
+   * - reset, pair 3
+     - station 3 (258, 104); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 8: 4 BUFx3_L, 2 INVx1_R, 1 INVx2_SL
      - 26 / 101
      - none
-     - 166.0 (SS func)
-     - 21.9 (FF func)
-   * - report link, pair 0
-     - arbiter (263, 621); pair merge (262, 609); merge input 1 (286, 541); merge input 0 (251, 540)
-     - 765: 363 BUFx2_R, 253 INVx1_R, 140 BUFx4_R
-     - 5 / 58
-     - none
-     - 13.4 (SS func)
-     - 18.3 (FF func)
-   * - report link, pair 1
-     - arbiter (264, 585); report hop 0 (264, 559); pair merge (263, 532); merge input 0 (253, 416); merge input 1 (286, 383)
-     - 886: 336 INVx1_R, 287 BUFx2_R, 123 BUFx4_R
-     - 15 / 136
-     - none
-     - 63.8 (SS func)
-     - 13.8 (FF func)
-   * - report link, pair 2
-     - arbiter (255, 614); report hop 0 (257, 585); report hop 1 (257, 558); pair merge (261, 523); merge input 0 (251, 375); merge input 1 (284, 350)
-     - 1832: 578 BUFx2_R, 461 INVx1_R, 366 BUFx4_R
-     - 22 / 120
-     - none
-     - 58.3 (SS func)
-     - 19.1 (FF func)
-   * - report link, pair 3
-     - arbiter (243, 612); report hop 0 (247, 596); report hop 1 (248, 574); report hop 2 (250, 556); pair merge (259, 503); merge input 1 (282, 292); merge input 0 (251, 282)
-     - 2159: 570 INVx1_R, 512 BUFx2_R, 420 BUFx3_R
-     - 21 / 127
-     - none
-     - 49.1 (SS func)
-     - 16.1 (FF func)
-   * - update link, pair 0
-     - merge input 1 (283, 429); merge input 0 (254, 382); pair merge (274, 272); update hop 1 (276, 232); update hop 2 (277, 224); update hop 3 (278, 199); book merge (280, 191)
-     - 996: 441 INVx1_R, 224 BUFx2_R, 224 BUFx3_R
-     - 20 / 110
-     - none
-     - 61.3 (SS func)
-     - 16.2 (FF func)
-   * - update link, pair 1
-     - merge input 0 (251, 353); merge input 1 (284, 351); pair merge (260, 266); update hop 2 (258, 226); update hop 3 (258, 206); book merge (256, 195)
-     - 642: 377 INVx1_R, 167 BUFx2_R, 80 BUFx3_R
-     - 16 / 109
-     - none
-     - 107.6 (SS func)
-     - 17.2 (FF func)
-   * - update link, pair 2
-     - merge input 1 (284, 267); merge input 0 (251, 261); pair merge (265, 234); update hop 3 (266, 212); book merge (267, 198)
-     - 289: 288 INVx1_R, 1 BUFx2_R
-     - 9 / 40
-     - none
-     - 156.6 (SS func)
-     - 21.4 (FF func)
-   * - update link, pair 3
-     - book merge (268, 158); pair merge (267, 122); merge input 0 (251, 113); merge input 1 (285, 113)
-     - 308: 184 INVx1_R, 112 BUFx2_R, 8 INVx2_R
-     - 8 / 53
-     - none
-     - 136.8 (SS func)
-     - 21.4 (FF func)
-   * - reset, pair 0
-     - station 0 (261, 527); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 9: 3 INVx1_R, 3 BUFx3_R, 1 BUFx4_R
-     - 27 / 97
-     - none
-     - 97.9 (SS func)
-     - 17.4 (FF func)
-   * - reset, pair 1
-     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (264, 344)
-     - 9: 4 BUFx3_SL, 2 INVx1_R, 2 BUFx6f_SL
-     - 27 / 84
-     - none
-     - 86.9 (SS func)
-     - 29.3 (FF func)
-   * - reset, pair 2
-     - station 2 (262, 212); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 9: 3 BUFx3_SL, 2 INVx1_R, 1 BUFx2_R
-     - 19 / 71
-     - none
-     - 105.0 (SS func)
-     - 18.8 (FF func)
-   * - reset, pair 3
-     - station 3 (254, 83); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 6: 2 INVx1_R, 1 INVx2_SL, 1 BUFx5_SL
-     - 37 / 88
-     - none
-     - 131.6 (SS func)
-     - 24.1 (FF func)
+     - 182.1 (SS func)
+     - 34.1 (FF func)
    * - scan
      - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 22: 21 BUFx2_R, 1 BUFx4_R
-     - 6 / 74
+     - 23: 21 BUFx2_R, 2 BUFx4_R
+     - 6 / 67
      - none
-     - 119.7 (SS func)
-     - 37.7 (FF func)
+     - 93.6 (SS func)
+     - 50.3 (FF func)
    * - clock core drivers
-     - x 249, y 554 to 75
+     - x 287, y 554 to 75
      - 8: 8 BUFx24_L
-     - 101 / 198
+     - 107 / 198
      - none
-     - 13.4 (SS func)
-     - 2.6 (FF func)
+     - 2.4 (SS func)
+     - 7.0 (FF func)
    * - clock north branch
      - x 269, y 658 to 394
      - 5: 5 BUFx16f_L
      - 66 / 80
      - none
-     - 13.4 (SS func)
-     - 2.6 (FF func)
+     - 2.4 (SS func)
+     - 7.0 (FF func)
    * - clock south branch
-     - x 268, y 285 to 15
+     - x 269, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 13.4 (SS func)
-     - 2.6 (FF func)
+     - 2.4 (SS func)
+     - 7.0 (FF func)
    * - clock taps
      - x 271, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 13.4 (SS func)
-     - 2.6 (FF func)
+     - 2.4 (SS func)
+     - 7.0 (FF func)
    * - clock trunk
-     - x 269, y 674 to 336
+     - x 269, y 674 to 337
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 13.4 (SS func)
-     - 2.6 (FF func)
+     - 2.4 (SS func)
+     - 7.0 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T16 (``final.odb`` fcb4c95a6d7e) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T20 (``final.odb`` 37f47faa7eb4) and its flat timing.
 
 .. end of generated block buses
 
@@ -337,7 +337,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T16 (mm)
+.. list-table:: Wire of each bus by layer, run T20 (mm)
    :header-rows: 1
 
    * - bus
@@ -350,204 +350,204 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 1.15
-     - 5.14
-     - 3.75
-     - 6.10
-     - 3.86
-     - 3.73
+     - 1.03
+     - 4.82
+     - 3.06
+     - 5.60
+     - 3.35
+     - 2.52
    * - order bundle, pair 1
      - 0.00
-     - 1.12
-     - 10.63
-     - 4.98
-     - 12.74
-     - 6.94
-     - 9.83
+     - 1.33
+     - 11.28
+     - 5.28
+     - 12.31
+     - 6.73
+     - 7.66
    * - order bundle, pair 2
      - 0.00
-     - 1.10
-     - 15.51
-     - 4.31
-     - 13.37
-     - 7.69
-     - 9.83
+     - 1.42
+     - 16.16
+     - 5.61
+     - 13.95
+     - 8.08
+     - 9.19
    * - order bundle, pair 3
      - 0.00
-     - 0.97
-     - 8.95
-     - 4.37
-     - 9.35
-     - 6.47
-     - 6.53
+     - 1.03
+     - 10.80
+     - 4.91
+     - 8.72
+     - 6.39
+     - 5.82
    * - order credits, pair 0
      - 0.00
      - 0.01
-     - 0.13
      - 0.06
-     - 0.22
-     - 0.07
-     - 0.04
+     - 0.02
+     - 0.12
+     - 0.00
+     - 0.03
    * - order credits, pair 1
      - 0.00
      - 0.00
      - 0.02
      - 0.01
-     - 0.04
+     - 0.13
      - 0.01
-     - 0.00
+     - 0.05
    * - order credits, pair 2
      - 0.00
      - 0.00
-     - 0.02
+     - 0.03
+     - 0.01
+     - 0.04
      - 0.00
-     - 0.09
-     - 0.00
-     - 0.00
+     - 0.04
    * - order credits, pair 3
      - 0.00
      - 0.00
-     - 0.02
-     - 0.01
-     - 0.08
      - 0.00
-     - 0.04
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.62
-     - 3.87
-     - 2.56
-     - 3.88
-     - 4.23
-     - 2.70
+     - 0.78
+     - 4.53
+     - 2.97
+     - 3.15
+     - 2.67
+     - 1.84
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.34
-     - 4.81
-     - 1.41
-     - 4.53
-     - 2.93
-     - 2.24
+     - 0.73
+     - 7.04
+     - 2.95
+     - 5.25
+     - 3.56
+     - 3.22
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.36
-     - 5.60
-     - 1.61
-     - 5.02
-     - 2.98
-     - 3.48
+     - 0.40
+     - 4.92
+     - 1.72
+     - 5.14
+     - 2.70
+     - 3.28
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.61
-     - 2.66
-     - 1.28
-     - 3.27
+     - 0.62
+     - 2.87
+     - 1.21
+     - 3.13
      - 1.74
-     - 2.04
+     - 2.13
    * - report link, pair 0
      - 0.00
-     - 0.65
-     - 2.37
-     - 0.68
-     - 2.61
-     - 0.47
-     - 0.18
+     - 0.52
+     - 2.50
+     - 0.91
+     - 4.21
+     - 0.76
+     - 0.51
    * - report link, pair 1
      - 0.00
-     - 1.01
-     - 6.04
-     - 1.73
-     - 11.88
-     - 1.18
-     - 4.47
+     - 1.33
+     - 6.28
+     - 1.83
+     - 10.23
+     - 1.56
+     - 5.86
    * - report link, pair 2
      - 0.00
-     - 1.88
-     - 18.52
-     - 3.43
-     - 24.95
-     - 2.17
-     - 17.36
+     - 1.74
+     - 15.42
+     - 3.01
+     - 24.47
+     - 2.46
+     - 15.23
    * - report link, pair 3
      - 0.00
-     - 2.23
-     - 22.62
-     - 4.22
-     - 39.43
-     - 2.71
-     - 27.02
+     - 2.31
+     - 24.93
+     - 4.81
+     - 44.40
+     - 3.36
+     - 34.67
    * - update link, pair 0
      - 0.00
-     - 1.05
-     - 16.39
-     - 1.89
-     - 21.40
-     - 1.17
-     - 11.72
+     - 1.57
+     - 19.36
+     - 2.97
+     - 22.99
+     - 1.69
+     - 12.63
    * - update link, pair 1
      - 0.00
-     - 0.75
-     - 8.00
-     - 1.75
-     - 12.13
-     - 0.98
-     - 4.72
+     - 0.63
+     - 4.23
+     - 1.01
+     - 9.35
+     - 0.99
+     - 3.58
    * - update link, pair 2
      - 0.00
-     - 0.41
-     - 3.12
-     - 0.60
-     - 3.48
-     - 0.54
-     - 0.17
+     - 0.43
+     - 3.01
+     - 0.48
+     - 3.69
+     - 0.59
+     - 0.25
    * - update link, pair 3
      - 0.00
-     - 0.24
-     - 1.34
-     - 0.29
-     - 2.12
-     - 0.62
-     - 0.86
+     - 0.33
+     - 1.27
+     - 0.23
+     - 2.53
+     - 0.58
+     - 0.28
    * - reset, pair 0
      - 0.00
-     - 0.03
-     - 0.16
-     - 0.14
-     - 0.10
-     - 0.08
-     - 0.03
+     - 0.02
+     - 0.12
+     - 0.05
+     - 0.02
+     - 0.04
+     - 0.01
    * - reset, pair 1
      - 0.00
-     - 0.03
-     - 0.06
-     - 0.03
-     - 0.16
-     - 0.04
-     - 0.04
+     - 0.02
+     - 0.17
+     - 0.07
+     - 0.13
+     - 0.05
+     - 0.10
    * - reset, pair 2
      - 0.00
+     - 0.02
      - 0.03
+     - 0.02
      - 0.06
-     - 0.06
-     - 0.18
-     - 0.04
-     - 0.07
+     - 0.05
+     - 0.11
    * - reset, pair 3
      - 0.00
+     - 0.03
+     - 0.07
      - 0.02
-     - 0.05
-     - 0.04
-     - 0.08
+     - 0.16
      - 0.02
-     - 0.31
+     - 0.00
    * - scan
      - 0.00
-     - 0.05
-     - 0.22
+     - 0.06
+     - 0.11
      - 0.17
-     - 0.50
-     - 0.08
-     - 0.15
+     - 0.46
+     - 0.07
+     - 0.11
    * - clock core drivers
      - 0.00
      - 0.00
@@ -576,20 +576,20 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.02
      - 0.01
-     - 0.09
+     - 0.02
+     - 0.10
      - 0.07
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T16 (``final.odb`` fcb4c95a6d7e) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T20 (``final.odb`` 37f47faa7eb4) and its flat timing.
 
 .. end of generated block layers
 

@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 13.4
-     - 22.7
-     - 228.5
-     - 2.9
-     - 175.1
-     - 14.3
+     - 24.5
+     - 21.4
+     - 239.9
+     - 7.0
+     - 184.1
+     - 13.1
    * - top to core input register
-     - 119.7
-     - 109.4
-     - 257.7
-     - 29.3
-     - 209.3
-     - 57.8
+     - 63.4
+     - 94.2
+     - 254.0
+     - 26.4
+     - 199.7
+     - 52.8
    * - core output register to top
-     - 46.0
-     - 76.4
-     - 258.8
-     - 37.7
-     - 226.9
-     - 49.1
+     - 36.4
+     - 88.1
+     - 228.1
+     - 27.3
+     - 184.4
+     - 51.9
    * - inside a core
-     - 15.7
-     - 9.2
-     - 229.9
-     - 2.6
-     - 156.6
-     - 5.1
+     - 2.4
+     - 22.5
+     - 209.1
+     - 8.0
+     - 141.8
+     - 13.3
    * - all
-     - 13.4
-     - 9.2
-     - 228.5
-     - 2.6
-     - 156.6
-     - 5.1
+     - 2.4
+     - 21.4
+     - 209.1
+     - 7.0
+     - 141.8
+     - 13.1
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 50.0
-     - 22.7
-     - 361.0
-     - 2.9
-     - 248.5
-     - 14.3
+     - 477.0
+     - 21.4
+     - 677.0
+     - 7.0
+     - 605.2
+     - 13.1
    * - top to core input register
-     - 4694.2
-     - 109.4
-     - 4832.2
-     - 29.3
-     - 4783.8
-     - 57.8
+     - 4669.3
+     - 94.2
+     - 4828.5
+     - 26.4
+     - 4774.2
+     - 52.8
    * - core output register to top
-     - 4751.6
-     - 76.4
-     - 4833.3
-     - 37.7
-     - 4801.4
-     - 49.1
+     - 4687.0
+     - 88.1
+     - 4802.6
+     - 27.3
+     - 4758.9
+     - 51.9
    * - inside a core
-     - 9164.7
-     - 9.2
-     - 9378.9
-     - 2.6
-     - 9305.6
-     - 5.1
+     - 9151.4
+     - 22.5
+     - 9358.1
+     - 8.0
+     - 9290.8
+     - 13.3
    * - all
-     - 50.0
-     - 9.2
-     - 361.0
-     - 2.6
-     - 248.5
-     - 5.1
+     - 477.0
+     - 21.4
+     - 677.0
+     - 7.0
+     - 605.2
+     - 13.1
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 110.5
-     - 36.8
-     - 462.5
-     - 17.4
-     - 336.9
-     - 25.0
+     - 226.2
+     - 48.1
+     - 525.8
+     - 17.6
+     - 426.7
+     - 27.5
    * - order bundle, pair 1
-     - 161.6
-     - 53.0
-     - 292.8
-     - 20.7
-     - 267.5
-     - 31.4
+     - 63.3
+     - 49.9
+     - 278.8
+     - 19.0
+     - 228.1
+     - 31.2
    * - order bundle, pair 2
-     - 112.4
-     - 44.1
-     - 459.2
-     - 16.2
-     - 334.8
-     - 27.6
+     - 63.3
+     - 50.1
+     - 315.5
+     - 20.6
+     - 282.2
+     - 33.6
    * - order bundle, pair 3
-     - 95.4
-     - 61.2
-     - 311.4
-     - 21.3
-     - 277.1
-     - 36.6
+     - 88.5
+     - 59.6
+     - 312.3
+     - 19.9
+     - 277.8
+     - 34.9
    * - report link, pair 0
-     - 13.4
-     - 38.5
-     - 407.7
-     - 18.3
-     - 284.5
-     - 27.4
+     - 71.9
+     - 47.6
+     - 396.6
+     - 19.4
+     - 281.0
+     - 30.5
    * - report link, pair 1
-     - 63.8
-     - 34.1
-     - 228.5
-     - 13.8
-     - 194.0
-     - 22.2
-   * - report link, pair 2
-     - 58.3
-     - 49.5
-     - 386.1
-     - 19.1
-     - 278.5
-     - 33.3
-   * - report link, pair 3
-     - 49.1
-     - 44.5
-     - 310.8
-     - 16.1
-     - 271.1
-     - 28.9
-   * - update link, pair 0
-     - 61.3
-     - 53.7
-     - 385.1
-     - 16.2
-     - 280.3
-     - 31.5
-   * - update link, pair 1
-     - 107.6
-     - 54.5
-     - 292.6
-     - 17.2
-     - 253.8
-     - 32.1
-   * - update link, pair 2
-     - 156.6
-     - 60.9
-     - 425.3
-     - 21.4
-     - 327.8
-     - 37.1
-   * - update link, pair 3
-     - 136.8
-     - 49.8
-     - 477.0
-     - 21.4
-     - 359.1
-     - 32.5
-   * - ``cfg_`` chain, pair 0
-     - 46.0
-     - 59.5
-     - 414.0
-     - 19.7
-     - 282.9
-     - 34.0
-   * - ``cfg_`` chain, pair 1
-     - 82.3
-     - 34.0
-     - 321.0
-     - 14.2
-     - 281.2
-     - 23.2
-   * - ``cfg_`` chain, pair 2
-     - 84.1
-     - 61.7
-     - 271.2
-     - 21.5
-     - 230.1
-     - 37.6
-   * - ``cfg_`` chain, pair 3
-     - 166.0
-     - 62.7
-     - 470.7
-     - 21.9
-     - 359.9
-     - 37.6
-   * - reset, pair 0
-     - 97.9
-     - 36.8
-     - 414.8
-     - 17.4
-     - 314.3
-     - 25.0
-   * - reset, pair 1
-     - 86.9
-     - 109.4
-     - 429.5
-     - 29.3
-     - 303.8
-     - 57.8
-   * - reset, pair 2
-     - 105.0
-     - 60.3
-     - 425.1
-     - 18.8
-     - 316.0
-     - 34.2
-   * - reset, pair 3
-     - 131.6
-     - 67.5
-     - 465.9
-     - 24.1
-     - 355.0
      - 40.8
+     - 50.2
+     - 267.8
+     - 17.3
+     - 234.0
+     - 30.9
+   * - report link, pair 2
+     - 36.4
+     - 27.3
+     - 408.2
+     - 10.9
+     - 276.2
+     - 18.5
+   * - report link, pair 3
+     - 56.9
+     - 45.4
+     - 387.0
+     - 13.6
+     - 273.8
+     - 27.5
+   * - update link, pair 0
+     - 55.8
+     - 53.2
+     - 387.2
+     - 17.8
+     - 269.6
+     - 31.8
+   * - update link, pair 1
+     - 115.9
+     - 61.6
+     - 258.9
+     - 22.4
+     - 210.1
+     - 36.2
+   * - update link, pair 2
+     - 129.3
+     - 53.5
+     - 479.4
+     - 18.3
+     - 355.5
+     - 32.3
+   * - update link, pair 3
+     - 145.9
+     - 54.6
+     - 488.7
+     - 20.0
+     - 370.2
+     - 32.2
+   * - ``cfg_`` chain, pair 0
+     - 24.5
+     - 44.0
+     - 239.9
+     - 19.2
+     - 189.5
+     - 28.1
+   * - ``cfg_`` chain, pair 1
+     - 54.5
+     - 32.3
+     - 411.7
+     - 12.9
+     - 294.3
+     - 21.0
+   * - ``cfg_`` chain, pair 2
+     - 54.5
+     - 63.0
+     - 364.7
+     - 22.2
+     - 286.9
+     - 37.9
+   * - ``cfg_`` chain, pair 3
+     - 211.0
+     - 61.4
+     - 478.7
+     - 21.7
+     - 382.8
+     - 37.3
+   * - reset, pair 0
+     - 185.1
+     - 23.7
+     - 461.9
+     - 11.1
+     - 378.3
+     - 17.1
+   * - reset, pair 1
+     - 97.4
+     - 84.6
+     - 475.8
+     - 30.7
+     - 338.3
+     - 53.9
+   * - reset, pair 2
+     - 175.9
+     - 107.8
+     - 492.0
+     - 34.0
+     - 385.1
+     - 63.5
+   * - reset, pair 3
+     - 182.1
+     - 75.9
+     - 497.3
+     - 34.1
+     - 389.1
+     - 50.6
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6127.5
-     - 36.8
-     - 7066.6
-     - 17.4
-     - 6737.7
-     - 25.0
+     - 6110.9
+     - 48.1
+     - 7075.2
+     - 17.6
+     - 6735.7
+     - 27.5
    * - order bundle, pair 1
-     - 4803.2
-     - 53.0
-     - 4867.3
-     - 20.7
-     - 4842.0
-     - 31.4
+     - 4704.7
+     - 49.9
+     - 4853.3
+     - 19.0
+     - 4802.6
+     - 31.2
    * - order bundle, pair 2
-     - 5668.1
-     - 44.1
-     - 6836.1
-     - 16.2
-     - 6427.4
-     - 27.6
+     - 4789.4
+     - 50.1
+     - 4890.0
+     - 20.6
+     - 4856.7
+     - 33.6
    * - order bundle, pair 3
-     - 4784.0
-     - 61.2
-     - 4885.9
-     - 21.3
-     - 4851.6
-     - 36.6
+     - 4782.3
+     - 59.6
+     - 4886.8
+     - 19.9
+     - 4852.3
+     - 34.9
    * - report link, pair 0
-     - 6482.8
-     - 38.5
-     - 7232.0
-     - 18.3
-     - 6970.3
-     - 27.4
+     - 6294.9
+     - 47.6
+     - 7159.8
+     - 19.4
+     - 6858.5
+     - 30.5
    * - report link, pair 1
-     - 4713.1
-     - 34.1
-     - 4803.0
-     - 13.8
-     - 4768.5
-     - 22.2
+     - 4754.8
+     - 50.2
+     - 4842.3
+     - 17.3
+     - 4808.5
+     - 30.9
    * - report link, pair 2
-     - 6078.6
-     - 49.5
-     - 7049.8
-     - 19.1
-     - 6706.8
-     - 33.3
+     - 5741.9
+     - 27.3
+     - 6884.8
+     - 10.9
+     - 6484.9
+     - 18.5
    * - report link, pair 3
-     - 4764.8
-     - 44.5
-     - 4885.3
-     - 16.1
-     - 4845.6
-     - 28.9
+     - 6031.9
+     - 45.4
+     - 7017.2
+     - 13.6
+     - 6670.8
+     - 27.5
    * - update link, pair 0
-     - 5659.9
-     - 53.7
-     - 6825.6
-     - 16.2
-     - 6420.4
-     - 31.5
+     - 5451.3
+     - 53.2
+     - 6735.1
+     - 17.8
+     - 6283.6
+     - 31.8
    * - update link, pair 1
-     - 4767.1
-     - 54.5
-     - 4867.1
-     - 17.2
-     - 4828.3
-     - 32.1
+     - 4690.4
+     - 61.6
+     - 4833.4
+     - 22.4
+     - 4784.6
+     - 36.2
    * - update link, pair 2
-     - 5658.3
-     - 60.9
-     - 6821.8
-     - 21.4
-     - 6418.5
-     - 37.1
+     - 5565.2
+     - 53.5
+     - 6793.1
+     - 18.3
+     - 6362.7
+     - 32.3
    * - update link, pair 3
-     - 5623.7
-     - 49.8
-     - 6800.8
-     - 21.4
-     - 6391.6
-     - 32.5
+     - 5461.2
+     - 54.6
+     - 6739.4
+     - 20.0
+     - 6290.6
+     - 32.2
    * - ``cfg_`` chain, pair 0
-     - 6215.3
-     - 59.5
-     - 7107.8
-     - 19.7
-     - 6794.1
-     - 34.0
+     - 4683.8
+     - 44.0
+     - 4814.4
+     - 19.2
+     - 4764.0
+     - 28.1
    * - ``cfg_`` chain, pair 1
-     - 4780.7
-     - 34.0
-     - 4895.5
-     - 14.2
-     - 4855.7
-     - 23.2
+     - 5984.8
+     - 32.3
+     - 6991.7
+     - 12.9
+     - 6638.4
+     - 21.0
    * - ``cfg_`` chain, pair 2
-     - 4727.6
-     - 61.7
-     - 4845.7
-     - 21.5
-     - 4804.6
-     - 37.6
+     - 5522.4
+     - 63.0
+     - 6774.6
+     - 22.2
+     - 6334.2
+     - 37.9
    * - ``cfg_`` chain, pair 3
-     - 5853.1
-     - 62.7
-     - 6907.1
-     - 21.9
-     - 6544.2
-     - 37.6
+     - 5398.9
+     - 61.4
+     - 6701.8
+     - 21.7
+     - 6245.0
+     - 37.3
    * - reset, pair 0
-     - 6419.1
-     - 36.8
-     - 7199.7
-     - 17.4
-     - 6925.2
-     - 25.0
+     - 6526.3
+     - 23.7
+     - 7254.2
+     - 11.1
+     - 6998.8
+     - 17.1
    * - reset, pair 1
-     - 6261.3
-     - 109.4
-     - 7109.6
-     - 29.3
-     - 6817.2
-     - 57.8
+     - 6525.1
+     - 84.6
+     - 7245.0
+     - 30.7
+     - 6993.3
+     - 53.9
    * - reset, pair 2
-     - 6049.0
-     - 60.3
-     - 7013.1
-     - 18.8
-     - 6679.6
-     - 34.2
+     - 6206.7
+     - 107.8
+     - 7090.1
+     - 34.0
+     - 6781.8
+     - 63.5
    * - reset, pair 3
-     - 6126.7
-     - 67.5
-     - 7042.8
-     - 24.1
-     - 6726.1
-     - 40.8
+     - 6158.7
+     - 75.9
+     - 7071.1
+     - 34.1
+     - 6753.5
+     - 50.6
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C11 and T16).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
 
 .. end of generated block buses_shift
 

@@ -696,14 +696,14 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C11)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T16)
+.. |core_outline| replace:: not measured
+.. |cluster_outline| replace:: not measured
 .. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 61,383 cells (run C11)
-.. |top_cells| replace:: 57,462 cells (run T16)
-.. |cycles_per_order| replace:: 7.52 cycles an order (run C11)
-.. |port_window| replace:: 17.0 ps at SS in mode func (run T16)
-.. |pins| replace:: 495 core pins and 606 cluster pins
+.. |core_cells| replace:: not measured
+.. |top_cells| replace:: not measured
+.. |cycles_per_order| replace:: not measured
+.. |port_window| replace:: not measured
+.. |pins| replace:: not measured
 
 .. written by scripts/review_figures.py
 

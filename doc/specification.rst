@@ -825,7 +825,7 @@ chain buses.
      - 352
      - 97.1%
    * - ``u_match``
-     - 3,110
+     - 3,120
      - 0
      - 0
      - 0.0%
@@ -835,12 +835,12 @@ chain buses.
      - 0
      - 0.0%
    * - ``u_bid_tree``
-     - 1,006
+     - 1,005
      - 0
      - 0
      - 0.0%
    * - ``u_ask_tree``
-     - 1,006
+     - 1,005
      - 0
      - 0
      - 0.0%
@@ -870,12 +870,12 @@ chain buses.
      - 0
      - 0.0%
    * - all
-     - 12,718
+     - 12,726
      - 4,736
      - 352
      - 37.2%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (run C18). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C23 and T20). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 
@@ -905,10 +905,10 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (run C18).
      - 259
      - 95.8%
    * - ``u_book_merge``
-     - 2,159
+     - 2,160
      - 2,076
      - 24
-     - 96.2%
+     - 96.1%
    * - ``g_station[*].u_station``
      - 864
      - 656
@@ -940,17 +940,17 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (run C18).
      - 2
      - 32.3%
    * - ``u_reset``
-     - 13
+     - 14
      - 0
      - 0
      - 0.0%
    * - all
-     - 27,408
+     - 27,410
      - 26,224
      - 478
      - 95.7%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (run T17). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C23 and T20). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_cluster
 
@@ -974,43 +974,43 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 16,959
-     - 3,110
-     - 27.6%
-   * - ``u_book``
-     - 15,480
-     - 4,878
-     - 25.2%
-   * - ``u_ask_tree``
-     - 7,760
-     - 1,006
-     - 12.6%
+     - 17,027
+     - 3,120
+     - 32.1%
    * - ``u_bid_tree``
-     - 7,690
-     - 1,006
-     - 12.5%
-   * - ``u_hash``
-     - 3,971
-     - 514
-     - 6.5%
+     - 7,842
+     - 1,005
+     - 14.8%
+   * - ``u_ask_tree``
+     - 7,675
+     - 1,005
+     - 14.5%
+   * - ``u_book``
+     - 6,258
+     - 4,878
+     - 11.8%
    * - ``u_cmdq``
-     - 3,412
+     - 4,081
      - 1,173
-     - 5.6%
+     - 7.7%
+   * - ``u_hash``
+     - 3,918
+     - 514
+     - 7.4%
    * - ``u_report``
-     - 3,052
+     - 3,172
      - 634
-     - 5.0%
+     - 6.0%
    * - ``u_store``
-     - 1,900
+     - 1,923
      - 58
-     - 3.1%
+     - 3.6%
    * - ``u_regs``
-     - 972
+     - 1,007
      - 169
-     - 1.6%
+     - 1.9%
    * - ``boundary registers``
-     - 175
+     - 176
      - 170
      - 0.3%
    * - ``unattributed``
@@ -1018,11 +1018,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 61,383
-     - 12,718
+     - 53,091
+     - 12,726
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C11 and T16). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C23 and T20). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -1036,59 +1036,59 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C11 a
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 29,847
+     - 30,276
      - 15,588
-     - 51.9%
+     - 52.5%
    * - ``u_arbiter``
-     - 9,758
+     - 9,784
      - 3,765
      - 17.0%
    * - ``u_dispatch``
-     - 4,973
+     - 4,891
      - 2,458
-     - 8.7%
+     - 8.5%
    * - ``u_book_merge``
-     - 4,809
-     - 2,159
-     - 8.4%
+     - 4,681
+     - 2,160
+     - 8.1%
    * - ``g_station[*].u_station``
-     - 2,040
+     - 2,038
      - 864
-     - 3.6%
+     - 3.5%
    * - ``u_ingress``
-     - 1,735
+     - 1,697
      - 701
-     - 3.0%
+     - 2.9%
    * - ``g_pair[*].g_report_hop[*].u_hop``
      - 1,584
      - 786
-     - 2.8%
+     - 2.7%
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
      - 2.1%
    * - ``u_egress``
-     - 796
+     - 795
      - 266
      - 1.4%
    * - ``u_control``
-     - 678
+     - 637
      - 220
-     - 1.2%
+     - 1.1%
    * - ``u_reset``
-     - 37
-     - 13
+     - 38
+     - 14
      - 0.1%
    * - ``unattributed``
      - 17
      - 0
      - 0.0%
    * - all
-     - 57,462
-     - 27,408
+     - 57,626
+     - 27,410
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C11 and T16). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C23 and T20). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 
