@@ -405,65 +405,65 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - 40.0
      - 9135.0
      - 9254.6
-     - none
-     - none
-     - none
+     - 288.7
+     - 9266.3
+     - 9613.8
    * - credits
      - input
      - 64.2
      - 9250.6
      - 9315.0
-     - none
-     - none
-     - none
+     - 302.5
+     - 9342.0
+     - 9647.8
    * - credits
      - output
      - 130.7
      - 9201.6
      - 9339.8
-     - none
-     - none
-     - none
+     - 243.2
+     - 9353.0
+     - 9597.5
    * - reports
      - output
      - -18.0
      - 9127.8
      - 9206.5
-     - none
-     - none
-     - none
+     - 156.1
+     - 9328.4
+     - 9528.5
    * - updates
      - output
      - 1.3
      - 9135.3
      - 9209.1
-     - none
-     - none
-     - none
+     - 168.1
+     - 9335.1
+     - 9537.4
    * - configuration
      - input
      - -45.9
      - 9238.2
      - 9229.2
-     - none
-     - none
-     - none
+     - 217.6
+     - 9340.4
+     - 9579.2
    * - configuration
      - output
      - 27.4
      - 9168.5
      - 9247.0
-     - none
-     - none
-     - none
+     - 233.7
+     - 9347.5
+     - 9601.7
    * - reset
      - input
      - 32.2
      - 9561.8
      - 9601.0
-     - none
-     - none
-     - none
+     - 133.2
+     - 9666.7
+     - 9803.7
    * - scan
      - input
      - none
@@ -485,9 +485,9 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - 130.7
      - 4513.4
      - 4691.0
-     - none
-     - none
-     - none
+     - 115.5
+     - 4665.3
+     - 4804.5
 
 Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
@@ -511,65 +511,65 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - 83.8
      - -24.3
      - 101.0
-     - none
-     - none
-     - none
+     - 23.2
+     - -5.9
+     - 32.5
    * - credits
      - input
      - 86.7
      - 6.4
      - 94.8
-     - none
-     - none
-     - none
+     - 21.9
+     - 1.8
+     - 24.9
    * - credits
      - output
      - 14.5
      - 166.9
      - 197.8
-     - none
-     - none
-     - none
+     - 32.7
+     - 51.6
+     - 88.5
    * - reports
      - output
      - -64.4
      - 126.9
      - 86.6
-     - none
-     - none
-     - none
+     - -17.2
+     - 27.5
+     - 27.7
    * - updates
      - output
      - -56.6
      - 132.4
      - 86.8
-     - none
-     - none
-     - none
+     - 5.7
+     - 31.6
+     - 40.8
    * - configuration
      - input
      - 85.7
      - 11.9
      - 107.7
-     - none
-     - none
-     - none
+     - 23.4
+     - 4.5
+     - 32.6
    * - configuration
      - output
      - 15.3
      - 142.4
      - 166.1
-     - none
-     - none
-     - none
+     - 42.4
+     - 38.5
+     - 85.0
    * - reset
      - input
      - 83.3
      - 6.8
      - 90.1
-     - none
-     - none
-     - none
+     - 23.0
+     - 5.4
+     - 28.4
    * - scan
      - input
      - none
@@ -591,9 +591,9 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - -46.5
      - 135.3
      - 118.8
-     - none
-     - none
-     - none
+     - -3.2
+     - 43.1
+     - 50.3
 
 Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
 
