@@ -147,3 +147,47 @@ report buffer's full flag to the link's data register, and T20's from station
 0's ``cfg_`` response register to the control port's response register.
 T20 took 5,483 hold buffers against 4,104 in T19: 4,535 on functional paths
 against 3,274, 867 at ports against 739, and 81 on shift paths against 91.
+
+Sign-off runs
+-------------
+
+Both levels were run whole on the build of commit ``683278f``, with 8
+processes each, the cluster starting while the core's first run was in its
+rtl check. The core's first run, with ``--record``, passed 28 checks and
+failed record alone, on the row that had listed the old figures; with the row
+removed, a second run gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 550 s
+   PASS  mutants      2 of 2 items passed, 2033 s
+   PASS  rtl          7 of 7 items passed, 3857 s
+   figures: ... power_mw=105.53 period_ns=0.851 setup_slack_ns=0.006749 hold_slack_ns=0.007996 ...
+   SIGNOFF PASS mce_core: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The second core run emptied the core's folder while the cluster's run was
+reading it, so the cluster's power check drew nothing for the cores (17.9 mW
+in all), its drop check passed on that draw, and its levels check found no
+core run:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 760 s
+   FAIL  mutants      0 of 2 items passed, 3723 s
+         fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+         fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent) [open: ...]
+   PASS  drc          3 of 3 items passed, 5384 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mce_cluster (not signed off): 27 passed; failed: mutants, levels
+
+Power and drop were then run alone with the core's report in place (862.16
+mW, each core at the 105.5 mW of its own run; the drop OPEN on its two
+'tool:' rows, VDD 4.81% and VSS 3.52% at the one-node draw), power again with
+``--record``, and levels alone, which passed. ``make ir-top`` on that drop
+run reads the top's cells at VDD 1.06% and VSS 0.83%, and the cores'
+landings at VDD 1.67% and VSS 0.91% (2.00% and 1.24% with the core's own).
+The mutant check was not run again; its control bar is listed in
+``signoff/pending`` after the run. Flat timing (setup +2.4 ps, hold +7.0
+ps), the latency, four-state reset and scan-shift simulations, the Vt mix,
+both floorplan checks, the tree unit bench, the equivalence of both levels
+and every bad case passed on the same build, target by target.

@@ -11,72 +11,58 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: not signed off.** This commit holds work toward release 1.2:
-clock gates on the core's best prices and nine more at the top (below). Its
-core (run C18) passes 27 sign-off checks and fails rtl and record, and the
-cluster (run T17) misses sign-off setup by 0.26 ps on its reset input, all
-listed in `signoff/pending`. The figures below are release 1.1's unless a row says otherwise.
-
-Release 1.1 (one tree request a price modify) is rebuilt from a fresh clone
-of commit `b8737b5` into an empty build folder with `make signoff`. The core (run C11) gives SIGNOFF PASS with both
-modify goals met. The cluster (run T16) is SIGNOFF OPEN on its two drop rows,
-which stand as faults of the sign-off command ('tool:' rows in
-`signoff/pending`), and the project's own drop check at the cores' landings
-stands in for them. The core's placed utilization, 66.1% against 62% with
-3 points allowed, is missed after three attempts (`floorplan_targets` in
-`signoff/pending`). The release bars (`signoff run --release`) give SIGNOFF
-PASS for the core and fail the cluster on its two drop rows alone. Release
-1.0 (below) is unchanged.
+**Status: not signed off.** This commit mends four faults of the RTL: a
+buffered level write lost when an unlink met its drain, updates that left
+after the fifth edge of a main reset, and two streams above 8 cycles an
+order (buys opening new levels behind the best bid, and price modifies of one
+book on a deep tree). Both levels were laid out again from synthesis (core
+run C23, cluster run T20; runs/repair_layout.rst). The core gives **SIGNOFF PASS** (29 checks). The cluster's whole run gives SIGNOFF FAIL with 27 checks passing: its mutant bars are missed on this draw (24 of 30 and 13 of 20, both listed in `signoff/pending` with their survivors), and its levels check read the core's run while a second run of the core was under way in the same folder (run alone afterwards, levels passes). In that run the cores drew no power, for the same reason, so the cluster's power and drop were run again on their own: 862.2 mW, and the one-node draw of the drop analysis, a fault of the command ('tool:' rows), reads VDD 4.81% and VSS 3.52%; the project's own drop check at the cores' landings stands in for it and passes. Flat timing and the project's own checks pass. The design is not signed off.
 
 ## Targets and results
 
-Figures come from the fresh-clone run of release 1.1 at commit `b8737b5`
-(core run C11, cluster run T16), unless the row says otherwise. Figures that
+Figures come from the layouts of this commit (core run C23, cluster run T20)
+and their whole sign-off runs, unless the row says otherwise. Figures that
 rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +15.7 ps, hold +2.6 ps (FF); 113.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (27 checks pass); runs table C11 |
-| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +13.4 ps, hold +2.9 ps (the cores by their Liberty views); 928.6 mW on the workload | whole sign-off run of the cluster: **SIGNOFF OPEN** (27 checks pass, open on ir alone, its two 'tool:' rows); runs table T16 |
-| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +13.4 ps and hold +2.6 ps (inside a core), top to top +13.4 ps and +2.9 ps, +119.7 ps into the cores and +46.0 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C11 and T16 |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +6.7 ps, hold +8.0 ps (FF); 105.5 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (29 checks pass); runs table C23 |
+| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +42.1 ps, hold +7.0 ps (the cores by their Liberty views); 862.2 mW on the workload (power run alone, see the status above) | whole sign-off run of the cluster: **SIGNOFF FAIL** (27 checks pass; mutants below their bars, listed; levels read a core run in progress and passes alone); runs table T20 |
+| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +2.4 ps and hold +8.0 ps inside a core, top to top +24.5 ps and +7.0 ps, +63.4 ps into the cores and +36.4 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C23 and T20 |
 | core throughput | one order every 8 cycles, each filling at most one resting order | 7.44 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
-| same-side streams | as above | 6.59, 7.01, 7.41 and 7.51 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it, rests at new levels behind it) | sign-off bench `test=same_side` (review R20) and `test=regress_same_behind` |
-| price modifies | as above | 7.90 cycles a modify over alternating books and 7.15 in one book (release 1.0: 20.2 and 24.0) | sign-off bench `test=modify` (review R14, R33 to R45) |
+| same-side streams | as above | 6.59, 7.01, 7.41 and 7.51 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it, rests at new levels behind it) | sign-off bench `test=same_side` and the regress seed `same_behind` (review R20); `make same-side` |
+| price modifies | as above | 7.90 cycles a modify over alternating books and 7.15 in one book; on a deep tree of one book (128 levels, two keys a node) 8.00 in that book and 8.00 alternating with a second book | sign-off bench `test=modify` and the regress seed `modify_deep` (review R14, R33 to R45) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
-| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 63.8% placed with the clock gates of this commit, inside the check's 3 points and short of 62% (66.1% in release 1.1, 64.7% in release 1.0) | `make check-floorplan` on run C18; runs/clock_gating.rst |
-| SLVT share | at most 25% of cells | core 6.84%, cluster top 0.66%, on the placed layouts | `make vt-mix`, on each level's routed final DEF |
+| updates after a main reset | none after the fifth edge of `clk` after `rst_n` falls (Interface, "Resets") | by the fourth edge, and by the fifth when the fall is captured one edge late (Cluster top, "Resets") | cluster bench `test=reset_updates` (2-cycle and 20-cycle resets) |
+| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 63.9% placed, inside the check's 3 points and short of 62% | `make check-floorplan` on C23 |
+| cluster floorplan | notch faces, south edge, north edge, mirrored pairs, channels of at most 10 um, routing layers | every item passes: channels 9.792 um, pairs R0 west and MY east, pins on their faces, rows only in the spine and the band, signals up to M7 | `make check-floorplan-cluster` on T20 |
+| SLVT share | at most 25% of cells | core 10.87% of 62,968 cells, cluster top 2.98% of 79,636, on the routed final layouts | `make vt-mix` on C23 and T20 |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
-| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` on C11 and T16 |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.32%, VSS 0.33%; cluster top cells VDD 1.14%; at the cores' landings VDD 1.80% (2.12% with the core's own) and VSS 0.98% (1.32%); sign-off's one-node draw reads VDD 5.19% and VSS 3.79% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
-| port-register window | 5% of the period (42.5 ps) | sign-off clocks check passes at the cluster | whole sign-off run T16 |
-| scan | full scan | core 12 chains of at most 1,060 flops (limit 1,100), cluster 17 chains, stitched after the clock tree; hold buffers 1,861 in the core and 5,003 at the top | `make scan-shift`; runs/scan_order.rst |
-| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels; `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
-| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 61,383 cells a core and 57,462 at the top after synthesis, 548,526 in all (eight cores and the top, sign-off synth_cells); sign-off's all_levels_cells reads 545,595 on the same runs, because it counts each level's cells less buffers and ties (logic_cells, 61,019 a core and 57,443 at the top); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | core 30 of 30 mutants and 17 of 20 control mutants caught, 99.5% of lines and 98.95% of branches; cluster 26 of 30 and 15 of 20, 98.8% of lines and 97.9% of branches (release 1.0: 27 of 30 and 14 of 20); of the four survivors of all mutants, one changes only timing and three are of kinds judged unobservable before (doc/verification_cluster.rst) | whole sign-off runs C11 and T16 |
-| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows) | whole sign-off runs C11 and T16 |
+| core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.33%, VSS 0.33%; cluster top cells VDD 1.06%, VSS 0.83%; at the cores' landings VDD 1.67% (2.00% with the core's own) and VSS 0.91% (1.24%); sign-off's one-node draw reads VDD 4.81% and VSS 3.52% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
+| port-register window | 5% of the period (42.5 ps) | 29.1 ps at SS over the 546 port registers of `clk` (sign-off clocks check) | whole sign-off run T20 |
+| scan | full scan | core 12 chains of 1,055 to 1,061 flops (limit 1,100), cluster 17 chains, stitched after the clock tree, all shifted through; hold buffers 1,699 in the core and 5,483 at the top | `make scan-shift`; runs/scan_order.rst |
+| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels (at the core, 96 of 39,962 compare points of the rtl check rest on 20,000 random cycles, not a proof); `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
+| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 53,091 cells a core and 57,626 at the top after synthesis, 482,354 in all (eight cores and the top, sign-off synth_cells); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
+| testbench mutants and coverage | sign-off bars | core 30 of 30 mutants and 17 of 20 control mutants caught, 99.5% of lines and 98.9% of branches, its three survivors judged unobservable in doc/verification.rst; cluster 24 of 30 and 13 of 20, under the 85% and 70% bars (listed in `signoff/pending`, survivors not yet judged), 98.3% of lines and 97.3% of branches | whole sign-off runs C23 and T20 |
+| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows: 75 of 375 in the core, 735 of 3,672 in the cluster) | whole sign-off runs C23 and T20 |
 
-## Release 1.2, in progress
+## Clock gates
 
-Release 1.2 puts the core's registers behind hand-written clock gates to
-recover area and clock power (Specification, "Clock gates"). The plan and its
-check come first (Design review, R46 to R51), and the closure runs are
-recorded in runs/clock_gating.rst.
-
-| item | state |
-| --- | --- |
-| core gates | best prices: 320 gates, one for each field of an entry, and 32 on the book owners; 4,736 of 12,718 flops (37%). The match unit, queue, hash and halt mask were gated too, but with them the clock tree grew threefold and the route did not converge (C15), so they keep their load enables |
-| top gates | 9 more (control port register chain and response, ingress sequence, dispatch count, table data and stage, book merge read selects); 26,224 of 27,408 flops behind 478 gates. The report arbiter's buffers were already gated entry by entry in their FIFOs |
-| core, whole sign-off (C18) | SIGNOFF FAIL: 27 checks pass (setup +13.1 ps, hold +7.5 ps at FF; 105.35 mW on the workload against 113.82 mW in C11), and rtl and record fail, both listed (the rtl check's reader leaves the gated tables as memories; the recorded figures are C11's). Placed utilization 63.8%; clock tree 490 buffers, 25,979 um; area by cell class in runs/clock_gating.rst |
-| cluster, routed (T17, on the C18 views) | flow figures: setup +15.5 ps, hold +11.5 ps (FF); sign-off setup -0.26 ps on `rst_n` into its synchronizer, because the reset budget counts the mean register's clock latency at its start alone (listed in `signoff/pending`) |
-| function | core bench 12 runs and cluster bench pass with unchanged figures (7.52 cycles an order, modify 7.92 and 7.15); core mutants 28 of 30 and 15 of 20 (a new draw, survivors judged unobservable in doc/verification.rst); cluster mutants 25 of 30 against 85%, listed in `signoff/pending` |
-| CI (`.ci/run`) | on a clean clone of commit `5ad81ad` with an empty home folder, 104 minutes: 19 of 20 steps pass (core flow 20 minutes, cluster flow 16); `routed_cluster` failed on the cluster's 0.26 ps setup miss, which was then listed, and `signoff run --only slack` with the listed rows gives PARTIAL, exit 0. The whole `.ci/run` was not repeated on the final commit, whose later changes are documents, a picture and `signoff/pending` |
-| not yet run | the cluster's whole sign-off run, flat timing, `make own-checks`, power on the workload, hand-off views, the release bars, and the station inputs' early rebudget |
+The core's best prices are clocked through hand-written clock gates, 320 of
+them, one for each field of an entry, and 32 on the book owners, which gate
+4,736 of the core's 12,726 flops (Specification, "Clock gates"; Design
+review, R46 to R51; runs/clock_gating.rst). The match unit, queue, hash and
+halt mask keep their load enables, because with them gated the clock tree
+grew threefold and the route did not converge. The top has 478 gates, over
+26,224 of its 27,410 flops.
 
 ## Release 1.1
 
-Release 1.1 changes the core's modify path (Matching core, "Modify stream";
+Release 1.1 is rebuilt from a fresh clone of commit `b8737b5` into an empty
+build folder with `make signoff`. It changes the core's modify path (Matching core, "Modify stream";
 runs/core_throughput.rst), planned on paper and checked in review before the
 RTL (Design review, R33 to R45). Its closure is recorded in
 runs/release_closure.rst.
