@@ -609,6 +609,16 @@ cluster case was found for them.
   (cycles per modify 7.92 to 8.03 in the core bench, all runs passing, with
   the mutant in every core).
 
+The whole run of T20, on the RTL with the repairs of the level write, the
+book merge's reset and the two throughput streams, caught 24 of 30 mutants
+(one of them by a hang) and 13 of 20 control mutants, below the bars of 85%
+and 70%. Survivors 0 (the same-book dequeue's opcode bit, as survivor 24
+above), 15 and 17 are of kinds judged above. Of the other ten, nine lie in
+a core's tree or match unit (among them the fast INSERT's free-list term, the
+kept leaf's match positions and the insert-behind-search pass term) and one
+in a report buffer's gate enable of pair 2's merge. They were not judged or given
+a better test, and both bars are listed as open.
+
 A third candidate of an earlier draw of the same release, ``next_find_go``
 stuck at 0 in core 5, sends a second search for a command whose search was
 already issued. All core and cluster runs pass with it in every core, with

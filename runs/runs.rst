@@ -449,7 +449,7 @@ gives the paths, the diagnosis and the fix.
    * - T20
      - as T19, on the C23 views
      - routed, GDS, views
-     - +24.1
+     - +24.1 (sign-off +42.1)
      - 0
      - +21.4 SS, +7.0 FF
      - none left
