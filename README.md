@@ -16,7 +16,7 @@ buffered level write lost when an unlink met its drain, updates that left
 after the fifth edge of a main reset, and two streams above 8 cycles an
 order (buys opening new levels behind the best bid, and price modifies of one
 book on a deep tree). Both levels were laid out again from synthesis (core
-run C23, cluster run T20; runs/repair_layout.rst). The core gives **SIGNOFF PASS** (29 checks). The cluster's whole run gives SIGNOFF FAIL with 27 checks passing: its mutant bars are missed on this draw (24 of 30 and 13 of 20, both listed in `signoff/pending` with their survivors), and its levels check read the core's run while a second run of the core was under way in the same folder (run alone afterwards, levels passes). In that run the cores drew no power, for the same reason, so the cluster's power and drop were run again on their own: 862.2 mW, and the one-node draw of the drop analysis, a fault of the command ('tool:' rows), reads VDD 4.81% and VSS 3.52%; the project's own drop check at the cores' landings stands in for it and passes. Flat timing and the project's own checks pass. The design is not signed off.
+run C23, cluster run T20; runs/repair_layout.rst). The core gives **SIGNOFF PASS** (29 checks). The cluster's whole run gives SIGNOFF FAIL with 27 checks passing: its mutant bars are missed on this draw (24 of 30 and 13 of 20, both listed in `signoff/pending` with their survivors), and its levels check read the core's run while a second run of the core was under way in the same folder (run alone afterwards, levels passes). In that run the cores drew no power, for the same reason, so the cluster's power and drop were run again on their own: 862.2 mW, and the one-node draw of the drop analysis, a fault of the command ('tool:' rows), reads VDD 4.81% and VSS 3.52%; the project's own drop check at the cores' landings stands in for it and passes. Flat timing and the project's own checks pass, each target run on the same build. Neither `.ci/run` nor `make signoff` from a fresh clone was run on this commit. The design is not signed off.
 
 ## Targets and results
 
