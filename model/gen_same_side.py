@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 """Same-side streams for the core testbench, three played one after the other as run same_side
-and the buys behind the best as run regress_same_behind.
+and the buys behind the best as runs regress_same_behind, regress_behind_books,
+regress_behind_full and regress_behind_deep.
 
-Each stream starts from a reset, builds 128 bid levels (4 a book) and is then
-measured in windows of equal length, with the book restored outside the
-window.  Usage: gen_same_side.py [CASES_DIR]  (default: tests/cases of the
-repository)
+Each stream starts from a reset, builds 4 or 5 bid levels in each of the 32
+books and is then measured in windows of equal length, with the book restored
+outside the window.  Usage: gen_same_side.py [CASES_DIR]  (default:
+tests/cases of the repository)
 """
 import os
 import sys
@@ -40,10 +41,14 @@ def build(run, serial, owned):
     run.drain()
 
 
-def window(run, orders, step, figure):
+def window(run, orders, step, figure, closed=False):
     run.control(WINDOW_START)
     for index in range(orders):
         step(index)
+    # a closed window ends at the last acknowledge, because one that ends at the last send leaves
+    # out the 8 orders still in the core
+    if closed:
+        run.drain(0)
     run.control(WINDOW_END | figure)
     run.drain()
 
@@ -125,6 +130,37 @@ def same_behind(run, windows=4, rounds=3):
     serial = Serial(0x34000000)
     owned = {}
     build(run, serial, owned)
+    behind_windows(run, serial, windows, rounds, False)
+
+
+# the same buys from bid levels entered book by book, each book from its lowest price up
+
+def behind_books(run, serial, prices=PRICES, windows=8, rounds=3):
+    for book in range(BOOKS):
+        for price in sorted(prices):
+            expect(run.new(BUY, book, serial(), price, 10), 0)
+    run.drain()
+    behind_windows(run, serial, windows, rounds, True)
+
+
+# the same buys on a bid tree seven deep: 256 levels entered in falling key order leave about two
+# keys a node, and cancelling the three lowest bids of every book keeps the height with 160 levels
+def behind_tall(run, serial, windows=8, rounds=3):
+    owned = {}
+    for book in reversed(range(BOOKS)):
+        for price in range(93, 101):
+            order_id = serial()
+            expect(run.new(BUY, book, order_id, price, 10), 0)
+            owned[(book, price)] = order_id
+    run.drain()
+    for book in range(BOOKS):
+        for price in (93, 94, 95):
+            expect(run.cancel(BUY, book, owned[(book, price)]), 2)
+    run.drain()
+    behind_windows(run, serial, windows, rounds, True)
+
+
+def behind_windows(run, serial, windows, rounds, closed):
     added = []
 
     def buy(index):
@@ -134,7 +170,7 @@ def same_behind(run, windows=4, rounds=3):
         added.append((book, order_id))
 
     for _ in range(windows):
-        window(run, rounds * BOOKS, buy, FIGURE_SAME_REST)
+        window(run, rounds * BOOKS, buy, FIGURE_SAME_REST, closed)
         for book, order_id in added:
             expect(run.cancel(BUY, book, order_id), 2)
         added.clear()
@@ -156,6 +192,20 @@ def main():
     run = Run("regress_same_behind")
     run.reset()
     same_behind(run)
+    run.save()
+    run = Run("regress_behind_books")
+    run.reset()
+    behind_books(run, Serial(0x35000000))
+    run.save()
+
+    # 160 levels, so that every window ends with all 256 of the side in use
+    run = Run("regress_behind_full")
+    run.reset()
+    behind_books(run, Serial(0x36000000), prices=(100, 99, 98, 97, 96))
+    run.save()
+    run = Run("regress_behind_deep")
+    run.reset()
+    behind_tall(run, Serial(0x37000000))
     run.save()
 
 
