@@ -1094,24 +1094,48 @@ def modifies_deep():
         expect(run.new(SELL, second, 0x5E000000 + index, 3000 + 30 * index, 5), 0)
     run.drain()
     run.registers()
-
-    def stream(orders, count, warm_up, figure):
-        for step in range(count):
-            if step == warm_up:
-                run.control(WINDOW_START)
-            book, order_id, home = orders[step % len(orders)]
-            price = home + 1 if run.core.orders[order_id].price == home else home
-            expect(run.modify(SELL, book, order_id, price, 5), 3)
-        run.control(WINDOW_END | figure)
-        run.drain()
-
     one_book = [(deep, 0x5D000000 + price, price) for price in range(2016, 2227, 30)]
-    stream(one_book, 400, 16, FIGURE_MODIFY_ONE_BOOK)
+    deep_streams(run, one_book, [(second, 0x5E000000 + index, 3000 + 30 * index) for index in range(4)])
+    run.save()
+
+
+# each mover goes to the free odd price above its home and back on the next visit
+def deep_stream(run, orders, count, warm_up, figure):
+    for step in range(count):
+        if step == warm_up:
+            run.control(WINDOW_START)
+        book, order_id, home = orders[step % len(orders)]
+        price = home + 1 if run.core.orders[order_id].price == home else home
+        expect(run.modify(SELL, book, order_id, price, 5), 3)
+    run.control(WINDOW_END | figure)
+    run.drain()
+
+
+def deep_streams(run, one_book, second_book):
+    deep_stream(run, one_book, 400, 16, FIGURE_MODIFY_ONE_BOOK)
     alternating = []
     for index in range(4):
         alternating.append(one_book[2 * index])
-        alternating.append((second, 0x5E000000 + index, 3000 + 30 * index))
-    stream(alternating, 400, 16, FIGURE_MODIFY)
+        alternating.append(second_book[index])
+    deep_stream(run, alternating, 400, 16, FIGURE_MODIFY)
+
+
+# the same streams on an ask tree seven deep: the 128 levels of modifies_deep, 4 levels of the
+# second book just above each other, then more levels of the first book below 2000
+def modifies_tall(name, levels):
+    run = Run(name)
+    run.reset()
+    deep, second = 5, 6
+    for price in range(2254, 1999, -2):
+        expect(run.new(SELL, deep, 0x5D000000 + price, price, 5), 0)
+    for price in (3006, 3004, 3002, 3000):
+        expect(run.new(SELL, second, 0x5E000000 + price, price, 5), 0)
+    for price in range(1998, 2254 - 2 * levels, -2):
+        expect(run.new(SELL, deep, 0x5D000000 + price, price, 5), 0)
+    run.drain()
+    run.registers()
+    one_book = [(deep, 0x5D000000 + price, price) for price in range(2016, 2227, 30)]
+    deep_streams(run, one_book, [(second, 0x5E000000 + price, price) for price in (3006, 3004, 3002, 3000)])
     run.save()
 
 
@@ -2120,6 +2144,10 @@ def main():
     workload()
     modifies()
     modifies_deep()
+    modifies_tall("regress_modify_deep7", 192)
+    modifies_tall("regress_modify_deep160", 160)
+    modifies_tall("regress_modify_deep224", 224)
+    modifies_tall("regress_modify_deep248", 248)
     moves()
     moves_full()
     move_edges()
