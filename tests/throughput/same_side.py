@@ -2,8 +2,9 @@
 """Runs the same-side streams on the core testbench and judges each against 8 cycles an order.
 
 The bench plays three streams as run same_side and the buys behind the best
-as run regress_same_behind, and prints each stream's mean over its windows,
-which are all of one length within a stream.
+as runs regress_same_behind, regress_behind_books, regress_behind_full and
+regress_behind_deep, and prints each stream's mean over its windows, which are
+all of one length within a stream.
 """
 
 import argparse
@@ -15,6 +16,9 @@ import sys
 RUNS = (
     ("same_side", (("same_fill", "same_fill"), ("same_rest", "same_rest"), ("same_better", "same_better"))),
     ("regress_same_behind", (("same_behind", "same_rest"),)),
+    ("regress_behind_books", (("behind_books", "same_rest"),)),
+    ("regress_behind_full", (("behind_full", "same_rest"),)),
+    ("regress_behind_deep", (("behind_deep", "same_rest"),)),
 )
 
 
