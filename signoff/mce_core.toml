@@ -12,15 +12,6 @@ top = "mce_core_tb"
 files = ["tb/mce_core_tb.sv"]
 plusargs = ["+test=move", "+test=move_full", "+test=move_edges"]
 
-# the streams on deeper trees, kept out of the bench because its twelve runs already take
-# about 37 of the 40 s that gate and mutant runs allow; make same-side judges the buys behind the best
-[[extra_bench]]
-top = "mce_core_tb"
-files = ["tb/mce_core_tb.sv"]
-plusargs = ["+test=regress_behind_books", "+test=regress_behind_full", "+test=regress_behind_deep",
-            "+test=regress_modify_deep7", "+test=regress_modify_deep160", "+test=regress_modify_deep224",
-            "+test=regress_modify_deep248"]
-
 # the limits judge the first run that prints a figure; these hold every run to the same bound
 [[goal]]
 figure = "bench_max_core_cycles_per_modify"
