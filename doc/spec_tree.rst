@@ -125,8 +125,10 @@ cycle the INSERT is taken, while ``u_levels`` is otherwise idle, and is used
 from the held read data when the new level is written. A FIND over a tree
 that is not empty reads it too as it is taken, unless the word is still on
 the read port from such a read, so that an INSERT right after the FIND finds
-it there. A flag (``free_held``) marks the word as held, and any other access
-of ``u_levels`` clears it.
+it there. When ``u_levels`` is busy in that cycle with a leaf field of the
+INSERT before (see INSERT), the FIND reads the word in the first cycle of its
+walk that reads an internal node. A flag (``free_held``) marks the word as
+held, and any other access of ``u_levels`` clears it.
 
 Interface
 ---------
@@ -238,6 +240,14 @@ written beside these two node writes, and that of the second in the two
 cycles after them. The parent is read, and written in the cycle its words
 arrive, from the read data with the new entry inserted.
 
+Every walk keeps the last internal node that it read (index, keys, pointers
+and entry count) in the parent registers. When the walk that reached the
+leaf read the leaf's parent, which it does whenever it read 2 nodes or more,
+a leaf split writes the parent from those registers in the cycle after the
+right half, without the parent read. The leaf field of the second moved level
+is then written in the cycle of the response, and in that cycle the unit
+takes only a FIND, so ``req_ready`` is low for any other request.
+
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
 ==================  =========================================================  ======
@@ -247,7 +257,7 @@ leaf insert         level record write, with the leaf write or for a split     1
                     the node allocation
 split write         left node write, then right node write, and 1 record       2
                     read and written beside them
-parent read         parent node read                                           1
+parent read         parent node read, not when the walk read the parent         1
 parent insert       parent write, or the node allocation for its split         1
 root split          node allocation, then new root write                       2
 node from the list  link word read of the free-list head                       +1
@@ -276,10 +286,11 @@ cycle.
 Case                                                  Cycles
 ====================================================  ====================
 no split                                              *w* + 2
-leaf split                                            *w* + 6
+leaf split, parent from the walk (*w* of 2 or more)    *w* + 5
+leaf split, root copy as parent (*w* = 1)             *w* + 6
 each further split (root included)                    + 4
 right after a FIND of the key, no split               1
-right after a FIND of the key, leaf split             5
+right after a FIND of the key, leaf split             4, or 5 when the FIND read 1 node
 256 levels in use                                     1
 empty tree                                            2
 ====================================================  ====================
@@ -432,6 +443,18 @@ and the record as read, as a READ_LEVEL would be. Only the write enables of
 the check cycle depend on the record, through compares of the 10-bit head
 and tail and the 8-bit leaf field.
 
+A MOVE queued behind its FIND can have its record read during the FIND's
+walk. In each walk cycle of a FIND that reads an internal node, while a MOVE
+with the FIND's key is offered, ``u_levels`` reads the record of the MOVE's
+level, and a flag (``record_held``) marks the record as held on the read
+port until any other access of ``u_levels``. A MOVE taken with its record
+held, for the level that was read and without the short path of bit 55
+(below), is checked in the cycle it is taken, from the request and the kept
+leaf, so its take cycle is its check cycle. Every count of the case table
+below that starts from a kept leaf is then one cycle shorter. A FIND that
+hit reads its own record at the leaf, which ends the hold, and the MOVE is
+refused as before.
+
 A MOVE whose key is not the kept search key, or that finds no kept leaf,
 first walks for its key as an INSERT does, from the root copy when it is
 valid. Its record is read in the cycle it is taken and held on the read
@@ -514,7 +537,8 @@ split case, and to the answer of a best level.
 ==================  ==========================================================  ======
 Step                SRAM accesses                                               Cycles
 ==================  ==========================================================  ======
-take request        record read, then the edit registered or the walk started   1
+take request        record read (not when held), then the edit registered or    1
+                    the walk started
 walk                *w* node reads, only without a kept leaf                    *w*
 check               record write and, except for a split, edited leaf write     1
 successor           successor's record read (same leaf, successor lower)        2
@@ -538,6 +562,7 @@ another leaf, best level                               8          8
 another leaf, best level, kept leaf split              13         13
 each further split (root included)                     +4         +4
 without a kept leaf                                    + *w*      + *w*
+record held from the FIND, kept leaf, not bit 55       -1         -1
 empty tree                                             1          1
 =====================================================  =========  ============
 
@@ -554,9 +579,9 @@ each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
 
-MOVE adds 48 flip-flops. The kept leaf reuses the registers of the node
-under change (136 bits for the index, four keys and pointers, the entry
-count and the next-leaf link) and the walk key register (21 bits), which a
+MOVE adds 57 flip-flops, and the parent insert from the walk 2. The kept
+leaf reuses the registers of the node under change (136 bits for the index,
+four keys and pointers, the entry count and the next-leaf link) and the walk key register (21 bits), which a
 FIND did not need after its walk, so it adds only its valid flag.
 
 =================================  ====  ===============================================
@@ -570,6 +595,10 @@ Register                           Bits  Use
 ``move_clash``                     1     new key already in the kept leaf
 ``move_walked``                    1     check cycle after a walk
 ``move_node``                      8     old leaf, then the leaf of its successor
+``record_held``                    1     record of a queued MOVE on the read port of ``u_levels``
+``held_level``                     8     level of that record
+``parent_held``                    1     parent registers hold the walked leaf's parent
+``parent_from_held``               1     parent insert from those registers
 ``pending``                        1     deferred rebalance recorded
 ``pending_leaf``                   8     leaf to rebalance
 ``pending_key``                    21    key left in that leaf

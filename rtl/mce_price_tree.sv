@@ -108,11 +108,13 @@ module mce_price_tree (
   logic        sibling_left;
   logic        borrowing;
 
-  // parent
+  // parent, also the leaf's parent as the last walk read it
   logic [7:0]  p_index;
   logic [20:0] p_key [0:3];
   logic [7:0]  p_ptr [0:3];
   logic [2:0]  p_count;
+  logic        parent_held;
+  logic        parent_from_held;
 
   // insert and delete working values
   logic [20:0] insert_key;
@@ -265,6 +267,20 @@ module mce_price_tree (
   assign idle = state == S_IDLE;
   assign move_kept = kept_valid && (req_key == walk_key);
 
+  // a move whose record was read during its search is checked in the cycle
+  // it is taken, from the request itself, and in the check cycle otherwise
+  logic [7:0]  check_level;
+  logic [45:0] check_record;
+  logic        check_best;
+  logic        check_alone;
+  logic        check_alone_next;
+
+  assign check_level = idle ? req_level : level;
+  assign check_record = idle ? req_record[45:0] : record;
+  assign check_best = idle ? req_record[54] : move_best;
+  assign check_alone = !idle && move_alone;
+  assign check_alone_next = !idle && move_alone_next;
+
   always_comb begin
     request_match = 1'b0;
     request_match_pos = 2'd0;
@@ -276,7 +292,7 @@ module mce_price_tree (
         request_match = 1'b1;
         request_match_pos = 2'(i);
       end
-      if ((a_ptr[i] == level) && (a_count > 3'(i))) begin
+      if ((a_ptr[i] == check_level) && (a_count > 3'(i))) begin
         kept_match = 1'b1;
         kept_match_pos = 2'(i);
       end
@@ -407,7 +423,7 @@ module mce_price_tree (
   logic [7:0]  kept_ptr [0:3];
   logic [2:0]  move_pos;
 
-  assign editing = state == S_MOVE_CHECK;
+  assign editing = (state == S_MOVE_CHECK) || (idle && (req_op == OP_MOVE));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -422,7 +438,20 @@ module mce_price_tree (
     move_pos = leaf_pos - 3'(kept_match && ({1'b0, kept_match_pos} < leaf_pos));
   end
 
-  // entry insert, from the registered leaf, from the kept leaf of a move or from a parent as read
+  // parent of a leaf split, as read or as held from the walk
+  logic [20:0] parent_key [0:3];
+  logic [7:0]  parent_ptr [0:3];
+  logic [2:0]  parent_count;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      parent_key[i] = parent_from_held ? p_key[i] : read_key[i];
+      parent_ptr[i] = parent_from_held ? p_ptr[i] : read_ptr[i];
+    end
+    parent_count = parent_from_held ? p_count : read_count;
+  end
+
+  // entry insert, from the registered leaf, from the kept leaf of a move or from a parent
   logic [20:0] source_key [0:3];
   logic [7:0]  source_ptr [0:3];
   logic [2:0]  shift_pos;
@@ -447,11 +476,11 @@ module mce_price_tree (
       end
       shift_pos = move_pos;
       shift_key = walk_key;
-      shift_ptr = level;
+      shift_ptr = check_level;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        source_key[i] = read_key[i];
-        source_ptr[i] = read_ptr[i];
+        source_key[i] = parent_key[i];
+        source_ptr[i] = parent_ptr[i];
       end
       shift_pos = insert_pos;
       shift_key = insert_key;
@@ -528,14 +557,14 @@ module mce_price_tree (
           write_key[i] = grown_key[i];
           write_ptr[i] = grown_ptr[i];
         end
-        write_count = a_count + 3'd1;
+        write_count = a_count + 3'((req_op != OP_MOVE) || !idle || !kept_match);
       end
       S_INSERT_PARENT: begin
         for (int i = 0; i < 4; i++) begin
           write_key[i] = grown_key[i];
           write_ptr[i] = grown_ptr[i];
         end
-        write_count = read_count + 3'd1;
+        write_count = parent_count + 3'd1;
         write_leaf = 1'b0;
         write_next = 8'd0;
         write_next_valid = 1'b0;
@@ -640,14 +669,19 @@ module mce_price_tree (
     endcase
   end
 
-  assign req_ready = idle && !(pending && req_valid && changes_nodes);
+  // the leaf field of a second moved level is written in the cycle after an
+  // insert that skipped its parent read, so only a search is taken then
+  logic levels_busy;
+
+  assign levels_busy = moved_step[1] && (req_op != OP_FIND);
+  assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy;
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
 
   // an insert changes nodes and is taken only when no rebalance waits
   logic take_insert;
 
-  assign take_insert = req_valid && idle && !pending && (req_op == OP_INSERT);
+  assign take_insert = req_valid && idle && !pending && !levels_busy && (req_op == OP_INSERT);
 
   // an insert right after the search of its key writes the kept leaf in the
   // cycle it is taken, when the next free level is known without a read: the
@@ -667,7 +701,9 @@ module mce_price_tree (
   // never reaches the leaf word.
   logic move_edit;
 
-  assign move_edit = state == S_MOVE_CHECK;
+  logic fast_move;
+
+  assign move_edit = (state == S_MOVE_CHECK) || fast_move;
 
   // move check, from the level record as read
   logic        check_here;
@@ -680,11 +716,11 @@ module mce_price_tree (
   assign check_here = kept_match;
   assign check_clash = kept_has_key;
   assign check_split = a_count[2] && !kept_match;
-  assign move_ok = move_alone ? !check_clash
-                 : (levels_rdata[9:0] == record[9:0]) && (levels_rdata[19:10] == record[9:0])
+  assign move_ok = check_alone ? !check_clash
+                 : (levels_rdata[9:0] == check_record[9:0]) && (levels_rdata[19:10] == check_record[9:0])
                    && ((levels_rdata[53:46] == a_index) == check_here) && !check_clash;
   assign move_write = move_ok && !check_split;
-  assign move_record = {10'd0, a_index, record[45:0]};
+  assign move_record = {10'd0, a_index, check_record};
 
   // node allocation, done in the state that needs the node
   logic   alloc_now;
@@ -703,7 +739,7 @@ module mce_price_tree (
         alloc_now = a_count[2];
       end
       S_INSERT_PARENT: begin
-        alloc_now = read_count[2];
+        alloc_now = parent_count[2];
       end
       S_INSERT_UP: begin
         alloc_now = depth == 3'd0;
@@ -720,7 +756,7 @@ module mce_price_tree (
   // insert end, where a move goes on to its answer or ends
   logic insert_done;
 
-  assign insert_done = ((state == S_INSERT_PARENT) && !read_count[2]) || (state == S_INSERT_ROOT);
+  assign insert_done = ((state == S_INSERT_PARENT) && !parent_count[2]) || (state == S_INSERT_ROOT);
 
   // delete response
   logic        delete_done;
@@ -739,10 +775,13 @@ module mce_price_tree (
   logic [7:0]  after_level;
   logic        successor_lower;
 
-  assign after_ok = move_checking ? !kept_match_last : successor_ok;
-  assign after_key = move_checking ? a_key[kept_match_pos + 2'd1] : done_key;
-  assign after_level = move_checking ? a_ptr[kept_match_pos + 2'd1] : done_level;
-  assign successor_lower = after_ok && (move_checking ? kept_below[kept_match_pos + 2'd1] : !key_at_least(done_key, walk_key));
+  logic after_kept;
+
+  assign after_kept = move_checking || idle;
+  assign after_ok = after_kept ? !kept_match_last : successor_ok;
+  assign after_key = after_kept ? a_key[kept_match_pos + 2'd1] : done_key;
+  assign after_level = after_kept ? a_ptr[kept_match_pos + 2'd1] : done_level;
+  assign successor_lower = after_ok && (after_kept ? kept_below[kept_match_pos + 2'd1] : !key_at_least(done_key, walk_key));
 
   // the successor's record is read as the delete ends, or a cycle later
   // when the last step writes a moved level's leaf field
@@ -784,6 +823,22 @@ module mce_price_tree (
 
   assign held_sibling = (parent_pos != 2'd0) ? p_ptr[parent_pos - 2'd1] : p_ptr[1];
 
+  // a search reads the record of the move queued behind it, or the level
+  // free word, in a walk cycle that reads an internal node, where the level
+  // macro is otherwise idle
+  logic       walk_inner;
+  logic       move_prefetch;
+  logic       walk_fetch;
+  logic       prefetch_now;
+  logic       record_held;
+  logic [7:0] held_level;
+
+  assign walk_inner = (state == S_WALK) && (op == OP_FIND) && !rebalance && (depth != leaf_depth);
+  assign move_prefetch = walk_inner && req_valid && (req_op == OP_MOVE) && (req_key == walk_key);
+  assign walk_fetch = walk_inner && !move_prefetch && level_from_list && !free_held;
+  assign fast_move = start && (req_op == OP_MOVE) && move_kept && record_held && (held_level == req_level)
+                   && !move_known;
+
   // the walk child enters at the last address mux stage
   logic [7:0] node_addr;
   logic       free_fetch;
@@ -804,6 +859,7 @@ module mce_price_tree (
     levels_addr = req_level;
     levels_wdata = {10'd0, a_index, record[45:0]};
     free_fetch = 1'b0;
+    prefetch_now = 1'b0;
     case (state)
       S_IDLE: begin
         if (start) begin
@@ -854,12 +910,22 @@ module mce_price_tree (
             end
             OP_MOVE: begin
               levels_ce = 1'b1;
-              if (move_known && !request_match_last)
-                levels_addr = a_ptr[request_match_pos + 2'd1];
-              keys_ce = root_valid && !move_kept;
-              links_ce = root_valid && !move_kept;
-              if (root_step)
-                node_addr = root_copy_child;
+              if (fast_move) begin
+                keys_ce = 1'b1;
+                keys_we = move_write;
+                links_ce = 1'b1;
+                links_we = move_write;
+                node_addr = a_index;
+                levels_we = move_ok;
+                levels_wdata = move_record;
+              end else begin
+                if (move_known && !request_match_last)
+                  levels_addr = a_ptr[request_match_pos + 2'd1];
+                keys_ce = root_valid && !move_kept;
+                links_ce = root_valid && !move_kept;
+                if (root_step)
+                  node_addr = root_copy_child;
+              end
             end
             default: begin
             end
@@ -873,8 +939,18 @@ module mce_price_tree (
       S_WALK: begin
         keys_ce = !read_leaf && !walk_stop;
         links_ce = !read_leaf && !walk_stop;
-        levels_addr = find_level;
-        levels_ce = read_leaf && find_hit && (op == OP_FIND);
+        if (move_prefetch) begin
+          levels_ce = 1'b1;
+          levels_addr = req_level;
+          prefetch_now = 1'b1;
+        end else if (walk_fetch) begin
+          levels_ce = 1'b1;
+          levels_addr = level_head;
+          free_fetch = 1'b1;
+        end else begin
+          levels_addr = find_level;
+          levels_ce = read_leaf && find_hit && (op == OP_FIND);
+        end
       end
       S_WRITE_RECORD: begin
         levels_ce = 1'b1;
@@ -911,7 +987,7 @@ module mce_price_tree (
         end
       end
       S_INSERT_PARENT: begin
-        if (read_count[2]) begin
+        if (parent_count[2]) begin
           links_ce = node_mark[8];
           node_addr = node_head;
         end else begin
@@ -1120,6 +1196,7 @@ module mce_price_tree (
 
     if (delete_done && succ_read && succ_read_now) begin
       free_fetch = 1'b0;
+      prefetch_now = 1'b0;
       levels_ce = 1'b1;
       levels_we = 1'b0;
       levels_addr = done_level;
@@ -1133,11 +1210,13 @@ module mce_price_tree (
     // second level moved by a leaf split, read and written in the two cycles after the split writes
     if (moved_step[0]) begin
       free_fetch = 1'b0;
+      prefetch_now = 1'b0;
       levels_ce = 1'b1;
       levels_addr = fix_level[0];
     end
     if (moved_step[1]) begin
       free_fetch = 1'b0;
+      prefetch_now = 1'b0;
       levels_ce = 1'b1;
       levels_we = 1'b1;
       levels_addr = fix_level[0];
@@ -1157,6 +1236,8 @@ module mce_price_tree (
       kept_valid <= 1'b0;
       pending <= 1'b0;
       rebalance <= 1'b0;
+      parent_held <= 1'b0;
+      parent_from_held <= 1'b0;
       root <= 8'd0;
       leaf_depth <= 3'd0;
       node_mark <= 9'd0;
@@ -1190,6 +1271,7 @@ module mce_price_tree (
             if (!keep_path) begin
               depth <= 3'd0;
               path_node[0] <= root;
+              parent_held <= 1'b0;
             end
             if (root_step) begin
               depth <= 3'd1;
@@ -1261,6 +1343,7 @@ module mce_price_tree (
             pending <= 1'b0;
             rebalance <= 1'b1;
             kept_valid <= 1'b0;
+            parent_held <= 1'b0;
             path_valid <= 1'b0;
             walk_key <= pending_key;
             a_index <= pending_leaf;
@@ -1278,13 +1361,14 @@ module mce_price_tree (
             path_pos[depth] <= walk_pos;
             path_node[depth + 3'd1] <= walk_child;
             depth <= depth + 3'd1;
+            p_index <= path_node[depth];
+            for (int i = 0; i < 4; i++) begin
+              p_key[i] <= read_key[i];
+              p_ptr[i] <= read_ptr[i];
+            end
+            p_count <= read_count;
+            parent_held <= 1'b1;
             if (walk_stop) begin
-              p_index <= path_node[depth];
-              for (int i = 0; i < 4; i++) begin
-                p_key[i] <= read_key[i];
-                p_ptr[i] <= read_ptr[i];
-              end
-              p_count <= read_count;
               state <= S_DELETE_NODE;
             end
           end else begin
@@ -1390,11 +1474,22 @@ module mce_price_tree (
           state <= S_SPLIT_RIGHT;
         end
 
+        // an insert whose walk read the leaf's parent inserts into it without a read
         S_SPLIT_RIGHT: begin
           fix_level[0] <= a_ptr[4];
           fix_leaf <= right_index;
           moved_step <= {1'b0, a_leaf};
-          state <= S_INSERT_UP;
+          parent_held <= 1'b0;
+          if (parent_held && a_leaf && (op == OP_INSERT)) begin
+            insert_key <= a_key[3];
+            insert_ptr <= right_index;
+            insert_pos <= {1'b0, path_pos[depth - 3'd1]} + 3'd1;
+            depth <= depth - 3'd1;
+            parent_from_held <= 1'b1;
+            state <= S_INSERT_PARENT;
+          end else begin
+            state <= S_INSERT_UP;
+          end
         end
 
         S_INSERT_UP: begin
@@ -1408,7 +1503,8 @@ module mce_price_tree (
         end
 
         S_INSERT_PARENT: begin
-          if (read_count[2]) begin
+          parent_from_held <= 1'b0;
+          if (parent_count[2]) begin
             a_index <= path_node[depth];
             for (int i = 0; i < 5; i++) begin
               a_key[i] <= grown_key[i];
@@ -1629,31 +1725,7 @@ module mce_price_tree (
           state <= S_DELETE_NODE;
         end
 
-        // the order is alone when the record's head and tail are its slot
         S_MOVE_CHECK: begin
-          rsp_ok <= move_ok;
-          rsp_record <= move_ok ? move_record : levels_rdata;
-          move_node <= levels_rdata[53:46];
-          if (!move_ok) begin
-            rsp_valid <= 1'b1;
-            state <= S_IDLE;
-          end else if (!check_here) begin
-            rsp_valid <= !move_best;
-            state <= S_MOVE_OLD;
-          end else if (move_alone_next) begin
-            rsp_key <= after_key;
-            rsp_level <= after_level;
-            rsp_record <= levels_rdata;
-            rsp_valid <= 1'b1;
-            state <= S_IDLE;
-          end else if (move_best && !move_alone && successor_lower) begin
-            rsp_key <= after_key;
-            rsp_level <= after_level;
-            state <= S_DELETE_SUCC;
-          end else begin
-            rsp_valid <= 1'b1;
-            state <= S_IDLE;
-          end
         end
 
         S_MOVE_OLD: begin
@@ -1721,6 +1793,33 @@ module mce_price_tree (
         end
       end
 
+      // the order is alone when the record's head and tail are its slot
+      if (move_edit) begin
+        rsp_ok <= move_ok;
+        rsp_record <= move_ok ? move_record : levels_rdata;
+        move_node <= levels_rdata[53:46];
+        if (!move_ok) begin
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end else if (!check_here) begin
+          rsp_valid <= !check_best;
+          state <= S_MOVE_OLD;
+        end else if (check_alone_next) begin
+          rsp_key <= after_key;
+          rsp_level <= after_level;
+          rsp_record <= levels_rdata;
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end else if (check_best && !check_alone && successor_lower) begin
+          rsp_key <= after_key;
+          rsp_level <= after_level;
+          state <= S_DELETE_SUCC;
+        end else begin
+          rsp_valid <= 1'b1;
+          state <= S_IDLE;
+        end
+      end
+
       if (move_edit) begin
         for (int i = 0; i < 5; i++) begin
           a_key[i] <= grown_key[i];
@@ -1764,12 +1863,17 @@ module mce_price_tree (
     end
   end
 
-  // any other access of the level macro replaces the free word on its read port
+  // any other access of the level macro replaces the free word or the held record on its read port
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       free_held <= 1'b0;
-    else if (levels_ce)
+      record_held <= 1'b0;
+    end else if (levels_ce) begin
       free_held <= free_fetch;
+      record_held <= prefetch_now;
+    end
+    if (prefetch_now)
+      held_level <= req_level;
   end
 
   // root copy, from every write of the root and from a walk that reads it
