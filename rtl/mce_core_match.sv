@@ -287,6 +287,15 @@ module mce_core_match (
   logic [1:0]  tree_idle;
 
   assign tree_req_valid = tq_valid;
+
+  // a MOVE leaves the request register as the tree takes it, and a search
+  // may enter in the same cycle, so that it is taken as the MOVE answers
+  logic [1:0] move_leaving;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      move_leaving[s] = tq_valid[s] && (tq_op[s] == TREE_MOVE) && tree_req_ready[s];
+  end
   assign tree_req_op = tq_op;
   assign tree_req_key = tq_key;
   assign tree_req_level = tq_level;
@@ -305,7 +314,7 @@ module mce_core_match (
   // the best entry shows its order alone; other requests ignore both
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s] || spec_pass[s]) begin
+      if (!tq_valid[s] || spec_pass[s] || move_leaving[s]) begin
         tq_record[s] <= wb_drain[s] ? wb_record[s]
                       : (l_make(insert_slot, insert_slot, 26'(remaining))
                          | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0});
@@ -456,7 +465,7 @@ module mce_core_match (
       find_free_next[i] = (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
                         && ((!tq_valid[i] && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i] || busy_spec[i])
                                                       : (!busy[i] || busy_write[i] || busy_move[i] || busy_spec[i])))
-                            || spec_pass[i]);
+                            || spec_pass[i] || move_leaving[i]);
     end
   end
 
@@ -886,7 +895,7 @@ module mce_core_match (
   // request with a key carries. No late issue decision reaches it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s] || spec_pass[s]) begin
+      if (!tq_valid[s] || spec_pass[s] || move_leaving[s]) begin
         tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
                                     : {cmd_book, key_price(1'(s), cmd_price)};
       end

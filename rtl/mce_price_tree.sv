@@ -278,7 +278,7 @@ module mce_price_tree (
   assign check_level = idle ? req_level : level;
   assign check_record = idle ? req_record[45:0] : record;
   assign check_best = idle ? req_record[54] : move_best;
-  assign check_alone = !idle && move_alone;
+  assign check_alone = idle ? move_known : move_alone;
   assign check_alone_next = !idle && move_alone_next;
 
   always_comb begin
@@ -836,8 +836,12 @@ module mce_price_tree (
   assign walk_inner = (state == S_WALK) && (op == OP_FIND) && !rebalance && (depth != leaf_depth);
   assign move_prefetch = walk_inner && req_valid && (req_op == OP_MOVE) && (req_key == walk_key);
   assign walk_fetch = walk_inner && !move_prefetch && level_from_list && !free_held;
-  assign fast_move = start && (req_op == OP_MOVE) && move_kept && record_held && (held_level == req_level)
-                   && !move_known;
+  // with bit 55 the record is not needed unless the next slot becomes the best
+  logic known_next_lower;
+
+  assign known_next_lower = !request_match_last && kept_below_request[request_match_pos + 2'd1];
+  assign fast_move = start && (req_op == OP_MOVE) && move_kept
+                   && (move_known ? !known_next_lower : (record_held && (held_level == req_level)));
 
   // the walk child enters at the last address mux stage
   logic [7:0] node_addr;
@@ -1262,7 +1266,7 @@ module mce_price_tree (
             record <= req_record[45:0];
             move_best <= req_record[54];
             move_alone <= move_known;
-            move_alone_next <= move_known && !request_match_last && kept_below_request[request_match_pos + 2'd1];
+            move_alone_next <= move_known && known_next_lower;
             path_valid <= 1'b0;
             if ((req_op != OP_READ) && (req_op != OP_WRITE)) begin
               walk_key <= req_key;
