@@ -448,9 +448,10 @@ walk. In each walk cycle of a FIND that reads an internal node, while a MOVE
 with the FIND's key is offered, ``u_levels`` reads the record of the MOVE's
 level, and a flag (``record_held``) marks the record as held on the read
 port until any other access of ``u_levels``. A MOVE taken with its record
-held, for the level that was read and without the short path of bit 55
-(below), is checked in the cycle it is taken, from the request and the kept
-leaf, so its take cycle is its check cycle. Every count of the case table
+held, for the level that was read, is checked in the cycle it is taken, from
+the request and the kept leaf, so its take cycle is its check cycle. So is a
+MOVE with the short path of bit 55 (below) whose next slot does not lie below
+the new key, since its check reads no record. Every count of the case table
 below that starts from a kept leaf is then one cycle shorter. A FIND that
 hit reads its own record at the leaf, which ends the hold, and the MOVE is
 refused as before.
@@ -562,7 +563,7 @@ another leaf, best level                               8          8
 another leaf, best level, kept leaf split              13         13
 each further split (root included)                     +4         +4
 without a kept leaf                                    + *w*      + *w*
-record held from the FIND, kept leaf, not bit 55       -1         -1
+kept leaf, record held or bit 55 without a record     -1         -1
 empty tree                                             1          1
 =====================================================  =========  ============
 
