@@ -90,6 +90,10 @@ module mce_price_tree_tb;
   bit kept_valid = 1'b0;
   int kept_key = 0;
 
+  // nodes the last FIND read, and the level whose record its walk read for a queued MOVE (-1 none)
+  int find_walk = 0;
+  int held_model = -1;
+
   // leaf of one key whose rebalance waits (-1 none), and a MOVE not yet checked
   int deferred_leaf = -1;
   bit forced_rebalance = 1'b0;
@@ -189,6 +193,7 @@ module mce_price_tree_tb;
   task automatic request(input logic [2:0] op, input logic [20:0] key, input logic [7:0] level, input logic [63:0] record);
     int pulses_before;
     pulses_before = responses;
+    held_model = -1;
 
     // a rebalance left waiting runs in the idle cycle before this offer
     if (!chain_next && deferred_leaf >= 0 && got_ready)
@@ -462,8 +467,17 @@ module mce_price_tree_tb;
 
   task automatic tree_find(int key);
     int height;
+    int walk;
+    bit offered;
     height = tree_height;
+    walk = walk_nodes();
+    offered = queue_valid && queue_op == OP_MOVE && int'(queue_key) == key;
     request(OP_FIND, 21'(key), 8'd0, 64'd0);
+    find_walk = walk;
+
+    // a MOVE of the key offered in walk cycles that read an internal node has its record read, and a hit ends the hold
+    if (offered && walk >= 2 && !got_ok)
+      held_model = int'(queue_level);
     copy_valid = current_height() >= 2;
     if (model_level.exists(key)) begin
       if (!got_ok)
@@ -487,6 +501,7 @@ module mce_price_tree_tb;
   // expected count of the last INSERT, and its walk
   int insert_walk;
   int insert_expect;
+  int insert_held = 0;
 
   task automatic tree_insert(int key);
     int height;
@@ -494,12 +509,14 @@ module mce_price_tree_tb;
     int mark;
     int splits;
     bit after_find;
+    bit parent_walked;
     bit full;
     logic [63:0] record;
     bit forced;
     prepare_forced();
     forced = forced_rebalance;
     after_find = (last_op == OP_FIND) && (int'(last_key) == key) && !forced;
+    parent_walked = (after_find ? find_walk : walk_nodes()) >= 2;
     height = tree_height;
     nodes = tree_nodes;
     mark = int'(dut.node_mark);
@@ -526,11 +543,14 @@ module mce_price_tree_tb;
     if (!full)
       copy_valid = tree_height >= 2;
 
-    // a node taken from the free list adds a cycle, and a root split adds two nodes for one split
+    // a node taken from the free list adds a cycle, and a root split adds two nodes for one split.
+    // A leaf split whose walk (or the FIND before) read the parent inserts into it without reading it again
     splits = tree_nodes - nodes - int'(tree_height > height);
-    insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
-    if (!full && height != 0 && tree_nodes == nodes && got_cycles != insert_expect)
-      fail($sformatf("insert %h without a split took %0d cycles at height %0d, not %0d", key, got_cycles, height, insert_expect));
+    insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits - int'(splits != 0 && parent_walked)
+                  + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    insert_held += int'(!full && height != 0 && splits != 0 && parent_walked);
+    if (!full && height != 0 && got_cycles != insert_expect)
+      fail($sformatf("insert %h with %0d splits took %0d cycles at height %0d, not %0d", key, splits, got_cycles, height, insert_expect));
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
   endtask
 
@@ -1451,6 +1471,7 @@ module mce_price_tree_tb;
 
   function automatic void clear_move_state();
     kept_valid = 1'b0;
+    held_model = -1;
     deferred_leaf = -1;
     mv_due = 1'b0;
     queue_valid = 1'b0;
@@ -1500,6 +1521,8 @@ module mce_price_tree_tb;
   // expected count and path of the last MOVE
   int mv_cycles;
   bit mv_short;
+  bit mv_held;
+  int move_held = 0;
 
   task automatic tree_move(int level, int key, int slot, bit hold = 1'b0, bit queued = 1'b0, bit alone = 1'b0);
     int old_key;
@@ -1524,6 +1547,7 @@ module mce_price_tree_tb;
     bit root_split;
     bit walked;
     bit short_path;
+    bit held;
     logic [63:0] record;
     logic [63:0] value;
     logic [63:0] successor_record;
@@ -1630,18 +1654,24 @@ module mce_price_tree_tb;
     if (short_path)
       extra = 0;
     mv_short = short_path;
-    mv_cycles = 2 + extra + walk;
+
+    // a record read during the FIND's walk lets the take cycle be the check cycle
+    held = !walked && !short_path && held_model == level;
+    mv_held = held;
+    mv_cycles = 2 + extra + walk - int'(held);
 
     request(OP_MOVE, 21'(key), 8'(level), record);
     name = !mv_accept ? (present ? "new key present" : "order not alone") : same_leaf ? "same leaf" : "another leaf";
     if (alone)
       name = {name, short_path ? ", order known alone" : ", bit 55 without effect"};
+    if (held)
+      name = {name, ", record held"};
     if (rebalance_first && got_wait == 0)
       fail($sformatf("move of level %0d to %h taken before the rebalance of leaf %0d", level, key, waiting));
     if ($isunknown(got_ok) || got_ok != mv_accept)
-      fail($sformatf("move of level %0d from %h to %h (%s) answered ok %b in %0d cycles, expected %0d in %0d", level, old_key, key, name, got_ok, got_cycles, mv_accept, 2 + extra + walk));
-    else if (mv_exact && got_cycles != 2 + extra + walk)
-      fail($sformatf("move of level %0d from %h to %h (%s, best %0d, walk %0d) took %0d cycles at height %0d, not %0d", level, old_key, key, name, best, walk, got_cycles, height, 2 + extra + walk));
+      fail($sformatf("move of level %0d from %h to %h (%s) answered ok %b in %0d cycles, expected %0d in %0d", level, old_key, key, name, got_ok, got_cycles, mv_accept, mv_cycles));
+    else if (mv_exact && got_cycles != mv_cycles)
+      fail($sformatf("move of level %0d from %h to %h (%s, best %0d, walk %0d) took %0d cycles at height %0d, not %0d", level, old_key, key, name, best, walk, got_cycles, height, mv_cycles));
     if (mv_accept && same_leaf && mv_exact && extra == 0 && !got_ready)
       fail($sformatf("move of level %0d within leaf %0d left the unit busy in its answer cycle", level, old_leaf));
     if (!mv_accept && got_record !== mv_stored)
@@ -1686,7 +1716,8 @@ module mce_price_tree_tb;
     move_alone += int'(alone);
     move_short += int'(short_path);
     move_short_next += int'(short_path && kind == 2);
-    note_cycles(!mv_exact ? 20 : short_path ? 21 + int'(kind == 2) : 10 + kind + (walked ? 4 : 0), height, mv_added, got_cycles);
+    move_held += int'(held);
+    note_cycles(!mv_exact ? 20 : short_path ? 21 + int'(kind == 2) : held ? 23 + kind : 10 + kind + (walked ? 4 : 0), height, mv_added, got_cycles);
     if (!hold) begin
       settled_check();
       if (walked && !settle_ran)
@@ -2606,6 +2637,325 @@ module mce_price_tree_tb;
   endtask
 
 
+  // leaf split with the parent from the walk: a key whose leaf is full and whose walk reads the wanted nodes
+  int split_key_found;
+
+  function automatic bit split_key(int splits, int walk, int book);
+    int probe;
+    int found;
+    split_key_found = -1;
+    if (walk_nodes() != walk)
+      return 1'b0;
+    found = 0;
+    foreach (model_level[k]) begin
+      probe = k + 1;
+      if ((probe >> 16) != book || model_level.exists(probe))
+        continue;
+      insert_chain(probe);
+      if (ic_splits == splits && !ic_root) begin
+        found++;
+        if (pick(found) == 0)
+          split_key_found = probe;
+      end
+    end
+    return split_key_found >= 0;
+  endfunction
+
+  // the tree grown in the book until it holds such a key
+  task automatic find_split_key(string name, int splits, int walk, int book);
+    int tries;
+    tries = 0;
+    while (!split_key(splits, walk, book) && tries < 200) begin
+      tree_insert(book_key(book));
+      tries++;
+    end
+    if (split_key_found < 0)
+      fail($sformatf("no key for the insert case %s", name));
+  endtask
+
+  // an INSERT that splits, with the next request offered in its response cycle: 0 none,
+  // 1 READ_LEVEL of the last level that moved right, 2 DELETE of a level in another leaf, 3 FIND of an absent key
+  int follow_key;
+
+  task automatic split_then(string name, int key, bit after_find, int follow, int expect_wait);
+    int walk;
+    int splits;
+    bit root_split;
+    int mark;
+    int expect_cycles;
+    int cycles;
+    int top_key;
+    int tries;
+    int expect_nodes;
+    int leaf;
+    int level;
+    logic [63:0] record;
+    logic [127:0] kw;
+    walk = after_find ? find_walk : walk_nodes();
+    if (after_find && (last_op != OP_FIND || int'(last_key) != key))
+      fail($sformatf("bench error: insert case %s not right after the FIND of its key", name));
+    insert_chain(key);
+    splits = ic_splits;
+    root_split = ic_root;
+    leaf = walk_path[walk_path.size() - 1];
+    kw = keys_word(leaf);
+    top_key = int'(kw[83:63]);
+    if (key > top_key)
+      top_key = key;
+    mark = int'(dut.node_mark);
+    record = next_random();
+    request(OP_INSERT, 21'(key), 8'd0, record);
+    cycles = got_cycles;
+    if (!got_ok || model_key.exists(int'(got_level))) begin
+      fail($sformatf("insert case %s: answered ok %0d level %0d", name, got_ok, got_level));
+      settled_check();
+      return;
+    end
+    model_level[key] = int'(got_level);
+    model_key[int'(got_level)] = key;
+    model_record[int'(got_level)] = record[45:0];
+
+    // each node from the free list adds a cycle
+    expect_cycles = (after_find ? 1 : walk + 2) + 4 * splits - int'(walk >= 2)
+                  + (splits + int'(root_split)) - (int'(dut.node_mark) - mark);
+    tree_nodes += splits + int'(root_split);
+    tree_height += int'(root_split);
+    copy_valid = tree_height >= 2;
+
+    level = -1;
+    if (follow == 2)
+      foreach (model_key[l])
+        if (level < 0 && int'(levels_word(l)[53:46]) != leaf) begin
+          leaf_info(l);
+          if (info_count >= 3 && !info_root)
+            level = l;
+        end
+    if (follow != 0)
+      chain_next = 1'b1;
+    case (follow)
+      1: tree_read(model_level[top_key]);
+      2: begin
+        if (level < 0) begin
+          chain_next = 1'b0;
+          fail($sformatf("insert case %s: no level in another leaf to delete", name));
+        end else
+          tree_delete(level);
+      end
+      3: begin
+        tries = 0;
+        do begin
+          follow_key = book_key(int'(key >> 16));
+          insert_chain(follow_key);
+          tries++;
+        end while (ic_splits != 0 && tries < 100);
+        tree_find(follow_key);
+        if (got_ok || got_cycles != find_walk + 1)
+          fail($sformatf("insert case %s: find of %h after it answered ok %0d in %0d cycles, not a miss in %0d", name, follow_key, got_ok, got_cycles, find_walk + 1));
+      end
+      default: ;
+    endcase
+    if (follow != 0 && got_wait != expect_wait)
+      fail($sformatf("insert case %s: request offered in its response cycle taken %0d cycles late, not %0d", name, got_wait, expect_wait));
+    if (cycles != expect_cycles)
+      fail($sformatf("insert case %s: %0d splits after a walk of %0d nodes took %0d cycles, not %0d", name, splits, walk, cycles, expect_cycles));
+    if (follow != 3) begin
+      expect_nodes = tree_nodes;
+      settled_check();
+      if (follow == 1 && tree_nodes != expect_nodes)
+        fail($sformatf("insert case %s: %0d nodes after it, not %0d", name, tree_nodes, expect_nodes));
+    end
+    $display("insert: %s, walk %0d, %0d splits, %0d cycles, next request %0d cycles late", name, walk, splits, cycles, got_wait);
+  endtask
+
+  task automatic walk_parent_cases();
+    int key;
+    phase = "INSERT with the parent from its walk";
+
+    // height 2 from the root copy: the parent is the copy, so the old count and no refusal
+    reset_unit();
+    while (tree_height < 2)
+      tree_insert(book_key(7));
+    find_split_key("leaf split from the root copy", 1, 1, 7);
+    if (split_key_found >= 0)
+      split_then("leaf split from the root copy, READ_LEVEL next", split_key_found, 1'b0, 1, 0);
+
+    // levels from the free list: filled to 256, then thinned
+    reset_unit();
+    fill_to_full(4096);
+    while (model_level.size() > 150)
+      tree_delete(live_level(pick(model_level.size())));
+    for (int i = 0; i < 20; i++)
+      tree_insert(book_key(7));
+    if (tree_height < 3 || int'(dut.level_mark) != 256)
+      fail($sformatf("insert cases: height %0d and level mark %0d, 3 or more and 256 wanted", tree_height, dut.level_mark));
+
+    find_split_key("leaf split, READ_LEVEL next", 1, walk_nodes(), 7);
+    if (split_key_found >= 0)
+      split_then("leaf split, READ_LEVEL of the last moved level next", split_key_found, 1'b0, 1, 1);
+    find_split_key("leaf split, DELETE next", 1, walk_nodes(), 7);
+    if (split_key_found >= 0)
+      split_then("leaf split, DELETE next", split_key_found, 1'b0, 2, 1);
+    find_split_key("leaf split, FIND next", 1, walk_nodes(), 7);
+    if (split_key_found >= 0) begin
+      split_then("leaf split, FIND next", split_key_found, 1'b0, 3, 0);
+
+      // that FIND read the level free word in its walk, so the INSERT of its key is one cycle
+      key = follow_key;
+      insert_chain(key);
+      if (ic_splits != 0)
+        fail("bench error: the key of the FIND after a split lies in a full leaf");
+      tree_insert(key);
+      if (got_cycles != 1)
+        fail($sformatf("insert case: insert after a find taken in a split's response cycle took %0d cycles, not 1", got_cycles));
+      $display("insert: after a find taken in a split's response cycle, level %0d from the free list, %0d cycles", got_level, got_cycles);
+    end
+
+    // right after a FIND of the key: 4 cycles, and the refusal in its response cycle too
+    find_split_key("leaf split after a find", 1, walk_nodes(), 7);
+    if (split_key_found >= 0) begin
+      tree_find(split_key_found);
+      split_then("leaf split right after a find of its key, READ_LEVEL next", split_key_found, 1'b1, 1, 1);
+    end
+
+    // a further split: the leaf field is written before the response, so nothing is refused
+    find_split_key("leaf and parent split", 2, walk_nodes(), 7);
+    if (split_key_found >= 0)
+      split_then("leaf and parent split, READ_LEVEL next", split_key_found, 1'b0, 1, 0);
+  endtask
+
+  // a MOVE and whether the unit held its record from the FIND's walk
+  function automatic void held_verdict(string name, bit ok, bit held, int cycles);
+    if (mv_held != held)
+      fail($sformatf("bench error: case %s predicted %s the record held", name, mv_held ? "with" : "without"));
+    if (got_ok != ok)
+      fail($sformatf("held: %s answered ok %0d, not %0d", name, got_ok, ok));
+    if (got_cycles != cycles)
+      fail($sformatf("held: %s took %0d cycles, not %0d", name, got_cycles, cycles));
+    $display("held: %s, ok %0d, %0d cycles (model %0d)", name, got_ok, got_cycles, mv_cycles);
+  endfunction
+
+  task automatic held_case(string name, int same, int best, int successor_kind, int cycles);
+    find_move_case(name, 10, 4, same, 0, 0, -1, best, successor_kind);
+    if (mt_level < 0)
+      return;
+    prepared_move(mt_level, mt_key, 3);
+    held_verdict(name, 1'b1, 1'b1, cycles);
+  endtask
+
+  // the MOVE offered during the FIND's walk, then another request offered in the FIND's answer cycle
+  task automatic queue_move(int level, int key, int slot);
+    queue_valid = 1'b1;
+    queue_op = OP_MOVE;
+    queue_key = 21'(key);
+    queue_level = 8'(level);
+    queue_record = {44'd0, 10'(slot), 10'(slot)};
+  endtask
+
+  task automatic held_record_cases();
+    int level;
+    int other;
+    int key;
+    int slot;
+    logic [63:0] record;
+    phase = "MOVE with its record read during the FIND";
+    reset_unit();
+    for (int i = 0; i < 60; i++)
+      tree_insert(book_key(10 + pick(4)));
+    while (walk_nodes() < 2)
+      tree_insert(book_key(10 + pick(4)));
+
+    // queued behind the FIND, so offered in its walk
+    held_case("same leaf, queued", 1, 0, -1, 1);
+    held_case("another leaf, queued", 0, 0, -1, 1);
+    if (mt_level >= 0 && settle_tail != 2)
+      fail($sformatf("held: another leaf, queued left the unit busy %0d cycles after its answer, not 2", settle_tail));
+    held_case("same leaf, best level, successor below the new key, queued", 1, 1, 1, 3);
+    held_case("another leaf, best level, queued", 0, 1, 4, 7);
+
+    // refused with the record as read: order not alone (held), and behind a FIND that hit (not held)
+    find_move_case("refused, order not alone, queued", 10, 4, 1, 0, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      record = next_random();
+      record[19:0] = {10'd41, 10'd40};
+      tree_write_value(mt_level, record);
+      tree_move(mt_level, mt_key, 41, 1'b0, 1'b1);
+      held_verdict("refused, order not alone, queued", 1'b0, 1'b1, 1);
+    end
+    level = live_level(pick(model_level.size()));
+    other = -1;
+    foreach (model_level[k])
+      if ((k >> 16) == (model_key[level] >> 16) && k != model_key[level])
+        other = k;
+    if (other >= 0) begin
+      write_alone(level, 9);
+      tree_move(level, other, 9, 1'b0, 1'b1);
+      held_verdict("refused behind a find that hit", 1'b0, 1'b0, 2);
+    end
+
+    // the record read in the walk, then a READ_LEVEL or a WRITE_LEVEL in the answer cycle drops it
+    for (int form = 0; form < 2; form++) begin
+      find_move_case("read between", 10, 4, 1, 0, 0, -1, 0, -1);
+      if (mt_level < 0)
+        continue;
+      slot = 100 + form;
+      write_alone(mt_level, slot);
+      queue_move(mt_level, mt_key, slot);
+      tree_find(mt_key);
+      if (held_model != mt_level)
+        fail("bench error: queued move not held after its find");
+      if (form == 0)
+        tree_read(mt_level);
+      else
+        write_alone(mt_level, slot);
+      tree_move(mt_level, mt_key, slot);
+      held_verdict(form == 0 ? "record read in the walk, READ_LEVEL between" : "record read in the walk, WRITE_LEVEL between", 1'b1, 1'b0, 2);
+    end
+
+    // the record read is that of another level
+    find_move_case("another level", 10, 4, 1, 0, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      level = -1;
+      foreach (model_key[l])
+        if (l != mt_level && !is_best(model_key[l]))
+          level = l;
+      write_alone(mt_level, 60);
+      queue_move(level, mt_key, 60);
+      tree_find(mt_key);
+      tree_move(mt_level, mt_key, 60);
+      held_verdict("record read in the walk for another level", 1'b1, 1'b0, 2);
+    end
+
+    // offered first in the FIND's answer cycle, after the walk
+    find_move_case("offered in the answer cycle", 10, 4, 1, 0, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      write_alone(mt_level, 70);
+      tree_find(mt_key);
+      chain_next = 1'b1;
+      tree_move(mt_level, mt_key, 70);
+      held_verdict("offered first in the answer cycle of its find", 1'b1, 1'b0, 2);
+    end
+    find_move_case("another leaf, offered in the answer cycle", 10, 4, 0, 0, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      write_alone(mt_level, 71);
+      tree_find(mt_key);
+      chain_next = 1'b1;
+      tree_move(mt_level, mt_key, 71);
+      held_verdict("another leaf, offered first in the answer cycle of its find", 1'b1, 1'b0, 2);
+    end
+
+    // a FIND of one node has no walk cycle over an internal node
+    reset_unit();
+    while (tree_height < 2)
+      tree_insert(book_key(10));
+    if (walk_nodes() != 1)
+      fail($sformatf("bench error: walk of %0d nodes at height 2 from the root copy", walk_nodes()));
+    find_move_case("walk of one node, queued", 10, 1, 1, 0, 0, -1, 0, -1);
+    if (mt_level >= 0) begin
+      prepared_move(mt_level, mt_key, 3);
+      held_verdict("same leaf, queued behind a find of one node", 1'b1, 1'b0, 2);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -2777,6 +3127,8 @@ module mce_price_tree_tb;
     delete_read_cases();
 
     move_phases();
+    walk_parent_cases();
+    held_record_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
@@ -2807,17 +3159,22 @@ module mce_price_tree_tb;
         19: name = "MV-RB ";
         21: name = "MVA-SL";
         22: name = "MVA-BS";
+        23: name = "MVH-SL";
+        24: name = "MVH-OL";
+        25: name = "MVH-BS";
+        26: name = "MVH-NO";
         default: name = "MV-X  ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
     $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk, DREAD = DELETE_READ, DRD-F = DELETE_READ without a walk");
-    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS)");
+    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS); MVH- with the record read during the walk of its FIND");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
     $display("moves: %0d within a leaf, %0d to another leaf, %0d answered with the successor (%0d from the next leaf), %0d refused (%0d with the key present), %0d queued behind their find, %0d walked, %0d splits, %0d left a leaf of one key, %0d rebalances run when idle, %0d before a request, %0d moves within another leaf while one waited, %0d not followed exactly", move_kinds[0], move_kinds[1], move_kinds[2], move_next_leaf, move_kinds[3], move_present, move_queued, move_walks, move_splits, move_deferred, idle_rebalances, forced_count, move_exempt, move_loose);
     $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor)", move_alone, move_short, move_short_next);
+    $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
