@@ -1517,6 +1517,7 @@ module mce_price_tree_tb;
   int move_alone = 0;
   int move_short = 0;
   int move_short_next = 0;
+  int move_short_first = 0;
 
   // expected count and path of the last MOVE
   int mv_cycles;
@@ -1655,10 +1656,11 @@ module mce_price_tree_tb;
       extra = 0;
     mv_short = short_path;
 
-    // a record read during the FIND's walk lets the take cycle be the check cycle
+    // a record read during the FIND's walk lets the take cycle be the check cycle, and so does
+    // the short path when the next slot is not the new best, as its check needs no record
     held = !walked && !short_path && held_model == level;
     mv_held = held;
-    mv_cycles = 2 + extra + walk - int'(held);
+    mv_cycles = 2 + extra + walk - int'(held || (short_path && answer_key == key));
 
     request(OP_MOVE, 21'(key), 8'(level), record);
     name = !mv_accept ? (present ? "new key present" : "order not alone") : same_leaf ? "same leaf" : "another leaf";
@@ -1716,6 +1718,7 @@ module mce_price_tree_tb;
     move_alone += int'(alone);
     move_short += int'(short_path);
     move_short_next += int'(short_path && kind == 2);
+    move_short_first += int'(short_path && kind != 2);
     move_held += int'(held);
     note_cycles(!mv_exact ? 20 : short_path ? 21 + int'(kind == 2) : held ? 23 + kind : 10 + kind + (walked ? 4 : 0), height, mv_added, got_cycles);
     if (!hold) begin
@@ -2232,13 +2235,13 @@ module mce_price_tree_tb;
     alone_case("successor below the new key, write between", 1, 1, 1, 1, -1, 1'b1, 2);
     alone_case("successor below the new key, read between", 2, 1, 1, 1, -1, 1'b1, 2);
     alone_case("successor below the new key, queued behind its find", 3, 1, 1, 1, -1, 1'b1, 2);
-    alone_case("successor above the new key in the next slot", 0, 1, 1, 4, 0, 1'b1, 2);
-    alone_case("successor above the new key in the next leaf", 0, 1, 1, 4, 1, 1'b1, 2);
+    alone_case("successor above the new key in the next slot", 0, 1, 1, 4, 0, 1'b1, 1);
+    alone_case("successor above the new key in the next leaf", 0, 1, 1, 4, 1, 1'b1, 1);
     lone_key(15);
     lone_key(20);
-    alone_case("successor of another book in the next slot", 0, 1, 1, 3, 0, 1'b1, 2);
+    alone_case("successor of another book in the next slot", 0, 1, 1, 3, 0, 1'b1, 1);
     lone_key(20);
-    alone_case("no successor", 0, 1, 1, 0, -1, 1'b1, 2);
+    alone_case("no successor", 0, 1, 1, 0, -1, 1'b1, 1);
 
     // the new key in the kept leaf: refused with the level's own record
     want_last = 0;
@@ -3173,7 +3176,7 @@ module mce_price_tree_tb;
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
     $display("moves: %0d within a leaf, %0d to another leaf, %0d answered with the successor (%0d from the next leaf), %0d refused (%0d with the key present), %0d queued behind their find, %0d walked, %0d splits, %0d left a leaf of one key, %0d rebalances run when idle, %0d before a request, %0d moves within another leaf while one waited, %0d not followed exactly", move_kinds[0], move_kinds[1], move_kinds[2], move_next_leaf, move_kinds[3], move_present, move_queued, move_walks, move_splits, move_deferred, idle_rebalances, forced_count, move_exempt, move_loose);
-    $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor)", move_alone, move_short, move_short_next);
+    $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor, %0d checked as taken)", move_alone, move_short, move_short_next, move_short_first);
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
 
     if (accepted != responses)
