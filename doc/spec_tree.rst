@@ -120,7 +120,11 @@ as the new head, with zeros in bits [63:8]. The list holds exactly the mark
 less the words in use, so it needs no empty flag, and nothing has to be built
 after reset. A node taken from the list costs one read of ``u_links``, issued
 in the cycle that finds the node full, and one more cycle to take the index.
-A node taken at the mark costs nothing. The level free word is read in the
+A node taken at the mark costs nothing. A FIND or an INSERT that walks
+reads the node free word at its leaf, where the node macros are otherwise
+idle, and a node allocated while that word is still on the read port is
+taken without the read (flag ``node_free_held``, cleared by any other access
+of ``u_links`` and by any allocation). The level free word is read in the
 cycle the INSERT is taken, while ``u_levels`` is otherwise idle, and is used
 from the held read data when the new level is written. A FIND over a tree
 that is not empty reads it too as it is taken, unless the word is still on
@@ -248,6 +252,17 @@ right half, without the parent read. The leaf field of the second moved level
 is then written in the cycle of the response, and in that cycle the unit
 takes only a FIND, so ``req_ready`` is low for any other request.
 
+A split right after a FIND of the key whose walk read the parent goes one
+step further when the new node is known as the INSERT is taken (from the
+mark, or from the free word that the FIND read at its leaf). The take cycle
+then writes the left half with the new level record, the next cycle the
+right half and the one after it the parent. The first moved level's leaf
+field is read beside the right half and written beside the parent, and the
+second moved level's is read and written in the cycle of the response and
+the one after it. In both cycles only a FIND is taken. A FIND that follows
+such a split walks at least 2 nodes, so its own record read at the leaf
+never meets these two accesses.
+
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
 ==================  =========================================================  ======
@@ -279,8 +294,9 @@ bit 56 of the record set, so that it is taken in the cycle of the FIND's
 answer. When that FIND hit, the INSERT is answered with ``rsp_ok`` = 0 in one
 cycle, and nothing changes. Otherwise it is an INSERT as above.
 
-This gives the following counts, each node taken from the free list adding one
-cycle.
+This gives the following counts. Each node taken from the free list adds one
+cycle, except the new leaf of a split after a walk, whose free word the walk
+read.
 
 ====================================================  ====================
 Case                                                  Cycles
@@ -290,7 +306,7 @@ leaf split, parent from the walk (*w* of 2 or more)    *w* + 5
 leaf split, root copy as parent (*w* = 1)             *w* + 6
 each further split (root included)                    + 4
 right after a FIND of the key, no split               1
-right after a FIND of the key, leaf split             4, or 5 when the FIND read 1 node
+right after a FIND of the key, leaf split             3, or 5 when the FIND read 1 node
 256 levels in use                                     1
 empty tree                                            2
 ====================================================  ====================
@@ -580,7 +596,7 @@ each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
 
-MOVE adds 57 flip-flops, and the parent insert from the walk 2. The kept
+MOVE adds 57 flip-flops, and the shorter splits 4. The kept
 leaf reuses the registers of the node under change (136 bits for the index,
 four keys and pointers, the entry count and the next-leaf link) and the walk key register (21 bits), which a
 FIND did not need after its walk, so it adds only its valid flag.
@@ -600,6 +616,8 @@ Register                           Bits  Use
 ``held_level``                     8     level of that record
 ``parent_held``                    1     parent registers hold the walked leaf's parent
 ``parent_from_held``               1     parent insert from those registers
+``node_free_held``                 1     node free word on the read port of ``u_links``
+``left_written``                   1     left half written as the INSERT was taken
 ``pending``                        1     deferred rebalance recorded
 ``pending_leaf``                   8     leaf to rebalance
 ``pending_key``                    21    key left in that leaf

@@ -122,6 +122,8 @@ module mce_price_tree (
   logic [2:0]  insert_pos;
   logic [7:0]  new_level;
   logic [7:0]  new_node;
+  logic        node_free_held;
+  logic        left_written;
   logic [7:0]  right_index;
   logic [7:0]  free_index;
   logic        leaf_is_root;
@@ -558,6 +560,11 @@ module mce_price_tree (
           write_ptr[i] = grown_ptr[i];
         end
         write_count = a_count + 3'((req_op != OP_MOVE) || !idle || !kept_match);
+        if (idle && early_left) begin
+          write_count = 3'd3;
+          write_next = known_node;
+          write_next_valid = 1'b1;
+        end
       end
       S_INSERT_PARENT: begin
         for (int i = 0; i < 4; i++) begin
@@ -673,7 +680,7 @@ module mce_price_tree (
   // insert that skipped its parent read, so only a search is taken then
   logic levels_busy;
 
-  assign levels_busy = moved_step[1] && (req_op != OP_FIND);
+  assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND);
   assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy;
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
@@ -691,6 +698,17 @@ module mce_price_tree (
 
   assign fast_insert = take_insert && reuse_path && kept_valid && !kept_has_key
                      && !level_count[8] && (!level_from_list || free_held);
+
+  // a split after a search writes the left half as the insert is taken, when
+  // the new node is known without a read: from the mark, or from the free
+  // word that the search read at its leaf
+  logic       node_known;
+  logic [7:0] known_node;
+  logic       early_left;
+
+  assign node_known = !node_mark[8] || node_free_held;
+  assign known_node = node_mark[8] ? node_head : node_mark[7:0];
+  assign early_left = fast_insert && a_count[2] && node_known && parent_held;
 
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
                    || ((req_op == OP_MOVE) && move_kept);
@@ -733,7 +751,7 @@ module mce_price_tree (
       S_IDLE: begin
         alloc_now = (take_insert && !level_count[8] && !insert_refused && !root_valid)
                   || (fast_insert && a_count[2]);
-        alloc_next = root_valid ? S_SPLIT_LEFT : S_INSERT_EMPTY;
+        alloc_next = !root_valid ? S_INSERT_EMPTY : early_left ? S_SPLIT_RIGHT : S_SPLIT_LEFT;
       end
       S_INSERT_LEAF: begin
         alloc_now = a_count[2];
@@ -847,8 +865,16 @@ module mce_price_tree (
   logic [7:0] node_addr;
   logic       free_fetch;
 
+  // a search or an insert reads the node free word at its leaf, where the
+  // node macros are otherwise idle
+  logic node_fetch;
+  logic leaf_cycle;
+
+  assign leaf_cycle = (state == S_WALK) && (depth == leaf_depth);
+  assign node_fetch = leaf_cycle && ((op == OP_FIND) || (op == OP_INSERT)) && !rebalance
+                    && node_mark[8] && !node_free_held;
   assign keys_addr = (state == S_WALK) ? walk_child : node_addr;
-  assign links_addr = (state == S_WALK) ? walk_child : node_addr;
+  assign links_addr = ((state == S_WALK) && !leaf_cycle) ? walk_child : node_addr;
 
   always_comb begin
     keys_ce = 1'b0;
@@ -883,8 +909,8 @@ module mce_price_tree (
                 levels_we = 1'b1;
                 levels_addr = alloc_level;
                 levels_wdata = {10'd0, a_index, req_record[45:0]};
-                if (a_count[2]) begin
-                  links_ce = node_mark[8];
+                if (a_count[2] && !early_left) begin
+                  links_ce = node_mark[8] && !node_free_held;
                   node_addr = node_head;
                 end else begin
                   keys_ce = 1'b1;
@@ -895,7 +921,7 @@ module mce_price_tree (
                 end
               end else begin
                 keys_ce = root_valid;
-                links_ce = root_valid || node_mark[8];
+                links_ce = root_valid || (node_mark[8] && !node_free_held);
                 if (!root_valid)
                   node_addr = node_head;
                 else if (reuse_path)
@@ -942,7 +968,8 @@ module mce_price_tree (
       end
       S_WALK: begin
         keys_ce = !read_leaf && !walk_stop;
-        links_ce = !read_leaf && !walk_stop;
+        links_ce = (!read_leaf && !walk_stop) || node_fetch;
+        node_addr = node_head;
         if (move_prefetch) begin
           levels_ce = 1'b1;
           levels_addr = req_level;
@@ -980,7 +1007,7 @@ module mce_price_tree (
         levels_we = 1'b1;
         levels_addr = alloc_level;
         if (a_count[2]) begin
-          links_ce = node_mark[8];
+          links_ce = node_mark[8] && !node_free_held;
           node_addr = node_head;
         end else begin
           keys_ce = 1'b1;
@@ -992,7 +1019,7 @@ module mce_price_tree (
       end
       S_INSERT_PARENT: begin
         if (parent_count[2]) begin
-          links_ce = node_mark[8];
+          links_ce = node_mark[8] && !node_free_held;
           node_addr = node_head;
         end else begin
           keys_ce = 1'b1;
@@ -1025,7 +1052,7 @@ module mce_price_tree (
       end
       S_INSERT_UP: begin
         if (depth == 3'd0) begin
-          links_ce = node_mark[8];
+          links_ce = node_mark[8] && !node_free_held;
           node_addr = node_head;
         end else begin
           keys_ce = 1'b1;
@@ -1182,7 +1209,7 @@ module mce_price_tree (
         node_addr = move_node;
       end
       S_MOVE_GROW: begin
-        links_ce = node_mark[8];
+        links_ce = node_mark[8] && !node_free_held;
         node_addr = node_head;
       end
       S_MOVE_NEXT: begin
@@ -1216,6 +1243,7 @@ module mce_price_tree (
       free_fetch = 1'b0;
       prefetch_now = 1'b0;
       levels_ce = 1'b1;
+      levels_we = 1'b0;
       levels_addr = fix_level[0];
     end
     if (moved_step[1]) begin
@@ -1242,6 +1270,7 @@ module mce_price_tree (
       rebalance <= 1'b0;
       parent_held <= 1'b0;
       parent_from_held <= 1'b0;
+      left_written <= 1'b0;
       root <= 8'd0;
       leaf_depth <= 3'd0;
       node_mark <= 9'd0;
@@ -1307,6 +1336,13 @@ module mce_price_tree (
                       a_ptr[i] <= grown_ptr[i];
                     end
                     a_count <= 3'd5;
+                    if (early_left) begin
+                      left_written <= 1'b1;
+                      right_index <= known_node;
+                      fix_level[0] <= grown_ptr[3];
+                      fix_leaf <= known_node;
+                      moved_step <= 2'b01;
+                    end
                   end else begin
                     level_count <= level_count + 9'd1;
                     rsp_ok <= 1'b1;
@@ -1480,9 +1516,11 @@ module mce_price_tree (
 
         // an insert whose walk read the leaf's parent inserts into it without a read
         S_SPLIT_RIGHT: begin
-          fix_level[0] <= a_ptr[4];
-          fix_leaf <= right_index;
-          moved_step <= {1'b0, a_leaf};
+          if (!left_written) begin
+            fix_level[0] <= a_ptr[4];
+            fix_leaf <= right_index;
+            moved_step <= {1'b0, a_leaf};
+          end
           parent_held <= 1'b0;
           if (parent_held && a_leaf && (op == OP_INSERT)) begin
             insert_key <= a_key[3];
@@ -1506,8 +1544,14 @@ module mce_price_tree (
           end
         end
 
+        // the second moved level of a split whose left half was written early
         S_INSERT_PARENT: begin
           parent_from_held <= 1'b0;
+          if (left_written) begin
+            left_written <= 1'b0;
+            fix_level[0] <= a_ptr[4];
+            moved_step <= 2'b01;
+          end
           if (parent_count[2]) begin
             a_index <= path_node[depth];
             for (int i = 0; i < 5; i++) begin
@@ -1787,7 +1831,11 @@ module mce_price_tree (
 
       // a node from the free list costs a read of its link word first
       if (alloc_now) begin
-        if (node_mark[8]) begin
+        if (node_mark[8] && node_free_held) begin
+          new_node <= node_head;
+          node_head <= links_rdata[7:0];
+          state <= alloc_next;
+        end else if (node_mark[8]) begin
           alloc_return <= alloc_next;
           state <= S_ALLOC_POP;
         end else begin
@@ -1865,6 +1913,14 @@ module mce_price_tree (
         end
       end
     end
+  end
+
+  // any other access of the link macro, or a change of the head, drops the held node free word
+  always_ff @(posedge clk) begin
+    if (!rst_n || alloc_now || (state == S_ALLOC_POP))
+      node_free_held <= 1'b0;
+    else if (links_ce)
+      node_free_held <= node_fetch;
   end
 
   // any other access of the level macro replaces the free word or the held record on its read port
