@@ -502,14 +502,19 @@ module mce_price_tree_tb;
   int insert_walk;
   int insert_expect;
   int insert_held = 0;
+  int insert_early = 0;
+  int insert_free_held = 0;
 
   task automatic tree_insert(int key);
     int height;
     int nodes;
     int mark;
     int splits;
+    int listed;
     bit after_find;
     bit parent_walked;
+    bit early;
+    bit free_held;
     bit full;
     logic [63:0] record;
     bit forced;
@@ -544,11 +549,18 @@ module mce_price_tree_tb;
       copy_valid = tree_height >= 2;
 
     // a node taken from the free list adds a cycle, and a root split adds two nodes for one split.
-    // A leaf split whose walk (or the FIND before) read the parent inserts into it without reading it again
+    // A leaf split whose walk (or the FIND before) read the parent inserts into it without reading it again.
+    // That walk also read the node free word at the leaf, so the new leaf node costs no read when the mark
+    // is used up, and right after the FIND the left half is written as the INSERT is taken
     splits = tree_nodes - nodes - int'(tree_height > height);
-    insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits - int'(splits != 0 && parent_walked)
-                  + (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    listed = (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    early = after_find && splits != 0 && parent_walked;
+    free_held = splits != 0 && mark == 256;
+    insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits - int'(splits != 0 && parent_walked) - int'(early)
+                  + listed - int'(free_held);
     insert_held += int'(!full && height != 0 && splits != 0 && parent_walked);
+    insert_early += int'(!full && height != 0 && early);
+    insert_free_held += int'(!full && height != 0 && free_held);
     if (!full && height != 0 && got_cycles != insert_expect)
       fail($sformatf("insert %h with %0d splits took %0d cycles at height %0d, not %0d", key, splits, got_cycles, height, insert_expect));
     note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
@@ -2676,22 +2688,29 @@ module mce_price_tree_tb;
       fail($sformatf("no key for the insert case %s", name));
   endtask
 
-  // an INSERT that splits, with the next request offered in its response cycle: 0 none,
-  // 1 READ_LEVEL of the last level that moved right, 2 DELETE of a level in another leaf, 3 FIND of an absent key
+  // an INSERT that splits, with the next request offered in its response cycle, or in the cycle after it when
+  // late: 0 none, 1 READ_LEVEL of the last level that moved right, 2 DELETE of a level in another leaf, 3 FIND
+  // of an absent key, 4 READ_LEVEL of both levels that moved right (the last one first, the other in its answer cycle)
   int follow_key;
 
-  task automatic split_then(string name, int key, bit after_find, int follow, int expect_wait);
+  task automatic split_then(string name, int key, bit after_find, int follow, int expect_wait, bit late = 1'b0);
     int walk;
     int splits;
     bit root_split;
     int mark;
+    int listed;
+    bit early;
     int expect_cycles;
     int cycles;
     int top_key;
+    int low_key;
+    int first_wait;
+    int right;
     int tries;
     int expect_nodes;
     int leaf;
     int level;
+    int grown [$];
     logic [63:0] record;
     logic [127:0] kw;
     walk = after_find ? find_walk : walk_nodes();
@@ -2702,9 +2721,12 @@ module mce_price_tree_tb;
     root_split = ic_root;
     leaf = walk_path[walk_path.size() - 1];
     kw = keys_word(leaf);
-    top_key = int'(kw[83:63]);
-    if (key > top_key)
-      top_key = key;
+    for (int i = 0; i < int'(kw[86:84]); i++)
+      grown.push_back(int'(kw[21*i +: 21]));
+    grown.push_back(key);
+    grown.sort();
+    top_key = grown[grown.size() - 1];
+    low_key = grown[grown.size() - 2];
     mark = int'(dut.node_mark);
     record = next_random();
     request(OP_INSERT, 21'(key), 8'd0, record);
@@ -2718,9 +2740,12 @@ module mce_price_tree_tb;
     model_key[int'(got_level)] = key;
     model_record[int'(got_level)] = record[45:0];
 
-    // each node from the free list adds a cycle
-    expect_cycles = (after_find ? 1 : walk + 2) + 4 * splits - int'(walk >= 2)
-                  + (splits + int'(root_split)) - (int'(dut.node_mark) - mark);
+    // each node from the free list adds a cycle, except the new leaf, whose free word the walk read.
+    // Right after a FIND whose walk read the parent the left half is written as the INSERT is taken
+    listed = (splits + int'(root_split)) - (int'(dut.node_mark) - mark);
+    early = after_find && walk >= 2;
+    expect_cycles = (after_find ? 1 : walk + 2) + 4 * splits - int'(walk >= 2) - int'(early)
+                  + listed - int'(mark == 256);
     tree_nodes += splits + int'(root_split);
     tree_height += int'(root_split);
     copy_valid = tree_height >= 2;
@@ -2733,7 +2758,7 @@ module mce_price_tree_tb;
           if (info_count >= 3 && !info_root)
             level = l;
         end
-    if (follow != 0)
+    if (follow != 0 && !late)
       chain_next = 1'b1;
     case (follow)
       1: tree_read(model_level[top_key]);
@@ -2755,19 +2780,33 @@ module mce_price_tree_tb;
         if (got_ok || got_cycles != find_walk + 1)
           fail($sformatf("insert case %s: find of %h after it answered ok %0d in %0d cycles, not a miss in %0d", name, follow_key, got_ok, got_cycles, find_walk + 1));
       end
+      4: begin
+        right = int'(links_word(leaf)[39:32]);
+        tree_read(model_level[top_key]);
+        first_wait = got_wait;
+        if (int'(got_record[53:46]) != right)
+          fail($sformatf("insert case %s: level %0d read back with leaf field %0d, not the right half %0d", name, model_level[top_key], got_record[53:46], right));
+        chain_next = 1'b1;
+        tree_read(model_level[low_key]);
+        if (got_wait != 0)
+          fail($sformatf("insert case %s: second READ_LEVEL taken %0d cycles late", name, got_wait));
+        if (int'(got_record[53:46]) != right)
+          fail($sformatf("insert case %s: level %0d read back with leaf field %0d, not the right half %0d", name, model_level[low_key], got_record[53:46], right));
+        got_wait = first_wait;
+      end
       default: ;
     endcase
     if (follow != 0 && got_wait != expect_wait)
-      fail($sformatf("insert case %s: request offered in its response cycle taken %0d cycles late, not %0d", name, got_wait, expect_wait));
+      fail($sformatf("insert case %s: request offered %0d cycles after its response taken %0d cycles late, not %0d", name, int'(late), got_wait, expect_wait));
     if (cycles != expect_cycles)
       fail($sformatf("insert case %s: %0d splits after a walk of %0d nodes took %0d cycles, not %0d", name, splits, walk, cycles, expect_cycles));
     if (follow != 3) begin
       expect_nodes = tree_nodes;
       settled_check();
-      if (follow == 1 && tree_nodes != expect_nodes)
+      if ((follow == 1 || follow == 4) && tree_nodes != expect_nodes)
         fail($sformatf("insert case %s: %0d nodes after it, not %0d", name, tree_nodes, expect_nodes));
     end
-    $display("insert: %s, walk %0d, %0d splits, %0d cycles, next request %0d cycles late", name, walk, splits, cycles, got_wait);
+    $display("insert: %s, walk %0d, %0d splits, node mark %0d, %0d cycles, next request %0d cycles late", name, walk, splits, mark, cycles, got_wait);
   endtask
 
   task automatic walk_parent_cases();
@@ -2813,11 +2852,11 @@ module mce_price_tree_tb;
       $display("insert: after a find taken in a split's response cycle, level %0d from the free list, %0d cycles", got_level, got_cycles);
     end
 
-    // right after a FIND of the key: 4 cycles, and the refusal in its response cycle too
+    // right after a FIND of the key: 3 cycles, and the refusal in its response cycle and the one after
     find_split_key("leaf split after a find", 1, walk_nodes(), 7);
     if (split_key_found >= 0) begin
       tree_find(split_key_found);
-      split_then("leaf split right after a find of its key, READ_LEVEL next", split_key_found, 1'b1, 1, 1);
+      split_then("leaf split right after a find of its key, READ_LEVEL next", split_key_found, 1'b1, 1, 2);
     end
 
     // a further split: the leaf field is written before the response, so nothing is refused
@@ -2957,6 +2996,98 @@ module mce_price_tree_tb;
       prepared_move(mt_level, mt_key, 3);
       held_verdict("same leaf, queued behind a find of one node", 1'b1, 1'b0, 2);
     end
+  endtask
+
+  // room for the keys that the next case adds in its book
+  task automatic make_room();
+    while (model_level.size() > 150)
+      tree_delete(live_level(pick(model_level.size())));
+  endtask
+
+  // a tree whose new nodes all come from the free list: churn at 256 levels until the mark is used up, then thinned
+  task automatic node_list_tree();
+    int tries;
+    reset_unit();
+    fill_to_full(4096);
+    tries = 0;
+    while (dut.node_mark != 9'd256 && tries < 4000) begin
+      if (model_level.size() < 256)
+        tree_insert(fresh_key(4096));
+      else
+        tree_delete(live_level(pick(model_level.size())));
+      tries++;
+    end
+    make_room();
+    if (dut.node_mark != 9'd256 || tree_height < 3)
+      fail($sformatf("insert cases: node mark %0d and height %0d, 256 and 3 or more wanted", dut.node_mark, tree_height));
+  endtask
+
+  // a leaf split right after the FIND of its key, whose walk read the parent
+  task automatic early_split(string name, int follow, int expect_wait, bit late);
+    make_room();
+    find_split_key(name, 1, walk_nodes(), 7);
+    if (split_key_found < 0)
+      return;
+    tree_find(split_key_found);
+    if (find_walk < 2)
+      fail($sformatf("bench error: insert case %s after a walk of %0d nodes", name, find_walk));
+    split_then(name, split_key_found, 1'b1, follow, expect_wait, late);
+    if (follow == 3) begin
+      tree_insert(follow_key);
+      $display("insert: after the find that followed it, %0d cycles, level mark %0d", got_cycles, dut.level_mark);
+    end
+  endtask
+
+  task automatic early_split_forms(string source);
+    early_split({"leaf split right after its find ", source, ", both moved levels read in the response cycle"}, 4, 2, 1'b0);
+    early_split({"leaf split right after its find ", source, ", both moved levels read in the cycle after"}, 4, 1, 1'b1);
+    early_split({"leaf split right after its find ", source, ", DELETE in the response cycle"}, 2, 2, 1'b0);
+    early_split({"leaf split right after its find ", source, ", DELETE in the cycle after"}, 2, 1, 1'b1);
+    early_split({"leaf split right after its find ", source, ", FIND in the response cycle"}, 3, 0, 1'b0);
+    early_split({"leaf split right after its find ", source, ", FIND in the cycle after"}, 3, 0, 1'b1);
+  endtask
+
+  task automatic held_node_cases();
+    phase = "INSERT with the node free word held";
+
+    // new nodes at the mark
+    reset_unit();
+    while (tree_height < 3)
+      tree_insert(book_key(7));
+    early_split_forms("from the mark");
+    if (dut.node_mark == 9'd256)
+      fail("bench error: insert cases from the mark reached the end of the mark");
+
+    // new nodes from the free list
+    node_list_tree();
+    early_split_forms("from the free list");
+
+    // an INSERT that walks reads the free word itself, but only for the new leaf
+    make_room();
+    find_split_key("leaf split from the free list", 1, walk_nodes(), 7);
+    if (split_key_found >= 0)
+      split_then("leaf split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 1);
+    make_room();
+    find_split_key("leaf and parent split from the free list", 2, walk_nodes(), 7);
+    if (split_key_found >= 0)
+      split_then("leaf and parent split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 0);
+    make_room();
+    find_split_key("leaf and parent split after a find, from the free list", 2, walk_nodes(), 7);
+    if (split_key_found >= 0) begin
+      tree_find(split_key_found);
+      split_then("leaf and parent split right after its find, from the free list", split_key_found, 1'b1, 0, 0);
+    end
+
+    // a READ_LEVEL between the FIND and the INSERT drops the kept path, so the INSERT walks
+    make_room();
+    find_split_key("leaf split after a find and a READ_LEVEL", 1, walk_nodes(), 7);
+    if (split_key_found >= 0) begin
+      tree_find(split_key_found);
+      tree_read(live_level(pick(model_level.size())));
+      split_then("leaf split after its find and a READ_LEVEL, from the free list", split_key_found, 1'b0, 1, 1);
+    end
+    if (dut.node_mark != 9'd256)
+      fail("bench error: insert cases from the free list left the mark");
   endtask
 
   initial begin
@@ -3132,6 +3263,7 @@ module mce_price_tree_tb;
     move_phases();
     walk_parent_cases();
     held_record_cases();
+    held_node_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
@@ -3178,6 +3310,7 @@ module mce_price_tree_tb;
     $display("moves: %0d within a leaf, %0d to another leaf, %0d answered with the successor (%0d from the next leaf), %0d refused (%0d with the key present), %0d queued behind their find, %0d walked, %0d splits, %0d left a leaf of one key, %0d rebalances run when idle, %0d before a request, %0d moves within another leaf while one waited, %0d not followed exactly", move_kinds[0], move_kinds[1], move_kinds[2], move_next_leaf, move_kinds[3], move_present, move_queued, move_walks, move_splits, move_deferred, idle_rebalances, forced_count, move_exempt, move_loose);
     $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor, %0d checked as taken)", move_alone, move_short, move_short_next, move_short_first);
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
+    $display("inserts whose left half was written as they were taken: %0d; splits whose new leaf came from the free list without a read: %0d", insert_early, insert_free_held);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
