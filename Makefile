@@ -357,6 +357,7 @@ handoff-gather:
 # tables of the documents, written from the builds of other targets, which these never start
 .PHONY: doc-tables bus-query
 BUS_PLAN := $(BUILD)/bus_plan
+POWER_RUN ?= $(IR_RUN)
 bus-query:
 	@test -f $(BUILD)/mce_cluster/final.odb || { echo "bus-query: no routed cluster; run make cluster_final"; exit 1; }
 	@mkdir -p $(BUS_PLAN)
@@ -373,7 +374,7 @@ doc-tables: bus-query
 	  --flat $(FLAT) --groups $(FLAT_GROUPS) --run $(CLUSTER_RUN) --flat-run "$(CORE_RUN) and $(CLUSTER_RUN)" \
 	  --plan doc/bus_plan.rst --flat-doc doc/bus_plan_flat.rst
 	$(PYTHON) scripts/integration_tables.py --query $(BUS_PLAN)/query.tsv --groups $(FLAT_GROUPS) --build $(BUILD) \
-	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/integration.rst
+	  --power-run $(POWER_RUN) --ir-run $(IR_RUN) --landings $(IR_LANDINGS) --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/integration.rst
 	$(PYTHON) scripts/unit_cells.py --netlist mce_core=$(CORE)/synth.v --netlist mce_cluster=$(BUILD)/mce_cluster/synth.v \
 	  --run "$(CORE_RUN) and $(CLUSTER_RUN)" --doc doc/specification.rst
 	$(PYTHON) scripts/gated_share.py --netlist mce_core=$(CORE)/synth.v --netlist mce_cluster=$(BUILD)/mce_cluster/synth.v \
