@@ -72,11 +72,6 @@ the router takes the notch for wide metal.
      - pins
      - layers (pins)
      - extent (um)
-   * - east edge
-     - gateway orders
-     - 6
-     - M5 (6)
-     - y 638.016 to 638.016
    * - north edge
      - scan
      - 35
@@ -94,9 +89,9 @@ the router takes the notch for wide metal.
      - x 267.756 to 269.676
    * - notch south face (y = 638.016)
      - gateway orders
-     - 124
-     - M5 (124)
-     - x 290.748 to 316.428
+     - 130
+     - M5 (130)
+     - x 290.748 to 317.580
    * - notch west face (x = 289.536)
      - gateway reports
      - 260
@@ -259,6 +254,39 @@ registers and the window of the port registers are:
    * - item
      - figure
      - source
+   * - mean clock arrival at the registers of ``clk``, SS
+     - 725.1 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, TT
+     - 549.7 ps
+     - sign-off
+   * - mean clock arrival at the registers of ``clk``, FF
+     - 448.7 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, SS
+     - 29.1 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, TT
+     - 28.3 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, FF
+     - 27.4 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, SS
+     - 36.9 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, TT
+     - 33.7 ps
+     - sign-off
+   * - arrival window of the port registers of ``clk``, mode shift, FF
+     - 32.1 ps
+     - sign-off
+   * - skew of ``clk`` over all registers, SS
+     - 83.0 ps
+     - sign-off
+   * - worst clock slew
+     - 55.7 ps
+     - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
      - routed database
@@ -402,18 +430,23 @@ activity of the cluster workload.
    * - rail
      - bump sites
      - current (workload power at the supply)
-     - sign-off drop, every node
-     - drop of the top's own cells (make ir-top)
+     - sign-off drop (each core at one node)
+     - top's own cells (make ir-top)
+     - cores' landings (make ir-top)
    * - VDD
      - 215
-     - none
-     - not run
-     - not run
+     - 1232 mA
+     - 4.81%
+     - 1.060%
+     - 1.670%, 1.995% with the core's own
    * - VSS
      - 231
-     - none
-     - not run
-     - not run
+     - 1232 mA
+     - 3.52%
+     - 0.825%
+     - 0.910%, 1.236% with the core's own
+
+The workload power is 862.2 mW, of which the hardened cores draw 844.2 mW, at a supply of 0.700 V.
 
 Written by ``scripts/integration_tables.py`` from runs C23 and T20.
 
@@ -609,19 +642,51 @@ of open items.
 
 .. generated block misses
 
-Every sign-off check of both levels passes.
+.. list-table:: Sign-off verdicts
+   :header-rows: 1
 
-.. list-table:: Open items of signoff/pending
+   * - run
+     - verdict
+     - checks passing
+     - checks not passing
+   * - ``mce_core``, whole run
+     - SIGNOFF PASS
+     - 29
+     - none
+   * - ``mce_cluster``, whole run
+     - SIGNOFF FAIL
+     - 27
+     - mutants (fail), levels (fail)
+   * - ``mce_cluster``, power alone
+     - SIGNOFF PARTIAL
+     - 1
+     - none
+   * - ``mce_cluster``, power and ir alone
+     - SIGNOFF PARTIAL
+     - 1
+     - ir (open)
+
+.. list-table:: Open items
    :header-rows: 1
 
    * - key
-     - figure and cause
+     - sign-off figure
+     - cause (signoff/pending)
    * - ``mce_cluster:ir:drop/VDD``
-     - tool: the drop analysis draws each core's whole power (113.8 mW, run C11) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 5.19% in run T16 (5.09% in T13; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its 644 landings on the core's M6 straps (make ir-top)
+     - 4.8131 % (at most 2), 33.7 mV at u_core3 (475.586, 392.901)
+     - tool: the drop analysis draws each core's whole power (105.5 mW, run C23) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.81% in run T20 (5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - tool: as drop/VDD, VSS 3.79% at the one-node draw of u_core1 in run T16 (475.586, 552.069 um; 3.72% in T13); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
+     - 3.5166 % (at most 2), 24.6 mV at u_core1 (475.586, 552.069)
+     - tool: as drop/VDD, VSS 3.52% at the one-node draw of u_core1 in run T20 (475.586, 552.069 um; 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
    * - ``mce_cluster:mutants:all``
-     - 83.3% (25 of 30) against 85%, on the draw of the RTL with the best prices' clock gates (commit 20d5262); the survivors are judged unobservable at the cluster's ports with the locked bench, not proved: the control port's abort of an access whose request falls and rises again within it (survivor 15, never reached by the bench's management reset), the early dequeue of a modify after a best write taking another command (24, changes only cycle counts), and three of release 1.1 (17, 26, 29; doc/verification_cluster.rst)
+     - 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+     - 80.0% (24 of 30, one of them by a hang) against 85%, in the whole run of T20 (commit 683278f); survivors: a modify's op bit in core 5's same-book dequeue (0), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (26), core 4's ask tree reset of a_ptr (27) and core 1's leaf-read state (28); 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the four in the cores are not yet judged against this draw, whose core-level kinds the core's own bench catches (30 of 30 in C23)
+   * - ``mce_cluster:mutants:control``
+     - 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+     - 65.0% (13 of 20) against 70%, in the whole run of T20 (commit 683278f); seven survivors, six of them inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move) and one a report buffer's gate enable in pair 2's merge; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
+   * - ``mce_cluster:levels:mce_core``
+     - no run of its own has judged this GDS
+     - not in signoff/pending
 
 Written by ``scripts/integration_tables.py`` from runs C23 and T20.
 
