@@ -287,7 +287,7 @@ signoff-release:
 
 own-checks:
 	@status=0; \
-	for target in checks vt-mix check-floorplan check-floorplan-cluster unit-tree flat-timing ir-top ir-top-bad equiv equiv-bad; do \
+	for target in checks vt-mix check-floorplan check-floorplan-cluster unit-tree same-side same-side-bad flat-timing ir-top ir-top-bad equiv equiv-bad; do \
 	  $(MAKE) $$target || { echo "own check $$target failed"; status=1; }; \
 	done; \
 	exit $$status

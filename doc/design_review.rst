@@ -211,13 +211,19 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        and 7.15 cycles. On a deep tree of one book (128 ask levels, two keys a
        node) a modify took 10.00 cycles, because the next modify of the same
        book did not search ahead; it now searches the executing modify's tree
-       once that modify's MOVE is taken, which gives 8.00 in one book and
-       8.00 alternating with a second book, and 7.90 and 7.15 on the modify
-       run.
+       once that modify's MOVE is taken. On deeper trees of one book (160 to
+       248 levels, height 7) a modify still took *h* + 2 = 9 cycles. The
+       MOVE's record is now read during its search, so the MOVE is checked
+       as it is taken, and the next search enters as the tree takes the MOVE:
+       *h* + 1 cycles, 8.00 at height 7, the largest a side reaches, in one
+       book and alternating with a second book, and 7.72 and 6.97 on the
+       modify run.
      - fixed
      - core ``test=modify`` (price modifies, one book and spread), the regress
-       seed ``modify_deep`` (the deep tree), ``test=workload``, and the core
-       sign-off goals on the largest modify figures of any run
+       seeds ``modify_deep``, ``modify_deep160``, ``modify_deep7``,
+       ``modify_deep224`` and ``modify_deep248`` (trees of height 6 and 7),
+       ``test=workload``, and the core sign-off goals on the largest modify
+       figures of any run
    * - R15
      - outcome undefined when an order must rest at a new price and all 256
        levels are used
@@ -300,11 +306,18 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        that overlap level writes (Matching core). A second posted request
        per side and the root node in flops then gave 6.59, 7.01 and 7.41
        cycles, for 864 more flops (12 chains of up to 1,100 flops). Buys
-       opening new levels behind the best bid take 7.51, with the INSERT
-       queued behind its search and written from the search's leaf.
-     - fixed
-     - core ``test=same_side`` and the regress seed ``same_behind``, judged by
-       the same-side goals of the core's sign-off and by ``make same-side``
+       opening new levels behind the best bid take 6.91, with the INSERT
+       queued behind its search and written from the search's leaf, and a
+       leaf split written from the parent and the free word that the search
+       read. On the same books entered book by book they take 7.45, and from
+       160 levels 7.38. On a bid tree of height 7 they take 8.77 after three
+       attempts (9.76 before), over the limit: the search alone holds the
+       tree for 7 cycles there.
+     - open for the tree of height 7 (``signoff/pending``), fixed for the others
+     - core ``test=same_side`` and the regress seeds ``same_behind``,
+       ``behind_books``, ``behind_full`` and ``behind_deep``, judged by the
+       same-side goals of the core's sign-off and by ``make same-side``, which
+       fails on ``behind_deep``
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,

@@ -500,15 +500,18 @@ Mechanisms:
    first cycle and, when the record shows the order alone and its leaf is the
    kept leaf, writes the edited leaf and the record in its second cycle. It
    answers in its third cycle and leaves the tree free in that cycle. The
-   MOVE may be queued behind its FIND before the FIND answers. The tree
+   MOVE may be queued behind its FIND before the FIND answers. The tree then
+   reads the old record during the FIND's walk, and the MOVE is checked and
+   written in the cycle it is taken and answers in the next. The tree
    refuses it, changing nothing, when the FIND hit, so a modify to an
    existing level or in place goes on from the FIND's answer.
 2. Search ahead during a modify. A modify that crosses nothing leaves the
    opposite tree alone, so the queue head may search there while it
    executes, and a head that is itself a modify may do so even when both are
-   of one book. The same heads may search the modify's own tree from the
-   cycle in which the MOVE is taken, so the search enters the tree behind
-   the MOVE and sees the moved key. A refused MOVE discards a search made
+   of one book. The same heads may search the modify's own tree once the
+   MOVE is taken: the search enters the request register in the cycle in
+   which the tree takes the MOVE, so it is taken as the MOVE answers and
+   sees the moved key. A refused MOVE discards a search made
    ahead on its tree, because level writes of its book can follow it.
    Rule 3 discards the result as before.
 3. Another leaf. When the old level lies in another leaf, the MOVE still
@@ -658,9 +661,14 @@ Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
 (5 in the model of the modify run, whose 128 levels a side are inserted
 book by book; the same-side runs have height 4), so one side serves a modify in 7
 cycles and the match unit issues one in 7. On a deeper tree the side sets
-the rate. With 128 ask levels of one book entered at falling prices the ask
-tree has height 6, and modifies of that book, each searching ahead behind
-the MOVE of the one before, take *h* + 2 = 8 cycles. The budget of the two streams,
+the rate. A MOVE queued during its FIND's walk holds the tree for 1 cycle,
+and the next modify's search is taken as it answers, so a side serves a
+modify in *h* + 1 cycles. The height of a side's tree is at most 7
+(Price-level tree), so modifies meet 8 cycles on every tree: with 128 to
+248 ask levels of one book entered at falling prices the ask tree has
+height 6 or 7, and the deep-tree runs give 8.00 cycles a modify at both
+heights, in one book and alternating with a second book (7.88 alternating
+at height 6). The budget of the two streams,
 on paper, came from ``python3 model/modify_budget.py``, which replays the
 modify run through a model of the tree and schedules each modify by the
 rules above (one row for each mechanism added), and was written before the
@@ -783,15 +791,15 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.44 cycles per order (sign-off
+The core testbench's workload run gives 7.39 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
-the books. With new orders alone it gave 6.12. The modify runs give 7.90
-cycles per modify over mixed books and 7.15 in one book, against the goal of
-8 (Modify stream). On the deep tree of one book given there, modifies of
-that book take 8.00 cycles, and 8.00 when they alternate with a second
-book.
+the books. With new orders alone it gave 6.12. The modify runs give 7.72
+cycles per modify over mixed books and 6.97 in one book, against the goal of
+8 (Modify stream). On the deep trees of one book given there (heights 6 and
+7), modifies of that book take 8.00 cycles, and 7.88 (height 6) and 8.00
+(height 7) when they alternate with a second book.
 
 Each figure is the mean of the cycles per command of a stream's measurement
 windows. The limit of 8 cycles applies to that mean, and a single window can
@@ -801,7 +809,9 @@ Four streams keep one side of every book busy. Each starts from 128 bid
 levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
 each), sends book *n* mod 32 to the *n*-th order, and restores the books
 between measurement windows, outside them. The bid tree has height 4 at 128
-levels in these runs, and its walks read 3 nodes from the SRAM.
+levels in these runs, and its walks read 3 nodes from the SRAM. The buys
+behind the best bid are also run on three other bid trees, whose windows of
+96 close at the last acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -820,12 +830,30 @@ levels in these runs, and its walks read 3 nodes from the SRAM.
      - FIND (*w* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
    * - buys improving the best bid by one tick, each a new level
      - 19 windows of 96
-     - 7.41
-     - the INSERTs back to back on one tree (*w* + 2, 4 more for each split and 1 more for a node from the free list), each posted while the one before runs
+     - 7.18
+     - the INSERTs back to back on one tree (*w* + 2, 3 more for a leaf split, 4 for each further split and 1 more for a node of a further split from the free list), each posted while the one before runs
    * - buys resting at a new level behind the best bid, the *n*-th at 90 - *n*/32
      - 4 windows of 96
-     - 7.51
-     - FIND (*w* + 1) and the INSERT behind it (1, 4 more for each split) of every order, back to back on one tree, which reaches height 5 in these windows
+     - 6.91
+     - FIND (*w* + 1) and the INSERT behind it (1, 2 more for a leaf split, 4 for each further split) of every order, back to back on one tree, which reaches height 5 in these windows
+   * - the same, the 128 levels entered book by book (height 4, 5 from the first window)
+     - 8 windows of 96
+     - 7.45
+     - as above
+   * - the same from 160 levels, 96 to 100 in every book, 256 at the end of each window (height 5)
+     - 8 windows of 96
+     - 7.38
+     - as above
+   * - the same on a bid tree of height 7 (256 levels entered from book 31 down, then 93 to 95 of every book cancelled, 160 left)
+     - 8 windows of 96
+     - 8.77, over the limit
+     - as above: the FIND alone holds the tree for 7 cycles at height 7, the INSERT's take 1 more, and a leaf split on a third of the orders 2 more
+
+The last stream misses 8 cycles an order. Meeting it would need the tree to
+take the INSERT while its search still walks, so that two requests of a side
+are outstanding between the match unit and the tree at once, which neither
+has. The run record "Core throughput", section "Deeper trees", gives the
+three attempts that took it from 9.76 to 8.77 cycles.
 
 Without the second posted entry of a side, a posted INSERT or DELETE had to
 complete before the next one on its side was issued, and the fills and the

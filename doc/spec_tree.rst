@@ -52,7 +52,12 @@ tree, and a DELETE only frees nodes, so no intermediate step needs more. A
 MOVE adds nodes only by splitting its kept leaf, and the bound with a leaf of
 one key is given under MOVE. The
 height (nodes on a path from the root to a leaf) is at most 8, because the
-root has at least 2 children and every other internal node too. The
+root has at least 2 children and every other internal node too. Height 8
+is never reached. The tree grows only by a root split, whose two halves hold
+5 children, so at the split that gives height *H* the tree has at least
+5 x 2^(*H* - 3) leaves and 5 x 2^(*H* - 2) - 1 keys (one leaf may hold a
+single key). That is 159 keys for height 7 and 319 for height 8, against
+the 256 levels of a side, and a DELETE or a MOVE never adds height. The
 descending fill of the unit testbench reaches height 7 with 247 nodes.
 
 Word layouts

@@ -501,3 +501,110 @@ that kept the free word marked held through other accesses fails seed 1. A
 copy of the match unit that kept a dropped search failed the random seed 2
 and move_full runs. Placement, timing after placement, the mutants and the
 equivalence check were not run.
+
+Deeper trees
+------------
+
+The runs above were all made on trees of height 4 to 6. Seven regress runs
+now build deeper trees: the buys behind the best bid from the same 128 bid
+levels entered book by book (``behind_books``), from 160 levels that reach
+256 in each window (``behind_full``) and on a bid tree of height 7
+(``behind_deep``), and the modify streams of ``modify_deep`` with 160, 192,
+224 and 248 ask levels in the first book (heights 6 and 7). Height 7 is the
+largest that 256 levels of a side build (Price-level tree, "Tree shape").
+On the starting RTL (commit ``683278f``, run C23) the modify streams took
+9.00 cycles a modify at height 7, in one book and alternating, and the buys
+behind took 8.34, 8.21 and 9.76 cycles an order.
+
+At height 7 a modify took *h* + 2 cycles: the FIND held the ask tree for 7,
+the MOVE for 2. The tree now reads the MOVE's record during the FIND's walk,
+in a cycle that reads an internal node, when the MOVE is already queued,
+and checks the MOVE in the cycle it is taken. Alone that gave nothing,
+because the next search entered the request register only in the cycle
+after the MOVE was taken, and the tree idled in the MOVE's answer cycle
+(trace of ``modify_deep7``, cycle, state, request):
+
+::
+
+  c3219 idle   MOVE taken, checked and written (record held)
+  c3220 idle   MOVE answered, no request
+  c3221 idle   next FIND taken
+
+The search now enters as the tree takes the MOVE. That gave 8.00 in one
+book and 8.13 alternating, where the best ask of the second book moved on
+the short path of bit 55, which still took 2 cycles. A MOVE on that path
+whose next slot stays above the new key reads no record, so it is checked
+as it is taken too: 8.00 and 8.00.
+
+The buys behind the best bid spend the tree on the FIND (*w* + 1 cycles),
+the INSERT's take (1) and the splits. A state count over the windows of
+``behind_deep`` on the starting RTL gave, per order, 6.00 cycles of walk,
+2.06 idle (the two takes), and 1.33 in split states (a leaf split on a
+third of the orders: free-list read, left half, right half, parent insert).
+Three attempts cut the split:
+
+1. A leaf split inserts into the parent that the walk read and kept, with no
+   read of the parent. The first form slowed ``same_behind`` from 7.51 to
+   7.59, because a FIND taken in the split's response cycle lost its read of
+   the level free word to the second moved level's record; the FIND now
+   reads it during its walk instead.
+2. A search reads the node free word at its leaf, where the node macros are
+   idle, so the split behind it needs no free-list read.
+3. A split right after its search writes the left half as the INSERT is
+   taken. The moved levels' leaf fields then take the response cycle and
+   the one after it, in which only a FIND is taken.
+
+After the third, the state count of ``behind_deep`` is 6.00 walk, 2.06 idle
+and 0.67 split (right half and parent). The stream stays at 8.77, because
+the FIND and the INSERT's take alone hold the tree for 8 cycles at height 7.
+Below that the INSERT would have to be taken while its search walks, with
+two requests of a side outstanding at once, which the match unit and the
+tree do not support. The stream stays open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - behind the best: same_behind, books, full, deep
+     - deep-tree modifies, height 7, one book and alternating
+     - workload
+     - modify, mixed and one book
+     - same_fill, same_rest, same_better
+   * - starting RTL
+     - 7.51, 8.34, 8.21, 9.76
+     - 9.00, 9.00
+     - 7.44
+     - 7.90, 7.15
+     - 6.59, 7.01, 7.41
+   * - 1, parent from the walk, MOVE record read during the search
+     - 7.21, 7.98, 7.89, 9.43
+     - 9.00, 9.00
+     - 7.40
+     - 7.88, 7.15
+     - 6.59, 7.01, 7.38
+   * - and the search taken as the tree takes the MOVE, bit 55 checked at the take
+     - 7.21, 7.98, 7.89, 9.43
+     - 8.00, 8.00
+     - not run
+     - 7.72, 6.97
+     - 6.59, 7.01, 7.38
+   * - and 2, node free word at the leaf
+     - not run, 7.81, 7.71, 9.10
+     - 8.00, 8.00
+     - not run
+     - not run
+     - not run
+   * - and 3, left half at the take (kept, run C24)
+     - 6.91, 7.45, 7.38, 8.77
+     - 8.00, 8.00
+     - 7.39
+     - 7.72, 6.97
+     - 6.59, 7.01, 7.18
+
+The core was placed three times on the way. With the first two steps and
+the match unit's change the placed WNS was -128.9 ps and -222.6 ps after the
+clock tree, on paths of the match unit (``head`` to ``upd_mark`` of the
+report unit, a store read to ``tq_valid``). Without the match unit's change
+it was -32.2 ps and -63.2 ps, and with all steps -30.7 ps and -70.6 ps, so the
+first figure is read as a placement that went badly, not as the cost of
+the change. The last was routed as run C24.
