@@ -2998,6 +2998,104 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // a successor's record read by a DELETE_READ is no held MOVE record: the MOVE of a level offered
+  // while the successor is read, then a FIND that reads no record, then the MOVE of that level
+  int dm_delete;
+  int dm_level;
+  int dm_key;
+
+  function automatic bit delete_move_target();
+    int found;
+    int successor;
+    int key;
+    int leaf;
+    found = 0;
+    dm_delete = -1;
+    foreach (model_level[deleted]) begin
+      successor = deleted;
+      if (!model_level.next(successor) || (successor >> 16) != (deleted >> 16))
+        continue;
+      leaf_info(model_level[deleted]);
+      if (info_root || info_count < 4 || info_slot > info_count - 3)
+        continue;
+      leaf = int'(levels_word(model_level[deleted])[53:46]);
+
+      // a level of the book above the successor, and an absent key of the book in the same leaf
+      key = successor;
+      if (!model_level.next(key) || (key >> 16) != (successor >> 16) || !leaf_holds(leaf, model_level[key], key))
+        continue;
+      for (int probe = successor + 1; probe < successor + 1024 && (probe >> 16) == (successor >> 16); probe++) begin
+        if (model_level.exists(probe) || walk_to(probe) != leaf)
+          continue;
+        found++;
+        if (pick(found) == 0) begin
+          dm_delete = model_level[deleted];
+          dm_level = model_level[key];
+          dm_key = probe;
+        end
+        break;
+      end
+    end
+    return dm_delete >= 0;
+  endfunction
+
+  task automatic delete_read_move_case(string name, bit accept);
+    int tries;
+    int slot;
+    int successor;
+    int every;
+    logic [63:0] record;
+    tries = 0;
+    while (!delete_move_target() && tries < 40) begin
+      tree_insert(book_key(24 + pick(2)));
+      tries++;
+    end
+    if (dm_delete < 0) begin
+      fail($sformatf("bench error: no tree for the case %s", name));
+      return;
+    end
+    successor = model_key[dm_delete];
+    void'(model_level.next(successor));
+
+    // the moved level alone in the slot or not, and the successor the other way round
+    slot = 300 + int'(accept);
+    record = next_random();
+    record[19:0] = accept ? {10'(slot), 10'(slot)} : {10'(slot + 1), 10'(slot)};
+    tree_write_value(dm_level, record);
+    record = next_random();
+    record[19:0] = accept ? {10'(slot + 2), 10'(slot + 2)} : {10'(slot), 10'(slot)};
+    tree_write_value(model_level[successor], record);
+
+    // no tree check after the delete, whose wait would let the offered MOVE be taken
+    queue_move(dm_level, dm_key, slot);
+    every = checks_every;
+    checks_every = 1000000;
+    tree_delete_read(dm_delete);
+    checks_every = every;
+    ops_since_check = 0;
+    if (!got_ok || !chain_next)
+      fail($sformatf("bench error: case %s without a successor or an offer behind the delete", name));
+    if (dut.level_mark[8])
+      fail($sformatf("bench error: case %s with levels from the free list", name));
+    tree_find(dm_key);
+    if (got_wait != 0 || got_ok)
+      fail($sformatf("bench error: find of case %s taken %0d cycles late, ok %0d", name, got_wait, got_ok));
+    chain_next = 1'b1;
+    tree_move(dm_level, dm_key, slot);
+    held_verdict(name, accept, 1'b0, 2);
+  endtask
+
+  task automatic delete_read_move_cases();
+    phase = "MOVE after a DELETE_READ and a FIND";
+    for (int accept = 0; accept < 2; accept++) begin
+      reset_unit();
+      for (int i = 0; i < 60; i++)
+        tree_insert(book_key(24 + pick(2)));
+      delete_read_move_case(accept ? "after a delete read and a find, level alone in the slot"
+                                   : "after a delete read and a find, successor alone in the slot", 1'(accept));
+    end
+  endtask
+
   // room for the keys that the next case adds in its book
   task automatic make_room();
     while (model_level.size() > 150)
@@ -3264,6 +3362,7 @@ module mce_price_tree_tb;
     walk_parent_cases();
     held_record_cases();
     held_node_cases();
+    delete_read_move_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
