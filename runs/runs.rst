@@ -426,6 +426,36 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 10,064
      - Repair layout
+   * - C24
+     - throughput on deeper trees, first form: parent insert from the walk, MOVE record read during the search, search entering as the MOVE is taken
+     - global route (stopped in detailed routing)
+     - -267.8
+     - -231.9
+     - +16.3 SS, +6.7 FF
+     - not read
+     - not routed
+     - 10,408
+     - Core throughput, "Deeper trees"
+   * - C25
+     - as C24 without the match unit's change (trial)
+     - clock tree repair
+     - -63.2
+     - not read
+     - +9.3 SS
+     - none (trial)
+     - not routed
+     -  
+     - Core throughput, "Deeper trees"
+   * - C26
+     - as C24, with the node free word read at the search's leaf and the left half written at the INSERT's take
+     - routed, GDS, views
+     - +16.1
+     - 0
+     - +19.1 SS, +6.9 FF
+     - none left
+     - 0
+     - 10,545
+     - Core throughput, "Deeper trees"
    * - T18
      - cluster on the C21 views, book merge reset at the foot
      - routed, GDS, views
@@ -456,3 +486,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -  
      - Repair layout
+   * - T21
+     - as T20, on the C26 views
+     - routed, GDS, views
+     - +13.5
+     - 0
+     - +11.6 SS, +6.5 FF
+     - none left
+     - 0
+     -  
+     - Core throughput, "Deeper trees"
