@@ -16,22 +16,22 @@ mce_cluster,setup_slack_ns,0.042121
 mce_cluster,synth_cells,57626
 mce_cluster,timed_endpoints,142006
 mce_cluster,wire_length_um,1.10202e+06
-mce_core,bench_core_cycles_per_modify,7.895
-mce_core,bench_core_cycles_per_modify_one_book,7.15
-mce_core,bench_core_cycles_per_order,7.436
-mce_core,bench_core_cycles_per_order_same_better,7.411
+mce_core,bench_core_cycles_per_modify,7.715
+mce_core,bench_core_cycles_per_modify_one_book,6.965
+mce_core,bench_core_cycles_per_order,7.388
+mce_core,bench_core_cycles_per_order_same_better,7.181
 mce_core,bench_core_cycles_per_order_same_fill,6.589
 mce_core,bench_core_cycles_per_order_same_rest,7.007
-mce_core,bench_core_cycles_per_order_same_side,7.411
-mce_core,cell_area_um2,9913.28
+mce_core,bench_core_cycles_per_order_same_side,7.181
+mce_core,cell_area_um2,10367.2
 mce_core,core_area_um2,37042.6
 mce_core,die_area_um2,37092.6
 mce_core,excepted_endpoints,0
 mce_core,exceptions,2
-mce_core,hold_slack_ns,0.007996
+mce_core,hold_slack_ns,0.006762
 mce_core,period_ns,0.851
-mce_core,power_mw,105.527
-mce_core,setup_slack_ns,0.006749
-mce_core,synth_cells,53091
-mce_core,timed_endpoints,54740
-mce_core,wire_length_um,676417
+mce_core,power_mw,105.755
+mce_core,setup_slack_ns,0.012236
+mce_core,synth_cells,54655
+mce_core,timed_endpoints,54844
+mce_core,wire_length_um,686098
