@@ -190,68 +190,68 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 40.0
-     - -14.0
-     - 105.6
-     - 288.7
-     - 117.3
-     - 464.8
+     - 77.7
+     - -7.0
+     - 150.8
+     - 340.7
+     - 114.7
+     - 492.1
    * - credits
      - input
-     - 64.2
-     - 101.6
-     - 166.0
-     - 302.5
-     - 193.0
-     - 498.8
+     - 103.8
+     - 56.0
+     - 165.2
+     - 340.3
+     - 172.7
+     - 519.8
    * - credits
      - output
-     - 130.7
-     - 52.6
-     - 190.8
-     - 243.2
-     - 204.0
-     - 448.5
+     - 9.0
+     - 52.5
+     - 68.3
+     - 205.1
+     - 215.9
+     - 428.6
    * - reports
      - output
-     - -18.0
-     - -21.2
-     - 57.5
-     - 156.1
-     - 179.4
-     - 379.5
+     - 6.1
+     - -13.4
+     - 86.1
+     - 192.0
+     - 184.4
+     - 418.9
    * - updates
      - output
-     - 1.3
-     - -13.7
-     - 60.1
-     - 168.1
-     - 186.1
-     - 388.4
+     - 81.8
+     - -24.9
+     - 92.5
+     - 237.3
+     - 183.3
+     - 431.9
    * - configuration
      - input
-     - -45.9
-     - 89.2
-     - 80.2
-     - 217.6
-     - 191.4
-     - 430.2
+     - 29.6
+     - 51.9
+     - 119.2
+     - 241.4
+     - 174.7
+     - 429.0
    * - configuration
      - output
-     - 27.4
-     - 19.5
-     - 98.0
-     - 233.7
-     - 198.5
-     - 452.7
+     - 16.4
+     - 26.9
+     - 52.5
+     - 206.3
+     - 198.3
+     - 411.1
    * - reset
      - input
-     - 32.2
-     - 412.8
-     - 452.0
-     - 133.2
-     - 517.7
-     - 654.7
+     - 6.7
+     - 397.0
+     - 411.6
+     - 126.6
+     - 506.3
+     - 637.7
    * - scan
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 130.7
-     - -61.1
-     - 116.5
-     - 115.5
-     - 90.8
-     - 230.0
+     - 114.1
+     - -82.9
+     - 31.3
+     - 93.2
+     - 92.7
+     - 186.1
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
 
 .. end of generated block sides_func_setup
 
@@ -296,68 +296,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - flat FF
    * - orders
      - input
-     - 83.8
-     - -24.3
-     - 101.0
-     - 23.2
-     - -5.9
-     - 32.5
+     - 89.7
+     - 22.2
+     - 135.5
+     - 27.1
+     - 14.5
+     - 43.6
    * - credits
      - input
-     - 86.7
-     - 6.4
-     - 94.8
-     - 21.9
-     - 1.8
-     - 24.9
+     - 89.9
+     - 54.6
+     - 144.9
+     - 17.6
+     - 20.8
+     - 38.7
    * - credits
      - output
-     - 14.5
-     - 166.9
-     - 197.8
-     - 32.7
-     - 51.6
-     - 88.5
+     - 28.6
+     - 132.3
+     - 164.8
+     - 56.8
+     - 29.3
+     - 87.7
    * - reports
      - output
-     - -64.4
-     - 126.9
-     - 86.6
-     - -17.2
-     - 27.5
-     - 27.7
+     - -38.9
+     - 124.8
+     - 92.4
+     - 0.4
+     - 32.5
+     - 36.2
    * - updates
      - output
-     - -56.6
-     - 132.4
-     - 86.8
-     - 5.7
-     - 31.6
-     - 40.8
+     - -24.0
+     - 127.9
+     - 112.7
+     - 29.0
+     - 34.6
+     - 69.2
    * - configuration
      - input
-     - 85.7
-     - 11.9
-     - 107.7
-     - 23.4
-     - 4.5
-     - 32.6
+     - 92.4
+     - 52.4
+     - 151.1
+     - 19.6
+     - 19.0
+     - 42.2
    * - configuration
      - output
-     - 15.3
-     - 142.4
-     - 166.1
-     - 42.4
-     - 38.5
-     - 85.0
+     - 14.7
+     - 128.9
+     - 146.1
+     - 47.6
+     - 32.8
+     - 82.7
    * - reset
      - input
-     - 83.3
-     - 6.8
-     - 90.1
-     - 23.0
-     - 5.4
-     - 28.4
+     - 84.6
+     - 43.6
+     - 132.1
+     - 15.4
+     - 17.4
+     - 35.4
    * - scan
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - none
    * - scan
      - output
-     - -46.5
-     - 135.3
-     - 118.8
-     - -3.2
-     - 43.1
-     - 50.3
+     - -34.8
+     - 91.2
+     - 135.5
+     - 8.5
+     - 20.8
+     - 77.3
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
 
 .. end of generated block sides_func_hold
 
@@ -402,68 +402,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - flat FF
    * - orders
      - input
-     - 40.0
-     - 9135.0
-     - 9254.6
-     - 288.7
-     - 9266.3
-     - 9613.8
+     - 77.7
+     - 9142.0
+     - 9299.8
+     - 340.7
+     - 9263.7
+     - 9641.1
    * - credits
      - input
-     - 64.2
-     - 9250.6
-     - 9315.0
-     - 302.5
-     - 9342.0
-     - 9647.8
+     - 103.8
+     - 9205.0
+     - 9314.2
+     - 340.3
+     - 9321.7
+     - 9668.8
    * - credits
      - output
-     - 130.7
-     - 9201.6
-     - 9339.8
-     - 243.2
-     - 9353.0
-     - 9597.5
+     - 9.0
+     - 9201.5
+     - 9217.3
+     - 205.1
+     - 9364.9
+     - 9577.6
    * - reports
      - output
-     - -18.0
-     - 9127.8
-     - 9206.5
-     - 156.1
-     - 9328.4
-     - 9528.5
+     - 6.1
+     - 9135.6
+     - 9235.1
+     - 192.0
+     - 9333.4
+     - 9567.9
    * - updates
      - output
-     - 1.3
-     - 9135.3
-     - 9209.1
-     - 168.1
-     - 9335.1
-     - 9537.4
+     - 81.8
+     - 9124.1
+     - 9241.5
+     - 237.3
+     - 9332.3
+     - 9580.9
    * - configuration
      - input
-     - -45.9
-     - 9238.2
-     - 9229.2
-     - 217.6
-     - 9340.4
-     - 9579.2
+     - 29.6
+     - 9200.9
+     - 9268.2
+     - 241.4
+     - 9323.7
+     - 9578.0
    * - configuration
      - output
-     - 27.4
-     - 9168.5
-     - 9247.0
-     - 233.7
-     - 9347.5
-     - 9601.7
+     - 16.4
+     - 9175.9
+     - 9201.5
+     - 206.3
+     - 9347.3
+     - 9560.1
    * - reset
      - input
-     - 32.2
-     - 9561.8
-     - 9601.0
-     - 133.2
-     - 9666.7
-     - 9803.7
+     - 6.7
+     - 9546.0
+     - 9560.6
+     - 126.6
+     - 9655.3
+     - 9786.7
    * - scan
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - none
    * - scan
      - output
-     - 130.7
-     - 4513.4
-     - 4691.0
-     - 115.5
-     - 4665.3
-     - 4804.5
+     - 114.1
+     - 4491.6
+     - 4605.8
+     - 93.2
+     - 4667.2
+     - 4760.6
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
 
 .. end of generated block sides_shift_setup
 
@@ -508,68 +508,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - flat FF
    * - orders
      - input
-     - 83.8
-     - -24.3
-     - 101.0
-     - 23.2
-     - -5.9
-     - 32.5
+     - 89.7
+     - 22.2
+     - 135.5
+     - 27.1
+     - 14.5
+     - 43.6
    * - credits
      - input
-     - 86.7
-     - 6.4
-     - 94.8
-     - 21.9
-     - 1.8
-     - 24.9
+     - 89.9
+     - 54.6
+     - 144.9
+     - 17.6
+     - 20.8
+     - 38.7
    * - credits
      - output
-     - 14.5
-     - 166.9
-     - 197.8
-     - 32.7
-     - 51.6
-     - 88.5
+     - 28.6
+     - 132.3
+     - 164.8
+     - 56.8
+     - 29.3
+     - 87.7
    * - reports
      - output
-     - -64.4
-     - 126.9
-     - 86.6
-     - -17.2
-     - 27.5
-     - 27.7
+     - -38.9
+     - 124.8
+     - 92.4
+     - 0.4
+     - 32.5
+     - 36.2
    * - updates
      - output
-     - -56.6
-     - 132.4
-     - 86.8
-     - 5.7
-     - 31.6
-     - 40.8
+     - -24.0
+     - 127.9
+     - 112.7
+     - 29.0
+     - 34.6
+     - 69.2
    * - configuration
      - input
-     - 85.7
-     - 11.9
-     - 107.7
-     - 23.4
-     - 4.5
-     - 32.6
+     - 92.4
+     - 52.4
+     - 151.1
+     - 19.6
+     - 19.0
+     - 42.2
    * - configuration
      - output
-     - 15.3
-     - 142.4
-     - 166.1
-     - 42.4
-     - 38.5
-     - 85.0
+     - 14.7
+     - 128.9
+     - 146.1
+     - 47.6
+     - 32.8
+     - 82.7
    * - reset
      - input
-     - 83.3
-     - 6.8
-     - 90.1
-     - 23.0
-     - 5.4
-     - 28.4
+     - 84.6
+     - 43.6
+     - 132.1
+     - 15.4
+     - 17.4
+     - 35.4
    * - scan
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and 
      - none
    * - scan
      - output
-     - -46.5
-     - 135.3
-     - 118.8
-     - -3.2
-     - 43.1
-     - 50.3
+     - -34.8
+     - 91.2
+     - 135.5
+     - 8.5
+     - 20.8
+     - 77.3
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
 
 .. end of generated block sides_shift_hold
 
@@ -626,58 +626,58 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 505.0
-     - 30.0
-     - setup to the core 25 ps, hold to the core 10 ps
+     - 490.0
+     - 25.0
+     - setup to the core 40 ps, hold to the core 5 ps
    * - credits
      - input
      - 530.0
      - 20.0
      - 530.0
-     - 30.0
-     - hold to the core 10 ps
+     - 20.0
+     - kept
    * - credits
      - output
      - 480.0
      - -60.0
-     - 480.0
+     - 500.0
      - -60.0
-     - kept
+     - setup to the top 20 ps
    * - reports
      - output
      - 480.0
      - -60.0
-     - 480.0
-     - -80.0
-     - hold to the top 20 ps
+     - 475.0
+     - -75.0
+     - setup to the core 5 ps, hold to the top 15 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 475.0
-     - -70.0
-     - setup to the core 5 ps, hold to the top 10 ps
+     - 430.0
+     - -60.0
+     - setup to the core 50 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 595.0
-     - 25.0
-     - setup to the top 65 ps, hold to the core 5 ps
+     - 530.0
+     - 20.0
+     - kept
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 480.0
+     - 485.0
      - -60.0
-     - kept
+     - setup to the top 5 ps
    * - reset
      - input
      - 200.0
      - 20.0
-     - 200.0
-     - 25.0
-     - hold to the core 5 ps
+     - 395.0
+     - 20.0
+     - setup to the top 195 ps
    * - scan
      - input
      - 200.0
@@ -697,10 +697,10 @@ operates. Hold is judged at the fast corner in both modes.
      - 150.0
      - -35.0
      - 150.0
-     - -55.0
-     - hold to the top 20 ps
+     - -40.0
+     - hold to the top 5 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C23 and T20).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
 
 .. end of generated block budgets_after
 

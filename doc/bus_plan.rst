@@ -95,7 +95,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T20
+.. list-table:: Buses on the routed cluster, run T21
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -107,217 +107,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (265, 612); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 532: 170 INVx1_R, 167 BUFx2_R, 61 INVx2_R
-     - 18 / 92
+     - station 0 (266, 613); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 706: 282 BUFx2_R, 193 INVx1_R, 82 BUFx4_R
+     - 16 / 88
      - none
-     - 226.2 (SS func)
-     - 17.6 (FF func)
+     - 204.8 (SS func)
+     - 16.8 (FF func)
    * - order bundle, pair 1
-     - station 1 (277, 503); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 674: 201 BUFx2_R, 124 INVx1_R, 119 BUFx3_R
-     - 33 / 125
+     - station 1 (276, 499); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 647: 217 BUFx3_R, 174 INVx1_R, 87 BUFx2_R
+     - 33 / 108
      - none
-     - 63.3 (SS func)
-     - 19.0 (FF func)
+     - 113.5 (SS func)
+     - 13.9 (FF func)
    * - order bundle, pair 2
-     - station 2 (286, 298); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 808: 209 BUFx2_R, 182 BUFx3_R, 150 INVx1_R
-     - 31 / 132
+     - station 2 (285, 297); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 688: 269 BUFx3_R, 154 INVx1_R, 82 BUFx2_R
+     - 34 / 109
      - none
-     - 63.3 (SS func)
-     - 20.6 (FF func)
+     - 68.3 (SS func)
+     - 19.7 (FF func)
    * - order bundle, pair 3
-     - station 3 (286, 103); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 576: 151 BUFx3_R, 117 INVx2_R, 109 INVx1_R
-     - 30 / 125
+     - station 3 (286, 105); core 6 pins (247, 95); core 7 pins (290, 95)
+     - 541: 152 BUFx3_R, 144 INVx2_R, 84 BUFx2_R
+     - 30 / 110
      - none
-     - 88.5 (SS func)
-     - 19.9 (FF func)
+     - 152.8 (SS func)
+     - 21.8 (FF func)
    * - order credits, pair 0
-     - station 0 (253, 543)
-     - 5: 4 BUFx2_R, 1 BUFx4_R
-     - 17 / 56
-     - none
-     - 403.4 (SS func)
-     - 102.8 (FF func)
-   * - order credits, pair 1
-     - station 1 (254, 496)
-     - 4: 3 BUFx2_R, 1 BUFx4_R
-     - 22 / 75
-     - none
-     - 347.4 (SS func)
-     - 88.5 (FF func)
-   * - order credits, pair 2
-     - station 2 (258, 457)
-     - 4: 4 BUFx2_R
-     - 16 / 81
-     - none
-     - 190.8 (SS func)
-     - 190.7 (FF func)
-   * - order credits, pair 3
-     - station 3 (264, 406)
+     - station 0 (252, 539)
      - 0
-     - 4 / 4
+     - 11 / 34
      - none
-     - 193.1 (SS func)
-     - 220.9 (FF func)
+     - 379.1 (SS func)
+     - 87.7 (FF func)
+   * - order credits, pair 1
+     - station 1 (251, 496)
+     - 3: 2 BUFx2_R, 1 BUFx3_R
+     - 20 / 85
+     - none
+     - 271.2 (SS func)
+     - 108.2 (FF func)
+   * - order credits, pair 2
+     - station 2 (252, 435)
+     - 1: 1 BUFx2_R
+     - 20 / 75
+     - none
+     - 68.3 (SS func)
+     - 234.9 (FF func)
+   * - order credits, pair 3
+     - station 3 (256, 331)
+     - 0
+     - 9 / 11
+     - none
+     - 163.8 (SS func)
+     - 202.6 (FF func)
    * - ``cfg_`` chain, pair 0
-     - station 0 (234, 575); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 298: 113 BUFx2_R, 56 INVx1_R, 54 BUFx3_R
-     - 29 / 109
+     - station 0 (239, 590); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 263: 55 BUFx4_R, 53 BUFx3_R, 42 BUFx2_R
+     - 34 / 139
      - none
-     - 24.5 (SS func)
-     - 19.2 (FF func)
+     - 99.4 (SS func)
+     - 17.2 (FF func)
    * - ``cfg_`` chain, pair 1
-     - station 1 (250, 430); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 357: 85 BUFx2_R, 78 BUFx3_R, 45 INVx1_R
-     - 32 / 123
+     - station 1 (249, 426); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 283: 96 BUFx3_R, 58 INVx1_R, 31 BUFx2_R
+     - 37 / 112
      - none
-     - 54.5 (SS func)
-     - 12.9 (FF func)
+     - 52.5 (SS func)
+     - 21.9 (FF func)
    * - ``cfg_`` chain, pair 2
-     - station 2 (250, 209); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 299: 54 BUFx3_R, 53 INVx1_R, 48 BUFx2_R
-     - 28 / 122
+     - station 2 (250, 201); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 217: 74 BUFx3_R, 39 INVx1_R, 31 BUFx2_R
+     - 32 / 113
      - none
-     - 54.5 (SS func)
-     - 22.2 (FF func)
+     - 97.2 (SS func)
+     - 19.6 (FF func)
    * - ``cfg_`` chain, pair 3
-     - station 3 (252, 41); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 206: 70 INVx1_R, 67 BUFx2_R, 47 BUFx3_R
-     - 25 / 116
+     - station 3 (251, 64); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 176: 43 INVx1_R, 40 BUFx3_R, 31 BUFx2_R
+     - 30 / 110
      - none
-     - 211.0 (SS func)
-     - 21.7 (FF func)
+     - 102.6 (SS func)
+     - 21.5 (FF func)
    * - report link, pair 0
-     - arbiter (261, 622); pair merge (260, 610); merge input 0 (250, 554); merge input 1 (286, 540)
-     - 356: 250 INVx1_R, 93 BUFx2_R, 6 INVx1_L
-     - 10 / 61
+     - arbiter (259, 617); pair merge (258, 611); merge input 0 (250, 560); merge input 1 (286, 539)
+     - 574: 191 INVx1_R, 174 BUFx2_R, 77 BUFx4_R
+     - 8 / 63
      - none
-     - 71.9 (SS func)
-     - 19.4 (FF func)
+     - 86.5 (SS func)
+     - 14.2 (FF func)
    * - report link, pair 1
-     - arbiter (254, 583); report hop 0 (256, 553); pair merge (260, 532); merge input 0 (253, 411); merge input 1 (285, 380)
-     - 1256: 433 BUFx2_R, 327 INVx1_R, 275 BUFx4_R
-     - 12 / 149
+     - arbiter (258, 595); report hop 0 (258, 565); pair merge (261, 544); merge input 0 (250, 422); merge input 1 (286, 399)
+     - 1116: 503 BUFx2_R, 343 INVx1_R, 158 BUFx4_R
+     - 16 / 135
      - none
-     - 40.8 (SS func)
-     - 17.3 (FF func)
+     - 92.0 (SS func)
+     - 14.4 (FF func)
    * - report link, pair 2
-     - arbiter (264, 606); report hop 0 (264, 587); report hop 1 (264, 562); pair merge (267, 518); merge input 0 (252, 338); merge input 1 (286, 314)
-     - 1854: 649 BUFx2_R, 465 INVx1_R, 361 BUFx4_R
-     - 18 / 145
+     - arbiter (252, 584); report hop 0 (253, 563); report hop 1 (253, 550); pair merge (255, 520); merge input 0 (251, 349); merge input 1 (284, 340)
+     - 1780: 632 BUFx2_R, 461 INVx1_R, 336 BUFx4_R
+     - 18 / 112
      - none
-     - 36.4 (SS func)
-     - 10.9 (FF func)
+     - 85.6 (SS func)
+     - 14.9 (FF func)
    * - report link, pair 3
-     - arbiter (249, 613); report hop 0 (251, 601); report hop 1 (251, 574); report hop 2 (251, 559); pair merge (261, 515); merge input 0 (255, 371); merge input 1 (282, 344)
-     - 2342: 577 INVx1_R, 474 BUFx2_R, 289 BUFx4_R
-     - 25 / 152
+     - arbiter (262, 611); report hop 0 (261, 597); report hop 1 (261, 569); report hop 2 (261, 555); pair merge (266, 505); merge input 1 (284, 278); merge input 0 (251, 273)
+     - 1875: 587 INVx1_R, 479 BUFx2_R, 253 BUFx3_R
+     - 22 / 120
      - none
-     - 56.9 (SS func)
-     - 13.6 (FF func)
+     - 85.8 (SS func)
+     - 14.2 (FF func)
    * - update link, pair 0
-     - merge input 0 (254, 377); merge input 1 (283, 354); pair merge (271, 267); update hop 1 (271, 232); update hop 2 (271, 211); update hop 3 (271, 196); book merge (270, 185)
-     - 1436: 474 INVx1_R, 262 BUFx2_L, 214 BUFx2_SL
-     - 20 / 147
+     - merge input 1 (285, 467); merge input 0 (253, 452); pair merge (273, 327); update hop 1 (276, 227); update hop 2 (277, 215); update hop 3 (278, 193); book merge (280, 185)
+     - 969: 465 INVx1_R, 195 BUFx2_R, 137 BUFx3_R
+     - 18 / 115
      - none
-     - 55.8 (SS func)
+     - 92.5 (SS func)
      - 17.8 (FF func)
    * - update link, pair 1
-     - merge input 0 (251, 415); merge input 1 (286, 394); pair merge (261, 280); update hop 2 (260, 225); update hop 3 (261, 207); book merge (260, 197)
-     - 614: 379 INVx1_R, 159 BUFx2_R, 43 BUFx4_R
-     - 12 / 108
+     - merge input 1 (284, 371); merge input 0 (252, 361); pair merge (259, 249); update hop 2 (258, 218); update hop 3 (258, 199); book merge (257, 189)
+     - 707: 358 INVx1_R, 236 BUFx2_R, 50 BUFx4_R
+     - 14 / 100
      - none
-     - 115.9 (SS func)
-     - 22.4 (FF func)
+     - 119.8 (SS func)
+     - 19.8 (FF func)
    * - update link, pair 2
-     - merge input 1 (285, 269); merge input 0 (251, 256); pair merge (272, 231); update hop 3 (274, 205); book merge (275, 196)
-     - 406: 288 INVx1_R, 118 BUFx2_R
-     - 8 / 35
+     - merge input 1 (285, 268); merge input 0 (252, 260); pair merge (265, 227); update hop 3 (266, 210); book merge (267, 196)
+     - 506: 288 INVx1_R, 152 BUFx2_R, 65 BUFx4_R
+     - 7 / 45
      - none
-     - 129.3 (SS func)
-     - 18.3 (FF func)
+     - 130.2 (SS func)
+     - 21.5 (FF func)
    * - update link, pair 3
-     - book merge (269, 154); pair merge (268, 123); merge input 0 (251, 113); merge input 1 (285, 113)
-     - 412: 192 INVx1_R, 129 BUFx2_R, 91 BUFx4_R
-     - 6 / 48
+     - book merge (267, 149); pair merge (266, 122); merge input 0 (250, 113); merge input 1 (285, 113)
+     - 322: 192 INVx1_R, 79 BUFx2_R, 51 BUFx4_R
+     - 7 / 46
      - none
-     - 145.9 (SS func)
-     - 20.0 (FF func)
+     - 147.1 (SS func)
+     - 20.2 (FF func)
    * - reset, pair 0
-     - station 0 (259, 536); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 5: 2 INVx1_R, 1 INVx1_L, 1 BUFx3_L
+     - station 0 (255, 536); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx1_L
+     - 22 / 65
+     - none
+     - 205.1 (SS func)
+     - 34.9 (FF func)
+   * - reset, pair 1
+     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (263, 350)
+     - 7: 2 INVx1_R, 2 BUFx12f_L, 1 INVx6_L
+     - 32 / 100
+     - none
+     - 146.8 (SS func)
+     - 37.3 (FF func)
+   * - reset, pair 2
+     - station 2 (258, 206); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx11_R
      - 30 / 87
      - none
-     - 185.1 (SS func)
-     - 11.1 (FF func)
-   * - reset, pair 1
-     - station 1 (259, 366); core 2 pins (247, 354); core 3 pins (290, 354)
-     - 7: 2 INVx1_R, 1 INVx3_L, 1 BUFx12f_L
-     - 28 / 112
-     - none
-     - 97.4 (SS func)
-     - 30.7 (FF func)
-   * - reset, pair 2
-     - station 2 (265, 216); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 6: 2 INVx1_R, 1 INVx4_R, 1 BUFx6f_R
-     - 33 / 95
-     - none
-     - 175.9 (SS func)
-     - 34.0 (FF func)
+     - 107.1 (SS func)
+     - 35.4 (FF func)
    * - reset, pair 3
-     - station 3 (258, 104); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 8: 4 BUFx3_L, 2 INVx1_R, 1 INVx2_SL
-     - 26 / 101
+     - station 3 (254, 111); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 8: 3 INVx1_R, 1 BUFx5_R, 1 BUFx4_R
+     - 23 / 82
      - none
-     - 182.1 (SS func)
-     - 34.1 (FF func)
+     - 102.6 (SS func)
+     - 19.4 (FF func)
    * - scan
      - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 23: 21 BUFx2_R, 2 BUFx4_R
-     - 6 / 67
+     - 18: 17 BUFx2_R, 1 BUFx4_R
+     - 6 / 85
      - none
-     - 93.6 (SS func)
-     - 50.3 (FF func)
+     - 31.3 (SS func)
+     - 77.3 (FF func)
    * - clock core drivers
      - x 287, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 2.4 (SS func)
-     - 7.0 (FF func)
+     - 12.0 (SS func)
+     - 6.8 (FF func)
    * - clock north branch
-     - x 269, y 658 to 394
+     - x 268, y 658 to 394
      - 5: 5 BUFx16f_L
      - 66 / 80
      - none
-     - 2.4 (SS func)
-     - 7.0 (FF func)
+     - 12.0 (SS func)
+     - 6.8 (FF func)
    * - clock south branch
      - x 269, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 2.4 (SS func)
-     - 7.0 (FF func)
+     - 12.0 (SS func)
+     - 6.8 (FF func)
    * - clock taps
      - x 271, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 2.4 (SS func)
-     - 7.0 (FF func)
+     - 12.0 (SS func)
+     - 6.8 (FF func)
    * - clock trunk
      - x 269, y 674 to 337
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 2.4 (SS func)
-     - 7.0 (FF func)
+     - 12.0 (SS func)
+     - 6.8 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T20 (``final.odb`` 37f47faa7eb4) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T21 (``final.odb`` 17e87a2f61f3) and its flat timing.
 
 .. end of generated block buses
 
@@ -337,7 +337,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T20 (mm)
+.. list-table:: Wire of each bus by layer, run T21 (mm)
    :header-rows: 1
 
    * - bus
@@ -350,204 +350,204 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 1.03
-     - 4.82
-     - 3.06
-     - 5.60
-     - 3.35
-     - 2.52
+     - 0.90
+     - 5.55
+     - 3.20
+     - 6.27
+     - 3.37
+     - 3.09
    * - order bundle, pair 1
      - 0.00
-     - 1.33
-     - 11.28
-     - 5.28
-     - 12.31
-     - 6.73
-     - 7.66
+     - 1.06
+     - 11.96
+     - 4.89
+     - 12.10
+     - 6.44
+     - 8.79
    * - order bundle, pair 2
      - 0.00
-     - 1.42
-     - 16.16
-     - 5.61
-     - 13.95
-     - 8.08
-     - 9.19
+     - 1.13
+     - 14.90
+     - 4.41
+     - 12.60
+     - 7.57
+     - 10.08
    * - order bundle, pair 3
      - 0.00
-     - 1.03
-     - 10.80
-     - 4.91
-     - 8.72
-     - 6.39
-     - 5.82
+     - 0.89
+     - 10.32
+     - 4.52
+     - 8.57
+     - 6.52
+     - 6.29
    * - order credits, pair 0
      - 0.00
      - 0.01
-     - 0.06
-     - 0.02
-     - 0.12
+     - 0.04
+     - 0.01
+     - 0.04
      - 0.00
-     - 0.03
+     - 0.00
    * - order credits, pair 1
      - 0.00
      - 0.00
-     - 0.02
+     - 0.05
      - 0.01
-     - 0.13
-     - 0.01
+     - 0.07
+     - 0.00
      - 0.05
    * - order credits, pair 2
      - 0.00
      - 0.00
-     - 0.03
      - 0.01
-     - 0.04
+     - 0.01
+     - 0.03
      - 0.00
-     - 0.04
+     - 0.05
    * - order credits, pair 3
      - 0.00
      - 0.00
-     - 0.00
-     - 0.00
+     - 0.01
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.78
-     - 4.53
-     - 2.97
-     - 3.15
-     - 2.67
-     - 1.84
+     - 0.74
+     - 4.76
+     - 2.45
+     - 3.23
+     - 2.98
+     - 2.59
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.73
-     - 7.04
-     - 2.95
-     - 5.25
-     - 3.56
-     - 3.22
+     - 0.55
+     - 7.17
+     - 2.09
+     - 5.81
+     - 3.42
+     - 3.65
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.40
-     - 4.92
-     - 1.72
-     - 5.14
-     - 2.70
-     - 3.28
+     - 0.34
+     - 4.97
+     - 1.40
+     - 5.03
+     - 2.75
+     - 2.06
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.62
-     - 2.87
-     - 1.21
-     - 3.13
-     - 1.74
-     - 2.13
+     - 0.18
+     - 3.85
+     - 1.51
+     - 3.80
+     - 1.85
+     - 1.15
    * - report link, pair 0
      - 0.00
-     - 0.52
-     - 2.50
-     - 0.91
-     - 4.21
-     - 0.76
-     - 0.51
+     - 0.67
+     - 2.66
+     - 1.12
+     - 3.96
+     - 0.70
+     - 0.30
    * - report link, pair 1
      - 0.00
-     - 1.33
-     - 6.28
-     - 1.83
-     - 10.23
-     - 1.56
-     - 5.86
+     - 1.21
+     - 7.50
+     - 1.99
+     - 12.95
+     - 1.48
+     - 6.34
    * - report link, pair 2
      - 0.00
-     - 1.74
-     - 15.42
-     - 3.01
-     - 24.47
-     - 2.46
-     - 15.23
+     - 1.85
+     - 17.62
+     - 2.87
+     - 21.68
+     - 2.17
+     - 15.70
    * - report link, pair 3
      - 0.00
-     - 2.31
-     - 24.93
-     - 4.81
-     - 44.40
-     - 3.36
-     - 34.67
+     - 1.62
+     - 20.93
+     - 2.77
+     - 41.49
+     - 1.69
+     - 26.16
    * - update link, pair 0
      - 0.00
-     - 1.57
-     - 19.36
-     - 2.97
-     - 22.99
-     - 1.69
-     - 12.63
+     - 1.01
+     - 12.77
+     - 1.47
+     - 19.03
+     - 1.01
+     - 10.38
    * - update link, pair 1
      - 0.00
-     - 0.63
-     - 4.23
-     - 1.01
-     - 9.35
-     - 0.99
-     - 3.58
+     - 0.75
+     - 6.43
+     - 1.68
+     - 11.36
+     - 1.08
+     - 4.14
    * - update link, pair 2
      - 0.00
-     - 0.43
-     - 3.01
-     - 0.48
-     - 3.69
-     - 0.59
-     - 0.25
+     - 0.44
+     - 3.13
+     - 0.53
+     - 3.06
+     - 0.55
+     - 0.28
    * - update link, pair 3
      - 0.00
-     - 0.33
-     - 1.27
+     - 0.26
+     - 1.33
      - 0.23
-     - 2.53
-     - 0.58
-     - 0.28
+     - 2.06
+     - 0.57
+     - 0.25
    * - reset, pair 0
      - 0.00
      - 0.02
-     - 0.12
+     - 0.09
+     - 0.06
      - 0.05
      - 0.02
-     - 0.04
      - 0.01
    * - reset, pair 1
      - 0.00
-     - 0.02
-     - 0.17
-     - 0.07
-     - 0.13
-     - 0.05
+     - 0.03
+     - 0.12
+     - 0.04
      - 0.10
+     - 0.06
+     - 0.08
    * - reset, pair 2
      - 0.00
-     - 0.02
      - 0.03
-     - 0.02
      - 0.06
-     - 0.05
-     - 0.11
+     - 0.06
+     - 0.21
+     - 0.01
+     - 0.06
    * - reset, pair 3
      - 0.00
-     - 0.03
-     - 0.07
      - 0.02
-     - 0.16
+     - 0.10
+     - 0.06
+     - 0.13
      - 0.02
-     - 0.00
+     - 0.14
    * - scan
      - 0.00
-     - 0.06
-     - 0.11
-     - 0.17
-     - 0.46
-     - 0.07
-     - 0.11
+     - 0.05
+     - 0.12
+     - 0.21
+     - 0.50
+     - 0.10
+     - 0.15
    * - clock core drivers
      - 0.00
      - 0.00
@@ -560,15 +560,15 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
-     - 0.01
+     - 0.00
+     - 0.00
      - 0.07
      - 0.26
    * - clock south branch
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.00
      - 0.07
      - 0.27
@@ -578,18 +578,18 @@ counts in each.
      - 0.00
      - 0.01
      - 0.02
-     - 0.10
      - 0.07
+     - 0.02
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
      - 0.01
-     - 0.44
+     - 0.01
+     - 0.43
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T20 (``final.odb`` 37f47faa7eb4) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T21 (``final.odb`` 17e87a2f61f3) and its flat timing.
 
 .. end of generated block layers
 

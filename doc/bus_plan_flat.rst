@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 24.5
-     - 21.4
-     - 239.9
-     - 7.0
-     - 184.1
-     - 13.1
+     - 44.4
+     - 11.2
+     - 229.1
+     - 6.9
+     - 194.7
+     - 8.1
    * - top to core input register
-     - 63.4
-     - 94.2
-     - 254.0
-     - 26.4
-     - 199.7
-     - 52.8
+     - 119.2
+     - 132.1
+     - 267.1
+     - 35.4
+     - 216.4
+     - 70.7
    * - core output register to top
-     - 36.4
-     - 88.1
-     - 228.1
-     - 27.3
-     - 184.4
-     - 51.9
+     - 31.3
+     - 92.4
+     - 186.1
+     - 36.2
+     - 129.0
+     - 57.4
    * - inside a core
-     - 2.4
-     - 22.5
-     - 209.1
-     - 8.0
-     - 141.8
-     - 13.3
+     - 12.0
+     - 19.1
+     - 223.0
+     - 6.8
+     - 154.3
+     - 12.0
    * - all
-     - 2.4
-     - 21.4
-     - 209.1
-     - 7.0
-     - 141.8
-     - 13.1
+     - 12.0
+     - 11.2
+     - 186.1
+     - 6.8
+     - 129.0
+     - 8.1
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 477.0
-     - 21.4
-     - 677.0
-     - 7.0
-     - 605.2
-     - 13.1
+     - 538.5
+     - 11.2
+     - 706.1
+     - 6.9
+     - 647.2
+     - 8.1
    * - top to core input register
-     - 4669.3
-     - 94.2
-     - 4828.5
-     - 26.4
-     - 4774.2
-     - 52.8
+     - 4699.1
+     - 132.1
+     - 4841.6
+     - 35.4
+     - 4790.9
+     - 70.7
    * - core output register to top
-     - 4687.0
-     - 88.1
-     - 4802.6
-     - 27.3
-     - 4758.9
-     - 51.9
+     - 4605.8
+     - 92.4
+     - 4760.6
+     - 36.2
+     - 4703.5
+     - 57.4
    * - inside a core
-     - 9151.4
-     - 22.5
-     - 9358.1
-     - 8.0
-     - 9290.8
-     - 13.3
+     - 9161.0
+     - 19.1
+     - 9372.0
+     - 6.8
+     - 9303.3
+     - 12.0
    * - all
-     - 477.0
-     - 21.4
-     - 677.0
-     - 7.0
-     - 605.2
-     - 13.1
+     - 538.5
+     - 11.2
+     - 706.1
+     - 6.8
+     - 647.2
+     - 8.1
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 226.2
-     - 48.1
-     - 525.8
-     - 17.6
-     - 426.7
-     - 27.5
+     - 204.8
+     - 51.0
+     - 523.0
+     - 16.8
+     - 414.3
+     - 30.7
    * - order bundle, pair 1
-     - 63.3
-     - 49.9
-     - 278.8
-     - 19.0
-     - 228.1
-     - 31.2
+     - 113.5
+     - 51.3
+     - 280.2
+     - 13.9
+     - 252.2
+     - 28.3
    * - order bundle, pair 2
-     - 63.3
-     - 50.1
-     - 315.5
-     - 20.6
-     - 282.2
-     - 33.6
+     - 68.3
+     - 43.1
+     - 267.2
+     - 19.7
+     - 232.8
+     - 28.0
    * - order bundle, pair 3
-     - 88.5
-     - 59.6
-     - 312.3
-     - 19.9
-     - 277.8
-     - 34.9
+     - 152.8
+     - 61.0
+     - 334.1
+     - 21.8
+     - 317.1
+     - 37.7
    * - report link, pair 0
-     - 71.9
-     - 47.6
-     - 396.6
-     - 19.4
-     - 281.0
-     - 30.5
+     - 86.5
+     - 30.8
+     - 415.5
+     - 14.2
+     - 302.5
+     - 19.8
    * - report link, pair 1
-     - 40.8
-     - 50.2
-     - 267.8
-     - 17.3
-     - 234.0
-     - 30.9
+     - 92.0
+     - 25.2
+     - 229.1
+     - 14.4
+     - 194.7
+     - 18.0
    * - report link, pair 2
-     - 36.4
-     - 27.3
-     - 408.2
-     - 10.9
-     - 276.2
-     - 18.5
+     - 85.6
+     - 47.7
+     - 324.6
+     - 14.9
+     - 289.6
+     - 30.7
    * - report link, pair 3
-     - 56.9
-     - 45.4
-     - 387.0
-     - 13.6
-     - 273.8
-     - 27.5
+     - 85.8
+     - 38.9
+     - 409.2
+     - 14.2
+     - 299.0
+     - 26.2
    * - update link, pair 0
-     - 55.8
-     - 53.2
-     - 387.2
+     - 92.5
+     - 52.9
+     - 431.9
      - 17.8
-     - 269.6
-     - 31.8
+     - 312.2
+     - 31.9
    * - update link, pair 1
-     - 115.9
-     - 61.6
-     - 258.9
-     - 22.4
-     - 210.1
-     - 36.2
+     - 119.8
+     - 61.5
+     - 278.5
+     - 19.8
+     - 231.9
+     - 35.7
    * - update link, pair 2
-     - 129.3
-     - 53.5
-     - 479.4
-     - 18.3
-     - 355.5
-     - 32.3
-   * - update link, pair 3
-     - 145.9
-     - 54.6
-     - 488.7
-     - 20.0
-     - 370.2
-     - 32.2
-   * - ``cfg_`` chain, pair 0
-     - 24.5
-     - 44.0
-     - 239.9
-     - 19.2
-     - 189.5
-     - 28.1
-   * - ``cfg_`` chain, pair 1
-     - 54.5
-     - 32.3
-     - 411.7
-     - 12.9
-     - 294.3
-     - 21.0
-   * - ``cfg_`` chain, pair 2
-     - 54.5
+     - 130.2
      - 63.0
-     - 364.7
-     - 22.2
-     - 286.9
-     - 37.9
+     - 471.8
+     - 21.5
+     - 351.9
+     - 37.4
+   * - update link, pair 3
+     - 147.1
+     - 47.6
+     - 501.1
+     - 20.2
+     - 378.1
+     - 29.1
+   * - ``cfg_`` chain, pair 0
+     - 99.4
+     - 51.9
+     - 429.0
+     - 17.2
+     - 318.9
+     - 30.3
+   * - ``cfg_`` chain, pair 1
+     - 52.5
+     - 59.9
+     - 411.1
+     - 21.9
+     - 284.5
+     - 37.6
+   * - ``cfg_`` chain, pair 2
+     - 97.2
+     - 46.7
+     - 280.5
+     - 19.6
+     - 244.3
+     - 29.8
    * - ``cfg_`` chain, pair 3
-     - 211.0
-     - 61.4
-     - 478.7
-     - 21.7
-     - 382.8
+     - 102.6
+     - 61.7
+     - 451.4
+     - 21.5
+     - 330.6
      - 37.3
    * - reset, pair 0
-     - 185.1
-     - 23.7
-     - 461.9
-     - 11.1
-     - 378.3
-     - 17.1
+     - 205.1
+     - 67.7
+     - 451.6
+     - 34.9
+     - 369.4
+     - 48.3
    * - reset, pair 1
-     - 97.4
-     - 84.6
-     - 475.8
-     - 30.7
-     - 338.3
-     - 53.9
+     - 146.8
+     - 119.2
+     - 475.0
+     - 37.3
+     - 356.1
+     - 72.3
    * - reset, pair 2
-     - 175.9
-     - 107.8
-     - 492.0
-     - 34.0
-     - 385.1
-     - 63.5
+     - 107.1
+     - 97.1
+     - 467.8
+     - 35.4
+     - 343.9
+     - 65.4
    * - reset, pair 3
-     - 182.1
-     - 75.9
-     - 497.3
-     - 34.1
-     - 389.1
-     - 50.6
+     - 102.6
+     - 56.3
+     - 471.3
+     - 19.4
+     - 340.8
+     - 34.3
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6110.9
-     - 48.1
-     - 7075.2
-     - 17.6
-     - 6735.7
-     - 27.5
+     - 6170.8
+     - 51.0
+     - 7103.6
+     - 16.8
+     - 6775.1
+     - 30.7
    * - order bundle, pair 1
-     - 4704.7
-     - 49.9
-     - 4853.3
-     - 19.0
-     - 4802.6
-     - 31.2
+     - 4784.0
+     - 51.3
+     - 4854.7
+     - 13.9
+     - 4826.7
+     - 28.3
    * - order bundle, pair 2
-     - 4789.4
-     - 50.1
-     - 4890.0
-     - 20.6
-     - 4856.7
-     - 33.6
+     - 4755.4
+     - 43.1
+     - 4841.7
+     - 19.7
+     - 4807.3
+     - 28.0
    * - order bundle, pair 3
-     - 4782.3
-     - 59.6
-     - 4886.8
-     - 19.9
-     - 4852.3
-     - 34.9
+     - 4866.4
+     - 61.0
+     - 4908.6
+     - 21.8
+     - 4891.6
+     - 37.7
    * - report link, pair 0
-     - 6294.9
-     - 47.6
-     - 7159.8
-     - 19.4
-     - 6858.5
-     - 30.5
+     - 6247.3
+     - 30.8
+     - 7132.4
+     - 14.2
+     - 6821.0
+     - 19.8
    * - report link, pair 1
-     - 4754.8
-     - 50.2
-     - 4842.3
-     - 17.3
-     - 4808.5
-     - 30.9
+     - 4716.4
+     - 25.2
+     - 4803.6
+     - 14.4
+     - 4769.2
+     - 18.0
    * - report link, pair 2
-     - 5741.9
-     - 27.3
-     - 6884.8
-     - 10.9
-     - 6484.9
-     - 18.5
+     - 4802.8
+     - 47.7
+     - 4899.1
+     - 14.9
+     - 4864.1
+     - 30.7
    * - report link, pair 3
-     - 6031.9
-     - 45.4
-     - 7017.2
-     - 13.6
-     - 6670.8
-     - 27.5
+     - 5997.7
+     - 38.9
+     - 6985.8
+     - 14.2
+     - 6646.3
+     - 26.2
    * - update link, pair 0
-     - 5451.3
-     - 53.2
-     - 6735.1
+     - 5769.6
+     - 52.9
+     - 6886.0
      - 17.8
-     - 6283.6
-     - 31.8
+     - 6496.7
+     - 31.9
    * - update link, pair 1
-     - 4690.4
-     - 61.6
-     - 4833.4
-     - 22.4
-     - 4784.6
-     - 36.2
+     - 4732.5
+     - 61.5
+     - 4853.0
+     - 19.8
+     - 4806.4
+     - 35.7
    * - update link, pair 2
-     - 5565.2
-     - 53.5
-     - 6793.1
-     - 18.3
-     - 6362.7
-     - 32.3
-   * - update link, pair 3
-     - 5461.2
-     - 54.6
-     - 6739.4
-     - 20.0
-     - 6290.6
-     - 32.2
-   * - ``cfg_`` chain, pair 0
-     - 4683.8
-     - 44.0
-     - 4814.4
-     - 19.2
-     - 4764.0
-     - 28.1
-   * - ``cfg_`` chain, pair 1
-     - 5984.8
-     - 32.3
-     - 6991.7
-     - 12.9
-     - 6638.4
-     - 21.0
-   * - ``cfg_`` chain, pair 2
-     - 5522.4
+     - 5599.2
      - 63.0
-     - 6774.6
-     - 22.2
-     - 6334.2
-     - 37.9
+     - 6795.7
+     - 21.5
+     - 6378.2
+     - 37.4
+   * - update link, pair 3
+     - 5789.6
+     - 47.6
+     - 6896.2
+     - 20.2
+     - 6508.7
+     - 29.1
+   * - ``cfg_`` chain, pair 0
+     - 6165.4
+     - 51.9
+     - 7101.4
+     - 17.2
+     - 6771.6
+     - 30.3
+   * - ``cfg_`` chain, pair 1
+     - 5768.6
+     - 59.9
+     - 6873.0
+     - 21.9
+     - 6492.4
+     - 37.6
+   * - ``cfg_`` chain, pair 2
+     - 4743.9
+     - 46.7
+     - 4855.0
+     - 19.6
+     - 4818.8
+     - 29.8
    * - ``cfg_`` chain, pair 3
-     - 5398.9
-     - 61.4
-     - 6701.8
-     - 21.7
-     - 6245.0
+     - 5686.0
+     - 61.7
+     - 6839.7
+     - 21.5
+     - 6435.7
      - 37.3
    * - reset, pair 0
-     - 6526.3
-     - 23.7
-     - 7254.2
-     - 11.1
-     - 6998.8
-     - 17.1
+     - 6744.2
+     - 67.7
+     - 7367.8
+     - 34.9
+     - 7150.3
+     - 48.3
    * - reset, pair 1
-     - 6525.1
-     - 84.6
-     - 7245.0
-     - 30.7
-     - 6993.3
-     - 53.9
+     - 6258.6
+     - 119.2
+     - 7132.4
+     - 37.3
+     - 6825.3
+     - 72.3
    * - reset, pair 2
-     - 6206.7
-     - 107.8
-     - 7090.1
-     - 34.0
-     - 6781.8
-     - 63.5
+     - 6172.0
+     - 97.1
+     - 7063.6
+     - 35.4
+     - 6759.2
+     - 65.4
    * - reset, pair 3
-     - 6158.7
-     - 75.9
-     - 7071.1
-     - 34.1
-     - 6753.5
-     - 50.6
+     - 5614.8
+     - 56.3
+     - 6810.3
+     - 19.4
+     - 6393.6
+     - 34.3
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C23 and T20).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
 
 .. end of generated block buses_shift
 

@@ -709,13 +709,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C23)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T20)
+.. |core_outline| replace:: 247.68 x 149.76 um (run C26)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T21)
 .. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 53,091 cells (run C23)
-.. |top_cells| replace:: 57,626 cells (run T20)
-.. |cycles_per_order| replace:: 7.44 cycles an order (run C23)
-.. |port_window| replace:: 29.1 ps at SS in mode func (run T20)
+.. |core_cells| replace:: 54,655 cells (run C26)
+.. |top_cells| replace:: 58,562 cells (run T21)
+.. |cycles_per_order| replace:: 7.39 cycles an order (run C26)
+.. |port_window| replace:: 22.7 ps at SS in mode func (run T21)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

@@ -103,7 +103,7 @@ the router takes the notch for wide metal.
      - M5 (98)
      - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block pins
 
@@ -142,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 484.3
-     - 59.4
-     - 679.9
-     - 21.5
+     - 538.5
+     - 56.4
+     - 706.1
+     - 21.6
      -  
      -  
    * - control
      - output
      - 33
-     - 4655.6
-     - 184.8
-     - 4809.5
-     - 88.9
+     - 4613.5
+     - 205.1
+     - 4809.7
+     - 95.2
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 43.3
-     - 103.0
-     - 302.0
-     - 24.3
+     - 81.9
+     - 106.7
+     - 314.4
+     - 25.1
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 134.8
-     - 145.7
-     - 310.5
-     - 74.4
-     - 276.4
-     - 120.5
+     - 112.3
+     - 175.9
+     - 293.9
+     - 82.8
+     - 305.4
+     - 132.0
    * - gateway reports
      - input
      - 2
-     - 40.9
-     - 74.6
-     - 268.0
-     - 27.6
+     - 44.4
+     - 76.8
+     - 286.7
+     - 24.6
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 172.4
-     - 51.8
-     - 326.6
-     - 27.0
-     - 238.8
-     - 73.1
+     - 161.2
+     - 76.5
+     - 315.2
+     - 33.0
+     - 256.6
+     - 82.3
    * - publisher
      - input
      - 1
-     - 95.1
-     - 84.9
-     - 256.8
-     - 29.5
+     - 108.8
+     - 69.9
+     - 256.3
+     - 34.0
      -  
      -  
    * - publisher
      - output
      - 97
-     - 119.6
-     - 102.7
-     - 259.3
-     - 29.3
-     - 272.2
-     - 78.7
+     - 71.0
+     - 92.4
+     - 278.8
+     - 54.3
+     - 301.7
+     - 84.0
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block port_timing
 
@@ -255,37 +255,37 @@ registers and the window of the port registers are:
      - figure
      - source
    * - mean clock arrival at the registers of ``clk``, SS
-     - 725.1 ps
+     - 712.6 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, TT
-     - 549.7 ps
+     - 539.9 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, FF
-     - 448.7 ps
+     - 440.7 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, SS
-     - 29.1 ps
+     - 22.7 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, TT
-     - 28.3 ps
+     - 22.6 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, FF
-     - 27.4 ps
+     - 22.5 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, SS
-     - 36.9 ps
+     - 38.9 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, TT
-     - 33.7 ps
+     - 43.6 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, FF
-     - 32.1 ps
+     - 46.1 ps
      - sign-off
    * - skew of ``clk`` over all registers, SS
-     - 83.0 ps
+     - 89.3 ps
      - sign-off
    * - worst clock slew
-     - 55.7 ps
+     - 47.9 ps
      - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
@@ -294,7 +294,7 @@ registers and the window of the port registers are:
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block clock
 
@@ -435,20 +435,20 @@ activity of the cluster workload.
      - cores' landings (make ir-top)
    * - VDD
      - 215
-     - 1232 mA
-     - 4.81%
-     - 1.060%
-     - 1.670%, 1.995% with the core's own
+     - 1234 mA
+     - 4.82%
+     - 1.062%
+     - 1.674%, 2.155% with the core's own
    * - VSS
      - 231
-     - 1232 mA
+     - 1234 mA
      - 3.52%
-     - 0.825%
-     - 0.910%, 1.236% with the core's own
+     - 1.061%
+     - 0.912%, 1.352% with the core's own
 
-The workload power is 862.2 mW, of which the hardened cores draw 844.2 mW, at a supply of 0.700 V.
+The workload power is 864.0 mW, of which the hardened cores draw 846.0 mW, at a supply of 0.700 V.
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block power
 
@@ -488,82 +488,82 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - 746
      - 2
      - u_core0 chains 0 to 5
-     - 7112
+     - 7124
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 743
+     - 738
      - 2
      - u_core0 chains 6 to 11
-     - 7103
+     - 7112
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 742
+     - 736
      - 2
      - u_core1 chains 0 to 5
-     - 7108
+     - 7114
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 741
+     - 735
      - 2
      - u_core1 chains 6 to 11
-     - 7101
+     - 7109
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1303
+     - 1297
      - 2
      - u_core2 chains 0 to 5
-     - 7669
+     - 7675
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1299
+     - 1296
      - 2
      - u_core2 chains 6 to 11
-     - 7659
+     - 7670
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1298
+     - 1295
      - 2
      - u_core3 chains 0 to 5
-     - 7664
+     - 7673
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1293
+     - 1295
      - 2
      - u_core3 chains 6 to 11
-     - 7653
+     - 7669
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2140
-     - 2
-     - u_core4 chains 0 to 5
-     - 8506
-   * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2133
-     - 2
-     - u_core4 chains 6 to 11
-     - 8493
-   * - ``scan_in[10]`` to ``scan_out[10]``
      - 2132
      - 2
+     - u_core4 chains 0 to 5
+     - 8510
+   * - ``scan_in[9]`` to ``scan_out[9]``
+     - 2127
+     - 2
+     - u_core4 chains 6 to 11
+     - 8501
+   * - ``scan_in[10]`` to ``scan_out[10]``
+     - 2127
+     - 2
      - u_core5 chains 0 to 5
-     - 8498
+     - 8505
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2129
+     - 2125
      - 2
      - u_core5 chains 6 to 11
-     - 8489
+     - 8499
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2657
+     - 2669
      - 2
      - u_core6 chains 0 to 5
-     - 9023
+     - 9047
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2656
+     - 2669
      - 2
      - u_core6 chains 6 to 11
-     - 9016
+     - 9043
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2656
+     - 2669
      - 2
      - u_core7 chains 0 to 5
-     - 9022
+     - 9047
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2656
+     - 2668
      - 2
      - u_core7 chains 6 to 11
-     - 9016
+     - 9042
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -572,7 +572,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block scan
 
@@ -636,9 +636,10 @@ delays with a 10% derate, and every figure that rests on them is an estimate.
 Known misses and limits
 =======================
 
-The core is signed off. The cluster is not, and its misses stand below with
-their figures, from the sign-off runs of both levels and the project's list
-of open items.
+The core's whole sign-off run passes. The cluster's does not, and its
+misses stand below with their figures, from the sign-off runs of both levels
+and the project's list of open items, which also holds a throughput stream
+of the core that the project's own check judges.
 
 .. generated block misses
 
@@ -651,20 +652,12 @@ of open items.
      - checks not passing
    * - ``mce_core``, whole run
      - SIGNOFF PASS
-     - 29
+     - 28
      - none
    * - ``mce_cluster``, whole run
-     - SIGNOFF FAIL
+     - SIGNOFF OPEN
      - 27
-     - mutants (fail), levels (fail)
-   * - ``mce_cluster``, power alone
-     - SIGNOFF PARTIAL
-     - 1
-     - none
-   * - ``mce_cluster``, power and ir alone
-     - SIGNOFF PARTIAL
-     - 1
-     - ir (open)
+     - mutants (open), ir (open)
 
 .. list-table:: Open items
    :header-rows: 1
@@ -673,22 +666,22 @@ of open items.
      - sign-off figure
      - cause (signoff/pending)
    * - ``mce_cluster:ir:drop/VDD``
-     - 4.8131 % (at most 2), 33.7 mV at u_core3 (475.586, 392.901)
-     - tool: the drop analysis draws each core's whole power (105.5 mW, run C23) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.81% in run T20 (5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
+     - 4.8234 % (at most 2), 33.8 mV at u_core3 (475.586, 392.901)
+     - tool: the drop analysis draws each core's whole power (105.8 mW, run C26) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.82% in run T21 (4.81% in T20, 5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - 3.5166 % (at most 2), 24.6 mV at u_core1 (475.586, 552.069)
-     - tool: as drop/VDD, VSS 3.52% at the one-node draw of u_core1 in run T20 (475.586, 552.069 um; 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
+     - 3.5241 % (at most 2), 24.7 mV at u_core1 (475.586, 552.069)
+     - tool: as drop/VDD, VSS 3.52% at the one-node draw of u_core1 in run T21 (475.586, 552.069 um; 3.52% in T20, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
    * - ``mce_cluster:mutants:all``
      - 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-     - 80.0% (24 of 30, one of them by a hang) against 85%, in the whole run of T20 (commit 683278f); survivors: a modify's op bit in core 5's same-book dequeue (0), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (26), core 4's ask tree reset of a_ptr (27) and core 1's leaf-read state (28); 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the four in the cores are not yet judged against this draw, whose core-level kinds the core's own bench catches (30 of 30 in C23)
+     - 80.0% (24 of 30) against 85%, in the whole run of T21 (RTL of commit cbe146d); survivors: a modify's op bit in core 5's same-book dequeue (0), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (27), core 4's ask tree reset of a_ptr (28) and core 1's leaf-read state (29), the same six as in T20; 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the four in the cores are not judged against this draw, whose core-level kinds the core's own bench catches (28 of 30 in C26)
    * - ``mce_cluster:mutants:control``
-     - 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
-     - 65.0% (13 of 20) against 70%, in the whole run of T20 (commit 683278f); seven survivors, six of them inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move) and one a report buffer's gate enable in pair 2's merge; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
-   * - ``mce_cluster:levels:mce_core``
-     - no run of its own has judged this GDS
-     - not in signoff/pending
+     - 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
+     - 60.0% (12 of 20) against 70%, in the whole run of T21 (RTL of commit cbe146d); eight survivors, the seven of T20 (six inside a core's tree or match unit: the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move; and a report buffer's gate enable in pair 2's merge) and a new one in core 4's match unit (the early reject term of a modify's moved flag); the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
+   * - ``same_side``
+     -  
+     - 8.771 cycles an order (make same-side, run regress_behind_deep) against 8, for buys resting at new levels behind the best bid on a bid tree of height 7, the largest a side reaches: the FIND holds the tree for 7 cycles and the INSERT's take for 1 before any split; three attempts (parent insert from the walk, node free word read at the search's leaf, left half written at the INSERT's take) took it from 9.759 to 8.771; below 8 needs the INSERT taken while its search walks, two requests of a side outstanding at once
 
-Written by ``scripts/integration_tables.py`` from runs C23 and T20.
+Written by ``scripts/integration_tables.py`` from runs C26 and T21.
 
 .. end of generated block misses
 

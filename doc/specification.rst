@@ -838,12 +838,12 @@ chain buses.
      - 0
      - 0.0%
    * - ``u_bid_tree``
-     - 1,005
+     - 1,018
      - 0
      - 0
      - 0.0%
    * - ``u_ask_tree``
-     - 1,005
+     - 1,018
      - 0
      - 0
      - 0.0%
@@ -873,12 +873,12 @@ chain buses.
      - 0
      - 0.0%
    * - all
-     - 12,726
+     - 12,752
      - 4,736
      - 352
-     - 37.2%
+     - 37.1%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C23 and T20). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C26 and T21). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 
@@ -953,7 +953,7 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C23 
      - 478
      - 95.7%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C23 and T20). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C26 and T21). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_cluster
 
@@ -977,43 +977,43 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 17,027
+     - 17,006
      - 3,120
-     - 32.1%
+     - 31.1%
    * - ``u_bid_tree``
-     - 7,842
-     - 1,005
-     - 14.8%
+     - 8,649
+     - 1,018
+     - 15.8%
    * - ``u_ask_tree``
-     - 7,675
-     - 1,005
-     - 14.5%
+     - 8,389
+     - 1,018
+     - 15.3%
    * - ``u_book``
-     - 6,258
+     - 6,192
      - 4,878
-     - 11.8%
+     - 11.3%
    * - ``u_cmdq``
-     - 4,081
+     - 4,096
      - 1,173
-     - 7.7%
+     - 7.5%
    * - ``u_hash``
-     - 3,918
+     - 3,909
      - 514
-     - 7.4%
+     - 7.2%
    * - ``u_report``
-     - 3,172
+     - 3,184
      - 634
-     - 6.0%
+     - 5.8%
    * - ``u_store``
-     - 1,923
+     - 1,980
      - 58
      - 3.6%
    * - ``u_regs``
-     - 1,007
+     - 1,063
      - 169
      - 1.9%
    * - ``boundary registers``
-     - 176
+     - 175
      - 170
      - 0.3%
    * - ``unattributed``
@@ -1021,11 +1021,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 53,091
-     - 12,726
+     - 54,655
+     - 12,752
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C23 and T20). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C26 and T21). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -1039,27 +1039,27 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C23 a
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,276
+     - 30,768
      - 15,588
      - 52.5%
    * - ``u_arbiter``
-     - 9,784
+     - 9,960
      - 3,765
      - 17.0%
    * - ``u_dispatch``
-     - 4,891
+     - 5,042
      - 2,458
-     - 8.5%
+     - 8.6%
    * - ``u_book_merge``
-     - 4,681
+     - 4,762
      - 2,160
      - 8.1%
    * - ``g_station[*].u_station``
-     - 2,038
+     - 2,037
      - 864
      - 3.5%
    * - ``u_ingress``
-     - 1,697
+     - 1,712
      - 701
      - 2.9%
    * - ``g_pair[*].g_report_hop[*].u_hop``
@@ -1069,17 +1069,17 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C23 a
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
-     - 2.1%
+     - 2.0%
    * - ``u_egress``
-     - 795
+     - 799
      - 266
      - 1.4%
    * - ``u_control``
-     - 637
+     - 652
      - 220
      - 1.1%
    * - ``u_reset``
-     - 38
+     - 41
      - 14
      - 0.1%
    * - ``unattributed``
@@ -1087,11 +1087,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C23 a
      - 0
      - 0.0%
    * - all
-     - 57,626
+     - 58,562
      - 27,410
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C23 and T20). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C26 and T21). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 

@@ -608,3 +608,55 @@ report unit, a store read to ``tq_valid``). Without the match unit's change
 it was -32.2 ps and -63.2 ps, and with all steps -30.7 ps and -70.6 ps, so the
 first figure is read as a placement that went badly, not as the cost of
 the change. The last was routed as run C24.
+
+Sign-off of C26 and T21
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were run whole on the same build. The first cluster run and
+the first repeat were stopped by the machine's memory limit (the kernel
+ended the sign-off command at 12 GB and at 16 GB) while flat timing or the
+core's run shared the machine, so the last cluster run had the machine to
+itself. The first core run failed only on record, whose figures were those
+of C23, so the core was run again with ``--record``, into another folder,
+which then took the first one's place before the cluster's levels check
+read it.
+
+::
+
+  SIGNOFF PASS mce_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: ... power_mw=105.75 period_ns=0.851 setup_slack_ns=0.012236 hold_slack_ns=0.006762 ...
+  OPEN  ir           0 of 2 items passed, 1408 s
+  OPEN  mutants      0 of 2 items passed, 2732 s
+  PASS  levels       1 of 1 items passed, 0 s
+  SIGNOFF OPEN mce_cluster (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C23 and T20
+     - C26 and T21
+   * - core setup, hold (sign-off)
+     - +6.7 ps, +8.0 ps
+     - +12.2 ps, +6.8 ps
+   * - cluster setup, hold (sign-off)
+     - +42.1 ps, +7.0 ps
+     - +31.3 ps, +6.9 ps
+   * - flat timing setup, hold
+     - +2.4 ps, +7.0 ps
+     - +12.0 ps, +6.8 ps
+   * - cells after synthesis, core and top
+     - 53,091 and 57,626
+     - 54,655 and 58,562
+   * - core power, cluster power
+     - 105.53 mW, 862.16 mW
+     - 105.75 mW, 864.05 mW
+   * - core mutants, all and control
+     - 30 of 30, 17 of 20
+     - 28 of 30, 17 of 20
+   * - cluster mutants, all and control
+     - 24 of 30, 13 of 20
+     - 24 of 30, 12 of 20
+
+Not run on this build: ``.ci/run`` as a whole and ``make signoff`` from a
+fresh clone.

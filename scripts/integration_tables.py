@@ -338,9 +338,17 @@ def main():
 
     signoff = os.path.join(args.build, "signoff")
     core = load_report(args.core_run or os.path.join(signoff, "mce_core"))
-    cluster = load_report(args.cluster_run or os.path.join(signoff, "mce_cluster"))
-    power = load_report(args.power_run) if args.power_run else cluster
-    ir = load_report(args.ir_run) if args.ir_run else power
+    cluster_folder = os.path.realpath(args.cluster_run or os.path.join(signoff, "mce_cluster"))
+    cluster = load_report(cluster_folder)
+
+    # a power or drop run that is the cluster's whole run is the same report, not a run of its own
+    def other_run(folder, default):
+        if not folder or os.path.realpath(folder) == cluster_folder:
+            return default
+        return load_report(folder)
+
+    power = other_run(args.power_run, cluster)
+    ir = other_run(args.ir_run, power)
     layout = os.path.join(args.build, "mce_cluster")
     ports, cores = read_ports(args.query)
     width, height = die_size(os.path.join(layout, "final.def"))
