@@ -281,7 +281,7 @@ registers and the window of the port registers are:
    * - arrival window of the port registers of ``clk``, mode shift, FF
      - 46.1 ps
      - sign-off
-   * - skew of ``clk`` over all registers, SS
+   * - skew of ``clk`` over all registers (sign-off's clock_skew_ns, corner not given)
      - 89.3 ps
      - sign-off
    * - worst clock slew

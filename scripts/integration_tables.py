@@ -196,7 +196,7 @@ def clock_table(report, ports):
         for corner in CORNERS:
             rows.append([f"arrival window of the port registers of ``clk``, mode {mode}, {corner}",
                          f"{windows[corner]:.1f} ps", "sign-off"])
-    rows.append(["skew of ``clk`` over all registers, SS", f"{figure(report, 'clock_skew_ns') * 1000:.1f} ps", "sign-off"])
+    rows.append(["skew of ``clk`` over all registers (sign-off's clock_skew_ns, corner not given)", f"{figure(report, 'clock_skew_ns') * 1000:.1f} ps", "sign-off"])
     rows.append(["worst clock slew", f"{figure(report, 'clock_slew_ps'):.1f} ps", "sign-off"])
     pins = [port for port in ports if port[0] in ("clk", "mgmt_clk")]
     if len(pins) != 2:
