@@ -658,5 +658,6 @@ read it.
      - 24 of 30, 13 of 20
      - 24 of 30, 12 of 20
 
-Not run on this build: ``.ci/run`` as a whole and ``make signoff`` from a
-fresh clone.
+``.ci/run`` passed on a clean clone of commit ``07accf5`` with an empty home
+folder: 22 steps in 48 minutes, of which the core's flow took 14 and the
+cluster's routed checks 11. ``make signoff`` from a fresh clone was not run.

@@ -19,7 +19,7 @@ to 7.45 cycles an order on the project's other trees. On a bid tree of
 height 7 that stream takes 8.77 cycles after three attempts, a miss listed
 in `signoff/pending` (Matching core, "Measured throughput";
 runs/core_throughput.rst, "Deeper trees"). Both levels were laid out again
-from synthesis (core run C26, cluster run T21). The core gives **SIGNOFF PASS** (28 checks pass; its run wrote the recorded figures, so record does not apply). The cluster gives SIGNOFF OPEN with 27 checks passing, open only on rows of `signoff/pending`: its mutant bars on this draw (24 of 30 and 12 of 20) and the one-node draw of the drop analysis, a fault of the command ('tool:' rows, VDD 4.82% and VSS 3.52%), for which the project's own drop check at the cores' landings stands in and passes. Flat timing and the project's own checks pass, each run on the same build, except the same-side check, which fails on the listed stream. Neither `.ci/run` nor `make signoff` from a fresh clone was run on this commit. The design is not signed off.
+from synthesis (core run C26, cluster run T21). The core gives **SIGNOFF PASS** (28 checks pass; its run wrote the recorded figures, so record does not apply). The cluster gives SIGNOFF OPEN with 27 checks passing, open only on rows of `signoff/pending`: its mutant bars on this draw (24 of 30 and 12 of 20) and the one-node draw of the drop analysis, a fault of the command ('tool:' rows, VDD 4.82% and VSS 3.52%), for which the project's own drop check at the cores' landings stands in and passes. Flat timing and the project's own checks pass, each run on the same build, except the same-side check, which fails on the listed stream. `.ci/run` passes on a clean clone of commit `07accf5` with an empty home folder (22 steps, 48 minutes); `make signoff` from a fresh clone was not run. The design is not signed off.
 
 ## Targets and results
 
