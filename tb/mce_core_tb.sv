@@ -122,6 +122,8 @@ module mce_core_tb;
   int window_pulses;
   real figure_sum [1:FIGURES];
   int figure_windows [1:FIGURES];
+  real figure_worst [1:FIGURES];
+  bit figure_seen [1:FIGURES];
   int figure_code;
   logic [167:0] event_word;
 
@@ -207,21 +209,35 @@ module mce_core_tb;
     endcase
   endfunction
 
+  // each case of a run gives its own mean, and the run keeps the slowest
+  task automatic close_figures();
+    real mean;
+    for (int code = 1; code <= FIGURES; code++) begin
+      if (figure_windows[code] > 0) begin
+        mean = figure_sum[code] / real'(figure_windows[code]);
+        if (!figure_seen[code] || mean > figure_worst[code])
+          figure_worst[code] = mean;
+        figure_seen[code] = 1'b1;
+      end
+      figure_sum[code] = 0.0;
+      figure_windows[code] = 0;
+    end
+  endtask
+
   // the same-side figure is the slowest of the three streams
   task automatic print_figures();
-    real mean;
     real slowest;
     bit same_side;
     slowest = 0.0;
     same_side = 1'b0;
+    close_figures();
     for (int code = 1; code <= FIGURES; code++) begin
-      if (figure_windows[code] > 0) begin
-        mean = figure_sum[code] / real'(figure_windows[code]);
-        $display("FIGURE %s %0.3f", figure_name(code), mean);
+      if (figure_seen[code]) begin
+        $display("FIGURE %s %0.3f", figure_name(code), figure_worst[code]);
         if (code >= 4) begin
           same_side = 1'b1;
-          if (mean > slowest)
-            slowest = mean;
+          if (figure_worst[code] > slowest)
+            slowest = figure_worst[code];
         end
       end
     end
@@ -316,6 +332,8 @@ module mce_core_tb;
     for (int code = 1; code <= FIGURES; code++) begin
       figure_sum[code] = 0.0;
       figure_windows[code] = 0;
+      figure_worst[code] = 0.0;
+      figure_seen[code] = 1'b0;
     end
 
     period_ns = 0.851;
@@ -482,6 +500,7 @@ module mce_core_tb;
           // next seed's files, which start with their own reset event
           if (failures == 0 && part + 1 < parts.size()) begin
             $display("run %s done at cycle %0d", run_name, cycle);
+            close_figures();
             part++;
             load_part(part);
             ip = 0;
