@@ -681,14 +681,15 @@ module mce_core_match (
 
   // a rest behind the best whose search is still in the tree queues its
   // insert right behind the search, and the tree refuses it when the search
-  // hit
+  // hit or the side is full. A full side therefore rejects the order from
+  // that refusal, one cycle after the search answers.
   logic mine_searching;
 
   assign mine_searching = own_bid ? (busy[0] && busy_find[0] && !tree_rsp_valid[0] && !tq_valid[0] && !wb_valid[0])
                                   : (busy[1] && busy_find[1] && !tree_rsp_valid[1] && !tq_valid[1] && !wb_valid[1]);
   assign spec_go = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
                  && (cmd_op == OP_NEW) && !found && !first_crosses && !first_better && !first_at_best
-                 && !spec_sent && !find_pending && mine_searching && mine_room && (mine_levels != 9'd0)
+                 && !spec_sent && !find_pending && mine_searching && (mine_levels != 9'd0)
                  && !look_full && !order_count[10] && alloc_ready && !fin_act;
   assign spec_ahead = (state == DECIDE) && (spec_taken || (spec_pass != 2'b00));
 

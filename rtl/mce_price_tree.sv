@@ -330,28 +330,69 @@ module mce_price_tree (
   logic [1:0]  root_copy_pos;
   logic [7:0]  root_copy_child;
   logic        root_step;
+  logic [3:0]  root_take;
+
+  always_comb begin
+    logic above1;
+    logic above2;
+    logic above3;
+    above1 = key_at_least(req_key, root_copy_key[1]) && (root_copy_count >= 3'd2);
+    above2 = key_at_least(req_key, root_copy_key[2]) && (root_copy_count >= 3'd3);
+    above3 = key_at_least(req_key, root_copy_key[3]) && (root_copy_count[2]);
+    root_take[0] = !above1;
+    root_take[1] = above1 && !above2;
+    root_take[2] = above2 && !above3;
+    root_take[3] = above3;
+    root_copy_pos = {above2, above1 ^ above2 ^ above3};
+    root_copy_child = 8'd0;
+    for (int i = 0; i < 4; i++)
+      root_copy_child = root_copy_child | ({8{root_take[i]}} & root_copy_ptr[i]);
+  end
+
+  assign root_step = root_copy_valid && root_valid
+                   && ((req_op == OP_FIND) || ((req_op == OP_INSERT) && !reuse_path && !level_count[8])
+                       || ((req_op == OP_MOVE) && !move_kept));
+
+  // the root's children are held in flops too, each beside the root copy's
+  // pointer to it, so that on a tree of height 4 or more a walk compares two
+  // levels as it is taken. All four are compared with the request key at
+  // once and the root's choice selects among the results, which keeps a
+  // single compare in front of the address pins.
+  logic        child_copy_valid [0:3];
+  logic [20:0] child_copy_key [0:3][1:3];
+  logic [7:0]  child_copy_ptr [0:3][0:3];
+  logic [2:0]  child_copy_count [0:3];
+  logic [1:0]  child_copy_pos;
+  logic [7:0]  child_copy_child;
+  logic        child_copy_hit;
+  logic        second_step;
+  logic [7:0]  copy_child;
 
   always_comb begin
     logic above1;
     logic above2;
     logic above3;
     logic [3:0] take;
-    above1 = key_at_least(req_key, root_copy_key[1]) && (root_copy_count >= 3'd2);
-    above2 = key_at_least(req_key, root_copy_key[2]) && (root_copy_count >= 3'd3);
-    above3 = key_at_least(req_key, root_copy_key[3]) && (root_copy_count[2]);
-    take[0] = !above1;
-    take[1] = above1 && !above2;
-    take[2] = above2 && !above3;
-    take[3] = above3;
-    root_copy_pos = {above2, above1 ^ above2 ^ above3};
-    root_copy_child = 8'd0;
-    for (int i = 0; i < 4; i++)
-      root_copy_child = root_copy_child | ({8{take[i]}} & root_copy_ptr[i]);
+    child_copy_pos = 2'd0;
+    child_copy_child = 8'd0;
+    child_copy_hit = 1'b0;
+    for (int j = 0; j < 4; j++) begin
+      above1 = key_at_least(req_key, child_copy_key[j][1]) && (child_copy_count[j] >= 3'd2);
+      above2 = key_at_least(req_key, child_copy_key[j][2]) && (child_copy_count[j] >= 3'd3);
+      above3 = key_at_least(req_key, child_copy_key[j][3]) && (child_copy_count[j][2]);
+      take[0] = !above1;
+      take[1] = above1 && !above2;
+      take[2] = above2 && !above3;
+      take[3] = above3;
+      child_copy_pos = child_copy_pos | ({2{root_take[j]}} & {above2, above1 ^ above2 ^ above3});
+      for (int i = 0; i < 4; i++)
+        child_copy_child = child_copy_child | ({8{root_take[j] && take[i]}} & child_copy_ptr[j][i]);
+      child_copy_hit = child_copy_hit | (root_take[j] && child_copy_valid[j]);
+    end
   end
 
-  assign root_step = root_copy_valid && root_valid
-                   && ((req_op == OP_FIND) || ((req_op == OP_INSERT) && !reuse_path && !level_count[8])
-                       || ((req_op == OP_MOVE) && !move_kept));
+  assign second_step = root_step && child_copy_hit && (leaf_depth >= 3'd3);
+  assign copy_child = second_step ? child_copy_child : root_copy_child;
 
   // leaf lookup for a find
   logic       find_hit;
@@ -898,7 +939,7 @@ module mce_price_tree (
               keys_ce = root_valid;
               links_ce = root_valid;
               if (root_step)
-                node_addr = root_copy_child;
+                node_addr = copy_child;
               free_fetch = root_valid && level_from_list && !free_held;
               levels_ce = free_fetch;
               levels_addr = level_head;
@@ -927,7 +968,7 @@ module mce_price_tree (
                 else if (reuse_path)
                   node_addr = path_node[depth];
                 else if (root_step)
-                  node_addr = root_copy_child;
+                  node_addr = copy_child;
                 levels_ce = level_from_list;
                 levels_addr = level_head;
               end
@@ -954,7 +995,7 @@ module mce_price_tree (
                 keys_ce = root_valid && !move_kept;
                 links_ce = root_valid && !move_kept;
                 if (root_step)
-                  node_addr = root_copy_child;
+                  node_addr = copy_child;
               end
             end
             default: begin
@@ -1310,6 +1351,11 @@ module mce_price_tree (
               depth <= 3'd1;
               path_pos[0] <= root_copy_pos;
               path_node[1] <= root_copy_child;
+            end
+            if (second_step) begin
+              depth <= 3'd2;
+              path_pos[1] <= child_copy_pos;
+              path_node[2] <= child_copy_child;
             end
             rsp_ok <= 1'b0;
             rsp_key <= req_key;
@@ -1998,6 +2044,43 @@ module mce_price_tree (
         root_copy_ptr[i] <= read_ptr[i];
         if (i > 0)
           root_copy_key[i] <= read_key[i];
+      end
+    end
+  end
+
+  // child copies, each loaded by a walk that reads its node below a valid
+  // root copy and kept equal to it by every write of that node. Any change
+  // of the root, whose pointers they follow, clears them all.
+  logic [3:0] child_write;
+  logic       child_read;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++)
+      child_write[j] = keys_we && (state != S_WALK) && (node_addr == root_copy_ptr[j]);
+  end
+  assign child_read = (state == S_WALK) && (depth == 3'd1) && root_copy_valid && !read_leaf
+                    && (path_node[1] == root_copy_ptr[path_pos[0]]);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++) begin
+      if (!rst_n || root_lost || root_write || root_read) begin
+        child_copy_valid[j] <= 1'b0;
+      end else if (child_write[j]) begin
+        child_copy_valid[j] <= child_copy_valid[j] && !write_leaf;
+        child_copy_count[j] <= write_count;
+        for (int i = 0; i < 4; i++) begin
+          child_copy_ptr[j][i] <= write_ptr[i];
+          if (i > 0)
+            child_copy_key[j][i] <= write_key[i];
+        end
+      end else if (child_read && (path_pos[0] == 2'(j))) begin
+        child_copy_valid[j] <= 1'b1;
+        child_copy_count[j] <= read_count;
+        for (int i = 0; i < 4; i++) begin
+          child_copy_ptr[j][i] <= read_ptr[i];
+          if (i > 0)
+            child_copy_key[j][i] <= read_key[i];
+        end
       end
     end
   end
