@@ -1,12 +1,12 @@
 #!/usr/bin/env python3
 """Same-side streams for the core testbench, three played one after the other as run same_side
 and the buys behind the best as runs regress_same_behind, regress_behind_books,
-regress_behind_full and regress_behind_deep.
+regress_behind_full, regress_behind_deep and regress_behind_reject.
 
-Each stream starts from a reset, builds 4 or 5 bid levels in each of the 32
-books and is then measured in windows of equal length, with the book restored
-outside the window.  Usage: gen_same_side.py [CASES_DIR]  (default:
-tests/cases of the repository)
+Each stream starts from a reset, builds bid levels in each of the 32 books and
+is then measured in windows of equal length, with the book restored outside
+the window where the window changed it.  Usage: gen_same_side.py [CASES_DIR]
+(default: tests/cases of the repository)
 """
 import os
 import sys
@@ -16,7 +16,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 from gen_cases import (FIGURE_SAME_BETTER, FIGURE_SAME_FILL, FIGURE_SAME_REST, WINDOW_END,
                        WINDOW_START, Run, expect)
-from mce_model import BUY, SELL
+from mce_model import BUY, REJ_NO_LEVEL, SELL
 
 BOOKS = 32
 PRICES = (100, 99, 98, 97)
@@ -143,9 +143,9 @@ def behind_books(run, serial, prices=PRICES, windows=8, rounds=3):
     behind_windows(run, serial, windows, rounds, True)
 
 
-# the same buys on a bid tree seven deep: 256 levels entered in falling key order leave about two
-# keys a node, and cancelling the three lowest bids of every book keeps the height with 160 levels
-def behind_tall(run, serial, windows=8, rounds=3):
+# 256 bid levels entered in falling key order, which leave about two keys a node and a bid tree
+# seven deep
+def tall_bids(run, serial):
     owned = {}
     for book in reversed(range(BOOKS)):
         for price in range(93, 101):
@@ -153,11 +153,30 @@ def behind_tall(run, serial, windows=8, rounds=3):
             expect(run.new(BUY, book, order_id, price, 10), 0)
             owned[(book, price)] = order_id
     run.drain()
+    return owned
+
+
+# the same buys on the tall tree, where cancelling the three lowest bids of every book keeps the
+# height with 160 levels
+def behind_tall(run, serial, windows=8, rounds=3):
+    owned = tall_bids(run, serial)
     for book in range(BOOKS):
         for price in (93, 94, 95):
             expect(run.cancel(BUY, book, owned[(book, price)]), 2)
     run.drain()
     behind_windows(run, serial, windows, rounds, True)
+
+
+# the same buys on the tall tree with all 256 levels of the side in use, so each is rejected and
+# the book needs no restoring between windows
+def behind_reject(run, serial, windows=8, rounds=3):
+    tall_bids(run, serial)
+
+    def buy(index):
+        expect(run.new(BUY, index % BOOKS, serial(), 90 - index // BOOKS, 10), REJ_NO_LEVEL)
+
+    for _ in range(windows):
+        window(run, rounds * BOOKS, buy, FIGURE_SAME_REST, True)
 
 
 def behind_windows(run, serial, windows, rounds, closed):
@@ -206,6 +225,10 @@ def main():
     run = Run("regress_behind_deep")
     run.reset()
     behind_tall(run, Serial(0x37000000))
+    run.save()
+    run = Run("regress_behind_reject")
+    run.reset()
+    behind_reject(run, Serial(0x38000000))
     run.save()
 
 
