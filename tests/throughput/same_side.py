@@ -2,9 +2,9 @@
 """Runs the same-side streams on the core testbench and judges each against 8 cycles an order.
 
 The bench plays three streams as run same_side and the buys behind the best
-as runs regress_same_behind, regress_behind_books, regress_behind_full and
-regress_behind_deep, and prints each stream's mean over its windows, which are
-all of one length within a stream.
+as runs regress_same_behind, regress_behind_books, regress_behind_full,
+regress_behind_deep and regress_behind_reject, and prints each stream's mean
+over its windows, which are all of one length within a stream.
 """
 
 import argparse
@@ -19,6 +19,7 @@ RUNS = (
     ("regress_behind_books", (("behind_books", "same_rest"),)),
     ("regress_behind_full", (("behind_full", "same_rest"),)),
     ("regress_behind_deep", (("behind_deep", "same_rest"),)),
+    ("regress_behind_reject", (("behind_reject", "same_rest"),)),
 )
 
 
