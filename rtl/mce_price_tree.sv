@@ -2049,8 +2049,10 @@ module mce_price_tree (
   end
 
   // child copies, each loaded by a walk that reads its node below a valid
-  // root copy and kept equal to it by every write of that node. Any change
-  // of the root, whose pointers they follow, clears them all.
+  // root copy and kept equal to it by every write of that node. A write of
+  // the root, whose pointers they follow, clears them all, and so does every
+  // loss of the root copy. A walk that reads the root from the SRAM while
+  // the copy is valid reads the same word, so it keeps them.
   logic [3:0] child_write;
   logic       child_read;
 
@@ -2063,7 +2065,7 @@ module mce_price_tree (
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      if (!rst_n || root_lost || root_write || root_read) begin
+      if (!rst_n || root_lost || root_write || (root_read && !root_copy_valid)) begin
         child_copy_valid[j] <= 1'b0;
       end else if (child_write[j]) begin
         child_copy_valid[j] <= child_copy_valid[j] && !write_leaf;
