@@ -172,8 +172,9 @@ Operations
 Cycle counts below run from the cycle in which a request is taken (cycle 0)
 to the cycle in which ``rsp_valid`` is high. *h* is the height of the tree
 when the request is taken, and *w* is the number of nodes that a FIND, an
-INSERT or a MOVE reads on its walk: *h* - 1 when it starts from the root copy (see
-Walk), else *h*.
+INSERT or a MOVE reads on its walk: *h* - 2 when it starts from the root copy
+and a child copy, *h* - 1 when it starts from the root copy alone (see Walk),
+else *h*.
 
 Walk
 ~~~~
@@ -201,6 +202,33 @@ the root node also writes the copy, and a walk that reads the root from the
 SRAM loads it. The copy is invalid after reset, after a root collapse, and
 while the root is a leaf. The walk of a DELETE that rebalances, and of a
 deferred rebalance, still reads the root from the SRAM.
+
+Each child of an internal root is held in flops too (the child copies, one
+beside each pointer of the root copy, each with separators 1 to 3, four
+pointers and the entry count). On a tree of height 4 or more, a walk that
+starts from the root copy compares its key with all four child copies in
+the cycle it is taken, beside the root copy, and the root copy's choice
+selects among their results. When the chosen child copy is valid, its
+chosen child goes to the address pins at once and the walk reads *h* - 2
+nodes. Otherwise it reads *h* - 1.
+
+=============================================  ===========================
+Event                                          Child copies
+=============================================  ===========================
+any walk reads child *i* of the root from the   copy *i* loaded and valid
+SRAM while the root copy is valid
+a node held in a valid copy is written          that copy written too
+the root node is written, or the root copy is   all four invalid
+cleared (reset, root collapse, freed root
+leaf, first leaf of an empty tree)
+=============================================  ===========================
+
+A walk that reads the root from the SRAM while the root copy is valid reads
+the word that the copy holds, so it leaves the child copies as they are.
+Every walk reads child *i* when it does not start from a valid child copy,
+DELETE walks and rebalance walks included. A child copy holds an internal
+node only, because a tree of height 2 has no use for it and a walk on it
+loads nothing.
 
 FIND
 ~~~~
@@ -708,9 +736,11 @@ after a parent read, and the entry count that starts a node allocation when a
 parent is full.
 
 The first step from the root copy starts at flops: the request key in the
-core's request register and the copy. Its compare, select and address mux
-have the same depth as the walk step, but the 240 ps of the SRAM read are
-not in front of them.
+core's request register and the copies. The root copy and the four child
+copies are compared at once, so the path has the depth of the walk step and
+one more AND-OR stage (the root's choice among the child results), but the
+240 ps of the SRAM read are not in front of it. The request key fans out to
+15 compares in each tree.
 
 MOVE puts nothing on the walk step. Its edit starts at flops (the request
 register and the kept leaf) and ends at registers. In the check cycle the
@@ -769,6 +799,11 @@ still need care.
   node write whose address is the root (or, for a new root, the node that
   becomes the root in that cycle) also loads the copy, and a root collapse,
   a freed root leaf and the first leaf of an empty tree clear its valid bit.
+- A valid child copy must equal the node that the root copy points to
+  beside it. The child copies follow the root copy's slots, so every root
+  write clears them, since it can move the pointers between slots. A node
+  held in a child copy is freed only by a merge that also writes the root,
+  so a copy never holds a free node.
 - A reset empties the tree at once by clearing the root, the counts and the
   high-water marks. The SRAM contents are not cleared, and nothing reads a
   word before it has been written.
