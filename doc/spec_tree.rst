@@ -217,7 +217,7 @@ Event                                          Child copies
 =============================================  ===========================
 any walk reads child *i* of the root from the   copy *i* loaded and valid
 SRAM while the root copy is valid
-a node held in a valid copy is written          that copy written too
+a node held in a copy is written or freed       that copy invalid
 the root node is written, or the root copy is   all four invalid
 cleared (reset, root collapse, freed root
 leaf, first leaf of an empty tree)
@@ -801,9 +801,11 @@ still need care.
   a freed root leaf and the first leaf of an empty tree clear its valid bit.
 - A valid child copy must equal the node that the root copy points to
   beside it. The child copies follow the root copy's slots, so every root
-  write clears them, since it can move the pointers between slots. A node
-  held in a child copy is freed only by a merge that also writes the root,
-  so a copy never holds a free node.
+  write clears them, since it can move the pointers between slots. A write
+  of the node clears its copy rather than updating it, so the copies take
+  only read data, and the next walk through the slot reads the node again.
+  Requests write only leaves in the cycle they are taken, so every write
+  that can meet a copy comes from a state whose address is a register.
 - A reset empties the tree at once by clearing the root, the counts and the
   high-water marks. The SRAM contents are not cleared, and nothing reads a
   word before it has been written.

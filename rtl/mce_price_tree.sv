@@ -2049,39 +2049,69 @@ module mce_price_tree (
   end
 
   // child copies, each loaded by a walk that reads its node below a valid
-  // root copy and kept equal to it by every write of that node. A write of
-  // the root, whose pointers they follow, clears them all, and so does every
-  // loss of the root copy. A walk that reads the root from the SRAM while
-  // the copy is valid reads the same word, so it keeps them.
+  // root copy and cleared by any write of that node, so that they take
+  // only read data. A write of the root, whose pointers they follow, clears
+  // them all, and so does every loss of the root copy. A walk that reads the
+  // root from the SRAM while the copy is valid reads the same word, so it
+  // keeps them. Requests write only leaves as they are taken, and the write
+  // address of every other state comes from flops, so the take's compare
+  // stays off the clear.
+  logic [7:0] write_node;
   logic [3:0] child_write;
   logic       child_read;
 
   always_comb begin
-    for (int j = 0; j < 4; j++)
-      child_write[j] = keys_we && (state != S_WALK) && (node_addr == root_copy_ptr[j]);
+    case (state)
+      S_INSERT_EMPTY,
+      S_INSERT_ROOT: begin
+        write_node = new_node;
+      end
+      S_INSERT_PARENT: begin
+        write_node = path_node[depth];
+      end
+      S_FREE_NODE: begin
+        write_node = free_index;
+      end
+      S_SPLIT_RIGHT: begin
+        write_node = right_index;
+      end
+      S_WRITE_B: begin
+        write_node = b_index;
+      end
+      S_WRITE_P: begin
+        write_node = p_index;
+      end
+      S_MOVE_SHRINK: begin
+        write_node = move_node;
+      end
+      default: begin
+        write_node = a_index;
+      end
+    endcase
+    for (int c = 0; c < 4; c++)
+      child_write[c] = (keys_we || links_we) && !idle && (write_node == root_copy_ptr[c]);
   end
   assign child_read = (state == S_WALK) && (depth == 3'd1) && root_copy_valid && !read_leaf
                     && (path_node[1] == root_copy_ptr[path_pos[0]]);
 
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 4; j++) begin
-      if (!rst_n || root_lost || root_write || (root_read && !root_copy_valid)) begin
-        child_copy_valid[j] <= 1'b0;
-      end else if (child_write[j]) begin
-        child_copy_valid[j] <= child_copy_valid[j] && !write_leaf;
-        child_copy_count[j] <= write_count;
+    for (int c = 0; c < 4; c++) begin
+      if (!rst_n || root_lost || root_write || (root_read && !root_copy_valid) || child_write[c]) begin
+        child_copy_valid[c] <= 1'b0;
+      end else if (child_read && (path_pos[0] == 2'(c))) begin
+        child_copy_valid[c] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < 4; c++) begin
+      if (child_read && (path_pos[0] == 2'(c))) begin
+        child_copy_count[c] <= read_count;
         for (int i = 0; i < 4; i++) begin
-          child_copy_ptr[j][i] <= write_ptr[i];
+          child_copy_ptr[c][i] <= read_ptr[i];
           if (i > 0)
-            child_copy_key[j][i] <= write_key[i];
-        end
-      end else if (child_read && (path_pos[0] == 2'(j))) begin
-        child_copy_valid[j] <= 1'b1;
-        child_copy_count[j] <= read_count;
-        for (int i = 0; i < 4; i++) begin
-          child_copy_ptr[j][i] <= read_ptr[i];
-          if (i > 0)
-            child_copy_key[j][i] <= read_key[i];
+            child_copy_key[c][i] <= read_key[i];
         end
       end
     end
