@@ -214,10 +214,14 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        once that modify's MOVE is taken. On deeper trees of one book (160 to
        248 levels, height 7) a modify still took *h* + 2 = 9 cycles. The
        MOVE's record is now read during its search, so the MOVE is checked
-       as it is taken, and the next search enters as the tree takes the MOVE:
-       *h* + 1 cycles, 8.00 at height 7, the largest a side reaches, in one
-       book and alternating with a second book, and 7.72 and 6.97 on the
-       modify run.
+       as it is taken, the next search enters as the tree takes the MOVE,
+       and the root's children are held in flops: *w* + 2 cycles, 7.00 at
+       height 6 and 8.00 at height 7, the largest a side reaches, in one
+       book, 6.88 and 7.88 alternating with a second book, and 7.83 and 6.99
+       on the modify run. These streams move each lone order to the free
+       price next to its own. A modify that moves its order past other
+       levels of its book is not bounded by 8 cycles (Matching core, "Modify
+       stream").
      - fixed
      - core ``test=modify`` (price modifies, one book and spread), the regress
        seeds ``modify_deep``, ``modify_deep160``, ``modify_deep7``,
@@ -299,25 +303,23 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        about 15 on average. Buys resting at each book's second-best bid take
        h + 6 cycles. Buys improving each best bid by one tick take h + 5.
      - serious
-     - Three attempts cut the streams from 12.4, 12.0 and 11.7 cycles to
-       8.57 (fills emptying the best bid), 8.01 (rests at the second-best bid)
-       and 10.67 (rests improving the best bid): a delete that returns the
-       next record, requests finished in the tree's answer cycle, and searches
-       that overlap level writes (Matching core). A second posted request
-       per side and the root node in flops then gave 6.59, 7.01 and 7.41
-       cycles, for 864 more flops (12 chains of up to 1,100 flops). Buys
-       opening new levels behind the best bid take 6.91, with the INSERT
-       queued behind its search and written from the search's leaf, and a
-       leaf split written from the parent and the free word that the search
-       read. On the same books entered book by book they take 7.45, and from
-       160 levels 7.38. On a bid tree of height 7 they take 8.77 after three
-       attempts (9.76 before), over the limit: the search alone holds the
-       tree for 7 cycles there.
-     - open for the tree of height 7 (``signoff/pending``), fixed for the others
+     - Each side has two posted-request entries, a delete that returns the
+       next record, requests finished in the tree's answer cycle, searches
+       that overlap level writes, and the INSERT queued behind its search
+       and written from the search's leaf, with a leaf split written from
+       the parent and the free word that the search read (Matching core).
+       The tree holds its root and the root's children in flops, so a walk
+       reads *h* - 2 nodes, and a full side rejects from the refused INSERT
+       behind the search. Fills emptying the best bid take 6.59 cycles an
+       order, rests at the second-best bid 6.01, rests improving it 6.22,
+       and rests at new levels behind it 5.96 to 6.48 on trees of height 4
+       and 5 and 7.77 on the bid tree of height 7. Buys rejected with 13 on
+       that tree with 256 levels in use take 7.12.
+     - fixed
      - core ``test=same_side`` and the regress seeds ``same_behind``,
-       ``behind_books``, ``behind_full`` and ``behind_deep``, judged by the
-       same-side goals of the core's sign-off and by ``make same-side``, which
-       fails on ``behind_deep``
+       ``behind_books``, ``behind_full``, ``behind_deep`` and
+       ``behind_reject``, judged by the same-side goals of the core's
+       sign-off and by ``make same-side``
    * - R21
      - core reset not registered at the core boundary
      - ``rst_n`` drove the resets of six core units straight from the pin,

@@ -251,12 +251,14 @@ Insert behind the search
 A new order that rests behind its own best and whose search is still in the
 tree when the order is decided places the INSERT of its price in the request
 register right behind the search, with bit 56 of the record set. This
-happens only when no reject applies, a slot is free, the side has room for
-a level and holds at least one, and its write buffer is empty. The tree
+happens only when no reject applies, a slot is free, the side holds at
+least one level, and its write buffer is empty. The tree
 takes the INSERT in the cycle in which the search answers and writes it into
 the leaf of the search in that cycle. When the search hit, the tree refuses
 the INSERT in one cycle and changes nothing, and the order joins the level
-found. When the search missed and the leaf had room, the INSERT answers in
+found. With 256 levels in use the tree refuses it in one cycle as well, and
+after a miss the order is rejected with 13 from that answer, so the side is
+free for the next search as soon as the first. When the search missed and the leaf had room, the INSERT answers in
 the next cycle, in which the command writes the order word with the level
 index of the answer. An INSERT that splits the leaf is posted in that cycle
 instead, as a new one would be, with the order word written and the level
@@ -422,9 +424,10 @@ credits do not run out, the ahead registers are settled, a new order meets no
 tag hit, and a cancel or modify finds its order at its first tag hit. Each
 further tag hit examined adds 1 cycle. F is the tree's search latency from
 the cycle in which the tree takes the request to its answer (*w* + 2 for a
-hit, *w* + 1 for a miss, with *w* the nodes that the walk reads, one less
-than the height of the tree when the root is internal; see Price-level
-tree).
+hit, *w* + 1 for a miss, with *w* the nodes that the walk reads: two less
+than the height of the tree when the root's copy and the chosen child's copy
+are valid on a tree of height 4 or more, one less when only the root's is;
+see Price-level tree, "Walk").
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +459,9 @@ tree).
    * - new, rests at a new level behind the best
      - 3 with a finished search made ahead, F + 3 otherwise
      - FIND, INSERT behind it or in the background (the side is busy for F + I cycles, with I counted after a FIND)
+   * - new, behind the best, rejected with 13 because the side has 256 levels
+     - 3 with a finished search made ahead, F + 3 otherwise
+     - FIND, INSERT behind it, refused in one cycle (the side is busy for F + 1 cycles)
    * - cancel that empties its level
      - 7 at the best level, 10 behind it
      - READ_LEVEL behind the best, DELETE in the background (DELETE_READ for a best level)
@@ -662,13 +668,25 @@ Each MOVE within one leaf holds its tree for 2 cycles and each FIND for *h*
 book by book; the same-side runs have height 4), so one side serves a modify in 7
 cycles and the match unit issues one in 7. On a deeper tree the side sets
 the rate. A MOVE queued during its FIND's walk holds the tree for 1 cycle,
-and the next modify's search is taken as it answers, so a side serves a
-modify in *h* + 1 cycles. The height of a side's tree is at most 7
-(Price-level tree), so modifies meet 8 cycles on every tree: with 128 to
-248 ask levels of one book entered at falling prices the ask tree has
-height 6 or 7, and the deep-tree runs give 8.00 cycles a modify at both
-heights, in one book and alternating with a second book (7.88 alternating
-at height 6). The budget of the two streams,
+and the next modify's search is taken as it answers, so a side needs
+*w* + 2 cycles a modify, with *w* the nodes that the FIND reads (*h* - 2
+from a valid child copy on a tree of height 4 or more, Price-level tree,
+"Walk"). The height of a side's tree is at most 7, so streams that move
+each lone order to the free price next to its own meet 8 cycles on every
+tree. With 128 to 248 ask levels of one book entered at falling prices the
+ask tree has height 6 or 7, and the deep-tree runs give 7.00 cycles a modify
+in that book at height 6 and 8.00 at height 7, and 6.88 and 7.88 when the
+modifies alternate with a second book.
+
+A modify that moves its order past other levels of its book can take the
+key to another leaf and leave the old leaf with one key. The tree then
+finishes the move alone, which holds off the next search, and rebalances
+the old leaf in a free cycle or before the next request that changes nodes
+(mechanisms 3 and 4). The rate of such streams is not bounded by 8 cycles a
+modify. The throughput
+requirement is for new orders (Measured throughput).
+
+The budget of the two streams,
 on paper, came from ``python3 model/modify_budget.py``, which replays the
 modify run through a model of the tree and schedules each modify by the
 rules above (one row for each mechanism added), and was written before the
@@ -791,15 +809,15 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.39 cycles per order (sign-off
+The core testbench's workload run gives 7.00 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
-the books. With new orders alone it gave 6.12. The modify runs give 7.72
-cycles per modify over mixed books and 6.97 in one book, against the goal of
-8 (Modify stream). On the deep trees of one book given there (heights 6 and
-7), modifies of that book take 8.00 cycles, and 7.88 (height 6) and 8.00
-(height 7) when they alternate with a second book.
+the books. The modify runs give 7.83 cycles per modify over mixed books and
+6.99 in one book, against the goal of 8 (Modify stream). On the deep trees
+of one book given there, modifies of that book take 7.00 cycles at height 6
+and 8.00 at height 7, and 6.88 and 7.88 when they alternate with a second
+book.
 
 Each figure is the mean of the cycles per command of a stream's measurement
 windows. The limit of 8 cycles applies to that mean, and a single window can
@@ -809,9 +827,10 @@ Four streams keep one side of every book busy. Each starts from 128 bid
 levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
 each), sends book *n* mod 32 to the *n*-th order, and restores the books
 between measurement windows, outside them. The bid tree has height 4 at 128
-levels in these runs, and its walks read 3 nodes from the SRAM. The buys
-behind the best bid are also run on three other bid trees, whose windows of
-96 close at the last acknowledge.
+levels in these runs, and its walks read 2 nodes from the SRAM once the
+child copies hold the root's children. The buys behind the best bid are
+also run on three other bid trees, and rejected on a full one, in windows of
+96 that close at the last acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -826,34 +845,32 @@ behind the best bid are also run on three other bid trees, whose windows of
      - the DELETE_READs back to back on one tree (5 cycles, *h* + 9 or more when one rebalances), each posted while the one before runs
    * - buys resting at the second-best bid
      - 3 windows of 600
-     - 7.01
+     - 6.01
      - FIND (*w* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
    * - buys improving the best bid by one tick, each a new level
      - 19 windows of 96
-     - 7.18
+     - 6.22
      - the INSERTs back to back on one tree (*w* + 2, 3 more for a leaf split, 4 for each further split and 1 more for a node of a further split from the free list), each posted while the one before runs
    * - buys resting at a new level behind the best bid, the *n*-th at 90 - *n*/32
      - 4 windows of 96
-     - 6.91
+     - 5.96
      - FIND (*w* + 1) and the INSERT behind it (1, 2 more for a leaf split, 4 for each further split) of every order, back to back on one tree, which reaches height 5 in these windows
    * - the same, the 128 levels entered book by book (height 4, 5 from the first window)
      - 8 windows of 96
-     - 7.45
+     - 6.48
      - as above
    * - the same from 160 levels, 96 to 100 in every book, 256 at the end of each window (height 5)
      - 8 windows of 96
-     - 7.38
+     - 6.42
      - as above
    * - the same on a bid tree of height 7 (256 levels entered from book 31 down, then 93 to 95 of every book cancelled, 160 left)
      - 8 windows of 96
-     - 8.77, over the limit
-     - as above: the FIND alone holds the tree for 7 cycles at height 7, the INSERT's take 1 more, and a leaf split on a third of the orders 2 more
-
-The last stream misses 8 cycles an order. Meeting it would need the tree to
-take the INSERT while its search still walks, so that two requests of a side
-are outstanding between the match unit and the tree at once, which neither
-has. The run record "Core throughput", section "Deeper trees", gives the
-three attempts that took it from 9.76 to 8.77 cycles.
+     - 7.77
+     - as above: at height 7 the FIND holds the tree for 6 cycles from the child copies, the INSERT's take 1 more, and a leaf split on a third of the orders 2 more
+   * - buys behind the best bid on the same tree before its cancels, 256 levels in use, each rejected with 13
+     - 8 windows of 96
+     - 7.12
+     - FIND (*w* + 1) and the INSERT behind it, refused in one cycle, back to back on one tree
 
 Without the second posted entry of a side, a posted INSERT or DELETE had to
 complete before the next one on its side was issued, and the fills and the

@@ -16,12 +16,12 @@ cluster returns up to two 128-bit reports a cycle to the gateway and one
 96-bit top-of-book update a cycle to the market-data publisher. Each core is
 designed for one order every 8 cycles when each order fills at most one
 resting order, so that eight cores together take one order a cycle across
-instruments. Streams of price modifies meet 8 cycles a modify on every tree
-that a side's 256 levels can build. Streams that keep one side of every book
-busy meet 8 cycles an order too, except buys that rest at new levels behind
-the best bid on a bid tree of height 7, the largest, which take 8.77 and are
-a listed miss. The measured rates are given in Matching core, section
-"Measured throughput".
+instruments. Streams that keep one side of every book busy meet 8 cycles an
+order too, on every tree that a side's 256 levels can build, and so do
+streams of price modifies that move each lone order to the free price next
+to its own. Modifies that move an order past other levels of its book are
+not bounded by that rate. The measured rates are given in Matching core,
+sections "Modify stream" and "Measured throughput".
 
 The ports, formats, matching rules and registers that verification checks
 are given in Interface.
