@@ -1785,8 +1785,9 @@ module mce_core_match (
             found_slot <= rd_slot;
             state <= CONF_CMP;
           end else begin
+            // decided in the next cycle, to keep the ID compare of the read
+            // word out of the decision's register loads
             state <= DECIDE;
-            decide();
           end
         end
 
