@@ -125,6 +125,11 @@ module mce_price_tree_tb;
   // root copy of the unit as the requests leave it, valid only over an internal root
   bit copy_valid = 1'b0;
 
+  // child copies by root slot, and the walks that started from one or loaded one
+  bit child_valid [4] = '{default: 1'b0};
+  int child_walks [3] = '{default: 0};
+  int child_loads [5] = '{default: 0};
+
   logic [63:0] rng_state;
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -460,25 +465,73 @@ module mce_price_tree_tb;
     info_root = dut.root_valid && int'(dut.root) == leaf;
   endfunction
 
-  // nodes a FIND or an INSERT reads on its walk
-  function automatic int walk_nodes();
-    return (copy_valid && tree_height >= 2) ? tree_height - 1 : tree_height;
+  // root slot that a search for the key takes
+  function automatic int root_slot(int key);
+    logic [127:0] kw;
+    int pos;
+    kw = keys_word(int'(dut.root));
+    pos = 0;
+    for (int i = 1; i < int'(kw[86:84]) && i < 4; i++)
+      if (key >= int'(kw[21*i +: 21]))
+        pos = i;
+    return pos;
+  endfunction
+
+  function automatic void clear_children();
+    for (int i = 0; i < 4; i++)
+      child_valid[i] = 1'b0;
+  endfunction
+
+  function automatic void clear_copies();
+    copy_valid = 1'b0;
+    clear_children();
+  endfunction
+
+  // nodes a FIND, an INSERT or a MOVE reads on its walk
+  function automatic int walk_for(int key, int height);
+    if (!copy_valid || height < 2)
+      return height;
+    if (height >= 4 && child_valid[root_slot(key)])
+      return height - 2;
+    return height - 1;
+  endfunction
+
+  function automatic int walk_nodes(int key);
+    return walk_for(key, tree_height);
+  endfunction
+
+  // a walk that read the root's child for the key loads its copy, and a root write or a cleared root copy
+  // after it leaves none valid. Kinds 0 FIND, 1 INSERT, 2 MOVE, 3 DELETE, 4 rebalance
+  function automatic void child_update(int key, int height, bit walked, bit root_written, int kind);
+    if (root_written) begin
+      clear_children();
+    end else if (walked && height >= 3) begin
+      if (height >= 4 && !child_valid[root_slot(key)])
+        child_loads[kind]++;
+      child_valid[root_slot(key)] = 1'b1;
+    end
   endfunction
 
   task automatic tree_find(int key);
     int height;
     int walk;
+    int expect_cycles;
     bit offered;
     height = tree_height;
-    walk = walk_nodes();
+    walk = walk_nodes(key);
+    child_walks[0] += int'(height >= 4 && walk == height - 2);
     offered = queue_valid && queue_op == OP_MOVE && int'(queue_key) == key;
     request(OP_FIND, 21'(key), 8'd0, 64'd0);
     find_walk = walk;
+    expect_cycles = (height == 0) ? 1 : walk + 1 + int'(model_level.exists(key));
+    if (got_cycles != expect_cycles)
+      fail($sformatf("find %h took %0d cycles at height %0d, not %0d", key, got_cycles, height, expect_cycles));
 
     // a MOVE of the key offered in walk cycles that read an internal node has its record read, and a hit ends the hold
     if (offered && walk >= 2 && !got_ok)
       held_model = int'(queue_level);
     copy_valid = current_height() >= 2;
+    child_update(key, height, height != 0, 1'b0, 0);
     if (model_level.exists(key)) begin
       if (!got_ok)
         fail($sformatf("find %h missed", key));
@@ -521,11 +574,11 @@ module mce_price_tree_tb;
     prepare_forced();
     forced = forced_rebalance;
     after_find = (last_op == OP_FIND) && (int'(last_key) == key) && !forced;
-    parent_walked = (after_find ? find_walk : walk_nodes()) >= 2;
     height = tree_height;
     nodes = tree_nodes;
     mark = int'(dut.node_mark);
-    insert_walk = after_find ? 1 : walk_nodes();
+    insert_walk = after_find ? 1 : walk_nodes(key);
+    parent_walked = (after_find ? find_walk : insert_walk) >= 2;
     record = next_random();
     full = model_level.size() == 256;
     request(OP_INSERT, 21'(key), 8'd0, record);
@@ -553,6 +606,10 @@ module mce_price_tree_tb;
     // That walk also read the node free word at the leaf, so the new leaf node costs no read when the mark
     // is used up, and right after the FIND the left half is written as the INSERT is taken
     splits = tree_nodes - nodes - int'(tree_height > height);
+    if (!full) begin
+      child_walks[1] += int'(!after_find && height >= 4 && insert_walk == height - 2);
+      child_update(key, height, !after_find, splits >= height - 1, 1);
+    end
     listed = (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
     early = after_find && splits != 0 && parent_walked;
     free_held = splits != 0 && mark == 256;
@@ -575,6 +632,7 @@ module mce_price_tree_tb;
   bit dc_moved;
   bit dc_parent_end;
   bit dc_collapse;
+  bit dc_root_write;
 
   function automatic int node_count(int index);
     return int'(keys_word(index)[86:84]);
@@ -606,6 +664,7 @@ module mce_price_tree_tb;
     dc_moved = 1'b0;
     dc_parent_end = 1'b0;
     dc_collapse = 1'b0;
+    dc_root_write = info_root;
     if (info_root || info_count >= 3) begin
       dc_kind = 0;
       dc_freed = int'(info_root && info_count == 1);
@@ -633,6 +692,7 @@ module mce_price_tree_tb;
       dc_kind = (pos != 0) ? 1 : 2;
       dc_cycles = path.size() + 8;
       dc_moved = dc_kind == 2 && info_slot == 1;
+      dc_root_write = depth == 0;
       return;
     end
     dc_kind = (pos != 0) ? 3 : 4;
@@ -648,6 +708,7 @@ module mce_price_tree_tb;
       sibling = node_child(path[depth - 1], (pos != 0) ? pos - 1 : 1);
       if (node_count(sibling) >= 3) begin
         dc_cycles += 6;
+        dc_root_write = depth == 1;
         return;
       end
       dc_cycles += 7;
@@ -657,6 +718,7 @@ module mce_price_tree_tb;
     end
     dc_collapse = depth == 0 && count == 1;
     dc_freed += int'(dc_collapse);
+    dc_root_write = depth == 0;
   endfunction
 
   task automatic tree_delete(int level);
@@ -740,6 +802,7 @@ module mce_price_tree_tb;
       copy_valid = 1'b0;
     else if (!fast)
       copy_valid = 1'b1;
+    child_update(key, height, !fast, dc_root_write || dc_collapse, 3);
     if (nodes - tree_nodes != dc_freed)
       fail($sformatf("delete %h (kind %0d) freed %0d nodes, not %0d", key, dc_kind, nodes - tree_nodes, dc_freed));
     if (read && dc_succ)
@@ -867,7 +930,7 @@ module mce_price_tree_tb;
     rst_n = 1'b0;
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
-    copy_valid = 1'b0;
+    clear_copies();
     clear_move_state();
     model_level.delete();
     model_key.delete();
@@ -1199,6 +1262,7 @@ module mce_price_tree_tb;
   int before_height;
   int ops_before;
   int reset_wait;
+  int reset_key;
 
   // tree views from the SRAMs for the MOVE checks
   int walk_path [$];
@@ -1309,6 +1373,7 @@ module mce_price_tree_tb;
   // the DELETE rebalance of a leaf of one key: nodes freed and root collapse
   int rs_freed;
   bit rs_collapse;
+  bit rs_root_write;
 
   function automatic void rebalance_shape(int key);
     int depth;
@@ -1319,6 +1384,7 @@ module mce_price_tree_tb;
     rs_freed = 0;
     rs_collapse = 1'b0;
     depth = walk_path.size() - 2;
+    rs_root_write = depth == 0;
     if (depth < 0)
       return;
     pos = walk_slots[depth];
@@ -1330,14 +1396,17 @@ module mce_price_tree_tb;
     while (depth != 0 && count < 2) begin
       pos = walk_slots[depth - 1];
       sibling = node_child(walk_path[depth - 1], (pos != 0) ? pos - 1 : 1);
-      if (node_count(sibling) >= 3)
+      if (node_count(sibling) >= 3) begin
+        rs_root_write = depth == 1;
         return;
+      end
       rs_freed++;
       depth--;
       count = node_count(walk_path[depth]) - 1;
     end
     rs_collapse = depth == 0 && count == 1;
     rs_freed += int'(rs_collapse);
+    rs_root_write = depth == 0;
   endfunction
 
   int forced_count = 0;
@@ -1354,6 +1423,7 @@ module mce_price_tree_tb;
     tree_nodes = scan_nodes;
     tree_height = current_height();
     rebalance_shape(int'(keys_word(deferred_leaf)[20:0]));
+    child_update(int'(keys_word(deferred_leaf)[20:0]), tree_height, 1'b1, rs_root_write, 4);
     tree_nodes -= rs_freed;
     tree_height -= int'(rs_collapse);
     copy_valid = !rs_collapse && tree_height >= 2;
@@ -1374,6 +1444,11 @@ module mce_price_tree_tb;
   bit           mv_split;
   bit           mv_answer_moved;
   bit           mv_snapshot;
+  int           mv_walk_key;
+  bit           mv_walked;
+  int           mv_height;
+  bit           mv_other_leaf;
+  bit           mv_children_due = 1'b0;
   logic [63:0]  mv_record;
   logic [63:0]  mv_stored;
   logic [63:0]  mv_answer;
@@ -1383,8 +1458,14 @@ module mce_price_tree_tb;
 
   function automatic void check_move_result();
     logic [63:0] stored;
+    int grown;
     mv_due = 1'b0;
     scan_tree();
+    if (mv_children_due) begin
+      mv_children_due = 1'b0;
+      grown = int'(current_height() > mv_height);
+      child_update(mv_walk_key, mv_height, mv_walked, mv_other_leaf && scan_nodes - mv_nodes - grown >= mv_height - 1, 2);
+    end
     if (mv_exact && scan_nodes != mv_nodes + mv_added)
       fail($sformatf("move of level %0d to %h left %0d nodes, not %0d", mv_level, mv_key, scan_nodes, mv_nodes + mv_added));
     if (mv_single >= 0 && (scan_singles != 1 || scan_single_leaf != mv_single))
@@ -1453,6 +1534,7 @@ module mce_price_tree_tb;
             settle_nodes = scan_nodes;
             settle_height = current_height();
             rebalance_shape(int'(keys_word(scan_single_leaf)[20:0]));
+            child_update(int'(keys_word(scan_single_leaf)[20:0]), settle_height, 1'b1, rs_root_write, 4);
             settle_freed = rs_freed;
             settle_collapse = rs_collapse;
           end
@@ -1486,6 +1568,7 @@ module mce_price_tree_tb;
     held_model = -1;
     deferred_leaf = -1;
     mv_due = 1'b0;
+    mv_children_due = 1'b0;
     queue_valid = 1'b0;
     chain_next = 1'b0;
   endfunction
@@ -1660,7 +1743,10 @@ module mce_price_tree_tb;
       height = current_height();
     end
     walked = !(kept_valid && kept_key == key);
-    walk = walked ? ((copy_valid && height >= 2) ? height - 1 : height) : 0;
+    walk = walked ? walk_for(key, height) : 0;
+    child_walks[2] += int'(walked && height >= 4 && walk == height - 2);
+    if (!mv_exact && hold)
+      fail("bench error: a move not followed exactly is held");
 
     // bit 55 reads the successor's record at the take, so its answer needs no extra cycles
     short_path = alone && best && !walked && same_leaf && !present;
@@ -1717,6 +1803,17 @@ module mce_price_tree_tb;
     if (defer)
       deferred_leaf = old_leaf;
     mv_due = 1'b1;
+
+    // the child copies after the walk and the splits, from the nodes added when the shape is not followed
+    mv_walk_key = key;
+    mv_walked = walked;
+    mv_height = height;
+    mv_other_leaf = mv_accept && !same_leaf;
+    mv_children_due = !mv_exact;
+    if (mv_exact) begin
+      child_update(key, height, walked, mv_other_leaf && ic_splits >= height - 1, 2);
+      tree_height = height + int'(root_split);
+    end
 
     kind = !mv_accept ? 3 : (answer_key != key) ? 2 : same_leaf ? 0 : 1;
     move_kinds[kind]++;
@@ -2445,7 +2542,7 @@ module mce_price_tree_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
-    copy_valid = 1'b0;
+    clear_copies();
     clear_move_state();
     model_level.delete();
     model_key.delete();
@@ -2652,19 +2749,17 @@ module mce_price_tree_tb;
   endtask
 
 
-  // leaf split with the parent from the walk: a key whose leaf is full and whose walk reads the wanted nodes
+  // leaf split with the parent from the walk: a key whose leaf is full and whose walk reads the wanted nodes (-1 any)
   int split_key_found;
 
   function automatic bit split_key(int splits, int walk, int book);
     int probe;
     int found;
     split_key_found = -1;
-    if (walk_nodes() != walk)
-      return 1'b0;
     found = 0;
     foreach (model_level[k]) begin
       probe = k + 1;
-      if ((probe >> 16) != book || model_level.exists(probe))
+      if ((probe >> 16) != book || model_level.exists(probe) || (walk >= 0 && walk_nodes(probe) != walk))
         continue;
       insert_chain(probe);
       if (ic_splits == splits && !ic_root) begin
@@ -2713,7 +2808,9 @@ module mce_price_tree_tb;
     int grown [$];
     logic [63:0] record;
     logic [127:0] kw;
-    walk = after_find ? find_walk : walk_nodes();
+    int height;
+    height = tree_height;
+    walk = after_find ? find_walk : walk_nodes(key);
     if (after_find && (last_op != OP_FIND || int'(last_key) != key))
       fail($sformatf("bench error: insert case %s not right after the FIND of its key", name));
     insert_chain(key);
@@ -2749,6 +2846,7 @@ module mce_price_tree_tb;
     tree_nodes += splits + int'(root_split);
     tree_height += int'(root_split);
     copy_valid = tree_height >= 2;
+    child_update(key, height, !after_find, splits >= height - 1, 1);
 
     level = -1;
     if (follow == 2)
@@ -2831,13 +2929,13 @@ module mce_price_tree_tb;
     if (tree_height < 3 || int'(dut.level_mark) != 256)
       fail($sformatf("insert cases: height %0d and level mark %0d, 3 or more and 256 wanted", tree_height, dut.level_mark));
 
-    find_split_key("leaf split, READ_LEVEL next", 1, walk_nodes(), 7);
+    find_split_key("leaf split, READ_LEVEL next", 1, -1, 7);
     if (split_key_found >= 0)
       split_then("leaf split, READ_LEVEL of the last moved level next", split_key_found, 1'b0, 1, 1);
-    find_split_key("leaf split, DELETE next", 1, walk_nodes(), 7);
+    find_split_key("leaf split, DELETE next", 1, -1, 7);
     if (split_key_found >= 0)
       split_then("leaf split, DELETE next", split_key_found, 1'b0, 2, 1);
-    find_split_key("leaf split, FIND next", 1, walk_nodes(), 7);
+    find_split_key("leaf split, FIND next", 1, -1, 7);
     if (split_key_found >= 0) begin
       split_then("leaf split, FIND next", split_key_found, 1'b0, 3, 0);
 
@@ -2853,14 +2951,14 @@ module mce_price_tree_tb;
     end
 
     // right after a FIND of the key: 3 cycles, and the refusal in its response cycle and the one after
-    find_split_key("leaf split after a find", 1, walk_nodes(), 7);
+    find_split_key("leaf split after a find", 1, -1, 7);
     if (split_key_found >= 0) begin
       tree_find(split_key_found);
       split_then("leaf split right after a find of its key, READ_LEVEL next", split_key_found, 1'b1, 1, 2);
     end
 
     // a further split: the leaf field is written before the response, so nothing is refused
-    find_split_key("leaf and parent split", 2, walk_nodes(), 7);
+    find_split_key("leaf and parent split", 2, -1, 7);
     if (split_key_found >= 0)
       split_then("leaf and parent split, READ_LEVEL next", split_key_found, 1'b0, 1, 0);
   endtask
@@ -2903,7 +3001,7 @@ module mce_price_tree_tb;
     reset_unit();
     for (int i = 0; i < 60; i++)
       tree_insert(book_key(10 + pick(4)));
-    while (walk_nodes() < 2)
+    while (tree_height < 3)
       tree_insert(book_key(10 + pick(4)));
 
     // queued behind the FIND, so offered in its walk
@@ -2989,8 +3087,8 @@ module mce_price_tree_tb;
     reset_unit();
     while (tree_height < 2)
       tree_insert(book_key(10));
-    if (walk_nodes() != 1)
-      fail($sformatf("bench error: walk of %0d nodes at height 2 from the root copy", walk_nodes()));
+    if (walk_nodes(0) != 1)
+      fail($sformatf("bench error: walk of %0d nodes at height 2 from the root copy", walk_nodes(0)));
     find_move_case("walk of one node, queued", 10, 1, 1, 0, 0, -1, 0, -1);
     if (mt_level >= 0) begin
       prepared_move(mt_level, mt_key, 3);
@@ -3123,7 +3221,7 @@ module mce_price_tree_tb;
   // a leaf split right after the FIND of its key, whose walk read the parent
   task automatic early_split(string name, int follow, int expect_wait, bit late);
     make_room();
-    find_split_key(name, 1, walk_nodes(), 7);
+    find_split_key(name, 1, -1, 7);
     if (split_key_found < 0)
       return;
     tree_find(split_key_found);
@@ -3162,15 +3260,15 @@ module mce_price_tree_tb;
 
     // an INSERT that walks reads the free word itself, but only for the new leaf
     make_room();
-    find_split_key("leaf split from the free list", 1, walk_nodes(), 7);
+    find_split_key("leaf split from the free list", 1, -1, 7);
     if (split_key_found >= 0)
       split_then("leaf split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 1);
     make_room();
-    find_split_key("leaf and parent split from the free list", 2, walk_nodes(), 7);
+    find_split_key("leaf and parent split from the free list", 2, -1, 7);
     if (split_key_found >= 0)
       split_then("leaf and parent split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 0);
     make_room();
-    find_split_key("leaf and parent split after a find, from the free list", 2, walk_nodes(), 7);
+    find_split_key("leaf and parent split after a find, from the free list", 2, -1, 7);
     if (split_key_found >= 0) begin
       tree_find(split_key_found);
       split_then("leaf and parent split right after its find, from the free list", split_key_found, 1'b1, 0, 0);
@@ -3178,7 +3276,7 @@ module mce_price_tree_tb;
 
     // a READ_LEVEL between the FIND and the INSERT drops the kept path, so the INSERT walks
     make_room();
-    find_split_key("leaf split after a find and a READ_LEVEL", 1, walk_nodes(), 7);
+    find_split_key("leaf split after a find and a READ_LEVEL", 1, -1, 7);
     if (split_key_found >= 0) begin
       tree_find(split_key_found);
       tree_read(live_level(pick(model_level.size())));
@@ -3305,11 +3403,12 @@ module mce_price_tree_tb;
     // reset during an insert, with a request in the first cycle after it
     repeat (20)
       tree_delete(live_level(pick(model_level.size())));
-    reset_wait = walk_nodes();
+    reset_key = fresh_key(64);
+    reset_wait = walk_nodes(reset_key);
     @(negedge clk);
     req_valid = 1'b1;
     req_op = OP_INSERT;
-    req_key = 21'(fresh_key(64));
+    req_key = 21'(reset_key);
     req_record = 64'd0;
     while (!req_ready)
       @(negedge clk);
@@ -3323,7 +3422,7 @@ module mce_price_tree_tb;
     rst_n = 1'b0;
     @(negedge clk);
     rst_n = 1'b1;
-    copy_valid = 1'b0;
+    clear_copies();
     clear_move_state();
     $display("reset: during an insert with a walk of %0d nodes, sampled %0d cycles after the request was taken", reset_wait, reset_wait + 1);
     accepted--;
@@ -3410,6 +3509,7 @@ module mce_price_tree_tb;
     $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor, %0d checked as taken)", move_alone, move_short, move_short_next, move_short_first);
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
     $display("inserts whose left half was written as they were taken: %0d; splits whose new leaf came from the free list without a read: %0d", insert_early, insert_free_held);
+    $display("walks from a child copy: %0d FIND, %0d INSERT, %0d MOVE; child copies loaded by %0d FIND, %0d INSERT, %0d MOVE, %0d DELETE and %0d rebalance walks", child_walks[0], child_walks[1], child_walks[2], child_loads[0], child_loads[1], child_loads[2], child_loads[3], child_loads[4]);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
