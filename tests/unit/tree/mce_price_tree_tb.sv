@@ -3286,6 +3286,298 @@ module mce_price_tree_tb;
       fail("bench error: insert cases from the free list left the mark");
   endtask
 
+  // a key of the tree below the root slot other than the one given, -1 none
+  function automatic int slot_key(int slot, int skip);
+    int found;
+    int chosen;
+    found = 0;
+    chosen = -1;
+    foreach (model_level[k])
+      if (k != skip && root_slot(k) == slot) begin
+        found++;
+        if (pick(found) == 0)
+          chosen = k;
+      end
+    return chosen;
+  endfunction
+
+  // an absent key below the root slot, -1 none
+  function automatic int slot_gap(int slot);
+    foreach (model_level[k])
+      if (!model_level.exists(k + 1) && (k + 1) < 32'h200000 && root_slot(k + 1) == slot)
+        return k + 1;
+    return -1;
+  endfunction
+
+  // a FIND whose walk the case expects, and whose count and result tree_find checks against the model
+  task automatic copy_find(string name, int key, int walk);
+    int slot;
+    int height;
+    slot = root_slot(key);
+    height = tree_height;
+    if (key < 0) begin
+      fail($sformatf("bench error: no key for the copy case %s", name));
+      return;
+    end
+    if (walk_nodes(key) != walk)
+      fail($sformatf("copy case %s: the model walks %0d nodes at height %0d, the case %0d", name, walk_nodes(key), height, walk));
+    tree_find(key);
+    $display("copies: %s, height %0d, slot %0d, walk %0d, ok %0d, %0d cycles", name, height, slot, walk, got_ok, got_cycles);
+  endtask
+
+  // every child copy loaded by a FIND through its slot
+  task automatic load_children();
+    for (int slot = 0; slot < node_count(int'(dut.root)); slot++)
+      tree_find(slot_key(slot, -1));
+    for (int slot = 0; slot < node_count(int'(dut.root)); slot++)
+      if (!child_valid[slot])
+        fail($sformatf("bench error: child copy %0d not valid after a find through it", slot));
+  endtask
+
+  // every slot but one after a root write: the first walk from the root copy alone, the next from the child copy
+  task automatic slots_after(string name, int skip = -1);
+    int key;
+    for (int slot = 0; slot < node_count(int'(dut.root)); slot++) begin
+      if (slot == skip)
+        continue;
+      key = slot_key(slot, -1);
+      copy_find({name, ", first walk"}, key, tree_height - 1);
+      copy_find({name, ", second walk"}, slot_key(slot, key), tree_height - 2);
+    end
+  endtask
+
+  // an absent key whose insert splits the given number of nodes without a root split, the tree grown until it has one
+  int copy_probe;
+
+  task automatic copy_split_key(string name, int splits_below_root);
+    int found;
+    int tries;
+    tries = 0;
+    copy_probe = -1;
+    while (copy_probe < 0 && tries < 400) begin
+      found = 0;
+      foreach (model_level[k]) begin
+        if (model_level.exists(k + 1) || (k + 1) >= 32'h200000)
+          continue;
+        insert_chain(k + 1);
+        if (!ic_root && ic_splits == tree_height - splits_below_root) begin
+          found++;
+          if (pick(found) == 0)
+            copy_probe = k + 1;
+        end
+      end
+      if (copy_probe < 0) begin
+        tree_insert(fresh_key(4096));
+        tries++;
+      end
+    end
+    if (copy_probe < 0)
+      fail($sformatf("bench error: no key for the copy case %s", name));
+  endtask
+
+  // a level whose delete walks, with the root written or not, and below a slot without a valid copy when
+  // unloaded; the tree reshaped at the given height until it has one when reshape is set
+  int copy_level;
+
+  task automatic copy_delete_level(string name, bit root_write, bit unloaded, int height, bit reshape);
+    int found;
+    int tries;
+    tries = 0;
+    copy_level = -1;
+    while (copy_level < 0 && tries < 400) begin
+      found = 0;
+      foreach (model_key[l]) begin
+        delete_shape(l);
+        if (dc_kind != 0 && dc_root_write == root_write && !dc_collapse && !(unloaded && child_valid[root_slot(model_key[l])])) begin
+          found++;
+          if (pick(found) == 0)
+            copy_level = l;
+        end
+      end
+      if (copy_level >= 0 || !reshape)
+        break;
+      if (tree_height > height || (tree_height == height && pick(3) != 0))
+        tree_delete(live_level(pick(model_level.size())));
+      else
+        tree_insert(fresh_key(4096));
+      tries++;
+    end
+    if (copy_level < 0 && reshape)
+      fail($sformatf("bench error: no level for the copy case %s", name));
+  endtask
+
+  // an insert that splits up to the root's child and so writes the root
+  task automatic root_insert(string name);
+    copy_split_key(name, 1);
+    if (copy_probe < 0)
+      return;
+    tree_insert(copy_probe);
+    for (int i = 0; i < 4; i++)
+      if (child_valid[i])
+        fail($sformatf("bench error: child copy %0d valid after %s", i, name));
+  endtask
+
+  task automatic grow_to(int height);
+    while (tree_height < height)
+      tree_insert(fresh_key(4096));
+  endtask
+
+  // deletes until a root collapse lowers the tree to the given height
+  task automatic shrink_to(int height);
+    while (tree_height > height)
+      tree_delete(live_level(pick(model_level.size())));
+    if (copy_valid)
+      fail("bench error: root copy valid after a root collapse");
+  endtask
+
+  task automatic child_copy_cases();
+    int key;
+    int other;
+    int slot;
+    int node;
+    int key_slot;
+    int added;
+    logic [127:0] before_keys;
+    logic [63:0] before_links;
+    phase = "child copies";
+    reset_unit();
+
+    // a root split to height 4 leaves no child copy valid
+    grow_to(4);
+    for (int i = 0; i < 4; i++)
+      if (child_valid[i])
+        fail($sformatf("bench error: child copy %0d valid after the root split", i));
+    key = slot_key(0, -1);
+    copy_find("slot without a valid copy", key, tree_height - 1);
+    copy_find("the same slot, now from its copy", slot_key(0, key), tree_height - 2);
+    copy_find("absent key from the copy", slot_gap(0), tree_height - 2);
+    copy_find("another slot without a valid copy", slot_key(1, -1), tree_height - 1);
+    copy_find("that slot again", slot_key(1, -1), tree_height - 2);
+
+    // a split below a valid copy writes the root's child, and the copy must follow it
+    copy_split_key("split under the root's child", 2);
+    if (copy_probe >= 0) begin
+      key = copy_probe;
+      key_slot = root_slot(key);
+      insert_chain(key);
+      node = walk_path[1];
+      before_keys = keys_word(node);
+      before_links = links_word(node);
+      tree_find(slot_key(key_slot, -1));
+      tree_insert(key);
+      if (insert_walk != tree_height - 2)
+        fail($sformatf("copy case split under the root's child: insert walked %0d nodes at height %0d, not from the child copy", insert_walk, tree_height));
+      if (keys_word(node) == before_keys || int'(links_word(int'(dut.root))[8*key_slot +: 8]) != node)
+        fail("bench error: the split did not write the root's child in place");
+      $display("copies: split of %0d nodes under the root's child %0d, %0d cycles", ic_splits, node, got_cycles);
+
+      // first a key below the node that the split added to the child, which a stale copy would miss
+      added = -1;
+      for (int i = 0; i < node_count(node); i++) begin
+        added = node_child(node, i);
+        for (int j = 0; j < 4; j++)
+          if (int'(before_links[8*j +: 8]) == added)
+            added = -1;
+        if (added >= 0)
+          break;
+      end
+      other = -1;
+      foreach (model_level[k])
+        if (root_slot(k) == key_slot && walk_to(k) >= 0 && walk_path[2] == added)
+          other = k;
+      copy_find("key below the new entry of the written child", other, tree_height - 2);
+      foreach (model_level[k])
+        if (root_slot(k) == key_slot)
+          copy_find("key under the written child", k, tree_height - 2);
+      copy_find("absent key under the written child", slot_gap(key_slot), tree_height - 2);
+      other = fresh_key(4096);
+      while (root_slot(other) != key_slot)
+        other = fresh_key(4096);
+      tree_insert(other);
+      if (insert_walk != tree_height - 2)
+        fail($sformatf("copy case insert under the written child walked %0d nodes at height %0d", insert_walk, tree_height));
+    end
+
+    // splits up to the root's child insert into the root, which clears every copy
+    copy_split_key("split into the root", 1);
+    if (copy_probe >= 0) begin
+      load_children();
+      key = copy_probe;
+      before_keys = keys_word(int'(dut.root));
+      tree_insert(key);
+      if (keys_word(int'(dut.root)) == before_keys)
+        fail("bench error: the split into the root did not write it");
+      $display("copies: split into the root, walk %0d, %0d cycles", insert_walk, got_cycles);
+      slots_after("after a split into the root");
+    end
+
+    // a merge or borrow that rewrites the root clears every copy
+    copy_delete_level("rebalance into the root", 1'b1, 1'b0, 4, 1'b1);
+    if (copy_level >= 0) begin
+      load_children();
+      delete_shape(copy_level);
+      before_keys = keys_word(int'(dut.root));
+      tree_delete(copy_level);
+      if (keys_word(int'(dut.root)) == before_keys)
+        fail("bench error: the rebalance into the root did not write it");
+      $display("copies: delete whose rebalance rewrote the root, kind %0d, %0d cycles", dc_kind, got_cycles);
+      slots_after("after a rebalance into the root");
+    end
+
+    // a DELETE walk below the root copy loads the copy of its slot
+    copy_level = -1;
+    for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
+      root_insert("a split into the root before a delete walk");
+      copy_delete_level("delete walk", 1'b0, 1'b1, 4, 1'b0);
+    end
+    if (copy_level < 0) begin
+      fail("bench error: no level for the copy case delete walk");
+    end else begin
+      slot = root_slot(model_key[copy_level]);
+      tree_delete(copy_level);
+      copy_find("slot of a delete walk", slot_key(slot, -1), tree_height - 2);
+      slots_after("after a delete walk", slot);
+    end
+
+    // a root collapse clears the root copy, so the next walk reads the root and loads the child copy
+    grow_to(5);
+    shrink_to(4);
+    key = slot_key(0, -1);
+    copy_find("first walk after a collapse to height 4", key, tree_height);
+    copy_find("second walk after the collapse", slot_key(0, key), tree_height - 2);
+    copy_find("another slot after the collapse", slot_key(1, -1), tree_height - 1);
+
+    // the same with a DELETE walk first
+    copy_level = -1;
+    for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
+      grow_to(5);
+      shrink_to(4);
+      copy_delete_level("delete walk after a collapse", 1'b0, 1'b1, 4, 1'b0);
+    end
+    if (copy_level < 0) begin
+      fail("bench error: no level for the copy case delete walk after a collapse");
+    end else begin
+      slot = root_slot(model_key[copy_level]);
+      tree_delete(copy_level);
+      copy_find("walk after a delete walk that followed a collapse", slot_key(slot, -1), tree_height - 2);
+      copy_find("another slot after that delete walk", slot_key(slot == 0 ? 1 : 0, -1), tree_height - 1);
+    end
+
+    // regrowth: the root split that gives height 5 clears the copies again
+    grow_to(5);
+    slots_after("after regrowth to height 5");
+
+    // down to height 3, where no copy is used, and up to 4 again
+    shrink_to(3);
+    key = slot_key(0, -1);
+    copy_find("first walk after a collapse to height 3", key, 3);
+    copy_find("second walk at height 3", slot_key(0, key), 2);
+    grow_to(4);
+    slots_after("after regrowth to height 4");
+    settled_check();
+    find_all();
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -3462,6 +3754,7 @@ module mce_price_tree_tb;
     held_record_cases();
     held_node_cases();
     delete_read_move_cases();
+    child_copy_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
