@@ -1641,6 +1641,7 @@ module mce_price_tree_tb;
     bit shared;
     bit defer;
     bit root_split;
+    bit shape_known;
     bit walked;
     bit short_path;
     bit held;
@@ -1687,6 +1688,7 @@ module mce_price_tree_tb;
       root_split = ic_root;
     end
     mv_exact = !(rebalance_first && mv_accept && (shared || (!same_leaf && target_count == 4)));
+    shape_known = mv_exact;
     if (rebalance_first && shared)
       mv_single = -2;
     else if (defer)
@@ -1745,8 +1747,8 @@ module mce_price_tree_tb;
     walked = !(kept_valid && kept_key == key);
     walk = walked ? walk_for(key, height) : 0;
     child_walks[2] += int'(walked && height >= 4 && walk == height - 2);
-    if (!mv_exact && hold)
-      fail("bench error: a move not followed exactly is held");
+    if (!shape_known && hold)
+      fail("bench error: a move whose shape is not followed is held");
 
     // bit 55 reads the successor's record at the take, so its answer needs no extra cycles
     short_path = alone && best && !walked && same_leaf && !present;
@@ -1809,8 +1811,8 @@ module mce_price_tree_tb;
     mv_walked = walked;
     mv_height = height;
     mv_other_leaf = mv_accept && !same_leaf;
-    mv_children_due = !mv_exact;
-    if (mv_exact) begin
+    mv_children_due = !shape_known;
+    if (shape_known) begin
       child_update(key, height, walked, mv_other_leaf && ic_splits >= height - 1, 2);
       tree_height = height + int'(root_split);
     end
