@@ -3419,6 +3419,35 @@ module mce_price_tree_tb;
         fail($sformatf("bench error: child copy %0d valid after %s", i, name));
   endtask
 
+  // a move to another leaf that leaves its old leaf with one key, from a slot other than the new key's
+  function automatic bit defer_move_target();
+    int found;
+    int old_key;
+    int key;
+    found = 0;
+    mt_level = -1;
+    foreach (model_key[level]) begin
+      old_key = model_key[level];
+      leaf_info(level);
+      if (is_best(old_key) || info_count != 2 || info_root)
+        continue;
+      foreach (model_level[k]) begin
+        key = k + 1;
+        if ((key >> 16) != (old_key >> 16) || model_level.exists(key) || root_slot(key) == root_slot(old_key))
+          continue;
+        leaf_info(level);
+        if (move_fits(level, key, 0, 1, 0, -1, -1)) begin
+          found++;
+          if (pick(found) == 0) begin
+            mt_level = level;
+            mt_key = key;
+          end
+        end
+      end
+    end
+    return mt_level >= 0;
+  endfunction
+
   task automatic grow_to(int height);
     while (tree_height < height)
       tree_insert(fresh_key(4096));
@@ -3439,6 +3468,7 @@ module mce_price_tree_tb;
     int node;
     int key_slot;
     int added;
+    int loaded;
     logic [127:0] before_keys;
     logic [63:0] before_links;
     phase = "child copies";
@@ -3576,6 +3606,25 @@ module mce_price_tree_tb;
     copy_find("second walk at height 3", slot_key(0, key), 2);
     grow_to(4);
     slots_after("after regrowth to height 4");
+
+    // the walk of a deferred rebalance loads the copy of its slot, on a tree of one book so that a move can
+    // change the root slot
+    reset_unit();
+    while (tree_height < 4)
+      tree_insert(book_key(20));
+    loaded = child_loads[4];
+    for (int tries = 0; tries < 20 && child_loads[4] == loaded; tries++) begin
+      if (tries != 0)
+        root_insert("a split into the root before a deferred rebalance");
+      if (!defer_move_target())
+        continue;
+      slot = root_slot(model_key[mt_level]);
+      prepared_move(mt_level, mt_key);
+    end
+    if (child_loads[4] == loaded)
+      fail("bench error: no deferred rebalance walk loaded a child copy");
+    else
+      copy_find("slot of a deferred rebalance walk", slot_key(slot, -1), tree_height - 2);
     settled_check();
     find_all();
   endtask
