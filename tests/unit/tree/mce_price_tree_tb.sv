@@ -129,6 +129,7 @@ module mce_price_tree_tb;
   bit child_valid [4] = '{default: 1'b0};
   int child_walks [3] = '{default: 0};
   int child_loads [5] = '{default: 0};
+  int child_clears [5] = '{default: 0};
 
   logic [63:0] rng_state;
 
@@ -500,15 +501,22 @@ module mce_price_tree_tb;
     return walk_for(key, tree_height);
   endfunction
 
-  // a walk that read the root's child for the key loads its copy, and a root write or a cleared root copy
-  // after it leaves none valid. Kinds 0 FIND, 1 INSERT, 2 MOVE, 3 DELETE, 4 rebalance
-  function automatic void child_update(int key, int height, bit walked, bit root_written, int kind);
+  // a walk that read the root's child for the key loads its copy. A write of that child after the walk
+  // clears its copy, and a root write or a cleared root copy leaves none valid.
+  // Kinds 0 FIND, 1 INSERT, 2 MOVE, 3 DELETE, 4 rebalance
+  function automatic void child_update(int key, int height, bit walked, bit root_written, bit child_written, int kind);
     if (root_written) begin
       clear_children();
-    end else if (walked && height >= 3) begin
+      return;
+    end
+    if (walked && height >= 3) begin
       if (height >= 4 && !child_valid[root_slot(key)])
         child_loads[kind]++;
       child_valid[root_slot(key)] = 1'b1;
+    end
+    if (child_written) begin
+      child_clears[kind] += int'(height >= 4 && child_valid[root_slot(key)]);
+      child_valid[root_slot(key)] = 1'b0;
     end
   endfunction
 
@@ -531,7 +539,7 @@ module mce_price_tree_tb;
     if (offered && walk >= 2 && !got_ok)
       held_model = int'(queue_level);
     copy_valid = current_height() >= 2;
-    child_update(key, height, height != 0, 1'b0, 0);
+    child_update(key, height, height != 0, 1'b0, 1'b0, 0);
     if (model_level.exists(key)) begin
       if (!got_ok)
         fail($sformatf("find %h missed", key));
@@ -608,7 +616,7 @@ module mce_price_tree_tb;
     splits = tree_nodes - nodes - int'(tree_height > height);
     if (!full) begin
       child_walks[1] += int'(!after_find && height >= 4 && insert_walk == height - 2);
-      child_update(key, height, !after_find, splits >= height - 1, 1);
+      child_update(key, height, !after_find, splits >= height - 1, splits == height - 2, 1);
     end
     listed = (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
     early = after_find && splits != 0 && parent_walked;
@@ -633,6 +641,7 @@ module mce_price_tree_tb;
   bit dc_parent_end;
   bit dc_collapse;
   bit dc_root_write;
+  bit dc_child_write;
 
   function automatic int node_count(int index);
     return int'(keys_word(index)[86:84]);
@@ -665,6 +674,7 @@ module mce_price_tree_tb;
     dc_parent_end = 1'b0;
     dc_collapse = 1'b0;
     dc_root_write = info_root;
+    dc_child_write = 1'b0;
     if (info_root || info_count >= 3) begin
       dc_kind = 0;
       dc_freed = int'(info_root && info_count == 1);
@@ -693,6 +703,7 @@ module mce_price_tree_tb;
       dc_cycles = path.size() + 8;
       dc_moved = dc_kind == 2 && info_slot == 1;
       dc_root_write = depth == 0;
+      dc_child_write = depth == 1;
       return;
     end
     dc_kind = (pos != 0) ? 3 : 4;
@@ -709,6 +720,7 @@ module mce_price_tree_tb;
       if (node_count(sibling) >= 3) begin
         dc_cycles += 6;
         dc_root_write = depth == 1;
+        dc_child_write = depth == 2;
         return;
       end
       dc_cycles += 7;
@@ -719,6 +731,7 @@ module mce_price_tree_tb;
     dc_collapse = depth == 0 && count == 1;
     dc_freed += int'(dc_collapse);
     dc_root_write = depth == 0;
+    dc_child_write = depth == 1;
   endfunction
 
   task automatic tree_delete(int level);
@@ -802,7 +815,7 @@ module mce_price_tree_tb;
       copy_valid = 1'b0;
     else if (!fast)
       copy_valid = 1'b1;
-    child_update(key, height, !fast, dc_root_write || dc_collapse, 3);
+    child_update(key, height, !fast, dc_root_write || dc_collapse, dc_child_write, 3);
     if (nodes - tree_nodes != dc_freed)
       fail($sformatf("delete %h (kind %0d) freed %0d nodes, not %0d", key, dc_kind, nodes - tree_nodes, dc_freed));
     if (read && dc_succ)
@@ -1374,6 +1387,7 @@ module mce_price_tree_tb;
   int rs_freed;
   bit rs_collapse;
   bit rs_root_write;
+  bit rs_child_write;
 
   function automatic void rebalance_shape(int key);
     int depth;
@@ -1385,6 +1399,7 @@ module mce_price_tree_tb;
     rs_collapse = 1'b0;
     depth = walk_path.size() - 2;
     rs_root_write = depth == 0;
+    rs_child_write = depth == 1;
     if (depth < 0)
       return;
     pos = walk_slots[depth];
@@ -1398,6 +1413,7 @@ module mce_price_tree_tb;
       sibling = node_child(walk_path[depth - 1], (pos != 0) ? pos - 1 : 1);
       if (node_count(sibling) >= 3) begin
         rs_root_write = depth == 1;
+        rs_child_write = depth == 2;
         return;
       end
       rs_freed++;
@@ -1407,6 +1423,7 @@ module mce_price_tree_tb;
     rs_collapse = depth == 0 && count == 1;
     rs_freed += int'(rs_collapse);
     rs_root_write = depth == 0;
+    rs_child_write = depth == 1;
   endfunction
 
   int forced_count = 0;
@@ -1423,7 +1440,7 @@ module mce_price_tree_tb;
     tree_nodes = scan_nodes;
     tree_height = current_height();
     rebalance_shape(int'(keys_word(deferred_leaf)[20:0]));
-    child_update(int'(keys_word(deferred_leaf)[20:0]), tree_height, 1'b1, rs_root_write, 4);
+    child_update(int'(keys_word(deferred_leaf)[20:0]), tree_height, 1'b1, rs_root_write, rs_child_write, 4);
     tree_nodes -= rs_freed;
     tree_height -= int'(rs_collapse);
     copy_valid = !rs_collapse && tree_height >= 2;
@@ -1459,12 +1476,15 @@ module mce_price_tree_tb;
   function automatic void check_move_result();
     logic [63:0] stored;
     int grown;
+    int splits;
     mv_due = 1'b0;
     scan_tree();
     if (mv_children_due) begin
       mv_children_due = 1'b0;
       grown = int'(current_height() > mv_height);
-      child_update(mv_walk_key, mv_height, mv_walked, mv_other_leaf && scan_nodes - mv_nodes - grown >= mv_height - 1, 2);
+      splits = scan_nodes - mv_nodes - grown;
+      child_update(mv_walk_key, mv_height, mv_walked, mv_other_leaf && splits >= mv_height - 1,
+                   mv_other_leaf && splits == mv_height - 2, 2);
     end
     if (mv_exact && scan_nodes != mv_nodes + mv_added)
       fail($sformatf("move of level %0d to %h left %0d nodes, not %0d", mv_level, mv_key, scan_nodes, mv_nodes + mv_added));
@@ -1534,7 +1554,7 @@ module mce_price_tree_tb;
             settle_nodes = scan_nodes;
             settle_height = current_height();
             rebalance_shape(int'(keys_word(scan_single_leaf)[20:0]));
-            child_update(int'(keys_word(scan_single_leaf)[20:0]), settle_height, 1'b1, rs_root_write, 4);
+            child_update(int'(keys_word(scan_single_leaf)[20:0]), settle_height, 1'b1, rs_root_write, rs_child_write, 4);
             settle_freed = rs_freed;
             settle_collapse = rs_collapse;
           end
@@ -1813,7 +1833,7 @@ module mce_price_tree_tb;
     mv_other_leaf = mv_accept && !same_leaf;
     mv_children_due = !shape_known;
     if (shape_known) begin
-      child_update(key, height, walked, mv_other_leaf && ic_splits >= height - 1, 2);
+      child_update(key, height, walked, mv_other_leaf && ic_splits >= height - 1, mv_other_leaf && ic_splits == height - 2, 2);
       tree_height = height + int'(root_split);
     end
 
@@ -2848,7 +2868,7 @@ module mce_price_tree_tb;
     tree_nodes += splits + int'(root_split);
     tree_height += int'(root_split);
     copy_valid = tree_height >= 2;
-    child_update(key, height, !after_find, splits >= height - 1, 1);
+    child_update(key, height, !after_find, splits >= height - 1, splits == height - 2, 1);
 
     level = -1;
     if (follow == 2)
@@ -3377,8 +3397,9 @@ module mce_price_tree_tb;
       fail($sformatf("bench error: no key for the copy case %s", name));
   endtask
 
-  // a level whose delete walks, with the root written or not, and below a slot without a valid copy when
-  // unloaded; the tree reshaped at the given height until it has one when reshape is set
+  // a level whose delete walks, with the root written or not and the root's child on its path left alone, and
+  // below a slot without a valid copy when unloaded; the tree reshaped at the given height until it has one
+  // when reshape is set
   int copy_level;
 
   task automatic copy_delete_level(string name, bit root_write, bit unloaded, int height, bit reshape);
@@ -3390,7 +3411,8 @@ module mce_price_tree_tb;
       found = 0;
       foreach (model_key[l]) begin
         delete_shape(l);
-        if (dc_kind != 0 && dc_root_write == root_write && !dc_collapse && !(unloaded && child_valid[root_slot(model_key[l])])) begin
+        if (dc_kind != 0 && dc_root_write == root_write && !dc_child_write && !dc_collapse
+            && !(unloaded && child_valid[root_slot(model_key[l])])) begin
           found++;
           if (pick(found) == 0)
             copy_level = l;
@@ -3469,6 +3491,7 @@ module mce_price_tree_tb;
     int key_slot;
     int added;
     int loaded;
+    bit kept;
     logic [127:0] before_keys;
     logic [63:0] before_links;
     phase = "child copies";
@@ -3486,7 +3509,7 @@ module mce_price_tree_tb;
     copy_find("another slot without a valid copy", slot_key(1, -1), tree_height - 1);
     copy_find("that slot again", slot_key(1, -1), tree_height - 2);
 
-    // a split below a valid copy writes the root's child, and the copy must follow it
+    // a split below a valid copy writes the root's child, which clears that copy alone
     copy_split_key("split under the root's child", 2);
     if (copy_probe >= 0) begin
       key = copy_probe;
@@ -3495,15 +3518,21 @@ module mce_price_tree_tb;
       node = walk_path[1];
       before_keys = keys_word(node);
       before_links = links_word(node);
-      tree_find(slot_key(key_slot, -1));
+      load_children();
       tree_insert(key);
       if (insert_walk != tree_height - 2)
         fail($sformatf("copy case split under the root's child: insert walked %0d nodes at height %0d, not from the child copy", insert_walk, tree_height));
       if (keys_word(node) == before_keys || int'(links_word(int'(dut.root))[8*key_slot +: 8]) != node)
         fail("bench error: the split did not write the root's child in place");
+      if (child_valid[key_slot])
+        fail($sformatf("bench error: child copy %0d valid after a write of its node", key_slot));
       $display("copies: split of %0d nodes under the root's child %0d, %0d cycles", ic_splits, node, got_cycles);
+      for (int i = 0; i < node_count(int'(dut.root)); i++)
+        if (i != key_slot)
+          copy_find("another slot after a write of the root's child", slot_key(i, -1), tree_height - 2);
 
-      // first a key below the node that the split added to the child, which a stale copy would miss
+      // the first walk through the slot reads the child again, below the entry that the split added, which a
+      // stale copy would miss, and loads the copy for the walks after it
       added = -1;
       for (int i = 0; i < node_count(node); i++) begin
         added = node_child(node, i);
@@ -3517,7 +3546,7 @@ module mce_price_tree_tb;
       foreach (model_level[k])
         if (root_slot(k) == key_slot && walk_to(k) >= 0 && walk_path[2] == added)
           other = k;
-      copy_find("key below the new entry of the written child", other, tree_height - 2);
+      copy_find("key below the new entry of the written child", other, tree_height - 1);
       foreach (model_level[k])
         if (root_slot(k) == key_slot)
           copy_find("key under the written child", k, tree_height - 2);
@@ -3608,21 +3637,26 @@ module mce_price_tree_tb;
     slots_after("after regrowth to height 4");
 
     // the walk of a deferred rebalance loads the copy of its slot, on a tree of one book so that a move can
-    // change the root slot
+    // change the root slot. A rebalance that writes the root's child clears the copy again, so the case
+    // needs one that stops below it
     reset_unit();
     while (tree_height < 4)
       tree_insert(book_key(20));
-    loaded = child_loads[4];
-    for (int tries = 0; tries < 20 && child_loads[4] == loaded; tries++) begin
+    kept = 1'b0;
+    for (int tries = 0; tries < 20 && !kept; tries++) begin
       if (tries != 0)
         root_insert("a split into the root before a deferred rebalance");
       if (!defer_move_target())
         continue;
-      slot = root_slot(model_key[mt_level]);
+      before_keys = keys_word(int'(levels_word(mt_level)[53:46]));
+      key = (int'(before_keys[20:0]) == model_key[mt_level]) ? int'(before_keys[41:21]) : int'(before_keys[20:0]);
+      loaded = child_loads[4];
       prepared_move(mt_level, mt_key);
+      slot = root_slot(key);
+      kept = child_loads[4] != loaded && child_valid[slot];
     end
-    if (child_loads[4] == loaded)
-      fail("bench error: no deferred rebalance walk loaded a child copy");
+    if (!kept)
+      fail("bench error: no deferred rebalance walk loaded a child copy that stayed valid");
     else
       copy_find("slot of a deferred rebalance walk", slot_key(slot, -1), tree_height - 2);
     settled_check();
@@ -3854,6 +3888,7 @@ module mce_price_tree_tb;
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
     $display("inserts whose left half was written as they were taken: %0d; splits whose new leaf came from the free list without a read: %0d", insert_early, insert_free_held);
     $display("walks from a child copy: %0d FIND, %0d INSERT, %0d MOVE; child copies loaded by %0d FIND, %0d INSERT, %0d MOVE, %0d DELETE and %0d rebalance walks", child_walks[0], child_walks[1], child_walks[2], child_loads[0], child_loads[1], child_loads[2], child_loads[3], child_loads[4]);
+    $display("child copies cleared by a write of their node: %0d INSERT, %0d MOVE, %0d DELETE and %0d rebalance", child_clears[1], child_clears[2], child_clears[3], child_clears[4]);
 
     if (accepted != responses)
       fail($sformatf("%0d requests taken, %0d responses", accepted, responses));
