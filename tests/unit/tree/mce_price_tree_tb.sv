@@ -3397,12 +3397,13 @@ module mce_price_tree_tb;
       fail($sformatf("bench error: no key for the copy case %s", name));
   endtask
 
-  // a level whose delete walks, with the root written or not and the root's child on its path left alone, and
-  // below a slot without a valid copy when unloaded; the tree reshaped at the given height until it has one
-  // when reshape is set
+  // a level whose delete walks, with the root and the root's child on its path written or not, freeing the
+  // given number of nodes (any when negative), and below a slot without a valid copy when unloaded; the tree
+  // reshaped at the given height until it has one when reshape is set
   int copy_level;
 
-  task automatic copy_delete_level(string name, bit root_write, bit unloaded, int height, bit reshape);
+  task automatic copy_delete_level(string name, bit root_write, bit child_write, int freed, bit unloaded, int height,
+                                   bit reshape);
     int found;
     int tries;
     tries = 0;
@@ -3411,8 +3412,8 @@ module mce_price_tree_tb;
       found = 0;
       foreach (model_key[l]) begin
         delete_shape(l);
-        if (dc_kind != 0 && dc_root_write == root_write && !dc_child_write && !dc_collapse
-            && !(unloaded && child_valid[root_slot(model_key[l])])) begin
+        if (dc_kind != 0 && dc_root_write == root_write && dc_child_write == child_write && !dc_collapse
+            && (freed < 0 || dc_freed == freed) && !(unloaded && child_valid[root_slot(model_key[l])])) begin
           found++;
           if (pick(found) == 0)
             copy_level = l;
@@ -3481,6 +3482,32 @@ module mce_price_tree_tb;
       tree_delete(live_level(pick(model_level.size())));
     if (copy_valid)
       fail("bench error: root copy valid after a root collapse");
+  endtask
+
+  // a delete whose rebalance writes the root's child on its path and not the root, with the other copies
+  // valid: the first walk through its slot reads the child again and the next one starts from the copy
+  task automatic delete_child_write(string name, int freed);
+    int slot;
+    int key;
+    int node;
+    copy_delete_level(name, 1'b0, 1'b1, freed, 1'b0, 4, 1'b1);
+    if (copy_level < 0)
+      return;
+    load_children();
+    key = model_key[copy_level];
+    slot = root_slot(key);
+    void'(walk_to(key));
+    node = walk_path[1];
+    tree_delete(copy_level);
+    if (child_valid[slot] || int'(links_word(int'(dut.root))[8*slot +: 8]) != node)
+      fail($sformatf("bench error: %s left copy %0d valid or moved the root's child", name, slot));
+    $display("copies: delete with a %s, kind %0d, %0d nodes freed, %0d cycles", name, dc_kind, dc_freed, got_cycles);
+    for (int i = 0; i < node_count(int'(dut.root)); i++)
+      if (i != slot)
+        copy_find({"another slot after a ", name}, slot_key(i, -1), tree_height - 2);
+    key = slot_key(slot, -1);
+    copy_find({"first walk after a ", name}, key, tree_height - 1);
+    copy_find({"second walk after a ", name}, slot_key(slot, key), tree_height - 2);
   endtask
 
   task automatic child_copy_cases();
@@ -3573,7 +3600,7 @@ module mce_price_tree_tb;
     end
 
     // a merge or borrow that rewrites the root clears every copy
-    copy_delete_level("rebalance into the root", 1'b1, 1'b0, 4, 1'b1);
+    copy_delete_level("rebalance into the root", 1'b1, 1'b0, -1, 1'b0, 4, 1'b1);
     if (copy_level >= 0) begin
       load_children();
       delete_shape(copy_level);
@@ -3589,7 +3616,7 @@ module mce_price_tree_tb;
     copy_level = -1;
     for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
       root_insert("a split into the root before a delete walk");
-      copy_delete_level("delete walk", 1'b0, 1'b1, 4, 1'b0);
+      copy_delete_level("delete walk", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
     end
     if (copy_level < 0) begin
       fail("bench error: no level for the copy case delete walk");
@@ -3599,6 +3626,11 @@ module mce_price_tree_tb;
       copy_find("slot of a delete walk", slot_key(slot, -1), tree_height - 2);
       slots_after("after a delete walk", slot);
     end
+
+    // a rebalance that writes the root's child and not the root, by a borrow under it and by a merge that
+    // frees a node under it, loads the copy in its walk and then clears it
+    delete_child_write("borrow under the root's child", 1);
+    delete_child_write("merge under the root's child", 2);
 
     // a root collapse clears the root copy, so the next walk reads the root and loads the child copy
     grow_to(5);
@@ -3613,7 +3645,7 @@ module mce_price_tree_tb;
     for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
       grow_to(5);
       shrink_to(4);
-      copy_delete_level("delete walk after a collapse", 1'b0, 1'b1, 4, 1'b0);
+      copy_delete_level("delete walk after a collapse", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
     end
     if (copy_level < 0) begin
       fail("bench error: no level for the copy case delete walk after a collapse");
