@@ -249,8 +249,12 @@ module mce_price_tree_tb;
     got_key = rsp_key;
     got_level = rsp_level;
     got_record = rsp_record;
+
+    // req_ready is read one unit later, because at this edge it still follows the request withdrawn in the
+    // same time step when the answer comes in the cycle after the take
+    #1;
     got_ready = req_ready;
-    #2;
+    #1;
     if (responses != pulses_before + 1)
       fail($sformatf("op %0d gave %0d response pulses", op, responses - pulses_before));
     op_total++;
