@@ -1662,7 +1662,7 @@ module mce_price_tree_tb;
     bit kept_match;
     bit exempt;
     bit rebalance_first;
-    bit shared;
+    bit same_parent;
     bit defer;
     bit root_split;
     bit shape_known;
@@ -1694,11 +1694,11 @@ module mce_price_tree_tb;
     waiting = deferred_leaf;
     exempt = waiting >= 0 && kept_match && same_leaf && old_leaf != waiting;
     rebalance_first = waiting >= 0 && !exempt;
-    shared = 1'b0;
+    same_parent = 1'b0;
     if (rebalance_first) begin
       int parent;
       parent = parent_of(int'(keys_word(waiting)[20:0]));
-      shared = parent_of(old_key) == parent || parent_of(key) == parent;
+      same_parent = parent_of(old_key) == parent || parent_of(key) == parent;
     end
     leaf_info(level);
     defer = mv_accept && !same_leaf && info_count == 2 && !info_root;
@@ -1711,9 +1711,9 @@ module mce_price_tree_tb;
       mv_split = ic_splits != 0;
       root_split = ic_root;
     end
-    mv_exact = !(rebalance_first && mv_accept && (shared || (!same_leaf && target_count == 4)));
+    mv_exact = !(rebalance_first && mv_accept && (same_parent || (!same_leaf && target_count == 4)));
     shape_known = mv_exact;
-    if (rebalance_first && shared)
+    if (rebalance_first && same_parent)
       mv_single = -2;
     else if (defer)
       mv_single = old_leaf;
