@@ -665,23 +665,24 @@ The unit testbench prints the cycle counts seen by height and by the number
 of nodes that the operation added (INSERT) or freed (DELETE), with the
 DELETEs that needed no walk in rows of their own. An extract of seed 1
 follows. Ranges within a row come from nodes taken from the free list, from
-borrows, from merges with a sibling on either side, and from a root copy that
-a root collapse left invalid.
+borrows, from merges with a sibling on either side, from a root copy that
+a root collapse left invalid, and from child copies not yet loaded or
+cleared by a write. INSERTs refused with 256 levels in use are left out.
 
 ======  ======  ===============  ==============
 Op      Height  Nodes changed    Cycles
 ======  ======  ===============  ==============
-FIND    3       hit              4
-FIND    5       hit              6
-FIND    7       hit              8
+FIND    3       hit              4 to 5
+FIND    5       hit              5 to 6
+FIND    7       hit              7 to 8
 INSERT  3       0                4 to 5
-INSERT  3       1                8 to 9
-INSERT  3       2                12 to 14
-INSERT  5       0                6
-INSERT  5       1                10 to 11
-INSERT  7       6                38
+INSERT  3       1                7
+INSERT  3       2                11 to 12
+INSERT  5       0                5 to 6
+INSERT  5       1                8 to 9
+INSERT  7       6                30 to 35
 INSERT  5       0, after FIND    1
-INSERT  5       1, after FIND    5 to 6
+INSERT  5       1, after FIND    3
 DELETE  1 to 7  0, no walk       4
 DELETE  3       0                11
 DELETE  3       1                12 to 18
