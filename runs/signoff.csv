@@ -16,22 +16,22 @@ mce_cluster,setup_slack_ns,0.031269
 mce_cluster,synth_cells,58562
 mce_cluster,timed_endpoints,142006
 mce_cluster,wire_length_um,1.05854e+06
-mce_core,bench_core_cycles_per_modify,7.715
-mce_core,bench_core_cycles_per_modify_one_book,6.965
-mce_core,bench_core_cycles_per_order,7.388
-mce_core,bench_core_cycles_per_order_same_better,7.181
+mce_core,bench_core_cycles_per_modify,7.833
+mce_core,bench_core_cycles_per_modify_one_book,6.99
+mce_core,bench_core_cycles_per_order,6.998
+mce_core,bench_core_cycles_per_order_same_better,6.219
 mce_core,bench_core_cycles_per_order_same_fill,6.589
-mce_core,bench_core_cycles_per_order_same_rest,7.007
-mce_core,bench_core_cycles_per_order_same_side,7.181
-mce_core,cell_area_um2,10367.2
+mce_core,bench_core_cycles_per_order_same_rest,6.008
+mce_core,bench_core_cycles_per_order_same_side,6.589
+mce_core,cell_area_um2,10883.6
 mce_core,core_area_um2,37042.6
 mce_core,die_area_um2,37092.6
 mce_core,excepted_endpoints,0
 mce_core,exceptions,2
-mce_core,hold_slack_ns,0.006762
+mce_core,hold_slack_ns,0.005939
 mce_core,period_ns,0.851
-mce_core,power_mw,105.755
-mce_core,setup_slack_ns,0.012236
-mce_core,synth_cells,54655
-mce_core,timed_endpoints,54844
-mce_core,wire_length_um,686098
+mce_core,power_mw,107.762
+mce_core,setup_slack_ns,0.013195
+mce_core,synth_cells,58256
+mce_core,timed_endpoints,58012
+mce_core,wire_length_um,688431
