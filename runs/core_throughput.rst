@@ -661,3 +661,86 @@ read it.
 ``.ci/run`` passed on a clean clone of commit ``07accf5`` with an empty home
 folder: 22 steps in 48 minutes, of which the core's flow took 14 and the
 cluster's routed checks 11. ``make signoff`` from a fresh clone was not run.
+
+Child copies and the full-side reject
+-------------------------------------
+
+Two streams still missed 8 cycles an order on the bid tree of height 7:
+the buys behind the best bid (``behind_deep``, 8.77) and the same buys
+rejected with 13 because all 256 levels of the side are in use
+(``behind_reject``, a new regress run, 10.08 on the RTL of ``4327745``).
+The first holds the tree for the FIND (*w* + 1 = 7 cycles from the root
+copy), the INSERT's take (1) and a leaf split on a third of the orders (2).
+The second was decided from the FIND's miss in ``DECIDE`` and the
+acknowledge, and the next order's search started only at its own dequeue,
+so it took F + 3 cycles.
+
+Every child of an internal root is now held in flops beside the root copy
+(Price-level tree, "Walk"). A walk on a tree of height 4 or more compares
+the root copy and all four child copies in the cycle it is taken and reads
+*h* - 2 nodes, so the FIND takes 6 cycles at height 7. The full side is
+handled by the insert behind the search, which the match unit now places
+on a full side too: the tree refuses it in one cycle, the order is rejected
+from that answer, and the next search enters as the insert is taken.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stream (core bench)
+     - ``4327745``
+     - this change
+   * - ``behind_deep``, ``behind_reject``
+     - 8.771, 10.083
+     - 7.772, 7.117
+   * - ``same_behind``, ``behind_books``, ``behind_full``
+     - 6.912, 7.445, 7.384
+     - 5.963, 6.482, 6.421
+   * - ``same_fill``, ``same_rest``, ``same_better``
+     - 6.589, 7.007, 7.181
+     - 6.589, 6.008, 6.219
+   * - workload
+     - 7.388
+     - 6.998
+   * - modify, mixed and one book
+     - 7.715, 6.965
+     - 7.833, 6.990
+   * - deep-tree modifies, height 7, one book and alternating
+     - 8.000, 8.000
+     - 8.000, 7.875
+
+The mixed modify stream is 0.12 cycles slower: with shorter walks a MOVE
+queued behind its FIND more often misses the walk cycles that read an
+internal node, in which the tree reads the MOVE's record ahead.
+
+The copies add 792 flip-flops to the core (13,544 in all) and 3,949 cells
+after synthesis (58,604). Three layouts followed:
+
+1. C27. The first form wrote a copy from the data of any write of its node,
+   with the write address compared at the address pins. The take's compare
+   then reached the copies' load enables through the address mux, and the
+   placement missed by 57.9 ps (``tq_key`` to ``child_copy_count``). A
+   copy now takes only read data, a write of its node clears it, and the
+   write address is the register of each writing state.
+2. C28 routed at -55.1 ps with 720 ends missing (TNS -14.4 ns), nearly all
+   in the match unit and its store and book paths. The worst ran from a
+   store read through the 32-bit ID compare of ``CONF_CMP`` into the
+   decision and ``find_record``. The router's failing-path report gave the
+   other paths as wire-bound: the path from ``head`` to ``near_tail`` ran
+   193 um of wire between registers 21 um apart. A command whose tag hits
+   all fail their compare is now decided in the next cycle, which only such
+   commands meet; no bench figure moved.
+3. C29 missed by 96.1 ps after the repair on global routes and by 69.0 ps
+   after detailed routing, and the repair rounds on the extracted routes
+   closed it at +15.9 ps.
+
+::
+
+  4_2_detail_route: slow_setup_wns_ps -69.0 slow_setup_tns_ps -11046.9 fast_hold_wns_ps 6.0
+  4_3_route_repair: slow_setup_wns_ps 15.9 slow_setup_tns_ps 0.0 fast_hold_wns_ps 6.0
+  utilization 66.1% (target 62% within 3 points)
+  stitch: 13544 flops in 12 chains of at most 1129
+
+Placed utilization rose from 64.8% (C26) to 66.1%, outside the floorplan
+check's 3 points, and is listed in ``signoff/pending``. The scan chains grew
+from 1,063 flops at most to 1,129, over the chain limit of 1,100, which is
+now 1,150 as the shift time follows the top's chains (Design review, R19).

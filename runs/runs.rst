@@ -456,6 +456,36 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 10,545
      - Core throughput, "Deeper trees"
+   * - C27
+     - core with the trees' child copies, written from the write data
+     - global route (stopped)
+     - -57.9 placed, -92.0 global route
+     - -11.2 placed
+     - +22.4
+     - none left
+     - not routed
+     - 10,575 placed
+     - Core throughput, "Child copies and the full-side reject"
+   * - C28
+     - as C27, copies from read data alone, cleared by a write from registered addresses
+     - routed, GDS
+     - -55.1
+     - -14.4
+     - +17.2 SS, +5.7 FF
+     - none left
+     - 0
+     - 10,980
+     - Core throughput, "Child copies and the full-side reject"
+   * - C29
+     - as C28, with a decision after failed tag hits one cycle later
+     - routed, GDS, views
+     - +15.8
+     - 0
+     - +17.2 SS, +6.0 FF
+     - none left
+     - 0
+     - 11,035
+     - Core throughput, "Child copies and the full-side reject"
    * - T18
      - cluster on the C21 views, book merge reset at the foot
      - routed, GDS, views
@@ -496,3 +526,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -  
      - Core throughput, "Deeper trees"
+   * - T22
+     - as T21, on the C29 views
+     - routed, GDS, views
+     - +10.7
+     - 0
+     - +11.5 SS, +5.8 FF
+     - none left
+     - 0
+     -  
+     - Core throughput, "Child copies and the full-side reject"
