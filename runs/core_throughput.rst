@@ -744,3 +744,51 @@ Placed utilization rose from 64.8% (C26) to 66.1%, outside the floorplan
 check's 3 points, and is listed in ``signoff/pending``. The scan chains grew
 from 1,063 flops at most to 1,129, over the chain limit of 1,100, which is
 now 1,150 as the shift time follows the top's chains (Design review, R19).
+
+Sign-off of C29 and T22
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both levels were run whole on the same build with ``--record``, the core
+first and the cluster after it, each with the machine to itself. The
+cluster's drop rows were tried again and read as before, at the one node
+of a core that the command draws.
+
+::
+
+  SIGNOFF PASS mce_core: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: bench_core_cycles_per_order=6.998 ... synth_cells=58256 ... power_mw=107.76 setup_slack_ns=0.013195 hold_slack_ns=0.005939
+  OPEN  ir           0 of 2 items passed, 1874 s
+        fail drop/VDD: 4.915 % (at most 2), 34.4 mV at u_core3 (475.586, 392.901) [open: tool: ...]
+        fail drop/VSS: 3.591 % (at most 2), 25.1 mV at u_core1 (475.586, 552.069) [open: tool: ...]
+  OPEN  mutants      0 of 2 items passed, 3333 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  SIGNOFF OPEN mce_cluster (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - C26 and T21
+     - C29 and T22
+   * - core setup, hold (sign-off)
+     - +12.2 ps, +6.8 ps
+     - +13.2 ps, +5.9 ps
+   * - cluster setup, hold (sign-off)
+     - +31.3 ps, +6.9 ps
+     - +27.3 ps, +5.9 ps
+   * - cells after synthesis, core and top (sign-off)
+     - 54,655 and 58,562
+     - 58,256 and 58,215
+   * - core power, cluster power
+     - 105.75 mW, 864.05 mW
+     - 107.76 mW, 880.01 mW
+   * - core mutants, all and control
+     - 28 of 30, 17 of 20
+     - 27 of 30, 16 of 20
+   * - cluster mutants, all and control
+     - 24 of 30, 12 of 20
+     - 25 of 30, 12 of 20
+   * - core placed utilization
+     - 64.8%
+     - 66.1%
