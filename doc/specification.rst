@@ -554,7 +554,7 @@ table, and the core's clock tree took three times the wire of an ungated core
 (run C16). With a gate for each field, each gate's flops lie together
 (run C18, in runs/clock_gating.rst).
 
-The gates hold 4,736 of the core's 12,718 flops in the synthesized netlist
+The gates hold 4,736 of the core's 13,544 flops in the synthesized netlist
 (section "Gated share"). The match unit, the command queue, the order-ID hash
 and the halt mask were gated as well (2,211 flops behind 26 gates, enables from
 state registers and the dequeue), but with them the clock tree took 70,188

@@ -11,52 +11,61 @@ for a 1.175 GHz main clock (851 ps).
 
 ![routed cluster](runs/pictures/mce_cluster_route.png)
 
-**Status: not signed off.** This commit raises the core's throughput on the
-deeper trees that legal traffic builds. Price modifies now take 8.00 cycles
-a modify on a tree of height 7, the largest that a side's 256 levels reach
-(9.00 before), and buys resting at new levels behind the best bid take 6.91
-to 7.45 cycles an order on the project's other trees. On a bid tree of
-height 7 that stream takes 8.77 cycles after three attempts, a miss listed
-in `signoff/pending` (Matching core, "Measured throughput";
-runs/core_throughput.rst, "Deeper trees"). Both levels were laid out again
-from synthesis (core run C26, cluster run T21). The core gives **SIGNOFF PASS** (28 checks pass; its run wrote the recorded figures, so record does not apply). The cluster gives SIGNOFF OPEN with 27 checks passing, open only on rows of `signoff/pending`: its mutant bars on this draw (24 of 30 and 12 of 20) and the one-node draw of the drop analysis, a fault of the command ('tool:' rows, VDD 4.82% and VSS 3.52%), for which the project's own drop check at the cores' landings stands in and passes. Flat timing and the project's own checks pass, each run on the same build, except the same-side check, which fails on the listed stream. `.ci/run` passes on a clean clone of commit `07accf5` with an empty home folder (22 steps, 48 minutes); `make signoff` from a fresh clone was not run. The design is not signed off.
+**Status: not signed off.** This commit holds every stream of new orders
+to 8 cycles an order on every tree that a side's 256 levels build. The tree
+keeps the root's children in flops beside its copy of the root, so a walk
+reads two nodes fewer than the tree's height, and a full side rejects an
+order from the refused insert behind its search. Buys resting at new levels
+behind the best bid take 7.77 cycles an order on the bid tree of height 7
+(8.77 before), and the same buys rejected on a full side 7.12 (10.08)
+(Matching core, "Measured throughput"; runs/core_throughput.rst, "Child
+copies and the full-side reject"). Both levels were laid out again from
+synthesis (core run C29, cluster run T22). The core gives **SIGNOFF PASS**
+(28 checks pass; its run wrote the recorded figures, so record does not
+apply). The cluster gives SIGNOFF OPEN with 27 checks passing, open only on
+rows of `signoff/pending`: its mutant bars on this draw (25 of 30 and 12 of
+20) and the one-node draw of the drop analysis, a fault of the command
+('tool:' rows, VDD 4.92% and VSS 3.59%), for which the project's own drop
+check at the cores' landings stands in and passes. The core's placed
+utilization is 66.1%, outside the floorplan check's 3 points around 62%, a
+listed miss. Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. The design is not signed off.
 
 ## Targets and results
 
-Figures come from the layouts of this commit (core run C26, cluster run T21)
+Figures come from the layouts of this commit (core run C29, cluster run T22)
 and their whole sign-off runs, unless the row says otherwise. Figures that
 rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 
 | target | requirement | measured | run |
 | --- | --- | --- | --- |
-| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +12.2 ps, hold +6.8 ps (FF); 105.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (28 checks pass); runs table C26 |
-| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +31.3 ps, hold +6.9 ps (the cores by their Liberty views); 864.1 mW on the workload, each core counted with the 105.8 mW of its own run | whole sign-off run of the cluster: SIGNOFF OPEN (27 checks pass; mutants and ir open on listed rows); runs table T21 |
-| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +12.0 ps and hold +6.8 ps inside a core, top to top +44.4 ps and +6.9 ps, +119.2 ps into the cores and +31.3 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C26 and T21 |
-| core throughput | one order every 8 cycles, each filling at most one resting order | 7.39 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
-| same-side streams | as above | 6.59, 7.01, 7.18 and 6.91 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it, rests at new levels behind it); the last 7.45 on the same books entered book by book and 7.38 from 160 levels; **8.77, a miss**, on a bid tree of height 7 after three attempts (`signoff/pending`) | sign-off bench `test=same_side` and the regress seeds `same_behind`, `behind_books`, `behind_full` and `behind_deep` (review R20); `make same-side` |
-| price modifies | as above | 7.72 cycles a modify over alternating books and 6.97 in one book; on deep trees of one book (heights 6 and 7, 128 to 248 levels) 8.00 in that book and 7.88 to 8.00 alternating with a second book | sign-off bench `test=modify` and the regress seeds `modify_deep`, `modify_deep160`, `modify_deep7`, `modify_deep224`, `modify_deep248` (review R14, R33 to R45) |
+| main clock, core, routed | 851 ps at SS with 5% OCV, 25 ps setup and 8 ps hold uncertainty | met at SS, TT and FF in both modes: sign-off setup +13.2 ps, hold +5.9 ps (FF); 107.8 mW on the workload | whole sign-off run of the core: **SIGNOFF PASS** (28 checks pass); runs table C29 |
+| main clock, cluster, routed | as above | met at SS, TT and FF in both modes: sign-off setup +27.3 ps, hold +5.9 ps (the cores by their Liberty views); 880.0 mW on the workload, each core counted with the 107.8 mW of its own run | whole sign-off run of the cluster: SIGNOFF OPEN (27 checks pass; mutants and ir open on listed rows); runs table T22 |
+| flat timing across both levels | met | met on both levels' sign-off extraction over SS, TT and FF in both modes: setup +13.2 ps and hold +5.9 ps inside a core, top to top +27.2 ps and +5.9 ps, +73.4 ps into the cores and +59.8 ps out of them; the eight core copies agree to 0.0 ps | `make flat-timing` on C29 and T22 |
+| core throughput | one order every 8 cycles, each filling at most one resting order | 7.00 cycles an order on the core workload, whose mix has one price modify in ten | sign-off bench `test=workload` |
+| same-side streams | as above | 6.59, 6.01, 6.22 and 5.96 cycles an order (fills emptying the best bid, rests at the second-best bid, rests improving it, rests at new levels behind it); the last 6.48 on the same books entered book by book, 6.42 from 160 levels and 7.77 on a bid tree of height 7, the tallest; 7.12 for the same buys rejected with 13 on that tree with all 256 levels in use | sign-off bench `test=same_side` and the regress seeds `same_behind`, `behind_books`, `behind_full`, `behind_deep` and `behind_reject` (review R20); `make same-side` |
+| price modifies | 8 cycles a modify, the core sign-off's goal; the requirement is for new orders | for modifies that move each lone order to the free price next to its own: 7.83 cycles a modify over alternating books and 6.99 in one book; on deep trees of one book (128 to 248 levels) 7.00 at height 6 and 8.00 at height 7 in that book, and 6.88 and 7.88 alternating with a second book. Modifies that move an order past other levels of its book are not bounded by 8 cycles (Matching core, "Modify stream") | sign-off bench `test=modify` and the regress seeds `modify_deep`, `modify_deep160`, `modify_deep7`, `modify_deep224`, `modify_deep248` (review R14, R33 to R45) |
 | cluster throughput | 1 order and 2 reports a cycle | 1.000 orders and 2.000 reports a cycle | cluster bench `test=workload` |
 | ingress register to core input register | at most 6 cycles | 5 | `make latency` |
 | core output register to egress register | at most 7 cycles | 7 | `make latency` |
 | updates after a main reset | none after the fifth edge of `clk` after `rst_n` falls (Interface, "Resets") | by the fourth edge, and by the fifth when the fall is captured one edge late (Cluster top, "Resets") | cluster bench `test=reset_updates` (2-cycle and 20-cycle resets) |
-| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); 64.8% placed, inside the check's 3 points and short of 62% | `make check-floorplan` on C26 |
-| cluster floorplan | notch faces, south edge, north edge, mirrored pairs, channels of at most 10 um, routing layers | every item passes (29,564): channels 9.792 um, pairs R0 west and MY east, pins on their faces, rows only in the spine and the band, signals up to M7 | `make check-floorplan-cluster` on T21 |
-| SLVT share | at most 25% of cells | core 8.80% of 67,063 cells, cluster top 0.33% of 76,559, on the routed final layouts | `make vt-mix` on C26 and T21 |
+| partition utilization | 62% with SRAMs | outline frozen at 61.9% (247.68 x 149.76 um); **66.1% placed, a miss**, outside the check's 3 points since the trees' child copies (`signoff/pending`) | `make check-floorplan` on C29 |
+| cluster floorplan | notch faces, south edge, north edge, mirrored pairs, channels of at most 10 um, routing layers | every item passes (29,564): channels 9.792 um, pairs R0 west and MY east, pins on their faces, rows only in the spine and the band, signals up to M7 | `make check-floorplan-cluster` on T22 |
+| SLVT share | at most 25% of cells | core 7.94% of 69,692 cells, cluster top 2.05% of 77,401, on the routed final layouts | `make vt-mix` on C29 and T22 |
 | gateway, publisher and control port budgets | 300/340, 380/380 ps, 5 ns | constrained as required; sign-off sdc check passes at both levels | whole sign-off runs |
 | core port budgets | rebudgeted after flat timing | station inputs 530 ps, outputs 480 ps (first budgets 200 and 150 ps); `scan_in[0]` and `scan_in[6]`, behind the top's lockup latches, 200 ps after the falling edge; each side of every crossing in doc/budgets.rst | `make flat-groups` |
-| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.48%, VSS 0.44%; cluster top cells VDD 1.06%, VSS 1.06%; at the cores' landings VDD 1.67% (2.16% with the core's own) and VSS 0.91% (1.35%); sign-off's one-node draw reads VDD 4.82% and VSS 3.52% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
-| port-register window | 5% of the period (42.5 ps) | 22.7 ps at SS over the 546 port registers of `clk` (sign-off clocks check) | whole sign-off run T21 |
-| scan | full scan | core 12 chains of 1,059 to 1,063 flops (limit 1,100), cluster 17 chains, stitched after the clock tree, all shifted through; hold buffers 2,200 in the core and 4,500 at the top | `make scan-shift`; runs/scan_order.rst |
-| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels (at the core, 96 of 40,043 compare points of the rtl check rest on 20,000 random cycles, not a proof); `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
-| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 54,655 cells a core and 58,562 at the top after synthesis, 495,802 in all (eight cores and the top, sign-off synth_cells); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | core 28 of 30 mutants and 17 of 20 control mutants caught, 99.5% of lines and 98.9% of branches, its survivors judged or answered by the tree's unit testbench in doc/verification.rst; cluster 24 of 30 and 12 of 20, under the 85% and 70% bars (listed in `signoff/pending`, survivors not yet judged), 97.9% of lines and 97.0% of branches | whole sign-off runs C26 and T21 |
-| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows: 75 of 375 in the core, 735 of 3,672 in the cluster) | whole sign-off runs C26 and T21 |
+| static IR drop | 3% per rail, 2.0% top and 1.0% core | core VDD 0.44%, VSS 0.41%; cluster top cells VDD 1.08%, VSS 0.90%; at the cores' landings VDD 1.71% (2.15% with the core's own) and VSS 0.93% (1.34%); sign-off's one-node draw reads VDD 4.92% and VSS 3.59% (a fault of the command, 'tool:' rows) | core sign-off run; cluster `make ir-top`, standing in for sign-off's ir check (a 'tool:' row) |
+| port-register window | 5% of the period (42.5 ps) | 19.2 ps at SS over the 546 port registers of `clk` (sign-off clocks check) | whole sign-off run T22 |
+| scan | full scan | core 12 chains of 1,125 to 1,129 flops (limit 1,150), cluster 17 chains, stitched after the clock tree, all shifted through; hold buffers 1,886 in the core and 5,505 at the top | `make scan-shift`; runs/scan_order.rst |
+| equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels (at the core, 96 of 42,416 compare points of the rtl check rest on 20,000 random cycles, not a proof); `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
+| size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 58,256 cells a core and 58,215 at the top after synthesis, 524,263 in all (eight cores and the top, sign-off synth_cells); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
+| testbench mutants and coverage | sign-off bars | core 27 of 30 mutants and 16 of 20 control mutants caught, 99.7% of lines and 99.1% of branches, its survivors judged or answered by the tree's unit testbench in doc/verification.rst; cluster 25 of 30 and 12 of 20, under the 85% and 70% bars (listed in `signoff/pending`, survivors not yet judged), 98.3% of lines and 97.4% of branches | whole sign-off runs C29 and T22 |
+| DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows: 75 of 375 in the core, 735 of 3,672 in the cluster) | whole sign-off runs C29 and T22 |
 
 ## Clock gates
 
 The core's best prices are clocked through hand-written clock gates, 320 of
 them, one for each field of an entry, and 32 on the book owners, which gate
-4,736 of the core's 12,752 flops (Specification, "Clock gates"; Design
+4,736 of the core's 13,544 flops (Specification, "Clock gates"; Design
 review, R46 to R51; runs/clock_gating.rst). The match unit, queue, hash and
 halt mask keep their load enables, because with them gated the clock tree
 grew threefold and the route did not converge. The top has 478 gates, over
