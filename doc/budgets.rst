@@ -190,68 +190,68 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 77.7
-     - -7.0
-     - 150.8
-     - 340.7
-     - 114.7
-     - 492.1
+     - 87.0
+     - -16.1
+     - 164.8
+     - 335.8
+     - 122.9
+     - 502.2
    * - credits
      - input
-     - 103.8
-     - 56.0
-     - 165.2
-     - 340.3
-     - 172.7
-     - 519.8
+     - 79.6
+     - 85.1
+     - 179.6
+     - 322.2
+     - 184.1
+     - 513.4
    * - credits
      - output
-     - 9.0
-     - 52.5
-     - 68.3
-     - 205.1
-     - 215.9
-     - 428.6
+     - 71.8
+     - 28.3
+     - 116.0
+     - 195.9
+     - 204.3
+     - 403.9
    * - reports
      - output
-     - 6.1
-     - -13.4
-     - 86.1
-     - 192.0
-     - 184.4
-     - 418.9
+     - 2.9
+     - -16.5
+     - 59.8
+     - 175.0
+     - 188.1
+     - 382.2
    * - updates
      - output
-     - 81.8
-     - -24.9
-     - 92.5
-     - 237.3
-     - 183.3
-     - 431.9
+     - 67.6
+     - -11.7
+     - 90.5
+     - 215.3
+     - 187.1
+     - 433.6
    * - configuration
      - input
-     - 29.6
-     - 51.9
-     - 119.2
-     - 241.4
-     - 174.7
-     - 429.0
+     - -14.9
+     - 75.8
+     - 97.0
+     - 230.6
+     - 182.8
+     - 432.0
    * - configuration
      - output
-     - 16.4
-     - 26.9
-     - 52.5
-     - 206.3
-     - 198.3
-     - 411.1
+     - -10.4
+     - 21.9
+     - 64.3
+     - 197.7
+     - 196.5
+     - 416.6
    * - reset
      - input
-     - 6.7
-     - 397.0
-     - 411.6
-     - 126.6
-     - 506.3
-     - 637.7
+     - 42.3
+     - 420.5
+     - 463.3
+     - 143.6
+     - 517.5
+     - 661.5
    * - scan
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 114.1
-     - -82.9
-     - 31.3
-     - 93.2
-     - 92.7
-     - 186.1
+     - 128.9
+     - -26.5
+     - 122.8
+     - 105.9
+     - 116.1
+     - 235.6
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
 
 .. end of generated block sides_func_setup
 
@@ -296,68 +296,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - flat FF
    * - orders
      - input
-     - 89.7
-     - 22.2
-     - 135.5
-     - 27.1
-     - 14.5
-     - 43.6
+     - 73.3
+     - -4.0
+     - 85.7
+     - 14.7
+     - -4.6
+     - 17.1
    * - credits
      - input
-     - 89.9
-     - 54.6
-     - 144.9
-     - 17.6
-     - 20.8
-     - 38.7
+     - 83.7
+     - 8.5
+     - 104.1
+     - 16.6
+     - 1.3
+     - 24.7
    * - credits
      - output
-     - 28.6
-     - 132.3
-     - 164.8
-     - 56.8
-     - 29.3
-     - 87.7
+     - 50.1
+     - 165.0
+     - 216.6
+     - 67.7
+     - 42.3
+     - 111.3
    * - reports
      - output
-     - -38.9
-     - 124.8
-     - 92.4
-     - 0.4
-     - 32.5
-     - 36.2
+     - -46.2
+     - 124.1
+     - 96.5
+     - 8.1
+     - 25.1
+     - 45.4
    * - updates
      - output
-     - -24.0
-     - 127.9
-     - 112.7
-     - 29.0
-     - 34.6
-     - 69.2
+     - -32.0
+     - 128.2
+     - 100.9
+     - 23.3
+     - 34.9
+     - 60.8
    * - configuration
      - input
-     - 92.4
-     - 52.4
-     - 151.1
-     - 19.6
-     - 19.0
-     - 42.2
+     - 81.1
+     - 23.9
+     - 120.1
+     - 13.3
+     - 5.9
+     - 27.2
    * - configuration
      - output
-     - 14.7
-     - 128.9
-     - 146.1
-     - 47.6
-     - 32.8
-     - 82.7
+     - 3.8
+     - 127.7
+     - 135.6
+     - 40.4
+     - 33.2
+     - 76.1
    * - reset
      - input
-     - 84.6
-     - 43.6
-     - 132.1
-     - 15.4
-     - 17.4
-     - 35.4
+     - 78.5
+     - 17.8
+     - 106.1
+     - 14.5
+     - 7.9
+     - 27.8
    * - scan
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - none
    * - scan
      - output
-     - -34.8
-     - 91.2
-     - 135.5
-     - 8.5
-     - 20.8
-     - 77.3
+     - -49.9
+     - 69.4
+     - 121.2
+     - -0.2
+     - 11.7
+     - 59.9
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
 
 .. end of generated block sides_func_hold
 
@@ -402,68 +402,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - flat FF
    * - orders
      - input
-     - 77.7
-     - 9142.0
-     - 9299.8
-     - 340.7
-     - 9263.7
-     - 9641.1
+     - 87.0
+     - 9132.9
+     - 9313.8
+     - 335.8
+     - 9271.9
+     - 9651.2
    * - credits
      - input
-     - 103.8
-     - 9205.0
-     - 9314.2
-     - 340.3
-     - 9321.7
-     - 9668.8
+     - 79.6
+     - 9234.1
+     - 9328.6
+     - 322.2
+     - 9333.1
+     - 9662.4
    * - credits
      - output
-     - 9.0
-     - 9201.5
-     - 9217.3
-     - 205.1
-     - 9364.9
-     - 9577.6
+     - 71.8
+     - 9177.3
+     - 9265.0
+     - 196.0
+     - 9353.3
+     - 9553.0
    * - reports
      - output
-     - 6.1
-     - 9135.6
-     - 9235.1
-     - 192.0
-     - 9333.4
-     - 9567.9
+     - 2.9
+     - 9132.5
+     - 9208.8
+     - 175.0
+     - 9337.1
+     - 9531.2
    * - updates
      - output
-     - 81.8
-     - 9124.1
-     - 9241.5
-     - 237.3
-     - 9332.3
-     - 9580.9
+     - 67.6
+     - 9137.3
+     - 9239.5
+     - 215.3
+     - 9336.1
+     - 9582.6
    * - configuration
      - input
-     - 29.6
-     - 9200.9
-     - 9268.2
-     - 241.4
-     - 9323.7
-     - 9578.0
+     - -14.9
+     - 9224.8
+     - 9246.0
+     - 230.6
+     - 9331.8
+     - 9581.0
    * - configuration
      - output
-     - 16.4
-     - 9175.9
-     - 9201.5
-     - 206.3
-     - 9347.3
-     - 9560.1
+     - -10.4
+     - 9170.9
+     - 9213.3
+     - 197.7
+     - 9345.5
+     - 9565.6
    * - reset
      - input
-     - 6.7
-     - 9546.0
-     - 9560.6
-     - 126.6
-     - 9655.3
-     - 9786.7
+     - 42.3
+     - 9569.5
+     - 9612.3
+     - 143.6
+     - 9666.5
+     - 9810.5
    * - scan
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - none
    * - scan
      - output
-     - 114.1
-     - 4491.6
-     - 4605.8
-     - 93.2
-     - 4667.2
-     - 4760.6
+     - 128.9
+     - 4548.0
+     - 4697.3
+     - 105.9
+     - 4690.6
+     - 4810.1
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
 
 .. end of generated block sides_shift_setup
 
@@ -508,68 +508,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - flat FF
    * - orders
      - input
-     - 89.7
-     - 22.2
-     - 135.5
-     - 27.1
-     - 14.5
-     - 43.6
+     - 73.3
+     - -4.0
+     - 85.7
+     - 14.7
+     - -4.6
+     - 17.1
    * - credits
      - input
-     - 89.9
-     - 54.6
-     - 144.9
-     - 17.6
-     - 20.8
-     - 38.7
+     - 83.7
+     - 8.5
+     - 104.1
+     - 16.6
+     - 1.3
+     - 24.7
    * - credits
      - output
-     - 28.6
-     - 132.3
-     - 164.8
-     - 56.8
-     - 29.3
-     - 87.7
+     - 50.1
+     - 165.0
+     - 216.6
+     - 67.7
+     - 42.3
+     - 111.3
    * - reports
      - output
-     - -38.9
-     - 124.8
-     - 92.4
-     - 0.4
-     - 32.5
-     - 36.2
+     - -46.2
+     - 124.1
+     - 96.5
+     - 8.1
+     - 25.1
+     - 45.4
    * - updates
      - output
-     - -24.0
-     - 127.9
-     - 112.7
-     - 29.0
-     - 34.6
-     - 69.2
+     - -32.0
+     - 128.2
+     - 100.9
+     - 23.3
+     - 34.9
+     - 60.8
    * - configuration
      - input
-     - 92.4
-     - 52.4
-     - 151.1
-     - 19.6
-     - 19.0
-     - 42.2
+     - 81.1
+     - 23.9
+     - 120.1
+     - 13.3
+     - 5.9
+     - 27.2
    * - configuration
      - output
-     - 14.7
-     - 128.9
-     - 146.1
-     - 47.6
-     - 32.8
-     - 82.7
+     - 3.8
+     - 127.7
+     - 135.6
+     - 40.4
+     - 33.2
+     - 76.1
    * - reset
      - input
-     - 84.6
-     - 43.6
-     - 132.1
-     - 15.4
-     - 17.4
-     - 35.4
+     - 78.5
+     - 17.8
+     - 106.1
+     - 14.5
+     - 7.9
+     - 27.8
    * - scan
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and 
      - none
    * - scan
      - output
-     - -34.8
-     - 91.2
-     - 135.5
-     - 8.5
-     - 20.8
-     - 77.3
+     - -49.9
+     - 69.4
+     - 121.2
+     - -0.2
+     - 11.7
+     - 59.9
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
 
 .. end of generated block sides_shift_hold
 
@@ -626,58 +626,58 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 490.0
+     - 480.0
      - 25.0
-     - setup to the core 40 ps, hold to the core 5 ps
+     - setup to the core 50 ps, hold to the core 5 ps
    * - credits
      - input
      - 530.0
      - 20.0
      - 530.0
-     - 20.0
-     - kept
+     - 25.0
+     - hold to the core 5 ps
    * - credits
      - output
      - 480.0
      - -60.0
-     - 500.0
+     - 480.0
      - -60.0
-     - setup to the top 20 ps
+     - kept
    * - reports
      - output
      - 480.0
      - -60.0
      - 475.0
-     - -75.0
-     - setup to the core 5 ps, hold to the top 15 ps
+     - -65.0
+     - setup to the core 5 ps, hold to the top 5 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 430.0
+     - 445.0
      - -60.0
-     - setup to the core 50 ps
+     - setup to the core 35 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 530.0
+     - 575.0
      - 20.0
-     - kept
+     - setup to the top 45 ps
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 485.0
+     - 495.0
      - -60.0
-     - setup to the top 5 ps
+     - setup to the top 15 ps
    * - reset
      - input
      - 200.0
      - 20.0
-     - 395.0
+     - 200.0
      - 20.0
-     - setup to the top 195 ps
+     - kept
    * - scan
      - input
      - 200.0
@@ -700,7 +700,7 @@ operates. Hold is judged at the fast corner in both modes.
      - -40.0
      - hold to the top 5 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C26 and T21).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
 
 .. end of generated block budgets_after
 

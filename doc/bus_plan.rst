@@ -95,7 +95,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T21
+.. list-table:: Buses on the routed cluster, run T22
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -107,217 +107,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (266, 613); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 706: 282 BUFx2_R, 193 INVx1_R, 82 BUFx4_R
-     - 16 / 88
+     - station 0 (266, 611); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 477: 187 INVx1_R, 136 BUFx2_R, 48 BUFx3_R
+     - 19 / 90
      - none
-     - 204.8 (SS func)
-     - 16.8 (FF func)
+     - 246.8 (SS func)
+     - 17.2 (FF func)
    * - order bundle, pair 1
-     - station 1 (276, 499); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 647: 217 BUFx3_R, 174 INVx1_R, 87 BUFx2_R
-     - 33 / 108
+     - station 1 (277, 485); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 626: 198 BUFx3_R, 155 INVx1_R, 73 BUFx4_R
+     - 32 / 106
      - none
-     - 113.5 (SS func)
-     - 13.9 (FF func)
+     - 96.0 (SS func)
+     - 21.9 (FF func)
    * - order bundle, pair 2
-     - station 2 (285, 297); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 688: 269 BUFx3_R, 154 INVx1_R, 82 BUFx2_R
-     - 34 / 109
+     - station 2 (285, 296); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 657: 257 BUFx3_R, 153 INVx1_R, 60 BUFx2_R
+     - 33 / 109
      - none
-     - 68.3 (SS func)
-     - 19.7 (FF func)
+     - 96.0 (SS func)
+     - 17.1 (FF func)
    * - order bundle, pair 3
-     - station 3 (286, 105); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 541: 152 BUFx3_R, 144 INVx2_R, 84 BUFx2_R
-     - 30 / 110
+     - station 3 (286, 106); core 6 pins (247, 95); core 7 pins (290, 95)
+     - 543: 152 BUFx3_R, 107 INVx2_R, 95 INVx1_R
+     - 31 / 114
      - none
-     - 152.8 (SS func)
+     - 116.0 (SS func)
      - 21.8 (FF func)
    * - order credits, pair 0
-     - station 0 (252, 539)
+     - station 0 (252, 563)
      - 0
-     - 11 / 34
+     - 33 / 72
      - none
-     - 379.1 (SS func)
-     - 87.7 (FF func)
+     - 379.3 (SS func)
+     - 111.3 (FF func)
    * - order credits, pair 1
-     - station 1 (251, 496)
-     - 3: 2 BUFx2_R, 1 BUFx3_R
-     - 20 / 85
-     - none
-     - 271.2 (SS func)
-     - 108.2 (FF func)
-   * - order credits, pair 2
-     - station 2 (252, 435)
-     - 1: 1 BUFx2_R
-     - 20 / 75
-     - none
-     - 68.3 (SS func)
-     - 234.9 (FF func)
-   * - order credits, pair 3
-     - station 3 (256, 331)
+     - station 1 (254, 509)
      - 0
-     - 9 / 11
+     - 18 / 41
      - none
-     - 163.8 (SS func)
-     - 202.6 (FF func)
+     - 266.7 (SS func)
+     - 129.1 (FF func)
+   * - order credits, pair 2
+     - station 2 (260, 482)
+     - 2: 2 BUFx3_R
+     - 50 / 89
+     - none
+     - 165.3 (SS func)
+     - 187.1 (FF func)
+   * - order credits, pair 3
+     - station 3 (261, 400)
+     - 0
+     - 20 / 31
+     - none
+     - 116.0 (SS func)
+     - 232.0 (FF func)
    * - ``cfg_`` chain, pair 0
-     - station 0 (239, 590); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 263: 55 BUFx4_R, 53 BUFx3_R, 42 BUFx2_R
-     - 34 / 139
+     - station 0 (240, 575); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 226: 63 BUFx3_R, 40 INVx1_R, 29 BUFx2_R
+     - 35 / 112
      - none
-     - 99.4 (SS func)
-     - 17.2 (FF func)
+     - 64.3 (SS func)
+     - 8.7 (FF func)
    * - ``cfg_`` chain, pair 1
-     - station 1 (249, 426); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 283: 96 BUFx3_R, 58 INVx1_R, 31 BUFx2_R
-     - 37 / 112
+     - station 1 (250, 425); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 254: 97 BUFx3_R, 41 INVx1_R, 14 BUFx4_R
+     - 38 / 116
      - none
-     - 52.5 (SS func)
-     - 21.9 (FF func)
+     - 132.2 (SS func)
+     - 11.4 (FF func)
    * - ``cfg_`` chain, pair 2
-     - station 2 (250, 201); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 217: 74 BUFx3_R, 39 INVx1_R, 31 BUFx2_R
-     - 32 / 113
+     - station 2 (250, 198); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 216: 87 BUFx3_R, 44 INVx1_R, 23 INVx2_R
+     - 32 / 107
      - none
-     - 97.2 (SS func)
-     - 19.6 (FF func)
+     - 111.9 (SS func)
+     - 15.6 (FF func)
    * - ``cfg_`` chain, pair 3
-     - station 3 (251, 64); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 176: 43 INVx1_R, 40 BUFx3_R, 31 BUFx2_R
-     - 30 / 110
+     - station 3 (252, 53); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 178: 51 INVx1_R, 50 BUFx3_R, 30 BUFx2_R
+     - 28 / 117
      - none
-     - 102.6 (SS func)
-     - 21.5 (FF func)
+     - 180.9 (SS func)
+     - 20.1 (FF func)
    * - report link, pair 0
-     - arbiter (259, 617); pair merge (258, 611); merge input 0 (250, 560); merge input 1 (286, 539)
-     - 574: 191 INVx1_R, 174 BUFx2_R, 77 BUFx4_R
-     - 8 / 63
+     - arbiter (259, 612); pair merge (258, 606); merge input 1 (286, 541); merge input 0 (250, 541)
+     - 326: 258 INVx1_R, 38 BUFx4_R, 30 BUFx2_R
+     - 6 / 48
      - none
-     - 86.5 (SS func)
-     - 14.2 (FF func)
+     - 115.3 (SS func)
+     - 13.2 (FF func)
    * - report link, pair 1
-     - arbiter (258, 595); report hop 0 (258, 565); pair merge (261, 544); merge input 0 (250, 422); merge input 1 (286, 399)
-     - 1116: 503 BUFx2_R, 343 INVx1_R, 158 BUFx4_R
-     - 16 / 135
+     - arbiter (257, 591); report hop 0 (258, 564); pair merge (261, 539); merge input 1 (285, 399); merge input 0 (250, 397)
+     - 1092: 389 BUFx2_R, 339 INVx1_R, 272 BUFx4_R
+     - 15 / 124
      - none
-     - 92.0 (SS func)
-     - 14.4 (FF func)
+     - 95.0 (SS func)
+     - 12.7 (FF func)
    * - report link, pair 2
-     - arbiter (252, 584); report hop 0 (253, 563); report hop 1 (253, 550); pair merge (255, 520); merge input 0 (251, 349); merge input 1 (284, 340)
-     - 1780: 632 BUFx2_R, 461 INVx1_R, 336 BUFx4_R
-     - 18 / 112
+     - arbiter (264, 606); report hop 0 (265, 587); report hop 1 (266, 558); pair merge (270, 520); merge input 0 (252, 344); merge input 1 (284, 322)
+     - 1766: 596 BUFx2_R, 475 INVx1_R, 419 BUFx4_R
+     - 14 / 119
      - none
-     - 85.6 (SS func)
-     - 14.9 (FF func)
+     - 62.2 (SS func)
+     - 13.4 (FF func)
    * - report link, pair 3
-     - arbiter (262, 611); report hop 0 (261, 597); report hop 1 (261, 569); report hop 2 (261, 555); pair merge (266, 505); merge input 1 (284, 278); merge input 0 (251, 273)
-     - 1875: 587 INVx1_R, 479 BUFx2_R, 253 BUFx3_R
-     - 22 / 120
+     - arbiter (249, 593); report hop 0 (251, 584); report hop 1 (252, 570); report hop 2 (254, 554); pair merge (268, 495); merge input 0 (253, 298); merge input 1 (285, 293)
+     - 2727: 813 BUFx2_R, 615 BUFx4_R, 569 INVx1_R
+     - 15 / 126
      - none
-     - 85.8 (SS func)
-     - 14.2 (FF func)
+     - 59.8 (SS func)
+     - 10.5 (FF func)
    * - update link, pair 0
-     - merge input 1 (285, 467); merge input 0 (253, 452); pair merge (273, 327); update hop 1 (276, 227); update hop 2 (277, 215); update hop 3 (278, 193); book merge (280, 185)
-     - 969: 465 INVx1_R, 195 BUFx2_R, 137 BUFx3_R
-     - 18 / 115
+     - merge input 0 (250, 490); merge input 1 (283, 414); pair merge (263, 257); update hop 1 (261, 229); update hop 2 (260, 213); update hop 3 (260, 196); book merge (257, 187)
+     - 917: 452 INVx1_R, 195 BUFx2_R, 116 BUFx3_R
+     - 19 / 118
      - none
-     - 92.5 (SS func)
-     - 17.8 (FF func)
+     - 90.5 (SS func)
+     - 10.6 (FF func)
    * - update link, pair 1
-     - merge input 1 (284, 371); merge input 0 (252, 361); pair merge (259, 249); update hop 2 (258, 218); update hop 3 (258, 199); book merge (257, 189)
-     - 707: 358 INVx1_R, 236 BUFx2_R, 50 BUFx4_R
-     - 14 / 100
+     - merge input 1 (284, 327); merge input 0 (251, 323); pair merge (270, 241); update hop 2 (274, 222); update hop 3 (277, 199); book merge (280, 188)
+     - 600: 351 INVx1_R, 91 BUFx3_R, 71 BUFx2_R
+     - 19 / 114
      - none
-     - 119.8 (SS func)
-     - 19.8 (FF func)
+     - 144.3 (SS func)
+     - 18.0 (FF func)
    * - update link, pair 2
-     - merge input 1 (285, 268); merge input 0 (252, 260); pair merge (265, 227); update hop 3 (266, 210); book merge (267, 196)
-     - 506: 288 INVx1_R, 152 BUFx2_R, 65 BUFx4_R
-     - 7 / 45
+     - merge input 1 (285, 271); merge input 0 (250, 270); pair merge (265, 227); update hop 3 (268, 213); book merge (269, 199)
+     - 322: 288 INVx1_R, 34 BUFx2_R
+     - 8 / 38
      - none
-     - 130.2 (SS func)
-     - 21.5 (FF func)
+     - 116.9 (SS func)
+     - 19.6 (FF func)
    * - update link, pair 3
-     - book merge (267, 149); pair merge (266, 122); merge input 0 (250, 113); merge input 1 (285, 113)
-     - 322: 192 INVx1_R, 79 BUFx2_R, 51 BUFx4_R
-     - 7 / 46
+     - book merge (269, 146); pair merge (268, 128); merge input 1 (285, 113); merge input 0 (250, 113)
+     - 206: 192 INVx1_R, 14 BUFx2_R
+     - 7 / 55
      - none
-     - 147.1 (SS func)
-     - 20.2 (FF func)
+     - 136.1 (SS func)
+     - 20.1 (FF func)
    * - reset, pair 0
-     - station 0 (255, 536); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx1_L
-     - 22 / 65
+     - station 0 (260, 533); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 7: 2 INVx1_R, 2 BUFx12f_R, 1 INVx2_R
+     - 17 / 82
      - none
-     - 205.1 (SS func)
-     - 34.9 (FF func)
+     - 138.8 (SS func)
+     - 8.7 (FF func)
    * - reset, pair 1
-     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (263, 350)
-     - 7: 2 INVx1_R, 2 BUFx12f_L, 1 INVx6_L
-     - 32 / 100
+     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (259, 348)
+     - 8: 2 INVx1_R, 2 BUFx2_SL, 1 INVx3_L
+     - 32 / 86
      - none
-     - 146.8 (SS func)
-     - 37.3 (FF func)
+     - 238.5 (SS func)
+     - 12.7 (FF func)
    * - reset, pair 2
-     - station 2 (258, 206); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx11_R
-     - 30 / 87
+     - station 2 (263, 219); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 7: 2 INVx1_R, 1 INVx3_R, 1 BUFx12f_R
+     - 22 / 83
      - none
-     - 107.1 (SS func)
-     - 35.4 (FF func)
+     - 202.5 (SS func)
+     - 24.6 (FF func)
    * - reset, pair 3
-     - station 3 (254, 111); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 8: 3 INVx1_R, 1 BUFx5_R, 1 BUFx4_R
-     - 23 / 82
+     - station 3 (254, 100); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 8: 2 INVx1_R, 2 BUFx2_L, 2 BUFx2_SL
+     - 27 / 97
      - none
-     - 102.6 (SS func)
-     - 19.4 (FF func)
+     - 192.8 (SS func)
+     - 15.6 (FF func)
    * - scan
-     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 18: 17 BUFx2_R, 1 BUFx4_R
-     - 6 / 85
+     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 377); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
+     - 20: 18 BUFx2_R, 2 BUFx4_R
+     - 6 / 54
      - none
-     - 31.3 (SS func)
-     - 77.3 (FF func)
+     - 73.4 (SS func)
+     - 59.9 (FF func)
    * - clock core drivers
      - x 287, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 12.0 (SS func)
-     - 6.8 (FF func)
+     - 13.2 (SS func)
+     - 5.9 (FF func)
    * - clock north branch
      - x 268, y 658 to 394
      - 5: 5 BUFx16f_L
      - 66 / 80
      - none
-     - 12.0 (SS func)
-     - 6.8 (FF func)
+     - 13.2 (SS func)
+     - 5.9 (FF func)
    * - clock south branch
      - x 269, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 12.0 (SS func)
-     - 6.8 (FF func)
+     - 13.2 (SS func)
+     - 5.9 (FF func)
    * - clock taps
      - x 271, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 12.0 (SS func)
-     - 6.8 (FF func)
+     - 13.2 (SS func)
+     - 5.9 (FF func)
    * - clock trunk
      - x 269, y 674 to 337
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 12.0 (SS func)
-     - 6.8 (FF func)
+     - 13.2 (SS func)
+     - 5.9 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T21 (``final.odb`` 17e87a2f61f3) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T22 (``final.odb`` 6551f1c9d940) and its flat timing.
 
 .. end of generated block buses
 
@@ -337,7 +337,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T21 (mm)
+.. list-table:: Wire of each bus by layer, run T22 (mm)
    :header-rows: 1
 
    * - bus
@@ -350,209 +350,209 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 0.90
-     - 5.55
-     - 3.20
-     - 6.27
-     - 3.37
-     - 3.09
+     - 0.96
+     - 4.40
+     - 3.14
+     - 6.10
+     - 3.23
+     - 2.69
    * - order bundle, pair 1
      - 0.00
-     - 1.06
-     - 11.96
-     - 4.89
-     - 12.10
-     - 6.44
-     - 8.79
+     - 1.07
+     - 10.82
+     - 4.40
+     - 13.32
+     - 6.11
+     - 8.54
    * - order bundle, pair 2
      - 0.00
-     - 1.13
-     - 14.90
-     - 4.41
-     - 12.60
-     - 7.57
-     - 10.08
+     - 1.08
+     - 14.32
+     - 4.32
+     - 12.77
+     - 7.43
+     - 8.64
    * - order bundle, pair 3
      - 0.00
-     - 0.89
-     - 10.32
-     - 4.52
-     - 8.57
-     - 6.52
-     - 6.29
+     - 1.16
+     - 11.12
+     - 4.31
+     - 9.01
+     - 6.31
+     - 4.98
    * - order credits, pair 0
      - 0.00
-     - 0.01
-     - 0.04
-     - 0.01
-     - 0.04
      - 0.00
+     - 0.09
+     - 0.01
+     - 0.15
      - 0.00
+     - 0.02
    * - order credits, pair 1
      - 0.00
      - 0.00
-     - 0.05
+     - 0.02
      - 0.01
-     - 0.07
+     - 0.08
      - 0.00
-     - 0.05
+     - 0.00
    * - order credits, pair 2
      - 0.00
      - 0.00
+     - 0.06
      - 0.01
-     - 0.01
-     - 0.03
+     - 0.20
      - 0.00
-     - 0.05
+     - 0.03
    * - order credits, pair 3
      - 0.00
      - 0.00
      - 0.01
-     - 0.01
      - 0.00
+     - 0.03
      - 0.00
      - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.74
-     - 4.76
-     - 2.45
-     - 3.23
-     - 2.98
-     - 2.59
+     - 0.83
+     - 4.41
+     - 2.88
+     - 4.18
+     - 2.92
+     - 2.43
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.55
-     - 7.17
-     - 2.09
-     - 5.81
-     - 3.42
-     - 3.65
+     - 0.51
+     - 6.88
+     - 2.05
+     - 5.61
+     - 3.19
+     - 3.47
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.34
-     - 4.97
-     - 1.40
-     - 5.03
-     - 2.75
-     - 2.06
+     - 0.36
+     - 5.70
+     - 1.49
+     - 4.72
+     - 2.39
+     - 2.37
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.18
-     - 3.85
-     - 1.51
-     - 3.80
-     - 1.85
-     - 1.15
+     - 0.65
+     - 2.82
+     - 1.29
+     - 3.22
+     - 1.53
+     - 2.08
    * - report link, pair 0
      - 0.00
-     - 0.67
-     - 2.66
-     - 1.12
-     - 3.96
-     - 0.70
-     - 0.30
+     - 0.54
+     - 1.86
+     - 0.64
+     - 1.60
+     - 0.44
+     - 0.07
    * - report link, pair 1
      - 0.00
      - 1.21
-     - 7.50
-     - 1.99
-     - 12.95
-     - 1.48
-     - 6.34
+     - 6.24
+     - 1.92
+     - 12.52
+     - 1.07
+     - 4.37
    * - report link, pair 2
      - 0.00
-     - 1.85
-     - 17.62
-     - 2.87
-     - 21.68
-     - 2.17
-     - 15.70
+     - 1.58
+     - 14.61
+     - 2.37
+     - 24.73
+     - 1.33
+     - 16.32
    * - report link, pair 3
      - 0.00
-     - 1.62
-     - 20.93
-     - 2.77
-     - 41.49
-     - 1.69
-     - 26.16
+     - 2.55
+     - 21.04
+     - 3.84
+     - 38.14
+     - 1.91
+     - 29.01
    * - update link, pair 0
      - 0.00
-     - 1.01
-     - 12.77
-     - 1.47
-     - 19.03
-     - 1.01
-     - 10.38
+     - 1.00
+     - 14.01
+     - 1.74
+     - 17.46
+     - 0.71
+     - 10.62
    * - update link, pair 1
      - 0.00
-     - 0.75
-     - 6.43
-     - 1.68
-     - 11.36
-     - 1.08
-     - 4.14
+     - 0.90
+     - 11.88
+     - 1.63
+     - 13.15
+     - 0.90
+     - 5.35
    * - update link, pair 2
      - 0.00
-     - 0.44
-     - 3.13
-     - 0.53
-     - 3.06
+     - 0.46
+     - 2.55
      - 0.55
-     - 0.28
+     - 2.54
+     - 0.39
+     - 0.06
    * - update link, pair 3
      - 0.00
-     - 0.26
-     - 1.33
-     - 0.23
-     - 2.06
-     - 0.57
-     - 0.25
+     - 0.24
+     - 1.46
+     - 0.20
+     - 1.64
+     - 0.53
+     - 0.13
    * - reset, pair 0
      - 0.00
-     - 0.02
+     - 0.03
      - 0.09
      - 0.06
-     - 0.05
-     - 0.02
+     - 0.06
      - 0.01
+     - 0.00
    * - reset, pair 1
      - 0.00
-     - 0.03
-     - 0.12
-     - 0.04
-     - 0.10
+     - 0.01
      - 0.06
+     - 0.05
+     - 0.14
+     - 0.00
      - 0.08
    * - reset, pair 2
      - 0.00
+     - 0.02
+     - 0.04
      - 0.03
+     - 0.05
      - 0.06
-     - 0.06
-     - 0.21
-     - 0.01
-     - 0.06
+     - 0.14
    * - reset, pair 3
      - 0.00
-     - 0.02
-     - 0.10
-     - 0.06
-     - 0.13
-     - 0.02
-     - 0.14
+     - 0.03
+     - 0.12
+     - 0.07
+     - 0.15
+     - 0.00
+     - 0.00
    * - scan
      - 0.00
-     - 0.05
-     - 0.12
-     - 0.21
-     - 0.50
-     - 0.10
+     - 0.06
      - 0.15
+     - 0.15
+     - 0.43
+     - 0.08
+     - 0.23
    * - clock core drivers
      - 0.00
      - 0.00
      - 0.00
-     - 0.02
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
@@ -560,15 +560,15 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
-     - 0.00
+     - 0.01
+     - 0.01
      - 0.07
-     - 0.26
+     - 0.25
    * - clock south branch
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - 0.00
      - 0.07
      - 0.27
@@ -576,20 +576,20 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
+     - 0.02
      - 0.01
-     - 0.02
-     - 0.07
-     - 0.02
+     - 0.09
+     - 0.08
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
+     - 0.00
      - 0.01
-     - 0.01
-     - 0.43
+     - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T21 (``final.odb`` 17e87a2f61f3) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T22 (``final.odb`` 6551f1c9d940) and its flat timing.
 
 .. end of generated block layers
 

@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 44.4
-     - 11.2
-     - 229.1
-     - 6.9
-     - 194.7
-     - 8.1
+     - 27.2
+     - 12.1
+     - 226.0
+     - 5.9
+     - 178.1
+     - 9.3
    * - top to core input register
-     - 119.2
-     - 132.1
-     - 267.1
-     - 35.4
-     - 216.4
-     - 70.7
+     - 73.4
+     - 85.7
+     - 240.8
+     - 17.1
+     - 182.3
+     - 42.8
    * - core output register to top
-     - 31.3
-     - 92.4
-     - 186.1
-     - 36.2
-     - 129.0
-     - 57.4
+     - 59.8
+     - 96.5
+     - 235.6
+     - 45.4
+     - 196.9
+     - 64.5
    * - inside a core
-     - 12.0
-     - 19.1
-     - 223.0
-     - 6.8
-     - 154.3
-     - 12.0
+     - 13.2
+     - 20.6
+     - 218.8
+     - 5.9
+     - 150.8
+     - 11.6
    * - all
-     - 12.0
-     - 11.2
-     - 186.1
-     - 6.8
-     - 129.0
-     - 8.1
+     - 13.2
+     - 12.1
+     - 218.8
+     - 5.9
+     - 150.8
+     - 9.3
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 538.5
-     - 11.2
-     - 706.1
-     - 6.9
-     - 647.2
-     - 8.1
+     - 483.6
+     - 12.1
+     - 677.5
+     - 5.9
+     - 608.8
+     - 9.3
    * - top to core input register
-     - 4699.1
-     - 132.1
-     - 4841.6
-     - 35.4
-     - 4790.9
-     - 70.7
+     - 4647.9
+     - 85.7
+     - 4815.3
+     - 17.1
+     - 4756.8
+     - 42.8
    * - core output register to top
-     - 4605.8
-     - 92.4
-     - 4760.6
-     - 36.2
-     - 4703.5
-     - 57.4
+     - 4697.3
+     - 96.5
+     - 4810.1
+     - 45.4
+     - 4771.4
+     - 64.5
    * - inside a core
-     - 9161.0
-     - 19.1
-     - 9372.0
-     - 6.8
-     - 9303.3
-     - 12.0
+     - 9162.2
+     - 20.6
+     - 9367.8
+     - 5.9
+     - 9299.8
+     - 11.6
    * - all
-     - 538.5
-     - 11.2
-     - 706.1
-     - 6.8
-     - 647.2
-     - 8.1
+     - 483.6
+     - 12.1
+     - 677.5
+     - 5.9
+     - 608.8
+     - 9.3
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 204.8
-     - 51.0
-     - 523.0
-     - 16.8
-     - 414.3
-     - 30.7
+     - 246.8
+     - 47.6
+     - 547.6
+     - 17.2
+     - 438.3
+     - 31.4
    * - order bundle, pair 1
-     - 113.5
-     - 51.3
-     - 280.2
-     - 13.9
-     - 252.2
-     - 28.3
+     - 96.0
+     - 59.8
+     - 486.9
+     - 21.9
+     - 349.7
+     - 37.4
    * - order bundle, pair 2
-     - 68.3
-     - 43.1
-     - 267.2
-     - 19.7
-     - 232.8
-     - 28.0
+     - 96.0
+     - 60.0
+     - 278.5
+     - 17.1
+     - 231.2
+     - 35.1
    * - order bundle, pair 3
-     - 152.8
-     - 61.0
-     - 334.1
+     - 116.0
+     - 62.5
+     - 335.4
      - 21.8
-     - 317.1
-     - 37.7
+     - 306.9
+     - 37.4
    * - report link, pair 0
-     - 86.5
-     - 30.8
-     - 415.5
-     - 14.2
-     - 302.5
-     - 19.8
+     - 115.3
+     - 30.7
+     - 406.1
+     - 13.2
+     - 303.5
+     - 20.0
    * - report link, pair 1
-     - 92.0
-     - 25.2
-     - 229.1
-     - 14.4
-     - 194.7
+     - 95.0
+     - 25.8
+     - 244.4
+     - 12.7
+     - 217.2
      - 18.0
    * - report link, pair 2
-     - 85.6
-     - 47.7
-     - 324.6
-     - 14.9
-     - 289.6
-     - 30.7
+     - 62.2
+     - 30.0
+     - 402.3
+     - 13.4
+     - 289.3
+     - 19.2
    * - report link, pair 3
-     - 85.8
-     - 38.9
-     - 409.2
-     - 14.2
-     - 299.0
-     - 26.2
-   * - update link, pair 0
-     - 92.5
-     - 52.9
-     - 431.9
-     - 17.8
-     - 312.2
-     - 31.9
-   * - update link, pair 1
-     - 119.8
-     - 61.5
-     - 278.5
-     - 19.8
-     - 231.9
-     - 35.7
-   * - update link, pair 2
-     - 130.2
-     - 63.0
-     - 471.8
-     - 21.5
-     - 351.9
-     - 37.4
-   * - update link, pair 3
-     - 147.1
-     - 47.6
-     - 501.1
+     - 59.8
+     - 26.6
+     - 252.2
+     - 10.5
+     - 216.5
      - 20.2
-     - 378.1
-     - 29.1
-   * - ``cfg_`` chain, pair 0
-     - 99.4
-     - 51.9
-     - 429.0
-     - 17.2
-     - 318.9
-     - 30.3
-   * - ``cfg_`` chain, pair 1
-     - 52.5
-     - 59.9
-     - 411.1
-     - 21.9
-     - 284.5
-     - 37.6
-   * - ``cfg_`` chain, pair 2
-     - 97.2
-     - 46.7
-     - 280.5
+   * - update link, pair 0
+     - 90.5
+     - 31.8
+     - 433.6
+     - 10.6
+     - 320.5
+     - 19.5
+   * - update link, pair 1
+     - 144.3
+     - 47.9
+     - 474.0
+     - 18.0
+     - 365.6
+     - 27.9
+   * - update link, pair 2
+     - 116.9
+     - 55.9
+     - 485.7
      - 19.6
-     - 244.3
-     - 29.8
+     - 354.6
+     - 34.2
+   * - update link, pair 3
+     - 136.1
+     - 61.3
+     - 481.5
+     - 20.1
+     - 360.6
+     - 35.2
+   * - ``cfg_`` chain, pair 0
+     - 64.3
+     - 21.7
+     - 416.6
+     - 8.7
+     - 294.4
+     - 14.4
+   * - ``cfg_`` chain, pair 1
+     - 132.2
+     - 25.2
+     - 332.1
+     - 11.4
+     - 296.5
+     - 16.6
+   * - ``cfg_`` chain, pair 2
+     - 111.9
+     - 45.3
+     - 263.3
+     - 15.6
+     - 205.3
+     - 27.9
    * - ``cfg_`` chain, pair 3
-     - 102.6
-     - 61.7
-     - 451.4
-     - 21.5
-     - 330.6
-     - 37.3
+     - 180.9
+     - 60.7
+     - 490.9
+     - 20.1
+     - 389.2
+     - 35.6
    * - reset, pair 0
-     - 205.1
-     - 67.7
-     - 451.6
-     - 34.9
-     - 369.4
-     - 48.3
+     - 138.8
+     - 21.7
+     - 457.4
+     - 8.7
+     - 345.2
+     - 14.4
    * - reset, pair 1
-     - 146.8
-     - 119.2
-     - 475.0
-     - 37.3
-     - 356.1
-     - 72.3
+     - 238.5
+     - 25.2
+     - 489.3
+     - 12.7
+     - 416.7
+     - 16.6
    * - reset, pair 2
-     - 107.1
-     - 97.1
-     - 467.8
-     - 35.4
-     - 343.9
-     - 65.4
+     - 202.5
+     - 63.6
+     - 492.8
+     - 24.6
+     - 390.6
+     - 40.5
    * - reset, pair 3
-     - 102.6
-     - 56.3
-     - 471.3
-     - 19.4
-     - 340.8
-     - 34.3
+     - 192.8
+     - 41.9
+     - 493.9
+     - 15.6
+     - 390.5
+     - 26.9
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6170.8
-     - 51.0
-     - 7103.6
-     - 16.8
-     - 6775.1
-     - 30.7
+     - 6241.2
+     - 47.6
+     - 7118.8
+     - 17.2
+     - 6810.8
+     - 31.4
    * - order bundle, pair 1
-     - 4784.0
-     - 51.3
-     - 4854.7
-     - 13.9
-     - 4826.7
-     - 28.3
+     - 6032.7
+     - 59.8
+     - 7021.0
+     - 21.9
+     - 6675.7
+     - 37.4
    * - order bundle, pair 2
-     - 4755.4
-     - 43.1
-     - 4841.7
-     - 19.7
-     - 4807.3
-     - 28.0
+     - 4709.1
+     - 60.0
+     - 4853.0
+     - 17.1
+     - 4805.7
+     - 35.1
    * - order bundle, pair 3
-     - 4866.4
-     - 61.0
-     - 4908.6
+     - 4861.3
+     - 62.5
+     - 4909.9
      - 21.8
-     - 4891.6
-     - 37.7
+     - 4890.2
+     - 37.4
    * - report link, pair 0
-     - 6247.3
-     - 30.8
-     - 7132.4
-     - 14.2
-     - 6821.0
-     - 19.8
+     - 6349.2
+     - 30.7
+     - 7169.7
+     - 13.2
+     - 6883.9
+     - 20.0
    * - report link, pair 1
-     - 4716.4
-     - 25.2
-     - 4803.6
-     - 14.4
-     - 4769.2
+     - 4749.2
+     - 25.8
+     - 4818.9
+     - 12.7
+     - 4791.7
      - 18.0
    * - report link, pair 2
-     - 4802.8
-     - 47.7
-     - 4899.1
-     - 14.9
-     - 4864.1
-     - 30.7
+     - 6237.1
+     - 30.0
+     - 7107.7
+     - 13.4
+     - 6802.4
+     - 19.2
    * - report link, pair 3
-     - 5997.7
-     - 38.9
-     - 6985.8
-     - 14.2
-     - 6646.3
-     - 26.2
-   * - update link, pair 0
-     - 5769.6
-     - 52.9
-     - 6886.0
-     - 17.8
-     - 6496.7
-     - 31.9
-   * - update link, pair 1
-     - 4732.5
-     - 61.5
-     - 4853.0
-     - 19.8
-     - 4806.4
-     - 35.7
-   * - update link, pair 2
-     - 5599.2
-     - 63.0
-     - 6795.7
-     - 21.5
-     - 6378.2
-     - 37.4
-   * - update link, pair 3
-     - 5789.6
-     - 47.6
-     - 6896.2
+     - 4735.3
+     - 26.6
+     - 4826.7
+     - 10.5
+     - 4791.0
      - 20.2
-     - 6508.7
-     - 29.1
-   * - ``cfg_`` chain, pair 0
-     - 6165.4
-     - 51.9
-     - 7101.4
-     - 17.2
-     - 6771.6
-     - 30.3
-   * - ``cfg_`` chain, pair 1
-     - 5768.6
-     - 59.9
-     - 6873.0
-     - 21.9
-     - 6492.4
-     - 37.6
-   * - ``cfg_`` chain, pair 2
-     - 4743.9
-     - 46.7
-     - 4855.0
+   * - update link, pair 0
+     - 5910.8
+     - 31.8
+     - 6942.1
+     - 10.6
+     - 6581.9
+     - 19.5
+   * - update link, pair 1
+     - 5897.8
+     - 47.9
+     - 6927.7
+     - 18.0
+     - 6568.0
+     - 27.9
+   * - update link, pair 2
+     - 5905.5
+     - 55.9
+     - 6937.0
      - 19.6
-     - 4818.8
-     - 29.8
+     - 6579.0
+     - 34.2
+   * - update link, pair 3
+     - 5806.8
+     - 61.3
+     - 6877.0
+     - 20.1
+     - 6503.9
+     - 35.2
+   * - ``cfg_`` chain, pair 0
+     - 6032.1
+     - 21.7
+     - 7021.1
+     - 8.7
+     - 6675.8
+     - 14.4
+   * - ``cfg_`` chain, pair 1
+     - 4799.4
+     - 25.2
+     - 4906.6
+     - 11.4
+     - 4871.0
+     - 16.6
+   * - ``cfg_`` chain, pair 2
+     - 4686.4
+     - 45.3
+     - 4837.8
+     - 15.6
+     - 4779.8
+     - 27.9
    * - ``cfg_`` chain, pair 3
-     - 5686.0
-     - 61.7
-     - 6839.7
-     - 21.5
-     - 6435.7
-     - 37.3
+     - 5862.6
+     - 60.7
+     - 6913.6
+     - 20.1
+     - 6549.7
+     - 35.6
    * - reset, pair 0
-     - 6744.2
-     - 67.7
-     - 7367.8
-     - 34.9
-     - 7150.3
-     - 48.3
+     - 6715.6
+     - 21.7
+     - 7355.9
+     - 8.7
+     - 7134.1
+     - 14.4
    * - reset, pair 1
-     - 6258.6
-     - 119.2
-     - 7132.4
-     - 37.3
-     - 6825.3
-     - 72.3
+     - 6271.0
+     - 25.2
+     - 7107.5
+     - 12.7
+     - 6817.1
+     - 16.6
    * - reset, pair 2
-     - 6172.0
-     - 97.1
-     - 7063.6
-     - 35.4
-     - 6759.2
-     - 65.4
+     - 6251.4
+     - 63.6
+     - 7095.0
+     - 24.6
+     - 6805.4
+     - 40.5
    * - reset, pair 3
-     - 5614.8
-     - 56.3
-     - 6810.3
-     - 19.4
-     - 6393.6
-     - 34.3
+     - 6245.7
+     - 41.9
+     - 7094.2
+     - 15.6
+     - 6806.0
+     - 26.9
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C26 and T21).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
 
 .. end of generated block buses_shift
 

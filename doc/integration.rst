@@ -103,7 +103,7 @@ the router takes the notch for wide metal.
      - M5 (98)
      - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block pins
 
@@ -142,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 538.5
-     - 56.4
-     - 706.1
-     - 21.6
+     - 483.6
+     - 48.6
+     - 677.5
+     - 20.4
      -  
      -  
    * - control
      - output
      - 33
-     - 4613.5
-     - 205.1
-     - 4809.7
-     - 95.2
+     - 4636.1
+     - 203.9
+     - 4808.7
+     - 97.2
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 81.9
-     - 106.7
-     - 314.4
-     - 25.1
+     - 105.6
+     - 101.7
+     - 320.4
+     - 18.7
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 112.3
-     - 175.9
-     - 293.9
-     - 82.8
-     - 305.4
-     - 132.0
+     - 169.0
+     - 178.1
+     - 304.0
+     - 72.4
+     - 275.5
+     - 122.2
    * - gateway reports
      - input
      - 2
-     - 44.4
-     - 76.8
-     - 286.7
-     - 24.6
+     - 32.9
+     - 79.6
+     - 258.5
+     - 28.7
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 161.2
-     - 76.5
-     - 315.2
-     - 33.0
-     - 256.6
-     - 82.3
+     - 197.7
+     - 111.3
+     - 315.5
+     - 27.6
+     - 258.9
+     - 77.4
    * - publisher
      - input
      - 1
-     - 108.8
-     - 69.9
-     - 256.3
-     - 34.0
+     - 90.3
+     - 91.8
+     - 257.6
+     - 32.0
      -  
      -  
    * - publisher
      - output
      - 97
-     - 71.0
-     - 92.4
-     - 278.8
-     - 54.3
-     - 301.7
-     - 84.0
+     - 84.4
+     - 96.1
+     - 266.2
+     - 43.0
+     - 289.5
+     - 87.1
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block port_timing
 
@@ -255,37 +255,37 @@ registers and the window of the port registers are:
      - figure
      - source
    * - mean clock arrival at the registers of ``clk``, SS
-     - 712.6 ps
+     - 724.2 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, TT
-     - 539.9 ps
+     - 549.5 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, FF
-     - 440.7 ps
+     - 449.1 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, SS
-     - 22.7 ps
+     - 19.2 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, TT
-     - 22.6 ps
+     - 19.1 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, FF
-     - 22.5 ps
+     - 19.3 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, SS
-     - 38.9 ps
+     - 39.2 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, TT
-     - 43.6 ps
+     - 44.5 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, FF
-     - 46.1 ps
+     - 47.8 ps
      - sign-off
    * - skew of ``clk`` over all registers (sign-off's clock_skew_ns, corner not given)
-     - 89.3 ps
+     - 86.0 ps
      - sign-off
    * - worst clock slew
-     - 47.9 ps
+     - 50.7 ps
      - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
@@ -294,7 +294,7 @@ registers and the window of the port registers are:
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block clock
 
@@ -435,20 +435,20 @@ activity of the cluster workload.
      - cores' landings (make ir-top)
    * - VDD
      - 215
-     - 1234 mA
-     - 4.82%
-     - 1.062%
-     - 1.674%, 2.155% with the core's own
+     - 1257 mA
+     - 4.92%
+     - 1.082%
+     - 1.706%, 2.146% with the core's own
    * - VSS
      - 231
-     - 1234 mA
-     - 3.52%
-     - 1.061%
-     - 0.912%, 1.352% with the core's own
+     - 1257 mA
+     - 3.59%
+     - 0.903%
+     - 0.929%, 1.335% with the core's own
 
-The workload power is 864.0 mW, of which the hardened cores draw 846.0 mW, at a supply of 0.700 V.
+The workload power is 880.0 mW, of which the hardened cores draw 862.1 mW, at a supply of 0.700 V.
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block power
 
@@ -488,82 +488,82 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - 746
      - 2
      - u_core0 chains 0 to 5
-     - 7124
+     - 7520
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 738
+     - 742
      - 2
      - u_core0 chains 6 to 11
-     - 7112
+     - 7512
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 736
+     - 741
      - 2
      - u_core1 chains 0 to 5
-     - 7114
+     - 7515
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 735
+     - 740
      - 2
      - u_core1 chains 6 to 11
-     - 7109
+     - 7510
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1297
+     - 1304
      - 2
      - u_core2 chains 0 to 5
-     - 7675
+     - 8078
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1296
+     - 1302
      - 2
      - u_core2 chains 6 to 11
-     - 7670
+     - 8072
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1295
+     - 1301
      - 2
      - u_core3 chains 0 to 5
-     - 7673
+     - 8075
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1295
+     - 1301
      - 2
      - u_core3 chains 6 to 11
-     - 7669
+     - 8071
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2132
+     - 2126
      - 2
      - u_core4 chains 0 to 5
-     - 8510
+     - 8900
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2127
+     - 2122
      - 2
      - u_core4 chains 6 to 11
-     - 8501
+     - 8892
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2127
+     - 2121
      - 2
      - u_core5 chains 0 to 5
-     - 8505
+     - 8895
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2125
+     - 2121
      - 2
      - u_core5 chains 6 to 11
-     - 8499
+     - 8891
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2669
+     - 2665
      - 2
      - u_core6 chains 0 to 5
-     - 9047
+     - 9439
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2669
+     - 2664
      - 2
      - u_core6 chains 6 to 11
-     - 9043
+     - 9434
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2669
+     - 2664
      - 2
      - u_core7 chains 0 to 5
-     - 9047
+     - 9438
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2668
+     - 2664
      - 2
      - u_core7 chains 6 to 11
-     - 9042
+     - 9434
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -572,7 +572,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block scan
 
@@ -666,22 +666,22 @@ of the core that the project's own check judges.
      - sign-off figure
      - cause (signoff/pending)
    * - ``mce_cluster:ir:drop/VDD``
-     - 4.8234 % (at most 2), 33.8 mV at u_core3 (475.586, 392.901)
-     - tool: the drop analysis draws each core's whole power (105.8 mW, run C26) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.82% in run T21 (4.81% in T20, 5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
+     - 4.915 % (at most 2), 34.4 mV at u_core3 (475.586, 392.901)
+     - tool: the drop analysis draws each core's whole power (107.8 mW, run C29) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.92% in run T22 (4.82% in T21, 5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - 3.5241 % (at most 2), 24.7 mV at u_core1 (475.586, 552.069)
-     - tool: as drop/VDD, VSS 3.52% at the one-node draw of u_core1 in run T21 (475.586, 552.069 um; 3.52% in T20, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
+     - 3.591 % (at most 2), 25.1 mV at u_core1 (475.586, 552.069)
+     - tool: as drop/VDD, VSS 3.59% at the one-node draw of u_core1 in run T22 (475.586, 552.069 um; 3.52% in T21, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
    * - ``mce_cluster:mutants:all``
-     - 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
-     - 80.0% (24 of 30) against 85%, in the whole run of T21 (RTL of commit cbe146d); survivors: a modify's op bit in core 5's same-book dequeue (0), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (27), core 4's ask tree reset of a_ptr (28) and core 1's leaf-read state (29), the same six as in T20; 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the four in the cores are not judged against this draw, whose core-level kinds the core's own bench catches (28 of 30 in C26)
+     - 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+     - 83.3% (25 of 30) against 85%, in the whole run of T22 (RTL of this release); survivors: a modify's op bit in core 5's same-book dequeue (1), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (28) and core 4's ask tree reset of a_ptr (29), all of kinds that survived in T21; 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the three in the cores are not judged against this draw, whose core-level kinds the core's own bench or the tree's unit bench catches (27 of 30 in C29)
    * - ``mce_cluster:mutants:control``
      - 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
-     - 60.0% (12 of 20) against 70%, in the whole run of T21 (RTL of commit cbe146d); eight survivors, the seven of T20 (six inside a core's tree or match unit: the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move; and a report buffer's gate enable in pair 2's merge) and a new one in core 4's match unit (the early reject term of a modify's moved flag); the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
-   * - ``same_side``
+     - 60.0% (12 of 20) against 70%, in the whole run of T22 (RTL of this release); eight survivors, seven inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move, the early reject term of a modify's moved flag) and a report buffer's gate enable in pair 2's merge, the same kinds as in T21; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
+   * - ``floorplan_targets``
      -  
-     - 8.771 cycles an order (make same-side, run regress_behind_deep) against 8, for buys resting at new levels behind the best bid on a bid tree of height 7, the largest a side reaches: the FIND holds the tree for 7 cycles and the INSERT's take for 1 before any split; three attempts (parent insert from the walk, node free word read at the search's leaf, left half written at the INSERT's take) took it from 9.759 to 8.771; below 8 needs the INSERT taken while its search walks, two requests of a side outstanding at once
+     - 66.1% placed utilization of the core (make check-floorplan on run C29) against 62% within the check's 3 points: the outline is frozen at 247.680 x 149.760 um (61.9% of the netlist of the freeze), and the child copies of the price-level trees, which hold the buys behind the best bid on the tallest bid tree to 8 cycles an order, add 792 flip-flops and 3,949 cells after synthesis, 1.3 points over C26 (64.8%); the three attempts of release 1.1 and the clock gates of release 1.2 stand as before, and copies that take read data alone saved their write-data multiplexers
 
-Written by ``scripts/integration_tables.py`` from runs C26 and T21.
+Written by ``scripts/integration_tables.py`` from runs C29 and T22.
 
 .. end of generated block misses
 

@@ -832,18 +832,18 @@ chain buses.
      - 0
      - 0
      - 0.0%
-   * - ``u_cmdq``
-     - 1,173
-     - 0
-     - 0
-     - 0.0%
    * - ``u_bid_tree``
-     - 1,018
+     - 1,414
      - 0
      - 0
      - 0.0%
    * - ``u_ask_tree``
-     - 1,018
+     - 1,414
+     - 0
+     - 0
+     - 0.0%
+   * - ``u_cmdq``
+     - 1,173
      - 0
      - 0
      - 0.0%
@@ -873,12 +873,12 @@ chain buses.
      - 0
      - 0.0%
    * - all
-     - 12,752
+     - 13,544
      - 4,736
      - 352
-     - 37.1%
+     - 35.0%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C26 and T21). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C29 and T22). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 
@@ -953,7 +953,7 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C26 
      - 478
      - 95.7%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C26 and T21). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C29 and T22). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_cluster
 
@@ -977,41 +977,41 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 17,006
+     - 17,020
      - 3,120
-     - 31.1%
+     - 29.2%
    * - ``u_bid_tree``
-     - 8,649
-     - 1,018
-     - 15.8%
+     - 10,475
+     - 1,414
+     - 18.0%
    * - ``u_ask_tree``
-     - 8,389
-     - 1,018
-     - 15.3%
+     - 10,388
+     - 1,414
+     - 17.8%
    * - ``u_book``
-     - 6,192
+     - 6,238
      - 4,878
-     - 11.3%
+     - 10.7%
    * - ``u_cmdq``
-     - 4,096
+     - 4,103
      - 1,173
-     - 7.5%
+     - 7.0%
    * - ``u_hash``
-     - 3,909
+     - 3,911
      - 514
-     - 7.2%
+     - 6.7%
    * - ``u_report``
-     - 3,184
+     - 3,023
      - 634
-     - 5.8%
+     - 5.2%
    * - ``u_store``
-     - 1,980
+     - 1,916
      - 58
-     - 3.6%
+     - 3.3%
    * - ``u_regs``
-     - 1,063
+     - 995
      - 169
-     - 1.9%
+     - 1.7%
    * - ``boundary registers``
      - 175
      - 170
@@ -1021,11 +1021,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 54,655
-     - 12,752
+     - 58,256
+     - 13,544
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C26 and T21). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C29 and T22). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -1039,27 +1039,27 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C26 a
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,768
+     - 30,676
      - 15,588
-     - 52.5%
+     - 52.7%
    * - ``u_arbiter``
-     - 9,960
+     - 9,956
      - 3,765
-     - 17.0%
+     - 17.1%
    * - ``u_dispatch``
-     - 5,042
+     - 4,900
      - 2,458
-     - 8.6%
+     - 8.4%
    * - ``u_book_merge``
-     - 4,762
+     - 4,678
      - 2,160
-     - 8.1%
+     - 8.0%
    * - ``g_station[*].u_station``
-     - 2,037
+     - 2,043
      - 864
      - 3.5%
    * - ``u_ingress``
-     - 1,712
+     - 1,701
      - 701
      - 2.9%
    * - ``g_pair[*].g_report_hop[*].u_hop``
@@ -1071,15 +1071,15 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C26 a
      - 588
      - 2.0%
    * - ``u_egress``
-     - 799
+     - 797
      - 266
      - 1.4%
    * - ``u_control``
-     - 652
+     - 636
      - 220
      - 1.1%
    * - ``u_reset``
-     - 41
+     - 39
      - 14
      - 0.1%
    * - ``unattributed``
@@ -1087,11 +1087,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C26 a
      - 0
      - 0.0%
    * - all
-     - 58,562
+     - 58,215
      - 27,410
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C26 and T21). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C29 and T22). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 
