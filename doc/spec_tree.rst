@@ -228,7 +228,7 @@ the word that the copy holds, so it leaves the child copies as they are.
 Every walk reads child *i* when it does not start from a valid child copy,
 DELETE walks and rebalance walks included. A child copy holds an internal
 node only, because a tree of height 2 has no use for it and a walk on it
-loads nothing.
+loads nothing. The four child copies hold 396 flip-flops in each tree.
 
 FIND
 ~~~~

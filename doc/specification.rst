@@ -732,8 +732,9 @@ freeze. The height is fixed at 149.76 um, and the width is the placed area at
 62% utilization divided by that height, rounded up to the 0.576 um grid. The
 flop area counts each flop at the area of the scan flop that replaces it. The
 width is kept in the flow's settings since the freeze, so the larger netlist
-of the closure raised the core's placed utilization to 64.7% in run C9,
-within the 3 points that the floorplan check allows.
+of the closure raised the core's placed utilization, to 66.1% in run C29
+with the trees' child copies, outside the 3 points that the floorplan check
+allows (a listed miss).
 
 .. list-table:: Core outline from the netlist of the freeze
    :header-rows: 1

@@ -119,10 +119,10 @@ a layout.
 
 The RTL was frozen at commit `a52a017`. The core changed after the freeze for
 its throughput goals (Matching core, "Measured throughput"): a second posted
-tree request per side, the root node in flops, a modify's old-level delete
-posted ahead of its insert, and previous-leaf links no longer written. The
-outlines did not change: the core's floorplan keeps the frozen width, and its
-placed utilization rose to 64.7%. The core's outline is 247.680 x 149.760 um, and the
+tree request per side, the root node and its children in flops, a modify's
+old-level delete posted ahead of its insert, and previous-leaf links no
+longer written. The outlines did not change: the core's floorplan keeps the
+frozen width, and its placed utilization rose to 66.1% (run C29). The core's outline is 247.680 x 149.760 um, and the
 cluster's is 537.408 x 678.208 um, notched at the northeast corner for the
 order gateway (x 289.728 to 537.408 um, y 638.208 to 678.208 um).
 
