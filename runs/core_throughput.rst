@@ -792,3 +792,10 @@ of a core that the command draws.
    * - core placed utilization
      - 64.8%
      - 66.1%
+
+``.ci/run`` passed on a clean clone of commit ``740b052`` with an empty home
+folder: 21 steps pass and ``floorplan_targets`` fails as listed, in 55
+minutes, of which the core's flow took 18 and the cluster's routed checks
+11, with other runs on the machine for the first half hour. Its core flow
+reproduced C29's sign-off slack to the digit. ``make signoff`` from a fresh
+clone was not run.

@@ -28,7 +28,7 @@ rows of `signoff/pending`: its mutant bars on this draw (25 of 30 and 12 of
 ('tool:' rows, VDD 4.92% and VSS 3.59%), for which the project's own drop
 check at the cores' landings stands in and passes. The core's placed
 utilization is 66.1%, outside the floorplan check's 3 points around 62%, a
-listed miss. Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. The design is not signed off.
+listed miss. Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. `.ci/run` passes on a clean clone of commit `740b052` with an empty home folder (21 steps pass and the listed floorplan step fails as listed, 55 minutes beside other runs; later commits change documents and run records only); `make signoff` from a fresh clone was not run. The design is not signed off.
 
 ## Targets and results
 
