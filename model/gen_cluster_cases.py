@@ -975,6 +975,49 @@ def case_modify_chains(seed):
     return case
 
 
+# modifies of lone asks on an ask tree seven deep in core 0, offered back to back so that core 0
+# alone works and its queue stays full. The reads behind each window are made in turn while the
+# modifies run. The commands counter, read fourth, reaches the core 290 to 300 cycles after the
+# window's first modify, and must count all 30, which take 240 cycles at 8 cycles each and 15
+# more for the last acknowledge.
+TIMED_MODIFIES = 30
+
+
+def case_timed(seed):
+    case = Case("timed", seed)
+    deep, second = 5, 6
+    ids = {}
+    for price in range(2254, 1999, -2):
+        ids[(deep, price)] = case.new(model.SELL, deep, price, 5)
+    for price in (3006, 3004, 3002, 3000):
+        ids[(second, price)] = case.new(model.SELL, second, price, 5)
+    for price in range(1998, 1758, -2):
+        ids[(deep, price)] = case.new(model.SELL, deep, price, 5)
+    case.drain(LEVEL_SETTLE)
+
+    # each mover to the free odd price above its home and back, in one book, then alternating
+    # with a second book
+    one_book = [(deep, price) for price in range(2016, 2227, 30)]
+    second_book = [(second, price) for price in (3006, 3004, 3002, 3000)]
+    alternating = [mover for index in range(4) for mover in (one_book[2 * index], second_book[index])]
+    prices = {}
+    for movers in (one_book, alternating):
+        step = 0
+        for _ in range(3):
+            for _ in range(TIMED_MODIFIES):
+                book, home = movers[step % len(movers)]
+                price = home + 1 if prices.get((book, home), home) == home else home
+                case.modify(model.SELL, book, ids[(book, home)], price, 5)
+                prices[(book, home)] = price
+                step += 1
+            for register in (model.CREG_FILLS, model.CREG_REJECTS, model.CREG_ERROR, model.CREG_COMMANDS):
+                case.read(core_register(0, register))
+            case.drain(16)
+    case.read_counters()
+    case.end()
+    return case
+
+
 def build(seed):
     return [
         case_directed(seed),
@@ -990,6 +1033,7 @@ def build(seed):
         case_posted(seed + 10),
         case_modify_chains(seed + 11),
         case_reset_updates(seed + 12),
+        case_timed(seed + 13),
     ]
 
 

@@ -153,3 +153,17 @@ same-side-build-only:
 	@mkdir -p $(CHECKS)/same_side
 	@$(SIM_TWO_STATE) $(SIM_TWO_STATE_TOP) mce_core_tb $(call sim_two_state_out,$(CHECKS)/same_side/obj) \
 	  $(CORE_BENCH_FILES) > $(CHECKS)/same_side/build.log 2>&1 || { tail -20 $(CHECKS)/same_side/build.log; exit 1; }
+
+# core 0's modify stream in the cluster bench against the time of a control read, the run timed of its
+# extra bench, which sign-off's bench check does not run
+CLUSTER_BENCH_FILES = $(CHECK_MODELS) $(RTL_FILES) tb/mce_cluster_tb.sv
+
+.PHONY: cluster-timed
+cluster-timed:
+	@mkdir -p $(CHECKS)/cluster_timed
+	@$(SIM_TWO_STATE) $(SIM_TWO_STATE_TOP) mce_cluster_tb $(call sim_two_state_out,$(CHECKS)/cluster_timed/obj) \
+	  $(CLUSTER_BENCH_FILES) > $(CHECKS)/cluster_timed/build.log 2>&1 || { tail -20 $(CHECKS)/cluster_timed/build.log; exit 1; }
+	@status=0; $(CHECKS)/cluster_timed/obj/tb +test=timed +period_ns=0.851 > $(CHECKS)/cluster_timed/run.log 2>&1 || status=$$?; \
+	grep -E '^(cycle [0-9]+: control read|BENCH)' $(CHECKS)/cluster_timed/run.log | head -5; \
+	if [ $$status = 0 ] && grep -q '^BENCH PASS' $(CHECKS)/cluster_timed/run.log && ! grep -q '^BENCH FAIL' $(CHECKS)/cluster_timed/run.log; then \
+	  echo "PASS cluster-timed"; else echo "FAIL cluster-timed: see $(CHECKS)/cluster_timed/run.log"; exit 1; fi
