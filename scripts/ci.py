@@ -20,8 +20,8 @@ ROUTED = "placement,macros,grid,routing,slack"
 
 # name, command, pending key for an own check (None: the step must pass)
 FUNCTION = [
-    ("function_core", "signoff run signoff/mce_core.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_core", None),
-    ("function_cluster", "signoff run signoff/mce_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_cluster", None),
+    ("function_core", "signoff run signoff/mce_core.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function_core", None),
+    ("function_cluster", "signoff run signoff/mce_cluster.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_function_cluster", None),
     ("unit_tree", "make unit-tree", None),
 ]
 FLOW = [

@@ -8,12 +8,19 @@ def = "build/mce_cluster/final.def"
 gds = "build/mce_cluster/final.gds"
 
 # the bench allows twelve runs, all taken by the released cases; the runs for
-# the survivors of the release 1.0 and 1.1 mutant draws and for updates across
-# a main reset stand here
+# the survivors of the release 1.0 and 1.1 mutant draws, for updates across
+# a main reset and for one core's modify stream against the time of a read stand here
 [[extra_bench]]
 top = "mce_cluster_tb"
 files = ["tb/mce_cluster_tb.sv"]
-plusargs = ["+test=posted", "+test=modify_chains", "+test=reset_updates"]
+plusargs = ["+test=posted", "+test=modify_chains", "+test=reset_updates", "+test=timed"]
+
+# a search made ahead that is dropped whenever its tree is busy; run timed fails on it, and the
+# bench check runs only the design's own runs
+[[fault]]
+patch = "tests/faults/search_ahead_taken.patch"
+command = "make cluster-timed"
+says = "control read of 802"
 
 [[macro]]
 name = "mce_core"

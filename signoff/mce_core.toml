@@ -25,6 +25,11 @@ max = 8.0
 figure = "bench_max_core_cycles_per_order_same_side"
 max = 8.0
 
+# a search made ahead that is dropped whenever its tree is busy; the timed regress runs fail on it
+[[fault]]
+patch = "tests/faults/search_ahead_taken.patch"
+fails = "bench"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
