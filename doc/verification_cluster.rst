@@ -258,6 +258,22 @@ review.
        edge after the fall, so no order is offered in the first cycles of
        either reset.
      - R17
+   * - ``+test=timed`` (extra bench)
+     - 252 ask levels in core 0, 248 of them in book 5, so that its ask
+       tree is seven deep. Then 6 windows of 30 price modifies of lone asks,
+       each to the free odd price above its home and back, in book 5 and
+       then alternating with book 6, all offered at once so that core 0
+       alone works with a full queue. Behind each window the control port
+       reads core 0's fills, rejects, errors and commands in turn, while the
+       modifies run. Each access takes about 94 cycles, so the commands read
+       reaches the core 290 to 300 cycles after the window's first modify
+       and must count all 30 (240 cycles at 8 cycles each, and 15 for the
+       last acknowledge). Core 0 finished each window 242 to 246 cycles
+       after its first modify, in a copy of the bench that printed the
+       cycle of each core transfer (RTL of ``fcd6ffc``, copy not kept).
+       ``make cluster-timed`` plays this run alone, for the planted fault
+       of ``signoff/mce_cluster.toml`` (Verification, "Planted fault")
+     - R1, R14
 
 Latencies inside the cluster are measured by a separate script, not by this
 testbench.
@@ -791,8 +807,13 @@ Only ``NUM_CORES`` = 8 is simulated. Rejects for an absent core, and the
 information register for 4 or 6 cores, are not exercised.
 
 Only the rotation workload is judged against the goals. The random
-workload's figures are printed, not judged, and elsewhere a cluster that is
-correct but slow passes the bench.
+workload's figures are printed, not judged. Elsewhere a cluster that is
+correct but slow passes the bench, except for core 0's modify stream in the
+timed run. That run's bound is the time of three control accesses, about
+94 cycles each, so a change to the control port's latency moves it. It
+allows about 9.3 cycles a modify over the 30, not 8, and it judges one core with a
+full queue, not the rotation, in which a core at the offered rate of one
+order every 8 cycles has no queue to search ahead from.
 
 The access abandoned by a management reset is always a read. Whether a write
 cut short by that reset takes effect is not tested, because Interface leaves

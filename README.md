@@ -28,7 +28,12 @@ rows of `signoff/pending`: its mutant bars on this draw (25 of 30 and 12 of
 ('tool:' rows, VDD 4.92% and VSS 3.59%), for which the project's own drop
 check at the cores' landings stands in and passes. The core's placed
 utilization is 66.1%, outside the floorplan check's 3 points around 62%, a
-listed miss. Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. `.ci/run` passes on a clean clone of commit `740b052` with an empty home folder (21 steps pass and the listed floorplan step fails as listed, 55 minutes beside other runs; later commits change documents and run records only); `make signoff` from a fresh clone was not run. The design is not signed off.
+listed miss. A core that is correct but slow fails the benches: timed
+reads of the commands counter in the core's regress runs `timed_behind` and
+`timed_modify` and in the cluster run `timed` fail when the queue head loses
+its searches made ahead, a fault that sign-off's faults check plants at both
+levels and CI runs (doc/verification.rst, "Planted fault";
+runs/search_ahead_fault.rst). Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. `.ci/run` passes on a clean clone of commit `740b052` with an empty home folder (21 steps pass and the listed floorplan step fails as listed, 55 minutes beside other runs; later commits change documents and run records only); `make signoff` from a fresh clone was not run. The design is not signed off.
 
 ## Targets and results
 
@@ -58,7 +63,7 @@ rest on the SRAMs' typical-only Liberty (every timing figure) are estimates.
 | scan | full scan | core 12 chains of 1,125 to 1,129 flops (limit 1,150), cluster 17 chains, stitched after the clock tree, all shifted through; hold buffers 1,886 in the core and 5,505 at the top | `make scan-shift`; runs/scan_order.rst |
 | equivalence | netlists equal to the RTL | sign-off's equiv and rtl checks pass at both levels (at the core, 96 of 42,416 compare points of the rtl check rest on 20,000 random cycles, not a proof); `make equiv` passes at both levels | whole sign-off runs; `make own-checks` |
 | size | about 300,000 cells and 112 SRAMs | 112 SRAMs; 58,256 cells a core and 58,215 at the top after synthesis, 524,263 in all (eight cores and the top, sign-off synth_cells); the plan estimated 34,000 and 31,000, and the specification (Sizes and margins, "Size by unit") gives the count by unit | synthesis of each level (sign-off synth_cells) |
-| testbench mutants and coverage | sign-off bars | core 27 of 30 mutants and 16 of 20 control mutants caught, 99.7% of lines and 99.1% of branches, its survivors judged or answered by the tree's unit testbench in doc/verification.rst; cluster 25 of 30 and 12 of 20, under the 85% and 70% bars (listed in `signoff/pending`, survivors not yet judged), 98.3% of lines and 97.4% of branches | whole sign-off runs C29 and T22 |
+| testbench mutants and coverage | sign-off bars | core 27 of 30 mutants and 16 of 20 control mutants caught, 99.7% of lines and 99.1% of branches, its survivors judged or answered by the tree's unit testbench in doc/verification.rst; cluster 25 of 30 and 12 of 20, under the 85% and 70% bars (listed in `signoff/pending`, survivors not yet judged), 98.3% of lines and 97.4% of branches; the planted fault (a search made ahead dropped while its tree is busy) is caught at both levels | whole sign-off runs C29 and T22; the faults check in function runs of 2026-12-26 (runs/search_ahead_fault.rst) |
 | DRC | no class of error beyond a stock block's | no marker beyond a stock block's at either level (sign-off's drc draws a fifth of the windows: 75 of 375 in the core, 735 of 3,672 in the cluster) | whole sign-off runs C29 and T22 |
 
 ## Clock gates
@@ -130,7 +135,7 @@ order gateway (x 289.728 to 537.408 um, y 638.208 to 678.208 um).
 
 | command | what it does |
 | --- | --- |
-| `make test` | the integration test that CI runs (`scripts/ci.py`): the sign-off command's lock, design, bench and mutant checks at both levels, the flow at full size at both levels, the early sign-off checks, the floorplan and scan targets, the Vt mix, the latency, reset and scan-shift simulations, and the tree unit bench |
+| `make test` | the integration test that CI runs (`scripts/ci.py`): the sign-off command's lock, design, bench, coverage, mutant and planted-fault checks at both levels, the flow at full size at both levels, the early sign-off checks, the floorplan and scan targets, the Vt mix, the latency, reset and scan-shift simulations, and the tree unit bench |
 | `make` | rebuilds every result from the committed files under `build/` |
 | `make signoff` | the whole sign-off of both levels and the project's own checks, outside CI |
 | `make signoff-release` | the release bars of both levels (`signoff run --release`), under `build/release` |
