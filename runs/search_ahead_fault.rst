@@ -126,8 +126,29 @@ those of the listed rows of ``signoff/pending`` (T22's draw), and coverage
 is 99.7% and 99.1% at the core and 98.0% and 97.0% at the cluster (lines
 and branches, the design's own bench).
 
-Not done: no layout was rebuilt, since no RTL or flow input changed; the
-layouts and whole sign-off runs of C29 and T22 stand. The timed bounds are
+CI and whole runs: ``.ci/run`` passed on a clean clone of commit ``e1ba92b``
+with an empty home folder (21 steps pass, ``floorplan_targets`` fails as
+listed, 44 minutes); its flow rebuilt the layouts of C29 and T22 to the same
+figures (core setup +13.2 ps, hold +5.9 ps; cluster +27.3 ps, +5.9 ps). On
+that build ``make signoff-core`` and ``make signoff-cluster`` gave:
+
+.. code-block:: text
+
+   PASS  faults       1 of 1 items passed, 104 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS mce_core: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+   OPEN  ir           0 of 2 items passed, 1386 s
+           fail drop/VDD: 4.915 % (at most 2), 34.4 mV at u_core3 (475.586, 392.901)
+           fail drop/VSS: 3.591 % (at most 2), 25.1 mV at u_core1 (475.586, 552.069)
+   OPEN  mutants      0 of 2 items passed, 2936 s
+   PASS  faults       1 of 1 items passed, 11 s
+   SIGNOFF OPEN mce_cluster (not signed off): 28 passed; open: mutants, ir; not applicable: lock, frozen, antenna, rebuilt
+
+The clone lies outside the project's own folder, so the lock check found
+nothing to compare there. The drop rows ('tool:') were tried again and read
+as before.
+
+Not done: no layout input changed, so C29 and T22 stand as the layouts. The timed bounds are
 looser than 8 cycles a command (79 cycles for 9 commands, about 9.3 cycles a
 modify in the cluster), and the cluster's bound rests on the control port's
 access time.

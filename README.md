@@ -20,9 +20,10 @@ behind the best bid take 7.77 cycles an order on the bid tree of height 7
 (8.77 before), and the same buys rejected on a full side 7.12 (10.08)
 (Matching core, "Measured throughput"; runs/core_throughput.rst, "Child
 copies and the full-side reject"). Both levels were laid out again from
-synthesis (core run C29, cluster run T22). The core gives **SIGNOFF PASS**
-(28 checks pass; its run wrote the recorded figures, so record does not
-apply). The cluster gives SIGNOFF OPEN with 27 checks passing, open only on
+synthesis (core run C29, cluster run T22), and a clean clone of commit
+`e1ba92b` rebuilt both layouts to the same slack. Its whole runs give the
+core **SIGNOFF PASS** (29 checks pass, record and the planted fault among
+them) and the cluster SIGNOFF OPEN with 28 checks passing, open only on
 rows of `signoff/pending`: its mutant bars on this draw (25 of 30 and 12 of
 20) and the one-node draw of the drop analysis, a fault of the command
 ('tool:' rows, VDD 4.92% and VSS 3.59%), for which the project's own drop
@@ -33,7 +34,7 @@ reads of the commands counter in the core's regress runs `timed_behind` and
 `timed_modify` and in the cluster run `timed` fail when the queue head loses
 its searches made ahead, a fault that sign-off's faults check plants at both
 levels and CI runs (doc/verification.rst, "Planted fault";
-runs/search_ahead_fault.rst). Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. `.ci/run` passes on a clean clone of commit `740b052` with an empty home folder (21 steps pass and the listed floorplan step fails as listed, 55 minutes beside other runs; later commits change documents and run records only); `make signoff` from a fresh clone was not run. The design is not signed off.
+runs/search_ahead_fault.rst). Flat timing and the project's own checks pass, each run on the same build, except the floorplan check, which fails on the listed utilization. `.ci/run` passes on a clean clone of commit `e1ba92b` with an empty home folder (21 steps pass and the listed floorplan step fails as listed, 44 minutes; later commits change documents, run records and signoff/pending only). Outside the project's own folder the lock check had nothing to compare (N/A) in those whole runs; `make signoff` from a fresh clone was not run. The design is not signed off.
 
 ## Targets and results
 
