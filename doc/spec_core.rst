@@ -422,7 +422,8 @@ The counts are the issue interval, from the dequeue of a command to the
 dequeue of the next. The minimum holds when no older request is pending, the
 credits do not run out, the ahead registers are settled, a new order meets no
 tag hit, and a cancel or modify finds its order at its first tag hit. Each
-further tag hit examined adds 1 cycle. F is the tree's search latency from
+further tag hit examined adds 1 cycle, and a command whose tag hits all fail
+their ID compare 1 more. F is the tree's search latency from
 the cycle in which the tree takes the request to its answer (*w* + 2 for a
 hit, *w* + 1 for a miss, with *w* the nodes that the walk reads: two less
 than the height of the tree when the root's copy and the chosen child's copy
@@ -439,7 +440,7 @@ see Price-level tree, "Walk").
      - 3
      - none (a search may have been started)
    * - reject 14 (no order of that ID in the book)
-     - 3, and 1 more per tag hit examined
+     - 3 with no tag hit; otherwise 4, and 1 more per tag hit examined
      -
    * - new, fills the head order or part of it, the level keeps orders
      - 4
