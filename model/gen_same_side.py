@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Same-side streams for the core testbench, three played one after the other as run same_side
-and the buys behind the best as runs regress_same_behind, regress_behind_books,
-regress_behind_full, regress_behind_deep and regress_behind_reject.
+"""Same-side streams for the core testbench, three played one after the other as run same_side,
+the buys behind the best as runs regress_same_behind, regress_behind_books,
+regress_behind_full, regress_behind_deep and regress_behind_reject, and the other three streams
+on the tall bid tree as runs regress_tall_fill, regress_tall_rest and regress_tall_better.
 
 Each stream starts from a reset, builds bid levels in each of the 32 books and
 is then measured in windows of equal length, with the book restored outside
@@ -179,6 +180,69 @@ def behind_reject(run, serial, windows=8, rounds=3):
         window(run, rounds * BOOKS, buy, FIGURE_SAME_REST, True)
 
 
+# the three other same-side streams from the start state of behind_tall: 160 bid levels, best bid
+# 100 in every book and a bid tree seven deep
+def tall_start(run, serial):
+    owned = tall_bids(run, serial)
+    for book in range(BOOKS):
+        for price in (93, 94, 95):
+            expect(run.cancel(BUY, book, owned.pop((book, price))), 2)
+    run.drain()
+    return owned
+
+
+# sells that empty the best bid, 100 of every book and then 99; between windows every bid is
+# cancelled and the start state built again
+def tall_fill(run, serial, windows=4, rounds=2):
+    owned = tall_start(run, serial)
+
+    def sell(index):
+        book = index % BOOKS
+        best = run.core.books[book].best(BUY)
+        expect(run.new(SELL, book, serial(), best, 10), 1)
+        del owned[(book, best)]
+
+    for number in range(windows):
+        window(run, rounds * BOOKS, sell, FIGURE_SAME_FILL, True)
+        if number + 1 < windows:
+            for key in sorted(owned):
+                expect(run.cancel(BUY, key[0], owned[key]), 2)
+            run.drain()
+            owned = tall_start(run, serial)
+
+
+# buys joining the level at 99 of their book, behind the best bid; the first 20 fill the core's
+# queue ahead of the window
+def tall_rest(run, serial, orders=500, ahead=20):
+    tall_start(run, serial)
+
+    def buy(index):
+        expect(run.new(BUY, index % BOOKS, serial(), 99, 10), 0)
+
+    for index in range(ahead):
+        buy(index)
+    window(run, orders - ahead, lambda index: buy(index + ahead), FIGURE_SAME_REST, True)
+
+
+# buys improving the best bid of their book by one tick, each a new level, cancelled between windows
+def tall_better(run, serial, windows=8, rounds=3):
+    tall_start(run, serial)
+    added = []
+
+    def buy(index):
+        book = index % BOOKS
+        order_id = serial()
+        expect(run.new(BUY, book, order_id, 101 + index // BOOKS, 10), 0)
+        added.append((book, order_id))
+
+    for _ in range(windows):
+        window(run, rounds * BOOKS, buy, FIGURE_SAME_BETTER, True)
+        for book, order_id in reversed(added):
+            expect(run.cancel(BUY, book, order_id), 2)
+        added.clear()
+        run.drain()
+
+
 def behind_windows(run, serial, windows, rounds, closed):
     added = []
 
@@ -230,6 +294,15 @@ def main():
     run.reset()
     behind_reject(run, Serial(0x38000000))
     run.save()
+
+    # the other three streams on the tall tree
+    for name, stream, start in (("tall_fill", tall_fill, 0x39000000),
+                                ("tall_rest", tall_rest, 0x3A000000),
+                                ("tall_better", tall_better, 0x3B000000)):
+        run = Run("regress_" + name)
+        run.reset()
+        stream(run, Serial(start))
+        run.save()
 
 
 if __name__ == "__main__":

@@ -3,8 +3,10 @@
 
 The bench plays three streams as run same_side and the buys behind the best
 as runs regress_same_behind, regress_behind_books, regress_behind_full,
-regress_behind_deep and regress_behind_reject, and prints each stream's mean
-over its windows, which are all of one length within a stream.
+regress_behind_deep and regress_behind_reject, the other three on the tall bid
+tree as runs regress_tall_fill, regress_tall_rest and regress_tall_better, and
+prints each stream's mean over its windows, which are all of one length within
+a stream.
 """
 
 import argparse
@@ -20,6 +22,9 @@ RUNS = (
     ("regress_behind_full", (("behind_full", "same_rest"),)),
     ("regress_behind_deep", (("behind_deep", "same_rest"),)),
     ("regress_behind_reject", (("behind_reject", "same_rest"),)),
+    ("regress_tall_fill", (("tall_fill", "same_fill"),)),
+    ("regress_tall_rest", (("tall_rest", "same_rest"),)),
+    ("regress_tall_better", (("tall_better", "same_better"),)),
 )
 
 
