@@ -601,7 +601,7 @@ module mce_price_tree (
           write_ptr[i] = grown_ptr[i];
         end
         write_count = a_count + 3'((req_op != OP_MOVE) || !idle || !kept_match);
-        if (idle && early_left) begin
+        if ((idle && early_left) || walk_left) begin
           write_count = 3'd3;
           write_next = known_node;
           write_next_valid = 1'b1;
@@ -717,11 +717,14 @@ module mce_price_tree (
     endcase
   end
 
-  // the leaf field of a second moved level is written in the cycle after an
-  // insert that skipped its parent read, so only a search is taken then
+  // the leaf fields of the levels that a split moved are written in the
+  // cycles after its answer, so only a search is taken then, or an insert
+  // whose walk is long enough to read its level free word after them
   logic levels_busy;
+  logic insert_late_fetch;
 
-  assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND);
+  assign insert_late_fetch = (req_op == OP_INSERT) && !reuse_path && root_valid && (leaf_depth >= 3'd4);
+  assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch;
   assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy;
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
@@ -750,6 +753,11 @@ module mce_price_tree (
   assign node_known = !node_mark[8] || node_free_held;
   assign known_node = node_mark[8] ? node_head : node_mark[7:0];
   assign early_left = fast_insert && a_count[2] && node_known && parent_held;
+
+  // the same after the insert's own walk, whose leaf cycle read the node free word
+  logic walk_left;
+
+  assign walk_left = (state == S_INSERT_LEAF) && a_count[2] && node_known && parent_held;
 
   assign keep_path = (req_op == OP_READ) || (req_op == OP_WRITE) || ((req_op == OP_INSERT) && reuse_path)
                    || ((req_op == OP_MOVE) && move_kept);
@@ -796,6 +804,7 @@ module mce_price_tree (
       end
       S_INSERT_LEAF: begin
         alloc_now = a_count[2];
+        alloc_next = walk_left ? S_SPLIT_RIGHT : S_SPLIT_LEFT;
       end
       S_INSERT_PARENT: begin
         alloc_now = parent_count[2];
@@ -892,8 +901,8 @@ module mce_price_tree (
   logic       record_held;
   logic [7:0] held_level;
 
-  assign walk_inner = (state == S_WALK) && (op == OP_FIND) && !rebalance && (depth != leaf_depth);
-  assign move_prefetch = walk_inner && req_valid && (req_op == OP_MOVE) && (req_key == walk_key);
+  assign walk_inner = (state == S_WALK) && ((op == OP_FIND) || (op == OP_INSERT)) && !rebalance && (depth != leaf_depth);
+  assign move_prefetch = walk_inner && (op == OP_FIND) && req_valid && (req_op == OP_MOVE) && (req_key == walk_key);
   assign walk_fetch = walk_inner && !move_prefetch && level_from_list && !free_held;
   // with bit 55 the record is not needed unless the next slot becomes the best
   logic known_next_lower;
@@ -969,6 +978,7 @@ module mce_price_tree (
                   node_addr = path_node[depth];
                 else if (root_step)
                   node_addr = copy_child;
+                free_fetch = level_from_list;
                 levels_ce = level_from_list;
                 levels_addr = level_head;
               end
@@ -1047,7 +1057,7 @@ module mce_price_tree (
         levels_ce = 1'b1;
         levels_we = 1'b1;
         levels_addr = alloc_level;
-        if (a_count[2]) begin
+        if (a_count[2] && !walk_left) begin
           links_ce = node_mark[8] && !node_free_held;
           node_addr = node_head;
         end else begin
@@ -1540,6 +1550,13 @@ module mce_price_tree (
               a_ptr[i] <= grown_ptr[i];
             end
             a_count <= 3'd5;
+            if (walk_left) begin
+              left_written <= 1'b1;
+              right_index <= known_node;
+              fix_level[0] <= grown_ptr[3];
+              fix_leaf <= known_node;
+              moved_step <= 2'b01;
+            end
           end else begin
             level_count <= level_count + 9'd1;
             rsp_ok <= 1'b1;

@@ -623,7 +623,7 @@ module mce_price_tree_tb;
       child_update(key, height, !after_find, splits >= height - 1, splits == height - 2, 1);
     end
     listed = (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
-    early = after_find && splits != 0 && parent_walked;
+    early = splits != 0 && parent_walked;
     free_held = splits != 0 && mark == 256;
     insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits - int'(splits != 0 && parent_walked) - int'(early)
                   + listed - int'(free_held);
@@ -2811,7 +2811,8 @@ module mce_price_tree_tb;
 
   // an INSERT that splits, with the next request offered in its response cycle, or in the cycle after it when
   // late: 0 none, 1 READ_LEVEL of the last level that moved right, 2 DELETE of a level in another leaf, 3 FIND
-  // of an absent key, 4 READ_LEVEL of both levels that moved right (the last one first, the other in its answer cycle)
+  // of an absent key, 4 READ_LEVEL of both levels that moved right (the last one first, the other in its answer cycle),
+  // 5 INSERT of an absent key whose leaf has room
   int follow_key;
 
   task automatic split_then(string name, int key, bit after_find, int follow, int expect_wait, bit late = 1'b0);
@@ -2866,7 +2867,7 @@ module mce_price_tree_tb;
     // each node from the free list adds a cycle, except the new leaf, whose free word the walk read.
     // Right after a FIND whose walk read the parent the left half is written as the INSERT is taken
     listed = (splits + int'(root_split)) - (int'(dut.node_mark) - mark);
-    early = after_find && walk >= 2;
+    early = walk >= 2;
     expect_cycles = (after_find ? 1 : walk + 2) + 4 * splits - int'(walk >= 2) - int'(early)
                   + listed - int'(mark == 256);
     tree_nodes += splits + int'(root_split);
@@ -2903,6 +2904,15 @@ module mce_price_tree_tb;
         tree_find(follow_key);
         if (got_ok || got_cycles != find_walk + 1)
           fail($sformatf("insert case %s: find of %h after it answered ok %0d in %0d cycles, not a miss in %0d", name, follow_key, got_ok, got_cycles, find_walk + 1));
+      end
+      5: begin
+        tries = 0;
+        do begin
+          follow_key = book_key(int'(key >> 16) ^ 1);
+          insert_chain(follow_key);
+          tries++;
+        end while (ic_splits != 0 && tries < 100);
+        tree_insert(follow_key);
       end
       4: begin
         right = int'(links_word(leaf)[39:32]);
@@ -2957,10 +2967,10 @@ module mce_price_tree_tb;
 
     find_split_key("leaf split, READ_LEVEL next", 1, -1, 7);
     if (split_key_found >= 0)
-      split_then("leaf split, READ_LEVEL of the last moved level next", split_key_found, 1'b0, 1, 1);
+      split_then("leaf split, READ_LEVEL of the last moved level next", split_key_found, 1'b0, 1, 2);
     find_split_key("leaf split, DELETE next", 1, -1, 7);
     if (split_key_found >= 0)
-      split_then("leaf split, DELETE next", split_key_found, 1'b0, 2, 1);
+      split_then("leaf split, DELETE next", split_key_found, 1'b0, 2, 2);
     find_split_key("leaf split, FIND next", 1, -1, 7);
     if (split_key_found >= 0) begin
       split_then("leaf split, FIND next", split_key_found, 1'b0, 3, 0);
@@ -3288,7 +3298,7 @@ module mce_price_tree_tb;
     make_room();
     find_split_key("leaf split from the free list", 1, -1, 7);
     if (split_key_found >= 0)
-      split_then("leaf split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 1);
+      split_then("leaf split from the free list with its own walk, READ_LEVEL next", split_key_found, 1'b0, 1, 2);
     make_room();
     find_split_key("leaf and parent split from the free list", 2, -1, 7);
     if (split_key_found >= 0)
@@ -3306,10 +3316,27 @@ module mce_price_tree_tb;
     if (split_key_found >= 0) begin
       tree_find(split_key_found);
       tree_read(live_level(pick(model_level.size())));
-      split_then("leaf split after its find and a READ_LEVEL, from the free list", split_key_found, 1'b0, 1, 1);
+      split_then("leaf split after its find and a READ_LEVEL, from the free list", split_key_found, 1'b0, 1, 2);
     end
     if (dut.node_mark != 9'd256)
       fail("bench error: insert cases from the free list left the mark");
+
+    // from height 5 an INSERT that walks is taken while the moved levels of a split are written, and
+    // reads its level free word in its walk
+    reset_unit();
+    for (int book = 31; book >= 0; book--)
+      for (int price = 7; price >= 0; price--)
+        tree_insert(make_key(book, 16'h8000 + 2 * price));
+    for (int book = 0; book < 32; book++)
+      tree_delete(model_level[make_key(book, 16'h8000)]);
+    if (tree_height < 5 || int'(dut.level_mark) != 256)
+      fail($sformatf("bench error: descending fill to 256 keys and 32 deletes left height %0d and level mark %0d", tree_height, dut.level_mark));
+    for (int late = 0; late < 2; late++) begin
+      find_split_key("leaf split on a tall tree", 1, -1, 7);
+      if (split_key_found >= 0)
+        split_then($sformatf("leaf split at height %0d, INSERT next %s", tree_height, late ? "in the cycle after" : "in the response cycle"),
+                   split_key_found, 1'b0, 5, 0, late[0]);
+    end
   endtask
 
   // a key of the tree below the root slot other than the one given, -1 none
