@@ -241,6 +241,11 @@ module mce_core (
   logic [7:0]  tree_rsp_level [2];
   logic [63:0] tree_rsp_record [2];
   logic [8:0]  level_count [2];
+  logic [1:0]  tree_hit_next;
+  logic [1:0]  level_write_valid;
+  logic [1:0]  level_write_ready;
+  logic [7:0]  level_write_index [2];
+  logic [45:0] level_write_record [2];
 
   mce_price_tree u_bid_tree (
     .clk         (clk),
@@ -257,7 +262,12 @@ module mce_core (
     .rsp_key     (tree_rsp_key[0]),
     .rsp_level   (tree_rsp_level[0]),
     .rsp_record  (tree_rsp_record[0]),
-    .level_count (level_count[0])
+    .level_count (level_count[0]),
+    .hit_next    (tree_hit_next[0]),
+    .level_write_valid  (level_write_valid[0]),
+    .level_write_ready  (level_write_ready[0]),
+    .level_write_index  (level_write_index[0]),
+    .level_write_record (level_write_record[0])
   );
 
   mce_price_tree u_ask_tree (
@@ -275,7 +285,12 @@ module mce_core (
     .rsp_key     (tree_rsp_key[1]),
     .rsp_level   (tree_rsp_level[1]),
     .rsp_record  (tree_rsp_record[1]),
-    .level_count (level_count[1])
+    .level_count (level_count[1]),
+    .hit_next    (tree_hit_next[1]),
+    .level_write_valid  (level_write_valid[1]),
+    .level_write_ready  (level_write_ready[1]),
+    .level_write_index  (level_write_index[1]),
+    .level_write_record (level_write_record[1])
   );
 
   // report formatter queues
@@ -389,11 +404,16 @@ module mce_core (
     .tree_req_level      (tree_req_level),
     .tree_req_record     (tree_req_record),
     .tree_rsp_valid      (tree_rsp_valid),
+    .tree_hit_next       (tree_hit_next),
     .tree_rsp_ok         (tree_rsp_ok),
     .tree_rsp_key        (tree_rsp_key),
     .tree_rsp_level      (tree_rsp_level),
     .tree_rsp_record     (tree_rsp_record),
     .level_count         (level_count),
+    .level_write_valid   (level_write_valid),
+    .level_write_ready   (level_write_ready),
+    .level_write_index   (level_write_index),
+    .level_write_record  (level_write_record),
     .rpt_push            (rpt_push),
     .rpt_word            (rpt_word),
     .rpt_space           (rpt_space),

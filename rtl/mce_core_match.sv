@@ -70,11 +70,16 @@ module mce_core_match (
   output logic [7:0]   tree_req_level [2],
   output logic [63:0]  tree_req_record [2],
   input  logic [1:0]   tree_rsp_valid,
+  input  logic [1:0]   tree_hit_next,
   input  logic [1:0]   tree_rsp_ok,
   input  logic [20:0]  tree_rsp_key [2],
   input  logic [7:0]   tree_rsp_level [2],
   input  logic [63:0]  tree_rsp_record [2],
   input  logic [8:0]   level_count [2],
+  output logic [1:0]   level_write_valid,
+  input  logic [1:0]   level_write_ready,
+  output logic [7:0]   level_write_index [2],
+  output logic [45:0]  level_write_record [2],
 
   // reports
   output logic         rpt_push,
@@ -100,7 +105,6 @@ module mce_core_match (
   localparam logic [2:0] TREE_INSERT = 3'd2;
   localparam logic [2:0] TREE_DELETE = 3'd3;
   localparam logic [2:0] TREE_READ = 3'd4;
-  localparam logic [2:0] TREE_WRITE = 3'd5;
   localparam logic [2:0] TREE_DELETE_READ = 3'd6;
   localparam logic [2:0] TREE_MOVE = 3'd7;
 
@@ -262,6 +266,9 @@ module mce_core_match (
   logic         spec_done;
   logic         spec_ok;
   logic         spec_taken;
+  logic         spec_known;
+  logic         spec_got;
+  logic [1:0]   spec_cancel;
   logic         spec_post;
   logic         spec_hit;
   logic         spec_ahead;
@@ -276,7 +283,6 @@ module mce_core_match (
   logic [7:0]  tq_level [2];
   logic [63:0] tq_record [2];
   logic [1:0]  busy;
-  logic [1:0]  busy_write;
   logic [1:0]  busy_find;
   logic [1:0]  busy_move;
   logic [1:0]  busy_spec;
@@ -314,22 +320,21 @@ module mce_core_match (
   // the best entry shows its order alone; other requests ignore both
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s] || spec_pass[s] || move_leaving[s]) begin
-        tq_record[s] <= wb_drain[s] ? wb_record[s]
-                      : (l_make(insert_slot, insert_slot, 26'(remaining))
-                         | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0});
+      if (!tq_valid[s] || spec_pass[s] || spec_cancel[s] || move_leaving[s]) begin
+        tq_record[s] <= l_make(insert_slot, insert_slot, 26'(remaining))
+                      | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0};
       end
     end
   end
   assign tree_idle = ~busy & ~tq_valid;
 
   // level writes give no answer, so the last answer of a side stays in the
-  // response registers while writes of other levels run behind it
+  // response registers while writes of other levels go on beside it
   logic [1:0] settled;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      settled[s] = !(tq_valid[s] && (tq_op[s] != TREE_WRITE)) && !(busy[s] && !busy_write[s]);
+      settled[s] = !tq_valid[s] && !busy[s];
     end
   end
 
@@ -447,9 +452,16 @@ module mce_core_match (
   logic [63:0] wb_record [2];
   logic [1:0]  wb_drain;
 
-  // a buffered write queues behind a search, so the tree takes it in the
-  // cycle the search answers
-  assign wb_drain = wb_valid & ~tq_valid & ~pend & (~busy | busy_find);
+  // a buffered write goes to the tree's level write port, which takes it
+  // while the tree is idle or walks for a search
+  assign wb_drain = wb_valid & ~tq_valid & ~pend & level_write_ready;
+  assign level_write_valid = wb_valid & ~tq_valid & ~pend;
+  assign level_write_index = wb_level;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++)
+      level_write_record[s] = wb_record[s][45:0];
+  end
   assign tree_free = tree_idle & ~pend & ~wb_valid;
   assign pend_side_top = pend_succ[fs] ? {key_price(fs, pend_rsp_key[fs][15:0]), l_agg(64'(pend_rsp_record[fs]))} : 42'd0;
 
@@ -461,11 +473,11 @@ module mce_core_match (
     for (int i = 0; i < 2; i++) begin
       find_free[i] = !tq_valid[i] && (!wb_valid[i] || (wb_book[i] != cmd_book))
                    && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i])
-                               : (!busy[i] || busy_write[i] || busy_move[i]));
+                               : (!busy[i] || busy_move[i]));
       find_free_next[i] = (!wb_valid[i] || (wb_book[i] != cmd_data[ORD_BOOK_HI:ORD_BOOK_LO]))
                         && ((!tq_valid[i] && (pend[i] ? (!busy[i] || pend_wait[i] || queued_wait[i] || busy_spec[i])
-                                                      : (!busy[i] || busy_write[i] || busy_move[i] || busy_spec[i])))
-                            || spec_pass[i] || move_leaving[i]);
+                                                      : (!busy[i] || busy_move[i] || busy_spec[i])))
+                            || spec_pass[i] || spec_cancel[i] || move_leaving[i]);
     end
   end
 
@@ -538,10 +550,8 @@ module mce_core_match (
   assign unlink_best_tail = near_tail[found_near];
   assign unlink_best_valid = near_valid[found_near] && (unlink_best_level == w_level(found_word));
 
-  // the unlink waits for its side's write buffer to empty. A buffered write
-  // can drain into the request register in the cycle that the unlink issues
-  // its delete, and the delete would replace it, while a level write posted
-  // behind a waiting buffer would overwrite the older one.
+  // the unlink waits for its side's write buffer to empty, because a level
+  // write posted behind a waiting buffer would overwrite the older one
   logic unlink_go;
 
   assign unlink_go = tree_idle[unlink_side] && !wb_valid[unlink_side];
@@ -691,15 +701,26 @@ module mce_core_match (
                  && (cmd_op == OP_NEW) && !found && !first_crosses && !first_better && !first_at_best
                  && !spec_sent && !find_pending && mine_searching && (mine_levels != 9'd0)
                  && !look_full && !order_count[10] && alloc_ready && !fin_act;
-  assign spec_ahead = (state == DECIDE) && (spec_taken || (spec_pass != 2'b00));
+  assign spec_ahead = (state == DECIDE) && (spec_taken || (spec_pass != 2'b00) || (spec_cancel != 2'b00));
 
   // the head's search may take the request register in the cycle the tree
   // takes the insert from it. Whether the tree takes it is left out of the
   // issue to keep the ready signal off the request register enables, so a
   // search placed as the insert is withdrawn is dropped with it.
-  assign spec_pass[0] = (state == DECIDE) && spec_sent && !spec_taken && own_bid && tq_valid[0] && tree_rsp_valid[0];
-  assign spec_pass[1] = (state == DECIDE) && spec_sent && !spec_taken && !own_bid && tq_valid[1] && tree_rsp_valid[1];
-  assign spec_hit = (state == DECIDE) && spec_taken && !spec_done && mine_ok;
+  assign spec_pass[0] = (state == DECIDE) && spec_sent && !spec_taken && !spec_known && own_bid && tq_valid[0] && tree_rsp_valid[0];
+  assign spec_pass[1] = (state == DECIDE) && spec_sent && !spec_taken && !spec_known && !own_bid && tq_valid[1] && tree_rsp_valid[1];
+  assign spec_hit = (state == DECIDE) && (spec_taken || spec_got) && !spec_done && mine_ok;
+
+  // a search that hits shows it a cycle before its answer, and the insert
+  // queued behind it is then withdrawn before the tree takes it, so that the
+  // head's search takes the request register and the tree in the answer
+  // cycle. The order goes on from the answer, a cycle after it arrives, as
+  // after a refusal.
+  always_comb begin
+    for (int i = 0; i < 2; i++)
+      spec_cancel[i] = (state == DECIDE) && spec_sent && !spec_taken && !spec_known && (own == 1'(i))
+                     && tq_valid[i] && tree_hit_next[i];
+  end
 
   // the insert is taken in the cycle its search answers or not at all, so
   // after a miss it is posted as soon as the miss is known, unless its answer
@@ -846,8 +867,7 @@ module mce_core_match (
                                   || (state == R_TAIL_WR) || (state == R_NEW_WR));
   // a new order that has its level and rests there or drops its remainder
   // copies the search result in its decision cycle and sends nothing but a
-  // level write afterwards. Its buffer must be empty, because a search that
-  // goes ahead of a draining write keeps it buffered.
+  // level write afterwards, into an empty buffer
   logic early_rest;
 
   assign early_rest = (((state == CHECK) && (early_reject == 4'd0) && (look_hit == 8'd0)) || (state == DECIDE))
@@ -896,14 +916,14 @@ module mce_core_match (
   // request with a key carries. No late issue decision reaches it.
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
-      if (!tq_valid[s] || spec_pass[s] || move_leaving[s]) begin
+      if (!tq_valid[s] || spec_pass[s] || spec_cancel[s] || move_leaving[s]) begin
         tq_key[s] <= head_search[s] ? {cmd_data[ORD_BOOK_HI:ORD_BOOK_LO], key_price(1'(s), next_price)}
                                     : {cmd_book, key_price(1'(s), cmd_price)};
       end
     end
   end
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
-                      && !(early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE));
+                      && !(early_taken && tq_valid[early_held]);
   assign peek_valid = same_book_pop ? near_valid[next_side == cmd_side] : ahead_valid[!next_side];
   assign peek_head = same_book_pop ? near_head[next_side == cmd_side] : ahead_head[10*!next_side +: 10];
 
@@ -1312,13 +1332,8 @@ module mce_core_match (
     tq_level[side] <= level;
   endtask
 
-  // a search goes ahead of a level write that leaves the buffer in the same
-  // cycle, and the write stays buffered
   task automatic find_issue(input logic side);
     tree_issue(side, TREE_FIND, 8'd0);
-    if (wb_drain[side]) begin
-      wb_valid[side] <= 1'b1;
-    end
   endtask
 
   // level writes need no answer, so they wait in a one-entry buffer per side
@@ -1585,13 +1600,14 @@ module mce_core_match (
       busy_spec <= 2'b00;
       spec_sent <= 1'b0;
       spec_taken <= 1'b0;
+      spec_known <= 1'b0;
+      spec_got <= 1'b0;
       spec_done <= 1'b0;
     end else begin
       for (int s = 0; s < 2; s++) begin
         if (tq_valid[s] && tree_req_ready[s]) begin
           tq_valid[s] <= 1'b0;
           busy[s] <= 1'b1;
-          busy_write[s] <= tq_op[s] == TREE_WRITE;
           busy_find[s] <= tq_op[s] == TREE_FIND;
           busy_move[s] <= tq_op[s] == TREE_MOVE;
           busy_spec[s] <= (tq_op[s] == TREE_INSERT) && tq_record[s][56];
@@ -1606,7 +1622,7 @@ module mce_core_match (
           entry_got_key[s][head[s] ^ queued_answer[s]] <= tree_rsp_key[s];
           entry_got_level[s][head[s] ^ queued_answer[s]] <= tree_rsp_level[s];
         end
-        if (tree_rsp_valid[s] && !busy_write[s] && !busy_spec[s]) begin
+        if (tree_rsp_valid[s] && !busy_spec[s]) begin
           tr_ok[s] <= tree_rsp_ok[s];
           tr_key[s] <= tree_rsp_key[s];
           tr_level[s] <= tree_rsp_level[s];
@@ -1617,15 +1633,31 @@ module mce_core_match (
       for (int s = 0; s < 2; s++) begin
         if (wb_drain[s]) begin
           wb_valid[s] <= 1'b0;
-          tree_issue(1'(s), TREE_WRITE, wb_level[s]);
         end
+      end
+
+      // an insert withdrawn ahead of its search's hit, before a head search
+      // placed in the same cycle takes the register
+      if (spec_cancel != 2'b00) begin
+        tq_valid[own] <= 1'b0;
+        spec_known <= 1'b1;
+      end
+      if (spec_known) begin
+        spec_got <= 1'b1;
+      end
+      if ((state == DECIDE) && spec_got && !spec_done) begin
+        spec_done <= 1'b1;
+        spec_ok <= 1'b0;
+        find_ok <= tr_ok[own];
+        find_level <= tr_level[own];
+        find_record <= tr_record[own];
       end
 
       // search ahead for the queue head
       if (early_valid && tq_valid[early_held] && tree_req_ready[early_held]) begin
         early_taken <= 1'b1;
       end
-      if (early_valid && early_taken && tq_valid[early_held] && (tq_op[early_held] != TREE_WRITE)) begin
+      if (early_valid && early_taken && tq_valid[early_held]) begin
         early_stale <= 1'b1;
       end
       if (early_valid && (early_held == own) && (state == V_WAIT) && move_here && !move_answer_ok) begin
@@ -1658,7 +1690,7 @@ module mce_core_match (
       // a deferred rebalance that starts as the search answers drops the
       // search's leaf, so the insert behind it is withdrawn and the command
       // goes on as if it had never been sent
-      if (spec_sent && !spec_taken && tq_valid[own] && tree_rsp_valid[own]) begin
+      if (spec_sent && !spec_taken && !spec_known && tq_valid[own] && tree_rsp_valid[own]) begin
         if (tree_req_ready[own]) begin
           spec_taken <= 1'b1;
         end else begin
@@ -1727,6 +1759,8 @@ module mce_core_match (
           new_written <= 1'b0;
           spec_sent <= 1'b0;
           spec_taken <= 1'b0;
+          spec_known <= 1'b0;
+          spec_got <= 1'b0;
           spec_done <= 1'b0;
           first_crosses <= crosses;
           first_better <= new_better;
@@ -1956,7 +1990,7 @@ module mce_core_match (
         // answer that arrives while a completion holds this state is taken
         // from the response registers once the tree is idle.
         U_APPLY: begin
-          if (tree_rsp_valid[unlink_side] && !busy_write[unlink_side] && !pend_wait[unlink_side]
+          if (tree_rsp_valid[unlink_side] && !pend_wait[unlink_side]
               && !queued_wait[unlink_side]) begin
             work_record <= tree_rsp_record[unlink_side];
             state <= U_GOT;

@@ -13,7 +13,12 @@ module mce_price_tree (
   output logic [20:0] rsp_key,
   output logic [7:0]  rsp_level,
   output logic [63:0] rsp_record,
-  output logic [8:0]  level_count
+  output logic [8:0]  level_count,
+  output logic        hit_next,
+  input  logic        level_write_valid,
+  output logic        level_write_ready,
+  input  logic [7:0]  level_write_index,
+  input  logic [45:0] level_write_record
 );
 
   localparam logic [2:0] OP_FIND = 3'd1;
@@ -267,6 +272,9 @@ module mce_price_tree (
   logic       kept_has_key;
 
   assign idle = state == S_IDLE;
+
+  // a search that hit answers in the next cycle
+  assign hit_next = state == S_FIND_RECORD;
   assign move_kept = kept_valid && (req_key == walk_key);
 
   // a move whose record was read during its search is checked in the cycle
@@ -717,6 +725,34 @@ module mce_price_tree (
     endcase
   end
 
+  // a posted level write reads its record for the leaf field and writes it
+  // in the next cycle. It is taken only where the level macro is free in
+  // both cycles: in an idle cycle in which no request other than a search
+  // is taken, and in a search's walk while its leaf is two or more reads
+  // away. The write cycle is given priority over the search's free word and
+  // move record reads, which are made again later or not at all.
+  logic        level_write_take;
+  logic        level_write_busy;
+  logic [7:0]  level_write_held;
+  logic [45:0] level_write_data;
+
+  assign level_write_ready = !level_write_busy
+                           && ((idle && (moved_step == 2'd0) && !(req_valid && req_ready && (req_op != OP_FIND)))
+                               || ((state == S_WALK) && (op == OP_FIND) && !rebalance && (({1'b0, depth} + 4'd1 < {1'b0, leaf_depth}))
+                                   && !(req_valid && (req_op == OP_MOVE))));
+  assign level_write_take = level_write_valid && level_write_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      level_write_busy <= 1'b0;
+    else
+      level_write_busy <= level_write_take;
+    if (level_write_take) begin
+      level_write_held <= level_write_index;
+      level_write_data <= level_write_record;
+    end
+  end
+
   // the leaf fields of the levels that a split moved are written in the
   // cycles after its answer, so only a search is taken then, or an insert
   // whose walk is long enough to read its level free word after them
@@ -725,7 +761,8 @@ module mce_price_tree (
 
   assign insert_late_fetch = (req_op == OP_INSERT) && !reuse_path && root_valid && (leaf_depth >= 3'd4);
   assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch;
-  assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy;
+  assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy
+                   && !(level_write_busy && (req_op != OP_FIND));
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
 
@@ -1287,6 +1324,22 @@ module mce_price_tree (
       levels_ce = 1'b1;
       levels_we = 1'b0;
       levels_addr = rsp_level;
+    end
+
+    if (level_write_take) begin
+      free_fetch = 1'b0;
+      prefetch_now = 1'b0;
+      levels_ce = 1'b1;
+      levels_we = 1'b0;
+      levels_addr = level_write_index;
+    end
+    if (level_write_busy) begin
+      free_fetch = 1'b0;
+      prefetch_now = 1'b0;
+      levels_ce = 1'b1;
+      levels_we = 1'b1;
+      levels_addr = level_write_held;
+      levels_wdata = {10'd0, levels_rdata[53:46], level_write_data};
     end
 
     // second level moved by a leaf split, read and written in the two cycles after the split writes

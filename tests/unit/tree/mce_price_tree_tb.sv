@@ -23,6 +23,11 @@ module mce_price_tree_tb;
   logic [7:0]  rsp_level;
   logic [63:0] rsp_record;
   logic [8:0]  level_count;
+  logic        hit_next;
+  logic        level_write_valid = 1'b0;
+  logic        level_write_ready;
+  logic [7:0]  level_write_index = 8'd0;
+  logic [45:0] level_write_record = 46'd0;
 
   mce_price_tree dut (
     .clk         (clk),
@@ -39,7 +44,12 @@ module mce_price_tree_tb;
     .rsp_key     (rsp_key),
     .rsp_level   (rsp_level),
     .rsp_record  (rsp_record),
-    .level_count (level_count)
+    .level_count (level_count),
+    .hit_next    (hit_next),
+    .level_write_valid  (level_write_valid),
+    .level_write_ready  (level_write_ready),
+    .level_write_index  (level_write_index),
+    .level_write_record (level_write_record)
   );
 
   initial clk = 1'b0;
@@ -136,10 +146,41 @@ module mce_price_tree_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   // requests are driven at the falling edge or 2 units after it, so the take is sampled later
+  bit hit_before = 1'b0;
+  bit rsp_hit_before = 1'b0;
+
   always @(negedge clk) begin
     #1;
-    if (rst_n && rsp_valid)
+    if (rst_n && rsp_valid) begin
       responses++;
+      rsp_hit_before = hit_before;
+    end
+    hit_before = rst_n && hit_next;
+  end
+
+  // posted level writes, offered from the falling edge until taken; the model takes the record as the
+  // unit does
+  int posted_writes = 0;
+  int posted_in_walk = 0;
+
+  bit level_write_taken = 1'b0;
+
+  always @(negedge clk) begin
+    #4;
+    if (rst_n && level_write_valid && level_write_ready) begin
+      model_record[int'(level_write_index)] = level_write_record;
+      posted_writes++;
+      posted_in_walk += int'(dut.state == dut.S_WALK);
+      level_write_taken = 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    if (level_write_taken) begin
+      level_write_valid = 1'b0;
+      level_write_taken = 1'b0;
+    end
   end
 
   always @(negedge clk) begin
@@ -257,6 +298,8 @@ module mce_price_tree_tb;
     #1;
     if (responses != pulses_before + 1)
       fail($sformatf("op %0d gave %0d response pulses", op, responses - pulses_before));
+    if (rsp_hit_before != (op == OP_FIND && got_ok && got_cycles > 1))
+      fail($sformatf("op %0d answered ok %0d with hit_next %0d in the cycle before", op, got_ok, rsp_hit_before));
     op_total++;
     op_counts[op]++;
     last_op = op;
@@ -2943,6 +2986,48 @@ module mce_price_tree_tb;
     $display("insert: %s, walk %0d, %0d splits, node mark %0d, %0d cycles, next request %0d cycles late", name, walk, splits, mark, cycles, got_wait);
   endtask
 
+  // posted level writes beside searches: each offered from a random cycle of a FIND's walk, or while
+  // the unit is idle, for the level that the FIND hits or for another; every record is read back
+  task automatic posted_write_cases();
+    int key;
+    int level;
+    int delay;
+    int hits;
+    phase = "posted level writes";
+    reset_unit();
+    for (int book = 31; book >= 0; book--)
+      for (int price = 7; price >= 0; price--)
+        tree_insert(make_key(book, 16'h8000 + 2 * price));
+    for (int book = 0; book < 32; book++)
+      tree_delete(model_level[make_key(book, 16'h8000 + 2 * pick(8))]);
+    hits = 0;
+    for (int i = 0; i < 3000; i++) begin
+      key = (pick(4) == 0) ? fresh_key(16) : model_key[live_level(pick(model_level.size()))];
+      level = (model_level.exists(key) && pick(2) == 0) ? model_level[key] : live_level(pick(model_level.size()));
+      delay = pick(8);
+      fork
+        tree_find(key);
+        begin
+          repeat (delay) @(negedge clk);
+          #2;
+          level_write_index = 8'(level);
+          level_write_record = 46'(next_random());
+          level_write_valid = 1'b1;
+        end
+      join
+      hits += int'(got_ok);
+      while (level_write_valid)
+        @(negedge clk);
+      if (pick(16) == 0)
+        read_all();
+    end
+    read_all();
+    settled_check();
+    $display("posted level writes: %0d taken, %0d of them in a search's walk, %0d searches hit", posted_writes, posted_in_walk, hits);
+    if (posted_writes < 3000 || posted_in_walk == 0)
+      fail($sformatf("posted level writes: %0d taken, %0d in a walk", posted_writes, posted_in_walk));
+  endtask
+
   task automatic walk_parent_cases();
     int key;
     phase = "INSERT with the parent from its walk";
@@ -3899,6 +3984,7 @@ module mce_price_tree_tb;
 
     move_phases();
     walk_parent_cases();
+    posted_write_cases();
     held_record_cases();
     held_node_cases();
     delete_read_move_cases();
