@@ -63,7 +63,9 @@ module mce_price_tree (
     S_MOVE_GROW,
     S_MOVE_NEXT,
     S_MOVE_BEST,
-    S_REBALANCE
+    S_REBALANCE,
+    S_DELETE_HOP,
+    S_DELETE_NEXT
   } state_t;
 
   state_t state;
@@ -144,11 +146,18 @@ module mce_price_tree (
   logic        move_checking;
   logic [7:0]  move_node;
 
-  // deferred rebalance of a leaf left with one key
-  logic        pending;
-  logic [7:0]  pending_leaf;
-  logic [20:0] pending_key;
-  logic        rebalance;
+  // leaves of one key or none, rebalanced later, and the node budget
+  logic [255:0] thin;
+  logic [8:0]   thin_count;
+  logic [7:0]   thin_pick;
+  logic         thin_any;
+  logic [8:0]   nodes_used;
+  logic [3:0]   idle_run;
+  logic         rebalance;
+
+  // next leaves passed over by a successor search
+  logic [7:0]  hop_node;
+  logic        hop_valid;
 
   // pending read-modify-writes
   logic [1:0]  moved_step;
@@ -441,11 +450,6 @@ module mce_price_tree (
     read_after_ptr = read_ptr[read_match_pos + 2'd1];
   end
 
-  // a delete that leaves a non-root leaf with one key needs the path
-  logic delete_walk;
-
-  assign delete_walk = (read_count < 3'd3) && !leaf_is_root;
-
   // insert position in the registered leaf
   logic [3:0] kept_below;
   logic [3:0] kept_below_request;
@@ -557,7 +561,7 @@ module mce_price_tree (
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      if (2'(i) < read_match_pos || i == 3) begin
+      if (2'(i) < read_match_pos || i == 3 || (read_count == 3'd1)) begin
         shrunk_key[i] = read_key[i];
         shrunk_ptr[i] = read_ptr[i];
       end else begin
@@ -703,27 +707,22 @@ module mce_price_tree (
 
   assign free_links_word = {56'd0, node_head};
 
-  // a recorded rebalance runs before any request that changes nodes,
-  // except a move within a kept leaf other than the recorded one
+  // a request that can add nodes waits while thin leaves are rebalanced,
+  // until the free nodes cover a split up to a new root or no thin leaf is
+  // left. A tree without thin leaves holds 256 levels in 255 nodes. A thin
+  // leaf is also rebalanced once the unit has been idle for fifteen cycles,
+  // which a stream of commands leaves it only between bursts.
   logic start;
-  logic changes_nodes;
+  logic grows;
+  logic room_short;
+  logic forced;
+  logic rebalance_go;
   logic keep_path;
 
-  always_comb begin
-    case (req_op)
-      OP_INSERT,
-      OP_DELETE,
-      OP_DELETE_READ: begin
-        changes_nodes = 1'b1;
-      end
-      OP_MOVE: begin
-        changes_nodes = !(move_kept && request_match && (a_index != pending_leaf));
-      end
-      default: begin
-        changes_nodes = 1'b0;
-      end
-    endcase
-  end
+  assign grows = (req_op == OP_INSERT) || ((req_op == OP_MOVE) && !(move_kept && request_match));
+  assign room_short = {1'b0, nodes_used} + {7'd0, leaf_depth} + 10'd2 > 10'd256;
+  assign forced = req_valid && grows && thin_any && room_short;
+  assign rebalance_go = thin_any && thin[thin_pick] && (forced || (!req_valid && (idle_run >= 4'd15)));
 
   // a posted level write reads its record for the leaf field and writes it
   // in the next cycle. It is taken only where the level macro is free in
@@ -736,8 +735,8 @@ module mce_price_tree (
   logic [7:0]  level_write_held;
   logic [45:0] level_write_data;
 
-  assign level_write_ready = !level_write_busy
-                           && ((idle && (moved_step == 2'd0) && !(req_valid && req_ready && (req_op != OP_FIND)))
+  assign level_write_ready = !level_write_busy && (moved_step == 2'd0)
+                           && ((idle && !(req_valid && req_ready && (req_op != OP_FIND)))
                                || ((state == S_WALK) && (op == OP_FIND) && !rebalance && (({1'b0, depth} + 4'd1 < {1'b0, leaf_depth}))
                                    && !(req_valid && (req_op == OP_MOVE))));
   assign level_write_take = level_write_valid && level_write_ready;
@@ -761,7 +760,7 @@ module mce_price_tree (
 
   assign insert_late_fetch = (req_op == OP_INSERT) && !reuse_path && root_valid && (leaf_depth >= 3'd4);
   assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch;
-  assign req_ready = idle && !(pending && req_valid && changes_nodes) && !levels_busy
+  assign req_ready = idle && !forced && !levels_busy
                    && !(level_write_busy && (req_op != OP_FIND));
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
@@ -769,7 +768,7 @@ module mce_price_tree (
   // an insert changes nodes and is taken only when no rebalance waits
   logic take_insert;
 
-  assign take_insert = req_valid && idle && !pending && !levels_busy && (req_op == OP_INSERT);
+  assign take_insert = req_valid && idle && !forced && !levels_busy && !level_write_busy && (req_op == OP_INSERT);
 
   // an insert right after the search of its key writes the kept leaf in the
   // cycle it is taken, when the next free level is known without a read: the
@@ -899,7 +898,13 @@ module mce_price_tree (
   always_comb begin
     case (state)
       S_DELETE_LEAF: begin
-        delete_done = 1'b1;
+        delete_done = !(successor_next && (read_count == 3'd0));
+      end
+      S_DELETE_HOP: begin
+        delete_done = !hop_valid;
+      end
+      S_DELETE_NEXT: begin
+        delete_done = read_count != 3'd0;
       end
       S_DELETE_NODE: begin
         delete_done = (depth == 3'd0) || (a_count >= 3'd2);
@@ -916,7 +921,7 @@ module mce_price_tree (
   // a delete walk ends at the parent of the leaf
   logic walk_stop;
 
-  assign walk_stop = ((op == OP_DELETE) || (op == OP_DELETE_READ) || rebalance) && (depth + 3'd1 == leaf_depth);
+  assign walk_stop = rebalance && (depth + 3'd1 == leaf_depth);
 
   // leaf field rewrite beside the node writes of a rebalance
   logic fix_now;
@@ -1048,10 +1053,10 @@ module mce_price_tree (
             default: begin
             end
           endcase
-        end else if (pending) begin
+        end else if (rebalance_go) begin
           keys_ce = 1'b1;
           links_ce = 1'b1;
-          node_addr = pending_leaf;
+          node_addr = thin_pick;
         end
       end
       S_WALK: begin
@@ -1167,25 +1172,31 @@ module mce_price_tree (
         levels_we = read_match;
         levels_addr = level;
         levels_wdata = {56'd0, level_head};
-        if (delete_walk) begin
-          keys_ce = read_match;
-          links_ce = read_match;
-        end else begin
-          keys_ce = read_match && read_match_last && read_next_valid;
-          links_ce = read_match && read_match_last && read_next_valid;
-          node_addr = read_next;
-        end
+        keys_ce = read_match && read_match_last && read_next_valid;
+        links_ce = read_match && read_match_last && read_next_valid;
+        node_addr = read_next;
       end
       S_DELETE_LEAF: begin
         node_addr = a_index;
         links_ce = 1'b1;
         links_we = 1'b1;
-        if (a_count == 3'd0) begin
+        if ((a_count == 3'd0) && leaf_is_root) begin
           links_wdata = free_links_word;
         end else begin
           keys_ce = 1'b1;
           keys_we = 1'b1;
         end
+      end
+      // an empty next leaf is passed over, its link going straight to the address
+      S_DELETE_HOP: begin
+        keys_ce = hop_valid;
+        links_ce = hop_valid;
+        node_addr = hop_node;
+      end
+      S_DELETE_NEXT: begin
+        keys_ce = (read_count == 3'd0) && read_next_valid;
+        links_ce = (read_count == 3'd0) && read_next_valid;
+        node_addr = read_next;
       end
       S_DELETE_NODE: begin
         levels_ce = fix_count != 2'd0;
@@ -1370,7 +1381,6 @@ module mce_price_tree (
       root_valid <= 1'b0;
       path_valid <= 1'b0;
       kept_valid <= 1'b0;
-      pending <= 1'b0;
       rebalance <= 1'b0;
       parent_held <= 1'b0;
       parent_from_held <= 1'b0;
@@ -1487,15 +1497,13 @@ module mce_price_tree (
               end
             endcase
 
-          // the recorded leaf is read first, then the walk collects its path as a delete's does
-          end else if (pending) begin
-            pending <= 1'b0;
+          // the thin leaf is read first, then the walk collects its path
+          end else if (rebalance_go) begin
             rebalance <= 1'b1;
             kept_valid <= 1'b0;
             parent_held <= 1'b0;
             path_valid <= 1'b0;
-            walk_key <= pending_key;
-            a_index <= pending_leaf;
+            a_index <= thin_pick;
             depth <= 3'd0;
             path_node[0] <= root;
             successor_ok <= 1'b0;
@@ -1710,7 +1718,7 @@ module mce_price_tree (
             successor_next <= read_match_last && read_next_valid;
             successor_key <= read_after_key;
             successor_level <= read_after_ptr;
-            state <= delete_walk ? S_WALK : S_DELETE_LEAF;
+            state <= S_DELETE_LEAF;
           end else begin
             rsp_valid <= 1'b1;
             state <= S_IDLE;
@@ -1718,11 +1726,36 @@ module mce_price_tree (
         end
 
         S_DELETE_LEAF: begin
-          if (a_count == 3'd0) begin
+          if ((a_count == 3'd0) && leaf_is_root) begin
             node_head <= a_index;
             root_valid <= 1'b0;
           end
-          state <= S_IDLE;
+          hop_node <= read_next;
+          hop_valid <= read_next_valid;
+          if (successor_next && (read_count == 3'd0)) begin
+            if (!read_next_valid) begin
+              successor_ok <= 1'b0;
+              successor_next <= 1'b0;
+            end
+            state <= S_DELETE_HOP;
+          end else begin
+            state <= S_IDLE;
+          end
+        end
+
+        S_DELETE_HOP: begin
+          state <= hop_valid ? S_DELETE_NEXT : S_IDLE;
+        end
+
+        S_DELETE_NEXT: begin
+          if ((read_count == 3'd0) && !read_next_valid) begin
+            successor_ok <= 1'b0;
+            successor_next <= 1'b0;
+            hop_valid <= 1'b0;
+            state <= S_DELETE_HOP;
+          end else if (read_count != 3'd0) begin
+            state <= S_IDLE;
+          end
         end
 
         S_DELETE_NODE: begin
@@ -1779,10 +1812,11 @@ module mce_price_tree (
           fix_level[0] <= moved_ptr;
           fix_level[1] <= b_ptr[1];
           borrowing <= borrow;
+          // a leaf may hold one key or none, and its sibling one to four
           if (borrow) begin
             fix_count <= {1'b0, a_leaf};
             b_count <= b_count - 3'd1;
-            a_count <= 3'd2;
+            a_count <= a_count + 3'd1;
             if (sibling_left) begin
               a_key[0] <= moved_key;
               a_ptr[0] <= moved_ptr;
@@ -1790,8 +1824,13 @@ module mce_price_tree (
               a_ptr[1] <= a_ptr[0];
               p_key[parent_pos] <= moved_key;
             end else begin
-              a_key[1] <= a_leaf ? moved_key : right_separator;
-              a_ptr[1] <= moved_ptr;
+              if (a_leaf && (a_count == 3'd0)) begin
+                a_key[0] <= moved_key;
+                a_ptr[0] <= moved_ptr;
+              end else begin
+                a_key[1] <= a_leaf ? moved_key : right_separator;
+                a_ptr[1] <= moved_ptr;
+              end
               for (int i = 0; i < 3; i++) begin
                 b_key[i] <= b_key[i + 1];
                 b_ptr[i] <= b_ptr[i + 1];
@@ -1799,19 +1838,22 @@ module mce_price_tree (
               p_key[parent_pos + 2'd1] <= b_key[1];
             end
           end else begin
-            a_count <= 3'd3;
+            a_count <= a_count + b_count;
             if (sibling_left) begin
-              fix_count <= {1'b0, a_leaf};
+              fix_count <= a_leaf ? a_count[1:0] : 2'd0;
               fix_level[0] <= a_ptr[0];
               fix_leaf <= b_index;
               a_index <= b_index;
               free_index <= a_index;
-              a_key[0] <= b_key[0];
-              a_ptr[0] <= b_ptr[0];
-              a_key[1] <= b_key[1];
-              a_ptr[1] <= b_ptr[1];
-              a_key[2] <= a_leaf ? a_key[0] : left_separator;
-              a_ptr[2] <= a_ptr[0];
+              for (int i = 0; i < 3; i++) begin
+                if (3'(i) < b_count) begin
+                  a_key[i] <= b_key[i];
+                  a_ptr[i] <= b_ptr[i];
+                end else if (3'(i) == b_count) begin
+                  a_key[i] <= a_leaf ? a_key[0] : left_separator;
+                  a_ptr[i] <= a_ptr[0];
+                end
+              end
               for (int i = 0; i < 4; i++) begin
                 if (i >= parent_pos) begin
                   p_key[i] <= (i < 3) ? p_key[(i + 1) % 4] : p_key[3];
@@ -1819,13 +1861,20 @@ module mce_price_tree (
                 end
               end
             end else begin
-              fix_count <= {a_leaf, 1'b0};
+              fix_count <= a_leaf ? b_count[1:0] : 2'd0;
               fix_level[0] <= b_ptr[0];
               free_index <= b_index;
-              a_key[1] <= a_leaf ? b_key[0] : right_separator;
-              a_ptr[1] <= b_ptr[0];
-              a_key[2] <= b_key[1];
-              a_ptr[2] <= b_ptr[1];
+              if (a_leaf && (a_count == 3'd0)) begin
+                a_key[0] <= b_key[0];
+                a_ptr[0] <= b_ptr[0];
+                a_key[1] <= b_key[1];
+                a_ptr[1] <= b_ptr[1];
+              end else begin
+                a_key[1] <= a_leaf ? b_key[0] : right_separator;
+                a_ptr[1] <= b_ptr[0];
+                a_key[2] <= b_key[1];
+                a_ptr[2] <= b_ptr[1];
+              end
               a_next <= b_next;
               a_next_valid <= b_next_valid;
               for (int i = 0; i < 4; i++) begin
@@ -1903,11 +1952,6 @@ module mce_price_tree (
           successor_key <= read_after_key;
           successor_level <= read_after_ptr;
           move_node <= read_next;
-          if (read_match && (read_count == 3'd2)) begin
-            pending <= 1'b1;
-            pending_leaf <= move_node;
-            pending_key <= shrunk_key[0];
-          end
           if (a_count == 3'd5)
             state <= S_MOVE_GROW;
           else if (move_best)
@@ -1920,15 +1964,27 @@ module mce_price_tree (
           state <= S_MOVE_BEST;
         end
 
+        // an empty next leaf is passed over
         S_MOVE_BEST: begin
-          if (successor_lower) begin
-            rsp_key <= after_key;
-            rsp_level <= after_level;
+          if (successor_next && (read_count == 3'd0)) begin
+            if (read_next_valid) begin
+              move_node <= read_next;
+              state <= S_MOVE_NEXT;
+            end else begin
+              successor_ok <= 1'b0;
+              successor_next <= 1'b0;
+            end
+          end else begin
+            if (successor_lower) begin
+              rsp_key <= after_key;
+              rsp_level <= after_level;
+            end
+            state <= S_DELETE_SUCC;
           end
-          state <= S_DELETE_SUCC;
         end
 
         S_REBALANCE: begin
+          walk_key <= read_key[0];
           for (int i = 0; i < 4; i++) begin
             a_key[i] <= read_key[i];
             a_ptr[i] <= read_ptr[i];
@@ -2031,6 +2087,66 @@ module mce_price_tree (
     end
   end
 
+  // thin leaves, from every node word written and every node freed, and the nodes in use
+  logic       thin_write;
+  logic [7:0] thin_node;
+  logic       thin_value;
+  logic       node_freed;
+
+  always_comb begin
+    thin_write = 1'b0;
+    thin_node = keys_addr;
+    thin_value = keys_wdata[87] && (keys_wdata[86:84] < 3'd2) && (leaf_depth != 3'd0);
+    if (keys_ce && keys_we) begin
+      thin_write = 1'b1;
+    end else if (state == S_FREE_NODE) begin
+      thin_write = 1'b1;
+      thin_node = free_index;
+      thin_value = 1'b0;
+    end else if ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1) && (leaf_depth == 3'd1)) begin
+      thin_write = 1'b1;
+      thin_node = a_ptr[0];
+      thin_value = 1'b0;
+    end
+  end
+  assign node_freed = (state == S_FREE_NODE) || ((state == S_DELETE_LEAF) && (a_count == 3'd0) && leaf_is_root)
+                    || ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      thin <= 256'd0;
+      thin_count <= 9'd0;
+      nodes_used <= 9'd0;
+      idle_run <= 4'd0;
+    end else begin
+      if (thin_write) begin
+        thin[thin_node] <= thin_value;
+        if (thin_value && !thin[thin_node])
+          thin_count <= thin_count + 9'd1;
+        else if (!thin_value && thin[thin_node])
+          thin_count <= thin_count - 9'd1;
+      end
+      if (alloc_now)
+        nodes_used <= nodes_used + 9'd1;
+      else if (node_freed)
+        nodes_used <= nodes_used - 9'd1;
+      if (idle && !req_valid)
+        idle_run <= (idle_run == 4'd15) ? 4'd15 : idle_run + 4'd1;
+      else
+        idle_run <= 4'd0;
+    end
+  end
+
+  // lowest thin leaf, registered; the rebalance checks that it is still thin
+  always_ff @(posedge clk) begin
+    thin_pick <= 8'd0;
+    for (int i = 255; i >= 0; i--) begin
+      if (thin[i])
+        thin_pick <= 8'(i);
+    end
+  end
+  assign thin_any = thin_count != 9'd0;
+
   // any other access of the link macro, or a change of the head, drops the held node free word
   always_ff @(posedge clk) begin
     if (!rst_n || alloc_now || (state == S_ALLOC_POP))
@@ -2093,7 +2209,7 @@ module mce_price_tree (
   // an insert written as it is taken writes a leaf, and a root leaf has no copy
   assign root_write = keys_we && !idle && root_at_address;
   assign root_read = (state == S_WALK) && (depth == 3'd0);
-  assign root_lost = (state == S_INSERT_EMPTY) || ((state == S_DELETE_LEAF) && (a_count == 3'd0))
+  assign root_lost = (state == S_INSERT_EMPTY) || ((state == S_DELETE_LEAF) && (a_count == 3'd0) && leaf_is_root)
                    || ((state == S_DELETE_NODE) && (depth == 3'd0) && (a_count == 3'd1));
 
   always_ff @(posedge clk) begin

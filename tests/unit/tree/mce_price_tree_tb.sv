@@ -105,7 +105,6 @@ module mce_price_tree_tb;
   int held_model = -1;
 
   // leaf of one key whose rebalance waits (-1 none), and a MOVE not yet checked
-  int deferred_leaf = -1;
   bit forced_rebalance = 1'b0;
   bit mv_due = 1'b0;
 
@@ -242,9 +241,6 @@ module mce_price_tree_tb;
     pulses_before = responses;
     held_model = -1;
 
-    // a rebalance left waiting runs in the idle cycle before this offer
-    if (!chain_next && deferred_leaf >= 0 && got_ready)
-      prepare_forced();
     if (chain_next)
       chain_next = 1'b0;
     else
@@ -325,6 +321,7 @@ module mce_price_tree_tb;
   endfunction
 
   // structure check from the SRAM contents
+  int thin_seen;
   int leaf_order [$];
   bit node_seen [256];
   int leaf_depth;
@@ -351,8 +348,15 @@ module mce_price_tree_tb;
     if (depth > 7)
       fail($sformatf("node %0d at depth %0d", index, depth));
     if (kw[87]) begin
-      if (count > 4 || count < (is_root ? 1 : 2))
+      if (count > 4)
         fail($sformatf("leaf %0d holds %0d keys", index, count));
+      if (dut.thin[index] != (count < 2 && !is_root))
+        fail($sformatf("leaf %0d of %0d keys has thin bit %0d", index, count, dut.thin[index]));
+      thin_seen += int'(count < 2 && !is_root);
+
+      // an empty leaf keeps its last key in slot 0, which a rebalance walks with
+      if (count == 0 && !is_root && (key[0] < low || key[0] >= high))
+        fail($sformatf("empty leaf %0d keeps key %h outside [%h, %h)", index, key[0], low, high));
       if (leaf_depth < 0)
         leaf_depth = depth;
       else if (leaf_depth != depth)
@@ -391,6 +395,7 @@ module mce_price_tree_tb;
     bit level_seen [256];
     leaf_order.delete();
     tree_nodes = 0;
+    thin_seen = 0;
     leaf_depth = -1;
     for (int i = 0; i < 256; i++) begin
       node_seen[i] = 1'b0;
@@ -403,6 +408,10 @@ module mce_price_tree_tb;
     else if (model_level.size() != 0)
       fail("tree empty but model holds levels");
     tree_height = leaf_depth + 1;
+    if (int'(dut.thin_count) != thin_seen || $countones(dut.thin) != thin_seen)
+      fail($sformatf("%0d thin leaves, thin count %0d, %0d thin bits", thin_seen, dut.thin_count, $countones(dut.thin)));
+    if (int'(dut.nodes_used) != tree_nodes)
+      fail($sformatf("%0d nodes in the tree, %0d counted in use", tree_nodes, dut.nodes_used));
     if (dut.root_valid && int'(dut.leaf_depth) != leaf_depth)
       fail($sformatf("leaf depth register %0d, tree %0d", dut.leaf_depth, leaf_depth));
 
@@ -638,7 +647,9 @@ module mce_price_tree_tb;
     full = model_level.size() == 256;
     request(OP_INSERT, 21'(key), 8'd0, record);
     if (forced && got_wait == 0)
-      fail($sformatf("insert %h taken before the deferred rebalance", key));
+      fail($sformatf("insert %h taken before the rebalance of a thin leaf", key));
+    if (forced)
+      resync_shape();
     if (model_level.size() == 256) begin
       rejects++;
       if (got_ok)
@@ -661,6 +672,10 @@ module mce_price_tree_tb;
     // That walk also read the node free word at the leaf, so the new leaf node costs no read when the mark
     // is used up, and right after the FIND the left half is written as the INSERT is taken
     splits = tree_nodes - nodes - int'(tree_height > height);
+    if (forced) begin
+      note_cycles(20, height, 0, got_cycles);
+      return;
+    end
     if (!full) begin
       child_walks[1] += int'(!after_find && height >= 4 && insert_walk == height - 2);
       child_update(key, height, !after_find, splits >= height - 1, splits == height - 2, 1);
@@ -698,87 +713,42 @@ module mce_price_tree_tb;
     return int'(links_word(index)[8*slot +: 8]);
   endfunction
 
-  // kind: 0 no walk, 1 borrow from the left, 2 borrow from the right, 3 merge into the left, 4 merge from the right
+  // a DELETE never walks: the leaf is written back with any count, and a successor search passes over
+  // empty next leaves, one read each (dc_empty of them)
+  int dc_empty;
+
   function automatic void delete_shape(int level);
     int key;
     int next_key;
-    int path [$];
-    int slots [$];
-    int node;
-    int depth;
-    int count;
-    int pos;
-    int sibling;
-    logic [127:0] kw;
+    int leaf;
+    logic [63:0] lw;
     key = model_key[level];
     next_key = key;
     dc_succ = model_level.next(next_key);
     leaf_info(level);
-    dc_cycles = 4;
+    dc_kind = 0;
     dc_extra = int'(dc_succ);
-    dc_freed = 0;
+    dc_freed = int'(info_root && info_count == 1);
     dc_moved = 1'b0;
     dc_parent_end = 1'b0;
     dc_collapse = 1'b0;
     dc_root_write = info_root;
     dc_child_write = 1'b0;
-    if (info_root || info_count >= 3) begin
-      dc_kind = 0;
-      dc_freed = int'(info_root && info_count == 1);
-      return;
-    end
-    node = int'(dut.root);
-    kw = keys_word(node);
-    while (!kw[87] && path.size() < 8) begin
-      pos = 0;
-      for (int i = 1; i < int'(kw[86:84]); i++)
-        if (key >= int'(kw[21*i +: 21]))
-          pos = i;
-      path.push_back(node);
-      slots.push_back(pos);
-      node = node_child(node, pos);
-      kw = keys_word(node);
-    end
-    path.push_back(node);
-    if (node != int'(levels_word(level)[53:46]))
-      fail($sformatf("walk to %h ends at node %0d, leaf field %0d", key, node, levels_word(level)[53:46]));
-    depth = path.size() - 2;
-    pos = slots[depth];
-    sibling = node_child(path[depth], (pos != 0) ? pos - 1 : 1);
-    if (node_count(sibling) >= 3) begin
-      dc_kind = (pos != 0) ? 1 : 2;
-      dc_cycles = path.size() + 8;
-      dc_moved = dc_kind == 2 && info_slot == 1;
-      dc_root_write = depth == 0;
-      dc_child_write = depth == 1;
-      return;
-    end
-    dc_kind = (pos != 0) ? 3 : 4;
-    dc_cycles = path.size() + 9;
-    dc_freed = 1;
-    dc_moved = (dc_kind == 3) ? (info_slot == 0) : (info_slot == 1);
-    count = node_count(path[depth]) - 1;
-    dc_parent_end = depth == 0 || count >= 2;
-    if (dc_kind == 4 && dc_parent_end && dc_succ)
-      dc_extra = 2;
-    while (depth != 0 && count < 2) begin
-      pos = slots[depth - 1];
-      sibling = node_child(path[depth - 1], (pos != 0) ? pos - 1 : 1);
-      if (node_count(sibling) >= 3) begin
-        dc_cycles += 6;
-        dc_root_write = depth == 1;
-        dc_child_write = depth == 2;
-        return;
+    dc_empty = 0;
+    if (info_slot == info_count - 1) begin
+      leaf = int'(levels_word(level)[53:46]);
+      lw = links_word(leaf);
+      while (lw[48] && node_count(int'(lw[39:32])) == 0) begin
+        dc_empty++;
+        lw = links_word(int'(lw[39:32]));
       end
-      dc_cycles += 7;
-      dc_freed++;
-      depth--;
-      count = node_count(path[depth]) - 1;
     end
-    dc_collapse = depth == 0 && count == 1;
-    dc_freed += int'(dc_collapse);
-    dc_root_write = depth == 0;
-    dc_child_write = depth == 1;
+    if (dc_empty == 0)
+      dc_cycles = 4;
+    else if (dc_succ)
+      dc_cycles = 5 + dc_empty;
+    else
+      dc_cycles = (dc_empty == 1) ? 5 : 5 + dc_empty;
   endfunction
 
   task automatic tree_delete(int level);
@@ -789,62 +759,45 @@ module mce_price_tree_tb;
     tree_delete_op(level, 1'b1);
   endtask
 
+  int hop_deletes = 0;
+  int empty_passed = 0;
+  int hop_moves = 0;
+  int hop_move_leaves = 0;
+
   task automatic tree_delete_op(int level, bit read);
     int height;
     int nodes;
     int key;
     int successor;
-    bit fast;
     bit last_slot;
     int expect_cycles;
-    bit forced;
-    prepare_forced();
-    forced = forced_rebalance;
     height = tree_height;
     nodes = tree_nodes;
     key = model_key[level];
     delete_shape(level);
     expect_cycles = dc_cycles + (read ? dc_extra : 0);
     leaf_info(level);
-    fast = info_root || info_count >= 3;
     last_slot = info_slot == info_count - 1;
     request(read ? OP_DELETE_READ : OP_DELETE, 21'd0, 8'(level), 64'd0);
-    if (forced && got_wait == 0)
-      fail($sformatf("delete %h taken before the deferred rebalance", key));
     if (read) begin
-      read_kinds[dc_kind]++;
-      if (fast)
-        read_fast++;
-      else
-        read_walk++;
+      read_fast++;
       if (!dc_succ)
         read_none++;
       if (dc_succ && last_slot)
         read_next++;
-      if (dc_succ && dc_moved)
-        read_moved++;
-      if (dc_succ && dc_extra == 2)
-        read_wait++;
     end
-    if (fast) begin
-      fast_deletes++;
-      if (last_slot && info_next)
-        fast_next++;
-      if (last_slot && !info_next)
-        fast_last++;
-      if (info_root)
-        fast_root++;
-      if (got_cycles != expect_cycles)
-        fail($sformatf("delete %h (op %0d) from a leaf of %0d keys (root %0d) took %0d cycles, not %0d", key, read ? 6 : 3, info_count, info_root, got_cycles, expect_cycles));
-    end else begin
-      walk_deletes++;
-      if (last_slot && info_next)
-        walk_next++;
-      if (got_cycles < height + 8)
-        fail($sformatf("delete %h with a rebalance took %0d cycles at height %0d", key, got_cycles, height));
-      else if (got_cycles != expect_cycles)
-        fail($sformatf("delete %h (op %0d, kind %0d, successor %0d) took %0d cycles at height %0d, not %0d", key, read ? 6 : 3, dc_kind, dc_succ, got_cycles, height, expect_cycles));
-    end
+    fast_deletes++;
+    if (last_slot && info_next)
+      fast_next++;
+    if (last_slot && !info_next)
+      fast_last++;
+    if (info_root)
+      fast_root++;
+    hop_deletes += int'(dc_empty != 0);
+    empty_passed += dc_empty;
+    if (got_cycles != expect_cycles)
+      fail($sformatf("delete %h (op %0d) from a leaf of %0d keys (root %0d, %0d empty leaves after it) took %0d cycles, not %0d",
+                     key, read ? 6 : 3, info_count, info_root, dc_empty, got_cycles, expect_cycles));
     if ($isunknown(got_ok) || (dc_succ && $isunknown({got_key, got_level})))
       fail($sformatf("delete %h (op %0d) response %b %h %h unknown", key, read ? 6 : 3, got_ok, got_key, got_level));
     successor = key;
@@ -858,16 +811,14 @@ module mce_price_tree_tb;
     model_key.delete(level);
     model_record.delete(level);
     maybe_check();
-    if (dc_collapse || tree_height < 2)
+    if (tree_height < 2)
       copy_valid = 1'b0;
-    else if (!fast)
-      copy_valid = 1'b1;
-    child_update(key, height, !fast, dc_root_write || dc_collapse, dc_child_write, 3);
+    child_update(key, height, 1'b0, dc_root_write, 1'b0, 3);
     if (nodes - tree_nodes != dc_freed)
-      fail($sformatf("delete %h (kind %0d) freed %0d nodes, not %0d", key, dc_kind, nodes - tree_nodes, dc_freed));
+      fail($sformatf("delete %h freed %0d nodes, not %0d", key, nodes - tree_nodes, dc_freed));
     if (read && dc_succ)
       check_successor_record(key, successor);
-    note_cycles(read ? (fast ? 9 : 8) : (fast ? 7 : 3), height, nodes - tree_nodes, got_cycles);
+    note_cycles(read ? 9 : 7, height, dc_empty, got_cycles);
   endtask
 
   function automatic void check_successor_record(int key, int successor);
@@ -1110,16 +1061,15 @@ module mce_price_tree_tb;
     return -1;
   endfunction
 
-  task automatic directed_delete(string name, int level, bit expect_fast);
-    int before_fast;
+  task automatic directed_delete(string name, int level, int expect_empty = 0);
     if (level < 0) begin
       fail($sformatf("no leaf in the tree for the case %s", name));
       return;
     end
-    before_fast = fast_deletes;
+    delete_shape(level);
+    if (expect_empty >= 0 && dc_empty != expect_empty)
+      fail($sformatf("case %s: %0d empty leaves after the key, bench wanted %0d", name, dc_empty, expect_empty));
     tree_delete(level);
-    if ((fast_deletes != before_fast) != expect_fast)
-      fail($sformatf("case %s: delete %s a walk", name, expect_fast ? "took" : "went without"));
     $display("directed: %s, successor %0d, %0d cycles", name, got_ok, got_cycles);
   endtask
 
@@ -1129,13 +1079,58 @@ module mce_price_tree_tb;
     return model_level[key];
   endfunction
 
-  // the fast cases and their boundary at two keys, then the last leaf of the tree
+  // leaves of every count, a leaf emptied, and successors behind one or two empty leaves and past the end
   task automatic leaf_deletes();
     int key;
-    directed_delete("3 or more keys, inner slot", pick_level(0, 1'b0, -1), 1'b1);
-    directed_delete("3 or more keys, last slot, successor in the next leaf", pick_level(0, 1'b1, 1), 1'b1);
-    directed_delete("2 keys, first slot", pick_level(2, 1'b0, -1), 1'b0);
-    directed_delete("2 keys, last slot, successor in the next leaf", pick_level(2, 1'b1, 1), 1'b0);
+    int level;
+    int leaf;
+    int nodes;
+    directed_delete("3 or more keys, inner slot", pick_level(0, 1'b0, -1));
+    directed_delete("3 or more keys, last slot, successor in the next leaf", pick_level(0, 1'b1, 1));
+    directed_delete("2 keys, first slot, leaf left with one key", pick_level(2, 1'b0, -1));
+    directed_delete("2 keys, last slot, successor in the next leaf", pick_level(2, 1'b1, 1));
+    nodes = tree_nodes;
+    level = pick_level(1, 1'b1, 1);
+    if (level < 0) begin
+      level = pick_level(2, 1'b0, 1);
+      tree_delete(level);
+      level = pick_level(1, 1'b1, 1);
+    end
+    leaf = (level < 0) ? -1 : int'(levels_word(level)[53:46]);
+    directed_delete("1 key, leaf left empty, successor in the next leaf", level);
+    if (leaf >= 0 && (node_count(leaf) != 0 || tree_nodes != nodes))
+      fail($sformatf("emptied leaf %0d holds %0d keys, %0d nodes from %0d", leaf, node_count(leaf), tree_nodes, nodes));
+
+    // the leaf before the emptied one: its last key's successor lies one empty leaf further on
+    level = -1;
+    foreach (model_key[l]) begin
+      leaf_info(l);
+      if (level < 0 && info_slot == info_count - 1 && info_next && int'(links_word(int'(levels_word(l)[53:46]))[39:32]) == leaf)
+        level = l;
+    end
+    if (level >= 0) begin
+      delete_shape(level);
+      directed_delete("last slot, next leaf empty", level, 1);
+    end
+
+    // empty the leaf after that one as well, then delete across both
+    leaf_info(pick_level(0, 1'b1, 1));
+    for (int pass = 0; pass < 2; pass++) begin
+      level = -1;
+      foreach (model_key[l]) begin
+        leaf_info(l);
+        if (level < 0 && info_count == 1 && info_next && node_count(int'(links_word(int'(levels_word(l)[53:46]))[39:32])) == 0)
+          level = l;
+      end
+      if (level < 0) begin
+        level = pick_level(1, 1'b1, 1);
+        if (level >= 0)
+          tree_delete(level);
+      end else begin
+        delete_shape(level);
+        directed_delete("1 key, next leaf empty, leaf emptied", level, -1);
+      end
+    end
     leaf_info(largest_level());
     void'(model_level.last(key));
     while (info_count < 3) begin
@@ -1143,22 +1138,28 @@ module mce_price_tree_tb;
       tree_insert(key);
       leaf_info(largest_level());
     end
-    directed_delete("last key of the last leaf, 3 or more keys", largest_level(), 1'b1);
     leaf_info(largest_level());
-    while (info_count > 2) begin
-      directed_delete("last key of the last leaf, 3 or more keys", largest_level(), 1'b1);
+    while (info_count > 1) begin
+      directed_delete("last key of the last leaf", largest_level());
       leaf_info(largest_level());
     end
-    directed_delete("last key of the last leaf, 2 keys", largest_level(), 1'b0);
+    directed_delete("last key of the last leaf, leaf emptied", largest_level());
     if (got_ok)
       fail("delete of the largest key gave a successor");
+    directed_delete("last key of the tree, one empty leaf after it", largest_level(), -1);
+    if (got_ok)
+      fail("delete of the largest key gave a successor past an empty leaf");
+    check_tree();
+    $display("directed: %0d deletes passed %0d empty leaves so far", hop_deletes, empty_passed);
+    if (hop_deletes == 0)
+      fail("no delete passed an empty leaf");
   endtask
 
   // a level whose delete has the given shape, -1 for any
   function automatic int find_shape(int kind, int last, int succ, int moved, int parent_end, int collapse);
     foreach (model_key[l]) begin
       delete_shape(l);
-      if (((kind < 0) ? (dc_kind != 0) : (dc_kind == kind))
+      if (((kind < 0) ? (dc_empty != 0) : (dc_empty == kind))
           && (last < 0 || int'(info_slot == info_count - 1) == last) && (succ < 0 || int'(dc_succ) == succ)
           && (moved < 0 || int'(dc_moved) == moved) && (parent_end < 0 || int'(dc_parent_end) == parent_end)
           && (collapse < 0 || int'(dc_collapse) == collapse) && !info_root)
@@ -1203,7 +1204,7 @@ module mce_price_tree_tb;
     foreach (model_level[k])
       pair_keys.push_back(k);
     foreach (pair_keys[i])
-      if ((i % 3) == variant % 3)
+      if (((i % 3) == variant % 3) != (variant >= 12))
         tree_delete(model_level[pair_keys[i]]);
   endtask
 
@@ -1265,47 +1266,25 @@ module mce_price_tree_tb;
       fail("root leaf delete read: only key");
     $display("directed read: root leaf, successor in the leaf, last key, only key");
 
-    // root collapse after a merge from the right
-    for (int v = 0; v < 2; v++) begin
-      for (int i = 0; i < 5; i++) begin
-        keys[i] = make_key(4, 800 + i);
-        tree_insert(keys[i]);
-      end
-      tree_delete_read(model_level[keys[2]]);
-      read_case(v == 0 ? "root collapse, first slot" : "root collapse, last slot, successor moved", 4, v, 1, v, 1, 1);
-      if (tree_height != 1)
-        fail($sformatf("root collapse left height %0d", tree_height));
-      delete_all_ordered(1'b0, 1'b1);
-    end
-
-    // taller tree
+    // taller tree, thinned so that some leaves are empty; the kind is the number of empty leaves passed
     for (int i = 0; i < 120; i++)
       tree_insert(fresh_key(64));
-    read_case("no walk, inner slot", 0, 0, 1, 0, -1, -1);
-    read_case("no walk, last slot, successor in the next leaf", 0, 1, 1, 0, -1, -1);
-    read_case("no walk, last key of the tree", 0, 1, 0, 0, -1, -1);
-    read_case("borrow from the left", 1, -1, 1, -1, -1, -1);
-    read_case("borrow from the right, first slot", 2, 0, 1, 0, -1, -1);
-    read_case("borrow from the right, last slot, successor moved", 2, 1, 1, 1, -1, -1);
-    read_case("merge into the left, first slot, successor moved", 3, 0, 1, 1, -1, -1);
-    read_case("merge into the left, last slot, successor in the next leaf", 3, 1, 1, 0, -1, -1);
-    read_case("merge from the right, first slot, ends at the parent", 4, 0, 1, 0, 1, -1);
-    read_case("merge from the right, last slot, successor moved, ends at the parent", 4, 1, 1, 1, 1, -1);
-    read_case("merge from the right, parent rebalanced", 4, -1, 1, -1, 0, -1);
-    read_case("merge into the left, parent rebalanced", 3, -1, 1, -1, 0, -1);
-    read_case("walk, last key of the tree", -1, 1, 0, 0, -1, -1);
+    for (int i = 0; i < 50; i++)
+      tree_delete(live_level(pick(model_level.size())));
+    read_case("inner slot", 0, 0, 1, 0, -1, -1);
+    read_case("last slot, successor in the next leaf", 0, 1, 1, 0, -1, -1);
+    read_case("last key of the tree", 0, 1, 0, 0, -1, -1);
+    read_case("last slot, one empty leaf passed", 1, 1, 1, -1, -1, -1);
+    read_case("last slot, two empty leaves passed", 2, 1, 1, -1, -1, -1);
+    read_case("last key of the tree, empty leaves after it", -1, 1, 0, -1, -1, -1);
     check_tree();
     find_all();
     read_all();
 
     // pairs
-    pair_case("no walk, successor in the next leaf", 0, 1, 1, -1);
-    pair_case("borrow from the left", 1, -1, 1, -1);
-    pair_case("borrow from the right", 2, -1, 1, -1);
-    pair_case("merge into the left", 3, -1, 1, -1);
-    pair_case("merge from the right, ends at the parent", 4, -1, 1, 1);
-    pair_case("merge from the right, parent rebalanced", 4, -1, 1, 0);
-    pair_case("walk without a successor", -1, 1, 0, -1);
+    pair_case("successor in the next leaf", 0, 1, 1, -1);
+    pair_case("one empty leaf passed", 1, 1, 1, -1);
+    pair_case("no successor", 0, 1, 0, -1);
 
     // full sweeps, ascending then descending
     reset_unit();
@@ -1397,7 +1376,7 @@ module mce_price_tree_tb;
     count = int'(kw[86:84]);
     scan_nodes++;
     if (kw[87]) begin
-      if (depth > 0 && count == 1) begin
+      if (depth > 0 && count < 2) begin
         scan_singles++;
         scan_single_leaf = index;
       end
@@ -1476,24 +1455,28 @@ module mce_price_tree_tb;
   int forced_count = 0;
   int idle_rebalances = 0;
 
-  // the waiting rebalance runs now: the tree as it will be, and the kept leaf cleared
-  function automatic void prepare_forced();
-    forced_rebalance = deferred_leaf >= 0;
-    if (!forced_rebalance)
-      return;
+  function automatic int scan_thin_count();
     scan_tree();
-    if (scan_singles != 1 || scan_single_leaf != deferred_leaf)
-      fail($sformatf("leaf %0d of one key not waiting for its rebalance (%0d such leaves)", deferred_leaf, scan_singles));
+    return scan_singles;
+  endfunction
+
+  // a request that can add nodes waits for rebalances of thin leaves while the free nodes do not cover
+  // a split up to a new root; the bench then follows the shape from the SRAMs afterwards
+  function automatic void prepare_forced();
+    scan_tree();
+    forced_rebalance = scan_singles != 0 && scan_nodes + int'(dut.leaf_depth) + 2 > 256;
+    forced_count += int'(forced_rebalance);
+  endfunction
+
+  // the shape, the root copy and the child copies as the unit left them after rebalances the bench did not follow
+  function automatic void resync_shape();
+    scan_tree();
     tree_nodes = scan_nodes;
     tree_height = current_height();
-    rebalance_shape(int'(keys_word(deferred_leaf)[20:0]));
-    child_update(int'(keys_word(deferred_leaf)[20:0]), tree_height, 1'b1, rs_root_write, rs_child_write, 4);
-    tree_nodes -= rs_freed;
-    tree_height -= int'(rs_collapse);
-    copy_valid = !rs_collapse && tree_height >= 2;
-    kept_valid = 1'b0;
-    deferred_leaf = -1;
-    forced_count++;
+    copy_valid = dut.root_copy_valid;
+    for (int c = 0; c < 4; c++)
+      child_valid[c] = dut.child_copy_valid[c];
+    kept_valid = kept_valid && dut.kept_valid;
   endfunction
 
   // last MOVE, checked once its leaf writes are done
@@ -1535,10 +1518,8 @@ module mce_price_tree_tb;
     end
     if (mv_exact && scan_nodes != mv_nodes + mv_added)
       fail($sformatf("move of level %0d to %h left %0d nodes, not %0d", mv_level, mv_key, scan_nodes, mv_nodes + mv_added));
-    if (mv_single >= 0 && (scan_singles != 1 || scan_single_leaf != mv_single))
-      fail($sformatf("move of level %0d to %h left %0d leaves of one key (leaf %0d), leaf %0d expected", mv_level, mv_key, scan_singles, scan_single_leaf, mv_single));
-    else if (mv_single == -1 && scan_singles != 0)
-      fail($sformatf("move of level %0d to %h left leaf %0d with one key", mv_level, mv_key, scan_single_leaf));
+    if (mv_single >= 0 && dut.thin[mv_single] != (node_count(mv_single) < 2))
+      fail($sformatf("move of level %0d to %h left leaf %0d of %0d keys with thin bit %0d", mv_level, mv_key, mv_single, node_count(mv_single), dut.thin[mv_single]));
     stored = levels_word(mv_level);
     if (!mv_accept) begin
       if (stored !== mv_stored)
@@ -1562,14 +1543,11 @@ module mce_price_tree_tb;
       fail($sformatf("move of level %0d answered record %h, stored %h", mv_level, mv_answer, stored));
   endfunction
 
-  // keep req_valid low until req_ready has been high 4 cycles in a row, so that a deferred rebalance has run
+  // keep req_valid low until req_ready has been high 4 cycles in a row; thin leaves stay, because a
+  // rebalance starts only after 15 idle cycles
   int settle_tail;
   int settle_busy;
   bit settle_ran;
-  int settle_freed;
-  bit settle_collapse;
-  int settle_nodes;
-  int settle_height;
 
   task automatic settle();
     int high;
@@ -1595,68 +1573,86 @@ module mce_price_tree_tb;
           seen = 1'b1;
           if (mv_due)
             check_move_result();
-          scan_tree();
-          if (scan_singles == 1) begin
-            settle_ran = 1'b1;
-            settle_nodes = scan_nodes;
-            settle_height = current_height();
-            rebalance_shape(int'(keys_word(scan_single_leaf)[20:0]));
-            child_update(int'(keys_word(scan_single_leaf)[20:0]), settle_height, 1'b1, rs_root_write, rs_child_write, 4);
-            settle_freed = rs_freed;
-            settle_collapse = rs_collapse;
-          end
         end
         high++;
       end
       @(negedge clk);
     end
-    deferred_leaf = -1;
-    if (settle_ran) begin
-      kept_valid = 1'b0;
-      idle_rebalances++;
+  endtask
+
+  // idle until every thin leaf is rebalanced, one after each 15 idle cycles
+  int drained_leaves = 0;
+
+  task automatic drain_thin();
+    int cycles;
+    int thin_start;
+    settle();
+    thin_start = int'(dut.thin_count);
+    cycles = 0;
+    while (dut.thin_count != 0 || !req_ready || dut.state != dut.S_IDLE) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 64 * (thin_start + 2)) begin
+        fail($sformatf("%0d thin leaves left after %0d idle cycles", dut.thin_count, cycles));
+        break;
+      end
     end
+    drained_leaves += thin_start;
+    resync_shape();
+    check_tree();
+    if (scan_singles != 0)
+      fail($sformatf("%0d thin leaves after the idle rebalances", scan_singles));
   endtask
 
   task automatic settled_check();
     settle();
     check_tree();
-    if (settle_ran) begin
-      if (tree_nodes != settle_nodes - settle_freed)
-        fail($sformatf("deferred rebalance left %0d nodes, not %0d", tree_nodes, settle_nodes - settle_freed));
-      if (tree_height != settle_height - int'(settle_collapse))
-        fail($sformatf("deferred rebalance left height %0d, not %0d", tree_height, settle_height - int'(settle_collapse)));
-      copy_valid = !settle_collapse && tree_height >= 2;
-      note_cycles(19, settle_height, settle_freed, settle_busy);
-    end
   endtask
 
   function automatic void clear_move_state();
     kept_valid = 1'b0;
     held_model = -1;
-    deferred_leaf = -1;
     mv_due = 1'b0;
     mv_children_due = 1'b0;
     queue_valid = 1'b0;
     chain_next = 1'b0;
   endfunction
 
-  // at most one leaf of one key whenever the unit is ready, and its rebalance starts in the first idle cycle
-  bit rebalance_due = 1'b0;
-  bit rebalance_late = 1'b0;
+  // a rebalance starts only on a thin leaf, after 15 idle cycles without a request, or with an INSERT or a
+  // MOVE offered while the free nodes do not cover a split up to a new root; such a request is not taken
+  // while thin leaves remain
+  int idle_seen = 0;
+  int idle_starts = 0;
+  int forced_starts = 0;
 
   always @(negedge clk) begin
     #4;
-    if (!rst_n || !req_ready) begin
-      rebalance_due = 1'b0;
+    if (!rst_n) begin
+      idle_seen = 0;
     end else begin
-      scan_tree();
-      if (scan_singles > 1)
-        fail($sformatf("%0d leaves of one key in the tree", scan_singles));
-      if (rebalance_due && !rebalance_late) begin
-        rebalance_late = 1'b1;
-        fail($sformatf("rebalance of leaf %0d did not start in the first idle cycle", scan_single_leaf));
+      if (dut.state == dut.S_IDLE && !req_valid)
+        idle_seen = (idle_seen < 1000) ? idle_seen + 1 : idle_seen;
+      else if (dut.state != dut.S_IDLE || req_valid)
+        idle_seen = 0;
+      if (dut.state == dut.S_IDLE && dut.rebalance_go) begin
+        scan_tree();
+        if (scan_singles == 0 || !dut.thin[dut.thin_pick] || keys_word(int'(dut.thin_pick))[86:84] > 3'd1)
+          fail($sformatf("rebalance of leaf %0d, which is not thin", dut.thin_pick));
+        if (!req_valid) begin
+          idle_starts++;
+          if (idle_seen < 16)
+            fail($sformatf("rebalance started after %0d idle cycles", idle_seen - 1));
+        end else begin
+          forced_starts++;
+          if (!(req_op == OP_INSERT || req_op == OP_MOVE) || scan_nodes + int'(dut.leaf_depth) + 2 <= 256)
+            fail($sformatf("rebalance started with op %0d offered and %0d nodes in use", req_op, scan_nodes));
+        end
       end
-      rebalance_due = scan_singles != 0 && !req_valid;
+      if (req_valid && req_ready && req_op == OP_INSERT) begin
+        scan_tree();
+        if (scan_singles != 0 && scan_nodes + int'(dut.leaf_depth) + 2 > 256)
+          fail($sformatf("insert taken with %0d thin leaves and %0d nodes in use", scan_singles, scan_nodes));
+      end
     end
   end
 
@@ -1681,8 +1677,9 @@ module mce_price_tree_tb;
   int move_short_next = 0;
   int move_short_first = 0;
 
-  // expected count and path of the last MOVE
+  // expected count and path of the last MOVE, and its cycles for passing empty leaves
   int mv_cycles;
+  int mv_hops;
   bit mv_short;
   bit mv_held;
   int move_held = 0;
@@ -1717,8 +1714,6 @@ module mce_price_tree_tb;
     logic [63:0] successor_record;
     string name;
 
-    if (!chain_next && deferred_leaf >= 0 && got_ready)
-      prepare_forced();
     old_key = model_key[level];
     present = model_level.exists(key);
     if (alone && !holds_alone(level, slot))
@@ -1733,18 +1728,17 @@ module mce_price_tree_tb;
     same_leaf = mv_target == old_leaf;
     kept_match = queued || (kept_valid && kept_key == key);
 
-    // a rebalance that waits runs before any MOVE but one within a kept leaf other than the waiting one
-    waiting = deferred_leaf;
-    exempt = waiting >= 0 && kept_match && same_leaf && old_leaf != waiting;
-    rebalance_first = waiting >= 0 && !exempt;
-    same_parent = 1'b0;
-    if (rebalance_first) begin
-      int parent;
-      parent = parent_of(int'(keys_word(waiting)[20:0]));
-      same_parent = parent_of(old_key) == parent || parent_of(key) == parent;
+    // rebalances of thin leaves run first when the MOVE can add nodes and the free nodes are short
+    exempt = kept_match && same_leaf;
+    rebalance_first = 1'b0;
+    if (!exempt) begin
+      prepare_forced();
+      rebalance_first = forced_rebalance;
     end
+    waiting = rebalance_first ? scan_single_leaf : -1;
+    same_parent = rebalance_first;
     leaf_info(level);
-    defer = mv_accept && !same_leaf && info_count == 2 && !info_root;
+    defer = mv_accept && !same_leaf && info_count <= 2 && !info_root;
     mv_added = 0;
     mv_split = 1'b0;
     root_split = 1'b0;
@@ -1756,12 +1750,7 @@ module mce_price_tree_tb;
     end
     mv_exact = !(rebalance_first && mv_accept && (same_parent || (!same_leaf && target_count == 4)));
     shape_known = mv_exact;
-    if (rebalance_first && same_parent)
-      mv_single = -2;
-    else if (defer)
-      mv_single = old_leaf;
-    else
-      mv_single = exempt ? waiting : -1;
+    mv_single = (mv_accept && !same_leaf && !rebalance_first) ? old_leaf : -2;
 
     best = is_best(old_key);
     successor = old_key;
@@ -1771,8 +1760,28 @@ module mce_price_tree_tb;
     // any split are written (8 cycles without a split; a split's count
     // depends on the free list, so it is only recorded)
     extra = 0;
+    mv_hops = 0;
     if (mv_accept && best && !same_leaf) begin
+      int empties;
+      int next_leaf;
+      logic [63:0] chain;
+
+      // empty leaves after the old one are passed over, 2 cycles each, or 1 for the last of the tree
       extra = 6;
+      empties = 0;
+      if (info_slot == info_count - 1) begin
+        chain = links_word(old_leaf);
+        while (chain[48] && node_count(int'(chain[39:32])) == 0 && int'(chain[39:32]) != mv_target) begin
+          empties++;
+          next_leaf = int'(chain[39:32]);
+          chain = links_word(next_leaf);
+        end
+        if (empties != 0)
+          mv_hops = has_successor ? 2 * empties : 2 * empties - 1;
+        hop_moves += int'(empties != 0);
+        hop_move_leaves += empties;
+        extra += mv_hops;
+      end
       if (mv_split)
         mv_exact = 1'b0;
     end else if (answer_key != key) begin
@@ -1804,18 +1813,10 @@ module mce_price_tree_tb;
       tree_find(key);
       move_queued++;
     end
-    if (rebalance_first) begin
-      prepare_forced();
-      mv_nodes = tree_nodes;
-      height = tree_height;
-    end else begin
-      height = current_height();
-    end
+    height = current_height();
     walked = !(kept_valid && kept_key == key);
     walk = walked ? walk_for(key, height) : 0;
     child_walks[2] += int'(walked && height >= 4 && walk == height - 2);
-    if (!shape_known && hold)
-      fail("bench error: a move whose shape is not followed is held");
 
     // bit 55 reads the successor's record at the take, so its answer needs no extra cycles
     short_path = alone && best && !walked && same_leaf && !present;
@@ -1836,7 +1837,9 @@ module mce_price_tree_tb;
     if (held)
       name = {name, ", record held"};
     if (rebalance_first && got_wait == 0)
-      fail($sformatf("move of level %0d to %h taken before the rebalance of leaf %0d", level, key, waiting));
+      fail($sformatf("move of level %0d to %h taken before the rebalance of thin leaf %0d", level, key, waiting));
+    if (rebalance_first)
+      resync_shape();
     if ($isunknown(got_ok) || got_ok != mv_accept)
       fail($sformatf("move of level %0d from %h to %h (%s) answered ok %b in %0d cycles, expected %0d in %0d", level, old_key, key, name, got_ok, got_cycles, mv_accept, mv_cycles));
     else if (mv_exact && got_cycles != mv_cycles)
@@ -1869,8 +1872,6 @@ module mce_price_tree_tb;
     end
     if (walked || root_split)
       copy_valid = walked ? (height + int'(root_split) >= 2) : 1'b1;
-    if (defer)
-      deferred_leaf = old_leaf;
     mv_due = 1'b1;
 
     // the child copies after the walk and the splits, from the nodes added when the shape is not followed
@@ -2202,9 +2203,8 @@ module mce_price_tree_tb;
   endtask
 
   task automatic still_waiting(string name);
-    scan_tree();
-    if (scan_singles != 1 || scan_single_leaf != held_leaf)
-      fail($sformatf("%s: leaf %0d of one key rebalanced early (%0d such leaves)", name, held_leaf, scan_singles));
+    if (!dut.thin[held_leaf] || node_count(held_leaf) != 1)
+      fail($sformatf("%s: leaf %0d of one key rebalanced early (%0d keys, thin bit %0d)", name, held_leaf, node_count(held_leaf), dut.thin[held_leaf]));
   endtask
 
   task automatic deferred_cases();
@@ -2229,7 +2229,8 @@ module mce_price_tree_tb;
       still_waiting("finds after a move");
       chain_next = 1'b1;
       tree_insert(key);
-      $display("move: deferred rebalance run by an insert after its find, insert taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+      still_waiting("insert after a move");
+      $display("move: leaf of one key kept by an insert after its find, insert taken %0d cycles late, %0d cycles", got_wait, got_cycles);
     end
 
     // a delete runs it first
@@ -2245,7 +2246,8 @@ module mce_price_tree_tb;
       end else begin
         chain_next = 1'b1;
         tree_delete(level);
-        $display("move: deferred rebalance run by a delete, delete taken %0d cycles late, %0d cycles", got_wait, got_cycles);
+        still_waiting("delete after a move");
+        $display("move: leaf of one key kept by a delete, delete taken %0d cycles late, %0d cycles", got_wait, got_cycles);
       end
     end
 
@@ -2256,7 +2258,10 @@ module mce_price_tree_tb;
       chain_next = 1'b1;
       tree_find(key);
       tree_insert(key);
-      $display("move: deferred rebalance in the idle cycle between a find and its insert, insert %0d cycles", got_cycles);
+      still_waiting("an idle cycle between a find and its insert");
+      if (got_cycles > 3)
+        fail($sformatf("insert after its find and an idle cycle took %0d cycles", got_cycles));
+      $display("move: leaf of one key kept through an idle cycle between a find and its insert, insert %0d cycles", got_cycles);
     end
 
     // two moves in a row, the second one taken after the first one's rebalance
@@ -2587,7 +2592,7 @@ module mce_price_tree_tb;
       end
       if (tree_nodes > most_nodes)
         most_nodes = tree_nodes;
-      if (tree_nodes > 255 || level_count != 9'd256)
+      if (tree_nodes > 256 || level_count != 9'd256)
         fail($sformatf("full side holds %0d nodes and %0d levels", tree_nodes, level_count));
     end
   endtask
@@ -2843,6 +2848,8 @@ module mce_price_tree_tb;
   // the tree grown in the book until it holds such a key
   task automatic find_split_key(string name, int splits, int walk, int book);
     int tries;
+    if (dut.thin_count != 0)
+      drain_thin();
     tries = 0;
     while (!split_key(splits, walk, book) && tries < 200) begin
       tree_insert(book_key(book));
@@ -2879,6 +2886,10 @@ module mce_price_tree_tb;
     logic [63:0] record;
     logic [127:0] kw;
     int height;
+
+    // thin leaves are rebalanced first, so that no rebalance runs before the INSERT or its follower
+    if (dut.thin_count != 0 && !after_find)
+      drain_thin();
     height = tree_height;
     walk = after_find ? find_walk : walk_nodes(key);
     if (after_find && (last_op != OP_FIND || int'(last_key) != key))
@@ -2993,6 +3004,7 @@ module mce_price_tree_tb;
     int level;
     int delay;
     int hits;
+    logic [63:0] value;
     phase = "posted level writes";
     reset_unit();
     for (int book = 31; book >= 0; book--)
@@ -3020,6 +3032,49 @@ module mce_price_tree_tb;
         @(negedge clk);
       if (pick(16) == 0)
         read_all();
+    end
+    read_all();
+
+    // a search right after an INSERT that split, while the moved levels' leaf fields are written
+    reset_unit();
+    for (int i = 0; i < 150; i++)
+      tree_insert(fresh_key(4096));
+    for (int i = 0; i < 300; i++) begin
+      if (model_level.size() > 200) begin
+        for (int d = 0; d < 40; d++)
+          tree_delete(live_level(pick(model_level.size())));
+        drain_thin();
+      end
+      find_split_key("split before a search with a posted write", 1, -1, pick(32));
+      if (split_key_found < 0)
+        break;
+      value = next_random();
+      request(OP_INSERT, 21'(split_key_found), 8'd0, value);
+      if (!got_ok) begin
+        fail($sformatf("posted write case: insert %h refused", split_key_found));
+      end else begin
+        model_level[split_key_found] = int'(got_level);
+        model_key[int'(got_level)] = split_key_found;
+        model_record[int'(got_level)] = value[45:0];
+      end
+      resync_shape();
+      key = model_key[live_level(pick(model_level.size()))];
+      level = live_level(pick(model_level.size()));
+      delay = pick(4);
+      chain_next = 1'b1;
+      fork
+        tree_find(key);
+        begin
+          repeat (delay) @(negedge clk);
+          #2;
+          level_write_index = 8'(level);
+          level_write_record = 46'(next_random());
+          level_write_valid = 1'b1;
+        end
+      join
+      while (level_write_valid)
+        @(negedge clk);
+      resync_shape();
     end
     read_all();
     settled_check();
@@ -3090,8 +3145,8 @@ module mce_price_tree_tb;
       fail($sformatf("bench error: case %s predicted %s the record held", name, mv_held ? "with" : "without"));
     if (got_ok != ok)
       fail($sformatf("held: %s answered ok %0d, not %0d", name, got_ok, ok));
-    if (got_cycles != cycles)
-      fail($sformatf("held: %s took %0d cycles, not %0d", name, got_cycles, cycles));
+    if (got_cycles != cycles + mv_hops)
+      fail($sformatf("held: %s took %0d cycles, not %0d", name, got_cycles, cycles + mv_hops));
     $display("held: %s, ok %0d, %0d cycles (model %0d)", name, got_ok, got_cycles, mv_cycles);
   endfunction
 
@@ -3518,6 +3573,48 @@ module mce_price_tree_tb;
   // reshaped at the given height until it has one when reshape is set
   int copy_level;
 
+  // one thin leaf rebalanced after 15 idle cycles, followed exactly: nodes, height and copies
+  task automatic idle_rebalance(string name);
+    int leaf;
+    int key;
+    int nodes;
+    int height;
+    int cycles;
+    scan_tree();
+    if (scan_singles != 1 || node_count(scan_single_leaf) != 1) begin
+      fail($sformatf("bench error: %s with %0d thin leaves", name, scan_singles));
+      drain_thin();
+      return;
+    end
+    leaf = scan_single_leaf;
+    key = int'(keys_word(leaf)[20:0]);
+    nodes = scan_nodes;
+    height = current_height();
+    rebalance_shape(key);
+    settle();
+    cycles = 0;
+    while (dut.thin_count != 0 || dut.state != dut.S_IDLE) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 200) begin
+        fail($sformatf("%s: leaf %0d not rebalanced after %0d idle cycles", name, leaf, cycles));
+        break;
+      end
+    end
+    child_update(key, height, 1'b1, rs_root_write, rs_child_write, 4);
+    check_tree();
+    if (tree_nodes != nodes - rs_freed)
+      fail($sformatf("%s: rebalance left %0d nodes, not %0d", name, tree_nodes, nodes - rs_freed));
+    if (tree_height != height - int'(rs_collapse))
+      fail($sformatf("%s: rebalance left height %0d, not %0d", name, tree_height, height - int'(rs_collapse)));
+    copy_valid = !rs_collapse && tree_height >= 2;
+    kept_valid = 1'b0;
+    idle_rebalances++;
+    note_cycles(19, height, rs_freed, cycles);
+  endtask
+
+  // a level in a leaf of two keys below the root, with no thin leaf in the tree, whose delete leaves a leaf
+  // whose rebalance has the given shape
   task automatic copy_delete_level(string name, bit root_write, bit child_write, int freed, bit unloaded, int height,
                                    bit reshape);
     int found;
@@ -3527,9 +3624,12 @@ module mce_price_tree_tb;
     while (copy_level < 0 && tries < 400) begin
       found = 0;
       foreach (model_key[l]) begin
-        delete_shape(l);
-        if (dc_kind != 0 && dc_root_write == root_write && dc_child_write == child_write && !dc_collapse
-            && (freed < 0 || dc_freed == freed) && !(unloaded && child_valid[root_slot(model_key[l])])) begin
+        leaf_info(l);
+        if (info_root || info_count != 2)
+          continue;
+        rebalance_shape(model_key[l]);
+        if (rs_root_write == root_write && rs_child_write == child_write && !rs_collapse
+            && (freed < 0 || rs_freed == freed) && !(unloaded && child_valid[root_slot(model_key[l])])) begin
           found++;
           if (pick(found) == 0)
             copy_level = l;
@@ -3537,10 +3637,13 @@ module mce_price_tree_tb;
       end
       if (copy_level >= 0 || !reshape)
         break;
-      if (tree_height > height || (tree_height == height && pick(3) != 0))
+      if (tree_height > height || (tree_height == height && pick(3) != 0)) begin
         tree_delete(live_level(pick(model_level.size())));
-      else
+        if (dut.thin_count != 0)
+          drain_thin();
+      end else begin
         tree_insert(fresh_key(4096));
+      end
       tries++;
     end
     if (copy_level < 0 && reshape)
@@ -3594,8 +3697,11 @@ module mce_price_tree_tb;
 
   // deletes until a root collapse lowers the tree to the given height
   task automatic shrink_to(int height);
-    while (tree_height > height)
+    while (tree_height > height) begin
       tree_delete(live_level(pick(model_level.size())));
+      if (scan_thin_count() != 0)
+        idle_rebalance("shrink");
+    end
     if (copy_valid)
       fail("bench error: root copy valid after a root collapse");
   endtask
@@ -3615,9 +3721,10 @@ module mce_price_tree_tb;
     void'(walk_to(key));
     node = walk_path[1];
     tree_delete(copy_level);
+    idle_rebalance(name);
     if (child_valid[slot] || int'(links_word(int'(dut.root))[8*slot +: 8]) != node)
       fail($sformatf("bench error: %s left copy %0d valid or moved the root's child", name, slot));
-    $display("copies: delete with a %s, kind %0d, %0d nodes freed, %0d cycles", name, dc_kind, dc_freed, got_cycles);
+    $display("copies: rebalance with a %s, %0d nodes freed", name, rs_freed);
     for (int i = 0; i < node_count(int'(dut.root)); i++)
       if (i != slot)
         copy_find({"another slot after a ", name}, slot_key(i, -1), tree_height - 2);
@@ -3719,28 +3826,29 @@ module mce_price_tree_tb;
     copy_delete_level("rebalance into the root", 1'b1, 1'b0, -1, 1'b0, 4, 1'b1);
     if (copy_level >= 0) begin
       load_children();
-      delete_shape(copy_level);
       before_keys = keys_word(int'(dut.root));
       tree_delete(copy_level);
+      idle_rebalance("rebalance into the root");
       if (keys_word(int'(dut.root)) == before_keys)
         fail("bench error: the rebalance into the root did not write it");
-      $display("copies: delete whose rebalance rewrote the root, kind %0d, %0d cycles", dc_kind, got_cycles);
+      $display("copies: rebalance that rewrote the root, %0d nodes freed", rs_freed);
       slots_after("after a rebalance into the root");
     end
 
-    // a DELETE walk below the root copy loads the copy of its slot
+    // a rebalance walk below the root copy loads the copy of its slot
     copy_level = -1;
     for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
-      root_insert("a split into the root before a delete walk");
-      copy_delete_level("delete walk", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
+      root_insert("a split into the root before a rebalance walk");
+      copy_delete_level("rebalance walk", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
     end
     if (copy_level < 0) begin
-      fail("bench error: no level for the copy case delete walk");
+      fail("bench error: no level for the copy case rebalance walk");
     end else begin
       slot = root_slot(model_key[copy_level]);
       tree_delete(copy_level);
-      copy_find("slot of a delete walk", slot_key(slot, -1), tree_height - 2);
-      slots_after("after a delete walk", slot);
+      idle_rebalance("rebalance walk");
+      copy_find("slot of a rebalance walk", slot_key(slot, -1), tree_height - 2);
+      slots_after("after a rebalance walk", slot);
     end
 
     // a rebalance that writes the root's child and not the root, by a borrow under it and by a merge that
@@ -3761,15 +3869,16 @@ module mce_price_tree_tb;
     for (int tries = 0; tries < 20 && copy_level < 0; tries++) begin
       grow_to(5);
       shrink_to(4);
-      copy_delete_level("delete walk after a collapse", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
+      copy_delete_level("rebalance walk after a collapse", 1'b0, 1'b0, -1, 1'b1, 4, 1'b0);
     end
     if (copy_level < 0) begin
-      fail("bench error: no level for the copy case delete walk after a collapse");
+      fail("bench error: no level for the copy case rebalance walk after a collapse");
     end else begin
       slot = root_slot(model_key[copy_level]);
       tree_delete(copy_level);
-      copy_find("walk after a delete walk that followed a collapse", slot_key(slot, -1), tree_height - 2);
-      copy_find("another slot after that delete walk", slot_key(slot == 0 ? 1 : 0, -1), tree_height - 1);
+      idle_rebalance("rebalance walk after a collapse");
+      copy_find("walk after a rebalance walk that followed a collapse", slot_key(slot, -1), tree_height - 2);
+      copy_find("another slot after that rebalance walk", slot_key(slot == 0 ? 1 : 0, -1), tree_height - 1);
     end
 
     // regrowth: the root split that gives height 5 clears the copies again
@@ -3800,6 +3909,8 @@ module mce_price_tree_tb;
       key = (int'(before_keys[20:0]) == model_key[mt_level]) ? int'(before_keys[41:21]) : int'(before_keys[20:0]);
       loaded = child_loads[4];
       prepared_move(mt_level, mt_key);
+      if (scan_thin_count() != 0)
+        idle_rebalance("rebalance after a move");
       slot = root_slot(key);
       kept = child_loads[4] != loaded && child_valid[slot];
     end
@@ -3864,15 +3975,18 @@ module mce_price_tree_tb;
 
     leaf_deletes();
 
-    // deletes that borrow, merge and collapse the root
+    // deletes leave thin leaves, whose rebalances in idle cycles borrow, merge and collapse the root
     delete_one_per_leaf();
+    drain_thin();
     delete_alternate(0);
+    drain_thin();
     delete_all_ordered(1'b0);
-    $display("directed: deletes %0d borrows, %0d merges, %0d root collapses", borrow_events, merge_events, collapse_events);
+    drain_thin();
+    $display("directed: idle rebalances %0d borrows, %0d merges, %0d root collapses", borrow_events, merge_events, collapse_events);
     if (borrow_events == 0 || merge_events == 0 || collapse_events == 0)
-      fail("directed deletes missed a borrow, merge or collapse");
-    if (dut.root_valid)
-      fail("tree not empty after deleting every key");
+      fail("directed deletes and idle rebalances missed a borrow, merge or collapse");
+    if (dut.root_valid && !(keys_word(int'(dut.root))[87] && node_count(int'(dut.root)) == 0))
+      fail("tree after deleting every key is not one empty root leaf");
 
     // 256 ascending, then descending deletes
     for (int i = 0; i < 256; i++)
@@ -4036,6 +4150,10 @@ module mce_price_tree_tb;
     $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor, %0d checked as taken)", move_alone, move_short, move_short_next, move_short_first);
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
     $display("inserts whose left half was written as they were taken: %0d; splits whose new leaf came from the free list without a read: %0d", insert_early, insert_free_held);
+    $display("thin leaves: %0d rebalances after 15 idle cycles, %0d before an INSERT or MOVE short of nodes; %0d deletes and %0d moves passed %0d and %0d empty leaves",
+             idle_starts, forced_starts, hop_deletes, hop_moves, empty_passed, hop_move_leaves);
+    if (idle_starts == 0 || forced_starts == 0 || hop_deletes == 0 || hop_moves == 0)
+      fail("a thin-leaf path was not exercised: idle or forced rebalance, or an empty leaf passed by a DELETE or a MOVE");
     $display("walks from a child copy: %0d FIND, %0d INSERT, %0d MOVE; child copies loaded by %0d FIND, %0d INSERT, %0d MOVE, %0d DELETE and %0d rebalance walks", child_walks[0], child_walks[1], child_walks[2], child_loads[0], child_loads[1], child_loads[2], child_loads[3], child_loads[4]);
     $display("child copies cleared by a write of their node: %0d INSERT, %0d MOVE, %0d DELETE and %0d rebalance", child_clears[1], child_clears[2], child_clears[3], child_clears[4]);
 
