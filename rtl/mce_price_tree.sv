@@ -2087,10 +2087,16 @@ module mce_price_tree (
     end
   end
 
-  // thin leaves, from every node word written and every node freed, and the nodes in use
+  // thin leaves, from every node word written and every node freed, and the nodes in use.
+  // A write's flag is registered and applied a cycle later, to keep the write data of the
+  // node macro out of the flag update. One thin leaf at most is then not yet counted when
+  // a request is taken, which the node bound allows.
   logic       thin_write;
   logic [7:0] thin_node;
   logic       thin_value;
+  logic       thin_write_q;
+  logic [7:0] thin_node_q;
+  logic       thin_value_q;
   logic       node_freed;
 
   always_comb begin
@@ -2116,14 +2122,18 @@ module mce_price_tree (
     if (!rst_n) begin
       thin <= 256'd0;
       thin_count <= 9'd0;
+      thin_write_q <= 1'b0;
       nodes_used <= 9'd0;
       idle_run <= 4'd0;
     end else begin
-      if (thin_write) begin
-        thin[thin_node] <= thin_value;
-        if (thin_value && !thin[thin_node])
+      thin_write_q <= thin_write;
+      thin_node_q <= thin_node;
+      thin_value_q <= thin_value;
+      if (thin_write_q) begin
+        thin[thin_node_q] <= thin_value_q;
+        if (thin_value_q && !thin[thin_node_q])
           thin_count <= thin_count + 9'd1;
-        else if (!thin_value && thin[thin_node])
+        else if (!thin_value_q && thin[thin_node_q])
           thin_count <= thin_count - 9'd1;
       end
       if (alloc_now)

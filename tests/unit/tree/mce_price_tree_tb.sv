@@ -1484,7 +1484,8 @@ module mce_price_tree_tb;
   int           mv_key;
   bit           mv_accept;
   bit           mv_exact;
-  int           mv_single;      // leaf of one key expected after it, -1 none, -2 not followed
+  int           mv_single;      // old leaf of a move to another leaf, -2 not followed
+  int           mv_thin_check = -2;
   int           mv_nodes;
   int           mv_added;
   int           mv_target;
@@ -1518,8 +1519,7 @@ module mce_price_tree_tb;
     end
     if (mv_exact && scan_nodes != mv_nodes + mv_added)
       fail($sformatf("move of level %0d to %h left %0d nodes, not %0d", mv_level, mv_key, scan_nodes, mv_nodes + mv_added));
-    if (mv_single >= 0 && dut.thin[mv_single] != (node_count(mv_single) < 2))
-      fail($sformatf("move of level %0d to %h left leaf %0d of %0d keys with thin bit %0d", mv_level, mv_key, mv_single, node_count(mv_single), dut.thin[mv_single]));
+    mv_thin_check = mv_single;
     stored = levels_word(mv_level);
     if (!mv_accept) begin
       if (stored !== mv_stored)
@@ -1578,6 +1578,12 @@ module mce_price_tree_tb;
       end
       @(negedge clk);
     end
+
+    // the thin flag of a written leaf is set a cycle after its write
+    if (mv_thin_check >= 0 && dut.thin[mv_thin_check] != (node_count(mv_thin_check) < 2))
+      fail($sformatf("move of level %0d to %h left leaf %0d of %0d keys with thin bit %0d", mv_level, mv_key, mv_thin_check,
+                     node_count(mv_thin_check), dut.thin[mv_thin_check]));
+    mv_thin_check = -2;
   endtask
 
   // idle until every thin leaf is rebalanced, one after each 15 idle cycles
@@ -1613,6 +1619,7 @@ module mce_price_tree_tb;
     kept_valid = 1'b0;
     held_model = -1;
     mv_due = 1'b0;
+    mv_thin_check = -2;
     mv_children_due = 1'b0;
     queue_valid = 1'b0;
     chain_next = 1'b0;
@@ -2686,7 +2693,7 @@ module mce_price_tree_tb;
     end
     after_reset("during a move to another leaf");
 
-    // during a deferred rebalance, some cycles after its start
+    // during the rebalance of the thin leaf that the move left, some cycles after its start
     reset_unit();
     for (int i = 0; i < 40; i++)
       tree_insert(book_key(10 + pick(2)));
@@ -3580,6 +3587,7 @@ module mce_price_tree_tb;
     int nodes;
     int height;
     int cycles;
+    int busy;
     scan_tree();
     if (scan_singles != 1 || node_count(scan_single_leaf) != 1) begin
       fail($sformatf("bench error: %s with %0d thin leaves", name, scan_singles));
@@ -3593,9 +3601,11 @@ module mce_price_tree_tb;
     rebalance_shape(key);
     settle();
     cycles = 0;
+    busy = 0;
     while (dut.thin_count != 0 || dut.state != dut.S_IDLE) begin
       @(negedge clk);
       cycles++;
+      busy += int'(dut.state != dut.S_IDLE);
       if (cycles > 200) begin
         fail($sformatf("%s: leaf %0d not rebalanced after %0d idle cycles", name, leaf, cycles));
         break;
@@ -3610,7 +3620,7 @@ module mce_price_tree_tb;
     copy_valid = !rs_collapse && tree_height >= 2;
     kept_valid = 1'b0;
     idle_rebalances++;
-    note_cycles(19, height, rs_freed, cycles);
+    note_cycles(19, height, rs_freed, busy);
   endtask
 
   // a level in a leaf of two keys below the root, with no thin leaf in the tree, whose delete leaves a leaf
@@ -4130,7 +4140,7 @@ module mce_price_tree_tb;
         16: name = "MVW-BS";
         17: name = "MVW-NO";
         18: name = "MV-TL ";
-        19: name = "MV-RB ";
+        19: name = "REBAL ";
         21: name = "MVA-SL";
         22: name = "MVA-BS";
         23: name = "MVH-SL";
@@ -4141,8 +4151,8 @@ module mce_price_tree_tb;
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
-    $display("  nodes: INSERT nodes added, DELETE nodes freed, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE without a walk, DREAD = DELETE_READ, DRD-F = DELETE_READ without a walk");
-    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; MV-RB deferred rebalance, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS); MVH- with the record read during the walk of its FIND");
+    $display("  nodes: INSERT nodes added, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE and DRD-F = DELETE_READ, nodes = empty leaves passed; INSERT 20 = taken after rebalances that the bench does not follow");
+    $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; REBAL rebalance of one thin leaf after 15 idle cycles, its busy cycles, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS); MVH- with the record read during the walk of its FIND");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
     $display("events: %0d splits, %0d root splits, %0d borrows, %0d merges, %0d root collapses", split_events, root_splits, borrow_events, merge_events, collapse_events);
