@@ -155,9 +155,13 @@ module mce_price_tree (
   logic [3:0]   idle_run;
   logic         rebalance;
 
-  // next leaves passed over by a successor search
+  // next leaves passed over by a successor search, and the first empty leaf
+  // that a search passed, rebalanced before the next request
   logic [7:0]  hop_node;
   logic        hop_valid;
+  logic        hot_valid;
+  logic [7:0]  hot_leaf;
+  logic        hot_go;
 
   // pending read-modify-writes
   logic [1:0]  moved_step;
@@ -722,21 +726,27 @@ module mce_price_tree (
   assign grows = (req_op == OP_INSERT) || ((req_op == OP_MOVE) && !(move_kept && request_match));
   assign room_short = {1'b0, nodes_used} + {7'd0, leaf_depth} + 10'd2 > 10'd256;
   assign forced = req_valid && grows && thin_any && room_short;
-  assign rebalance_go = thin_any && thin[thin_pick] && (forced || (!req_valid && (idle_run >= 4'd15)));
+  // a search that passed an empty leaf has the first it passed rebalanced before the next request,
+  // so that a run of empty leaves left by fills shrinks while a stream passes it
+  assign hot_go = hot_valid && thin[hot_leaf];
+  assign rebalance_go = hot_go || (thin_any && thin[thin_pick] && (forced || (!req_valid && (idle_run >= 4'd15))));
 
   // a posted level write reads its record for the leaf field and writes it
   // in the next cycle. It is taken only where the level macro is free in
   // both cycles: in an idle cycle in which no request other than a search
-  // is taken, and in a search's walk while its leaf is two or more reads
-  // away. The write cycle is given priority over the search's free word and
-  // move record reads, which are made again later or not at all.
+  // of a tree of height 3 or more is taken, and in a search's walk while its
+  // leaf is two or more reads away. The write cycle is given priority over
+  // the search's free word and move record reads. The walk reads the free
+  // word again in a later cycle that reads an internal node, if one is left,
+  // and an insert right after the search otherwise walks once more to its
+  // leaf; the move reads its record as it is taken.
   logic        level_write_take;
   logic        level_write_busy;
   logic [7:0]  level_write_held;
   logic [45:0] level_write_data;
 
   assign level_write_ready = !level_write_busy && (moved_step == 2'd0)
-                           && ((idle && !(req_valid && req_ready && (req_op != OP_FIND)))
+                           && ((idle && !(req_valid && req_ready && ((req_op != OP_FIND) || (leaf_depth < 3'd2))))
                                || ((state == S_WALK) && (op == OP_FIND) && !rebalance && (({1'b0, depth} + 4'd1 < {1'b0, leaf_depth}))
                                    && !(req_valid && (req_op == OP_MOVE))));
   assign level_write_take = level_write_valid && level_write_ready;
@@ -760,7 +770,7 @@ module mce_price_tree (
 
   assign insert_late_fetch = (req_op == OP_INSERT) && !reuse_path && root_valid && (leaf_depth >= 3'd4);
   assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch;
-  assign req_ready = idle && !forced && !levels_busy
+  assign req_ready = idle && !forced && !hot_go && !levels_busy
                    && !(level_write_busy && (req_op != OP_FIND));
   assign start = req_valid && req_ready;
   assign reuse_path = path_valid && (req_key == walk_key);
@@ -768,7 +778,7 @@ module mce_price_tree (
   // an insert changes nodes and is taken only when no rebalance waits
   logic take_insert;
 
-  assign take_insert = req_valid && idle && !forced && !levels_busy && !level_write_busy && (req_op == OP_INSERT);
+  assign take_insert = req_valid && idle && !forced && !hot_go && !levels_busy && !level_write_busy && (req_op == OP_INSERT);
 
   // an insert right after the search of its key writes the kept leaf in the
   // cycle it is taken, when the next free level is known without a read: the
@@ -1056,7 +1066,7 @@ module mce_price_tree (
         end else if (rebalance_go) begin
           keys_ce = 1'b1;
           links_ce = 1'b1;
-          node_addr = thin_pick;
+          node_addr = hot_go ? hot_leaf : thin_pick;
         end
       end
       S_WALK: begin
@@ -1503,7 +1513,7 @@ module mce_price_tree (
             kept_valid <= 1'b0;
             parent_held <= 1'b0;
             path_valid <= 1'b0;
-            a_index <= thin_pick;
+            a_index <= hot_go ? hot_leaf : thin_pick;
             depth <= 3'd0;
             path_node[0] <= root;
             successor_ok <= 1'b0;
@@ -2144,6 +2154,18 @@ module mce_price_tree (
         idle_run <= (idle_run == 4'd15) ? 4'd15 : idle_run + 4'd1;
       else
         idle_run <= 4'd0;
+    end
+  end
+
+  // first empty leaf of a run that a delete passed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hot_valid <= 1'b0;
+    end else if (delete_done && !rebalance && ((state == S_DELETE_HOP) || (state == S_DELETE_NEXT))) begin
+      hot_valid <= 1'b1;
+      hot_leaf <= a_next;
+    end else if ((idle && rebalance_go && !start && hot_go) || (hot_valid && !thin[hot_leaf])) begin
+      hot_valid <= 1'b0;
     end
   end
 
