@@ -243,6 +243,49 @@ def tall_better(run, serial, windows=8, rounds=3):
         run.drain()
 
 
+# sells that empty 40 bid levels of one book in a row, which leaves a run of empty leaves after
+# the best bid, then buys of 1 at 100 and sells of 1 at 100 in turn, each pair a new level and its fill
+def empty_run(run, serial, pairs=200):
+    for price in range(41, 101):
+        expect(run.new(BUY, 0, serial(), price, 10), 0)
+    for book in range(1, BOOKS):
+        expect(run.new(BUY, book, serial(), 100, 10), 0)
+    run.drain()
+    for price in range(100, 60, -1):
+        expect(run.new(SELL, 0, serial(), price, 10), 1)
+    run.drain(0)
+
+    def pair(index):
+        if index % 2 == 0:
+            expect(run.new(BUY, 0, serial(), 100, 1), 0)
+        else:
+            expect(run.new(SELL, 0, serial(), 100, 1), 1)
+
+    window(run, 2 * pairs, pair, FIGURE_SAME_FILL, True)
+
+
+# 240 bid levels on a tree of height 7 (books 16 to 31 at 88 to 100, books 0 to 15 at 99 and 100,
+# entered in falling key order), then buys improving a book of 0 to 15 by one tick in turn with
+# sells filling and emptying the best bid of a book of 16 to 31: new levels and emptied ones in turn
+def tall_mixed(run, serial, orders=416):
+    for book in reversed(range(BOOKS)):
+        prices = range(88, 101) if book >= 16 else (99, 100)
+        for price in prices:
+            expect(run.new(BUY, book, serial(), price, 10), 0)
+    run.drain()
+
+    def order(index):
+        book = (index // 2) % 16
+        if index % 2 == 0:
+            best = run.core.books[book].best(BUY)
+            expect(run.new(BUY, book, serial(), best + 1, 10), 0)
+        else:
+            best = run.core.books[16 + book].best(BUY)
+            expect(run.new(SELL, 16 + book, serial(), best, 10), 1)
+
+    window(run, orders, order, FIGURE_SAME_FILL, True)
+
+
 def behind_windows(run, serial, windows, rounds, closed):
     added = []
 
@@ -298,7 +341,9 @@ def main():
     # the other three streams on the tall tree
     for name, stream, start in (("tall_fill", tall_fill, 0x39000000),
                                 ("tall_rest", tall_rest, 0x3A000000),
-                                ("tall_better", tall_better, 0x3B000000)):
+                                ("tall_better", tall_better, 0x3B000000),
+                                ("empty_run", empty_run, 0x3C000000),
+                                ("tall_mixed", tall_mixed, 0x3D000000)):
         run = Run("regress_" + name)
         run.reset()
         stream(run, Serial(start))
