@@ -150,6 +150,7 @@ module mce_price_tree (
   logic [255:0] thin;
   logic [8:0]   thin_count;
   logic [7:0]   thin_pick;
+  logic         thin_picked;
   logic         thin_any;
   logic [8:0]   nodes_used;
   logic [3:0]   idle_run;
@@ -728,8 +729,8 @@ module mce_price_tree (
   assign forced = req_valid && grows && thin_any && room_short;
   // a search that passed an empty leaf has the first it passed rebalanced before the next request,
   // so that a run of empty leaves left by fills shrinks while a stream passes it
-  assign hot_go = hot_valid && thin[hot_leaf];
-  assign rebalance_go = hot_go || (thin_any && thin[thin_pick] && (forced || (!req_valid && (idle_run >= 4'd15))));
+  assign hot_go = hot_valid;
+  assign rebalance_go = hot_go || (thin_picked && (forced || (!req_valid && (idle_run >= 4'd15))));
 
   // a posted level write reads its record for the leaf field and writes it
   // in the next cycle. It is taken only where the level macro is free in
@@ -2157,21 +2158,25 @@ module mce_price_tree (
     end
   end
 
-  // first empty leaf of a run that a delete passed
+  // first empty leaf that a delete passed, rebalanced in the idle cycle after
+  // the delete, before the tree takes a request, so the leaf is still empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hot_valid <= 1'b0;
     end else if (delete_done && !rebalance && ((state == S_DELETE_HOP) || (state == S_DELETE_NEXT))) begin
       hot_valid <= 1'b1;
       hot_leaf <= a_next;
-    end else if ((idle && rebalance_go && !start && hot_go) || (hot_valid && !thin[hot_leaf])) begin
+    end else if (idle && rebalance_go && !start && hot_go) begin
       hot_valid <= 1'b0;
     end
   end
 
-  // lowest thin leaf, registered; the rebalance checks that it is still thin
+  // lowest thin leaf, registered. A pick whose leaf was filled in the last
+  // cycles finds two keys or more at its parent and ends without a change;
+  // a freed leaf's flag is clear before its rebalance could end.
   always_ff @(posedge clk) begin
     thin_pick <= 8'd0;
+    thin_picked <= |thin;
     for (int i = 255; i >= 0; i--) begin
       if (thin[i])
         thin_pick <= 8'(i);
