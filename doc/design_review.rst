@@ -22,7 +22,10 @@ from the closure runs of those gates. R52 onwards come from a check of the
 changed core and reset rules (Matching core, "Hazards and ordering rules",
 "Insert behind the search", "Modify stream", "Cycle counts" and "Measured
 throughput", Price-level tree, "INSERT" and "MOVE", and Cluster top,
-"Resets"), given the requirements and those sections alone.
+"Resets"), given the requirements and those sections alone. R57 to R62 come
+from the same check of the thin leaves, the posted level writes and the
+withdrawn insert of release 1.3 (Price-level tree, "Tree shape" to "MOVE",
+and Matching core, "Level searches" to "Measured throughput").
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -708,6 +711,86 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        first edge; the bench changes ``rst_n`` at falling edges of ``clk``,
        so a late capture is not simulated, and the one-edge margin rests on
        the reset sequence above
+
+   * - R57
+     - a run of empty leaves slows every later delete behind it
+     - Book 0 holds bids 41 to 100; fills empty 100 down to 61, which leaves
+       a run of about 20 empty leaves. A buy of 1 at 100 and its fill then
+       follow in turn: each DELETE_READ passes the run (about 24 cycles) and
+       the tree, never idle for 15 cycles and never short of nodes, keeps
+       the run.
+     - serious
+     - A delete whose successor search passed an empty leaf has the first
+       one rebalanced before the next request, so the run shrinks by a leaf
+       at each pass. The stream itself stays slow for another cause: every
+       order of the one book waits for the posted request of the one before
+       (rule 1), and each pair takes 22 to 23 cycles (11.17 an order, 10.02
+       on the release 1.2 RTL).
+     - fixed for the run, the stream a listed miss
+     - core ``test=regress_empty_run``; tree unit bench, deletes that pass
+       empty leaves
+   * - R58
+     - the node budget forces rebalances inside a stream near full
+     - 240 bid levels at height 7 with 230 nodes; buys opening a new best
+       level of one book in turn with fills emptying another book's best.
+       The splits use up the free nodes and no delete frees one, so thin
+       leaves are rebalanced before most INSERTs, about 7 cycles a freed
+       node or more, for at least 9.4 cycles an order.
+     - serious
+     - Not fixed. Measured at 11.39 cycles an order (12.84 on the release
+       1.2 RTL, which rebalanced at every delete). Cheaper rebalances, or a
+       full leaf that pushes a key into a thin neighbour, are not designed.
+     - open, a listed miss
+     - core ``test=regress_tall_mixed``
+   * - R59
+     - stated tall-tree figures do not follow from their limits
+     - The limit column gave FIND 6, INSERT 1 and a split on a third of the
+       buys behind the best, at least 7.67 cycles, against 7.12 measured.
+       The start state keeps the thin leaves of its cancels, because the
+       core is idle for fewer than 15 cycles before the window, and they take
+       the new keys without splits. The first empty leaf passed was said to
+       cost 1 cycle, where the tree's table gives 2.
+     - minor
+     - The limit column says so, and the delete cost is given as 2 for the
+       first empty leaf and 1 for each further one.
+     - fixed in the specification
+     - core ``test=regress_behind_deep``, ``tall_better``
+   * - R60
+     - a posted write can take the free word from an INSERT behind its search
+     - Height 5 with the free list in use. A FIND reads the free word as it
+       is taken; a posted write is taken in its walk while the leaf is two
+       reads away, and its read replaces the word; no later walk cycle reads
+       an internal node. The INSERT behind the search then has no free word
+       for its one-cycle insert.
+     - minor
+     - The tree writes that INSERT only while the word is held, and
+       otherwise reads the kept leaf again as a walk of one node (3 cycles);
+       no level is taken from stale data. Price-level tree, "Posted level
+       writes" states it.
+     - fixed in the specification
+     - tree unit bench, posted writes beside searches
+   * - R61
+     - a posted write and a search of a low tree meet at the level macro
+     - On a tree of height 2 the tree takes a posted write and a FIND in the
+       same idle cycle. The FIND hits and reads its record in the next
+       cycle, the write's own write cycle.
+     - minor
+     - The core never offers both at once, but the unit now takes a posted
+       write in an idle cycle only beside a FIND of a tree of height 3 or
+       more.
+     - fixed
+     - tree unit bench, posted writes beside searches
+   * - R62
+     - sections still describe the single deferred rebalance
+     - Hazards and Modify stream spoke of one recorded leaf, taken before
+       the next request that changes nodes; the register table listed its
+       registers and not the thin flags; the reset values of the new outputs
+       were not given.
+     - minor
+     - Rewritten: Price-level tree, "Thin leaves", "Hazards" and the
+       register tables, Matching core, "Modify stream" mechanism 4.
+     - fixed in the specification
+     - tree unit bench
 
 .. generated block figures
 

@@ -217,8 +217,8 @@ starts at the earliest of these points:
    until a remainder rests. A new order that has found its level and rests
    there (or drops its remainder) only posts a level write from its decision
    cycle on, so from then on the search may run on either tree. In the
-   decision cycle its own write buffer must be empty, because a search that
-   goes ahead of a draining write keeps that write buffered. A new order
+   decision cycle its own write buffer must be empty, so that the write it
+   posts does not replace an older one. A new order
    whose INSERT is taken right behind its search (see Insert behind the
    search) sends nothing but a level write after it either, so from that
    cycle on the head may search that tree too. The head must be of another
@@ -228,22 +228,20 @@ starts at the earliest of these points:
 
 A side can take a search when its request register is empty, its write
 buffer is empty or holds a write of another book, and either nothing is
-outstanding, or a level write is executing, or one or two posted INSERTs or
-DELETEs are outstanding and nothing else. The tree answers in order, so the
-search sees the result of the request ahead of it. Each posted request keeps
-its answer in registers of its own, so the search answer does not overwrite
-it. A search passes a
+outstanding, or one or two posted INSERTs or DELETEs are outstanding and
+nothing else. The tree answers in order, so the search sees the result of
+the request ahead of it. Each posted request keeps its answer in registers of
+its own, so the search answer does not overwrite it. A search passes a
 buffered write of another book, because that write cannot change the level
-that the search finds. The write then stays in the buffer and goes to the
-tree after the search.
+that the search finds.
 
-Level writes give no answer, and the response registers of a side keep the
-last answer of any other request. A search result is used once no request
-other than a level write is outstanding or waiting on its side, so it is
-that last answer. A search made ahead is used only when no request other
-than a level write entered that tree after it. Such a write belongs to the
-executing command or was passed by the search, so it is of another book.
-Otherwise the head searches again in its lookup cycle.
+Level writes do not use the request register and give no answer, and the
+response registers of a side keep the last answer of a request. A search
+result is used once no request is outstanding or waiting on its side, so it
+is that last answer. A search made ahead is used only when no request
+entered that tree after it. A level write changes no node, and the one that
+a search passes is of another book. Otherwise the head searches again in its
+lookup cycle.
 
 Insert behind the search
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,7 +254,12 @@ least one level, and its write buffer is empty. The tree
 takes the INSERT in the cycle in which the search answers and writes it into
 the leaf of the search in that cycle. When the search hit, the tree refuses
 the INSERT in one cycle and changes nothing, and the order joins the level
-found. With 256 levels in use the tree refuses it in one cycle as well, and
+found. A hit is known a cycle earlier, because the tree shows it
+(``hit_next``) in the cycle before its answer. The match unit then withdraws
+the INSERT from the request register in that cycle, so that the search of the
+queue head can take the register and the tree takes that search in the
+answer cycle. The order goes on from the answer a cycle after it arrives, as
+after a refusal. With 256 levels in use the tree refuses it in one cycle as well, and
 after a miss the order is rejected with 13 from that answer, so the side is
 free for the next search as soon as the first. When the search missed and the leaf had room, the INSERT answers in
 the next cycle, in which the command writes the order word with the level
@@ -268,11 +271,11 @@ keep the answer of the search. The search of the queue head may enter the
 request register in the cycle in which the tree takes the INSERT, so the
 tree takes it as the INSERT answers.
 
-A deferred rebalance starts in the search's answer cycle when one is
-recorded, and drops the leaf of the search. The tree then does not take the
-INSERT, which is withdrawn from the request register in that cycle, and
-the order is decided as without it. A search of the queue head placed in
-that cycle is dropped with it, and the head searches again. When the slot
+A rebalance of a thin leaf can start in the search's answer cycle (Price-level
+tree, "Thin leaves"), and drops the leaf of the search. The tree then does
+not take the INSERT, which is withdrawn from the request register in that
+cycle, and the order is decided as without it. A search of the queue head
+placed in that cycle is dropped with it, and the head searches again. When the slot
 allocation or a hash delete holds the command in the cycle of the INSERT's
 answer, or a split INSERT answers before it could be posted (both entries in
 use, or the completion of an older request holding the match unit), the
@@ -283,12 +286,13 @@ Posted requests
 ---------------
 
 Level writes need no answer. Each side has a one-entry level write buffer,
-which moves to the side's request register when that register is empty, the
-side has no posted request, and the tree is idle or working on a search. The
-tree takes a write queued behind a search in the cycle in which the search
-answers, so a search and a level write of one order occupy the tree back to
-back. A request that writes the buffer first waits until it is empty, or
-until its write moves to the request register in that cycle.
+which moves to the tree's level write port when the side's request register
+is empty, the side has no posted request, and the tree takes the write: while
+it is idle, or while a search walks two reads or more from its leaf
+(Price-level tree, "Posted level writes"). A level write therefore takes no
+turn of the tree between the requests, and the search of the next order runs
+beside it. A request that writes the buffer first waits until it is empty, or
+until its write leaves it in that cycle.
 
 Each side can also hold two posted requests of the following kinds, each
 with its book. The two entries are used in turn. A head bit marks the entry
@@ -359,21 +363,24 @@ queue head, and the following rules cover it.
    DELETE it posted. A new order's INSERT may queue right behind its own
    search (Insert behind the search). A modify's MOVE may be issued right
    behind its own FIND, answered or still in the tree, when no level write
-   is buffered on its side (Modify stream). A buffer whose write moves to the
-   request register is not empty in that cycle, because a request issued
-   then would replace the write. Only a search may be issued in that cycle,
-   and the write then stays buffered. An unlink that has its level record
-   therefore waits for an empty buffer on its side before it issues its
-   DELETE or posts its level write.
-3. A search enters the tree only when at most a level write or the posted
-   requests of its side are ahead of it, and it passes only a buffered write
+   is buffered on its side (Modify stream). The tree writes a level write
+   in the cycle after it takes it and takes only a search in that cycle, so
+   a request issued as a write leaves the buffer sees the write. An unlink
+   that has its level record waits for an empty buffer on its side before it
+   issues its DELETE or posts its level write, because a write posted behind
+   a waiting one would replace it.
+3. A search enters the tree only when at most the posted requests of its
+   side are ahead of it, and it passes only a buffered write
    of another book (see Level searches). It therefore sees every older
    change of its tree that can change its answer, and its result is used
    only as the last answer of its side other than a level write. A search
    made ahead is discarded when any request other than a level write enters
    its tree after it. A split, merge, borrow or free by an older command is
    therefore either seen by the search or makes it stale, and a stale search
-   is never used.
+   is never used. A rebalance of a thin leaf that the tree starts on its own
+   changes no key, level index or record field other than leaf fields, so a
+   search result stays valid across it. It drops the tree's kept leaf, and
+   an INSERT or a MOVE behind the search then walks.
 4. The hash lookup of a command starts only after the older command's hash
    deletes have read their buckets. A lookup may read in the cycle between
    a delete's read and its write. The entry that the delete clears is then
@@ -525,11 +532,11 @@ Mechanisms:
    answers in its third cycle and the tree finishes alone: the old leaf is
    read and written without the key, and the kept leaf is written with it,
    split when full as by an INSERT that takes the old level index.
-4. Deferred rebalance. An old leaf left with one key is rebalanced later,
-   in the first cycle in which no request waits, or before the tree takes
-   any request that changes nodes other than a MOVE within a leaf other than
-   the recorded one. A side holds one such leaf at most, which keeps the
-   node bound of 255 words.
+4. Later rebalance. An old leaf left with one key or none is thin, and the
+   tree rebalances it later, after 15 idle cycles or when nodes run short
+   (Price-level tree, "Thin leaves"). Release 1.1 recorded one such leaf and
+   rebalanced it in the first idle cycle or before the next request that
+   changes nodes, and the budget rows below come from that rule.
 5. Best level. When the old level is its book's best, the MOVE's answer
    names the new best of the book: the lower of the new key and the old
    key's successor, with its level and record. The match unit writes the
@@ -733,7 +740,8 @@ the match unit, the waits of the ahead registers after a best write and the
 settling of posted requests. The path as built measured 8.06 and 7.23, 7%
 and 2% above the model. In the mixed stream 76% of the modifies took the
 minimum of 7 cycles, and the rest waited for a successor's record, for a
-MOVE to another leaf or a deferred rebalance on their side, or, behind a
+MOVE to another leaf or the rebalance that release 1.1 then made at once on
+their side, or, behind a
 best write of their book, for the ahead registers. Mechanism 7 and the
 successor's record read in place took those waits out where they are
 known at the decision, for 7.92 and 7.15. Posting the MOVE of a best level,
@@ -810,12 +818,12 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 7.00 cycles per order (sign-off
+The core testbench's workload run gives 6.37 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
-the books. The modify runs give 7.83 cycles per modify over mixed books and
-6.99 in one book, against the goal of 8 (Modify stream). On the deep trees
+the books. The modify runs give 7.51 cycles per modify over mixed books and
+6.92 in one book, against the goal of 8 (Modify stream). On the deep trees
 of one book given there, modifies of that book take 7.00 cycles at height 6
 and 8.00 at height 7, and 6.88 and 7.88 when they alternate with a second
 book.
@@ -829,9 +837,13 @@ levels (100, 99, 98 and 97 in each of the 32 books, one order of 10 at
 each), sends book *n* mod 32 to the *n*-th order, and restores the books
 between measurement windows, outside them. The bid tree has height 4 at 128
 levels in these runs, and its walks read 2 nodes from the SRAM once the
-child copies hold the root's children. The buys behind the best bid are
-also run on three other bid trees, and rejected on a full one, in windows of
-96 that close at the last acknowledge.
+child copies hold the root's children. All four streams also run on the
+tallest bid tree that a side's 256 levels build: 256 levels entered from
+book 31 down, from the lowest price up, then the levels 93 to 95 of every
+book cancelled, which leaves 160 levels, a best bid of 100 in every book
+and height 7 with about two keys a node. The buys behind the best bid also
+run on two other bid trees, and rejected on a full one. Windows on the tall
+tree close at the last acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -842,36 +854,66 @@ also run on three other bid trees, and rejected on a full one, in windows of
      - limit
    * - sells at the best bid for 10, each filling one order and emptying the level
      - 28 windows of 64
-     - 6.59
-     - the DELETE_READs back to back on one tree (5 cycles, *h* + 9 or more when one rebalances), each posted while the one before runs
+     - 5.02
+     - the DELETE_READs back to back on one tree (5 cycles, 2 more for the first empty leaf passed and 1 for each further one, and a rebalance of the first passed leaf before the next request), each posted while the one before runs
+   * - the same on the tall tree, 100 and then 99 of every book emptied, the tree rebuilt between windows
+     - 4 windows of 64
+     - 5.27
+     - as above: the leaves left empty or with one key are rebalanced between windows, when the core is idle
    * - buys resting at the second-best bid
      - 3 windows of 600
      - 6.01
-     - FIND (*w* + 2) and WRITE_LEVEL (2) of every order, back to back on one tree
+     - the match unit's 4 cycles and the FIND (*w* + 2) of every order, the level write beside the next FIND
+   * - the same on the tall tree, at 99
+     - 1 window of 480, after 20 buys
+     - 7.43
+     - the FIND (7 cycles at height 7) of every order, back to back on one tree, the level write beside the next FIND and the INSERT behind the search withdrawn a cycle before the hit's answer
    * - buys improving the best bid by one tick, each a new level
      - 19 windows of 96
-     - 6.22
-     - the INSERTs back to back on one tree (*w* + 2, 3 more for a leaf split, 4 for each further split and 1 more for a node of a further split from the free list), each posted while the one before runs
+     - 5.19
+     - the INSERTs back to back on one tree (*w* + 2, 2 more for a leaf split whose walk read the parent, 4 for each further split and 1 more for a node of a further split from the free list), each posted while the one before runs
+   * - the same on the tall tree, at 101 + *n*/32
+     - 8 windows of 96
+     - 7.13
+     - as above, with *w* = 5; an INSERT that walks is taken while the split before it writes its moved levels' leaf fields, and the leaves that the cancels between windows left thin take some new keys without a split
    * - buys resting at a new level behind the best bid, the *n*-th at 90 - *n*/32
      - 4 windows of 96
-     - 5.96
+     - 5.47
      - FIND (*w* + 1) and the INSERT behind it (1, 2 more for a leaf split, 4 for each further split) of every order, back to back on one tree, which reaches height 5 in these windows
    * - the same, the 128 levels entered book by book (height 4, 5 from the first window)
      - 8 windows of 96
-     - 6.48
+     - 5.44
      - as above
    * - the same from 160 levels, 96 to 100 in every book, 256 at the end of each window (height 5)
      - 8 windows of 96
-     - 6.42
+     - 5.28
      - as above
-   * - the same on a bid tree of height 7 (256 levels entered from book 31 down, then 93 to 95 of every book cancelled, 160 left)
+   * - the same on the tall tree
      - 8 windows of 96
-     - 7.77
-     - as above: at height 7 the FIND holds the tree for 6 cycles from the child copies, the INSERT's take 1 more, and a leaf split on a third of the orders 2 more
-   * - buys behind the best bid on the same tree before its cancels, 256 levels in use, each rejected with 13
+     - 7.12
+     - as above: at height 7 the FIND holds the tree for 6 cycles from the child copies and the INSERT's take 1 more; the leaves that the cancels of the start state left with one key or none are not rebalanced before the window, because the core is idle for fewer than 15 cycles, and they take the new keys without a split
+   * - buys behind the best bid on the tall tree before its cancels, 256 levels in use, each rejected with 13
      - 8 windows of 96
      - 7.12
      - FIND (*w* + 1) and the INSERT behind it, refused in one cycle, back to back on one tree
+   * - 240 bid levels at height 7 (16 books at 88 to 100, 16 at 99 and 100), buys opening a new best level in the second group in turn with sells emptying a best bid of the first, a miss
+     - 1 window of 416
+     - 11.39
+     - the splits use up the free node words, and the thin leaves that the fills leave are rebalanced (14 cycles or more) before most INSERTs
+   * - one book: 40 levels emptied by fills, then a buy of 1 at 100 and its fill in turn, a miss
+     - 1 window of 400
+     - 11.17
+     - each order of the book waits for the posted request of the one before (rule 1), so the INSERT and the DELETE_READ of each pair run one after the other with the match unit's steps between them, 22 to 23 cycles a pair
+
+On the tall tree a fill that empties a level leaves its leaf with one key or
+none, and the tree rebalances such leaves only when it has been idle for 15
+cycles or before an INSERT or MOVE that could run short of node words (Price-level
+tree, "Thin leaves"). A rebalance at height 7 takes 14 cycles or more, and
+with one after every DELETE_READ the fills took 20.19 cycles an order.
+Before the level write port a join at the second-best bid took the FIND and
+a WRITE_LEVEL of 2 cycles back to back (9.02 at height 7), and before the
+split's left half was written in the leaf insert step the improving buys
+took 8.32 at height 7.
 
 Without the second posted entry of a side, a posted INSERT or DELETE had to
 complete before the next one on its side was issued, and the fills and the

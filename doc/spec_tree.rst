@@ -28,15 +28,20 @@ reads or writes a whole node in one cycle.
 Tree shape
 ----------
 
-A leaf holds 2 to 4 keys, each with its level index. An internal node holds 2
-to 4 children. Child 0 holds the keys below separator 1, child *i* holds the
-keys from separator *i* up to separator *i* + 1, and the last child holds the
-keys from its separator up. The root may hold fewer entries: a root leaf holds
-1 to 4 keys, and the tree is empty (no root) when the last key is deleted. A
-root internal node holds 2 to 4 children. One leaf below the root may hold a
-single key while it waits for a deferred rebalance (see MOVE). All leaves are at the same depth,
-and each leaf links to the next leaf in key order. The links run one way
-only, because no operation walks the leaves backwards.
+A leaf holds up to 4 keys, each with its level index. An internal node holds 2
+to 4 children, the root included. Child 0 holds the keys below separator 1,
+child *i* holds the keys from separator *i* up to separator *i* + 1, and the
+last child holds the keys from its separator up. A leaf below the root that
+holds one key or none is thin. A DELETE leaves its leaf thin rather than
+rebalance it, and thin leaves are rebalanced later (see Thin leaves). A root
+leaf may hold no key, and the tree is empty (no root) when the last key of a
+root leaf is deleted. All leaves are at the same depth, and each leaf links
+to the next leaf in key order. The links run one way only, because no
+operation walks the leaves backwards.
+
+A leaf keeps the range that its parent separators give it from its split to
+its merge. An empty leaf keeps its last key in slot 0, so that a walk with
+that key reaches the leaf.
 
 Both node kinds keep their entries in the same slots. Slot *i* has a key and
 an 8-bit pointer. In a leaf the pointer is a level index. In an internal node
@@ -46,18 +51,19 @@ internal node is unused and may hold any value. The walk never reads it.
 Separators are only bounds. A DELETE does not rewrite a separator that equals
 the deleted key, so a separator need not be a key of the tree.
 
-With 256 keys there are at most 128 leaves and at most 127 internal nodes, so
-255 node words always suffice. An INSERT only adds nodes and ends in a legal
-tree, and a DELETE only frees nodes, so no intermediate step needs more. A
-MOVE adds nodes only by splitting its kept leaf, and the bound with a leaf of
-one key is given under MOVE. The
-height (nodes on a path from the root to a leaf) is at most 8, because the
-root has at least 2 children and every other internal node too. Height 8
-is never reached. The tree grows only by a root split, whose two halves hold
-5 children, so at the split that gives height *H* the tree has at least
-5 x 2^(*H* - 3) leaves and 5 x 2^(*H* - 2) - 1 keys (one leaf may hold a
-single key). That is 159 keys for height 7 and 319 for height 8, against
-the 256 levels of a side, and a DELETE or a MOVE never adds height. The
+Without thin leaves a tree of 256 keys has at most 128 leaves and 127
+internal nodes, so 255 node words suffice. Thin leaves can raise the count,
+and the unit holds it within the 256 node words by a budget. It counts the
+nodes in use, and an INSERT or a MOVE that could add nodes is taken only
+when the free nodes cover a split of every level up to a new root (the leaf
+depth plus 2) or when no thin leaf is left. Until then thin leaves are
+rebalanced first, each freeing a node or filling a leaf. A tree without thin
+leaves takes the request as before, because it ends in a legal tree, and an
+INSERT or a MOVE only adds nodes on the way. A DELETE frees nodes only as a
+root leaf. The height (nodes on a path from the root to a leaf) is at most 7
+on 256 node words: the root split that gives height *H* leaves every
+internal node with 2 children or more and at least 5 x 2^(*H* - 3) leaves,
+so height 8 would need 319 nodes. A DELETE or a MOVE never adds height. The
 descending fill of the unit testbench reaches height 7 with 247 nodes.
 
 Word layouts
@@ -148,7 +154,7 @@ Port               Dir  Use
 ``clk``            in   clock
 ``rst_n``          in   synchronous reset, active low, empties the tree
 ``req_valid``      in   request, taken when ``req_valid`` and ``req_ready``
-``req_ready``      out  high when the unit is idle, unless the request waits for a deferred rebalance
+``req_ready``      out  high when the unit is idle, unless the request waits for rebalances (Thin leaves), for the moved levels of a split, or for a posted level write
 ``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ, 7 MOVE
 ``req_key``        in   key of FIND and INSERT, new key of MOVE
 ``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL, WRITE_LEVEL and MOVE
@@ -159,6 +165,11 @@ Port               Dir  Use
 ``rsp_level``      out  level of FIND and INSERT, successor level of DELETE and DELETE_READ, level of MOVE
 ``rsp_record``     out  record of FIND, READ_LEVEL, WRITE_LEVEL and MOVE, successor's record of DELETE_READ
 ``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends
+``hit_next``       out  a FIND hit, and its answer comes in the next cycle
+``level_write_valid``  in   posted level write offered
+``level_write_ready``  out  posted level write taken when both are high
+``level_write_index``  in   level of the posted write
+``level_write_record`` in   head, tail and aggregate quantity ([45:0] of a record)
 =================  ===  =====================================================
 
 The response outputs are registers. They hold their values until the next
@@ -187,11 +198,9 @@ the chosen child index goes straight to the address pins of ``u_keys`` and
 ``u_links``. No register sits between the read data and the next address.
 The node index and the chosen slot of every level are kept in an 8-entry path
 register for the rebalancing that follows. The walk stops at the node whose
-leaf flag is set, after *h* read cycles. A DELETE walk, and the walk of a deferred rebalance,
-stops one node earlier, at the parent of the leaf, which it recognizes by
-depth. The depth of the
-leaves is held in a register for this, changed only by a root split and a
-root collapse.
+leaf flag is set, after *h* read cycles. The walk of a rebalance stops one
+node earlier, at the parent of the leaf, which it recognizes by depth (see
+Thin leaves).
 
 An internal root is also held in flops (the root copy: separators 1 to 3,
 the four child pointers and the entry count). A FIND, an INSERT or a MOVE
@@ -200,8 +209,8 @@ its key with the copy in the cycle it is taken and sends the chosen child
 to the address pins at once, so its walk reads *h* - 1 nodes. Every write of
 the root node also writes the copy, and a walk that reads the root from the
 SRAM loads it. The copy is invalid after reset, after a root collapse, and
-while the root is a leaf. The walk of a DELETE that rebalances, and of a
-deferred rebalance, still reads the root from the SRAM.
+while the root is a leaf. The walk of a rebalance still reads the root from
+the SRAM.
 
 Each child of an internal root is held in flops too (the child copies, one
 beside each pointer of the root copy, each with separators 1 to 3, four
@@ -280,10 +289,17 @@ arrive, from the read data with the new entry inserted.
 Every walk keeps the last internal node that it read (index, keys, pointers
 and entry count) in the parent registers. When the walk that reached the
 leaf read the leaf's parent, which it does whenever it read 2 nodes or more,
-a leaf split writes the parent from those registers in the cycle after the
-right half, without the parent read. The leaf field of the second moved level
-is then written in the cycle of the response, and in that cycle the unit
-takes only a FIND, so ``req_ready`` is low for any other request.
+a leaf split writes the left half in the leaf insert step, beside the new
+level record, because the new node is known there (from the mark, or from
+the free word that the walk read at its leaf). The right half follows, then
+the parent from those registers, without the parent read. The first moved
+level's leaf field is read beside the right half and written beside the
+parent, and the second moved level's is read and written in the cycle of the
+response and the one after it. In both cycles the unit takes a FIND, and an
+INSERT that walks on a tree of height 5 or more. Such an INSERT reads its
+level free word in the first cycle of its walk that reads an internal node
+and finds the level macro free, where it would read it as it is taken, so
+that the word is still on the read port at its leaf insert.
 
 A split right after a FIND of the key whose walk read the parent goes one
 step further when the new node is known as the INSERT is taken (from the
@@ -303,7 +319,8 @@ take request        level free word read (only when allocating from the list)  1
 walk                *w* node reads                                             *w*
 leaf insert         level record write, with the leaf write or for a split     1
                     the node allocation
-split write         left node write, then right node write, and 1 record       2
+split write         left node write (in the leaf insert step when the walk     2
+                    read the parent), then right node write, and 1 record
                     read and written beside them
 parent read         parent node read, not when the walk read the parent         1
 parent insert       parent write, or the node allocation for its split         1
@@ -314,13 +331,12 @@ node from the list  link word read of the free-list head                       +
 An INSERT taken right after a FIND of the same key, with no request in
 between, starts from the leaf that the FIND reached. The path registers still
 hold that walk, the kept leaf (see MOVE) holds the words of that leaf, and
-only a request or a deferred rebalance changes the tree. The unit therefore
+only a request or a rebalance changes the tree. The unit therefore
 reads nothing, and the cycle in which the INSERT is taken is its leaf insert
 step, full leaf included. The new level comes from the mark, or from the
 free word that the FIND read. When the new level moves to the right half of
 a split, its leaf field is rewritten like that of any level that moves. Any
-other request and a
-deferred rebalance drop the kept path.
+other request and a rebalance drop the kept path.
 
 The caller may send an INSERT before the FIND of its key has answered, with
 bit 56 of the record set, so that it is taken in the cycle of the FIND's
@@ -335,7 +351,7 @@ read.
 Case                                                  Cycles
 ====================================================  ====================
 no split                                              *w* + 2
-leaf split, parent from the walk (*w* of 2 or more)    *w* + 5
+leaf split, parent from the walk (*w* of 2 or more)    *w* + 4
 leaf split, root copy as parent (*w* = 1)             *w* + 6
 each further split (root included)                    + 4
 right after a FIND of the key, no split               1
@@ -352,49 +368,22 @@ key (the slot whose level index matches). In the cycle the leaf arrives, the
 level record is freed and the leaf is taken into registers with the key
 removed. The successor is found in the same cycle. If the removed slot was not
 the last of the leaf, the successor is the next slot. Otherwise it is slot 0 of
-the next leaf, read through the next-leaf link, and without a next leaf there
-is no successor. The response carries ``rsp_ok`` = successor present,
-``rsp_key`` and ``rsp_level`` of the successor. The core compares the book of
-``rsp_key`` with the book of the deleted key to find the next best level of
-the book. Rebalancing moves keys between leaves, but it never changes a key
-or its level index, so the successor stays valid.
+the next leaf that holds a key, read through the next-leaf links, and without
+one there is no successor. The response carries ``rsp_ok`` = successor
+present, ``rsp_key`` and ``rsp_level`` of the successor. The core compares the
+book of ``rsp_key`` with the book of the deleted key to find the next best
+level of the book. Rebalancing moves keys between leaves, but it never changes
+a key or its level index, so the successor stays valid.
 
-A leaf that keeps 2 keys or more, and the root leaf, need no rebalancing, so no
-path is collected. The next leaf is read in the cycle the leaf arrives when
-the successor lies there, the shortened leaf is written in the next cycle, and
-the response follows. A root leaf left with no key is freed instead of
-written, and the tree becomes empty. The height of the tree does not enter
-this case.
-
-A leaf below the root left with one key is rebalanced, and this needs the
-path. The unit walks from the root with the deleted key and stops at the
-parent of the leaf, whose words are kept for the rebalance. The sibling read
-follows at once. When the successor lies in the next leaf, that leaf is read
-in the cycle after the sibling read, which is otherwise idle on the node
-macros.
-
-A node left with one entry below the root is rebalanced with a sibling under
-the same parent: the left sibling if there is one, else the right one.
-
-- Borrow, when the sibling holds 3 or 4 entries. The nearest entry of the
-  sibling moves into the node, and the parent separator between them becomes
-  the key of the moved entry (from the left) or of the sibling's new first
-  entry (from the right). In an internal node an entry that crosses the
-  separator takes the separator as its key. The node, the sibling and the
-  parent are written, and a moved level gets its leaf field rewritten beside
-  the first two writes. Borrowing ends the DELETE.
-- Merge, when the sibling holds 2 entries. The right one of the pair is
-  appended to the left one (3 entries), and in an internal node the parent
-  separator becomes the key of the first appended entry. Merged leaves take
-  over the next-leaf link of the right leaf, so the leaf after them needs no
-  write. Every moved level gets its leaf field rewritten, the first one
-  beside the survivor write and the freeing of the other node, the second
-  beside the move up and the parent check. The right node is freed and its
-  slot removed from the parent. The parent is then checked in the same way,
-  after a read of its words.
-
-A root internal node left with one child is freed and the child becomes the
-root.
+The shortened leaf is written in the cycle after the leaf arrives, whatever
+its count, and the response follows. A leaf left with one key or none becomes
+thin and is rebalanced later. An emptied leaf keeps the removed key in slot 0.
+A root leaf left with no key is freed instead of written, and the tree becomes
+empty. The next leaf is read in the cycle the leaf arrives when the successor
+lies there. An empty next leaf is passed over: its link is held, the leaf it
+names is read in the next cycle but one, and from then on each empty leaf's
+link goes straight to the address pins, one leaf a cycle. The height of the
+tree does not enter a DELETE.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
@@ -402,10 +391,76 @@ Step                SRAM accesses                                              C
 take request        record read                                                1
 key lookup          leaf read, then free word write of the record, and the     2
                     next leaf read when the successor lies there
-no rebalance        leaf write (free word write of an emptied root leaf)       1
-walk to the parent  *h* - 1 node reads                                         *h* - 1
-leaf rebalance      sibling read, next leaf read when the successor lies       3
-                    there, entry moves in registers
+leaf write          leaf write (free word write of an emptied root leaf)       1
+empty next leaf     the leaf after it read, 2 for the first empty leaf and 1   +1
+                    for each further one; 1 when the chain ends there
+==================  =========================================================  ======
+
+=====================================================  =========================
+Case                                                   Cycles
+=====================================================  =========================
+successor in the leaf or the next leaf, or none        4
+*e* empty leaves passed, then a successor              *e* + 5
+*e* empty leaves passed to the end of the tree         5 for *e* = 1, else *e* + 5
+=====================================================  =========================
+
+Thin leaves
+~~~~~~~~~~~
+
+The unit keeps a flag for each node word that holds a thin leaf, set or
+cleared by every write of a node word and cleared when the node is freed, and
+a count of the flags. The lowest flagged node is registered every cycle. A
+rebalance of that leaf starts in an idle cycle with no request offered once
+the unit has been idle for 15 cycles, which a stream of requests does not
+leave it between requests, and before an INSERT or a MOVE that could add
+nodes while the free nodes do not cover a split up to a new root (see Tree
+shape). ``req_ready`` is low for such a request until the count of thin
+leaves is zero or the nodes suffice. A DELETE whose successor search passed
+an empty leaf records the first one it passed, and that leaf is rebalanced
+before the next request of any kind, so that a run of empty leaves left by
+fills shrinks by a leaf each time a stream passes it. FIND, READ_LEVEL, WRITE_LEVEL, DELETE
+and DELETE_READ are taken with any number of thin leaves, because a thin leaf
+is a valid search target and a DELETE adds no node. A MOVE within its kept
+leaf adds no node either.
+
+The rebalance reads the thin leaf, walks from the root node (not the copy)
+with the key of its slot 0, and stops at the leaf's parent, whose words are
+kept. The depth of the leaves is held in a register for this, changed only by
+a root split and a root collapse. The sibling read follows at once. A node
+left with one entry or none is rebalanced with a sibling under the same
+parent: the left sibling if there is one, else the right one.
+
+- Borrow, when the sibling holds 3 or 4 entries. The nearest entry of the
+  sibling moves into the node, and the parent separator between them becomes
+  the key of the moved entry (from the left) or of the sibling's new first
+  entry (from the right). In an internal node an entry that crosses the
+  separator takes the separator as its key. The node, the sibling and the
+  parent are written, and a moved level gets its leaf field rewritten beside
+  the first two writes. Borrowing ends the rebalance. An empty leaf that
+  borrows holds one key and stays thin, and its next rebalance borrows again
+  or merges.
+- Merge, when the sibling holds 2 entries or fewer. The right one of the
+  pair is appended to the left one (3 entries at most), and in an internal
+  node the parent separator becomes the key of the first appended entry.
+  Merged leaves take over the next-leaf link of the right leaf, so the leaf
+  after them needs no write. Every moved level (two at most) gets its leaf
+  field rewritten, the first one beside the survivor write and the freeing
+  of the other node, the second beside the move up and the parent check.
+  The right node is freed and its slot removed from the parent. The parent
+  is then checked in the same way, after a read of its words.
+
+A root internal node left with one child is freed and the child becomes the
+root, and a leaf that becomes the root is no longer thin. Internal nodes never
+stay with one child. A rebalance gives no response and leaves the response
+registers and ``level_count`` unchanged. It clears the kept leaf and the path
+that an INSERT right after a FIND would start from. A reset clears every flag.
+
+==================  =========================================================  ======
+Step                SRAM accesses                                              Cycles
+==================  =========================================================  ======
+start               thin leaf read                                             1
+walk to the parent  *h* - 1 node reads, the first issued with the leaf's data  *h* - 1
+leaf rebalance      sibling read, entry moves in registers                     3
 upper rebalance     sibling read, entry moves in registers                     3
 borrow              node, sibling and parent writes, 1 record read and         3
                     written beside them (leaf level)
@@ -417,12 +472,14 @@ parent check        parent write, free word write of a collapsed root, or the  1
                     write
 ==================  =========================================================  ======
 
+The rebalance takes the following cycles from its start to the first idle
+cycle.
+
 =====================================================  =========================
 Case                                                   Cycles
 =====================================================  =========================
-leaf keeps 2 keys or more, or root leaf                4
-leaf borrow                                            *h* + 8
-leaf merge, parent not rebalanced                      *h* + 9
+leaf borrow                                            *h* + 7
+leaf merge, parent not rebalanced                      *h* + 8
 each further merge level                               + 7
 a borrow in place of the last merge                    + 6
 =====================================================  =========================
@@ -433,15 +490,12 @@ DELETE_READ
 DELETE_READ is a DELETE that also returns the successor's record in
 ``rsp_record``, so that the core can make the successor the best level of its
 book without a READ_LEVEL. The successor's record is read in the cycle in
-which the last step of the DELETE ends, and the response follows a cycle
-later. When that step rewrites the leaf field of a moved level, the read
-waits one more cycle, so every leaf field is returned as stored. Without a
+which the DELETE ends, and the response follows a cycle later. Without a
 successor the response is that of a DELETE. A DELETE_READ with a successor
-therefore takes 1 cycle more than the DELETE (5 cycles without a walk), or
-2 more when the last step rewrites a leaf field. The successor's
-level index comes from the leaf read data when the successor lies in the next
-leaf, and goes through a 2:1 select and the address mux to the ``u_levels``
-address.
+therefore takes 1 cycle more than the DELETE (5 cycles when no empty leaf is
+passed). The successor's level index comes from the leaf read data when the
+successor lies in a next leaf, and goes through a 2:1 select and the address
+mux to the ``u_levels`` address.
 
 READ_LEVEL and WRITE_LEVEL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -453,6 +507,24 @@ written record. The read costs one cycle, where holding the leaf
 fields of 256 levels in the unit would cost 2,048 flip-flops. The read also
 keeps the leaf field right when the core writes back a record that it read
 before a split or merge moved the key.
+
+Posted level writes. The core sends its level writes on a port of their own
+(``level_write_valid``, ``level_write_ready``, ``level_write_index`` and
+``level_write_record``), which needs no answer. A posted write reads the
+record in the cycle it is taken and writes head, tail and aggregate quantity
+with the stored leaf field in the next, as WRITE_LEVEL does. It is taken only
+where the level macro is free in both cycles: in an idle cycle with no split's
+moved levels to fix, in which no request is taken other than a FIND on a tree
+of height 3 or more, and in a FIND's walk while its leaf is two reads or more
+away and no MOVE is offered. In its write cycle the unit takes only a FIND.
+The write cycle has priority over the FIND's level free word read, which the
+walk makes again in a later cycle that reads an internal node, and over the
+record read for a queued MOVE, which the MOVE then makes as it is taken. When
+no such cycle is left, the free word is not held at the FIND's answer, and an
+INSERT right after the FIND reads the kept leaf again as a walk of one node
+(3 cycles without a split) in place of writing it as it is taken. Every
+request taken after the write sees it, and a FIND's own record read at its
+leaf comes after it.
 
 MOVE
 ~~~~
@@ -473,7 +545,7 @@ Every FIND that reaches a leaf, hit or miss, leaves that leaf in the
 registers of the node under change (kept leaf: its index, keys, pointers,
 entry count and next-leaf link), and its search key stays in the walk key
 register. READ_LEVEL and WRITE_LEVEL keep them. Any other request, a
-deferred rebalance and a reset clear them.
+rebalance and a reset clear them.
 
 In the cycle the MOVE is taken the record is read, and the next cycle is
 the check cycle. There the kept words, still in the registers, give the
@@ -528,7 +600,7 @@ cycle after it is taken.
   INSERT, with the parent inserts, further splits and root split, and the
   leaf fields of the levels that move to the right half rewritten, but with
   the moved level in place of a new one and no level allocation. An old
-  leaf left with one key is recorded for a deferred rebalance. It is never
+  leaf left with one key or none becomes thin (see Thin leaves). It is never
   the root, because a root leaf is the only leaf.
 
 The answer carries ``rsp_ok`` = 1, the new key in ``rsp_key``, the level in
@@ -538,8 +610,8 @@ kept leaf has moved the level, which only a MOVE to another leaf does.
 
 For a best level the answer carries the new best of the book instead: the
 lower of the new key and the old key's successor, which is the next slot of
-the old leaf, or slot 0 of its next leaf when the old key was the leaf's
-last. A successor below the new key is always of the same book, because
+the old leaf, or slot 0 of the next leaf that holds a key when the old key
+was the leaf's last. A successor below the new key is always of the same book, because
 both keys lie above the old key, so a successor of another book or none
 gives the new key. Within one leaf the successor can only be below the new
 key when it is the next slot, because the walk for the new key ended in the
@@ -559,26 +631,14 @@ is taken, from the kept words.
 A best MOVE to another leaf is answered only after the old leaf and any
 split are written, because the old key and its successor are known only
 once the old leaf is read. The next leaf of the old leaf is then read (when
-the successor lies there), the lower key is chosen, and the record of the
-new best is read, so that its leaf field is the final one.
+the successor lies there), and an empty one is passed over by reading the
+leaf after it, 2 cycles each, or 1 for an empty leaf that ends the tree.
+The lower key is chosen, and the record of the new best is read, so that
+its leaf field is the final one.
 
-Deferred rebalance. The unit holds one record of a leaf to rebalance: a
-valid flag, the leaf index and the one key left in the leaf. The rebalance
-starts in the first cycle in which the unit is idle and no request is
-offered, and before the unit takes a request that changes nodes: INSERT,
-DELETE, DELETE_READ, and a MOVE other than one whose key is the kept search
-key and whose level is a pointer of a kept leaf that is not the recorded
-leaf. ``req_ready`` is low while such a request is offered and while the
-rebalance runs. FIND, READ_LEVEL and WRITE_LEVEL are taken while a
-rebalance is recorded, because a leaf of one key is a valid search target.
-The rebalance reads the recorded leaf, walks from the root node (not the
-copy) with the recorded key, and from the leaf's parent on is the rebalance
-of a DELETE. It gives no response, leaves the response registers and
-``level_count`` unchanged, and clears the kept leaf and the path that an
-INSERT right after a FIND would start from. A reset clears the record. An
-old leaf is recorded only by a MOVE to another leaf, which never runs while
-a record is held, so with at most one leaf of one key on a side 256 levels
-still fit in 255 node words: at most 128 leaves and 127 internal nodes.
+A MOVE within its kept leaf is taken whatever thin leaves the tree holds. A
+MOVE that walks, or that can take its key to another leaf, can add nodes, so
+it waits for rebalances as an INSERT does (see Thin leaves).
 
 The last column of the case table gives the cycle in which ``req_ready`` is
 high again. Each node taken from the free list adds one cycle to it in a
@@ -610,24 +670,12 @@ another leaf                                           2          4
 another leaf, kept leaf split                          2          9
 another leaf, best level                               8          8
 another leaf, best level, kept leaf split              13         13
+each empty leaf passed after the old leaf (best)       +2         +2
 each further split (root included)                     +4         +4
 without a kept leaf                                    + *w*      + *w*
 kept leaf, record held or bit 55 without a record     -1         -1
 empty tree                                             1          1
 =====================================================  =========  ============
-
-The deferred rebalance, from the cycle in which it starts to the first idle
-cycle, takes one cycle less than the DELETE rebalance of the same shape,
-because it reads no record.
-
-=====================================================  =========================
-Case                                                   Cycles
-=====================================================  =========================
-leaf borrow                                            *h* + 7
-leaf merge, parent not rebalanced                      *h* + 8
-each further merge level                               + 7
-a borrow in place of the last merge                    + 6
-=====================================================  =========================
 
 MOVE adds 57 flip-flops, and the shorter splits 4. The kept
 leaf reuses the registers of the node under change (136 bits for the index,
@@ -651,48 +699,64 @@ Register                           Bits  Use
 ``parent_from_held``               1     parent insert from those registers
 ``node_free_held``                 1     node free word on the read port of ``u_links``
 ``left_written``                   1     left half written as the INSERT was taken
-``pending``                        1     deferred rebalance recorded
-``pending_leaf``                   8     leaf to rebalance
-``pending_key``                    21    key left in that leaf
-``rebalance``                      1     deferred rebalance running
+``rebalance``                      1     rebalance of a thin leaf running
 ``state``, ``alloc_return``        2     one more bit each for the new states
+=================================  ====  ===============================================
+
+Thin leaves and posted level writes add the following registers to each tree.
+
+=================================  ====  ===============================================
+Register                           Bits  Use
+=================================  ====  ===============================================
+``thin``                           256   a thin leaf in each node word
+``thin_count``                     9     number of thin flags
+``thin_pick``                      8     lowest thin flag, registered
+``thin_write_q`` and its node      10    flag update of the last node write, applied a cycle later
+``nodes_used``                     9     node words in use
+``idle_run``                       4     idle cycles without a request, up to 15
+``hop_node``, ``hop_valid``        9     next leaf to read past an empty one
+``hot_valid``, ``hot_leaf``        9     empty leaf that a successor search passed
+``level_write_busy``               1     posted level write in its write cycle
+``level_write_held``               8     its level
+``level_write_data``               46    its head, tail and aggregate quantity
 =================================  ====  ===============================================
 
 Measured cycle counts
 ~~~~~~~~~~~~~~~~~~~~~
 
 The unit testbench prints the cycle counts seen by height and by the number
-of nodes that the operation added (INSERT) or freed (DELETE), with the
-DELETEs that needed no walk in rows of their own. An extract of seed 1
-follows. Ranges within a row come from nodes taken from the free list, from
-borrows, from merges with a sibling on either side, from a root copy that
-a root collapse left invalid, and from child copies not yet loaded or
-cleared by a write. INSERTs refused with 256 levels in use are left out.
+of nodes that the operation added (INSERT) or the empty leaves that it passed
+(DELETE and DELETE_READ). An extract of seed 1 on the unit of this release
+follows. Ranges within a row come from nodes taken from the free list, from a
+root copy that a root collapse left invalid, and from child copies not yet
+loaded or cleared by a write. INSERTs refused with 256 levels in use, and
+requests taken after rebalances that the testbench does not follow, are left
+out. The rebalance rows count the busy cycles after the cycle in which a
+single thin leaf's rebalance starts, with the nodes it freed.
 
-======  ======  ===============  ==============
-Op      Height  Nodes changed    Cycles
-======  ======  ===============  ==============
-FIND    3       hit              4 to 5
-FIND    5       hit              5 to 6
-FIND    7       hit              7 to 8
-INSERT  3       0                4 to 5
-INSERT  3       1                7
-INSERT  3       2                11 to 12
-INSERT  5       0                5 to 6
-INSERT  5       1                8 to 9
-INSERT  7       6                30 to 35
-INSERT  5       0, after FIND    1
-INSERT  5       1, after FIND    3
-DELETE  1 to 7  0, no walk       4
-DELETE  3       0                11
-DELETE  3       1                12 to 18
-DELETE  5       0                13
-DELETE  5       3                28 to 34
-DELETE  7       7                51
-======  ======  ===============  ==============
+===========  ======  ===============  ==============
+Op           Height  Nodes            Cycles
+===========  ======  ===============  ==============
+FIND, hit    3       none             4 to 5
+FIND, hit    5       none             5 to 6
+FIND, hit    7       none             7
+INSERT       3       0                4
+INSERT       3       1                6
+INSERT       3       2                10
+INSERT       5       1                7 to 8
+INSERT       7       6                29
+INSERT       5       0, after FIND    1
+INSERT       5       1, after FIND    3
+DELETE       1 to 7  no empty leaf    4
+DELETE       3 to 5  1 empty leaf     5 to 6
+DELETE       5       46 empty leaves  51
+rebalance    4       0 freed          10
+rebalance    4       1 freed          11 to 17
+rebalance    5       2 freed          19 to 25
+===========  ======  ===============  ==============
 
-In the random traffic of seeds 1 to 8, 1,893 to 1,997 DELETEs a seed (56% to
-60%) needed no walk.
+Long runs of empty leaves appear in the testbench only where it deletes every
+key of a tree with no idle cycles between the deletes.
 
 Walk timing
 -----------
@@ -751,7 +815,7 @@ check cycle writes the edited leaf from the leaf registers, through the
 insert logic of an INSERT's leaf write with the removal of the level in
 front of it, so this path starts at flops too. The old leaf is
 written from its read data with the level removed, as a parent is written
-with an entry inserted. The take of a MOVE, and ``req_ready`` while a deferred rebalance is recorded,
+with an entry inserted. The take of a MOVE, and ``req_ready`` while thin leaves wait for a rebalance,
 depend on the request key against the kept search key and on the level
 against the kept pointers. These compares start at flops and are shallower
 than the first step from the root copy.
@@ -784,18 +848,22 @@ still need care.
   the response sees the finished tree. A MOVE to another leaf answers before
   it is done, and ``req_ready`` stays low until its last write. The core's
   own copies of leaf fields go stale after any INSERT, DELETE or MOVE and
-  after a deferred rebalance, which is why WRITE_LEVEL keeps the stored one.
+  after a rebalance, which is why WRITE_LEVEL keeps the stored one.
 - A MOVE to another leaf writes the record and the kept leaf before the old
   leaf, so the level lies in both leaves for 2 cycles. Nothing reads either
   leaf in between.
-- A recorded rebalance leaves a leaf of one key below the root between
-  requests. Every request that changes nodes waits for the rebalance, so no
-  INSERT, DELETE or MOVE to another leaf meets the short leaf, and no second
-  one is recorded. A MOVE within a kept leaf other than the recorded one
-  changes neither the recorded leaf nor its key and is taken before the
-  rebalance.
+- Thin leaves stay in the tree between requests, and every request handles
+  a leaf of one key or none: a search misses in an empty leaf, an INSERT or
+  a MOVE fills it, a DELETE empties it, and a successor search passes it.
   The rebalance changes nodes that the kept leaf and the path kept for an
   INSERT may hold, so it clears both.
+- A node write's thin flag is applied a cycle after the write, and the
+  lowest flag is registered a cycle after that. A rebalance that starts on a
+  leaf whose last write is not yet seen finds it with two keys or more at
+  its parent and ends without a change. At most one thin leaf is not yet
+  counted when a request is taken, because no request writes a leaf in its
+  last cycle and only a DELETE or a MOVE makes a leaf thin, which the node
+  bound allows for one leaf.
 - The root copy must equal the root node whenever it is marked valid. Every
   node write whose address is the root (or, for a new root, the node that
   becomes the root in that cycle) also loads the copy, and a root collapse,
@@ -807,6 +875,9 @@ still need care.
   only read data, and the next walk through the slot reads the node again.
   Requests write only leaves in the cycle they are taken, so every write
   that can meet a copy comes from a state whose address is a register.
-- A reset empties the tree at once by clearing the root, the counts and the
-  high-water marks. The SRAM contents are not cleared, and nothing reads a
-  word before it has been written.
+- A reset empties the tree at once by clearing the root, the counts, the
+  high-water marks, the thin flags and the passed leaf record. The SRAM
+  contents are not cleared, and nothing reads a word before it has been
+  written. ``hit_next`` is low and ``level_write_ready`` is high in the first
+  cycle after a reset, and a posted write taken then completes before any
+  request reads the level macro.

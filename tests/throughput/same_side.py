@@ -5,8 +5,9 @@ The bench plays three streams as run same_side and the buys behind the best
 as runs regress_same_behind, regress_behind_books, regress_behind_full,
 regress_behind_deep and regress_behind_reject, the other three on the tall bid
 tree as runs regress_tall_fill, regress_tall_rest and regress_tall_better, and
-prints each stream's mean over its windows, which are all of one length within
-a stream.
+the two streams of review R57 and R58 as runs regress_empty_run and
+regress_tall_mixed, and prints each stream's mean over its windows, which are
+all of one length within a stream.
 """
 
 import argparse
@@ -25,6 +26,8 @@ RUNS = (
     ("regress_tall_fill", (("tall_fill", "same_fill"),)),
     ("regress_tall_rest", (("tall_rest", "same_rest"),)),
     ("regress_tall_better", (("tall_better", "same_better"),)),
+    ("regress_empty_run", (("empty_run", "same_fill"),)),
+    ("regress_tall_mixed", (("tall_mixed", "same_fill"),)),
 )
 
 
