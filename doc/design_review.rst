@@ -293,8 +293,8 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - The first synthesis of the core holds 11,516 flops. Eight chains of
        at most 1,000 flops hold 8,000, so each chain would carry 1,440.
      - minor
-     - The core has 12 chains (``scan_in[11:0]``), at most 1,150 flops each
-       since the trees' child copies. Top chains 0 to 15 each
+     - The core has 12 chains (``scan_in[11:0]``), at most 1,200 flops each
+       since the trees' thin-leaf flags. Top chains 0 to 15 each
        thread six whole core chains.
      - fixed
      - scan shift simulation through every chain (chain lengths checked)

@@ -648,7 +648,7 @@ ports.
      - contents
    * - core
      - 12 (``scan_in[11:0]``, ``scan_out[11:0]``)
-     - at most 1,150 flops each
+     - at most 1,200 flops each
    * - top, chains 0 to 15
      - 16
      - top ``clk`` flops and six whole chains of one core each
@@ -657,9 +657,10 @@ ports.
      - the ``mgmt_clk`` flops
 
 The core's flops (section "Sizes and margins") need 12 chains of at most
-1,150 flops each. The plan's 8 chains assumed fewer flops. The limit per core
+1,200 flops each. The plan's 8 chains assumed fewer flops. The limit per core
 chain was 1,000 until the second posted tree request per side added 864 flops,
-and 1,100 until the trees' child copies added 792; it sets no test time, since a top chain threads six core chains and its own
+1,100 until the trees' child copies added 792, and 1,150 until the thin-leaf
+flags and the posted level writes of the trees added about 700; it sets no test time, since a top chain threads six core chains and its own
 flops, and shift time follows the longest top chain. Top chains 2\ *c*
 and 2\ *c* + 1 thread chains 0 to 5 and 6 to 11 of core *c*, so the 96 core
 chains of the cluster are spread six to each of chains 0 to 15. A lockup latch

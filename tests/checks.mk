@@ -96,7 +96,7 @@ xcheck-bad:
 SCAN_CORE_NETLIST ?= $(firstword $(wildcard $(BUILD)/mce_core/final.v) $(BUILD)/mce_core/2_place.v)
 SCAN_CLUSTER_NETLIST ?= $(firstword $(wildcard $(BUILD)/mce_cluster/final.v) $(BUILD)/mce_cluster/2_place.v)
 SCAN_CORE_CHAINS := 12
-SCAN_CORE_CHAIN_MAX := 1150
+SCAN_CORE_CHAIN_MAX := 1200
 SCAN_CLUSTER_CHAINS := 17
 
 SCAN_CHECK = $(PYTHON) tests/scan/scan_check.py --kit-models $(PLATFORM_DIR)/verilog/stdcell \

@@ -26,7 +26,7 @@ set tap_limit 30
 
 # scan
 set scan_chains 12
-set scan_chain_max 1150
+set scan_chain_max 1200
 set scan_en_fanout 32
 
 # routing
