@@ -486,6 +486,56 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 11,035
      - Core throughput, "Child copies and the full-side reject"
+   * - C30
+     - as C29, a split after the INSERT's own walk written early, an INSERT taken during the moved levels' fixes
+     - routed, GDS (clean-clone CI run, stopped after the core)
+     - -9.9
+     - -0.06
+     - +20.7 SS, +6.5 FF
+     - none left
+     - not read
+     - 11,329
+     - Tall tree
+   * - C31
+     - as C30, posted level writes, the withdrawn insert, thin leaves
+     - clock tree (stopped)
+     - -207.2 after the clock tree repair
+     - -160.3
+     - +13.7 SS, +3.3 FF
+     - not run
+     - not routed
+     - 
+     - Tall tree
+   * - C32
+     - as C31, the thin flag applied a cycle after its write
+     - routed (repair)
+     - -8.2
+     - -0.05
+     - +15.9 SS
+     - none left
+     - not read
+     - 
+     - Tall tree
+   * - C33
+     - as C32, with the passed empty leaf rebalanced before the next request
+     - placement (stopped)
+     - -35.5 placed
+     - -1.57
+     - +21.2
+     - not run
+     - not routed
+     - 
+     - Tall tree
+   * - C34
+     - as C33, the passed leaf's rebalance and the thin pick taken from registers
+     - routed, GDS, views
+     - +17.4
+     - 0
+     - +17.9 SS, +6.7 FF
+     - none left
+     - 0
+     - 11,679
+     - Tall tree
    * - T18
      - cluster on the C21 views, book merge reset at the foot
      - routed, GDS, views
@@ -536,3 +586,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -  
      - Core throughput, "Child copies and the full-side reject"
+   * - T23
+     - as T22, on the C34 views
+     - routed, GDS, views
+     - +18.5
+     - 0
+     - +6.3 FF
+     - none left
+     - 0
+     -  
+     - Tall tree

@@ -110,3 +110,46 @@ of this change (every run passes on both):
 The core testbench's runs all pass, and so do 36 further random runs (seeds
 4 to 39 of ``model/gen_cases.py``'s random traffic, written outside the
 repository). The unit testbench passes seeds 1 to 4.
+
+Layout
+------
+
+Each RTL step was laid out from synthesis with the core's flow (runs table,
+C30 to C34). The split change alone (C30, in a clean-clone CI run) routed at
+-9.9 ps, on match unit paths from a store bank's read data into the tree
+request register's level field. The first layout with thin leaves (C31)
+stopped after the clock tree at -207.2 ps: the thin flag and its count were
+updated in the cycle of the node write, from write data that a MOVE's old
+leaf takes from the node macro's read data, through a 256-way select of the
+old flag. With the update a cycle later (C32) the core routed at -8.2 ps
+after the route repair. The rebalance of a passed empty leaf first checked
+the leaf's flag through another 256-way select in front of ``req_ready``
+and the level macro's enables, -35.5 ps at placement (C33). With the
+passed leaf taken from its record and a registered any-flag beside the
+lowest pick, C34 routed at +17.4 ps (hold +17.9 ps at SS and +6.7 ps at
+FF), and the cluster on its views (T23) at +18.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - WNS (ps)
+     - worst path
+   * - C31
+     - clock tree repair
+     - -207.2
+     - ``u_ask_tree.u_keys`` read data to ``thin_count``
+   * - C32
+     - route repair
+     - -8.2
+     - not read (the build was replaced by C33); after the clock tree it was
+       the match unit's entry wait flag to the update queue marks, -75.1
+   * - C33
+     - placement
+     - -35.5
+     - ``u_ask_tree.hot_leaf`` to the level macro's enables
+   * - C34
+     - finish
+     - +17.4
+     - met
