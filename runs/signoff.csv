@@ -16,22 +16,22 @@ mce_cluster,setup_slack_ns,0.027305
 mce_cluster,synth_cells,58215
 mce_cluster,timed_endpoints,142006
 mce_cluster,wire_length_um,1.07821e+06
-mce_core,bench_core_cycles_per_modify,7.833
-mce_core,bench_core_cycles_per_modify_one_book,6.99
-mce_core,bench_core_cycles_per_order,6.998
-mce_core,bench_core_cycles_per_order_same_better,6.219
-mce_core,bench_core_cycles_per_order_same_fill,6.589
+mce_core,bench_core_cycles_per_modify,7.514
+mce_core,bench_core_cycles_per_modify_one_book,6.915
+mce_core,bench_core_cycles_per_order,6.375
+mce_core,bench_core_cycles_per_order_same_better,5.189
+mce_core,bench_core_cycles_per_order_same_fill,5.018
 mce_core,bench_core_cycles_per_order_same_rest,6.008
-mce_core,bench_core_cycles_per_order_same_side,6.589
-mce_core,cell_area_um2,10883.6
+mce_core,bench_core_cycles_per_order_same_side,6.008
+mce_core,cell_area_um2,11528
 mce_core,core_area_um2,37042.6
 mce_core,die_area_um2,37092.6
 mce_core,excepted_endpoints,0
 mce_core,exceptions,2
-mce_core,hold_slack_ns,0.005939
+mce_core,hold_slack_ns,0.006578
 mce_core,period_ns,0.851
-mce_core,power_mw,107.762
-mce_core,setup_slack_ns,0.013195
-mce_core,synth_cells,58256
-mce_core,timed_endpoints,58012
-mce_core,wire_length_um,688431
+mce_core,power_mw,109.175
+mce_core,setup_slack_ns,0.018995
+mce_core,synth_cells,63662
+mce_core,timed_endpoints,60708
+mce_core,wire_length_um,719702
