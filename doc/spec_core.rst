@@ -451,16 +451,16 @@ see Price-level tree, "Walk").
      -
    * - new, fills the head order or part of it, the level keeps orders
      - 4
-     - WRITE_LEVEL, posted
+     - level write, posted on its port
    * - new, fills the head order and empties the level
      - 4
      - DELETE_READ posted, answered with the successor's record (the side is busy for D + 2 cycles)
    * - new, rests at an existing level at the best price
      - 4, or 5 when the new order and the old tail share a bank
-     - WRITE_LEVEL, posted
+     - level write, posted on its port
    * - new, rests at an existing level behind the best
      - 4 with a finished search made ahead, F + 4 with a search started at the dequeue, and 1 more for a shared bank
-     - FIND, WRITE_LEVEL
+     - FIND, level write
    * - new, rests at a new level better than the best
      - 3
      - INSERT, completed in the background (the side is busy for I + 2 cycles)
@@ -475,16 +475,16 @@ see Price-level tree, "Walk").
      - READ_LEVEL behind the best, DELETE in the background (DELETE_READ for a best level)
    * - cancel that leaves orders in its level
      - at the best level 10 (head or tail order) or 11 (order in the middle), behind it 13 or 14
-     - READ_LEVEL behind the best, WRITE_LEVEL
+     - READ_LEVEL behind the best, level write
    * - modify in place
      - F + 8
-     - FIND, READ_LEVEL, WRITE_LEVEL
+     - FIND, READ_LEVEL, level write
    * - modify of a lone order to a free price, crossing nothing
      - 7 with a finished search made ahead, and 2 more when its level is the best, another leaf takes its key and the successor becomes the best
      - FIND, MOVE
    * - modify moved, any other
      - cancel part, then the fill and rest parts
-     - FIND, MOVE refused (or READ_LEVEL behind the best), DELETE or WRITE_LEVEL, then as a new order
+     - FIND, MOVE refused (or READ_LEVEL behind the best), DELETE or level write, then as a new order
 
 Commands take longer than the minimum mainly because a search waits for the
 posted INSERT or DELETE of an older command on its side, or for its level
