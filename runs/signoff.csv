@@ -3,19 +3,19 @@ mce_cluster,bench_cluster_orders_per_cycle,1
 mce_cluster,bench_cluster_random_orders_per_cycle,0.987
 mce_cluster,bench_cluster_random_reports_per_cycle,1.967
 mce_cluster,bench_cluster_reports_per_cycle,2
-mce_cluster,cell_area_um2,15175.1
+mce_cluster,cell_area_um2,15041.8
 mce_cluster,core_area_um2,196415
 mce_cluster,die_area_um2,364474
 mce_cluster,excepted_endpoints,56124
 mce_cluster,exceptions,17
-mce_cluster,hold_slack_ns,0.005878
+mce_cluster,hold_slack_ns,0.006103
 mce_cluster,max_delays_ns,10.851
 mce_cluster,period_ns,0.851
-mce_cluster,power_mw,880.013
-mce_cluster,setup_slack_ns,0.027305
-mce_cluster,synth_cells,58215
+mce_cluster,power_mw,891.141
+mce_cluster,setup_slack_ns,0.026136
+mce_cluster,synth_cells,57734
 mce_cluster,timed_endpoints,142006
-mce_cluster,wire_length_um,1.07821e+06
+mce_cluster,wire_length_um,1.0611e+06
 mce_core,bench_core_cycles_per_modify,7.514
 mce_core,bench_core_cycles_per_modify_one_book,6.915
 mce_core,bench_core_cycles_per_order,6.375
