@@ -190,68 +190,68 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 87.0
-     - -16.1
-     - 164.8
-     - 335.8
-     - 122.9
-     - 502.2
+     - 112.7
+     - 13.5
+     - 182.8
+     - 329.1
+     - 155.8
+     - 517.8
    * - credits
      - input
-     - 79.6
-     - 85.1
-     - 179.6
-     - 322.2
-     - 184.1
-     - 513.4
+     - 116.4
+     - 69.6
+     - 189.1
+     - 348.9
+     - 176.6
+     - 528.5
    * - credits
      - output
-     - 71.8
-     - 28.3
-     - 116.0
-     - 195.9
-     - 204.3
-     - 403.9
+     - 87.7
+     - -1.2
+     - 107.8
+     - 276.7
+     - 192.9
+     - 478.3
    * - reports
      - output
-     - 2.9
-     - -16.5
-     - 59.8
-     - 175.0
-     - 188.1
-     - 382.2
+     - -42.6
+     - 13.0
+     - 33.8
+     - 145.5
+     - 197.3
+     - 373.5
    * - updates
      - output
-     - 67.6
-     - -11.7
-     - 90.5
-     - 215.3
-     - 187.1
-     - 433.6
+     - 70.9
+     - -11.4
+     - 92.7
+     - 237.8
+     - 188.4
+     - 445.5
    * - configuration
      - input
-     - -14.9
-     - 75.8
-     - 97.0
-     - 230.6
-     - 182.8
-     - 432.0
+     - 78.7
+     - 64.6
+     - 163.4
+     - 318.7
+     - 176.9
+     - 502.8
    * - configuration
      - output
-     - -10.4
-     - 21.9
-     - 64.3
-     - 197.7
-     - 196.5
-     - 416.6
+     - 55.1
+     - 27.6
+     - 124.7
+     - 240.6
+     - 203.3
+     - 451.4
    * - reset
      - input
-     - 42.3
-     - 420.5
-     - 463.3
-     - 143.6
-     - 517.5
-     - 661.5
+     - -38.1
+     - 405.5
+     - 377.8
+     - 96.4
+     - 510.8
+     - 612.8
    * - scan
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 128.9
-     - -26.5
-     - 122.8
-     - 105.9
-     - 116.1
-     - 235.6
+     - 135.9
+     - -46.6
+     - 171.5
+     - 115.3
+     - 100.6
+     - 261.0
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
 
 .. end of generated block sides_func_setup
 
@@ -296,68 +296,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - flat FF
    * - orders
      - input
-     - 73.3
-     - -4.0
-     - 85.7
-     - 14.7
-     - -4.6
-     - 17.1
+     - 81.0
+     - 1.2
+     - 104.4
+     - 19.3
+     - 0.4
+     - 33.6
    * - credits
      - input
-     - 83.7
-     - 8.5
-     - 104.1
-     - 16.6
-     - 1.3
-     - 24.7
+     - 100.5
+     - 32.2
+     - 143.0
+     - 25.5
+     - 12.3
+     - 44.6
    * - credits
      - output
-     - 50.1
-     - 165.0
-     - 216.6
-     - 67.7
-     - 42.3
-     - 111.3
+     - 63.6
+     - 143.7
+     - 239.1
+     - 73.0
+     - 36.1
+     - 119.1
    * - reports
      - output
-     - -46.2
-     - 124.1
-     - 96.5
-     - 8.1
-     - 25.1
-     - 45.4
+     - -47.7
+     - 107.9
+     - 69.1
+     - 12.6
+     - 20.8
+     - 41.2
    * - updates
      - output
-     - -32.0
-     - 128.2
-     - 100.9
-     - 23.3
-     - 34.9
-     - 60.8
+     - -48.1
+     - 104.2
+     - 63.8
+     - 13.6
+     - 17.0
+     - 35.4
    * - configuration
      - input
-     - 81.1
-     - 23.9
-     - 120.1
-     - 13.3
-     - 5.9
-     - 27.2
+     - 93.4
+     - 45.7
+     - 149.5
+     - 26.8
+     - 20.3
+     - 54.3
    * - configuration
      - output
-     - 3.8
-     - 127.7
-     - 135.6
-     - 40.4
-     - 33.2
-     - 76.1
+     - -13.3
+     - 124.2
+     - 127.5
+     - 31.1
+     - 27.0
+     - 67.9
    * - reset
      - input
-     - 78.5
-     - 17.8
-     - 106.1
-     - 14.5
-     - 7.9
-     - 27.8
+     - 102.2
+     - 36.9
+     - 139.1
+     - 29.3
+     - 16.8
+     - 46.1
    * - scan
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - none
    * - scan
      - output
-     - -49.9
-     - 69.4
-     - 121.2
-     - -0.2
-     - 11.7
-     - 59.9
+     - -54.6
+     - 91.7
+     - 67.1
+     - -3.8
+     - 18.1
+     - 32.7
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
 
 .. end of generated block sides_func_hold
 
@@ -402,68 +402,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - flat FF
    * - orders
      - input
-     - 87.0
-     - 9132.9
-     - 9313.8
-     - 335.8
-     - 9271.9
-     - 9651.2
+     - 112.7
+     - 9162.5
+     - 9331.8
+     - 329.1
+     - 9304.8
+     - 9666.8
    * - credits
      - input
-     - 79.6
-     - 9234.1
-     - 9328.6
-     - 322.2
-     - 9333.1
-     - 9662.4
+     - 116.4
+     - 9218.6
+     - 9338.1
+     - 348.9
+     - 9325.6
+     - 9677.5
    * - credits
      - output
-     - 71.8
-     - 9177.3
-     - 9265.0
-     - 196.0
-     - 9353.3
-     - 9553.0
+     - 87.7
+     - 9147.8
+     - 9256.8
+     - 276.7
+     - 9341.9
+     - 9627.3
    * - reports
      - output
-     - 2.9
-     - 9132.5
-     - 9208.8
-     - 175.0
-     - 9337.1
-     - 9531.2
+     - -42.6
+     - 9162.0
+     - 9182.8
+     - 145.5
+     - 9346.3
+     - 9522.5
    * - updates
      - output
-     - 67.6
-     - 9137.3
-     - 9239.5
-     - 215.3
-     - 9336.1
-     - 9582.6
+     - 70.9
+     - 9137.6
+     - 9241.7
+     - 237.8
+     - 9337.4
+     - 9594.5
    * - configuration
      - input
-     - -14.9
-     - 9224.8
-     - 9246.0
-     - 230.6
-     - 9331.8
-     - 9581.0
+     - 78.7
+     - 9213.6
+     - 9312.4
+     - 318.7
+     - 9325.9
+     - 9651.8
    * - configuration
      - output
-     - -10.4
-     - 9170.9
-     - 9213.3
-     - 197.7
-     - 9345.5
-     - 9565.6
+     - 55.1
+     - 9176.6
+     - 9273.7
+     - 240.6
+     - 9352.3
+     - 9600.4
    * - reset
      - input
-     - 42.3
-     - 9569.5
-     - 9612.3
-     - 143.6
-     - 9666.5
-     - 9810.5
+     - -38.1
+     - 9554.5
+     - 9526.8
+     - 96.4
+     - 9659.8
+     - 9761.8
    * - scan
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - none
    * - scan
      - output
-     - 128.9
-     - 4548.0
-     - 4697.3
-     - 105.9
-     - 4690.6
-     - 4810.1
+     - 135.9
+     - 4527.9
+     - 4746.0
+     - 115.3
+     - 4675.1
+     - 4835.5
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
 
 .. end of generated block sides_shift_setup
 
@@ -508,68 +508,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - flat FF
    * - orders
      - input
-     - 73.3
-     - -4.0
-     - 85.7
-     - 14.7
-     - -4.6
-     - 17.1
+     - 81.0
+     - 1.2
+     - 104.4
+     - 19.3
+     - 0.4
+     - 33.6
    * - credits
      - input
-     - 83.7
-     - 8.5
-     - 104.1
-     - 16.6
-     - 1.3
-     - 24.7
+     - 100.5
+     - 32.2
+     - 143.0
+     - 25.5
+     - 12.3
+     - 44.6
    * - credits
      - output
-     - 50.1
-     - 165.0
-     - 216.6
-     - 67.7
-     - 42.3
-     - 111.3
+     - 63.6
+     - 143.7
+     - 239.1
+     - 73.0
+     - 36.1
+     - 119.1
    * - reports
      - output
-     - -46.2
-     - 124.1
-     - 96.5
-     - 8.1
-     - 25.1
-     - 45.4
+     - -47.7
+     - 107.9
+     - 69.1
+     - 12.6
+     - 20.8
+     - 41.2
    * - updates
      - output
-     - -32.0
-     - 128.2
-     - 100.9
-     - 23.3
-     - 34.9
-     - 60.8
+     - -48.1
+     - 104.2
+     - 63.8
+     - 13.6
+     - 17.0
+     - 35.4
    * - configuration
      - input
-     - 81.1
-     - 23.9
-     - 120.1
-     - 13.3
-     - 5.9
-     - 27.2
+     - 93.4
+     - 45.7
+     - 149.5
+     - 26.8
+     - 20.3
+     - 54.3
    * - configuration
      - output
-     - 3.8
-     - 127.7
-     - 135.6
-     - 40.4
-     - 33.2
-     - 76.1
+     - -13.3
+     - 124.2
+     - 127.5
+     - 31.1
+     - 27.0
+     - 67.9
    * - reset
      - input
-     - 78.5
-     - 17.8
-     - 106.1
-     - 14.5
-     - 7.9
-     - 27.8
+     - 102.2
+     - 36.9
+     - 139.1
+     - 29.3
+     - 16.8
+     - 46.1
    * - scan
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and 
      - none
    * - scan
      - output
-     - -49.9
-     - 69.4
-     - 121.2
-     - -0.2
-     - 11.7
-     - 59.9
+     - -54.6
+     - 91.7
+     - 67.1
+     - -3.8
+     - 18.1
+     - 32.7
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
 
 .. end of generated block sides_shift_hold
 
@@ -626,9 +626,9 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 480.0
+     - 485.0
      - 25.0
-     - setup to the core 50 ps, hold to the core 5 ps
+     - setup to the core 45 ps, hold to the core 5 ps
    * - credits
      - input
      - 530.0
@@ -640,44 +640,44 @@ operates. Hold is judged at the fast corner in both modes.
      - output
      - 480.0
      - -60.0
-     - 480.0
+     - 440.0
      - -60.0
-     - kept
+     - setup to the core 40 ps
    * - reports
      - output
      - 480.0
      - -60.0
-     - 475.0
-     - -65.0
-     - setup to the core 5 ps, hold to the top 5 ps
+     - 505.0
+     - -60.0
+     - setup to the top 25 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 445.0
+     - 440.0
      - -60.0
-     - setup to the core 35 ps
+     - setup to the core 40 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 575.0
+     - 530.0
      - 20.0
-     - setup to the top 45 ps
+     - kept
    * - configuration
      - output
      - 480.0
      - -60.0
-     - 495.0
+     - 480.0
      - -60.0
-     - setup to the top 15 ps
+     - kept
    * - reset
      - input
      - 200.0
      - 20.0
-     - 200.0
-     - 20.0
-     - kept
+     - 420.0
+     - 25.0
+     - setup to the top 220 ps, hold to the core 5 ps
    * - scan
      - input
      - 200.0
@@ -697,10 +697,10 @@ operates. Hold is judged at the fast corner in both modes.
      - 150.0
      - -35.0
      - 150.0
-     - -40.0
-     - hold to the top 5 ps
+     - -45.0
+     - hold to the top 10 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C29 and T22).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
 
 .. end of generated block budgets_after
 

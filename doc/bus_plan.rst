@@ -95,7 +95,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T22
+.. list-table:: Buses on the routed cluster, run T23
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -107,217 +107,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (266, 611); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 477: 187 INVx1_R, 136 BUFx2_R, 48 BUFx3_R
-     - 19 / 90
-     - none
-     - 246.8 (SS func)
-     - 17.2 (FF func)
-   * - order bundle, pair 1
-     - station 1 (277, 485); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 626: 198 BUFx3_R, 155 INVx1_R, 73 BUFx4_R
-     - 32 / 106
-     - none
-     - 96.0 (SS func)
-     - 21.9 (FF func)
-   * - order bundle, pair 2
-     - station 2 (285, 296); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 657: 257 BUFx3_R, 153 INVx1_R, 60 BUFx2_R
-     - 33 / 109
-     - none
-     - 96.0 (SS func)
-     - 17.1 (FF func)
-   * - order bundle, pair 3
-     - station 3 (286, 106); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 543: 152 BUFx3_R, 107 INVx2_R, 95 INVx1_R
-     - 31 / 114
-     - none
-     - 116.0 (SS func)
-     - 21.8 (FF func)
-   * - order credits, pair 0
-     - station 0 (252, 563)
-     - 0
-     - 33 / 72
-     - none
-     - 379.3 (SS func)
-     - 111.3 (FF func)
-   * - order credits, pair 1
-     - station 1 (254, 509)
-     - 0
-     - 18 / 41
-     - none
-     - 266.7 (SS func)
-     - 129.1 (FF func)
-   * - order credits, pair 2
-     - station 2 (260, 482)
-     - 2: 2 BUFx3_R
-     - 50 / 89
-     - none
-     - 165.3 (SS func)
-     - 187.1 (FF func)
-   * - order credits, pair 3
-     - station 3 (261, 400)
-     - 0
-     - 20 / 31
-     - none
-     - 116.0 (SS func)
-     - 232.0 (FF func)
-   * - ``cfg_`` chain, pair 0
-     - station 0 (240, 575); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 226: 63 BUFx3_R, 40 INVx1_R, 29 BUFx2_R
-     - 35 / 112
-     - none
-     - 64.3 (SS func)
-     - 8.7 (FF func)
-   * - ``cfg_`` chain, pair 1
-     - station 1 (250, 425); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 254: 97 BUFx3_R, 41 INVx1_R, 14 BUFx4_R
-     - 38 / 116
-     - none
-     - 132.2 (SS func)
-     - 11.4 (FF func)
-   * - ``cfg_`` chain, pair 2
-     - station 2 (250, 198); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 216: 87 BUFx3_R, 44 INVx1_R, 23 INVx2_R
-     - 32 / 107
-     - none
-     - 111.9 (SS func)
-     - 15.6 (FF func)
-   * - ``cfg_`` chain, pair 3
-     - station 3 (252, 53); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 178: 51 INVx1_R, 50 BUFx3_R, 30 BUFx2_R
-     - 28 / 117
-     - none
-     - 180.9 (SS func)
-     - 20.1 (FF func)
-   * - report link, pair 0
-     - arbiter (259, 612); pair merge (258, 606); merge input 1 (286, 541); merge input 0 (250, 541)
-     - 326: 258 INVx1_R, 38 BUFx4_R, 30 BUFx2_R
-     - 6 / 48
+     - station 0 (266, 618); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 517: 180 INVx1_R, 146 BUFx2_R, 72 BUFx3_R
+     - 21 / 89
      - none
      - 115.3 (SS func)
-     - 13.2 (FF func)
+     - 21.6 (FF func)
+   * - order bundle, pair 1
+     - station 1 (282, 481); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 616: 213 BUFx3_R, 138 INVx1_R, 90 INVx2_R
+     - 34 / 110
+     - none
+     - 146.4 (SS func)
+     - 18.5 (FF func)
+   * - order bundle, pair 2
+     - station 2 (285, 287); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 638: 230 BUFx3_R, 136 INVx1_R, 68 INVx2_R
+     - 33 / 110
+     - none
+     - 107.8 (SS func)
+     - 21.8 (FF func)
+   * - order bundle, pair 3
+     - station 3 (285, 107); core 6 pins (247, 95); core 7 pins (290, 95)
+     - 510: 147 BUFx3_R, 127 INVx2_R, 72 INVx1_R
+     - 31 / 112
+     - none
+     - 133.2 (SS func)
+     - 21.2 (FF func)
+   * - order credits, pair 0
+     - station 0 (245, 565)
+     - 1: 1 BUFx3_R
+     - 30 / 66
+     - none
+     - 309.6 (SS func)
+     - 119.1 (FF func)
+   * - order credits, pair 1
+     - station 1 (253, 472)
+     - 0
+     - 14 / 34
+     - none
+     - 287.0 (SS func)
+     - 126.3 (FF func)
+   * - order credits, pair 2
+     - station 2 (260, 439)
+     - 1: 1 BUFx3_R
+     - 63 / 88
+     - none
+     - 107.8 (SS func)
+     - 178.9 (FF func)
+   * - order credits, pair 3
+     - station 3 (263, 288)
+     - 0
+     - 11 / 18
+     - none
+     - 232.8 (SS func)
+     - 139.2 (FF func)
+   * - ``cfg_`` chain, pair 0
+     - station 0 (247, 550); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 207: 58 INVx1_R, 48 BUFx3_R, 33 BUFx2_R
+     - 33 / 108
+     - none
+     - 143.1 (SS func)
+     - 19.0 (FF func)
+   * - ``cfg_`` chain, pair 1
+     - station 1 (250, 411); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 223: 75 BUFx3_R, 56 INVx1_R, 27 BUFx2_R
+     - 34 / 100
+     - none
+     - 144.4 (SS func)
+     - 21.8 (FF func)
+   * - ``cfg_`` chain, pair 2
+     - station 2 (251, 224); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 215: 76 BUFx3_R, 59 INVx1_R, 23 BUFx4_R
+     - 32 / 114
+     - none
+     - 124.7 (SS func)
+     - 21.0 (FF func)
+   * - ``cfg_`` chain, pair 3
+     - station 3 (252, 37); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 195: 71 INVx1_R, 56 BUFx3_R, 40 BUFx2_R
+     - 25 / 111
+     - none
+     - 203.3 (SS func)
+     - 21.5 (FF func)
+   * - report link, pair 0
+     - arbiter (259, 623); pair merge (258, 611); merge input 0 (251, 542); merge input 1 (286, 538)
+     - 487: 257 INVx1_R, 126 BUFx2_R, 103 BUFx4_R
+     - 7 / 65
+     - none
+     - 126.7 (SS func)
+     - 9.1 (FF func)
    * - report link, pair 1
-     - arbiter (257, 591); report hop 0 (258, 564); pair merge (261, 539); merge input 1 (285, 399); merge input 0 (250, 397)
-     - 1092: 389 BUFx2_R, 339 INVx1_R, 272 BUFx4_R
-     - 15 / 124
+     - arbiter (260, 612); report hop 0 (261, 559); pair merge (263, 503); merge input 0 (250, 416); merge input 1 (286, 394)
+     - 674: 352 INVx1_R, 195 BUFx2_R, 41 BUFx3_R
+     - 22 / 109
      - none
-     - 95.0 (SS func)
-     - 12.7 (FF func)
+     - 89.8 (SS func)
+     - 9.3 (FF func)
    * - report link, pair 2
-     - arbiter (264, 606); report hop 0 (265, 587); report hop 1 (266, 558); pair merge (270, 520); merge input 0 (252, 344); merge input 1 (284, 322)
-     - 1766: 596 BUFx2_R, 475 INVx1_R, 419 BUFx4_R
-     - 14 / 119
+     - arbiter (246, 607); report hop 0 (249, 583); report hop 1 (251, 553); pair merge (256, 532); merge input 0 (252, 337); merge input 1 (284, 314)
+     - 1496: 496 BUFx2_R, 457 INVx1_R, 228 BUFx4_R
+     - 18 / 115
      - none
-     - 62.2 (SS func)
-     - 13.4 (FF func)
+     - 26.1 (SS func)
+     - 11.8 (FF func)
    * - report link, pair 3
-     - arbiter (249, 593); report hop 0 (251, 584); report hop 1 (252, 570); report hop 2 (254, 554); pair merge (268, 495); merge input 0 (253, 298); merge input 1 (285, 293)
-     - 2727: 813 BUFx2_R, 615 BUFx4_R, 569 INVx1_R
-     - 15 / 126
+     - arbiter (265, 604); report hop 0 (266, 586); report hop 1 (267, 568); report hop 2 (269, 548); pair merge (270, 473); merge input 0 (252, 323); merge input 1 (284, 294)
+     - 1824: 582 INVx1_R, 325 BUFx2_R, 316 BUFx3_R
+     - 25 / 112
      - none
-     - 59.8 (SS func)
-     - 10.5 (FF func)
+     - 33.8 (SS func)
+     - 7.8 (FF func)
    * - update link, pair 0
-     - merge input 0 (250, 490); merge input 1 (283, 414); pair merge (263, 257); update hop 1 (261, 229); update hop 2 (260, 213); update hop 3 (260, 196); book merge (257, 187)
-     - 917: 452 INVx1_R, 195 BUFx2_R, 116 BUFx3_R
-     - 19 / 118
+     - merge input 0 (253, 431); merge input 1 (284, 421); pair merge (272, 307); update hop 1 (274, 225); update hop 2 (276, 215); update hop 3 (277, 195); book merge (280, 185)
+     - 1124: 468 INVx1_R, 333 BUFx2_R, 252 BUFx3_R
+     - 18 / 116
      - none
-     - 90.5 (SS func)
-     - 10.6 (FF func)
+     - 92.7 (SS func)
+     - 20.8 (FF func)
    * - update link, pair 1
-     - merge input 1 (284, 327); merge input 0 (251, 323); pair merge (270, 241); update hop 2 (274, 222); update hop 3 (277, 199); book merge (280, 188)
-     - 600: 351 INVx1_R, 91 BUFx3_R, 71 BUFx2_R
-     - 19 / 114
+     - merge input 1 (283, 362); merge input 0 (253, 354); pair merge (259, 254); update hop 2 (258, 218); update hop 3 (257, 198); book merge (256, 188)
+     - 573: 374 INVx1_R, 121 BUFx2_R, 55 BUFx3_R
+     - 16 / 100
      - none
-     - 144.3 (SS func)
-     - 18.0 (FF func)
-   * - update link, pair 2
-     - merge input 1 (285, 271); merge input 0 (250, 270); pair merge (265, 227); update hop 3 (268, 213); book merge (269, 199)
-     - 322: 288 INVx1_R, 34 BUFx2_R
-     - 8 / 38
-     - none
-     - 116.9 (SS func)
+     - 138.6 (SS func)
      - 19.6 (FF func)
+   * - update link, pair 2
+     - merge input 1 (284, 268); merge input 0 (251, 264); pair merge (266, 233); update hop 3 (266, 207); book merge (267, 195)
+     - 405: 288 INVx1_R, 65 BUFx2_R, 51 BUFx4_R
+     - 8 / 36
+     - none
+     - 136.4 (SS func)
+     - 22.6 (FF func)
    * - update link, pair 3
-     - book merge (269, 146); pair merge (268, 128); merge input 1 (285, 113); merge input 0 (250, 113)
-     - 206: 192 INVx1_R, 14 BUFx2_R
-     - 7 / 55
+     - book merge (267, 151); pair merge (267, 119); merge input 1 (284, 113); merge input 0 (250, 113)
+     - 410: 192 INVx1_R, 152 BUFx2_R, 66 BUFx4_R
+     - 6 / 48
      - none
-     - 136.1 (SS func)
-     - 20.1 (FF func)
+     - 178.1 (SS func)
+     - 18.0 (FF func)
    * - reset, pair 0
-     - station 0 (260, 533); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 7: 2 INVx1_R, 2 BUFx12f_R, 1 INVx2_R
-     - 17 / 82
+     - station 0 (264, 517); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 8: 2 INVx1_R, 1 INVx2_L, 1 BUFx2_L
+     - 23 / 93
      - none
-     - 138.8 (SS func)
-     - 8.7 (FF func)
+     - 108.2 (SS func)
+     - 19.0 (FF func)
    * - reset, pair 1
-     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (259, 348)
-     - 8: 2 INVx1_R, 2 BUFx2_SL, 1 INVx3_L
-     - 32 / 86
+     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (262, 351)
+     - 6: 2 INVx1_R, 2 BUFx2_SL, 1 INVx3_SL
+     - 30 / 87
      - none
-     - 238.5 (SS func)
-     - 12.7 (FF func)
+     - 225.4 (SS func)
+     - 24.0 (FF func)
    * - reset, pair 2
-     - station 2 (263, 219); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 7: 2 INVx1_R, 1 INVx3_R, 1 BUFx12f_R
-     - 22 / 83
+     - station 2 (261, 224); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx4_R
+     - 27 / 90
      - none
-     - 202.5 (SS func)
-     - 24.6 (FF func)
+     - 232.7 (SS func)
+     - 31.6 (FF func)
    * - reset, pair 3
-     - station 3 (254, 100); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 8: 2 INVx1_R, 2 BUFx2_L, 2 BUFx2_SL
-     - 27 / 97
+     - station 3 (256, 168); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 10: 2 INVx1_R, 2 BUFx3_R, 2 BUFx3_SL
+     - 26 / 97
      - none
-     - 192.8 (SS func)
-     - 15.6 (FF func)
+     - 204.9 (SS func)
+     - 43.2 (FF func)
    * - scan
-     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 377); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 20: 18 BUFx2_R, 2 BUFx4_R
-     - 6 / 54
+     - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
+     - 19: 14 BUFx2_R, 4 BUFx4_R, 1 BUFx3_R
+     - 7 / 97
      - none
-     - 73.4 (SS func)
-     - 59.9 (FF func)
+     - 104.6 (SS func)
+     - 32.7 (FF func)
    * - clock core drivers
      - x 287, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 13.2 (SS func)
-     - 5.9 (FF func)
+     - 19.0 (SS func)
+     - 6.1 (FF func)
    * - clock north branch
-     - x 268, y 658 to 394
+     - x 269, y 658 to 394
      - 5: 5 BUFx16f_L
      - 66 / 80
      - none
-     - 13.2 (SS func)
-     - 5.9 (FF func)
+     - 19.0 (SS func)
+     - 6.1 (FF func)
    * - clock south branch
-     - x 269, y 285 to 15
+     - x 269, y 286 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 13.2 (SS func)
-     - 5.9 (FF func)
+     - 19.0 (SS func)
+     - 6.1 (FF func)
    * - clock taps
-     - x 271, y 658 to 15
+     - x 271, y 659 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 13.2 (SS func)
-     - 5.9 (FF func)
+     - 19.0 (SS func)
+     - 6.1 (FF func)
    * - clock trunk
      - x 269, y 674 to 337
      - 6: 6 BUFx16f_L
      - 68 / 68
      - none
-     - 13.2 (SS func)
-     - 5.9 (FF func)
+     - 19.0 (SS func)
+     - 6.1 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T22 (``final.odb`` 6551f1c9d940) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T23 (``final.odb`` 8ddc02391309) and its flat timing.
 
 .. end of generated block buses
 
@@ -337,7 +337,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T22 (mm)
+.. list-table:: Wire of each bus by layer, run T23 (mm)
    :header-rows: 1
 
    * - bus
@@ -350,209 +350,209 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 0.96
-     - 4.40
-     - 3.14
-     - 6.10
-     - 3.23
-     - 2.69
+     - 0.93
+     - 4.32
+     - 3.42
+     - 6.40
+     - 3.43
+     - 3.05
    * - order bundle, pair 1
      - 0.00
-     - 1.07
-     - 10.82
-     - 4.40
-     - 13.32
-     - 6.11
-     - 8.54
+     - 1.01
+     - 11.30
+     - 4.73
+     - 12.50
+     - 6.77
+     - 8.70
    * - order bundle, pair 2
      - 0.00
-     - 1.08
-     - 14.32
-     - 4.32
-     - 12.77
-     - 7.43
-     - 8.64
+     - 0.99
+     - 13.90
+     - 4.12
+     - 12.35
+     - 7.65
+     - 9.20
    * - order bundle, pair 3
      - 0.00
-     - 1.16
-     - 11.12
-     - 4.31
-     - 9.01
-     - 6.31
-     - 4.98
+     - 0.87
+     - 9.21
+     - 4.37
+     - 8.97
+     - 6.42
+     - 6.11
    * - order credits, pair 0
      - 0.00
-     - 0.00
-     - 0.09
      - 0.01
-     - 0.15
-     - 0.00
-     - 0.02
+     - 0.06
+     - 0.03
+     - 0.10
+     - 0.04
+     - 0.05
    * - order credits, pair 1
      - 0.00
-     - 0.00
-     - 0.02
      - 0.01
-     - 0.08
-     - 0.00
+     - 0.01
+     - 0.02
+     - 0.03
+     - 0.01
      - 0.00
    * - order credits, pair 2
      - 0.00
      - 0.00
-     - 0.06
-     - 0.01
-     - 0.20
      - 0.00
-     - 0.03
+     - 0.01
+     - 0.13
+     - 0.01
+     - 0.17
    * - order credits, pair 3
      - 0.00
      - 0.00
-     - 0.01
      - 0.00
-     - 0.03
+     - 0.00
+     - 0.01
      - 0.00
      - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.83
-     - 4.41
-     - 2.88
-     - 4.18
-     - 2.92
-     - 2.43
+     - 0.70
+     - 4.31
+     - 2.45
+     - 3.62
+     - 3.04
+     - 1.87
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.51
-     - 6.88
-     - 2.05
-     - 5.61
-     - 3.19
-     - 3.47
+     - 0.34
+     - 5.73
+     - 1.48
+     - 4.55
+     - 2.71
+     - 2.52
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.36
-     - 5.70
-     - 1.49
-     - 4.72
-     - 2.39
-     - 2.37
+     - 0.29
+     - 5.40
+     - 1.20
+     - 5.56
+     - 2.65
+     - 2.00
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.65
-     - 2.82
-     - 1.29
-     - 3.22
-     - 1.53
-     - 2.08
+     - 0.41
+     - 2.95
+     - 1.30
+     - 3.35
+     - 1.89
+     - 1.69
    * - report link, pair 0
      - 0.00
-     - 0.54
-     - 1.86
-     - 0.64
-     - 1.60
-     - 0.44
-     - 0.07
+     - 0.55
+     - 2.28
+     - 0.61
+     - 3.09
+     - 0.60
+     - 0.15
    * - report link, pair 1
      - 0.00
-     - 1.21
-     - 6.24
-     - 1.92
-     - 12.52
-     - 1.07
-     - 4.37
+     - 0.83
+     - 7.35
+     - 1.65
+     - 13.43
+     - 1.20
+     - 6.27
    * - report link, pair 2
      - 0.00
-     - 1.58
-     - 14.61
-     - 2.37
-     - 24.73
-     - 1.33
-     - 16.32
+     - 1.67
+     - 14.70
+     - 2.97
+     - 22.31
+     - 2.07
+     - 15.58
    * - report link, pair 3
      - 0.00
-     - 2.55
-     - 21.04
-     - 3.84
-     - 38.14
-     - 1.91
-     - 29.01
+     - 1.61
+     - 23.45
+     - 2.44
+     - 41.01
+     - 1.85
+     - 26.18
    * - update link, pair 0
      - 0.00
-     - 1.00
-     - 14.01
-     - 1.74
-     - 17.46
-     - 0.71
-     - 10.62
+     - 1.09
+     - 13.67
+     - 1.51
+     - 18.33
+     - 0.98
+     - 13.71
    * - update link, pair 1
      - 0.00
-     - 0.90
-     - 11.88
-     - 1.63
-     - 13.15
-     - 0.90
-     - 5.35
+     - 0.66
+     - 7.42
+     - 1.44
+     - 11.02
+     - 0.83
+     - 5.42
    * - update link, pair 2
      - 0.00
-     - 0.46
-     - 2.55
-     - 0.55
-     - 2.54
-     - 0.39
-     - 0.06
+     - 0.42
+     - 2.72
+     - 0.56
+     - 3.18
+     - 0.59
+     - 0.21
    * - update link, pair 3
      - 0.00
+     - 0.31
+     - 1.12
      - 0.24
-     - 1.46
-     - 0.20
-     - 1.64
-     - 0.53
-     - 0.13
+     - 2.40
+     - 0.55
+     - 0.42
    * - reset, pair 0
      - 0.00
-     - 0.03
-     - 0.09
-     - 0.06
+     - 0.04
+     - 0.14
+     - 0.14
      - 0.06
      - 0.01
-     - 0.00
+     - 0.01
    * - reset, pair 1
      - 0.00
      - 0.01
-     - 0.06
-     - 0.05
+     - 0.02
+     - 0.03
      - 0.14
-     - 0.00
-     - 0.08
+     - 0.04
+     - 0.12
    * - reset, pair 2
      - 0.00
      - 0.02
      - 0.04
-     - 0.03
-     - 0.05
-     - 0.06
-     - 0.14
+     - 0.07
+     - 0.13
+     - 0.01
+     - 0.12
    * - reset, pair 3
      - 0.00
+     - 0.01
+     - 0.05
+     - 0.05
+     - 0.26
      - 0.03
-     - 0.12
-     - 0.07
-     - 0.15
-     - 0.00
-     - 0.00
+     - 0.19
    * - scan
      - 0.00
-     - 0.06
-     - 0.15
-     - 0.15
-     - 0.43
-     - 0.08
-     - 0.23
+     - 0.04
+     - 0.12
+     - 0.20
+     - 0.56
+     - 0.12
+     - 0.21
    * - clock core drivers
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.02
      - 0.00
      - 0.00
      - 0.00
@@ -560,10 +560,10 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
-     - 0.01
+     - 0.00
+     - 0.00
      - 0.07
-     - 0.25
+     - 0.26
    * - clock south branch
      - 0.00
      - 0.00
@@ -576,20 +576,20 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
+     - 0.00
      - 0.02
-     - 0.01
-     - 0.09
-     - 0.08
+     - 0.11
+     - 0.05
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
+     - 0.01
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T22 (``final.odb`` 6551f1c9d940) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T23 (``final.odb`` 8ddc02391309) and its flat timing.
 
 .. end of generated block layers
 

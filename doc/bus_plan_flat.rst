@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 27.2
-     - 12.1
-     - 226.0
-     - 5.9
-     - 178.1
-     - 9.3
+     - 26.1
+     - 16.2
+     - 250.1
+     - 6.1
+     - 180.4
+     - 10.5
    * - top to core input register
-     - 73.4
-     - 85.7
-     - 240.8
-     - 17.1
-     - 182.3
-     - 42.8
+     - 104.6
+     - 104.4
+     - 253.1
+     - 33.6
+     - 199.4
+     - 61.3
    * - core output register to top
-     - 59.8
-     - 96.5
-     - 235.6
-     - 45.4
-     - 196.9
-     - 64.5
+     - 33.8
+     - 63.8
+     - 261.0
+     - 32.7
+     - 227.2
+     - 43.1
    * - inside a core
-     - 13.2
-     - 20.6
-     - 218.8
-     - 5.9
-     - 150.8
-     - 11.6
+     - 19.0
+     - 20.8
+     - 213.0
+     - 6.6
+     - 154.1
+     - 12.7
    * - all
-     - 13.2
-     - 12.1
-     - 218.8
-     - 5.9
-     - 150.8
-     - 9.3
+     - 19.0
+     - 16.2
+     - 213.0
+     - 6.1
+     - 154.1
+     - 10.5
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 483.6
-     - 12.1
-     - 677.5
-     - 5.9
-     - 608.8
-     - 9.3
+     - 518.9
+     - 16.2
+     - 692.5
+     - 6.1
+     - 630.7
+     - 10.5
    * - top to core input register
-     - 4647.9
-     - 85.7
-     - 4815.3
-     - 17.1
-     - 4756.8
-     - 42.8
+     - 4679.1
+     - 104.4
+     - 4827.6
+     - 33.6
+     - 4773.9
+     - 61.3
    * - core output register to top
-     - 4697.3
-     - 96.5
-     - 4810.1
-     - 45.4
-     - 4771.4
-     - 64.5
+     - 4746.0
+     - 63.8
+     - 4835.5
+     - 32.7
+     - 4801.7
+     - 43.1
    * - inside a core
-     - 9162.2
-     - 20.6
-     - 9367.8
-     - 5.9
-     - 9299.8
-     - 11.6
+     - 9168.0
+     - 20.8
+     - 9362.0
+     - 6.6
+     - 9303.1
+     - 12.7
    * - all
-     - 483.6
-     - 12.1
-     - 677.5
-     - 5.9
-     - 608.8
-     - 9.3
+     - 518.9
+     - 16.2
+     - 692.5
+     - 6.1
+     - 630.7
+     - 10.5
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 246.8
-     - 47.6
-     - 547.6
-     - 17.2
-     - 438.3
-     - 31.4
-   * - order bundle, pair 1
-     - 96.0
-     - 59.8
-     - 486.9
-     - 21.9
-     - 349.7
-     - 37.4
-   * - order bundle, pair 2
-     - 96.0
-     - 60.0
-     - 278.5
-     - 17.1
-     - 231.2
-     - 35.1
-   * - order bundle, pair 3
-     - 116.0
-     - 62.5
-     - 335.4
-     - 21.8
-     - 306.9
-     - 37.4
-   * - report link, pair 0
      - 115.3
-     - 30.7
-     - 406.1
-     - 13.2
-     - 303.5
-     - 20.0
-   * - report link, pair 1
-     - 95.0
-     - 25.8
+     - 62.4
+     - 475.5
+     - 21.6
+     - 348.1
+     - 37.2
+   * - order bundle, pair 1
+     - 146.4
+     - 56.6
+     - 293.6
+     - 18.5
      - 244.4
-     - 12.7
-     - 217.2
-     - 18.0
-   * - report link, pair 2
-     - 62.2
-     - 30.0
-     - 402.3
-     - 13.4
-     - 289.3
-     - 19.2
-   * - report link, pair 3
-     - 59.8
-     - 26.6
-     - 252.2
-     - 10.5
-     - 216.5
-     - 20.2
-   * - update link, pair 0
-     - 90.5
-     - 31.8
-     - 433.6
-     - 10.6
-     - 320.5
-     - 19.5
-   * - update link, pair 1
-     - 144.3
-     - 47.9
-     - 474.0
-     - 18.0
-     - 365.6
-     - 27.9
-   * - update link, pair 2
-     - 116.9
-     - 55.9
-     - 485.7
-     - 19.6
-     - 354.6
-     - 34.2
-   * - update link, pair 3
-     - 136.1
-     - 61.3
-     - 481.5
-     - 20.1
-     - 360.6
-     - 35.2
-   * - ``cfg_`` chain, pair 0
-     - 64.3
-     - 21.7
-     - 416.6
-     - 8.7
-     - 294.4
-     - 14.4
-   * - ``cfg_`` chain, pair 1
-     - 132.2
-     - 25.2
-     - 332.1
-     - 11.4
-     - 296.5
-     - 16.6
-   * - ``cfg_`` chain, pair 2
-     - 111.9
-     - 45.3
-     - 263.3
-     - 15.6
-     - 205.3
-     - 27.9
-   * - ``cfg_`` chain, pair 3
-     - 180.9
-     - 60.7
-     - 490.9
-     - 20.1
-     - 389.2
-     - 35.6
-   * - reset, pair 0
-     - 138.8
-     - 21.7
-     - 457.4
-     - 8.7
-     - 345.2
-     - 14.4
-   * - reset, pair 1
-     - 238.5
-     - 25.2
-     - 489.3
-     - 12.7
-     - 416.7
-     - 16.6
-   * - reset, pair 2
-     - 202.5
-     - 63.6
-     - 492.8
+     - 33.1
+   * - order bundle, pair 2
+     - 107.8
+     - 63.4
+     - 478.3
+     - 21.8
+     - 348.3
+     - 37.8
+   * - order bundle, pair 3
+     - 133.2
+     - 63.2
+     - 499.5
+     - 21.2
+     - 372.0
+     - 37.3
+   * - report link, pair 0
+     - 126.7
      - 24.6
-     - 390.6
-     - 40.5
-   * - reset, pair 3
-     - 192.8
-     - 41.9
-     - 493.9
+     - 423.1
+     - 9.1
+     - 317.5
      - 15.6
-     - 390.5
-     - 26.9
+   * - report link, pair 1
+     - 89.8
+     - 25.2
+     - 402.9
+     - 9.3
+     - 293.0
+     - 15.7
+   * - report link, pair 2
+     - 26.1
+     - 34.6
+     - 255.2
+     - 11.8
+     - 221.4
+     - 22.5
+   * - report link, pair 3
+     - 33.8
+     - 20.3
+     - 265.4
+     - 7.8
+     - 224.0
+     - 13.4
+   * - update link, pair 0
+     - 92.7
+     - 54.9
+     - 445.5
+     - 20.8
+     - 323.9
+     - 32.1
+   * - update link, pair 1
+     - 138.6
+     - 52.0
+     - 487.4
+     - 19.6
+     - 365.3
+     - 30.2
+   * - update link, pair 2
+     - 136.4
+     - 63.8
+     - 278.2
+     - 22.6
+     - 240.6
+     - 39.4
+   * - update link, pair 3
+     - 178.1
+     - 42.5
+     - 495.2
+     - 18.0
+     - 386.7
+     - 28.1
+   * - ``cfg_`` chain, pair 0
+     - 143.1
+     - 45.5
+     - 268.2
+     - 19.0
+     - 229.3
+     - 30.3
+   * - ``cfg_`` chain, pair 1
+     - 144.4
+     - 62.9
+     - 464.0
+     - 21.8
+     - 353.3
+     - 37.6
+   * - ``cfg_`` chain, pair 2
+     - 124.7
+     - 59.3
+     - 469.5
+     - 21.0
+     - 354.1
+     - 36.9
+   * - ``cfg_`` chain, pair 3
+     - 203.3
+     - 55.2
+     - 494.7
+     - 21.5
+     - 395.3
+     - 34.6
+   * - reset, pair 0
+     - 108.2
+     - 45.5
+     - 451.6
+     - 19.0
+     - 338.4
+     - 30.3
+   * - reset, pair 1
+     - 225.4
+     - 51.9
+     - 528.3
+     - 24.0
+     - 424.3
+     - 33.4
+   * - reset, pair 2
+     - 232.7
+     - 72.5
+     - 500.3
+     - 31.6
+     - 406.7
+     - 48.0
+   * - reset, pair 3
+     - 204.9
+     - 106.0
+     - 516.6
+     - 43.2
+     - 408.0
+     - 67.5
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6241.2
-     - 47.6
-     - 7118.8
-     - 17.2
-     - 6810.8
-     - 31.4
+     - 6105.9
+     - 62.4
+     - 7058.0
+     - 21.6
+     - 6724.2
+     - 37.2
    * - order bundle, pair 1
-     - 6032.7
-     - 59.8
-     - 7021.0
-     - 21.9
-     - 6675.7
-     - 37.4
-   * - order bundle, pair 2
-     - 4709.1
-     - 60.0
-     - 4853.0
-     - 17.1
-     - 4805.7
-     - 35.1
-   * - order bundle, pair 3
-     - 4861.3
-     - 62.5
-     - 4909.9
-     - 21.8
-     - 4890.2
-     - 37.4
-   * - report link, pair 0
-     - 6349.2
-     - 30.7
-     - 7169.7
-     - 13.2
-     - 6883.9
-     - 20.0
-   * - report link, pair 1
-     - 4749.2
-     - 25.8
+     - 4721.2
+     - 56.6
+     - 4868.1
+     - 18.5
      - 4818.9
-     - 12.7
-     - 4791.7
-     - 18.0
-   * - report link, pair 2
-     - 6237.1
-     - 30.0
-     - 7107.7
-     - 13.4
-     - 6802.4
-     - 19.2
-   * - report link, pair 3
-     - 4735.3
-     - 26.6
-     - 4826.7
-     - 10.5
-     - 4791.0
-     - 20.2
-   * - update link, pair 0
-     - 5910.8
-     - 31.8
-     - 6942.1
-     - 10.6
-     - 6581.9
-     - 19.5
-   * - update link, pair 1
-     - 5897.8
-     - 47.9
-     - 6927.7
-     - 18.0
-     - 6568.0
-     - 27.9
-   * - update link, pair 2
-     - 5905.5
-     - 55.9
-     - 6937.0
-     - 19.6
-     - 6579.0
-     - 34.2
-   * - update link, pair 3
-     - 5806.8
-     - 61.3
-     - 6877.0
-     - 20.1
-     - 6503.9
-     - 35.2
-   * - ``cfg_`` chain, pair 0
-     - 6032.1
-     - 21.7
-     - 7021.1
-     - 8.7
-     - 6675.8
-     - 14.4
-   * - ``cfg_`` chain, pair 1
-     - 4799.4
-     - 25.2
-     - 4906.6
-     - 11.4
-     - 4871.0
-     - 16.6
-   * - ``cfg_`` chain, pair 2
-     - 4686.4
-     - 45.3
-     - 4837.8
-     - 15.6
-     - 4779.8
-     - 27.9
-   * - ``cfg_`` chain, pair 3
-     - 5862.6
-     - 60.7
-     - 6913.6
-     - 20.1
-     - 6549.7
-     - 35.6
-   * - reset, pair 0
-     - 6715.6
-     - 21.7
-     - 7355.9
-     - 8.7
-     - 7134.1
-     - 14.4
-   * - reset, pair 1
-     - 6271.0
-     - 25.2
-     - 7107.5
-     - 12.7
-     - 6817.1
-     - 16.6
-   * - reset, pair 2
-     - 6251.4
-     - 63.6
-     - 7095.0
+     - 33.1
+   * - order bundle, pair 2
+     - 5632.1
+     - 63.4
+     - 6805.1
+     - 21.8
+     - 6397.3
+     - 37.8
+   * - order bundle, pair 3
+     - 5382.7
+     - 63.2
+     - 6670.4
+     - 21.2
+     - 6222.6
+     - 37.3
+   * - report link, pair 0
+     - 6402.7
      - 24.6
-     - 6805.4
-     - 40.5
-   * - reset, pair 3
-     - 6245.7
-     - 41.9
-     - 7094.2
+     - 7185.1
+     - 9.1
+     - 6915.3
      - 15.6
-     - 6806.0
-     - 26.9
+   * - report link, pair 1
+     - 6159.1
+     - 25.2
+     - 7078.2
+     - 9.3
+     - 6755.7
+     - 15.7
+   * - report link, pair 2
+     - 4742.9
+     - 34.6
+     - 4829.7
+     - 11.8
+     - 4795.9
+     - 22.5
+   * - report link, pair 3
+     - 4722.3
+     - 20.3
+     - 4839.9
+     - 7.8
+     - 4798.5
+     - 13.4
+   * - update link, pair 0
+     - 5733.9
+     - 54.9
+     - 6838.8
+     - 20.8
+     - 6458.9
+     - 32.1
+   * - update link, pair 1
+     - 5528.7
+     - 52.0
+     - 6760.5
+     - 19.6
+     - 6333.3
+     - 30.2
+   * - update link, pair 2
+     - 4740.6
+     - 63.8
+     - 4852.7
+     - 22.6
+     - 4815.1
+     - 39.4
+   * - update link, pair 3
+     - 5750.1
+     - 42.5
+     - 6841.7
+     - 18.0
+     - 6463.3
+     - 28.1
+   * - ``cfg_`` chain, pair 0
+     - 4741.0
+     - 45.5
+     - 4842.7
+     - 19.0
+     - 4803.8
+     - 30.3
+   * - ``cfg_`` chain, pair 1
+     - 5924.0
+     - 62.9
+     - 6943.5
+     - 21.8
+     - 6588.0
+     - 37.6
+   * - ``cfg_`` chain, pair 2
+     - 5630.7
+     - 59.3
+     - 6811.9
+     - 21.0
+     - 6400.5
+     - 36.9
+   * - ``cfg_`` chain, pair 3
+     - 5598.9
+     - 55.2
+     - 6768.4
+     - 21.5
+     - 6365.8
+     - 34.6
+   * - reset, pair 0
+     - 6528.0
+     - 45.5
+     - 7248.1
+     - 19.0
+     - 6999.7
+     - 30.3
+   * - reset, pair 1
+     - 6189.4
+     - 51.9
+     - 7073.1
+     - 24.0
+     - 6768.3
+     - 33.4
+   * - reset, pair 2
+     - 6049.8
+     - 72.5
+     - 6994.8
+     - 31.6
+     - 6669.9
+     - 48.0
+   * - reset, pair 3
+     - 6088.0
+     - 106.0
+     - 7016.4
+     - 43.2
+     - 6696.7
+     - 67.5
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C29 and T22).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
 
 .. end of generated block buses_shift
 

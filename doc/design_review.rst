@@ -794,13 +794,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C29)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T22)
+.. |core_outline| replace:: 247.68 x 149.76 um (run C34)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T23)
 .. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 58,256 cells (run C29)
-.. |top_cells| replace:: 58,215 cells (run T22)
-.. |cycles_per_order| replace:: 7.00 cycles an order (run C29)
-.. |port_window| replace:: 19.3 ps at FF in mode func (run T22)
+.. |core_cells| replace:: 63,662 cells (run C34)
+.. |top_cells| replace:: 57,734 cells (run T23)
+.. |cycles_per_order| replace:: 6.38 cycles an order (run C34)
+.. |port_window| replace:: 19.1 ps at SS in mode func (run T23)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

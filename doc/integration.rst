@@ -103,7 +103,7 @@ the router takes the notch for wide metal.
      - M5 (98)
      - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block pins
 
@@ -142,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 483.6
-     - 48.6
-     - 677.5
-     - 20.4
+     - 518.9
+     - 50.7
+     - 692.5
+     - 21.5
      -  
      -  
    * - control
      - output
      - 33
-     - 4636.1
-     - 203.9
-     - 4808.7
-     - 97.2
+     - 4621.7
+     - 195.9
+     - 4811.9
+     - 96.3
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 105.6
-     - 101.7
-     - 320.4
-     - 18.7
+     - 87.9
+     - 91.0
+     - 315.6
+     - 16.7
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 169.0
-     - 178.1
-     - 304.0
-     - 72.4
-     - 275.5
-     - 122.2
+     - 127.8
+     - 165.9
+     - 325.7
+     - 103.0
+     - 290.7
+     - 126.9
    * - gateway reports
      - input
      - 2
-     - 32.9
-     - 79.6
-     - 258.5
-     - 28.7
+     - 33.4
+     - 75.9
+     - 255.9
+     - 23.8
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 197.7
-     - 111.3
-     - 315.5
-     - 27.6
-     - 258.9
-     - 77.4
+     - 186.1
+     - 57.7
+     - 354.3
+     - 45.9
+     - 232.4
+     - 69.8
    * - publisher
      - input
      - 1
-     - 90.3
-     - 91.8
-     - 257.6
-     - 32.0
+     - 110.6
+     - 77.4
+     - 274.3
+     - 19.1
      -  
      -  
    * - publisher
      - output
      - 97
-     - 84.4
-     - 96.1
-     - 266.2
-     - 43.0
-     - 289.5
-     - 87.1
+     - 85.4
+     - 103.2
+     - 262.4
+     - 45.0
+     - 287.8
+     - 94.3
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block port_timing
 
@@ -255,37 +255,37 @@ registers and the window of the port registers are:
      - figure
      - source
    * - mean clock arrival at the registers of ``clk``, SS
-     - 724.2 ps
+     - 709.9 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, TT
-     - 549.5 ps
+     - 537.3 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, FF
-     - 449.1 ps
+     - 438.2 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, SS
-     - 19.2 ps
-     - sign-off
-   * - arrival window of the port registers of ``clk``, mode func, TT
      - 19.1 ps
      - sign-off
+   * - arrival window of the port registers of ``clk``, mode func, TT
+     - 18.9 ps
+     - sign-off
    * - arrival window of the port registers of ``clk``, mode func, FF
-     - 19.3 ps
+     - 18.7 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, SS
-     - 39.2 ps
+     - 25.7 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, TT
-     - 44.5 ps
+     - 23.4 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, FF
-     - 47.8 ps
+     - 27.1 ps
      - sign-off
    * - skew of ``clk`` over all registers (sign-off's clock_skew_ns, corner not given)
-     - 86.0 ps
+     - 86.5 ps
      - sign-off
    * - worst clock slew
-     - 50.7 ps
+     - 50.1 ps
      - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
@@ -294,7 +294,7 @@ registers and the window of the port registers are:
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block clock
 
@@ -435,20 +435,20 @@ activity of the cluster workload.
      - cores' landings (make ir-top)
    * - VDD
      - 215
-     - 1257 mA
-     - 4.92%
-     - 1.082%
-     - 1.706%, 2.146% with the core's own
+     - 1273 mA
+     - 4.98%
+     - 1.096%
+     - 1.728%, 2.185% with the core's own
    * - VSS
      - 231
-     - 1257 mA
-     - 3.59%
-     - 0.903%
-     - 0.929%, 1.335% with the core's own
+     - 1273 mA
+     - 3.64%
+     - 0.909%
+     - 0.940%, 1.269% with the core's own
 
-The workload power is 880.0 mW, of which the hardened cores draw 862.1 mW, at a supply of 0.700 V.
+The workload power is 891.1 mW, of which the hardened cores draw 873.4 mW, at a supply of 0.700 V.
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block power
 
@@ -485,85 +485,85 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - core chains
      - flops in the chain
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 746
+     - 753
      - 2
      - u_core0 chains 0 to 5
-     - 7520
+     - 7863
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 742
+     - 747
      - 2
      - u_core0 chains 6 to 11
-     - 7512
+     - 7855
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 741
+     - 745
      - 2
      - u_core1 chains 0 to 5
-     - 7515
+     - 7855
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 740
+     - 744
      - 2
      - u_core1 chains 6 to 11
-     - 7510
+     - 7852
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1304
+     - 1308
      - 2
      - u_core2 chains 0 to 5
-     - 8078
+     - 8418
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1302
+     - 1308
      - 2
      - u_core2 chains 6 to 11
-     - 8072
+     - 8416
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1301
+     - 1308
      - 2
      - u_core3 chains 0 to 5
-     - 8075
+     - 8418
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1301
+     - 1308
      - 2
      - u_core3 chains 6 to 11
-     - 8071
+     - 8416
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2126
+     - 2123
      - 2
      - u_core4 chains 0 to 5
-     - 8900
+     - 9233
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2122
+     - 2121
      - 2
      - u_core4 chains 6 to 11
-     - 8892
+     - 9229
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2121
+     - 2120
      - 2
      - u_core5 chains 0 to 5
-     - 8895
+     - 9230
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2121
+     - 2118
      - 2
      - u_core5 chains 6 to 11
-     - 8891
+     - 9226
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2665
+     - 2656
      - 2
      - u_core6 chains 0 to 5
-     - 9439
+     - 9766
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2664
+     - 2655
      - 2
      - u_core6 chains 6 to 11
-     - 9434
+     - 9763
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2664
+     - 2655
      - 2
      - u_core7 chains 0 to 5
-     - 9438
+     - 9765
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2664
+     - 2655
      - 2
      - u_core7 chains 6 to 11
-     - 9434
+     - 9763
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -572,7 +572,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block scan
 
@@ -651,13 +651,13 @@ of the core that the project's own check judges.
      - checks passing
      - checks not passing
    * - ``mce_core``, whole run
-     - SIGNOFF PASS
-     - 28
-     - none
-   * - ``mce_cluster``, whole run
      - SIGNOFF OPEN
+     - 28
+     - goals (open)
+   * - ``mce_cluster``, whole run
+     - SIGNOFF FAIL
      - 27
-     - mutants (open), ir (open)
+     - mutants (fail), ir (open), levels (open)
 
 .. list-table:: Open items
    :header-rows: 1
@@ -666,22 +666,31 @@ of the core that the project's own check judges.
      - sign-off figure
      - cause (signoff/pending)
    * - ``mce_cluster:ir:drop/VDD``
-     - 4.915 % (at most 2), 34.4 mV at u_core3 (475.586, 392.901)
-     - tool: the drop analysis draws each core's whole power (107.8 mW, run C29) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.92% in run T22 (4.82% in T21, 5.19% in T16; tried again with sign-off 1.6d, unchanged); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
+     - 4.9794 % (at most 2), 34.9 mV at u_core3 (475.586, 392.901)
+     - tool: the drop analysis draws each core's whole power (109.2 mW, run C34) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.98% in run T23 (4.92% in T22, 4.82% in T21, 5.19% in T16; tried again with sign-off 1.6d in each); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - 3.591 % (at most 2), 25.1 mV at u_core1 (475.586, 552.069)
-     - tool: as drop/VDD, VSS 3.59% at the one-node draw of u_core1 in run T22 (475.586, 552.069 um; 3.52% in T21, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
-   * - ``mce_cluster:mutants:all``
-     - 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
-     - 83.3% (25 of 30) against 85%, in the whole run of T22 (RTL of this release); survivors: a modify's op bit in core 5's same-book dequeue (1), the control port's abort on a request that falls and rises within an access (15), the book merge's lower pick (17), a level SRAM address in core 6's delete (28) and core 4's ask tree reset of a_ptr (29), all of kinds that survived in T21; 15 and 17 were judged unobservable at the ports with the locked bench before (doc/verification_cluster.rst), the three in the cores are not judged against this draw, whose core-level kinds the core's own bench or the tree's unit bench catches (27 of 30 in C29)
+     - 3.638 % (at most 2), 25.5 mV at u_core1 (475.586, 552.069)
+     - tool: as drop/VDD, VSS 3.64% at the one-node draw of u_core1 in run T23 (475.586, 552.069 um; 3.59% in T22, 3.52% in T21, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
    * - ``mce_cluster:mutants:control``
      - 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
-     - 60.0% (12 of 20) against 70%, in the whole run of T22 (RTL of this release); eight survivors, seven inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move, the early reject term of a modify's moved flag) and a report buffer's gate enable in pair 2's merge, the same kinds as in T21; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test
+     - 60.0% (12 of 20) against 70%, in the whole run of T23 (RTL of this release), with the same eight survivors as in T22: seven inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move, the early reject term of a modify's moved flag) and a report buffer's gate enable in pair 2's merge, the same kinds as in T21; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test. The 'all' bar passes in T23 (26 of 30)
    * - ``floorplan_targets``
      -  
-     - 66.1% placed utilization of the core (make check-floorplan on run C29) against 62% within the check's 3 points: the outline is frozen at 247.680 x 149.760 um (61.9% of the netlist of the freeze), and the child copies of the price-level trees, which hold the buys behind the best bid on the tallest bid tree to 8 cycles an order, add 792 flip-flops and 3,949 cells after synthesis, 1.3 points over C26 (64.8%); the three attempts of release 1.1 and the clock gates of release 1.2 stand as before, and copies that take read data alone saved their write-data multiplexers
+     - 67.9% placed utilization of the core (make check-floorplan on the layout of commit a9255df) against 62% within the check's 3 points: the outline is frozen at 247.680 x 149.760 um (61.9% of the netlist of the freeze); the trees' child copies (792 flip-flops, 64.8% to 66.1%) and their thin-leaf flags and posted level writes (about 700 flip-flops, 66.1% to 67.9%) grew the core inside it; the three attempts of release 1.1 and the clock gates of release 1.2 stand as before, and every other item of the check passes (3,019)
+   * - ``mce_core:goals:bench_max_core_cycles_per_order_same_side``
+     - 11.392 (at most 8)
+     - 11.39 cycles an order (regress run tall_mixed, RTL of commit a9255df; the whole sign-off run of C34 gives 11.392) against 8, and 11.17 in run empty_run; both streams came from review (R57, R58). tall_mixed starts from 240 bid levels at height 7 with 230 nodes and alternates buys opening a new best level with fills emptying another book's best: the splits use up the free nodes, so thin leaves are rebalanced (14 cycles or more at height 7) before most INSERTs (12.84 on the RTL of e1ba92b, which rebalanced at every delete). empty_run keeps one book: each buy of 1 at 100 and its fill wait for the other's posted request under rule 1, and each pair takes 22 to 23 cycles (10.02 on e1ba92b); every other regress, same-side and workload figure is within 8 (tall_fill 5.27, tall_rest 7.43, tall_better 7.13)
+   * - ``same_side``
+     -  
+     - 11.39 cycles an order (make same-side, run regress_tall_mixed) and 11.17 (run regress_empty_run) against 8, on the RTL of commit a9255df; every other stream it runs is within 8. The causes are those of the row mce_core:goals:bench_max_core_cycles_per_order_same_side (review R57 and R58)
+   * - ``mce_cluster:mutants:pending/all``
+     - nothing fails under the pending row mce_cluster:mutants:all: remove the row
+     - not in signoff/pending
+   * - ``mce_cluster:levels:mce_core``
+     - build/signoff/mce_core/report.json says OPEN
+     - not in signoff/pending
 
-Written by ``scripts/integration_tables.py`` from runs C29 and T22.
+Written by ``scripts/integration_tables.py`` from runs C34 and T23.
 
 .. end of generated block misses
 

@@ -830,17 +830,17 @@ chain buses.
      - 352
      - 97.1%
    * - ``u_match``
-     - 3,120
+     - 3,114
      - 0
      - 0
      - 0.0%
    * - ``u_bid_tree``
-     - 1,414
+     - 1,754
      - 0
      - 0
      - 0.0%
    * - ``u_ask_tree``
-     - 1,414
+     - 1,754
      - 0
      - 0
      - 0.0%
@@ -875,12 +875,12 @@ chain buses.
      - 0
      - 0.0%
    * - all
-     - 13,544
+     - 14,218
      - 4,736
      - 352
-     - 35.0%
+     - 33.3%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C29 and T22). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C34 and T23). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 
@@ -955,7 +955,7 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C29 
      - 478
      - 95.7%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C29 and T22). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C34 and T23). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_cluster
 
@@ -979,41 +979,41 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 17,020
-     - 3,120
-     - 29.2%
+     - 17,075
+     - 3,114
+     - 26.8%
    * - ``u_bid_tree``
-     - 10,475
-     - 1,414
-     - 18.0%
+     - 13,160
+     - 1,754
+     - 20.7%
    * - ``u_ask_tree``
-     - 10,388
-     - 1,414
-     - 17.8%
+     - 13,060
+     - 1,754
+     - 20.5%
    * - ``u_book``
-     - 6,238
+     - 6,280
      - 4,878
-     - 10.7%
+     - 9.9%
    * - ``u_cmdq``
-     - 4,103
+     - 4,021
      - 1,173
-     - 7.0%
+     - 6.3%
    * - ``u_hash``
-     - 3,911
+     - 3,865
      - 514
-     - 6.7%
+     - 6.1%
    * - ``u_report``
-     - 3,023
+     - 3,089
      - 634
-     - 5.2%
+     - 4.9%
    * - ``u_store``
-     - 1,916
+     - 1,931
      - 58
-     - 3.3%
+     - 3.0%
    * - ``u_regs``
-     - 995
+     - 994
      - 169
-     - 1.7%
+     - 1.6%
    * - ``boundary registers``
      - 175
      - 170
@@ -1023,11 +1023,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 58,256
-     - 13,544
+     - 63,662
+     - 14,218
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C29 and T22). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C34 and T23). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -1041,27 +1041,27 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C29 a
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,676
+     - 30,276
      - 15,588
-     - 52.7%
+     - 52.4%
    * - ``u_arbiter``
-     - 9,956
+     - 9,899
      - 3,765
      - 17.1%
    * - ``u_dispatch``
-     - 4,900
+     - 4,884
      - 2,458
-     - 8.4%
+     - 8.5%
    * - ``u_book_merge``
-     - 4,678
+     - 4,665
      - 2,160
-     - 8.0%
+     - 8.1%
    * - ``g_station[*].u_station``
-     - 2,043
+     - 2,049
      - 864
      - 3.5%
    * - ``u_ingress``
-     - 1,701
+     - 1,698
      - 701
      - 2.9%
    * - ``g_pair[*].g_report_hop[*].u_hop``
@@ -1071,13 +1071,13 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C29 a
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
-     - 2.0%
+     - 2.1%
    * - ``u_egress``
      - 797
      - 266
      - 1.4%
    * - ``u_control``
-     - 636
+     - 638
      - 220
      - 1.1%
    * - ``u_reset``
@@ -1089,11 +1089,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C29 a
      - 0
      - 0.0%
    * - all
-     - 58,215
+     - 57,734
      - 27,410
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C29 and T22). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C34 and T23). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 

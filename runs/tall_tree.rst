@@ -153,3 +153,41 @@ FF), and the cluster on its views (T23) at +18.5 ps.
      - finish
      - +17.4
      - met
+
+Sign-off of C34 and T23
+-----------------------
+
+Whole runs (``make signoff-core`` and ``make signoff-cluster`` with
+``--record``), one after the other, on the build of commit ``a9255df``
+(later commits change documents, the scan chain limit of the checks and
+``signoff/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - figures
+   * - core (C34), 61 minutes
+     - SIGNOFF OPEN: 28 checks pass, goals open on the listed same-side
+       figure (11.392, ``tall_mixed``)
+     - setup +19.0 ps, hold +6.6 ps, 109.17 mW, 63,662 cells after
+       synthesis, mutants 27 of 30 and 16 of 20, lines 98.7%, branches
+       98.2%, drop VDD 0.46% and VSS 0.33%
+   * - cluster (T23), 88 minutes
+     - SIGNOFF FAIL: 27 checks pass; mutants failed, ir (two 'tool:' rows)
+       and levels (the core's open run) open
+     - setup +26.1 ps, hold +6.1 ps, 891.14 mW, port window 19.1 ps,
+       mutants 26 of 30 and 12 of 20, lines 97.6%, branches 96.8%
+
+The cluster's mutants check failed on ``pending/all``: its bar passed (26 of
+30) and the pending row written for the older run was no longer needed. The
+row was removed, and CI's function checks on commit ``f8c4000`` give the
+check open on the control bar's listed row alone. A make target run by hand
+during the cluster's run rebuilt the core's clock tree stage in the build
+folder; the core was laid out again after the run, and its final DEF, GDS and
+netlist came out identical to those signed off. Flat timing (setup +19.0 ps
+inside a core, +26.1 ps top to top, hold +6.1 ps), ``make ir-top`` (landings
+VDD 1.73%, 2.19% with the core's own), the scan shift of both levels,
+latency, the four-state reset check, equivalence of both levels and the bad
+cases of the own checks pass on these layouts.
