@@ -183,7 +183,7 @@ Whole runs (``make signoff-core`` and ``make signoff-cluster`` with
 The cluster's mutants check failed on ``pending/all``: its bar passed (26 of
 30) and the pending row written for the older run was no longer needed. The
 row was removed, and CI's function checks on commit ``f8c4000`` give the
-check open on the control bar's listed row alone. A make target run by hand
+check open on the control bar's listed row alone. A make target run
 during the cluster's run rebuilt the core's clock tree stage in the build
 folder; the core was laid out again after the run, and its final DEF, GDS and
 netlist came out identical to those signed off. Flat timing (setup +19.0 ps
