@@ -2900,8 +2900,26 @@ module mce_price_tree_tb;
   // an INSERT that splits, with the next request offered in its response cycle, or in the cycle after it when
   // late: 0 none, 1 READ_LEVEL of the last level that moved right, 2 DELETE of a level in another leaf, 3 FIND
   // of an absent key, 4 READ_LEVEL of both levels that moved right (the last one first, the other in its answer cycle),
-  // 5 INSERT of an absent key whose leaf has room
+  // 5 INSERT of an absent key whose leaf has room, 6 FIND of a present key outside both halves
   int follow_key;
+
+  // a present key in neither of the given leaves, -1 none
+  function automatic int other_leaf_key(int left, int right);
+    int found;
+    int chosen;
+    int node;
+    found = 0;
+    chosen = -1;
+    foreach (model_level[k]) begin
+      node = walk_to(k);
+      if (node != left && node != right) begin
+        found++;
+        if (pick(found) == 0)
+          chosen = k;
+      end
+    end
+    return chosen;
+  endfunction
 
   task automatic split_then(string name, int key, bit after_find, int follow, int expect_wait, bit late = 1'b0);
     int walk;
@@ -2924,6 +2942,7 @@ module mce_price_tree_tb;
     logic [63:0] record;
     logic [127:0] kw;
     int height;
+    int owner;
 
     // thin leaves are rebalanced first, so that no rebalance runs before the INSERT or its follower
     if (dut.thin_count != 0 && !after_find)
@@ -3019,6 +3038,26 @@ module mce_price_tree_tb;
         if (int'(got_record[53:46]) != right)
           fail($sformatf("insert case %s: level %0d read back with leaf field %0d, not the right half %0d", name, model_level[low_key], got_record[53:46], right));
         got_wait = first_wait;
+      end
+      6: begin
+        right = int'(links_word(leaf)[39:32]);
+        follow_key = other_leaf_key(leaf, right);
+        if (follow_key < 0) begin
+          chain_next = 1'b0;
+          fail($sformatf("insert case %s: no key in another leaf to find", name));
+        end else begin
+          tree_find(follow_key);
+
+          // level whose record came back
+          if (got_ok && got_record[45:0] != model_record[model_level[follow_key]]) begin
+            owner = -1;
+            foreach (model_record[l])
+              if (model_record[l] == got_record[45:0])
+                owner = l;
+            fail($sformatf("insert case %s: find of %h answered the record of level %0d, not of its level %0d (moved levels %0d and %0d)",
+                           name, follow_key, owner, model_level[follow_key], model_level[low_key], model_level[top_key]));
+          end
+        end
       end
       default: ;
     endcase
@@ -3963,6 +4002,88 @@ module mce_price_tree_tb;
     find_all();
   endtask
 
+  // a tree of one book grown to height 3 with its top leaf full, then deleted from the bottom until the root
+  // collapses. Bottom deletes rebalance only the leftmost leaves, so the top leaf stays full, and the collapse
+  // leaves the root copy invalid at leaf depth 1
+  task automatic collapsed_tree(int book);
+    int top;
+    int key;
+    reset_unit();
+    while (tree_height < 3)
+      tree_insert(book_key(book));
+
+    // top leaf filled
+    void'(model_level.last(top));
+    while (node_count(walk_to(top)) < 4) begin
+      top++;
+      tree_insert(top);
+    end
+
+    // deletes from the bottom
+    while (tree_height > 2 && model_level.size() != 0) begin
+      void'(model_level.first(key));
+      tree_delete(model_level[key]);
+      if (scan_thin_count() != 0)
+        idle_rebalance("collapse to height 2");
+    end
+  endtask
+
+  // a leaf split by the INSERT's own walk and one right after a FIND of its key, each with a FIND of a key in
+  // another leaf offered in the INSERT's answer cycle
+  task automatic split_find_pair(string name, int book, int height, int expect_wait);
+    find_split_key(name, 1, -1, book);
+    if (split_key_found >= 0) begin
+      if (tree_height != height)
+        fail($sformatf("bench error: split case %s at height %0d, not %0d", name, tree_height, height));
+      split_then({name, ", own walk"}, split_key_found, 1'b0, 6, expect_wait);
+    end
+    find_split_key(name, 1, -1, book);
+    if (split_key_found >= 0) begin
+      if (tree_height != height)
+        fail($sformatf("bench error: split case %s at height %0d, not %0d", name, tree_height, height));
+      tree_find(split_key_found);
+      split_then({name, ", after its find"}, split_key_found, 1'b1, 6, expect_wait);
+    end
+  endtask
+
+  task automatic split_find_cases();
+    int key;
+    phase = "FIND in the answer cycle of a split";
+
+    // after a collapse to height 2 the INSERT or its FIND reads the root, so it holds the parent and writes
+    // the left half early. The second moved level is then written in the cycle after the answer, when a
+    // FIND from the root copy reads its record, so that FIND waits one cycle
+    for (int after_find = 0; after_find < 2; after_find++) begin
+      collapsed_tree(9);
+      void'(model_level.last(key));
+      key++;
+      insert_chain(key);
+      if (tree_height != 2 || dut.root_copy_valid || dut.leaf_depth != 3'd1 || ic_splits != 1 || ic_root) begin
+        fail($sformatf("bench error: collapsed tree of height %0d, root copy %0d, leaf depth %0d, %0d splits for %h",
+                       tree_height, dut.root_copy_valid, dut.leaf_depth, ic_splits, key));
+        continue;
+      end
+      if (after_find) begin
+        tree_find(key);
+        if (find_walk != 2 || !dut.root_copy_valid)
+          fail($sformatf("bench error: find of %h on the collapsed tree walked %0d nodes", key, find_walk));
+        split_then("leaf split after a collapse, after its find", key, 1'b1, 6, 1);
+      end else begin
+        split_then("leaf split after a collapse, own walk", key, 1'b0, 6, 1);
+      end
+    end
+
+    // the same followers with the root copy valid at height 2, and at heights 3 and 4, are taken at once
+    reset_unit();
+    for (int height = 2; height <= 4; height++) begin
+      while (tree_height < height)
+        tree_insert(book_key(9));
+      if (height == 2 && !dut.root_copy_valid)
+        fail("bench error: root copy invalid at height 2 after growth");
+      split_find_pair($sformatf("leaf split at height %0d", height), 9, height, 0);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -4146,6 +4267,7 @@ module mce_price_tree_tb;
     held_node_cases();
     delete_read_move_cases();
     child_copy_cases();
+    split_find_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
