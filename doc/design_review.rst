@@ -25,7 +25,8 @@ throughput", Price-level tree, "INSERT" and "MOVE", and Cluster top,
 "Resets"), given the requirements and those sections alone. R57 to R62 come
 from the same check of the thin leaves, the posted level writes and the
 withdrawn insert of release 1.3 (Price-level tree, "Tree shape" to "MOVE",
-and Matching core, "Level searches" to "Measured throughput").
+and Matching core, "Level searches" to "Measured throughput"). R63 comes
+from a case at the cluster's ports after release 1.3, traced in the tree.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -791,6 +792,28 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        register tables, Matching core, "Modify stream" mechanism 4.
      - fixed in the specification
      - tree unit bench
+   * - R63
+     - a FIND behind a split reads the record of a moved level
+     - Instruments 112 and 120 (books 16 and 24 of core 3). Cancels shrink
+       the ask tree to height 2 and its root copy is lost. A sell of book 24
+       makes a new best level that splits a full leaf after a walk of 2
+       nodes, which makes the root copy valid again, and a sell of book 16
+       joining the level behind its best follows in the next cycle. Its FIND
+       is taken in the INSERT's answer cycle, reaches its leaf in one read
+       and reads its record in the cycle in which the second moved level's
+       leaf field is written, so it gets book 24's level at 3027. The join
+       links the order behind book 24's ask, and book 16's level loses its
+       two orders. The specification's claim that such a FIND walks 2 nodes
+       held only while the root copy stayed invalid.
+     - serious
+     - A FIND is held in the read cycle of a moved level on a tree of height
+       2. Every other level macro access after an answer (the write cycle of
+       the moved level, posted writes) was checked against the record read
+       of each request taken beside it, at every height, with and without
+       the root copy (Price-level tree, "Hazards").
+     - fixed
+     - core ``test=regress_split_find``, tree unit bench, FIND in a split's
+       answer cycle
 
 .. generated block figures
 

@@ -295,8 +295,11 @@ the free word that the walk read at its leaf). The right half follows, then
 the parent from those registers, without the parent read. The first moved
 level's leaf field is read beside the right half and written beside the
 parent, and the second moved level's is read and written in the cycle of the
-response and the one after it. In both cycles the unit takes a FIND, and an
-INSERT that walks on a tree of height 5 or more. Such an INSERT reads its
+response and the one after it. In both cycles the unit takes an INSERT that
+walks on a tree of height 5 or more, and a FIND, except in the read cycle on
+a tree of height 2. There the walk of the split has made the root copy valid
+again when it was not, so a FIND can reach its leaf in one read and would
+read its own record in the write cycle. It is taken a cycle later. Such an INSERT reads its
 level free word in the first cycle of its walk that reads an internal node
 and finds the level macro free, where it would read it as it is taken, so
 that the word is still on the read port at its leaf insert.
@@ -308,9 +311,9 @@ then writes the left half with the new level record, the next cycle the
 right half and the one after it the parent. The first moved level's leaf
 field is read beside the right half and written beside the parent, and the
 second moved level's is read and written in the cycle of the response and
-the one after it. In both cycles only a FIND is taken. A FIND that follows
-such a split walks at least 2 nodes, so its own record read at the leaf
-never meets these two accesses.
+the one after it. In both cycles only a FIND is taken, with the same
+exception for a tree of height 2 in the read cycle, so the record read of
+every FIND comes after the write.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
@@ -837,6 +840,16 @@ still need care.
   read data in the cycle after a write.
 - The keys and links of one node are always written in the same cycle, and a
   node is read after its last write, never in the same cycle.
+- The level macro has one port, and two accesses can fall after an answer:
+  the second moved level of a split (read in the response cycle, written in
+  the next) and a posted level write (read as it is taken, written in the
+  next cycle). A request taken in those cycles loses its own level macro
+  access there. For the level free word that is safe, because it is then
+  not held and is read again later in the walk. A FIND's record read at its
+  leaf must come after the write, so a FIND is held in the read cycle of a
+  split's moved level on a tree of height 2 (one read to the leaf with the
+  root copy), and a posted write is taken beside a FIND only while its leaf
+  is two reads or more away. Every other request waits for both cycles.
 - The caller must not INSERT a key that is present, except with bit 56 right
   after a FIND of that key, nor DELETE a level that is free. A free level's
   record holds the free-list link, so its leaf field is meaningless. A DELETE whose leaf does not hold the level is answered with

@@ -765,12 +765,15 @@ module mce_price_tree (
 
   // the leaf fields of the levels that a split moved are written in the
   // cycles after its answer, so only a search is taken then, or an insert
-  // whose walk is long enough to read its level free word after them
+  // whose walk is long enough to read its level free word after them. A
+  // search that can reach its leaf in one read (height 2 with the root copy
+  // valid) would read its record in the write cycle, so it waits one cycle.
   logic levels_busy;
   logic insert_late_fetch;
 
   assign insert_late_fetch = (req_op == OP_INSERT) && !reuse_path && root_valid && (leaf_depth >= 3'd4);
-  assign levels_busy = (moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch;
+  assign levels_busy = ((moved_step != 2'd0) && (req_op != OP_FIND) && !insert_late_fetch)
+                     || (moved_step[0] && (req_op == OP_FIND) && (leaf_depth < 3'd2));
   assign req_ready = idle && !forced && !hot_go && !levels_busy
                    && !(level_write_busy && (req_op != OP_FIND));
   assign start = req_valid && req_ready;
