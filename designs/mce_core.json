@@ -51,7 +51,7 @@
       "+test=workload",
       "+test=modify",
       "+test=same_side",
-      "+test=regress +seed=level_write,level_random,modify_deep,same_behind,rev_insert_answer,rev_drain,rev_split_record,behind_books,behind_full,behind_deep,behind_reject,modify_deep7,modify_deep160,modify_deep224,modify_deep248,timed_behind,timed_modify,tall_fill,tall_rest,tall_better,empty_run,tall_mixed,split_find"
+      "+test=regress +seed=level_write,level_random,modify_deep,same_behind,rev_insert_answer,rev_drain,rev_split_record,behind_books,behind_full,behind_deep,behind_reject,modify_deep7,modify_deep160,modify_deep224,modify_deep248,timed_behind,timed_modify,tall_fill,tall_rest,tall_better,empty_run,tall_mixed,split_find,same_book"
     ]
   },
   "spec": "doc/specification.rst",

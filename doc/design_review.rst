@@ -27,6 +27,11 @@ from the same check of the thin leaves, the posted level writes and the
 withdrawn insert of release 1.3 (Price-level tree, "Tree shape" to "MOVE",
 and Matching core, "Level searches" to "Measured throughput"). R63 comes
 from a case at the cluster's ports after release 1.3, traced in the tree.
+R64 to R66 come from checks of the fix of R63 and of the changes of release
+1.4 (Matching core, "Pipeline", "Posted requests", "Hazards and ordering
+rules" and "Modify stream", and Price-level tree, "Interface" to
+"Hazards"), given the requirements and those sections, with the RTL to
+confirm a case.
 
 The covering runs are named as the runs of the core and cluster testbenches
 (``test=NAME``), and their results are recorded in Verification and Cluster
@@ -723,11 +728,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - serious
      - A delete whose successor search passed an empty leaf has the first
        one rebalanced before the next request, so the run shrinks by a leaf
-       at each pass. The stream itself stays slow for another cause: every
-       order of the one book waits for the posted request of the one before
-       (rule 1), and each pair takes 22 to 23 cycles (11.17 an order, 10.02
-       on the release 1.2 RTL).
-     - fixed for the run, the stream a listed miss
+       at each pass. Every order of the one book also waits for the posted
+       request of the one before (rule 1), which took 22 to 23 cycles a pair
+       (11.17 an order). Since release 1.4 the buy's INSERT is answered as
+       the tree takes it, the fill is dequeued in the next cycle, and its
+       DELETE_READ starts from the leaf that the INSERT left, so a pair takes
+       13 cycles and the stream 7.85 an order.
+     - fixed
      - core ``test=regress_empty_run``; tree unit bench, deletes that pass
        empty leaves
    * - R58
@@ -739,8 +746,12 @@ testbench, sections "Results". Checks marked planned do not exist yet.
        node or more, for at least 9.4 cycles an order.
      - serious
      - Not fixed. Measured at 11.39 cycles an order (12.84 on the release
-       1.2 RTL, which rebalanced at every delete). Cheaper rebalances, or a
-       full leaf that pushes a key into a thin neighbour, are not designed.
+       1.2 RTL, which rebalanced at every delete). In the window 114 of 150
+       INSERTs split a leaf, 56 rebalances free 98 nodes, and the bid tree
+       is busy in 88% of the cycles, a third of them in rebalances, so the
+       tree's own work exceeds 8 cycles an order. Cheaper rebalances, or a
+       full leaf that pushes a key into a neighbour with room, are not
+       designed.
      - open, a listed miss
      - core ``test=regress_tall_mixed``
    * - R59
@@ -814,6 +825,47 @@ testbench, sections "Results". Checks marked planned do not exist yet.
      - fixed
      - core ``test=regress_split_find``, tree unit bench, FIND in a split's
        answer cycle
+   * - R64
+     - the rules of the moved-level cycles overstated
+     - An INSERT that walks on a tree of height 5 or more is also taken in
+       both cycles of a moved level after a split right after a FIND, where
+       the text said only a FIND was. A FIND taken in the read cycle loses
+       its free word read in the write cycle, and reads it again only in a
+       later internal node read, which a short walk does not have. The
+       interface text did not name the moved-level cycles among those in
+       which ``req_ready`` is low.
+     - minor
+     - Price-level tree, "Free lists", "Interface", "INSERT" and "Hazards"
+       state what the unit does. No request reads wrong data in these
+       cycles; a monitor of every level macro access found none over eight
+       unit bench seeds and a stress bench of about 470,000 requests.
+     - fixed in the specification
+     - tree unit bench
+   * - R65
+     - an INSERT behind its search taken after a rebalance
+     - At 251 levels and height 7 a FIND hits, a forced rebalance starts in
+       its answer cycle and drops the kept leaf, and the INSERT with bit 56
+       still offered is then taken as a plain INSERT of a key that is
+       present.
+     - minor
+     - The core withdraws such an INSERT in that cycle (Matching core,
+       "Insert behind the search"); the tree section now states the
+       caller's part.
+     - fixed in the specification
+     - core ``test=regress_rev_insert_answer``
+   * - R66
+     - release 1.4 paths and figures misstated
+     - In the one-book stream a pair takes 13 cycles (5 and 8 between the
+       dequeues), where 15 was given. A buy whose INSERT splits the root
+       leaf is followed by a fill whose DELETE_READ walks from the record,
+       where the text said every such delete used the kept leaf. An INSERT
+       right after a FIND of its key that is not written as it is taken is
+       answered early, which the condition excluded.
+     - minor
+     - Matching core, "Posted requests" and "Measured throughput", and
+       Price-level tree, "INSERT", state the rules as built.
+     - fixed in the specification
+     - core ``test=regress_empty_run``, ``test=regress_same_book``
 
 .. generated block figures
 

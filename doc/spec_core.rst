@@ -155,7 +155,7 @@ Pipeline
      - work
    * - head
      - before the dequeue
-     - The queue head sits in a register. Every cycle the best entries and the owner of its book are read into the ahead registers, the four hash bucket indices of its ID are computed, and whether it needs a level search is computed from the ahead registers a cycle later.
+     - The queue head sits in a register. Every cycle the best entries and the owner of its book are read into the ahead registers, a best write of that book is taken into them in the cycle it is made, the four hash bucket indices of its ID are computed, and whether it needs a level search is computed from the ahead registers a cycle later.
    * - dequeue
      - D (``IDLE`` or ``ACK``)
      - The hash banks are read, the order store reads the head order of the opposite best level, the working copy of the book is loaded from the ahead registers, and the level search starts if the side can take it.
@@ -176,11 +176,14 @@ The match unit works on a copy of both sides of the command's book, own side
 first, held in its own flops (working copy). The copy is loaded from the ahead
 registers at the dequeue and follows every best write to its book, so that
 neither a 32-way read nor a side select sits in front of the match logic. The
-ahead registers are used only when the head and its book did not change in
-the cycle before; otherwise the dequeue waits a cycle. The search decision at
-the dequeue is itself registered, so it needs two such cycles; without them
-the lookup cycle starts the search. A search made ahead decides from the
-ahead registers directly.
+ahead registers are used only when the head did not change and its book's
+owner was not written in the cycle before; otherwise the dequeue waits a
+cycle. A best write of the head's book does not hold the dequeue, because the
+ahead registers take the written entry in the cycle of the write. The search
+decision at the dequeue is itself registered from the ahead registers, so it
+needs two such cycles without a best write of the book; otherwise the lookup
+cycle starts the search. A search made ahead decides from the ahead
+registers directly.
 
 The execution steps are:
 
@@ -294,6 +297,16 @@ turn of the tree between the requests, and the search of the next order runs
 beside it. A request that writes the buffer first waits until it is empty, or
 until its write leaves it in that cycle.
 
+An INSERT posted while the queue head is a command of the same book carries
+bit 57, which asks the tree to answer it as it is taken (Price-level tree,
+"INSERT"). The tree does so when it takes the INSERT in the cycle it is
+offered. The completion then comes a cycle after the take, and the head,
+which rule 1 holds until then, is dequeued in the next cycle while the tree
+still walks and splits. Every request of the head queues behind the insert.
+When the insert did not split its leaf, a DELETE or DELETE_READ of the new
+level that comes next is made from the leaf that the insert left in the
+tree's registers.
+
 Each side can also hold two posted requests of the following kinds, each
 with its book. The two entries are used in turn. A head bit marks the entry
 of the older request, and moves to the other entry when that request
@@ -394,8 +407,10 @@ queue head, and the following rules cover it.
    confirmation compare, head order capture, and the read-then-write steps
    of appends and unlinks). The match unit holds in that cycle.
 6. The ahead registers, the bucket indices and the head order slot are used
-   at the dequeue only when the head and its book did not change in the cycle
-   before. The owner written by an acknowledge is passed on to a dequeue of
+   at the dequeue only when the head did not change and its book's owner was
+   not written in the cycle before. A best write of the head's book is taken
+   into the ahead registers in the cycle it is made, so it leaves them
+   current, but the search decision registered from them waits a cycle. The owner written by an acknowledge is passed on to a dequeue of
    the same book in the same cycle.
 7. The level count for reject 13 is taken when the side has no posted
    request, or when fewer than 255 levels are in use with one entry in use
@@ -549,13 +564,14 @@ Mechanisms:
    in the cycle in which the order word arrives and its ID compares equal,
    from the word as read: its level, side and book, and whether the level is
    the best. The order word is written in the answer cycle.
-7. Working copy. A modify of the book of the command before it is dequeued
+7. Best writes. A command of the book of the command before it is dequeued
    in the acknowledge cycle even when that command wrote the book's best in
-   the cycle before, which the ahead registers have not seen yet. It then
-   takes both sides of its working copy, and the head order slot of the
-   dequeue's store read, from the working copy of the command before,
-   exchanged when the sides differ. A new order, whose search decision
-   reads the ahead registers, still waits for them.
+   the cycle before, because the ahead registers take every best write of
+   the head's book in the cycle it is made. Both sides of the working copy
+   and the head order slot of the dequeue's store read then come from the
+   ahead registers. Before release 1.4 only a modify was dequeued there,
+   from the working copy of the command before, and a new order waited a
+   cycle.
 
 A modify whose MOVE is refused goes on from the answer, which carries the
 old level's record. A modify in place then writes its level as in release
@@ -818,7 +834,7 @@ has been made waits for it. The hash clear after reset writes every bucket once.
 Measured throughput
 -------------------
 
-The core testbench's workload run gives 6.37 cycles per order (sign-off
+The core testbench's workload run gives 6.36 cycles per order (sign-off
 bench, figure ``bench_core_cycles_per_order``). Its mix is new orders over 32
 books, each filling at most one resting order or resting, with one command
 in ten a price modify and one block of 32 commands in four on one side of
@@ -900,10 +916,10 @@ tree close at the last acknowledge.
      - 1 window of 416
      - 11.39
      - the splits use up the free node words, and the thin leaves that the fills leave are rebalanced (14 cycles or more) before most INSERTs
-   * - one book: 40 levels emptied by fills, then a buy of 1 at 100 and its fill in turn, a miss
+   * - one book: 40 levels emptied by fills, then a buy of 1 at 100 and its fill in turn
      - 1 window of 400
-     - 11.17
-     - each order of the book waits for the posted request of the one before (rule 1), so the INSERT and the DELETE_READ of each pair run one after the other with the match unit's steps between them, 22 to 23 cycles a pair
+     - 7.85
+     - each order of the book waits for the posted request of the one before (rule 1). The buy's INSERT is answered as the tree takes it (bit 57), the fill is dequeued in the next cycle, and its DELETE_READ is made from the leaf that the INSERT left (3 cycles), so a pair takes 13 cycles (5 from the buy's dequeue to the fill's, 8 from the fill's to the next buy's) once the first fills have passed the empty leaves that the 40 fills left, each rebalanced before the next request
 
 On the tall tree a fill that empties a level leaves its leaf with one key or
 none, and the tree rebalances such leaves only when it has been idle for 15
@@ -920,7 +936,7 @@ complete before the next one on its side was issued, and the fills and the
 improving buys took 8.57 and 10.67 cycles an order. Each entry holds 444
 bits.
 
-The smoke bench of the core gives the figures below. In its workload each
+The smoke bench of the core gives the figures below, on the RTL of release 1.4 in the two-state simulator. In its workload each
 command is a new order in a random book of the 32: 40% a buy at the best ask
 price for at most the head order's quantity, 40% a sell at the best bid price
 likewise, and the rest (and any order whose opposite side is empty) a limit
@@ -936,13 +952,13 @@ are taken at once unless stated.
      - cycles per command
    * - new orders, each filling at most one resting order (above), seeds 11, 21 and 22
      - 6,000 each
-     - 5.27 to 5.36
+     - 4.72 to 4.78
    * - the same, each credit returned with a probability of 1/4 a cycle
      - 6,000 each
-     - 6.87 to 6.94
+     - 6.82 to 6.92
    * - mixed: 55% new, 20% cancel, 25% modify, with rejects, seeds 1 to 6
      - 6,000 each
-     - 7.74 to 8.24
+     - 6.99 to 7.43
 
 The mixed figure is for information. The throughput requirement is for new
 orders.

@@ -141,9 +141,11 @@ from the held read data when the new level is written. A FIND over a tree
 that is not empty reads it too as it is taken, unless the word is still on
 the read port from such a read, so that an INSERT right after the FIND finds
 it there. When ``u_levels`` is busy in that cycle with a leaf field of the
-INSERT before (see INSERT), the FIND reads the word in the first cycle of its
-walk that reads an internal node. A flag (``free_held``) marks the word as
-held, and any other access of ``u_levels`` clears it.
+INSERT before (see INSERT), the FIND reads the word in the first later cycle
+of its walk that reads an internal node and finds ``u_levels`` free. Without
+one the word is not held, and an INSERT right after the FIND reads the kept
+leaf again. A flag (``free_held``) marks the word as held, and any other
+access of ``u_levels`` clears it.
 
 Interface
 ---------
@@ -154,17 +156,17 @@ Port               Dir  Use
 ``clk``            in   clock
 ``rst_n``          in   synchronous reset, active low, empties the tree
 ``req_valid``      in   request, taken when ``req_valid`` and ``req_ready``
-``req_ready``      out  high when the unit is idle, unless the request waits for rebalances (Thin leaves), for the moved levels of a split, or for a posted level write
+``req_ready``      out  high when the unit is idle, unless the request waits for rebalances (Thin leaves), for the moved levels of a split, or for a posted level write; low for the rest of an INSERT answered as it is taken
 ``req_op``         in   1 FIND, 2 INSERT, 3 DELETE, 4 READ_LEVEL, 5 WRITE_LEVEL, 6 DELETE_READ, 7 MOVE
 ``req_key``        in   key of FIND and INSERT, new key of MOVE
 ``req_level``      in   level of DELETE, DELETE_READ, READ_LEVEL, WRITE_LEVEL and MOVE
-``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level and bit 55 order known alone (MOVE), bit 56 sent behind its search (INSERT)
+``req_record``     in   record of INSERT, WRITE_LEVEL and MOVE, leaf field ignored, bit 54 best level and bit 55 order known alone (MOVE), bit 56 sent behind its search and bit 57 answer as taken (INSERT)
 ``rsp_valid``      out  one-cycle pulse, exactly one per request taken
 ``rsp_ok``         out  result flag, see the operations
 ``rsp_key``        out  successor key of DELETE and DELETE_READ, key of MOVE
 ``rsp_level``      out  level of FIND and INSERT, successor level of DELETE and DELETE_READ, level of MOVE
 ``rsp_record``     out  record of FIND, READ_LEVEL, WRITE_LEVEL and MOVE, successor's record of DELETE_READ
-``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends
+``level_count``    out  levels in use (0 to 256), updated as INSERT or DELETE ends, or at the answer of an INSERT answered as it is taken
 ``hit_next``       out  a FIND hit, and its answer comes in the next cycle
 ``level_write_valid``  in   posted level write offered
 ``level_write_ready``  out  posted level write taken when both are high
@@ -174,7 +176,9 @@ Port               Dir  Use
 
 The response outputs are registers. They hold their values until the next
 response. ``req_ready`` is high in the response cycle, so the next request can
-be taken in the cycle of the response, except after a MOVE to another leaf.
+be taken in the cycle of the response, except after a MOVE to another leaf,
+after an INSERT answered as it is taken, and while the moved levels of a
+split are fixed (see INSERT).
 Opcode 0 is answered with ``rsp_ok`` = 0 in the cycle after it is taken.
 
 Operations
@@ -311,9 +315,9 @@ then writes the left half with the new level record, the next cycle the
 right half and the one after it the parent. The first moved level's leaf
 field is read beside the right half and written beside the parent, and the
 second moved level's is read and written in the cycle of the response and
-the one after it. In both cycles only a FIND is taken, with the same
-exception for a tree of height 2 in the read cycle, so the record read of
-every FIND comes after the write.
+the one after it. In both cycles the unit takes the same requests as after
+a split that follows the INSERT's own walk, so the record read of every FIND
+comes after the write.
 
 ==================  =========================================================  ======
 Step                SRAM accesses                                              Cycles
@@ -344,7 +348,24 @@ other request and a rebalance drop the kept path.
 The caller may send an INSERT before the FIND of its key has answered, with
 bit 56 of the record set, so that it is taken in the cycle of the FIND's
 answer. When that FIND hit, the INSERT is answered with ``rsp_ok`` = 0 in one
-cycle, and nothing changes. Otherwise it is an INSERT as above.
+cycle, and nothing changes. Otherwise it is an INSERT as above. A rebalance
+that starts in the FIND's answer cycle drops the kept leaf, and the unit would
+then take the INSERT as a plain one, so the caller withdraws it in that cycle
+(Matching core, "Insert behind the search").
+
+An INSERT with bit 57 set is answered in the cycle after it is taken, with
+``rsp_ok`` = 1 and the level that it allocates, when the tree has a root
+node, fewer than 256 levels are in use, it is not written in the cycle it is
+taken (right after a FIND of its key, which answers at once anyway), and no
+request was left waiting in the cycle before it was taken. The
+level is known as the INSERT is taken (the mark, or the head of the level
+free list), and ``level_count`` counts it from the answer. The unit then
+walks, inserts and splits as above with ``req_ready`` low, and gives no
+second answer, so every later request sees the finished insert. The core sets
+the bit when the command queued behind has the same book and waits for the
+answer (Matching core, "Posted requests"). An INSERT that had to wait for the
+unit is answered as it ends, because an early answer would let the next
+request of a burst find the unit still busy with the one before.
 
 This gives the following counts. Each node taken from the free list adds one
 cycle, except the new leaf of a split after a walk, whose free word the walk
@@ -359,6 +380,7 @@ leaf split, root copy as parent (*w* = 1)             *w* + 6
 each further split (root included)                    + 4
 right after a FIND of the key, no split               1
 right after a FIND of the key, leaf split             3, or 5 when the FIND read 1 node
+bit 57, taken when first offered                      1 to the answer, the unit busy as above
 256 levels in use                                     1
 empty tree                                            2
 ====================================================  ====================
@@ -405,7 +427,16 @@ Case                                                   Cycles
 successor in the leaf or the next leaf, or none        4
 *e* empty leaves passed, then a successor              *e* + 5
 *e* empty leaves passed to the end of the tree         5 for *e* = 1, else *e* + 5
+a level of the leaf that the INSERT before wrote       2 less than above
 =====================================================  =========================
+
+An INSERT that ends without a split leaves the leaf that it wrote in the
+registers of the node under change. A DELETE or DELETE_READ taken next, of a
+level that this leaf holds, takes the leaf from the registers and reads
+neither the record nor the leaf: its take cycle frees the record and reads
+the next leaf when the successor lies there, and the leaf write follows, so
+it takes 2 cycles less. Everything after the leaf write is as above. Any
+other request and a rebalance drop the leaf.
 
 Thin leaves
 ~~~~~~~~~~~
@@ -702,6 +733,9 @@ Register                           Bits  Use
 ``parent_from_held``               1     parent insert from those registers
 ``node_free_held``                 1     node free word on the read port of ``u_links``
 ``left_written``                   1     left half written as the INSERT was taken
+``answered``                       1     INSERT answered as it was taken
+``req_waited``                     1     request offered in the last cycle and not taken
+``insert_kept``                    1     leaf of the last INSERT in the node registers
 ``rebalance``                      1     rebalance of a thin leaf running
 ``state``, ``alloc_return``        2     one more bit each for the new states
 =================================  ====  ===============================================
@@ -750,7 +784,10 @@ INSERT       5       1                7 to 8
 INSERT       7       6                29
 INSERT       5       0, after FIND    1
 INSERT       5       1, after FIND    3
+INSERT       1 to 7  any, bit 57      1 to the answer
 DELETE       1 to 7  no empty leaf    4
+DELETE       1 to 7  kept leaf        2
+DELETE_READ  1 to 7  kept leaf        2 to 3
 DELETE       3 to 5  1 empty leaf     5 to 6
 DELETE       5       46 empty leaves  51
 rebalance    4       0 freed          10
@@ -849,7 +886,16 @@ still need care.
   leaf must come after the write, so a FIND is held in the read cycle of a
   split's moved level on a tree of height 2 (one read to the leaf with the
   root copy), and a posted write is taken beside a FIND only while its leaf
-  is two reads or more away. Every other request waits for both cycles.
+  is two reads or more away. An INSERT that walks on a tree of height 5 or
+  more is taken beside a moved level, because it reads its free word again
+  later in its walk. Every other request waits for both cycles.
+- An INSERT answered as it is taken goes on working after its answer. The
+  unit takes nothing until it ends, so later requests see the finished tree,
+  and the core's copies of level indices are right from the answer on,
+  because the allocation is fixed when the INSERT is taken.
+- The leaf that an INSERT leaves in the registers for a following delete is
+  the word that it wrote. Only the next request can use it, and a rebalance
+  clears it first.
 - The caller must not INSERT a key that is present, except with bit 56 right
   after a FIND of that key, nor DELETE a level that is free. A free level's
   record holds the free-list link, so its leaf field is meaningless. A DELETE whose leaf does not hold the level is answered with

@@ -316,13 +316,19 @@ module mce_core_match (
 
   assign insert_slot = (moved || (cmd_op == OP_MODIFY)) ? found_slot : alloc_slot;
 
+  // bit 57 asks the tree to answer an insert as it is taken, because the
+  // queue head is of the same book and waits for that answer
+  logic next_same_book;
+
+  assign next_same_book = cmd_valid && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == cmd_book);
+
   // bit 54 marks the level of a MOVE as its book's best, and bit 55 that
   // the best entry shows its order alone; other requests ignore both
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
       if (!tq_valid[s] || spec_pass[s] || spec_cancel[s] || move_leaving[s]) begin
         tq_record[s] <= l_make(insert_slot, insert_slot, 26'(remaining))
-                      | {7'd0, spec_go, move_alone_now, move_best_now, 54'd0};
+                      | {6'd0, next_same_book, spec_go, move_alone_now, move_best_now, 54'd0};
       end
     end
   end
@@ -654,7 +660,7 @@ module mce_core_match (
   assign first_record = first_at_best ? l_make(own_head, own_tail, own_quantity) : mine_record;
   logic can_pop;
 
-  assign can_pop = cmd_valid && (ahead_fresh || same_book_pop) && clear_done && !look_block
+  assign can_pop = cmd_valid && ahead_fresh && clear_done && !look_block
                  && !(pend[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[0]))
                  && !(pend[1] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == pend_book[1]))
                  && !(queued[0] && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == queued_book[0]))
@@ -772,8 +778,12 @@ module mce_core_match (
   logic [7:0]  ahead_owner;
   logic        ahead_fresh;
   logic        ahead_base;
-  logic        ahead_best_stale;
-  logic        same_book_pop;
+
+  // a best write of the head's book is taken into the ahead registers at
+  // once, so the head can be dequeued in the next cycle
+  logic ahead_write;
+
+  assign ahead_write = best_write && (best_book == load_book);
 
   always_ff @(posedge clk) begin
     ahead_valid <= load_valid;
@@ -783,6 +793,14 @@ module mce_core_match (
     ahead_head <= load_head;
     ahead_tail <= load_tail;
     ahead_owner <= load_owner;
+    if (ahead_write) begin
+      ahead_valid[best_side] <= best_write_valid;
+      ahead_price[16*best_side +: 16] <= best_write_price;
+      ahead_quantity[26*best_side +: 26] <= best_write_quantity;
+      ahead_level[8*best_side +: 8] <= best_write_level;
+      ahead_head[10*best_side +: 10] <= best_write_head;
+      ahead_tail[10*best_side +: 10] <= best_write_tail;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -793,17 +811,7 @@ module mce_core_match (
     end
   end
 
-  always_ff @(posedge clk) begin
-    ahead_best_stale <= best_write && (best_book == load_book);
-  end
-
-  // a modify of the executing command's book may be dequeued right after a
-  // best write of that book, from the working copy, which the write has
-  // already reached
-  assign ahead_fresh = ahead_base && !ahead_best_stale;
-  assign same_book_pop = (state == ACK) && ahead_base && ahead_best_stale
-                       && (cmd_data[CMD_OP_HI:CMD_OP_LO] == OP_MODIFY)
-                       && (cmd_data[ORD_BOOK_HI:ORD_BOOK_LO] == cmd_book);
+  assign ahead_fresh = ahead_base;
 
   assign next_side = cmd_data[CMD_SIDE];
   assign next_price = cmd_data[CMD_PRICE_HI:CMD_PRICE_LO];
@@ -826,7 +834,7 @@ module mce_core_match (
     if (!rst_n) begin
       ahead_settled <= 1'b0;
     end else begin
-      ahead_settled <= ahead_fresh;
+      ahead_settled <= ahead_fresh && !ahead_write;
     end
   end
 
@@ -924,8 +932,8 @@ module mce_core_match (
   end
   assign early_usable = early_valid && !early_stale && (early_held == next_side)
                       && !(early_taken && tq_valid[early_held]);
-  assign peek_valid = same_book_pop ? near_valid[next_side == cmd_side] : ahead_valid[!next_side];
-  assign peek_head = same_book_pop ? near_head[next_side == cmd_side] : ahead_head[10*!next_side +: 10];
+  assign peek_valid = ahead_valid[!next_side];
+  assign peek_head = ahead_head[10*!next_side +: 10];
 
   assign level_exists = find_ok && !(old_deleted && (find_level == w_level(found_word)));
 
@@ -1383,29 +1391,18 @@ module mce_core_match (
 
   task automatic take_command();
     own_bid <= !next_side;
-    if (same_book_pop) begin
-      for (int i = 0; i < 2; i++) begin
-        near_valid[i] <= near_valid[(next_side != cmd_side) ^ 1'(i)];
-        near_price[i] <= near_price[(next_side != cmd_side) ^ 1'(i)];
-        near_quantity[i] <= near_quantity[(next_side != cmd_side) ^ 1'(i)];
-        near_level[i] <= near_level[(next_side != cmd_side) ^ 1'(i)];
-        near_head[i] <= near_head[(next_side != cmd_side) ^ 1'(i)];
-        near_tail[i] <= near_tail[(next_side != cmd_side) ^ 1'(i)];
-      end
-    end else begin
-      near_valid[0] <= ahead_valid[next_side];
-      near_valid[1] <= ahead_valid[!next_side];
-      near_price[0] <= ahead_price[16*next_side +: 16];
-      near_price[1] <= ahead_price[16*!next_side +: 16];
-      near_quantity[0] <= ahead_quantity[26*next_side +: 26];
-      near_quantity[1] <= ahead_quantity[26*!next_side +: 26];
-      near_level[0] <= ahead_level[8*next_side +: 8];
-      near_level[1] <= ahead_level[8*!next_side +: 8];
-      near_head[0] <= ahead_head[10*next_side +: 10];
-      near_head[1] <= ahead_head[10*!next_side +: 10];
-      near_tail[0] <= ahead_tail[10*next_side +: 10];
-      near_tail[1] <= ahead_tail[10*!next_side +: 10];
-    end
+    near_valid[0] <= ahead_valid[next_side];
+    near_valid[1] <= ahead_valid[!next_side];
+    near_price[0] <= ahead_price[16*next_side +: 16];
+    near_price[1] <= ahead_price[16*!next_side +: 16];
+    near_quantity[0] <= ahead_quantity[26*next_side +: 26];
+    near_quantity[1] <= ahead_quantity[26*!next_side +: 26];
+    near_level[0] <= ahead_level[8*next_side +: 8];
+    near_level[1] <= ahead_level[8*!next_side +: 8];
+    near_head[0] <= ahead_head[10*next_side +: 10];
+    near_head[1] <= ahead_head[10*!next_side +: 10];
+    near_tail[0] <= ahead_tail[10*next_side +: 10];
+    near_tail[1] <= ahead_tail[10*!next_side +: 10];
     owner <= (owner_write && (owner_book == load_book)) ? owner_instrument : ahead_owner;
     find_started <= next_find_go || early_usable;
     early_valid <= 1'b0;

@@ -131,6 +131,9 @@ module mce_price_tree (
   logic [7:0]  new_node;
   logic        node_free_held;
   logic        left_written;
+  logic        answered;
+  logic        req_waited;
+  logic        insert_kept;
   logic [7:0]  right_index;
   logic [7:0]  free_index;
   logic        leaf_is_root;
@@ -793,6 +796,12 @@ module mce_price_tree (
   assign fast_insert = take_insert && reuse_path && kept_valid && !kept_has_key
                      && !level_count[8] && (!level_from_list || free_held);
 
+  // a delete of a level in the leaf that the last request inserted into
+  // takes the leaf from the registers, so it starts at the key step
+  logic fast_delete;
+
+  assign fast_delete = start && ((req_op == OP_DELETE_READ) || (req_op == OP_DELETE)) && insert_kept && request_match;
+
   // a split after a search writes the left half as the insert is taken, when
   // the new node is known without a read: from the mark, or from the free
   // word that the search read at its leaf
@@ -1040,7 +1049,16 @@ module mce_price_tree (
               end
             end
             OP_DELETE,
-            OP_DELETE_READ,
+            OP_DELETE_READ: begin
+              levels_ce = 1'b1;
+              if (fast_delete) begin
+                levels_we = 1'b1;
+                levels_wdata = {56'd0, level_head};
+                keys_ce = request_match_last && a_next_valid;
+                links_ce = request_match_last && a_next_valid;
+                node_addr = a_next;
+              end
+            end
             OP_READ,
             OP_WRITE: begin
               levels_ce = 1'b1;
@@ -1399,6 +1417,8 @@ module mce_price_tree (
       parent_held <= 1'b0;
       parent_from_held <= 1'b0;
       left_written <= 1'b0;
+      answered <= 1'b0;
+      insert_kept <= 1'b0;
       root <= 8'd0;
       leaf_depth <= 3'd0;
       node_mark <= 9'd0;
@@ -1418,6 +1438,8 @@ module mce_price_tree (
 
         S_IDLE: begin
           if (start) begin
+            answered <= 1'b0;
+            insert_kept <= 1'b0;
             op <= req_op;
             level <= req_level;
             record <= req_record[45:0];
@@ -1481,15 +1503,47 @@ module mce_price_tree (
                     rsp_ok <= 1'b1;
                     rsp_level <= alloc_level;
                     rsp_valid <= 1'b1;
+                    for (int i = 0; i < 4; i++) begin
+                      a_key[i] <= grown_key[i];
+                      a_ptr[i] <= grown_ptr[i];
+                    end
+                    a_count <= a_count + 3'd1;
+                    insert_kept <= 1'b1;
                   end
                 end else if (level_count[8] || insert_refused)
                   rsp_valid <= 1'b1;
-                else if (root_valid)
+                else if (root_valid) begin
                   state <= S_WALK;
+                  if (req_record[57] && !req_record[56] && !req_waited) begin
+                    answered <= 1'b1;
+                    level_count <= level_count + 9'd1;
+                    rsp_ok <= 1'b1;
+                    rsp_level <= alloc_level;
+                    rsp_valid <= 1'b1;
+                  end
+                end
               end
               OP_DELETE,
               OP_DELETE_READ: begin
                 state <= S_DELETE_RECORD;
+                if (fast_delete) begin
+                  walk_key <= a_key[request_match_pos];
+                  fix_count <= 2'd0;
+                  level_head <= req_level;
+                  leaf_is_root <= a_index == root;
+                  if (a_count != 3'd1) begin
+                    for (int i = 0; i < 4; i++) begin
+                      a_key[i] <= kept_key[i];
+                      a_ptr[i] <= kept_ptr[i];
+                    end
+                  end
+                  a_count <= a_count - 3'd1;
+                  successor_ok <= !request_match_last || a_next_valid;
+                  successor_next <= request_match_last && a_next_valid;
+                  successor_key <= a_key[request_match_pos + 2'd1];
+                  successor_level <= a_ptr[request_match_pos + 2'd1];
+                  state <= S_DELETE_LEAF;
+                end
               end
               OP_READ: begin
                 state <= S_READ_RECORD;
@@ -1513,6 +1567,7 @@ module mce_price_tree (
 
           // the thin leaf is read first, then the walk collects its path
           end else if (rebalance_go) begin
+            insert_kept <= 1'b0;
             rebalance <= 1'b1;
             kept_valid <= 1'b0;
             parent_held <= 1'b0;
@@ -1633,10 +1688,18 @@ module mce_price_tree (
               moved_step <= 2'b01;
             end
           end else begin
-            level_count <= level_count + 9'd1;
-            rsp_ok <= 1'b1;
-            rsp_level <= alloc_level;
-            rsp_valid <= 1'b1;
+            if (!answered) begin
+              level_count <= level_count + 9'd1;
+              rsp_ok <= 1'b1;
+              rsp_level <= alloc_level;
+              rsp_valid <= 1'b1;
+            end
+            for (int i = 0; i < 4; i++) begin
+              a_key[i] <= grown_key[i];
+              a_ptr[i] <= grown_ptr[i];
+            end
+            a_count <= a_count + 3'd1;
+            insert_kept <= 1'b1;
             state <= S_IDLE;
           end
         end
@@ -2073,10 +2136,12 @@ module mce_price_tree (
 
       if (insert_done) begin
         if (op != OP_MOVE) begin
-          level_count <= level_count + 9'd1;
-          rsp_ok <= 1'b1;
-          rsp_level <= new_level;
-          rsp_valid <= 1'b1;
+          if (!answered) begin
+            level_count <= level_count + 9'd1;
+            rsp_ok <= 1'b1;
+            rsp_level <= new_level;
+            rsp_valid <= 1'b1;
+          end
           state <= S_IDLE;
         end else begin
           state <= move_best ? S_MOVE_NEXT : S_IDLE;
@@ -2099,6 +2164,14 @@ module mce_price_tree (
         end
       end
     end
+  end
+
+  // a request offered while the unit was busy
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      req_waited <= 1'b0;
+    else
+      req_waited <= req_valid && !start;
   end
 
   // thin leaves, from every node word written and every node freed, and the nodes in use.

@@ -144,6 +144,25 @@ module mce_price_tree_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // request left waiting last cycle
+  bit offer_waited = 1'b0;
+
+  always @(posedge clk) offer_waited <= rst_n && req_valid && !req_ready;
+
+  // level allocator model
+  int level_mark_model = 0;
+  int level_free [$];
+
+  // leaf kept by the last INSERT, -1 none
+  int insert_leaf = -1;
+
+  // unit at the last take
+  bit       take_waited;
+  int       take_kept_leaf;
+  int       take_height;
+  int       take_nodes;
+  logic [8:0] take_count;
+
   // requests are driven at the falling edge or 2 units after it, so the take is sampled later
   bit hit_before = 1'b0;
   bit rsp_hit_before = 1'b0;
@@ -259,6 +278,14 @@ module mce_price_tree_tb;
         $display("FAIL: op %0d not taken after %0d cycles", op, got_wait);
         $fatal(1, "request timeout");
       end
+    end
+    take_waited = offer_waited;
+    take_kept_leaf = insert_leaf;
+    insert_leaf = -1;
+    take_count = level_count;
+    if (op == OP_INSERT) begin
+      take_height = current_height();
+      take_nodes = tree_size();
     end
     @(negedge clk);
     if (queue_valid) begin
@@ -462,15 +489,45 @@ module mce_price_tree_tb;
 
     // level free list
     free_levels = int'(dut.level_mark) - model_level.size();
+    if (int'(dut.level_mark) != level_mark_model || free_levels != level_free.size())
+      fail($sformatf("level mark %0d and %0d free levels, model %0d and %0d", dut.level_mark, free_levels, level_mark_model, level_free.size()));
     walk = int'(dut.level_head);
     for (int i = 0; i < free_levels; i++) begin
       if (level_seen[walk]) begin
         fail($sformatf("free level %0d also in use", walk));
         break;
       end
+      if (i < level_free.size() && walk != level_free[i]) begin
+        fail($sformatf("free level %0d at place %0d of the level free list, model %0d", walk, i, level_free[i]));
+        break;
+      end
       level_seen[walk] = 1'b1;
       walk = int'(levels_word(walk) & 64'hff);
     end
+  endfunction
+
+  // accepted INSERT, next free level
+  function automatic void model_insert(int key, int level, logic [45:0] record);
+    int expected;
+    expected = (level_mark_model < 256) ? level_mark_model : (level_free.size() != 0) ? level_free[0] : -1;
+    if (level != expected)
+      fail($sformatf("insert %h took level %0d, the next free level is %0d", key, level, expected));
+    if (level_mark_model < 256)
+      level_mark_model++;
+    else if (level_free.size() != 0)
+      void'(level_free.pop_front());
+    model_level[key] = level;
+    model_key[level] = key;
+    model_record[level] = record;
+  endfunction
+
+  function automatic void clear_model();
+    model_level.delete();
+    model_key.delete();
+    model_record.delete();
+    level_mark_model = 0;
+    level_free.delete();
+    insert_leaf = -1;
   endfunction
 
   function automatic void note_cycles(int op, int height, int change, int cycles);
@@ -622,12 +679,46 @@ module mce_price_tree_tb;
   int insert_early = 0;
   int insert_free_held = 0;
 
+  // bits 57 and 56 of the next INSERT, random when negative
+  int insert_bits = -1;
+
+  // last INSERT answered at its take, and its end cycle
+  bit insert_answered;
+  int insert_end;
+  int answered_inserts = 0;
+  int answered_splits = 0;
+
+  // work after an answer at the take
+  task automatic insert_tail(int key);
+    int pulses;
+    logic [8:0] count;
+    pulses = responses;
+    count = level_count;
+    insert_end = 1;
+    while (dut.state != dut.S_IDLE) begin
+      if (req_ready)
+        fail($sformatf("insert %h ready %0d cycles after its take, before its work ended", key, insert_end));
+      @(negedge clk);
+      #2;
+      insert_end++;
+      if (insert_end > OP_TIMEOUT) begin
+        $display("FAIL: insert %h still busy after %0d cycles", key, insert_end);
+        $fatal(1, "busy timeout");
+      end
+    end
+    if (responses != pulses)
+      fail($sformatf("insert %h answered again as its work ended", key));
+    if (level_count != count)
+      fail($sformatf("level_count %0d as insert %h ended, %0d at its answer", level_count, key, count));
+  endtask
+
   task automatic tree_insert(int key);
     int height;
-    int nodes;
     int mark;
     int splits;
+    int added;
     int listed;
+    bit root_split;
     bit after_find;
     bit parent_walked;
     bit early;
@@ -639,15 +730,42 @@ module mce_price_tree_tb;
     forced = forced_rebalance;
     after_find = (last_op == OP_FIND) && (int'(last_key) == key) && !forced;
     height = tree_height;
-    nodes = tree_nodes;
     mark = int'(dut.node_mark);
     insert_walk = after_find ? 1 : walk_nodes(key);
     parent_walked = (after_find ? find_walk : insert_walk) >= 2;
     record = next_random();
+    if (insert_bits >= 0)
+      record[57:56] = 2'(insert_bits);
+    insert_bits = -1;
     full = model_level.size() == 256;
+
+    // foreseen splits
+    splits = 0;
+    root_split = 1'b0;
+    if (!full && height != 0 && !forced) begin
+      insert_chain(key);
+      splits = ic_splits;
+      root_split = ic_root;
+    end
     request(OP_INSERT, 21'(key), 8'd0, record);
     if (forced && got_wait == 0)
       fail($sformatf("insert %h taken before the rebalance of a thin leaf", key));
+    if (level_count != take_count + 9'(got_ok))
+      fail($sformatf("level_count %0d at the answer of insert %h (ok %0d), %0d before it", level_count, key, got_ok, take_count));
+
+    // answer at the take, unless offered in the cycle before
+    insert_answered = record[57] && !record[56] && take_height != 0 && !full && !after_find && !take_waited;
+    insert_end = got_cycles;
+    if (insert_answered) begin
+      answered_inserts++;
+      if (got_cycles != 1 || !got_ok)
+        fail($sformatf("insert %h with bit 57 answered ok %0d after %0d cycles, not as it was taken", key, got_ok, got_cycles));
+      else
+        insert_tail(key);
+    end else if (got_ok && got_cycles == 1 && take_height != 0 && !after_find) begin
+      fail($sformatf("insert %h (bits 57 and 56 %b, waited %0d, rebalances first %0d) answered as it was taken",
+                     key, record[57:56], take_waited, forced));
+    end
     if (forced)
       resync_shape();
     if (model_level.size() == 256) begin
@@ -659,28 +777,39 @@ module mce_price_tree_tb;
     end else if (model_key.exists(int'(got_level))) begin
       fail($sformatf("insert %h gave level %0d in use", key, got_level));
     end else begin
-      model_level[key] = int'(got_level);
-      model_key[int'(got_level)] = key;
-      model_record[int'(got_level)] = record[45:0];
+      model_insert(key, int'(got_level), record[45:0]);
     end
-    maybe_check();
+
+    // kept leaf
+    added = tree_size() - take_nodes;
+    if (got_ok && take_height != 0 && added == 0)
+      insert_leaf = int'(levels_word(int'(got_level))[53:46]);
+
+    // a queued request is taken as the INSERT ends, so the check waits for it
+    if (chain_next) begin
+      tree_nodes = tree_size();
+      tree_height = current_height();
+    end else begin
+      maybe_check();
+    end
     if (!full)
       copy_valid = tree_height >= 2;
+    if (forced) begin
+      note_cycles(20, height, 0, got_cycles);
+      return;
+    end
+    if (!full && height != 0 && added != splits + int'(root_split))
+      fail($sformatf("insert %h added %0d nodes, %0d splits and root split %0d foreseen", key, added, splits, root_split));
 
     // a node taken from the free list adds a cycle, and a root split adds two nodes for one split.
     // A leaf split whose walk (or the FIND before) read the parent inserts into it without reading it again.
     // That walk also read the node free word at the leaf, so the new leaf node costs no read when the mark
     // is used up, and right after the FIND the left half is written as the INSERT is taken
-    splits = tree_nodes - nodes - int'(tree_height > height);
-    if (forced) begin
-      note_cycles(20, height, 0, got_cycles);
-      return;
-    end
     if (!full) begin
       child_walks[1] += int'(!after_find && height >= 4 && insert_walk == height - 2);
       child_update(key, height, !after_find, splits >= height - 1, splits == height - 2, 1);
     end
-    listed = (tree_nodes - nodes) - (int'(dut.node_mark) - mark);
+    listed = added - (int'(dut.node_mark) - mark);
     early = splits != 0 && parent_walked;
     free_held = splits != 0 && mark == 256;
     insert_expect = (after_find ? 1 : insert_walk + 2) + 4 * splits - int'(splits != 0 && parent_walked) - int'(early)
@@ -688,9 +817,11 @@ module mce_price_tree_tb;
     insert_held += int'(!full && height != 0 && splits != 0 && parent_walked);
     insert_early += int'(!full && height != 0 && early);
     insert_free_held += int'(!full && height != 0 && free_held);
-    if (!full && height != 0 && got_cycles != insert_expect)
-      fail($sformatf("insert %h with %0d splits took %0d cycles at height %0d, not %0d", key, splits, got_cycles, height, insert_expect));
-    note_cycles(after_find ? 6 : 2, height, tree_nodes - nodes, got_cycles);
+    answered_splits += int'(insert_answered && splits != 0);
+    if (!full && height != 0 && insert_end != insert_expect)
+      fail($sformatf("insert %h with %0d splits %s %0d cycles at height %0d, not %0d", key, splits,
+                     insert_answered ? "answered at once and busy for" : "took", insert_end, height, insert_expect));
+    note_cycles(insert_answered ? 27 : after_find ? 6 : 2, height, added, insert_end);
   endtask
 
   // delete shape from the SRAMs, with the spec cycle count
@@ -765,10 +896,16 @@ module mce_price_tree_tb;
   int hop_moves = 0;
   int hop_move_leaves = 0;
 
+  // deletes from the kept leaf
+  bit delete_kept;
+  int kept_deletes [2] = '{default: 0};
+  int kept_passed = 0;
+
   task automatic tree_delete_op(int level, bit read);
     int height;
     int nodes;
     int key;
+    int leaf;
     int successor;
     bit last_slot;
     int expect_cycles;
@@ -779,7 +916,16 @@ module mce_price_tree_tb;
     expect_cycles = dc_cycles + (read ? dc_extra : 0);
     leaf_info(level);
     last_slot = info_slot == info_count - 1;
+    leaf = int'(levels_word(level)[53:46]);
     request(read ? OP_DELETE_READ : OP_DELETE, 21'd0, 8'(level), 64'd0);
+
+    // kept leaf, 2 cycles less
+    delete_kept = take_kept_leaf >= 0 && take_kept_leaf == leaf;
+    if (delete_kept) begin
+      expect_cycles -= 2;
+      kept_deletes[read]++;
+      kept_passed += dc_empty;
+    end
     if (read) begin
       read_fast++;
       if (!dc_succ)
@@ -797,8 +943,8 @@ module mce_price_tree_tb;
     hop_deletes += int'(dc_empty != 0);
     empty_passed += dc_empty;
     if (got_cycles != expect_cycles)
-      fail($sformatf("delete %h (op %0d) from a leaf of %0d keys (root %0d, %0d empty leaves after it) took %0d cycles, not %0d",
-                     key, read ? 6 : 3, info_count, info_root, dc_empty, got_cycles, expect_cycles));
+      fail($sformatf("delete %h (op %0d) from a leaf of %0d keys (root %0d, %0d empty leaves after it, kept %0d) took %0d cycles, not %0d",
+                     key, read ? 6 : 3, info_count, info_root, dc_empty, delete_kept, got_cycles, expect_cycles));
     if ($isunknown(got_ok) || (dc_succ && $isunknown({got_key, got_level})))
       fail($sformatf("delete %h (op %0d) response %b %h %h unknown", key, read ? 6 : 3, got_ok, got_key, got_level));
     successor = key;
@@ -811,6 +957,7 @@ module mce_price_tree_tb;
     model_level.delete(key);
     model_key.delete(level);
     model_record.delete(level);
+    level_free.push_front(level);
     if (tree_height < 2)
       copy_valid = 1'b0;
     child_update(key, height, 1'b0, dc_root_write, 1'b0, 3);
@@ -831,7 +978,7 @@ module mce_price_tree_tb;
     maybe_check();
     if (nodes - tree_nodes != dc_freed)
       fail($sformatf("delete %h freed %0d nodes, not %0d", key, nodes - tree_nodes, dc_freed));
-    note_cycles(read ? 9 : 7, height, dc_empty, got_cycles);
+    note_cycles(delete_kept ? (read ? 29 : 28) : (read ? 9 : 7), height, dc_empty, got_cycles);
   endtask
 
   function automatic void check_successor_record(int key, int successor);
@@ -956,9 +1103,7 @@ module mce_price_tree_tb;
     rst_n = 1'b1;
     clear_copies();
     clear_move_state();
-    model_level.delete();
-    model_key.delete();
-    model_record.delete();
+    clear_model();
     check_tree();
   endtask
 
@@ -1262,12 +1407,13 @@ module mce_price_tree_tb;
 
   task automatic delete_read_cases();
     int keys [5];
-    // root leaf
+    // root leaf, a FIND first so that no delete uses the kept leaf
     reset_unit();
     for (int i = 0; i < 3; i++) begin
       keys[i] = make_key(4, 700 + i);
       tree_insert(keys[i]);
     end
+    tree_find(keys[0]);
     tree_delete_read(model_level[keys[1]]);
     if (!got_ok || int'(got_key) != keys[2] || got_cycles != 5)
       fail("root leaf delete read: successor in the leaf");
@@ -1418,6 +1564,11 @@ module mce_price_tree_tb;
     scan_single_leaf = -1;
     if (dut.root_valid)
       scan_node(int'(dut.root), 0);
+  endfunction
+
+  function automatic int tree_size();
+    scan_tree();
+    return scan_nodes;
   endfunction
 
   // splits that adding the key to its leaf makes, and whether they reach the root
@@ -1668,6 +1819,8 @@ module mce_price_tree_tb;
         idle_seen = (idle_seen < 1000) ? idle_seen + 1 : idle_seen;
       else if (dut.state != dut.S_IDLE || req_valid)
         idle_seen = 0;
+      if (dut.state == dut.S_IDLE && dut.rebalance_go)
+        insert_leaf = -1;
       if (dut.state == dut.S_IDLE && dut.rebalance_go && dut.hot_go) begin
         hot_starts++;
         if (keys_word(int'(dut.hot_leaf))[86:84] != 3'd0 || !keys_word(int'(dut.hot_leaf))[87])
@@ -2261,7 +2414,9 @@ module mce_price_tree_tb;
     if (held_leaf >= 0) begin
       chain_next = 1'b1;
       tree_find(int'(keys_word(held_leaf)[20:0]));
-      key = book_key(11);
+      do
+        key = book_key(11);
+      while (walk_to(key) == held_leaf);
       chain_next = 1'b1;
       tree_find(key);
       still_waiting("finds after a move");
@@ -2292,7 +2447,9 @@ module mce_price_tree_tb;
     // rebalanced in the idle cycle after a find, so the insert after it walks
     held_move("deferred rebalance, find, idle, insert");
     if (held_leaf >= 0) begin
-      key = book_key(10);
+      do
+        key = book_key(10);
+      while (walk_to(key) == held_leaf);
       chain_next = 1'b1;
       tree_find(key);
       tree_insert(key);
@@ -2656,9 +2813,7 @@ module mce_price_tree_tb;
     rst_n = 1'b1;
     clear_copies();
     clear_move_state();
-    model_level.delete();
-    model_key.delete();
-    model_record.delete();
+    clear_model();
     req_valid = 1'b1;
     req_op = OP_FIND;
     req_key = 21'(make_key(10, 1));
@@ -2963,7 +3118,9 @@ module mce_price_tree_tb;
     top_key = grown[grown.size() - 1];
     low_key = grown[grown.size() - 2];
     mark = int'(dut.node_mark);
+    // bit 57 clear, so that the follower meets the answer at the end of the split
     record = next_random();
+    record[57] = 1'b0;
     request(OP_INSERT, 21'(key), 8'd0, record);
     cycles = got_cycles;
     if (!got_ok || model_key.exists(int'(got_level))) begin
@@ -2971,9 +3128,7 @@ module mce_price_tree_tb;
       settled_check();
       return;
     end
-    model_level[key] = int'(got_level);
-    model_key[int'(got_level)] = key;
-    model_record[int'(got_level)] = record[45:0];
+    model_insert(key, int'(got_level), record[45:0]);
 
     // each node from the free list adds a cycle, except the new leaf, whose free word the walk read.
     // Right after a FIND whose walk read the parent the left half is written as the INSERT is taken
@@ -3126,14 +3281,12 @@ module mce_price_tree_tb;
       if (split_key_found < 0)
         break;
       value = next_random();
+      value[57] = 1'b0;
       request(OP_INSERT, 21'(split_key_found), 8'd0, value);
-      if (!got_ok) begin
+      if (!got_ok)
         fail($sformatf("posted write case: insert %h refused", split_key_found));
-      end else begin
-        model_level[split_key_found] = int'(got_level);
-        model_key[int'(got_level)] = split_key_found;
-        model_record[int'(got_level)] = value[45:0];
-      end
+      else
+        model_insert(split_key_found, int'(got_level), value[45:0]);
       resync_shape();
       key = model_key[live_level(pick(model_level.size()))];
       level = live_level(pick(model_level.size()));
@@ -4084,6 +4237,571 @@ module mce_price_tree_tb;
     end
   endtask
 
+  // leaves in key order
+  int chain [$];
+
+  function automatic void leaf_chain();
+    int node;
+    logic [63:0] lw;
+    chain.delete();
+    if (!dut.root_valid)
+      return;
+    node = int'(dut.root);
+    for (int depth = 0; depth < 8 && !keys_word(node)[87]; depth++)
+      node = node_child(node, 0);
+    chain.push_back(node);
+    lw = links_word(node);
+    while (lw[48] && chain.size() < 256) begin
+      node = int'(lw[39:32]);
+      chain.push_back(node);
+      lw = links_word(node);
+    end
+  endfunction
+
+  // absent candidate keys
+  int candidates [$];
+
+  function automatic void gather_candidates();
+    logic [127:0] kw;
+    int key;
+    int lower;
+    candidates.delete();
+    lower = -1;
+    foreach (model_level[k]) begin
+      if (lower < 0)
+        candidates.push_back(k - 64);
+      else if (k - lower >= 4)
+        candidates.push_back(lower + (k - lower) / 2);
+      lower = k;
+    end
+    if (lower >= 0)
+      candidates.push_back(lower + 64);
+    leaf_chain();
+    foreach (chain[n]) begin
+      kw = keys_word(chain[n]);
+      for (int i = 0; i < int'(kw[86:84]) && i < 4; i++) begin
+        key = int'(kw[21*i +: 21]);
+        candidates.push_back(key - 1);
+        candidates.push_back(key + 1);
+      end
+      if (kw[86:84] == 3'd0) begin
+        key = int'(kw[20:0]);
+        candidates.push_back(key);
+        candidates.push_back(key + 1);
+      end
+    end
+  endfunction
+
+  function automatic bit usable(int key);
+    return key >= 0 && key < 32'h200000 && !model_level.exists(key);
+  endfunction
+
+  // absent key of a leaf (any when negative), -1 none
+  function automatic int leaf_key(int leaf, bit room);
+    int found;
+    int chosen;
+    int target;
+    int lowest;
+    int highest;
+    logic [127:0] kw;
+    found = 0;
+    chosen = -1;
+
+    // probe around a given leaf
+    if (leaf >= 0) begin
+      kw = keys_word(leaf);
+      if (room && kw[86:84] >= 3'd4)
+        return -1;
+      lowest = int'(kw[20:0]);
+      highest = (kw[86:84] == 3'd0) ? lowest : int'(kw[21*(int'(kw[86:84]) - 1) +: 21]);
+      for (int key = lowest - 64; key <= highest + 64; key++)
+        if (usable(key) && walk_to(key) == leaf) begin
+          found++;
+          if (pick(found) == 0)
+            chosen = key;
+        end
+      return chosen;
+    end
+    gather_candidates();
+    foreach (candidates[i]) begin
+      if (!usable(candidates[i]))
+        continue;
+      target = walk_to(candidates[i]);
+      if (room && node_count(target) >= 4)
+        continue;
+      found++;
+      if (pick(found) == 0)
+        chosen = candidates[i];
+    end
+    return chosen;
+  endfunction
+
+  // split key, its leaf filled first
+  int case_key;
+
+  task automatic fill_split_key();
+    int leaf;
+    int fill;
+    case_key = -1;
+    for (int tries = 0; tries < 40 && case_key < 0; tries++) begin
+      fill = leaf_key(-1, 1'b0);
+      if (fill < 0)
+        break;
+      leaf = walk_to(fill);
+      if (tries < 20 && walk_path.size() >= 2 && node_count(walk_path[walk_path.size() - 2]) == 4)
+        continue;
+      if (node_count(leaf) == 4) begin
+        case_key = fill;
+        break;
+      end
+      while (fill >= 0 && node_count(leaf) < 4) begin
+        tree_insert(fill);
+        fill = leaf_key(leaf, 1'b1);
+      end
+      if (node_count(leaf) == 4)
+        case_key = leaf_key(leaf, 1'b0);
+    end
+  endtask
+
+  // INSERT with bit 57, then 1 FIND, 2 DELETE_READ of its level, 3 DELETE in its leaf, 4 DELETE in another leaf,
+  // 5 READ_LEVEL of its level or 6 INSERT. A queued follower is offered from the answer and taken as the work ends
+  task automatic answer_case(string name, int key, int follow, bit queued);
+    int leaf;
+    int level;
+    int other;
+    int other_key;
+    int height;
+    int busy;
+    bit split;
+    bit kept;
+    logic [2:0] op;
+    if (key < 0) begin
+      fail($sformatf("bench error: no key for the case %s", name));
+      return;
+    end
+    height = tree_height;
+    leaf = walk_to(key);
+    insert_chain(key);
+    split = ic_splits != 0;
+    level = (level_mark_model < 256) ? level_mark_model : level_free[0];
+    other = -1;
+    other_key = -1;
+    if (follow == 3 && node_count(leaf) != 0)
+      other = node_child(leaf, 0);
+    if (follow == 4)
+      foreach (model_key[l])
+        if (int'(levels_word(l)[53:46]) != leaf)
+          other = l;
+    if (follow == 6)
+      for (int tries = 0; tries < 8 && (other_key < 0 || other_key == key); tries++)
+        other_key = leaf_key(-1, 1'b1);
+    if (((follow == 3 || follow == 4) && other < 0) || (follow == 6 && (other_key < 0 || other_key == key))) begin
+      fail($sformatf("bench error: no other level or key for the case %s", name));
+      return;
+    end
+    op = (follow == 1) ? OP_FIND : (follow == 2) ? OP_DELETE_READ : (follow == 5) ? OP_READ : (follow == 6) ? OP_INSERT : OP_DELETE;
+    if (queued && follow != 0) begin
+      queue_valid = 1'b1;
+      queue_op = op;
+      queue_key = 21'((follow == 6) ? other_key : key);
+      queue_level = 8'((follow == 3 || follow == 4) ? other : level);
+      queue_record = {6'd0, 1'(follow == 6), 57'd0};
+    end
+    insert_bits = 2;
+    tree_insert(key);
+    busy = insert_end;
+    if (!insert_answered)
+      fail($sformatf("bench error: case %s not answered as taken", name));
+    if (!model_level.exists(key)) begin
+      fail($sformatf("case %s: insert of %h not accepted", name, key));
+      queue_valid = 1'b0;
+      if (chain_next) begin
+        chain_next = 1'b0;
+        req_valid = 1'b0;
+      end
+      settled_check();
+      return;
+    end
+    case (follow)
+      1: begin
+        tree_find(key);
+        settled_check();
+      end
+      2: tree_delete_read(model_level[key]);
+      3, 4: tree_delete(other);
+      5: begin
+        tree_read(model_level[key]);
+        settled_check();
+      end
+      6: begin
+        insert_bits = 2;
+        tree_insert(other_key);
+        if (!take_waited)
+          fail($sformatf("bench error: case %s, the second INSERT did not wait", name));
+      end
+      default: ;
+    endcase
+    kept = (follow == 2 || follow == 3) && !split;
+    if (follow >= 2 && follow <= 4 && delete_kept != kept)
+      fail($sformatf("bench error: case %s, delete %s the kept leaf", name, delete_kept ? "from" : "not from"));
+    $display("answer: %s at height %0d, %0d splits, level %0d, busy %0d cycles; op %0d %s, ok %0d, %0d cycles, %0d late",
+             name, height, ic_splits, level, busy, op, queued ? "queued" : "after the pause", got_ok, got_cycles, got_wait);
+  endtask
+
+  // empty root leaf
+  task automatic empty_root_leaf();
+    int keys [5];
+    while (model_level.size() != 0)
+      tree_delete(live_level(pick(model_level.size())));
+    drain_thin();
+    if (!dut.root_valid) begin
+      for (int i = 0; i < 5; i++) begin
+        keys[i] = make_key(13, 16'h100 + 16 * i);
+        tree_insert(keys[i]);
+      end
+      if (tree_height != 2)
+        fail($sformatf("bench error: five keys at height %0d", tree_height));
+
+      // the left leaf from the bottom and the right one from the top, so that no delete passes an empty leaf
+      for (int i = 0; i < 3; i++)
+        tree_delete(model_level[keys[i]]);
+      for (int i = 4; i >= 3; i--)
+        tree_delete(model_level[keys[i]]);
+      drain_thin();
+    end
+    if (!dut.root_valid || !keys_word(int'(dut.root))[87] || node_count(int'(dut.root)) != 0)
+      fail("bench error: no empty root leaf");
+  endtask
+
+  // followers at one height
+  task automatic answer_height(string source);
+    answer_case({source, ", FIND of its key"}, leaf_key(-1, 1'b1), 1, 1'b1);
+    answer_case({source, ", DELETE_READ of its level"}, leaf_key(-1, 1'b1), 2, 1'b1);
+    answer_case({source, ", DELETE_READ of its level after the pause"}, leaf_key(-1, 1'b1), 2, 1'b0);
+    answer_case({source, ", DELETE of another level of the leaf"}, leaf_key(-1, 1'b1), 3, 1'b0);
+    answer_case({source, ", DELETE of another level of the leaf, queued"}, leaf_key(-1, 1'b1), 3, 1'b1);
+    answer_case({source, ", DELETE in another leaf"}, leaf_key(-1, 1'b1), 4, 1'b1);
+    answer_case({source, ", READ_LEVEL of its level"}, leaf_key(-1, 1'b1), 5, 1'b1);
+    fill_split_key();
+    answer_case({source, ", split, FIND of its key"}, case_key, 1, 1'b1);
+    fill_split_key();
+    answer_case({source, ", split, READ_LEVEL of its level"}, case_key, 5, 1'b1);
+    fill_split_key();
+    answer_case({source, ", split, DELETE_READ of its level"}, case_key, 2, 1'b0);
+    fill_split_key();
+    answer_case({source, ", split, DELETE of another level of the leaf"}, case_key, 3, 1'b1);
+  endtask
+
+  // heights 1 to 5
+  task automatic answer_heights(string source);
+    int key;
+    int price;
+    empty_root_leaf();
+    key = make_key(13, 16'h4000);
+    answer_case({source, ", only key of an empty root leaf, DELETE_READ"}, key, 2, 1'b1);
+    if (dut.root_valid || got_ok || got_cycles != 2)
+      fail($sformatf("%s: delete read of the only key of an empty root leaf answered ok %0d in %0d cycles, root %0d",
+                     source, got_ok, got_cycles, dut.root_valid));
+
+    // empty tree
+    insert_bits = 2;
+    tree_insert(key);
+    if (insert_answered || got_cycles == 1)
+      fail($sformatf("%s: insert into an empty tree answered in %0d cycles", source, got_cycles));
+    tree_delete_read(model_level[key]);
+    if (delete_kept || got_cycles != 4 || dut.root_valid)
+      fail($sformatf("%s: delete read of the only key of a new tree took %0d cycles, root %0d", source, got_cycles, dut.root_valid));
+    $display("answer: %s, only key of a new tree, delete read in %0d cycles", source, got_cycles);
+
+    // height 1, keys 64 apart to leave room
+    tree_insert(make_key(13, 16'h4000));
+    answer_case({source, ", height 1, FIND of its key"}, make_key(13, 16'h4080), 1, 1'b1);
+    answer_case({source, ", height 1, DELETE_READ, successor in the leaf"}, make_key(13, 16'h4040), 2, 1'b1);
+    answer_case({source, ", height 1, DELETE_READ, last key of the tree"}, make_key(13, 16'h40c0), 2, 1'b0);
+    answer_case({source, ", height 1, DELETE of another level"}, make_key(13, 16'h4040), 3, 1'b1);
+    tree_insert(make_key(13, 16'h40c0));
+    tree_insert(make_key(13, 16'h4100));
+    if (tree_height != 1 || node_count(int'(dut.root)) != 4)
+      fail($sformatf("bench error: root leaf of %0d keys at height %0d", node_count(int'(dut.root)), tree_height));
+    answer_case({source, ", height 1, root split, DELETE of another level"}, make_key(13, 16'h4140), 3, 1'b1);
+
+    // heights 2 to 5
+    price = 16'h3fc0;
+    for (int height = 2; height <= 5; height++) begin
+      while (tree_height < height) begin
+        if (!model_level.exists(make_key(13, price)))
+          tree_insert(make_key(13, price));
+        price -= 64;
+      end
+      if (tree_height != height)
+        fail($sformatf("bench error: %s cases at height %0d, not %0d", source, tree_height, height));
+      answer_height(source);
+    end
+  endtask
+
+  // key for a kept-leaf DELETE_READ: 0 successor in the leaf, 1 in the next leaf, 2 and 3 after one and two empty
+  // leaves, 4 last key, 5 last key before empty leaves, 6 into an empty leaf
+  int shape_key;
+
+  function automatic bit kept_read_key(int kind);
+    int found;
+    int leaf;
+    int count;
+    int pos;
+    int empties;
+    bit more;
+    bit last;
+    bit fits;
+    logic [127:0] kw;
+    logic [63:0] lw;
+    found = 0;
+    shape_key = -1;
+    gather_candidates();
+    foreach (candidates[i]) begin
+      if (!usable(candidates[i]))
+        continue;
+      leaf = walk_to(candidates[i]);
+      kw = keys_word(leaf);
+      count = int'(kw[86:84]);
+      if (count >= 4)
+        continue;
+      pos = 0;
+      for (int j = 0; j < count; j++)
+        if (int'(kw[21*j +: 21]) < candidates[i])
+          pos++;
+      last = pos == count;
+      empties = 0;
+      lw = links_word(leaf);
+      while (lw[48] && node_count(int'(lw[39:32])) == 0 && empties < 256) begin
+        empties++;
+        lw = links_word(int'(lw[39:32]));
+      end
+      more = lw[48];
+      case (kind)
+        0: fits = !last;
+        1: fits = last && empties == 0 && more;
+        2: fits = last && empties == 1 && more;
+        3: fits = last && empties == 2 && more;
+        4: fits = last && empties == 0 && !more;
+        5: fits = last && empties != 0 && !more;
+        default: fits = count == 0 && leaf != int'(dut.root) && empties == 0 && more;
+      endcase
+      if (fits) begin
+        found++;
+        if (pick(found) == 0)
+          shape_key = candidates[i];
+      end
+    end
+    return shape_key >= 0;
+  endfunction
+
+  task automatic kept_read_case(string name, int kind, bit queued);
+    int tries;
+    int leaf;
+    tries = 0;
+    while (!kept_read_key(kind) && tries < 400) begin
+      if (kind == 5 && model_level.size() > 8)
+        tree_delete(largest_level());
+      else if (model_level.size() < 24 || (model_level.size() < 160 && pick(2) == 0))
+        tree_insert(fresh_key(64));
+      else
+        tree_delete(live_level(pick(model_level.size())));
+      tries++;
+    end
+    if (shape_key < 0) begin
+      fail($sformatf("bench error: no key for the case %s", name));
+      return;
+    end
+    leaf = walk_to(shape_key);
+    answer_case(name, shape_key, 2, queued);
+    if ((kind == 2 && dc_empty != 1) || (kind == 3 && dc_empty != 2) || (kind == 5 && dc_empty == 0) || (kind < 2 && dc_empty != 0))
+      fail($sformatf("bench error: case %s passed %0d empty leaves", name, dc_empty));
+    if (kind == 6 && (node_count(leaf) != 0 || int'(keys_word(leaf)[20:0]) != shape_key))
+      fail($sformatf("case %s: leaf %0d holds %0d keys and keeps %h in slot 0, not %h", name, leaf, node_count(leaf),
+                     keys_word(leaf)[20:0], shape_key));
+  endtask
+
+  // leaf and the sibling its rebalance takes
+  int pair_leaf;
+  int pair_sibling;
+  bit pair_left;
+
+  function automatic bit sibling_pair(int least, int most, int sibling_least, int sibling_most, bit sibling_key);
+    int found;
+    int count;
+    int sibling;
+    int pos;
+    found = 0;
+    pair_leaf = -1;
+    leaf_chain();
+    foreach (chain[n]) begin
+      count = node_count(chain[n]);
+      if (chain[n] == int'(dut.root) || count < least || count > most || count == 0)
+        continue;
+      void'(walk_to(int'(keys_word(chain[n])[20:0])));
+      pos = walk_slots[walk_slots.size() - 1];
+      sibling = node_child(walk_path[walk_path.size() - 2], (pos != 0) ? pos - 1 : 1);
+      if (node_count(sibling) < sibling_least || node_count(sibling) > sibling_most
+          || (sibling_key && leaf_key(sibling, 1'b1) < 0))
+        continue;
+      found++;
+      if (pick(found) == 0) begin
+        pair_leaf = chain[n];
+        pair_sibling = sibling;
+        pair_left = pos != 0;
+      end
+    end
+    return pair_leaf >= 0;
+  endfunction
+
+  // rebalance between INSERT and delete. Each rebalance borrows, so that the deleted level is in the unit's leaf
+  // registers after it
+  task automatic rebalance_between(bit moved);
+    int key;
+    int level;
+    int levels [$];
+    int count;
+    string name;
+    name = moved ? "rebalance between, borrowed level" : "rebalance between, emptied leaf";
+    drain_thin();
+    if (!(moved ? sibling_pair(2, 2, 2, 3, 1'b1) : sibling_pair(1, 2, 3, 4, 1'b0))) begin
+      fail($sformatf("bench error: no leaves for the case %s", name));
+      return;
+    end
+    count = node_count(pair_leaf);
+    for (int i = 0; i < count; i++)
+      levels.push_back(node_child(pair_leaf, i));
+    if (moved) begin
+      tree_delete(levels[0]);
+      key = leaf_key(pair_sibling, 1'b1);
+    end else begin
+      foreach (levels[i])
+        tree_delete(levels[i]);
+      key = int'(keys_word(pair_leaf)[20:0]);
+      if (!usable(key) || walk_to(key) != pair_leaf)
+        key = -1;
+    end
+    if (key < 0) begin
+      fail($sformatf("bench error: no key for the case %s", name));
+      return;
+    end
+    insert_bits = 2;
+    tree_insert(key);
+    if (!insert_answered || insert_leaf != (moved ? pair_sibling : pair_leaf))
+      fail($sformatf("bench error: case %s, insert answered %0d, kept leaf %0d", name, insert_answered, insert_leaf));
+
+    // borrowed level
+    level = moved ? node_child(pair_sibling, pair_left ? node_count(pair_sibling) - 1 : 0) : model_level[key];
+    idle_rebalance(name);
+    if (rs_freed != 0)
+      fail($sformatf("bench error: case %s merged", name));
+    if (int'(levels_word(level)[53:46]) != pair_leaf)
+      fail($sformatf("bench error: case %s, level %0d not in leaf %0d", name, level, pair_leaf));
+    tree_delete(level);
+    if (delete_kept)
+      fail($sformatf("bench error: case %s from the kept leaf", name));
+    $display("answer: %s, delete of level %0d in %0d cycles", name, level, got_cycles);
+  endtask
+
+  task automatic answer_cases();
+    int key;
+    int other;
+    phase = "early insert answer and kept-leaf delete";
+
+    // levels from the mark, then the list
+    reset_unit();
+    answer_heights("mark");
+    if (level_mark_model >= 256)
+      fail("bench error: the cases from the mark used it up");
+    fill_to_full(4096);
+    delete_all_ordered(1'b0);
+    answer_heights("free list");
+    if (level_mark_model != 256)
+      fail("bench error: the cases from the free list left the mark");
+
+    // DELETE_READ shapes on a thinned tree
+    while (model_level.size() < 120)
+      tree_insert(fresh_key(64));
+    for (int i = 0; i < 50; i++)
+      tree_delete(live_level(pick(model_level.size())));
+    kept_read_case("successor in the leaf", 0, 1'b1);
+    kept_read_case("successor in the next leaf", 1, 1'b0);
+    kept_read_case("successor after one empty leaf", 2, 1'b1);
+    kept_read_case("successor after two empty leaves", 3, 1'b0);
+    kept_read_case("last key of the tree", 4, 1'b1);
+    kept_read_case("last key of the tree, empty leaves after it", 5, 1'b0);
+    kept_read_case("only key of an empty leaf", 6, 1'b1);
+
+    // INSERTs offered while busy
+    answer_case("INSERT queued behind it", leaf_key(-1, 1'b1), 6, 1'b1);
+    key = leaf_key(-1, 1'b1);
+    void'(model_level.first(other));
+    queue_valid = 1'b1;
+    queue_op = OP_INSERT;
+    queue_key = 21'(key);
+    queue_level = 8'd0;
+    queue_record = {6'd0, 1'b1, 57'd0};
+    tree_find(other);
+    insert_bits = 2;
+    tree_insert(key);
+    if (insert_answered || !take_waited)
+      fail($sformatf("bench error: insert queued behind a find answered %0d, waited %0d", insert_answered, take_waited));
+    $display("answer: INSERT queued behind a FIND, %0d cycles", got_cycles);
+
+    // INSERT in a FIND's answer cycle
+    void'(model_level.last(other));
+    tree_find(other);
+    chain_next = 1'b1;
+    insert_bits = 2;
+    tree_insert(leaf_key(-1, 1'b1));
+    if (!insert_answered || got_wait != 0)
+      fail($sformatf("bench error: insert in the answer cycle of a find answered %0d, %0d cycles late", insert_answered, got_wait));
+    $display("answer: INSERT in the answer cycle of a FIND, answered as taken, busy %0d cycles", insert_end);
+
+    // bits 57 and 56, and after a FIND
+    key = leaf_key(-1, 1'b1);
+    insert_bits = 3;
+    tree_insert(key);
+    if (insert_answered)
+      fail("bench error: insert with bits 57 and 56 answered as taken");
+    void'(walk_to(key));
+    tree_delete(node_child(walk_path[walk_path.size() - 1], 0));
+    if (!delete_kept)
+      fail("bench error: delete after an insert with bits 57 and 56 not from its leaf");
+    $display("answer: bits 57 and 56, insert %0d cycles, delete from its leaf %0d cycles", insert_end, got_cycles);
+    fill_split_key();
+    insert_bits = 3;
+    tree_insert(case_key);
+    $display("answer: bits 57 and 56 with a split, %0d cycles", got_cycles);
+    key = leaf_key(-1, 1'b1);
+    tree_find(key);
+    insert_bits = 2;
+    tree_insert(key);
+    if (insert_answered || got_cycles != 1)
+      fail($sformatf("insert with bit 57 after a find of its key answered in %0d cycles", got_cycles));
+    tree_delete_read(model_level[key]);
+    if (!delete_kept)
+      fail("bench error: delete read after an insert after its find not from its leaf");
+    $display("answer: bit 57 right after a FIND, then DELETE_READ of its level in %0d cycles", got_cycles);
+    fill_split_key();
+    tree_find(case_key);
+    void'(walk_to(case_key));
+    other = node_child(walk_path[walk_path.size() - 1], 0);
+    insert_bits = 2;
+    tree_insert(case_key);
+    tree_delete(other);
+    if (delete_kept)
+      fail("bench error: delete after a split right after a find from the kept leaf");
+    $display("answer: bit 57 right after a FIND with a split, then DELETE of another level in %0d cycles", got_cycles);
+
+    // rebalance between
+    rebalance_between(1'b0);
+    rebalance_between(1'b1);
+    settled_check();
+    find_all();
+    read_all();
+  endtask
+
   initial begin
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -4129,8 +4847,8 @@ module mce_price_tree_tb;
     tree_find(make_key(5, 1002));
     before_height = tree_height;
     tree_insert(make_key(5, 1003));
-    if (insert_walk != before_height - 1 || got_cycles != insert_expect)
-      fail($sformatf("insert after another find took %0d cycles at height %0d, not %0d", got_cycles, before_height, insert_expect));
+    if (insert_walk != before_height - 1 || insert_end != insert_expect)
+      fail($sformatf("insert after another find took %0d cycles at height %0d, not %0d", insert_end, before_height, insert_expect));
     tree_find(make_key(5, 1004));
     tree_read(model_level[make_key(5, 1001)]);
     tree_insert(make_key(5, 1004));
@@ -4229,9 +4947,7 @@ module mce_price_tree_tb;
     clear_move_state();
     $display("reset: during an insert with a walk of %0d nodes, sampled %0d cycles after the request was taken", reset_wait, reset_wait + 1);
     accepted--;
-    model_level.delete();
-    model_key.delete();
-    model_record.delete();
+    clear_model();
     req_valid = 1'b1;
     req_op = OP_FIND;
     req_key = 21'(make_key(1, 1));
@@ -4268,6 +4984,7 @@ module mce_price_tree_tb;
     delete_read_move_cases();
     child_copy_cases();
     split_find_cases();
+    answer_cases();
 
     // cycle table
     $display("cycles from the request cycle to the response cycle");
@@ -4302,11 +5019,15 @@ module mce_price_tree_tb;
         24: name = "MVH-OL";
         25: name = "MVH-BS";
         26: name = "MVH-NO";
+        27: name = "INS-A ";
+        28: name = "DEL-K ";
+        29: name = "DRD-K ";
         default: name = "MV-X  ";
       endcase
       $display("  %s %6d  %5d  %5d  %3d  %3d", name, (index / 100) % 100, (index % 100) - 50, stat_count[index], stat_min[index], stat_max[index]);
     end
     $display("  nodes: INSERT nodes added, FIND 1 = key absent, INS+F = INSERT right after a FIND of its key, DEL-F = DELETE and DRD-F = DELETE_READ, nodes = empty leaves passed; INSERT 20 = taken after rebalances that the bench does not follow");
+    $display("  INS-A = INSERT answered as it was taken, cycles until its work ended; DEL-K and DRD-K = DELETE and DELETE_READ of a level in the leaf that the INSERT before kept");
     $display("  MOVE rows: MV-SL within the kept leaf, MV-OL to another leaf, MV-BS best level answered with its successor, MV-NO refused, MVW- the same after a walk, nodes = nodes added; MV-TL busy cycles after the answer; REBAL rebalance of one thin leaf after 15 idle cycles, its busy cycles, nodes = nodes freed; MV-X taken after a rebalance whose shape the bench does not follow; MVA- bit 55 within the kept leaf, answered with the new key (SL) or the successor (BS); MVH- with the record read during the walk of its FIND");
     $display("deletes: %0d without a walk (%0d successors in the next leaf, %0d last keys, %0d from the root leaf), %0d with a walk (%0d successors in the next leaf)", fast_deletes, fast_next, fast_last, fast_root, walk_deletes, walk_next);
     $display("delete reads: %0d without a walk, %0d with a walk (%0d borrows from the left, %0d from the right, %0d merges into the left, %0d from the right), %0d without a successor, %0d successors in the next leaf, %0d successors moved, %0d waits for a leaf field write", read_fast, read_walk, read_kinds[1], read_kinds[2], read_kinds[3], read_kinds[4], read_none, read_next, read_moved, read_wait);
@@ -4315,6 +5036,8 @@ module mce_price_tree_tb;
     $display("moves with bit 55: %0d, %0d of them on the short path (%0d answered with the successor, %0d checked as taken)", move_alone, move_short, move_short_next, move_short_first);
     $display("moves with the record read during the walk of their FIND: %0d; inserts whose leaf split took the parent from the walk: %0d", move_held, insert_held);
     $display("inserts whose left half was written as they were taken: %0d; splits whose new leaf came from the free list without a read: %0d", insert_early, insert_free_held);
+    $display("inserts answered as they were taken: %0d (%0d with a split); deletes from the leaf kept by the insert before: %0d DELETE, %0d DELETE_READ, passing %0d empty leaves",
+             answered_inserts, answered_splits, kept_deletes[0], kept_deletes[1], kept_passed);
     $display("thin leaves: %0d rebalances after 15 idle cycles, %0d before an INSERT or MOVE short of nodes, %0d of an empty leaf that a delete passed; %0d deletes and %0d moves passed %0d and %0d empty leaves",
              idle_starts, forced_starts, hot_starts, hop_deletes, hop_moves, empty_passed, hop_move_leaves);
     if (idle_starts == 0 || forced_starts == 0 || hot_starts == 0 || hop_deletes == 0 || hop_moves == 0)
