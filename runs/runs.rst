@@ -536,6 +536,26 @@ gives the paths, the diagnosis and the fix.
      - 0
      - 11,679
      - Tall tree
+   * - C35
+     - as C34, a FIND held in the read cycle of a split's moved level at height 2
+     - routed, GDS (superseded by C36)
+     - -12.4
+     - -0.20
+     - +18.2 SS, +6.4 FF
+     - none left
+     - not read
+     - 11,686
+     - Release 1.4
+   * - C36
+     - as C35, best writes into the ahead registers, INSERTs answered as taken, deletes from the kept leaf
+     - routed, GDS, views
+     - +1.8
+     - 0
+     - +11.8 SS, +5.8 FF
+     - none left
+     - 0
+     - 11,745
+     - Release 1.4
    * - T18
      - cluster on the C21 views, book merge reset at the foot
      - routed, GDS, views
@@ -596,3 +616,13 @@ gives the paths, the diagnosis and the fix.
      - 0
      -  
      - Tall tree
+   * - T24
+     - as T23, on the C36 views
+     - routed, GDS, views
+     - +9.2
+     - 0
+     - +7.4 FF
+     - none left
+     - 0
+     -  
+     - Release 1.4
