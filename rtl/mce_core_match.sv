@@ -793,13 +793,15 @@ module mce_core_match (
     ahead_head <= load_head;
     ahead_tail <= load_tail;
     ahead_owner <= load_owner;
-    if (ahead_write) begin
-      ahead_valid[best_side] <= best_write_valid;
-      ahead_price[16*best_side +: 16] <= best_write_price;
-      ahead_quantity[26*best_side +: 26] <= best_write_quantity;
-      ahead_level[8*best_side +: 8] <= best_write_level;
-      ahead_head[10*best_side +: 10] <= best_write_head;
-      ahead_tail[10*best_side +: 10] <= best_write_tail;
+    for (int s = 0; s < 2; s++) begin
+      if (ahead_write && (best_side == 1'(s))) begin
+        ahead_valid[s] <= best_write_valid;
+        ahead_price[16*s +: 16] <= best_write_price;
+        ahead_quantity[26*s +: 26] <= best_write_quantity;
+        ahead_level[8*s +: 8] <= best_write_level;
+        ahead_head[10*s +: 10] <= best_write_head;
+        ahead_tail[10*s +: 10] <= best_write_tail;
+      end
     end
   end
 
