@@ -157,12 +157,37 @@ Layouts
      - ``a425460``
      - +1.8
      - +11.8 SS, +5.8 FF
-     - routed, GDS, views; worst path a bid tree key read to ``rsp_key``
+     - routed, GDS, views; worst path a bid tree key read to ``rsp_key``;
+       superseded by C37
    * - T24
      - on the C36 views
      - +9.2
      - +7.4 FF
+     - routed, GDS, views; superseded by T25
+   * - C37
+     - ``6068dd9``
+     - +15.9
+     - +18.7 SS, +6.6 FF
+     - routed, GDS, views; worst path a report register to ``rpt_data``
+   * - T25
+     - on the C37 views
+     - +29.7
+     - +11.2 SS, +6.1 FF
      - routed, GDS, views
 
-Sign-off of these layouts is recorded in the runs table and in
+The whole sign-off of C36 stopped being useful at its mutant check: with no
+mutant on, run ``directed`` failed at its fifth update (ask 103 x 8 for 101
+x 4) in the check's own model of the RTL, a netlist that its synthesis front
+end writes and the machine's simulator runs. The RTL passed in both
+simulators, and the same netlist passed in the project's simulator. Bisecting
+the units between ``99801ae`` and ``a425460`` put it in the match unit's
+ahead registers, whose new write of the best entry used a part-select with
+the written side as its offset. The netlist read it as a select of twice the
+field's width from the field (a SELRANGE warning of the machine's
+simulator), which the two simulators fill differently. The write now loops
+over both sides with constant offsets (``6068dd9``), the netlist passes in
+that harness, and every core run and figure is unchanged. C36 and T24 were
+laid out again from that commit as C37 and T25.
+
+Sign-off of the final layouts is recorded in the runs table and in
 runs/signoff.csv.

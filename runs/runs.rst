@@ -548,13 +548,23 @@ gives the paths, the diagnosis and the fix.
      - Release 1.4
    * - C36
      - as C35, best writes into the ahead registers, INSERTs answered as taken, deletes from the kept leaf
-     - routed, GDS, views
+     - routed, GDS, views (superseded by C37: its sign-off's mutant model failed run directed)
      - +1.8
      - 0
      - +11.8 SS, +5.8 FF
      - none left
      - 0
      - 11,745
+     - Release 1.4
+   * - C37
+     - as C36, the ahead registers' write with constant part-selects
+     - routed, GDS, views
+     - +15.9
+     - 0
+     - +18.7 SS, +6.6 FF
+     - none left
+     - 0
+     - 11,803
      - Release 1.4
    * - T18
      - cluster on the C21 views, book merge reset at the foot
@@ -618,10 +628,20 @@ gives the paths, the diagnosis and the fix.
      - Tall tree
    * - T24
      - as T23, on the C36 views
-     - routed, GDS, views
+     - routed, GDS, views (superseded by T25)
      - +9.2
      - 0
      - +7.4 FF
+     - none left
+     - 0
+     -  
+     - Release 1.4
+   * - T25
+     - as T24, on the C37 views
+     - routed, GDS, views
+     - +29.7
+     - 0
+     - +11.2 SS, +6.1 FF
      - none left
      - 0
      -  
