@@ -504,6 +504,12 @@ see Price-level tree, "Walk").
 Commands take longer than the minimum mainly because a search waits for the
 posted INSERT or DELETE of an older command on its side, or for its level
 write, and because an unlink waits for the level write of an older command.
+A command of the book of a posted request waits for its completion (rule 1).
+For an INSERT that the tree takes at once with bit 57 that is the cycle after
+the take, and the command is dequeued in the next, whatever the height and
+the splits. A DELETE_READ of a level that the INSERT before left in the
+tree's registers answers 2 cycles sooner than one that reads its record and
+leaf.
 Splits and merges do not change the minimum: they add to I and D, which the
 match unit does not wait for when the request is posted. A fill
 that moves on to a second level, and a modify that empties the best level,
