@@ -190,68 +190,68 @@ constraints hold it at 1 and give it no budget.
      - flat FF
    * - orders
      - input
-     - 112.7
-     - 13.5
-     - 182.8
-     - 329.1
-     - 155.8
-     - 517.8
+     - 85.4
+     - 20.6
+     - 132.3
+     - 313.9
+     - 130.1
+     - 493.2
    * - credits
      - input
-     - 116.4
-     - 69.6
-     - 189.1
-     - 348.9
-     - 176.6
-     - 528.5
+     - 101.5
+     - 67.7
+     - 170.7
+     - 343.3
+     - 174.4
+     - 521.9
    * - credits
      - output
-     - 87.7
-     - -1.2
-     - 107.8
-     - 276.7
-     - 192.9
-     - 478.3
+     - 119.2
+     - 38.9
+     - 162.4
+     - 271.9
+     - 209.9
+     - 484.6
    * - reports
      - output
-     - -42.6
-     - 13.0
-     - 33.8
-     - 145.5
-     - 197.3
-     - 373.5
+     - -4.5
+     - -15.2
+     - 78.9
+     - 175.1
+     - 188.4
+     - 404.7
    * - updates
      - output
-     - 70.9
-     - -11.4
-     - 92.7
-     - 237.8
-     - 188.4
-     - 445.5
+     - -16.9
+     - -0.3
+     - 49.2
+     - 153.9
+     - 196.8
+     - 396.1
    * - configuration
      - input
-     - 78.7
-     - 64.6
-     - 163.4
-     - 318.7
-     - 176.9
-     - 502.8
+     - -15.3
+     - 43.3
+     - 68.5
+     - 240.8
+     - 164.5
+     - 421.1
    * - configuration
      - output
-     - 55.1
-     - 27.6
-     - 124.7
-     - 240.6
-     - 203.3
-     - 451.4
+     - 57.6
+     - 36.6
+     - 119.3
+     - 219.3
+     - 208.1
+     - 437.6
    * - reset
      - input
-     - -38.1
-     - 405.5
-     - 377.8
-     - 96.4
-     - 510.8
-     - 612.8
+     - 30.4
+     - 395.1
+     - 435.7
+     - 132.8
+     - 504.3
+     - 643.1
    * - scan
      - input
      - none
@@ -270,14 +270,14 @@ constraints hold it at 1 and give it no budget.
      - none
    * - scan
      - output
-     - 135.9
-     - -46.6
-     - 171.5
-     - 115.3
-     - 100.6
-     - 261.0
+     - 134.4
+     - -49.2
+     - 174.1
+     - 110.2
+     - 103.7
+     - 262.9
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C37 and T25).
 
 .. end of generated block sides_func_setup
 
@@ -296,68 +296,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - flat FF
    * - orders
      - input
-     - 81.0
-     - 1.2
-     - 104.4
+     - 78.9
+     - -3.6
+     - 81.8
+     - 17.6
+     - 0.1
      - 19.3
-     - 0.4
-     - 33.6
    * - credits
      - input
-     - 100.5
-     - 32.2
-     - 143.0
-     - 25.5
-     - 12.3
-     - 44.6
+     - 110.8
+     - 44.3
+     - 167.9
+     - 31.9
+     - 16.3
+     - 56.8
    * - credits
      - output
-     - 63.6
-     - 143.7
-     - 239.1
-     - 73.0
-     - 36.1
-     - 119.1
+     - 13.7
+     - 145.8
+     - 171.7
+     - 33.2
+     - 36.3
+     - 77.6
    * - reports
      - output
-     - -47.7
-     - 107.9
-     - 69.1
-     - 12.6
-     - 20.8
+     - -40.4
+     - 115.4
+     - 92.1
+     - 1.8
+     - 20.4
      - 41.2
    * - updates
      - output
-     - -48.1
-     - 104.2
-     - 63.8
-     - 13.6
-     - 17.0
-     - 35.4
+     - -57.4
+     - 104.9
+     - 67.8
+     - 8.0
+     - 15.4
+     - 35.8
    * - configuration
      - input
-     - 93.4
-     - 45.7
-     - 149.5
-     - 26.8
-     - 20.3
-     - 54.3
+     - 80.0
+     - 50.9
+     - 145.0
+     - 17.7
+     - 22.6
+     - 47.6
    * - configuration
      - output
-     - -13.3
-     - 124.2
-     - 127.5
-     - 31.1
-     - 27.0
-     - 67.9
+     - -16.1
+     - 117.8
+     - 105.0
+     - 28.8
+     - 27.9
+     - 57.1
    * - reset
      - input
-     - 102.2
-     - 36.9
-     - 139.1
-     - 29.3
-     - 16.8
-     - 46.1
+     - 77.1
+     - 41.3
+     - 127.2
+     - 14.3
+     - 21.9
+     - 41.0
    * - scan
      - input
      - none
@@ -376,14 +376,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - none
    * - scan
      - output
-     - -54.6
-     - 91.7
-     - 67.1
-     - -3.8
-     - 18.1
-     - 32.7
+     - -51.8
+     - 98.8
+     - 70.0
+     - -1.8
+     - 23.6
+     - 36.0
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C37 and T25).
 
 .. end of generated block sides_func_hold
 
@@ -402,68 +402,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - flat FF
    * - orders
      - input
-     - 112.7
-     - 9162.5
-     - 9331.8
-     - 329.1
-     - 9304.8
-     - 9666.8
+     - 85.4
+     - 9169.6
+     - 9281.3
+     - 313.9
+     - 9279.1
+     - 9642.2
    * - credits
      - input
-     - 116.4
-     - 9218.6
-     - 9338.1
-     - 348.9
-     - 9325.6
-     - 9677.5
+     - 101.5
+     - 9216.7
+     - 9319.7
+     - 343.3
+     - 9323.4
+     - 9670.9
    * - credits
      - output
-     - 87.7
-     - 9147.8
-     - 9256.8
-     - 276.7
-     - 9341.9
-     - 9627.3
+     - 119.2
+     - 9187.9
+     - 9311.4
+     - 271.9
+     - 9358.9
+     - 9633.6
    * - reports
      - output
-     - -42.6
-     - 9162.0
-     - 9182.8
-     - 145.5
-     - 9346.3
-     - 9522.5
+     - -4.5
+     - 9133.8
+     - 9227.9
+     - 175.1
+     - 9337.4
+     - 9553.7
    * - updates
      - output
-     - 70.9
-     - 9137.6
-     - 9241.7
-     - 237.8
-     - 9337.4
-     - 9594.5
+     - -16.9
+     - 9148.7
+     - 9198.2
+     - 153.9
+     - 9345.8
+     - 9545.1
    * - configuration
      - input
-     - 78.7
-     - 9213.6
-     - 9312.4
-     - 318.7
-     - 9325.9
-     - 9651.8
+     - -15.3
+     - 9192.3
+     - 9217.5
+     - 240.8
+     - 9313.5
+     - 9570.1
    * - configuration
      - output
-     - 55.1
-     - 9176.6
-     - 9273.7
-     - 240.6
-     - 9352.3
-     - 9600.4
+     - 57.6
+     - 9185.6
+     - 9268.3
+     - 219.3
+     - 9357.1
+     - 9586.6
    * - reset
      - input
-     - -38.1
-     - 9554.5
-     - 9526.8
-     - 96.4
-     - 9659.8
-     - 9761.8
+     - 30.4
+     - 9544.1
+     - 9584.7
+     - 132.8
+     - 9653.3
+     - 9792.1
    * - scan
      - input
      - none
@@ -482,14 +482,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - none
    * - scan
      - output
-     - 135.9
-     - 4527.9
-     - 4746.0
-     - 115.3
-     - 4675.1
-     - 4835.5
+     - 134.4
+     - 4525.3
+     - 4748.6
+     - 110.2
+     - 4678.2
+     - 4837.4
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C37 and T25).
 
 .. end of generated block sides_shift_setup
 
@@ -508,68 +508,68 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - flat FF
    * - orders
      - input
-     - 81.0
-     - 1.2
-     - 104.4
+     - 78.9
+     - -3.6
+     - 81.8
+     - 17.6
+     - 0.1
      - 19.3
-     - 0.4
-     - 33.6
    * - credits
      - input
-     - 100.5
-     - 32.2
-     - 143.0
-     - 25.5
-     - 12.3
-     - 44.6
+     - 110.8
+     - 44.3
+     - 167.9
+     - 31.9
+     - 16.3
+     - 56.8
    * - credits
      - output
-     - 63.6
-     - 143.7
-     - 239.1
-     - 73.0
-     - 36.1
-     - 119.1
+     - 13.7
+     - 145.8
+     - 171.7
+     - 33.2
+     - 36.3
+     - 77.6
    * - reports
      - output
-     - -47.7
-     - 107.9
-     - 69.1
-     - 12.6
-     - 20.8
+     - -40.4
+     - 115.4
+     - 92.1
+     - 1.8
+     - 20.4
      - 41.2
    * - updates
      - output
-     - -48.1
-     - 104.2
-     - 63.8
-     - 13.6
-     - 17.0
-     - 35.4
+     - -57.4
+     - 104.9
+     - 67.8
+     - 8.0
+     - 15.4
+     - 35.8
    * - configuration
      - input
-     - 93.4
-     - 45.7
-     - 149.5
-     - 26.8
-     - 20.3
-     - 54.3
+     - 80.0
+     - 50.9
+     - 145.0
+     - 17.7
+     - 22.6
+     - 47.6
    * - configuration
      - output
-     - -13.3
-     - 124.2
-     - 127.5
-     - 31.1
-     - 27.0
-     - 67.9
+     - -16.1
+     - 117.8
+     - 105.0
+     - 28.8
+     - 27.9
+     - 57.1
    * - reset
      - input
-     - 102.2
-     - 36.9
-     - 139.1
-     - 29.3
-     - 16.8
-     - 46.1
+     - 77.1
+     - 41.3
+     - 127.2
+     - 14.3
+     - 21.9
+     - 41.0
    * - scan
      - input
      - none
@@ -588,14 +588,14 @@ Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and 
      - none
    * - scan
      - output
-     - -54.6
-     - 91.7
-     - 67.1
-     - -3.8
-     - 18.1
-     - 32.7
+     - -51.8
+     - 98.8
+     - 70.0
+     - -1.8
+     - 23.6
+     - 36.0
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C37 and T25).
 
 .. end of generated block sides_shift_hold
 
@@ -626,9 +626,9 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 530.0
      - 20.0
-     - 485.0
+     - 530.0
      - 25.0
-     - setup to the core 45 ps, hold to the core 5 ps
+     - hold to the core 5 ps
    * - credits
      - input
      - 530.0
@@ -640,30 +640,30 @@ operates. Hold is judged at the fast corner in both modes.
      - output
      - 480.0
      - -60.0
-     - 440.0
+     - 480.0
      - -60.0
-     - setup to the core 40 ps
+     - kept
    * - reports
      - output
      - 480.0
      - -60.0
-     - 505.0
-     - -60.0
-     - setup to the top 25 ps
+     - 475.0
+     - -65.0
+     - setup to the core 5 ps, hold to the top 5 ps
    * - updates
      - output
      - 480.0
      - -60.0
-     - 440.0
+     - 485.0
      - -60.0
-     - setup to the core 40 ps
+     - setup to the top 5 ps
    * - configuration
      - input
      - 530.0
      - 20.0
-     - 530.0
+     - 555.0
      - 20.0
-     - kept
+     - setup to the top 25 ps
    * - configuration
      - output
      - 480.0
@@ -675,9 +675,9 @@ operates. Hold is judged at the fast corner in both modes.
      - input
      - 200.0
      - 20.0
-     - 420.0
-     - 25.0
-     - setup to the top 220 ps, hold to the core 5 ps
+     - 200.0
+     - 20.0
+     - kept
    * - scan
      - input
      - 200.0
@@ -700,7 +700,7 @@ operates. Hold is judged at the fast corner in both modes.
      - -45.0
      - hold to the top 10 ps
 
-Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C34 and T23).
+Written by ``scripts/budget_table.py`` from ``build/flat_groups`` (runs C37 and T25).
 
 .. end of generated block budgets_after
 

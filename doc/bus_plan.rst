@@ -95,7 +95,7 @@ next to the arbiter and the book merge.
 
 .. generated block buses
 
-.. list-table:: Buses on the routed cluster, run T23
+.. list-table:: Buses on the routed cluster, run T25
    :header-rows: 1
    :widths: 12 34 18 10 8 9 9
 
@@ -107,217 +107,217 @@ next to the arbiter and the book merge.
      - worst flat setup (ps)
      - worst flat hold (ps)
    * - order bundle, pair 0
-     - station 0 (266, 618); core 0 pins (247, 574); core 1 pins (290, 574)
-     - 517: 180 INVx1_R, 146 BUFx2_R, 72 BUFx3_R
-     - 21 / 89
+     - station 0 (267, 610); core 0 pins (247, 574); core 1 pins (290, 574)
+     - 704: 240 BUFx2_R, 196 INVx1_R, 128 BUFx4_R
+     - 15 / 97
      - none
-     - 115.3 (SS func)
-     - 21.6 (FF func)
+     - 202.6 (SS func)
+     - 18.4 (FF func)
    * - order bundle, pair 1
-     - station 1 (282, 481); core 2 pins (247, 414); core 3 pins (290, 414)
-     - 616: 213 BUFx3_R, 138 INVx1_R, 90 INVx2_R
-     - 34 / 110
-     - none
-     - 146.4 (SS func)
-     - 18.5 (FF func)
-   * - order bundle, pair 2
-     - station 2 (285, 287); core 4 pins (247, 255); core 5 pins (290, 255)
-     - 638: 230 BUFx3_R, 136 INVx1_R, 68 INVx2_R
-     - 33 / 110
-     - none
-     - 107.8 (SS func)
-     - 21.8 (FF func)
-   * - order bundle, pair 3
-     - station 3 (285, 107); core 6 pins (247, 95); core 7 pins (290, 95)
-     - 510: 147 BUFx3_R, 127 INVx2_R, 72 INVx1_R
-     - 31 / 112
-     - none
-     - 133.2 (SS func)
-     - 21.2 (FF func)
-   * - order credits, pair 0
-     - station 0 (245, 565)
-     - 1: 1 BUFx3_R
-     - 30 / 66
-     - none
-     - 309.6 (SS func)
-     - 119.1 (FF func)
-   * - order credits, pair 1
-     - station 1 (253, 472)
-     - 0
-     - 14 / 34
-     - none
-     - 287.0 (SS func)
-     - 126.3 (FF func)
-   * - order credits, pair 2
-     - station 2 (260, 439)
-     - 1: 1 BUFx3_R
-     - 63 / 88
-     - none
-     - 107.8 (SS func)
-     - 178.9 (FF func)
-   * - order credits, pair 3
-     - station 3 (263, 288)
-     - 0
-     - 11 / 18
-     - none
-     - 232.8 (SS func)
-     - 139.2 (FF func)
-   * - ``cfg_`` chain, pair 0
-     - station 0 (247, 550); core 0 pins (247, 501); core 1 pins (290, 501)
-     - 207: 58 INVx1_R, 48 BUFx3_R, 33 BUFx2_R
+     - station 1 (281, 506); core 2 pins (247, 414); core 3 pins (290, 414)
+     - 650: 206 BUFx3_R, 164 INVx1_R, 83 BUFx4_R
      - 33 / 108
      - none
-     - 143.1 (SS func)
-     - 19.0 (FF func)
-   * - ``cfg_`` chain, pair 1
-     - station 1 (250, 411); core 2 pins (247, 341); core 3 pins (290, 341)
-     - 223: 75 BUFx3_R, 56 INVx1_R, 27 BUFx2_R
-     - 34 / 100
+     - 132.3 (SS func)
+     - 18.9 (FF func)
+   * - order bundle, pair 2
+     - station 2 (285, 300); core 4 pins (247, 255); core 5 pins (290, 255)
+     - 683: 274 BUFx3_R, 146 INVx1_R, 66 BUFx4_R
+     - 35 / 110
+     - none
+     - 124.0 (SS func)
+     - 19.3 (FF func)
+   * - order bundle, pair 3
+     - station 3 (286, 107); core 6 pins (247, 95); core 7 pins (290, 95)
+     - 538: 155 BUFx3_R, 126 INVx2_R, 74 INVx1_R
+     - 32 / 109
      - none
      - 144.4 (SS func)
-     - 21.8 (FF func)
-   * - ``cfg_`` chain, pair 2
-     - station 2 (251, 224); core 4 pins (247, 182); core 5 pins (290, 182)
-     - 215: 76 BUFx3_R, 59 INVx1_R, 23 BUFx4_R
-     - 32 / 114
-     - none
-     - 124.7 (SS func)
-     - 21.0 (FF func)
-   * - ``cfg_`` chain, pair 3
-     - station 3 (252, 37); core 6 pins (247, 22); core 7 pins (290, 22)
-     - 195: 71 INVx1_R, 56 BUFx3_R, 40 BUFx2_R
-     - 25 / 111
-     - none
-     - 203.3 (SS func)
-     - 21.5 (FF func)
-   * - report link, pair 0
-     - arbiter (259, 623); pair merge (258, 611); merge input 0 (251, 542); merge input 1 (286, 538)
-     - 487: 257 INVx1_R, 126 BUFx2_R, 103 BUFx4_R
-     - 7 / 65
-     - none
-     - 126.7 (SS func)
-     - 9.1 (FF func)
-   * - report link, pair 1
-     - arbiter (260, 612); report hop 0 (261, 559); pair merge (263, 503); merge input 0 (250, 416); merge input 1 (286, 394)
-     - 674: 352 INVx1_R, 195 BUFx2_R, 41 BUFx3_R
-     - 22 / 109
-     - none
-     - 89.8 (SS func)
      - 9.3 (FF func)
+   * - order credits, pair 0
+     - station 0 (254, 537)
+     - 1: 1 BUFx2_R
+     - 22 / 57
+     - none
+     - 408.9 (SS func)
+     - 85.9 (FF func)
+   * - order credits, pair 1
+     - station 1 (252, 489)
+     - 3: 1 BUFx5_R, 1 BUFx3_R, 1 BUFx4_R
+     - 52 / 106
+     - none
+     - 315.8 (SS func)
+     - 77.6 (FF func)
+   * - order credits, pair 2
+     - station 2 (255, 356)
+     - 1: 1 BUFx2_R
+     - 20 / 75
+     - none
+     - 228.2 (SS func)
+     - 120.9 (FF func)
+   * - order credits, pair 3
+     - station 3 (258, 334)
+     - 0
+     - 2 / 3
+     - none
+     - 162.4 (SS func)
+     - 173.4 (FF func)
+   * - ``cfg_`` chain, pair 0
+     - station 0 (221, 599); core 0 pins (247, 501); core 1 pins (290, 501)
+     - 224: 58 BUFx3_R, 51 INVx1_R, 16 BUFx2_L
+     - 38 / 113
+     - none
+     - 68.5 (SS func)
+     - 9.7 (FF func)
+   * - ``cfg_`` chain, pair 1
+     - station 1 (250, 442); core 2 pins (247, 341); core 3 pins (290, 341)
+     - 312: 109 BUFx3_R, 47 INVx1_R, 23 BUFx2_L
+     - 41 / 115
+     - none
+     - 119.3 (SS func)
+     - 14.4 (FF func)
+   * - ``cfg_`` chain, pair 2
+     - station 2 (250, 227); core 4 pins (247, 182); core 5 pins (290, 182)
+     - 235: 87 BUFx3_R, 47 INVx1_R, 13 BUFx2_R
+     - 37 / 101
+     - none
+     - 134.6 (SS func)
+     - 21.1 (FF func)
+   * - ``cfg_`` chain, pair 3
+     - station 3 (252, 59); core 6 pins (247, 22); core 7 pins (290, 22)
+     - 179: 55 BUFx3_R, 51 INVx1_R, 31 BUFx2_R
+     - 30 / 114
+     - none
+     - 161.8 (SS func)
+     - 21.4 (FF func)
+   * - report link, pair 0
+     - arbiter (258, 617); pair merge (258, 610); merge input 0 (250, 550); merge input 1 (286, 540)
+     - 295: 213 INVx1_R, 35 INVx1_L, 33 BUFx2_R
+     - 9 / 53
+     - none
+     - 64.2 (SS func)
+     - 12.9 (FF func)
+   * - report link, pair 1
+     - arbiter (264, 586); report hop 0 (263, 563); pair merge (264, 542); merge input 0 (251, 421); merge input 1 (286, 407)
+     - 1273: 444 BUFx2_R, 357 BUFx4_R, 317 INVx1_R
+     - 14 / 107
+     - none
+     - 95.1 (SS func)
+     - 15.3 (FF func)
    * - report link, pair 2
-     - arbiter (246, 607); report hop 0 (249, 583); report hop 1 (251, 553); pair merge (256, 532); merge input 0 (252, 337); merge input 1 (284, 314)
-     - 1496: 496 BUFx2_R, 457 INVx1_R, 228 BUFx4_R
-     - 18 / 115
+     - arbiter (258, 608); report hop 0 (258, 572); report hop 1 (258, 545); pair merge (259, 520); merge input 0 (251, 343); merge input 1 (284, 326)
+     - 1560: 442 INVx1_R, 403 BUFx2_R, 312 BUFx4_R
+     - 21 / 110
      - none
-     - 26.1 (SS func)
-     - 11.8 (FF func)
+     - 93.2 (SS func)
+     - 11.3 (FF func)
    * - report link, pair 3
-     - arbiter (265, 604); report hop 0 (266, 586); report hop 1 (267, 568); report hop 2 (269, 548); pair merge (270, 473); merge input 0 (252, 323); merge input 1 (284, 294)
-     - 1824: 582 INVx1_R, 325 BUFx2_R, 316 BUFx3_R
-     - 25 / 112
+     - arbiter (243, 593); report hop 0 (244, 579); report hop 1 (243, 557); report hop 2 (243, 540); pair merge (247, 502); merge input 1 (285, 233); merge input 0 (251, 226)
+     - 2393: 692 BUFx2_R, 577 BUFx4_R, 536 INVx1_R
+     - 17 / 120
      - none
-     - 33.8 (SS func)
-     - 7.8 (FF func)
+     - 78.9 (SS func)
+     - 13.5 (FF func)
    * - update link, pair 0
-     - merge input 0 (253, 431); merge input 1 (284, 421); pair merge (272, 307); update hop 1 (274, 225); update hop 2 (276, 215); update hop 3 (277, 195); book merge (280, 185)
-     - 1124: 468 INVx1_R, 333 BUFx2_R, 252 BUFx3_R
-     - 18 / 116
+     - merge input 1 (284, 370); merge input 0 (253, 354); pair merge (272, 243); update hop 1 (273, 226); update hop 2 (273, 209); update hop 3 (274, 190); book merge (275, 181)
+     - 926: 415 INVx1_R, 198 BUFx3_R, 42 BUFx2_R
+     - 23 / 110
      - none
-     - 92.7 (SS func)
-     - 20.8 (FF func)
+     - 49.2 (SS func)
+     - 14.7 (FF func)
    * - update link, pair 1
-     - merge input 1 (283, 362); merge input 0 (253, 354); pair merge (259, 254); update hop 2 (258, 218); update hop 3 (257, 198); book merge (256, 188)
-     - 573: 374 INVx1_R, 121 BUFx2_R, 55 BUFx3_R
-     - 16 / 100
+     - merge input 0 (250, 430); merge input 1 (286, 429); pair merge (271, 246); update hop 2 (272, 222); update hop 3 (272, 203); book merge (272, 195)
+     - 629: 337 INVx1_R, 120 BUFx2_R, 39 BUFx4_R
+     - 12 / 111
      - none
-     - 138.6 (SS func)
-     - 19.6 (FF func)
+     - 143.5 (SS func)
+     - 17.1 (FF func)
    * - update link, pair 2
-     - merge input 1 (284, 268); merge input 0 (251, 264); pair merge (266, 233); update hop 3 (266, 207); book merge (267, 195)
-     - 405: 288 INVx1_R, 65 BUFx2_R, 51 BUFx4_R
-     - 8 / 36
+     - merge input 0 (250, 270); merge input 1 (285, 265); pair merge (258, 220); update hop 3 (257, 201); book merge (256, 186)
+     - 434: 228 INVx1_R, 108 BUFx2_R, 51 INVx1_L
+     - 8 / 39
      - none
-     - 136.4 (SS func)
-     - 22.6 (FF func)
+     - 134.4 (SS func)
+     - 16.3 (FF func)
    * - update link, pair 3
-     - book merge (267, 151); pair merge (267, 119); merge input 1 (284, 113); merge input 0 (250, 113)
-     - 410: 192 INVx1_R, 152 BUFx2_R, 66 BUFx4_R
-     - 6 / 48
+     - book merge (266, 147); pair merge (266, 134); merge input 1 (285, 113); merge input 0 (251, 113)
+     - 192: 181 INVx1_R, 11 INVx1_L
+     - 8 / 39
      - none
-     - 178.1 (SS func)
-     - 18.0 (FF func)
+     - 169.0 (SS func)
+     - 17.7 (FF func)
    * - reset, pair 0
-     - station 0 (264, 517); core 0 pins (247, 514); core 1 pins (290, 514)
-     - 8: 2 INVx1_R, 1 INVx2_L, 1 BUFx2_L
+     - station 0 (261, 526); core 0 pins (247, 514); core 1 pins (290, 514)
+     - 8: 3 BUFx2_SL, 2 INVx1_R, 1 INVx1_L
+     - 16 / 89
+     - none
+     - 210.8 (SS func)
+     - 26.2 (FF func)
+   * - reset, pair 1
+     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (263, 350)
+     - 5: 2 INVx1_R, 1 INVx11_L, 1 BUFx12f_R
+     - 40 / 97
+     - none
+     - 161.4 (SS func)
+     - 27.6 (FF func)
+   * - reset, pair 2
+     - station 2 (261, 208); core 4 pins (247, 195); core 5 pins (290, 195)
+     - 7: 2 INVx1_R, 2 BUFx3_R, 1 INVx1_SL
      - 23 / 93
      - none
-     - 108.2 (SS func)
-     - 19.0 (FF func)
-   * - reset, pair 1
-     - core 2 pins (247, 354); core 3 pins (290, 354); station 1 (262, 351)
-     - 6: 2 INVx1_R, 2 BUFx2_SL, 1 INVx3_SL
-     - 30 / 87
-     - none
-     - 225.4 (SS func)
-     - 24.0 (FF func)
-   * - reset, pair 2
-     - station 2 (261, 224); core 4 pins (247, 195); core 5 pins (290, 195)
-     - 7: 3 BUFx3_R, 2 INVx1_R, 1 INVx4_R
-     - 27 / 90
-     - none
-     - 232.7 (SS func)
-     - 31.6 (FF func)
+     - 167.0 (SS func)
+     - 20.3 (FF func)
    * - reset, pair 3
-     - station 3 (256, 168); core 6 pins (247, 35); core 7 pins (290, 35)
-     - 10: 2 INVx1_R, 2 BUFx3_R, 2 BUFx3_SL
-     - 26 / 97
+     - station 3 (252, 108); core 6 pins (247, 35); core 7 pins (290, 35)
+     - 7: 2 INVx1_R, 1 INVx2_L, 1 BUFx12f_R
+     - 29 / 90
      - none
-     - 204.9 (SS func)
-     - 43.2 (FF func)
+     - 191.0 (SS func)
+     - 32.6 (FF func)
    * - scan
      - core 0 pins (247, 614); core 1 pins (290, 614); core 2 pins (247, 455); core 3 pins (290, 455); lockup latches (268, 378); core 4 pins (247, 295); core 5 pins (290, 295); core 6 pins (247, 136); core 7 pins (290, 136)
-     - 19: 14 BUFx2_R, 4 BUFx4_R, 1 BUFx3_R
-     - 7 / 97
+     - 25: 21 BUFx2_R, 3 BUFx4_R, 1 BUFx3_R
+     - 6 / 92
      - none
-     - 104.6 (SS func)
-     - 32.7 (FF func)
+     - 84.9 (SS func)
+     - 36.0 (FF func)
    * - clock core drivers
      - x 287, y 554 to 75
      - 8: 8 BUFx24_L
      - 107 / 198
      - none
-     - 19.0 (SS func)
-     - 6.1 (FF func)
+     - 13.6 (SS func)
+     - 6.0 (FF func)
    * - clock north branch
      - x 269, y 658 to 394
      - 5: 5 BUFx16f_L
-     - 66 / 80
+     - 67 / 80
      - none
-     - 19.0 (SS func)
-     - 6.1 (FF func)
+     - 13.6 (SS func)
+     - 6.0 (FF func)
    * - clock south branch
-     - x 269, y 286 to 15
+     - x 269, y 285 to 15
      - 5: 5 BUFx16f_L
      - 68 / 80
      - none
-     - 19.0 (SS func)
-     - 6.1 (FF func)
+     - 13.6 (SS func)
+     - 6.0 (FF func)
    * - clock taps
-     - x 271, y 659 to 15
+     - x 271, y 658 to 15
      - 6: 6 BUFx12f_L
      - 129 / 160
      - none
-     - 19.0 (SS func)
-     - 6.1 (FF func)
+     - 13.6 (SS func)
+     - 6.0 (FF func)
    * - clock trunk
      - x 269, y 674 to 337
      - 6: 6 BUFx16f_L
-     - 68 / 68
+     - 68 / 69
      - none
-     - 19.0 (SS func)
-     - 6.1 (FF func)
+     - 13.6 (SS func)
+     - 6.0 (FF func)
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T23 (``final.odb`` 8ddc02391309) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T25 (``final.odb`` 84d180c580dc) and its flat timing.
 
 .. end of generated block buses
 
@@ -337,7 +337,7 @@ counts in each.
 
 .. generated block layers
 
-.. list-table:: Wire of each bus by layer, run T23 (mm)
+.. list-table:: Wire of each bus by layer, run T25 (mm)
    :header-rows: 1
 
    * - bus
@@ -350,204 +350,204 @@ counts in each.
      - M7
    * - order bundle, pair 0
      - 0.00
-     - 0.93
-     - 4.32
-     - 3.42
-     - 6.40
-     - 3.43
-     - 3.05
+     - 0.96
+     - 4.11
+     - 3.24
+     - 6.08
+     - 3.15
+     - 3.31
    * - order bundle, pair 1
      - 0.00
-     - 1.01
-     - 11.30
-     - 4.73
-     - 12.50
-     - 6.77
-     - 8.70
+     - 0.96
+     - 9.66
+     - 4.51
+     - 13.00
+     - 6.51
+     - 9.79
    * - order bundle, pair 2
      - 0.00
-     - 0.99
-     - 13.90
-     - 4.12
-     - 12.35
-     - 7.65
-     - 9.20
+     - 0.92
+     - 12.70
+     - 3.74
+     - 14.49
+     - 7.72
+     - 11.50
    * - order bundle, pair 3
      - 0.00
-     - 0.87
-     - 9.21
-     - 4.37
-     - 8.97
-     - 6.42
-     - 6.11
+     - 0.96
+     - 10.81
+     - 4.18
+     - 9.15
+     - 6.43
+     - 5.85
    * - order credits, pair 0
      - 0.00
-     - 0.01
-     - 0.06
-     - 0.03
-     - 0.10
+     - 0.00
      - 0.04
-     - 0.05
+     - 0.00
+     - 0.15
+     - 0.00
+     - 0.00
    * - order credits, pair 1
      - 0.00
      - 0.01
-     - 0.01
-     - 0.02
+     - 0.25
      - 0.03
-     - 0.01
-     - 0.00
+     - 0.18
+     - 0.02
+     - 0.02
    * - order credits, pair 2
      - 0.00
      - 0.00
+     - 0.02
      - 0.00
      - 0.01
-     - 0.13
-     - 0.01
-     - 0.17
+     - 0.00
+     - 0.06
    * - order credits, pair 3
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - 0.00
      - 0.00
    * - ``cfg_`` chain, pair 0
      - 0.00
-     - 0.70
-     - 4.31
-     - 2.45
-     - 3.62
-     - 3.04
-     - 1.87
+     - 0.98
+     - 4.56
+     - 2.91
+     - 3.56
+     - 2.76
+     - 2.72
    * - ``cfg_`` chain, pair 1
      - 0.00
-     - 0.34
-     - 5.73
-     - 1.48
-     - 4.55
-     - 2.71
-     - 2.52
+     - 0.88
+     - 8.16
+     - 3.07
+     - 6.16
+     - 3.96
+     - 3.68
    * - ``cfg_`` chain, pair 2
      - 0.00
-     - 0.29
-     - 5.40
-     - 1.20
-     - 5.56
-     - 2.65
-     - 2.00
+     - 0.34
+     - 6.75
+     - 1.62
+     - 5.98
+     - 2.56
+     - 2.70
    * - ``cfg_`` chain, pair 3
      - 0.00
-     - 0.41
-     - 2.95
-     - 1.30
-     - 3.35
-     - 1.89
-     - 1.69
+     - 0.28
+     - 3.36
+     - 1.73
+     - 3.98
+     - 1.67
+     - 1.59
    * - report link, pair 0
      - 0.00
-     - 0.55
-     - 2.28
-     - 0.61
-     - 3.09
-     - 0.60
-     - 0.15
+     - 0.51
+     - 2.67
+     - 0.73
+     - 3.05
+     - 0.52
+     - 0.19
    * - report link, pair 1
      - 0.00
-     - 0.83
-     - 7.35
-     - 1.65
-     - 13.43
-     - 1.20
-     - 6.27
+     - 1.19
+     - 7.49
+     - 1.97
+     - 13.61
+     - 1.14
+     - 4.47
    * - report link, pair 2
      - 0.00
-     - 1.67
-     - 14.70
-     - 2.97
-     - 22.31
-     - 2.07
-     - 15.58
+     - 1.59
+     - 15.33
+     - 2.73
+     - 26.28
+     - 2.11
+     - 15.94
    * - report link, pair 3
      - 0.00
-     - 1.61
-     - 23.45
-     - 2.44
-     - 41.01
-     - 1.85
-     - 26.18
+     - 2.20
+     - 21.15
+     - 3.42
+     - 34.39
+     - 3.03
+     - 22.13
    * - update link, pair 0
      - 0.00
-     - 1.09
-     - 13.67
-     - 1.51
-     - 18.33
-     - 0.98
-     - 13.71
+     - 1.13
+     - 21.57
+     - 2.20
+     - 21.47
+     - 1.47
+     - 11.13
    * - update link, pair 1
      - 0.00
-     - 0.66
-     - 7.42
-     - 1.44
-     - 11.02
-     - 0.83
-     - 5.42
+     - 0.56
+     - 3.83
+     - 0.74
+     - 9.58
+     - 0.45
+     - 6.01
    * - update link, pair 2
      - 0.00
-     - 0.42
-     - 2.72
-     - 0.56
-     - 3.18
-     - 0.59
-     - 0.21
+     - 0.44
+     - 2.65
+     - 0.64
+     - 3.88
+     - 0.35
+     - 0.27
    * - update link, pair 3
      - 0.00
-     - 0.31
-     - 1.12
-     - 0.24
-     - 2.40
+     - 0.21
+     - 1.77
+     - 0.26
+     - 1.76
      - 0.55
-     - 0.42
+     - 0.05
    * - reset, pair 0
      - 0.00
+     - 0.05
+     - 0.11
+     - 0.05
      - 0.04
-     - 0.14
-     - 0.14
-     - 0.06
-     - 0.01
+     - 0.04
      - 0.01
    * - reset, pair 1
      - 0.00
      - 0.01
-     - 0.02
-     - 0.03
-     - 0.14
+     - 0.17
      - 0.04
-     - 0.12
+     - 0.08
+     - 0.04
+     - 0.07
    * - reset, pair 2
      - 0.00
      - 0.02
-     - 0.04
-     - 0.07
-     - 0.13
-     - 0.01
-     - 0.12
+     - 0.06
+     - 0.03
+     - 0.06
+     - 0.03
+     - 0.03
    * - reset, pair 3
      - 0.00
+     - 0.05
+     - 0.11
+     - 0.04
+     - 0.04
      - 0.01
-     - 0.05
-     - 0.05
-     - 0.26
-     - 0.03
      - 0.19
    * - scan
      - 0.00
-     - 0.04
-     - 0.12
+     - 0.07
+     - 0.11
+     - 0.16
+     - 0.43
+     - 0.15
      - 0.20
-     - 0.56
-     - 0.12
-     - 0.21
    * - clock core drivers
      - 0.00
      - 0.00
@@ -568,28 +568,28 @@ counts in each.
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
-     - 0.00
+     - 0.01
+     - 0.01
      - 0.07
-     - 0.27
+     - 0.26
    * - clock taps
      - 0.00
      - 0.00
      - 0.00
-     - 0.00
-     - 0.02
-     - 0.11
-     - 0.05
+     - 0.01
+     - 0.01
+     - 0.09
+     - 0.09
    * - clock trunk
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.01
+     - 0.00
      - 0.01
      - 0.44
 
-Written by ``scripts/bus_table.py`` from the routed cluster of run T23 (``final.odb`` 8ddc02391309) and its flat timing.
+Written by ``scripts/bus_table.py`` from the routed cluster of run T25 (``final.odb`` 84d180c580dc) and its flat timing.
 
 .. end of generated block layers
 

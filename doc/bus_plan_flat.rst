@@ -128,40 +128,40 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 26.1
-     - 16.2
-     - 250.1
-     - 6.1
-     - 180.4
-     - 10.5
+     - 64.2
+     - 11.6
+     - 220.6
+     - 6.0
+     - 187.0
+     - 9.2
    * - top to core input register
-     - 104.6
-     - 104.4
-     - 253.1
-     - 33.6
-     - 199.4
-     - 61.3
+     - 68.5
+     - 81.8
+     - 238.3
+     - 19.3
+     - 184.2
+     - 41.3
    * - core output register to top
-     - 33.8
-     - 63.8
-     - 261.0
-     - 32.7
-     - 227.2
-     - 43.1
+     - 49.2
+     - 67.8
+     - 262.9
+     - 35.8
+     - 230.0
+     - 47.1
    * - inside a core
-     - 19.0
-     - 20.8
-     - 213.0
-     - 6.6
-     - 154.1
-     - 12.7
+     - 13.6
+     - 19.5
+     - 221.9
+     - 6.5
+     - 154.5
+     - 11.7
    * - all
-     - 19.0
-     - 16.2
-     - 213.0
-     - 6.1
-     - 154.1
-     - 10.5
+     - 13.6
+     - 11.6
+     - 220.6
+     - 6.0
+     - 154.5
+     - 9.2
 
 .. list-table:: Worst slack by path class, mode shift (ps)
    :header-rows: 1
@@ -174,42 +174,42 @@ since every core port is registered.
      - setup TT
      - hold TT
    * - top to top
-     - 518.9
-     - 16.2
-     - 692.5
-     - 6.1
-     - 630.7
-     - 10.5
+     - 497.6
+     - 11.6
+     - 684.3
+     - 6.0
+     - 619.1
+     - 9.2
    * - top to core input register
-     - 4679.1
-     - 104.4
-     - 4827.6
-     - 33.6
-     - 4773.9
-     - 61.3
+     - 4659.4
+     - 81.8
+     - 4812.8
+     - 19.3
+     - 4758.7
+     - 41.3
    * - core output register to top
-     - 4746.0
-     - 63.8
-     - 4835.5
-     - 32.7
-     - 4801.7
-     - 43.1
+     - 4748.6
+     - 67.8
+     - 4837.4
+     - 35.8
+     - 4804.5
+     - 47.1
    * - inside a core
-     - 9168.0
-     - 20.8
-     - 9362.0
-     - 6.6
-     - 9303.1
-     - 12.7
+     - 9162.6
+     - 19.5
+     - 9370.9
+     - 6.5
+     - 9303.5
+     - 11.7
    * - all
-     - 518.9
-     - 16.2
-     - 692.5
-     - 6.1
-     - 630.7
-     - 10.5
+     - 497.6
+     - 11.6
+     - 684.3
+     - 6.0
+     - 619.1
+     - 9.2
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C37 and T25).
 
 .. end of generated block classes
 
@@ -270,147 +270,147 @@ give the worse of the two.
      - setup TT func
      - hold TT func
    * - order bundle, pair 0
-     - 115.3
-     - 62.4
-     - 475.5
-     - 21.6
-     - 348.1
-     - 37.2
+     - 202.6
+     - 34.1
+     - 313.4
+     - 18.4
+     - 278.3
+     - 25.6
    * - order bundle, pair 1
-     - 146.4
-     - 56.6
-     - 293.6
-     - 18.5
-     - 244.4
+     - 132.3
+     - 55.4
+     - 466.4
+     - 18.9
+     - 350.4
      - 33.1
    * - order bundle, pair 2
-     - 107.8
-     - 63.4
-     - 478.3
-     - 21.8
-     - 348.3
-     - 37.8
+     - 124.0
+     - 62.2
+     - 269.5
+     - 19.3
+     - 220.9
+     - 37.0
    * - order bundle, pair 3
-     - 133.2
-     - 63.2
-     - 499.5
-     - 21.2
-     - 372.0
-     - 37.3
-   * - report link, pair 0
-     - 126.7
-     - 24.6
-     - 423.1
-     - 9.1
-     - 317.5
-     - 15.6
-   * - report link, pair 1
-     - 89.8
-     - 25.2
-     - 402.9
-     - 9.3
-     - 293.0
-     - 15.7
-   * - report link, pair 2
-     - 26.1
-     - 34.6
-     - 255.2
-     - 11.8
-     - 221.4
-     - 22.5
-   * - report link, pair 3
-     - 33.8
-     - 20.3
-     - 265.4
-     - 7.8
-     - 224.0
-     - 13.4
-   * - update link, pair 0
-     - 92.7
-     - 54.9
-     - 445.5
-     - 20.8
-     - 323.9
-     - 32.1
-   * - update link, pair 1
-     - 138.6
-     - 52.0
-     - 487.4
-     - 19.6
-     - 365.3
-     - 30.2
-   * - update link, pair 2
-     - 136.4
-     - 63.8
-     - 278.2
-     - 22.6
-     - 240.6
-     - 39.4
-   * - update link, pair 3
-     - 178.1
-     - 42.5
-     - 495.2
-     - 18.0
-     - 386.7
-     - 28.1
-   * - ``cfg_`` chain, pair 0
-     - 143.1
-     - 45.5
-     - 268.2
-     - 19.0
-     - 229.3
-     - 30.3
-   * - ``cfg_`` chain, pair 1
      - 144.4
-     - 62.9
-     - 464.0
-     - 21.8
-     - 353.3
-     - 37.6
-   * - ``cfg_`` chain, pair 2
-     - 124.7
-     - 59.3
-     - 469.5
-     - 21.0
-     - 354.1
-     - 36.9
-   * - ``cfg_`` chain, pair 3
-     - 203.3
-     - 55.2
-     - 494.7
-     - 21.5
-     - 395.3
+     - 19.3
+     - 349.4
+     - 9.3
+     - 339.1
+     - 13.3
+   * - report link, pair 0
+     - 64.2
+     - 26.5
+     - 421.2
+     - 12.9
+     - 298.9
+     - 19.3
+   * - report link, pair 1
+     - 95.1
      - 34.6
+     - 423.9
+     - 15.3
+     - 323.3
+     - 23.4
+   * - report link, pair 2
+     - 93.2
+     - 25.0
+     - 409.2
+     - 11.3
+     - 300.8
+     - 16.1
+   * - report link, pair 3
+     - 78.9
+     - 29.2
+     - 256.7
+     - 13.5
+     - 224.3
+     - 19.2
+   * - update link, pair 0
+     - 49.2
+     - 45.4
+     - 396.1
+     - 14.7
+     - 274.5
+     - 26.5
+   * - update link, pair 1
+     - 143.5
+     - 56.4
+     - 270.7
+     - 17.1
+     - 229.8
+     - 32.4
+   * - update link, pair 2
+     - 134.4
+     - 54.1
+     - 261.2
+     - 16.3
+     - 219.0
+     - 31.4
+   * - update link, pair 3
+     - 169.0
+     - 51.2
+     - 503.6
+     - 17.7
+     - 385.9
+     - 30.5
+   * - ``cfg_`` chain, pair 0
+     - 68.5
+     - 26.8
+     - 421.1
+     - 9.7
+     - 298.3
+     - 16.9
+   * - ``cfg_`` chain, pair 1
+     - 119.3
+     - 40.4
+     - 437.6
+     - 14.4
+     - 324.7
+     - 24.7
+   * - ``cfg_`` chain, pair 2
+     - 134.6
+     - 55.7
+     - 440.8
+     - 21.1
+     - 327.0
+     - 35.4
+   * - ``cfg_`` chain, pair 3
+     - 161.8
+     - 62.1
+     - 479.4
+     - 21.4
+     - 361.9
+     - 37.2
    * - reset, pair 0
-     - 108.2
-     - 45.5
-     - 451.6
-     - 19.0
-     - 338.4
-     - 30.3
+     - 210.8
+     - 60.7
+     - 437.6
+     - 26.2
+     - 354.1
+     - 41.2
    * - reset, pair 1
-     - 225.4
-     - 51.9
-     - 528.3
-     - 24.0
-     - 424.3
-     - 33.4
+     - 161.4
+     - 57.8
+     - 459.7
+     - 27.6
+     - 359.2
+     - 39.6
    * - reset, pair 2
-     - 232.7
-     - 72.5
-     - 500.3
-     - 31.6
-     - 406.7
-     - 48.0
+     - 167.0
+     - 64.4
+     - 476.0
+     - 20.3
+     - 370.0
+     - 35.9
    * - reset, pair 3
-     - 204.9
-     - 106.0
-     - 516.6
-     - 43.2
-     - 408.0
-     - 67.5
+     - 191.0
+     - 84.1
+     - 500.0
+     - 32.6
+     - 392.4
+     - 53.4
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C37 and T25).
 
 .. end of generated block buses_func
 
@@ -427,147 +427,147 @@ Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
      - setup TT shift
      - hold TT shift
    * - order bundle, pair 0
-     - 6105.9
-     - 62.4
-     - 7058.0
-     - 21.6
-     - 6724.2
-     - 37.2
+     - 4790.4
+     - 34.1
+     - 4887.9
+     - 18.4
+     - 4852.8
+     - 25.6
    * - order bundle, pair 1
-     - 4721.2
-     - 56.6
-     - 4868.1
-     - 18.5
-     - 4818.9
+     - 6349.1
+     - 55.4
+     - 7138.7
+     - 18.9
+     - 6865.3
      - 33.1
    * - order bundle, pair 2
-     - 5632.1
-     - 63.4
-     - 6805.1
-     - 21.8
-     - 6397.3
-     - 37.8
+     - 4698.5
+     - 62.2
+     - 4844.0
+     - 19.3
+     - 4795.4
+     - 37.0
    * - order bundle, pair 3
-     - 5382.7
-     - 63.2
-     - 6670.4
-     - 21.2
-     - 6222.6
-     - 37.3
-   * - report link, pair 0
-     - 6402.7
-     - 24.6
-     - 7185.1
-     - 9.1
-     - 6915.3
-     - 15.6
-   * - report link, pair 1
-     - 6159.1
-     - 25.2
-     - 7078.2
+     - 4900.8
+     - 19.3
+     - 4923.9
      - 9.3
-     - 6755.7
-     - 15.7
+     - 4913.6
+     - 13.3
+   * - report link, pair 0
+     - 6562.5
+     - 26.5
+     - 7262.7
+     - 12.9
+     - 7019.2
+     - 19.3
+   * - report link, pair 1
+     - 6339.5
+     - 34.6
+     - 7143.2
+     - 15.3
+     - 6863.9
+     - 23.4
    * - report link, pair 2
-     - 4742.9
-     - 34.6
-     - 4829.7
-     - 11.8
-     - 4795.9
-     - 22.5
+     - 6224.6
+     - 25.0
+     - 7072.6
+     - 11.3
+     - 6778.2
+     - 16.1
    * - report link, pair 3
-     - 4722.3
-     - 20.3
-     - 4839.9
-     - 7.8
-     - 4798.5
-     - 13.4
+     - 4749.0
+     - 29.2
+     - 4831.2
+     - 13.5
+     - 4798.8
+     - 19.2
    * - update link, pair 0
-     - 5733.9
-     - 54.9
-     - 6838.8
-     - 20.8
-     - 6458.9
-     - 32.1
+     - 5822.1
+     - 45.4
+     - 6879.1
+     - 14.7
+     - 6511.1
+     - 26.5
    * - update link, pair 1
-     - 5528.7
-     - 52.0
-     - 6760.5
-     - 19.6
-     - 6333.3
-     - 30.2
+     - 4728.3
+     - 56.4
+     - 4845.2
+     - 17.1
+     - 4804.3
+     - 32.4
    * - update link, pair 2
-     - 4740.6
-     - 63.8
-     - 4852.7
-     - 22.6
-     - 4815.1
-     - 39.4
+     - 4708.9
+     - 54.1
+     - 4835.7
+     - 16.3
+     - 4793.5
+     - 31.4
    * - update link, pair 3
-     - 5750.1
-     - 42.5
-     - 6841.7
-     - 18.0
-     - 6463.3
-     - 28.1
+     - 5811.9
+     - 51.2
+     - 6886.3
+     - 17.7
+     - 6511.7
+     - 30.5
    * - ``cfg_`` chain, pair 0
-     - 4741.0
-     - 45.5
-     - 4842.7
-     - 19.0
-     - 4803.8
-     - 30.3
+     - 6614.7
+     - 26.8
+     - 7289.2
+     - 9.7
+     - 7054.1
+     - 16.9
    * - ``cfg_`` chain, pair 1
-     - 5924.0
-     - 62.9
-     - 6943.5
-     - 21.8
-     - 6588.0
-     - 37.6
+     - 6207.3
+     - 40.4
+     - 7077.5
+     - 14.4
+     - 6774.2
+     - 24.7
    * - ``cfg_`` chain, pair 2
-     - 5630.7
-     - 59.3
-     - 6811.9
-     - 21.0
-     - 6400.5
-     - 36.9
+     - 5542.5
+     - 55.7
+     - 6747.7
+     - 21.1
+     - 6325.8
+     - 35.4
    * - ``cfg_`` chain, pair 3
-     - 5598.9
-     - 55.2
-     - 6768.4
-     - 21.5
-     - 6365.8
-     - 34.6
+     - 5671.7
+     - 62.1
+     - 6818.8
+     - 21.4
+     - 6416.9
+     - 37.2
    * - reset, pair 0
-     - 6528.0
-     - 45.5
-     - 7248.1
-     - 19.0
-     - 6999.7
-     - 30.3
+     - 7180.9
+     - 60.7
+     - 7547.5
+     - 26.2
+     - 7424.2
+     - 41.2
    * - reset, pair 1
-     - 6189.4
-     - 51.9
-     - 7073.1
-     - 24.0
-     - 6768.3
-     - 33.4
+     - 6480.6
+     - 57.8
+     - 7188.6
+     - 27.6
+     - 6944.2
+     - 39.6
    * - reset, pair 2
-     - 6049.8
-     - 72.5
-     - 6994.8
-     - 31.6
-     - 6669.9
-     - 48.0
+     - 6374.9
+     - 64.4
+     - 7146.4
+     - 20.3
+     - 6879.5
+     - 35.9
    * - reset, pair 3
-     - 6088.0
-     - 106.0
-     - 7016.4
-     - 43.2
-     - 6696.7
-     - 67.5
+     - 6021.3
+     - 84.1
+     - 6973.8
+     - 32.6
+     - 6640.2
+     - 53.4
 
-Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C34 and T23).
+Written by ``scripts/bus_table.py`` from ``build/flat`` (runs C37 and T25).
 
 .. end of generated block buses_shift
 

@@ -869,13 +869,13 @@ testbench, sections "Results". Checks marked planned do not exist yet.
 
 .. generated block figures
 
-.. |core_outline| replace:: 247.68 x 149.76 um (run C34)
-.. |cluster_outline| replace:: 537.408 x 678.208 um (run T23)
+.. |core_outline| replace:: 247.68 x 149.76 um (run C37)
+.. |cluster_outline| replace:: 537.408 x 678.208 um (run T25)
 .. |notch| replace:: 247.68 x 40 um
-.. |core_cells| replace:: 63,662 cells (run C34)
-.. |top_cells| replace:: 57,734 cells (run T23)
-.. |cycles_per_order| replace:: 6.38 cycles an order (run C34)
-.. |port_window| replace:: 19.1 ps at SS in mode func (run T23)
+.. |core_cells| replace:: 64,546 cells (run C37)
+.. |top_cells| replace:: 58,811 cells (run T25)
+.. |cycles_per_order| replace:: 6.36 cycles an order (run C37)
+.. |port_window| replace:: 30.9 ps at SS in mode func (run T25)
 .. |pins| replace:: 495 core pins and 606 cluster pins
 
 .. written by scripts/review_figures.py

@@ -103,7 +103,7 @@ the router takes the notch for wide metal.
      - M5 (98)
      - x 259.308 to 279.612
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block pins
 
@@ -142,77 +142,77 @@ slack only.
    * - control
      - input
      - 48
-     - 518.9
-     - 50.7
-     - 692.5
-     - 21.5
+     - 497.6
+     - 57.3
+     - 684.3
+     - 20.8
      -  
      -  
    * - control
      - output
      - 33
-     - 4621.7
-     - 195.9
-     - 4811.9
-     - 96.3
+     - 4636.6
+     - 190.5
+     - 4812.2
+     - 89.6
      -  
      -  
    * - gateway orders
      - input
      - 129
-     - 87.9
-     - 91.0
-     - 315.6
-     - 16.7
+     - 85.3
+     - 99.8
+     - 306.4
+     - 24.4
      -  
      -  
    * - gateway orders
      - output
      - 1
-     - 127.8
-     - 165.9
-     - 325.7
-     - 103.0
-     - 290.7
-     - 126.9
+     - 125.4
+     - 150.0
+     - 314.2
+     - 82.0
+     - 282.5
+     - 122.6
    * - gateway reports
      - input
      - 2
-     - 33.4
-     - 75.9
-     - 255.9
-     - 23.8
+     - 74.5
+     - 61.9
+     - 273.7
+     - 18.0
      -  
      -  
    * - gateway reports
      - output
      - 258
-     - 186.1
-     - 57.7
-     - 354.3
-     - 45.9
-     - 232.4
-     - 69.8
+     - 131.0
+     - 37.1
+     - 318.6
+     - 23.4
+     - 277.0
+     - 63.9
    * - publisher
      - input
      - 1
-     - 110.6
-     - 77.4
-     - 274.3
-     - 19.1
+     - 91.9
+     - 76.8
+     - 261.7
+     - 24.0
      -  
      -  
    * - publisher
      - output
      - 97
-     - 85.4
-     - 103.2
-     - 262.4
-     - 45.0
-     - 287.8
-     - 94.3
+     - 125.3
+     - 128.8
+     - 255.1
+     - 40.1
+     - 292.4
+     - 91.0
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block port_timing
 
@@ -255,37 +255,37 @@ registers and the window of the port registers are:
      - figure
      - source
    * - mean clock arrival at the registers of ``clk``, SS
-     - 709.9 ps
+     - 736.8 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, TT
-     - 537.3 ps
+     - 557.5 ps
      - sign-off
    * - mean clock arrival at the registers of ``clk``, FF
-     - 438.2 ps
+     - 454.3 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, SS
-     - 19.1 ps
+     - 30.9 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, TT
-     - 18.9 ps
+     - 27.5 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode func, FF
-     - 18.7 ps
+     - 25.0 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, SS
-     - 25.7 ps
+     - 47.1 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, TT
-     - 23.4 ps
+     - 47.0 ps
      - sign-off
    * - arrival window of the port registers of ``clk``, mode shift, FF
-     - 27.1 ps
+     - 47.7 ps
      - sign-off
    * - skew of ``clk`` over all registers (sign-off's clock_skew_ns, corner not given)
-     - 86.5 ps
+     - 84.4 ps
      - sign-off
    * - worst clock slew
-     - 50.1 ps
+     - 53.7 ps
      - sign-off
    * - pin ``clk``
      - M5 at (267.756, 678.112) um
@@ -294,7 +294,7 @@ registers and the window of the port registers are:
      - M5 at (23.052, 678.112) um
      - routed database
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block clock
 
@@ -435,20 +435,20 @@ activity of the cluster workload.
      - cores' landings (make ir-top)
    * - VDD
      - 215
-     - 1273 mA
-     - 4.98%
-     - 1.096%
-     - 1.728%, 2.185% with the core's own
+     - 1279 mA
+     - 5.00%
+     - 1.101%
+     - 1.735%, 2.079% with the core's own
    * - VSS
      - 231
-     - 1273 mA
-     - 3.64%
-     - 0.909%
-     - 0.940%, 1.269% with the core's own
+     - 1279 mA
+     - 3.65%
+     - 0.879%
+     - 0.945%, 1.283% with the core's own
 
-The workload power is 891.1 mW, of which the hardened cores draw 873.4 mW, at a supply of 0.700 V.
+The workload power is 895.1 mW, of which the hardened cores draw 877.1 mW, at a supply of 0.700 V.
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block power
 
@@ -485,85 +485,85 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
      - core chains
      - flops in the chain
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 753
+     - 741
      - 2
      - u_core0 chains 0 to 5
-     - 7863
+     - 7857
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 747
+     - 736
      - 2
      - u_core0 chains 6 to 11
-     - 7855
+     - 7845
    * - ``scan_in[2]`` to ``scan_out[2]``
-     - 745
+     - 736
      - 2
      - u_core1 chains 0 to 5
-     - 7855
+     - 7852
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 744
+     - 736
      - 2
      - u_core1 chains 6 to 11
-     - 7852
+     - 7845
    * - ``scan_in[4]`` to ``scan_out[4]``
-     - 1308
+     - 1282
      - 2
      - u_core2 chains 0 to 5
-     - 8418
+     - 8398
    * - ``scan_in[5]`` to ``scan_out[5]``
-     - 1308
+     - 1280
      - 2
      - u_core2 chains 6 to 11
-     - 8416
+     - 8389
    * - ``scan_in[6]`` to ``scan_out[6]``
-     - 1308
+     - 1278
      - 2
      - u_core3 chains 0 to 5
-     - 8418
+     - 8394
    * - ``scan_in[7]`` to ``scan_out[7]``
-     - 1308
+     - 1278
      - 2
      - u_core3 chains 6 to 11
-     - 8416
+     - 8387
    * - ``scan_in[8]`` to ``scan_out[8]``
-     - 2123
+     - 2136
      - 2
      - u_core4 chains 0 to 5
-     - 9233
+     - 9252
    * - ``scan_in[9]`` to ``scan_out[9]``
-     - 2121
+     - 2129
      - 2
      - u_core4 chains 6 to 11
-     - 9229
+     - 9238
    * - ``scan_in[10]`` to ``scan_out[10]``
-     - 2120
+     - 2128
      - 2
      - u_core5 chains 0 to 5
-     - 9230
+     - 9244
    * - ``scan_in[11]`` to ``scan_out[11]``
-     - 2118
+     - 2122
      - 2
      - u_core5 chains 6 to 11
-     - 9226
+     - 9231
    * - ``scan_in[12]`` to ``scan_out[12]``
-     - 2656
+     - 2686
      - 2
      - u_core6 chains 0 to 5
-     - 9766
+     - 9802
    * - ``scan_in[13]`` to ``scan_out[13]``
-     - 2655
+     - 2686
      - 2
      - u_core6 chains 6 to 11
-     - 9763
+     - 9795
    * - ``scan_in[14]`` to ``scan_out[14]``
-     - 2655
+     - 2685
      - 2
      - u_core7 chains 0 to 5
-     - 9765
+     - 9801
    * - ``scan_in[15]`` to ``scan_out[15]``
-     - 2655
+     - 2685
      - 2
      - u_core7 chains 6 to 11
-     - 9763
+     - 9794
    * - ``scan_in[16]`` to ``scan_out[16]``
      - 86
      - 0
@@ -572,7 +572,7 @@ chip's test controller holds ``scan_en`` high to shift and low in mode
 
 Shift runs at 100 MHz (10 ns), the period of ``constraints/mce_cluster_shift.sdc``.
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block scan
 
@@ -655,9 +655,9 @@ of the core that the project's own check judges.
      - 28
      - goals (open)
    * - ``mce_cluster``, whole run
-     - SIGNOFF FAIL
+     - SIGNOFF OPEN
      - 27
-     - mutants (fail), ir (open), levels (open)
+     - mutants (open), ir (open), levels (open)
 
 .. list-table:: Open items
    :header-rows: 1
@@ -666,31 +666,28 @@ of the core that the project's own check judges.
      - sign-off figure
      - cause (signoff/pending)
    * - ``mce_cluster:ir:drop/VDD``
-     - 4.9794 % (at most 2), 34.9 mV at u_core3 (475.586, 392.901)
-     - tool: the drop analysis draws each core's whole power (109.2 mW, run C34) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 4.98% in run T23 (4.92% in T22, 4.82% in T21, 5.19% in T16; tried again with sign-off 1.6d in each); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
+     - 5.0006 % (at most 2), 35 mV at u_core3 (475.586, 392.901)
+     - tool: the drop analysis draws each core's whole power (109.6 mW, run C37) at one node inside the core's outline, 61.8 um in from its outer edge (u_core3 at 475.586, 392.901 um), which it reports on M1, where the abstract has no pin since its supply pins are on M6 alone; that node reads VDD 5.00% in run T25 (4.98% in T23, 4.92% in T22, 4.82% in T21, 5.19% in T16; tried again with sign-off 1.6d in each); the stand-in spreads each core's power over its landings on the core's M6 straps (make ir-top)
    * - ``mce_cluster:ir:drop/VSS``
-     - 3.638 % (at most 2), 25.5 mV at u_core1 (475.586, 552.069)
-     - tool: as drop/VDD, VSS 3.64% at the one-node draw of u_core1 in run T23 (475.586, 552.069 um; 3.59% in T22, 3.52% in T21, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
+     - 3.6536 % (at most 2), 25.6 mV at u_core1 (475.586, 552.069)
+     - tool: as drop/VDD, VSS 3.65% at the one-node draw of u_core1 in run T25 (475.586, 552.069 um; 3.64% in T23, 3.59% in T22, 3.52% in T21, 3.79% in T16); spread over the landings the top's grid is judged by make ir-top, with the core's own drop added
    * - ``mce_cluster:mutants:control``
      - 60 % (at least 70), 12 of 20 caught (0 others proved equivalent)
-     - 60.0% (12 of 20) against 70%, in the whole run of T23 (RTL of this release), with the same eight survivors as in T22: seven inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move, the early reject term of a modify's moved flag) and a report buffer's gate enable in pair 2's merge, the same kinds as in T21; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test. The 'all' bar passes in T23 (26 of 30)
+     - 60.0% (12 of 20) against 70%, in the whole run of T25 (RTL of commit 6068dd9), with the same eight survivors as in T22 and T23: seven inside a core's tree or match unit (the fast INSERT's free-list term, the kept leaf's request and match positions, an entry price enable, the insert-behind-search pass term, a cancel's best move, the early reject term of a modify's moved flag) and a report buffer's gate enable in pair 2's merge, the same kinds as in T21; the cluster bench reaches a core's internals through the ports alone, and none is yet judged or covered by a better test. The 'all' bar passes in T25 (25 of 30)
    * - ``floorplan_targets``
      -  
-     - 67.9% placed utilization of the core (make check-floorplan on the layout of commit a9255df) against 62% within the check's 3 points: the outline is frozen at 247.680 x 149.760 um (61.9% of the netlist of the freeze); the trees' child copies (792 flip-flops, 64.8% to 66.1%) and their thin-leaf flags and posted level writes (about 700 flip-flops, 66.1% to 67.9%) grew the core inside it; the three attempts of release 1.1 and the clock gates of release 1.2 stand as before, and every other item of the check passes (3,019)
+     - 68.5% placed utilization of the core (make check-floorplan on the layout of commit 6068dd9, run C37) against 62% within the check's 3 points: the outline is frozen at 247.680 x 149.760 um (61.9% of the netlist of the freeze); the trees' child copies (792 flip-flops, 64.8% to 66.1%) and their thin-leaf flags and posted level writes (about 700 flip-flops, 66.1% to 67.9%) and the early insert answer and kept-leaf delete of release 1.4 (67.9% to 68.5%) grew the core inside it; the three attempts of release 1.1 and the clock gates of release 1.2 stand as before, and every other item of the check passes (3,019)
    * - ``mce_core:goals:bench_max_core_cycles_per_order_same_side``
      - 11.392 (at most 8)
-     - 11.39 cycles an order (regress run tall_mixed, RTL of commit a9255df; the whole sign-off run of C34 gives 11.392) against 8, and 11.17 in run empty_run; both streams came from review (R57, R58). tall_mixed starts from 240 bid levels at height 7 with 230 nodes and alternates buys opening a new best level with fills emptying another book's best: the splits use up the free nodes, so thin leaves are rebalanced (14 cycles or more at height 7) before most INSERTs (12.84 on the RTL of e1ba92b, which rebalanced at every delete). empty_run keeps one book: each buy of 1 at 100 and its fill wait for the other's posted request under rule 1, and each pair takes 22 to 23 cycles (10.02 on e1ba92b); every other regress, same-side and workload figure is within 8 (tall_fill 5.27, tall_rest 7.43, tall_better 7.13)
+     - 11.39 cycles an order (regress run tall_mixed, RTL of commit a425460) against 8. tall_mixed came from review (R58): it starts from 240 bid levels at height 7 with 230 nodes and alternates buys opening a new best level with fills emptying another book's best. Nearly every buy splits a leaf (114 splits in 150 inserts) and no delete frees a node, so the node words run short and thin leaves are rebalanced (14 cycles or more at height 7, 21 on average with the merges that follow up the tree) before most INSERTs; the bid tree is busy in 88% of the cycles of the window, a third of them in rebalances. Every other regress, same-side and workload figure is within 8 (empty_run 7.85, 11.17 before release 1.4)
    * - ``same_side``
      -  
-     - 11.39 cycles an order (make same-side, run regress_tall_mixed) and 11.17 (run regress_empty_run) against 8, on the RTL of commit a9255df; every other stream it runs is within 8. The causes are those of the row mce_core:goals:bench_max_core_cycles_per_order_same_side (review R57 and R58)
-   * - ``mce_cluster:mutants:pending/all``
-     - nothing fails under the pending row mce_cluster:mutants:all: remove the row
-     - not in signoff/pending
+     - 11.39 cycles an order (make same-side, run regress_tall_mixed) against 8, on the RTL of commit a425460; every other stream it runs is within 8 (regress_empty_run 7.85). The cause is that of the row mce_core:goals:bench_max_core_cycles_per_order_same_side (review R58)
    * - ``mce_cluster:levels:mce_core``
      - build/signoff/mce_core/report.json says OPEN
      - not in signoff/pending
 
-Written by ``scripts/integration_tables.py`` from runs C34 and T23.
+Written by ``scripts/integration_tables.py`` from runs C37 and T25.
 
 .. end of generated block misses
 

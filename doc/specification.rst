@@ -830,17 +830,17 @@ chain buses.
      - 352
      - 97.1%
    * - ``u_match``
-     - 3,114
+     - 3,115
      - 0
      - 0
      - 0.0%
    * - ``u_bid_tree``
-     - 1,754
+     - 1,757
      - 0
      - 0
      - 0.0%
    * - ``u_ask_tree``
-     - 1,754
+     - 1,757
      - 0
      - 0
      - 0.0%
@@ -875,12 +875,12 @@ chain buses.
      - 0
      - 0.0%
    * - all
-     - 14,218
+     - 14,225
      - 4,736
      - 352
      - 33.3%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C34 and T23). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C37 and T25). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_core
 
@@ -955,7 +955,7 @@ Written by ``scripts/gated_share.py`` from ``build/mce_core/synth.v`` (runs C34 
      - 478
      - 95.7%
 
-Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C34 and T23). A flop is gated when its clock pin is driven by a clock gate.
+Written by ``scripts/gated_share.py`` from ``build/mce_cluster/synth.v`` (runs C37 and T25). A flop is gated when its clock pin is driven by a clock gate.
 
 .. end of generated block gated_mce_cluster
 
@@ -979,41 +979,41 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - flops
      - share
    * - ``u_match``
-     - 17,075
-     - 3,114
-     - 26.8%
-   * - ``u_bid_tree``
-     - 13,160
-     - 1,754
-     - 20.7%
+     - 17,464
+     - 3,115
+     - 27.1%
    * - ``u_ask_tree``
-     - 13,060
-     - 1,754
-     - 20.5%
+     - 13,669
+     - 1,757
+     - 21.2%
+   * - ``u_bid_tree``
+     - 13,445
+     - 1,757
+     - 20.8%
    * - ``u_book``
-     - 6,280
+     - 5,814
      - 4,878
-     - 9.9%
+     - 9.0%
    * - ``u_cmdq``
-     - 4,021
+     - 4,013
      - 1,173
-     - 6.3%
+     - 6.2%
    * - ``u_hash``
-     - 3,865
+     - 3,918
      - 514
      - 6.1%
    * - ``u_report``
-     - 3,089
+     - 3,101
      - 634
-     - 4.9%
+     - 4.8%
    * - ``u_store``
-     - 1,931
+     - 1,947
      - 58
      - 3.0%
    * - ``u_regs``
-     - 994
+     - 988
      - 169
-     - 1.6%
+     - 1.5%
    * - ``boundary registers``
      - 175
      - 170
@@ -1023,11 +1023,11 @@ feeds (``scripts/unit_cells.py``, run by ``make doc-tables``).
      - 0
      - 0.0%
    * - all
-     - 63,662
-     - 14,218
+     - 64,546
+     - 14,225
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C34 and T23). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C37 and T25). SRAMs are not counted.
 
 .. end of generated block units_mce_core
 
@@ -1041,27 +1041,27 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C34 a
      - flops
      - share
    * - ``g_pair[*].u_merge``
-     - 30,276
+     - 30,797
      - 15,588
      - 52.4%
    * - ``u_arbiter``
-     - 9,899
+     - 10,176
      - 3,765
-     - 17.1%
+     - 17.3%
    * - ``u_dispatch``
-     - 4,884
+     - 5,056
      - 2,458
-     - 8.5%
+     - 8.6%
    * - ``u_book_merge``
-     - 4,665
+     - 4,762
      - 2,160
      - 8.1%
    * - ``g_station[*].u_station``
-     - 2,049
+     - 2,038
      - 864
      - 3.5%
    * - ``u_ingress``
-     - 1,698
+     - 1,706
      - 701
      - 2.9%
    * - ``g_pair[*].g_report_hop[*].u_hop``
@@ -1071,17 +1071,17 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C34 a
    * - ``g_pair[*].g_update_hop[*].u_hop``
      - 1,188
      - 588
-     - 2.1%
+     - 2.0%
    * - ``u_egress``
-     - 797
+     - 800
      - 266
      - 1.4%
    * - ``u_control``
-     - 638
+     - 645
      - 220
      - 1.1%
    * - ``u_reset``
-     - 39
+     - 42
      - 14
      - 0.1%
    * - ``unattributed``
@@ -1089,11 +1089,11 @@ Written by ``scripts/unit_cells.py`` from ``build/mce_core/synth.v`` (runs C34 a
      - 0
      - 0.0%
    * - all
-     - 57,734
+     - 58,811
      - 27,410
      - 100%
 
-Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C34 and T23). SRAMs are not counted.
+Written by ``scripts/unit_cells.py`` from ``build/mce_cluster/synth.v`` (runs C37 and T25). SRAMs are not counted.
 
 .. end of generated block units_mce_cluster
 

@@ -191,3 +191,46 @@ laid out again from that commit as C37 and T25.
 
 Sign-off of the final layouts is recorded in the runs table and in
 runs/signoff.csv.
+
+Sign-off of C37 and T25
+-----------------------
+
+Both whole runs were made with ``--record`` (``make signoff-core`` and
+``make signoff-cluster``), the core's beside a CI run on a clean clone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - time
+     - verdict
+   * - ``mce_core`` (C37)
+     - 65 min, set by the rtl check (3,746 s)
+     - SIGNOFF OPEN, 28 checks pass, open only on goals (the listed same-side
+       figure, 11.392 from ``tall_mixed``); setup +13.5 ps, hold +6.4 ps,
+       109.6 mW; mutants 26 of 30 and 16 of 20
+   * - ``mce_cluster`` (T25)
+     - 60 min, set by drc (3,608 s)
+     - SIGNOFF OPEN, 27 checks pass, open on listed rows: mutants (control 12
+       of 20), ir (the two 'tool:' rows, VDD 5.00% and VSS 3.65%) and levels
+       (the core's run is open); setup +44.0 ps, hold +6.0 ps, 895.1 mW
+
+.. code-block:: text
+
+   OPEN  goals        7 of 8 items passed, 0 s
+         fail bench_max_core_cycles_per_order_same_side: 11.392 (at most 8) [open: ...]
+   SIGNOFF OPEN mce_core (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, record
+
+   OPEN  ir           0 of 2 items passed, 982 s
+         fail drop/VDD: 5.0006 % (at most 2), 35 mV at u_core3 (475.586, 392.901) [open: tool: ...]
+         fail drop/VSS: 3.6536 % (at most 2), 25.6 mV at u_core1 (475.586, 552.069) [open: tool: ...]
+   OPEN  mutants      1 of 2 items passed, 2558 s
+         fail control: 60 % (at least 70), 12 of 20 caught (0 others proved equivalent) [open: ...]
+   SIGNOFF OPEN mce_cluster (not signed off): 27 passed; open: mutants, ir, levels; not applicable: frozen, antenna, rebuilt, record
+
+The own checks on these layouts (``make own-checks``) pass but for the
+floorplan check (68.5% placed utilization, listed) and ``make same-side``
+(``tall_mixed``, listed). Flat timing gives setup +13.6 ps and hold +6.0 ps
+over both levels, both modes and the three corners; ``make ir-top`` gives
+VDD 1.74% at the cores' landings (2.08% with the core's own 0.34%).
+
