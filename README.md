@@ -21,7 +21,7 @@ order: the queue head's best entries take a best write at once, an INSERT is
 answered as the tree takes it when the next command is of the same book, and
 a delete of a level in the leaf that the INSERT before left in the tree's
 registers skips its reads (Matching core, "Posted requests"; Design review,
-R57, R64 to R66; runs/release_1_4.rst). Every other figure is unchanged or
+R57, R64 to R66; runs/release_1_4.rst). Every other throughput figure is unchanged or
 faster. New best levels alternating with fills on a side near its node limit
 at height 7 stay at 11.39 cycles an order, a listed miss in
 `signoff/pending` (review R58): the tree's own work in that stream is about
