@@ -47,11 +47,10 @@ checks pass on these layouts (latency, four-state reset, scan shift of both
 levels, Vt mix, the tree's unit bench, `make ir-top`, equivalence of both
 levels and the bad cases), except the floorplan check on the listed
 utilization and `make same-side` on the listed stream. `.ci/run` passes on a
-clean clone of commit `458bb2c` with an empty home folder (21 steps pass and
-the listed floorplan step fails as listed, 52 minutes beside the core's
-whole sign-off run), and its flows rebuilt C37 and T25 to identical final
-DEFs; later commits change documents, generated tables, pictures, the
-manifest and run records only. `make signoff` from a fresh clone was not
+clean clone of commit `be5c426` with an empty home folder (21 steps pass and
+the listed floorplan step fails as listed, 36 minutes), and its flows rebuilt
+C37 and T25 to identical final DEFs, as did an earlier run on `458bb2c`;
+later commits change the README only. `make signoff` from a fresh clone was not
 run. The design is not signed off.
 
 ## Targets and results
